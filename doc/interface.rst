@@ -1,0 +1,416 @@
+.. ============================================================================
+.. interface.rst
+.. Ports, registers, packets and frames of acqmem
+.. ============================================================================
+
+=====================================
+acqmem: Interface Specification
+=====================================
+
+1. Overview
+===========
+
+``acqmem`` is the acquisition memory of one digitizer channel. It takes sixteen
+interleaved 12-bit ADC lanes on every cycle of the 140 MHz lane clock, detects
+level crossings, stores decimated samples in a ring of 256 lines of 32 samples
+that is split into 1 to 64 segments, and returns each finished segment as a
+frame of 64-bit words on the upstream stream of the 100 MHz host link. It is
+configured by register packets on the 32-bit downstream stream of the same link.
+
+This document gives every port, register, packet and frame field, and the
+outcome wherever two requests can meet on one address or resource. It is the
+reference for the testbench. The plan, the pipeline and the derivation of sizes
+and margins are in the design specification.
+
+Sample numbering is used throughout. Sample ``i = 16*c + n`` is lane ``n`` of
+the lane cycle ``c`` in which it is captured from ``adc_data``. A cycle counts
+from the first lane cycle after the lane reset has ended.
+
+2. Ports
+========
+
+All ports are listed below. Every input is sampled on the rising edge of its
+clock, and every output changes only after the rising edge of its clock.
+
+.. table:: Ports
+
+   =================  ===  =====  ==========  ==================================================
+   Port               Dir  Width  Clock       Function
+   =================  ===  =====  ==========  ==================================================
+   ``lane_clk``       in   1      -           lane clock, 140 MHz
+   ``lane_rst_n``     in   1      async       lane domain reset, active low
+   ``adc_data``       in   192    lane_clk    lane n in bits 12n+11..12n, unsigned offset binary
+   ``trig_out``       out  1      lane_clk    one-cycle pulse for each lane cycle with a crossing
+   ``trig_in``        in   1      lane_clk    segment trigger from the trigger combiner
+   ``link_clk``       in   1      -           link clock, 100 MHz, asynchronous to lane_clk
+   ``link_rst_n``     in   1      async       link domain reset, active low
+   ``link_dn_valid``  in   1      link_clk    downstream word valid
+   ``link_dn_ready``  out  1      link_clk    downstream word accepted when valid and ready
+   ``link_dn_data``   in   32     link_clk    downstream word
+   ``link_up_valid``  out  1      link_clk    upstream word valid
+   ``link_up_ready``  in   1      link_clk    upstream word accepted when valid and ready
+   ``link_up_data``   out  64     link_clk    upstream word
+   ``link_up_last``   out  1      link_clk    last word of a frame or of a read response
+   ``test_mode``      in   1      static      0 in operation, 1 in scan test
+   ``scan_en``        in   1      static      scan shift enable, 0 in operation
+   ``scan_in``        in   8      per chain   scan chain inputs (chain 7 on link_clk)
+   ``scan_out``       out  8      per chain   scan chain outputs
+   =================  ===  =====  ==========  ==================================================
+
+Both streams follow the usual valid/ready rules. A word is transferred on a
+rising edge at which valid and ready are both high. Once ``link_up_valid`` is
+asserted, ``link_up_data`` and ``link_up_last`` stay stable and valid stays high
+until the word is transferred. ``link_dn_ready`` is registered and may be low at
+any time. ``link_dn_valid`` must not depend on ``link_dn_ready``.
+
+3. Clocks and resets
+====================
+
+The lane and link clocks are asynchronous. Each domain has its own reset, which
+is asserted asynchronously and released through a two-stage synchronizer in its
+own domain. A reset of one domain alone has the effects below, and the other
+domain keeps running.
+
+.. table:: Reset of one domain alone
+
+   ===================  ==============================================================================
+   Reset                Effect
+   ===================  ==============================================================================
+   ``lane_rst_n`` low   Acquisition stops and every segment is lost. ``trig_out`` is low. Both FIFO
+                        pointers are cleared. If the link transmitter is in the middle of a frame, it
+                        ends the frame with one filler word with ``link_up_last`` high. STATUS shows
+                        LANE_RESET. Writes to CTRL wait (``link_dn_ready`` low) until the lane reset
+                        has ended and the configuration has been transferred again.
+   ``link_rst_n`` low   The link domain returns to its reset state: every register of section 5 takes
+                        its reset value. ``link_dn_ready`` and ``link_up_valid`` are low. Acquisition
+                        stops as for a STOP command. Both FIFO pointers are cleared. The frame that the
+                        burst scheduler is writing is dropped, and its segment is sent again whole
+                        after the reset. Frames already written whole into the FIFO are lost, which
+                        shows as a gap in TRIG_COUNT of the headers.
+   ===================  ==============================================================================
+
+The FIFO stays cleared on both sides until both synchronized resets have ended.
+When a reset ends, the configuration handshake is resynchronized without a
+capture, and the lane domain then receives one full transfer of the held
+acquisition set. The first frame written after a lane reset carries the RESTART
+flag. An access may be made in the first link cycle after ``link_rst_n`` rises.
+The port then accepts it as soon as the reset synchronizer has released, within
+three link cycles.
+
+4. Acquisition
+==============
+
+4.1 Acquisition set
+-------------------
+
+Decimation, segment count, pre-trigger depth, trigger delay, level, hysteresis
+and slope form one acquisition set. The set is written into held registers in
+the link domain and takes effect only when a START is accepted. A write to a
+held register during acquisition changes nothing until the next accepted start.
+
+The set is legal when every condition below holds. Here ``k = 16 >> DECIM`` is
+the number of samples kept per lane cycle, ``S = floor(256 / NSEG)`` is the
+number of lines in a segment and ``R`` is TRIG_DELAY.
+
+- DECIM is 0 to 4.
+- NSEG is 1 to 64.
+- TRIG_DELAY is 5 to 31.
+- PRETRIG is at most ``32*S - 32 - R*k`` (the set is illegal when that bound is negative).
+
+4.2 Start and stop
+------------------
+
+A START is accepted only when the set is legal, acquisition is stopped and every
+finished segment has been written whole into the FIFO. An illegal set refuses
+the START with ERROR.START_ILLEGAL. Otherwise a START while acquisition runs, or
+while a segment is unread, is refused with ERROR.START_BUSY. A refused START
+changes nothing else.
+
+An accepted START clears the trigger count and the trigger's hysteresis state,
+arms segment 0 at line 0 and begins writing. A STOP abandons the armed segment
+if it has not been triggered. A segment that has been triggered completes and is
+sent. A STOP while stopped has no effect.
+
+4.3 Decimation and packing
+--------------------------
+
+The decimator keeps lanes ``0, d, 2d, ...`` of every lane cycle, where
+``d = 1 << DECIM``. Kept samples are packed in time order into lines of 32
+samples. Sample ``j`` of a line occupies bits ``12j+11..12j`` of the 384-bit
+line, and bank ``b`` of the ring holds bits ``64b+63..64b`` of every line. A
+line always holds whole lane cycles, because ``k`` divides 32.
+
+4.4 Segments
+------------
+
+Segment ``m`` consists of lines ``m*S`` to ``m*S + S - 1``. The armed segment is
+written circularly from its first line. Lines above ``NSEG*S - 1`` are unused.
+
+4.5 Trigger
+-----------
+
+The trigger compares every sample of all sixteen lanes, whatever the
+decimation. For SLOPE 0 (rising) a sample is high when ``x >= LEVEL`` and low
+when ``x < LEVEL - HYST`` (never, if ``HYST > LEVEL``). For SLOPE 1 (falling)
+the sample ``x`` is replaced by ``4095 - x`` and LEVEL by ``4095 - LEVEL``, so a
+sample is high when ``x <= LEVEL`` and low when ``x > LEVEL + HYST``.
+
+The trigger is armed after a low sample and disarmed by a crossing. Sample ``i``
+is a crossing when the trigger was armed after sample ``i-1`` and sample ``i`` is
+high. The state passes from sample to sample across all sixteen lanes within a
+cycle and from lane 15 to lane 0 of the next cycle. An accepted START disarms it.
+
+``trig_out`` is high for exactly one lane cycle for each lane cycle ``c`` that
+holds at least one crossing, while acquisition runs. A crossing captured on
+rising edge ``c`` is on ``trig_out`` after rising edge ``c + 4``, so the latency
+from ``adc_data`` to ``trig_out`` is five lane cycles, counting the capturing
+edge.
+
+The first crossing of a lane cycle (lowest lane ``n``) gets a fine position
+between the sample before it (``a``, lane ``n - 1``, or lane 15 of the previous
+cycle) and its own sample (``b``), after the slope transform:
+
+``FINE = min(63, floor(64 * (LEVEL - a) / (b - a)))``
+
+4.6 Trigger acceptance
+----------------------
+
+``trig_in`` sampled high on rising edge ``e`` dates the trigger point to lane
+cycle ``t = e - R``. The trigger sample is the last kept sample at or before the
+first crossing of cycle ``t`` (lane ``d * floor(n / d)``). When cycle ``t`` holds
+no crossing, the trigger is external: the trigger sample is lane 0 of cycle
+``t`` and the EXTERNAL flag is set.
+
+The trigger is accepted when acquisition runs, the armed segment has not been
+triggered, and at least PRETRIG samples written into the armed segment since it
+was armed precede the trigger sample. Any other ``trig_in`` is ignored and not
+counted. This covers ``trig_in`` during pre-fill, during post-trigger fill, and
+in the cycle of a re-arm, where a trigger sample that lies in the previous
+segment is ignored.
+
+The accepted trigger's time tag is ``16*t + n`` for a crossing at lane ``n``
+(``16*t`` for an external trigger), modulo ``2**40``.
+
+4.7 Segment end and re-arm
+--------------------------
+
+With ``Q = 32*S - PRETRIG - 31``, the segment ends on the first line boundary at
+which at least ``Q`` samples, the trigger sample included, have been written at
+or after the trigger sample. The last line written is the terminal line. The
+frame therefore holds between PRETRIG and PRETRIG + 31 samples before the
+trigger sample, and every sample in it was written after the segment was armed.
+
+When the segment ends, its descriptor is written and the next segment
+(``m + 1`` modulo NSEG) is armed if it is free. The next kept sample is then the
+first sample of its first line, so no sample is lost. A segment is free when its
+frame has been written whole into the FIFO. When the next segment is not free,
+acquisition stops and STATUS.STOPPED_FULL is set.
+
+5. Registers
+============
+
+Registers are 32 bits wide at word addresses 0x00 to 0xFF. Unused bits read as
+0 and ignore writes. The registers below are in the link domain.
+
+.. table:: Register map
+
+   =======  ============  ======  ===========  ==================================================
+   Addr     Name          Access  Reset        Fields
+   =======  ============  ======  ===========  ==================================================
+   0x00     ID            RO      0x41514D31   block identifier
+   0x01     CTRL          WO      -            bit 0 START, bit 1 STOP (STOP wins when both are set); reads 0
+   0x02     STATUS        RO      see below    bit 0 RUNNING, bit 1 STOPPED_FULL, bit 2 ALL_READ,
+                                               bit 3 LANE_RESET, bit 4 BUSY, bits 14..8 UNREAD
+   0x03     ERROR         RW1C    0            bit 0 START_ILLEGAL, bit 1 START_BUSY,
+                                               bit 2 BAD_OPCODE, bit 3 BAD_ADDRESS
+   0x04     DECIM         RW      0            bits 2..0
+   0x05     NSEG          RW      1            bits 6..0
+   0x06     PRETRIG       RW      0            bits 12..0
+   0x07     TRIG_DELAY    RW      6            bits 4..0
+   0x08     LEVEL         RW      0x800        bits 11..0
+   0x09     HYST          RW      0x010        bits 11..0
+   0x0A     SLOPE         RW      0            bit 0
+   0x0B     TRIG_COUNT    RO      0            bits 23..0, triggers accepted since the last start
+   0x0C     SCRATCH       RW      0            bits 31..0, no function
+   =======  ============  ======  ===========  ==================================================
+
+DECIM to SLOPE are the held acquisition set. STATUS and TRIG_COUNT are a
+snapshot of the lane domain, renewed continuously through a handshake, so they
+lag the lane domain by a few link cycles. STATUS fields are defined below.
+
+.. table:: STATUS fields
+
+   ============  ==========================================================================
+   Field         Meaning
+   ============  ==========================================================================
+   RUNNING       acquisition runs
+   STOPPED_FULL  the last stop came from a segment that was not free at re-arm
+   ALL_READ      no finished segment waits, and the scheduler is idle
+   LANE_RESET    the lane domain is in reset (from the synchronized reset)
+   BUSY          a configuration transfer to the lane domain is in flight
+   UNREAD        finished segments whose frames are not yet written whole into the FIFO
+   ============  ==========================================================================
+
+A write of 1 to an ERROR bit clears it. A write to ID, STATUS or TRIG_COUNT,
+and any access to an address above 0x0C, sets ERROR.BAD_ADDRESS and changes
+nothing else.
+
+6. Downstream packets
+=====================
+
+Each packet starts with a command word. A write command is followed by exactly
+one data word, which is taken as data whatever it holds. A read command is one
+word and is answered by one read response upstream.
+
+.. table:: Command word
+
+   ======  =====  ============================================
+   Bits    Name   Meaning
+   ======  =====  ============================================
+   31..28  OP     0x1 write, 0x2 read; any other value is malformed
+   27..16  -      ignored
+   15..8   TAG    returned in the read response
+   7..0    ADDR   register word address
+   ======  =====  ============================================
+
+A command word with another OP is dropped on its own and sets
+ERROR.BAD_OPCODE. The word after it is taken as a command word. Commands are
+executed in the order received, so a read after a write to the same register
+returns the written value.
+
+``link_dn_ready`` is low while the link domain is in reset. A write to CTRL,
+or to a held register, waits with ``link_dn_ready`` low while a configuration
+transfer is in flight. A write to CTRL also waits while the lane domain is in
+reset. A read waits while an earlier read response has not yet been
+transferred.
+
+7. Upstream words
+=================
+
+7.1 Frames
+----------
+
+A frame is two header words, ``6*S`` data words and one trailer word. Data
+words carry the segment's lines, oldest first, starting with the line after the
+terminal line (circularly within the segment). Word ``w`` of a line holds bits
+``64w+63..64w`` of the line. Data words carry no type code.
+
+.. table:: Header word 0
+
+   ======  ===========  =====================================================
+   Bits    Name         Meaning
+   ======  ===========  =====================================================
+   63..60  TYPE         0xA
+   59..54  SEGMENT      segment number m
+   53..48  FINE         fine position of the trigger crossing (0 if EXTERNAL)
+   47      RESTART      first frame after a lane reset
+   46      OVERRUN      0 in this revision
+   45      EXTERNAL     no local crossing in the trigger cycle
+   44..40  -            0
+   39..0   TIME_TAG     time tag of the trigger sample in samples
+   ======  ===========  =====================================================
+
+.. table:: Header word 1
+
+   ======  ===========  =====================================================
+   Bits    Name         Meaning
+   ======  ===========  =====================================================
+   63..60  TYPE         0xB
+   59..36  TRIG_COUNT   accepted triggers since the start, this one included
+   35..23  PRE          samples in the frame before the trigger sample
+   22..14  LINES        S
+   13..11  DECIM        decimation code of the acquisition
+   10..0   LENGTH       frame length in words, 6*S + 3
+   ======  ===========  =====================================================
+
+.. table:: Trailer word
+
+   ======  ===========  =====================================================
+   Bits    Name         Meaning
+   ======  ===========  =====================================================
+   63..60  TYPE         0xE
+   59..58  STATUS       0 complete, 1 cut by an overwrite
+   57..54  -            0
+   53..48  SEGMENT      segment number m
+   47..11  -            0
+   10..0   VALID        data words that carry samples (6*S when complete)
+   ======  ===========  =====================================================
+
+A cut frame keeps its full length. Data words after the cut are filler words
+(0xF000000000000000), so frame boundaries never depend on the data. A frame cut
+by a lane reset ends early on one filler word with ``link_up_last`` high.
+``link_up_last`` is high on every trailer word.
+
+7.2 Read responses
+------------------
+
+A read response is one word with ``link_up_last`` high. It is sent only between
+frames, so a read issued during a frame is answered after the frame's trailer.
+
+.. table:: Read response word
+
+   ======  ===========  =====================================================
+   Bits    Name         Meaning
+   ======  ===========  =====================================================
+   63..60  TYPE         0xC
+   59..56  STATUS       bit 56 BAD_ADDRESS
+   55..48  TAG          TAG of the read command
+   47..40  ADDR         ADDR of the read command
+   39..32  -            0
+   31..0   DATA         register value (0 with BAD_ADDRESS)
+   ======  ===========  =====================================================
+
+8. Descriptors
+==============
+
+Each segment has one 64-bit descriptor, written when the segment ends and read
+by the burst scheduler for the frame header.
+
+.. table:: Descriptor
+
+   ======  ===========  =====================================================
+   Bits    Name         Meaning
+   ======  ===========  =====================================================
+   39..0   TIME_TAG     time tag of the trigger sample
+   45..40  FINE         fine position
+   50..46  OFFSET       PRE - PRETRIG, 0 to 31
+   58..51  TERMINAL     terminal line address
+   59      EXTERNAL     external trigger
+   60      OVERRUN      0 in this revision
+   63..61  -            0
+   ======  ===========  =====================================================
+
+TRIG_COUNT of a frame is derived by the scheduler from frame order, because
+every accepted trigger produces exactly one segment in segment order.
+
+9. Requests that meet
+=====================
+
+The outcome is fixed wherever two requests can meet on one address or resource.
+
+.. table:: Conflicts and their outcome
+
+   ========================================  =====================================================================
+   Requests                                  Outcome
+   ========================================  =====================================================================
+   Ring line write and line read in a cycle  The write takes the cycle. The read waits for the next cycle without a
+                                             write. At full rate every second cycle is free, so reads keep pace.
+   Descriptor write and descriptor read      The manager's write takes the cycle and the scheduler's read waits one
+                                             cycle. A descriptor is written before its segment is marked finished,
+                                             so the scheduler never reads a stale one.
+   Write to a held register during           Stored and read back at once, applied at the next accepted START.
+   acquisition
+   START during acquisition or with unread   Refused, ERROR.START_BUSY. Nothing else changes.
+   segments
+   START with an illegal set                 Refused, ERROR.START_ILLEGAL. Nothing else changes.
+   STOP and START in one CTRL write          STOP.
+   ``trig_in`` during pre-fill               Ignored unless PRETRIG samples of the armed segment precede the
+                                             trigger sample.
+   ``trig_in`` during post-trigger fill      Ignored and not counted.
+   ``trig_in`` in the cycle of a re-arm      Judged against the newly armed segment, whose pre-fill is empty.
+   Several crossings in one lane cycle       One ``trig_out`` pulse. The lowest lane is the trigger crossing.
+   Read and write to one register            Executed in arrival order.
+   Read response and frame                   The response waits until the frame's trailer has been sent.
+   Lane reset in mid-frame                   See section 3. The link side ends the frame with a filler word.
+   Link reset in mid-frame                   See section 3. The segment is sent again whole after the reset.
+   ========================================  =====================================================================
