@@ -1,0 +1,148 @@
+.. ============================================================================
+.. design_review.rst
+.. Faults found in the design plan and their fixes
+.. ============================================================================
+
+======================
+acqmem Design Review
+======================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements alone, before any design work,
+by working concrete cases through it step by step and recomputing its area,
+routing, timing and pin budgets. Only faults shown by a failing case were kept,
+and every one has been fixed in the design specification.
+
+Each finding is listed below with its severity, the fix, and the test or run
+that covers it. ``N`` is the segment count, ``S`` the lines per segment, ``P``
+the pre-trigger depth, ``R`` the trigger delay and ``k`` the samples kept per
+lane cycle.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - Full rate, ``N`` = 64, ``P`` = 0. A crossing at lane 3 captured at edge 1
+       leaves on ``trig_out`` after edge 5, and with one register in the
+       combiner ``trig_in`` is sampled at edge 7. A trigger point taken at
+       ``trig_in`` lies 93 samples after the crossing, so the 128-sample segment
+       holds the crossing only when ``P`` is at least 62.
+     - high
+     - ``TRIG_DELAY`` holds the round trip ``R``. The trigger is dated to cycle
+       ``e - R``, its sample is taken from the crossing history, EXTERNAL is set
+       when that cycle has no crossing, and post-trigger samples count from the
+       trigger sample.
+     - ``test=trigger_align``
+   * - DR-02
+     - ``N`` = 4 with segments 0 and 1 unread, then NSEG = 8 written. At the
+       next arming the new segment 3 starts at line 96 and overwrites the upper
+       half of unread segment 1 without a flag, and a scheduler that uses the
+       live ``N`` reads the wrong lines.
+     - high
+     - Decimation, NSEG, PRETRIG, TRIG_DELAY, LEVEL, HYST and SLOPE form one
+       held set, applied only by a START accepted while stopped with every
+       finished segment written whole into the FIFO. Every header carries
+       ``S``, the decimation and the frame length.
+     - ``test=held_set``
+   * - DR-03
+     - ECO 1, ``N`` = 2, full rate, host ready. Segment 1 ends 1.83 us after
+       segment 0's frame starts, when the scheduler, at one word per lane
+       cycle, has read about 42 of its 128 lines. The overwrite re-arms segment
+       0, and the writer at half a line per cycle overtakes the reader at a
+       sixth, so the frame mixes two acquisitions under a clean header and the
+       scheduler then frees a segment that the manager has taken back.
+     - high
+     - The base design has a frame cut, with filler words to the full length
+       and the status and valid-word count in the trailer. In ECO 1 the
+       scheduler cuts the frame in flight and never frees a segment that the
+       manager has taken back.
+     - Murphi model of segment ownership with the ECO 1 overwrite, and an
+       ECO 1 testbench run with long host stalls, both with that revision
+   * - DR-04
+     - ``N`` = 4, frames of 387 words. 150 words of a frame are sent and 200
+       written when ``link_rst_n`` pulses alone. Both FIFO pointers clear, the
+       scheduler carries on at word 200, and the link transmitter takes packed
+       samples for a header, so every later frame and read response is
+       misaligned.
+     - high
+     - A reset of either domain cuts the frame at both ends. The scheduler
+       drops the rest of its frame, so the FIFO restarts at a header, and after
+       a link reset the cut segment is sent again whole. After a lane reset the
+       transmitter ends its frame on one filler word.
+     - ``test=link_reset``, ``test=lane_reset``
+   * - DR-05
+     - ``N`` = 64 and ``P`` = 100 give ``32*S - P - 31`` = -3 post-trigger
+       samples, which wraps in an unsigned count. Any ``P`` of 65 or more is
+       capped, because the registered ``last_line_next`` is decided before the
+       trigger exists.
+     - high
+     - ``P`` is at most ``32*S - 32 - R*k``, and a START with a larger ``P`` is
+       refused with START_ILLEGAL. When the terminal line takes the samples
+       captured with ``trig_in``, the terminal decision comes from the trigger
+       path. The count includes the trigger sample.
+     - ``test=segments``, ``test=start_refused``
+   * - DR-06
+     - Time tag (40), fine position (6), terminal line (8), offset (5),
+       crossing lane (4) and overrun (1) fill the 64-bit descriptor, leaving
+       no bit for the trigger count or the external flag.
+     - medium
+     - The time tag counts samples, so the crossing lane is its low four bits.
+       The scheduler derives the trigger count from frame order. The budget
+       uses 61 bits.
+     - ``test=trigger_count``, and with ECO 1 over overruns
+   * - DR-07
+     - Two configuration transfers leave the request toggle at 0. A lane reset
+       then clears the lane shadows and toggles, nothing is captured, and the
+       lane domain runs on defaults while the registers read back ``N`` = 8
+       and ``P`` = 200. With odd parity the same reset captures again.
+     - medium
+     - A reset of either domain stops acquisition. At release the toggles are
+       resynchronized without a capture, and the lane side requests one full
+       transfer of the held set. CTRL writes wait while the lane domain is in
+       reset.
+     - ``test=reset_parity``
+   * - DR-08
+     - A 100 um gap between the ring columns gives 418 vertical tracks on
+       Metal2 and Metal4, about 251 after the global router's adjustments.
+       Column A's channel and the top-edge pins need about 293 nets there, and
+       column B's channel adds about 273.
+     - medium
+     - The gap is 200 um wide and carries a placement blockage, column B's
+       channel traffic leaves to its right, and the test pins move to the right
+       edge.
+     - Run record of the first global route, with its congestion map and no
+       overflow in the gap
+   * - DR-09
+     - With three divider stages of two steps, ECO 2 adds the seventh step, a
+       6-bit increment and the saturation to stage 3, about 28 gate levels
+       against about 20, roughly 2 ns short at the slow corner.
+     - medium
+     - The divider has a result stage that holds only its output register,
+       with the remainder and divisor registered into it, and the manager takes
+       the fine position under its valid flag.
+     - Routed timing of the ECO 2 revision at the slow corner, with that
+       revision
+   * - DR-10
+     - In ``func``, with ``scan_en`` at 0, the last flip-flop of each chain
+       still drives ``scan_out``, which had no output delay, so the check for
+       unconstrained endpoints fails.
+     - low
+     - The scan ports have a 3.2 ns budget in ``func``, as the limits give.
+     - Early sign-off run in ``func``, with no unconstrained endpoint
+   * - DR-11
+     - Lanes 8 to 15 enter on the notch's right edge, up to about 600 um below
+       the hub band where all lane registers were planned, and the lower-right
+       part's area did not count them.
+     - low
+     - Their registers and comparators sit in a strip along the notch's right
+       edge, counted in the lower-right part.
+     - Floorplan check, which reports each lane register's distance from its
+       pin

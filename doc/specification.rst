@@ -1,0 +1,943 @@
+.. ============================================================================
+.. specification.rst
+.. Design specification, floorplan and clocking of acqmem
+.. ============================================================================
+
+=============================
+acqmem Design Specification
+=============================
+
+1. Design
+=========
+
+``acqmem`` is the acquisition memory of one channel of a four-channel
+oscilloscope, built in IHP SG13G2 as one flat block of about 31,000 standard
+cells and nine SRAM macros. Sixteen interleaved 12-bit ADC lanes arrive on every
+cycle of the 140 MHz lane clock, which makes 2.24 GS/s. The block finds level
+crossings, keeps 16, 8, 4, 2 or 1 samples per cycle, stores them in a ring of
+8,192 samples split into 1 to 64 segments, and returns each finished segment as
+a frame of 64-bit words on the upstream stream of the 100 MHz host link.
+Register packets on the 32-bit downstream stream configure it.
+
+Ports, registers, packets, frame fields and the outcome of conflicting requests
+are given in the interface specification and are not repeated here.
+
+1.1 Data flow
+-------------
+
+The block contains the units listed below, one module each. Every unit except
+the clock-crossing FIFO lies in one clock domain.
+
+.. table:: Units
+
+   ===================  ======  ==================================================================
+   Unit                 Domain  Contents
+   ===================  ======  ==================================================================
+   ``lane_input``       lane    192 input registers at the notch pins (T0)
+   ``trigger``          lane    32 comparators, hysteresis prefix, first-crossing select,
+                                ``trig_out``, 32-entry crossing history
+   ``trigger_interp``   lane    pair select, restoring divider in three stages, result stage
+   ``decimator``        lane    keeps lanes ``0, d, 2d, ...``
+   ``packer``           lane    rotates kept samples into a 384-bit line register in two halves
+   ``ring``             lane    six ``sram_sp_256x64`` banks, write/read slot arbiter, capture
+                                registers
+   ``segment_manager``  lane    segment table, pre-trigger fill, post-trigger count, time base,
+                                trigger acceptance, re-arm, descriptor write
+   ``u_desc``           lane    ``sram_sp_64x64``, one descriptor per segment
+   ``burst_scheduler``  lane    oldest finished segment, header words, line reads, trailer, frame
+                                count
+   ``line_buffers``     lane    ``LINE_BUFFERS`` lines of 384 bits, 6:1 word serializer
+   ``cdc_fifo``         both    two ``sram_tp_256x32`` as one 256 x 64 FIFO, Gray pointers
+   ``link_rx``          link    downstream packet parser
+   ``reg_file``         link    registers, configuration and status handshakes
+   ``link_tx``          link    merge of frames and read responses, ``link_up_last``
+   ===================  ======  ==================================================================
+
+The trigger and the sample path run side by side from the lane registers. The
+trigger reports every lane cycle with a crossing on ``trig_out`` and records the
+first crossing of each cycle with its fine position in a short history. The
+chip's trigger combiner answers on ``trig_in``, and the segment manager dates
+that answer back to the crossing, counts the pre-trigger and post-trigger
+samples, writes the segment's descriptor and arms the next segment. The burst
+scheduler reads finished segments in order, header first, through the line
+buffers into the FIFO, and the link transmitter sends them upstream.
+
+The time tag, the trigger count used as an event number and the programmable
+pre-samples follow MEC3, a pipelined zero suppression and trigger matching chip,
+section 2 (Architecture) and section 2.2 (Trigger matching). The ring follows
+the rotating buffer of CMS HCAL readout electronics, section 11.3.3 (Pipeline
+ASIC), and the header in the first word of every frame follows section 11.2.5
+(Second-level trigger data and event data) of the same document.
+
+1.2 Memories
+------------
+
+All nine macros are the kit's own. Their BIST pins are tied inactive,
+``A_DLY`` and ``B_DLY`` are tied to 1, and the bit masks are tied to 1, because
+lines, descriptors and FIFO words are always written whole. The instances are listed below.
+
+.. table:: Macros
+
+   ==============================  ====================================  ==========================================
+   Instance                        Macro                                 Use and clocks
+   ==============================  ====================================  ==========================================
+   ``u_ring.g_bank[0..5].u_sram``  ``RM_IHPSG13_1P_256x64_c2_bm_bist``   ring, word ``b`` of every line in bank
+                                                                         ``b``, lane clock
+   ``u_desc``                      ``RM_IHPSG13_1P_64x64_c2_bm_bist``    descriptors, lane clock
+   ``u_fifo.g_half[0..1].u_sram``  ``RM_IHPSG13_2P_256x32_c2_bm_bist``   FIFO low and high halves, port A written
+                                                                         on the lane clock, port B read on the
+                                                                         link clock
+   ==============================  ====================================  ==========================================
+
+Every SRAM read output goes straight into a capture register placed at its pin,
+with no logic between.
+
+2. Clocks, resets and modes
+===========================
+
+The two clocks are asynchronous to each other. Their figures are listed below.
+
+.. table:: Clocks
+
+   ============  ===================  ===========  =================  ============================
+   Clock         Functional period    Shift        Uncertainty        Source
+                                      period       (setup / hold)
+   ============  ===================  ===========  =================  ============================
+   ``lane_clk``  7.1428 ns (140 MHz)  40 ns        0.21 / 0.05 ns     lane clock generator in the
+                                                                      notch
+   ``link_clk``  10.0 ns (100 MHz)    40 ns        0.30 / 0.05 ns     host link controller
+   ============  ===================  ===========  =================  ============================
+
+Setup is met at the slow corner (1.08 V, 125 C) with 5% OCV, and hold at both
+the slow and the fast corner.
+
+Each domain has its own active-low reset, ``lane_rst_n`` and ``link_rst_n``. It
+is asserted asynchronously and released through a two-stage reset synchronizer
+(``reset_sync``) in its own domain. A second ``reset_sync`` carries each reset
+into the other domain, where it appears as ``lane_link_reset`` (lane domain) and
+``link_lane_reset`` (link domain). Section 9 gives what a reset of one domain
+alone does.
+
+Two modes are timed, and the names below are used in every constraint file and
+in the limits:
+
+- ``func``. ``test_mode`` and ``scan_en`` are held at 0, the lane clock runs at
+  140 MHz and the link clock at 100 MHz.
+- ``shift``. ``test_mode`` and ``scan_en`` are held at 1, and both clocks run at
+  40 ns (25 MHz). The reset synchronizers are bypassed by ``test_mode``, and every
+  clock gate is enabled through its test input.
+
+Scan capture uses the functional clocks and is not a separate timed mode.
+
+3. Acquisition pipeline
+=======================
+
+The trigger path is pipelined over five registers, T0 to T4. Samples of lane
+cycle ``c`` are captured at rising edge ``c`` into T0, and stage ``Tn`` is
+loaded at edge ``c + n``. The operations of every stage are listed below.
+
+.. table:: Trigger pipeline for the samples of cycle c
+
+   =====  ==========  ==================================================================
+   Stage  Edge        Operation
+   =====  ==========  ==================================================================
+   T0     c           ``adc_data`` captured into the 192 lane registers
+   T1     c + 1       slope transform and the high and low comparison of all 16 samples
+                      (32 comparators), decimator selects the kept lanes
+   T2     c + 2       group generate and keep of lanes 0 to n for every n (prefix of four
+                      AO21 levels), candidate crossing pairs, packer rotation
+   T3     c + 3       previous cycle's state applied, crossing vector, its OR and the
+                      first-crossing select, hysteresis state register ``armed``
+   T4     c + 4       ``trig_out`` register near its top-edge pin
+   =====  ==========  ==================================================================
+
+A crossing on ``adc_data`` ahead of edge ``c`` is therefore on ``trig_out`` after
+edge ``c + 4``, which is five lane cycles counting the capturing edge and meets
+the required latency of at most five. ``trig_out`` gets a stage of its own
+because its pin is on the top edge, more than 500 um above the hub band.
+
+The slope transform is a bitwise inversion, because ``4095 - x`` equals ``x``
+with its twelve bits inverted. The high threshold and the low threshold
+(``LEVEL - HYST``, held in 13 bits so that a negative value never matches) are
+formed once when the acquisition set is applied, so the comparators in T1 see
+constants.
+
+The interpolator runs beside the trigger for the first crossing of the cycle.
+The state before lane 0 is known only in T3, so T2 prepares the sample pair for
+both states, and T3 picks one. Its stages are listed below.
+
+.. table:: Interpolator stages
+
+   ==========  ==================================================================
+   Edge        Operation
+   ==========  ==================================================================
+   c + 2       pairs ``a`` and ``b`` around the first crossing, one for each state
+   c + 3       pair chosen by the state, ``LEVEL - a`` and ``b - a`` registered
+   c + 4       restoring division, quotient bits 5 and 4
+   c + 5       restoring division, quotient bits 3 and 2
+   c + 6       restoring division, quotient bits 1 and 0
+   c + 7       result stage (output register only)
+   c + 8       history entry written
+   ==========  ==================================================================
+
+Because the sample before a crossing is never high, ``LEVEL - a`` is at most
+``b - a``. Six restoring steps therefore give the required
+``min(63, floor(64 * (LEVEL - a) / (b - a)))`` with no separate saturation, as a
+quotient of exactly 1 yields 63. The result stage also receives the remainder
+and the divisor, which it does not use in this revision (section 16).
+
+The history holds one entry per lane cycle, indexed by the cycle number modulo
+32, with the crossing flag, the crossing lane and the fine position. The entry of
+cycle ``c`` is written at edge ``c + 8`` and stays readable until edge ``c + 40``.
+
+4. Single-cycle loops
+=====================
+
+Two loops carry state from one lane cycle to the next. Each must close in one
+lane cycle, so each is built with its wide logic outside the loop.
+
+4.1 Hysteresis state
+--------------------
+
+The state after sample ``i`` is armed when sample ``i`` is low, or when it is
+neither high nor low and the state before it was armed. Per sample this is
+``armed_i = g_i | (k_i & armed_(i-1))`` with ``g_i`` the low flag and ``k_i`` the
+inverse of the high flag, which has the form of a carry chain. T2 computes the
+group terms ``G(0..n)`` and ``K(0..n)`` for all sixteen prefixes in four AO21
+levels and registers them. In T3 the state entering lane ``n`` is
+``G(0..n-1) | (K(0..n-1) & armed)``, one AO21 per lane off the register
+``armed``, and ``armed`` itself takes ``G(0..15) | (K(0..15) & armed)``.
+
+The loop is therefore one AO21 between two flip-flops, plus one gate for the
+clear at an accepted START. The prefix depth grows with the lane count, and it
+lies ahead of the loop in T2.
+
+4.2 Re-arm
+----------
+
+At the end of a segment the manager must write the descriptor, test whether the
+next segment is free, and either load the next segment's index and base line or
+stop, all within the cycle that writes the terminal line. No sample is lost,
+because the next kept sample goes into the first line of the next segment.
+
+The manager keeps the terms of that decision registered ahead of time:
+
+- ``next_index``, equal to ``(m + 1) mod NSEG``, and ``next_base``, equal to
+  ``next_index * S``.
+- ``next_free``, the inverse of ``seg_full[next_index]``, renewed every cycle.
+- ``last_line_next``, set one line before the terminal line.
+
+At the terminal line the loop only selects between these registers and the
+current ones, which is one multiplexer level. A segment that the scheduler frees
+in the same cycle (``seg_free`` with ``seg_free_id`` equal to ``next_index``) is
+bypassed into the free test by one 6-bit comparator, because ``next_free`` is
+one cycle old. No other bypass is used.
+
+With one segment the next segment is the one that is ending, and its full bit is
+set at the very edge that the test uses. ``next_free`` is therefore forced low
+when ``NSEG`` is 1, and acquisition stops after every segment.
+
+5. Decimation and packing
+=========================
+
+The decimator keeps lanes ``0, d, 2d, ...`` with ``d = 1 << DECIM``, so
+``k = 16 >> DECIM`` samples are kept in every lane cycle. The trigger always
+compares all sixteen lanes, whatever the decimation.
+
+The packer places the ``k`` kept samples of a cycle into slots ``p`` to
+``p + k - 1`` of the 384-bit line register and advances ``p`` by ``k`` modulo 32.
+Because ``k`` divides 32, a line always holds whole lane cycles and a cycle never
+straddles two lines. Sample ``j`` of a line occupies bits ``12j+11..12j``, and
+bank ``b`` of the ring takes bits ``64b+63..64b``. The line register is built in
+two halves of 16 slots, each behind its own clock gate, so at full rate each
+half is loaded on alternate cycles and at lower rates each half is clocked only
+when a slot in it is filled.
+
+A complete line is written into all six banks at one address in one cycle. The
+table below gives the write rate for every decimation code.
+
+.. table:: Line write rate
+
+   =====  ==============  ======================  ==========================
+   DECIM  k (per cycle)   Lane cycles per line    Ring time of 8,192 samples
+   =====  ==============  ======================  ==========================
+   0      16              2                       3.66 us
+   1      8               4                       7.31 us
+   2      4               8                       14.6 us
+   3      2               16                      29.3 us
+   4      1               32                      58.5 us
+   =====  ==============  ======================  ==========================
+
+6. Segments and triggers
+========================
+
+6.1 Segments
+------------
+
+With ``N`` segments (``NSEG``, 1 to 64) each segment holds
+``S = floor(256 / N)`` whole lines and segment ``m`` starts at line ``m*S``.
+Lines above ``N*S - 1`` are unused, for example line 255 when ``N`` is 3. The
+armed segment is written circularly from its first line until it ends.
+
+6.2 Pre-trigger fill
+--------------------
+
+After arming, the manager counts the kept samples written into the segment. A
+trigger is accepted only when at least ``P`` samples (``PRETRIG``) written since
+arming precede the trigger sample. Until then, and after the segment has been
+triggered, ``trig_in`` is ignored and not counted.
+
+6.3 Trigger dating
+------------------
+
+``trig_out`` leaves after edge ``c + 4``, and the combiner returns its decision on
+``trig_in`` a fixed number of lane cycles ``R`` after the crossing's capture,
+which the register ``TRIG_DELAY`` holds. With one register in the combiner, and
+the 3.2 ns port budgets at both ends, the earliest answer is sampled at edge
+``c + 6``, so ``R`` is 6 in that case.
+
+``trig_in`` sampled high at edge ``e`` dates the trigger to lane cycle
+``t = e - R``. The manager reads the history entry of cycle ``t``. For the
+smallest legal ``R`` of 5 that entry is written at edge ``e + 3``, and for the
+largest ``R`` of 31 it stays readable until edge ``e + 9``, so the manager reads
+the history at edge ``e + 3`` for every ``R``. When the entry holds a crossing at
+lane ``n``, the trigger sample is the last kept sample at or before it (lane
+``d * floor(n / d)``). Otherwise the trigger came from another channel, the
+trigger sample is lane 0 of cycle ``t`` and the descriptor's EXTERNAL flag is set.
+
+The time base is a 36-bit count of lane cycles since the lane reset, so the
+time tag ``16*t + n`` is 40 bits wide and wraps after 2^40 samples, about 491 s
+at 2.24 GS/s.
+
+Post-trigger samples count from the trigger sample, not from ``trig_in``. When
+``trig_in`` is sampled, up to ``R*k`` kept samples at or after the trigger sample
+have already been written or are in the sample pipeline.
+
+6.4 Terminal line
+-----------------
+
+With ``Q = 32*S - P - 31``, the segment ends on the first line boundary at which
+at least ``Q`` samples, the trigger sample included, lie at or after the trigger
+sample. The samples at or after the trigger sample then number between ``Q`` and
+``Q + 31``, so the frame holds between ``P`` and ``P + 31`` samples before it.
+The difference is the descriptor's OFFSET (0 to 31).
+
+Every sample of the frame was written after arming. At least ``P`` samples
+preceded the trigger, and at least ``Q`` follow it, so at least ``32*S - 31``
+samples were written since arming, and as that count is a whole number of lines
+it is at least ``32*S``.
+
+The registered ``last_line_next`` serves every terminal line that begins after
+the trigger has been accepted. When the terminal line is the line that receives
+the samples captured with ``trig_in``, the flag cannot have been set ahead, and
+the terminal decision comes from the trigger path. The sample path from T0 to
+the ring write must therefore be at least as long as the path from ``trig_in``
+through the history read to that decision.
+
+6.5 Legal pre-trigger depth
+---------------------------
+
+The segment must not have reached its end when the trigger is accepted. Up to
+``R*k`` samples at or after the trigger sample precede the samples captured with
+``trig_in``, so ``Q`` must be at least ``R*k + 1``. This gives the legal range
+``0 <= P <= 32*S - 32 - R*k``, and a set with a negative bound is illegal. A START with a larger ``P`` is
+refused with ERROR.START_ILLEGAL. Example bounds are listed below.
+
+.. table:: Largest legal PRETRIG
+
+   ====  =====  ================  ================  =================
+   N     S      k = 16, R = 6     k = 1, R = 6      k = 16, R = 31
+   ====  =====  ================  ================  =================
+   1     256    8064              8154              7664
+   8     32     896               986               496
+   16    16     384               474               illegal
+   64    4      0                 90                illegal
+   ====  =====  ================  ================  =================
+
+At full rate with 64 segments, ``R`` above 6 leaves no legal depth, and with
+``R`` of 31 every ``N`` above 8 is illegal. The largest bound, 8155 at ``N`` = 1,
+``k`` = 1 and ``R`` = 5, fits the 13-bit PRETRIG register, and ``P + 31`` fits the
+13-bit PRE field of the header.
+
+7. Frames and descriptors
+=========================
+
+7.1 Frames
+----------
+
+A frame is two header words, ``6*S`` data words and one trailer word, so its
+length is ``6*S + 3`` words (27 to 1539). The data words carry the segment's
+lines oldest first, starting with the line after the terminal line. As in the
+pipeline ASIC of CMS HCAL readout electronics, section 11.2.5, the first header
+word carries the time tag, the segment number and the flags. The second carries
+the trigger count, PRE, S, the decimation code and the length, so neither the
+scheduler nor the link transmitter uses the live segment count. The field tables
+are in the interface specification, sections 7 and 8.
+
+A cut frame keeps its full length, with filler words after the cut and the
+valid-word count in the trailer, so frame boundaries never depend on the data.
+The base revision cuts no frame by overwrite. A frame in flight at a lane reset
+ends early on one filler word with ``link_up_last`` high. A read response is one
+word with its own type code and is sent only between frames.
+
+7.2 Descriptor bit budget
+-------------------------
+
+The descriptor is 64 bits, one SRAM word per segment. Its fields are listed
+below with the reason for each width.
+
+.. table:: Descriptor budget
+
+   ===========  ====  ==================================================================
+   Field        Bits  Reason
+   ===========  ====  ==================================================================
+   TIME_TAG     40    time of the trigger sample in samples, lane included
+   FINE         6     interpolated position, 0 to 63
+   OFFSET       5     PRE minus PRETRIG, 0 to 31
+   TERMINAL     8     terminal line address, 0 to 255
+   EXTERNAL     1     no local crossing in the trigger cycle
+   OVERRUN      1     0 in the base revision, set by ECO 1
+   spare        3
+   ===========  ====  ==================================================================
+
+Two choices make the budget fit. The time tag counts samples rather than lane
+cycles, so the crossing lane is its four low bits and needs no field of its own.
+The trigger count is not stored. Every accepted trigger produces exactly one
+segment, and segments end in order, so the scheduler derives the count from
+frame order. It increments its count when a frame has been written whole into
+the FIFO, so a frame that is dropped at a link reset and sent again carries the
+same count, and frames lost in the FIFO show as a gap. A separate crossing lane
+and a stored 24-bit count would bring the descriptor to 89 bits.
+
+8. Registers
+============
+
+The thirteen registers sit at word addresses 0x00 to 0x0C, all in the link
+domain, and the interface specification gives the full map (section 5). ID,
+STATUS and TRIG_COUNT are read-only, CTRL is write-only and ERROR is cleared by
+writing 1. DECIM, NSEG, PRETRIG, TRIG_DELAY, LEVEL, HYST and SLOPE are the held
+acquisition set. SCRATCH has no function.
+
+The held set is written in the link domain and reaches the lane domain's
+configuration shadows through the configuration handshake. A START travels with
+a full transfer of the set. The link side checks the set's legality, and the
+lane side accepts the START only while stopped with every finished segment
+written whole into the FIFO, loading its active set from the shadows at the same
+edge. The trigger, the manager and the scheduler use only the active set, so a
+transfer at any other time, such as the one after a reset, never changes the
+geometry of segments that wait to be read. STATUS and TRIG_COUNT are a snapshot
+of the lane domain renewed continuously through the status handshake.
+
+9. Reset of one domain
+======================
+
+A reset of either domain stops acquisition and clears both FIFO pointers. The
+other domain keeps running, and its side of the FIFO stays cleared until both
+synchronized resets have ended. No port accepts a transfer while the logic
+behind it is in reset.
+
+A lane reset loses every segment. If the link transmitter is in a frame, it ends
+the frame on one filler word with ``link_up_last`` high. Writes to CTRL wait with
+``link_dn_ready`` low until the lane reset has ended and the configuration has
+been transferred again. The first frame written after the reset carries the
+RESTART flag.
+
+A link reset returns every register to its reset value, holds
+``link_dn_ready`` and ``link_up_valid`` low, and stops acquisition as a STOP
+does. The scheduler sees it through ``lane_link_reset``, drops the rest of the
+frame it is writing without freeing the segment, and starts again at the header
+of that segment once both resets have ended. Frames already written whole into
+the FIFO are lost.
+
+When either reset ends, the handshake toggles are resynchronized without a
+capture, and the lane side then requests one full transfer of the held set. The
+lane side therefore never runs on a set that differs from the register file's,
+whatever the toggle parity was before the reset.
+
+10. Clock-domain crossings
+==========================
+
+Every signal between the domains uses one of the schemes below.
+
+.. table:: Crossings
+
+   =======================================  ==================================================
+   Crossing                                 Scheme
+   =======================================  ==================================================
+   FIFO write and read pointers             9-bit Gray code, ``sync_2ff`` in the other domain
+   Configuration, link to lane              held registers captured under a toggle handshake
+   Status and counters, lane to link        held snapshot captured under a toggle handshake
+   Each reset into the other domain         ``reset_sync``, used to stop acquisition and
+                                            clear the FIFO
+   =======================================  ==================================================
+
+The data of each handshake is held stable from the request toggle until the
+acknowledge returns, and the capture is qualified by the synchronized toggle.
+Paths between the domains are bounded at 7.0 ns, below either period, so the
+bits of a Gray pointer or a held word settle within one capture edge of each
+other. No scan chain ends on a synchronizer's first stage.
+
+11. Scan and clock gating
+=========================
+
+Every flip-flop is a scan flip-flop. The eight chains are stitched by location
+after the first global placement. Chains 0 to 6 hold the lane domain and are
+balanced in length, and chain 7 holds the link domain. ``scan_en`` is
+distributed by a buffer tree. The chain lengths, and with them the shift time at
+25 MHz, are taken from the run record of scan insertion.
+
+Clock gates use ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the
+test enable on ``scan_en``. They are placed on the following registers, which
+are wide and loaded rarely:
+
+- each line buffer,
+- each half of the packer's line register,
+- the descriptor staging register,
+- the configuration shadows.
+
+12. Floorplan
+=============
+
+12.1 Outline and size
+---------------------
+
+The outline is an L, a bounding box ``W x H`` with ``W = 1.5 H`` and a lower-left
+notch of ``0.35 W x 0.40 H``. The notch holds the ADC's lane clock generator and
+deserializer and is blocked for rows, placement, routing and the grid. The core
+is therefore 0.86 of the bounding box. Utilization is the cell and macro area
+over the L-shaped core, with a target of 46%.
+
+The macro area follows from the LEF sizes listed below.
+
+.. table:: Macro area
+
+   ====================================  =====  ===================  ===============  ============
+   Macro                                 Count  Size (um)            Each (um2)       Total (um2)
+   ====================================  =====  ===================  ===============  ============
+   ``RM_IHPSG13_1P_256x64_c2_bm_bist``   6      784.48 x 118.78      93,181           559,083
+   ``RM_IHPSG13_1P_64x64_c2_bm_bist``    1      784.48 x 64.36       50,489           50,489
+   ``RM_IHPSG13_2P_256x32_c2_bm_bist``   2      702.83 x 136.97      96,267           192,533
+   total                                 9                                            802,106
+   ====================================  =====  ===================  ===============  ============
+
+With the planned 0.60 mm2 of cells and 0.802 mm2 of macros, the core is
+1.402 / 0.46 = 3.048 mm2 and the bounding box 3.048 / 0.86 = 3.544 mm2. This
+gives a box of about 2306 x 1537 um and a notch of 807 x 615 um. Outside the
+macros 2.246 mm2 of core remain for 0.60 mm2 of cells, an average density of
+27%, which leaves room for the denser hub band and for the 50% ceiling kept
+around the ECO regions (section 16).
+
+The outline is derived again by the same rule from the cell area of the first
+placed netlist and frozen with the RTL. The run record of the first floorplan
+gives that cell area and the outline taken.
+
+12.2 Regions and macros
+-----------------------
+
+The macros are placed without rotation, and mirrored about the horizontal axis
+where that turns their pin side towards its channel. Their positions follow
+from the data flow. The approximate extents for the outline of section 12.1 are
+listed below.
+
+.. table:: Regions
+
+   =====================  ============  ============  ==============================================
+   Region                 x (um)        y (um)        Contents
+   =====================  ============  ============  ==============================================
+   ring column A          20 to 805     989 to 1497   three ring banks
+   column gap             805 to 1005   989 to 1537   placement blockage, vertical nets, trigger pins
+   ring column B          1005 to 1790  989 to 1497   three ring banks
+   hub band               0 to 1810     635 to 989    lanes 0 to 7, trigger, decimator, packer,
+                                                      ring arbiter
+   lower-right part       827 to 2306   0 to 615      lanes 8 to 15, FIFO, descriptor SRAM, manager,
+                                                      scheduler, line buffers
+   upper right            1810 to 2306  615 to 1537   link receiver, register file, transmitter
+   =====================  ============  ============  ==============================================
+
+Each ring column holds three banks. The lowest bank faces down onto the hub
+band, and the upper two face each other across a 150 um channel, so a column is
+3 x 118.78 + 150 + 1.26 = 508 um tall and its top lies 40 um below the top edge.
+Column A's channel opens into the gap between the columns. Column B's channel
+leaves to its right, towards the upper right.
+
+The hub band lies above the notch and to the right of its corner. It holds the
+registers and comparators of lanes 0 to 7, whose pins are on the notch's top
+edge, and the trigger, decimator, packer and ring arbiter. The registers and
+comparators of lanes 8 to 15 sit in a strip along the notch's right edge beside
+their pins and are counted in the lower-right part.
+
+In the lower-right part the two FIFO SRAMs face each other across a 140 um
+channel at the right edge, and the descriptor SRAM sits above them, facing up.
+The stack is 20 + 2 x 136.97 + 140 + 1.26 + 64.36 = 500 um tall, which fits
+the 615 um height of the part with about 115 um to spare. The segment manager,
+the scheduler, the line buffers and the FIFO's write side fill the rest of the
+part.
+
+12.3 Column gap
+---------------
+
+The SRAMs block Metal1 to Metal4, so signals cross them only on Metal5, which
+runs horizontally. Vertical traffic past the ring therefore uses the channels
+and the gap. The vertical layers Metal2 and Metal4 both have a pitch of
+0.48 um, so the 200 um gap holds 833 vertical tracks, of which the global
+router's adjustments leave about 60%, or 500. About 300 nets from column A's
+channel and the trigger pins use the gap, a load of about 60% of what remains.
+Column B's channel adds about 270 nets, which would bring the load to about
+570 nets, beyond what remains, so its traffic leaves to the right. The gap
+carries a placement blockage so that no cell takes its tracks.
+
+12.4 Pins
+---------
+
+The pins are grouped by edge as listed below. Pins on horizontal edges are on
+Metal2 and pins on vertical edges on Metal3.
+
+.. table:: Pins by edge
+
+   ==================================  ================================  ================
+   Pins                                Edge                              Count
+   ==================================  ================================  ================
+   ``adc_data`` lanes 0 to 7           notch top edge                    96
+   ``adc_data`` lanes 8 to 15          notch right edge                  96
+   ``lane_clk``, ``lane_rst_n``        notch inner corner                2
+   ``trig_in``, ``trig_out``           top edge, in the column gap       2
+   link streams, ``link_clk``,         right edge, beside the upper      103
+   ``link_rst_n``                      right
+   ``test_mode``, ``scan_en``,         right edge, above the link pins   18
+   ``scan_in``, ``scan_out``
+   ==================================  ================================  ================
+
+The link and test pins at a pitch of 5.04 um take 610 um of the 922 um of right
+edge beside the upper right. Every port goes to or from a flip-flop inside its
+interface region. The lane registers sit within reach of their pins, and the
+floorplan check reports each one's distance.
+
+12.5 Power grid
+---------------
+
+The grid uses Metal1 rails along the rows, horizontal Metal5 straps and
+vertical TopMetal1 straps. The Metal5 straps also cross the SRAMs' Metal4
+supply pins and connect them. The block's supply pins are on TopMetal1, and
+TopMetal2 is left to the chip. Signals route on Metal1 to Metal5 only. The
+static IR drop must stay within 3% of the supply on each rail.
+
+13. Throughput
+==============
+
+13.1 Ring
+---------
+
+At full rate the lanes deliver 16 x 12 bits x 140 MHz = 26.88 Gbit/s, which is
+one 384-bit line every second lane cycle. A single-port ring allows one line
+access per cycle, so writes take half the cycles and the scheduler's line reads
+take the others. A write always takes the cycle, and a read waits at most one
+cycle at full rate. The scheduler needs a line only every six lane cycles, the
+time that the serializer takes to send it, so the free cycles are three times
+what it uses.
+
+13.2 Link
+---------
+
+The upstream link carries 64 bits x 100 MHz = 6.4 Gbit/s, or about 533 MS/s of
+packed samples before framing. The framing overhead is three words per
+``6*S`` data words, from 0.2% at ``S`` = 256 to 11% at ``S`` = 4. The table below
+compares the stored rate with the link for every decimation code.
+
+.. table:: Stored rate against the link
+
+   =====  ===========  ========================
+   DECIM  Stored rate  Stored rate / link rate
+   =====  ===========  ========================
+   0      26.88 Gb/s   4.2
+   1      13.44 Gb/s   2.1
+   2      6.72 Gb/s    1.05
+   3      3.36 Gb/s    0.53
+   4      1.68 Gb/s    0.26
+   =====  ===========  ========================
+
+At DECIM 0 to 2 the ring fills faster than the link can empty it, because the
+link carries about a quarter of the full sample rate. At full rate the ring holds 3.66 us of
+samples, while reading the whole ring takes ``1536 + 3*N`` words, 15.4 us at
+``N`` = 1 and 17.3 us at ``N`` = 64. Back-to-back segments at these rates are
+therefore acquired in bursts of about the ring's size, plus what readout frees
+meanwhile, and acquisition then stops with STOPPED_FULL until the host restarts
+it. At DECIM 3 and 4 readout keeps pace even with back-to-back triggers.
+
+Sustained operation therefore means two things, each measured by the workload
+run. While acquisition runs, every kept sample is stored, 16 per lane cycle at
+full rate, including the cycles of every re-arm. While frames wait and the host
+is ready, the link carries at least 0.9 words per link cycle.
+
+13.3 FIFO depth
+---------------
+
+The FIFO is 256 words of 64 bits, the depth of the kit's two-port macro. Gray
+pointer synchronization makes each side see the other's progress about three
+of its own cycles late, a few words at either rate, so the depth never limits
+the link rate. The depth covers 2.56 us of host stalls, and it holds a whole
+frame whenever ``6*S + 3`` is at most 256, which is ``N`` of 6 or more
+(255 words at ``S`` = 42). A segment is free once its frame is written whole into
+the FIFO, so for those segment counts a segment is released while the host is
+still reading it.
+
+13.4 Line buffers
+-----------------
+
+The line buffers hold lines read from the ring while the serializer sends them
+into the FIFO at one word per lane cycle, and let the scheduler read ahead while
+the FIFO is full. Two buffers keep the serializer busy as long as a line read,
+from request to buffer, completes within the six cycles that a line takes to
+serialize. The link takes a word only every 1.4 lane cycles, so throughput does
+not depend on ``LINE_BUFFERS`` (legal 2 to 8), while each buffer costs 384
+flip-flops and a clock gate.
+
+``LINE_BUFFERS`` is planned at 4 and is set from the measured cell count. The
+cell count of the block and of one line buffer, and the value chosen from them,
+are taken from the run record of the first synthesis.
+
+14. Timing budgets
+==================
+
+14.1 SRAM read
+--------------
+
+The read path from a ring or descriptor SRAM to its capture register has the
+budget listed below.
+
+.. table:: SRAM read budget, slow corner
+
+   ============================================  ==============
+   Item                                          Time
+   ============================================  ==============
+   lane period                                   7.14 ns
+   period less setup uncertainty                 6.93 ns
+   clock to ``A_DOUT``                           5.15 to 5.3 ns
+   clock to ``A_DOUT`` with 5% OCV               about 5.57 ns
+   left without an early SRAM clock              about 1.36 ns
+   early SRAM clock branch                       about 0.7 ns
+   left for the wire and the capture setup       about 2.06 ns
+   ============================================  ==============
+
+Each capture register is therefore placed within 50 um of its pin. The FIFO's
+read port runs on the 10 ns link clock, where the same read leaves about
+4.1 ns.
+
+14.2 SRAM inputs
+----------------
+
+At the slow corner the SRAMs need about 1 ns of hold on address, data and
+controls, and their setup is negative. Their clock pins hang on an early branch
+of the lane tree, about 0.7 ns ahead of the mean register arrival. The hold
+needed after the register clock then drops to about 0.35 ns with uncertainty,
+which the launching flip-flop's clock-to-output delay and the wire cover, with
+hold buffers where they fall short. The read path gains the same 0.7 ns, and the
+input setup loses it, which the negative setup absorbs. The FIFO's port B has
+the same hold need on the link clock, where the read's 4.1 ns of spare time
+allows an early branch of the link tree as well. Both corners are checked.
+
+14.3 Ports
+----------
+
+Each port budget is the period less the uncertainty and the external delay, as
+listed below.
+
+.. table:: Port budgets, func
+
+   ====================  ========  ===========  ========  ===============
+   Ports                 Period    Uncertainty  External  Inside the block
+   ====================  ========  ===========  ========  ===============
+   ``adc_data``          7.14 ns   0.21 ns      2.9 ns    4.0 ns
+   ``trig_in``,          7.14 ns   0.21 ns      3.2 ns    3.7 ns
+   ``trig_out``
+   link streams          10.0 ns   0.30 ns      5.0 ns    4.7 ns
+   scan, chains 0 to 6   7.14 ns   0.21 ns      3.2 ns    3.7 ns
+   scan, chain 7         10.0 ns   0.30 ns      3.2 ns    6.5 ns
+   ====================  ========  ===========  ========  ===============
+
+The scan ports keep a budget in ``func`` because the last flip-flop of each
+chain still drives its ``scan_out``. In ``shift`` every port has 10 ns, a quarter
+of the shift period. Every input is driven by ``sg13g2_buf_4`` and every output
+loads 10 fF.
+
+14.4 Logic depth
+----------------
+
+About 20 gate levels fit a lane cycle at the slow corner. This assumes an
+average of about 0.3 ns for a loaded gate level, after the flip-flop overhead and
+5% OCV are taken from the 6.93 ns, and the first synthesis run record checks it.
+The estimated depths of the deepest stages are listed below.
+
+.. table:: Estimated gate levels
+
+   ==========================  ====================================================  ======
+   Stage                       Logic                                                 Levels
+   ==========================  ====================================================  ======
+   T1                          inversion and a 12-bit comparison                     about 7
+   T2                          prefix of generate and keep                           4
+   T3                          state applied, crossing, OR of 16, first select       about 7
+   hysteresis loop             AO21 and the clear                                    2
+   re-arm loop                 6-bit comparator, OR, one multiplexer level           about 5
+   divider stage               two restoring steps                                   about 14
+   result stage with ECO 2     seventh step, increment, saturation                   about 14
+   ==========================  ====================================================  ======
+
+Placed timing, with scan flip-flops, clock gates, OCV and uncertainty, must be
+within 5% of the period before the RTL is frozen.
+
+15. Segment ownership
+=====================
+
+Each segment is owned either by the manager, while it is armed or being filled,
+or by the scheduler, from the end of the segment until its frame is written
+whole into the FIFO. Two signals pass the ownership:
+
+- ``seg_full[m]``, set by the manager when segment ``m`` has ended and its
+  descriptor is written, hands the segment to the scheduler.
+- ``seg_free`` with ``seg_free_id``, a one-cycle pulse from the scheduler when the
+  frame of that segment is written whole into the FIFO, clears ``seg_full[m]`` and
+  hands the segment back.
+
+The scheduler serves segments in ring order, starting at the oldest full
+segment, so frames leave in the order in which their triggers were accepted.
+The descriptor is written before ``seg_full`` is set, and a descriptor write
+takes the cycle over a descriptor read, so the scheduler never reads a stale
+descriptor. The manager re-arms only a segment whose full bit is clear, using
+the same-cycle bypass of section 4.2 for a segment freed in the cycle of the
+test.
+
+At a link reset the scheduler drops the frame it is writing and does not pulse
+``seg_free``, so the segment stays full and its frame is sent again whole from
+its header after the reset. At a lane reset every segment is lost, the full
+bits are cleared, and the scheduler returns to idle.
+
+15.1 Protocol model
+-------------------
+
+The ownership protocol is model-checked in Murphi before the manager's RTL is
+written (``make model``), for the base revision and, with that revision, for the
+overwrite of ECO 1. The model follows the manager and the scheduler cycle by
+cycle. Each lane cycle is one step, in which a completed line, a trigger and a
+STOP are free inputs, and the link side, with the host taking words and the
+link reset, moves in separate asynchronous steps. The state holds the full bits,
+the armed segment, the re-arm terms registered ahead, the same-cycle free
+bypass, the descriptor and line reads with their fixed latency, the line
+buffers and the FIFO. Every line, descriptor and FIFO word carries the number of
+the acquisition that wrote it, so the host side checks where each word came
+from.
+
+The model runs at the smallest sizes at which requests collide, listed below.
+
+.. table:: Model sizes
+
+   ==================================  ==============================
+   Parameter                           Size
+   ==================================  ==============================
+   segment count                       1 and 2
+   lines per segment                   2, one FIFO word per line
+   line buffers                        2
+   FIFO depth                          5 words
+   accepted triggers per run           4
+   descriptor and line read latency    2 cycles
+   ==================================  ==============================
+
+It checks ownership (the scheduler owns only finished segments, and the armed
+segment is never finished), data (every data word belongs to its frame's
+acquisition and arrives in line order), order (TRIG_COUNT in sequence, with a
+gap only after a link reset), the FIFO's occupancy, and freedom from deadlock
+(acquisition always reaches the state stopped and read out).
+
+The state counts, run times, counterexamples and the decisions that the model
+forced are entered here from the model-checking run record, with the testbench
+run made from each counterexample and what the model leaves out.
+
+16. ECO provisions
+==================
+
+After netlist freeze the clock tree, the SRAM placement and the pins are frozen.
+Each ECO may add or resize at most 250 cells and move at most 150, and new
+flip-flops join existing clock leaves and scan chains. The base revision is
+prepared for both ECOs as follows:
+
+- Clock-tree leaves have at most six sinks, below the fanout limit of eight, so
+  that new flip-flops can join them.
+- Cell density around the segment manager, the scheduler and the interpolator
+  stays below 50%, which leaves room for added cells.
+- The divider's result stage holds only its output register, with the remainder
+  and the divisor registered into it. ECO 2 adds the seventh restoring step, the
+  rounding increment and the saturation at 63 there, about 14 gate levels,
+  without a new stage.
+- The manager takes the fine position under its valid flag, not at a fixed
+  offset from ``trig_in``, so a change in the interpolator's latency needs no
+  change in the manager.
+- The re-arm's stop branch is one select in the loop of section 4.2. ECO 1
+  replaces it with the overwrite of the next segment, the OVERRUN bit of the new
+  descriptor and an advance of the scheduler's oldest-segment pointer.
+- The frame cut, with filler words to the full length and the valid-word count
+  in the trailer, is present in the base. In ECO 1 the scheduler cuts the frame
+  in flight when the manager takes its segment back and never frees that segment.
+
+Each ECO is a script on the base routed database, with its RTL and test changes
+as patches, and is proved equivalent to its patched RTL.
+
+17. Verification and sign-off
+=============================
+
+17.1 Reference model
+--------------------
+
+A Python reference model, written from the interface specification and this
+document, takes lane samples, ``trig_in`` and link packets and gives the
+upstream words exactly. It generates the cases of the testbench in
+``tests/cases``.
+
+17.2 Testbench runs
+-------------------
+
+The self-checking testbench drives the top level and compares every upstream
+word with the model. Its runs are listed below.
+
+.. table:: Testbench runs
+
+   ======================  ==================================================================
+   Run                     Checks
+   ======================  ==================================================================
+   ``test=workload``       sustained full-rate acquisition over consecutive segments with
+                           readout, printing ``FIGURE samples_per_cycle``,
+                           ``FIGURE link_words_per_cycle`` and
+                           ``FIGURE trigger_latency_cycles``, and the activity for power
+   ``test=decimation``     kept lanes and packing for every DECIM code
+   ``test=segments``       PRETRIG at zero and at its legal maximum for N of 1, 8 and 64 at
+                           every rate, terminal line, PRE and OFFSET
+   ``test=trigger_align``  crossings at every lane with a combiner of R cycles, time tag,
+                           FINE, EXTERNAL and the trigger sample
+   ``test=held_set``       writes to the held set during acquisition change no frame until
+                           the next START
+   ``test=registers``      reset values, access types, BAD_ADDRESS, BAD_OPCODE, command order
+                           and read tags
+   ``test=backpressure``   host stalls on both streams, STOPPED_FULL, valid/ready rules
+   ``test=lane_reset``     lane reset alone in mid-frame, filler word, RESTART, an access in
+                           the first cycle after the reset
+   ``test=link_reset``     link reset alone in mid-frame, the resent frame, an access in the
+                           first link cycle after the reset
+   ``test=start_refused``  START_ILLEGAL with each illegal field and PRETRIG one above its
+                           maximum, START_BUSY
+   ``test=reset_parity``   a reset of either domain after an even and an odd number of
+                           configuration transfers, read-back and acquisition
+   ``test=trigger_count``  TRIG_COUNT of the headers without a gap over at least 200
+                           segments
+   ======================  ==================================================================
+
+17.3 Sign-off
+-------------
+
+The sign-off command checks the base revision and the two ECO revisions, each
+with the same limits. These include the targets of sections 2, 12 and 14, and
+the goals taken from the workload run: at least 16 samples per lane cycle, at
+least 0.9 link words per link cycle and a trigger latency of at most five lane
+cycles. The project's own scripts cover a scan shift simulation through every
+chain, a four-state simulation in which no control output is unknown after
+reset, and the floorplan check of utilization, keep-outs, pin sides, macro
+orientation, chains and routing layers, which also reports each lane register's
+distance from its pin. CI runs the design and testbench checks, the flow through
+global placement, equivalence of its netlist with the RTL, and the early
+sign-off run in every mode.
