@@ -1,0 +1,76 @@
+# ============================================================================
+# tools.mk
+# Command lines of the synthesis, layout, simulation and equivalence tools
+# ============================================================================
+
+ifndef TOOLS_MK_READ
+TOOLS_MK_READ  := 1
+
+THREADS        ?= 8
+PYTHON         ?= /usr/bin/python3
+BUILD          ?= build
+RESULTS        ?= $(BUILD)/flow
+
+# ---------------------------------------------------------------- kit views
+KIT_REF        := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS         := RM_IHPSG13_1P_256x64_c2_bm_bist \
+                  RM_IHPSG13_1P_64x64_c2_bm_bist \
+                  RM_IHPSG13_2P_256x32_c2_bm_bist
+SLOW_LIBS      := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                  $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+# ---------------------------------------------------------------- synthesis
+SYNTHESIZER    := gatesyn
+SYNTH_SCRIPT   := tools/synth.tcl
+SYNTH_EFFORT   ?= medium
+SYNTHESIZE      = RTL_LIST=$(RTL_LIST) SYNTH_SDC=$(SDC_FUNC) SYNTH_DIR=$(SYNTH_DIR) \
+                  THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+                  $(SYNTHESIZER) $(SYNTH_SCRIPT)
+
+# ---------------------------------------------------------------- layout
+# The flow's stages run as: $(PNR) SCRIPT. OpenROAD cannot read the router's
+# databases, so every stage also writes DEF.
+ROUTER         := laypnr
+PNR             = $(ROUTER) -threads $(THREADS) -no_splash -exit
+
+# Netlist of a stage database, for the equivalence check.
+$(RESULTS)/%.v: $(RESULTS)/%.odb
+	LAYOUT_DB=$< LAYOUT_NETLIST=$@ $(PNR) tools/write_verilog.tcl > $(@:.v=.netlist.log) 2>&1 \
+	    || { tail -5 $(@:.v=.netlist.log); exit 1; }
+
+# ---------------------------------------------------------------- simulation
+SIMULATOR      := poppy
+SIMULATE        = $(SIMULATOR) sim
+VERILATE        = $(SIMULATOR) verilate
+
+# ---------------------------------------------------------------- equivalence
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real build folder with its inputs one level below. Scan outputs
+# exist only in the netlist and are taken off both sides.
+EQUIV_TOOL     := eqcheck
+EQUIV_BUDGET_S ?= 3600
+EQUIV_ROOT      = $(shell realpath -m $(BUILD))/eqcheck
+EQUIV_LIBERTY   = [$(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIBS),'$(lib)'))]
+
+space          := $(subst ,, )
+comma          := ,
+
+# $(call prove_equal,NETLIST,NAME): prove NETLIST equal to the RTL in EQUIV_ROOT/NAME.
+define prove_equal
+	rm -rf $(EQUIV_ROOT)/$(2)
+	mkdir -p $(EQUIV_ROOT)/$(2)/in
+	$(SYNTHESIZER) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	    --findings $(EQUIV_ROOT)/$(2)/in/ref.findings -o $(EQUIV_ROOT)/$(2)/in/ref.v \
+	    $(RTL_FILES) > $(EQUIV_ROOT)/$(2)/ref.log 2>&1 || { tail -5 $(EQUIV_ROOT)/$(2)/ref.log; exit 1; }
+	grep -E '^(x|z|undriven|full_case|parallel_case) ' $(EQUIV_ROOT)/$(2)/in/ref.findings \
+	    && echo "the RTL leaves the values above open, which the netlist must match whatever they hold" || true
+	$(PYTHON) tools/remove_ports.py $(TOP) $(1) $(EQUIV_ROOT)/$(2)/in/net.v scan_out
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_ROOT)/$(2)/in/stages
+	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" -e "s|@THREADS@|$(THREADS)|" \
+	    tools/eqcheck.job > $(EQUIV_ROOT)/$(2)/job.yaml
+	cd $(EQUIV_ROOT)/$(2) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; \
+	    status=$$?; grep -E 'Verdict|diagnosis' run.log | cut -c1-240; \
+	    echo "equivalence of $(1): exit $$status"; exit $$status
+endef
+
+endif
