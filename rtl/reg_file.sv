@@ -1,0 +1,470 @@
+// ============================================================================
+// reg_file.sv
+// Registers, start check and configuration crossing
+// ============================================================================
+
+module reg_file (
+  // link domain
+  input  logic        link_clk,
+  input  logic        link_rst_n_sync,
+  input  logic        link_pair_rst_n,
+  input  logic        link_lane_reset,
+
+  input  logic        cmd_valid,
+  input  logic        cmd_write,
+  input  logic [7:0]  cmd_addr,
+  input  logic [7:0]  cmd_tag,
+  input  logic [31:0] cmd_data,
+  output logic        cmd_ready,
+  input  logic        bad_opcode,
+
+  output logic        resp_valid,
+  output logic [63:0] resp_data,
+  input  logic        resp_ready,
+
+  // lane domain
+  input  logic        lane_clk,
+  input  logic        lane_rst_n_sync,
+  input  logic        lane_pair_rst_n,
+  input  logic        lane_link_reset,
+  input  logic        scan_en,
+
+  input  logic        running,
+  input  logic        stopped_full,
+  input  logic [23:0] trig_count,
+  input  logic [6:0]  unread,
+  input  logic        sched_idle,
+
+  output logic [2:0]  cfg_decim,
+  output logic [6:0]  cfg_nseg,
+  output logic [8:0]  cfg_lines,
+  output logic [12:0] cfg_pretrig,
+  output logic [4:0]  cfg_delay,
+  output logic [11:0] cfg_level,
+  output logic [11:0] cfg_hyst,
+  output logic        cfg_slope,
+  output logic        acq_start,
+  output logic        acq_stop
+);
+
+  // ---------------------------------------------------------------- register map
+  localparam logic [7:0]  ADDR_ID         = 8'h00;
+  localparam logic [7:0]  ADDR_CTRL       = 8'h01;
+  localparam logic [7:0]  ADDR_STATUS     = 8'h02;
+  localparam logic [7:0]  ADDR_ERROR      = 8'h03;
+  localparam logic [7:0]  ADDR_DECIM      = 8'h04;
+  localparam logic [7:0]  ADDR_NSEG       = 8'h05;
+  localparam logic [7:0]  ADDR_PRETRIG    = 8'h06;
+  localparam logic [7:0]  ADDR_TRIG_DELAY = 8'h07;
+  localparam logic [7:0]  ADDR_LEVEL      = 8'h08;
+  localparam logic [7:0]  ADDR_HYST       = 8'h09;
+  localparam logic [7:0]  ADDR_SLOPE      = 8'h0A;
+  localparam logic [7:0]  ADDR_TRIG_COUNT = 8'h0B;
+  localparam logic [7:0]  ADDR_SCRATCH    = 8'h0C;
+
+  localparam logic [31:0] BLOCK_ID        = 32'h4151_4D31;
+
+  // ---------------------------------------------------------------- reset values of the acquisition set
+  localparam logic [2:0]  DECIM_RESET     = 3'd0;
+  localparam logic [6:0]  NSEG_RESET      = 7'd1;
+  localparam logic [8:0]  LINES_RESET     = 9'd256;
+  localparam logic [12:0] PRETRIG_RESET   = 13'd0;
+  localparam logic [4:0]  DELAY_RESET     = 5'd6;
+  localparam logic [11:0] LEVEL_RESET     = 12'h800;
+  localparam logic [11:0] HYST_RESET      = 12'h010;
+
+  // Lines per segment as a table, 0 outside 1 to 64
+  function automatic logic [8:0] lines_for(input logic [6:0] nseg);
+    lines_for = 9'd0;
+    for (int n = 1; n <= 64; n++) begin
+      if (nseg == 7'(n)) begin
+        lines_for = 9'(256 / n);
+      end
+    end
+  endfunction
+
+  logic [2:0]  decim;
+  logic [6:0]  nseg;
+  logic [12:0] pretrig;
+  logic [4:0]  trig_delay;
+  logic [11:0] level;
+  logic [11:0] hyst;
+  logic        slope;
+  logic [31:0] scratch;
+  logic [3:0]  error;
+  logic [8:0]  lines;
+  logic        set_legal;
+
+  logic        cfg_req;
+  logic        cfg_ack_sync;
+  logic        cfg_in_flight;
+  logic        cfg_was_in_flight;
+  logic        xfer_pending;
+  logic        xfer_start;
+  logic        xfer_stop;
+  logic        resync_wanted;
+  logic        busy;
+  logic        busy_transfer;
+  logic        xfer_settling;
+  logic        cfg_done;
+  logic        start_refused;
+
+  logic        status_req;
+  logic        status_ack_sync;
+  logic        status_running;
+  logic        status_stopped_full;
+  logic        status_all_read;
+  logic [6:0]  status_unread;
+  logic [23:0] status_trig_count;
+
+  logic        write_cmd;
+  logic        read_cmd;
+  logic        addr_ctrl;
+  logic        addr_held;
+  logic        addr_bad;
+  logic        write_bad;
+  logic [31:0] read_value;
+  logic [3:0]  error_set;
+  logic [3:0]  error_clear;
+  logic        ctrl_start;
+  logic        ctrl_stop;
+  logic [13:0] delay_samples;
+  logic signed [15:0] pretrig_limit;
+
+  logic        cfg_req_sync;
+  logic        cfg_ack;
+  logic        cfg_capture;
+  logic        cfg_evaluate;
+  logic        command_start;
+  logic        command_stop;
+  logic        start_accept;
+  logic        shadow_clk;
+
+  logic [2:0]  shadow_decim;
+  logic [6:0]  shadow_nseg;
+  logic [8:0]  shadow_lines;
+  logic [12:0] shadow_pretrig;
+  logic [4:0]  shadow_delay;
+  logic [11:0] shadow_level;
+  logic [11:0] shadow_hyst;
+  logic        shadow_slope;
+
+  logic        status_req_sync;
+  logic        status_ack;
+  logic        snapshot_running;
+  logic        snapshot_stopped_full;
+  logic        snapshot_all_read;
+  logic [6:0]  snapshot_unread;
+  logic [23:0] snapshot_trig_count;
+
+  // ================================================================ link domain
+
+  // ---------------------------------------------------------------- command decode
+  assign addr_ctrl = (cmd_addr == ADDR_CTRL);
+  assign addr_held = (cmd_addr >= ADDR_DECIM) && (cmd_addr <= ADDR_SLOPE);
+  assign addr_bad  = (cmd_addr > ADDR_SCRATCH);
+  assign write_bad = addr_bad || cmd_addr == ADDR_ID || cmd_addr == ADDR_STATUS || cmd_addr == ADDR_TRIG_COUNT;
+
+  assign busy = xfer_pending || cfg_in_flight || (resync_wanted && !link_lane_reset);
+
+  // A read waits for a transfer in flight and for the edge that records its
+  // outcome, so a read behind a START sees START_BUSY.
+  always_comb begin
+    if (!cmd_write) begin
+      cmd_ready = !resp_valid && !busy && !cfg_done;
+    end else if (addr_ctrl) begin
+      cmd_ready = !busy && !link_lane_reset;
+    end else if (addr_held) begin
+      cmd_ready = !busy;
+    end else begin
+      cmd_ready = 1'b1;
+    end
+  end
+
+  assign write_cmd  = cmd_valid && cmd_ready && cmd_write;
+  assign read_cmd   = cmd_valid && cmd_ready && !cmd_write;
+  assign ctrl_stop  = write_cmd && addr_ctrl && cmd_data[1];
+  assign ctrl_start = write_cmd && addr_ctrl && cmd_data[0] && !cmd_data[1];
+
+  // ---------------------------------------------------------------- held acquisition set
+  always_ff @(posedge link_clk or negedge link_rst_n_sync) begin
+    if (!link_rst_n_sync) begin
+      decim      <= DECIM_RESET;
+      nseg       <= NSEG_RESET;
+      pretrig    <= PRETRIG_RESET;
+      trig_delay <= DELAY_RESET;
+      level      <= LEVEL_RESET;
+      hyst       <= HYST_RESET;
+      slope      <= 1'b0;
+      scratch    <= '0;
+    end else if (write_cmd) begin
+      unique case (cmd_addr)
+        ADDR_DECIM:      decim      <= cmd_data[2:0];
+        ADDR_NSEG:       nseg       <= cmd_data[6:0];
+        ADDR_PRETRIG:    pretrig    <= cmd_data[12:0];
+        ADDR_TRIG_DELAY: trig_delay <= cmd_data[4:0];
+        ADDR_LEVEL:      level      <= cmd_data[11:0];
+        ADDR_HYST:       hyst       <= cmd_data[11:0];
+        ADDR_SLOPE:      slope      <= cmd_data[0];
+        ADDR_SCRATCH:    scratch    <= cmd_data;
+        default: ;
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------- start legality
+  // The check is two register stages behind the held set. Every held write
+  // starts a transfer, and CTRL waits for it, so START never sees a stale result.
+  assign delay_samples  = 14'(trig_delay) << (3'd4 - decim);
+  assign pretrig_limit  = 16'(signed'({2'b00, lines, 5'b00000})) - 16'sd32 - 16'(signed'({2'b00, delay_samples}));
+
+  always_ff @(posedge link_clk or negedge link_rst_n_sync) begin
+    if (!link_rst_n_sync) begin
+      lines     <= LINES_RESET;
+      set_legal <= 1'b1;
+    end else begin
+      lines     <= lines_for(nseg);
+      set_legal <= (decim <= 3'd4)
+                && (nseg >= 7'd1) && (nseg <= 7'd64)
+                && (trig_delay >= 5'd5)
+                && !pretrig_limit[15]
+                && (16'(pretrig) <= pretrig_limit);
+    end
+  end
+
+  // ---------------------------------------------------------------- configuration request
+  assign cfg_in_flight = (cfg_req != cfg_ack_sync);
+
+  always_ff @(posedge link_clk or negedge link_rst_n_sync) begin
+    if (!link_rst_n_sync) begin
+      xfer_pending  <= 1'b0;
+      xfer_start    <= 1'b0;
+      xfer_stop     <= 1'b0;
+      resync_wanted <= 1'b1;
+    end else if (link_lane_reset) begin
+      xfer_pending  <= 1'b0;
+      resync_wanted <= 1'b1;
+    end else if (write_cmd && (addr_held || ctrl_stop || (ctrl_start && set_legal))) begin
+      xfer_pending <= 1'b1;
+      xfer_start   <= ctrl_start;
+      xfer_stop    <= ctrl_stop;
+    end else if (resync_wanted && !busy_transfer) begin
+      xfer_pending  <= 1'b1;
+      xfer_start    <= 1'b0;
+      xfer_stop     <= 1'b0;
+      resync_wanted <= 1'b0;
+    end else if (xfer_settling) begin
+      xfer_pending <= 1'b0;
+    end
+  end
+
+  // The request toggles two cycles after the held data last changed.
+  assign busy_transfer = xfer_pending || cfg_in_flight;
+
+  always_ff @(posedge link_clk or negedge link_pair_rst_n) begin
+    if (!link_pair_rst_n) begin
+      xfer_settling     <= 1'b0;
+      cfg_req           <= 1'b0;
+      cfg_was_in_flight <= 1'b0;
+    end else begin
+      xfer_settling     <= xfer_pending && !xfer_settling && !cfg_in_flight;
+      cfg_was_in_flight <= cfg_in_flight;
+      if (xfer_settling) begin
+        cfg_req <= !cfg_req;
+      end
+    end
+  end
+
+  sync_2ff u_cfg_ack_sync (
+    .clk   (link_clk),
+    .rst_n (link_pair_rst_n),
+    .d     (cfg_ack),
+    .q     (cfg_ack_sync)
+  );
+
+  assign cfg_done = cfg_was_in_flight && !cfg_in_flight;
+
+  // ---------------------------------------------------------------- status snapshot, link side
+  always_ff @(posedge link_clk or negedge link_pair_rst_n) begin
+    if (!link_pair_rst_n) begin
+      status_req          <= 1'b0;
+      status_running      <= 1'b0;
+      status_stopped_full <= 1'b0;
+      status_all_read     <= 1'b1;
+      status_unread       <= '0;
+      status_trig_count   <= '0;
+    end else if (status_ack_sync == status_req) begin
+      status_req          <= !status_req;
+      status_running      <= snapshot_running;
+      status_stopped_full <= snapshot_stopped_full;
+      status_all_read     <= snapshot_all_read;
+      status_unread       <= snapshot_unread;
+      status_trig_count   <= snapshot_trig_count;
+    end
+  end
+
+  sync_2ff u_status_ack_sync (
+    .clk   (link_clk),
+    .rst_n (link_pair_rst_n),
+    .d     (status_ack),
+    .q     (status_ack_sync)
+  );
+
+  // ---------------------------------------------------------------- error flags
+  assign error_set[0] = ctrl_start && !set_legal;
+  assign error_set[1] = cfg_done && xfer_start && start_refused;
+  assign error_set[2] = bad_opcode;
+  assign error_set[3] = cmd_valid && cmd_ready && (cmd_write ? write_bad : addr_bad);
+
+  assign error_clear  = (write_cmd && cmd_addr == ADDR_ERROR) ? cmd_data[3:0] : 4'd0;
+
+  always_ff @(posedge link_clk or negedge link_rst_n_sync) begin
+    if (!link_rst_n_sync) begin
+      error <= '0;
+    end else begin
+      error <= (error & ~error_clear) | error_set;
+    end
+  end
+
+  // ---------------------------------------------------------------- read responses
+  always_comb begin
+    unique case (cmd_addr)
+      ADDR_ID:         read_value = BLOCK_ID;
+      ADDR_STATUS:     read_value = {17'd0, status_unread, 3'd0, busy, link_lane_reset,
+                                     status_all_read, status_stopped_full, status_running};
+      ADDR_ERROR:      read_value = {28'd0, error};
+      ADDR_DECIM:      read_value = {29'd0, decim};
+      ADDR_NSEG:       read_value = {25'd0, nseg};
+      ADDR_PRETRIG:    read_value = {19'd0, pretrig};
+      ADDR_TRIG_DELAY: read_value = {27'd0, trig_delay};
+      ADDR_LEVEL:      read_value = {20'd0, level};
+      ADDR_HYST:       read_value = {20'd0, hyst};
+      ADDR_SLOPE:      read_value = {31'd0, slope};
+      ADDR_TRIG_COUNT: read_value = {8'd0, status_trig_count};
+      ADDR_SCRATCH:    read_value = scratch;
+      default:         read_value = 32'd0;
+    endcase
+  end
+
+  always_ff @(posedge link_clk or negedge link_rst_n_sync) begin
+    if (!link_rst_n_sync) begin
+      resp_valid <= 1'b0;
+    end else if (read_cmd) begin
+      resp_valid <= 1'b1;
+    end else if (resp_ready) begin
+      resp_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge link_clk) begin
+    if (read_cmd) begin
+      resp_data <= {4'hC, 3'd0, addr_bad, cmd_tag, cmd_addr, 8'd0, read_value};
+    end
+  end
+
+  // ================================================================ lane domain
+
+  // ---------------------------------------------------------------- configuration capture
+  sync_2ff u_cfg_req_sync (
+    .clk   (lane_clk),
+    .rst_n (lane_pair_rst_n),
+    .d     (cfg_req),
+    .q     (cfg_req_sync)
+  );
+
+  assign cfg_capture = (cfg_req_sync != cfg_ack) && !cfg_evaluate;
+
+  clock_gate u_shadow_gate (
+    .clk     (lane_clk),
+    .enable  (cfg_capture),
+    .scan_en (scan_en),
+    .gclk    (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
+    shadow_decim   <= decim;
+    shadow_nseg    <= nseg;
+    shadow_lines   <= lines;
+    shadow_pretrig <= pretrig;
+    shadow_delay   <= trig_delay;
+    shadow_level   <= level;
+    shadow_hyst    <= hyst;
+    shadow_slope   <= slope;
+  end
+
+  // ---------------------------------------------------------------- start and stop
+  assign start_accept = command_start && !running && (unread == '0) && sched_idle;
+
+  always_ff @(posedge lane_clk or negedge lane_pair_rst_n) begin
+    if (!lane_pair_rst_n) begin
+      cfg_ack       <= 1'b0;
+      cfg_evaluate  <= 1'b0;
+      command_start <= 1'b0;
+      command_stop  <= 1'b0;
+      start_refused <= 1'b0;
+    end else if (cfg_capture) begin
+      cfg_evaluate  <= 1'b1;
+      command_start <= xfer_start;
+      command_stop  <= xfer_stop;
+    end else if (cfg_evaluate) begin
+      cfg_evaluate  <= 1'b0;
+      cfg_ack       <= cfg_req_sync;
+      start_refused <= command_start && !start_accept;
+    end
+  end
+
+  always_ff @(posedge lane_clk or negedge lane_rst_n_sync) begin
+    if (!lane_rst_n_sync) begin
+      acq_start   <= 1'b0;
+      acq_stop    <= 1'b0;
+      cfg_decim   <= DECIM_RESET;
+      cfg_nseg    <= NSEG_RESET;
+      cfg_lines   <= LINES_RESET;
+      cfg_pretrig <= PRETRIG_RESET;
+      cfg_delay   <= DELAY_RESET;
+      cfg_level   <= LEVEL_RESET;
+      cfg_hyst    <= HYST_RESET;
+      cfg_slope   <= 1'b0;
+    end else begin
+      acq_start <= cfg_evaluate && start_accept;
+      acq_stop  <= (cfg_evaluate && command_stop) || lane_link_reset;
+      if (cfg_evaluate && start_accept) begin
+        cfg_decim   <= shadow_decim;
+        cfg_nseg    <= shadow_nseg;
+        cfg_lines   <= shadow_lines;
+        cfg_pretrig <= shadow_pretrig;
+        cfg_delay   <= shadow_delay;
+        cfg_level   <= shadow_level;
+        cfg_hyst    <= shadow_hyst;
+        cfg_slope   <= shadow_slope;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- status snapshot, lane side
+  sync_2ff u_status_req_sync (
+    .clk   (lane_clk),
+    .rst_n (lane_pair_rst_n),
+    .d     (status_req),
+    .q     (status_req_sync)
+  );
+
+  always_ff @(posedge lane_clk or negedge lane_pair_rst_n) begin
+    if (!lane_pair_rst_n) begin
+      status_ack            <= 1'b0;
+      snapshot_running      <= 1'b0;
+      snapshot_stopped_full <= 1'b0;
+      snapshot_all_read     <= 1'b1;
+      snapshot_unread       <= '0;
+      snapshot_trig_count   <= '0;
+    end else if (status_req_sync != status_ack) begin
+      status_ack            <= status_req_sync;
+      snapshot_running      <= running;
+      snapshot_stopped_full <= stopped_full;
+      snapshot_all_read     <= (unread == '0) && sched_idle;
+      snapshot_unread       <= unread;
+      snapshot_trig_count   <= trig_count;
+    end
+  end
+
+endmodule
