@@ -92,8 +92,10 @@ domain keeps running.
 The FIFO stays cleared on both sides until both synchronized resets have ended.
 When a reset ends, the configuration handshake is resynchronized without a
 capture, and the lane domain then receives one full transfer of the held
-acquisition set. The first frame written after a lane reset carries the RESTART
-flag. An access may be made in the first link cycle after ``link_rst_n`` rises.
+acquisition set. The first frame written whole into the FIFO after a lane
+reset carries the RESTART flag. A frame that a link reset drops is sent again
+with the flag. A RESTART frame already whole in the FIFO when a link reset
+clears it is lost, and no later frame carries the flag. An access may be made in the first link cycle after ``link_rst_n`` rises.
 The port then accepts it as soon as the reset synchronizer has released, within
 three link cycles.
 
@@ -129,7 +131,8 @@ changes nothing else.
 An accepted START clears the trigger count and the trigger's hysteresis state,
 arms segment 0 at line 0 and begins writing. A STOP abandons the armed segment
 if it has not been triggered. A segment that has been triggered completes and is
-sent. A STOP while stopped has no effect.
+sent. A trigger accepted in the same lane cycle as a STOP counts as triggered.
+A STOP while stopped has no effect.
 
 4.3 Decimation and packing
 --------------------------
@@ -204,7 +207,9 @@ When the segment ends, its descriptor is written and the next segment
 (``m + 1`` modulo NSEG) is armed if it is free. The next kept sample is then the
 first sample of its first line, so no sample is lost. A segment is free when its
 frame has been written whole into the FIFO. When the next segment is not free,
-acquisition stops and STATUS.STOPPED_FULL is set.
+acquisition stops and STATUS.STOPPED_FULL is set. With NSEG = 1 the next
+segment is the one that has just ended, so acquisition stops after every
+segment.
 
 5. Registers
 ============
@@ -278,11 +283,15 @@ ERROR.BAD_OPCODE. The word after it is taken as a command word. Commands are
 executed in the order received, so a read after a write to the same register
 returns the written value.
 
-``link_dn_ready`` is low while the link domain is in reset. A write to CTRL,
-or to a held register, waits with ``link_dn_ready`` low while a configuration
-transfer is in flight. A write to CTRL also waits while the lane domain is in
-reset. A read waits while an earlier read response has not yet been
-transferred.
+``link_dn_ready`` is low while the link domain is in reset. A write to CTRL
+or to a held register starts a configuration transfer, and every command waits
+with ``link_dn_ready`` low while a transfer is in flight, so a read that
+follows a START returns ERROR with the outcome of that START. A write to CTRL
+also waits while the lane domain is in reset. The link domain sees the lane
+reset through a synchronizer, so a CTRL write accepted within three link cycles
+after ``lane_rst_n`` falls can still be taken, and its command is then dropped
+without an error flag. A read waits while an earlier read response has not yet
+been transferred.
 
 7. Upstream words
 =================

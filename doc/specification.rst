@@ -691,9 +691,11 @@ serialize. The link takes a word only every 1.4 lane cycles, so throughput does
 not depend on ``LINE_BUFFERS`` (legal 2 to 8), while each buffer costs 384
 flip-flops and a clock gate.
 
-``LINE_BUFFERS`` is planned at 4 and is set from the measured cell count. The
-cell count of the block and of one line buffer, and the value chosen from them,
-are taken from the run record of the first synthesis.
+``LINE_BUFFERS`` was planned at 4 and is set from the measured cell count. The
+first synthesis (run record R01) placed 21,034 cells with four buffers, and
+each buffer adds about 1,020 placed cells. The planned 31,000 cells would need
+about fourteen, so the legal maximum of 8 comes nearest and is the default. The
+block then places 25,129 cells.
 
 14. Timing budgets
 ==================
@@ -813,42 +815,92 @@ bits are cleared, and the scheduler returns to idle.
 15.1 Protocol model
 -------------------
 
-The ownership protocol is model-checked in Murphi before the manager's RTL is
-written (``make model``), for the base revision and, with that revision, for the
-overwrite of ECO 1. The model follows the manager and the scheduler cycle by
-cycle. Each lane cycle is one step, in which a completed line, a trigger and a
-STOP are free inputs, and the link side, with the host taking words and the
-link reset, moves in separate asynchronous steps. The state holds the full bits,
-the armed segment, the re-arm terms registered ahead, the same-cycle free
-bypass, the descriptor and line reads with their fixed latency, the line
-buffers and the FIFO. Every line, descriptor and FIFO word carries the number of
-the acquisition that wrote it, so the host side checks where each word came
-from.
+The ownership protocol is model-checked in Murphi (``make model``), for the
+base revision and for the overwrite of ECO 1, in two models under
+``formal/``. Each model follows the manager and the scheduler cycle by cycle.
+One rule is one lane clock edge, in which a completed line (at most one every
+second cycle), a trigger and a STOP are free inputs. The link side moves in
+separate asynchronous rules: the host takes a word under any stall pattern, and
+a link reset starts or ends. A lane reset is one atomic rule. Every line,
+descriptor and FIFO word carries the number of the acquisition that wrote it,
+so the host side of the model checks where each word came from.
 
-The model runs at the smallest sizes at which requests collide, listed below.
+The models run at the smallest sizes at which requests collide. Their sizes and
+run times are listed below (rumur with 8 threads, ``cc -O2 -mcx16``).
 
-.. table:: Model sizes
+.. table:: Model sizes and runs
 
-   ==================================  ==============================
-   Parameter                           Size
-   ==================================  ==============================
-   segment count                       1 and 2
-   lines per segment                   2, one FIFO word per line
-   line buffers                        2
-   FIFO depth                          5 words
-   accepted triggers per run           4
-   descriptor and line read latency    2 cycles
-   ==================================  ==============================
+   ===========================  ==========  =========  ============  ============  ===========  ==========
+   Model                        Segments    Lines      Line buffers  FIFO words    States       Time
+   ===========================  ==========  =========  ============  ============  ===========  ==========
+   ``segment_ownership``        1 to 3      3          2             6             1,502,656    62 s
+   ``segment_ownership_eco1``   1 to 3      2          2             5             3,764,142    141 s
+   ===========================  ==========  =========  ============  ============  ===========  ==========
 
-It checks ownership (the scheduler owns only finished segments, and the armed
-segment is never finished), data (every data word belongs to its frame's
-acquisition and arrives in line order), order (TRIG_COUNT in sequence, with a
-gap only after a link reset), the FIFO's occupancy, and freedom from deadlock
-(acquisition always reaches the state stopped and read out).
+Both models check the properties below, and each property was seen to fail on a
+model with a planted fault.
 
-The state counts, run times, counterexamples and the decisions that the model
-forced are entered here from the model-checking run record, with the testbench
-run made from each counterexample and what the model leaves out.
+- Ownership. The manager never writes a finished segment or the scheduler's
+  frame, and the scheduler never reads the armed segment.
+- Data. Every data word belongs to its frame's acquisition, and lines arrive
+  oldest first from the line after the terminal line.
+- Order. TRIG_COUNT equals the trigger number and skips only triggers that were
+  lost, and RESTART marks the first frame after a lane reset.
+- Re-arm. The registered free flag with its bypass gives the same decision as
+  the definition of a free segment.
+- Messages. A message that a state does not expect, such as a free of a segment
+  that is not finished, is an error.
+- Deadlock. From every state, acquisition can run again, and the state stopped
+  and read out can be reached.
+
+The models leave out the real sizes (one FIFO word per line instead of six),
+PRETRIG, TRIG_DELAY and decimation (a trigger is accepted once one line has
+been written since arming), the synchronizer delay of the FIFO flags, the
+configuration handshake and register accesses, a START while frames of the
+previous run are still in the FIFO, and a lane reset that lasts more than one
+step. The ECO 1 model was cut from three lines to two to stay within five
+minutes.
+
+15.2 Decisions from the model
+-----------------------------
+
+Writing the models forced the decisions below, which the RTL follows. The
+counterexamples were found on models that follow the plan's first wording and
+are listed with the testbench run that covers each.
+
+.. table:: Protocol decisions
+
+   ====  ==========================================================================  ==========================
+   Item  Decision                                                                    Covered by
+   ====  ==========================================================================  ==========================
+   D1    ``seg_free`` is high in the cycle in which the trailer is written into the   ``test=segments`` (N = 1)
+         FIFO. One cycle later, an idle scheduler with N = 1 reads the same
+         segment again (CE4).
+   D2    The registered next-segment free flag is loaded from the next state of the  ``test=workload``,
+         full table, not from its present value. Otherwise a segment freed in the    ``test=backpressure``
+         cycle before the terminal line is missed and acquisition stops with
+         STOPPED_FULL (CE1).
+   D3    With N = 1 the next segment is the armed one, so the flag is forced low     ``test=segments`` (N = 1)
+         and acquisition stops after every segment (CE2).
+   D4    START and a lane reset set the scheduler's oldest segment to 0 and its      ``test=link_reset``,
+         count to 1. Otherwise a START after a link reset waits for ever (CE5).      ``test=reset_parity``
+   D5    Descriptor and line reads return data two cycles after the grant.           unit timing
+   D6    At a link reset the scheduler holds its frame at word 0, withdraws a        ``test=link_reset``
+         held line request, discards reads in flight and later writes the frame
+         again from its header with the same TRIG_COUNT.
+   D7    RESTART is cleared when a frame's trailer is written, not its header, so    ``test=lane_reset``
+         a frame dropped by a link reset is sent again with RESTART (CE6).
+   D8    A STOP and an accepted trigger in the same cycle: the trigger wins and      ``test=start_refused``
+         the segment completes before acquisition stops.
+   ====  ==========================================================================  ==========================
+
+The ECO 1 model adds three decisions for that revision. The take-back always
+hits the scheduler's oldest segment, whose line request is withdrawn in the
+cycle of the take-back pulse (CE3), and from then every remaining data word of
+its frame is filler. A cut frame dropped by a link reset is not sent again,
+because its segment already holds a newer acquisition. A segment whose trailer
+is written in the same cycle as the terminal line that would take it back is
+free, and is re-armed with no overrun (CE7).
 
 16. ECO provisions
 ==================
