@@ -1,0 +1,2457 @@
+// ============================================================================
+// acqmem_tb.sv
+// Self-checking top-level testbench of acqmem
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module acqmem_tb;
+
+  import acqmem_tb_pkg::*;
+
+  // Lane cycles are counted by the rising edge that captures them. Inputs are
+  // driven on the falling edge and outputs are read there, so each output
+  // value read at a falling edge is the one left by the rising edge before it.
+  // START and STOP take effect at an unknown cycle within their windows.
+  localparam int MAXC         = 1 << 18;
+  localparam int NO_CROSSING  = 16;
+  localparam int START_WINDOW = 100;
+  localparam int STOP_WINDOW  = 100;
+  localparam int MAX_FRAME    = 6 * 256 + 3;
+
+  localparam int WAVE_QUIET = 0;
+  localparam int WAVE_RAMP  = 1;
+  localparam int WAVE_CASE  = 2;
+  localparam int WAVE_DENSE = 3;
+
+  localparam int READY_FULL   = 0;
+  localparam int READY_STALL  = 1;
+  localparam int READY_RANDOM = 2;
+  localparam int READY_TOGGLE = 3;
+
+  // ---------------------------------------------------------------- ports
+  logic         lane_clk = 1'b0;
+  logic         lane_rst_n;
+  logic [191:0] adc_data;
+  wire          trig_out;
+  logic         trig_in;
+  logic         link_clk = 1'b0;
+  logic         link_rst_n;
+  logic         link_dn_valid;
+  wire          link_dn_ready;
+  logic [31:0]  link_dn_data;
+  wire          link_up_valid;
+  logic         link_up_ready;
+  wire  [63:0]  link_up_data;
+  wire          link_up_last;
+  logic         test_mode;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  wire  [7:0]   scan_out;
+
+  acqmem dut (
+    .lane_clk      (lane_clk),
+    .lane_rst_n    (lane_rst_n),
+    .adc_data      (adc_data),
+    .trig_out      (trig_out),
+    .trig_in       (trig_in),
+    .link_clk      (link_clk),
+    .link_rst_n    (link_rst_n),
+    .link_dn_valid (link_dn_valid),
+    .link_dn_ready (link_dn_ready),
+    .link_dn_data  (link_dn_data),
+    .link_up_valid (link_up_valid),
+    .link_up_ready (link_up_ready),
+    .link_up_data  (link_up_data),
+    .link_up_last  (link_up_last),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ---------------------------------------------------------------- bench state
+  string test_name;
+  bit    verbose;
+  bit    trace;
+  real   lane_half;
+  real   link_half;
+  int    errors;
+  int    printed;
+  bit    bench_ready = 1'b0;
+  bit    checks_on = 1'b0;
+  bit    finished = 1'b0;
+
+  int lane_cyc = 0;
+  int link_cyc = 0;
+
+  bit [191:0] wave     [0:MAXC-1];
+  byte        xlane    [0:MAXC-1];
+  byte        xfine    [0:MAXC-1];
+  bit         trig_drv [0:MAXC-1];
+  bit         tout     [0:MAXC-1];
+  bit         runp     [0:MAXC-1];
+
+  // lane stimulus
+  int wave_mode;
+  int ramp_a;
+  int ramp_b;
+  int case_w0;
+  int case_first;
+  int case_len;
+  int tl_level;
+  int tl_hyst;
+  int tl_slope;
+  bit tl_armed;
+  int tl_prev;
+  bit comb_on;
+  int comb_delay;
+  bit trig_hold;
+  bit run_possible;
+  bit lane_rst_req;
+  int lane_rst_low;
+  int lane_rel_edge;
+
+  // link stimulus
+  bit link_rst_req;
+  int link_rst_low;
+  int link_rel_edge;
+  bit link_rel_check;
+  int up_mode;
+  int up_random_pct;
+  bit [31:0] lfsr;
+  bit up_hold;
+  bit [63:0] up_hold_data;
+  bit up_hold_last;
+  bit [31:0] dn_q [$];
+  bit dn_cur_valid;
+  bit [31:0] dn_cur_data;
+  bit dn_expect_data;
+  bit [7:0] dn_addr;
+  int dn_accept_edge;
+  int dn_words_sent;
+
+  // register shadow
+  bit [31:0] shadow [0:15];
+  bit [31:0] err_shadow;
+  bit [31:0] err_unknown;
+  int ctrl_busy_expect;
+  int ctrl_edge;
+
+  // read responses
+  bit [7:0]  rexp_tag  [$];
+  bit [7:0]  rexp_addr [$];
+  bit        rexp_bad  [$];
+  bit [31:0] rexp_mask [$];
+  bit [31:0] rexp_data [$];
+  bit [31:0] rd_data   [0:4095];
+  int reads_issued;
+  int reads_done;
+  bit [7:0] next_tag;
+
+  // upstream parser
+  bit [63:0] fb [0:MAX_FRAME];
+  int  fn;
+  bit  in_frame;
+  bit  cut_allowed;
+  int  words_up;
+  int  frames_total;
+  int  filler_seen;
+  int  last_up_edge;
+
+  // acquisition under check
+  bit acq_on;
+  bit acq_new_ok;
+  int acq_decim;
+  int acq_k;
+  int acq_d;
+  int acq_nseg;
+  int acq_lines;
+  int acq_pre;
+  int acq_delay;
+  int acq_level;
+  int acq_hyst;
+  int acq_slope;
+  int acq_q;
+  int acq_start_lo;
+  int acq_start_hi;
+  int acq_stop;
+  bit acq_lane_reset;
+  bit acq_gap;
+  int acq_frames;
+  int acq_last_tc;
+  bit acq_c0_known;
+  int acq_c0_next;
+  bit acq_c0_first_known;
+  int acq_c0_first;
+  int acq_last_end;
+  bit restart_pending;
+  bit epoch_known;
+  longint epoch;
+  int epoch_lo;
+  int epoch_hi;
+
+  // figures
+  longint run_first;
+  longint run_last;
+  longint run_samples;
+  int     run_frames;
+  int     run_tc;
+  real    best_spc;
+  int     best_run_frames;
+  bit     lw_on;
+  int     lw_first;
+  int     lw_last;
+  int     lw_words;
+  int     lat_max;
+  int     lat_count;
+
+  // model comparison
+  bit        mcmp_on;
+  int        mcmp_acq;
+  int        mcmp_phase;
+  int        mcmp_phases;
+  bit [191:0] case_wave   [0:16383];
+  bit [31:0]  case_table  [0:4095];
+  bit [63:0]  case_frames [0:65535];
+  bit [31:0]  case_limits [0:1023];
+
+  // ---------------------------------------------------------------- reporting
+  function automatic void fail(string msg);
+    errors++;
+    if (printed < 40) begin
+      $display("BENCH FAIL %0d ns lane %0d link %0d: %s", $time, lane_cyc, link_cyc, msg);
+      printed++;
+    end
+  endfunction
+
+  function automatic void note(string msg);
+    $display("NOTE %0d ns lane %0d link %0d: %s", $time, lane_cyc, link_cyc, msg);
+  endfunction
+
+  // ---------------------------------------------------------------- clocks
+  initial begin
+    real period;
+
+    if (!$value$plusargs("period_ns=%f", period))
+      period = 7.1428;
+    lane_half = period / 2.0;
+    link_half = 5.0;
+    #0.3;
+    fork
+      forever #(lane_half) lane_clk = ~lane_clk;
+      forever #(link_half) link_clk = ~link_clk;
+    join_none
+  end
+
+  always @(posedge lane_clk) lane_cyc = lane_cyc + 1;
+  always @(posedge link_clk) link_cyc = link_cyc + 1;
+
+  // ---------------------------------------------------------------- lane stimulus
+  function automatic int quiet_sample(longint idx);
+    int low;
+    low = int'(idx % 1000);
+    return tl_slope ? 4095 - low : low;
+  endfunction
+
+  // A crossing in every cycle, at lane 1 to 15, every third cycle with a
+  // second one two lanes later. Lane 0 and the lanes before the crossing stay low.
+  function automatic int dense_sample(int c, int n);
+    int lp;
+    int first;
+    int xp;
+    lp = tl_slope ? 4095 - tl_level : tl_level;
+    first = 1 + (c * 7) % 15;
+    if (n < first - 1)
+      xp = int'((16 * longint'(c) + n) % 1000);
+    else if (n == first - 1)
+      xp = lp - 1 - (c * 13) % (tl_hyst + 90);
+    else if (n == first)
+      xp = lp + (c * 29) % 200;
+    else if (first <= 12 && c % 3 == 0 && n == first + 1)
+      xp = int'((16 * longint'(c) + n) % 1000);
+    else
+      xp = lp + 250 + n;
+    if (xp > 4095)
+      xp = 4095;
+    if (xp < 0)
+      xp = 0;
+    return tl_slope ? 4095 - xp : xp;
+  endfunction
+
+  function automatic int gen_sample(int c, int n);
+    longint idx;
+    longint v;
+    idx = 16 * longint'(c) + n;
+    case (wave_mode)
+      WAVE_RAMP: begin
+        v = (longint'(ramp_a) * idx + ramp_b) % 4096;
+        if (v < 0) v += 4096;
+        return int'(v);
+      end
+      WAVE_DENSE: return dense_sample(c, n);
+      WAVE_CASE: begin
+        if (c - case_w0 >= case_first && c - case_w0 < case_first + case_len)
+          return int'(case_wave[c - case_w0][12*n +: 12]);
+        return quiet_sample(idx);
+      end
+      default: return quiet_sample(idx);
+    endcase
+  endfunction
+
+  // Hysteresis trigger of one lane cycle, first crossing and its fine position
+  task automatic trigger_model(int c);
+    int first;
+    int fine;
+    int x;
+    int xp;
+    int lp;
+    first = NO_CROSSING;
+    fine = 0;
+    lp = tl_slope ? 4095 - tl_level : tl_level;
+    for (int n = 0; n < 16; n++) begin
+      x = int'(wave[c][12*n +: 12]);
+      xp = tl_slope ? 4095 - x : x;
+      if (tl_armed && xp >= lp) begin
+        if (first == NO_CROSSING) begin
+          first = n;
+          fine = fine_position(tl_prev, xp, lp);
+        end
+        tl_armed = 0;
+      end else if (xp < lp - tl_hyst) begin
+        tl_armed = 1;
+      end
+      tl_prev = xp;
+    end
+    xlane[c] = byte'(first);
+    xfine[c] = byte'(fine);
+  endtask
+
+  always @(negedge lane_clk) if (bench_ready) begin
+    int c;
+    int nc;
+    c = lane_cyc;
+
+    // outputs left by edge c
+    if (c < MAXC)
+      tout[c] = (trig_out === 1'b1);
+    if (checks_on && !finished) begin
+      if (lane_rst_low >= 1) begin
+        if (trig_out !== 1'b0)
+          fail("trig_out is not low while lane_rst_n is low");
+      end else if (trig_out !== 1'b0 && trig_out !== 1'b1) begin
+        fail("trig_out is unknown");
+      end else if (trig_out === 1'b1) begin
+        if (c < 4 || xlane[c-4] == NO_CROSSING)
+          fail($sformatf("trig_out high after edge %0d, but edge %0d captured no crossing", c, c - 4));
+        else if (!runp[c-4])
+          fail($sformatf("trig_out high after edge %0d for a crossing at edge %0d while acquisition was stopped", c, c - 4));
+      end
+    end
+    lane_rst_low = (lane_rst_n === 1'b0) ? lane_rst_low + 1 : 0;
+
+    // reset request
+    if (lane_rst_n !== lane_rst_req) begin
+      if (lane_rst_req)
+        lane_rel_edge = c + 1;
+      lane_rst_n = lane_rst_req;
+    end
+
+    // sample and trigger for the next edge
+    nc = c + 1;
+    if (nc < MAXC) begin
+      for (int n = 0; n < 16; n++)
+        wave[nc][12*n +: 12] = 12'(gen_sample(nc, n));
+      trigger_model(nc);
+      runp[nc] = run_possible;
+      if (comb_on && xlane[nc] != NO_CROSSING && nc + comb_delay < MAXC)
+        trig_drv[nc + comb_delay] = 1;
+      if (trig_hold)
+        trig_drv[nc] = 1;
+      adc_data = wave[nc];
+      trig_in = trig_drv[nc];
+    end else begin
+      trig_in = 0;
+    end
+  end
+
+  // ---------------------------------------------------------------- link stimulus
+  function automatic bit next_random();
+    lfsr ^= lfsr << 13;
+    lfsr ^= lfsr >> 17;
+    lfsr ^= lfsr << 5;
+    return (lfsr % 100) < up_random_pct;
+  endfunction
+
+  always @(negedge link_clk) if (bench_ready) begin
+    int e;
+    bit ready_next;
+    e = link_cyc;
+
+    // reset request
+    if (link_rst_n !== link_rst_req) begin
+      if (link_rst_req) begin
+        link_rel_edge = e + 1;
+        link_rel_check = (dn_q.size() > 0);
+      end
+      link_rst_n = link_rst_req;
+    end
+
+    // ready for edge e + 1
+    case (up_mode)
+      READY_STALL:  ready_next = 0;
+      READY_RANDOM: ready_next = next_random();
+      READY_TOGGLE: ready_next = e[0];
+      default:      ready_next = 1;
+    endcase
+
+    if (checks_on && !finished) begin
+      if (link_rst_low >= 1) begin
+        if (link_dn_ready !== 1'b0)
+          fail("link_dn_ready is not low while link_rst_n is low");
+        if (link_up_valid !== 1'b0)
+          fail("link_up_valid is not low while link_rst_n is low");
+        up_hold = 0;
+      end else if (link_rst_n === 1'b1) begin
+        if (link_up_valid !== 1'b0 && link_up_valid !== 1'b1)
+          fail("link_up_valid is unknown");
+        if (link_dn_ready !== 1'b0 && link_dn_ready !== 1'b1)
+          fail("link_dn_ready is unknown");
+        if (up_hold) begin
+          if (link_up_valid !== 1'b1)
+            fail("link_up_valid fell before the word was transferred");
+          else if (link_up_data !== up_hold_data || link_up_last !== up_hold_last)
+            fail($sformatf("upstream word changed while stalled: %h/%0d became %h/%0d",
+                           up_hold_data, up_hold_last, link_up_data, link_up_last));
+        end
+        if (link_up_valid === 1'b1) begin
+          if (^link_up_data === 1'bx || link_up_last === 1'bx)
+            fail("upstream word has unknown bits");
+          if (ready_next)
+            up_word(link_up_data, link_up_last, e + 1);
+          up_hold = !ready_next;
+          up_hold_data = link_up_data;
+          up_hold_last = link_up_last;
+        end else begin
+          up_hold = 0;
+        end
+      end
+    end
+    link_rst_low = (link_rst_n === 1'b0) ? link_rst_low + 1 : 0;
+
+    // downstream word for edge e + 1
+    if (link_rst_n === 1'b1) begin
+      if (dn_cur_valid && link_dn_ready === 1'b1) begin
+        dn_word(dn_cur_data, e + 1);
+        dn_cur_valid = 0;
+      end
+      if (!dn_cur_valid && dn_q.size() > 0) begin
+        dn_cur_data = dn_q.pop_front();
+        dn_cur_valid = 1;
+      end
+    end
+    link_dn_valid = dn_cur_valid;
+    link_dn_data = dn_cur_data;
+    link_up_ready = ready_next;
+  end
+
+  // ---------------------------------------------------------------- register shadow
+  function automatic void shadow_reset();
+    for (int a = 0; a < 16; a++)
+      shadow[a] = reg_reset(8'(a));
+    err_shadow = 0;
+    err_unknown = 0;
+  endfunction
+
+  function automatic bit shadow_legal();
+    return set_legal(int'(shadow[A_DECIM]), int'(shadow[A_NSEG]), int'(shadow[A_PRETRIG]),
+                     int'(shadow[A_TRIG_DELAY]));
+  endfunction
+
+  function automatic void dn_word(bit [31:0] w, int edge_no);
+    dn_words_sent++;
+    if (trace)
+      note($sformatf("downstream word %h at edge %0d", w, edge_no));
+    if (link_rel_check) begin
+      if (edge_no > link_rel_edge + 3)
+        fail($sformatf("first access after the link reset was accepted at edge %0d, %0d edges after release",
+                       edge_no, edge_no - link_rel_edge + 1));
+      link_rel_check = 0;
+    end
+    dn_accept_edge = edge_no;
+    if (dn_expect_data) begin
+      dn_expect_data = 0;
+      reg_exec_write(dn_addr, w);
+    end else begin
+      case (w[31:28])
+        4'h1: begin
+          dn_expect_data = 1;
+          dn_addr = w[7:0];
+        end
+        4'h2: reg_exec_read(w[15:8], w[7:0]);
+        default: err_shadow |= ERR_BAD_OPCODE;
+      endcase
+    end
+  endfunction
+
+  function automatic void reg_exec_write(bit [7:0] addr, bit [31:0] data);
+    if (addr > A_SCRATCH || addr == A_ID || addr == A_STATUS || addr == A_TRIG_COUNT) begin
+      err_shadow |= ERR_BAD_ADDRESS;
+    end else if (addr == A_CTRL) begin
+      if (lane_rst_n !== 1'b1)
+        fail("a write to CTRL was accepted while lane_rst_n was low");
+      ctrl_edge = link_cyc + 1;
+      if (data[1]) begin
+        if (acq_on && acq_stop == MAXC)
+          acq_stop = lane_cyc;
+      end else if (data[0]) begin
+        if (!shadow_legal()) begin
+          err_shadow |= ERR_START_ILLEGAL;
+        end else if (ctrl_busy_expect == 1) begin
+          err_shadow |= ERR_START_BUSY;
+        end else if (ctrl_busy_expect == 2) begin
+          err_unknown |= ERR_START_BUSY;
+        end else begin
+          acq_begin();
+        end
+      end
+    end else if (addr == A_ERROR) begin
+      err_shadow &= ~data;
+      err_unknown &= ~data;
+    end else begin
+      shadow[addr] = data & reg_mask(addr);
+    end
+  endfunction
+
+  function automatic void reg_exec_read(bit [7:0] tag, bit [7:0] addr);
+    bit bad;
+    bit [31:0] mask;
+    bit [31:0] value;
+    bad = 0;
+    mask = 32'hFFFF_FFFF;
+    value = 0;
+    if (addr > A_SCRATCH) begin
+      bad = 1;
+    end else begin
+      case (addr)
+        A_ID:         value = ID_VALUE;
+        A_CTRL:       value = 0;
+        A_STATUS:     mask = 0;
+        A_TRIG_COUNT: mask = 0;
+        A_ERROR: begin
+          value = err_shadow;
+          mask = ~err_unknown;
+        end
+        default:      value = shadow[addr];
+      endcase
+    end
+    rexp_tag.push_back(tag);
+    rexp_addr.push_back(addr);
+    rexp_bad.push_back(bad);
+    rexp_mask.push_back(mask);
+    rexp_data.push_back(value);
+    if (bad)
+      err_shadow |= ERR_BAD_ADDRESS;
+  endfunction
+
+  function automatic void read_response(bit [63:0] w);
+    bit [7:0] tag;
+    bit [7:0] addr;
+    bit bad;
+    bit [31:0] mask;
+    bit [31:0] value;
+    if (rexp_tag.size() == 0) begin
+      fail($sformatf("read response %h without a read", w));
+      return;
+    end
+    tag = rexp_tag.pop_front();
+    addr = rexp_addr.pop_front();
+    bad = rexp_bad.pop_front();
+    mask = rexp_mask.pop_front();
+    value = rexp_data.pop_front();
+    if (w[59:57] != 0 || w[39:32] != 0)
+      fail($sformatf("read response %h has reserved bits set", w));
+    if (w[56] != bad)
+      fail($sformatf("read response of address %h has BAD_ADDRESS %0d, expected %0d", addr, w[56], bad));
+    if (w[55:48] != tag)
+      fail($sformatf("read response TAG %h, expected %h", w[55:48], tag));
+    if (w[47:40] != addr)
+      fail($sformatf("read response ADDR %h, expected %h", w[47:40], addr));
+    if (((w[31:0] ^ value) & mask) != 0)
+      fail($sformatf("read of address %h returned %h, expected %h (mask %h)", addr, w[31:0], value, mask));
+    rd_data[reads_done % 4096] = w[31:0];
+    reads_done++;
+  endfunction
+
+  // ---------------------------------------------------------------- upstream parser
+  function automatic int frame_length();
+    return 6 * acq_lines + 3;
+  endfunction
+
+  function automatic void up_word(bit [63:0] w, bit last, int edge_no);
+    words_up++;
+    last_up_edge = edge_no;
+    if (trace && (!in_frame || last || fn < 2))
+      note($sformatf("upstream word %h last %0d at edge %0d", w, last, edge_no));
+    if (!in_frame) begin
+      if (w[63:60] == 4'hA && !last) begin
+        if (!acq_on || !acq_new_ok)
+          fail($sformatf("frame header %h with no acquisition running", w));
+        in_frame = 1;
+        fb[0] = w;
+        fn = 1;
+        if (lw_on) begin
+          if (lw_words == 0)
+            lw_first = edge_no;
+        end
+        if (lw_on) lw_words++;
+      end else if (w[63:60] == 4'hC && last) begin
+        read_response(w);
+      end else if (w == FILLER && last && cut_allowed) begin
+        fail("filler word with link_up_last outside a frame");
+      end else begin
+        fail($sformatf("upstream word %h (last %0d) between frames is neither a header nor a read response", w, last));
+      end
+      return;
+    end
+
+    if (fn <= MAX_FRAME)
+      fb[fn] = w;
+    fn++;
+    if (lw_on) begin
+      lw_words++;
+      lw_last = edge_no;
+    end
+    if (last) begin
+      in_frame = 0;
+      if (fn == frame_length()) begin
+        check_frame(1, fn);
+      end else if (w == FILLER && cut_allowed) begin
+        filler_seen++;
+        cut_allowed = 0;
+        check_frame(0, fn - 1);
+      end else begin
+        fail($sformatf("link_up_last on word %0d of a frame of %0d words (%h)", fn - 1, frame_length(), w));
+        check_frame(0, fn - 1);
+      end
+    end else if (fn >= frame_length()) begin
+      fail($sformatf("trailer %h of a frame without link_up_last", w));
+      in_frame = 0;
+      check_frame(0, fn);
+    end
+  endfunction
+
+  // ---------------------------------------------------------------- frame checks
+  function automatic int frame_sample(int j);
+    bit [383:0] line;
+    int base;
+    base = 2 + 6 * (j / 32);
+    for (int w = 0; w < 6; w++)
+      line[64*w +: 64] = fb[base + w];
+    return int'(line[12*(j % 32) +: 12]);
+  endfunction
+
+  function automatic int wave_sample(longint idx);
+    longint c;
+    c = idx >>> 4;
+    if (idx < 0 || c >= MAXC)
+      return -1;
+    return int'(wave[c][12*(idx & 15) +: 12]);
+  endfunction
+
+  function automatic int data_mismatches(longint ep, int pre, bit [39:0] tag, int nsamp,
+                                         output int first_bad, output int seen, output int want);
+    longint t;
+    longint tsi;
+    longint idx;
+    int count;
+    int lane;
+    int s;
+    int x;
+    count = 0;
+    first_bad = -1;
+    seen = 0;
+    want = 0;
+    t = ep + longint'(tag >> 4);
+    lane = int'(tag[3:0]);
+    tsi = 16 * t + acq_d * (lane / acq_d);
+    for (int j = 0; j < nsamp; j++) begin
+      idx = tsi + longint'(j - pre) * acq_d;
+      s = frame_sample(j);
+      x = wave_sample(idx);
+      if (s != x) begin
+        if (count == 0) begin
+          first_bad = j;
+          seen = s;
+          want = x;
+        end
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Replays trigger acceptance for a segment armed at c0 and returns 1 when
+  // the first accepted trigger is the one in the frame.
+  function automatic bit accept_ok(int c0, longint t, int kept, int first_cycle, int pre, bit report);
+    int tt;
+    int ll;
+    int p;
+    int b;
+    for (longint e = c0; e <= t + acq_delay && e < MAXC; e++) begin
+      if (!trig_drv[e])
+        continue;
+      tt = int'(e) - acq_delay;
+      if (tt < c0)
+        continue;
+      ll = (xlane[tt] != NO_CROSSING) ? int'(xlane[tt]) / acq_d : 0;
+      p = acq_k * (tt - c0) + ll;
+      if (p < acq_pre)
+        continue;
+      if (e != t + acq_delay) begin
+        if (report)
+          fail($sformatf("segment armed at %0d: trig_in at edge %0d (trigger cycle %0d) should have been accepted, frame has cycle %0d",
+                         c0, e, tt, t));
+        return 0;
+      end
+      b = 32 * ((p + acq_q + 31) / 32);
+      if (first_cycle != c0 + (b - 32 * acq_lines) / acq_k || pre != p - (b - 32 * acq_lines)) begin
+        if (report)
+          fail($sformatf("segment armed at %0d, trigger at position %0d: expected first cycle %0d and PRE %0d, frame has %0d and %0d",
+                         c0, p, c0 + (b - 32 * acq_lines) / acq_k, p - (b - 32 * acq_lines), first_cycle, pre));
+        return 0;
+      end
+      if (e >= longint'(acq_stop) + STOP_WINDOW) begin
+        if (report)
+          fail($sformatf("trigger at edge %0d accepted after the stop at %0d", e, acq_stop));
+        return 0;
+      end
+      return 1;
+    end
+    if (report)
+      fail($sformatf("segment armed at %0d: trigger cycle %0d (kept sample %0d) is not acceptable",
+                     c0, t, kept));
+    return 0;
+  endfunction
+
+  function automatic void check_frame(bit complete, int nw);
+    bit [63:0] h0;
+    bit [63:0] h1;
+    bit [63:0] tr;
+    int seg;
+    int fine;
+    bit rst;
+    bit ext;
+    bit [39:0] tag;
+    int tc;
+    int pre;
+    int lines;
+    int nsamp;
+    int fits;
+    longint found;
+    int first_bad;
+    int seen;
+    int want;
+    int bad;
+    longint t;
+    int lane;
+    int kept;
+    longint tsi;
+    longint first_idx;
+    int first_cycle;
+    int end_cycle;
+    bit ok;
+    string what;
+
+    what = complete ? "frame" : "cut frame";
+    if (!acq_on) begin
+      fail($sformatf("%s received with no acquisition to check it against", what));
+      return;
+    end
+    if (complete)
+      frames_total++;
+    h0 = fb[0];
+    h1 = fb[1];
+    seg = int'(h0[59:54]);
+    fine = int'(h0[53:48]);
+    rst = h0[47];
+    ext = h0[45];
+    tag = h0[39:0];
+    if (h0[63:60] != 4'hA)
+      fail($sformatf("header 0 %h has TYPE %h", h0, h0[63:60]));
+    if (h0[46] != 0)
+      fail($sformatf("header 0 %h has OVERRUN set", h0));
+    if (h0[44:40] != 0)
+      fail($sformatf("header 0 %h has bits 44..40 set", h0));
+    if (nw < 2)
+      return;
+
+    tc = int'(h1[59:36]);
+    pre = int'(h1[35:23]);
+    lines = int'(h1[22:14]);
+    if (h1[63:60] != 4'hB)
+      fail($sformatf("header 1 %h has TYPE %h", h1, h1[63:60]));
+    if (lines != acq_lines)
+      fail($sformatf("header 1 LINES %0d, expected %0d", lines, acq_lines));
+    if (int'(h1[13:11]) != acq_decim)
+      fail($sformatf("header 1 DECIM %0d, expected %0d", h1[13:11], acq_decim));
+    if (int'(h1[10:0]) != 6 * acq_lines + 3)
+      fail($sformatf("header 1 LENGTH %0d, expected %0d", h1[10:0], 6 * acq_lines + 3));
+    if (pre < acq_pre || pre > acq_pre + 31)
+      fail($sformatf("PRE %0d outside [%0d, %0d]", pre, acq_pre, acq_pre + 31));
+    if (acq_gap ? (tc < acq_last_tc + 1) : (tc != acq_last_tc + 1))
+      fail($sformatf("TRIG_COUNT %0d after %0d", tc, acq_last_tc));
+    if (tc >= 1 && seg != (tc - 1) % acq_nseg)
+      fail($sformatf("SEGMENT %0d with TRIG_COUNT %0d and %0d segments", seg, tc, acq_nseg));
+    if (complete && rst != restart_pending)
+      fail($sformatf("RESTART %0d, expected %0d (TRIG_COUNT %0d)", rst, restart_pending, tc));
+
+    // time tag epoch
+    nsamp = complete ? 32 * acq_lines : ((nw - 2) / 6) * 32;
+    if (!epoch_known) begin
+      if (nsamp == 0) begin
+        note("cut frame too short to place the time tag epoch");
+        return;
+      end
+      fits = 0;
+      found = 0;
+      for (longint ep = epoch_lo; ep <= epoch_hi; ep++) begin
+        if (data_mismatches(ep, pre, tag, nsamp, first_bad, seen, want) == 0) begin
+          fits++;
+          found = ep;
+        end
+      end
+      if (fits != 1) begin
+        bad = data_mismatches(epoch_lo + 2, pre, tag, nsamp, first_bad, seen, want);
+        fail($sformatf("%0d time tag epochs in [%0d, %0d] fit the %s data (TIME_TAG %h, PRE %0d; at epoch %0d sample %0d is %h, expected %h)",
+                       fits, epoch_lo, epoch_hi, what, tag, pre, epoch_lo + 2, first_bad, seen, want));
+        if (complete) begin
+          acq_last_tc = tc;
+          acq_frames++;
+          acq_c0_known = 0;
+          acq_gap = 1;
+          restart_pending = 0;
+        end
+        return;
+      end
+      epoch = found;
+      epoch_known = 1;
+      note($sformatf("time tag epoch is lane cycle %0d (reset released before edge %0d)", epoch, lane_rel_edge));
+    end
+
+    // trigger cycle and lane
+    t = epoch + longint'(tag >> 4);
+    lane = int'(tag[3:0]);
+    if (t < 1 || t + acq_delay >= MAXC) begin
+      fail($sformatf("TIME_TAG %h lies outside the run", tag));
+      return;
+    end
+    if (xlane[t] != NO_CROSSING) begin
+      if (ext)
+        fail($sformatf("EXTERNAL set for trigger cycle %0d, which has a crossing at lane %0d", t, xlane[t]));
+      if (lane != xlane[t])
+        fail($sformatf("TIME_TAG lane %0d, first crossing of cycle %0d is at lane %0d", lane, t, xlane[t]));
+      if (fine != xfine[t])
+        fail($sformatf("FINE %0d, expected %0d (cycle %0d lane %0d)", fine, xfine[t], t, xlane[t]));
+    end else begin
+      if (!ext)
+        fail($sformatf("EXTERNAL clear for trigger cycle %0d, which has no crossing", t));
+      if (lane != 0)
+        fail($sformatf("TIME_TAG lane %0d for an external trigger", lane));
+      if (fine != 0)
+        fail($sformatf("FINE %0d for an external trigger", fine));
+    end
+    if (!trig_drv[t + acq_delay])
+      fail($sformatf("trigger dated to cycle %0d, but trig_in was low at edge %0d", t, t + acq_delay));
+
+    // samples
+    bad = data_mismatches(epoch, pre, tag, nsamp, first_bad, seen, want);
+    if (bad != 0)
+      fail($sformatf("%s TRIG_COUNT %0d: %0d of %0d samples differ, first is sample %0d (word %0d): %h, expected %h",
+                     what, tc, bad, nsamp, first_bad, 2 + 6 * (first_bad / 32) + (12 * (first_bad % 32)) / 64, seen, want));
+
+    if (!complete) begin
+      note($sformatf("cut frame TRIG_COUNT %0d ended after %0d words", tc, nw));
+      return;
+    end
+
+    // trailer
+    tr = fb[nw - 1];
+    if (tr[63:60] != 4'hE || tr[59:58] != 0 || tr[57:54] != 0 || tr[47:11] != 0)
+      fail($sformatf("trailer %h is not a complete-frame trailer", tr));
+    if (int'(tr[53:48]) != seg)
+      fail($sformatf("trailer SEGMENT %0d, header SEGMENT %0d", tr[53:48], seg));
+    if (int'(tr[10:0]) != 6 * acq_lines)
+      fail($sformatf("trailer VALID %0d, expected %0d", tr[10:0], 6 * acq_lines));
+
+    // segment boundaries and trigger acceptance
+    kept = (ext ? 0 : lane) / acq_d;
+    tsi = 16 * t + acq_d * kept;
+    first_idx = tsi - longint'(pre) * acq_d;
+    if (first_idx % 16 != 0)
+      fail($sformatf("frame TRIG_COUNT %0d does not start at lane 0", tc));
+    first_cycle = int'(first_idx / 16);
+    end_cycle = first_cycle + 32 * acq_lines / acq_k;
+    if (acq_c0_known) begin
+      void'(accept_ok(acq_c0_next, t, kept, first_cycle, pre, 1));
+    end else if (acq_frames == 0 && !acq_gap) begin
+      ok = 0;
+      for (int c0 = acq_start_lo; c0 <= acq_start_hi && !ok; c0++) begin
+        if (accept_ok(c0, t, kept, first_cycle, pre, 0)) begin
+          ok = 1;
+          acq_c0_first = c0;
+          acq_c0_first_known = 1;
+        end
+      end
+      if (!ok) begin
+        fail($sformatf("no arming cycle in [%0d, %0d] after the START explains the first frame", acq_start_lo, acq_start_hi));
+        void'(accept_ok(acq_start_lo + 20, t, kept, first_cycle, pre, 1));
+      end
+    end
+    acq_c0_next = end_cycle;
+    acq_c0_known = 1;
+    acq_last_end = end_cycle;
+    acq_last_tc = tc;
+    acq_frames++;
+    restart_pending = 0;
+
+    // back-to-back segments
+    if (run_frames > 0 && tc == run_tc + 1 && first_idx == run_last + acq_d) begin
+      run_frames++;
+      run_samples += 32 * acq_lines;
+      run_last = first_idx + longint'(32 * acq_lines - 1) * acq_d;
+    end else begin
+      run_frames = 1;
+      run_first = first_idx;
+      run_samples = 32 * acq_lines;
+      run_last = first_idx + longint'(32 * acq_lines - 1) * acq_d;
+    end
+    run_tc = tc;
+    if (run_frames > best_run_frames) begin
+      best_run_frames = run_frames;
+      best_spc = real'(run_samples) * 16.0 / real'(run_last - run_first + acq_d);
+    end
+
+    if (verbose)
+      note($sformatf("frame TRIG_COUNT %0d SEGMENT %0d trigger cycle %0d lane %0d%s FINE %0d PRE %0d first cycle %0d",
+                     tc, seg, t, lane, ext ? " external" : "", fine, pre, first_cycle));
+    if (mcmp_on)
+      model_compare(tc);
+  endfunction
+
+  // ---------------------------------------------------------------- model frames
+  function automatic int table_word(int i);
+    return int'(case_table[i]);
+  endfunction
+
+  function automatic bit model_frame_equal(int phase, int index, bit report);
+    int base;
+    int start;
+    int count;
+    int len;
+    bit [63:0] want;
+    longint shift;
+    base = table_word(1 + 16 * mcmp_acq + 15) + 3 * phase;
+    start = table_word(base);
+    count = table_word(base + 1);
+    len = table_word(base + 2);
+    if (index >= count) begin
+      if (report)
+        fail($sformatf("frame %0d beyond the %0d frames of the model", index + 1, count));
+      return 0;
+    end
+    if (len != 6 * acq_lines + 3) begin
+      if (report)
+        fail("model frame length differs from the acquisition");
+      return 0;
+    end
+    shift = 16 * (longint'(case_w0) - epoch);
+    for (int w = 0; w < len; w++) begin
+      want = case_frames[start + index * len + w];
+      if (w == 0)
+        want[39:0] = 40'(longint'(want[39:0]) + shift);
+      if (fb[w] !== want) begin
+        if (report)
+          fail($sformatf("frame %0d word %0d is %h, the model has %h (phase %0d)", index + 1, w, fb[w], want, phase));
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic void model_compare(int tc);
+    int hits;
+    if (mcmp_phase < 0) begin
+      hits = 0;
+      for (int ph = 0; ph < mcmp_phases; ph++) begin
+        if (model_frame_equal(ph, tc - 1, 0)) begin
+          if (hits == 0)
+            mcmp_phase = ph;
+          hits++;
+        end
+      end
+      if (hits == 0) begin
+        fail("first frame fits the model at no arming phase");
+        void'(model_frame_equal(0, tc - 1, 1));
+        mcmp_on = 0;
+      end else begin
+        note($sformatf("model arming phase %0d", mcmp_phase));
+      end
+      return;
+    end
+    void'(model_frame_equal(mcmp_phase, tc - 1, 1));
+  endfunction
+
+  // ---------------------------------------------------------------- acquisition bookkeeping
+  function automatic void acq_begin();
+    acq_on = 1;
+    acq_new_ok = 1;
+    acq_decim = int'(shadow[A_DECIM]);
+    acq_k = 16 >> acq_decim;
+    acq_d = 1 << acq_decim;
+    acq_nseg = int'(shadow[A_NSEG]);
+    acq_lines = lines_per_segment(acq_nseg);
+    acq_pre = int'(shadow[A_PRETRIG]);
+    acq_delay = int'(shadow[A_TRIG_DELAY]);
+    acq_level = int'(shadow[A_LEVEL]);
+    acq_hyst = int'(shadow[A_HYST]);
+    acq_slope = int'(shadow[A_SLOPE]);
+    acq_q = 32 * acq_lines - acq_pre - 31;
+    acq_start_lo = lane_cyc;
+    acq_start_hi = lane_cyc + START_WINDOW;
+    acq_stop = MAXC;
+    acq_lane_reset = 0;
+    acq_gap = 0;
+    acq_frames = 0;
+    acq_last_tc = 0;
+    acq_c0_known = 0;
+    acq_c0_first_known = 0;
+    acq_last_end = 0;
+    run_possible = 1;
+    if (tl_level != acq_level || tl_hyst != acq_hyst || tl_slope != acq_slope)
+      fail("bench error: trigger model set differs from the started set");
+  endfunction
+
+  // trig_out over the acquisition, now that its extent is known
+  function automatic void trig_out_review(bit full);
+    int lo;
+    int hi;
+    int quiet_from;
+    int now;
+    int lat;
+    now = lane_cyc - 6;
+    if (now >= MAXC - 8)
+      now = MAXC - 8;
+    lo = (acq_c0_first_known ? acq_c0_first : acq_start_hi) + 8;
+    hi = acq_stop;
+    if (full && acq_frames > 0 && acq_last_end < hi)
+      hi = acq_last_end;
+    hi = hi - 8;
+    if (hi > now)
+      hi = now;
+    for (int c = lo; c < hi; c++) begin
+      if (tout[c+4] != (xlane[c] != NO_CROSSING))
+        fail($sformatf("trig_out after edge %0d is %0d, edge %0d captured %s", c + 4, tout[c+4], c,
+                       (xlane[c] != NO_CROSSING) ? "a crossing" : "no crossing"));
+      if (xlane[c] != NO_CROSSING) begin
+        bit isolated;
+        isolated = 1;
+        for (int b = c - 8; b < c; b++)
+          if (xlane[b] != NO_CROSSING)
+            isolated = 0;
+        if (isolated) begin
+          lat = 0;
+          for (int e = c; e < c + 12; e++) begin
+            if (tout[e]) begin
+              lat = e - c + 1;
+              break;
+            end
+          end
+          if (lat == 0)
+            lat = 99;
+          if (lat > lat_max)
+            lat_max = lat;
+          lat_count++;
+        end
+      end
+    end
+    if (acq_lane_reset)
+      quiet_from = acq_stop + 1;
+    else if (full && acq_frames > 0 && acq_last_end < acq_stop)
+      quiet_from = acq_last_end + 8;
+    else
+      quiet_from = acq_stop + STOP_WINDOW;
+    if (acq_frames > 0 && !full && acq_last_end + 8 > quiet_from)
+      quiet_from = acq_last_end + 8;
+    for (int c = quiet_from; c < now; c++) begin
+      if (tout[c+4])
+        fail($sformatf("trig_out after edge %0d with acquisition stopped", c + 4));
+      runp[c] = 0;
+    end
+  endfunction
+
+  // A trigger that the running acquisition had to accept, but whose frame never came
+  function automatic void missing_frame_review(bit full);
+    int c0;
+    int tt;
+    int ll;
+    int p;
+    int last;
+    if (acq_lane_reset)
+      return;
+    c0 = acq_c0_known ? acq_c0_next : acq_start_hi;
+    last = acq_stop;
+    if (last > lane_cyc)
+      last = lane_cyc;
+    for (int e = c0; e < last && e < MAXC; e++) begin
+      if (!trig_drv[e])
+        continue;
+      tt = e - acq_delay;
+      if (tt < c0)
+        continue;
+      ll = (xlane[tt] != NO_CROSSING) ? int'(xlane[tt]) / acq_d : 0;
+      p = acq_k * (tt - c0) + ll;
+      if (p >= acq_pre) begin
+        if (!full)
+          fail($sformatf("no frame after TRIG_COUNT %0d, but trig_in at edge %0d met an armed segment (arming at %0d, stop at %0d)",
+                         acq_last_tc, e, c0, acq_stop));
+        return;
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------- sequencing helpers
+  task automatic lane_wait(int n);
+    repeat (n) @(negedge lane_clk);
+  endtask
+
+  task automatic link_wait(int n);
+    repeat (n) @(negedge link_clk);
+  endtask
+
+  task automatic push_word(bit [31:0] w);
+    dn_q.push_back(w);
+  endtask
+
+  task automatic reg_write(bit [7:0] addr, bit [31:0] data);
+    push_word({4'h1, 12'h000, 8'h00, addr});
+    push_word(data);
+  endtask
+
+  task automatic reg_read(bit [7:0] addr);
+    push_word({4'h2, 12'h000, next_tag, addr});
+    next_tag++;
+    reads_issued++;
+  endtask
+
+  task automatic dn_idle();
+    int guard;
+    guard = 0;
+    while ((dn_q.size() > 0 || dn_cur_valid || dn_expect_data) && guard < 200000) begin
+      @(negedge link_clk);
+      guard++;
+    end
+    if (guard >= 200000)
+      fail("downstream words were not accepted");
+  endtask
+
+  task automatic read_sync(bit [7:0] addr, output bit [31:0] data);
+    int seq;
+    int guard;
+    seq = reads_issued;
+    reg_read(addr);
+    guard = 0;
+    while (reads_done <= seq && guard < 20000) begin
+      @(negedge link_clk);
+      guard++;
+    end
+    if (guard >= 20000) begin
+      fail($sformatf("no read response for address %h", addr));
+      data = 0;
+      return;
+    end
+    data = rd_data[seq % 4096];
+  endtask
+
+  task automatic wait_reads();
+    int guard;
+    guard = 0;
+    while (reads_done < reads_issued && guard < 20000) begin
+      @(negedge link_clk);
+      guard++;
+    end
+    if (guard >= 20000) begin
+      fail($sformatf("%0d read responses missing", reads_issued - reads_done));
+      reads_done = reads_issued;
+      rexp_tag.delete();
+      rexp_addr.delete();
+      rexp_bad.delete();
+      rexp_mask.delete();
+      rexp_data.delete();
+    end
+  endtask
+
+  task automatic check_reg(bit [7:0] addr, bit [31:0] want, string why);
+    bit [31:0] got;
+    read_sync(addr, got);
+    if (got !== want)
+      fail($sformatf("%s: register %h reads %h, expected %h", why, addr, got, want));
+  endtask
+
+  task automatic configure(int decim, int nseg, int pretrig, int delay, int level, int hyst, int slope);
+    reg_write(A_DECIM, decim);
+    reg_write(A_NSEG, nseg);
+    reg_write(A_PRETRIG, pretrig);
+    reg_write(A_TRIG_DELAY, delay);
+    reg_write(A_LEVEL, level);
+    reg_write(A_HYST, hyst);
+    reg_write(A_SLOPE, slope);
+    dn_idle();
+  endtask
+
+  task automatic wait_not_busy(string why);
+    bit [31:0] st;
+    int guard;
+    guard = 0;
+    do begin
+      read_sync(A_STATUS, st);
+      guard++;
+    end while ((st & (ST_BUSY | ST_LANE_RESET)) != 0 && guard < 200);
+    if (guard >= 200)
+      fail($sformatf("%s: STATUS stays %h", why, st));
+  endtask
+
+  // With HYST above the transformed LEVEL no sample is low, so the trigger
+  // stays disarmed from the START on.
+  task automatic set_trigger_model();
+    int lp;
+    tl_level = int'(shadow[A_LEVEL]);
+    tl_hyst = int'(shadow[A_HYST]);
+    tl_slope = int'(shadow[A_SLOPE]);
+    lp = tl_slope ? 4095 - tl_level : tl_level;
+    if (lp - tl_hyst <= 0)
+      tl_armed = 0;
+    else if (lp - tl_hyst <= 1000)
+      fail("bench error: quiet samples would not be low for this level");
+  endtask
+
+  // Samples are held low from the START until the arming has surely happened,
+  // so that the hysteresis state is known whatever the START latency.
+  task automatic do_start(int busy_expect, bit keep_wave = 0);
+    if (!keep_wave)
+      wave_mode = WAVE_QUIET;
+    set_trigger_model();
+    comb_delay = int'(shadow[A_TRIG_DELAY]);
+    ctrl_busy_expect = busy_expect;
+    reg_write(A_CTRL, 32'h1);
+    dn_idle();
+    lane_wait(START_WINDOW + 4);
+    ctrl_busy_expect = 0;
+  endtask
+
+  task automatic do_stop();
+    reg_write(A_CTRL, 32'h2);
+    dn_idle();
+  endtask
+
+  task automatic wait_frames(int n, int limit_link_cycles);
+    int guard;
+    guard = 0;
+    while (acq_frames < n && guard < limit_link_cycles) begin
+      @(negedge link_clk);
+      guard++;
+    end
+    if (acq_frames < n)
+      fail($sformatf("only %0d of %0d frames arrived", acq_frames, n));
+  endtask
+
+  task automatic wait_in_frame(int word_index, int limit_link_cycles);
+    int guard;
+    guard = 0;
+    while (!(in_frame && fn >= word_index) && guard < limit_link_cycles) begin
+      @(negedge link_clk);
+      guard++;
+    end
+    if (guard >= limit_link_cycles)
+      fail($sformatf("no frame reached word %0d", word_index));
+  endtask
+
+  // Waits for the end of acquisition and readout, then reviews the whole
+  // acquisition. full_expect: 0 never full, 1 must be full, 2 either.
+  task automatic close_acq(int full_expect);
+    bit [31:0] st;
+    bit [31:0] count;
+    int guard;
+    bit full;
+    guard = 0;
+    do begin
+      link_wait(40);
+      read_sync(A_STATUS, st);
+      guard++;
+      if (verbose && guard % 50 == 0)
+        note($sformatf("waiting for the end of acquisition, STATUS %h", st));
+    end while (((st & ST_RUNNING) != 0 || (st & ST_ALL_READ) == 0) && guard < 500);
+    if (guard >= 500)
+      fail($sformatf("acquisition does not end: STATUS %h", st));
+    guard = 0;
+    while ((in_frame || link_cyc - last_up_edge < 150) && guard < 100000) begin
+      @(negedge link_clk);
+      guard++;
+    end
+    read_sync(A_STATUS, st);
+    read_sync(A_TRIG_COUNT, count);
+    full = st[1];
+    if (st[0] || !st[2] || st[3] || st[4] || st[14:8] != 0 || st[31:15] != 0 || st[7:5] != 0)
+      fail($sformatf("STATUS %h after readout, expected RUNNING 0, ALL_READ 1, LANE_RESET 0, BUSY 0, UNREAD 0", st));
+    if (full_expect == 0 && full)
+      fail("STATUS.STOPPED_FULL set, though the readout keeps pace");
+    if (full_expect == 1 && !full)
+      fail("STATUS.STOPPED_FULL clear, though the ring must have filled");
+    if (count != acq_last_tc)
+      fail($sformatf("TRIG_COUNT reads %0d, last frame has %0d", count, acq_last_tc));
+    if (in_frame)
+      fail("a frame is still open after readout");
+    missing_frame_review(full);
+    trig_out_review(full);
+    note($sformatf("acquisition closed: %0d frames, TRIG_COUNT %0d, STATUS %h", acq_frames, count, st));
+    acq_on = 0;
+    run_possible = 0;
+    comb_on = 0;
+    trig_hold = 0;
+  endtask
+
+  task automatic power_on_reset();
+    lane_rst_n = 1;
+    link_rst_n = 1;
+    lane_rst_req = 1;
+    link_rst_req = 1;
+    #1;
+    lane_rst_n = 0;
+    link_rst_n = 0;
+    lane_rst_req = 0;
+    link_rst_req = 0;
+    link_wait(3);
+    checks_on = 1;
+    link_wait(12);
+    link_rst_req = 1;
+    lane_wait(3);
+    lane_rst_req = 1;
+    @(posedge lane_rst_n);
+    epoch_known = 0;
+    epoch_lo = lane_rel_edge - 2;
+    epoch_hi = lane_rel_edge + 12;
+    restart_pending = 1;
+    link_wait(10);
+    wait_not_busy("after power-on reset");
+  endtask
+
+  // Lane reset alone. The reset starts at a lane falling edge.
+  task automatic lane_reset_pulse(int cycles);
+    wave_mode = WAVE_QUIET;
+    lane_rst_req = 0;
+    @(negedge lane_rst_n);
+    if (acq_on) begin
+      acq_stop = lane_cyc;
+      acq_lane_reset = 1;
+      acq_new_ok = 0;
+      cut_allowed = 1;
+    end
+    run_possible = 0;
+    restart_pending = 1;
+    lane_wait(cycles);
+    lane_rst_req = 1;
+    @(posedge lane_rst_n);
+    epoch_known = 0;
+    epoch_lo = lane_rel_edge - 2;
+    epoch_hi = lane_rel_edge + 12;
+  endtask
+
+  // Lane reset review: the cut frame has ended, then the old acquisition is closed.
+  task automatic lane_reset_review();
+    int guard;
+    guard = 0;
+    while (in_frame && guard < 400) begin
+      @(negedge link_clk);
+      guard++;
+    end
+    if (in_frame)
+      fail("the frame in flight at the lane reset did not end within 400 link cycles");
+    cut_allowed = 0;
+    trig_out_review(1);
+    acq_on = 0;
+    comb_on = 0;
+    trig_hold = 0;
+  endtask
+
+  // Link reset alone. Returns with the reset released and word w presented in
+  // the first link cycle after the release, or present_after cycles later.
+  task automatic link_reset_pulse(int cycles, bit [31:0] w, int present_after = 0);
+    link_rst_req = 0;
+    @(negedge link_rst_n);
+    if (in_frame) begin
+      note($sformatf("link reset cuts frame at word %0d", fn));
+      in_frame = 0;
+      check_frame(0, fn);
+    end
+    if (acq_on && acq_stop == MAXC)
+      acq_stop = lane_cyc;
+    acq_gap = 1;
+    acq_c0_known = 0;
+    dn_q.delete();
+    dn_cur_valid = 0;
+    dn_expect_data = 0;
+    rexp_tag.delete();
+    rexp_addr.delete();
+    rexp_bad.delete();
+    rexp_mask.delete();
+    rexp_data.delete();
+    reads_done = reads_issued;
+    shadow_reset();
+    link_wait(cycles);
+    if (present_after == 0)
+      dn_q.push_back(w);
+    if (w[31:28] == 4'h2)
+      reads_issued++;
+    link_rst_req = 1;
+    @(posedge link_rst_n);
+    if (present_after > 0) begin
+      link_wait(present_after);
+      dn_q.push_back(w);
+    end
+    note($sformatf("link reset released before edge %0d, %h presented %0d cycles later", link_rel_edge, w, present_after));
+  endtask
+
+  // ---------------------------------------------------------------- tests
+  task automatic set_ramp(int a, int b);
+    ramp_a = a;
+    ramp_b = b;
+    wave_mode = WAVE_RAMP;
+  endtask
+
+  task automatic wait_upstream_quiet(int n, int limit_link_cycles);
+    int guard;
+    guard = 0;
+    while ((in_frame || link_cyc - last_up_edge < n) && guard < limit_link_cycles) begin
+      @(negedge link_clk);
+      guard++;
+    end
+    if (guard >= limit_link_cycles)
+      fail("upstream stream does not go quiet");
+  endtask
+
+  task automatic check_held_readback(string why);
+    dn_idle();
+    for (int a = A_DECIM; a <= A_SLOPE; a++)
+      check_reg(8'(a), shadow[a], why);
+    check_reg(A_SCRATCH, shadow[A_SCRATCH], why);
+  endtask
+
+  // Acquisition that triggers as soon as the pre-fill allows, then stops.
+  // With hold_early, trig_in is high from before the START.
+  task automatic short_acquisition(int hold_cycles, int full_expect, bit hold_early = 0);
+    trig_hold = hold_early;
+    do_start(0);
+    set_ramp(1, 700);
+    trig_hold = 1;
+    lane_wait(hold_cycles);
+    trig_hold = 0;
+    lane_wait(8);
+    do_stop();
+    close_acq(full_expect);
+  endtask
+
+  // Limits from the reference model against the bench's own arithmetic
+  task automatic check_limits_table();
+    int i;
+    int nseg;
+    int decim;
+    int delay;
+    $readmemh("tests/cases/limits.hex", case_limits);
+    i = 1;
+    for (int r = 0; r < int'(case_limits[0]); r++) begin
+      nseg = int'(case_limits[i]);
+      decim = int'(case_limits[i+1]);
+      delay = int'(case_limits[i+2]);
+      if (int'(case_limits[i+3]) != lines_per_segment(nseg) ||
+          int'(signed'(case_limits[i+4])) != pretrig_max(nseg, decim, delay))
+        fail($sformatf("model limits differ for N %0d DECIM %0d R %0d: model S %0d max %0d",
+                       nseg, decim, delay, case_limits[i+3], int'(signed'(case_limits[i+4]))));
+      i += 5;
+    end
+  endtask
+
+  // ---------------------------------------------------------------- workload
+  task automatic test_workload();
+    real spc;
+    real lwpc;
+
+    // back-to-back segments at full rate, every segment triggered at once
+    configure(0, 8, 256, 6, 12'h800, 12'h010, 0);
+    up_mode = READY_FULL;
+    do_start(0);
+    set_ramp(1, 1200);
+    trig_hold = 1;
+    lw_on = 1;
+    lw_words = 0;
+    wait_frames(8, 100000);
+    wait_upstream_quiet(300, 200000);
+    lw_on = 0;
+    trig_hold = 0;
+    close_acq(1);
+    spc = best_spc;
+    lwpc = (lw_last > lw_first) ? real'(lw_words) / real'(lw_last - lw_first + 1) : 0.0;
+    note($sformatf("longest run of contiguous segments: %0d frames", best_run_frames));
+    if (best_run_frames < 8) begin
+      fail($sformatf("only %0d back-to-back segments are contiguous", best_run_frames));
+      spc = 0.0;
+    end
+
+    // sustained crossing triggers at full rate with readout
+    configure(0, 64, 0, 6, 12'h800, 12'h010, 0);
+    do_start(0);
+    set_ramp(3, 5);
+    comb_on = 1;
+    wait_frames(60, 200000);
+    comb_on = 0;
+    lane_wait(20);
+    do_stop();
+    close_acq(0);
+
+    // the shortest segments, triggered back to back until the ring is full
+    configure(0, 64, 0, 6, 12'h800, 12'h010, 0);
+    do_start(0);
+    set_ramp(3, 17);
+    trig_hold = 1;
+    lane_wait(700);
+    trig_hold = 0;
+    lane_wait(8);
+    do_stop();
+    close_acq(2);
+
+    $display("FIGURE samples_per_cycle %0.2f", spc);
+    $display("FIGURE link_words_per_cycle %0.3f", lwpc);
+    $display("FIGURE trigger_latency_cycles %0d", lat_max);
+    if (spc < 16.0)
+      fail($sformatf("samples_per_cycle %0.2f below 16.0", spc));
+    if (lwpc < 0.9)
+      fail($sformatf("link_words_per_cycle %0.3f below 0.9", lwpc));
+    if (lat_count == 0)
+      fail("no isolated crossing measured the trigger latency");
+    else if (lat_max > 5)
+      fail($sformatf("trigger_latency_cycles %0d above 5", lat_max));
+  endtask
+
+  // ---------------------------------------------------------------- decimation
+  task automatic test_decimation();
+    int k;
+    for (int decim = 0; decim <= 4; decim++) begin
+      configure(decim, 8, 37, 6, 12'h800, 12'h010, 0);
+      do_start(0);
+      set_ramp(3, 77 * decim);
+      comb_on = 1;
+      wait_frames(decim == 4 ? 2 : 3, 400000);
+      comb_on = 0;
+      lane_wait(40);
+      do_stop();
+      close_acq(2);
+
+      // a crossing in every cycle and trig_in held, so that the crossing lane
+      // decides in which cycle the pre-fill is complete
+      k = 16 >> decim;
+      configure(decim, 16, k + 1, 6, 12'h800, 12'h010, 0);
+      do_start(0);
+      wave_mode = WAVE_DENSE;
+      trig_hold = 1;
+      lane_wait((decim == 4 ? 4 : 12) * 512 / k + 20);
+      trig_hold = 0;
+      lane_wait(8);
+      do_stop();
+      close_acq(2);
+    end
+  endtask
+
+  // ---------------------------------------------------------------- segments
+  task automatic test_segments();
+    int nseg_list [3] = '{1, 8, 64};
+    int nseg;
+    int k;
+    int pmax;
+    check_limits_table();
+    for (int s = 0; s < 3; s++) begin
+      nseg = nseg_list[s];
+      for (int decim = 0; decim <= 4; decim++) begin
+        k = 16 >> decim;
+        pmax = pretrig_max(nseg, decim, 6);
+        configure(decim, nseg, 0, 6, 12'h800, 12'h010, 0);
+        short_acquisition(12, 2, 1);
+        if (acq_frames < 1)
+          fail($sformatf("no frame for N %0d DECIM %0d PRETRIG 0", nseg, decim));
+        // at N 8 and 64 trig_in stays high into the next segment, whose
+        // first line follows a terminal line decided by the trigger itself
+        configure(decim, nseg, pmax, 6, 12'h800, 12'h010, 0);
+        short_acquisition((pmax + k - 1) / k + 14 + (nseg > 1 ? 32 * lines_per_segment(nseg) / k + 8 : 0), 2);
+        if (acq_frames < 1)
+          fail($sformatf("no frame for N %0d DECIM %0d PRETRIG %0d", nseg, decim, pmax));
+      end
+    end
+
+    // segments that do not fill the ring, past the wrap to segment 0
+    configure(2, 3, 0, 6, 12'h800, 12'h010, 0);
+    short_acquisition(4 * 680 + 40, 2);
+    if (acq_frames < 4)
+      fail($sformatf("N 3: %0d frames, expected 4 or more", acq_frames));
+
+    // a late trigger ends a segment mid-way, then the next one is triggered at once
+    configure(0, 8, 0, 6, 12'h800, 12'h010, 0);
+    do_start(0);
+    set_ramp(1, 333);
+    trig_drv[lane_cyc + 300] = 1;
+    lane_wait(330);
+    trig_hold = 1;
+    lane_wait(150);
+    trig_hold = 0;
+    lane_wait(8);
+    do_stop();
+    close_acq(2);
+    if (acq_frames < 2)
+      fail($sformatf("late trigger then held trig_in: %0d frames", acq_frames));
+  endtask
+
+  // ---------------------------------------------------------------- trigger alignment
+  task automatic test_trigger_align();
+    int acqs;
+    int base;
+    int wave_start;
+    int wave_len;
+    int start_at;
+    int ncross;
+    int cross_off;
+    int npulse;
+    int pulse_off;
+    int cnt;
+    int model_frames;
+    int frame_base;
+
+    $readmemh("tests/cases/trigger_align_wave.hex", case_wave);
+    $readmemh("tests/cases/trigger_align_table.hex", case_table);
+    $readmemh("tests/cases/trigger_align_frames.hex", case_frames);
+    acqs = table_word(0);
+    if (acqs < 1 || acqs > 8)
+      fail("trigger alignment table is unreadable");
+    for (int a = 0; a < acqs; a++) begin
+      base = 1 + 16 * a;
+      configure(table_word(base), table_word(base + 1), table_word(base + 2), table_word(base + 3),
+                table_word(base + 4), table_word(base + 5), table_word(base + 6));
+      set_trigger_model();
+      wave_start = table_word(base + 7);
+      wave_len = table_word(base + 8);
+      start_at = table_word(base + 9);
+      ncross = table_word(base + 10);
+      cross_off = table_word(base + 11);
+      npulse = table_word(base + 12);
+      pulse_off = table_word(base + 13);
+      mcmp_phases = table_word(base + 14);
+
+      // place the case section a little ahead of now
+      case_w0 = lane_cyc + 40 - wave_start;
+      case_first = wave_start;
+      case_len = wave_len;
+      wave_mode = WAVE_CASE;
+      for (int p = 0; p < npulse; p++)
+        trig_drv[case_w0 + table_word(pulse_off + p)] = 1;
+      mcmp_acq = a;
+      mcmp_phase = -1;
+      mcmp_on = 1;
+      while (lane_cyc < case_w0 + start_at)
+        @(negedge lane_clk);
+      do_start(0, 1);
+      comb_on = 1;
+      while (lane_cyc < case_w0 + wave_start + wave_len + 2)
+        @(negedge lane_clk);
+      comb_on = 0;
+      wave_mode = WAVE_QUIET;
+      do_stop();
+      close_acq(0);
+      mcmp_on = 0;
+
+      // crossings of the bench against the model
+      cnt = 0;
+      for (int c = case_w0 + wave_start; c < case_w0 + wave_start + wave_len; c++)
+        if (xlane[c] != NO_CROSSING)
+          cnt++;
+      if (cnt != ncross)
+        fail($sformatf("acquisition %0d: bench finds %0d crossing cycles, the model %0d", a, cnt, ncross));
+      for (int x = 0; x < ncross; x++) begin
+        int wc;
+        int lane_fine;
+        wc = table_word(cross_off + 2 * x);
+        lane_fine = table_word(cross_off + 2 * x + 1);
+        if (xlane[case_w0 + wc] != (lane_fine >> 8) || xfine[case_w0 + wc] != (lane_fine & 255))
+          fail($sformatf("acquisition %0d: crossing at case cycle %0d is lane %0d fine %0d in the bench, lane %0d fine %0d in the model",
+                         a, wc, xlane[case_w0 + wc], xfine[case_w0 + wc], lane_fine >> 8, lane_fine & 255));
+      end
+      if (mcmp_phase >= 0) begin
+        frame_base = table_word(base + 15) + 3 * mcmp_phase;
+        model_frames = table_word(frame_base + 1);
+        if (acq_frames != model_frames)
+          fail($sformatf("acquisition %0d: %0d frames, the model has %0d", a, acq_frames, model_frames));
+      end else begin
+        fail($sformatf("acquisition %0d: no frame was compared with the model", a));
+      end
+    end
+
+    // HYST above LEVEL, rising and falling: nothing is low, so no crossing
+    for (int slope = 0; slope < 2; slope++) begin
+      configure(0, 32, 40, 6, slope ? 12'hFF0 : 12'h010, 12'h020, slope);
+      do_start(0);
+      set_ramp(5, 100);
+      trig_hold = 1;
+      lane_wait(200);
+      trig_hold = 0;
+      lane_wait(8);
+      do_stop();
+      close_acq(2);
+      if (acq_frames < 1)
+        fail("no frame with HYST above LEVEL");
+    end
+  endtask
+
+  // ---------------------------------------------------------------- held set
+  task automatic test_held_set();
+    configure(1, 4, 100, 6, 12'h800, 12'h010, 0);
+    reg_write(A_SCRATCH, 32'hC0DE_0001);
+    do_start(0);
+    set_ramp(3, 11);
+    comb_on = 1;
+    wait_frames(1, 200000);
+
+    // new set while running
+    reg_write(A_NSEG, 8);
+    reg_write(A_PRETRIG, 300);
+    reg_write(A_DECIM, 3);
+    reg_write(A_TRIG_DELAY, 9);
+    reg_write(A_LEVEL, 12'h700);
+    reg_write(A_HYST, 12'h020);
+    check_held_readback("held set written during acquisition");
+    wait_frames(4, 300000);
+    reg_write(A_NSEG, 2);
+    reg_write(A_DECIM, 2);
+    reg_write(A_PRETRIG, 1000);
+    check_held_readback("held set written again during acquisition");
+    wait_frames(6, 300000);
+    comb_on = 0;
+    lane_wait(40);
+    do_stop();
+    close_acq(2);
+
+    // the last set written takes effect at the next start
+    do_start(0);
+    set_ramp(3, 900);
+    comb_on = 1;
+    wait_frames(3, 400000);
+    comb_on = 0;
+    lane_wait(40);
+    do_stop();
+    close_acq(2);
+  endtask
+
+  // ---------------------------------------------------------------- registers
+  task automatic test_registers();
+
+    // reset values
+    check_reg(A_ID, ID_VALUE, "reset value");
+    check_reg(A_CTRL, 0, "reset value");
+    check_reg(A_ERROR, 0, "reset value");
+    for (int a = A_DECIM; a <= A_SLOPE; a++)
+      check_reg(8'(a), reg_reset(8'(a)), "reset value");
+    check_reg(A_TRIG_COUNT, 0, "reset value");
+    check_reg(A_SCRATCH, 0, "reset value");
+    check_reg(A_STATUS, ST_ALL_READ, "STATUS after reset");
+
+    // field widths
+    for (int a = A_DECIM; a <= A_SCRATCH; a++) begin
+      if (a == A_TRIG_COUNT)
+        continue;
+      reg_write(8'(a), 32'hFFFF_FFFF);
+      check_reg(8'(a), reg_mask(8'(a)), "all ones written");
+      reg_write(8'(a), 32'h0);
+      check_reg(8'(a), 32'h0, "zero written");
+    end
+    reg_write(A_SCRATCH, 32'hA5A5_5A5A);
+    check_reg(A_SCRATCH, 32'hA5A5_5A5A, "pattern");
+
+    // commands run in arrival order
+    reg_write(A_SCRATCH, 32'h1111_1111);
+    reg_read(A_SCRATCH);
+    reg_write(A_SCRATCH, 32'h2222_2222);
+    reg_read(A_SCRATCH);
+    reg_write(A_LEVEL, 12'h123);
+    reg_read(A_LEVEL);
+    reg_write(A_LEVEL, 12'h800);
+    reg_read(A_LEVEL);
+    reg_read(A_ID);
+    reg_read(A_SCRATCH);
+    wait_reads();
+
+    // tag and ignored bits of the command word
+    for (int t = 0; t < 4; t++) begin
+      push_word({4'h2, 12'hABC ^ 12'(t * 517), 8'(8'h5A + t * 67), A_SCRATCH});
+      reads_issued++;
+      wait_reads();
+    end
+
+    // read-only registers and addresses above the map
+    check_reg(A_ERROR, 0, "before bad addresses");
+    reg_write(A_ID, 32'h0);
+    check_reg(A_ERROR, ERR_BAD_ADDRESS, "write to ID");
+    check_reg(A_ID, ID_VALUE, "write to ID");
+    reg_write(A_ERROR, ERR_BAD_ADDRESS);
+    check_reg(A_ERROR, 0, "BAD_ADDRESS cleared");
+    reg_write(A_STATUS, 32'hFFFF_FFFF);
+    check_reg(A_ERROR, ERR_BAD_ADDRESS, "write to STATUS");
+    check_reg(A_STATUS, ST_ALL_READ, "write to STATUS");
+    reg_write(A_ERROR, 32'hFFFF_FFFF);
+    reg_write(A_TRIG_COUNT, 32'h0000_00FF);
+    check_reg(A_ERROR, ERR_BAD_ADDRESS, "write to TRIG_COUNT");
+    check_reg(A_TRIG_COUNT, 0, "write to TRIG_COUNT");
+    reg_write(A_ERROR, 32'h0);
+    check_reg(A_ERROR, ERR_BAD_ADDRESS, "write of zero to ERROR");
+    reg_write(A_ERROR, 32'hF);
+    reg_write(A_SCRATCH, 32'h600D_F00D);
+    for (int i = 0; i < 5; i++) begin
+      bit [7:0] addr;
+      addr = (i == 0) ? 8'h0D : (i == 1) ? 8'h1C : (i == 2) ? 8'h8C : (i == 3) ? 8'hFF : 8'h45;
+      reg_write(addr, 32'hDEAD_BEEF);
+      check_reg(A_ERROR, ERR_BAD_ADDRESS, "write above the map");
+      check_reg(A_SCRATCH, 32'h600D_F00D, "write above the map");
+      check_reg(A_LEVEL, shadow[A_LEVEL], "write above the map");
+      check_reg(A_HYST, shadow[A_HYST], "write above the map");
+      reg_write(A_ERROR, ERR_BAD_ADDRESS);
+      check_reg(addr, 0, "read above the map");
+      check_reg(A_ERROR, ERR_BAD_ADDRESS, "read above the map");
+      reg_write(A_ERROR, ERR_BAD_ADDRESS);
+    end
+    check_reg(A_ERROR, 0, "bad addresses cleared");
+
+    // malformed command words
+    push_word(32'h0000_000C);
+    reg_write(A_SCRATCH, 32'h1234_5678);
+    check_reg(A_SCRATCH, 32'h1234_5678, "write after a malformed word");
+    check_reg(A_ERROR, ERR_BAD_OPCODE, "malformed opcode 0");
+    push_word(32'h3000_000C);
+    push_word(32'hF000_0000);
+    reg_read(A_SCRATCH);
+    push_word(32'h7FFF_FF0C);
+    wait_reads();
+    check_reg(A_ERROR, ERR_BAD_OPCODE, "malformed opcodes 3, 7 and F");
+    reg_write(A_ERROR, ERR_BAD_ADDRESS);
+    check_reg(A_ERROR, ERR_BAD_OPCODE, "clearing another bit");
+    reg_write(A_ERROR, ERR_BAD_OPCODE);
+    check_reg(A_ERROR, 0, "BAD_OPCODE cleared");
+
+    // a write's data word is data whatever it holds
+    reg_write(A_SCRATCH, 32'h2000_000C);
+    reg_write(A_HYST, 32'h1000_0003);
+    check_reg(A_SCRATCH, 32'h2000_000C, "data word that looks like a read");
+    check_reg(A_HYST, 32'h0000_0003, "data word that looks like a write");
+    check_reg(A_ERROR, 0, "data words are not commands");
+    reg_write(A_HYST, 12'h010);
+    check_reg(A_CTRL, 0, "CTRL reads zero");
+
+    // reads while frames stream; each read waits for the trailer of the frame in flight
+    configure(2, 8, 0, 6, 12'h800, 12'h010, 0);
+    do_start(0);
+    check_reg(A_STATUS, ST_RUNNING | ST_ALL_READ, "STATUS while running and empty");
+    set_ramp(1, 300);
+    trig_hold = 1;
+    for (int f = 0; f < 3; f++) begin
+      wait_in_frame(40 + 50 * f, 100000);
+      reg_read(A_SCRATCH);
+      reg_write(A_SCRATCH, 32'h0F0F_0000 + f);
+      reg_read(A_SCRATCH);
+      reg_read(8'hE0);
+      if (!in_frame)
+        fail("bench error: reads were not issued during a frame");
+      wait_reads();
+    end
+    reg_write(A_ERROR, 32'hF);
+    trig_hold = 0;
+    lane_wait(20);
+    do_stop();
+    close_acq(2);
+    check_reg(A_ERROR, 0, "after reads during frames");
+  endtask
+
+  // ---------------------------------------------------------------- backpressure
+  task automatic test_backpressure();
+    int seq;
+    bit [31:0] st;
+    configure(1, 8, 64, 6, 12'h800, 12'h010, 0);
+    do_start(0);
+    set_ramp(1, 2500);
+    trig_hold = 1;
+    wait_in_frame(60, 100000);
+
+    // finished segments wait while the first frames are read out
+    seq = reads_issued;
+    reg_read(A_STATUS);
+    up_mode = READY_STALL;
+    link_wait(3000);
+    up_mode = READY_RANDOM;
+    up_random_pct = 30;
+    link_wait(1500);
+    up_mode = READY_TOGGLE;
+    link_wait(500);
+    up_mode = READY_FULL;
+    wait_reads();
+    st = rd_data[seq % 4096];
+    if (st[2] || st[14:8] == 0 || st[14:8] > 8)
+      fail($sformatf("STATUS %h with finished segments unread, expected ALL_READ 0 and UNREAD 1 to 8", st));
+    wait_frames(acq_frames + 1, 100000);
+    wait_in_frame(150, 100000);
+    up_mode = READY_STALL;
+    link_wait(5000);
+    up_mode = READY_RANDOM;
+    up_random_pct = 70;
+    link_wait(800);
+    up_mode = READY_FULL;
+    trig_hold = 0;
+    close_acq(1);
+
+    // random host ready over many small frames
+    configure(0, 64, 0, 6, 12'h800, 12'h010, 0);
+    up_mode = READY_RANDOM;
+    up_random_pct = 45;
+    do_start(0);
+    set_ramp(3, 40);
+    comb_on = 1;
+    wait_frames(40, 300000);
+    comb_on = 0;
+    lane_wait(40);
+    do_stop();
+    up_mode = READY_FULL;
+    close_acq(2);
+  endtask
+
+  // ---------------------------------------------------------------- lane reset
+  task automatic test_lane_reset();
+    bit [31:0] st;
+    int release_link;
+
+    configure(0, 4, 500, 6, 12'h800, 12'h010, 0);
+    reg_write(A_SCRATCH, 32'h0BAD_CAFE);
+    do_start(0);
+    set_ramp(1, 3000);
+    trig_hold = 1;
+    wait_frames(1, 100000);
+    wait_in_frame(100, 100000);
+
+    // reset the lane domain alone in mid-frame
+    wave_mode = WAVE_QUIET;
+    lane_rst_req = 0;
+    @(negedge lane_rst_n);
+    acq_stop = lane_cyc;
+    acq_lane_reset = 1;
+    acq_new_ok = 0;
+    cut_allowed = 1;
+    run_possible = 0;
+    restart_pending = 1;
+    trig_hold = 0;
+    lane_reset_review();
+    if (filler_seen != 1)
+      fail("the frame cut by the lane reset did not end on a filler word");
+    read_sync(A_STATUS, st);
+    if (!st[3])
+      fail($sformatf("STATUS %h during the lane reset has LANE_RESET clear", st));
+
+    // START waiting from before the release, so it is there in the first link cycle after it
+    set_trigger_model();
+    comb_delay = int'(shadow[A_TRIG_DELAY]);
+    ctrl_busy_expect = 0;
+    reg_write(A_CTRL, 32'h1);
+    link_wait(10);
+    lane_wait(20);
+    if (dn_q.size() == 0 && !dn_cur_valid)
+      fail("START was accepted while the lane domain was in reset");
+    lane_rst_req = 1;
+    @(posedge lane_rst_n);
+    release_link = link_cyc;
+    epoch_known = 0;
+    epoch_lo = lane_rel_edge - 2;
+    epoch_hi = lane_rel_edge + 12;
+    dn_idle();
+    note($sformatf("START after the lane reset accepted %0d link cycles after the release", dn_accept_edge - release_link));
+    lane_wait(START_WINDOW + 4);
+    check_held_readback("after the lane reset");
+    set_ramp(1, 100);
+    trig_hold = 1;
+    wait_frames(2, 100000);
+    trig_hold = 0;
+    lane_wait(10);
+    do_stop();
+    close_acq(2);
+    if (acq_frames < 2)
+      fail("no acquisition after the lane reset");
+
+    // lane resets at many points of a readout of short frames
+    configure(0, 64, 0, 6, 12'h800, 12'h010, 0);
+    for (int i = 0; i < 6; i++) begin
+      do_start(0);
+      set_ramp(1, 500 + 97 * i);
+      trig_hold = 1;
+      lane_wait(60);
+      trig_hold = 0;
+      wait_frames(1, 100000);
+      link_wait(5 + 9 * i);
+      lane_reset_pulse(6);
+      lane_reset_review();
+      wait_not_busy("after a lane reset during readout");
+    end
+    check_reg(A_STATUS, ST_ALL_READ, "after lane resets during readout");
+  endtask
+
+  // ---------------------------------------------------------------- link reset
+  task automatic test_link_reset();
+    int frames_before;
+    int tc_before;
+
+    configure(1, 4, 200, 6, 12'h800, 12'h010, 0);
+    reg_write(A_SCRATCH, 32'h5A5A_1234);
+    reg_write(A_ERROR, 32'hF);
+    push_word(32'h5000_0000);
+    do_start(0);
+    set_ramp(1, 1900);
+    trig_hold = 1;
+    wait_frames(1, 100000);
+    wait_in_frame(120, 100000);
+    frames_before = acq_frames;
+    tc_before = acq_last_tc;
+
+    // reset the link domain alone in mid-frame, then read in its first cycle
+    trig_hold = 0;
+    link_reset_pulse(6, {4'h2, 12'h000, 8'hA7, A_ID});
+    wait_reads();
+    check_reg(A_ERROR, 0, "after the link reset");
+    for (int a = A_DECIM; a <= A_SLOPE; a++)
+      check_reg(8'(a), reg_reset(8'(a)), "after the link reset");
+    check_reg(A_SCRATCH, 0, "after the link reset");
+
+    // the cut segment and the rest come again
+    close_acq(2);
+    if (acq_last_tc <= tc_before)
+      fail($sformatf("no frame after the link reset (last TRIG_COUNT %0d)", acq_last_tc));
+    note($sformatf("frames before the link reset %0d (TRIG_COUNT %0d), after %0d (TRIG_COUNT %0d)",
+                   frames_before, tc_before, acq_frames - frames_before, acq_last_tc));
+
+    // a new acquisition
+    configure(2, 8, 0, 6, 12'h800, 12'h010, 0);
+    do_start(0);
+    set_ramp(3, 60);
+    comb_on = 1;
+    wait_frames(3, 300000);
+    comb_on = 0;
+    lane_wait(40);
+    do_stop();
+    close_acq(2);
+
+    // link resets at many points of a readout of short frames
+    configure(0, 64, 0, 6, 12'h800, 12'h010, 0);
+    do_start(0);
+    set_ramp(1, 1000);
+    trig_hold = 1;
+    lane_wait(600);
+    trig_hold = 0;
+    wave_mode = WAVE_QUIET;
+    for (int i = 0; i < 12; i++) begin
+      link_wait(13 + 7 * i);
+      link_reset_pulse(3, {4'h2, 12'h000, 8'(8'hC0 + i), A_ID}, 6);
+      wait_reads();
+    end
+    close_acq(2);
+  endtask
+
+  // ---------------------------------------------------------------- refused starts
+  task automatic start_illegal(int decim, int nseg, int pretrig, int delay);
+    bit [31:0] st;
+    configure(decim, nseg, pretrig, delay, 12'h800, 12'h010, 0);
+    if (shadow_legal())
+      fail("bench error: set meant to be illegal is legal");
+    reg_write(A_CTRL, 32'h1);
+    check_reg(A_ERROR, ERR_START_ILLEGAL, $sformatf("START with DECIM %0d N %0d PRETRIG %0d R %0d", decim, nseg, pretrig, delay));
+    link_wait(30);
+    read_sync(A_STATUS, st);
+    if (st[0])
+      fail("acquisition runs after a refused START");
+    reg_write(A_ERROR, ERR_START_ILLEGAL);
+  endtask
+
+  // Polls ERROR after a refused START, to tell a late flag from a missing one
+  task automatic late_error_note(string why, bit [31:0] flag);
+    bit [31:0] v;
+    int polls;
+    err_unknown |= ERR_START_BUSY | ERR_START_ILLEGAL;
+    polls = 0;
+    do begin
+      read_sync(A_ERROR, v);
+      polls++;
+    end while ((v & flag) == 0 && polls < 100);
+    err_unknown &= ~(ERR_START_BUSY | ERR_START_ILLEGAL);
+    if ((v & flag) == 0)
+      note($sformatf("%s: ERROR still %h after %0d reads", why, v, polls));
+    else
+      note($sformatf("%s: ERROR shows %h by link edge %0d, %0d edges after the START was taken",
+                     why, v, link_cyc, link_cyc - ctrl_edge));
+  endtask
+
+  task automatic test_start_refused();
+    bit [31:0] st;
+    int frames;
+
+    check_limits_table();
+
+    // illegal sets
+    start_illegal(0, 1, pretrig_max(1, 0, 6) + 1, 6);
+    start_illegal(0, 64, 1, 6);
+    start_illegal(0, 64, 0, 7);
+    start_illegal(4, 64, pretrig_max(64, 4, 31) + 1, 31);
+    start_illegal(2, 8, pretrig_max(8, 2, 6) + 1, 6);
+    start_illegal(5, 1, 0, 6);
+    start_illegal(7, 1, 0, 6);
+    start_illegal(0, 0, 0, 6);
+    start_illegal(0, 65, 0, 6);
+    start_illegal(0, 127, 0, 6);
+    start_illegal(0, 1, 0, 4);
+    start_illegal(0, 1, 0, 0);
+    check_reg(A_ERROR, 0, "after illegal starts");
+
+    // legal limits start, and STOP before any trigger leaves no frame
+    configure(0, 64, 0, 6, 12'h800, 12'h010, 0);
+    do_start(0);
+    check_reg(A_ERROR, 0, "START at the limit");
+    do_stop();
+    close_acq(0);
+    configure(4, 64, pretrig_max(64, 4, 31), 31, 12'h800, 12'h010, 0);
+    do_start(0);
+    check_reg(A_ERROR, 0, "START at the limit");
+    set_ramp(1, 0);
+    lane_wait(300);
+    do_stop();
+    close_acq(0);
+
+    // START while running
+    configure(0, 2, 0, 6, 12'h800, 12'h010, 0);
+    do_start(0);
+    read_sync(A_STATUS, st);
+    if (!st[0])
+      fail($sformatf("STATUS %h: not running after START", st));
+    ctrl_busy_expect = 1;
+    reg_write(A_CTRL, 32'h1);
+    check_reg(A_ERROR, ERR_START_BUSY, "START while running");
+    late_error_note("START while running", ERR_START_BUSY);
+    reg_write(A_ERROR, 32'hF);
+    reg_write(A_PRETRIG, pretrig_max(2, 0, 6) + 1);
+    reg_write(A_CTRL, 32'h1);
+    check_reg(A_ERROR, ERR_START_ILLEGAL, "illegal START while running");
+    late_error_note("illegal START while running", ERR_START_ILLEGAL);
+    ctrl_busy_expect = 0;
+    reg_write(A_ERROR, 32'hF);
+    reg_write(A_PRETRIG, 0);
+    read_sync(A_STATUS, st);
+    if (!st[0])
+      fail($sformatf("STATUS %h: a refused START stopped the acquisition", st));
+    set_ramp(1, 0);
+    comb_on = 1;
+    wait_frames(2, 200000);
+    comb_on = 0;
+    lane_wait(40);
+    do_stop();
+    close_acq(2);
+
+    // STOP with the segment triggered: it completes and is sent
+    configure(0, 1, 0, 6, 12'h800, 12'h010, 0);
+    do_start(0);
+    set_ramp(1, 0);
+    trig_drv[lane_cyc + 30] = 1;
+    lane_wait(60);
+    do_stop();
+    close_acq(2);
+    if (acq_frames != 1)
+      fail($sformatf("STOP after the trigger: %0d frames, expected 1", acq_frames));
+    check_reg(A_TRIG_COUNT, 1, "after one trigger");
+
+    // STOP while stopped, and STOP with START
+    reg_write(A_CTRL, 32'h2);
+    check_reg(A_ERROR, 0, "STOP while stopped");
+    read_sync(A_STATUS, st);
+    if (st[0] || !st[2])
+      fail($sformatf("STATUS %h after STOP while stopped", st));
+    set_ramp(1, 0);
+    trig_hold = 1;
+    reg_write(A_CTRL, 32'h3);
+    lane_wait(400);
+    read_sync(A_STATUS, st);
+    if (st[0])
+      fail("START with STOP in one write started the acquisition");
+    check_reg(A_ERROR, 0, "START with STOP");
+    check_reg(A_TRIG_COUNT, 1, "START with STOP");
+    trig_hold = 0;
+    wave_mode = WAVE_QUIET;
+
+    // START with unread segments
+    configure(0, 8, 0, 6, 12'h800, 12'h010, 0);
+    up_mode = READY_STALL;
+    do_start(0);
+    set_ramp(1, 0);
+    trig_hold = 1;
+    lane_wait(2000);
+    trig_hold = 0;
+    ctrl_busy_expect = 1;
+    reg_write(A_CTRL, 32'h1);
+    dn_idle();
+    ctrl_busy_expect = 0;
+    up_mode = READY_FULL;
+    check_reg(A_ERROR, ERR_START_BUSY, "START with unread segments");
+    late_error_note("START with unread segments", ERR_START_BUSY);
+    reg_write(A_ERROR, 32'hF);
+    close_acq(1);
+    frames = acq_frames;
+
+    // a refused START changes nothing else
+    reg_write(A_PRETRIG, 8000);
+    reg_write(A_CTRL, 32'h1);
+    check_reg(A_ERROR, ERR_START_ILLEGAL, "illegal START after an acquisition");
+    check_reg(A_TRIG_COUNT, frames, "TRIG_COUNT after a refused START");
+    read_sync(A_STATUS, st);
+    if (!st[1] || st[0])
+      fail($sformatf("STATUS %h after a refused START, expected STOPPED_FULL kept", st));
+  endtask
+
+  // ---------------------------------------------------------------- reset parity
+  task automatic test_reset_parity();
+    for (int step = 0; step < 4; step++) begin
+      case (step)
+        0: reg_write(A_DECIM, 1);
+        1: begin
+          reg_write(A_NSEG, 8);
+          reg_write(A_PRETRIG, 200);
+        end
+        2: reg_write(A_TRIG_DELAY, 9);
+        default: reg_write(A_LEVEL, 12'h880);
+      endcase
+      reg_write(A_SCRATCH, 32'h7000_0000 + step);
+      dn_idle();
+
+      // the last step resets the lane domain while the transfer is in flight
+      if (step < 3)
+        wait_not_busy("before the lane reset");
+      lane_reset_pulse(12);
+      wait_not_busy("after the lane reset");
+      check_held_readback("after the lane reset");
+      short_acquisition(40 + int'(shadow[A_PRETRIG]) / (16 >> shadow[A_DECIM]), 2);
+      if (acq_frames < 1)
+        fail($sformatf("no frame after lane reset %0d", step));
+    end
+
+    // lane reset while running; afterwards nothing runs until a START
+    configure(0, 8, 0, 6, 12'h800, 12'h010, 0);
+    do_start(0);
+    set_ramp(1, 40);
+    trig_hold = 1;
+    lane_wait(30);
+    lane_reset_pulse(12);
+    lane_reset_review();
+    set_ramp(1, 40);
+    trig_hold = 1;
+    lane_wait(600);
+    trig_hold = 0;
+    wave_mode = WAVE_QUIET;
+    wait_not_busy("after the lane reset while running");
+    check_reg(A_STATUS, ST_ALL_READ, "after the lane reset while running");
+    check_held_readback("after the lane reset while running");
+
+    // link reset alone, in mid-frame while the host stalls
+    configure(1, 4, 0, 6, 12'h900, 12'h010, 0);
+    reg_write(A_SCRATCH, 32'hFACE_0000);
+    do_start(0);
+    set_ramp(1, 900);
+    trig_hold = 1;
+    wait_in_frame(50, 100000);
+    up_mode = READY_STALL;
+    link_wait(30);
+    trig_hold = 0;
+    link_reset_pulse(5, {4'h2, 12'h000, 8'h33, A_NSEG}, 8);
+    up_mode = READY_FULL;
+    wait_reads();
+    wait_not_busy("after the link reset");
+    for (int a = A_DECIM; a <= A_SLOPE; a++)
+      check_reg(8'(a), reg_reset(8'(a)), "after the link reset");
+    check_reg(A_SCRATCH, 0, "after the link reset");
+    close_acq(2);
+    configure(2, 16, 64, 7, 12'h800, 12'h010, 0);
+    short_acquisition(60, 2);
+    if (acq_frames < 1)
+      fail("no frame after the link reset");
+  endtask
+
+  // ---------------------------------------------------------------- trigger count
+  task automatic test_trigger_count();
+    configure(3, 64, 0, 6, 12'h800, 12'h010, 0);
+    do_start(0);
+    set_ramp(1, 1500);
+    trig_hold = 1;
+    wait_frames(205, 400000);
+    trig_hold = 0;
+    lane_wait(20);
+    do_stop();
+    close_acq(0);
+    if (acq_last_tc < 200)
+      fail($sformatf("only %0d triggers counted", acq_last_tc));
+  endtask
+
+  // ---------------------------------------------------------------- main
+  initial begin
+    for (int c = 0; c < MAXC; c++) begin
+      wave[c] = '0;
+      xlane[c] = byte'(NO_CROSSING);
+      xfine[c] = 0;
+      trig_drv[c] = 0;
+      tout[c] = 0;
+      runp[c] = 0;
+    end
+    errors = 0;
+    printed = 0;
+    checks_on = 0;
+    finished = 0;
+    lane_cyc = 0;
+    link_cyc = 0;
+    wave_mode = WAVE_QUIET;
+    ramp_a = 1;
+    ramp_b = 0;
+    case_w0 = 0;
+    case_first = 0;
+    case_len = 0;
+    tl_level = 32'h800;
+    tl_hyst = 32'h10;
+    tl_slope = 0;
+    tl_armed = 0;
+    tl_prev = 0;
+    comb_on = 0;
+    comb_delay = 6;
+    trig_hold = 0;
+    run_possible = 0;
+    lane_rst_req = 1;
+    lane_rst_low = 0;
+    lane_rel_edge = 0;
+    link_rst_req = 1;
+    link_rst_low = 0;
+    link_rel_edge = 0;
+    link_rel_check = 0;
+    up_mode = READY_FULL;
+    up_random_pct = 50;
+    lfsr = 32'h1234_5678;
+    up_hold = 0;
+    up_hold_data = 0;
+    up_hold_last = 0;
+    dn_cur_valid = 0;
+    dn_cur_data = 0;
+    dn_expect_data = 0;
+    dn_addr = 0;
+    dn_accept_edge = 0;
+    dn_words_sent = 0;
+    shadow_reset();
+    ctrl_busy_expect = 0;
+    ctrl_edge = 0;
+    reads_issued = 0;
+    reads_done = 0;
+    next_tag = 8'h10;
+    fn = 0;
+    in_frame = 0;
+    cut_allowed = 0;
+    words_up = 0;
+    frames_total = 0;
+    filler_seen = 0;
+    last_up_edge = 0;
+    acq_on = 0;
+    acq_new_ok = 0;
+    acq_stop = MAXC;
+    acq_frames = 0;
+    acq_last_tc = 0;
+    acq_gap = 0;
+    acq_lane_reset = 0;
+    acq_c0_known = 0;
+    acq_c0_first_known = 0;
+    restart_pending = 1;
+    epoch_known = 0;
+    epoch = 0;
+    epoch_lo = 0;
+    epoch_hi = 0;
+    run_first = 0;
+    run_last = 0;
+    run_samples = 0;
+    run_frames = 0;
+    run_tc = 0;
+    best_spc = 0.0;
+    best_run_frames = 0;
+    lw_on = 0;
+    lw_first = 0;
+    lw_last = 0;
+    lw_words = 0;
+    lat_max = 0;
+    lat_count = 0;
+    mcmp_on = 0;
+    mcmp_acq = 0;
+    mcmp_phase = -1;
+    mcmp_phases = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = 0;
+    adc_data = 0;
+    trig_in = 0;
+    link_dn_valid = 0;
+    link_dn_data = 0;
+    link_up_ready = 0;
+    bench_ready = 1;
+
+    verbose = $test$plusargs("verbose");
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    $display("acqmem_tb: test %s, lane period %0.4f ns", test_name, 2.0 * lane_half);
+
+    power_on_reset();
+    case (test_name)
+      "workload":      test_workload();
+      "decimation":    test_decimation();
+      "segments":      test_segments();
+      "trigger_align": test_trigger_align();
+      "held_set":      test_held_set();
+      "registers":     test_registers();
+      "backpressure":  test_backpressure();
+      "lane_reset":    test_lane_reset();
+      "link_reset":    test_link_reset();
+      "start_refused": test_start_refused();
+      "reset_parity":  test_reset_parity();
+      "trigger_count": test_trigger_count();
+      default:         fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    link_wait(20);
+    finished = 1;
+    $display("FIGURE cycles %0d", lane_cyc);
+    $display("acqmem_tb: %0d frames, %0d upstream words, %0d errors", frames_total, words_up, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+  // ---------------------------------------------------------------- watchdog
+  initial begin
+    #1_600_000;
+    $display("BENCH FAIL watchdog at %0d ns in test %s: frame open %0d at word %0d, %0d frames, %0d words queued, %0d of %0d reads answered",
+             $time, test_name, in_frame, fn, acq_frames, dn_q.size(), reads_done, reads_issued);
+    $finish;
+  end
+
+endmodule

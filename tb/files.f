@@ -1,0 +1,2 @@
+tb/acqmem_tb_pkg.sv
+tb/acqmem_tb.sv
