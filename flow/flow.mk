@@ -1,0 +1,76 @@
+# ==============================================================================
+# flow.mk
+# Layout stages of acqmem, floorplan to global route
+# ==============================================================================
+
+TOOLS_MK ?= tools/tools.mk
+include $(TOOLS_MK)
+
+SYNTH_NETLIST  ?= build/synth/acqmem.v
+SDC_FUNC ?= constraints/acqmem_func.sdc
+RESULTS  ?= build/flow
+REPORTS  ?= $(RESULTS)/reports
+PYTHON   ?= python3
+OPENROAD ?= openroad
+
+export FLOW_DIR := $(abspath flow)
+export SYNTH_NETLIST SDC_FUNC RESULTS REPORTS
+
+STAGE_RUN = mkdir -p $(REPORTS) && STAGE=$(1) STAGE_INPUT=$(2) $(PNR) flow/$(1).tcl > $(REPORTS)/$(1).log 2>&1 \
+            || (tail -20 $(REPORTS)/$(1).log; exit 1)
+
+.PHONY: floorplan pdn gpl dpl grt place pictures grt-check
+floorplan: $(RESULTS)/2_floorplan.odb
+pdn:       $(RESULTS)/3_pdn.odb
+gpl place: $(RESULTS)/4_gpl.odb
+dpl:       $(RESULTS)/5_dpl.odb
+grt:       $(RESULTS)/6_grt.odb
+
+# ------------------------------------------------------------------ floorplan
+$(RESULTS)/floorplan_data.tcl: flow/floorplan.py flow/settings.tcl $(SYNTH_NETLIST)
+	mkdir -p $(RESULTS)
+	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_NETLIST) --tcl $@ --json $(RESULTS)/floorplan.json \
+	  $(if $(FP_SIZE_SOURCE),--size-source $(FP_SIZE_SOURCE))
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/floorplan_data.tcl flow/2_floorplan.tcl flow/scan_swap.tcl flow/load.tcl flow/save.tcl \
+                            flow/checks.tcl
+	$(call STAGE_RUN,2_floorplan,netlist)
+
+# ------------------------------------------------------------------ power grid
+$(RESULTS)/3_pdn.odb: $(RESULTS)/2_floorplan.odb flow/3_pdn.tcl
+	$(call STAGE_RUN,3_pdn,2_floorplan)
+
+# ------------------------------------------------------------------ global placement and scan chains
+$(RESULTS)/4_1_gpl.odb: $(RESULTS)/3_pdn.odb flow/4_1_gpl.tcl flow/fences.tcl
+	$(call STAGE_RUN,4_1_gpl,3_pdn)
+
+$(RESULTS)/scan_chains.txt: $(RESULTS)/4_1_gpl.odb flow/scan_chains.py
+	$(PYTHON) flow/scan_chains.py --flops $(RESULTS)/scan_flops.txt --chains $@
+
+$(RESULTS)/4_gpl.odb: $(RESULTS)/scan_chains.txt flow/4_gpl.tcl flow/scan_stitch.tcl flow/regions.tcl
+	$(call STAGE_RUN,4_gpl,4_1_gpl)
+
+# ------------------------------------------------------------------ detailed placement
+$(RESULTS)/5_dpl.odb: $(RESULTS)/4_gpl.odb flow/5_dpl.tcl
+	$(call STAGE_RUN,5_dpl,4_gpl)
+
+# ------------------------------------------------------------------ global route
+$(RESULTS)/6_grt.odb: $(RESULTS)/5_dpl.odb flow/6_grt.tcl flow/congestion_map.py
+	$(call STAGE_RUN,6_grt,5_dpl)
+	$(PYTHON) flow/congestion_map.py --guide $(RESULTS)/6_grt.guide --congestion $(REPORTS)/6_grt_congestion.rpt \
+	  --plan $(RESULTS)/floorplan.json --png $(REPORTS)/6_grt_congestion.png --summary $(REPORTS)/6_grt_congestion.txt
+
+# ------------------------------------------------------------------ pictures and checks
+PICTURE = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(1)) PICTURE_PNG=$(abspath $(2)) PICTURE_MODE=$(3) \
+          $(OPENROAD) -exit flow/picture.tcl > $(2:.png=_picture.log) 2>&1 || (tail -5 $(2:.png=_picture.log); exit 1)
+
+pictures: $(RESULTS)/6_grt.odb flow/picture.tcl flow/placement_map.py
+	$(call PICTURE,$(RESULTS)/2_floorplan.def,$(REPORTS)/2_floorplan.png,layout)
+	$(call PICTURE,$(RESULTS)/3_pdn.def,$(REPORTS)/3_pdn.png,layout)
+	$(call PICTURE,$(RESULTS)/5_dpl.def,$(REPORTS)/5_dpl.png,layout)
+	$(call PICTURE,$(RESULTS)/5_dpl.def,$(REPORTS)/5_dpl_density.png,density)
+	$(PYTHON) flow/placement_map.py --def $(RESULTS)/5_dpl.def --plan $(RESULTS)/floorplan.json --png $(REPORTS)/5_dpl_units.png
+
+grt-check: $(RESULTS)/6_grt.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS)/6_grt.def --chains $(RESULTS)/scan_chains.txt \
+	  --guide $(RESULTS)/6_grt.guide --congestion $(REPORTS)/6_grt_congestion.rpt

@@ -1,0 +1,119 @@
+# ==============================================================================
+# settings.tcl
+# Layout settings of acqmem by flow stage
+# ==============================================================================
+# Plain "set name value" lines only: flow/floorplan.py and the checks read them too.
+
+# ------------------------------------------------------------------ kit and design
+set design_top            acqmem
+set platform_dir          $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir              $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef              $platform_dir/lef/sg13g2_tech.lef
+set cell_lef              $platform_dir/lef/sg13g2_stdcell.lef
+set cell_lib_slow         $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set sram_masters          {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set site_name             CoreSite
+set thread_count          8
+set dont_use_cells        {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# ------------------------------------------------------------------ floorplan: outline
+# size_source plan keeps the planned outline; size_source derived sizes it from the
+# measured cell area and the utilization target
+set fp_size_source        plan
+set fp_plan_width         2356.0
+set fp_plan_height        1571.0
+set fp_utilization        0.46
+set fp_utilization_tol    0.03
+set fp_aspect             1.5
+set fp_notch_width_share  0.35
+set fp_notch_height_share 0.40
+set fp_core_margin        10.0
+set fp_cell_area_growth   1.0
+
+# ------------------------------------------------------------------ floorplan: macros
+set fp_ring_master        RM_IHPSG13_1P_256x64_c2_bm_bist
+set fp_desc_master        RM_IHPSG13_1P_64x64_c2_bm_bist
+set fp_fifo_master        RM_IHPSG13_2P_256x32_c2_bm_bist
+set fp_ring_column_x      {20.0 1105.0}
+set fp_ring_top_margin    40.0
+set fp_ring_channel       150.0
+set fp_ring_pair_gap      1.26
+set fp_lower_right_margin 20.0
+set fp_fifo_channel       140.0
+set fp_desc_gap           1.26
+set fp_macro_halo         10.0
+set fp_mouth_density      30
+set fp_corridor_width     100.0
+set fp_gap_mouth_depth    100.0
+set fp_gap_mouth_overhang 60.0
+set fp_sliver_width       30.0
+set fp_macro_orients      {R0 MX}
+
+# ------------------------------------------------------------------ floorplan: fences
+set fp_capture_depth      30.0
+set fp_capture_inset      10.0
+set fp_capture_levels     2
+set fp_tie_separation     1.0
+set fp_input_buffer       sg13g2_buf_2
+set fp_lane_strip_depth   26.46
+set fp_lane_registers     {u_trigger.sample_high u_trigger.sample_low}
+set fp_lane_reach         100.0
+
+# ------------------------------------------------------------------ floorplan: pins
+set fp_pin_layer_hor      Metal3
+set fp_pin_layer_ver      Metal2
+set fp_pin_corner_space   30.0
+set fp_pin_depth          1.0
+set fp_pin_width          0.2
+set fp_link_pin_pitch     5.04
+set fp_test_pin_pitch     10.08
+set fp_link_pin_bottom    600.0
+set fp_test_pin_gap       40.0
+
+# ------------------------------------------------------------------ floorplan: tracks
+set track_pitch_x         0.48
+set track_pitch_y         0.42
+set track_layers          {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# ------------------------------------------------------------------ power grid
+set pdn_rail_width        0.44
+set pdn_tm1_width         2.2
+set pdn_tm1_pitch         75.6
+set pdn_tm1_offset        13.6
+set pdn_m5_width          1.6
+set pdn_m5_pitch          30.24
+set pdn_m5_offset         1.89
+set pdn_sram_m5_width     2.0
+set pdn_sram_m5_pitch     15.12
+set pdn_sram_m5_offset    5.0
+
+# ------------------------------------------------------------------ scan
+set scan_flop_map         {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
+set scan_enable_port      scan_en
+set scan_lane_clock       lane_clk
+set scan_link_clock       link_clk
+set scan_lane_chains      7
+set scan_link_chains      1
+# first registers of sync_2ff and reset_sync, never the last of a chain
+set scan_sync_first_stage {*.stage0*}
+set scan_bin_size         60.0
+
+# ------------------------------------------------------------------ placement
+set gpl_density           0.45
+set gpl_seed              1
+set gpl_timing_driven     1
+set gpl_routability      0
+set gpl_setup_margin      0.0
+
+# ------------------------------------------------------------------ detailed placement
+set dpl_max_displacement  {500 100}
+
+# ------------------------------------------------------------------ global route
+set grt_min_layer         Metal2
+set grt_max_layer         Metal5
+set grt_adjust_metal2     0.65
+set grt_adjust_metal3     0.50
+set grt_adjust_upper      0.15
+set grt_iterations        100
+set grt_critical_nets     0
+set grt_setup_margin      0.0
