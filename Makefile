@@ -1,0 +1,115 @@
+# ============================================================================
+# Makefile
+# Build, check and sign-off targets of acqmem
+# ============================================================================
+
+# ---------------------------------------------------------------- design
+TOP            := acqmem
+RTL_LIST       ?= rtl/files.f
+RTL_FILES       = $(shell grep -v -e '^\s*\#' -e '^\s*$$' $(RTL_LIST) 2>/dev/null)
+SDC_FUNC       := constraints/acqmem_func.sdc
+SDC_SHIFT      := constraints/acqmem_shift.sdc
+SDC_FILES      := $(SDC_FUNC) $(SDC_SHIFT) constraints/acqmem_common.sdc
+
+# ---------------------------------------------------------------- build
+BUILD          := build
+THREADS        ?= 8
+PYTHON         ?= /usr/bin/python3
+SYNTH_DIR      ?= $(BUILD)/synth
+SYNTH_NETLIST  := $(SYNTH_DIR)/$(TOP).v
+RESULTS        ?= $(BUILD)/flow
+PLACED_DEF     := $(RESULTS)/4_gpl.def
+PLACED_NETLIST := $(RESULTS)/4_gpl.v
+MODEL_DIR      := $(BUILD)/model
+
+# ---------------------------------------------------------------- sign-off
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+SIGNOFF_OUT    := $(BUILD)/signoff
+
+.PHONY: all synth eqcheck model bench mutants cases early floorplan-check check
+
+all: synth
+
+include tools/tools.mk
+FLOW_MK        ?= flow/flow.mk
+include $(FLOW_MK)
+
+# ---------------------------------------------------------------- synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_LIST) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
+	cat $(SYNTH_DIR)/cells_by_unit.txt
+
+# ---------------------------------------------------------------- equivalence
+NETLIST        ?= $(SYNTH_NETLIST)
+
+eqcheck: $(NETLIST) $(SYNTH_NETLIST)
+	$(call prove_equal,$(NETLIST),$(notdir $(patsubst %/,%,$(dir $(NETLIST))))_$(notdir $(basename $(NETLIST))))
+
+# ---------------------------------------------------------------- protocol models
+# Each model is checked outside CI. A model that runs past five minutes fails.
+MODELS         := $(wildcard formal/*.m)
+
+model:
+	@command -v rumur > /dev/null || { echo "model: rumur is not installed (Debian package rumur)"; exit 1; }
+	@test -n "$(MODELS)" || { echo "model: no formal/*.m to check"; exit 1; }
+	mkdir -p $(MODEL_DIR)
+	@failed=0; for model in $(MODELS); do \
+	    name=$$(basename $$model .m); \
+	    echo "---- $$name"; \
+	    rumur --threads 8 --output $(MODEL_DIR)/$$name.c $$model \
+	    && cc -std=c11 -O2 -mcx16 -o $(MODEL_DIR)/$$name $(MODEL_DIR)/$$name.c -lpthread \
+	    && timeout 300 $(MODEL_DIR)/$$name > $(MODEL_DIR)/$$name.log 2>&1; \
+	    status=$$?; tail -8 $(MODEL_DIR)/$$name.log 2>/dev/null; \
+	    if [ $$status -ne 0 ]; then echo "$$name: FAILED (exit $$status)"; failed=1; else echo "$$name: passed"; fi; \
+	done; exit $$failed
+
+# ---------------------------------------------------------------- sign-off runs
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants -j $(THREADS)
+
+# ---------------------------------------------------------------- reference model cases
+cases:
+	$(PYTHON) model/make_cases.py --check
+
+$(PLACED_DEF): $(RESULTS)/4_gpl.odb
+
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early -j $(THREADS)
+
+# ---------------------------------------------------------------- floorplan targets
+# The legalized placement is held to the targets, since global placement and
+# its repair may still leave cells over blockages.
+LEGAL_DEF      := $(RESULTS)/5_dpl.def
+
+$(LEGAL_DEF): $(RESULTS)/5_dpl.odb
+
+floorplan-check: $(LEGAL_DEF)
+	$(PYTHON) scripts/check_floorplan.py --def $(LEGAL_DEF) --chains $(RESULTS)/scan_chains.txt
+
+# ---------------------------------------------------------------- continuous integration
+# Every step runs, also after a failure, and a step that cannot run fails.
+CHECK_STEPS    := cases bench mutants place eqcheck-placed early dpl floorplan-check
+
+.PHONY: eqcheck-placed
+eqcheck-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
+	$(call prove_equal,$(PLACED_NETLIST),$(notdir $(patsubst %/,%,$(dir $(PLACED_NETLIST))))_$(notdir $(basename $(PLACED_NETLIST))))
+
+check:
+	@passed=0; failed=0; \
+	for step in $(CHECK_STEPS); do \
+	    echo "==== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); echo "==== $$step: passed"; \
+	    else \
+	        failed=$$((failed + 1)); echo "==== $$step: FAILED"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
