@@ -1,0 +1,24 @@
+run,stage,lane_wns_ns,lane_tns_ns,link_wns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct,note
+r01.lb4,4_gpl,0.354,0.000,3.025,,,,469583,41.11,LINE_BUFFERS 4; 21034 placed cells; planned floorplan
+r02.0,4_gpl,-0.111,-0.164,2.999,,,,589744,44.99,planned floorplan and flow; 20177 cells
+r02.0,5_dpl,0.478,0.000,2.776,,,,602139,45.39,planned floorplan and flow; 20177 cells
+r02.0,6_grt,-1.590,-4.208,1.194,,1016,,602139,45.39,planned floorplan and flow; 20177 cells; 275 tracks in the gap
+r02.1,6_grt,-2.022,,-1.922,,5832,,603194,45.43,capture fences; wall closing column B channel; lane strips; gpl density 0.45; TNS of both clocks -22.050; 29 tracks in the gap
+r02.2,6_grt,0.212,,-0.586,,3054,,634973,46.45,rows above columns blocked; ties and read gates fenced; repair after gpl; TNS of both clocks -4.530; 16 tracks in the gap
+r02.3,6_grt,-1.363,-2.583,1.427,,2825,,631723,46.35,corridor right of column B without cells; setup repair after gpl; 1 tracks in the gap
+r02.4,6_grt,0.948,0.000,1.117,,1084,,649479,46.92,repair on global-route parasitics and incremental reroute; 19 tracks in the gap
+r02.5,6_grt,0.595,0.000,1.012,,611,,648309,46.88,column B input drivers fenced at the corridor foot; 140 tracks in the gap
+r02.6,6_grt,0.670,0.000,1.053,,3112,,650675,46.96,column A input drivers fenced at the gap foot; 18 tracks in the gap
+r02.7,6_grt,-0.416,-0.456,0.473,,20380,,654514,47.09,line buffers fenced right of the gap; hub unroutable; 492 tracks in the gap
+r02.8,6_grt,0.807,0.000,0.810,,1269,,649827,46.93,wall flush; fences inset; channel ends empty; untimed global route; seed 1; 9 tracks in the gap
+r02.8s2,6_grt,0.244,0.000,1.315,,345,,648737,46.90,as r02.8; seed 2; 93 tracks in the gap
+r02.8s3,6_grt,0.585,0.000,0.508,,471,,647291,46.85,as r02.8; seed 3; 123 tracks in the gap
+r02.9,6_grt,0.337,0.000,1.222,,100,,646469,46.83,gap 300 um without wall; corridor 100 um; seed 1; 9 tracks in the gap
+r02.9s2,6_grt,0.124,0.000,1.024,,12,,647432,46.86,as r02.9; seed 2; 0 tracks in the gap
+r02.9s3,6_grt,1.042,0.000,1.705,,338,,647768,46.87,as r02.9; seed 3; 16 tracks in the gap
+r02.10,6_grt,1.003,0.000,1.491,,1,,635134,46.46,buffer at every SRAM input; repair cells join fences; seed 1; 0 tracks in the gap
+r02.10s2,6_grt,1.076,0.000,1.496,,5,,636116,46.49,as r02.10; seed 2; 0 tracks in the gap
+r02.10s3,6_grt,1.056,0.000,1.927,,7,,636437,46.50,as r02.10; seed 3; 0 tracks in the gap
+r02.11,4_gpl,0.966,0.000,2.782,,,,633599,46.41,r02.10 on the netlist after the register file change; 20580 cells
+r02.11,5_dpl,0.969,0.000,2.762,,,,633599,46.41,r02.10 on the netlist after the register file change; 20580 cells
+r02.11,6_grt,0.946,0.000,2.746,,2,,637825,46.55,r02.10 on the netlist after the register file change; 20580 cells; 0 tracks in the gap
