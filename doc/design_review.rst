@@ -115,11 +115,15 @@ lane cycle.
        Column A's channel and the top-edge pins need about 293 nets there, and
        column B's channel adds about 273.
      - medium
-     - The gap is 200 um wide and carries a placement blockage, column B's
-       channel traffic leaves to its right, and the test pins move to the right
-       edge.
-     - Run record of the first global route, with its congestion map and no
-       overflow in the gap
+     - The gap carries a placement blockage and the test pins move to the
+       right edge. The gap was planned at 200 um with column B's channel
+       traffic leaving to its right. The first global route overflowed that
+       gap by 275 tracks and the router crossed a wall closing column B's
+       channel, so the gap is 300 um, column B's channel opens both ways with
+       a cell-free corridor on its right, and the capture registers are
+       fenced at their banks.
+     - R02, the first global route, with its congestion map and no
+       overflow in the gap (run R02.11)
    * - DR-09
      - With three divider stages of two steps, ECO 2 adds the seventh step, a
        6-bit increment and the saturation to stage 3, about 28 gate levels
@@ -146,3 +150,43 @@ lane cycle.
        edge, counted in the lower-right part.
      - Floorplan check, which reports each lane register's distance from its
        pin
+
+2. Review of the floorplan change
+=================================
+
+The floorplan change of DR-08 (a 300 um gap, column B's channel open both
+ways, a corridor right of column B and fenced capture registers) was reviewed
+in the same way, against the requirements and the changed specification. The
+review recomputed the right-edge pin count against its length, the area of the
+upper right, the corridor and channel capacities, the trigger port budget, the
+SRAM read and input paths, the line-buffer paths, the hub band and the room
+for ECOs, and found no fault in the geometry or the timing. Its two findings
+are listed below.
+
+.. list-table:: Findings on the floorplan change
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-12
+     - The utilization of 46.5% did not follow from the die: 2356 x 1571 um
+       less the notch is 3.183 mm2, and 1.440 mm2 of cells and macros over it
+       is 45.2%.
+     - medium
+     - The specification states that the core is inset 10 um from the die
+       edge and covers 3.094 mm2, which gives the 46.5% that the floorplan
+       check measures.
+     - Floorplan check in CI (utilization over the L-shaped core)
+   * - DR-13
+     - The capacity count for the 300 um gap (about 750 tracks) did not prove
+       the margin, because the 200 um gap with about 500 tracks had
+       overflowed with 482 nets crossing it.
+     - low
+     - The specification rests the margin on the measured global route and
+       gives the worst-case crossing count (74% to 81% of capacity).
+     - R02, run R02.11
+

@@ -524,67 +524,80 @@ With the planned 0.60 mm2 of cells and 0.802 mm2 of macros, the core is
 1.402 / 0.46 = 3.048 mm2 and the bounding box 3.048 / 0.86 = 3.544 mm2. This
 gives a box of about 2306 x 1537 um and a notch of 807 x 615 um. Outside the
 macros 2.246 mm2 of core remain for 0.60 mm2 of cells, an average density of
-27%, which leaves room for the denser hub band and for the 50% ceiling kept
+27%, which leaves room for the denser lower-right part and for the 50% ceiling kept
 around the ECO regions (section 16).
 
 The outline is derived again by the same rule from the cell area of the first
-placed netlist and frozen with the RTL. The run record of the first floorplan
-gives that cell area and the outline taken.
+placed netlist and frozen with the RTL. The core is inset 10 um from the die
+edge, so on the planned outline of 2356 x 1571 um with its 825 x 628 um notch
+it covers 3.094 mm2. The first placed netlist has 0.638 mm2 of cells at global
+route (run record R02, run R02.11), which gives (0.638 + 0.802) / 3.094 =
+46.5%.
+The planned outline is therefore kept, and it is used in the rest of this
+section.
 
 12.2 Regions and macros
 -----------------------
 
 The macros are placed without rotation, and mirrored about the horizontal axis
 where that turns their pin side towards its channel. Their positions follow
-from the data flow. The approximate extents for the outline of section 12.1 are
-listed below.
+from the data flow and are listed below, with the regions around them.
 
 .. table:: Regions
 
    =====================  ============  ============  ==============================================
    Region                 x (um)        y (um)        Contents
    =====================  ============  ============  ==============================================
-   ring column A          20 to 805     989 to 1497   three ring banks
-   column gap             805 to 1005   989 to 1537   placement blockage, vertical nets, trigger pins
-   ring column B          1005 to 1790  989 to 1497   three ring banks
-   hub band               0 to 1810     635 to 989    lanes 0 to 7, trigger, decimator, packer,
+   ring column A          20 to 805     1021 to 1533  banks 0 to 2
+   column gap             805 to 1105   1011 to 1557  placement blockage, vertical nets, trigger pins
+   ring column B          1105 to 1890  1021 to 1533  banks 3 to 5
+   corridor               1900 to 2000  911 to 1557   kept free of cells for column B's channel
+   hub band               0 to 1890     628 to 1021   lanes 0 to 7, trigger, decimator, packer,
                                                       ring arbiter
-   lower-right part       827 to 2306   0 to 615      lanes 8 to 15, FIFO, descriptor SRAM, manager,
+   lower-right part       825 to 2356   0 to 628      lanes 8 to 15, FIFO, descriptor SRAM, manager,
                                                       scheduler, line buffers
-   upper right            1810 to 2306  615 to 1537   link receiver, register file, transmitter
+   upper right            2000 to 2356  628 to 1571   link receiver, register file, transmitter
    =====================  ============  ============  ==============================================
 
 Each ring column holds three banks. The lowest bank faces down onto the hub
-band, and the upper two face each other across a 150 um channel, so a column is
-3 x 118.78 + 150 + 1.26 = 508 um tall and its top lies 40 um below the top edge.
-Column A's channel opens into the gap between the columns. Column B's channel
-leaves to its right, towards the upper right.
+band, and the upper two face each other across a 153 um channel, so a column is
+512 um tall and its top lies 38 um below the top edge. The read capture
+registers of each bank, with a buffer at every SRAM input, are fenced in the
+channel or the band in front of its pins, so that no other logic takes the
+channel's tracks. Column A's channel opens into the gap. Column B's channel
+opens both into the gap and into the corridor on its right.
 
 The hub band lies above the notch and to the right of its corner. It holds the
-registers and comparators of lanes 0 to 7, whose pins are on the notch's top
-edge, and the trigger, decimator, packer and ring arbiter. The registers and
-comparators of lanes 8 to 15 sit in a strip along the notch's right edge beside
-their pins and are counted in the lower-right part.
+registers and comparators of lanes 0 to 7, in a strip along the notch's top
+edge beside their pins, and the trigger, decimator, packer and ring arbiter.
+The registers and comparators of lanes 8 to 15 sit in a strip along the notch's
+right edge beside their pins and are counted in the lower-right part.
 
-In the lower-right part the two FIFO SRAMs face each other across a 140 um
+In the lower-right part the two FIFO SRAMs face each other across a 143 um
 channel at the right edge, and the descriptor SRAM sits above them, facing up.
-The stack is 20 + 2 x 136.97 + 140 + 1.26 + 64.36 = 500 um tall, which fits
-the 615 um height of the part with about 115 um to spare. The segment manager,
-the scheduler, the line buffers and the FIFO's write side fill the rest of the
-part.
+The segment manager, the scheduler, the line buffers and the FIFO's write side
+fill the rest of the part.
 
 12.3 Column gap
 ---------------
 
 The SRAMs block Metal1 to Metal4, so signals cross them only on Metal5, which
-runs horizontally. Vertical traffic past the ring therefore uses the channels
-and the gap. The vertical layers Metal2 and Metal4 both have a pitch of
-0.48 um, so the 200 um gap holds 833 vertical tracks, of which the global
-router's adjustments leave about 60%, or 500. About 300 nets from column A's
-channel and the trigger pins use the gap, a load of about 60% of what remains.
-Column B's channel adds about 270 nets, which would bring the load to about
-570 nets, beyond what remains, so its traffic leaves to the right. The gap
-carries a placement blockage so that no cell takes its tracks.
+runs horizontally. Vertical traffic past the ring therefore uses the channels,
+the gap and the corridor. The vertical layers Metal2 and Metal4 both have a
+pitch of 0.48 um, so a 200 um gap holds 833 vertical tracks, of which the
+global router's adjustments leave about 500. The first global route of the
+planned 200 um gap (run record R02) carried 482 nets across it beside the
+lower banks and overflowed by 275 tracks. A wall closing column B's channel
+towards the gap did not hold, because the capture registers of banks 3 to 5
+feed line buffers below the left half of column B, and the detour round the
+corridor is up to about 1.2 mm a net. Column B was therefore moved 100 um to the
+right. The 300 um gap holds about 1,250 vertical tracks, about 750 after
+adjustment. If both channels sent all their traffic through it, about 556
+signal nets and 50 clock and scan leaf nets would cross it, 74% to 81% of
+what remains, so the margin rests on the measured run, not on this count. The
+last run of R02 has no overflow in the gap, and the corridor takes the column
+B read nets whose line buffers lie to the right. The gap carries a placement
+blockage so that no cell takes its tracks.
 
 12.4 Pins
 ---------
