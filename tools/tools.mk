@@ -73,4 +73,21 @@ define prove_equal
 	    echo "equivalence of $(1): exit $$status"; exit $$status
 endef
 
+# ---------------------------------------------------------------- netlist simulation
+# Gate-level runs are four-state and start from the unknown state, with the
+# kit's cell and SRAM models read where they lie. Specify blocks are left
+# out, since the cells' paths have zero delay and their timing checks only
+# set notifiers.
+KIT_CELL_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                  $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+KIT_SRAM_MODELS = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                  $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v)
+GATE_SIM_THREADS ?= 4
+
+# $(call simulate_netlist,TOP): the sources and plusargs follow on the command line.
+simulate_netlist = $(SIMULATE) -nospecify +define+FUNCTIONAL --seed 1 \
+                   --threads $(GATE_SIM_THREADS) --build-threads $(GATE_SIM_THREADS) \
+                   --top $(1) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS)
+
 endif
