@@ -287,11 +287,10 @@ returns the written value.
 or to a held register starts a configuration transfer, and every command waits
 with ``link_dn_ready`` low while a transfer is in flight, so a read that
 follows a START returns ERROR with the outcome of that START. A write to CTRL
-also waits while the lane domain is in reset. The link domain sees the lane
-reset through a synchronizer, so a CTRL write accepted within three link cycles
-after ``lane_rst_n`` falls can still be taken, and its command is then dropped
-without an error flag. A read waits while an earlier read response has not yet
-been transferred.
+also waits while the lane domain is in reset: its words can be taken, and the
+command then waits with ``link_dn_ready`` low until the lane reset has ended and
+the configuration has been transferred again. A read waits while an earlier
+read response has not yet been transferred.
 
 7. Upstream words
 =================

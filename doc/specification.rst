@@ -972,20 +972,26 @@ word with the model. Its runs are listed below.
                            ``FIGURE trigger_latency_cycles``, and the activity for power
    ``test=decimation``     kept lanes and packing for every DECIM code
    ``test=segments``       PRETRIG at zero and at its legal maximum for N of 1, 8 and 64 at
-                           every rate, terminal line, PRE and OFFSET
+                           every rate, terminal line, PRE and OFFSET, N = 1 stopping after
+                           every segment (D1, D3), the re-arm address at the legal maximum
+                           with R of 5 to 9
    ``test=trigger_align``  crossings at every lane with a combiner of R cycles, time tag,
                            FINE, EXTERNAL and the trigger sample
    ``test=held_set``       writes to the held set during acquisition change no frame until
                            the next START
    ``test=registers``      reset values, access types, BAD_ADDRESS, BAD_OPCODE, command order
                            and read tags
-   ``test=backpressure``   host stalls on both streams, STOPPED_FULL, valid/ready rules
+   ``test=backpressure``   host stalls on both streams, STOPPED_FULL, valid/ready rules, a
+                           frame freed one lane cycle before the next terminal line (D2)
    ``test=lane_reset``     lane reset alone in mid-frame, filler word, RESTART, an access in
-                           the first cycle after the reset
+                           the first cycle after the reset, CTRL writes taken during the
+                           reset, RESTART on a frame sent again after a link reset (D7)
    ``test=link_reset``     link reset alone in mid-frame, the resent frame, an access in the
-                           first link cycle after the reset
+                           first link cycle after the reset, a START after frames were lost
+                           in the FIFO (D4), a reset shorter than a cycle
    ``test=start_refused``  START_ILLEGAL with each illegal field and PRETRIG one above its
-                           maximum, START_BUSY
+                           maximum, START_BUSY, a STOP against a trigger swept over 24
+                           lane cycles (D8)
    ``test=reset_parity``   a reset of either domain after an even and an odd number of
                            configuration transfers, read-back and acquisition
    ``test=trigger_count``  TRIG_COUNT of the headers without a gap over at least 200

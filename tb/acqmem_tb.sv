@@ -19,6 +19,11 @@ module acqmem_tb;
   localparam int STOP_WINDOW  = 100;
   localparam int MAX_FRAME    = 6 * 256 + 3;
 
+  // Host release that brings frame 0's trailer to segment 1's terminal line
+  localparam int FREE_SEGMENT1_TRIGGER = 800;
+  localparam int FREE_RELEASE_FIRST    = 236;
+  localparam int FREE_RELEASE_LAST     = 245;
+
   localparam int WAVE_QUIET = 0;
   localparam int WAVE_RAMP  = 1;
   localparam int WAVE_CASE  = 2;
@@ -71,7 +76,13 @@ module acqmem_tb;
   );
 
   // ---------------------------------------------------------------- bench state
+  localparam string TEST_NAMES [12] = '{"workload", "decimation", "segments", "trigger_align", "held_set",
+                                        "registers", "backpressure", "lane_reset", "link_reset",
+                                        "start_refused", "reset_parity", "trigger_count"};
+
   string test_name;
+  int    test_index = -1;
+  bit    test_done = 1'b0;
   bit    verbose;
   bit    trace;
   real   lane_half;
@@ -111,12 +122,15 @@ module acqmem_tb;
   bit lane_rst_req;
   int lane_rst_low;
   int lane_rel_edge;
+  realtime lane_fall_time;
+  realtime lane_rise_time;
 
   // link stimulus
   bit link_rst_req;
   int link_rst_low;
   int link_rel_edge;
   bit link_rel_check;
+  bit link_cut_due;
   int up_mode;
   int up_random_pct;
   bit [31:0] lfsr;
@@ -126,6 +140,7 @@ module acqmem_tb;
   bit [31:0] dn_q [$];
   bit dn_cur_valid;
   bit [31:0] dn_cur_data;
+  bit dn_ready_at_edge;
   bit dn_expect_data;
   bit [7:0] dn_addr;
   int dn_accept_edge;
@@ -137,6 +152,13 @@ module acqmem_tb;
   bit [31:0] err_unknown;
   int ctrl_busy_expect;
   int ctrl_edge;
+  realtime link_edge_time;
+  bit ctrl_waiting;
+  bit ctrl_window;
+  bit [31:0] ctrl_waiting_data;
+  bit dn_hold;
+  int ctrl_window_count;
+  int ctrl_waited_count;
 
   // read responses
   bit [7:0]  rexp_tag  [$];
@@ -177,6 +199,7 @@ module acqmem_tb;
   int acq_start_hi;
   int acq_stop;
   bit acq_lane_reset;
+  bit acq_link_reset;
   bit acq_gap;
   int acq_frames;
   int acq_last_tc;
@@ -245,7 +268,10 @@ module acqmem_tb;
   end
 
   always @(posedge lane_clk) lane_cyc = lane_cyc + 1;
-  always @(posedge link_clk) link_cyc = link_cyc + 1;
+  always @(posedge link_clk) begin
+    link_cyc = link_cyc + 1;
+    link_edge_time = $realtime;
+  end
 
   // ---------------------------------------------------------------- lane stimulus
   function automatic int quiet_sample(longint idx);
@@ -352,9 +378,17 @@ module acqmem_tb;
 
     // reset request
     if (lane_rst_n !== lane_rst_req) begin
-      if (lane_rst_req)
+      if (lane_rst_req) begin
         lane_rel_edge = c + 1;
+        lane_rise_time = $realtime;
+      end else begin
+        lane_fall_time = $realtime;
+      end
       lane_rst_n = lane_rst_req;
+      if (lane_rst_req && ctrl_waiting && !ctrl_window) begin
+        ctrl_waiting = 0;
+        ctrl_exec(ctrl_waiting_data);
+      end
     end
 
     // sample and trigger for the next edge
@@ -388,13 +422,31 @@ module acqmem_tb;
     bit ready_next;
     e = link_cyc;
 
+    // downstream word presented at edge e, taken when ready was high there
+    if (dn_cur_valid && dn_ready_at_edge) begin
+      dn_word(dn_cur_data, e);
+      dn_cur_valid = 0;
+    end
+
     // reset request
     if (link_rst_n !== link_rst_req) begin
       if (link_rst_req) begin
         link_rel_edge = e + 1;
         link_rel_check = (dn_q.size() > 0);
+      end else begin
+        link_cut_due = 1;
       end
       link_rst_n = link_rst_req;
+    end
+
+    // frame cut by a link reset
+    if (link_cut_due) begin
+      if (in_frame) begin
+        note($sformatf("link reset cuts frame at word %0d", fn));
+        in_frame = 0;
+        check_frame(0, fn);
+      end
+      link_cut_due = 0;
     end
 
     // ready for edge e + 1
@@ -440,19 +492,17 @@ module acqmem_tb;
     link_rst_low = (link_rst_n === 1'b0) ? link_rst_low + 1 : 0;
 
     // downstream word for edge e + 1
-    if (link_rst_n === 1'b1) begin
-      if (dn_cur_valid && link_dn_ready === 1'b1) begin
-        dn_word(dn_cur_data, e + 1);
-        dn_cur_valid = 0;
-      end
-      if (!dn_cur_valid && dn_q.size() > 0) begin
-        dn_cur_data = dn_q.pop_front();
-        dn_cur_valid = 1;
-      end
+    if (link_rst_n === 1'b1 && !dn_cur_valid && dn_q.size() > 0) begin
+      dn_cur_data = dn_q.pop_front();
+      dn_cur_valid = 1;
     end
     link_dn_valid = dn_cur_valid;
     link_dn_data = dn_cur_data;
     link_up_ready = ready_next;
+
+    // link_dn_ready is registered, so its value now holds at edge e + 1. A
+    // reset asserted in this block clears it before that edge.
+    dn_ready_at_edge = (link_dn_ready === 1'b1) && (link_rst_n === 1'b1);
   end
 
   // ---------------------------------------------------------------- register shadow
@@ -479,6 +529,11 @@ module acqmem_tb;
       link_rel_check = 0;
     end
     dn_accept_edge = edge_no;
+    if (dn_hold) begin
+      if (lane_reset_at(link_edge_time) || lane_rise_time > link_edge_time - 30.0)
+        fail($sformatf("word %h accepted at edge %0d while a CTRL write waited for the end of the lane reset", w, edge_no));
+      dn_hold = 0;
+    end
     if (dn_expect_data) begin
       dn_expect_data = 0;
       reg_exec_write(dn_addr, w);
@@ -494,13 +549,40 @@ module acqmem_tb;
     end
   endfunction
 
+  function automatic bit lane_reset_at(realtime t);
+    return lane_fall_time < t && (lane_rise_time < lane_fall_time || lane_rise_time > t);
+  endfunction
+
   function automatic void reg_exec_write(bit [7:0] addr, bit [31:0] data);
     if (addr > A_SCRATCH || addr == A_ID || addr == A_STATUS || addr == A_TRIG_COUNT) begin
       err_shadow |= ERR_BAD_ADDRESS;
     end else if (addr == A_CTRL) begin
-      if (lane_rst_n !== 1'b1)
-        fail("a write to CTRL was accepted while lane_rst_n was low");
-      ctrl_edge = link_cyc + 1;
+      ctrl_edge = dn_accept_edge;
+      if (lane_reset_at(link_edge_time)) begin
+        ctrl_waiting = 1;
+        ctrl_waiting_data = data;
+        ctrl_window = (link_edge_time - lane_fall_time <= 30.0);
+        dn_hold = !ctrl_window;
+        if (ctrl_window)
+          ctrl_window_count++;
+        else
+          ctrl_waited_count++;
+        note($sformatf("CTRL write %h taken at edge %0d, %0.1f ns after lane_rst_n fell", data, dn_accept_edge,
+                       link_edge_time - lane_fall_time));
+      end else begin
+        ctrl_exec(data);
+      end
+    end else if (addr == A_ERROR) begin
+      err_shadow &= ~data;
+      err_unknown &= ~data;
+    end else begin
+      shadow[addr] = data & reg_mask(addr);
+    end
+  endfunction
+
+  // CTRL command as the register file executes it
+  function automatic void ctrl_exec(bit [31:0] data);
+    begin
       if (data[1]) begin
         if (acq_on && acq_stop == MAXC)
           acq_stop = lane_cyc;
@@ -515,11 +597,6 @@ module acqmem_tb;
           acq_begin();
         end
       end
-    end else if (addr == A_ERROR) begin
-      err_shadow &= ~data;
-      err_unknown &= ~data;
-    end else begin
-      shadow[addr] = data & reg_mask(addr);
     end
   endfunction
 
@@ -589,6 +666,8 @@ module acqmem_tb;
   endfunction
 
   function automatic void up_word(bit [63:0] w, bit last, int edge_no);
+    bit complete;
+    int words;
     words_up++;
     last_up_edge = edge_no;
     if (trace && (!in_frame || last || fn < 2))
@@ -618,6 +697,8 @@ module acqmem_tb;
     if (fn <= MAX_FRAME)
       fb[fn] = w;
     fn++;
+    complete = 0;
+    words = fn;
     if (lw_on) begin
       lw_words++;
       lw_last = edge_no;
@@ -625,20 +706,21 @@ module acqmem_tb;
     if (last) begin
       in_frame = 0;
       if (fn == frame_length()) begin
-        check_frame(1, fn);
+        complete = 1;
       end else if (w == FILLER && cut_allowed) begin
         filler_seen++;
         cut_allowed = 0;
-        check_frame(0, fn - 1);
+        words = fn - 1;
       end else begin
         fail($sformatf("link_up_last on word %0d of a frame of %0d words (%h)", fn - 1, frame_length(), w));
-        check_frame(0, fn - 1);
+        words = fn - 1;
       end
     end else if (fn >= frame_length()) begin
       fail($sformatf("trailer %h of a frame without link_up_last", w));
       in_frame = 0;
-      check_frame(0, fn);
     end
+    if (!in_frame)
+      check_frame(complete, words);
   endfunction
 
   // ---------------------------------------------------------------- frame checks
@@ -1021,6 +1103,7 @@ module acqmem_tb;
     acq_start_hi = lane_cyc + START_WINDOW;
     acq_stop = MAXC;
     acq_lane_reset = 0;
+    acq_link_reset = 0;
     acq_gap = 0;
     acq_frames = 0;
     acq_last_tc = 0;
@@ -1097,7 +1180,8 @@ module acqmem_tb;
     int ll;
     int p;
     int last;
-    if (acq_lane_reset)
+    // frames lost whole to a link reset
+    if (acq_lane_reset || acq_link_reset)
       return;
     c0 = acq_c0_known ? acq_c0_next : acq_start_hi;
     last = acq_stop;
@@ -1307,7 +1391,7 @@ module acqmem_tb;
       fail("STATUS.STOPPED_FULL set, though the readout keeps pace");
     if (full_expect == 1 && !full)
       fail("STATUS.STOPPED_FULL clear, though the ring must have filled");
-    if (count != acq_last_tc)
+    if (acq_link_reset ? (count < acq_last_tc) : (count != acq_last_tc))
       fail($sformatf("TRIG_COUNT reads %0d, last frame has %0d", count, acq_last_tc));
     if (in_frame)
       fail("a frame is still open after readout");
@@ -1388,13 +1472,9 @@ module acqmem_tb;
   task automatic link_reset_pulse(int cycles, bit [31:0] w, int present_after = 0);
     link_rst_req = 0;
     @(negedge link_rst_n);
-    if (in_frame) begin
-      note($sformatf("link reset cuts frame at word %0d", fn));
-      in_frame = 0;
-      check_frame(0, fn);
-    end
     if (acq_on && acq_stop == MAXC)
       acq_stop = lane_cyc;
+    acq_link_reset = acq_on;
     acq_gap = 1;
     acq_c0_known = 0;
     dn_q.delete();
@@ -1419,6 +1499,100 @@ module acqmem_tb;
       dn_q.push_back(w);
     end
     note($sformatf("link reset released before edge %0d, %h presented %0d cycles later", link_rel_edge, w, present_after));
+  endtask
+
+  // ---------------------------------------------------------------- scan capture mode
+  // test_mode bypasses the reset synchronizers. It is changed only with both
+  // resets released and settled, where every synchronizer output equals its pin.
+  task automatic set_test_mode(bit on);
+    lane_wait(4);
+    link_wait(4);
+    @(negedge lane_clk);
+    test_mode = on;
+  endtask
+
+  // No link edge, rising or falling, lies in [lo, hi]
+  function automatic bit link_edge_free(realtime lo, realtime hi);
+    realtime e;
+    e = link_edge_time;
+    while (e < lo)
+      e += link_half;
+    return e > hi;
+  endfunction
+
+  // Lane reset of 1 ns between two lane edges and clear of every link edge
+  task automatic lane_reset_glitch();
+    realtime t;
+    realtime at;
+    at = 0;
+    while (at == 0) begin
+      @(posedge lane_clk or negedge lane_clk);
+      t = $realtime;
+      for (realtime a = t + 0.4; a + 1.4 < t + lane_half && at == 0; a += 0.2)
+        if (link_edge_free(a - 0.3, a + 1.3))
+          at = a;
+    end
+    #(at - t);
+    if (acq_on) begin
+      acq_stop = lane_cyc;
+      acq_lane_reset = 1;
+      acq_new_ok = 0;
+      cut_allowed = 1;
+    end
+    run_possible = 0;
+    restart_pending = 1;
+    lane_rst_req = 0;
+    lane_rst_n = 0;
+    lane_fall_time = $realtime;
+    #1.0;
+    lane_rst_req = 1;
+    lane_rst_n = 1;
+    lane_rise_time = $realtime;
+    lane_rel_edge = lane_cyc + 1;
+    epoch_known = 0;
+    epoch_lo = lane_rel_edge - 2;
+    epoch_hi = lane_rel_edge + 12;
+  endtask
+
+  // Link reset of 3 ns around one lane rising edge and clear of every link
+  // edge, so the lane domain sees it at exactly one edge
+  task automatic link_reset_glitch();
+    realtime t;
+    realtime at;
+    at = 0;
+    while (at == 0) begin
+      @(posedge lane_clk);
+      t = $realtime;
+      if (link_edge_free(t + 2.0 * lane_half - 1.8, t + 2.0 * lane_half + 1.8))
+        at = t + 2.0 * lane_half - 1.5;
+    end
+    #(at - t);
+    link_rst_req = 0;
+    link_rst_n = 0;
+    up_hold = 0;
+    dn_q.delete();
+    dn_cur_valid = 0;
+    dn_ready_at_edge = 0;
+    dn_expect_data = 0;
+    #3.0;
+    link_rst_req = 1;
+    link_rst_n = 1;
+
+    // the link block checks the cut frame at its next falling edge
+    link_cut_due = 1;
+    wait (!link_cut_due);
+    if (acq_on && acq_stop == MAXC)
+      acq_stop = lane_cyc;
+    acq_link_reset = acq_on;
+    acq_gap = 1;
+    acq_c0_known = 0;
+    rexp_tag.delete();
+    rexp_addr.delete();
+    rexp_bad.delete();
+    rexp_mask.delete();
+    rexp_data.delete();
+    reads_done = reads_issued;
+    shadow_reset();
   endtask
 
   // ---------------------------------------------------------------- tests
@@ -1595,6 +1769,24 @@ module acqmem_tb;
       end
     end
 
+    single_segment_stops();
+
+    // PRETRIG at its maximum for R of 5 to 9 at full rate. The trigger is
+    // then decided up to three cycles after its terminal line is written,
+    // and the next line can fall in the re-arm cycle.
+    for (int delay = 5; delay <= 9; delay++) begin
+      for (int n = 0; n < 2; n++) begin
+        nseg = (n == 0) ? 8 : 64;
+        pmax = pretrig_max(nseg, 0, delay);
+        if (pmax < 0)
+          continue;
+        configure(0, nseg, pmax, delay, 12'h800, 12'h010, 0);
+        short_acquisition(pmax / 16 + delay + 8 + 3 * 2 * lines_per_segment(nseg), 2);
+        if (acq_frames < 3)
+          fail($sformatf("N %0d R %0d PRETRIG %0d: %0d frames, expected 3 or more", nseg, delay, pmax, acq_frames));
+      end
+    end
+
     // segments that do not fill the ring, past the wrap to segment 0
     configure(2, 3, 0, 6, 12'h800, 12'h010, 0);
     short_acquisition(4 * 680 + 40, 2);
@@ -1615,6 +1807,32 @@ module acqmem_tb;
     close_acq(2);
     if (acq_frames < 2)
       fail($sformatf("late trigger then held trig_in: %0d frames", acq_frames));
+  endtask
+
+  // One segment: STOPPED_FULL after each segment and a single frame
+  task automatic single_segment_stops();
+    bit [31:0] st;
+    int words;
+    for (int pass = 0; pass < 3; pass++) begin
+      configure(pass == 2 ? 2 : 0, 1, pass == 1 ? pretrig_max(1, 0, 6) : 0, 6, 12'h800, 12'h010, 0);
+      do_start(0);
+      set_ramp(1, 400 + 300 * pass);
+      trig_hold = 1;
+      wait_frames(1, 200000);
+      words = words_up;
+      link_wait(400);
+      read_sync(A_STATUS, st);
+      if (st[0] || !st[1] || !st[2] || st[14:8] != 0)
+        fail($sformatf("N 1 pass %0d: STATUS %h with trig_in high after the frame, expected RUNNING 0, STOPPED_FULL 1, ALL_READ 1, UNREAD 0",
+                       pass, st));
+      if (words_up != words + 1)
+        fail($sformatf("N 1 pass %0d: %0d upstream words after the frame, expected only the read response", pass, words_up - words - 1));
+      check_reg(A_TRIG_COUNT, 1, "N 1 with trig_in held");
+      trig_hold = 0;
+      close_acq(1);
+      if (acq_frames != 1 || frames_total == 0)
+        fail($sformatf("N 1 pass %0d: %0d frames, expected exactly 1", pass, acq_frames));
+    end
   endtask
 
   // ---------------------------------------------------------------- trigger alignment
@@ -1931,12 +2149,87 @@ module acqmem_tb;
     do_stop();
     up_mode = READY_FULL;
     close_acq(2);
+
+    free_before_terminal(FREE_RELEASE_FIRST, FREE_RELEASE_LAST);
+  endtask
+
+  // The host releases frame 0 one link cycle later in each run, so that its
+  // trailer enters the FIFO in successive lane cycles around segment 1's
+  // terminal line. The trailer leaves the port a fixed number of words after
+  // it enters the full FIFO, so its port cycle orders the runs. Every run
+  // that goes on must precede every run that stops full, and the closest two
+  // must be one lane cycle apart.
+  task automatic free_before_terminal(int first, int last);
+    bit [31:0] st;
+    int t0;
+    int ref_link;
+    int trailer_lane [0:63];
+    int terminal [0:63];
+    bit went_on [0:63];
+    int runs;
+    int on_least;
+    int full_most;
+    runs = 0;
+    for (int i = 0; i <= 2 * (last - first) + 1; i++) begin
+      int r;
+      r = first + i / 2;
+      configure(0, 2, 0, 6, 12'h800, 12'h010, 0);
+      up_mode = READY_STALL;
+
+      // Odd runs start 0.8 lane cycles later to fill the lane cycles that
+      // the 1.4-cycle release steps skip.
+      while (link_cyc % 5 != 0)
+        @(negedge link_clk);
+      link_wait(2 * (i % 2));
+      do_start(0);
+      set_ramp(1, 900 + 53 * runs);
+      t0 = lane_cyc + 4;
+      ref_link = link_cyc;
+      trig_drv[t0] = 1;
+      trig_drv[t0 + FREE_SEGMENT1_TRIGGER] = 1;
+      while (link_cyc < ref_link + r)
+        @(negedge link_clk);
+      up_mode = READY_FULL;
+      wait_frames(1, 20000);
+      trailer_lane[runs] = lane_cyc;
+      wait_frames(2, 20000);
+      terminal[runs] = acq_c0_next - 1;
+      link_wait(60);
+      read_sync(A_STATUS, st);
+      went_on[runs] = st[0];
+      if (st[0] == st[1])
+        fail($sformatf("STATUS %h after segment 1, expected either RUNNING or STOPPED_FULL", st));
+      note($sformatf("host released %0d link cycles after the triggers were set: frame 0 trailer at port in lane cycle %0d, segment 1 terminal capture cycle %0d, acquisition %s",
+                     r, trailer_lane[runs], terminal[runs], st[0] ? "goes on" : "stopped full"));
+      do_stop();
+      close_acq(st[0] ? 0 : 1);
+      runs++;
+    end
+    on_least = 1 << 30;
+    full_most = -(1 << 30);
+    for (int i = 0; i < runs; i++) begin
+      if (went_on[i] && terminal[i] - trailer_lane[i] < on_least)
+        on_least = terminal[i] - trailer_lane[i];
+      if (!went_on[i] && terminal[i] - trailer_lane[i] > full_most)
+        full_most = terminal[i] - trailer_lane[i];
+    end
+    if (on_least == (1 << 30) || full_most == -(1 << 30))
+      fail("the release sweep did not cross the terminal line of segment 1");
+    else if (on_least <= full_most)
+      fail($sformatf("a run whose trailer left the port %0d lane cycles after the terminal line stopped full, one at %0d went on",
+                     -full_most, -on_least));
+    else if (on_least > full_most + 1)
+      fail($sformatf("the release sweep left a gap of %0d lane cycles at the terminal line", on_least - full_most));
+    else
+      note($sformatf("trailer at the port %0d lane cycles after the terminal line in the latest run that goes on, %0d in the earliest that stops",
+                     -on_least, -full_most));
   endtask
 
   // ---------------------------------------------------------------- lane reset
   task automatic test_lane_reset();
     bit [31:0] st;
     int release_link;
+    int waited;
 
     configure(0, 4, 500, 6, 12'h800, 12'h010, 0);
     reg_write(A_SCRATCH, 32'h0BAD_CAFE);
@@ -1964,15 +2257,19 @@ module acqmem_tb;
     if (!st[3])
       fail($sformatf("STATUS %h during the lane reset has LANE_RESET clear", st));
 
-    // START waiting from before the release, so it is there in the first link cycle after it
+    // START taken in the reset, read behind it
     set_trigger_model();
     comb_delay = int'(shadow[A_TRIG_DELAY]);
     ctrl_busy_expect = 0;
+    waited = ctrl_waited_count;
     reg_write(A_CTRL, 32'h1);
+    reg_read(A_ERROR);
     link_wait(10);
     lane_wait(20);
+    if (ctrl_waited_count != waited + 1)
+      fail("the START written during the lane reset was not taken");
     if (dn_q.size() == 0 && !dn_cur_valid)
-      fail("START was accepted while the lane domain was in reset");
+      fail("a read behind the START was taken while the lane domain was in reset");
     lane_rst_req = 1;
     @(posedge lane_rst_n);
     release_link = link_cyc;
@@ -1980,7 +2277,8 @@ module acqmem_tb;
     epoch_lo = lane_rel_edge - 2;
     epoch_hi = lane_rel_edge + 12;
     dn_idle();
-    note($sformatf("START after the lane reset accepted %0d link cycles after the release", dn_accept_edge - release_link));
+    note($sformatf("read behind the waiting START taken %0d link cycles after the release", dn_accept_edge - release_link));
+    wait_reads();
     lane_wait(START_WINDOW + 4);
     check_held_readback("after the lane reset");
     set_ramp(1, 100);
@@ -2008,6 +2306,108 @@ module acqmem_tb;
       wait_not_busy("after a lane reset during readout");
     end
     check_reg(A_STATUS, ST_ALL_READ, "after lane resets during readout");
+
+    ctrl_at_lane_reset();
+    restart_after_link_reset();
+  endtask
+
+  // RESTART frame dropped by a link reset
+  task automatic restart_after_link_reset();
+    lane_reset_pulse(8);
+    wait_not_busy("before the RESTART frame");
+    configure(0, 1, 0, 6, 12'h800, 12'h010, 0);
+    do_start(0);
+    set_ramp(1, 77);
+    trig_drv[lane_cyc + 12] = 1;
+    wait_in_frame(60, 100000);
+    if (!restart_pending || fb[0][47] !== 1'b1)
+      fail("the first frame after the lane reset does not carry RESTART");
+    link_reset_pulse(4, {4'h2, 12'h000, 8'h5C, A_ID});
+    wait_reads();
+    close_acq(2);
+    if (acq_frames != 1 || acq_last_tc != 1)
+      fail($sformatf("RESTART frame cut by a link reset: %0d frames, last TRIG_COUNT %0d, expected it once more with TRIG_COUNT 1",
+                     acq_frames, acq_last_tc));
+
+    // RESTART frame lost whole in the FIFO, later frames without the flag
+    lane_reset_pulse(8);
+    wait_not_busy("before the lost RESTART frame");
+    configure(0, 8, 0, 6, 12'h800, 12'h010, 0);
+    up_mode = READY_STALL;
+    do_start(0);
+    set_ramp(1, 177);
+    trig_drv[lane_cyc + 12] = 1;
+    lane_wait(100);
+    do_stop();
+    lane_wait(1200);
+    link_reset_pulse(4, {4'h2, 12'h000, 8'h5D, A_ID}, 2);
+    up_mode = READY_FULL;
+    wait_reads();
+    close_acq(2);
+    if (acq_frames != 0)
+      fail($sformatf("%0d frames arrived of a RESTART frame that was whole in the FIFO at the link reset", acq_frames));
+    restart_pending = 0;
+    configure(0, 8, 0, 6, 12'h800, 12'h010, 0);
+    short_acquisition(120, 2);
+    if (acq_frames < 2)
+      fail($sformatf("after the lost RESTART frame: %0d frames, expected 2 or more", acq_frames));
+  endtask
+
+  // START whose data word is taken 0 to 6 link cycles into a lane reset.
+  // Inside three link cycles it may be dropped without an error flag.
+  // Later ones wait for the end of the reset and then start.
+  task automatic ctrl_at_lane_reset();
+    bit [31:0] st;
+    bit window;
+    configure(0, 8, 0, 6, 12'h800, 12'h010, 0);
+    reg_write(A_ERROR, 32'hF);
+    dn_idle();
+    set_trigger_model();
+    comb_delay = 6;
+    wave_mode = WAVE_QUIET;
+    for (int off = 0; off <= 6; off++) begin
+      push_word({4'h1, 12'h000, 8'h00, A_CTRL});
+      while (!dn_expect_data)
+        @(negedge link_clk);
+      lane_rst_req = 0;
+      @(negedge lane_rst_n);
+      run_possible = 0;
+      restart_pending = 1;
+      link_wait(off);
+      push_word(32'h1);
+      dn_idle();
+      window = ctrl_window;
+      if (!ctrl_waiting)
+        fail($sformatf("START %0d link cycles into the lane reset was not seen as waiting", off));
+      lane_wait(12);
+      lane_rst_req = 1;
+      @(posedge lane_rst_n);
+      epoch_known = 0;
+      epoch_lo = lane_rel_edge - 2;
+      epoch_hi = lane_rel_edge + 12;
+      wait_not_busy("after a START taken in the lane reset");
+      link_wait(30);
+      read_sync(A_STATUS, st);
+      if (window && ctrl_waiting) begin
+        ctrl_waiting = 0;
+        if (st[0])
+          ctrl_exec(32'h1);
+        note($sformatf("START taken in the first three link cycles of the lane reset: %s",
+                       st[0] ? "waited and ran" : "dropped"));
+      end
+      if (!st[0] && !window)
+        fail($sformatf("STATUS %h: the START taken %0d link cycles into the lane reset did not run after it", st, off));
+      if (st[0] && !acq_on)
+        fail($sformatf("STATUS %h: acquisition runs after a START that was dropped", st));
+      check_reg(A_ERROR, 0, "START taken during the lane reset");
+      if (acq_on) begin
+        do_stop();
+        close_acq(0);
+      end
+    end
+    if (ctrl_window_count == 0 || ctrl_waited_count < 2)
+      fail($sformatf("the sweep took %0d START writes inside three link cycles of the fall and %0d after",
+                     ctrl_window_count, ctrl_waited_count));
   endtask
 
   // ---------------------------------------------------------------- link reset
@@ -2068,6 +2468,72 @@ module acqmem_tb;
       wait_reads();
     end
     close_acq(2);
+
+    start_after_lost_frame();
+
+    // short link reset in scan capture mode, host stalled in mid-frame
+    set_test_mode(1);
+    configure(0, 8, 0, 6, 12'h800, 12'h010, 0);
+    do_start(0);
+    set_ramp(1, 1300);
+    trig_hold = 1;
+    wait_in_frame(40, 100000);
+    up_mode = READY_STALL;
+    link_wait(20);
+    trig_hold = 0;
+    link_reset_glitch();
+    link_wait(2);
+    up_mode = READY_FULL;
+    reg_read(A_ID);
+    wait_reads();
+    close_acq(2);
+    if (acq_frames < 1)
+      fail("no frame after the link reset in scan capture mode");
+    set_test_mode(0);
+  endtask
+
+  // START after frames lost whole to a link reset
+  task automatic start_after_lost_frame();
+    for (int pass = 0; pass < 2; pass++) begin
+      configure(0, 8, 0, 6, 12'h800, 12'h010, 0);
+      up_mode = READY_STALL;
+      do_start(0);
+      set_ramp(1, 250 + 100 * pass);
+      for (int t = 0; t <= pass; t++)
+        trig_drv[lane_cyc + 10 + 80 * t] = 1;
+      lane_wait(100 + 80 * pass);
+      do_stop();
+      lane_wait(1200);
+      if (in_frame)
+        fail("bench error: a frame left while the host stalled");
+      link_reset_pulse(4, {4'h2, 12'h000, 8'h4D, A_TRIG_COUNT}, 2);
+      up_mode = READY_FULL;
+      wait_reads();
+      close_acq(2);
+
+      // frame 0 lost whole, frame 1 sent again
+      if (acq_frames != pass || acq_last_tc != 2 * pass)
+        fail($sformatf("link reset with %0d frames written: %0d frames arrived, last TRIG_COUNT %0d", pass + 1, acq_frames, acq_last_tc));
+      check_reg(A_TRIG_COUNT, pass + 1, "triggers before the link reset");
+
+      // three segments from segment 0
+      configure(0, 8, 0, 6, 12'h800, 12'h010, 0);
+      do_start(0);
+      check_reg(A_ERROR, 0, "START after frames lost to a link reset");
+      set_ramp(1, 600);
+      for (int t = 0; t < 3; t++)
+        trig_drv[lane_cyc + 10 + 80 * t] = 1;
+      wait_frames(3, 20000);
+      lane_wait(20);
+      do_stop();
+      close_acq(0);
+      if (acq_frames != 3)
+        fail($sformatf("START after frames lost to a link reset: %0d frames, expected 3 from segment 0", acq_frames));
+      do_start(0);
+      check_reg(A_ERROR, 0, "third START after frames lost to a link reset");
+      do_stop();
+      close_acq(0);
+    end
   endtask
 
   // ---------------------------------------------------------------- refused starts
@@ -2101,6 +2567,39 @@ module acqmem_tb;
     else
       note($sformatf("%s: ERROR shows %h by link edge %0d, %0d edges after the START was taken",
                      why, v, link_cyc, link_cyc - ctrl_edge));
+  endtask
+
+  // One trig_in pulse swept in lane cycles across the cycle in which a STOP
+  // takes effect, with the STOP written at one phase of both clocks. A
+  // trigger that counts must give a complete frame.
+  task automatic stop_meets_trigger();
+    int base;
+    int flip;
+    bit got [0:23];
+    configure(0, 2, 0, 6, 12'h800, 12'h010, 0);
+    for (int j = 0; j < 24; j++) begin
+      do_start(0);
+      set_ramp(1, 100 + 37 * j);
+      while (link_cyc % 5 != 0)
+        @(negedge link_clk);
+      base = lane_cyc + 2;
+      trig_drv[base + j] = 1;
+      do_stop();
+      close_acq(0);
+      got[j] = (acq_frames != 0);
+      if (acq_frames > 1)
+        fail($sformatf("STOP with trig_in at offset %0d: %0d frames", j, acq_frames));
+    end
+    flip = -1;
+    for (int j = 0; j < 24; j++)
+      if (!got[j] && flip < 0)
+        flip = j;
+    note($sformatf("STOP against trig_in: frames for offsets 0 to %0d of 23", flip - 1));
+    if (flip < 1)
+      fail("no trigger before the STOP gave a frame");
+    for (int j = flip; j < 24; j++)
+      if (got[j])
+        fail($sformatf("trig_in at offset %0d after the STOP gave a frame, offset %0d did not", j, flip));
   endtask
 
   task automatic test_start_refused();
@@ -2224,6 +2723,8 @@ module acqmem_tb;
     read_sync(A_STATUS, st);
     if (!st[1] || st[0])
       fail($sformatf("STATUS %h after a refused START, expected STOPPED_FULL kept", st));
+
+    stop_meets_trigger();
   endtask
 
   // ---------------------------------------------------------------- reset parity
@@ -2291,6 +2792,35 @@ module acqmem_tb;
     short_acquisition(60, 2);
     if (acq_frames < 1)
       fail("no frame after the link reset");
+
+    // short lane resets in scan capture mode, odd and even transfers
+    set_test_mode(1);
+    for (int pass = 0; pass < 2; pass++) begin
+      bit [31:0] st;
+      configure(0, 8, 0, 6, 12'h800, 12'h010, 0);
+      if (pass == 1)
+        reg_write(A_HYST, 12'h010);
+      do_start(0);
+      lane_reset_glitch();
+      lane_reset_review();
+      link_wait(40);
+      read_sync(A_STATUS, st);
+      if (st[0])
+        fail($sformatf("STATUS %h after a lane reset in scan capture mode: acquisition runs", st));
+      set_ramp(1, 300 + 200 * pass);
+      trig_hold = 1;
+      lane_wait(500);
+      trig_hold = 0;
+      wave_mode = WAVE_QUIET;
+      wait_not_busy("after a lane reset in scan capture mode");
+      check_reg(A_STATUS, ST_ALL_READ, "after a lane reset in scan capture mode");
+      check_reg(A_ERROR, 0, "after a lane reset in scan capture mode");
+    end
+    set_test_mode(0);
+    configure(0, 8, 0, 6, 12'h800, 12'h010, 0);
+    short_acquisition(40, 2);
+    if (acq_frames < 1)
+      fail("no frame after the lane resets in scan capture mode");
   endtask
 
   // ---------------------------------------------------------------- trigger count
@@ -2346,6 +2876,7 @@ module acqmem_tb;
     link_rst_low = 0;
     link_rel_edge = 0;
     link_rel_check = 0;
+    link_cut_due = 0;
     up_mode = READY_FULL;
     up_random_pct = 50;
     lfsr = 32'h1234_5678;
@@ -2354,6 +2885,7 @@ module acqmem_tb;
     up_hold_last = 0;
     dn_cur_valid = 0;
     dn_cur_data = 0;
+    dn_ready_at_edge = 0;
     dn_expect_data = 0;
     dn_addr = 0;
     dn_accept_edge = 0;
@@ -2361,6 +2893,15 @@ module acqmem_tb;
     shadow_reset();
     ctrl_busy_expect = 0;
     ctrl_edge = 0;
+    link_edge_time = 0;
+    ctrl_waiting = 0;
+    ctrl_window = 0;
+    ctrl_waiting_data = 0;
+    dn_hold = 0;
+    ctrl_window_count = 0;
+    ctrl_waited_count = 0;
+    lane_fall_time = 0;
+    lane_rise_time = 0;
     reads_issued = 0;
     reads_done = 0;
     next_tag = 8'h10;
@@ -2419,21 +2960,14 @@ module acqmem_tb;
     $display("acqmem_tb: test %s, lane period %0.4f ns", test_name, 2.0 * lane_half);
 
     power_on_reset();
-    case (test_name)
-      "workload":      test_workload();
-      "decimation":    test_decimation();
-      "segments":      test_segments();
-      "trigger_align": test_trigger_align();
-      "held_set":      test_held_set();
-      "registers":     test_registers();
-      "backpressure":  test_backpressure();
-      "lane_reset":    test_lane_reset();
-      "link_reset":    test_link_reset();
-      "start_refused": test_start_refused();
-      "reset_parity":  test_reset_parity();
-      "trigger_count": test_trigger_count();
-      default:         fail($sformatf("unknown test %s", test_name));
-    endcase
+    test_index = -1;
+    for (int i = 0; i < 12; i++)
+      if (test_name == TEST_NAMES[i])
+        test_index = i;
+    if (test_index < 0)
+      fail($sformatf("unknown test %s", test_name));
+    else
+      wait (test_done);
 
     link_wait(20);
     finished = 1;
@@ -2445,6 +2979,22 @@ module acqmem_tb;
       $display("BENCH FAIL %0d errors", errors);
     $finish;
   end
+
+  // ---------------------------------------------------------------- test processes
+  // Each test runs in a process of its own, which keeps the simulator's code
+  // for one process small and the bench quick to compile.
+  initial begin wait (test_index == 0);  test_workload();      test_done = 1; end
+  initial begin wait (test_index == 1);  test_decimation();    test_done = 1; end
+  initial begin wait (test_index == 2);  test_segments();      test_done = 1; end
+  initial begin wait (test_index == 3);  test_trigger_align(); test_done = 1; end
+  initial begin wait (test_index == 4);  test_held_set();      test_done = 1; end
+  initial begin wait (test_index == 5);  test_registers();     test_done = 1; end
+  initial begin wait (test_index == 6);  test_backpressure();  test_done = 1; end
+  initial begin wait (test_index == 7);  test_lane_reset();    test_done = 1; end
+  initial begin wait (test_index == 8);  test_link_reset();    test_done = 1; end
+  initial begin wait (test_index == 9);  test_start_refused(); test_done = 1; end
+  initial begin wait (test_index == 10); test_reset_parity();  test_done = 1; end
+  initial begin wait (test_index == 11); test_trigger_count(); test_done = 1; end
 
   // ---------------------------------------------------------------- watchdog
   initial begin
