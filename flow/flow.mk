@@ -1,6 +1,6 @@
 # ==============================================================================
 # flow.mk
-# Layout stages of acqmem, floorplan to global route
+# Layout stages of acqmem, floorplan to GDS
 # ==============================================================================
 
 TOOLS_MK ?= tools/tools.mk
@@ -74,3 +74,43 @@ pictures: $(RESULTS)/6_grt.odb flow/picture.tcl flow/placement_map.py
 grt-check: $(RESULTS)/6_grt.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS)/6_grt.def --chains $(RESULTS)/scan_chains.txt \
 	  --guide $(RESULTS)/6_grt.guide --congestion $(REPORTS)/6_grt_congestion.rpt
+
+# ==============================================================================
+# Clock tree, detailed route and GDS
+# ==============================================================================
+# From the clock tree on, every stage times the slow and the fast corner, and
+# reads the constraints against the built tree.
+
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: cts route final gds
+cts:   $(RESULTS)/7_cts.odb
+route: $(RESULTS)/9_route.odb
+final: $(RESULTS)/final.def
+gds:   $(RESULTS)/final.gds
+
+# The settings go into each recipe: target-specific variables would pass to
+# the earlier stages too, which then timed untreed clocks as propagated.
+TREE_STAGE_RUN = export CORNERS="slow fast" CLOCK_TREE_BUILT=$(3); $(call STAGE_RUN,$(1),$(2))
+TREE_SCRIPTS   = flow/clock_report.tcl flow/timing.tcl flow/nets.tcl
+
+# ------------------------------------------------------------------ clock tree
+$(RESULTS)/7_cts.odb: $(RESULTS)/6_grt.odb flow/7_cts.tcl $(TREE_SCRIPTS)
+	$(call TREE_STAGE_RUN,7_cts,6_grt,0)
+
+# ------------------------------------------------------------------ global route with the tree
+$(RESULTS)/8_grt.odb: $(RESULTS)/7_cts.odb flow/8_grt.tcl $(TREE_SCRIPTS)
+	$(call TREE_STAGE_RUN,8_grt,7_cts,1)
+
+# ------------------------------------------------------------------ fill and detailed route
+$(RESULTS)/9_route.odb: $(RESULTS)/8_grt.odb flow/9_route.tcl
+	$(call TREE_STAGE_RUN,9_route,8_grt,1)
+
+# ------------------------------------------------------------------ extraction, final reports and netlist
+$(RESULTS)/final.def: $(RESULTS)/9_route.odb flow/10_final.tcl $(TREE_SCRIPTS)
+	$(call TREE_STAGE_RUN,10_final,9_route,1)
+
+# ------------------------------------------------------------------ GDS
+$(RESULTS)/final.gds: $(RESULTS)/final.def flow/gds_merge.py
+	$(KLAYOUT_PYTHON) flow/gds_merge.py --def $(RESULTS)/final.def --gds $@ > $(REPORTS)/gds_merge.log 2>&1 \
+	  || (tail -20 $(REPORTS)/gds_merge.log; exit 1)

@@ -11,6 +11,9 @@ set sram_dir              $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set tech_lef              $platform_dir/lef/sg13g2_tech.lef
 set cell_lef              $platform_dir/lef/sg13g2_stdcell.lef
 set cell_lib_slow         $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib_fast         $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set sram_lib_slow         slow_1p08V_125C
+set sram_lib_fast         fast_1p32V_m55C
 set sram_masters          {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 set site_name             CoreSite
 set thread_count          8
@@ -117,3 +120,28 @@ set grt_adjust_upper      0.15
 set grt_iterations        100
 set grt_critical_nets     0
 set grt_setup_margin      0.0
+
+# ------------------------------------------------------------------ clock tree
+set port_buffer           sg13g2_buf_2
+set cts_root_buffer       sg13g2_buf_16
+set cts_leaf_sinks        6
+set cts_max_fanout        8
+set cts_leaf_reach        60.0
+set cts_sram_buffer       sg13g2_buf_8
+set cts_sram_buffer_gap   12.0
+set cts_sram_lead         0.7
+set cts_sram_tolerance    0.08
+set cts_sram_reach        900.0
+set cts_sram_feed_cells   {sg13g2_buf_8 sg13g2_buf_16}
+set cts_sram_rounds       6
+set cts_setup_margin      0.0
+set cts_hold_margin       0.03
+set sram_hold_margin      0.1
+
+# ------------------------------------------------------------------ antennas and detailed route
+set antenna_diode         sg13g2_antennanp
+set antenna_ratio_margin  10
+set drt_bottom_layer      Metal1
+set drt_top_layer         Metal5
+set drt_end_iteration     64
+set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -22,3 +22,17 @@ r02.10s3,6_grt,1.056,0.000,1.927,,7,,636437,46.50,as r02.10; seed 3; 0 tracks in
 r02.11,4_gpl,0.966,0.000,2.782,,,,633599,46.41,r02.10 on the netlist after the register file change; 20580 cells
 r02.11,5_dpl,0.969,0.000,2.762,,,,633599,46.41,r02.10 on the netlist after the register file change; 20580 cells
 r02.11,6_grt,0.946,0.000,2.746,,2,,637825,46.55,r02.10 on the netlist after the register file change; 20580 cells; 0 tracks in the gap
+r04.0,7_cts,1.087,0.000,2.880,0.030,,,,,tree built inside exclusive fences; leaf buffers outside them; lane skew 1.125 ns; register clock slew 0.916 ns
+r04.1,7_cts,1.026,0.000,3.088,0.031,,,,,leaf buffers moved to their sinks after the tree; slew 0.108 ns; lane skew 0.632 ns
+r04.2,7_cts,1.057,0.000,3.102,0.031,,,,,fences lifted for the tree and put back; lane skew 0.300 ns; SRAM leads 0.42 to 0.70 ns
+r04.3,final,0.936,0.000,3.064,-0.002,,194,,,branch reach 500 um; no global hold margin; FIFO half 0 lead -0.14 ns; 194 markers are notch pins
+r04.4,final,1.097,0.000,3.080,0.018,19,194,,,hold margin 0.03 ns; reach 900 um; a buf_1 feed slowed 63 registers; lane skew 1.197 ns; stages 2 to 6 mis-run
+r04.5,final,1.139,0.000,3.044,0.022,22,194,685304,48.08,strong branch feeds only; discarded: make passed the tree settings to stages 2 to 6 (6_grt -26.19 ns)
+r04.6,final,0.922,0.000,3.081,0.050,26,194,679899,47.91,clean rebuild; sign-off FAIL: shift recovery -0.176 ns from lane_rst_n and 107 ports without buffer
+r04.7,final,1.068,0.000,2.991,0.055,20,194,680315,47.92,port buffers; constraints re-read with test inputs free; sign-off FAIL: shift recovery -0.192 ns and 6 ports
+r04.8,final,0.886,0.000,2.688,0.022,38,194,678667,47.87,reset buffer chains removed and rebuffered; sign-off FAIL: shift setup -0.389 ns and 73 output ports
+r04.9,final,0.986,0.000,2.502,0.061,24,194,683784,48.03,case analysis lifted for repair; sign-off slack PASS; 73 output ports still meet logic
+r04.10,final,1.166,0.000,2.541,0.057,29,194,685404,48.08,output buffers drive their port alone; sign-off FAIL: 6 ports meet only a register or a diode
+r04.11,7_cts,0.953,0.000,2.691,0.035,,,672340,47.66,every port meets buffers alone; lane skew 0.343 ns at placement
+r04.11,8_grt,0.965,0.000,2.255,0.076,16,,686827,48.13,as r04.11; overflow counted over the adjusted capacity with free tracks left
+r04.11,final,1.053,0.000,2.252,0.058,16,194,686854,48.13,sign-off slack electrical clocks PASS: setup 1.023 ns and hold 0.061 ns; lane skew 0.274 ns

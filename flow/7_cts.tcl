@@ -1,0 +1,270 @@
+# ==============================================================================
+# 7_cts.tcl
+# Clock trees, early SRAM clock branches and timing repair
+# ==============================================================================
+
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/regions.tcl
+source $::env(FLOW_DIR)/clock_report.tcl
+source $::env(FLOW_DIR)/timing.tcl
+source $::env(FLOW_DIR)/nets.tcl
+
+# ------------------------------------------------------------------ SRAM clock pins off the trees
+# The SRAM clock pins hang on early branches after the trees are built, so the
+# tree builder must not balance them against the registers.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach port {A_CLK B_CLK} {
+    set iterm [$inst findITerm $port]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend sram_clock_pins [list $iterm [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: [llength $sram_clock_pins] SRAM clock pins held off the trees"
+
+# ------------------------------------------------------------------ reset distribution
+# Repeated repair had strung the reset nets into chains of up to 40 buffers,
+# 6.9 ns from lane_rst_n through the test bypass to the clear pins, which
+# missed the 7.0 ns bound in shift. The buffers between each reset driver
+# and the clear pins are removed, and the nets are buffered afresh.
+set reset_buffers [reset_buffer_chains]
+puts "cts: [llength $reset_buffers] buffers removed from the reset nets"
+if {[llength $reset_buffers] > 0} {
+  remove_buffers {*}$reset_buffers
+}
+estimate_parasitics -placement
+repair_design -case_ports
+
+# ------------------------------------------------------------------ port buffers
+buffer_ports_at_logic $port_buffer
+join_exclusive_regions
+detailed_placement -max_displacement $dpl_max_displacement
+
+# ------------------------------------------------------------------ fences lifted for the tree
+# The tree builder keeps its buffers out of every region, so leaf buffers of
+# fenced registers landed outside their fence, some behind a macro, with
+# slews of 0.7 ns at the registers. The fences are taken off for the tree
+# and put back with the same cells after it.
+set fences {}
+foreach region [$block getRegions] {
+  set boxes [lmap box [$region getBoundaries] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+  set members {}
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      lappend members [$inst getName]
+    }
+    odb::dbGroup_destroy $group
+  }
+  lappend fences [list [$region getName] [$region getRegionType] $boxes $members]
+  odb::dbRegion_destroy $region
+}
+
+# ------------------------------------------------------------------ register trees
+clock_tree_synthesis -root_buf $cts_root_buffer -sink_clustering_size $cts_leaf_sinks
+
+foreach fence $fences {
+  lassign $fence name type boxes members
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType $type
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach member $members {
+    $group addInst [$block findInst $member]
+  }
+}
+puts "cts: [llength $fences] fences put back"
+
+# ------------------------------------------------------------------ leaf buffers beside their sinks
+# A leaf buffer far from its sinks is moved to their centre, and joins the
+# fence that it then stands in.
+set dbu [$block getDbUnitsPerMicron]
+set moved 0
+foreach tree_net [concat [clock_tree_nets [$block findNet lane_clk]] [clock_tree_nets [$block findNet link_clk]]] {
+  lassign $tree_net name loads sinks ports
+  set net [$block findNet $name]
+  if {$sinks == 0 || $ports > 0} {
+    continue
+  }
+  set driver NULL
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {$driver eq "NULL" || $count == 0} {
+    continue
+  }
+  set center_x [expr {round($sum_x / $count)}]
+  set center_y [expr {round($sum_y / $count)}]
+  lassign [$driver getLocation] x y
+  if {abs($x - $center_x) + abs($y - $center_y) > $cts_leaf_reach * $dbu} {
+    $driver setLocation $center_x $center_y
+    incr moved
+  }
+}
+puts "cts: $moved leaf buffers moved to their sinks"
+join_exclusive_regions
+detailed_placement -max_displacement $dpl_max_displacement
+estimate_parasitics -placement
+read_tree_constraints
+
+# ------------------------------------------------------------------ early SRAM branches
+# Each SRAM clock pin gets a buffer of its own beside the pin, fed from the
+# ungated net of its tree whose arrival puts the pin cts_sram_lead ahead of
+# the mean register arrival at the slow corner. A few rounds correct the
+# estimate of the buffer and wire delay by what the timer then reads. Only
+# strong tree buffers feed a branch: a weak one driving the long branch wire
+# slowed its own registers by 1 ns.
+proc tree_trunk_pins {clock} {
+  set block [ord::get_db_block]
+  set found {}
+  set queue [list [$block findNet $clock]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [$inst findITerm X]
+      if {$output eq "NULL" || [$output getNet] eq "NULL" || [string match sram_clock* [$inst getName]]} {
+        continue
+      }
+      if {[[$inst getMaster] getName] in $::cts_sram_feed_cells} {
+        lappend found [list $output [$output getNet]]
+      }
+      lappend queue [$output getNet]
+    }
+  }
+  return $found
+}
+
+proc iterm_xy {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+set sram_buffers {}
+foreach entry $sram_clock_pins {
+  lassign $entry iterm clock
+  # beside the pin, in the capture fence on the channel side of the macro
+  lassign [iterm_xy $iterm] x y
+  set box [[$iterm getInst] getBBox]
+  if {$y - [$box yMin] / double($dbu) < [$box yMax] / double($dbu) - $y} {
+    set y [expr {[$box yMin] / double($dbu) - $cts_sram_buffer_gap}]
+  } else {
+    set y [expr {[$box yMax] / double($dbu) + $cts_sram_buffer_gap}]
+  }
+  set source [$block findNet $clock]
+  $iterm connect $source
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set buffer [insert_buffer -buffer_cell $cts_sram_buffer -load_pins [get_pins $pin_name] \
+    -location [list $x $y] -buffer_name sram_clock -net_name sram_clock]
+  lappend sram_buffers [list $iterm $clock [get_full_name $buffer] $pin_name]
+}
+join_exclusive_regions
+detailed_placement -max_displacement $dpl_max_displacement
+estimate_parasitics -placement
+
+for {set round 0} {$round < $cts_sram_rounds} {incr round} {
+  set means [dict create]
+  foreach clock {lane_clk link_clk} {
+    set late {}
+    foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {![[$inst getMaster] isBlock] && [$inst findITerm GCLK] eq "NULL"} {
+        lappend late [get_property $pin arrival_max_rise]
+      }
+    }
+    dict set means $clock [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+  }
+  set moved 0
+  foreach entry $sram_buffers {
+    lassign $entry iterm clock buffer_name pin_name
+    set buffer [$block findInst $buffer_name]
+    set input [$buffer findITerm A]
+    set target [expr {[dict get $means $clock] - $cts_sram_lead}]
+    set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+    set feed_net [$input getNet]
+    set feed 0.0
+    foreach feed_iterm [$feed_net getITerms] {
+      if {[$feed_iterm isOutputSignal]} {
+        set feed [get_property [get_pins "[[$feed_iterm getInst] getName]/X"] arrival_max_rise]
+      }
+    }
+    set delay [expr {$arrival - $feed}]
+    if {abs($arrival - $target) <= $cts_sram_tolerance} {
+      continue
+    }
+    # the trunk net whose arrival plus this branch's own delay comes closest
+    lassign [iterm_xy $iterm] x y
+    set best ""
+    set best_error 1e9
+    foreach trunk [tree_trunk_pins $clock] {
+      lassign $trunk output net
+      lassign [iterm_xy $output] driver_x driver_y
+      if {abs($driver_x - $x) + abs($driver_y - $y) > $cts_sram_reach} {
+        continue
+      }
+      set error [expr {abs([get_property [get_pins [[$output getInst] getName]/X] arrival_max_rise] + $delay - $target)}]
+      if {$error < $best_error} {
+        set best_error $error
+        set best $net
+      }
+    }
+    if {$best ne "" && $best ne [$input getNet]} {
+      $input disconnect
+      $input connect $best
+      incr moved
+    }
+  }
+  puts "cts: round $round moved $moved SRAM clock branches"
+  if {$moved == 0} {
+    break
+  }
+  detailed_placement -max_displacement $dpl_max_displacement
+  estimate_parasitics -placement
+}
+set_dont_touch [lmap entry $sram_buffers { get_cells [lindex $entry 2] }]
+
+# ------------------------------------------------------------------ constraints against the tree
+read_tree_constraints
+report_clock_trees $reports/7_cts_clocks_built.txt $cts_leaf_sinks $cts_max_fanout
+
+# ------------------------------------------------------------------ repair at both corners
+# SRAM inputs get an extra hold margin for the repair alone, as a pin
+# uncertainty on the macro clock pins, and it is taken off for the reports.
+read_tree_constraints 1
+repair_design -case_ports
+repair_timing -setup -setup_margin $cts_setup_margin
+set_sram_hold_margin $sram_hold_margin
+repair_timing -hold -hold_margin $cts_hold_margin
+set_sram_hold_margin 0.0
+join_exclusive_regions
+detailed_placement -max_displacement $dpl_max_displacement
+check_placement -verbose
+
+# ------------------------------------------------------------------ reports
+estimate_parasitics -placement
+read_tree_constraints
+report_clock_trees $reports/7_cts_clocks.txt $cts_leaf_sinks $cts_max_fanout
+report_corners $reports/7_cts_timing.txt
+
+source $::env(FLOW_DIR)/save.tcl

@@ -1,0 +1,50 @@
+# ==============================================================================
+# 8_grt.tcl
+# Global route with the clock trees, repair and antennas
+# ==============================================================================
+
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/regions.tcl
+source $::env(FLOW_DIR)/clock_report.tcl
+source $::env(FLOW_DIR)/timing.tcl
+source $::env(FLOW_DIR)/nets.tcl
+
+set_routing_layers -signal $grt_min_layer-$grt_max_layer
+set_global_routing_layer_adjustment Metal2 $grt_adjust_metal2
+set_global_routing_layer_adjustment Metal3 $grt_adjust_metal3
+set_global_routing_layer_adjustment Metal4 $grt_adjust_upper
+set_global_routing_layer_adjustment Metal5 $grt_adjust_upper
+
+global_route -allow_congestion -verbose -congestion_iterations $grt_iterations \
+  -critical_nets_percentage $grt_critical_nets -congestion_report_file $reports/8_grt_congestion.rpt
+
+# ------------------------------------------------------------------ repair on routed wires
+estimate_parasitics -global_routing
+read_tree_constraints 1
+global_route -start_incremental
+repair_design -case_ports
+repair_timing -setup -setup_margin $grt_setup_margin
+set_sram_hold_margin $sram_hold_margin
+repair_timing -hold -hold_margin $cts_hold_margin
+set_sram_hold_margin 0.0
+buffer_ports_at_logic $port_buffer
+join_exclusive_regions
+detailed_placement -max_displacement $dpl_max_displacement
+global_route -end_incremental -congestion_report_file $reports/8_grt_congestion.rpt
+
+# ------------------------------------------------------------------ antennas
+repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+join_exclusive_regions
+detailed_placement -max_displacement $dpl_max_displacement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $reports/8_grt_congestion.rpt
+write_guides $results/8_grt.guide
+
+# ------------------------------------------------------------------ reports
+estimate_parasitics -global_routing
+read_tree_constraints
+report_clock_trees $reports/8_grt_clocks.txt $cts_leaf_sinks $cts_max_fanout
+report_corners $reports/8_grt_timing.txt
+
+source $::env(FLOW_DIR)/save.tcl
