@@ -242,6 +242,15 @@ for {set round 0} {$round < $cts_sram_rounds} {incr round} {
   detailed_placement -max_displacement $dpl_max_displacement
   estimate_parasitics -placement
 }
+
+# ------------------------------------------------------------------ tree nets over their limit
+# The SRAM branches join trunk nets, and a tree builder's leaf can exceed the
+# sink limit, so such nets are split here before the tree is checked.
+if {[split_clock_nets {lane_clk link_clk} $cts_leaf_sinks $cts_max_fanout] > 0} {
+  join_exclusive_regions
+  detailed_placement -max_displacement $dpl_max_displacement
+  estimate_parasitics -placement
+}
 set_dont_touch [lmap entry $sram_buffers { get_cells [lindex $entry 2] }]
 
 # ------------------------------------------------------------------ constraints against the tree
@@ -257,6 +266,7 @@ repair_timing -setup -setup_margin $cts_setup_margin
 set_sram_hold_margin $sram_hold_margin
 repair_timing -hold -hold_margin $cts_hold_margin
 set_sram_hold_margin 0.0
+split_clock_nets {lane_clk link_clk} $cts_leaf_sinks $cts_max_fanout
 join_exclusive_regions
 detailed_placement -max_displacement $dpl_max_displacement
 check_placement -verbose

@@ -309,10 +309,16 @@ def pin_plan(settings, shape, slots, ports):
     inward = {"top": (0, -1), "notch_top": (0, 1), "right": (-1, 0), "notch_right": (1, 0)}
     pins = []
 
-    # x, y is the point on the edge; the shape reaches depth into the die
+    # x, y is the point on the edge; the shape reaches depth into the die.
+    # The router counts the outside of the L as an obstruction, so a pin on a
+    # notch edge starts fp_notch_pin_inset inside it, one metal spacing clear.
+    inset = number(settings, "fp_notch_pin_inset")
+
     def add(name, interface, edge, x, y):
         layer = ver if edge in ("top", "notch_top") else hor
         step_x, step_y = inward[edge]
+        if edge.startswith("notch"):
+            x, y = x + step_x * inset, y + step_y * inset
         size = [thick, depth] if step_y else [depth, thick]
         pins.append({"name": name, "interface": interface, "edge": edge, "layer": layer, "x": x, "y": y,
                      "centre": [round(x + step_x * depth / 2, 3), round(y + step_y * depth / 2, 3)], "size": size})

@@ -1,6 +1,6 @@
 # ==============================================================================
 # nets.tcl
-# Port buffers and reset buffer chains
+# Port buffers, reset buffer chains and clock net splits
 # ==============================================================================
 
 proc is_plain_buffer {inst} {
@@ -82,4 +82,97 @@ proc reset_buffer_chains {} {
     }
   }
   dict keys $found
+}
+
+# ------------------------------------------------------------------ clock net splits
+# A tree net over its limit (leaf_limit loads where it reaches a sink, else
+# fanout_limit) is cut into groups by place, and each further group gets a
+# copy of the net's driver fed from the driver's own inputs. A copy adds a
+# load to the net above, so the walk repeats until every net is within its
+# limit. Copies keep the level count, so the tree's balance is kept.
+proc split_clock_nets {clocks leaf_limit fanout_limit} {
+  set block [ord::get_db_block]
+  set copies 0
+  for {set pass 0} {$pass < 10} {incr pass} {
+    set split 0
+    foreach clock $clocks {
+      foreach tree_net [clock_tree_nets [$block findNet $clock]] {
+        lassign $tree_net name loads sinks ports
+        set limit [expr {$sinks > 0 ? $leaf_limit : $fanout_limit}]
+        if {$loads <= $limit} {
+          continue
+        }
+        set net [$block findNet $name]
+        set driver NULL
+        set members {}
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver $iterm
+          } else {
+            set box [$iterm getBBox]
+            lappend members [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+          }
+        }
+        if {$ports > 0 || $driver eq "NULL"} {
+          puts "nets: clock net $name drives $loads loads from a port, left as it is"
+          continue
+        }
+
+        # groups along the wider spread of the loads
+        set xs [lmap member $members { lindex $member 1 }]
+        set ys [lmap member $members { lindex $member 2 }]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set members [lsort -integer -index $axis $members]
+        set groups [expr {($loads + $limit - 1) / $limit}]
+        set source [$driver getInst]
+        for {set group 1} {$group < $groups} {incr group} {
+          set first [expr {$group * $loads / $groups}]
+          set last [expr {($group + 1) * $loads / $groups - 1}]
+          set part [lrange $members $first $last]
+
+          set index 0
+          while {[$block findInst "[$source getName]_split_$index"] ne "NULL" \
+                 || [$block findNet "${name}_split_$index"] ne "NULL"} {
+            incr index
+          }
+          set copy [odb::dbInst_create $block [$source getMaster] "[$source getName]_split_$index"]
+          set copy_net [odb::dbNet_create $block "${name}_split_$index"]
+          $copy_net setSigType [$net getSigType]
+          if {[$net getNonDefaultRule] ne "NULL"} {
+            $copy_net setNonDefaultRule [$net getNonDefaultRule]
+          }
+          foreach iterm [$source getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+              [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+            }
+          }
+          [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+          set sum_x 0
+          set sum_y 0
+          foreach member $part {
+            lassign $member iterm x y
+            $iterm disconnect
+            $iterm connect $copy_net
+            incr sum_x $x
+            incr sum_y $y
+          }
+          $copy setOrient [$source getOrient]
+          $copy setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+          $copy setPlacementStatus PLACED
+          incr copies
+        }
+        puts "nets: clock net $name drove $loads loads, now $groups nets of at most $limit"
+        incr split
+      }
+    }
+    if {$split == 0} {
+      break
+    }
+  }
+  if {$copies > 0} {
+    global_connect
+  }
+  puts "nets: $copies clock drivers copied to split nets over their limit"
+  return $copies
 }

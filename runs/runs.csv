@@ -36,3 +36,7 @@ r04.10,final,1.166,0.000,2.541,0.057,29,194,685404,48.08,output buffers drive th
 r04.11,7_cts,0.953,0.000,2.691,0.035,,,672340,47.66,every port meets buffers alone; lane skew 0.343 ns at placement
 r04.11,8_grt,0.965,0.000,2.255,0.076,16,,686827,48.13,as r04.11; overflow counted over the adjusted capacity with free tracks left
 r04.11,final,1.053,0.000,2.252,0.058,16,194,686854,48.13,sign-off slack electrical clocks PASS: setup 1.023 ns and hold 0.061 ns; lane skew 0.274 ns
+r07.0,final,1.053,0.000,2.252,0.058,16,194,686854,48.13,committed flow rebuilt with notch pins on the edge; repeats r04.11
+r07.1,final,1.327,0.000,1.762,0.024,50,0,686959,48.13,notch pins 0.21 um inside their edge; clock nets over their limit split (none here); lane skew 0.441 ns; max cap -0.04 pF at a FIFO SRAM output
+r07.2,final,1.327,0.000,1.762,0.024,50,0,686959,48.13,repeat of r07.1: reports DEF and netlist identical and GDS equal but for time stamps
+r07.3,final,0.847,0.000,2.527,0.060,29,0,679330,47.89,trial: repair cells in a macro halo join the fence beside it; withdrawn as it missed the r07.1 buffer

@@ -15,7 +15,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "flow"))
 from floorplan import l_shape, outline, polygon_area, read_settings  # noqa: E402
 
-EDGE_TOLERANCE = 1.5
+GRID = 0.005
 LANE_BITS = 12
 
 
@@ -222,19 +222,26 @@ class Checker:
 
     # pins
     def edge_of(self, pin):
+        """Edge that the pin's centre lies on, half the pin depth inside it.
+
+        On the notch's edges the pin starts fp_notch_pin_inset inside the die,
+        which the tolerance there allows for.
+        """
         x, y = pin["x"], pin["y"]
         nx, ny = self.notch[2], self.notch[3]
-        if abs(y - self.height) <= EDGE_TOLERANCE:
+        outer = float(self.settings["fp_pin_depth"]) / 2 + GRID
+        inner = outer + float(self.settings["fp_notch_pin_inset"])
+        if abs(y - self.height) <= outer:
             return "top"
-        if abs(x - self.width) <= EDGE_TOLERANCE:
+        if abs(x - self.width) <= outer:
             return "right"
-        if abs(y - ny) <= EDGE_TOLERANCE and x <= nx + EDGE_TOLERANCE:
+        if abs(y - ny) <= inner and x <= nx + inner:
             return "notch_top"
-        if abs(x - nx) <= EDGE_TOLERANCE and y <= ny + EDGE_TOLERANCE:
+        if abs(x - nx) <= inner and y <= ny + inner:
             return "notch_right"
-        if abs(x) <= EDGE_TOLERANCE:
+        if abs(x) <= outer:
             return "left"
-        if abs(y) <= EDGE_TOLERANCE:
+        if abs(y) <= outer:
             return "bottom"
         return "inside"
 
