@@ -26,7 +26,7 @@ MODEL_DIR      := $(BUILD)/model
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 SIGNOFF_OUT    := $(BUILD)/signoff
 
-.PHONY: all synth eqcheck model bench mutants cases early floorplan-check check
+.PHONY: all synth eqcheck model bench mutants coverage cases early floorplan-check check
 
 all: synth
 
@@ -74,6 +74,9 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants -j $(THREADS)
 
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage -j $(THREADS)
+
 # ---------------------------------------------------------------- reference model cases
 cases:
 	$(PYTHON) model/make_cases.py --check
@@ -95,7 +98,7 @@ floorplan-check: $(LEGAL_DEF)
 
 # ---------------------------------------------------------------- continuous integration
 # Every step runs, also after a failure, and a step that cannot run fails.
-CHECK_STEPS    := cases bench mutants place eqcheck-placed early dpl floorplan-check
+CHECK_STEPS    := cases bench coverage mutants place eqcheck-placed early dpl floorplan-check
 
 .PHONY: eqcheck-placed
 eqcheck-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
@@ -138,3 +141,38 @@ reset-sim: $(GATE_NETLIST)
 	else \
 	    echo "reset sim: FAILED on $(GATE_NETLIST) (exit $$status, $$seconds s), see $(GATE_SIM_DIR)/reset_sim.log"; exit 1; \
 	fi
+
+# ---------------------------------------------------------------- whole sign-off
+# make signoff rebuilds every stage to GDS, runs the sign-off command on it and
+# then the project's own checks on the final netlist and layout. Each step
+# runs, also after a failure, and the last line counts them.
+FINAL_DEF      := $(RESULTS)/final.def
+FINAL_NETLIST  := $(RESULTS)/final.v
+SIGNOFF_STEPS  := gds signoff-run scan-sim-final reset-sim-final floorplan-check-final
+
+.PHONY: signoff signoff-run scan-sim-final reset-sim-final floorplan-check-final
+
+signoff-run: $(RESULTS)/final.gds
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(TOP) -j $(THREADS)
+
+scan-sim-final: $(RESULTS)/final.gds
+	$(MAKE) --no-print-directory scan-sim GATE_NETLIST=$(FINAL_NETLIST)
+
+reset-sim-final: $(RESULTS)/final.gds
+	$(MAKE) --no-print-directory reset-sim GATE_NETLIST=$(FINAL_NETLIST)
+
+floorplan-check-final: $(RESULTS)/final.gds
+	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --chains $(RESULTS)/scan_chains.txt
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "==== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); echo "==== $$step: passed"; \
+	    else \
+	        failed=$$((failed + 1)); echo "==== $$step: FAILED"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

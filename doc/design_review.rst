@@ -178,8 +178,9 @@ are listed below.
        is 45.2%.
      - medium
      - The specification states that the core is inset 10 um from the die
-       edge and covers 3.094 mm2, which gives the 46.5% that the floorplan
-       check measures.
+       edge (3.094 mm2 on that outline, which gives the 46.5% that the
+       floorplan check measured) and derives the frozen outline over that
+       core.
      - Floorplan check in CI (utilization over the L-shaped core)
    * - DR-13
      - The capacity count for the 300 um gap (about 750 tracks) did not prove

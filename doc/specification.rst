@@ -527,14 +527,27 @@ macros 2.246 mm2 of core remain for 0.60 mm2 of cells, an average density of
 27%, which leaves room for the denser lower-right part and for the 50% ceiling kept
 around the ECO regions (section 16).
 
-The outline is derived again by the same rule from the cell area of the first
-placed netlist and frozen with the RTL. The core is inset 10 um from the die
-edge, so on the planned outline of 2356 x 1571 um with its 825 x 628 um notch
-it covers 3.094 mm2. The first placed netlist has 0.638 mm2 of cells at global
-route (run record R02, run R02.11), which gives (0.638 + 0.802) / 3.094 =
-46.5%.
-The planned outline is therefore kept, and it is used in the rest of this
-section.
+The outline is derived again by the same rule from the frozen netlist as placed
+(section 17.4). The core is inset 10 um from the die edge. At detailed
+placement, with scan flops and repair, the cells cover 0.634 mm2, which is
+1.136 times their synthesized area (run R02.11). With the macros that makes
+1.436 mm2, so the L-shaped core must cover 1.436 / 0.46 = 3.122 mm2. The
+outline that gives this core is listed below, and the floorplan follows it.
+
+.. table:: Frozen outline
+
+   ==========================  ===================
+   Quantity                    Value
+   ==========================  ===================
+   bounding box W x H          2367 x 1578 um
+   bounding-box die area       3.735 mm2
+   notch                       828.5 x 631.3 um
+   L-shaped core               3.122 mm2
+   utilization at placement    45.9 % (run R08)
+   ==========================  ===================
+
+The trial floorplan used the planned 2356 x 1571 um. The first flow run on the
+frozen outline is run record R08.
 
 12.2 Regions and macros
 -----------------------
@@ -548,15 +561,15 @@ from the data flow and are listed below, with the regions around them.
    =====================  ============  ============  ==============================================
    Region                 x (um)        y (um)        Contents
    =====================  ============  ============  ==============================================
-   ring column A          20 to 805     1021 to 1533  banks 0 to 2
-   column gap             805 to 1105   1011 to 1557  placement blockage, vertical nets, trigger pins
-   ring column B          1105 to 1890  1021 to 1533  banks 3 to 5
-   corridor               1900 to 2000  911 to 1557   kept free of cells for column B's channel
-   hub band               0 to 1890     628 to 1021   lanes 0 to 7, trigger, decimator, packer,
+   ring column A          20 to 805     1028 to 1540  banks 0 to 2
+   column gap             805 to 1105   1018 to 1565  placement blockage, vertical nets, trigger pins
+   ring column B          1105 to 1890  1028 to 1540  banks 3 to 5
+   corridor               1900 to 2000  918 to 1565   kept free of cells for column B's channel
+   hub band               0 to 1890     631 to 1028   lanes 0 to 7, trigger, decimator, packer,
                                                       ring arbiter
-   lower-right part       825 to 2356   0 to 628      lanes 8 to 15, FIFO, descriptor SRAM, manager,
+   lower-right part       828 to 2367   0 to 631      lanes 8 to 15, FIFO, descriptor SRAM, manager,
                                                       scheduler, line buffers
-   upper right            2000 to 2356  628 to 1571   link receiver, register file, transmitter
+   upper right            2000 to 2367  631 to 1578   link receiver, register file, transmitter
    =====================  ============  ============  ==============================================
 
 Each ring column holds three banks. The lowest bank faces down onto the hub
@@ -1012,3 +1025,13 @@ orientation, chains and routing layers, which also reports each lane register's
 distance from its pin. CI runs the design and testbench checks, the flow through
 global placement, equivalence of its netlist with the RTL, and the early
 sign-off run in every mode.
+
+17.4 RTL freeze
+---------------
+
+The RTL is frozen at commit ``3c00f56``. The bench passes every run on it, its
+runs cover 99.4% of the RTL's lines and 98.6% of its branches, and the mutants
+check catches 28 of 30 mutants over all modules and 19 of 20 in control logic.
+From the freeze on, CI also runs the coverage check, and every RTL change needs
+a reason from a sign-off report, a review finding or a failing test. The
+floorplan outline of section 12.1 is derived from this netlist as placed.

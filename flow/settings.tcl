@@ -22,7 +22,7 @@ set dont_use_cells        {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # ------------------------------------------------------------------ floorplan: outline
 # size_source plan keeps the planned outline; size_source derived sizes it from the
 # measured cell area and the utilization target
-set fp_size_source        plan
+set fp_size_source        derived
 set fp_plan_width         2356.0
 set fp_plan_height        1571.0
 set fp_utilization        0.46
@@ -31,7 +31,9 @@ set fp_aspect             1.5
 set fp_notch_width_share  0.35
 set fp_notch_height_share 0.40
 set fp_core_margin        10.0
-set fp_cell_area_growth   1.0
+# placed over synthesized cell area, scan flops and repair included (R02.11:
+# 633,599 um2 at detailed placement over 557,763 um2 synthesized)
+set fp_cell_area_growth   1.136
 
 # ------------------------------------------------------------------ floorplan: macros
 set fp_ring_master        RM_IHPSG13_1P_256x64_c2_bm_bist

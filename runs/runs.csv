@@ -40,3 +40,6 @@ r07.0,final,1.053,0.000,2.252,0.058,16,194,686854,48.13,committed flow rebuilt w
 r07.1,final,1.327,0.000,1.762,0.024,50,0,686959,48.13,notch pins 0.21 um inside their edge; clock nets over their limit split (none here); lane skew 0.441 ns; max cap -0.04 pF at a FIFO SRAM output
 r07.2,final,1.327,0.000,1.762,0.024,50,0,686959,48.13,repeat of r07.1: reports DEF and netlist identical and GDS equal but for time stamps
 r07.3,final,0.847,0.000,2.527,0.060,29,0,679330,47.89,trial: repair cells in a macro halo join the fence beside it; withdrawn as it missed the r07.1 buffer
+r08,4_gpl,0.981,0.000,2.832,,,,632210,45.93,frozen outline 2367 x 1578 um derived from the placed area of r02.11
+r08,6_grt,0.748,0.000,2.660,,34,,636787,46.08,frozen outline; 0 tracks in the gap
+r08,final,1.135,0.000,2.673,0.078,34,194,680774,47.49,frozen outline; hold is the fast corner; 194 router markers at the notch-edge pins; lane skew 0.283 ns
