@@ -32,7 +32,8 @@ built yet, so the block is not signed off as a whole.
 Each target of the requirements is listed below with its measured figure and
 the run that gave it. "Sign-off" is the whole run recorded in
 `runs/signoff.csv`; the run records R01 to R08 are in `runs/`. Timing is from
-extracted parasitics with propagated clocks and 5% OCV.
+extracted parasitics with propagated clocks and 5% OCV. The block is one flat
+level, so the sign-off timing is its flat timing.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -73,6 +74,9 @@ Open:
   outside of the L. Sign-off's routing check and DRC do not count them, and an
   inset of the pins clears them but is not taken yet (run record R07).
 - The kit's extra DRC rules and the density rules were not run.
+- The SRAM clock pins lead the register mean by 0.50 to 0.68 ns at the slow
+  corner, against the planned 0.7 ns, and bank 2 by 0.28 ns; hold into its
+  inputs is met by repair (run record R08).
 - Three mutants survive, within the bars: bit 21 of the frame counter, an unreset divider flag that clears itself
   during reset, and a scheduler branch reached only in scan capture mode.
 
