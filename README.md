@@ -22,10 +22,12 @@ The picture shows the routed block by unit, drawn by `flow/placement_map.py`
 from the final DEF of run R08. The notch is the dark lower-left corner, and the
 nine SRAMs are the brown blocks.
 
-The base revision passes the whole sign-off run (`SIGNOFF PASS acqmem: 29
-passed`) on the layout built from commit `83f3fe3`, with the kit's extra DRC
-rules left out, as the configuration states. The two ECO revisions are not
-built yet, so the block is not signed off as a whole.
+The base revision passes the whole sign-off run. `make signoff` on a clean
+clone of commit `f69d60e` rebuilt every stage to GDS in 16.5 minutes and
+ended with `SIGNOFF PASS acqmem: 30 passed`, its figures within 2% of
+`runs/signoff.csv`, and the scan shift, reset and floorplan checks passed. The
+kit's extra DRC rules are left out, as the configuration states. The two ECO
+revisions are not built yet, so the block is not signed off as a whole.
 
 ## Targets
 
