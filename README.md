@@ -82,7 +82,7 @@ Open:
 - Three mutants survive, within the bars: bit 21 of the frame counter, an unreset divider flag that clears itself
   during reset, and a scheduler branch reached only in scan capture mode.
 
-`signoff/pending` holds no row, because nothing in the last whole run failed.
+No item of the last whole run failed, so there is no `signoff/pending` list.
 
 ## Use
 
