@@ -79,8 +79,9 @@ Open:
 - The SRAM clock pins lead the register mean by 0.50 to 0.68 ns at the slow
   corner, against the planned 0.7 ns, and bank 2 by 0.28 ns; hold into its
   inputs is met by repair (run record R08).
-- Three mutants survive, within the bars: bit 21 of the frame counter, an unreset divider flag that clears itself
-  during reset, and a scheduler branch reached only in scan capture mode.
+- Three mutants survive, within the bars: bit 21 of the frame counter, an
+  unreset divider flag that clears itself during reset, and a scheduler
+  branch reached only in scan capture mode.
 
 No item of the last whole run failed, so there is no `signoff/pending` list.
 
@@ -92,7 +93,8 @@ project's sign-off and is installed on the build machine.
 
 | Command | Does |
 |---|---|
-| `make check` | the test command: reference-model cases, bench and mutants, flow to detailed placement, equivalence of the placed netlist, early sign-off, floorplan check |
+| `make check` | the test command: reference-model cases, bench, coverage and mutants, flow to detailed placement, equivalence of the placed netlist, early sign-off, floorplan check |
+| `make signoff` | every stage to GDS, the whole sign-off run, scan shift, reset and floorplan checks on the final layout |
 | `make synth` | synthesis to `build/synth/acqmem.v` |
 | `make grt` | floorplan, power grid, placement with scan, global route |
 | `make model` | the Murphi models (needs the `rumur` package) |
