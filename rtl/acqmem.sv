@@ -31,12 +31,12 @@ module acqmem #(
   // ---------------------------------------------------------------- signals
   logic         lane_rst_n_sync;
   logic         link_rst_n_sync;
-  logic         lane_link_rst_n;
-  logic         link_lane_rst_n;
   logic         lane_link_reset;
+  logic         lane_side_hold;
+  logic         lane_side_clear;
   logic         link_lane_reset;
-  logic         lane_pair_rst_n;
-  logic         link_pair_rst_n;
+  logic         link_side_hold;
+  logic         link_side_clear;
 
   logic [191:0] lane_samples;
   logic [191:0] kept_samples;
@@ -61,6 +61,8 @@ module acqmem #(
   logic         stopped_full;
   logic [23:0]  trig_count;
   logic [6:0]   unread;
+  logic [5:0]   newest_index;
+  logic [23:0]  newest_number;
 
   logic [383:0] line_data;
   logic         line_ready;
@@ -105,6 +107,8 @@ module acqmem #(
   logic         fifo_rd_valid;
   logic [63:0]  fifo_rd_data;
   logic         fifo_rd_ready;
+  logic         frame_sent;
+  logic         frame_confirm;
 
   logic         cmd_valid;
   logic         cmd_write;
@@ -134,27 +138,20 @@ module acqmem #(
     .rst_n_out (link_rst_n_sync)
   );
 
-  reset_sync u_link_reset_lane_sync (
-    .clk       (lane_clk),
-    .rst_n_in  (link_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (lane_link_rst_n)
+  // Each domain sees the other's reset as a synchronous level, and clears its
+  // side of the FIFO and of the handshakes synchronously.
+  reset_bridge u_reset_bridge (
+    .lane_clk        (lane_clk),
+    .lane_rst_n_sync (lane_rst_n_sync),
+    .link_clk        (link_clk),
+    .link_rst_n_sync (link_rst_n_sync),
+    .lane_link_reset (lane_link_reset),
+    .lane_side_hold  (lane_side_hold),
+    .lane_side_clear (lane_side_clear),
+    .link_lane_reset (link_lane_reset),
+    .link_side_hold  (link_side_hold),
+    .link_side_clear (link_side_clear)
   );
-
-  reset_sync u_lane_reset_link_sync (
-    .clk       (link_clk),
-    .rst_n_in  (lane_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (link_lane_rst_n)
-  );
-
-  assign lane_link_reset = !lane_link_rst_n;
-  assign link_lane_reset = !link_lane_rst_n;
-
-  // The FIFO pointers and the handshake toggles stay cleared until both
-  // domains are out of reset.
-  assign lane_pair_rst_n = lane_rst_n_sync && lane_link_rst_n;
-  assign link_pair_rst_n = link_rst_n_sync && link_lane_rst_n;
 
   // ---------------------------------------------------------------- scan ports
   // Chains are stitched after placement.
@@ -243,6 +240,8 @@ module acqmem #(
     .stopped_full    (stopped_full),
     .trig_count      (trig_count),
     .unread          (unread),
+    .newest_index    (newest_index),
+    .newest_number   (newest_number),
     .seg_full        (seg_full),
     .seg_free        (seg_free),
     .seg_free_id     (seg_free_id),
@@ -287,6 +286,9 @@ module acqmem #(
     .desc_rd_valid   (desc_rd_valid),
     .desc_rd_data    (desc_rd_data),
     .frame_cut       (1'b0),
+    .newest_index    (newest_index),
+    .newest_number   (newest_number),
+    .frame_confirm   (frame_confirm),
     .line_rd_req     (line_rd_req),
     .line_rd_addr    (line_rd_addr),
     .line_rd_grant   (line_rd_grant),
@@ -329,15 +331,19 @@ module acqmem #(
 
   cdc_fifo u_fifo (
     .lane_clk        (lane_clk),
-    .lane_pair_rst_n (lane_pair_rst_n),
+    .lane_rst_n_sync (lane_rst_n_sync),
+    .lane_side_clear (lane_side_clear),
     .wr_en           (fifo_wr_en),
     .wr_data         (fifo_wr_data),
     .wr_full         (fifo_full),
+    .frame_confirm   (frame_confirm),
     .link_clk        (link_clk),
-    .link_pair_rst_n (link_pair_rst_n),
+    .link_rst_n_sync (link_rst_n_sync),
+    .link_side_clear (link_side_clear),
     .rd_valid        (fifo_rd_valid),
     .rd_data         (fifo_rd_data),
-    .rd_ready        (fifo_rd_ready)
+    .rd_ready        (fifo_rd_ready),
+    .frame_sent      (frame_sent)
   );
 
   // ---------------------------------------------------------------- host link
@@ -359,8 +365,9 @@ module acqmem #(
   reg_file u_reg_file (
     .link_clk        (link_clk),
     .link_rst_n_sync (link_rst_n_sync),
-    .link_pair_rst_n (link_pair_rst_n),
     .link_lane_reset (link_lane_reset),
+    .link_side_hold  (link_side_hold),
+    .link_side_clear (link_side_clear),
     .cmd_valid       (cmd_valid),
     .cmd_write       (cmd_write),
     .cmd_addr        (cmd_addr),
@@ -373,8 +380,9 @@ module acqmem #(
     .resp_ready      (resp_ready),
     .lane_clk        (lane_clk),
     .lane_rst_n_sync (lane_rst_n_sync),
-    .lane_pair_rst_n (lane_pair_rst_n),
     .lane_link_reset (lane_link_reset),
+    .lane_side_hold  (lane_side_hold),
+    .lane_side_clear (lane_side_clear),
     .scan_en         (scan_en),
     .running         (running),
     .stopped_full    (stopped_full),
@@ -406,7 +414,8 @@ module acqmem #(
     .link_up_valid   (link_up_valid),
     .link_up_ready   (link_up_ready),
     .link_up_data    (link_up_data),
-    .link_up_last    (link_up_last)
+    .link_up_last    (link_up_last),
+    .frame_sent      (frame_sent)
   );
 
 endmodule

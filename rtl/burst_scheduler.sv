@@ -25,6 +25,11 @@ module burst_scheduler (
   input  logic         desc_rd_valid,
   input  logic [63:0]  desc_rd_data,
   input  logic         frame_cut,
+  input  logic [5:0]   newest_index,
+  input  logic [23:0]  newest_number,
+
+  // FIFO
+  input  logic         frame_confirm,
 
   // ring
   output logic         line_rd_req,
@@ -61,6 +66,13 @@ module burst_scheduler (
   state_t       state;
   logic [5:0]   segment;
   logic [7:0]   segment_base;
+  logic [5:0]   oldest;
+  logic [7:0]   oldest_base;
+  logic [6:0]   pending;
+  logic [6:0]   newer;
+  logic [6:0]   newer_held;
+  logic         frame_restart;
+  logic         oldest_wraps;
   logic [7:0]   segment_last;
   logic [10:0]  frame_words;
   logic [60:0]  descriptor;
@@ -118,7 +130,7 @@ module burst_scheduler (
     if (state == TRAILER) begin
       ctrl_data = {4'hE, 1'b0, cut, 4'd0, segment, 37'd0, data_count};
     end else if (header_step == 2'd0) begin
-      ctrl_data = {4'hA, segment, desc_fine, restart, desc_overrun, desc_external, 5'd0, desc_time_tag};
+      ctrl_data = {4'hA, segment, desc_fine, frame_restart, desc_overrun, desc_external, 5'd0, desc_time_tag};
     end else if (header_step == 2'd1) begin
       ctrl_data = {4'hB, trig_count, pre_samples, cfg_lines, cfg_decim, frame_words + 11'd3};
     end else begin
@@ -127,11 +139,19 @@ module burst_scheduler (
   end
 
   // ---------------------------------------------------------------- completion
+  // A segment is freed only when the host has taken its frame's trailer, so
+  // the frames still in the FIFO can be sent again after a link reset.
   assign frame_done    = (state == WRITTEN) && last_written;
-  assign seg_free      = frame_done && !cut;
-  assign seg_free_id   = segment;
+  assign seg_free      = frame_confirm;
+  assign seg_free_id   = oldest;
   assign segment_wraps = ({1'b0, segment} + 7'd1 == cfg_nseg);
+  assign oldest_wraps  = ({1'b0, oldest} + 7'd1 == cfg_nseg);
   assign sched_idle    = (state == IDLE);
+
+  // ---------------------------------------------------------------- trigger number
+  // Finished segments run in ring order up to the newest, one trigger each.
+  assign newer = (newest_index >= segment) ? 7'(newest_index - segment)
+                                           : 7'(newest_index) + cfg_nseg - 7'(segment);
 
   // ---------------------------------------------------------------- sequencer
   always_ff @(posedge lane_clk or negedge lane_rst_n_sync) begin
@@ -151,8 +171,13 @@ module burst_scheduler (
       data_count    <= '0;
       pre_samples   <= '0;
       restart       <= 1'b1;
+      frame_restart <= 1'b0;
       cut           <= 1'b0;
       trig_count    <= 24'd1;
+      oldest        <= '0;
+      oldest_base   <= '0;
+      pending       <= '0;
+      newer_held    <= '0;
     end else begin
       line_req_held <= line_rd_req && !line_rd_grant;
 
@@ -189,9 +214,12 @@ module burst_scheduler (
           if (acq_start) begin
             segment      <= '0;
             segment_base <= '0;
-            trig_count   <= 24'd1;
-          end else if (seg_full[segment] && !lane_link_reset) begin
+            oldest       <= '0;
+            oldest_base  <= '0;
+          end else if (seg_full[segment] && pending != cfg_nseg && !lane_link_reset) begin
             desc_asked <= 1'b1;
+            trig_count <= newest_number;
+            newer_held <= newer;
             state      <= DESC;
           end
         end
@@ -205,13 +233,15 @@ module burst_scheduler (
         end
 
         LOAD: begin
-          line_addr   <= (desc_terminal == segment_last) ? segment_base : desc_terminal + 8'd1;
-          lines_left  <= cfg_lines;
-          header_step <= 2'd0;
-          word_count  <= '0;
-          data_count  <= '0;
-          pre_samples <= cfg_pretrig + {8'd0, desc_offset};
-          state       <= lane_link_reset ? ABORT : FRAME;
+          line_addr     <= (desc_terminal == segment_last) ? segment_base : desc_terminal + 8'd1;
+          lines_left    <= cfg_lines;
+          header_step   <= 2'd0;
+          word_count    <= '0;
+          data_count    <= '0;
+          pre_samples   <= cfg_pretrig + {8'd0, desc_offset};
+          trig_count    <= trig_count - 24'(newer_held);
+          frame_restart <= restart && (pending == '0);
+          state         <= lane_link_reset ? ABORT : FRAME;
         end
 
         FRAME: begin
@@ -234,8 +264,6 @@ module burst_scheduler (
           if (frame_done) begin
             segment      <= segment_wraps ? 6'd0 : segment + 6'd1;
             segment_base <= segment_wraps ? 8'd0 : segment_base + cfg_lines[7:0];
-            trig_count   <= trig_count + 24'd1;
-            restart      <= 1'b0;
             cut          <= 1'b0;
             state        <= IDLE;
           end else if (lane_link_reset) begin
@@ -252,6 +280,22 @@ module burst_scheduler (
 
         default: state <= IDLE;
       endcase
+
+      // confirmations free segments in ring order
+      if (frame_confirm) begin
+        oldest      <= oldest_wraps ? 6'd0 : oldest + 6'd1;
+        oldest_base <= oldest_wraps ? 8'd0 : oldest_base + cfg_lines[7:0];
+        restart     <= 1'b0;
+      end
+      pending <= pending + 7'(frame_done && !cut) - 7'(frame_confirm);
+
+      // A link reset drops the frames in the FIFO, and every unconfirmed
+      // frame is written again from the oldest.
+      if (lane_link_reset) begin
+        segment      <= oldest;
+        segment_base <= oldest_base;
+        pending      <= '0;
+      end
     end
   end
 

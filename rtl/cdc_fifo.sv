@@ -6,19 +6,24 @@
 module cdc_fifo (
   // write side, lane clock
   input  logic        lane_clk,
-  input  logic        lane_pair_rst_n,
+  input  logic        lane_rst_n_sync,
+  input  logic        lane_side_clear,
   input  logic        wr_en,
   input  logic [63:0] wr_data,
   output logic        wr_full,
+  output logic        frame_confirm,
 
   // read side, link clock
   input  logic        link_clk,
-  input  logic        link_pair_rst_n,
+  input  logic        link_rst_n_sync,
+  input  logic        link_side_clear,
   output logic        rd_valid,
   output logic [63:0] rd_data,
-  input  logic        rd_ready
+  input  logic        rd_ready,
+  input  logic        frame_sent
 );
 
+  logic        wr_full_held;
   logic [8:0]  wr_ptr;
   logic [8:0]  wr_ptr_next;
   logic [8:0]  wr_gray;
@@ -34,6 +39,12 @@ module cdc_fifo (
   logic        sram_holds_word;
   logic        capture;
   logic [63:0] sram_rdata;
+  logic [6:0]  sent_count;
+  logic [6:0]  sent_count_next;
+  logic [6:0]  sent_gray;
+  logic [6:0]  sent_gray_sync;
+  logic [6:0]  sent_count_lane;
+  logic [6:0]  confirmed;
 
   // ---------------------------------------------------------------- storage
   for (genvar half = 0; half < 2; half++) begin : g_half
@@ -50,10 +61,17 @@ module cdc_fifo (
   end
 
   // ---------------------------------------------------------------- write pointer
+  // Either side clear restarts both pointers at 0. A pointer from the other
+  // domain passes one register more than the reset view, so a pointer cleared
+  // by the other domain's reset is never used before the clear arrives.
   assign wr_ptr_next = wr_ptr + 9'(wr_en);
+  assign wr_full     = wr_full_held || lane_side_clear;
 
-  always_ff @(posedge lane_clk or negedge lane_pair_rst_n) begin
-    if (!lane_pair_rst_n) begin
+  always_ff @(posedge lane_clk or negedge lane_rst_n_sync) begin
+    if (!lane_rst_n_sync) begin
+      wr_ptr  <= '0;
+      wr_gray <= '0;
+    end else if (lane_side_clear) begin
       wr_ptr  <= '0;
       wr_gray <= '0;
     end else begin
@@ -64,34 +82,66 @@ module cdc_fifo (
 
   sync_2ff #(.WIDTH(9)) u_rd_gray_sync (
     .clk   (lane_clk),
-    .rst_n (lane_pair_rst_n),
+    .rst_n (lane_rst_n_sync),
     .d     (rd_gray),
     .q     (rd_gray_sync)
   );
 
   // Full is judged on the pointer after this cycle's write, so it is never late.
-  always_ff @(posedge lane_clk or negedge lane_pair_rst_n) begin
-    if (!lane_pair_rst_n) begin
-      rd_ptr_lane <= '0;
-      wr_full     <= 1'b1;
+  always_ff @(posedge lane_clk or negedge lane_rst_n_sync) begin
+    if (!lane_rst_n_sync) begin
+      rd_ptr_lane  <= '0;
+      wr_full_held <= 1'b1;
+    end else if (lane_side_clear) begin
+      rd_ptr_lane  <= '0;
+      wr_full_held <= 1'b1;
     end else begin
       for (int i = 0; i < 9; i++) begin
         rd_ptr_lane[i] <= ^(rd_gray_sync >> i);
       end
-      wr_full <= (wr_ptr_next[8] != rd_ptr_lane[8]) && (wr_ptr_next[7:0] == rd_ptr_lane[7:0]);
+      wr_full_held <= (wr_ptr_next[8] != rd_ptr_lane[8]) && (wr_ptr_next[7:0] == rd_ptr_lane[7:0]);
+    end
+  end
+
+  // ---------------------------------------------------------------- frame confirmations
+  // Each step of the sent-frame count is one frame whose trailer the host has
+  // taken. A frame is confirmed once a cycle, and frames are far longer.
+  sync_2ff #(.WIDTH(7)) u_sent_gray_sync (
+    .clk   (lane_clk),
+    .rst_n (lane_rst_n_sync),
+    .d     (sent_gray),
+    .q     (sent_gray_sync)
+  );
+
+  assign frame_confirm = (sent_count_lane != confirmed) && !lane_side_clear;
+
+  always_ff @(posedge lane_clk or negedge lane_rst_n_sync) begin
+    if (!lane_rst_n_sync) begin
+      sent_count_lane <= '0;
+      confirmed       <= '0;
+    end else if (lane_side_clear) begin
+      sent_count_lane <= '0;
+      confirmed       <= '0;
+    end else begin
+      for (int i = 0; i < 7; i++) begin
+        sent_count_lane[i] <= ^(sent_gray_sync >> i);
+      end
+      confirmed <= confirmed + 7'(frame_confirm);
     end
   end
 
   // ---------------------------------------------------------------- read pointer
   sync_2ff #(.WIDTH(9)) u_wr_gray_sync (
     .clk   (link_clk),
-    .rst_n (link_pair_rst_n),
+    .rst_n (link_rst_n_sync),
     .d     (wr_gray),
     .q     (wr_gray_sync)
   );
 
-  always_ff @(posedge link_clk or negedge link_pair_rst_n) begin
-    if (!link_pair_rst_n) begin
+  always_ff @(posedge link_clk or negedge link_rst_n_sync) begin
+    if (!link_rst_n_sync) begin
+      wr_ptr_link <= '0;
+    end else if (link_side_clear) begin
       wr_ptr_link <= '0;
     end else begin
       for (int i = 0; i < 9; i++) begin
@@ -106,12 +156,17 @@ module cdc_fifo (
   // The macro output holds the last word read, so it serves as the first
   // stage. A new read is issued only when that word moves on in the same edge.
   assign capture  = sram_holds_word && (!rd_valid || rd_ready);
-  assign rd_issue = !rd_empty && (!sram_holds_word || capture);
+  assign rd_issue = !rd_empty && !link_side_clear && (!sram_holds_word || capture);
 
   assign rd_ptr_next = rd_ptr + 9'(rd_issue);
 
-  always_ff @(posedge link_clk or negedge link_pair_rst_n) begin
-    if (!link_pair_rst_n) begin
+  always_ff @(posedge link_clk or negedge link_rst_n_sync) begin
+    if (!link_rst_n_sync) begin
+      rd_ptr          <= '0;
+      rd_gray         <= '0;
+      sram_holds_word <= 1'b0;
+      rd_valid        <= 1'b0;
+    end else if (link_side_clear) begin
       rd_ptr          <= '0;
       rd_gray         <= '0;
       sram_holds_word <= 1'b0;
@@ -135,6 +190,22 @@ module cdc_fifo (
   always_ff @(posedge link_clk) begin
     if (capture) begin
       rd_data <= sram_rdata;
+    end
+  end
+
+  // ---------------------------------------------------------------- sent-frame count
+  assign sent_count_next = sent_count + 7'(frame_sent);
+
+  always_ff @(posedge link_clk or negedge link_rst_n_sync) begin
+    if (!link_rst_n_sync) begin
+      sent_count <= '0;
+      sent_gray  <= '0;
+    end else if (link_side_clear) begin
+      sent_count <= '0;
+      sent_gray  <= '0;
+    end else begin
+      sent_count <= sent_count_next;
+      sent_gray  <= sent_count_next ^ (sent_count_next >> 1);
     end
   end
 

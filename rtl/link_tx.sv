@@ -22,7 +22,10 @@ module link_tx (
   output logic        link_up_valid,
   input  logic        link_up_ready,
   output logic [63:0] link_up_data,
-  output logic        link_up_last
+  output logic        link_up_last,
+
+  // a trailer taken by the host
+  output logic        frame_sent
 );
 
   localparam logic [63:0] FILLER = 64'hF000_0000_0000_0000;
@@ -34,6 +37,9 @@ module link_tx (
   logic        skid_valid;
   logic [63:0] skid_data;
   logic        skid_last;
+  logic        skid_trailer;
+  logic        out_trailer;
+  logic        take_trailer;
   logic        out_free;
   logic        take_filler;
   logic        take_resp;
@@ -66,6 +72,8 @@ module link_tx (
       take_last = (words_left == 11'd1);
     end
   end
+
+  assign take_trailer = take_fifo && take_last;
 
   // ---------------------------------------------------------------- frame tracking
   always_comb begin
@@ -102,26 +110,32 @@ module link_tx (
   end
 
   // ---------------------------------------------------------------- output and skid registers
-  assign out_free = !link_up_valid || link_up_ready;
+  assign out_free   = !link_up_valid || link_up_ready;
+  assign frame_sent = link_up_valid && link_up_ready && out_trailer;
 
   always_ff @(posedge link_clk or negedge link_rst_n_sync) begin
     if (!link_rst_n_sync) begin
       link_up_valid <= 1'b0;
       link_up_last  <= 1'b0;
+      out_trailer   <= 1'b0;
       skid_valid    <= 1'b0;
       skid_last     <= 1'b0;
+      skid_trailer  <= 1'b0;
     end else begin
       if (out_free) begin
         link_up_valid <= skid_valid || take;
         skid_valid    <= 1'b0;
         if (skid_valid) begin
           link_up_last <= skid_last;
+          out_trailer  <= skid_trailer;
         end else if (take) begin
           link_up_last <= take_last;
+          out_trailer  <= take_trailer;
         end
       end else if (take) begin
-        skid_valid <= 1'b1;
-        skid_last  <= take_last;
+        skid_valid   <= 1'b1;
+        skid_last    <= take_last;
+        skid_trailer <= take_trailer;
       end
     end
   end

@@ -7,8 +7,9 @@ module reg_file (
   // link domain
   input  logic        link_clk,
   input  logic        link_rst_n_sync,
-  input  logic        link_pair_rst_n,
   input  logic        link_lane_reset,
+  input  logic        link_side_hold,
+  input  logic        link_side_clear,
 
   input  logic        cmd_valid,
   input  logic        cmd_write,
@@ -25,8 +26,9 @@ module reg_file (
   // lane domain
   input  logic        lane_clk,
   input  logic        lane_rst_n_sync,
-  input  logic        lane_pair_rst_n,
   input  logic        lane_link_reset,
+  input  logic        lane_side_hold,
+  input  logic        lane_side_clear,
   input  logic        scan_en,
 
   input  logic        running,
@@ -97,6 +99,7 @@ module reg_file (
 
   logic        cfg_req;
   logic        cfg_ack_sync;
+  logic        cfg_ack_seen;
   logic        cfg_in_flight;
   logic        cfg_was_in_flight;
   logic        xfer_pending;
@@ -132,6 +135,7 @@ module reg_file (
   logic signed [15:0] pretrig_limit;
 
   logic        cfg_req_sync;
+  logic        cfg_req_seen;
   logic        cfg_ack;
   logic        cfg_capture;
   logic        cfg_evaluate;
@@ -165,7 +169,7 @@ module reg_file (
   assign addr_bad  = (cmd_addr > ADDR_SCRATCH);
   assign write_bad = addr_bad || cmd_addr == ADDR_ID || cmd_addr == ADDR_STATUS || cmd_addr == ADDR_TRIG_COUNT;
 
-  assign busy = xfer_pending || cfg_in_flight || (resync_wanted && !link_lane_reset);
+  assign busy = xfer_pending || cfg_in_flight || (resync_wanted && !link_side_clear);
 
   // A read waits for a transfer in flight and for the edge that records its
   // outcome, so a read behind a START sees START_BUSY.
@@ -173,7 +177,7 @@ module reg_file (
     if (!cmd_write) begin
       cmd_ready = !resp_valid && !busy && !cfg_done;
     end else if (addr_ctrl) begin
-      cmd_ready = !busy && !link_lane_reset;
+      cmd_ready = !busy && !link_side_clear;
     end else if (addr_held) begin
       cmd_ready = !busy;
     end else begin
@@ -233,7 +237,7 @@ module reg_file (
   end
 
   // ---------------------------------------------------------------- configuration request
-  assign cfg_in_flight = (cfg_req != cfg_ack_sync);
+  assign cfg_in_flight = (cfg_req != cfg_ack_seen);
 
   always_ff @(posedge link_clk or negedge link_rst_n_sync) begin
     if (!link_rst_n_sync) begin
@@ -241,7 +245,7 @@ module reg_file (
       xfer_start    <= 1'b0;
       xfer_stop     <= 1'b0;
       resync_wanted <= 1'b1;
-    end else if (link_lane_reset) begin
+    end else if (link_side_clear) begin
       xfer_pending  <= 1'b0;
       resync_wanted <= 1'b1;
     end else if (write_cmd && (addr_held || ctrl_stop || (ctrl_start && set_legal))) begin
@@ -258,14 +262,30 @@ module reg_file (
     end
   end
 
-  // The request toggles two cycles after the held data last changed.
+  // The request toggles two cycles after the held data last changed. While
+  // the other domain is in reset the request follows the acknowledge, so the
+  // handshake resumes without a capture.
   assign busy_transfer = xfer_pending || cfg_in_flight;
 
-  always_ff @(posedge link_clk or negedge link_pair_rst_n) begin
-    if (!link_pair_rst_n) begin
+  always_ff @(posedge link_clk or negedge link_rst_n_sync) begin
+    if (!link_rst_n_sync) begin
+      cfg_ack_seen <= 1'b0;
+    end else begin
+      cfg_ack_seen <= cfg_ack_sync;
+    end
+  end
+
+  always_ff @(posedge link_clk or negedge link_rst_n_sync) begin
+    if (!link_rst_n_sync) begin
       xfer_settling     <= 1'b0;
       cfg_req           <= 1'b0;
       cfg_was_in_flight <= 1'b0;
+    end else if (link_side_clear) begin
+      xfer_settling     <= 1'b0;
+      cfg_was_in_flight <= 1'b0;
+      if (link_side_hold) begin
+        cfg_req <= cfg_ack_seen;
+      end
     end else begin
       xfer_settling     <= xfer_pending && !xfer_settling && !cfg_in_flight;
       cfg_was_in_flight <= cfg_in_flight;
@@ -277,7 +297,7 @@ module reg_file (
 
   sync_2ff u_cfg_ack_sync (
     .clk   (link_clk),
-    .rst_n (link_pair_rst_n),
+    .rst_n (link_rst_n_sync),
     .d     (cfg_ack),
     .q     (cfg_ack_sync)
   );
@@ -285,8 +305,8 @@ module reg_file (
   assign cfg_done = cfg_was_in_flight && !cfg_in_flight;
 
   // ---------------------------------------------------------------- status snapshot, link side
-  always_ff @(posedge link_clk or negedge link_pair_rst_n) begin
-    if (!link_pair_rst_n) begin
+  always_ff @(posedge link_clk or negedge link_rst_n_sync) begin
+    if (!link_rst_n_sync) begin
       status_req          <= 1'b0;
       status_running      <= 1'b0;
       status_stopped_full <= 1'b0;
@@ -305,7 +325,7 @@ module reg_file (
 
   sync_2ff u_status_ack_sync (
     .clk   (link_clk),
-    .rst_n (link_pair_rst_n),
+    .rst_n (link_rst_n_sync),
     .d     (status_ack),
     .q     (status_ack_sync)
   );
@@ -367,12 +387,12 @@ module reg_file (
   // ---------------------------------------------------------------- configuration capture
   sync_2ff u_cfg_req_sync (
     .clk   (lane_clk),
-    .rst_n (lane_pair_rst_n),
+    .rst_n (lane_rst_n_sync),
     .d     (cfg_req),
     .q     (cfg_req_sync)
   );
 
-  assign cfg_capture = (cfg_req_sync != cfg_ack) && !cfg_evaluate;
+  assign cfg_capture = (cfg_req_seen != cfg_ack) && !cfg_evaluate && !lane_side_clear;
 
   clock_gate u_shadow_gate (
     .clk     (lane_clk),
@@ -395,20 +415,36 @@ module reg_file (
   // ---------------------------------------------------------------- start and stop
   assign start_accept = command_start && !running && (unread == '0) && sched_idle;
 
-  always_ff @(posedge lane_clk or negedge lane_pair_rst_n) begin
-    if (!lane_pair_rst_n) begin
+  always_ff @(posedge lane_clk or negedge lane_rst_n_sync) begin
+    if (!lane_rst_n_sync) begin
+      cfg_req_seen <= 1'b0;
+    end else begin
+      cfg_req_seen <= cfg_req_sync;
+    end
+  end
+
+  always_ff @(posedge lane_clk or negedge lane_rst_n_sync) begin
+    if (!lane_rst_n_sync) begin
       cfg_ack       <= 1'b0;
       cfg_evaluate  <= 1'b0;
       command_start <= 1'b0;
       command_stop  <= 1'b0;
       start_refused <= 1'b0;
+    end else if (lane_side_clear) begin
+      cfg_evaluate  <= 1'b0;
+      command_start <= 1'b0;
+      command_stop  <= 1'b0;
+      start_refused <= 1'b0;
+      if (lane_side_hold) begin
+        cfg_ack <= cfg_req_seen;
+      end
     end else if (cfg_capture) begin
       cfg_evaluate  <= 1'b1;
       command_start <= xfer_start;
       command_stop  <= xfer_stop;
     end else if (cfg_evaluate) begin
       cfg_evaluate  <= 1'b0;
-      cfg_ack       <= cfg_req_sync;
+      cfg_ack       <= cfg_req_seen;
       start_refused <= command_start && !start_accept;
     end
   end
@@ -444,13 +480,13 @@ module reg_file (
   // ---------------------------------------------------------------- status snapshot, lane side
   sync_2ff u_status_req_sync (
     .clk   (lane_clk),
-    .rst_n (lane_pair_rst_n),
+    .rst_n (lane_rst_n_sync),
     .d     (status_req),
     .q     (status_req_sync)
   );
 
-  always_ff @(posedge lane_clk or negedge lane_pair_rst_n) begin
-    if (!lane_pair_rst_n) begin
+  always_ff @(posedge lane_clk or negedge lane_rst_n_sync) begin
+    if (!lane_rst_n_sync) begin
       status_ack            <= 1'b0;
       snapshot_running      <= 1'b0;
       snapshot_stopped_full <= 1'b0;

@@ -30,6 +30,8 @@ module segment_manager (
   output logic         stopped_full,
   output logic [23:0]  trig_count,
   output logic [6:0]   unread,
+  output logic [5:0]   newest_index,
+  output logic [23:0]  newest_number,
 
   output logic [63:0]  seg_full,
   input  logic         seg_free,
@@ -474,6 +476,7 @@ module segment_manager (
   logic        stage_clk;
   logic [63:0] stage_desc;
   logic [5:0]  stage_index;
+  logic [23:0] stage_number;
   logic [4:0]  offset;
   logic        desc_write;
 
@@ -487,10 +490,16 @@ module segment_manager (
     .gclk    (stage_clk)
   );
 
+  // The ending segment's trigger is the last one accepted, so the count at the
+  // re-arm is its number even when the new segment accepts a trigger at once.
   always_ff @(posedge stage_clk) begin
-    stage_desc  <= {3'b000, 1'b0, trig_external, last_addr, offset, trig_fine, trig_cycle, trig_lane_held};
-    stage_index <= seg_index;
+    stage_desc   <= {3'b000, 1'b0, trig_external, last_addr, offset, trig_fine, trig_cycle, trig_lane_held};
+    stage_index  <= seg_index;
+    stage_number <= trig_count;
   end
+
+  assign newest_index  = stage_index;
+  assign newest_number = stage_number;
 
   // ---------------------------------------------------------------- descriptor port
   // The staged descriptor is written in the cycle after the re-arm and takes

@@ -47,7 +47,7 @@ reason = "scan flops are swapped in after the floorplan and stitched into eight 
 scheme = "reset"
 from   = ["lane_rst_n", "link_rst_n"]
 modes  = ["func"]
-reason = "each reset asserts asynchronously and is released through a two-stage synchronizer in both clock domains"
+reason = "each reset asserts asynchronously and is released through a two-stage synchronizer in its own clock domain only"
 
 [[crossing]]
 scheme = "other"
@@ -55,11 +55,18 @@ from   = ["lane_rst_n", "link_rst_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, and both resets are held inactive while the chains shift"
 
+# ---------------------------------------------------------------- reset views
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset_bridge.lane_await", "u_reset_bridge.link_await",
+          "u_reset_bridge.lane_ack", "u_reset_bridge.link_ack"]
+reason = "level views of each domain's reset and their acknowledges, each into a two-flop synchronizer"
+
 # ---------------------------------------------------------------- FIFO pointers
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_fifo.wr_gray", "u_fifo.rd_gray"]
-reason = "Gray-coded FIFO pointers, each bit into its own two-flop synchronizer"
+from   = ["u_fifo.wr_gray", "u_fifo.rd_gray", "u_fifo.sent_gray"]
+reason = "Gray-coded FIFO pointers and sent-frame count, each bit into its own two-flop synchronizer"
 
 # ---------------------------------------------------------------- configuration, link to lane
 [[crossing]]
