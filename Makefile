@@ -86,6 +86,16 @@ $(PLACED_DEF): $(RESULTS)/4_gpl.odb
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early -j $(THREADS)
 
+# ---------------------------------------------------------------- reset domains
+# Sign-off does not judge reset-domain crossings, so this check reads the
+# netlist for flops reset from the other domain or sampling such a reset.
+RESET_NETLIST  ?= $(SYNTH_NETLIST)
+
+.PHONY: reset-check
+
+reset-check: $(RESET_NETLIST)
+	$(PYTHON) scripts/check_reset_domains.py $(RESET_NETLIST)
+
 # ---------------------------------------------------------------- floorplan targets
 # The legalized placement is held to the targets, since global placement and
 # its repair may still leave cells over blockages.
@@ -98,7 +108,7 @@ floorplan-check: $(LEGAL_DEF)
 
 # ---------------------------------------------------------------- continuous integration
 # Every step runs, also after a failure, and a step that cannot run fails.
-CHECK_STEPS    := cases bench coverage mutants place eqcheck-placed early dpl floorplan-check
+CHECK_STEPS    := cases bench coverage mutants reset-check place eqcheck-placed early dpl floorplan-check
 
 .PHONY: eqcheck-placed
 eqcheck-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
@@ -148,9 +158,9 @@ reset-sim: $(GATE_NETLIST)
 # runs, also after a failure, and the last line counts them.
 FINAL_DEF      := $(RESULTS)/final.def
 FINAL_NETLIST  := $(RESULTS)/final.v
-SIGNOFF_STEPS  := gds signoff-run scan-sim-final reset-sim-final floorplan-check-final
+SIGNOFF_STEPS  := gds signoff-run scan-sim-final reset-sim-final reset-check-final floorplan-check-final
 
-.PHONY: signoff signoff-run scan-sim-final reset-sim-final floorplan-check-final
+.PHONY: signoff signoff-run scan-sim-final reset-sim-final reset-check-final floorplan-check-final
 
 signoff-run: $(RESULTS)/final.gds
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(TOP) -j $(THREADS)
@@ -160,6 +170,9 @@ scan-sim-final: $(RESULTS)/final.gds
 
 reset-sim-final: $(RESULTS)/final.gds
 	$(MAKE) --no-print-directory reset-sim GATE_NETLIST=$(FINAL_NETLIST)
+
+reset-check-final: $(RESULTS)/final.gds
+	$(PYTHON) scripts/check_reset_domains.py $(FINAL_NETLIST)
 
 floorplan-check-final: $(RESULTS)/final.gds
 	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --chains $(RESULTS)/scan_chains.txt
