@@ -18,9 +18,10 @@ module acqmem_tb;
   localparam int START_WINDOW = 100;
   localparam int STOP_WINDOW  = 100;
   localparam int MAX_FRAME    = 6 * 256 + 3;
+  localparam real CLOCK_START = 0.3;
 
   // Host release that brings frame 0's trailer to segment 1's terminal line
-  localparam int FREE_SEGMENT1_TRIGGER = 800;
+  localparam int FREE_SEGMENT1_TRIGGER = 1158;
   localparam int FREE_RELEASE_FIRST    = 236;
   localparam int FREE_RELEASE_LAST     = 245;
 
@@ -28,11 +29,14 @@ module acqmem_tb;
   localparam int WAVE_RAMP  = 1;
   localparam int WAVE_CASE  = 2;
   localparam int WAVE_DENSE = 3;
+  localparam int WAVE_SAW   = 4;
+  localparam int WAVE_PULSE = 5;
 
   localparam int READY_FULL   = 0;
   localparam int READY_STALL  = 1;
   localparam int READY_RANDOM = 2;
   localparam int READY_TOGGLE = 3;
+  localparam int READY_UNTIL  = 4;
 
   // ---------------------------------------------------------------- ports
   logic         lane_clk = 1'b0;
@@ -110,6 +114,11 @@ module acqmem_tb;
   int case_w0;
   int case_first;
   int case_len;
+  int saw_low;
+  int saw_high;
+  int saw_period;
+  int pulse_cycle;
+  int pulse_lane;
   int tl_level;
   int tl_hyst;
   int tl_slope;
@@ -124,6 +133,7 @@ module acqmem_tb;
   int lane_rel_edge;
   realtime lane_fall_time;
   realtime lane_rise_time;
+  bit lane_rst_in_cycle;
 
   // link stimulus
   bit link_rst_req;
@@ -131,7 +141,11 @@ module acqmem_tb;
   int link_rel_edge;
   bit link_rel_check;
   bit link_cut_due;
+  bit link_rst_in_cycle;
+  bit link_rst_event;
+  int link_fall_edge;
   int up_mode;
+  int up_stop_word;
   int up_random_pct;
   bit [31:0] lfsr;
   bit up_hold;
@@ -140,7 +154,6 @@ module acqmem_tb;
   bit [31:0] dn_q [$];
   bit dn_cur_valid;
   bit [31:0] dn_cur_data;
-  bit dn_ready_at_edge;
   bit dn_expect_data;
   bit [7:0] dn_addr;
   int dn_accept_edge;
@@ -180,6 +193,29 @@ module acqmem_tb;
   int  frames_total;
   int  filler_seen;
   int  last_up_edge;
+  bit  must_cut;
+  bit  discard_words;
+  bit  discard_in_frame;
+  int  cut_word;
+  int  trailer_edge;
+  realtime trailer_time;
+  realtime header_time;
+
+  // frames kept for comparison with a copy sent again after a link reset
+  localparam int KEEP = 16;
+  localparam int RESEND_AGE = 8;
+  bit [63:0] kept_word [0:KEEP-1][0:MAX_FRAME];
+  int  kept_tc   [0:KEEP-1];
+  int  kept_edge [0:KEEP-1];
+  bit  resend_open;
+  int  resend_from;
+  int  resend_next;
+  int  resend_count;
+  bit  link_cut;
+  int  cut_tc;
+  int  cut_len;
+  bit [63:0] cut_copy [0:MAX_FRAME];
+  bit [63:0] last_h0;
 
   // acquisition under check
   bit acq_on;
@@ -199,7 +235,6 @@ module acqmem_tb;
   int acq_start_hi;
   int acq_stop;
   bit acq_lane_reset;
-  bit acq_link_reset;
   bit acq_gap;
   int acq_frames;
   int acq_last_tc;
@@ -209,10 +244,14 @@ module acqmem_tb;
   int acq_c0_first;
   int acq_last_end;
   bit restart_pending;
+  bit restart_armed;
   bit epoch_known;
   longint epoch;
   int epoch_lo;
   int epoch_hi;
+  int epoch_next_lo;
+  int epoch_next_hi;
+  bit epoch_renew;
 
   // figures
   longint run_first;
@@ -260,18 +299,130 @@ module acqmem_tb;
       period = 7.1428;
     lane_half = period / 2.0;
     link_half = 5.0;
-    #0.3;
+    #(CLOCK_START);
     fork
       forever #(lane_half) lane_clk = ~lane_clk;
       forever #(link_half) link_clk = ~link_clk;
     join_none
   end
 
-  always @(posedge lane_clk) lane_cyc = lane_cyc + 1;
+  // ---------------------------------------------------------------- rising edges
+  // Transfers are counted at the rising edge itself, from the values that the
+  // edge samples, so that a reset falling between two edges cancels a
+  // transfer in the bench as it does in the design. An output flop that a
+  // reset cleared since the previous edge must still be low at the edge.
+  always @(posedge lane_clk) begin
+    lane_cyc = lane_cyc + 1;
+    if (bench_ready && checks_on && !finished && (lane_rst_in_cycle || lane_rst_n !== 1'b1) && trig_out !== 1'b0)
+      fail($sformatf("trig_out is %b at edge %0d with lane_rst_n low since the edge before", trig_out, lane_cyc));
+    lane_rst_in_cycle = (lane_rst_n !== 1'b1);
+  end
+
   always @(posedge link_clk) begin
     link_cyc = link_cyc + 1;
     link_edge_time = $realtime;
+    if (bench_ready) begin
+      if (link_rst_in_cycle || link_rst_n !== 1'b1) begin
+        if (checks_on && !finished && (link_up_valid === 1'b1 || link_dn_ready === 1'b1))
+          fail($sformatf("link_up_valid %b and link_dn_ready %b at edge %0d with link_rst_n low since the edge before",
+                         link_up_valid, link_dn_ready, link_cyc));
+      end else begin
+        if (dn_cur_valid && link_dn_valid === 1'b1 && link_dn_ready === 1'b1) begin
+          dn_word(dn_cur_data, link_cyc);
+          dn_cur_valid = 0;
+        end
+        if (checks_on && !finished && link_up_valid === 1'b1 && link_up_ready === 1'b1)
+          up_word(link_up_data, link_up_last, link_cyc);
+      end
+    end
+    link_rst_in_cycle = (link_rst_n !== 1'b1);
   end
+
+  // ---------------------------------------------------------------- reset pins
+  // The bookkeeping of a reset follows its pin, whoever drives it.
+  always @(negedge lane_rst_n) if (bench_ready) begin
+    lane_fall_time = $realtime;
+    lane_rst_in_cycle = 1;
+    if (acq_on) begin
+      acq_stop = lane_cyc;
+      acq_lane_reset = 1;
+      acq_new_ok = 0;
+      cut_allowed = 1;
+    end
+    // Frames of the acquisition that still complete keep their flag, and
+    // the next acquisition starts with RESTART.
+    run_possible = 0;
+    if (acq_on)
+      restart_armed = 1;
+    else
+      restart_pending = 1;
+    resend_open = 0;
+    cut_tc = -1;
+  end
+
+  // Frames of an acquisition cut by the reset can still arrive after the
+  // release, with the old time base, so the new one waits for the next START.
+  always @(posedge lane_rst_n) if (bench_ready) begin
+    lane_rise_time = $realtime;
+    lane_rel_edge = lane_cyc + 1;
+    epoch_next_lo = lane_rel_edge - 2;
+    epoch_next_hi = lane_rel_edge + 12;
+    epoch_renew = 1;
+    if (!(acq_on && acq_lane_reset))
+      renew_epoch();
+  end
+
+  function automatic void renew_epoch();
+    if (epoch_renew) begin
+      epoch_known = 0;
+      epoch_lo = epoch_next_lo;
+      epoch_hi = epoch_next_hi;
+    end
+    epoch_renew = 0;
+  endfunction
+
+  always @(negedge link_rst_n) if (bench_ready) begin
+    link_fall_edge = link_cyc;
+    link_rst_in_cycle = 1;
+    link_rst_event = 1;
+    link_cut_due = 1;
+    up_hold = 0;
+    if (acq_on) begin
+      if (acq_stop == MAXC)
+        acq_stop = lane_cyc;
+      open_resend();
+    end
+    dn_q.delete();
+    dn_cur_valid = 0;
+    dn_expect_data = 0;
+    dn_hold = 0;
+    ctrl_waiting = 0;
+    rexp_tag.delete();
+    rexp_addr.delete();
+    rexp_bad.delete();
+    rexp_mask.delete();
+    rexp_data.delete();
+    reads_done = reads_issued;
+    shadow_reset();
+  end
+
+  always @(posedge link_rst_n) if (bench_ready) begin
+    link_rel_edge = link_cyc + 1;
+    link_rel_check = (dn_q.size() > 0);
+  end
+
+  // Frames whose trailer was accepted within RESEND_AGE link cycles before
+  // the reset may come once more, because their confirmation can still be
+  // on its way to the lane domain.
+  function automatic void open_resend();
+    resend_open = 1;
+    resend_next = -1;
+    resend_from = acq_last_tc + 1;
+    for (int i = 0; i < KEEP; i++)
+      if (kept_tc[i] > 0 && kept_tc[i] <= acq_last_tc && link_fall_edge - kept_edge[i] < RESEND_AGE &&
+          kept_tc[i] < resend_from)
+        resend_from = kept_tc[i];
+  endfunction
 
   // ---------------------------------------------------------------- lane stimulus
   function automatic int quiet_sample(longint idx);
@@ -316,6 +467,12 @@ module acqmem_tb;
         return int'(v);
       end
       WAVE_DENSE: return dense_sample(c, n);
+      WAVE_SAW:   return saw_low + int'((idx % saw_period) * (saw_high - saw_low) / saw_period);
+      WAVE_PULSE: begin
+        if (c == pulse_cycle && n >= pulse_lane)
+          return tl_slope ? tl_level - 400 - 7 * n : tl_level + 400 + 7 * n;
+        return quiet_sample(idx);
+      end
       WAVE_CASE: begin
         if (c - case_w0 >= case_first && c - case_w0 < case_first + case_len)
           return int'(case_wave[c - case_w0][12*n +: 12]);
@@ -378,12 +535,6 @@ module acqmem_tb;
 
     // reset request
     if (lane_rst_n !== lane_rst_req) begin
-      if (lane_rst_req) begin
-        lane_rel_edge = c + 1;
-        lane_rise_time = $realtime;
-      end else begin
-        lane_fall_time = $realtime;
-      end
       lane_rst_n = lane_rst_req;
       if (lane_rst_req && ctrl_waiting && !ctrl_window) begin
         ctrl_waiting = 0;
@@ -422,30 +573,20 @@ module acqmem_tb;
     bit ready_next;
     e = link_cyc;
 
-    // downstream word presented at edge e, taken when ready was high there
-    if (dn_cur_valid && dn_ready_at_edge) begin
-      dn_word(dn_cur_data, e);
-      dn_cur_valid = 0;
-    end
-
     // reset request
-    if (link_rst_n !== link_rst_req) begin
-      if (link_rst_req) begin
-        link_rel_edge = e + 1;
-        link_rel_check = (dn_q.size() > 0);
-      end else begin
-        link_cut_due = 1;
-      end
+    if (link_rst_n !== link_rst_req)
       link_rst_n = link_rst_req;
-    end
 
     // frame cut by a link reset
     if (link_cut_due) begin
       if (in_frame) begin
         note($sformatf("link reset cuts frame at word %0d", fn));
         in_frame = 0;
+        link_cut = 1;
         check_frame(0, fn);
+        link_cut = 0;
       end
+      must_cut = 0;
       link_cut_due = 0;
     end
 
@@ -454,8 +595,13 @@ module acqmem_tb;
       READY_STALL:  ready_next = 0;
       READY_RANDOM: ready_next = next_random();
       READY_TOGGLE: ready_next = e[0];
+      READY_UNTIL:  ready_next = !(in_frame && fn >= up_stop_word);
       default:      ready_next = 1;
     endcase
+    if (link_rst_event) begin
+      up_hold = 0;
+      link_rst_event = 0;
+    end
 
     if (checks_on && !finished) begin
       if (link_rst_low >= 1) begin
@@ -479,8 +625,6 @@ module acqmem_tb;
         if (link_up_valid === 1'b1) begin
           if (^link_up_data === 1'bx || link_up_last === 1'bx)
             fail("upstream word has unknown bits");
-          if (ready_next)
-            up_word(link_up_data, link_up_last, e + 1);
           up_hold = !ready_next;
           up_hold_data = link_up_data;
           up_hold_last = link_up_last;
@@ -499,10 +643,6 @@ module acqmem_tb;
     link_dn_valid = dn_cur_valid;
     link_dn_data = dn_cur_data;
     link_up_ready = ready_next;
-
-    // link_dn_ready is registered, so its value now holds at edge e + 1. A
-    // reset asserted in this block clears it before that edge.
-    dn_ready_at_edge = (link_dn_ready === 1'b1) && (link_rst_n === 1'b1);
   end
 
   // ---------------------------------------------------------------- register shadow
@@ -670,15 +810,25 @@ module acqmem_tb;
     int words;
     words_up++;
     last_up_edge = edge_no;
+    if (discard_words) begin
+      in_frame = 0;
+      if (w[63:60] == 4'hC && last && !discard_in_frame)
+        read_response(w);
+      else
+        discard_in_frame = !last;
+      return;
+    end
     if (trace && (!in_frame || last || fn < 2))
       note($sformatf("upstream word %h last %0d at edge %0d", w, last, edge_no));
     if (!in_frame) begin
       if (w[63:60] == 4'hA && !last) begin
-        if (!acq_on || !acq_new_ok)
+        if (!acq_on || !(acq_new_ok || cut_allowed))
           fail($sformatf("frame header %h with no acquisition running", w));
+        must_cut = acq_on && !acq_new_ok;
         in_frame = 1;
         fb[0] = w;
         fn = 1;
+        header_time = $realtime;
         if (lw_on) begin
           if (lw_words == 0)
             lw_first = edge_no;
@@ -705,12 +855,17 @@ module acqmem_tb;
     end
     if (last) begin
       in_frame = 0;
-      if (fn == frame_length()) begin
-        complete = 1;
-      end else if (w == FILLER && cut_allowed) begin
+      if (w == FILLER && cut_allowed) begin
         filler_seen++;
         cut_allowed = 0;
         words = fn - 1;
+        cut_word = words;
+      end else if (fn == frame_length()) begin
+        complete = 1;
+        trailer_edge = edge_no;
+        trailer_time = $realtime;
+        if (must_cut)
+          fail("a frame that the port began after the lane reset ended on its trailer, not on a filler word");
       end else begin
         fail($sformatf("link_up_last on word %0d of a frame of %0d words (%h)", fn - 1, frame_length(), w));
         words = fn - 1;
@@ -719,8 +874,10 @@ module acqmem_tb;
       fail($sformatf("trailer %h of a frame without link_up_last", w));
       in_frame = 0;
     end
-    if (!in_frame)
+    if (!in_frame) begin
+      must_cut = 0;
       check_frame(complete, words);
+    end
   endfunction
 
   // ---------------------------------------------------------------- frame checks
@@ -773,6 +930,30 @@ module acqmem_tb;
     return count;
   endfunction
 
+  // Words of the last, partial line of a cut frame against the samples that
+  // belong there. Returns the first word that differs, or -1.
+  function automatic int partial_line_mismatch(longint ep, int pre, bit [39:0] tag, int nw, output bit [63:0] want);
+    bit [383:0] line;
+    longint tsi;
+    int whole;
+    int lane;
+    int x;
+    whole = (nw - 2) / 6;
+    lane = int'(tag[3:0]);
+    tsi = 16 * (ep + longint'(tag >> 4)) + acq_d * (lane / acq_d);
+    for (int j = 0; j < 32; j++) begin
+      x = wave_sample(tsi + longint'(32 * whole + j - pre) * acq_d);
+      line[12*j +: 12] = 12'(x);
+    end
+    want = 0;
+    for (int w = 0; w < (nw - 2) % 6; w++)
+      if (fb[2 + 6 * whole + w] !== line[64*w +: 64]) begin
+        want = line[64*w +: 64];
+        return 2 + 6 * whole + w;
+      end
+    return -1;
+  endfunction
+
   // Replays trigger acceptance for a segment armed at c0 and returns 1 when
   // the first accepted trigger is the one in the frame.
   function automatic bit accept_ok(int c0, longint t, int kept, int first_cycle, int pre, bit report);
@@ -816,10 +997,56 @@ module acqmem_tb;
     return 0;
   endfunction
 
+  function automatic void keep_frame(int tc, int nw);
+    int slot;
+    slot = tc % KEEP;
+    kept_tc[slot] = tc;
+    kept_edge[slot] = trailer_edge;
+    for (int w = 0; w < nw; w++)
+      kept_word[slot][w] = fb[w];
+    last_h0 = fb[0];
+  endfunction
+
+  // A frame with a TRIG_COUNT already seen must be a copy sent again after a
+  // link reset, in order, and equal to its first copy word for word.
+  function automatic void resend_check(bit complete, int nw, int tc);
+    int slot;
+    int age;
+    slot = tc % KEEP;
+    age = link_fall_edge - kept_edge[slot];
+    if (!resend_open) begin
+      fail($sformatf("frame TRIG_COUNT %0d arrived again with no link reset since its first copy", tc));
+      return;
+    end
+    if (kept_tc[slot] != tc) begin
+      fail($sformatf("bench error: no copy kept of frame TRIG_COUNT %0d", tc));
+      return;
+    end
+    if (tc < resend_from)
+      fail($sformatf("frame TRIG_COUNT %0d sent again, but its trailer was accepted %0d link cycles before the link reset",
+                     tc, age));
+    if (resend_next >= 0 && tc != resend_next)
+      fail($sformatf("frame TRIG_COUNT %0d sent again after TRIG_COUNT %0d", tc, resend_next - 1));
+    for (int w = 0; w < nw; w++)
+      if (fb[w] !== kept_word[slot][w]) begin
+        fail($sformatf("frame TRIG_COUNT %0d sent again differs from its first copy at word %0d: %h, first copy %h",
+                       tc, w, fb[w], kept_word[slot][w]));
+        break;
+      end
+    if (!complete)
+      return;
+    note($sformatf("frame TRIG_COUNT %0d sent again, its trailer had been accepted %0d link cycles before the link reset",
+                   tc, age));
+    resend_count++;
+    resend_next = tc + 1;
+    keep_frame(tc, nw);
+  endfunction
+
   function automatic void check_frame(bit complete, int nw);
     bit [63:0] h0;
     bit [63:0] h1;
     bit [63:0] tr;
+    bit [63:0] expected;
     int seg;
     int fine;
     bit rst;
@@ -881,6 +1108,34 @@ module acqmem_tb;
       fail($sformatf("header 1 LENGTH %0d, expected %0d", h1[10:0], 6 * acq_lines + 3));
     if (pre < acq_pre || pre > acq_pre + 31)
       fail($sformatf("PRE %0d outside [%0d, %0d]", pre, acq_pre, acq_pre + 31));
+
+    // frames sent again after a link reset, and the copy of a cut frame
+    if (tc <= acq_last_tc && !acq_gap) begin
+      resend_check(complete, nw, tc);
+      return;
+    end
+    if (resend_next >= 0 && tc != resend_next)
+      fail($sformatf("frames sent again after the link reset end at TRIG_COUNT %0d, next frame has %0d",
+                     resend_next - 1, tc));
+    if (complete) begin
+      if (cut_tc == tc) begin
+        for (int w = 0; w < cut_len; w++)
+          if (fb[w] !== cut_copy[w]) begin
+            fail($sformatf("frame TRIG_COUNT %0d sent again after the link reset: word %0d is %h, the cut copy had %h",
+                           tc, w, fb[w], cut_copy[w]));
+            break;
+          end
+        cut_tc = -1;
+      end
+      keep_frame(tc, nw);
+      resend_open = 0;
+      resend_next = -1;
+    end else if (link_cut) begin
+      cut_tc = tc;
+      cut_len = nw;
+      for (int w = 0; w < nw; w++)
+        cut_copy[w] = fb[w];
+    end
     if (acq_gap ? (tc < acq_last_tc + 1) : (tc != acq_last_tc + 1))
       fail($sformatf("TRIG_COUNT %0d after %0d", tc, acq_last_tc));
     if (tc >= 1 && seg != (tc - 1) % acq_nseg)
@@ -953,6 +1208,9 @@ module acqmem_tb;
                      what, tc, bad, nsamp, first_bad, 2 + 6 * (first_bad / 32) + (12 * (first_bad % 32)) / 64, seen, want));
 
     if (!complete) begin
+      bad = partial_line_mismatch(epoch, pre, tag, nw, expected);
+      if (bad >= 0)
+        fail($sformatf("cut frame TRIG_COUNT %0d: word %0d is %h, expected %h", tc, bad, fb[bad], expected));
       note($sformatf("cut frame TRIG_COUNT %0d ended after %0d words", tc, nw));
       return;
     end
@@ -1103,7 +1361,6 @@ module acqmem_tb;
     acq_start_hi = lane_cyc + START_WINDOW;
     acq_stop = MAXC;
     acq_lane_reset = 0;
-    acq_link_reset = 0;
     acq_gap = 0;
     acq_frames = 0;
     acq_last_tc = 0;
@@ -1111,6 +1368,15 @@ module acqmem_tb;
     acq_c0_first_known = 0;
     acq_last_end = 0;
     run_possible = 1;
+    resend_open = 0;
+    resend_next = -1;
+    cut_tc = -1;
+    for (int i = 0; i < KEEP; i++)
+      kept_tc[i] = 0;
+    if (restart_armed)
+      restart_pending = 1;
+    restart_armed = 0;
+    renew_epoch();
     if (tl_level != acq_level || tl_hyst != acq_hyst || tl_slope != acq_slope)
       fail("bench error: trigger model set differs from the started set");
   endfunction
@@ -1180,8 +1446,8 @@ module acqmem_tb;
     int ll;
     int p;
     int last;
-    // frames lost whole to a link reset
-    if (acq_lane_reset || acq_link_reset)
+    // segments lost to a lane reset
+    if (acq_lane_reset)
       return;
     c0 = acq_c0_known ? acq_c0_next : acq_start_hi;
     last = acq_stop;
@@ -1391,7 +1657,7 @@ module acqmem_tb;
       fail("STATUS.STOPPED_FULL set, though the readout keeps pace");
     if (full_expect == 1 && !full)
       fail("STATUS.STOPPED_FULL clear, though the ring must have filled");
-    if (acq_link_reset ? (count < acq_last_tc) : (count != acq_last_tc))
+    if (count != acq_last_tc)
       fail($sformatf("TRIG_COUNT reads %0d, last frame has %0d", count, acq_last_tc));
     if (in_frame)
       fail("a frame is still open after readout");
@@ -1421,10 +1687,6 @@ module acqmem_tb;
     lane_wait(3);
     lane_rst_req = 1;
     @(posedge lane_rst_n);
-    epoch_known = 0;
-    epoch_lo = lane_rel_edge - 2;
-    epoch_hi = lane_rel_edge + 12;
-    restart_pending = 1;
     link_wait(10);
     wait_not_busy("after power-on reset");
   endtask
@@ -1434,32 +1696,26 @@ module acqmem_tb;
     wave_mode = WAVE_QUIET;
     lane_rst_req = 0;
     @(negedge lane_rst_n);
-    if (acq_on) begin
-      acq_stop = lane_cyc;
-      acq_lane_reset = 1;
-      acq_new_ok = 0;
-      cut_allowed = 1;
-    end
-    run_possible = 0;
-    restart_pending = 1;
     lane_wait(cycles);
     lane_rst_req = 1;
     @(posedge lane_rst_n);
-    epoch_known = 0;
-    epoch_lo = lane_rel_edge - 2;
-    epoch_hi = lane_rel_edge + 12;
   endtask
 
-  // Lane reset review: the cut frame has ended, then the old acquisition is closed.
+  // Lane reset review: the cut frame has ended, then the old acquisition is
+  // closed. The link side sees a lane reset a few link cycles late, so a
+  // header that it took meanwhile may still come, and its frame must end on
+  // the filler too.
   task automatic lane_reset_review();
     int guard;
     guard = 0;
-    while (in_frame && guard < 400) begin
+    while ($realtime < lane_fall_time + 8.0 * 2.0 * link_half)
+      @(negedge link_clk);
+    while ((in_frame || (link_up_valid === 1'b1 && link_up_data[63:60] == 4'hA)) && guard < 2000) begin
       @(negedge link_clk);
       guard++;
     end
     if (in_frame)
-      fail("the frame in flight at the lane reset did not end within 400 link cycles");
+      fail("the frame in flight at the lane reset did not end within 2000 link cycles");
     cut_allowed = 0;
     trig_out_review(1);
     acq_on = 0;
@@ -1470,23 +1726,9 @@ module acqmem_tb;
   // Link reset alone. Returns with the reset released and word w presented in
   // the first link cycle after the release, or present_after cycles later.
   task automatic link_reset_pulse(int cycles, bit [31:0] w, int present_after = 0);
+    int release_edge;
     link_rst_req = 0;
     @(negedge link_rst_n);
-    if (acq_on && acq_stop == MAXC)
-      acq_stop = lane_cyc;
-    acq_link_reset = acq_on;
-    acq_gap = 1;
-    acq_c0_known = 0;
-    dn_q.delete();
-    dn_cur_valid = 0;
-    dn_expect_data = 0;
-    rexp_tag.delete();
-    rexp_addr.delete();
-    rexp_bad.delete();
-    rexp_mask.delete();
-    rexp_data.delete();
-    reads_done = reads_issued;
-    shadow_reset();
     link_wait(cycles);
     if (present_after == 0)
       dn_q.push_back(w);
@@ -1494,11 +1736,12 @@ module acqmem_tb;
       reads_issued++;
     link_rst_req = 1;
     @(posedge link_rst_n);
+    release_edge = link_cyc + 1;
     if (present_after > 0) begin
       link_wait(present_after);
       dn_q.push_back(w);
     end
-    note($sformatf("link reset released before edge %0d, %h presented %0d cycles later", link_rel_edge, w, present_after));
+    note($sformatf("link reset released before edge %0d, %h presented %0d cycles later", release_edge, w, present_after));
   endtask
 
   // ---------------------------------------------------------------- scan capture mode
@@ -1533,25 +1776,9 @@ module acqmem_tb;
           at = a;
     end
     #(at - t);
-    if (acq_on) begin
-      acq_stop = lane_cyc;
-      acq_lane_reset = 1;
-      acq_new_ok = 0;
-      cut_allowed = 1;
-    end
-    run_possible = 0;
-    restart_pending = 1;
-    lane_rst_req = 0;
-    lane_rst_n = 0;
-    lane_fall_time = $realtime;
+    lane_pin(0);
     #1.0;
-    lane_rst_req = 1;
-    lane_rst_n = 1;
-    lane_rise_time = $realtime;
-    lane_rel_edge = lane_cyc + 1;
-    epoch_known = 0;
-    epoch_lo = lane_rel_edge - 2;
-    epoch_hi = lane_rel_edge + 12;
+    lane_pin(1);
   endtask
 
   // Link reset of 3 ns around one lane rising edge and clear of every link
@@ -1567,32 +1794,23 @@ module acqmem_tb;
         at = t + 2.0 * lane_half - 1.5;
     end
     #(at - t);
-    link_rst_req = 0;
-    link_rst_n = 0;
-    up_hold = 0;
-    dn_q.delete();
-    dn_cur_valid = 0;
-    dn_ready_at_edge = 0;
-    dn_expect_data = 0;
+    link_pin(0);
     #3.0;
-    link_rst_req = 1;
-    link_rst_n = 1;
+    link_pin(1);
 
     // the link block checks the cut frame at its next falling edge
-    link_cut_due = 1;
     wait (!link_cut_due);
-    if (acq_on && acq_stop == MAXC)
-      acq_stop = lane_cyc;
-    acq_link_reset = acq_on;
-    acq_gap = 1;
-    acq_c0_known = 0;
-    rexp_tag.delete();
-    rexp_addr.delete();
-    rexp_bad.delete();
-    rexp_mask.delete();
-    rexp_data.delete();
-    reads_done = reads_issued;
-    shadow_reset();
+  endtask
+
+  // Both the request and the pin, so that the falling-edge blocks leave the pin alone
+  task automatic lane_pin(bit v);
+    lane_rst_req = v;
+    lane_rst_n = v;
+  endtask
+
+  task automatic link_pin(bit v);
+    link_rst_req = v;
+    link_rst_n = v;
   endtask
 
   // ---------------------------------------------------------------- tests
@@ -1932,6 +2150,65 @@ module acqmem_tb;
       if (acq_frames < 1)
         fail("no frame with HYST above LEVEL");
     end
+
+    external_matches_crossing();
+  endtask
+
+  // The same schedule twice after identical lane resets, so that cycle t is
+  // the same in both: a crossing at lane n of cycle t answered R cycles later,
+  // then the signal below LEVEL with trig_in at the same edge. The time tags
+  // must differ by n samples.
+  task automatic external_matches_crossing();
+    int lanes [3] = '{11, 3, 15};
+    int delays [3] = '{6, 13, 9};
+    int nsegs [3] = '{64, 8, 8};
+    bit [63:0] h0 [2];
+    int t;
+    int n;
+    int r;
+    bit [39:0] tag_cross;
+    bit [39:0] tag_ext;
+    for (int i = 0; i < 3; i++) begin
+      n = lanes[i];
+      r = delays[i];
+      for (int pass = 0; pass < 2; pass++) begin
+        lane_reset_pulse(8);
+        t = lane_cyc + 701;
+        wait_not_busy("before the trigger dating pair");
+        configure(0, nsegs[i], 0, r, 12'h800, 12'h010, 0);
+        do_start(0);
+        if (lane_cyc > t - 100)
+          fail("bench error: the START of the trigger dating pair came too late");
+        pulse_cycle = (pass == 0) ? t : -1;
+        pulse_lane = n;
+        wave_mode = WAVE_PULSE;
+        if (pass == 0)
+          comb_on = 1;
+        else
+          trig_drv[t + r] = 1;
+        while (lane_cyc < t + r + 80)
+          @(negedge lane_clk);
+        comb_on = 0;
+        wave_mode = WAVE_QUIET;
+        do_stop();
+        close_acq(0);
+        if (acq_frames != 1)
+          fail($sformatf("trigger dating pair, lane %0d R %0d pass %0d: %0d frames, expected 1", n, r, pass, acq_frames));
+        h0[pass] = last_h0;
+        if (pass == 0 && (xlane[t] != n || !tout[t + 4] || tout[t + 3] || tout[t + 5]))
+          fail($sformatf("crossing at lane %0d of cycle %0d (bench lane %0d): trig_out after edges t+3, t+4, t+5 is %0d%0d%0d, expected 010",
+                         n, t, xlane[t], tout[t + 3], tout[t + 4], tout[t + 5]));
+      end
+      tag_cross = h0[0][39:0];
+      tag_ext = h0[1][39:0];
+      if (h0[0][45] !== 1'b0 || h0[1][45] !== 1'b1)
+        fail($sformatf("EXTERNAL %0d with the crossing and %0d without it, expected 0 and 1", h0[0][45], h0[1][45]));
+      if (tag_cross[3:0] != 4'(n) || tag_ext[3:0] != 0 || tag_cross != tag_ext + 40'(n))
+        fail($sformatf("TIME_TAG %h with the crossing at lane %0d, %h without it at the same trig_in edge, expected 16*t + %0d and 16*t",
+                       tag_cross, n, tag_ext, n));
+      else
+        note($sformatf("lane %0d, R %0d: TIME_TAG %h with the crossing and %h without it", n, r, tag_cross, tag_ext));
+    end
   endtask
 
   // ---------------------------------------------------------------- held set
@@ -1956,17 +2233,18 @@ module acqmem_tb;
     reg_write(A_DECIM, 2);
     reg_write(A_PRETRIG, 1000);
     check_held_readback("held set written again during acquisition");
-    wait_frames(6, 300000);
+    wait_frames(5, 300000);
     comb_on = 0;
     lane_wait(40);
     do_stop();
     close_acq(2);
 
-    // the last set written takes effect at the next start
+    // the last set written takes effect at the next start; with two segments
+    // the ring is full after the second frame
     do_start(0);
     set_ramp(3, 900);
     comb_on = 1;
-    wait_frames(3, 400000);
+    wait_frames(2, 100000);
     comb_on = 0;
     lane_wait(40);
     do_stop();
@@ -2154,11 +2432,11 @@ module acqmem_tb;
   endtask
 
   // The host releases frame 0 one link cycle later in each run, so that its
-  // trailer enters the FIFO in successive lane cycles around segment 1's
-  // terminal line. The trailer leaves the port a fixed number of words after
-  // it enters the full FIFO, so its port cycle orders the runs. Every run
-  // that goes on must precede every run that stops full, and the closest two
-  // must be one lane cycle apart.
+  // trailer is accepted at the port in successive lane cycles around segment
+  // 1's terminal line. Segment 0 is freed when that confirmation reaches the
+  // lane domain, a fixed delay after the port, so the port cycle orders the
+  // runs. Every run that goes on must precede every run that stops full, and
+  // the closest two must be one lane cycle apart.
   task automatic free_before_terminal(int first, int last);
     bit [31:0] st;
     int t0;
@@ -2243,12 +2521,6 @@ module acqmem_tb;
     wave_mode = WAVE_QUIET;
     lane_rst_req = 0;
     @(negedge lane_rst_n);
-    acq_stop = lane_cyc;
-    acq_lane_reset = 1;
-    acq_new_ok = 0;
-    cut_allowed = 1;
-    run_possible = 0;
-    restart_pending = 1;
     trig_hold = 0;
     lane_reset_review();
     if (filler_seen != 1)
@@ -2273,9 +2545,6 @@ module acqmem_tb;
     lane_rst_req = 1;
     @(posedge lane_rst_n);
     release_link = link_cyc;
-    epoch_known = 0;
-    epoch_lo = lane_rel_edge - 2;
-    epoch_hi = lane_rel_edge + 12;
     dn_idle();
     note($sformatf("read behind the waiting START taken %0d link cycles after the release", dn_accept_edge - release_link));
     wait_reads();
@@ -2307,8 +2576,103 @@ module acqmem_tb;
     end
     check_reg(A_STATUS, ST_ALL_READ, "after lane resets during readout");
 
+    lane_reset_cut_points();
+    lane_reset_sweep();
     ctrl_at_lane_reset();
     restart_after_link_reset();
+  endtask
+
+  // A first frame after a lane reset, which must carry RESTART
+  task automatic restart_frame(int seed);
+    wait_not_busy("after the lane reset that cut a frame");
+    do_start(0);
+    set_ramp(1, seed);
+    trig_drv[lane_cyc + 10] = 1;
+    wait_frames(1, 20000);
+    if (last_h0[47] !== 1'b1)
+      fail($sformatf("first frame after the lane reset has RESTART %0d", last_h0[47]));
+    lane_wait(20);
+    do_stop();
+    close_acq(0);
+  endtask
+
+  // Lane reset after data word 10 of a short frame was taken, and right
+  // after header word 0. The host stops at that word, so the word after it
+  // waits at the port through the reset and must not change.
+  task automatic lane_reset_cut_points();
+    int stops [2] = '{13, 1};
+    int fillers;
+    for (int i = 0; i < 2; i++) begin
+      configure(0, 64, 0, 6, 12'h800, 12'h010, 0);
+      do_start(0);
+      set_ramp(1, 700 + 300 * i);
+      up_stop_word = stops[i];
+      up_mode = READY_UNTIL;
+      for (int t = 0; t < 4; t++)
+        trig_drv[lane_cyc + 10 + 24 * t] = 1;
+      wait_in_frame(stops[i], 20000);
+      link_wait(20);
+      if (fn != stops[i] || link_up_valid !== 1'b1)
+        fail($sformatf("bench error: host stopped at word %0d with link_up_valid %b", fn, link_up_valid));
+      fillers = filler_seen;
+      lane_reset_pulse(10);
+      link_wait(20);
+      up_mode = READY_FULL;
+      lane_reset_review();
+      if (filler_seen != fillers + 1)
+        fail($sformatf("the frame cut by the lane reset after frame word %0d did not end on a filler word", stops[i] - 1));
+      else
+        note($sformatf("lane reset after frame word %0d: the frame ended on a filler word after %0d words", stops[i] - 1, cut_word));
+      restart_frame(1100 + 200 * i);
+    end
+  endtask
+
+  // Lane reset swept in 2.5 ns steps across the start of a frame at the
+  // port, so that the cut falls at every word of the frame head, right
+  // after header word 0 included
+  task automatic lane_reset_sweep();
+    realtime t0;
+    realtime lead;
+    int fillers;
+    int after_header0;
+    string cuts;
+    cuts = "";
+    after_header0 = 0;
+    lead = 0;
+    configure(0, 64, 0, 6, 12'h800, 12'h010, 0);
+    up_mode = READY_FULL;
+    for (int i = -1; i < 32; i++) begin
+      do_start(0);
+      set_ramp(1, 1300 + 17 * i);
+      trig_drv[lane_cyc + 10] = 1;
+      t0 = $realtime;
+      if (i < 0) begin
+        wait_frames(1, 20000);
+        lead = header_time - t0;
+        note($sformatf("header word 0 at the port %0.1f ns after the trigger was set", lead));
+        lane_wait(20);
+        do_stop();
+        close_acq(0);
+        continue;
+      end
+      fillers = filler_seen;
+      #(off_edges(t0 + lead - 45.0 + 2.5 * i) - $realtime);
+      lane_pin(0);
+      #(7.0 * lane_half);
+      lane_pin(1);
+      lane_reset_review();
+      if (filler_seen != fillers) begin
+        cuts = {cuts, $sformatf(" %0d", cut_word)};
+        if (cut_word == 1)
+          after_header0++;
+      end else begin
+        cuts = {cuts, (acq_frames > 0) ? " whole" : " none"};
+      end
+      wait_not_busy("in the lane reset sweep");
+    end
+    note($sformatf("lane reset sweep, words before the filler:%s", cuts));
+    if (after_header0 == 0)
+      fail("the lane reset sweep never cut a frame right after header word 0");
   endtask
 
   // RESTART frame dropped by a link reset
@@ -2329,9 +2693,10 @@ module acqmem_tb;
       fail($sformatf("RESTART frame cut by a link reset: %0d frames, last TRIG_COUNT %0d, expected it once more with TRIG_COUNT 1",
                      acq_frames, acq_last_tc));
 
-    // RESTART frame lost whole in the FIFO, later frames without the flag
+    // RESTART frame whole in the FIFO at a link reset: sent again with the
+    // flag, later frames without it
     lane_reset_pulse(8);
-    wait_not_busy("before the lost RESTART frame");
+    wait_not_busy("before the RESTART frame in the FIFO");
     configure(0, 8, 0, 6, 12'h800, 12'h010, 0);
     up_mode = READY_STALL;
     do_start(0);
@@ -2344,13 +2709,13 @@ module acqmem_tb;
     up_mode = READY_FULL;
     wait_reads();
     close_acq(2);
-    if (acq_frames != 0)
-      fail($sformatf("%0d frames arrived of a RESTART frame that was whole in the FIFO at the link reset", acq_frames));
-    restart_pending = 0;
+    if (acq_frames != 1 || acq_last_tc != 1 || last_h0[47] !== 1'b1)
+      fail($sformatf("RESTART frame whole in the FIFO at the link reset: %0d frames, last TRIG_COUNT %0d, RESTART %0d, expected it once with the flag",
+                     acq_frames, acq_last_tc, last_h0[47]));
     configure(0, 8, 0, 6, 12'h800, 12'h010, 0);
     short_acquisition(120, 2);
     if (acq_frames < 2)
-      fail($sformatf("after the lost RESTART frame: %0d frames, expected 2 or more", acq_frames));
+      fail($sformatf("after the RESTART frame sent again: %0d frames, expected 2 or more", acq_frames));
   endtask
 
   // START whose data word is taken 0 to 6 link cycles into a lane reset.
@@ -2371,8 +2736,6 @@ module acqmem_tb;
         @(negedge link_clk);
       lane_rst_req = 0;
       @(negedge lane_rst_n);
-      run_possible = 0;
-      restart_pending = 1;
       link_wait(off);
       push_word(32'h1);
       dn_idle();
@@ -2382,9 +2745,6 @@ module acqmem_tb;
       lane_wait(12);
       lane_rst_req = 1;
       @(posedge lane_rst_n);
-      epoch_known = 0;
-      epoch_lo = lane_rel_edge - 2;
-      epoch_hi = lane_rel_edge + 12;
       wait_not_busy("after a START taken in the lane reset");
       link_wait(30);
       read_sync(A_STATUS, st);
@@ -2469,7 +2829,10 @@ module acqmem_tb;
     end
     close_acq(2);
 
-    start_after_lost_frame();
+    start_after_resent_frames();
+    link_reset_full_fifo();
+    link_reset_after_trailer();
+    start_waits_for_confirmation();
 
     // short link reset in scan capture mode, host stalled in mid-frame
     set_test_mode(1);
@@ -2492,8 +2855,9 @@ module acqmem_tb;
     set_test_mode(0);
   endtask
 
-  // START after frames lost whole to a link reset
-  task automatic start_after_lost_frame();
+  // START after frames that were whole in the FIFO at a link reset and were
+  // sent again
+  task automatic start_after_resent_frames();
     for (int pass = 0; pass < 2; pass++) begin
       configure(0, 8, 0, 6, 12'h800, 12'h010, 0);
       up_mode = READY_STALL;
@@ -2511,15 +2875,16 @@ module acqmem_tb;
       wait_reads();
       close_acq(2);
 
-      // frame 0 lost whole, frame 1 sent again
-      if (acq_frames != pass || acq_last_tc != 2 * pass)
-        fail($sformatf("link reset with %0d frames written: %0d frames arrived, last TRIG_COUNT %0d", pass + 1, acq_frames, acq_last_tc));
+      // frame 1 whole in the FIFO, frame 2 in part or still in the ring
+      if (acq_frames != pass + 1 || acq_last_tc != pass + 1)
+        fail($sformatf("link reset with %0d frames waiting: %0d frames arrived, last TRIG_COUNT %0d",
+                       pass + 1, acq_frames, acq_last_tc));
       check_reg(A_TRIG_COUNT, pass + 1, "triggers before the link reset");
 
       // three segments from segment 0
       configure(0, 8, 0, 6, 12'h800, 12'h010, 0);
       do_start(0);
-      check_reg(A_ERROR, 0, "START after frames lost to a link reset");
+      check_reg(A_ERROR, 0, "START after frames sent again after a link reset");
       set_ramp(1, 600);
       for (int t = 0; t < 3; t++)
         trig_drv[lane_cyc + 10 + 80 * t] = 1;
@@ -2528,12 +2893,132 @@ module acqmem_tb;
       do_stop();
       close_acq(0);
       if (acq_frames != 3)
-        fail($sformatf("START after frames lost to a link reset: %0d frames, expected 3 from segment 0", acq_frames));
+        fail($sformatf("START after frames sent again after a link reset: %0d frames, expected 3 from segment 0", acq_frames));
       do_start(0);
-      check_reg(A_ERROR, 0, "third START after frames lost to a link reset");
+      check_reg(A_ERROR, 0, "third START after frames sent again after a link reset");
       do_stop();
       close_acq(0);
     end
+  endtask
+
+  // Fourteen short frames for a stalled host: nine whole in the FIFO, the
+  // tenth in part, the rest in the ring
+  task automatic short_frames_stalled(int seed);
+    configure(0, 64, 0, 6, 12'h800, 12'h010, 0);
+    up_mode = READY_STALL;
+    do_start(0);
+    set_ramp(1, seed);
+    for (int t = 0; t < 14; t++)
+      trig_drv[lane_cyc + 10 + 24 * t] = 1;
+    lane_wait(10 + 24 * 14 + 20);
+    do_stop();
+    lane_wait(400);
+  endtask
+
+  // Link reset alone with the FIFO full and nothing confirmed: every frame
+  // then arrives exactly once, in order.
+  task automatic link_reset_full_fifo();
+    int words;
+    int sent_again;
+    short_frames_stalled(1700);
+    words = words_up;
+    sent_again = resend_count;
+    link_reset_pulse(4, {4'h2, 12'h000, 8'h4E, A_ID});
+    if (words_up != words)
+      fail("bench error: words left while the host stalled");
+    up_mode = READY_FULL;
+    wait_reads();
+    close_acq(0);
+    if (acq_frames != 14 || acq_last_tc != 14 || resend_count != sent_again)
+      fail($sformatf("link reset with the FIFO full: %0d frames, last TRIG_COUNT %0d, %0d sent twice, expected 14, 14 and 0",
+                     acq_frames, acq_last_tc, resend_count - sent_again));
+  endtask
+
+  // Link reset driven at any instant: low for the given time, then released
+  // with word w queued for the first link cycle after the release
+  task automatic link_reset_width(realtime width, bit [31:0] w);
+    link_pin(0);
+    #(width);
+    dn_q.push_back(w);
+    if (w[31:28] == 4'h2)
+      reads_issued++;
+    link_pin(1);
+  endtask
+
+  // The host takes three frames, and the link reset falls 0.6 to 9.6 link
+  // cycles after the third trailer was accepted, in 2.6 ns steps over the
+  // first three cycles. Only frames in that short window may come twice,
+  // right after the reset, and nothing may be missing.
+  task automatic link_reset_after_trailer();
+    int sent_again;
+    realtime delay;
+    string twice;
+    twice = "";
+    for (int d = 0; d < 16; d++) begin
+      delay = (d < 10) ? 6.0 + 2.6 * d : 6.0 + 15.0 * (d - 8);
+      short_frames_stalled(500 + 31 * d);
+      up_mode = READY_FULL;
+      wait_frames(3, 20000);
+      sent_again = resend_count;
+      #(off_edges(trailer_time + delay) - $realtime);
+      note($sformatf("link reset %0.1f ns after the trailer of TRIG_COUNT %0d was accepted", $realtime - trailer_time, acq_last_tc));
+      link_reset_width(30.0, {4'h2, 12'h000, 8'(8'h60 + d), A_ID});
+      wait_reads();
+      close_acq(0);
+      if (acq_frames != 14 || acq_last_tc != 14)
+        fail($sformatf("link reset after a trailer: %0d frames, last TRIG_COUNT %0d, expected 14", acq_frames, acq_last_tc));
+      twice = {twice, $sformatf(" %0.1f:%0d", delay, resend_count - sent_again)};
+    end
+    note($sformatf("frames sent twice for the reset the given ns after the trailer:%s", twice));
+  endtask
+
+  // START is refused while finished frames wait unconfirmed in the FIFO. A
+  // read response leaves only when the host takes it, but its value is taken
+  // when the read executes, so STATUS shows the state during the stall.
+  task automatic start_waits_for_confirmation();
+    int seq;
+    int words;
+    bit [31:0] st;
+    configure(0, 64, 0, 6, 12'h800, 12'h010, 0);
+    reg_write(A_ERROR, 32'hF);
+    up_mode = READY_STALL;
+    do_start(0);
+    set_ramp(1, 2100);
+    for (int t = 0; t < 3; t++)
+      trig_drv[lane_cyc + 10 + 24 * t] = 1;
+    lane_wait(100);
+    do_stop();
+    lane_wait(600);
+    words = words_up;
+    seq = reads_issued;
+    reg_read(A_STATUS);
+    ctrl_busy_expect = 1;
+    reg_write(A_CTRL, 32'h1);
+    reg_read(A_ERROR);
+    link_wait(300);
+    ctrl_busy_expect = 0;
+    if (words_up != words)
+      fail("bench error: words left while the host stalled");
+    up_mode = READY_FULL;
+    wait_reads();
+    st = rd_data[seq % 4096];
+    if (st[0] || st[2] || st[14:8] != 3)
+      fail($sformatf("STATUS %h with three frames whole in the FIFO and the host stalled, expected RUNNING 0, ALL_READ 0, UNREAD 3",
+                     st));
+    close_acq(0);
+    if (acq_frames != 3)
+      fail($sformatf("START refused with frames in the FIFO: %0d frames, expected 3", acq_frames));
+
+    // accepted once every frame is confirmed
+    reg_write(A_ERROR, 32'hF);
+    do_start(0);
+    check_reg(A_ERROR, 0, "START after every frame was confirmed");
+    set_ramp(1, 2300);
+    trig_drv[lane_cyc + 10] = 1;
+    wait_frames(1, 20000);
+    lane_wait(20);
+    do_stop();
+    close_acq(0);
   endtask
 
   // ---------------------------------------------------------------- refused starts
@@ -2725,6 +3210,101 @@ module acqmem_tb;
       fail($sformatf("STATUS %h after a refused START, expected STOPPED_FULL kept", st));
 
     stop_meets_trigger();
+    stop_without_trigger();
+    stop_with_waiting_segments();
+  endtask
+
+  task automatic set_saw(int low, int high, int period);
+    saw_low = low;
+    saw_high = high;
+    saw_period = period;
+    wave_mode = WAVE_SAW;
+  endtask
+
+  // LEVEL above the peak of a sawtooth, so the acquisition runs without a
+  // trigger. A lower LEVEL written meanwhile reads back at once and takes
+  // effect only at the START after the STOP.
+  task automatic stop_without_trigger();
+    bit [31:0] st;
+    configure(0, 8, 64, 6, 12'hC00, 12'h010, 0);
+    reg_write(A_ERROR, 32'hF);
+    do_start(0);
+    set_saw(200, 12'hA00, 300);
+    comb_on = 1;
+    lane_wait(3000);
+    read_sync(A_STATUS, st);
+    if (!st[0] || !st[2] || acq_frames != 0)
+      fail($sformatf("STATUS %h and %0d frames with LEVEL above the peak, expected RUNNING 1, ALL_READ 1 and no frame",
+                     st, acq_frames));
+    check_reg(A_TRIG_COUNT, 0, "LEVEL above the peak");
+    reg_write(A_LEVEL, 12'h900);
+    check_reg(A_LEVEL, 12'h900, "LEVEL written during acquisition");
+    lane_wait(3000);
+    read_sync(A_STATUS, st);
+    if (!st[0] || acq_frames != 0)
+      fail($sformatf("STATUS %h and %0d frames after LEVEL was lowered during acquisition, expected RUNNING 1 and no frame",
+                     st, acq_frames));
+    check_reg(A_TRIG_COUNT, 0, "LEVEL lowered during acquisition");
+    do_stop();
+    link_wait(60);
+    read_sync(A_STATUS, st);
+    if (st[0] || st[1] || !st[2] || st[14:8] != 0)
+      fail($sformatf("STATUS %h after the STOP, expected RUNNING 0, STOPPED_FULL 0, ALL_READ 1, UNREAD 0", st));
+    close_acq(0);
+    if (acq_frames != 0)
+      fail($sformatf("%0d frames from an acquisition stopped without a trigger", acq_frames));
+
+    // the lowered LEVEL from the next START on
+    do_start(0);
+    check_reg(A_ERROR, 0, "START after a STOP without a trigger");
+    set_saw(200, 12'hA00, 300);
+    comb_on = 1;
+    wait_frames(3, 100000);
+    comb_on = 0;
+    lane_wait(40);
+    do_stop();
+    close_acq(2);
+  endtask
+
+  // STOP while finished segments wait for a stalled host: they are still
+  // delivered, and a START before they are confirmed is refused.
+  task automatic stop_with_waiting_segments();
+    int seq;
+    bit [31:0] st;
+    configure(0, 8, 0, 6, 12'h800, 12'h010, 0);
+    reg_write(A_ERROR, 32'hF);
+    up_mode = READY_STALL;
+    do_start(0);
+    set_ramp(1, 900);
+    for (int t = 0; t < 3; t++)
+      trig_drv[lane_cyc + 10 + 100 * t] = 1;
+    lane_wait(400);
+    do_stop();
+    link_wait(50);
+    seq = reads_issued;
+    reg_read(A_STATUS);
+    ctrl_busy_expect = 1;
+    reg_write(A_CTRL, 32'h1);
+    reg_read(A_ERROR);
+    link_wait(300);
+    ctrl_busy_expect = 0;
+    up_mode = READY_FULL;
+    wait_reads();
+    st = rd_data[seq % 4096];
+    if (st[0] || st[2] || st[14:8] == 0)
+      fail($sformatf("STATUS %h after a STOP with three frames waiting, expected RUNNING 0, ALL_READ 0, UNREAD above 0", st));
+    close_acq(0);
+    if (acq_frames != 3)
+      fail($sformatf("STOP with finished segments waiting: %0d frames, expected 3", acq_frames));
+    reg_write(A_ERROR, 32'hF);
+    do_start(0);
+    check_reg(A_ERROR, 0, "START after the waiting segments were read");
+    set_ramp(1, 1900);
+    trig_drv[lane_cyc + 10] = 1;
+    wait_frames(1, 40000);
+    lane_wait(20);
+    do_stop();
+    close_acq(0);
   endtask
 
   // ---------------------------------------------------------------- reset parity
@@ -2821,6 +3401,209 @@ module acqmem_tb;
     short_acquisition(40, 2);
     if (acq_frames < 1)
       fail("no frame after the lane resets in scan capture mode");
+
+    reset_crossings();
+  endtask
+
+  // ---------------------------------------------------------------- reset crossings
+  // Each seed gives four cases, one of each kind: lane alone, link alone,
+  // lane then link and link then lane. The seed and the kind draw the segment
+  // count, host stalls, widths and phases.
+  localparam int CROSSING_SEEDS [16] = '{32'h1F2E3D4C, 32'h00C0FFEE, 32'h5EED0003, 32'h13579BDF,
+                                          32'h2468ACE0, 32'h7A7A0101, 32'h0BADF00D, 32'h600DCAFE,
+                                          32'h31415926, 32'h27182818, 32'h16180339, 32'h14142135,
+                                          32'h17320508, 32'h22360679, 32'h05772156, 32'h69314718};
+
+  bit [31:0] crossing_state;
+  string     stray_cases;
+  bit [31:0] traffic_state;
+  bit        traffic_on;
+
+  function automatic int draw(inout bit [31:0] state, input int n);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return int'(state % n);
+  endfunction
+
+  function automatic int pick(int n);
+    return draw(crossing_state, n);
+  endfunction
+
+  function automatic real pick_real(real lo, real hi);
+    return lo + (hi - lo) * real'(pick(10000)) / 10000.0;
+  endfunction
+
+  // A fraction of a cycle in a third of the draws, else 1 to 41 cycles
+  function automatic real pulse_width(real period);
+    if (pick(3) == 0)
+      return pick_real(0.3, period - 0.3);
+    return period * real'(1 + pick(40)) + pick_real(0.0, period);
+  endfunction
+
+  function automatic bit near_edge(realtime t, real half);
+    real r;
+    r = (t - CLOCK_START) - half * $floor((t - CLOCK_START) / half);
+    return r < 0.1 || r > half - 0.1;
+  endfunction
+
+  // Moves an instant at least 0.1 ns away from every edge of both clocks,
+  // because a reset edge in the same instant as a clock edge has no defined
+  // outcome in simulation
+  function automatic realtime off_edges(realtime t);
+    realtime x;
+    x = t;
+    for (int i = 0; i < 8 && (near_edge(x, lane_half) || near_edge(x, link_half)); i++)
+      x += 0.13;
+    return x;
+  endfunction
+
+  // Register accesses at random gaps while traffic_on is set
+  initial begin
+    int gap;
+    gap = 0;
+    wait (bench_ready);
+    forever begin
+      @(negedge link_clk);
+      if (traffic_on && link_rst_n === 1'b1 && dn_q.size() == 0 && !dn_cur_valid) begin
+        if (gap > 0) begin
+          gap--;
+        end else begin
+          case (draw(traffic_state, 4))
+            0: reg_read(A_SCRATCH);
+            1: reg_write(A_SCRATCH, traffic_state);
+            2: reg_read(A_STATUS);
+            default: reg_read(A_LEVEL);
+          endcase
+          gap = 5 + draw(traffic_state, 60);
+        end
+      end
+    end
+  end
+
+  task automatic reset_crossing_case(int number, int kind, int seed);
+    int nseg;
+    bit lane_used;
+    bit link_used;
+    realtime start;
+    realtime lane_fall;
+    realtime lane_rise;
+    realtime link_fall;
+    realtime link_rise;
+    real lane_width;
+    real link_width;
+    string what;
+    bit [31:0] st;
+
+    crossing_state = seed ^ (32'h9E37_79B9 * kind);
+    traffic_state = ~crossing_state;
+    lane_used = (kind != 1);
+    link_used = (kind != 0);
+    nseg = (pick(3) == 0) ? 32 : 64;
+    configure(0, nseg, 0, 6, 12'h800, 12'h010, 0);
+    reg_write(A_SCRATCH, seed);
+    reg_write(A_ERROR, 32'hF);
+    dn_idle();
+    up_mode = READY_RANDOM;
+    up_random_pct = 35 + pick(55);
+    do_start(0);
+    set_ramp(3, pick(1000));
+    comb_on = 1;
+    traffic_on = 1;
+    wait_frames(1 + pick(5), 200000);
+    link_wait(pick(40));
+
+    // pulse times, the second pulse of a pair falling while the first is low
+    lane_width = pulse_width(2.0 * lane_half);
+    link_width = pulse_width(2.0 * link_half);
+    start = $realtime + pick_real(0.0, 20.0);
+    lane_fall = start;
+    link_fall = start;
+    if (kind == 2)
+      link_fall = start + pick_real(0.05, lane_width - 0.05);
+    if (kind == 3)
+      lane_fall = start + pick_real(0.05, link_width - 0.05);
+    lane_fall = off_edges(lane_fall);
+    link_fall = off_edges(link_fall);
+    lane_rise = off_edges(lane_fall + lane_width);
+    link_rise = off_edges(link_fall + link_width);
+    what = "";
+    if (lane_used)
+      what = {what, $sformatf(" lane %0.2f ns wide at %0.2f ns", lane_rise - lane_fall, lane_fall)};
+    if (link_used)
+      what = {what, $sformatf(" link %0.2f ns wide at %0.2f ns", link_rise - link_fall, link_fall)};
+    note($sformatf("reset crossing case %0d seed %h kind %0d, N %0d, host ready %0d%%:%s", number, seed, kind, nseg,
+                   up_random_pct, what));
+
+    // Each release queues a read for the first link cycle after it.
+    fork
+      if (lane_used) begin
+        #(lane_fall - $realtime);
+        lane_pin(0);
+        #(lane_rise - $realtime);
+        if (link_rst_n === 1'b1)
+          reg_read(A_ID);
+        lane_pin(1);
+      end
+      if (link_used) begin
+        #(link_fall - $realtime);
+        link_pin(0);
+        #(link_rise - $realtime);
+        reg_read(A_ID);
+        link_pin(1);
+      end
+    join
+    comb_on = 0;
+    link_wait(300);
+    traffic_on = 0;
+    wait_reads();
+
+    // a lane reset loses the acquisition, a link reset alone loses no frame
+    if (lane_used)
+      lane_reset_review();
+    else
+      close_acq(2);
+    wait_reads();
+    wait_not_busy("after a reset crossing case");
+    read_sync(A_STATUS, st);
+    if (st != ST_ALL_READ) begin
+      fail($sformatf("STATUS %h after reset crossing case %0d, expected %h (stopped, all read)", st, number, ST_ALL_READ));
+      stray_cases = {stray_cases, $sformatf(" %0d", number)};
+      recover_acquisition();
+    end
+    check_reg(A_ERROR, 0, "after a reset crossing case");
+    check_reg(A_SCRATCH, shadow[A_SCRATCH], "after a reset crossing case");
+    up_mode = READY_FULL;
+  endtask
+
+  // After a failure that left the design running on its own, stop it and
+  // drop its frames, so that the next cases start clean
+  task automatic recover_acquisition();
+    int dropped;
+    dropped = words_up;
+    discard_words = 1;
+    discard_in_frame = in_frame;
+    do_stop();
+    wait_upstream_quiet(500, 200000);
+    wait_not_busy("stopping a stray acquisition");
+    discard_words = 0;
+    note($sformatf("stray acquisition stopped, %0d upstream words dropped", words_up - dropped));
+  endtask
+
+  task automatic reset_crossings();
+    stray_cases = "";
+    for (int i = 0; i < 64; i++)
+      reset_crossing_case(i, i % 4, CROSSING_SEEDS[i / 4]);
+    if (stray_cases != "") begin
+      note($sformatf("reset crossing cases that left acquisition running:%s", stray_cases));
+      fail($sformatf("reset crossing cases that left acquisition running:%s", stray_cases));
+    end
+
+    // an acquisition after the last case
+    configure(0, 64, 0, 6, 12'h800, 12'h010, 0);
+    short_acquisition(120, 2);
+    if (acq_frames < 2)
+      fail($sformatf("after the reset crossing cases: %0d frames, expected 2 or more", acq_frames));
   endtask
 
   // ---------------------------------------------------------------- trigger count
@@ -2860,6 +3643,11 @@ module acqmem_tb;
     case_w0 = 0;
     case_first = 0;
     case_len = 0;
+    saw_low = 0;
+    saw_high = 0;
+    saw_period = 1;
+    pulse_cycle = -1;
+    pulse_lane = 0;
     tl_level = 32'h800;
     tl_hyst = 32'h10;
     tl_slope = 0;
@@ -2885,7 +3673,34 @@ module acqmem_tb;
     up_hold_last = 0;
     dn_cur_valid = 0;
     dn_cur_data = 0;
-    dn_ready_at_edge = 0;
+    lane_rst_in_cycle = 0;
+    link_rst_in_cycle = 0;
+    link_rst_event = 0;
+    link_fall_edge = 0;
+    up_stop_word = 0;
+    must_cut = 0;
+    discard_words = 0;
+    discard_in_frame = 0;
+    cut_word = 0;
+    trailer_edge = 0;
+    trailer_time = 0;
+    header_time = 0;
+    resend_open = 0;
+    resend_from = 0;
+    resend_next = -1;
+    resend_count = 0;
+    link_cut = 0;
+    cut_tc = -1;
+    cut_len = 0;
+    last_h0 = 0;
+    crossing_state = 1;
+    traffic_state = 1;
+    traffic_on = 0;
+    stray_cases = "";
+    for (int i = 0; i < KEEP; i++) begin
+      kept_tc[i] = 0;
+      kept_edge[i] = 0;
+    end
     dn_expect_data = 0;
     dn_addr = 0;
     dn_accept_edge = 0;
@@ -2922,10 +3737,14 @@ module acqmem_tb;
     acq_c0_known = 0;
     acq_c0_first_known = 0;
     restart_pending = 1;
+    restart_armed = 0;
     epoch_known = 0;
     epoch = 0;
     epoch_lo = 0;
     epoch_hi = 0;
+    epoch_next_lo = 0;
+    epoch_next_hi = 0;
+    epoch_renew = 0;
     run_first = 0;
     run_last = 0;
     run_samples = 0;
