@@ -32,10 +32,8 @@ module acqmem #(
   logic         lane_rst_n_sync;
   logic         link_rst_n_sync;
   logic         lane_link_reset;
-  logic         lane_side_hold;
   logic         lane_side_clear;
   logic         link_lane_reset;
-  logic         link_side_hold;
   logic         link_side_clear;
 
   logic [191:0] lane_samples;
@@ -146,10 +144,8 @@ module acqmem #(
     .link_clk        (link_clk),
     .link_rst_n_sync (link_rst_n_sync),
     .lane_link_reset (lane_link_reset),
-    .lane_side_hold  (lane_side_hold),
     .lane_side_clear (lane_side_clear),
     .link_lane_reset (link_lane_reset),
-    .link_side_hold  (link_side_hold),
     .link_side_clear (link_side_clear)
   );
 
@@ -366,7 +362,6 @@ module acqmem #(
     .link_clk        (link_clk),
     .link_rst_n_sync (link_rst_n_sync),
     .link_lane_reset (link_lane_reset),
-    .link_side_hold  (link_side_hold),
     .link_side_clear (link_side_clear),
     .cmd_valid       (cmd_valid),
     .cmd_write       (cmd_write),
@@ -381,7 +376,6 @@ module acqmem #(
     .lane_clk        (lane_clk),
     .lane_rst_n_sync (lane_rst_n_sync),
     .lane_link_reset (lane_link_reset),
-    .lane_side_hold  (lane_side_hold),
     .lane_side_clear (lane_side_clear),
     .scan_en         (scan_en),
     .running         (running),

@@ -8,7 +8,6 @@ module reg_file (
   input  logic        link_clk,
   input  logic        link_rst_n_sync,
   input  logic        link_lane_reset,
-  input  logic        link_side_hold,
   input  logic        link_side_clear,
 
   input  logic        cmd_valid,
@@ -27,7 +26,6 @@ module reg_file (
   input  logic        lane_clk,
   input  logic        lane_rst_n_sync,
   input  logic        lane_link_reset,
-  input  logic        lane_side_hold,
   input  logic        lane_side_clear,
   input  logic        scan_en,
 
@@ -237,7 +235,8 @@ module reg_file (
   end
 
   // ---------------------------------------------------------------- configuration request
-  assign cfg_in_flight = (cfg_req != cfg_ack_seen);
+  // The lane side realigns its acknowledge while either side is cleared.
+  assign cfg_in_flight = (cfg_req != cfg_ack_seen) && !link_side_clear;
 
   always_ff @(posedge link_clk or negedge link_rst_n_sync) begin
     if (!link_rst_n_sync) begin
@@ -262,9 +261,7 @@ module reg_file (
     end
   end
 
-  // The request toggles two cycles after the held data last changed. While
-  // the other domain is in reset the request follows the acknowledge, so the
-  // handshake resumes without a capture.
+  // The request toggles two cycles after the held data last changed.
   assign busy_transfer = xfer_pending || cfg_in_flight;
 
   always_ff @(posedge link_clk or negedge link_rst_n_sync) begin
@@ -283,9 +280,6 @@ module reg_file (
     end else if (link_side_clear) begin
       xfer_settling     <= 1'b0;
       cfg_was_in_flight <= 1'b0;
-      if (link_side_hold) begin
-        cfg_req <= cfg_ack_seen;
-      end
     end else begin
       xfer_settling     <= xfer_pending && !xfer_settling && !cfg_in_flight;
       cfg_was_in_flight <= cfg_in_flight;
@@ -423,6 +417,9 @@ module reg_file (
     end
   end
 
+  // While the side is cleared the acknowledge follows the request, so the
+  // handshake resumes without a capture after a reset of either domain. The
+  // link side stays cleared until this side's clear has ended.
   always_ff @(posedge lane_clk or negedge lane_rst_n_sync) begin
     if (!lane_rst_n_sync) begin
       cfg_ack       <= 1'b0;
@@ -431,13 +428,11 @@ module reg_file (
       command_stop  <= 1'b0;
       start_refused <= 1'b0;
     end else if (lane_side_clear) begin
+      cfg_ack       <= cfg_req_seen;
       cfg_evaluate  <= 1'b0;
       command_start <= 1'b0;
       command_stop  <= 1'b0;
       start_refused <= 1'b0;
-      if (lane_side_hold) begin
-        cfg_ack <= cfg_req_seen;
-      end
     end else if (cfg_capture) begin
       cfg_evaluate  <= 1'b1;
       command_start <= xfer_start;
