@@ -59,8 +59,8 @@ reason = "test_mode bypasses the reset synchronizers, and both resets are held i
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_reset_bridge.lane_await", "u_reset_bridge.link_await",
-          "u_reset_bridge.lane_ack", "u_reset_bridge.link_ack"]
-reason = "level views of each domain's reset and their acknowledges, each into a two-flop synchronizer"
+          "u_reset_bridge.lane_ack", "u_reset_bridge.link_ack", "u_reset_bridge.lane_cleared"]
+reason = "level views of each domain's reset, their acknowledges and the lane side's clear, each into a two-flop synchronizer"
 
 # ---------------------------------------------------------------- FIFO pointers
 [[crossing]]
