@@ -191,3 +191,84 @@ are listed below.
        gives the worst-case crossing count (74% to 81% of capacity).
      - R02, run R02.11
 
+
+3. Second review of the plan
+============================
+
+A second review worked six cases through the plan and the requirements, and
+each held for the plan as written. Each case was then run on the design as it
+stood, as a directed test or a structural check. Two failed there and were
+fixed at the cause (DR-14, DR-17), three were already settled by the
+specification and are now covered by directed tests (DR-15, DR-16, DR-18), and
+one concerns the first ECO, which is not built yet (DR-19).
+
+.. list-table:: Findings of the second review
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-14
+     - ``N`` = 64 (27-word frames), the host holds ``link_up_ready`` low, and
+       nine whole frames and part of a tenth wait in the FIFO. A link reset
+       clears both pointers and only the frame being written is sent again, so
+       nine frames of a running lane domain are lost, shown only by a gap in
+       TRIG_COUNT. The design failed this case.
+     - high
+     - A segment is freed only when the host has taken its frame's trailer,
+       reported by a Gray-coded sent-frame count. After a link reset every
+       unconfirmed frame is sent again from the oldest, with the same header.
+     - ``test=link_reset``, protocol model ``segment_ownership``
+   * - DR-15
+     - The level is set above the signal's peak and no trigger comes. The plan
+       stops acquisition only at a full ring or a reset, so a new level never
+       takes effect, and with ECO 1 the ring never fills.
+     - medium
+     - Already in the specification: CTRL.STOP ends acquisition, abandons an
+       untriggered segment and keeps finished ones for readout. ECO 1 keeps it.
+     - ``test=start_refused``
+   * - DR-16
+     - A crossing captured at edge 1 leaves on ``trig_out`` after edge 5. A
+       trigger point dated ``R`` cycles before ``trig_in`` with ``R`` taken
+       from ``trig_out`` lies 64 samples late at full rate, for the local and
+       for another channel's trigger alike.
+     - medium
+     - Already in the specification: ``R`` counts from the edge that captures
+       the trigger cycle's samples, so it includes the four registers up to
+       ``trig_out``. The wording now says so, and one cycle number serves the
+       history, the time tag, EXTERNAL and the legal PRETRIG range.
+     - ``test=trigger_align``
+   * - DR-17
+     - Each reset reached the other domain through a reset synchronizer that
+       asserts asynchronously, and reset that domain's FIFO side and handshake
+       registers while the scheduler and the link transmitter sampled them.
+       Static timing and RTL simulation cannot show the resulting split
+       decisions. The design failed this case.
+     - high
+     - Each domain's flip-flops are reset only by its own synchronized reset.
+       The other domain sees the reset as a synchronous level with an
+       acknowledge, and clears its side synchronously. Pointers and toggles
+       from the other domain pass one register more than the reset view.
+     - Reset-domain check (``make reset-check``), ``test=reset_parity``
+   * - DR-18
+     - The plan's frame section sends a frame cut by a reset at full length with
+       a trailer, its reset section ends it early on a filler word. A host
+       written from one misreads frames that follow the other.
+     - medium
+     - Already in the specification: a frame cut by a lane reset ends on one
+       filler word with ``link_up_last`` high, wherever the cut falls, and the
+       transmitter needs no frame length for it. The next frame carries RESTART.
+     - ``test=lane_reset``
+   * - DR-19
+     - ECO 1, ``N`` = 4, triggers 1 to 12 while the host stalls in frame 1. A
+       loss count stored in each descriptor cannot record segments overwritten
+       after it was written, so the next frame's TRIG_COUNT reads 7 for 10.
+     - medium
+     - No loss count is stored. The manager keeps the newest finished segment's
+       trigger number, and the scheduler subtracts the number of newer finished
+       segments. The base revision already computes TRIG_COUNT this way.
+     - ECO 1 protocol model, and the ECO 1 bench run with long host stalls
+       (ECO 1 is not built yet)

@@ -77,25 +77,27 @@ domain keeps running.
    Reset                Effect
    ===================  ==============================================================================
    ``lane_rst_n`` low   Acquisition stops and every segment is lost. ``trig_out`` is low. Both FIFO
-                        pointers are cleared. If the link transmitter is in the middle of a frame, it
-                        ends the frame with one filler word with ``link_up_last`` high. STATUS shows
-                        LANE_RESET. Writes to CTRL wait (``link_dn_ready`` low) until the lane reset
-                        has ended and the configuration has been transferred again.
+                        pointers are cleared. The link side sees the reset two to three link cycles
+                        after ``lane_rst_n`` falls. If the link transmitter is then in the middle of a
+                        frame, it ends the frame with one filler word with ``link_up_last`` high, also
+                        where that word falls on the trailer's position. STATUS shows LANE_RESET.
+                        Writes to CTRL wait (``link_dn_ready`` low) until the lane reset has ended and
+                        the configuration has been transferred again.
    ``link_rst_n`` low   The link domain returns to its reset state: every register of section 5 takes
                         its reset value. ``link_dn_ready`` and ``link_up_valid`` are low. Acquisition
-                        stops as for a STOP command. Both FIFO pointers are cleared. The frame that the
-                        burst scheduler is writing is dropped, and its segment is sent again whole
-                        after the reset. Frames already written whole into the FIFO are lost, which
-                        shows as a gap in TRIG_COUNT of the headers.
+                        stops as for a STOP command. Both FIFO pointers are cleared, but no frame is
+                        lost. After the reset every frame whose trailer the host had not taken is
+                        sent again whole, oldest first, with the same header. A frame whose trailer
+                        was taken in the last few cycles before the reset can be sent twice, with the
+                        same TRIG_COUNT and TIME_TAG.
    ===================  ==============================================================================
 
-The FIFO stays cleared on both sides until both synchronized resets have ended.
+The FIFO stays cleared on both sides until the reset has ended and each side
+has seen the other cleared.
 When a reset ends, the configuration handshake is resynchronized without a
 capture, and the lane domain then receives one full transfer of the held
-acquisition set. The first frame written whole into the FIFO after a lane
-reset carries the RESTART flag. A frame that a link reset drops is sent again
-with the flag. A RESTART frame already whole in the FIFO when a link reset
-clears it is lost, and no later frame carries the flag. An access may be made in the first link cycle after ``link_rst_n`` rises.
+acquisition set. The first frame after a lane reset carries the RESTART flag,
+also when a link reset makes it be sent again, and no later frame carries it. An access may be made in the first link cycle after ``link_rst_n`` rises.
 The port then accepts it as soon as the reset synchronizer has released, within
 three link cycles.
 
@@ -122,8 +124,8 @@ number of lines in a segment and ``R`` is TRIG_DELAY.
 4.2 Start and stop
 ------------------
 
-A START is accepted only when the set is legal, acquisition is stopped and every
-finished segment has been written whole into the FIFO. An illegal set refuses
+A START is accepted only when the set is legal, acquisition is stopped and the
+host has taken the trailer of every finished segment's frame. An illegal set refuses
 the START with ERROR.START_ILLEGAL. Otherwise a START while acquisition runs, or
 while a segment is unread, is refused with ERROR.START_BUSY. A refused START
 changes nothing else.
@@ -205,8 +207,8 @@ trigger sample, and every sample in it was written after the segment was armed.
 
 When the segment ends, its descriptor is written and the next segment
 (``m + 1`` modulo NSEG) is armed if it is free. The next kept sample is then the
-first sample of its first line, so no sample is lost. A segment is free when its
-frame has been written whole into the FIFO. When the next segment is not free,
+first sample of its first line, so no sample is lost. A segment is free when the
+host has taken its frame's trailer. When the next segment is not free,
 acquisition stops and STATUS.STOPPED_FULL is set. With NSEG = 1 the next
 segment is the one that has just ended, so acquisition stops after every
 segment.
@@ -253,7 +255,7 @@ lag the lane domain by a few link cycles. STATUS fields are defined below.
    ALL_READ      no finished segment waits, and the scheduler is idle
    LANE_RESET    the lane domain is in reset (from the synchronized reset)
    BUSY          a configuration transfer to the lane domain is in flight
-   UNREAD        finished segments whose frames are not yet written whole into the FIFO
+   UNREAD        finished segments whose frames' trailers the host has not yet taken
    ============  ==========================================================================
 
 A write of 1 to an ERROR bit clears it. A write to ID, STATUS or TRIG_COUNT,
@@ -346,8 +348,11 @@ terminal line (circularly within the segment). Word ``w`` of a line holds bits
 
 A cut frame keeps its full length. Data words after the cut are filler words
 (0xF000000000000000), so frame boundaries never depend on the data. A frame cut
-by a lane reset ends early on one filler word with ``link_up_last`` high.
-``link_up_last`` is high on every trailer word.
+by a lane reset ends early on one filler word with ``link_up_last`` high,
+wherever the cut falls, including right after header word 0 and at the
+trailer's position. The host therefore finds the end of every frame from
+``link_up_last``, and a frame whose last word is a filler word was cut by a lane
+reset. ``link_up_last`` is high on every trailer word.
 
 7.2 Read responses
 ------------------
@@ -388,8 +393,9 @@ by the burst scheduler for the frame header.
    63..61  -            0
    ======  ===========  =====================================================
 
-TRIG_COUNT of a frame is derived by the scheduler from frame order, because
-every accepted trigger produces exactly one segment in segment order.
+TRIG_COUNT of a frame is derived by the scheduler from the newest finished
+segment's trigger number less the finished segments newer than the frame's,
+because every accepted trigger produces exactly one segment in segment order.
 
 9. Requests that meet
 =====================
@@ -420,5 +426,7 @@ The outcome is fixed wherever two requests can meet on one address or resource.
    Read and write to one register            Executed in arrival order.
    Read response and frame                   The response waits until the frame's trailer has been sent.
    Lane reset in mid-frame                   See section 3. The link side ends the frame with a filler word.
-   Link reset in mid-frame                   See section 3. The segment is sent again whole after the reset.
+   Link reset in mid-frame                   See section 3. Every frame not yet taken whole is sent again after the
+                                             reset.
+   Trailer taken just before a link reset    The frame may be sent again after the reset, with the same header.
    ========================================  =====================================================================

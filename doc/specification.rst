@@ -112,11 +112,11 @@ Setup is met at the slow corner (1.08 V, 125 C) with 5% OCV, and hold at both
 the slow and the fast corner.
 
 Each domain has its own active-low reset, ``lane_rst_n`` and ``link_rst_n``. It
-is asserted asynchronously and released through a two-stage reset synchronizer
-(``reset_sync``) in its own domain. A second ``reset_sync`` carries each reset
-into the other domain, where it appears as ``lane_link_reset`` (lane domain) and
-``link_lane_reset`` (link domain). Section 9 gives what a reset of one domain
-alone does.
+is asserted asynchronously, released through a two-stage reset synchronizer
+(``reset_sync``) in its own domain, and resets the flip-flops of that domain
+only. The other domain sees it as a synchronous level, ``lane_link_reset`` in
+the lane domain and ``link_lane_reset`` in the link domain (section 10.1).
+Section 9 gives what a reset of one domain alone does.
 
 Two modes are timed, and the names below are used in every constraint file and
 in the limits:
@@ -297,7 +297,12 @@ the 3.2 ns port budgets at both ends, the earliest answer is sampled at edge
 ``c + 6``, so ``R`` is 6 in that case.
 
 ``trig_in`` sampled high at edge ``e`` dates the trigger to lane cycle
-``t = e - R``. The manager reads the history entry of cycle ``t``. For the
+``t = e - R``, whose samples were captured from ``adc_data`` at edge ``t``. ``R``
+therefore includes the four registers from T0 to ``trig_out`` as well as the
+combiner's round trip, and this one cycle number serves the history lookup,
+the time tag, EXTERNAL and the legal range of PRETRIG (section 6.5). A trigger
+from another channel in the same cycle gets the time tag ``16*t``, so the
+channels' traces are aligned to within the crossing lane. The manager reads the history entry of cycle ``t``. For the
 smallest legal ``R`` of 5 that entry is written at edge ``e + 3``, and for the
 largest ``R`` of 31 it stays readable until edge ``e + 9``, so the manager reads
 the history at edge ``e + 3`` for every ``R``. When the entry holds a crossing at
@@ -403,11 +408,14 @@ below with the reason for each width.
 Two choices make the budget fit. The time tag counts samples rather than lane
 cycles, so the crossing lane is its four low bits and needs no field of its own.
 The trigger count is not stored. Every accepted trigger produces exactly one
-segment, and segments end in order, so the scheduler derives the count from
-frame order. It increments its count when a frame has been written whole into
-the FIFO, so a frame that is dropped at a link reset and sent again carries the
-same count, and frames lost in the FIFO show as a gap. A separate crossing lane
-and a stored 24-bit count would bring the descriptor to 89 bits.
+segment, and segments end in ring order, so the finished segments form one run
+in ring order that ends at the newest. The manager keeps the newest finished
+segment's index and trigger number, and the scheduler gives the frame of
+segment ``m`` the count ``newest_number - ((newest_index - m) mod N)``. A frame
+sent again after a link reset therefore carries the same count, and a segment
+that ECO 1 overwrites shows as a gap without a loss count in any descriptor. A
+separate crossing lane and a stored 24-bit count would bring the descriptor to
+89 bits.
 
 8. Registers
 ============
@@ -421,8 +429,8 @@ acquisition set. SCRATCH has no function.
 The held set is written in the link domain and reaches the lane domain's
 configuration shadows through the configuration handshake. A START travels with
 a full transfer of the set. The link side checks the set's legality, and the
-lane side accepts the START only while stopped with every finished segment
-written whole into the FIFO, loading its active set from the shadows at the same
+lane side accepts the START only while stopped with every finished frame taken
+by the host, loading its active set from the shadows at the same
 edge. The trigger, the manager and the scheduler use only the active set, so a
 transfer at any other time, such as the one after a reset, never changes the
 geometry of segments that wait to be read. STATUS and TRIG_COUNT are a snapshot
@@ -432,22 +440,29 @@ of the lane domain renewed continuously through the status handshake.
 ======================
 
 A reset of either domain stops acquisition and clears both FIFO pointers. The
-other domain keeps running, and its side of the FIFO stays cleared until both
-synchronized resets have ended. No port accepts a transfer while the logic
-behind it is in reset.
+other domain keeps running, and its side of the FIFO stays cleared until the
+reset has ended and both sides have been seen cleared (section 10.1). No port
+accepts a transfer while the logic behind it is in reset.
 
-A lane reset loses every segment. If the link transmitter is in a frame, it ends
-the frame on one filler word with ``link_up_last`` high. Writes to CTRL wait with
-``link_dn_ready`` low until the lane reset has ended and the configuration has
-been transferred again. The first frame written after the reset carries the
-RESTART flag.
+A lane reset loses every segment. The link side sees it two to three link
+cycles after ``lane_rst_n`` falls. If the link transmitter is then in a frame,
+it ends the frame on one filler word with ``link_up_last`` high, also where that
+word falls on the trailer's position. Words taken before then are sent as
+usual, so a frame can still end whole after ``lane_rst_n`` has fallen. Writes to
+CTRL wait with ``link_dn_ready`` low until the lane reset has ended and the
+configuration has been transferred again. The first frame written after the
+reset carries the RESTART flag.
 
 A link reset returns every register to its reset value, holds
 ``link_dn_ready`` and ``link_up_valid`` low, and stops acquisition as a STOP
-does. The scheduler sees it through ``lane_link_reset``, drops the rest of the
-frame it is writing without freeing the segment, and starts again at the header
-of that segment once both resets have ended. Frames already written whole into
-the FIFO are lost.
+does. It loses no frame. A segment is freed only when the host has taken its
+frame's trailer (section 15), so every frame that the host had not taken whole
+is still in the ring. The scheduler sees the reset through
+``lane_link_reset``, drops the frame it is writing, and once the reset has
+ended sends every unconfirmed frame again from the oldest, each with the same
+header. The confirmation of a trailer taken in the last few cycles before the
+reset can be lost with the FIFO, and that frame is then sent twice, with the
+same TRIG_COUNT and TIME_TAG.
 
 When either reset ends, the handshake toggles are resynchronized without a
 capture, and the lane side then requests one full transfer of the held set. The
@@ -464,11 +479,13 @@ Every signal between the domains uses one of the schemes below.
    =======================================  ==================================================
    Crossing                                 Scheme
    =======================================  ==================================================
-   FIFO write and read pointers             9-bit Gray code, ``sync_2ff`` in the other domain
+   FIFO write and read pointers             9-bit Gray code, ``sync_2ff`` and a register in
+                                            the other domain
+   Sent-frame count, link to lane           7-bit Gray code, ``sync_2ff`` and a register
    Configuration, link to lane              held registers captured under a toggle handshake
    Status and counters, lane to link        held snapshot captured under a toggle handshake
-   Each reset into the other domain         ``reset_sync``, used to stop acquisition and
-                                            clear the FIFO
+   Each reset into the other domain         await flag and acknowledge (``reset_bridge``),
+                                            each into a ``sync_2ff``
    =======================================  ==================================================
 
 The data of each handshake is held stable from the request toggle until the
@@ -476,6 +493,46 @@ acknowledge returns, and the capture is qualified by the synchronized toggle.
 Paths between the domains are bounded at 7.0 ns, below either period, so the
 bits of a Gray pointer or a held word settle within one capture edge of each
 other. No scan chain ends on a synchronizer's first stage.
+
+10.1 Reset views
+----------------
+
+The reset bridge (``reset_bridge``) carries each reset into the other domain as
+a level. The resetting domain sets its await flag with its own reset, and the
+other domain reads the flag through a ``sync_2ff`` as ``lane_link_reset`` or
+``link_lane_reset``, two to three of its cycles later. That domain answers with
+an acknowledge register, which follows its hold (its own await flag or its view
+of the other reset). The await flag is cleared once the acknowledge has passed
+a ``sync_2ff`` and one more register. A domain's side clear is its hold,
+extended by four cycles of its own clock.
+
+While its side clear is high, a domain holds its FIFO pointers, its side of the
+configuration handshake and the sent-frame count cleared, synchronously and
+ahead of every other update. In the lane domain the configuration acknowledge
+then follows the request, and the link side stays cleared until it has seen the
+lane side's clear end, so the handshake resumes without a capture and no
+request is taken up in the lane side's clear. The status handshake needs no
+clear, because its capture is qualified by a toggle that either reset only
+restarts. The rules below order the events safely for any ratio of the clocks:
+
+- A pointer or toggle from the other domain passes one register more than the
+  reset view before it is used, so a value cleared by the other domain's reset
+  is never used ahead of the view of that reset.
+- The acknowledge rises in the cycle in which the side's pointers are cleared,
+  and the resetting side resumes three stages after it sees the acknowledge, so
+  it resumes with the other side's pointers seen at zero.
+- A side that follows the other domain's reset drops its acknowledge three
+  cycles before it resumes, and in those cycles it reads the await flag as it
+  stood after the acknowledge fell. An acknowledge that a domain sees just
+  after a second reset of its own therefore never lets the other side resume
+  before that domain's await flag has fallen.
+- An await flag stays set until it is answered, so a reset shorter than a
+  cycle of either clock is still seen by the other domain.
+
+The project's reset-domain check (``make reset-check``) reads the synthesized
+netlist and fails when a flip-flop is reset asynchronously from the other
+domain, or samples a signal that asserts asynchronously to its clock anywhere
+but in a synchronizer's first stage.
 
 11. Scan and clock gating
 =========================
@@ -702,9 +759,11 @@ pointer synchronization makes each side see the other's progress about three
 of its own cycles late, a few words at either rate, so the depth never limits
 the link rate. The depth covers 2.56 us of host stalls, and it holds a whole
 frame whenever ``6*S + 3`` is at most 256, which is ``N`` of 6 or more
-(255 words at ``S`` = 42). A segment is free once its frame is written whole into
-the FIFO, so for those segment counts a segment is released while the host is
-still reading it.
+(255 words at ``S`` = 42). A segment is freed only when the host has taken its
+frame's trailer, so frames in the FIFO keep their segments occupied. At DECIM 0
+to 2 acquisition therefore stops with STOPPED_FULL up to one FIFO's worth of
+frames earlier than if the FIFO took the frames over, and the link rate is the
+same.
 
 13.4 Line buffers
 -----------------
@@ -816,27 +875,36 @@ within 5% of the period before the RTL is frozen.
 =====================
 
 Each segment is owned either by the manager, while it is armed or being filled,
-or by the scheduler, from the end of the segment until its frame is written
-whole into the FIFO. Two signals pass the ownership:
+or by the scheduler, from the end of the segment until its frame is confirmed.
+A frame is confirmed when the host takes its trailer word. The link
+transmitter counts confirmed frames in a Gray-coded sent-frame count, which
+crosses to the lane domain, and each step of it is one confirmation. Two
+signals pass the ownership:
 
 - ``seg_full[m]``, set by the manager when segment ``m`` has ended and its
   descriptor is written, hands the segment to the scheduler.
 - ``seg_free`` with ``seg_free_id``, a one-cycle pulse from the scheduler when the
-  frame of that segment is written whole into the FIFO, clears ``seg_full[m]`` and
-  hands the segment back.
+  frame of the oldest unconfirmed segment is confirmed, clears ``seg_full[m]``
+  and hands the segment back.
 
-The scheduler serves segments in ring order, starting at the oldest full
-segment, so frames leave in the order in which their triggers were accepted.
+The scheduler serves segments in ring order, so frames leave in the order in
+which their triggers were accepted. It keeps the next segment to write
+(``segment``), the oldest unconfirmed segment (``oldest``) and the number of
+frames written whole into the FIFO and not yet confirmed (``pending``). It
+starts a frame when ``seg_full[segment]`` is set and ``pending`` is below ``N``,
+so with ``N`` = 1 it never writes one segment twice.
 The descriptor is written before ``seg_full`` is set, and a descriptor write
 takes the cycle over a descriptor read, so the scheduler never reads a stale
 descriptor. The manager re-arms only a segment whose full bit is clear, using
 the same-cycle bypass of section 4.2 for a segment freed in the cycle of the
 test.
 
-At a link reset the scheduler drops the frame it is writing and does not pulse
-``seg_free``, so the segment stays full and its frame is sent again whole from
-its header after the reset. At a lane reset every segment is lost, the full
-bits are cleared, and the scheduler returns to idle.
+At a link reset the FIFO and the sent-frame count are cleared, the scheduler
+drops the frame it is writing, sets ``segment`` to ``oldest`` and ``pending`` to 0,
+and after the reset writes every unconfirmed frame again from its header. A
+confirmation still in the crossing is lost, and that frame is sent twice. At a
+lane reset every segment is lost, the full bits are cleared, and the scheduler
+returns to idle.
 
 15.1 Protocol model
 -------------------
@@ -899,34 +967,40 @@ are listed with the testbench run that covers each.
    ====  ==========================================================================  ==========================
    Item  Decision                                                                    Covered by
    ====  ==========================================================================  ==========================
-   D1    ``seg_free`` is high in the cycle in which the trailer is written into the   ``test=segments`` (N = 1)
-         FIFO. One cycle later, an idle scheduler with N = 1 reads the same
-         segment again (CE4).
+   D1    ``seg_free`` comes with the confirmation of the oldest unconfirmed frame.    ``test=segments`` (N = 1)
+         A frame starts only while ``pending`` is below N, because with N = 1 an
+         idle scheduler otherwise reads the same segment again one cycle after
+         its trailer (CE4).
    D2    The registered next-segment free flag is loaded from the next state of the  ``test=workload``,
          full table, not from its present value. Otherwise a segment freed in the    ``test=backpressure``
          cycle before the terminal line is missed and acquisition stops with
          STOPPED_FULL (CE1).
    D3    With N = 1 the next segment is the armed one, so the flag is forced low     ``test=segments`` (N = 1)
          and acquisition stops after every segment (CE2).
-   D4    START and a lane reset set the scheduler's oldest segment to 0 and its      ``test=link_reset``,
-         count to 1. Otherwise a START after a link reset waits for ever (CE5).      ``test=reset_parity``
+   D4    START and a lane reset set the scheduler's ``segment`` and ``oldest`` to    ``test=link_reset``,
+         0. Otherwise a START after a link reset waits for ever (CE5).               ``test=reset_parity``
    D5    Descriptor and line reads return data two cycles after the grant.           unit timing
    D6    At a link reset the scheduler holds its frame at word 0, withdraws a        ``test=link_reset``
-         held line request, discards reads in flight and later writes the frame
-         again from its header with the same TRIG_COUNT.
-   D7    RESTART is cleared when a frame's trailer is written, not its header, so    ``test=lane_reset``
-         a frame dropped by a link reset is sent again with RESTART (CE6).
+         held line request, discards reads in flight and later writes every
+         unconfirmed frame again from the oldest, each with the same TRIG_COUNT.
+   D7    RESTART is carried by a frame written with ``pending`` at 0 before any      ``test=lane_reset``
+         confirmation since the lane reset, and is cleared by the first
+         confirmation, so a RESTART frame dropped at a link reset is sent again
+         with RESTART (CE6).
    D8    A STOP and an accepted trigger in the same cycle: the trigger wins and      ``test=start_refused``
          the segment completes before acquisition stops.
    ====  ==========================================================================  ==========================
 
-The ECO 1 model adds three decisions for that revision. The take-back always
-hits the scheduler's oldest segment, whose line request is withdrawn in the
-cycle of the take-back pulse (CE3), and from then every remaining data word of
-its frame is filler. A cut frame dropped by a link reset is not sent again,
-because its segment already holds a newer acquisition. A segment whose trailer
-is written in the same cycle as the terminal line that would take it back is
-free, and is re-armed with no overrun (CE7).
+The ECO 1 model adds decisions for that revision. The take-back always hits
+the oldest unconfirmed segment. When its frame is being written, its line
+request is withdrawn in the cycle of the take-back pulse (CE3), and from then
+every remaining data word of the frame is filler. When its frame is already
+whole in the FIFO, the frame is still delivered, its later confirmation frees
+nothing, and it is not sent again after a link reset. A cut frame dropped by a
+link reset is not sent again either, because its segment already holds a newer
+acquisition. A segment whose confirmation arrives in the same cycle as the
+terminal line that would take it back is free, and is re-armed with no overrun
+(CE7).
 
 16. ECO provisions
 ==================
@@ -949,7 +1023,14 @@ prepared for both ECOs as follows:
   change in the manager.
 - The re-arm's stop branch is one select in the loop of section 4.2. ECO 1
   replaces it with the overwrite of the next segment, the OVERRUN bit of the new
-  descriptor and an advance of the scheduler's oldest-segment pointer.
+  descriptor and an advance of the scheduler's ``oldest`` pointer. The
+  overwritten segment is always the oldest unconfirmed one.
+- TRIG_COUNT is derived from the newest finished segment's number (section
+  7.2), so an overwritten segment shows as a gap in TRIG_COUNT and no descriptor
+  stores a loss count. The ECO 1 bench run stalls the host through several
+  overruns and checks every header's TRIG_COUNT.
+- CTRL.STOP stays in ECO 1, where it is the only way to end acquisition without
+  a reset, because the ring never fills.
 - The frame cut, with filler words to the full length and the valid-word count
   in the trailer, is present in the base. In ECO 1 the scheduler cuts the frame
   in flight when the manager takes its segment back and never frees that segment.
@@ -989,24 +1070,38 @@ word with the model. Its runs are listed below.
                            every segment (D1, D3), the re-arm address at the legal maximum
                            with R of 5 to 9
    ``test=trigger_align``  crossings at every lane with a combiner of R cycles, time tag,
-                           FINE, EXTERNAL and the trigger sample
+                           FINE, EXTERNAL and the trigger sample, and one ``trig_in`` edge
+                           with and without a crossing at lane n, whose time tags differ
+                           by n
    ``test=held_set``       writes to the held set during acquisition change no frame until
                            the next START
    ``test=registers``      reset values, access types, BAD_ADDRESS, BAD_OPCODE, command order
                            and read tags
    ``test=backpressure``   host stalls on both streams, STOPPED_FULL, valid/ready rules, a
-                           frame freed one lane cycle before the next terminal line (D2)
-   ``test=lane_reset``     lane reset alone in mid-frame, filler word, RESTART, an access in
-                           the first cycle after the reset, CTRL writes taken during the
-                           reset, RESTART on a frame sent again after a link reset (D7)
-   ``test=link_reset``     link reset alone in mid-frame, the resent frame, an access in the
-                           first link cycle after the reset, a START after frames were lost
-                           in the FIFO (D4), a reset shorter than a cycle
+                           segment confirmed one lane cycle before the next terminal line
+                           (D2)
+   ``test=lane_reset``     lane reset alone in mid-frame, after data word 10 and after
+                           header word 0 of a 27-word frame and swept over the frame head,
+                           filler word, RESTART, an access in the first cycle after the
+                           reset, CTRL writes taken during the reset, RESTART on a frame
+                           sent again after a link reset (D7)
+   ``test=link_reset``     link reset alone in mid-frame and with nine frames whole in the
+                           FIFO, every unconfirmed frame sent again once and in order, a
+                           repeat only of a frame confirmed just before the reset, an
+                           access in the first link cycle after the reset, START_BUSY while
+                           frames wait unconfirmed, a START after frames were sent again
+                           (D4), a reset shorter than a cycle
    ``test=start_refused``  START_ILLEGAL with each illegal field and PRETRIG one above its
                            maximum, START_BUSY, a STOP against a trigger swept over 24
-                           lane cycles (D8)
+                           lane cycles (D8), a STOP with no trigger and a STOP with finished
+                           segments waiting
    ``test=reset_parity``   a reset of either domain after an even and an odd number of
-                           configuration transfers, read-back and acquisition
+                           configuration transfers, read-back and acquisition, and lane and
+                           link resets of random width and phase, alone and overlapping,
+                           during readout with host stalls and register accesses, from a
+                           fixed list of seeds: well-formed frames, no frame lost or
+                           repeated at a link reset alone, no transfer in reset, an access
+                           right after each reset
    ``test=trigger_count``  TRIG_COUNT of the headers without a gap over at least 200
                            segments
    ======================  ==================================================================
