@@ -914,8 +914,10 @@ base revision and for the overwrite of ECO 1, in two models under
 ``formal/``. Each model follows the manager and the scheduler cycle by cycle.
 One rule is one lane clock edge, in which a completed line (at most one every
 second cycle), a trigger and a STOP are free inputs. The link side moves in
-separate asynchronous rules: the host takes a word under any stall pattern, and
-a link reset starts or ends. A lane reset is one atomic rule. Every line,
+separate asynchronous rules: the host takes a word under any stall pattern, a
+taken trailer adds to the sent-frame count, and a link reset starts or ends.
+The lane side takes at most one confirmation a cycle, after any delay. A lane
+reset is one atomic rule. Every line,
 descriptor and FIFO word carries the number of the acquisition that wrote it,
 so the host side of the model checks where each word came from.
 
@@ -927,8 +929,8 @@ run times are listed below (rumur with 8 threads, ``cc -O2 -mcx16``).
    ===========================  ==========  =========  ============  ============  ===========  ==========
    Model                        Segments    Lines      Line buffers  FIFO words    States       Time
    ===========================  ==========  =========  ============  ============  ===========  ==========
-   ``segment_ownership``        1 to 3      3          2             6             1,502,656    62 s
-   ``segment_ownership_eco1``   1 to 3      2          2             5             3,764,142    141 s
+   ``segment_ownership``        1 to 3      3          2             6             1,516,308    84 s
+   ``segment_ownership_eco1``   1 to 3      2          2             5             2,200,316    114 s
    ===========================  ==========  =========  ============  ============  ===========  ==========
 
 Both models check the properties below, and each property was seen to fail on a
@@ -938,8 +940,10 @@ model with a planted fault.
   frame, and the scheduler never reads the armed segment.
 - Data. Every data word belongs to its frame's acquisition, and lines arrive
   oldest first from the line after the terminal line.
-- Order. TRIG_COUNT equals the trigger number and skips only triggers that were
-  lost, and RESTART marks the first frame after a lane reset.
+- Order. Frames reach the host in trigger order, TRIG_COUNT equals the trigger
+  number, no frame is lost but by a lane reset (or an overwrite in ECO 1), a
+  frame is repeated only after a link reset that lost its confirmation, and
+  RESTART marks the first frame after a lane reset.
 - Re-arm. The registered free flag with its bypass gives the same decision as
   the definition of a free segment.
 - Messages. A message that a state does not expect, such as a free of a segment
@@ -950,10 +954,14 @@ model with a planted fault.
 The models leave out the real sizes (one FIFO word per line instead of six),
 PRETRIG, TRIG_DELAY and decimation (a trigger is accepted once one line has
 been written since arming), the synchronizer delay of the FIFO flags, the
-configuration handshake and register accesses, a START while frames of the
-previous run are still in the FIFO, and a lane reset that lasts more than one
-step. The ECO 1 model was cut from three lines to two to stay within five
-minutes.
+configuration handshake and register accesses, STATUS.UNREAD, and a lane reset
+that lasts more than one step. The confirmation crossing is an unbounded delay
+rather than the Gray count and its three registers, and a link reset with the
+lane side's view of it is one step, so the reset bridge of section 10.1 is not
+modelled. The ECO 1 model was cut from three lines to two, and from five
+triggers to four, to stay within five minutes (five triggers took 352 s). A
+separate run of it with six triggers and only the safety properties found no
+error in 20.2 million states.
 
 15.2 Decisions from the model
 -----------------------------
@@ -980,9 +988,10 @@ are listed with the testbench run that covers each.
    D4    START and a lane reset set the scheduler's ``segment`` and ``oldest`` to    ``test=link_reset``,
          0. Otherwise a START after a link reset waits for ever (CE5).               ``test=reset_parity``
    D5    Descriptor and line reads return data two cycles after the grant.           unit timing
-   D6    At a link reset the scheduler holds its frame at word 0, withdraws a        ``test=link_reset``
-         held line request, discards reads in flight and later writes every
-         unconfirmed frame again from the oldest, each with the same TRIG_COUNT.
+   D6    At a link reset the scheduler drops its frame, withdraws a held line        ``test=link_reset``
+         request, discards reads in flight, sets ``segment`` to ``oldest`` and
+         ``pending`` to 0, and writes every unconfirmed frame again, each with
+         the same TRIG_COUNT.
    D7    RESTART is carried by a frame written with ``pending`` at 0 before any      ``test=lane_reset``
          confirmation since the lane reset, and is cleared by the first
          confirmation, so a RESTART frame dropped at a link reset is sent again
@@ -991,16 +1000,32 @@ are listed with the testbench run that covers each.
          the segment completes before acquisition stops.
    ====  ==========================================================================  ==========================
 
-The ECO 1 model adds decisions for that revision. The take-back always hits
-the oldest unconfirmed segment. When its frame is being written, its line
-request is withdrawn in the cycle of the take-back pulse (CE3), and from then
-every remaining data word of the frame is filler. When its frame is already
-whole in the FIFO, the frame is still delivered, its later confirmation frees
-nothing, and it is not sent again after a link reset. A cut frame dropped by a
-link reset is not sent again either, because its segment already holds a newer
-acquisition. A segment whose confirmation arrives in the same cycle as the
-terminal line that would take it back is free, and is re-armed with no overrun
-(CE7).
+The ECO 1 model adds decisions for that revision, with the counterexamples
+that forced them on the protocol above.
+
+- The take-back always hits the oldest unconfirmed segment. When its frame is
+  being written, its line request is withdrawn in the cycle of the take-back
+  pulse (CE3), and from then every remaining data word of the frame is filler.
+- When its frame is already whole in the FIFO, the frame is still delivered
+  and becomes stale. The scheduler counts stale frames among ``pending``, and a
+  confirmation while the stale count is not zero decrements it and frees
+  nothing. A link reset clears the stale count, so stale frames and cut frames
+  are not sent again.
+- A take-back and a confirmation in one cycle: the take-back is applied first,
+  and the confirmation then counts against the frame it made stale. Otherwise
+  the confirmation frees the segment that the manager has just re-armed (CE8).
+- After a cut frame the scheduler continues at the new ``oldest``, and a frame
+  not yet started moves to it too. Continuing at the next segment reads the
+  re-armed segment, or sends trigger 4 before trigger 3 (CE9).
+- TRIG_COUNT is fixed when the descriptor is read, not when the header is
+  written. A cut frame that waits behind a full FIFO otherwise takes the count
+  of the acquisition that has refilled its segment (CE10, six triggers).
+- RESTART can mark two frames. A RESTART frame that is cut, taken by the host
+  and then has its confirmation lost at a link reset is stale and not sent
+  again, so the next frame carries RESTART too (CE11). The host must accept a
+  second RESTART frame after a link reset in ECO 1.
+- A segment whose confirmation arrives in the same cycle as the terminal line
+  that would take it back is free, and is re-armed with no overrun (CE7).
 
 16. ECO provisions
 ==================

@@ -17,6 +17,7 @@ const
 type
   segment_t : 0..SEGMENTS-1;
   nseg_t    : 1..SEGMENTS;
+  pending_t : 0..SEGMENTS;
   line_t    : 0..LINES-1;
   fill_t    : 0..LINES;
   count_t   : 1..TRIGGERS+1;
@@ -77,13 +78,16 @@ var
   seg_full      : array [segment_t] of boolean;
   descriptor    : array [segment_t] of descriptor_t;
   ring          : array [segment_t] of array [line_t] of number_t;
+  newest_number : 0..TRIGGERS;
+  newest_index  : segment_t;
 
   -- burst scheduler
   phase         : phase_t;
+  segment       : segment_t;
   oldest        : segment_t;
-  count_next    : count_t;
-  frame_segment : segment_t;
+  pending       : pending_t;
   frame         : descriptor_t;
+  frame_count   : count_t;
   desc_wait     : stage_t;
   word          : 0..LINES+1;
   requested     : fill_t;
@@ -97,21 +101,24 @@ var
   fifo          : array [0..DEPTH-1] of word_t;
   fifo_count    : 0..DEPTH;
 
-  -- link side and host
+  -- link side, confirmations not yet seen by the lane side
   link_reset    : boolean;
   lane_link_reset : 0..HOLD;
+  confirmations : pending_t;
+
+  -- host
   host_word     : 0..LINES+1;
   host_count    : count_t;
   host_number   : number_t;
   host_terminal : line_t;
   host_next     : count_t;
-  lost          : array [1..TRIGGERS] of boolean;
   restart_due   : boolean;
+  restart_count : 0..TRIGGERS;
 
   -- set once by the environment, so that a lane reset cannot stand in for progress
   resets_over   : boolean;
 
--- ---------------------------------------------------------------- helpers
+-- ---------------------------------------------------------------- functions
 
 function following(m : segment_t) : segment_t;
 begin
@@ -152,8 +159,8 @@ end;
 procedure scheduler_idle();
 begin
   phase := IDLE;
-  undefine frame_segment;
   undefine frame;
+  undefine frame_count;
   undefine desc_wait;
   undefine word;
   undefine requested;
@@ -196,10 +203,13 @@ begin
     undefine descriptor[m];
     for l : line_t do ring[m][l] := 0; end;
   end;
+  undefine newest_number;
+  undefine newest_index;
 
   scheduler_idle();
+  segment := 0;
   oldest := 0;
-  count_next := 1;
+  pending := 0;
   for s : stage_t do clear_read(s); end;
   restart_flag := false;
 
@@ -207,25 +217,29 @@ begin
 
   link_reset := false;
   lane_link_reset := 0;
+  confirmations := 0;
+
   clear_host();
   host_next := 1;
-  for t : 1..TRIGGERS do lost[t] := false; end;
   restart_due := false;
+  restart_count := 0;
   resets_over := false;
 end;
 
 -- ---------------------------------------------------------------- START
 
--- The lane side accepts START only while stopped with every segment read
--- out. The host is taken to issue it after draining the FIFO, so frames of
--- two runs never share the FIFO.
+-- The lane side accepts START only while stopped with every finished segment
+-- confirmed.
 ruleset n : nseg_t do
 rule "START accepted"
-  !running & phase = IDLE & fifo_count = 0 & host_word = 0 &
-  !link_reset & lane_link_reset = 0 &
+  !running & !link_reset & lane_link_reset = 0 &
   forall m : segment_t do !seg_full[m] end
 ==>
 begin
+  assert phase = IDLE & pending = 0 & fifo_count = 0 & confirmations = 0 & host_word = 0
+    "START with a frame of the last run in flight";
+  assert host_next = trigger_count + 1 "frame lost before START";
+
   nseg := n;
   running := true;
   stopping := false;
@@ -239,48 +253,63 @@ begin
   for m : segment_t do
     for l : line_t do ring[m][l] := 0; end;
   end;
+  undefine newest_number;
+  undefine newest_index;
 
+  segment := 0;
   oldest := 0;
-  count_next := 1;
 
   host_next := 1;
-  for t : 1..TRIGGERS do lost[t] := false; end;
+  restart_count := 0;
 end;
 end;
 
 -- ---------------------------------------------------------------- lane cycle
 
 -- One firing is one lane_clk edge. Locals hold the values in the cycle before
--- the edge, and the packer, trig_in and STOP are free inputs.
-ruleset line_ready : boolean; trigger : boolean; stop : boolean do
+-- the edge, and the packer, trig_in, STOP and the arrival of a confirmation
+-- are free inputs.
+ruleset line_ready : boolean; trigger : boolean; stop : boolean; confirm : boolean do
 rule "lane cycle"
-  (running | (!line_ready & !trigger & !stop)) & (!stop | !link_reset)
+  (running | (!line_ready & !trigger & !stop)) & (!stop | !link_reset) &
+  (!confirm | confirmations > 0)
 ==>
 var
-  write_line    : boolean;
-  accept        : boolean;
-  terminal      : boolean;
-  stop_now      : boolean;
-  number        : number_t;
-  next_segment  : segment_t;
-  free          : boolean;
-  truly_free    : boolean;
-  desc_grant    : boolean;
-  line_grant    : boolean;
-  read_line     : line_t;
-  read_number   : number_t;
-  arriving      : read_t;
-  emit          : boolean;
-  out           : word_t;
-  seg_free      : boolean;
-  seg_free_id   : segment_t;
-  reset_hold    : boolean;
-  full_before   : array [segment_t] of boolean;
-  phase_before  : phase_t;
+  write_line     : boolean;
+  accept         : boolean;
+  terminal       : boolean;
+  stop_now       : boolean;
+  number         : number_t;
+  next_segment   : segment_t;
+  free           : boolean;
+  truly_free     : boolean;
+  desc_grant     : boolean;
+  line_grant     : boolean;
+  read_line      : line_t;
+  read_number    : number_t;
+  arriving       : read_t;
+  emit           : boolean;
+  out            : word_t;
+  seg_free       : boolean;
+  seg_free_id    : segment_t;
+  reset_hold     : boolean;
+  full_before    : array [segment_t] of boolean;
+  phase_before   : phase_t;
+  pending_before : pending_t;
 begin
   reset_hold := lane_link_reset > 0;
   full_before := seg_full;
   phase_before := phase;
+  pending_before := pending;
+
+  -- confirmation, frees the oldest unconfirmed segment
+  seg_free := false;
+  if confirm then
+    if pending = 0 then error "confirmation with no frame pending"; end;
+    seg_free := true;
+    seg_free_id := oldest;
+    confirmations := confirmations - 1;
+  end;
 
   -- manager requests
   write_line := running & line_ready & !line_gap;
@@ -296,21 +325,20 @@ begin
   cover line_request & write_line "line read waits for a line write";
   if line_grant then
     read_line := (frame.terminal + 1 + requested) % LINES;
-    read_number := ring[frame_segment][read_line];
-    assert !(running & armed = frame_segment) "scheduler reads a line of the armed segment";
+    read_number := ring[segment][read_line];
+    assert !(running & armed = segment) "scheduler reads a line of the armed segment";
   end;
 
   -- FIFO write
   emit := false;
-  seg_free := false;
   if phase = FRAME & !reset_hold & fifo_count < DEPTH then
     undefine out;
     if word = 0 then
       out.kind := HEADER;
-      out.count := count_next;
+      out.count := frame_count;
       out.number := frame.number;
       out.terminal := frame.terminal;
-      out.restart := restart_flag;
+      out.restart := restart_flag & pending_before = 0;
       emit := true;
     elsif word <= LINES then
       if buffered > 0 then
@@ -321,13 +349,10 @@ begin
       end;
     else
       out.kind := TRAILER;
-      out.restart := restart_flag;
-      out.count := count_next;
+      out.count := frame_count;
       out.cut := false;
       out.valid := LINES;
       emit := true;
-      seg_free := true;
-      seg_free_id := frame_segment;
     end;
   end;
 
@@ -336,7 +361,7 @@ begin
   if write_line then
     assert !seg_full[armed] "manager writes a finished segment";
     if phase = DESC_WAIT | phase = FRAME then
-      assert frame_segment != armed "manager writes the segment being read";
+      assert segment != armed "manager writes the segment being read";
     end;
     if triggered then number := trigger_count; else number := trigger_count + 1; end;
     ring[armed][position] := number;
@@ -362,6 +387,8 @@ begin
     seg_full[armed] := true;
     descriptor[armed].number := number;
     descriptor[armed].terminal := position;
+    newest_number := number;
+    newest_index := armed;
 
     -- re-arm from the registered free flag and the same-cycle bypass
     next_segment := following(armed);
@@ -406,6 +433,13 @@ begin
 
   -- ------------------------------------------------------------ scheduler
 
+  -- confirmation taken
+  if confirm then
+    oldest := following(oldest);
+    pending := pending - 1;
+    restart_flag := false;
+  end;
+
   -- line read pipeline
   arriving := pipe[LATENCY];
   for s := LATENCY to 2 by -1 do
@@ -430,9 +464,8 @@ begin
       buffered := buffered - 1;
     end;
     if out.kind = TRAILER then
-      restart_flag := false;
-      oldest := following(frame_segment);
-      count_next := count_next + 1;
+      pending := pending + 1;
+      segment := following(segment);
       scheduler_idle();
     else
       word := word + 1;
@@ -449,18 +482,19 @@ begin
     end;
   end;
 
-  -- frame dropped by a link reset, sent again whole afterwards
-  if reset_hold & phase = FRAME then
-    word := 0;
-    requested := 0;
-    undefine buffer;
-    buffered := 0;
-    for s : stage_t do
-      if pipe[s].valid then pipe[s].keep := false; end;
+  -- link reset: drop the frame, send every unconfirmed frame again afterwards
+  if reset_hold then
+    if phase != IDLE then
+      scheduler_idle();
+      for s : stage_t do
+        if pipe[s].valid then pipe[s].keep := false; end;
+      end;
     end;
+    segment := oldest;
+    pending := 0;
   end;
 
-  -- descriptor read
+  -- descriptor read, TRIG_COUNT from the newest finished segment
   if phase = DESC_WAIT then
     if desc_wait = 1 then
       phase := FRAME;
@@ -473,14 +507,15 @@ begin
     end;
   end;
   if desc_grant then
-    if !full_before[oldest] then error "descriptor read of a segment that is not finished"; end;
-    frame_segment := oldest;
-    frame := descriptor[oldest];
+    if !full_before[segment] then error "descriptor read of a segment that is not finished"; end;
+    frame := descriptor[segment];
+    frame_count := newest_number - (newest_index + nseg - segment) % nseg;
     desc_wait := LATENCY;
     phase := DESC_WAIT;
   end;
-  if phase_before = IDLE & full_before[oldest] & !reset_hold then
-    phase := DESC_REQUEST;
+  if phase_before = IDLE & full_before[segment] & !reset_hold then
+    cover pending_before = nseg "frame held back by unconfirmed frames";
+    if pending_before < nseg then phase := DESC_REQUEST; end;
   end;
 
   -- next line request, held until granted
@@ -510,6 +545,7 @@ begin
   cover host_word > 0 "lane reset in mid-frame";
   clear_host();
   clear_fifo();
+  confirmations := 0;
 
   stop_manager();
   trigger_count := 0;
@@ -519,13 +555,19 @@ begin
     undefine descriptor[m];
     for l : line_t do ring[m][l] := 0; end;
   end;
+  undefine newest_number;
+  undefine newest_index;
 
   scheduler_idle();
+  segment := 0;
   oldest := 0;
-  count_next := 1;
+  pending := 0;
   for s : stage_t do clear_read(s); end;
   restart_flag := true;
+
+  host_next := 1;
   restart_due := true;
+  restart_count := 0;
 end;
 
 -- ---------------------------------------------------------------- link side
@@ -534,17 +576,12 @@ rule "link reset"
   !link_reset
 ==>
 begin
-  -- frames already whole in the FIFO are lost
+  -- confirmations not yet seen by the lane side are lost, so those frames come again
+  cover confirmations > 0 "link reset with a confirmation in flight";
   cover phase = FRAME & exists i : 0..DEPTH-1 do i < fifo_count & fifo[i].kind = TRAILER end
     "link reset with one frame whole in the FIFO and the next in flight";
-  for i := 0 to DEPTH - 1 do
-    if i < fifo_count then
-      if fifo[i].kind = TRAILER then
-        lost[fifo[i].count] := true;
-        if fifo[i].restart then restart_due := false; end;
-      end;
-    end;
-  end;
+  host_next := host_next - confirmations;
+  confirmations := 0;
   clear_fifo();
   clear_host();
   link_reset := true;
@@ -569,11 +606,9 @@ rule "link takes word"
   fifo_count > 0 & !link_reset
 ==>
 var
-  w                : word_t;
-  host_next_before : count_t;
+  w : word_t;
 begin
   w := fifo[0];
-  host_next_before := host_next;
   for i := 0 to DEPTH - 2 do fifo[i] := fifo[i + 1]; end;
   undefine fifo[DEPTH - 1];
   fifo_count := fifo_count - 1;
@@ -581,18 +616,10 @@ begin
   switch w.kind
   case HEADER:
     if host_word != 0 then error "header inside a frame"; end;
-    for t : 1..TRIGGERS do
-      if t = host_next then
-        if lost[t] then
-          lost[t] := false;
-          host_next := host_next + 1;
-        end;
-      end;
-    end;
-    assert w.count = host_next "TRIG_COUNT out of order or with a gap";
-    cover w.count > 1 & host_next_before < w.count "TRIG_COUNT gap after a link reset";
+    assert w.count = host_next "frame out of order, lost or repeated";
     assert w.count = w.number "TRIG_COUNT differs from the trigger number";
-    assert w.restart = restart_due "RESTART flag differs from the lane resets";
+    assert w.restart = (restart_due | w.count = restart_count) "RESTART flag differs from the lane resets";
+    cover w.restart & !restart_due "RESTART frame received again";
     host_count := w.count;
     host_number := w.number;
     host_terminal := w.terminal;
@@ -609,8 +636,14 @@ begin
     assert !w.cut & w.valid = LINES "incomplete frame in the base revision";
     cover host_count = TRIGGERS "last trigger of a run received";
     cover restart_due "RESTART frame received";
+
+    -- trailer accepted, frame confirmed
+    confirmations := confirmations + 1;
     host_next := host_count + 1;
-    restart_due := false;
+    if restart_due then
+      restart_due := false;
+      restart_count := host_count;
+    end;
     clear_host();
   end;
 end;
@@ -621,13 +654,20 @@ invariant "FIFO occupancy"
   fifo_count <= DEPTH;
 
 invariant "scheduler owns only finished segments"
-  phase = IDLE | phase = DESC_REQUEST | seg_full[frame_segment];
+  phase = IDLE | phase = DESC_REQUEST | seg_full[segment];
+
+invariant "unconfirmed frames keep their segments"
+  (oldest + pending) % nseg = segment &
+  forall i : 0..SEGMENTS-1 do
+    i >= pending | seg_full[(oldest + i) % nseg]
+  end;
 
 invariant "armed segment is never finished"
   !running | !seg_full[armed];
 
 liveness "stopped and read out"
   resets_over & !running & phase = IDLE & fifo_count = 0 & !link_reset &
+  pending = 0 & confirmations = 0 &
   forall m : segment_t do !seg_full[m] end;
 
 liveness "acquisition runs"

@@ -10,13 +10,14 @@ const
   LINES    : 2;   -- S, one FIFO word per line
   BUFFERS  : 2;   -- line buffers
   DEPTH    : 5;   -- FIFO words
-  TRIGGERS : 5;   -- accepted triggers per run
+  TRIGGERS : 4;   -- accepted triggers per run
   LATENCY  : 2;   -- grant to valid, descriptor and line reads
   HOLD     : 2;   -- lane cycles of lane_link_reset after the link reset ends
 
 type
   segment_t : 0..SEGMENTS-1;
   nseg_t    : 1..SEGMENTS;
+  pending_t : 0..SEGMENTS;
   line_t    : 0..LINES-1;
   fill_t    : 0..LINES;
   count_t   : 1..TRIGGERS+1;
@@ -80,14 +81,17 @@ var
   seg_full      : array [segment_t] of boolean;
   descriptor    : array [segment_t] of descriptor_t;
   ring          : array [segment_t] of array [line_t] of number_t;
+  newest_number : 0..TRIGGERS;
+  newest_index  : segment_t;
   take_back     : boolean;
   take_back_id  : segment_t;
 
   -- burst scheduler
   phase         : phase_t;
+  segment       : segment_t;
   oldest        : segment_t;
-  count_next    : count_t;
-  frame_segment : segment_t;
+  pending       : pending_t;
+  stale         : pending_t;   -- oldest pending frames whose segments were taken back
   frame         : descriptor_t;
   frame_count   : count_t;
   cut           : boolean;
@@ -105,9 +109,13 @@ var
   fifo          : array [0..DEPTH-1] of word_t;
   fifo_count    : 0..DEPTH;
 
-  -- link side and host
+  -- link side, confirmations not yet seen by the lane side
   link_reset    : boolean;
   lane_link_reset : 0..HOLD;
+  confirmations : pending_t;
+  confirmed     : array [0..SEGMENTS-1] of count_t;   -- their TRIG_COUNT, oldest first
+
+  -- host
   host_word     : 0..LINES+1;
   host_count    : count_t;
   host_number   : number_t;
@@ -115,13 +123,14 @@ var
   host_valid    : fill_t;
   host_filler   : boolean;
   host_next     : count_t;
-  lost          : array [1..TRIGGERS] of boolean;
+  overwritten   : array [1..TRIGGERS] of boolean;
   restart_due   : boolean;
+  restart_count : 0..TRIGGERS;
 
   -- set once by the environment, so that a lane reset cannot stand in for progress
   resets_over   : boolean;
 
--- ---------------------------------------------------------------- helpers
+-- ---------------------------------------------------------------- functions
 
 function following(m : segment_t) : segment_t;
 begin
@@ -148,6 +157,13 @@ begin
   undefine pipe[s].line;
 end;
 
+procedure withdraw_reads();
+begin
+  for s : stage_t do
+    if pipe[s].valid then pipe[s].keep := false; end;
+  end;
+end;
+
 procedure stop_manager();
 begin
   running := false;
@@ -163,7 +179,6 @@ end;
 procedure scheduler_idle();
 begin
   phase := IDLE;
-  undefine frame_segment;
   undefine frame;
   undefine frame_count;
   undefine cut;
@@ -189,6 +204,12 @@ begin
   fifo_count := 0;
 end;
 
+procedure clear_confirmations();
+begin
+  confirmations := 0;
+  undefine confirmed;
+end;
+
 procedure clear_host();
 begin
   host_word := 0;
@@ -212,12 +233,16 @@ begin
     undefine descriptor[m];
     for l : line_t do ring[m][l] := 0; end;
   end;
+  undefine newest_number;
+  undefine newest_index;
   take_back := false;
   undefine take_back_id;
 
   scheduler_idle();
+  segment := 0;
   oldest := 0;
-  count_next := 1;
+  pending := 0;
+  stale := 0;
   for s : stage_t do clear_read(s); end;
   restart_flag := false;
 
@@ -225,25 +250,32 @@ begin
 
   link_reset := false;
   lane_link_reset := 0;
+  clear_confirmations();
+
   clear_host();
   host_next := 1;
-  for t : 1..TRIGGERS do lost[t] := false; end;
+  for t : 1..TRIGGERS do overwritten[t] := false; end;
   restart_due := false;
+  restart_count := 0;
   resets_over := false;
 end;
 
 -- ---------------------------------------------------------------- START
 
--- The lane side accepts START only while stopped with every segment read
--- out. The host is taken to issue it after draining the FIFO, so frames of
--- two runs never share the FIFO.
+-- The lane side accepts START only while stopped with every finished segment
+-- confirmed.
 ruleset n : nseg_t do
 rule "START accepted"
-  !running & phase = IDLE & fifo_count = 0 & host_word = 0 &
-  !link_reset & lane_link_reset = 0 &
+  !running & !link_reset & lane_link_reset = 0 &
   forall m : segment_t do !seg_full[m] end
 ==>
 begin
+  assert phase = IDLE & pending = 0 & fifo_count = 0 & confirmations = 0 & host_word = 0
+    "START with a frame of the last run in flight";
+  assert forall t : 1..TRIGGERS do
+           t < host_next | t > trigger_count | overwritten[t]
+         end "frame lost before START";
+
   nseg := n;
   running := true;
   stopping := false;
@@ -258,63 +290,94 @@ begin
   for m : segment_t do
     for l : line_t do ring[m][l] := 0; end;
   end;
+  undefine newest_number;
+  undefine newest_index;
 
+  segment := 0;
   oldest := 0;
-  count_next := 1;
 
   host_next := 1;
-  for t : 1..TRIGGERS do lost[t] := false; end;
+  for t : 1..TRIGGERS do overwritten[t] := false; end;
+  restart_count := 0;
 end;
 end;
 
 -- ---------------------------------------------------------------- lane cycle
 
 -- One firing is one lane_clk edge. Locals hold the values in the cycle before
--- the edge, and the packer, trig_in and STOP are free inputs.
-ruleset line_ready : boolean; trigger : boolean; stop : boolean do
+-- the edge, and the packer, trig_in, STOP and the arrival of a confirmation
+-- are free inputs.
+ruleset line_ready : boolean; trigger : boolean; stop : boolean; confirm : boolean do
 rule "lane cycle"
-  (running | (!line_ready & !trigger & !stop)) & (!stop | !link_reset)
+  (running | (!line_ready & !trigger & !stop)) & (!stop | !link_reset) &
+  (!confirm | confirmations > 0)
 ==>
 var
-  write_line    : boolean;
-  accept        : boolean;
-  terminal      : boolean;
-  stop_now      : boolean;
-  number        : number_t;
-  next_segment  : segment_t;
-  free          : boolean;
-  truly_free    : boolean;
-  desc_grant    : boolean;
-  line_grant    : boolean;
-  read_line     : line_t;
-  read_number   : number_t;
-  arriving      : read_t;
-  emit          : boolean;
-  out           : word_t;
-  seg_free      : boolean;
-  seg_free_id   : segment_t;
-  reset_hold    : boolean;
-  full_before   : array [segment_t] of boolean;
-  phase_before  : phase_t;
-  hit_frame     : boolean;
-  cutting       : boolean;
-  taking_back   : boolean;
+  write_line     : boolean;
+  accept         : boolean;
+  terminal       : boolean;
+  stop_now       : boolean;
+  number         : number_t;
+  next_segment   : segment_t;
+  free           : boolean;
+  truly_free     : boolean;
+  desc_grant     : boolean;
+  line_grant     : boolean;
+  read_line      : line_t;
+  read_number    : number_t;
+  arriving       : read_t;
+  emit           : boolean;
+  out            : word_t;
+  seg_free       : boolean;
+  seg_free_id    : segment_t;
+  reset_hold     : boolean;
+  full_before    : array [segment_t] of boolean;
+  phase_before   : phase_t;
+  pending_before : pending_t;
+  unconfirmed    : pending_t;
+  hit_frame      : boolean;
+  cutting        : boolean;
+  taking_back    : boolean;
 begin
   reset_hold := lane_link_reset > 0;
   full_before := seg_full;
   phase_before := phase;
+  pending_before := pending;
+  unconfirmed := pending - stale;
 
   -- take-back pulse from the previous edge
   hit_frame := false;
   if take_back then
     assert take_back_id = oldest "take-back of a segment that is not the oldest";
-    if phase = DESC_WAIT | phase = FRAME then
-      hit_frame := frame_segment = oldest & !cut;
+    if unconfirmed = 0 & (phase = DESC_WAIT | phase = FRAME) then
+      hit_frame := !cut;
     end;
   end;
   cutting := false;
   if phase = DESC_WAIT | phase = FRAME then
     cutting := cut | hit_frame;
+  end;
+
+  -- confirmation
+  -- In the cycle of the take-back pulse the oldest pending frame has just lost
+  -- its segment, so a confirmation then frees nothing.
+  seg_free := false;
+  if confirm then
+    if pending = 0 then error "confirmation with no frame pending"; end;
+    if stale = 0 & !take_back then
+      seg_free := true;
+      seg_free_id := oldest;
+    end;
+    cover take_back "confirmation in the cycle of a take-back";
+    for i := 0 to SEGMENTS - 2 do
+      if i + 1 < confirmations then
+        confirmed[i] := confirmed[i + 1];
+      else
+        undefine confirmed[i];
+      end;
+    end;
+    undefine confirmed[SEGMENTS - 1];
+    confirmations := confirmations - 1;
   end;
 
   -- manager requests
@@ -331,13 +394,12 @@ begin
   cover line_request & write_line "line read waits for a line write";
   if line_grant then
     read_line := (frame.terminal + 1 + requested) % LINES;
-    read_number := ring[frame_segment][read_line];
-    assert !(running & armed = frame_segment) "scheduler reads a line of the armed segment";
+    read_number := ring[segment][read_line];
+    assert !(running & armed = segment) "scheduler reads a line of the armed segment";
   end;
 
   -- FIFO write
   emit := false;
-  seg_free := false;
   if phase = FRAME & !reset_hold & fifo_count < DEPTH then
     undefine out;
     if word = 0 then
@@ -345,7 +407,7 @@ begin
       out.count := frame_count;
       out.number := frame.number;
       out.terminal := frame.terminal;
-      out.restart := restart_flag;
+      out.restart := restart_flag & pending_before = 0;
       out.overrun := frame.overrun;
       emit := true;
     elsif word <= LINES then
@@ -360,13 +422,10 @@ begin
       end;
     else
       out.kind := TRAILER;
-      out.restart := restart_flag;
       out.count := frame_count;
       out.cut := cutting;
       out.valid := valid_words;
       emit := true;
-      seg_free := !cutting;
-      seg_free_id := frame_segment;
     end;
   end;
 
@@ -377,7 +436,7 @@ begin
   if write_line then
     assert !seg_full[armed] "manager writes a finished segment";
     if phase = DESC_WAIT | phase = FRAME then
-      assert frame_segment != armed | cutting "manager writes the segment being read";
+      assert segment != armed | cutting "manager writes the segment being read";
     end;
     if triggered then number := trigger_count; else number := trigger_count + 1; end;
     ring[armed][position] := number;
@@ -404,6 +463,8 @@ begin
     descriptor[armed].number := number;
     descriptor[armed].terminal := position;
     descriptor[armed].overrun := overrun;
+    newest_number := number;
+    newest_index := armed;
 
     -- re-arm from the registered free flag and the same-cycle bypass
     next_segment := following(armed);
@@ -412,7 +473,7 @@ begin
                   (seg_full[next_segment] = false | (seg_free & seg_free_id = next_segment));
     assert free = truly_free "registered free flag disagrees with the segment table";
     cover seg_free & seg_free_id = next_segment "re-arm through the same-cycle bypass";
-    cover !free & !stop_now & !stopping "stop on a segment that is not free";
+    cover !free & !stop_now & !stopping "take-back or stop on a segment that is not free";
 
     if stop_now | stopping then
       stop_manager();
@@ -423,8 +484,9 @@ begin
       triggered := false;
       overrun := false;
     elsif next_segment != armed then
-      -- overwrite the oldest unread segment
+      -- overwrite the oldest unconfirmed segment
       taking_back := true;
+      overwritten[descriptor[next_segment].number] := true;
       seg_full[next_segment] := false;
       for l : line_t do ring[next_segment][l] := 0; end;
       undefine descriptor[next_segment];
@@ -460,21 +522,34 @@ begin
 
   -- ------------------------------------------------------------ scheduler
 
-  -- oldest segment taken back: cut the frame in flight, or lose its trigger
+  -- oldest segment taken back
   if take_back then
-    if hit_frame then
+    cover cutting & !hit_frame "take-back during a cut frame";
+    if unconfirmed > 0 then
+      cover true "take-back of a frame whole in the FIFO";
+      stale := stale + 1;
+    elsif hit_frame then
       cut := true;
       undefine buffer;
       buffered := 0;
-      for s : stage_t do
-        if pipe[s].valid then pipe[s].keep := false; end;
-      end;
-    else
-      lost[count_next] := true;
+      withdraw_reads();
+    elsif !cutting then
       if phase = DESC_REQUEST then phase := IDLE; end;
+      segment := following(oldest);
     end;
     oldest := following(oldest);
-    count_next := count_next + 1;
+  end;
+
+  -- confirmation taken
+  if confirm then
+    if seg_free then
+      oldest := following(oldest);
+    else
+      cover true "confirmation that frees nothing";
+      stale := stale - 1;
+    end;
+    pending := pending - 1;
+    restart_flag := false;
   end;
 
   -- line read pipeline
@@ -499,16 +574,17 @@ begin
       for b := 0 to BUFFERS - 2 do buffer[b] := buffer[b + 1]; end;
       undefine buffer[BUFFERS - 1];
       buffered := buffered - 1;
-    end;
-    if out.kind = DATA then
       valid_words := valid_words + 1;
     end;
     if out.kind = TRAILER then
-      restart_flag := false;
-      if !cutting then
-        assert oldest = frame_segment & count_next = frame_count "frame end does not match the oldest segment";
-        oldest := following(frame_segment);
-        count_next := count_next + 1;
+      pending := pending + 1;
+      if cutting then
+        -- Resume at the oldest segment, because a second take-back during
+        -- the cut frame has already moved past the next one.
+        stale := stale + 1;
+        segment := oldest;
+      else
+        segment := following(segment);
       end;
       scheduler_idle();
     else
@@ -526,26 +602,20 @@ begin
     end;
   end;
 
-  -- frame dropped by a link reset, sent again whole afterwards unless cut
-  if reset_hold & (phase = DESC_WAIT | phase = FRAME) & cutting then
-    lost[frame_count] := true;
-    for s : stage_t do
-      if pipe[s].valid then pipe[s].keep := false; end;
+  -- link reset: drop the frame, send every unconfirmed frame again afterwards
+  if reset_hold then
+    if phase != IDLE then
+      scheduler_idle();
+      withdraw_reads();
     end;
-    scheduler_idle();
-  end;
-  if reset_hold & phase = FRAME then
-    word := 0;
-    valid_words := 0;
-    requested := 0;
-    undefine buffer;
-    buffered := 0;
-    for s : stage_t do
-      if pipe[s].valid then pipe[s].keep := false; end;
-    end;
+    segment := oldest;
+    pending := 0;
+    stale := 0;
   end;
 
-  -- descriptor read
+  -- descriptor read, TRIG_COUNT from the newest finished segment. The count is
+  -- fixed here, because the header can wait behind a full FIFO while a
+  -- take-back refills the segment.
   if phase = DESC_WAIT then
     if desc_wait = 1 then
       phase := FRAME;
@@ -559,16 +629,16 @@ begin
     end;
   end;
   if desc_grant then
-    if !full_before[oldest] then error "descriptor read of a segment that is not finished"; end;
-    frame_segment := oldest;
-    frame := descriptor[oldest];
-    frame_count := count_next;
+    if !full_before[segment] then error "descriptor read of a segment that is not finished"; end;
+    frame := descriptor[segment];
+    frame_count := newest_number - (newest_index + nseg - segment) % nseg;
     cut := false;
     desc_wait := LATENCY;
     phase := DESC_WAIT;
   end;
-  if phase_before = IDLE & full_before[oldest] & !reset_hold then
-    phase := DESC_REQUEST;
+  if phase_before = IDLE & full_before[segment] & !reset_hold then
+    cover pending_before = nseg "frame held back by unconfirmed frames";
+    if pending_before < nseg then phase := DESC_REQUEST; end;
   end;
 
   -- next line request, held until granted
@@ -606,6 +676,7 @@ begin
   cover host_word > 0 "lane reset in mid-frame";
   clear_host();
   clear_fifo();
+  clear_confirmations();
 
   stop_manager();
   trigger_count := 0;
@@ -615,15 +686,23 @@ begin
     undefine descriptor[m];
     for l : line_t do ring[m][l] := 0; end;
   end;
+  undefine newest_number;
+  undefine newest_index;
   take_back := false;
   undefine take_back_id;
 
   scheduler_idle();
+  segment := 0;
   oldest := 0;
-  count_next := 1;
+  pending := 0;
+  stale := 0;
   for s : stage_t do clear_read(s); end;
   restart_flag := true;
+
+  host_next := 1;
+  for t : 1..TRIGGERS do overwritten[t] := false; end;
   restart_due := true;
+  restart_count := 0;
 end;
 
 -- ---------------------------------------------------------------- link side
@@ -632,17 +711,20 @@ rule "link reset"
   !link_reset
 ==>
 begin
-  -- frames already whole in the FIFO are lost
-  cover phase = FRAME & exists i : 0..DEPTH-1 do i < fifo_count & fifo[i].kind = TRAILER end
-    "link reset with one frame whole in the FIFO and the next in flight";
-  for i := 0 to DEPTH - 1 do
-    if i < fifo_count then
-      if fifo[i].kind = TRAILER then
-        lost[fifo[i].count] := true;
-        if fifo[i].restart then restart_due := false; end;
-      end;
+  -- confirmations not yet seen by the lane side are lost, so those frames come
+  -- again unless their segments were taken back
+  cover confirmations > 0 "link reset with a confirmation in flight";
+  cover stale > 0 "link reset with a stale frame pending";
+  if confirmations > 0 then host_next := confirmed[0]; end;
+
+  -- The lane side has seen no confirmation of the RESTART frame. If that frame
+  -- was overwritten it is not sent again, and the next frame carries the flag.
+  for i := 0 to SEGMENTS - 1 do
+    if i < confirmations then
+      if confirmed[i] = restart_count then restart_due := true; end;
     end;
   end;
+  clear_confirmations();
   clear_fifo();
   clear_host();
   link_reset := true;
@@ -667,11 +749,9 @@ rule "link takes word"
   fifo_count > 0 & !link_reset
 ==>
 var
-  w                : word_t;
-  host_next_before : count_t;
+  w : word_t;
 begin
   w := fifo[0];
-  host_next_before := host_next;
   for i := 0 to DEPTH - 2 do fifo[i] := fifo[i + 1]; end;
   undefine fifo[DEPTH - 1];
   fifo_count := fifo_count - 1;
@@ -679,18 +759,15 @@ begin
   switch w.kind
   case HEADER:
     if host_word != 0 then error "header inside a frame"; end;
-    for t : 1..TRIGGERS do
-      if t = host_next then
-        if lost[t] then
-          lost[t] := false;
-          host_next := host_next + 1;
-        end;
-      end;
-    end;
-    assert w.count = host_next "TRIG_COUNT out of order or with a gap";
-    cover w.count > 1 & host_next_before < w.count "TRIG_COUNT gap after a link reset";
+    -- a skipped count must belong to an overwritten trigger
+    assert w.count >= host_next &
+           forall t : 1..TRIGGERS do t < host_next | t >= w.count | overwritten[t] end
+      "frame out of order, lost or repeated";
+    cover w.count > host_next "TRIG_COUNT gap at an overwritten trigger";
     assert w.count = w.number "TRIG_COUNT differs from the trigger number";
-    assert w.restart = restart_due "RESTART flag differs from the lane resets";
+    assert w.restart = (restart_due | w.count = restart_count) "RESTART flag differs from the lane resets";
+    cover w.restart & w.count = restart_count "RESTART frame received again";
+    cover w.restart & restart_count != 0 & w.count != restart_count "RESTART after an overwritten RESTART frame";
     cover w.overrun "frame of a segment that overwrote an unread one";
     host_count := w.count;
     host_number := w.number;
@@ -716,8 +793,15 @@ begin
     cover w.cut & w.valid > 0 "cut frame with valid lines";
     cover host_count = TRIGGERS "last trigger of a run received";
     cover restart_due "RESTART frame received";
+
+    -- trailer accepted, frame confirmed
+    confirmed[confirmations] := host_count;
+    confirmations := confirmations + 1;
     host_next := host_count + 1;
-    restart_due := false;
+    if restart_due then
+      restart_due := false;
+      restart_count := host_count;
+    end;
     clear_host();
   end;
 end;
@@ -728,13 +812,23 @@ invariant "FIFO occupancy"
   fifo_count <= DEPTH;
 
 invariant "scheduler owns only finished segments"
-  phase = IDLE | phase = DESC_REQUEST | cut | take_back | seg_full[frame_segment];
+  phase = IDLE | phase = DESC_REQUEST | cut | take_back | seg_full[segment];
+
+-- A take-back pulse still on its way leaves the oldest entry empty for a cycle.
+invariant "unconfirmed frames keep their segments"
+  stale <= pending &
+  ((phase != DESC_WAIT & phase != FRAME) | !cut | pending = stale) &
+  ((phase = DESC_WAIT | phase = FRAME) & cut | (oldest + pending - stale) % nseg = segment) &
+  forall i : 0..SEGMENTS-1 do
+    i >= pending - stale | (take_back & i = 0) | seg_full[(oldest + i) % nseg]
+  end;
 
 invariant "armed segment is never finished"
   !running | !seg_full[armed];
 
 liveness "stopped and read out"
   resets_over & !running & phase = IDLE & fifo_count = 0 & !link_reset &
+  pending = 0 & confirmations = 0 &
   forall m : segment_t do !seg_full[m] end;
 
 liveness "acquisition runs"
