@@ -392,10 +392,12 @@ def make_plan(settings, netlist, size_source=None):
     settings["fp_size_source"] = size_source or settings["fp_size_source"]
     if settings["fp_size_source"] == "plan":
         width, height = number(settings, "fp_plan_width"), number(settings, "fp_plan_height")
+    elif settings["fp_size_source"] == "frozen":
+        width, height = number(settings, "fp_frozen_width"), number(settings, "fp_frozen_height")
     elif settings["fp_size_source"] == "derived":
         width, height = float(derived_w), float(derived_h)
     else:
-        sys.exit("floorplan: fp_size_source must be plan or derived")
+        sys.exit("floorplan: fp_size_source must be plan, frozen or derived")
 
     shape = outline(settings, width, height)
     slots = macro_slots(settings, shape, sizes)
@@ -460,7 +462,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--json", required=True)
-    parser.add_argument("--size-source", choices=("plan", "derived"), help="overrides fp_size_source")
+    parser.add_argument("--size-source", choices=("plan", "frozen", "derived"), help="overrides fp_size_source")
     args = parser.parse_args()
 
     plan = make_plan(read_settings(), args.netlist, args.size_source)

@@ -20,11 +20,15 @@ set thread_count          8
 set dont_use_cells        {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # ------------------------------------------------------------------ floorplan: outline
-# size_source plan keeps the planned outline; size_source derived sizes it from the
-# measured cell area and the utilization target
-set fp_size_source        derived
+# size_source plan keeps the planned outline, frozen the outline derived at the
+# RTL freeze (R08), and derived sizes it from the measured cell area and the
+# utilization target. The outline stays frozen through later RTL changes,
+# because the pins and the SRAM placement are frozen with it.
+set fp_size_source        frozen
 set fp_plan_width         2356.0
 set fp_plan_height        1571.0
+set fp_frozen_width       2367.0
+set fp_frozen_height      1578.0
 set fp_utilization        0.46
 set fp_utilization_tol    0.03
 set fp_aspect             1.5
