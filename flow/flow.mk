@@ -106,9 +106,13 @@ $(RESULTS)/8_grt.odb: $(RESULTS)/7_cts.odb flow/8_grt.tcl $(TREE_SCRIPTS)
 $(RESULTS)/9_route.odb: $(RESULTS)/8_grt.odb flow/9_route.tcl
 	$(call TREE_STAGE_RUN,9_route,8_grt,1)
 
+# ------------------------------------------------------------------ routing repair
+$(RESULTS)/9_1_fix.odb: $(RESULTS)/9_route.odb flow/9_1_fix.tcl flow/settings.tcl
+	$(call TREE_STAGE_RUN,9_1_fix,9_route,1)
+
 # ------------------------------------------------------------------ extraction, final reports and netlist
-$(RESULTS)/final.def: $(RESULTS)/9_route.odb flow/10_final.tcl $(TREE_SCRIPTS)
-	$(call TREE_STAGE_RUN,10_final,9_route,1)
+$(RESULTS)/final.def: $(RESULTS)/9_1_fix.odb flow/10_final.tcl $(TREE_SCRIPTS)
+	$(call TREE_STAGE_RUN,10_final,9_1_fix,1)
 
 # ------------------------------------------------------------------ GDS
 $(RESULTS)/final.gds: $(RESULTS)/final.def flow/gds_merge.py

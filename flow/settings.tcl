@@ -156,4 +156,10 @@ set antenna_ratio_margin  10
 set drt_bottom_layer      Metal1
 set drt_top_layer         Metal5
 set drt_end_iteration     64
+
+# ------------------------------------------------------------------ routing repair
+# Nets that sign-off's routing check flags although the router's own checker
+# passes them, routed again on the routed database (R09: a same-net Metal1
+# spacing and width marker at 2041.2 1446.9 um).
+set route_fix_nets        {u_line_buffers.g_buffer[3].line[102]}
 set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
