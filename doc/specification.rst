@@ -1149,9 +1149,14 @@ sign-off run in every mode.
 17.4 RTL freeze
 ---------------
 
-The RTL is frozen at commit ``3c00f56``. The bench passes every run on it, its
-runs cover 99.4% of the RTL's lines and 98.6% of its branches, and the mutants
-check catches 28 of 30 mutants over all modules and 19 of 20 in control logic.
-From the freeze on, CI also runs the coverage check, and every RTL change needs
-a reason from a sign-off report, a review finding or a failing test. The
-floorplan outline of section 12.1 is derived from this netlist as placed.
+The RTL was frozen at commit ``3c00f56``. From the freeze on, CI also runs the
+coverage check, and every RTL change needs a reason from a sign-off report, a
+review finding or a failing test. The floorplan outline of section 12.1 is
+derived from the frozen netlist as placed and stays fixed.
+
+The RTL changed once after the freeze, for the review findings DR-14 and DR-17
+(the link-reset resend of section 9 and the reset bridge of section 10.1), at
+commits ``1bbff9e`` and ``e0857db``. The bench passes every run on it, its
+runs cover 99.2% of the RTL's lines and 98.3% of its branches, and the mutants
+check catches 27 of 30 mutants over all modules and 18 of 20 in control logic
+(run record R09).

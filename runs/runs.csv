@@ -43,3 +43,6 @@ r07.3,final,0.847,0.000,2.527,0.060,29,0,679330,47.89,trial: repair cells in a m
 r08,4_gpl,0.981,0.000,2.832,,,,632210,45.93,frozen outline 2367 x 1578 um derived from the placed area of r02.11
 r08,6_grt,0.748,0.000,2.660,,34,,636787,46.08,frozen outline; 0 tracks in the gap
 r08,final,1.135,0.000,2.673,0.078,34,194,680774,47.49,frozen outline; hold is the fast corner; 194 router markers at the notch-edge pins; lane skew 0.283 ns
+r09,4_gpl,1.077,0.000,2.716,,,,644544,46.32,link-reset resend and synchronous reset views; frozen outline; 20683 synthesized cells
+r09,6_grt,1.030,0.000,2.782,,5,,647959,46.43,link-reset resend and synchronous reset views; frozen outline
+r09,final,1.175,0.000,2.550,0.026,22,194,687654,47.71,hold is the fast corner; overflow after the tree; 194 router markers at the notch-edge pins; lane skew 0.357 ns
