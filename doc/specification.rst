@@ -1093,7 +1093,8 @@ word with the model. Its runs are listed below.
    ``test=segments``       PRETRIG at zero and at its legal maximum for N of 1, 8 and 64 at
                            every rate, terminal line, PRE and OFFSET, N = 1 stopping after
                            every segment (D1, D3), the re-arm address at the legal maximum
-                           with R of 5 to 9
+                           with R of 5 to 9, and with R of 5 triggers in both phases of the
+                           line, so that a line is written in the re-arm cycle
    ``test=trigger_align``  crossings at every lane with a combiner of R cycles, time tag,
                            FINE, EXTERNAL and the trigger sample, and one ``trig_in`` edge
                            with and without a crossing at lane n, whose time tags differ

@@ -1990,8 +1990,7 @@ module acqmem_tb;
     single_segment_stops();
 
     // PRETRIG at its maximum for R of 5 to 9 at full rate. The trigger is
-    // then decided up to three cycles after its terminal line is written,
-    // and the next line can fall in the re-arm cycle.
+    // then decided up to three cycles after its terminal line is written.
     for (int delay = 5; delay <= 9; delay++) begin
       for (int n = 0; n < 2; n++) begin
         nseg = (n == 0) ? 8 : 64;
@@ -2003,6 +2002,29 @@ module acqmem_tb;
         if (acq_frames < 3)
           fail($sformatf("N %0d R %0d PRETRIG %0d: %0d frames, expected 3 or more", nseg, delay, pmax, acq_frames));
       end
+    end
+
+    // re-arm one cycle after the terminal line
+    // A held trig_in is always decided in the same phase of the line, so four
+    // single pulses an odd number of cycles apart are used instead. With R of 5
+    // every other one is decided a cycle after its terminal line, and the next
+    // line is then written in the re-arm cycle, into the new segment's first line.
+    for (int n = 0; n < 2; n++) begin
+      int spacing;
+      nseg = (n == 0) ? 8 : 64;
+      spacing = (n == 0) ? 101 : 41;
+      pmax = pretrig_max(nseg, 0, 5);
+      configure(0, nseg, pmax, 5, 12'h800, 12'h010, 0);
+      do_start(0);
+      set_ramp(1, 700);
+      for (int pulse = 0; pulse < 4; pulse++)
+        trig_drv[lane_cyc + 100 + pulse * spacing] = 1;
+      lane_wait(100 + 4 * spacing);
+      do_stop();
+      close_acq(2);
+      if (acq_frames != 4)
+        fail($sformatf("N %0d R 5 PRETRIG %0d with four trigger pulses: %0d frames, expected 4",
+                       nseg, pmax, acq_frames));
     end
 
     // segments that do not fill the ring, past the wrap to segment 0
