@@ -92,11 +92,13 @@ Open:
   that sign-off's routing check flagged in R09 is routed again by the stage
   9_1_fix.
 - The kit's extra DRC rules and the density rules were not run.
-- Five mutants survive, within the bars: a synchronizer stage without reset
-  in the configuration handshake, the re-arm select of the ring's write
-  address, an unreset divider flag that clears itself during reset, a
-  scheduler branch reached only in scan capture mode, and a held-register
-  write that also clears a pending resynchronization.
+- Five mutants survived the last whole run, within the bars. The re-arm
+  select of the ring's write address is caught by a check added to
+  `test=segments` after that run. The other four are not observable at the
+  ports: a synchronizer stage and a divider flag without reset, both loaded
+  with 0 before the reset synchronizer releases; a scheduler exit whose
+  descriptor request always clears first; and a held-register write that
+  clears a resynchronization flag that is already 0 whenever it can run.
 - With segments freed only at the host's confirmation, a frame waiting in the
   FIFO keeps its segment, so at DECIM 0 to 2 acquisition stops with
   STOPPED_FULL somewhat earlier than in the frozen RTL; the link rate is
