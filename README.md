@@ -22,9 +22,11 @@ The picture shows the routed block by unit, drawn by `flow/placement_map.py`
 from the final DEF of run R09. The notch is the dark lower-left corner, and the
 nine SRAMs are the brown blocks.
 
-The base revision passes the whole sign-off run: `SIGNOFF PASS acqmem: 29
-passed` on the layout of run R09 (commit `f7f6806`), recorded in
-`runs/signoff.csv`. The kit's extra DRC rules are left out, as the
+The base revision passes the whole sign-off run. `make signoff` on a clean
+clone of commit `da1ba49` rebuilt every stage to GDS in 21.5 minutes and ended
+with `SIGNOFF PASS acqmem: 30 passed`, its figures within 2% of
+`runs/signoff.csv`, and the scan shift, reset simulation, reset-domain and
+floorplan checks passed. The kit's extra DRC rules are left out, as the
 configuration states. The two ECO revisions are not built yet, so the block is
 not signed off as a whole.
 
