@@ -91,3 +91,9 @@ min    = 0.9
 [[goal]]
 figure = "bench_trigger_latency_cycles"
 max    = 5
+
+# ---------------------------------------------------------------- outline, fixed at RTL freeze
+# bounding box of the L-shaped outline, 2367 x 1578 um, from 46% utilization of the frozen netlist as placed
+[[goal]]
+figure = "die_area_um2"
+max    = 3735126
