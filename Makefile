@@ -33,6 +33,7 @@ all: synth
 include tools/tools.mk
 FLOW_MK        ?= flow/flow.mk
 include $(FLOW_MK)
+include eco/eco.mk
 
 # ---------------------------------------------------------------- synthesis
 synth: $(SYNTH_NETLIST)
