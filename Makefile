@@ -26,7 +26,7 @@ MODEL_DIR      := $(BUILD)/model
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 SIGNOFF_OUT    := $(BUILD)/signoff
 
-.PHONY: all synth eqcheck model bench mutants coverage cases early floorplan-check check
+.PHONY: all synth equivalence model bench mutants coverage cases early floorplan-check check
 
 all: synth
 
@@ -47,7 +47,7 @@ $(SYNTH_NETLIST): $(RTL_LIST) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT)
 # ---------------------------------------------------------------- equivalence
 NETLIST        ?= $(SYNTH_NETLIST)
 
-eqcheck: $(NETLIST) $(SYNTH_NETLIST)
+equivalence: $(NETLIST) $(SYNTH_NETLIST)
 	$(call prove_equal,$(NETLIST),$(notdir $(patsubst %/,%,$(dir $(NETLIST))))_$(notdir $(basename $(NETLIST))))
 
 # ---------------------------------------------------------------- protocol models
@@ -109,10 +109,10 @@ floorplan-check: $(LEGAL_DEF)
 
 # ---------------------------------------------------------------- continuous integration
 # Every step runs, also after a failure, and a step that cannot run fails.
-CHECK_STEPS    := cases bench coverage mutants reset-check place eqcheck-placed early dpl floorplan-check
+CHECK_STEPS    := cases bench coverage mutants reset-check place equivalence-placed early dpl floorplan-check
 
-.PHONY: eqcheck-placed
-eqcheck-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
+.PHONY: equivalence-placed
+equivalence-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	$(call prove_equal,$(PLACED_NETLIST),$(notdir $(patsubst %/,%,$(dir $(PLACED_NETLIST))))_$(notdir $(basename $(PLACED_NETLIST))))
 
 check:

@@ -25,7 +25,7 @@ with the message each check gave.
                                  and ``trig_out`` moved to the right edge     edge, not top"; a missing file also fails
    ``check_floorplan.py``        the global-placement DEF of the first        exit 1, "6 cells in the notch and 14 in the gap", which
                                  ``make check``, before legalization          moved the check to the legalized placement
-   equivalence (``eqcheck``)     the synthesized netlist with one gate        NOT-EQUIVALENT, exit 1, and the make target fails
+   ``make equivalence``          the synthesized netlist with one gate        NOT-EQUIVALENT, exit 1, and the make target fails
                                  swapped
    ``make_cases.py --check``     a hand-edited case file                      exit 1, the file differs from the model
    layout stages                 an SDC query that matches nothing, an        each stage stops with an error naming the object; the

@@ -104,7 +104,7 @@ reason = "held status snapshot, captured in the link domain when the synchronize
 # manager on equalities between registers that hold from reset on, so their
 # next-state functions match the RTL only on reachable states. The project's
 # equivalence check proves the final netlist equal to the RTL from reset
-# (make eqcheck NETLIST=build/eco1/flow/final.v).
+# (make equivalence NETLIST=build/eco1/flow/final.v).
 [[retimed]]
 registers = ["u_segment_manager.*", "u_trigger.history_cross*"]
 reason    = "synthesis uses equalities of registers that hold from reset on; the sequential equivalence check proves the final netlist equal to the RTL"
