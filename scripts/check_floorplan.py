@@ -18,6 +18,16 @@ from floorplan import l_shape, outline, polygon_area, read_settings  # noqa: E40
 GRID = 0.005
 LANE_BITS = 12
 
+# ECO regions: name, cell-name prefix
+ECO_UNITS = (("segment manager", "u_segment_manager."),
+             ("burst scheduler", "u_burst_scheduler."),
+             ("interpolator result stage", "u_trigger.u_interp.fine_"))
+ECO_DENSITY = 0.50
+ECO_TRIM = 0.05
+ECO_MIN_SIDE = 60.0
+# clock, reset and scan inputs, not followed back when a unit's logic is collected
+ECO_SIDE_PINS = ("CLK", "RESET_B", "SET_B", "SCE", "SCD")
+
 
 # ------------------------------------------------------------------ LEF
 def read_lef(paths):
@@ -32,8 +42,21 @@ def read_lef(paths):
             pins = {pin: direction for pin, direction in
                     re.findall(r"PIN\s+(\S+)\s.*?DIRECTION\s+(\w+)", body, re.S)}
             masters[name] = {"size": (float(size.group(1)), float(size.group(2))),
-                             "class": kind.group(1) if kind else "", "pins": pins}
+                             "class": kind.group(1) if kind else "", "pins": pins,
+                             "kind": " ".join(re.search(r"CLASS\s+([^;]*);", body).group(1).split()) if kind else ""}
     return masters
+
+
+def read_sites(paths):
+    sites = {}
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for name, body in re.findall(r"^SITE\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            if size:
+                sites[name] = (float(size.group(1)), float(size.group(2)))
+    return sites
 
 
 # ------------------------------------------------------------------ DEF
@@ -82,7 +105,28 @@ def read_def(path):
         head = item.split("+")[0]
         nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
         nets[name + " layers"] = set(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", item))
-    return {"die": die, "components": components, "pins": pins, "nets": nets}
+
+    rows = []
+    for site, x, y, count_x, count_y, step_x, step_y in re.findall(
+            r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
+            text, re.M):
+        for index in range(int(count_y)):
+            rows.append({"site": site, "x": int(x) / units, "y": (int(y) + index * int(step_y)) / units,
+                         "sites": int(count_x), "step": int(step_x) / units})
+
+    # hard placement blockages only, since soft and partial ones leave the sites usable
+    blockages = []
+    match = re.search(r"^BLOCKAGES\s+\d+\s*;(.*?)^END\s+BLOCKAGES", text, re.S | re.M)
+    for item in (match.group(1).split(";") if match else []):
+        if not re.match(r"\s*-\s+PLACEMENT\b", item) or re.search(r"\+\s+(SOFT|PARTIAL)\b", item):
+            continue
+        rectangles = re.findall(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)
+        if not rectangles or "POLYGON" in item:
+            raise CheckError("unreadable placement blockage: %s" % " ".join(item.split()))
+        for corners in rectangles:
+            x0, y0, x1, y1 = (int(value) / units for value in corners)
+            blockages.append((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+    return {"die": die, "components": components, "pins": pins, "nets": nets, "rows": rows, "blockages": blockages}
 
 
 class CheckError(Exception):
@@ -480,6 +524,203 @@ class Checker:
         if far:
             self.fail("lanes %s have a register more than %.0f um from its pin" % (" ".join(map(str, far)), reach))
 
+    # ECO headroom
+    def eco_members(self, prefix, driver, inputs):
+        """Cells named under the prefix and the unnamed gates and buffers that feed them."""
+        named = [name for name in self.design["components"] if name.startswith(prefix)]
+        members, frontier = set(named), named
+        while frontier:
+            following = []
+            for name in frontier:
+                for net in inputs.get(name, ()):
+                    source = driver.get(net)
+                    if source is None or source == "PIN" or source in members:
+                        continue
+                    if source.startswith("u_") and "." in source:
+                        continue
+                    members.add(source)
+                    following.append(source)
+            frontier = following
+        return named, members
+
+    def eco_window(self, members):
+        boxes = [self.box(name) for name in members if self.design["components"][name]["placed"]]
+        if not boxes:
+            raise CheckError("no placed cell among %s" % sorted(members)[:1])
+        cut = int(ECO_TRIM * len(boxes))
+        window = []
+        for low, high in ((0, 2), (1, 3)):
+            start = sorted(box[low] for box in boxes)[cut]
+            end = sorted(box[high] for box in boxes)[len(boxes) - 1 - cut]
+            if end - start < ECO_MIN_SIDE:
+                centre = (start + end) / 2
+                start, end = centre - ECO_MIN_SIDE / 2, centre + ECO_MIN_SIDE / 2
+            window.append((start, end))
+        return (window[0][0], window[1][0], window[0][1], window[1][1])
+
+    def free_area(self, window, rows, blockers):
+        area = 0.0
+        for row in rows:
+            x0, y0 = max(row[0], window[0]), max(row[1], window[1])
+            x1, y1 = min(row[2], window[2]), min(row[3], window[3])
+            if x1 <= x0 or y1 <= y0:
+                continue
+            spans = sorted((max(b[0], x0), min(b[2], x1)) for b in blockers
+                           if b[0] < x1 and b[2] > x0 and b[1] < y1 and b[3] > y0)
+            covered, reached = 0.0, x0
+            for start, end in spans:
+                start = max(start, reached)
+                if end > start:
+                    covered += end - start
+                    reached = end
+            area += (x1 - x0 - covered) * (y1 - y0)
+        return area
+
+    def check_eco_headroom(self, sites, ceiling):
+        components, masters = self.design["components"], self.masters
+
+        # rows and what blocks them
+        if not self.design["rows"]:
+            raise CheckError("DEF has no ROW statements")
+        rows = []
+        for row in self.design["rows"]:
+            if row["site"] not in sites:
+                raise CheckError("no LEF for site %s" % row["site"])
+            width, height = sites[row["site"]]
+            length = (row["sites"] - 1) * row["step"] + width
+            rows.append((row["x"], row["y"], row["x"] + length, row["y"] + height))
+        blockers = list(self.design["blockages"])
+        blockers += [self.box(name) for name, component in components.items()
+                     if component["placed"] and masters[component["master"]]["class"] == "BLOCK"]
+        cells = [self.box(name) for name, component in components.items()
+                 if component["placed"] and masters[component["master"]]["class"] == "CORE"
+                 and masters[component["master"]]["kind"] not in ("CORE SPACER", "CORE WELLTAP")]
+
+        # connectivity
+        driver, inputs, loads = {}, {}, {}
+        for net, connections in self.design["nets"].items():
+            if net.endswith(" layers"):
+                continue
+            for instance, pin in connections:
+                if instance == "PIN":
+                    if net not in driver:
+                        driver[net] = "PIN"
+                    continue
+                direction = masters[components[instance]["master"]]["pins"].get(pin)
+                if direction == "OUTPUT":
+                    driver[net] = instance
+                    continue
+                loads.setdefault(net, []).append((instance, pin))
+                if pin not in ECO_SIDE_PINS:
+                    inputs.setdefault(instance, []).append(net)
+        pin_net = {(instance, pin): net for net, connections in self.design["nets"].items()
+                   if not net.endswith(" layers") for instance, pin in connections}
+
+        def signal_pins(instance):
+            pins = masters[components[instance]["master"]]["pins"]
+            return {pin: direction for pin, direction in pins.items() if direction in ("INPUT", "OUTPUT")}
+
+        def is_register(instance):
+            pins = signal_pins(instance)
+            return "CLK" in pins and "GCLK" not in pins
+
+        def is_buffer(instance):
+            return signal_pins(instance) in ({"A": "INPUT", "X": "OUTPUT"}, {"A": "INPUT", "Y": "OUTPUT"})
+
+        def clock_source(net):
+            """Clock port above a net, and whether a clock gate or an odd number of inverters lies between."""
+            gated = inverted = False
+            for _ in range(64):
+                source = driver.get(net)
+                if source == "PIN":
+                    port = [pin for instance, pin in self.design["nets"][net] if instance == "PIN"]
+                    return port[0], gated, inverted
+                if source is None:
+                    return None, gated, inverted
+                pins = signal_pins(source)
+                if "GCLK" in pins:
+                    gated, net = True, pin_net.get((source, "CLK"))
+                elif is_buffer(source):
+                    inverted ^= "Y" in pins
+                    net = pin_net.get((source, "A"))
+                else:
+                    return None, gated, inverted
+            return None, gated, inverted
+
+        leaves = {}
+        for net, connections in loads.items():
+            source = driver.get(net)
+            if source is None or source == "PIN" or not is_buffer(source):
+                continue
+            if any(pin == "CLK" and is_register(instance) for instance, pin in connections):
+                leaves[net] = connections
+        routed = any(layers for net, layers in self.design["nets"].items() if net.endswith(" layers"))
+        limit, fanout = int(self.settings["cts_leaf_sinks"]), int(self.settings["cts_max_fanout"])
+
+        self.note("eco windows: 5th to 95th percentile of the unit's cell extents in x and y, at least %.0f um a side, "
+                  "a unit being its named cells and the unnamed gates and buffers that feed them" % ECO_MIN_SIDE)
+        self.note("eco density: core cells less fill, decap and taps, over the row area less macros and hard placement "
+                  "blockages, ceiling %.0f %%" % (100 * ceiling))
+        if leaves:
+            self.note("eco leaves: nets from a buffer to register clock pins with a sink in the window, on the unit's "
+                      "clock without a clock gate, limit %d sinks, fanout %d" % (limit, fanout))
+        elif routed:
+            self.fail("the DEF is routed but has no clock tree, since no buffer drives a register clock pin")
+        else:
+            self.note("eco leaves: not applicable, no clock tree in this DEF yet "
+                      "(no buffer drives a register clock pin and nothing is routed)")
+
+        for label, prefix in ECO_UNITS:
+            named, members = self.eco_members(prefix, driver, inputs)
+            if not named:
+                raise CheckError("no cell of the %s (%s*) in the DEF" % (label, prefix))
+            window = self.eco_window(members)
+            x0, y0, x1, y1 = window
+
+            def inside(name):
+                bx0, by0, bx1, by1 = self.box(name)
+                return x0 <= (bx0 + bx1) / 2 <= x1 and y0 <= (by0 + by1) / 2 <= y1
+
+            free = self.free_area(window, rows, blockers)
+            used = sum(max(0.0, min(b[2], x1) - max(b[0], x0)) * max(0.0, min(b[3], y1) - max(b[1], y0))
+                       for b in cells)
+            placed = [name for name in members if components[name]["placed"]]
+            if free <= 0:
+                self.fail("the %s window has no free site area" % label)
+                continue
+            self.note("eco window  %-26s %4.0f %4.0f to %4.0f %4.0f um, %4d cells (%d named, %d inside), "
+                      "density %.1f %% (%.0f of %.0f um2, %.0f um2 %s the ceiling)"
+                      % (label, x0, y0, x1, y1, len(members), len(named), sum(1 for name in placed if inside(name)),
+                         100 * used / free, used, free, abs(ceiling * free - used),
+                         "to" if used <= ceiling * free else "over"))
+            if used / free > ceiling:
+                self.fail("the %s window is %.1f %% dense, over %.0f %%" % (label, 100 * used / free, 100 * ceiling))
+            if not leaves:
+                if not routed:
+                    self.note("eco leaves  %-26s not applicable before the clock tree" % label)
+                continue
+
+            clocks = {clock_source(pin_net.get((name, "CLK")))[0] for name in members if is_register(name)} - {None}
+            usable, gated_count, other_count = [], 0, 0
+            for net, connections in leaves.items():
+                if not any(inside(instance) for instance, _ in connections):
+                    continue
+                port, gated, inverted = clock_source(net)
+                if port not in clocks or inverted:
+                    other_count += 1
+                elif gated:
+                    gated_count += 1
+                else:
+                    usable.append(len(connections))
+            small = sum(1 for sinks in usable if sinks <= limit)
+            slots = sum(max(0, fanout - sinks) for sinks in usable)
+            self.note("eco leaves  %-26s %s, %d leaves, %d with <= %d sinks, %d free slots up to %d "
+                      "(left out %d behind a clock gate, %d on another clock)"
+                      % (label, "/".join(sorted(clocks)) or "no clock", len(usable), small, limit, slots, fanout,
+                         gated_count, other_count))
+            if not any(sinks < fanout for sinks in usable):
+                self.fail("no clock leaf with a free slot reaches the %s window" % label)
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -487,6 +728,8 @@ def main():
     parser.add_argument("--chains", help="scan chain list written by the flow")
     parser.add_argument("--guide", help="route guides of the global route")
     parser.add_argument("--congestion", help="congestion report of the global route")
+    parser.add_argument("--eco-density", type=float, default=ECO_DENSITY,
+                        help="density ceiling of the ECO windows (default %(default).2f)")
     args = parser.parse_args()
 
     settings = read_settings()
@@ -504,6 +747,7 @@ def main():
         if args.congestion:
             checker.check_gap_overflow(args.congestion)
         checker.report_lanes()
+        checker.check_eco_headroom(read_sites([settings["cell_lef"]]), args.eco_density)
     except Exception as error:  # a check that cannot run fails
         print("check_floorplan: FAIL: cannot check %s: %s" % (args.def_file, error))
         return 1
