@@ -55,8 +55,8 @@ set_dont_use {
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
 # ---------------------------------------------------------------- register rules
-# Registers keep their names and polarity and are never merged, so that the
-# sign-off RTL comparison and the equivalence check pair them one to one.
+# Registers keep their polarity and are never merged, so that the sign-off
+# RTL comparison and the equivalence check pair them one to one.
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
@@ -72,7 +72,12 @@ foreach line [split [read $list] "\n"] {
     lappend files $line
 }
 close $list
-read_rtl -top $top {*}$files
+
+# Register bits are named as the sign-off RTL comparison reads them. An
+# unpacked array counts over all its bits with the left element highest, so
+# element 0 of history_cross is history_cross[31]. Named by element, that bit
+# would pair with the RTL's element 31 and fail the comparison.
+read_rtl -top $top -arrays registers {*}$files
 link_design
 
 # Clock gates stay even where an enable is constant.
