@@ -99,16 +99,6 @@ from   = ["u_reg_file.snapshot_running", "u_reg_file.snapshot_stopped_full", "u_
           "u_reg_file.snapshot_unread", "u_reg_file.snapshot_trig_count"]
 reason = "held status snapshot, captured in the link domain when the synchronized acknowledge toggle matches the request"
 
-# ---------------------------------------------------------------- registers that synthesis restructured
-# Synthesis rests the trigger history's write and the acceptance logic of the
-# manager on equalities between registers that hold from reset on, so their
-# next-state functions match the RTL only on reachable states. The project's
-# equivalence check proves the final netlist equal to the RTL from reset
-# (make equivalence NETLIST=build/eco1/flow/final.v).
-[[retimed]]
-registers = ["u_segment_manager.*", "u_trigger.history_cross*"]
-reason    = "synthesis uses equalities of registers that hold from reset on; the sequential equivalence check proves the final netlist equal to the RTL"
-
 # ---------------------------------------------------------------- decks
 # The kit's extra DRC rules run on one core each and take over half an hour
 # on this die, so a working run leaves them out, as a release run does above
