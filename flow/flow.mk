@@ -30,7 +30,7 @@ grt:       $(RESULTS)/6_grt.odb
 $(RESULTS)/floorplan_data.tcl: flow/floorplan.py flow/settings.tcl $(SYNTH_NETLIST)
 	mkdir -p $(RESULTS)
 	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_NETLIST) --tcl $@ --json $(RESULTS)/floorplan.json \
-	  $(if $(FP_SIZE_SOURCE),--size-source $(FP_SIZE_SOURCE))
+	  --pin-order $(RESULTS)/pin_order.csv $(if $(FP_SIZE_SOURCE),--size-source $(FP_SIZE_SOURCE))
 
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/floorplan_data.tcl flow/2_floorplan.tcl flow/scan_swap.tcl flow/load.tcl flow/save.tcl \
                             flow/checks.tcl
@@ -118,3 +118,5 @@ $(RESULTS)/final.def: $(RESULTS)/9_1_fix.odb flow/10_final.tcl $(TREE_SCRIPTS)
 $(RESULTS)/final.gds: $(RESULTS)/final.def flow/gds_merge.py
 	$(KLAYOUT_PYTHON) flow/gds_merge.py --def $(RESULTS)/final.def --gds $@ > $(REPORTS)/gds_merge.log 2>&1 \
 	  || (tail -20 $(REPORTS)/gds_merge.log; exit 1)
+
+include flow/views.mk
