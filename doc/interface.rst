@@ -430,3 +430,45 @@ The outcome is fixed wherever two requests can meet on one address or resource.
                                              reset.
    Trailer taken just before a link reset    The frame may be sent again after the reset, with the same header.
    ========================================  =====================================================================
+
+11. ECO 2 revision
+==================
+
+ECO 2 is made on the base revision and changes only the fine position, which
+is rounded to the nearest step, a half rounding up, and held at 63. The ports,
+the register map with the ID value, the packets, the frame and descriptor
+layouts, the time tag, EXTERNAL and the ``trig_out`` latency are those of the
+base revision, and OVERRUN stays 0. FINE still appears in bits 53..48 of header
+word 0 and bits 45..40 of the descriptor, and it is still 0 with EXTERNAL.
+
+With ``a`` and ``b`` as in section 4.5, the fine position of the first crossing
+of a lane cycle is
+
+``FINE = min(63, floor(64 * (LEVEL - a) / (b - a) + 1/2))``
+
+The two revisions differ as listed below, where the position is
+``64 * (LEVEL - a) / (b - a)``, between 0 and 64.
+
+.. table:: FINE in the two revisions
+
+   ===============  ========================  ==============================
+   Item             Base revision             ECO 2 revision
+   ===============  ========================  ==============================
+   Rounding         toward zero               to nearest, a half rounds up
+   FINE is 0        position below 1          position below 0.5
+   FINE is 63       position of 63 or more    position of 62.5 or more
+   ===============  ========================  ==============================
+
+The examples below fix the rounding at its boundaries.
+
+.. table:: FINE at the rounding boundaries
+
+   ===============  ===========  ==============  ==============
+   ``LEVEL - a``    ``b - a``    Base FINE       ECO 2 FINE
+   ===============  ===========  ==============  ==============
+   1                129          0               0
+   1                128          0               1
+   65               128          32              33
+   127              128          63              63
+   48               48           63              63
+   ===============  ===========  ==============  ==============
