@@ -78,6 +78,13 @@ mutants:
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage -j $(THREADS)
 
+# ---------------------------------------------------------------- ECO revisions
+# The design and bench checks of each ECO revision run on its patched copy.
+.PHONY: $(addsuffix -bench,$(ECO_NAMES))
+
+$(addsuffix -bench,$(ECO_NAMES)): %-bench: %
+	signoff run signoff/$(TOP)_$*.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$*_bench
+
 # ---------------------------------------------------------------- reference model cases
 cases:
 	$(PYTHON) model/make_cases.py --check
@@ -109,7 +116,8 @@ floorplan-check: $(LEGAL_DEF)
 
 # ---------------------------------------------------------------- continuous integration
 # Every step runs, also after a failure, and a step that cannot run fails.
-CHECK_STEPS    := cases bench coverage mutants reset-check place equivalence-placed early dpl floorplan-check
+CHECK_STEPS    := cases bench coverage mutants reset-check place equivalence-placed early dpl floorplan-check \
+                  pin-order-check $(addsuffix -bench,$(ECO_NAMES))
 
 .PHONY: equivalence-placed
 equivalence-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
