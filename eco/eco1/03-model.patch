@@ -1,0 +1,83 @@
+diff -ruN a/model/acqmem_model.py b/model/acqmem_model.py
+--- a/model/acqmem_model.py
++++ b/model/acqmem_model.py
+@@ -4,6 +4,7 @@
+ # ============================================================================
+ 
+ NO_CROSSING = 16
++FILLER = 0xF000000000000000
+ 
+ 
+ # ---------------------------------------------------------------- acquisition set
+@@ -91,8 +92,10 @@
+     """Frames of one acquisition as the segment manager must produce them.
+ 
+     cross[c] is (lane, fine) of cycle c, pulses the set of edges at which
+-    trig_in is high, first_arm the first cycle written into segment 0. The ring
+-    is taken never to fill. Returns one dictionary per accepted trigger.
++    trig_in is high, first_arm the first cycle written into segment 0. With
++    two or more segments the next segment is always armed, overwriting an
++    unread one, so the triggers accepted do not depend on the readout. Returns
++    one dictionary per accepted trigger.
+     """
+     k = acq.kept
+     d = acq.step
+@@ -154,16 +157,23 @@
+     return words
+ 
+ 
+-def frame_words(acq, frame, wave, restart):
++def frame_words(acq, frame, wave, restart, overrun=False, valid=None):
++    """Words of a frame. valid, when given, is the data word count of a frame
++    cut by an overwrite, whose later data words are filler words."""
+     s = acq.lines
+     tag = (16 * frame["cycle"] + frame["lane"]) % (1 << 40)
+     h0 = (0xA << 60) | (frame["segment"] << 54) | (frame["fine"] << 48)
+-    h0 |= (int(restart) << 47) | (int(frame["external"]) << 45) | tag
++    h0 |= (int(restart) << 47) | (int(overrun) << 46) | (int(frame["external"]) << 45) | tag
+     h1 = (0xB << 60) | (frame["count"] << 36) | (frame["pre"] << 23)
+     h1 |= (s << 14) | (acq.decim << 11) | (6 * s + 3)
+     samples = []
+     for j in range(32 * s):
+         index = frame["first_sample"] + j * acq.step
+         samples.append(wave[index // 16][index % 16])
+-    trailer = (0xE << 60) | (frame["segment"] << 48) | (6 * s)
+-    return [h0, h1] + pack_lines(samples) + [trailer]
++    data = pack_lines(samples)
++    if valid is None:
++        trailer = (0xE << 60) | (frame["segment"] << 48) | (6 * s)
++    else:
++        data = data[:valid] + [FILLER] * (6 * s - valid)
++        trailer = (0xE << 60) | (1 << 58) | (frame["segment"] << 48) | valid
++    return [h0, h1] + data + [trailer]
+diff -ruN a/model/make_cases.py b/model/make_cases.py
+--- a/model/make_cases.py
++++ b/model/make_cases.py
+@@ -11,7 +11,7 @@
+ 
+ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+ 
+-from acqmem_model import (AcqSet, NO_CROSSING, accepted_triggers, crossings,  # noqa: E402
++from acqmem_model import (AcqSet, FILLER, NO_CROSSING, accepted_triggers, crossings,  # noqa: E402
+                           fine_position, frame_words, lines_per_segment, pretrig_max,
+                           set_legal)
+ 
+@@ -259,6 +259,18 @@
+     expect("first PRE", frames[0]["pre"], 256)
+     expect("second arming", frames[1]["arm"], 164)
+     expect("workload samples per cycle", workload_samples_per_cycle(), 16.0)
++
++    # a frame cut by an overwrite after 100 data words, with OVERRUN set
++    acq = AcqSet(0, 2, 0, 6, 2048, 16, 0)
++    wave = [[(16 * c + n) % 4096 for n in range(16)] for c in range(400)]
++    frame = accepted_triggers(acq, cross[:400], {50}, 20, 399)[0]
++    whole = frame_words(acq, frame, wave, restart=False)
++    cut = frame_words(acq, frame, wave, restart=False, overrun=True, valid=100)
++    expect("cut frame length", len(cut), len(whole))
++    expect("cut frame OVERRUN", (cut[0] >> 46) & 1, 1)
++    expect("cut frame data", cut[2:102], whole[2:102])
++    expect("cut frame filler", set(cut[102:-1]), {FILLER})
++    expect("cut frame trailer", cut[-1], (0xE << 60) | (1 << 58) | (frame["segment"] << 48) | 100)
+     return failures
+ 
+ 
