@@ -431,6 +431,107 @@ The outcome is fixed wherever two requests can meet on one address or resource.
    Trailer taken just before a link reset    The frame may be sent again after the reset, with the same header.
    ========================================  =====================================================================
 
+10. ECO 1 revision
+==================
+
+ECO 1 is made on the base revision and overwrites unread segments instead of
+stopping. With two or more segments acquisition never stops for a full ring.
+When a segment ends and the next segment (``m + 1`` modulo NSEG) still holds
+a frame that the host has not confirmed, the next segment is armed all the
+same. The frame that it held is dropped or cut, or is still delivered when it
+was already whole in the FIFO (section 10.2). The overwritten
+segment is always the oldest unconfirmed one. The ports, the register map
+with the ID value, the packets, the START and STOP rules and the layouts of
+the frame, the descriptor and the read response are those of the base
+revision. CTRL.STOP is the only way to end acquisition without a reset.
+
+10.1 Differences from the base revision
+---------------------------------------
+
+The differences that software sees are listed below.
+
+.. table:: Base and ECO 1 revisions
+
+   ============================  ==================================  ============================================
+   Item                          Base revision                       ECO 1 revision
+   ============================  ==================================  ============================================
+   Next segment not free at      acquisition stops, STOPPED_FULL     next segment armed, its frame dropped or
+   re-arm, NSEG >= 2                                                 cut, OVERRUN set in the new descriptor
+   NSEG = 1                      stops after every segment,          unchanged
+                                 STOPPED_FULL set
+   STATUS.RUNNING                falls at a full ring                stays 1 until STOP or a reset (NSEG >= 2)
+   STATUS.STOPPED_FULL           set at a full ring                  set only with NSEG = 1
+   STATUS.UNREAD                 falls when a trailer is taken       also falls when a segment is overwritten
+   OVERRUN (header word 0        0                                   1 when the segment was overwritten at its
+   bit 46, descriptor bit 60)                                        arming
+   Trailer STATUS (bits          0                                   1 for a frame cut by an overwrite
+   59..58)
+   TRIG_COUNT in header word 1   consecutive                         gaps where segments were overwritten
+   TRIG_COUNT register           accepted triggers                   unchanged, overwritten ones included
+   RESTART                       one frame after a lane reset        up to two frames, see section 10.4
+   Link reset                    every unconfirmed frame sent again  frames of overwritten segments are not
+                                                                     sent again
+   ============================  ==================================  ============================================
+
+10.2 Overwrite
+--------------
+
+The overwrite takes place when the next segment is armed, which is when the
+ending segment's terminal line is written, whether or not a trigger follows.
+A STOP during the pre-trigger fill of the new segment therefore still loses
+the segment that it overwrote. A frame whose confirmation reaches the lane
+domain no later than the lane cycle of the re-arm frees its segment in time,
+and the segment is then armed with OVERRUN clear. The confirmation arrives a
+few lane cycles after the host takes the trailer, so a trailer taken just
+before a segment ends can still leave that segment unread.
+
+What becomes of the frame of the overwritten segment depends on how far its
+readout has gone, as listed below.
+
+.. table:: Frame of an overwritten segment
+
+   ============================================  ===========================================================
+   Readout when the segment is overwritten       Frame as the host receives it
+   ============================================  ===========================================================
+   not begun                                     not sent, TRIG_COUNT skips it
+   in progress                                   cut: full length, filler data words from the cut on,
+                                                 trailer STATUS 1 with VALID the data words before the cut
+   written whole into the FIFO                   sent complete with STATUS 0, its data valid, and the
+                                                 trailer's confirmation frees no segment
+   ============================================  ===========================================================
+
+VALID of a cut frame ranges from 0 to ``6*S``. It is ``6*S`` when the cut
+falls after the last data word, and the data words are then all valid. Every
+data word before the cut belongs to the frame's own acquisition, and the
+words after it are filler words (0xF000000000000000), so a frame never mixes
+two acquisitions. The header of a cut frame is that of the overwritten
+acquisition. After a cut frame the next frame is that of the oldest segment
+that has not been overwritten.
+
+10.3 TRIG_COUNT and OVERRUN
+---------------------------
+
+TRIG_COUNT in header word 1 is the number of the frame's own trigger since the
+start, as in the base revision. No descriptor stores a loss count. A frame
+whose TRIG_COUNT exceeds that of the frame before it by ``n + 1`` follows
+``n`` triggers whose segments were overwritten before their frames began.
+OVERRUN of the frame with TRIG_COUNT ``t`` is set when the frame of trigger
+``t - NSEG``, which held the same segment, was not sent, was cut, or was sent
+complete with its trailer taken after the overwrite. The frames of the first
+NSEG triggers of a start never carry OVERRUN.
+
+10.4 Resets
+-----------
+
+After a link reset every frame that the host has not confirmed is sent again
+from the oldest, as in the base revision, except cut frames and frames whose
+segments were overwritten, which are not sent again. A RESTART frame whose
+segment was overwritten, taken by the host, and whose confirmation was then
+lost at the link reset is not sent again, and the next frame carries RESTART
+as well. Software
+must therefore accept a second frame with RESTART after a link reset. A lane
+reset has the effects of the base revision.
+
 11. ECO 2 revision
 ==================
 
