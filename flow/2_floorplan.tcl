@@ -62,6 +62,13 @@ if {$fp_mouth_density > 0} {
   create_blockage -region $fp_mouth_box -max_density $fp_mouth_density
 }
 
+# Left of the descriptor the hub's wires to the logic below the lower-right
+# macros run together and turn round its corner, where they overflowed
+# the vertical tracks.
+if {$fp_desc_side_density > 0} {
+  create_blockage -region $fp_desc_side_box -max_density $fp_desc_side_density
+}
+
 # corridor right of column B: no cells, for that channel's traffic
 create_blockage -region $fp_corridor_box
 

@@ -6,7 +6,7 @@
 source $::env(FLOW_DIR)/load.tcl
 
 # The detailed placer reads a density cap as a hard blockage, so the cap
-# below the gap's mouth ends with global placement.
+# below the gap's mouth and beside the descriptor end with global placement.
 foreach blockage [$block getBlockages] {
   if {[$blockage getMaxDensity] > 0} {
     odb::dbBlockage_destroy $blockage

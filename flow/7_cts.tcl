@@ -130,6 +130,10 @@ read_tree_constraints
 # estimate of the buffer and wire delay by what the timer then reads. Only
 # strong tree buffers feed a branch: a weak one driving the long branch wire
 # slowed its own registers by 1 ns.
+# A second buffer beside the feeding tree buffer drives the branch wire, which
+# runs up to cts_sram_reach. Hung on the trunk net itself, two such wires
+# loaded one lane trunk with 1.2 mm and made every register below it the
+# latest of the tree.
 proc tree_trunk_pins {clock} {
   set block [ord::get_db_block]
   set found {}
@@ -161,6 +165,24 @@ proc iterm_xy {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
+# driver pin or port of a net, in um
+proc net_source_xy {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [iterm_xy $iterm]
+    }
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+proc place_at {inst xy} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign $xy x y
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+}
+
 set sram_buffers {}
 foreach entry $sram_clock_pins {
   lassign $entry iterm clock
@@ -177,7 +199,9 @@ foreach entry $sram_clock_pins {
   set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   set buffer [insert_buffer -buffer_cell $cts_sram_buffer -load_pins [get_pins $pin_name] \
     -location [list $x $y] -buffer_name sram_clock -net_name sram_clock]
-  lappend sram_buffers [list $iterm $clock [get_full_name $buffer] $pin_name]
+  set feed [insert_buffer -buffer_cell $cts_sram_buffer -load_pins [get_pins [get_full_name $buffer]/A] \
+    -location [net_source_xy $source] -buffer_name sram_clock_feed -net_name sram_clock_feed]
+  lappend sram_buffers [list $iterm $clock [get_full_name $buffer] $pin_name [get_full_name $feed]]
 }
 join_exclusive_regions
 detailed_placement -max_displacement $dpl_max_displacement
@@ -197,9 +221,9 @@ for {set round 0} {$round < $cts_sram_rounds} {incr round} {
   }
   set moved 0
   foreach entry $sram_buffers {
-    lassign $entry iterm clock buffer_name pin_name
-    set buffer [$block findInst $buffer_name]
-    set input [$buffer findITerm A]
+    lassign $entry iterm clock buffer_name pin_name feed_name
+    set feed_buffer [$block findInst $feed_name]
+    set input [$feed_buffer findITerm A]
     set target [expr {[dict get $means $clock] - $cts_sram_lead}]
     set arrival [get_property [get_pins $pin_name] arrival_max_rise]
     set feed_net [$input getNet]
@@ -232,6 +256,7 @@ for {set round 0} {$round < $cts_sram_rounds} {incr round} {
     if {$best ne "" && $best ne [$input getNet]} {
       $input disconnect
       $input connect $best
+      place_at $feed_buffer [net_source_xy $best]
       incr moved
     }
   }
@@ -251,7 +276,8 @@ if {[split_clock_nets {lane_clk link_clk} $cts_leaf_sinks $cts_max_fanout] > 0} 
   detailed_placement -max_displacement $dpl_max_displacement
   estimate_parasitics -placement
 }
-set_dont_touch [lmap entry $sram_buffers { get_cells [lindex $entry 2] }]
+set_dont_touch [concat [lmap entry $sram_buffers { get_cells [lindex $entry 2] }] \
+                      [lmap entry $sram_buffers { get_cells [lindex $entry 4] }]]
 
 # ------------------------------------------------------------------ constraints against the tree
 read_tree_constraints

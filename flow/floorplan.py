@@ -202,6 +202,14 @@ def regions(settings, shape, slots):
     corridor_x = column_b[0]["box"][2] + halo
     corridor = [corridor_x, gap[1] - mouth_depth, corridor_x + number(settings, "fp_corridor_width"), core_top]
 
+    # The wires between the hub and the logic below the lower-right macros pass
+    # left of the descriptor and turn round its upper-left corner.
+    desc = slots["desc"][0]["box"]
+    fifo_top = max(slot["box"][3] for slot in slots["fifo"])
+    desc_side = [desc[0] - number(settings, "fp_desc_side_width"), fifo_top,
+                 desc[0] + number(settings, "fp_desc_side_overhang"),
+                 desc[3] + halo + number(settings, "fp_capture_depth") + number(settings, "fp_desc_side_overhang")]
+
     # slivers between a macro and the die edge carry no routes
     slivers = []
     sliver_width = number(settings, "fp_sliver_width")
@@ -212,7 +220,7 @@ def regions(settings, shape, slots):
         if 0 < shape["width"] - x1 <= sliver_width:
             slivers.append([x1, y0, shape["width"], y1])
     return {"gap": gap, "mouth": mouth, "gap_foot": gap_foot, "gap_slots": gap_slots, "top": top,
-            "corridor": corridor, "hub": hub, "slivers": slivers}
+            "corridor": corridor, "hub": hub, "desc_side": desc_side, "slivers": slivers}
 
 
 # ------------------------------------------------------------------ fences
@@ -436,6 +444,7 @@ def write_tcl(plan, path):
     lines.append("set fp_corridor_box  %s" % tcl_list(regions_["corridor"]))
     lines.append("set fp_top_box       %s" % tcl_list(regions_["top"]))
     lines.append("set fp_gap_foot_box  %s" % tcl_list(regions_["gap_foot"]))
+    lines.append("set fp_desc_side_box %s" % tcl_list(regions_["desc_side"]))
     lines.append("set fp_gap_slots     %s" % tcl_list(regions_["gap_slots"]))
     lines.append("set fp_sliver_boxes  {%s}" % " ".join(tcl_list(box) for box in regions_["slivers"]))
     for role in ("ring", "fifo", "desc"):

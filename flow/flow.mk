@@ -14,7 +14,7 @@ PYTHON   ?= python3
 OPENROAD ?= openroad
 
 export FLOW_DIR := $(abspath flow)
-export SYNTH_NETLIST SDC_FUNC RESULTS REPORTS
+export SYNTH_NETLIST SDC_FUNC RESULTS REPORTS THREADS
 
 STAGE_RUN = mkdir -p $(REPORTS) && STAGE=$(1) STAGE_INPUT=$(2) $(PNR) flow/$(1).tcl > $(REPORTS)/$(1).log 2>&1 \
             || (tail -20 $(REPORTS)/$(1).log; exit 1)

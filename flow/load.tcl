@@ -5,6 +5,9 @@
 
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/checks.tcl
+if {[info exists ::env(THREADS)]} {
+  set thread_count $::env(THREADS)
+}
 set_thread_count $thread_count
 set results $::env(RESULTS)
 set reports $::env(REPORTS)

@@ -56,6 +56,9 @@ set fp_corridor_width     100.0
 set fp_gap_mouth_depth    100.0
 set fp_gap_mouth_overhang 60.0
 set fp_sliver_width       30.0
+set fp_desc_side_width    180.0
+set fp_desc_side_overhang 40.0
+set fp_desc_side_density  30
 set fp_macro_orients      {R0 MX}
 
 # ------------------------------------------------------------------ floorplan: fences
@@ -74,12 +77,10 @@ set fp_pin_layer_ver      Metal2
 set fp_pin_corner_space   30.0
 set fp_pin_depth          1.0
 set fp_pin_width          0.2
-# Notch-edge pins start on the edge. An inset of 0.21 um (Metal2 and Metal3
-# spacing where the pin's 0.2 um end faces the notch) clears the router's
-# markers against the outside of the L, but moved the placement enough to
-# break a capacitance limit at a FIFO output (run record R07), so it is not
-# taken yet.
-set fp_notch_pin_inset    0.0
+# Notch-edge pins start 0.21 um inside the edge, the Metal2 and Metal3 spacing
+# where the pin's 0.2 um end faces the notch, which the router counts as an
+# obstruction.
+set fp_notch_pin_inset    0.21
 set fp_link_pin_pitch     5.04
 set fp_test_pin_pitch     10.08
 set fp_link_pin_bottom    600.0
