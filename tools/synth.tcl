@@ -84,6 +84,19 @@ link_design
 set gates [get_cells -hierarchical -quiet -filter "ref_name == sg13g2_slgcp_1"]
 if {[llength $gates]} { set_dont_touch $gates }
 
+# ---------------------------------------------------------------- ECO provisions
+# The base ties the scheduler's frame cut low, and nothing reads the last
+# divider stage's remainder and divisor. Both serve the ECO revisions, so the
+# scheduler keeps its logic and names without constants folded in, and the
+# 24 stage registers stay.
+set scheduler [get_cells -quiet u_burst_scheduler]
+set stage_registers [get_cells -quiet {u_trigger.u_interp.g_divide?3?.remainder* u_trigger.u_interp.g_divide?3?.divisor*}]
+if {[llength $scheduler] != 1 || [llength $stage_registers] != 24} {
+    error "ECO provisions: found [llength $scheduler] scheduler and [llength $stage_registers] of 24 stage registers"
+}
+set_dont_touch $scheduler
+set_dont_touch $stage_registers
+
 # ---------------------------------------------------------------- constraints
 read_sdc -read_dir /opt/signoff $sdc
 
