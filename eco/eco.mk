@@ -27,3 +27,4 @@ $(BUILD)/%/design.json: $(ECO_BASE_FILES) $$(wildcard eco/$$*/*.patch) eco/eco_d
 	cd $(BUILD)/$*/src && $(PYTHON) model/make_cases.py
 	$(PYTHON) eco/eco_design.py --design $(BUILD)/$*/src/design.json --prefix $(BUILD)/$*/src --out $@ \
 	    --list $(BUILD)/$*/files.f
+include eco/eco_flow.mk

@@ -248,6 +248,20 @@ class Checker:
                 self.fail("SRAM %s is off the 5 nm grid" % name)
         self.sram_names = ring + fifo + desc
 
+    # macros where a reference layout has them
+    def check_macros_as(self, reference):
+        def places(design):
+            return {name: (component["x"], component["y"], component["orient"])
+                    for name, component in design["components"].items()
+                    if component["placed"] and self.masters[component["master"]]["class"] == "BLOCK"}
+        here, there = places(self.design), places(reference)
+        if set(here) != set(there):
+            self.fail("macros differ from the reference: %s" % " ".join(sorted(set(here) ^ set(there))))
+        moved = [name for name in sorted(set(here) & set(there)) if here[name] != there[name]]
+        for name in moved:
+            self.fail("macro %s is at %s, the reference has it at %s" % (name, here[name], there[name]))
+        self.note("macros at the reference places: %d of %d" % (len(here) - len(moved), len(there)))
+
     # keep-outs
     def check_keepouts(self):
         counts = {"notch": 0, "gap": 0}
@@ -728,6 +742,7 @@ def main():
     parser.add_argument("--chains", help="scan chain list written by the flow")
     parser.add_argument("--guide", help="route guides of the global route")
     parser.add_argument("--congestion", help="congestion report of the global route")
+    parser.add_argument("--macros-as", help="DEF whose macro places and orientations the design must keep")
     parser.add_argument("--eco-density", type=float, default=ECO_DENSITY,
                         help="density ceiling of the ECO windows (default %(default).2f)")
     args = parser.parse_args()
@@ -740,6 +755,8 @@ def main():
         checker.check_outline()
         checker.check_utilization()
         checker.check_macros()
+        if args.macros_as:
+            checker.check_macros_as(read_def(args.macros_as))
         checker.check_keepouts()
         checker.check_pins()
         checker.check_scan(args.chains)

@@ -99,6 +99,25 @@ from   = ["u_reg_file.snapshot_running", "u_reg_file.snapshot_stopped_full", "u_
           "u_reg_file.snapshot_unread", "u_reg_file.snapshot_trig_count"]
 reason = "held status snapshot, captured in the link domain when the synchronized acknowledge toggle matches the request"
 
+# ---------------------------------------------------------------- ECO on the base layout
+# The ECO starts from the base's final database. Pins, their order, the
+# outline and the clock tree stay as they are, except for the new flops,
+# which join existing clock leaves.
+[frozen]
+start  = "build/flow/final.def"
+keep   = ["pins", "pin_order", "outline", "clock_tree"]
+except = ["u_trigger.u_interp.g_divide*3*.remainder*", "u_trigger.u_interp.g_divide*3*.divisor*"]
+reason = "the remainder and divisor registers of the last divider stage feed the rounding step and join existing clock leaves"
+
+[[goal]]
+figure = "eco_cells_spent"
+value  = "cells_added + cells_resized"
+max    = 250
+
+[[goal]]
+figure = "cells_moved"
+max    = 150
+
 # ---------------------------------------------------------------- decks
 # The kit's extra DRC rules run on one core each and take over half an hour
 # on this die, so a working run leaves them out, as a release run does above

@@ -1,0 +1,134 @@
+# ============================================================================
+# eco_flow.mk
+# ECO layout on the base routed database
+# ============================================================================
+
+# ---------------------------------------------------------------- revision
+# make eco2-gds runs the whole ECO stage for eco2, and eco-gds does the same
+# for ECO_DIR, which may hold a trial source copy made from ECO_TRIAL_PATCH.
+ECO            ?= eco2
+ECO_DIR        ?= $(BUILD)/$(ECO)
+ECO_RTL_LIST    = $(ECO_DIR)/files.f
+ECO_SYNTH_DIR   = $(ECO_DIR)/synth
+ECO_NETLIST     = $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_RESULTS     = $(ECO_DIR)/flow
+ECO_REPORTS     = $(ECO_RESULTS)/reports
+ECO_THREADS    ?= 4
+ECO_REUSE      ?= function
+
+# base routed database, read and never written
+ECO_BASE       ?= $(BUILD)/flow
+ECO_BASE_STAGE ?= 9_1_fix
+ECO_BASE_SYNTH ?= $(BUILD)/synth/$(TOP).v
+
+ECO_STEPS      := gds equivalence scan-sim reset-sim reset-check floorplan-check
+ECO_TARGETS    := $(foreach eco,$(ECO_NAMES),$(foreach step,synth patch $(ECO_STEPS),$(eco)-$(step)))
+
+.PHONY: $(ECO_TARGETS) $(addprefix eco-,synth patch $(ECO_STEPS))
+
+$(ECO_TARGETS):
+	$(MAKE) --no-print-directory $(patsubst $(firstword $(subst -, ,$@))-%,eco-%,$@) ECO=$(firstword $(subst -, ,$@))
+
+# ---------------------------------------------------------------- trial source copy
+# A patch kept outside eco/ gives a trial revision in ECO_DIR.
+ECO_TRIAL_PATCH ?=
+
+ifneq ($(ECO_TRIAL_PATCH),)
+$(ECO_DIR)/design.json: $(ECO_BASE_FILES) $(ECO_TRIAL_PATCH) eco/eco_design.py
+	rm -rf $(ECO_DIR)/src
+	mkdir -p $(ECO_DIR)/src
+	cp -r $(ECO_COPIED) $(ECO_DIR)/src/
+	patch -d $(ECO_DIR)/src -p1 --forward --no-backup-if-mismatch --reject-file=- < $(ECO_TRIAL_PATCH)
+	$(PYTHON) eco/eco_design.py --design $(ECO_DIR)/src/design.json --prefix $(ECO_DIR)/src --out $@ \
+	    --list $(ECO_RTL_LIST)
+endif
+
+# ---------------------------------------------------------------- synthesis of the patched RTL
+eco-synth: $(ECO_NETLIST)
+
+# The synthesis rule itself names this netlist in the sub-make.
+ifneq ($(abspath $(SYNTH_NETLIST)),$(abspath $(ECO_NETLIST)))
+$(ECO_NETLIST): $(ECO_DIR)/design.json $(SYNTH_SCRIPT)
+	$(MAKE) --no-print-directory synth RTL_LIST=$(ECO_RTL_LIST) SYNTH_DIR=$(ECO_SYNTH_DIR) THREADS=$(ECO_THREADS)
+endif
+
+# ---------------------------------------------------------------- base copy
+ECO_FILES       = $(addprefix $(ECO_RESULTS)/,eco_base.odb eco_base.v eco_patch.tcl 11_eco.odb final.def final.gds)
+$(ECO_FILES): THREADS = $(ECO_THREADS)
+
+# The base files are read where they lie and are never made here: a copy
+# is taken whenever the base is newer, and keeps the base's time.
+.PHONY: eco-base-check
+eco-base-check:
+	@for file in $(ECO_BASE)/$(ECO_BASE_STAGE).odb $(ECO_BASE)/scan_chains.txt $(ECO_BASE)/floorplan_data.tcl \
+	    $(ECO_BASE_SYNTH); do test -f $$file || { echo "eco: no base file $$file"; exit 1; }; done
+
+$(ECO_RESULTS)/eco_base.odb: eco-base-check
+	mkdir -p $(ECO_REPORTS)
+	test $@ -nt $(ECO_BASE)/$(ECO_BASE_STAGE).odb -a $@ -nt $(ECO_BASE_SYNTH) || { \
+	    cp -p $(ECO_BASE)/$(ECO_BASE_STAGE).odb $@; \
+	    cp -p $(ECO_BASE_SYNTH) $(ECO_RESULTS)/eco_base_synth.v; \
+	    cp -p $(ECO_BASE)/floorplan_data.tcl $(ECO_RESULTS)/floorplan_data.tcl; \
+	    cp -p $(ECO_BASE)/scan_chains.txt $(ECO_RESULTS)/eco_base_chains.txt; \
+	    touch -r $(ECO_BASE)/$(ECO_BASE_STAGE).odb $@; }
+
+$(ECO_RESULTS)/eco_base.v: $(ECO_RESULTS)/eco_base.odb
+	LAYOUT_DB=$< LAYOUT_NETLIST=$@ $(PNR) tools/write_verilog.tcl > $(ECO_REPORTS)/eco_base_netlist.log 2>&1 \
+	    || { tail -5 $(ECO_REPORTS)/eco_base_netlist.log; exit 1; }
+
+# ---------------------------------------------------------------- cone patch
+ECO_LIBERTY    := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_MACRO_LEFS := $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
+
+eco-patch: $(ECO_RESULTS)/eco_patch.tcl
+
+$(ECO_RESULTS)/eco_patch.tcl: $(ECO_NETLIST) $(ECO_RESULTS)/eco_base.v scripts/eco_cones.py
+	$(PYTHON) scripts/eco_cones.py --base $(ECO_RESULTS)/eco_base_synth.v --new $(ECO_NETLIST) --layout $(ECO_RESULTS)/eco_base.v \
+	    --liberty $(ECO_LIBERTY) --lef $(ECO_MACRO_LEFS) --prefix $(notdir $(ECO_DIR)) --reuse $(ECO_REUSE) \
+	    --tcl $@ --report $(ECO_REPORTS)/eco_cones.txt
+
+# ---------------------------------------------------------------- layout stages
+# Both stages read the base settings and time both corners against the
+# built trees, as the flow's last stages do.
+ECO_STAGE_RUN = export CORNERS="slow fast" CLOCK_TREE_BUILT=1 RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) \
+                  ECO_PATCH=$(abspath $(ECO_RESULTS)/eco_patch.tcl) \
+                  ECO_BASE_CHAINS=$(abspath $(ECO_RESULTS)/eco_base_chains.txt); \
+                STAGE=$(1) STAGE_INPUT=$(2) $(PNR) flow/$(1).tcl > $(ECO_REPORTS)/$(1).log 2>&1 \
+                  || (tail -20 $(ECO_REPORTS)/$(1).log; exit 1)
+
+$(ECO_RESULTS)/11_eco.odb: $(ECO_RESULTS)/eco_patch.tcl flow/11_eco.tcl flow/eco_edit.tcl $(TREE_SCRIPTS)
+	$(call ECO_STAGE_RUN,11_eco,eco_base)
+
+$(ECO_RESULTS)/final.def: $(ECO_RESULTS)/11_eco.odb flow/11_1_eco_final.tcl $(TREE_SCRIPTS)
+	$(call ECO_STAGE_RUN,11_1_eco_final,11_eco)
+
+$(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/final.def flow/gds_merge.py
+	$(KLAYOUT_PYTHON) flow/gds_merge.py --def $(ECO_RESULTS)/final.def --gds $@ > $(ECO_REPORTS)/gds_merge.log 2>&1 \
+	    || (tail -20 $(ECO_REPORTS)/gds_merge.log; exit 1)
+
+eco-gds: $(ECO_RESULTS)/final.gds
+	cat $(ECO_REPORTS)/11_eco_changes.txt $(ECO_REPORTS)/final_timing.txt
+
+# ---------------------------------------------------------------- checks of the ECO layout
+# The project's own checks run on the ECO netlist and DEF, each in the
+# revision's own folders.
+ECO_EQUIV_ROOT  = $(shell realpath -m $(ECO_DIR))/equivalence
+
+eco-equivalence: $(ECO_RESULTS)/final.def
+	$(MAKE) --no-print-directory equivalence NETLIST=$(ECO_RESULTS)/final.v RTL_LIST=$(ECO_RTL_LIST) \
+	    SYNTH_DIR=$(ECO_SYNTH_DIR) EQUIV_ROOT=$(ECO_EQUIV_ROOT) THREADS=$(ECO_THREADS)
+
+eco-scan-sim: $(ECO_RESULTS)/final.def
+	$(MAKE) --no-print-directory scan-sim GATE_NETLIST=$(ECO_RESULTS)/final.v SCAN_CHAINS=$(ECO_RESULTS)/scan_chains.txt \
+	    GATE_SIM_DIR=$(ECO_DIR)/gate_sim
+
+eco-reset-sim: $(ECO_RESULTS)/final.def
+	$(MAKE) --no-print-directory reset-sim GATE_NETLIST=$(ECO_RESULTS)/final.v GATE_SIM_DIR=$(ECO_DIR)/gate_sim
+
+eco-reset-check: $(ECO_RESULTS)/final.def
+	$(MAKE) --no-print-directory reset-check RESET_NETLIST=$(ECO_RESULTS)/final.v
+
+# The SRAMs must stand where the base has them.
+eco-floorplan-check: $(ECO_RESULTS)/final.def
+	$(PYTHON) scripts/check_floorplan.py --def $(ECO_RESULTS)/final.def --chains $(ECO_RESULTS)/scan_chains.txt \
+	    --macros-as $(ECO_BASE)/final.def
