@@ -1,0 +1,357 @@
+.. ============================================================================
+.. integration.rst
+.. Outline, pins, supplies and timing for the chip
+.. ============================================================================
+
+==============================
+acqmem: Integration Notes
+==============================
+
+1. Block
+========
+
+``acqmem`` is the acquisition memory of one oscilloscope channel, delivered to
+the chip as one hardened block in IHP SG13G2 with nine SRAM macros, about
+35,000 placed cells and an L-shaped outline. The notch of the L is left free
+for the ADC's lane clock generator and deserializer, which drive ``lane_clk``
+and the 192 ``adc_data`` pins along the notch's two inner edges.
+
+Every figure below is measured on the base layout of run record R09, which was
+built from the sources of commit ``da1ba49`` and passed the whole sign-off run.
+The RTL, the constraints and the layout scripts are unchanged from that commit
+to ``085a897``. Ports, registers and frames are given in the interface
+specification, and the derivations of sizes and budgets in the design
+specification.
+
+2. Views
+========
+
+``make views`` writes the views of a routed revision into ``views/`` beside its
+final layout and checks them. The views are listed below.
+
+.. table:: Hand-off views
+
+   =========================  ====================================================================
+   File                       Contents
+   =========================  ====================================================================
+   ``acqmem.gds``             final layout, a copy of the sign-off GDS
+   ``acqmem.lef``             abstract: outline, obstructions, signal pins, TopMetal1 supply pins
+   ``acqmem.v``               final netlist, as routed
+   ``acqmem_slow.lib``        timing model at 1.08 V and 125 C
+   ``acqmem_fast.lib``        timing model at 1.32 V and -40 C
+   ``acqmem_slow.spef``       parasitics for the slow corner
+   ``acqmem_fast.spef``       parasitics for the fast corner
+   ``acqmem_func.sdc``        constraints of the functional mode against the built trees
+   ``acqmem_shift.sdc``       constraints of the scan shift mode against the built trees
+   =========================  ====================================================================
+
+Each timing model is written with only its own corner's libraries loaded,
+from the functional constraints without driving cells, so that the fast model
+carries fast delays and no driver delay is counted into its arcs. The models
+leave out the clock-crossing bounds, which lie inside the block. The kit's
+flow has one set of extraction rules, so both SPEF files carry the same
+nominal parasitics and the corners differ by their libraries alone. The SDC
+files name the input driver (``sg13g2_buf_4``) without a library, so that each
+corner takes its own.
+
+The check fails when the abstract's obstructions reach into the notch or leave
+part of the L uncovered, when a port is missing from the abstract or a model,
+when a pin is off its planned layer or place, when the fast model's
+clock-to-output, insertion or minimum period is not below nine tenths of the
+slow model's, or when the functional SDC, read back on the layout, gives other
+worst slacks than the final stage.
+
+3. Outline
+==========
+
+The block's origin is the lower-left corner of its bounding box, which is also
+the lower-left corner of the notch. The outline is listed below.
+
+.. table:: Outline
+
+   ============================  ======================================
+   Quantity                      Value
+   ============================  ======================================
+   bounding box                  2367.000 x 1578.000 um
+   notch                         0 to 828.480 um in x, 0 to 631.260 um in y
+   L-shaped die area             3.212 mm2
+   signal layers                 Metal1 to Metal5
+   supply pins                   TopMetal1
+   free over the whole block     TopMetal2
+   ============================  ======================================
+
+The abstract gives ``SIZE 2367 BY 1578``. Its obstructions cover the L alone,
+as two rectangles on every layer from Metal1 to TopMetal1 and on the
+masterslice layers, and the same L is drawn on the OVERLAP layer. Nothing of
+the block lies in the notch on any layer of the GDS. A router uses the notch
+and reaches the notch-edge pins from inside it. A placer must read the OVERLAP
+outline to place cells in the notch, because one that takes the block as its
+``SIZE`` box keeps the whole notch empty. OpenROAD's detailed placer places
+cells in the notch with this abstract, and moves them out of it when the
+OVERLAP outline is removed.
+
+4. Pins
+=======
+
+The pins are grouped by edge as listed below. Every pin is 0.2 um wide along
+its edge and reaches 1.0 um into the block from the edge.
+
+.. table:: Pins by edge
+
+   ============================  ========  ======  ===========================  ==================
+   Edge                          Layer     Count   Pins, in order               Span along edge
+   ============================  ========  ======  ===========================  ==================
+   notch top, y = 631.26 um      Metal2    97      ``adc_data[0]`` to           x 34.08 to 818.40
+                                                   ``adc_data[95]``, then
+                                                   ``lane_clk``
+   notch right, x = 828.48 um    Metal3    97      ``adc_data[191]`` to         y 33.18 to 621.18
+                                                   ``adc_data[96]``, then
+                                                   ``lane_rst_n``
+   top, y = 1578 um              Metal2    2       ``trig_out``, ``trig_in``    x 949.92 to 960.00
+   right, x = 2367 um            Metal3    103     ``link_clk``,                y 600.18 to 1114.26
+                                                   ``link_rst_n``, link
+                                                   streams
+   right, x = 2367 um            Metal3    18      ``test_mode``, ``scan_en``,  y 1159.20 to
+                                                   ``scan_in``, ``scan_out``    1330.56
+   ============================  ========  ======  ===========================  ==================
+
+Lanes 0 to 7 (``adc_data[95:0]``) lie along the notch's top edge with lane 0
+farthest from the inner corner, and lanes 8 to 15 down its right edge with
+lane 8 nearest the corner. The lane pins stand at 7.68 to 8.16 um on the top
+edge and 5.88 to 6.30 um on the right edge, and the link and test pins at
+5.04 um and 10.08 um.
+
+The pin-order table ``doc/pin_order.csv`` gives every pin with its edge, its
+order along the edge, its layer, the centre of its shape from the block's
+origin, and its width and depth. The order counts from left to right along
+horizontal edges and from bottom to top along vertical edges. The table is
+written by the floorplan script from the same data as the layout. ``make
+pin-order`` writes it again and ``make pin-order-check`` fails when the
+committed table differs from the floorplan.
+
+5. Power
+========
+
+The block's grid ends in vertical TopMetal1 straps, which are its supply pins
+in the abstract. They are listed below.
+
+.. table:: Supply pins
+
+   ======  ==========  =====================  ======  ========================================
+   Net     Straps      x of the left edge     Width   y span
+   ======  ==========  =====================  ======  ========================================
+   VDD     31          60.38 + 75.6 k um      2.2 um  11.12 to 1565.55 um beside the notch,
+                                                      632.35 to 1565.55 um above it
+   VSS     31          22.58 + 75.6 k um      2.2 um  11.12 to 1565.14 um beside the notch,
+                                                      632.90 to 1565.14 um above it
+   ======  ==========  =====================  ======  ========================================
+
+Here ``k`` runs from 0 to 30. The chip's grid joins the block from TopMetal2,
+whose straps run horizontally across the block, with a TopVia2 array at every
+crossing with a strap of its net. In OpenROAD this is a macro grid on the
+block's instance that holds only an ``add_pdn_connect`` between TopMetal1 and
+TopMetal2. The block draws nothing on TopMetal2.
+
+The supply figures are listed below. Power and drop are those of the sign-off
+run, and the current follows from the power at the typical supply of 1.20 V.
+The power is taken at the typical corner with the activity of the workload run
+of the testbench, and the drop is the static drop inside the block with every
+TopMetal1 strap held at the supply.
+
+.. table:: Supply figures
+
+   ==============================  ======================================
+   Quantity                        Value
+   ==============================  ======================================
+   power                           51.1 mW
+   current on each rail            42.6 mA at 1.20 V
+   static drop inside the block    0.93 mV, 0.078 % of the supply
+   share of the 3 % budget         2.6 %
+   left for the chip's grid        2.92 % of the supply
+   ==============================  ======================================
+
+The chip's grid must therefore deliver the supply to the straps within 2.92%
+on each rail. Fed only where the TopMetal2 straps cross them, the TopMetal1
+straps add some drop along their length, which the chip's analysis of its grid
+must include.
+
+6. Clocks
+=========
+
+Each clock port drives the root buffers of the block's own tree. The chip's
+tree balances the clock port against its other sinks by the insertion delays
+listed below, which are the late arrivals at the slow corner and the early
+arrivals at the fast corner at the block's registers, with the 5% OCV
+derates.
+
+.. table:: Insertion delay from the clock port
+
+   ============  =========  ======  =========  =========  =========  =========
+   Clock         Registers  Corner  Minimum    Mean       Maximum    Skew
+   ============  =========  ======  =========  =========  =========  =========
+   ``lane_clk``  6,327      slow    1.587 ns   1.717 ns   1.944 ns   0.357 ns
+   ``lane_clk``  6,327      fast    0.628 ns   0.672 ns   0.749 ns   0.121 ns
+   ``link_clk``  552        slow    1.233 ns   1.246 ns   1.290 ns   0.056 ns
+   ``link_clk``  552        fast    0.454 ns   0.469 ns   0.515 ns   0.061 ns
+   ============  =========  ======  =========  =========  =========  =========
+
+The SRAM clock pins hang on an early branch of each tree. On the lane tree they
+lead the mean register arrival by 0.66 to 0.79 ns at the slow corner and 0.24
+to 0.28 ns at the fast corner, and on the link tree the FIFO's read ports lead
+by 0.42 and 0.65 ns at the slow corner.
+
+These delays are taken with ``sg13g2_buf_4`` driving each clock port, as the
+constraints assume. The timing models count from the port with a sharp edge
+and give the load of each clock pin, which the chip's driver must take. Their
+clock-tree paths at a sharp edge are listed below.
+
+.. table:: Clock pins in the timing models
+
+   ============  ======  =========  ====================  ====================
+   Clock         Corner  Pin load   Shortest tree path    Longest tree path
+   ============  ======  =========  ====================  ====================
+   ``lane_clk``  slow    0.019 pF   0.827 ns              1.796 ns
+   ``lane_clk``  fast    0.022 pF   0.393 ns              0.767 ns
+   ``link_clk``  slow    0.240 pF   0.243 ns              0.868 ns
+   ``link_clk``  fast    0.244 pF   0.172 ns              0.437 ns
+   ============  ======  =========  ====================  ====================
+
+The shortest paths end at the SRAM clock pins. The link clock's port net holds
+0.216 pF of wire to its two root buffers, so its driver counts for much of the
+insertion. With ``sg13g2_buf_4`` at the port the link registers' late arrival
+at the slow corner is 1.246 ns, against 0.866 ns from a sharp edge.
+
+7. Port timing
+==============
+
+Every port budget counts from the clock edge as it reaches the block's
+registers on average, which follows the clock port by the mean insertion delay
+of section 6. The share that the chip may use outside the block is listed
+below for the functional mode. All minimum delays are 0, so a chip input must
+not change before that edge and a block output may change right after it.
+
+.. table:: Port budgets, func
+
+   ====================================  ==========  ====  ===========  ==================
+   Ports                                 Clock       Dir   Outside      Inside the block
+   ====================================  ==========  ====  ===========  ==================
+   ``adc_data``                          lane_clk    in    2.9 ns       4.0 ns
+   ``trig_in``                           lane_clk    in    3.2 ns       3.7 ns
+   ``trig_out``                          lane_clk    out   3.2 ns       3.7 ns
+   ``link_dn_valid``,                    link_clk    in    5.0 ns       4.7 ns
+   ``link_dn_data``,
+   ``link_up_ready``
+   ``link_dn_ready``,                    link_clk    out   5.0 ns       4.7 ns
+   ``link_up_valid``,
+   ``link_up_data``, ``link_up_last``
+   ``scan_in``, ``scan_out`` 0 to 6      lane_clk    both  3.2 ns       3.7 ns
+   ``scan_in``, ``scan_out`` 7           link_clk    both  3.2 ns       6.5 ns
+   ====================================  ==========  ====  ===========  ==================
+
+For an input, the outside share is the latest arrival at the pin after the
+edge. For an output, it is the time before the next edge that the receiver may
+take from the pin, with its wire, its setup and its clock skew against the
+block included. The
+trigger combiner must therefore deliver ``trig_in`` within 3.2 ns of the lane
+edge and capture ``trig_out`` with 3.2 ns for its wire and setup. Its round
+trip from ``trig_out`` to ``trig_in`` sets TRIG_DELAY (interface
+specification, section 4.6). The link controller has 5.0 ns on each side of
+the block's link pins and follows the valid/ready rules of the interface
+specification, section 2. In the shift mode every port has 10 ns. The block
+was timed with ``sg13g2_buf_4`` driving each input and 10 fF on each output,
+and a larger load must be buffered by the chip.
+
+8. Reset sequencing
+===================
+
+Each domain has its own active-low reset, ``lane_rst_n`` and ``link_rst_n``.
+The reset bridge carries each reset to the other domain as a synchronous level
+(design specification, section 10.1), and the chip must observe the rules
+below:
+
+- Either reset may be asserted at any time, for any length and in any order
+  with the other. The block synchronizes the release in each domain, so the
+  chip's resets need no timing against either clock.
+- A reset shorter than a cycle of either clock is still seen by the other
+  domain, because the bridge holds its await flag until it is answered.
+- Both clocks must run during and after a reset. A domain leaves its clear
+  only when the other domain has acknowledged the reset through the bridge,
+  and its FIFO side and configuration handshake stay cleared until then.
+- After a lane reset, writes to CTRL wait with ``link_dn_ready`` low until the
+  configuration has been transferred again, and the first frame carries the
+  RESTART flag. A link reset loses no frame, and every unconfirmed frame is
+  sent again (interface specification, section 3).
+- During scan shift ``test_mode`` bypasses the reset synchronizers, and both
+  resets must be held high.
+
+9. Scan
+=======
+
+Every flip-flop is on one of eight chains, each from ``scan_in[i]`` to
+``scan_out[i]``. The chains are listed below, with the shift time of one load
+at 25 MHz.
+
+.. table:: Scan chains
+
+   ======  ============  ======  ===================
+   Chain   Clock         Length  Shift at 25 MHz
+   ======  ============  ======  ===================
+   0 to 5  ``lane_clk``  904     36.16 us each
+   6       ``lane_clk``  903     36.12 us
+   7       ``link_clk``  552     22.08 us
+   ======  ============  ======  ===================
+
+Both clocks run at 40 ns while the chains shift, with ``test_mode`` and
+``scan_en`` high. The clock gates pass the clock through their test enable
+during shift. Capture uses the functional clocks with ``scan_en`` low and
+``test_mode`` high. ``test_mode`` is low in operation.
+
+10. Revisions
+=============
+
+Three revisions share the outline, the pins, the SRAM placement and the clock
+trees. Each ECO is made on the base routed database, adds or resizes at most
+250 cells and moves at most 150 (design specification, section 16). The
+revisions are listed below.
+
+.. table:: Revisions
+
+   ================  ==================================================================
+   Revision          Use
+   ================  ==================================================================
+   ``acqmem``        base. Acquisition stops with STOPPED_FULL when the next segment
+                     still waits for the host, so no frame is lost to an overrun.
+   ``acqmem_eco1``   overwrite on overrun. Acquisition keeps running, the oldest
+                     unconfirmed segment is overwritten, the new segment's descriptor
+                     carries OVERRUN, a frame in flight is cut with filler words, and
+                     TRIG_COUNT shows the gap. CTRL.STOP is the only way to end
+                     acquisition without a reset, and the host must accept a second
+                     RESTART frame after a link reset (design specification, section
+                     15.2).
+   ``acqmem_eco2``   rounded fine position. FINE is rounded to the nearest step and
+                     held at 63, so that its error is at most half a step instead of
+                     one (interface specification, section 11).
+   ================  ==================================================================
+
+The views of each revision come from the same recipe, run on that revision's
+final layout. The outline and pins of the abstract are the same for all
+three, while the netlist, the timing models, the parasitics and the GDS
+differ.
+
+11. Open items
+==============
+
+- The views of ``acqmem_eco1`` and ``acqmem_eco2`` are not built or checked
+  yet.
+- The notch-edge pins are to move 0.21 um into the block to clear the router
+  markers of run record R07. The pin-order table and the views are made again
+  from that layout.
+- Both SPEF files carry nominal parasitics. Sign-off extracts its own for each
+  corner.
+- The timing models are of the functional mode alone, and the shift mode is
+  given by its SDC.
+- The ``link_clk`` pin loads the chip's clock driver with 0.24 pF. Root
+  buffers placed at the pin would take most of that load off the driver.
+- Only detailed placement and routing into the notch were tried at a chip
+  level. Global placement round the notch and the chip's own grid over the
+  block are untried.
