@@ -26,7 +26,9 @@ repair_timing -setup -setup_margin $grt_setup_margin
 source $::env(FLOW_DIR)/regions.tcl
 join_exclusive_regions
 detailed_placement -max_displacement $dpl_max_displacement
+clear_congestion_report $reports/6_grt_congestion.rpt
 global_route -end_incremental -congestion_report_file $reports/6_grt_congestion.rpt
+finish_congestion_report $reports/6_grt_congestion.rpt
 write_guides $results/6_grt.guide
 
 source $::env(FLOW_DIR)/save.tcl

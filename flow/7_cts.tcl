@@ -279,6 +279,27 @@ if {[split_clock_nets {lane_clk link_clk} $cts_leaf_sinks $cts_max_fanout] > 0} 
 set_dont_touch [concat [lmap entry $sram_buffers { get_cells [lindex $entry 2] }] \
                       [lmap entry $sram_buffers { get_cells [lindex $entry 4] }]]
 
+# ------------------------------------------------------------------ non-default rule on the tree's own trunks
+# The tree builder puts its double-spacing rule on the port nets, and
+# insert_buffer hands a net's rule on to the nets that it cuts from it, so the
+# SRAM branches took it from the port nets too. Each such net takes two tracks
+# a gcell edge: the lane_clk stub, whose pin stands in the three-track gcell
+# row over the notch's top edge, ran along that row into the corner column,
+# and the SRAM branch wires crowded the gap's corners. The stubs are a few um
+# long and the branches have a buffer at each end, so they keep the plain
+# rule.
+set plain_rule 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  if {[llength [$net getBTerms]] > 0 || [string match sram_clock* [$net getName]]} {
+    $net setNonDefaultRule NULL
+    incr plain_rule
+  }
+}
+puts "cts: $plain_rule port and SRAM branch nets back on the plain rule"
+
 # ------------------------------------------------------------------ constraints against the tree
 read_tree_constraints
 report_clock_trees $reports/7_cts_clocks_built.txt $cts_leaf_sinks $cts_max_fanout
@@ -286,9 +307,14 @@ report_clock_trees $reports/7_cts_clocks_built.txt $cts_leaf_sinks $cts_max_fano
 # ------------------------------------------------------------------ repair at both corners
 # SRAM inputs get an extra hold margin for the repair alone, as a pin
 # uncertainty on the macro clock pins, and it is taken off for the reports.
+# The setup repair keeps the buffers that placement and the first global route
+# put in: rebuilt here, on paths that all met, the new ones could not enter the
+# exclusive channel fences, so the scan enable and read data buffering of the
+# channel registers landed in the hub below the lower banks, and about 120
+# more wires climbed the column gap and crowded its corners.
 read_tree_constraints 1
 repair_design -case_ports
-repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -setup -setup_margin $cts_setup_margin -skip_buffer_removal
 set_sram_hold_margin $sram_hold_margin
 repair_timing -hold -hold_margin $cts_hold_margin
 set_sram_hold_margin 0.0

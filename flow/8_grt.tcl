@@ -38,7 +38,9 @@ join_exclusive_regions
 detailed_placement -max_displacement $dpl_max_displacement
 check_placement -verbose
 global_route -start_incremental
+clear_congestion_report $reports/8_grt_congestion.rpt
 global_route -end_incremental -congestion_report_file $reports/8_grt_congestion.rpt
+finish_congestion_report $reports/8_grt_congestion.rpt
 write_guides $results/8_grt.guide
 
 # ------------------------------------------------------------------ reports

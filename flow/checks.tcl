@@ -149,3 +149,34 @@ proc check_endpoints {report} {
   }
   puts "check: no unconstrained endpoint"
 }
+
+# ------------------------------------------------------------------ congestion report of the last route
+# The router writes its report only when a route leaves markers, and a clean
+# route keeps the markers of an earlier one in the database (GRT-1279), which
+# then reach the report. Before the last route of a stage, the old report and
+# markers are removed, and a clean route leaves an empty report.
+proc clear_congestion_report {file} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+  file delete -force $file
+}
+
+proc finish_congestion_report {file} {
+  if {![file exists $file]} {
+    close [open $file w]
+  }
+  set report [open $file r]
+  set text [read $report]
+  close $report
+  set tracks 0
+  set edges 0
+  foreach {all capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text] {
+    if {$usage > $capacity} {
+      incr tracks [expr {$usage - $capacity}]
+      incr edges
+    }
+  }
+  puts "congestion: last route leaves $edges gcells over capacity by $tracks tracks ($file)"
+}
