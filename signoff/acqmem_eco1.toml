@@ -106,8 +106,8 @@ reason = "held status snapshot, captured in the link domain when the synchronize
 [frozen]
 start  = "build/flow/final.def"
 keep   = ["pins", "pin_order", "outline", "clock_tree"]
-except = []
-reason = "no flop is added before the patch is mapped"
+except = ["u_segment_manager.take_back*", "u_segment_manager.overrun*", "u_burst_scheduler.stale*"]
+reason = "the take-back pulse, the OVERRUN flag and the stale-frame count are new flops on existing clock leaves"
 
 [[goal]]
 figure = "eco_cells_spent"

@@ -101,13 +101,12 @@ reason = "held status snapshot, captured in the link domain when the synchronize
 
 # ---------------------------------------------------------------- ECO on the base layout
 # The ECO starts from the base's final database. Pins, their order, the
-# outline and the clock tree stay as they are, except for the new flops,
-# which join existing clock leaves.
+# outline and the clock tree stay as they are. The rounding step reads the
+# last divider stage's registers, which the base keeps, so no flop is added.
 [frozen]
 start  = "build/flow/final.def"
 keep   = ["pins", "pin_order", "outline", "clock_tree"]
-except = ["u_trigger.u_interp.g_divide*3*.remainder*", "u_trigger.u_interp.g_divide*3*.divisor*"]
-reason = "the remainder and divisor registers of the last divider stage feed the rounding step and join existing clock leaves"
+reason = "the rounding step is added as gates in free sites beside the result stage"
 
 [[goal]]
 figure = "eco_cells_spent"
