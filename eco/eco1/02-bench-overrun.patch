@@ -1,7 +1,19 @@
 diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
 --- a/tb/acqmem_tb.sv
 +++ b/tb/acqmem_tb.sv
-@@ -217,6 +217,18 @@
+@@ -25,6 +25,11 @@
+   localparam int FREE_RELEASE_FIRST    = 236;
+   localparam int FREE_RELEASE_LAST     = 245;
+ 
++  // Host release that writes frame 0's trailer into the FIFO at segment 1's
++  // terminal line
++  localparam int TRAILER_RELEASE_FIRST = 495;
++  localparam int TRAILER_RELEASE_LAST  = 497;
++
+   localparam int WAVE_QUIET = 0;
+   localparam int WAVE_RAMP  = 1;
+   localparam int WAVE_CASE  = 2;
+@@ -217,6 +222,18 @@
    bit [63:0] cut_copy [0:MAX_FRAME];
    bit [63:0] last_h0;
  
@@ -20,7 +32,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
    // acquisition under check
    bit acq_on;
    bit acq_new_ok;
-@@ -383,6 +395,8 @@
+@@ -383,6 +400,8 @@
  
    always @(negedge link_rst_n) if (bench_ready) begin
      link_fall_edge = link_cyc;
@@ -29,7 +41,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      link_rst_in_cycle = 1;
      link_rst_event = 1;
      link_cut_due = 1;
-@@ -863,6 +877,7 @@
+@@ -863,6 +882,7 @@
        end else if (fn == frame_length()) begin
          complete = 1;
          trailer_edge = edge_no;
@@ -37,7 +49,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
          trailer_time = $realtime;
          if (must_cut)
            fail("a frame that the port began after the lane reset ended on its trailer, not on a filler word");
-@@ -1027,6 +1042,19 @@
+@@ -1027,6 +1047,19 @@
                       tc, age));
      if (resend_next >= 0 && tc != resend_next)
        fail($sformatf("frame TRIG_COUNT %0d sent again after TRIG_COUNT %0d", tc, resend_next - 1));
@@ -57,7 +69,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      for (int w = 0; w < nw; w++)
        if (fb[w] !== kept_word[slot][w]) begin
          fail($sformatf("frame TRIG_COUNT %0d sent again differs from its first copy at word %0d: %h, first copy %h",
-@@ -1042,6 +1070,82 @@
+@@ -1042,6 +1075,82 @@
      keep_frame(tc, nw);
    endfunction
  
@@ -140,7 +152,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
    function automatic void check_frame(bit complete, int nw);
      bit [63:0] h0;
      bit [63:0] h1;
-@@ -1070,9 +1174,15 @@
+@@ -1070,9 +1179,15 @@
      int first_cycle;
      int end_cycle;
      bit ok;
@@ -157,7 +169,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      if (!acq_on) begin
        fail($sformatf("%s received with no acquisition to check it against", what));
        return;
-@@ -1088,8 +1198,6 @@
+@@ -1088,8 +1203,6 @@
      tag = h0[39:0];
      if (h0[63:60] != 4'hA)
        fail($sformatf("header 0 %h has TYPE %h", h0, h0[63:60]));
@@ -166,7 +178,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      if (h0[44:40] != 0)
        fail($sformatf("header 0 %h has bits 44..40 set", h0));
      if (nw < 2)
-@@ -1136,15 +1244,24 @@
+@@ -1136,15 +1249,24 @@
        for (int w = 0; w < nw; w++)
          cut_copy[w] = fb[w];
      end
@@ -194,7 +206,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      if (!epoch_known) begin
        if (nsamp == 0) begin
          note("cut frame too short to place the time tag epoch");
-@@ -1165,6 +1282,7 @@
+@@ -1165,6 +1287,7 @@
          if (complete) begin
            acq_last_tc = tc;
            acq_frames++;
@@ -202,7 +214,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
            acq_c0_known = 0;
            acq_gap = 1;
            restart_pending = 0;
-@@ -1207,22 +1325,29 @@
+@@ -1207,22 +1330,29 @@
        fail($sformatf("%s TRIG_COUNT %0d: %0d of %0d samples differ, first is sample %0d (word %0d): %h, expected %h",
                       what, tc, bad, nsamp, first_bad, 2 + 6 * (first_bad / 32) + (12 * (first_bad % 32)) / 64, seen, want));
  
@@ -240,7 +252,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
  
      // segment boundaries and trigger acceptance
      kept = (ext ? 0 : lane) / acq_d;
-@@ -1232,15 +1357,21 @@
+@@ -1232,15 +1362,21 @@
        fail($sformatf("frame TRIG_COUNT %0d does not start at lane 0", tc));
      first_cycle = int'(first_idx / 16);
      end_cycle = first_cycle + 32 * acq_lines / acq_k;
@@ -264,7 +276,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
          end
        end
        if (!ok) begin
-@@ -1248,6 +1379,12 @@
+@@ -1248,6 +1384,12 @@
          void'(accept_ok(acq_start_lo + 20, t, kept, first_cycle, pre, 1));
        end
      end
@@ -277,7 +289,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      acq_c0_next = end_cycle;
      acq_c0_known = 1;
      acq_last_end = end_cycle;
-@@ -1256,7 +1393,9 @@
+@@ -1256,7 +1398,9 @@
      restart_pending = 0;
  
      // back-to-back segments
@@ -288,7 +300,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
        run_frames++;
        run_samples += 32 * acq_lines;
        run_last = first_idx + longint'(32 * acq_lines - 1) * acq_d;
-@@ -1373,6 +1512,13 @@
+@@ -1373,6 +1517,13 @@
      cut_tc = -1;
      for (int i = 0; i < KEEP; i++)
        kept_tc[i] = 0;
@@ -302,7 +314,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      if (restart_armed)
        restart_pending = 1;
      restart_armed = 0;
-@@ -1655,6 +1801,8 @@
+@@ -1655,6 +1806,8 @@
        fail($sformatf("STATUS %h after readout, expected RUNNING 0, ALL_READ 1, LANE_RESET 0, BUSY 0, UNREAD 0", st));
      if (full_expect == 0 && full)
        fail("STATUS.STOPPED_FULL set, though the readout keeps pace");
@@ -311,7 +323,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      if (full_expect == 1 && !full)
        fail("STATUS.STOPPED_FULL clear, though the ring must have filled");
      if (count != acq_last_tc)
-@@ -1878,6 +2026,8 @@
+@@ -1878,6 +2031,8 @@
      real lwpc;
  
      // back-to-back segments at full rate, every segment triggered at once
@@ -320,7 +332,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      configure(0, 8, 256, 6, 12'h800, 12'h010, 0);
      up_mode = READY_FULL;
      do_start(0);
-@@ -1885,11 +2035,15 @@
+@@ -1885,11 +2040,15 @@
      trig_hold = 1;
      lw_on = 1;
      lw_words = 0;
@@ -338,7 +350,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      spc = best_spc;
      lwpc = (lw_last > lw_first) ? real'(lw_words) / real'(lw_last - lw_first + 1) : 0.0;
      note($sformatf("longest run of contiguous segments: %0d frames", best_run_frames));
-@@ -1909,7 +2063,7 @@
+@@ -1909,7 +2068,7 @@
      do_stop();
      close_acq(0);
  
@@ -347,7 +359,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      configure(0, 64, 0, 6, 12'h800, 12'h010, 0);
      do_start(0);
      set_ramp(3, 17);
-@@ -1918,7 +2072,7 @@
+@@ -1918,7 +2077,7 @@
      trig_hold = 0;
      lane_wait(8);
      do_stop();
@@ -356,7 +368,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
  
      $display("FIGURE samples_per_cycle %0.2f", spc);
      $display("FIGURE link_words_per_cycle %0.3f", lwpc);
-@@ -2434,7 +2588,11 @@
+@@ -2434,7 +2593,11 @@
      link_wait(800);
      up_mode = READY_FULL;
      trig_hold = 0;
@@ -369,11 +381,12 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
  
      // random host ready over many small frames
      configure(0, 64, 0, 6, 12'h800, 12'h010, 0);
-@@ -2450,15 +2608,49 @@
+@@ -2450,15 +2613,104 @@
      up_mode = READY_FULL;
      close_acq(2);
  
 +    overwrite_in_readout();
++    overwrite_at_frame_end(TRAILER_RELEASE_FIRST, TRAILER_RELEASE_LAST);
      free_before_terminal(FREE_RELEASE_FIRST, FREE_RELEASE_LAST);
    endtask
  
@@ -408,6 +421,60 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
 +      fail($sformatf("overwrite in readout: %0d frames cut by an overwrite, expected 1", overwrite_cuts - cuts));
 +  endtask
 +
++  // The host release is swept as in free_before_terminal, but earlier, so
++  // that frame 0's trailer enters the FIFO around the take-back of segment 0.
++  // Runs start 0 to 4 link cycles after a common phase of the two clocks,
++  // which moves the release against the lane cycles in steps of about 0.2
++  // cycles, so that some run writes the trailer in the very cycle of the
++  // take-back. A frame written whole up to that cycle is stale, and its
++  // confirmation must free nothing. Segment 1 then stays taken until the
++  // third trigger's re-arm cuts its frame, which never holds samples of a
++  // later acquisition.
++  task automatic overwrite_at_frame_end(int first, int last);
++    int t0;
++    int ref_link;
++    int whole;
++    int cuts;
++    string outcome;
++    whole = 0;
++    cuts = 0;
++    for (int i = 0; i < 5 * (last - first + 1); i++) begin
++      int r;
++      r = first + i / 5;
++      configure(0, 2, 0, 6, 12'h800, 12'h010, 0);
++      up_mode = READY_STALL;
++      while (link_cyc % 5 != 0)
++        @(negedge link_clk);
++      link_wait(i % 5);
++      do_start(0);
++      set_ramp(1, 700 + 37 * i);
++      t0 = lane_cyc + 4;
++      ref_link = link_cyc;
++      trig_drv[t0] = 1;
++      trig_drv[t0 + FREE_SEGMENT1_TRIGGER] = 1;
++      trig_drv[t0 + FREE_SEGMENT1_TRIGGER + 300] = 1;
++      while (link_cyc < ref_link + r)
++        @(negedge link_clk);
++      up_mode = READY_FULL;
++      while (lane_cyc < t0 + FREE_SEGMENT1_TRIGGER + 620)
++        @(negedge lane_clk);
++      do_stop();
++      close_acq(0);
++      outcome = "not at all";
++      if (tc_seen[1] == 1) begin
++        whole++;
++        outcome = "whole";
++      end else if (tc_seen[1] == 2) begin
++        cuts++;
++        outcome = "cut";
++      end
++      note($sformatf("host released %0d link cycles after the triggers were set, phase %0d: frame 0 came %s",
++                     r, i % 5, outcome));
++    end
++    if (whole == 0 || cuts == 0)
++      fail($sformatf("the release sweep gave %0d whole and %0d cut frames 0, expected some of each", whole, cuts));
++  endtask
++
    // The host releases frame 0 one link cycle later in each run, so that its
    // trailer is accepted at the port in successive lane cycles around segment
    // 1's terminal line. Segment 0 is freed when that confirmation reaches the
@@ -421,7 +488,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
    task automatic free_before_terminal(int first, int last);
      bit [31:0] st;
      int t0;
-@@ -2487,22 +2679,25 @@
+@@ -2487,22 +2739,25 @@
        ref_link = link_cyc;
        trig_drv[t0] = 1;
        trig_drv[t0 + FREE_SEGMENT1_TRIGGER] = 1;
@@ -456,7 +523,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
        runs++;
      end
      on_least = 1 << 30;
-@@ -2516,12 +2711,12 @@
+@@ -2516,12 +2771,12 @@
      if (on_least == (1 << 30) || full_most == -(1 << 30))
        fail("the release sweep did not cross the terminal line of segment 1");
      else if (on_least <= full_most)
@@ -471,7 +538,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
                       -on_least, -full_most));
    endtask
  
-@@ -2852,6 +3047,7 @@
+@@ -2852,6 +3107,7 @@
      close_acq(2);
  
      start_after_resent_frames();
@@ -479,7 +546,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      link_reset_full_fifo();
      link_reset_after_trailer();
      start_waits_for_confirmation();
-@@ -2923,6 +3119,48 @@
+@@ -2923,6 +3179,48 @@
      end
    endtask
  
@@ -528,7 +595,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
    // Fourteen short frames for a stalled host: nine whole in the FIFO, the
    // tenth in part, the rest in the ring
    task automatic short_frames_stalled(int seed);
-@@ -3104,7 +3342,10 @@
+@@ -3104,7 +3402,10 @@
      note($sformatf("STOP against trig_in: frames for offsets 0 to %0d of 23", flip - 1));
      if (flip < 1)
        fail("no trigger before the STOP gave a frame");
@@ -540,7 +607,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
        if (got[j])
          fail($sformatf("trig_in at offset %0d after the STOP gave a frame, offset %0d did not", j, flip));
    endtask
-@@ -3219,8 +3460,9 @@
+@@ -3219,8 +3520,9 @@
      check_reg(A_ERROR, ERR_START_BUSY, "START with unread segments");
      late_error_note("START with unread segments", ERR_START_BUSY);
      reg_write(A_ERROR, 32'hF);
@@ -552,7 +619,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
  
      // a refused START changes nothing else
      reg_write(A_PRETRIG, 8000);
-@@ -3228,8 +3470,8 @@
+@@ -3228,8 +3530,8 @@
      check_reg(A_ERROR, ERR_START_ILLEGAL, "illegal START after an acquisition");
      check_reg(A_TRIG_COUNT, frames, "TRIG_COUNT after a refused START");
      read_sync(A_STATUS, st);
@@ -563,7 +630,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
  
      stop_meets_trigger();
      stop_without_trigger();
-@@ -3641,6 +3883,48 @@
+@@ -3641,6 +3943,48 @@
      close_acq(0);
      if (acq_last_tc < 200)
        fail($sformatf("only %0d triggers counted", acq_last_tc));
@@ -612,7 +679,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
    endtask
  
    // ---------------------------------------------------------------- main
-@@ -3715,6 +3999,12 @@
+@@ -3715,6 +4059,12 @@
      cut_tc = -1;
      cut_len = 0;
      last_h0 = 0;
@@ -625,7 +692,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      crossing_state = 1;
      traffic_state = 1;
      traffic_on = 0;
-@@ -3814,6 +4104,8 @@
+@@ -3814,6 +4164,8 @@
      finished = 1;
      $display("FIGURE cycles %0d", lane_cyc);
      $display("acqmem_tb: %0d frames, %0d upstream words, %0d errors", frames_total, words_up, errors);
