@@ -162,17 +162,31 @@ reset-sim: $(GATE_NETLIST)
 	fi
 
 # ---------------------------------------------------------------- whole sign-off
-# make signoff rebuilds every stage to GDS, runs the sign-off command on it and
-# then the project's own checks on the final netlist and layout. Each step
-# runs, also after a failure, and the last line counts them.
+# make signoff rebuilds every stage of the base to GDS and views, runs the
+# sign-off command on it with the release bars and then the project's own
+# checks on the final netlist and layout, and does the same for each ECO
+# revision on the base's routed database. Each step runs, also after a
+# failure, and the last line counts them.
 FINAL_DEF      := $(RESULTS)/final.def
 FINAL_NETLIST  := $(RESULTS)/final.v
-SIGNOFF_STEPS  := gds signoff-run scan-sim-final reset-sim-final reset-check-final floorplan-check-final
+ECO_SIGNOFF    := $(foreach eco,$(ECO_NAMES),$(addprefix $(eco)-,gds views signoff-run equivalence scan-sim \
+                  reset-sim reset-check floorplan-check))
+SIGNOFF_STEPS  := gds views signoff-run scan-sim-final reset-sim-final reset-check-final floorplan-check-final \
+                  $(ECO_SIGNOFF)
+SIGNOFF_FLAGS  ?= --release
 
-.PHONY: signoff signoff-run scan-sim-final reset-sim-final reset-check-final floorplan-check-final
+.PHONY: signoff signoff-run scan-sim-final reset-sim-final reset-check-final floorplan-check-final \
+        $(addsuffix -signoff-run,$(ECO_NAMES)) $(addsuffix -views,$(ECO_NAMES))
 
 signoff-run: $(RESULTS)/final.gds
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(TOP) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(TOP) -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# Each ECO revision is signed off on its own layout with its own configuration.
+$(addsuffix -signoff-run,$(ECO_NAMES)): %-signoff-run: %-gds
+	signoff run signoff/$(TOP)_$*.toml --out $(SIGNOFF_OUT)/$(TOP)_$* -j $(THREADS) $(SIGNOFF_FLAGS)
+
+$(addsuffix -views,$(ECO_NAMES)): %-views: %-gds
+	$(MAKE) --no-print-directory views RESULTS=$(BUILD)/$*/flow REPORTS=$(BUILD)/$*/flow/reports VIEW_INPUTS=
 
 scan-sim-final: $(RESULTS)/final.gds
 	$(MAKE) --no-print-directory scan-sim GATE_NETLIST=$(FINAL_NETLIST)
