@@ -1063,6 +1063,24 @@ prepared for both ECOs as follows:
 Each ECO is a script on the base routed database, with its RTL and test changes
 as patches, and is proved equivalent to its patched RTL.
 
+Synthesis would fold two of these provisions away, so the synthesis script
+holds them. The scheduler is kept whole, without the constant of its tied
+frame-cut input folded into its logic, and the remainder and divisor
+registers of the last divider stage stay although only ECO 2 reads them. The
+two cost about 170 cells and 24 registers in the base. The ECO 2 result stage
+came out at 22 gate levels in synthesis, more than the estimate above, and
+meets the lane clock with the remainder and divisor read from registers.
+
+The ECO revisions run the twelve runs of section 17.2 on their patched bench.
+ECO 1 changes the expected outcome wherever the base stops with STOPPED_FULL
+(``test=workload``, ``test=backpressure``, ``test=start_refused`` and the D2
+sweep), and adds host stalls through several overruns with every TRIG_COUNT
+checked (``test=trigger_count``), N = 2 at full rate with the writer overtaking
+the reader and a take-back swept onto the trailer's write cycle
+(``test=backpressure``), and link resets during overruns (``test=link_reset``).
+ECO 2 expects the rounded FINE in every run and adds an exact half, values that
+round up to 64 and zero to ``test=trigger_align``.
+
 17. Verification and sign-off
 =============================
 
