@@ -18,6 +18,7 @@ array set scan_twin $scan_flop_map
 # can fill them up to the fanout limit.
 set eco_leaf_limit       $cts_max_fanout
 set eco_fanout_limit     $cts_max_fanout
+set eco_fanout_buffer    sg13g2_buf_2
 set eco_cell_budget      250
 set eco_move_budget      150
 
@@ -116,6 +117,14 @@ foreach name $removed_flops {
 }
 set swept [eco_sweep $old_nets]
 puts "eco: $swept dead gates removed"
+
+# ------------------------------------------------------------------ fanout of the patched nets
+# Re-driven base pins and re-used base nets can load a net past the library's
+# fanout limit. The farthest loads go behind buffers of their own, which cost
+# fewer cells than a general repair of the design rules.
+set split [eco_split_fanout $eco_fanout_limit $eco_fanout_buffer]
+set new_insts [concat $new_insts $::eco_split_cells]
+puts "eco: $split fanout buffers added"
 
 # ------------------------------------------------------------------ legal places for the new cells only
 eco_legalize $new_insts

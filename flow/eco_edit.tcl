@@ -42,6 +42,7 @@ proc eco_snapshot {} {
   set ::eco_fill_removed 0
   set ::eco_leaf_cache [dict create]
   set ::eco_held {}
+  set ::eco_split_cells {}
 }
 
 # ------------------------------------------------------------------ netlist edits
@@ -258,6 +259,63 @@ proc eco_choose_candidates {names limit} {
     }
   }
   set ::eco_candidates [dict create]
+}
+
+# Nets that the patch touched and that drive more loads than limit keep
+# their nearest loads, and the rest go in groups to new buffers placed at
+# each group's mean place. Clock, scan enable and special nets are left out.
+proc eco_split_fanout {limit master} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+      continue
+    }
+    set name [$net getName]
+    if {[dict exists $::eco_route_state $name] && [dict get $::eco_route_state $name] eq [eco_net_state $net]} {
+      continue
+    }
+    set driver [eco_driver $net]
+    set loads [eco_loads $net]
+    if {$driver eq "NULL" || $loads <= $limit || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend pins [list [eco_distance [$iterm getInst] $driver] $iterm]
+      }
+    }
+    set pins [lsort -real -index 0 $pins]
+    set groups [expr {($loads - $limit + $limit - 2) / ($limit - 1)}]
+    set moved [lrange $pins [expr {$limit - $groups}] end]
+    for {set group 0} {$group < $groups} {incr group} {
+      set chunk [lrange $moved [expr {$group * $limit}] [expr {$group * $limit + $limit - 1}]]
+      if {[llength $chunk] == 0} {
+        break
+      }
+      set buffer [eco_create_inst "eco_fanout_buffer_[llength $::eco_split_cells]" $master]
+      set inst [$block findInst $buffer]
+      set out [odb::dbNet_create $block "eco_fanout_net_[llength $::eco_split_cells]"]
+      [$inst findITerm A] connect $net
+      [$inst findITerm X] connect $out
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach entry $chunk {
+        set iterm [lindex $entry 1]
+        lassign [eco_center [$iterm getInst]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        $iterm disconnect
+        $iterm connect $out
+      }
+      $inst setLocation [expr {round($sum_x / [llength $chunk])}] [expr {round($sum_y / [llength $chunk])}]
+      $inst setPlacementStatus PLACED
+      lappend ::eco_split_cells $buffer
+      incr added
+    }
+  }
+  return $added
 }
 
 # ------------------------------------------------------------------ clock leaves
