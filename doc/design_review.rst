@@ -64,8 +64,9 @@ lane cycle.
        and the status and valid-word count in the trailer. In ECO 1 the
        scheduler cuts the frame in flight and never frees a segment that the
        manager has taken back.
-     - Murphi model of segment ownership with the ECO 1 overwrite, and an
-       ECO 1 testbench run with long host stalls, both with that revision
+     - Murphi model of segment ownership with the ECO 1 overwrite, and
+       ECO 1's ``test=backpressure`` with ``N`` = 2 at full rate (run record
+       R11)
    * - DR-04
      - ``N`` = 4, frames of 387 words. 150 words of a frame are sent and 200
        written when ``link_rst_n`` pulses alone. Both FIFO pointers clear, the
@@ -132,8 +133,8 @@ lane cycle.
      - The divider has a result stage that holds only its output register,
        with the remainder and divisor registered into it, and the manager takes
        the fine position under its valid flag.
-     - Routed timing of the ECO 2 revision at the slow corner, with that
-       revision
+     - Routed timing of the ECO 2 revision at the slow corner, whose worst
+       path ends in the result stage (run record R12)
    * - DR-10
      - In ``func``, with ``scan_en`` at 0, the last flip-flop of each chain
        still drives ``scan_out``, which had no output delay, so the check for
@@ -200,7 +201,7 @@ each held for the plan as written. Each case was then run on the design as it
 stood, as a directed test or a structural check. Two failed there and were
 fixed at the cause (DR-14, DR-17), three were already settled by the
 specification and are now covered by directed tests (DR-15, DR-16, DR-18), and
-one concerns the first ECO, which is not built yet (DR-19).
+one concerns the first ECO (DR-19), which is now built (run record R11).
 
 .. list-table:: Findings of the second review
    :header-rows: 1
@@ -270,5 +271,5 @@ one concerns the first ECO, which is not built yet (DR-19).
      - No loss count is stored. The manager keeps the newest finished segment's
        trigger number, and the scheduler subtracts the number of newer finished
        segments. The base revision already computes TRIG_COUNT this way.
-     - ECO 1 protocol model, and the ECO 1 bench run with long host stalls
-       (ECO 1 is not built yet)
+     - ECO 1 protocol model, and ECO 1's ``test=trigger_count`` with the host
+       stalled through several overruns (run record R11)

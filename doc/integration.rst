@@ -11,23 +11,23 @@ acqmem: Integration Notes
 ========
 
 ``acqmem`` is the acquisition memory of one oscilloscope channel, delivered to
-the chip as one hardened block in IHP SG13G2 with nine SRAM macros, about
-35,000 placed cells and an L-shaped outline. The notch of the L is left free
-for the ADC's lane clock generator and deserializer, which drive ``lane_clk``
-and the 192 ``adc_data`` pins along the notch's two inner edges.
+the chip as one hardened block in IHP SG13G2 with nine SRAM macros, 35,580
+placed cells and an L-shaped outline. The notch of the L is left free for the
+ADC's lane clock generator and deserializer, which drive ``lane_clk`` and the
+192 ``adc_data`` pins along the notch's two inner edges.
 
-Every figure below is measured on the base layout of run record R09, which was
-built from the sources of commit ``da1ba49`` and passed the whole sign-off run.
-The RTL, the constraints and the layout scripts are unchanged from that commit
-to ``085a897``. Ports, registers and frames are given in the interface
-specification, and the derivations of sizes and budgets in the design
-specification.
+The figures below are measured on the base layout of run record R10, which was
+built from the sources of commit ``0037f4f``, on its views and on its sign-off
+run, which passed. Those of the ECO revisions come from run records R11 and
+R12. Ports, registers and frames are given in the interface specification, and
+the derivations of sizes and budgets in the design specification.
 
 2. Views
 ========
 
 ``make views`` writes the views of a routed revision into ``views/`` beside its
-final layout and checks them. The views are listed below.
+final layout and checks them, and ``make eco1-views`` and ``make eco2-views`` do
+the same for the ECO revisions. The views are listed below.
 
 .. table:: Hand-off views
 
@@ -94,7 +94,11 @@ OVERLAP outline is removed.
 =======
 
 The pins are grouped by edge as listed below. Every pin is 0.2 um wide along
-its edge and reaches 1.0 um into the block from the edge.
+its edge and 1.0 um deep. The pins of the outer edges start at the edge. The
+pins of the two notch edges start 0.21 um inside theirs and reach from 0.21 to
+1.21 um into the block. The inset keeps the 0.21 um spacing of Metal2 and
+Metal3 between each pin and the notch, which the block's router takes as an
+obstruction (run record R07).
 
 .. table:: Pins by edge
 
@@ -163,14 +167,14 @@ TopMetal1 strap held at the supply.
    ==============================  ======================================
    Quantity                        Value
    ==============================  ======================================
-   power                           51.1 mW
-   current on each rail            42.6 mA at 1.20 V
-   static drop inside the block    0.93 mV, 0.078 % of the supply
-   share of the 3 % budget         2.6 %
-   left for the chip's grid        2.92 % of the supply
+   power                           51.9 mW
+   current on each rail            43.3 mA at 1.20 V
+   static drop inside the block    1.33 mV, 0.111 % of the supply
+   share of the 3 % budget         3.7 %
+   left for the chip's grid        2.89 % of the supply
    ==============================  ======================================
 
-The chip's grid must therefore deliver the supply to the straps within 2.92%
+The chip's grid must therefore deliver the supply to the straps within 2.89%
 on each rail. Fed only where the TopMetal2 straps cross them, the TopMetal1
 straps add some drop along their length, which the chip's analysis of its grid
 must include.
@@ -178,7 +182,7 @@ must include.
 6. Clocks
 =========
 
-Each clock port drives the root buffers of the block's own tree. The chip's
+Each clock port drives the root buffer of the block's own tree. The chip's
 tree balances the clock port against its other sinks by the insertion delays
 listed below, which are the late arrivals at the slow corner and the early
 arrivals at the fast corner at the block's registers, with the 5% OCV
@@ -189,16 +193,17 @@ derates.
    ============  =========  ======  =========  =========  =========  =========
    Clock         Registers  Corner  Minimum    Mean       Maximum    Skew
    ============  =========  ======  =========  =========  =========  =========
-   ``lane_clk``  6,327      slow    1.587 ns   1.717 ns   1.944 ns   0.357 ns
-   ``lane_clk``  6,327      fast    0.628 ns   0.672 ns   0.749 ns   0.121 ns
-   ``link_clk``  552        slow    1.233 ns   1.246 ns   1.290 ns   0.056 ns
-   ``link_clk``  552        fast    0.454 ns   0.469 ns   0.515 ns   0.061 ns
+   ``lane_clk``  6,354      slow    1.531 ns   1.615 ns   1.746 ns   0.215 ns
+   ``lane_clk``  6,354      fast    0.607 ns   0.640 ns   0.691 ns   0.084 ns
+   ``link_clk``  552        slow    1.010 ns   1.022 ns   1.056 ns   0.046 ns
+   ``link_clk``  552        fast    0.409 ns   0.413 ns   0.421 ns   0.012 ns
    ============  =========  ======  =========  =========  =========  =========
 
-The SRAM clock pins hang on an early branch of each tree. On the lane tree they
-lead the mean register arrival by 0.66 to 0.79 ns at the slow corner and 0.24
-to 0.28 ns at the fast corner, and on the link tree the FIFO's read ports lead
-by 0.42 and 0.65 ns at the slow corner.
+The SRAM clock pins hang on early branches of each tree. On the lane tree they
+lead the mean register arrival by 0.49 to 0.76 ns at the slow corner and 0.17
+to 0.31 ns at the fast corner. On the link tree the FIFO's read ports lead by
+0.37 and 0.38 ns at the slow corner and by 0.12 and 0.13 ns at the fast
+corner.
 
 These delays are taken with ``sg13g2_buf_4`` driving each clock port, as the
 constraints assume. The timing models count from the port with a sharp edge
@@ -210,16 +215,17 @@ clock-tree paths at a sharp edge are listed below.
    ============  ======  =========  ====================  ====================
    Clock         Corner  Pin load   Shortest tree path    Longest tree path
    ============  ======  =========  ====================  ====================
-   ``lane_clk``  slow    0.019 pF   0.827 ns              1.796 ns
-   ``lane_clk``  fast    0.022 pF   0.393 ns              0.767 ns
-   ``link_clk``  slow    0.240 pF   0.243 ns              0.868 ns
-   ``link_clk``  fast    0.244 pF   0.172 ns              0.437 ns
+   ``lane_clk``  slow    0.020 pF   0.757 ns              1.605 ns
+   ``lane_clk``  fast    0.023 pF   0.326 ns              0.705 ns
+   ``link_clk``  slow    0.018 pF   0.561 ns              0.952 ns
+   ``link_clk``  fast    0.020 pF   0.283 ns              0.424 ns
    ============  ======  =========  ====================  ====================
 
-The shortest paths end at the SRAM clock pins. The link clock's port net holds
-0.216 pF of wire to its two root buffers, so its driver counts for much of the
-insertion. With ``sg13g2_buf_4`` at the port the link registers' late arrival
-at the slow corner is 1.246 ns, against 0.866 ns from a sharp edge.
+The shortest paths end at the SRAM clock pins. Each clock port drives one
+``sg13g2_buf_16`` root buffer, so both pins load the chip's driver with about
+0.02 pF. At the slow corner the latest register arrivals of the first table
+exceed the longest tree paths by 0.14 ns (lane) and 0.10 ns (link), which is the
+share of the ``sg13g2_buf_4`` assumed at the port.
 
 7. Port timing
 ==============
@@ -296,8 +302,8 @@ at 25 MHz.
    ======  ============  ======  ===================
    Chain   Clock         Length  Shift at 25 MHz
    ======  ============  ======  ===================
-   0 to 5  ``lane_clk``  904     36.16 us each
-   6       ``lane_clk``  903     36.12 us
+   0 to 4  ``lane_clk``  908     36.32 us each
+   5, 6    ``lane_clk``  907     36.28 us each
    7       ``link_clk``  552     22.08 us
    ======  ============  ======  ===================
 
@@ -312,46 +318,52 @@ during shift. Capture uses the functional clocks with ``scan_en`` low and
 Three revisions share the outline, the pins, the SRAM placement and the clock
 trees. Each ECO is made on the base routed database, adds or resizes at most
 250 cells and moves at most 150 (design specification, section 16). The
-revisions are listed below.
+revisions are listed below with the cells that each ECO added or resized and
+the setup slack of ``lane_clk`` at the slow corner in its final stage (run
+records R10, R11 and R12). ECO 1 moved 4 cells and ECO 2 none.
 
 .. table:: Revisions
 
-   ================  ==================================================================
-   Revision          Use
-   ================  ==================================================================
-   ``acqmem``        base. Acquisition stops with STOPPED_FULL when the next segment
-                     still waits for the host, so no frame is lost to an overrun.
-   ``acqmem_eco1``   overwrite on overrun. Acquisition keeps running, the oldest
-                     unconfirmed segment is overwritten, the new segment's descriptor
-                     carries OVERRUN, a frame in flight is cut with filler words, and
-                     TRIG_COUNT shows the gap. CTRL.STOP is the only way to end
-                     acquisition without a reset, and the host must accept a second
-                     RESTART frame after a link reset (design specification, section
-                     15.2).
-   ``acqmem_eco2``   rounded fine position. FINE is rounded to the nearest step and
-                     held at 63, so that its error is at most half a step instead of
-                     one (interface specification, section 11).
-   ================  ==================================================================
+   ================  ============================================================  ==========  =========
+   Revision          Use                                                           ECO cells   Slack
+   ================  ============================================================  ==========  =========
+   ``acqmem``        base. Acquisition stops with STOPPED_FULL when the next       none        +1.261 ns
+                     segment still waits for the host, so no frame is lost to an
+                     overrun.
+   ``acqmem_eco1``   overwrite on overrun. Acquisition keeps running, the oldest   240 of 250  +0.363 ns
+                     unconfirmed segment is overwritten, the new segment's
+                     descriptor carries OVERRUN, a frame in flight is cut with
+                     filler words, and TRIG_COUNT shows the gap. CTRL.STOP is the
+                     only way to end acquisition without a reset, and the host
+                     must accept a second RESTART frame after a link reset
+                     (design specification, section 15.2).
+   ``acqmem_eco2``   rounded fine position. FINE is rounded to the nearest step    53 of 250   +0.629 ns
+                     and held at 63, so that its error is at most half a step
+                     instead of one (interface specification, section 11).
+   ================  ============================================================  ==========  =========
 
 The views of each revision come from the same recipe, run on that revision's
-final layout. The outline and pins of the abstract are the same for all
-three, while the netlist, the timing models, the parasitics and the GDS
-differ.
+final layout, and the views of all three pass every check of section 2. The
+outline and pins of the abstract are the same for all three, while the
+netlist, the timing models, the parasitics and the GDS differ. The clock-tree
+paths of the ECO models differ from those of section 6 by less than 2 ps, and
+their pin loads are the same.
 
 11. Open items
 ==============
 
-- The views of ``acqmem_eco1`` and ``acqmem_eco2`` are not built or checked
-  yet.
-- The notch-edge pins are to move 0.21 um into the block to clear the router
-  markers of run record R07. The pin-order table and the views are made again
-  from that layout.
 - Both SPEF files carry nominal parasitics. Sign-off extracts its own for each
   corner.
 - The timing models are of the functional mode alone, and the shift mode is
   given by its SDC.
-- The ``link_clk`` pin loads the chip's clock driver with 0.24 pF. Root
-  buffers placed at the pin would take most of that load off the driver.
+- The last global route ends with one track over the adjusted capacity on two
+  gcell edges, at the descriptor's upper-left corner and in the column at
+  x = 849.6 um beside the notch's inner corner. Detailed routing ends with no
+  violation (run record R10, section 2).
+- The kit's density rules fail on Activ and every metal, because the block
+  carries no fill. They were run once, on the layout of run record R09 (run
+  record R10, section 6). The chip's fill must provide the density over the
+  block.
 - Only detailed placement and routing into the notch were tried at a chip
   level. Global placement round the notch and the chip's own grid over the
   block are untried.
