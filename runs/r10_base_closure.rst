@@ -173,10 +173,18 @@ of ``scan_en`` does not remove. In the shift mode the limit is the reset's
 ==================
 
 Sign-off leaves the kit's extra rules out above 10,000 cells. They were run
-once with the main rules and density on the GDS of the R09 layout (sign-off's
-drc with ``extra_rules`` and ``density`` on, 862 rules, 50 minutes on three
-cores). The main and extra rules found no marker. Density failed on every
-metal and Activ, as the block carries no metal fill.
+twice with sign-off's drc and ``extra_rules`` on, first with density on the
+GDS of the R09 layout (862 rules, 50 minutes on three cores), then on the GDS
+of this record's layout (63 minutes on three cores, beside other runs). The
+main and extra rules found no marker in either.
+
+.. code-block:: text
+
+   Number of DRC errors for maximum rule set: 0     (each of the six parts)
+   PASS  drc          3 of 3 items passed, 3769 s
+
+Density failed on every metal and on Activ in the first run, as the block
+carries no metal fill.
 
 .. code-block:: text
 
@@ -184,6 +192,9 @@ metal and Activ, as the block carries no metal fill.
    Metal1     Density % = 21.07%  [Min = 35.00%,  Max = 60.00%]
    Metal2     Density % = 12.33%  [Min = 35.00%,  Max = 60.00%]
    TopMetal1  Density % =  4.87%  [Min = 25.00%,  Max = 70.00%]
+
+The sign-off configuration leaves the extra rules out again, as the release
+bars do at this size.
 
 7. Sign-off
 ===========
@@ -212,5 +223,5 @@ listed below against R09.
 8. Not checked
 ==============
 
-Density was run once and fails for want of metal fill, which is left to the
-chip. The overflow of section 2 is open.
+Density was run once, on the R09 layout, and fails for want of metal fill,
+which is left to the chip. The overflow of section 2 is open.

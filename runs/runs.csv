@@ -46,3 +46,7 @@ r08,final,1.135,0.000,2.673,0.078,34,194,680774,47.49,frozen outline; hold is th
 r09,4_gpl,1.077,0.000,2.716,,,,644544,46.32,link-reset resend and synchronous reset views; frozen outline; 20683 synthesized cells
 r09,6_grt,1.030,0.000,2.782,,5,,647959,46.43,link-reset resend and synchronous reset views; frozen outline
 r09,final,1.175,0.000,2.550,0.026,22,194,687654,47.71,hold is the fast corner; overflow after the tree; 194 router markers at the notch-edge pins; lane skew 0.357 ns
+r10,6_grt,1.138,0.000,2.754,,0,,650829,46.53,notch pins 0.21 um inset; ECO provisions held in synthesis; 20857 synthesized cells
+r10,final,1.261,0.000,2.698,0.065,2,0,693841,47.90,hold is the fast corner; overflow after the tree; 0 router violations; lane skew 0.215 ns
+r11,final,0.363,0.000,2.698,0.064,,0,695445,47.95,ECO 1 on the R10 layout; 236 cells added and 4 resized
+r12,final,0.629,0.000,2.698,0.063,,0,694275,47.92,ECO 2 on the R10 layout; 53 cells added
