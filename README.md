@@ -35,7 +35,8 @@ edges, although detailed routing ends clean.
 
 ## Release 1.0
 
-Release 1.0 is commit `5b7c258`. `make signoff` on a clean clone of it built
+Release 1.0 is commit `5b7c258` (tag `v1.0`, run record R13). `make signoff` on a
+clean clone of it built
 all three revisions from one build folder to GDS and views in 65 minutes on
 eight threads, and ran each sign-off with the release bars. It ended with the
 results below, and all 23 of its steps passed.
@@ -59,7 +60,7 @@ byte.
 Each target of the requirements is listed below with its measured figure for
 each revision and the run that gave it. "Sign-off" is the whole run of each
 revision recorded in `runs/signoff.csv` (commit `5b7c258`), and the run
-records R01 to R12 are in `runs/`. Timing is from extracted parasitics with
+records R01 to R13 are in `runs/`. Timing is from extracted parasitics with
 propagated clocks and 5% OCV. The block is one flat level, so the sign-off
 timing is its flat timing.
 
