@@ -35,10 +35,10 @@ edges, although detailed routing ends clean.
 
 ## Release 1.0
 
-Release 1.0 is commit `5b7c258` (tag `v1.0`, run record R13). `make signoff` on a
-clean clone of it built
-all three revisions from one build folder to GDS and views in 65 minutes on
-eight threads, and ran each sign-off with the release bars. It ended with the
+Release 1.0 is commit `5b7c258` (tag `v1.0`, run record R13). `make signoff`
+on a clean clone of it built all three revisions from one build folder to GDS
+and views in 65 minutes on eight threads, and ran each sign-off with the
+release bars. It ended with the
 results below, and all 23 of its steps passed.
 
 ```
