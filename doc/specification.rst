@@ -1161,9 +1161,10 @@ cycles. The project's own scripts cover a scan shift simulation through every
 chain, a four-state simulation in which no control output is unknown after
 reset, and the floorplan check of utilization, keep-outs, pin sides, macro
 orientation, chains and routing layers, which also reports each lane register's
-distance from its pin. CI runs the design and testbench checks, the flow through
-global placement, equivalence of its netlist with the RTL, and the early
-sign-off run in every mode.
+distance from its pin, and the ECO headroom of section 16. CI runs the design
+and testbench checks of all three revisions, the flow through global placement,
+equivalence of its netlist with the RTL, and the early sign-off run in every
+mode.
 
 17.4 RTL freeze
 ---------------
