@@ -273,3 +273,81 @@ one concerns the first ECO (DR-19), which is now built (run record R11).
        segments. The base revision already computes TRIG_COUNT this way.
      - ECO 1 protocol model, and ECO 1's ``test=trigger_count`` with the host
        stalled through several overruns (run record R11)
+
+4. Review of the clock-gating plan
+==================================
+
+The clock gates and leaf sizes of release 1.1 change the clock structure, so
+their plan (specification, section 11) was reviewed before it was built,
+against the requirements and the specification alone. The review worked
+through a register loaded in the first cycle after reset, the scan shift and
+capture with gates in every chain, a link or lane reset alone, the ECO flops
+and the ECO 2 result stage on gated leaves, and the enables' setup at the slow
+corner. It found no case in which a gated register loads at another edge than
+before. Its findings are listed below.
+
+.. list-table:: Findings of the clock-gating review
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-20
+     - Both modes hold ``scan_en`` constant, so its fall before the capture
+       edge is timed nowhere. A gate far from the pin whose ``SCE`` still reads
+       1 when its latch closes opens for one capture edge, and that history
+       entry loads out of turn on a good die.
+     - medium
+     - Capture is launched off the last shift edge with a dead cycle, so
+       ``scan_en`` has one 40 ns shift period to settle. The flow reports its
+       slowest arrival at every ``SE`` and ``SCE`` pin and fails above 40 ns.
+     - Final stage report of the scan enable arrival (run record R14)
+   * - DR-21
+     - The ring's read capture (384 bits) loads the held macro outputs on every
+       edge, and reads return in about one cycle in eight of the workload. It
+       draws more clock power than the trigger history that the plan gated.
+     - medium
+     - The ring's capture is gated on the returning read. The descriptor
+       capture stays ungated with the segment manager (ECO 1).
+     - Bench, equivalence and sign-off power (run record R14)
+   * - DR-22
+     - The plan gave the enable one period less about 0.3 ns. The gate's own
+       arc, up to two buffer levels below it, the latch setup, the uncertainty
+       and the OCV leave about 5.2 ns of the lane period, and an enable from a
+       link input port about 4.0 ns.
+     - low
+     - The budget is restated in the specification, section 11.2. No enable is
+       near it.
+     - Sign-off clock-gating checks in both modes (run record R14)
+   * - DR-23
+     - At DECIM 0, the workload's rate, the sixteen slot enables of a packer
+       half are equal, so a gate for each slot is clocked on every cycle and
+       saves nothing.
+     - low
+     - The packer keeps one gate per half, as in 1.0.
+     - Sign-off power by class (run record R14)
+   * - DR-24
+     - ``link_tx.words_left`` loads on nearly every link cycle in readout, so its
+       gate costs about as much as it saves.
+     - low
+     - ``words_left`` stays ungated.
+     - Specification, section 11.2
+   * - DR-25
+     - ECO 1's cell count was measured on the 1.0 netlist with 10 cells to
+       spare, and the plan did not say which leaf the new OVERRUN flop joins.
+     - low
+     - The segment manager and the scheduler stay ungated but for the
+       descriptor staging register, gated since 1.0. ECO 1 is measured again
+       on the 1.1 base, and its flops join leaves found by query, below the
+       staging gate for a staging bit.
+     - ECO 1 rebuild on 1.1 (run record R15)
+   * - DR-26
+     - The unit table gave ``reg_file`` to the link domain, while the gate
+       table gave it lane banks.
+     - low
+     - The unit table says that ``reg_file`` spans both domains, and the gate
+       table names each bank's clock.
+     - Specification, sections 1.1 and 11.2

@@ -49,7 +49,7 @@ the clock-crossing FIFO lies in one clock domain.
    ``line_buffers``     lane    ``LINE_BUFFERS`` lines of 384 bits, 6:1 word serializer
    ``cdc_fifo``         both    two ``sram_tp_256x32`` as one 256 x 64 FIFO, Gray pointers
    ``link_rx``          link    downstream packet parser
-   ``reg_file``         link    registers, configuration and status handshakes
+   ``reg_file``         both    registers, configuration and status handshakes
    ``link_tx``          link    merge of frames and read responses, ``link_up_last``
    ===================  ======  ==================================================================
 
@@ -537,20 +537,125 @@ but in a synchronizer's first stage.
 11. Scan and clock gating
 =========================
 
+11.1 Scan
+---------
+
 Every flip-flop is a scan flip-flop. The eight chains are stitched by location
 after the first global placement. Chains 0 to 6 hold the lane domain and are
 balanced in length, and chain 7 holds the link domain. ``scan_en`` is
 distributed by a buffer tree. The chain lengths, and with them the shift time at
 25 MHz, are taken from the run record of scan insertion.
 
-Clock gates use ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the
-test enable on ``scan_en``. They are placed on the following registers, which
-are wide and loaded rarely:
+Scan capture is launched off the last shift edge with at least one dead cycle.
+``scan_en`` falls one shift period (40 ns) or more before the capture edge, so
+that it has settled at every ``SE`` pin and at every clock gate's ``SCE`` pin
+before the gate's latch closes. Both modes hold ``scan_en`` constant, so this
+path is not timed by sign-off. The flow reports its slowest arrival at those
+pins instead, which must stay below the 40 ns.
 
-- each line buffer,
-- each half of the packer's line register,
-- the descriptor staging register,
-- the configuration shadows.
+11.2 Clock gates
+----------------
+
+Clock gates use ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, written in
+the RTL of the unit whose registers they drive. The cell latches its enable
+while the clock is low and passes the next rising edge only if the latched
+enable or its test input ``SCE`` is high. ``SCE`` is tied to ``scan_en`` on
+every gate, so every gate is open while the chains shift and every chain
+flushes through its gated registers.
+
+A bank is a set of registers that load under one common condition. The gate
+takes that condition as its enable, and a register of the bank that loads under
+a further condition keeps its own hold multiplexer behind the gate. A register
+behind a gate therefore loads at exactly the edges at which the ungated
+register loaded, and no register's value changes in any cycle. The one
+exception is the ring's read capture, which loaded the held macro outputs on
+every edge and now loads only on the edge that returns a read. Its value after
+each read is unchanged, and nothing reads it in between.
+
+A bank must hold at least eight register bits, the sink limit of a clock-tree
+leaf. The gate takes the area of three hold multiplexers and draws about the
+clock power of one register, and a smaller bank would need a leaf of its own
+for a few sinks. Enable registers in smaller sets keep their multiplexers.
+
+The gate of a bank with an asynchronous clear is also enabled while its
+domain is in reset. The clear acts without a clock in silicon, but a reset
+that is asserted from time zero has no edge in simulation, and the registers
+are then cleared at clock edges only.
+
+The banks are listed below. ``reg_file`` spans both domains, and each of its
+banks is listed with the clock that drives it.
+
+.. table:: Clock-gated banks
+
+   ===================  ====================================  ======  ======  =======================================
+   Unit                 Registers                             Gates   Bits    Enable
+   ===================  ====================================  ======  ======  =======================================
+   ``line_buffers``     each line buffer                      8       3,072   line buffer written
+   ``line_buffers``     ``fifo_wr_data``                      1       64      control or data word taken
+   ``packer``           each half of the line register        2       384     a slot of the half loaded
+   ``ring``             read capture                          1       384     read returns
+   ``trigger``          each history entry (flag, lane,       32      352     ``write_index`` at the entry
+                        fine position)
+   ``reg_file`` (link)  configuration registers               1       85      register write command
+   ``reg_file`` (link)  ``resp_data``                         1       64      register read command
+   ``reg_file`` (link)  ``status_*``                          1       33      status handshake turn
+   ``reg_file`` (lane)  ``shadow_*``                          1       62      configuration transfer captured
+   ``reg_file`` (lane)  ``cfg_*``                             1       62      accepted START
+   ``reg_file`` (lane)  ``snapshot_*``                        1       33      status request seen
+   ``link_tx``          ``link_up_data``                      1       64      output register loads
+   ``link_tx``          ``skid_data``                         1       64      word taken while output is held
+   ``link_rx``          ``cmd_data``                          1       32      data word taken
+   ``link_rx``          ``cmd_tag``, ``cmd_addr``,            1       17      command word taken
+                        ``cmd_write``
+   ``cdc_fifo``         ``rd_data``                           1       64      SRAM word captured
+   ``segment_manager``  descriptor staging register           1       64      descriptor written
+   ===================  ====================================  ======  ======  =======================================
+
+The packer keeps one gate for each half. At DECIM 0, the workload's rate, all
+sixteen slots of a half load together, so a gate for each slot would be clocked
+on every cycle and save nothing.
+
+The following registers stay ungated:
+
+- ``lane_input``, ``decimator`` and the trigger's compare stages T0 to T4 load
+  on every lane cycle, so a gate would never close.
+- The interpolator's divider stages load on every cycle. Its result stage is
+  where ECO 2 adds logic, and stays as it is.
+- ``link_tx.words_left`` loads on every frame word, which is nearly every link
+  cycle in readout, so a gate would cost as much as it saves.
+- ``segment_manager`` (but its descriptor staging register, gated since 1.0),
+  with the descriptor read capture, and ``burst_scheduler``. ECO 1 rewrites
+  their re-arm and readout logic, and its patch of the 1.0 netlist already took
+  240 of its 250 cells. Gating their enable registers would change the logic
+  that the patch replaces and put the ECO past its budget, for about 2.5 mW in
+  the workload.
+
+Every gated register keeps its asynchronous clear, which acts without a clock.
+While a domain is in reset its clock keeps running, and each gate's latch holds
+a defined enable from the first low phase on. At the first edge after the reset
+ends, a bank whose enable is high loads, as the ungated register would have.
+Every enable is formed from registers and synchronized signals of its own
+domain.
+
+The enable reaches the latch, which closes at the rising edge at the gate's
+clock pin. That pin stands above the leaf buffers of its bank, one or two
+buffer levels at the fanout limit of eight, so the enable has one period less
+the insertion below the gate, the latch setup, the uncertainty and the OCV.
+At the slow corner this leaves about 5.2 ns of the lane period and 8.3 ns of
+the link period. An enable from an input port (``link_dn_valid``,
+``link_up_ready``) gets about 4.0 ns after its 5.0 ns input delay. These
+paths are timed as clock-gating checks in both modes.
+
+11.3 Clock tree
+---------------
+
+The tree builder sizes leaves by slew and skew, up to the fanout limit of
+eight. Inside the units that the ECOs change, every leaf keeps at most six
+sinks, so that each leaf there has free slots for new flip-flops. Each clock
+gate is placed within its bank's fence or region, beside the registers that it
+drives, and the tree below it is built from its output. An ECO flip-flop in a
+gated bank joins a leaf below that bank's gate, and any other joins an
+ungated leaf of its unit.
 
 12. Floorplan
 =============
@@ -1035,8 +1140,8 @@ Each ECO may add or resize at most 250 cells and move at most 150, and new
 flip-flops join existing clock leaves and scan chains. The base revision is
 prepared for both ECOs as follows:
 
-- Clock-tree leaves have at most six sinks, below the fanout limit of eight, so
-  that new flip-flops can join them.
+- Clock-tree leaves in the three ECO windows have at most six sinks, below the
+  fanout limit of eight, so that new flip-flops can join them (section 11.3).
 - Cell density around the segment manager, the scheduler and the interpolator
   stays below 50%, which leaves room for added cells.
 - The divider's result stage holds only its output register, with the remainder
