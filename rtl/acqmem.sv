@@ -164,6 +164,7 @@ module acqmem #(
   trigger u_trigger (
     .lane_clk        (lane_clk),
     .lane_rst_n_sync (lane_rst_n_sync),
+    .scan_en         (scan_en),
     .lane_samples    (lane_samples),
     .t0_cycle        (t0_cycle),
     .cfg_level       (cfg_level),
@@ -201,6 +202,7 @@ module acqmem #(
   ring u_ring (
     .lane_clk        (lane_clk),
     .lane_rst_n_sync (lane_rst_n_sync),
+    .scan_en         (scan_en),
     .line_data       (line_data),
     .line_write      (line_write),
     .line_write_addr (line_write_addr),
@@ -339,13 +341,15 @@ module acqmem #(
     .rd_valid        (fifo_rd_valid),
     .rd_data         (fifo_rd_data),
     .rd_ready        (fifo_rd_ready),
-    .frame_sent      (frame_sent)
+    .frame_sent      (frame_sent),
+    .scan_en         (scan_en)
   );
 
   // ---------------------------------------------------------------- host link
   link_rx u_link_rx (
     .link_clk        (link_clk),
     .link_rst_n_sync (link_rst_n_sync),
+    .scan_en         (scan_en),
     .link_dn_valid   (link_dn_valid),
     .link_dn_ready   (link_dn_ready),
     .link_dn_data    (link_dn_data),
@@ -399,6 +403,7 @@ module acqmem #(
     .link_clk        (link_clk),
     .link_rst_n_sync (link_rst_n_sync),
     .link_lane_reset (link_lane_reset),
+    .scan_en         (scan_en),
     .fifo_valid      (fifo_rd_valid),
     .fifo_data       (fifo_rd_data),
     .fifo_ready      (fifo_rd_ready),

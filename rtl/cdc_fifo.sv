@@ -20,7 +20,9 @@ module cdc_fifo (
   output logic        rd_valid,
   output logic [63:0] rd_data,
   input  logic        rd_ready,
-  input  logic        frame_sent
+  input  logic        frame_sent,
+
+  input  logic        scan_en
 );
 
   logic        wr_full_held;
@@ -187,10 +189,17 @@ module cdc_fifo (
     end
   end
 
-  always_ff @(posedge link_clk) begin
-    if (capture) begin
-      rd_data <= sram_rdata;
-    end
+  logic capture_clk;
+
+  clock_gate u_capture_gate (
+    .clk     (link_clk),
+    .enable  (capture),
+    .scan_en (scan_en),
+    .gclk    (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    rd_data <= sram_rdata;
   end
 
   // ---------------------------------------------------------------- sent-frame count

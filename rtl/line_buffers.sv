@@ -131,12 +131,17 @@ module line_buffers #(
     end
   end
 
-  always_ff @(posedge lane_clk) begin
-    if (ctrl_taken) begin
-      fifo_wr_data <= ctrl_data;
-    end else if (data_taken) begin
-      fifo_wr_data <= drain_word;
-    end
+  logic word_clk;
+
+  clock_gate u_word_gate (
+    .clk     (lane_clk),
+    .enable  (ctrl_taken || data_taken),
+    .scan_en (scan_en),
+    .gclk    (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    fifo_wr_data <= ctrl_taken ? ctrl_data : drain_word;
   end
 
   assign last_written = fifo_wr_en && out_last;

@@ -6,6 +6,7 @@
 module link_rx (
   input  logic        link_clk,
   input  logic        link_rst_n_sync,
+  input  logic        scan_en,
 
   // downstream stream
   input  logic        link_dn_valid,
@@ -68,15 +69,31 @@ module link_rx (
     end
   end
 
-  always_ff @(posedge link_clk) begin
-    if (take_command) begin
-      cmd_write <= word_is_write;
-      cmd_tag   <= link_dn_data[15:8];
-      cmd_addr  <= link_dn_data[7:0];
-    end
-    if (take_data) begin
-      cmd_data <= link_dn_data;
-    end
+  logic command_clk;
+  logic data_clk;
+
+  clock_gate u_command_gate (
+    .clk     (link_clk),
+    .enable  (take_command),
+    .scan_en (scan_en),
+    .gclk    (command_clk)
+  );
+
+  clock_gate u_data_gate (
+    .clk     (link_clk),
+    .enable  (take_data),
+    .scan_en (scan_en),
+    .gclk    (data_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    cmd_write <= word_is_write;
+    cmd_tag   <= link_dn_data[15:8];
+    cmd_addr  <= link_dn_data[7:0];
+  end
+
+  always_ff @(posedge data_clk) begin
+    cmd_data <= link_dn_data;
   end
 
 endmodule

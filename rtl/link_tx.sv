@@ -7,6 +7,7 @@ module link_tx (
   input  logic        link_clk,
   input  logic        link_rst_n_sync,
   input  logic        link_lane_reset,
+  input  logic        scan_en,
 
   // frame words from the FIFO
   input  logic        fifo_valid,
@@ -140,17 +141,29 @@ module link_tx (
     end
   end
 
-  always_ff @(posedge link_clk) begin
-    if (out_free) begin
-      if (skid_valid) begin
-        link_up_data <= skid_data;
-      end else if (take) begin
-        link_up_data <= take_data;
-      end
-    end
-    if (take && !out_free) begin
-      skid_data <= take_data;
-    end
+  logic out_clk;
+  logic skid_clk;
+
+  clock_gate u_out_gate (
+    .clk     (link_clk),
+    .enable  (out_free && (skid_valid || take)),
+    .scan_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  clock_gate u_skid_gate (
+    .clk     (link_clk),
+    .enable  (take && !out_free),
+    .scan_en (scan_en),
+    .gclk    (skid_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    link_up_data <= skid_valid ? skid_data : take_data;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= take_data;
   end
 
 endmodule

@@ -189,7 +189,18 @@ module reg_file (
   assign ctrl_start = write_cmd && addr_ctrl && cmd_data[0] && !cmd_data[1];
 
   // ---------------------------------------------------------------- held acquisition set
-  always_ff @(posedge link_clk or negedge link_rst_n_sync) begin
+  // Gates of cleared banks stay open in reset. A reset asserted from time zero
+  // has no edge, so a simulator clears the registers only at clock edges.
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk     (link_clk),
+    .enable  (write_cmd || !link_rst_n_sync),
+    .scan_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge link_rst_n_sync) begin
     if (!link_rst_n_sync) begin
       decim      <= DECIM_RESET;
       nseg       <= NSEG_RESET;
@@ -199,7 +210,7 @@ module reg_file (
       hyst       <= HYST_RESET;
       slope      <= 1'b0;
       scratch    <= '0;
-    end else if (write_cmd) begin
+    end else begin
       unique case (cmd_addr)
         ADDR_DECIM:      decim      <= cmd_data[2:0];
         ADDR_NSEG:       nseg       <= cmd_data[6:0];
@@ -299,16 +310,34 @@ module reg_file (
   assign cfg_done = cfg_was_in_flight && !cfg_in_flight;
 
   // ---------------------------------------------------------------- status snapshot, link side
+  logic status_turn;
+  logic status_clk;
+
+  assign status_turn = status_ack_sync == status_req;
+
   always_ff @(posedge link_clk or negedge link_rst_n_sync) begin
     if (!link_rst_n_sync) begin
-      status_req          <= 1'b0;
+      status_req <= 1'b0;
+    end else if (status_turn) begin
+      status_req <= !status_req;
+    end
+  end
+
+  clock_gate u_status_gate (
+    .clk     (link_clk),
+    .enable  (status_turn || !link_rst_n_sync),
+    .scan_en (scan_en),
+    .gclk    (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge link_rst_n_sync) begin
+    if (!link_rst_n_sync) begin
       status_running      <= 1'b0;
       status_stopped_full <= 1'b0;
       status_all_read     <= 1'b1;
       status_unread       <= '0;
       status_trig_count   <= '0;
-    end else if (status_ack_sync == status_req) begin
-      status_req          <= !status_req;
+    end else begin
       status_running      <= snapshot_running;
       status_stopped_full <= snapshot_stopped_full;
       status_all_read     <= snapshot_all_read;
@@ -370,10 +399,17 @@ module reg_file (
     end
   end
 
-  always_ff @(posedge link_clk) begin
-    if (read_cmd) begin
-      resp_data <= {4'hC, 3'd0, addr_bad, cmd_tag, cmd_addr, 8'd0, read_value};
-    end
+  logic response_clk;
+
+  clock_gate u_response_gate (
+    .clk     (link_clk),
+    .enable  (read_cmd),
+    .scan_en (scan_en),
+    .gclk    (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    resp_data <= {4'hC, 3'd0, addr_bad, cmd_tag, cmd_addr, 8'd0, read_value};
   end
 
   // ================================================================ lane domain
@@ -446,8 +482,25 @@ module reg_file (
 
   always_ff @(posedge lane_clk or negedge lane_rst_n_sync) begin
     if (!lane_rst_n_sync) begin
-      acq_start   <= 1'b0;
-      acq_stop    <= 1'b0;
+      acq_start <= 1'b0;
+      acq_stop  <= 1'b0;
+    end else begin
+      acq_start <= cfg_evaluate && start_accept;
+      acq_stop  <= (cfg_evaluate && command_stop) || lane_link_reset;
+    end
+  end
+
+  logic set_clk;
+
+  clock_gate u_set_gate (
+    .clk     (lane_clk),
+    .enable  ((cfg_evaluate && start_accept) || !lane_rst_n_sync),
+    .scan_en (scan_en),
+    .gclk    (set_clk)
+  );
+
+  always_ff @(posedge set_clk or negedge lane_rst_n_sync) begin
+    if (!lane_rst_n_sync) begin
       cfg_decim   <= DECIM_RESET;
       cfg_nseg    <= NSEG_RESET;
       cfg_lines   <= LINES_RESET;
@@ -457,18 +510,14 @@ module reg_file (
       cfg_hyst    <= HYST_RESET;
       cfg_slope   <= 1'b0;
     end else begin
-      acq_start <= cfg_evaluate && start_accept;
-      acq_stop  <= (cfg_evaluate && command_stop) || lane_link_reset;
-      if (cfg_evaluate && start_accept) begin
-        cfg_decim   <= shadow_decim;
-        cfg_nseg    <= shadow_nseg;
-        cfg_lines   <= shadow_lines;
-        cfg_pretrig <= shadow_pretrig;
-        cfg_delay   <= shadow_delay;
-        cfg_level   <= shadow_level;
-        cfg_hyst    <= shadow_hyst;
-        cfg_slope   <= shadow_slope;
-      end
+      cfg_decim   <= shadow_decim;
+      cfg_nseg    <= shadow_nseg;
+      cfg_lines   <= shadow_lines;
+      cfg_pretrig <= shadow_pretrig;
+      cfg_delay   <= shadow_delay;
+      cfg_level   <= shadow_level;
+      cfg_hyst    <= shadow_hyst;
+      cfg_slope   <= shadow_slope;
     end
   end
 
@@ -480,16 +529,34 @@ module reg_file (
     .q     (status_req_sync)
   );
 
+  logic snapshot_turn;
+  logic snapshot_clk;
+
+  assign snapshot_turn = status_req_sync != status_ack;
+
   always_ff @(posedge lane_clk or negedge lane_rst_n_sync) begin
     if (!lane_rst_n_sync) begin
-      status_ack            <= 1'b0;
+      status_ack <= 1'b0;
+    end else if (snapshot_turn) begin
+      status_ack <= status_req_sync;
+    end
+  end
+
+  clock_gate u_snapshot_gate (
+    .clk     (lane_clk),
+    .enable  (snapshot_turn || !lane_rst_n_sync),
+    .scan_en (scan_en),
+    .gclk    (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk or negedge lane_rst_n_sync) begin
+    if (!lane_rst_n_sync) begin
       snapshot_running      <= 1'b0;
       snapshot_stopped_full <= 1'b0;
       snapshot_all_read     <= 1'b1;
       snapshot_unread       <= '0;
       snapshot_trig_count   <= '0;
-    end else if (status_req_sync != status_ack) begin
-      status_ack            <= status_req_sync;
+    end else begin
       snapshot_running      <= running;
       snapshot_stopped_full <= stopped_full;
       snapshot_all_read     <= (unread == '0) && sched_idle;

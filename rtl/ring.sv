@@ -5,6 +5,7 @@
 module ring (
   input  logic         lane_clk,
   input  logic         lane_rst_n_sync,
+  input  logic         scan_en,
   input  logic [383:0] line_data,
   input  logic         line_write,
   input  logic [7:0]   line_write_addr,
@@ -49,9 +50,17 @@ module ring (
   end
 
   // ---------------------------------------------------------------- read capture
-  // The macro outputs hold until the next read, so the capture runs on every
-  // edge and needs no enable between the pins and the flops.
-  always_ff @(posedge lane_clk) begin
+  // The capture is gated, so no enable stands between the pins and the flops.
+  logic capture_clk;
+
+  clock_gate u_capture_gate (
+    .clk     (lane_clk),
+    .enable  (read_issued),
+    .scan_en (scan_en),
+    .gclk    (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     line_rd_data <= bank_data;
   end
 

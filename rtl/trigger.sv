@@ -6,6 +6,7 @@
 module trigger (
   input  logic         lane_clk,
   input  logic         lane_rst_n_sync,
+  input  logic         scan_en,
   input  logic [191:0] lane_samples,
   input  logic [4:0]   t0_cycle,
   input  logic [11:0]  cfg_level,
@@ -226,18 +227,37 @@ module trigger (
 
   assign write_index = t0_cycle - 5'd7;
 
-  always_ff @(posedge lane_clk or negedge lane_rst_n_sync) begin
-    if (!lane_rst_n_sync) begin
-      for (int entry = 0; entry < 32; entry++) begin
-        history_cross[entry] <= 1'b0;
-        history_lane[entry] <= 4'd0;
-        history_fine[entry] <= 6'd0;
+  // Each entry is written once in 32 cycles, so each has its own gate. The
+  // gates stay open in reset, because a reset asserted from time zero has no
+  // edge and a simulator then clears the entries only at clock edges.
+  for (genvar entry = 0; entry < 32; entry++) begin : g_history
+    logic       entry_clk;
+    logic       entry_cross;
+    logic [3:0] entry_lane;
+    logic [5:0] entry_fine;
+
+    clock_gate u_gate (
+      .clk     (lane_clk),
+      .enable  ((write_index == 5'(entry)) || !lane_rst_n_sync),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge lane_rst_n_sync) begin
+      if (!lane_rst_n_sync) begin
+        entry_cross <= 1'b0;
+        entry_lane  <= 4'd0;
+        entry_fine  <= 6'd0;
+      end else begin
+        entry_cross <= fine_valid;
+        entry_lane  <= fine_lane;
+        entry_fine  <= fine_position;
       end
-    end else begin
-      history_cross[write_index] <= fine_valid;
-      history_lane[write_index] <= fine_lane;
-      history_fine[write_index] <= fine_position;
     end
+
+    assign history_cross[entry] = entry_cross;
+    assign history_lane[entry]  = entry_lane;
+    assign history_fine[entry]  = entry_fine;
   end
 
   assign hist_cross = history_cross[hist_index];
