@@ -9,7 +9,7 @@ diff -ruN a/rtl/acqmem.sv b/rtl/acqmem.sv
  
    logic [383:0] line_data;
    logic         line_ready;
-@@ -238,6 +239,7 @@
+@@ -239,6 +240,7 @@
      .unread          (unread),
      .newest_index    (newest_index),
      .newest_number   (newest_number),
@@ -17,7 +17,7 @@ diff -ruN a/rtl/acqmem.sv b/rtl/acqmem.sv
      .seg_full        (seg_full),
      .seg_free        (seg_free),
      .seg_free_id     (seg_free_id),
-@@ -263,7 +265,7 @@
+@@ -264,7 +266,7 @@
    );
  
    // ---------------------------------------------------------------- readout
@@ -26,7 +26,7 @@ diff -ruN a/rtl/acqmem.sv b/rtl/acqmem.sv
    burst_scheduler u_burst_scheduler (
      .lane_clk        (lane_clk),
      .lane_rst_n_sync (lane_rst_n_sync),
-@@ -281,7 +283,7 @@
+@@ -282,7 +284,7 @@
      .desc_rd_grant   (desc_rd_grant),
      .desc_rd_valid   (desc_rd_valid),
      .desc_rd_data    (desc_rd_data),
