@@ -75,7 +75,7 @@ close $list
 
 # Register bits are named as the sign-off RTL comparison reads them. An
 # unpacked array counts over all its bits with the left element highest, so
-# element 0 of history_cross is history_cross[31]. Named by element, that bit
+# element 0 of a 32-entry one-bit array is bit 31. Named by element, that bit
 # would pair with the RTL's element 31 and fail the comparison.
 read_rtl -top $top -arrays registers {*}$files
 link_design
