@@ -65,7 +65,11 @@ foreach region [$block getRegions] {
 }
 
 # ------------------------------------------------------------------ register trees
-clock_tree_synthesis -root_buf $cts_root_buffer -sink_clustering_size $cts_leaf_sinks
+# Leaves fill up to the fanout limit where slew allows. The skew bound keeps
+# the gated branches, which the builder balances coarsely, within reach of the
+# free ones.
+clock_tree_synthesis -root_buf $cts_root_buffer -sink_clustering_size $cts_leaf_sinks \
+  -max_sink_slew $cts_max_sink_slew -max_skew $cts_max_skew
 
 foreach fence $fences {
   lassign $fence name type boxes members
@@ -271,7 +275,7 @@ for {set round 0} {$round < $cts_sram_rounds} {incr round} {
 # ------------------------------------------------------------------ tree nets over their limit
 # The SRAM branches join trunk nets, and a tree builder's leaf can exceed the
 # sink limit, so such nets are split here before the tree is checked.
-if {[split_clock_nets {lane_clk link_clk} $cts_leaf_sinks $cts_max_fanout] > 0} {
+if {[split_clock_nets {lane_clk link_clk} $cts_leaf_sinks $cts_max_fanout $cts_eco_units $cts_eco_leaf_sinks] > 0} {
   join_exclusive_regions
   detailed_placement -max_displacement $dpl_max_displacement
   estimate_parasitics -placement
@@ -305,6 +309,10 @@ read_tree_constraints
 report_clock_trees $reports/7_cts_clocks_built.txt $cts_leaf_sinks $cts_max_fanout
 
 # ------------------------------------------------------------------ repair at both corners
+# Slew, load and fanout are repaired with the test inputs held, as sign-off
+# checks them. With scan_en free, the repair buffers its tree again.
+repair_design -case_ports
+
 # SRAM inputs get an extra hold margin for the repair alone, as a pin
 # uncertainty on the macro clock pins, and it is taken off for the reports.
 # The setup repair keeps the buffers that placement and the first global route
@@ -313,12 +321,11 @@ report_clock_trees $reports/7_cts_clocks_built.txt $cts_leaf_sinks $cts_max_fano
 # channel registers landed in the hub below the lower banks, and about 120
 # more wires climbed the column gap and crowded its corners.
 read_tree_constraints 1
-repair_design -case_ports
 repair_timing -setup -setup_margin $cts_setup_margin -skip_buffer_removal
 set_sram_hold_margin $sram_hold_margin
 repair_timing -hold -hold_margin $cts_hold_margin
 set_sram_hold_margin 0.0
-split_clock_nets {lane_clk link_clk} $cts_leaf_sinks $cts_max_fanout
+split_clock_nets {lane_clk link_clk} $cts_leaf_sinks $cts_max_fanout $cts_eco_units $cts_eco_leaf_sinks
 join_exclusive_regions
 detailed_placement -max_displacement $dpl_max_displacement
 check_placement -verbose

@@ -19,11 +19,22 @@ global_route -allow_congestion -verbose -congestion_iterations $grt_iterations \
   -critical_nets_percentage $grt_critical_nets -congestion_report_file $reports/8_grt_congestion.rpt
 
 # ------------------------------------------------------------------ repair on routed wires
+# Slew, load and fanout are repaired with the test inputs held, as sign-off
+# checks them. With scan_en free, about 300 more buffers went into its tree.
 estimate_parasitics -global_routing
-read_tree_constraints 1
+read_tree_constraints
 global_route -start_incremental
 repair_design -case_ports
+read_tree_constraints 1
 repair_timing -setup -setup_margin $grt_setup_margin
+
+# Hold is repaired on placement estimates. The global routes time some leaf
+# nets of the tree up to 0.38 ns slower than the routed and extracted tree,
+# and the repair padded about 650 scan shift paths for that skew.
+# Placement estimates keep the tree within 0.1 ns of the extracted one and
+# take data wires shorter than routed, which errs on the safe side for hold.
+estimate_parasitics -placement
+read_tree_constraints 1
 set_sram_hold_margin $sram_hold_margin
 repair_timing -hold -hold_margin $cts_hold_margin
 set_sram_hold_margin 0.0

@@ -89,8 +89,10 @@ proc reset_buffer_chains {} {
 # fanout_limit) is cut into groups by place, and each further group gets a
 # copy of the net's driver fed from the driver's own inputs. A copy adds a
 # load to the net above, so the walk repeats until every net is within its
-# limit. Copies keep the level count, so the tree's balance is kept.
-proc split_clock_nets {clocks leaf_limit fanout_limit} {
+# limit. Copies keep the level count, so the tree's balance is kept. A leaf
+# with a sink whose name starts with one of narrow_prefixes takes
+# narrow_limit, which keeps free slots for ECO flops in those units.
+proc split_clock_nets {clocks leaf_limit fanout_limit {narrow_prefixes {}} {narrow_limit 0}} {
   set block [ord::get_db_block]
   set copies 0
   for {set pass 0} {$pass < 10} {incr pass} {
@@ -99,10 +101,20 @@ proc split_clock_nets {clocks leaf_limit fanout_limit} {
       foreach tree_net [clock_tree_nets [$block findNet $clock]] {
         lassign $tree_net name loads sinks ports
         set limit [expr {$sinks > 0 ? $leaf_limit : $fanout_limit}]
+        set net [$block findNet $name]
+        if {$sinks > 0 && [llength $narrow_prefixes] > 0} {
+          foreach iterm [$net getITerms] {
+            set inst_name [[$iterm getInst] getName]
+            foreach prefix $narrow_prefixes {
+              if {[string first $prefix $inst_name] == 0} {
+                set limit [expr {min($limit, $narrow_limit)}]
+              }
+            }
+          }
+        }
         if {$loads <= $limit} {
           continue
         }
-        set net [$block findNet $name]
         set driver NULL
         set members {}
         foreach iterm [$net getITerms] {

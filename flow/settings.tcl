@@ -110,6 +110,7 @@ set scan_lane_clock       lane_clk
 set scan_link_clock       link_clk
 set scan_lane_chains      7
 set scan_link_chains      1
+set scan_shift_period     40.0
 # first registers of sync_2ff and reset_sync, never the last of a chain
 set scan_sync_first_stage {*.stage0*}
 set scan_bin_size         60.0
@@ -137,8 +138,16 @@ set grt_setup_margin      0.0
 # ------------------------------------------------------------------ clock tree
 set port_buffer           sg13g2_buf_2
 set cts_root_buffer       sg13g2_buf_16
-set cts_leaf_sinks        6
+# Leaves take up to the fanout limit, but in the units that the ECOs change,
+# where new flops must find a free slot on an existing leaf.
+set cts_leaf_sinks        8
+set cts_eco_leaf_sinks    6
+set cts_eco_units         {u_segment_manager. u_burst_scheduler. u_trigger.u_interp.fine_}
 set cts_max_fanout        8
+# slow corner: sign-off's clock slew limit is 0.15 ns at the typical corner,
+# and 1.0 reached 0.17 ns of skew with six-sink leaves
+set cts_max_sink_slew     0.15
+set cts_max_skew          0.20
 set cts_leaf_reach        60.0
 set cts_sram_buffer       sg13g2_buf_8
 set cts_sram_buffer_gap   12.0

@@ -669,7 +669,7 @@ class Checker:
             if any(pin == "CLK" and is_register(instance) for instance, pin in connections):
                 leaves[net] = connections
         routed = any(layers for net, layers in self.design["nets"].items() if net.endswith(" layers"))
-        limit, fanout = int(self.settings["cts_leaf_sinks"]), int(self.settings["cts_max_fanout"])
+        limit, fanout = int(self.settings["cts_eco_leaf_sinks"]), int(self.settings["cts_max_fanout"])
 
         self.note("eco windows: 5th to 95th percentile of the unit's cell extents in x and y, at least %.0f um a side, "
                   "a unit being its named cells and the unnamed gates and buffers that feed them" % ECO_MIN_SIDE)
