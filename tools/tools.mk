@@ -27,6 +27,12 @@ SYNTHESIZE      = RTL_LIST=$(RTL_LIST) SYNTH_SDC=$(SDC_FUNC) SYNTH_DIR=$(SYNTH_D
                   THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
                   $(SYNTHESIZER) $(SYNTH_SCRIPT)
 
+# The ECO patch logic mapped again for area. Registers, latches, clock gates,
+# delay and three-state cells are barred, as in synthesis.
+ECO_REMAP       = $(SYNTHESIZER) --top eco_patch --lib $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                  --goal area --effort high --dont-use 'sg13g2_*df*' --dont-use 'sg13g2_dl*' \
+                  --dont-use 'sg13g2_*gcp*' --dont-use 'sg13g2_e*' -o {output} {input}
+
 # ---------------------------------------------------------------- layout
 # The flow's stages run as: $(PNR) SCRIPT. OpenROAD cannot read the router's
 # databases, so every stage also writes DEF.
