@@ -82,10 +82,10 @@ ECO_MACRO_LEFS := $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).
 
 eco-patch: $(ECO_RESULTS)/eco_patch.tcl
 
-$(ECO_RESULTS)/eco_patch.tcl: $(ECO_NETLIST) $(ECO_RESULTS)/eco_base.v scripts/eco_cones.py
+$(ECO_RESULTS)/eco_patch.tcl: $(ECO_NETLIST) $(ECO_RESULTS)/eco_base.v scripts/eco_cones.py tools/tools.mk
 	$(PYTHON) scripts/eco_cones.py --base $(ECO_RESULTS)/eco_base_synth.v --new $(ECO_NETLIST) --layout $(ECO_RESULTS)/eco_base.v \
 	    --liberty $(ECO_LIBERTY) --lef $(ECO_MACRO_LEFS) --prefix $(notdir $(ECO_DIR)) --reuse $(ECO_REUSE) \
-	    --tcl $@ --report $(ECO_REPORTS)/eco_cones.txt
+	    --remap "$(ECO_REMAP)" --tcl $@ --report $(ECO_REPORTS)/eco_cones.txt
 
 # ---------------------------------------------------------------- layout stages
 # Both stages read the base settings and time both corners against the

@@ -14,8 +14,8 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 array set scan_twin $scan_flop_map
 
-# The base's leaves hold at most cts_leaf_sinks registers, so that new flops
-# can fill them up to the fanout limit.
+# The base's leaves in the ECO units hold at most cts_eco_leaf_sinks
+# registers, so that new flops can fill them up to the fanout limit.
 set eco_leaf_limit       $cts_max_fanout
 set eco_fanout_limit     $cts_max_fanout
 set eco_fanout_buffer    sg13g2_buf_2
@@ -140,19 +140,27 @@ read_tree_constraints
 report_corners $reports/11_eco_grt_timing.txt
 
 # ------------------------------------------------------------------ repair with new cells
-# Setup and hold are repaired on the global routes by new cells and sizes
-# alone: no base cell moves or is rebuilt, and the clock trees are held.
+# Setup and hold are repaired by new cells and sizes alone: no base cell moves
+# or is rebuilt, and the clock trees are held. Setup is judged on the global
+# routes. Hold is judged on placement estimates, as in the base's global
+# route stage, because the global routes time some leaf nets of the tree up
+# to 0.38 ns later than the extracted tree, and show hold misses there that
+# the extracted layout does not have.
 set worst_setup [eco_worst_slack max]
+estimate_parasitics -placement
+read_tree_constraints
 set worst_hold [eco_worst_slack min]
-puts [format "eco: worst setup %.3f ns, hold %.3f ns on global routes" $worst_setup $worst_hold]
+puts [format "eco: worst setup %.3f ns on global routes, hold %.3f ns on placement estimates" $worst_setup $worst_hold]
 if {$worst_setup < 0.0 || $worst_hold < 0.0} {
   global_route -start_incremental
   read_tree_constraints 1
   eco_hold_clocks 1
   if {$worst_setup < 0.0} {
+    estimate_parasitics -global_routing
     repair_timing -setup -setup_margin 0.0 -few_cells -skip_cell_moves -skip_placing_again -skip_last_gasp \
       -skip_gate_cloning -skip_pin_swap -skip_remap
   }
+  estimate_parasitics -placement
   set_sram_hold_margin $sram_hold_margin
   repair_timing -hold -hold_margin $cts_hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
   set_sram_hold_margin 0.0

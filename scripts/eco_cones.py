@@ -12,7 +12,9 @@ every layout net of the same structure or function."""
 import argparse
 import fnmatch
 import heapq
+import os
 import re
+import shlex
 import subprocess
 import sys
 import zlib
@@ -1445,6 +1447,9 @@ def main():
                         help="first re-drive nets of the same name whose function changed")
     parser.add_argument("--inserted", nargs="*", default=["scan_out*"],
                         help="output ports that the layout drives on its own, such as scan outputs")
+    parser.add_argument("--remap", default="",
+                        help="command that maps the patch logic again for area, with {input} and {output} "
+                             "standing for the Verilog files")
     args = parser.parse_args()
 
     cells = read_liberty(args.liberty)
@@ -1547,6 +1552,9 @@ def main():
 
     # Gates of substitutions that later cone copies replaced drive nothing.
     gates, nets = prune(patch, registers)
+    copied, mapped = len(gates), None
+    if args.remap and gates:
+        gates, nets, mapped = remap(gates, nets, patch, registers, cells, args.remap, os.path.splitext(args.tcl)[0])
     nets += [name for (inst, _), name in register_nets.items() if inst in added_registers]
 
     # ------------------------------------------------------------------ patch
@@ -1586,6 +1594,9 @@ def main():
         handle.write("mended by substitution   %d\n" % sum(len(item[5]) for item in applied))
         handle.write("left to cone copies      %d\n" % len(changed))
         handle.write("proved equal by solver   %d\n" % len(proved))
+        handle.write("gates copied             %d\n" % copied)
+        if mapped is not None:
+            handle.write("gates mapped for area    %d, %s\n" % (mapped, "used" if mapped == len(gates) else "not fewer"))
         handle.write("gates added              %d\n" % len(gates))
         handle.write("layout nets re-used      %d (%d by function)\n" % (len(builder.reused), len(builder.functional)))
         handle.write("pins reconnected         %d\n" % len(patch.reconnect))
@@ -1625,6 +1636,137 @@ def prune(patch, registers):
         gates = kept
     driven = {spec_net(gate[2][0][1]) for gate in gates}
     return gates, [net for net in patch.nets if net in driven]
+
+
+def remap(gates, nets, patch, registers, cells, command, stem):
+    """The patch gates mapped again for area as one block of logic, whose
+    inputs are the layout nets and new register outputs that the gates read,
+    and whose outputs are the nets that re-driven pins and new registers read.
+    The copied cones keep the structure that synthesis chose for timing, and
+    their inverters and multiplexers map into fewer cells. The result stands
+    only if it has fewer cells."""
+    driven = {spec_net(gate[2][0][1]) for gate in gates}
+    read = set()
+    for spec in patch.reconnect.values():
+        read.update(spec[1] if spec[0] == "old" else [spec[1]])
+    for _, _, _, connections in registers:
+        for _, spec in connections:
+            read.update(spec[1] if spec[0] == "old" else [spec[1]])
+
+    inputs, outputs, wires, lines = {}, {}, {}, []
+
+    def key(spec):
+        return (spec[0], tuple(spec[1])) if spec[0] == "old" else spec
+
+    # A net that a substitution added joins the layout netlist, so an "old"
+    # spec may name a patch net too.
+    def operand(spec):
+        if spec_net(spec) in driven:
+            net = spec_net(spec)
+            if net not in wires:
+                wires[net] = "w%d" % len(wires)
+            return wires[net]
+        if key(spec) not in inputs:
+            inputs[key(spec)] = ("in%d" % len(inputs), spec)
+        return inputs[key(spec)][0]
+
+    for name, master, connections in gates:
+        pin, spec = connections[0]
+        values = {input_pin: operand(input_spec) for input_pin, input_spec in connections[1:]}
+        target = operand(spec)
+        if master in ("sg13g2_tiehi", "sg13g2_tielo"):
+            lines.append("  assign %s = 1'b%d;" % (target, 1 if master == "sg13g2_tiehi" else 0))
+            continue
+        function = cells[master].get("functions", {}).get(pin)
+        if function is None:
+            raise EcoError("remap: no function of %s/%s" % (master, pin))
+        expression = re.sub(r"\b([A-Za-z_]\w*)\b", lambda match: values.get(match.group(1), match.group(1)),
+                            function)
+        expression = expression.replace("!", "~").replace("+", "|").replace("*", "&")
+        lines.append("  assign %s = %s;" % (target, expression))
+    for net in sorted(driven & read):
+        outputs[net] = "out%d" % len(outputs)
+        lines.append("  assign %s = %s;" % (outputs[net], wires[net]))
+
+    source = os.path.abspath(stem + ".remap_in.v")
+    mapped = os.path.abspath(stem + ".remap_out.v")
+    ports = [port for port, _ in inputs.values()] + list(outputs.values())
+    with open(source, "w") as handle:
+        handle.write("module eco_patch (%s);\n" % ", ".join(ports))
+        handle.writelines("  input %s;\n" % port for port, _ in inputs.values())
+        handle.writelines("  output %s;\n" % port for port in outputs.values())
+        handle.writelines("  wire %s;\n" % wire for wire in wires.values())
+        handle.write("\n".join(lines) + "\nendmodule\n")
+    if os.path.exists(mapped):
+        os.remove(mapped)
+    words = [word.format(input=source, output=mapped) for word in shlex.split(command)]
+    result = subprocess.run(words, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                            cwd=os.path.dirname(source))
+    with open(stem + ".remap.log", "w") as handle:
+        handle.write(result.stdout)
+    if result.returncode != 0 or not os.path.exists(mapped):
+        raise EcoError("remap: the mapping command ended with exit %d (%s.remap.log)" % (result.returncode, stem))
+
+    netlist = Netlist(mapped, cells)
+    port_spec = {port: spec for port, spec in inputs.values()}
+    port_net = {port: net for net, port in outputs.items()}
+    renamed = {}
+
+    def spec_of(net):
+        net = netlist.resolve(net)
+        if net in port_spec:
+            return port_spec[net]
+        if net in port_net:
+            return ("new", port_net[net])
+        if net in ("const0", "const1"):
+            return None
+        if net not in renamed:
+            renamed[net] = patch.net()
+        return ("new", renamed[net])
+
+    mapped_gates = []
+    ties = {}
+
+    def tie(value):
+        if value not in ties:
+            name = patch.net()
+            master = "sg13g2_tiehi" if value else "sg13g2_tielo"
+            mapped_gates.append((patch.gate(master, [], "tie"), master, [("L_HI" if value else "L_LO", ("new", name))]))
+            ties[value] = ("new", name)
+        return ties[value]
+
+    for inst, (master, pins) in netlist.insts.items():
+        cell = cells[master]
+        if cell["sequential"] or cell["clocks"]:
+            raise EcoError("remap: the mapped patch holds the register %s" % inst)
+        output_pins = [pin for pin, direction in cell["pins"].items() if direction == "output" and pin in pins]
+        if len(output_pins) != 1:
+            raise EcoError("remap: %s (%s) has %d connected outputs" % (inst, master, len(output_pins)))
+        connections = [(output_pins[0], spec_of(pins[output_pins[0]]))]
+        for pin, direction in cell["pins"].items():
+            if direction != "input" or pin not in pins:
+                continue
+            spec = spec_of(pins[pin])
+            connections.append((pin, spec if spec is not None else tie(netlist.resolve(pins[pin]) == "const1")))
+        kind = "tie" if master in ("sg13g2_tiehi", "sg13g2_tielo") else "cell"
+        mapped_gates.append((patch.gate(master, [], kind), master, connections))
+
+    # An output that the mapping joined to an input or a constant gets a
+    # buffer, so that each read net keeps one driver.
+    driven_now = {spec_net(gate[2][0][1]) for gate in mapped_gates}
+    for port, net in port_net.items():
+        if net in driven_now:
+            continue
+        target = netlist.resolve(port)
+        feed = port_spec.get(target) or (tie(target == "const1") if target in ("const0", "const1") else None)
+        if feed is None:
+            raise EcoError("remap: output %s of the mapped patch has no driver" % port)
+        mapped_gates.append((patch.gate("sg13g2_buf_1", []), "sg13g2_buf_1", [("X", ("new", net)), ("A", feed)]))
+
+    if len(mapped_gates) >= len(gates):
+        return gates, nets, len(mapped_gates)
+    mapped_nets = [spec_net(gate[2][0][1]) for gate in mapped_gates]
+    return mapped_gates, mapped_nets, len(mapped_gates)
 
 
 def tcl_word(text):
