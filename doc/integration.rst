@@ -11,16 +11,19 @@ acqmem: Integration Notes
 ========
 
 ``acqmem`` is the acquisition memory of one oscilloscope channel, delivered to
-the chip as one hardened block in IHP SG13G2 with nine SRAM macros, 35,580
+the chip as one hardened block in IHP SG13G2 with nine SRAM macros, 32,200
 placed cells and an L-shaped outline. The notch of the L is left free for the
 ADC's lane clock generator and deserializer, which drive ``lane_clk`` and the
 192 ``adc_data`` pins along the notch's two inner edges.
 
-The figures below are measured on the base layout of run record R10, which was
-built from the sources of commit ``0037f4f``, on its views and on its sign-off
-run, which passed. Those of the ECO revisions come from run records R11 and
-R12. Ports, registers and frames are given in the interface specification, and
-the derivations of sizes and budgets in the design specification.
+The figures below are those of release 1.1. They are measured on the base
+layout of run record R14, on its views and on its sign-off run, which passed.
+Those of the ECO revisions come from run record R15. Release 1.1 keeps the
+outline, the pins, the pin order and the SRAM placement of release 1.0, so
+the abstract's outline, pin shapes and obstructions are those of 1.0. Its
+power, clock insertion and clock pin loads differ, as given below. Ports,
+registers and frames are given in the interface specification, and the
+derivations of sizes and budgets in the design specification.
 
 2. Views
 ========
@@ -167,14 +170,14 @@ TopMetal1 strap held at the supply.
    ==============================  ======================================
    Quantity                        Value
    ==============================  ======================================
-   power                           51.9 mW
-   current on each rail            43.3 mA at 1.20 V
-   static drop inside the block    1.33 mV, 0.111 % of the supply
-   share of the 3 % budget         3.7 %
-   left for the chip's grid        2.89 % of the supply
+   power                           43.8 mW
+   current on each rail            36.5 mA at 1.20 V
+   static drop inside the block    1.60 mV, 0.133 % of the supply
+   share of the 3 % budget         4.4 %
+   left for the chip's grid        2.87 % of the supply
    ==============================  ======================================
 
-The chip's grid must therefore deliver the supply to the straps within 2.89%
+The chip's grid must therefore deliver the supply to the straps within 2.87%
 on each rail. Fed only where the TopMetal2 straps cross them, the TopMetal1
 straps add some drop along their length, which the chip's analysis of its grid
 must include.
@@ -193,17 +196,18 @@ derates.
    ============  =========  ======  =========  =========  =========  =========
    Clock         Registers  Corner  Minimum    Mean       Maximum    Skew
    ============  =========  ======  =========  =========  =========  =========
-   ``lane_clk``  6,354      slow    1.531 ns   1.615 ns   1.746 ns   0.215 ns
-   ``lane_clk``  6,354      fast    0.607 ns   0.640 ns   0.691 ns   0.084 ns
-   ``link_clk``  552        slow    1.010 ns   1.022 ns   1.056 ns   0.046 ns
-   ``link_clk``  552        fast    0.409 ns   0.413 ns   0.421 ns   0.012 ns
+   ``lane_clk``  6,354      slow    1.437 ns   1.563 ns   1.688 ns   0.251 ns
+   ``lane_clk``  6,354      fast    0.562 ns   0.615 ns   0.663 ns   0.101 ns
+   ``link_clk``  552        slow    1.281 ns   1.322 ns   1.368 ns   0.087 ns
+   ``link_clk``  552        fast    0.498 ns   0.518 ns   0.539 ns   0.041 ns
    ============  =========  ======  =========  =========  =========  =========
 
-The SRAM clock pins hang on early branches of each tree. On the lane tree they
-lead the mean register arrival by 0.49 to 0.76 ns at the slow corner and 0.17
-to 0.31 ns at the fast corner. On the link tree the FIFO's read ports lead by
-0.37 and 0.38 ns at the slow corner and by 0.12 and 0.13 ns at the fast
-corner.
+Of the registers, 4,932 stand behind the block's 56 clock gates, whose
+insertion is included above. The SRAM clock pins hang on early branches of
+each tree. On the lane tree they lead the mean register arrival by 0.28 to
+0.90 ns at the slow corner and 0.10 to 0.35 ns at the fast corner. On the link
+tree the FIFO's read ports lead by 0.63 and 0.67 ns at the slow corner and by
+0.21 and 0.24 ns at the fast corner.
 
 These delays are taken with ``sg13g2_buf_4`` driving each clock port, as the
 constraints assume. The timing models count from the port with a sharp edge
@@ -215,17 +219,20 @@ clock-tree paths at a sharp edge are listed below.
    ============  ======  =========  ====================  ====================
    Clock         Corner  Pin load   Shortest tree path    Longest tree path
    ============  ======  =========  ====================  ====================
-   ``lane_clk``  slow    0.020 pF   0.757 ns              1.605 ns
-   ``lane_clk``  fast    0.023 pF   0.326 ns              0.705 ns
-   ``link_clk``  slow    0.018 pF   0.561 ns              0.952 ns
-   ``link_clk``  fast    0.020 pF   0.283 ns              0.424 ns
+   ``lane_clk``  slow    0.018 pF   0.577 ns              1.553 ns
+   ``lane_clk``  fast    0.021 pF   0.255 ns              0.677 ns
+   ``link_clk``  slow    0.098 pF   0.415 ns              1.102 ns
+   ``link_clk``  fast    0.103 pF   0.220 ns              0.492 ns
    ============  ======  =========  ====================  ====================
 
-The shortest paths end at the SRAM clock pins. Each clock port drives one
-``sg13g2_buf_16`` root buffer, so both pins load the chip's driver with about
-0.02 pF. At the slow corner the latest register arrivals of the first table
-exceed the longest tree paths by 0.14 ns (lane) and 0.10 ns (link), which is the
-share of the ``sg13g2_buf_4`` assumed at the port.
+The shortest paths end at the SRAM clock pins. ``lane_clk`` drives one
+``sg13g2_buf_16`` root buffer and loads the chip's driver with about 0.02 pF.
+``link_clk`` drives a ``sg13g2_buf_16`` and two ``sg13g2_buf_8`` root buffers,
+which the tree builder put at the port to balance the gated branches, and
+loads the chip's driver with about 0.10 pF, five times the load of release
+1.0. At the slow corner the latest register arrivals of the first table exceed
+the longest tree paths by 0.14 ns (lane) and 0.27 ns (link), which is the share
+of the ``sg13g2_buf_4`` assumed at the port.
 
 7. Port timing
 ==============
@@ -320,24 +327,24 @@ trees. Each ECO is made on the base routed database, adds or resizes at most
 250 cells and moves at most 150 (design specification, section 16). The
 revisions are listed below with the cells that each ECO added or resized and
 the setup slack of ``lane_clk`` at the slow corner in its final stage (run
-records R10, R11 and R12). ECO 1 moved 4 cells and ECO 2 none.
+records R14 and R15). Neither ECO moved a cell.
 
 .. table:: Revisions
 
    ================  ============================================================  ==========  =========
    Revision          Use                                                           ECO cells   Slack
    ================  ============================================================  ==========  =========
-   ``acqmem``        base. Acquisition stops with STOPPED_FULL when the next       none        +1.261 ns
+   ``acqmem``        base. Acquisition stops with STOPPED_FULL when the next       none        +0.750 ns
                      segment still waits for the host, so no frame is lost to an
                      overrun.
-   ``acqmem_eco1``   overwrite on overrun. Acquisition keeps running, the oldest   240 of 250  +0.363 ns
+   ``acqmem_eco1``   overwrite on overrun. Acquisition keeps running, the oldest   214 of 250  +0.348 ns
                      unconfirmed segment is overwritten, the new segment's
                      descriptor carries OVERRUN, a frame in flight is cut with
                      filler words, and TRIG_COUNT shows the gap. CTRL.STOP is the
                      only way to end acquisition without a reset, and the host
                      must accept a second RESTART frame after a link reset
                      (design specification, section 15.2).
-   ``acqmem_eco2``   rounded fine position. FINE is rounded to the nearest step    53 of 250   +0.629 ns
+   ``acqmem_eco2``   rounded fine position. FINE is rounded to the nearest step    52 of 250   +0.742 ns
                      and held at 63, so that its error is at most half a step
                      instead of one (interface specification, section 11).
    ================  ============================================================  ==========  =========
@@ -356,10 +363,10 @@ their pin loads are the same.
   corner.
 - The timing models are of the functional mode alone, and the shift mode is
   given by its SDC.
-- The last global route ends with one track over the adjusted capacity on two
-  gcell edges, at the descriptor's upper-left corner and in the column at
-  x = 849.6 um beside the notch's inner corner. Detailed routing ends with no
-  violation (run record R10, section 2).
+- The last global route ends with 15 tracks over the adjusted capacity on 14
+  gcell edges, at the descriptor's upper-left corner and beside the notch's
+  inner corner. Detailed routing ends with no violation (run record R14,
+  section 5).
 - The kit's density rules fail on Activ and every metal, because the block
   carries no fill. They were run once, on the layout of run record R09 (run
   record R10, section 6). The chip's fill must provide the density over the

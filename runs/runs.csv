@@ -50,3 +50,7 @@ r10,6_grt,1.138,0.000,2.754,,0,,650829,46.53,notch pins 0.21 um inset; ECO provi
 r10,final,1.261,0.000,2.698,0.065,2,0,693841,47.90,hold is the fast corner; overflow after the tree; 0 router violations; lane skew 0.215 ns
 r11,final,0.363,0.000,2.698,0.064,,0,695445,47.95,ECO 1 on the R10 layout; 236 cells added and 4 resized
 r12,final,0.629,0.000,2.698,0.063,,0,694275,47.92,ECO 2 on the R10 layout; 53 cells added
+r14,6_grt,0.848,0.000,2.623,,2,,638328,46.13,clock gates on 44 banks and the ring capture; 18912 synthesized cells; leaves up to 8 sinks
+r14,final,0.750,0.000,2.482,0.035,15,0,674578,47.29,hold is the fast corner; overflow after the tree; 0 router violations; lane skew 0.251 ns; 205 hold and delay cells
+r15,final,0.348,0.000,2.482,0.036,,0,675704,47.32,ECO 1 on the R14 layout; 210 cells added and 4 resized; patch mapped for area
+r15,final,0.742,0.000,2.482,0.035,,0,675015,47.30,ECO 2 on the R14 layout; 52 cells added

@@ -13,79 +13,102 @@ six 256x64 SRAMs split into 1 to 64 segments, and returns each triggered
 segment as a framed burst of 64-bit words on the 100 MHz host link, through a
 clock-crossing FIFO of two 256x32 two-port SRAMs. Register packets on the
 link's downstream stream configure it. The block is one flat level of about
-35,000 cells as placed and routed and nine SRAM macros on an L-shaped outline whose notch
-holds the ADC's clock generator and deserializer.
+32,000 cells as placed and routed and nine SRAM macros on an L-shaped outline
+whose notch holds the ADC's clock generator and deserializer.
 
 ![Routed layout](doc/images/acqmem_routed.png)
 
-The picture shows the routed base revision by unit, drawn by
-`flow/placement_map.py` from the final DEF of run R10. The notch is the dark
+The picture shows the routed base revision of release 1.1 by unit, drawn by
+`flow/placement_map.py` from the final DEF of run R14. The notch is the dark
 lower-left corner, and the nine SRAMs are the brown blocks.
 
-The block comes in three revisions, which share the outline, the pins, the
-SRAM placement and the clock trees. `acqmem` is the base. `acqmem_eco1`
-overwrites the oldest unread segment on an overrun instead of stopping, and
-`acqmem_eco2` rounds the fine trigger position to nearest. Each ECO is a
-scripted stage on the base's routed database, with its RTL, bench and model
-changes as patches in `eco/`, and is proved equivalent to its patched RTL.
-Each revision passes its whole sign-off run, and the runs are recorded in
-`runs/signoff.csv`. One item is open (`signoff/pending`): the global route
-after the clock tree ends one track over the adjusted capacity on two gcell
-edges, although detailed routing ends clean.
+The block comes in three revisions, which share the outline, the pins and the
+SRAM placement. `acqmem` is the base. `acqmem_eco1` overwrites the oldest
+unread segment on an overrun instead of stopping, and `acqmem_eco2` rounds the
+fine trigger position to nearest. Each ECO is a scripted stage on the base's
+routed database, with its RTL, bench and model changes as patches in `eco/`,
+and is proved equivalent to its patched RTL. Each revision passes its whole
+sign-off run, and the runs are recorded in `runs/signoff.csv`. One item is
+open (`signoff/pending`): the global route after the clock tree ends over the
+adjusted capacity at two corners, although detailed routing ends clean.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit `5b7c258` (tag `v1.0`, run record R13). `make signoff`
-on a clean clone of it built all three revisions from one build folder to GDS
-and views in 65 minutes on eight threads, and ran each sign-off with the
-release bars. It ended with the
-results below, and all 23 of its steps passed.
+| Release | Commit | Contents |
+|---|---|---|
+| 1.1 | this commit | clock gates on 44 more banks, leaves sized by slew and skew, repair and hold cells cut, both ECOs rebuilt on the new base (run records R14 and R15) |
+| 1.0 | `5b7c258` | first signed-off release of the three revisions (run record R13) |
 
-```
-SIGNOFF PASS acqmem: 30 passed; not applicable: frozen, rebuilt, levels, faults
-SIGNOFF PASS acqmem_eco1: 31 passed; not applicable: rebuilt, levels, faults
-SIGNOFF PASS acqmem_eco2: 31 passed; not applicable: rebuilt, levels, faults
-views: 33 passed, 0 failed   (for each revision)
-23 passed, 0 failed
-```
+The repository carries no tags. A release is rebuilt from a clean clone at its
+commit, for example `git checkout 5b7c258` and then `make signoff`, which
+builds all three revisions to GDS and views and runs their sign-off with the
+release bars. The clean `make signoff` of release 1.1 is run record R15.
 
-The views, the scan shift, the four-state reset simulation, the reset-domain
-check, the floorplan check and, for each ECO, the equivalence with its patched
-RTL passed for every revision. The ECO layouts repeated those of run records
-R11 and R12 cell for cell, and the base repeated R10's final DEF byte for
-byte.
+Release 1.1 changes neither the function nor the bench, the outline, the pins,
+the pin order or the SRAM placement. The base's abstract has the outline, the
+pin shapes and the obstructions of 1.0 (`scripts/compare_abstract.py`), and
+only its antenna figures follow the new routing. Its figures against 1.0 are
+listed below, each from the whole sign-off run of its release
+(`runs/signoff.csv` at each commit) but for the link setup, which is the
+flow's final stage, and the power split, which is `scripts/power_split.py`
+on the sign-off power table.
+
+| Figure | acqmem 1.0 | acqmem 1.1 | eco1 1.0 | eco1 1.1 | eco2 1.0 | eco2 1.1 |
+|---|---|---|---|---|---|---|
+| Power, workload (mW) | 51.9 | 43.8 | 56.0 | 47.8 | 51.9 | 43.8 |
+| of it clock tree (mW) | 9.8 | 7.7 | | 7.8 | | 7.7 |
+| of it registers (mW) | 21.6 | 15.7 | | 16.0 | | 15.7 |
+| Synthesized cells | 20,848 | 18,903 | 20,877 | 19,049 | 20,841 | 18,921 |
+| Placed cells | 35,580 | 32,200 | 35,712 | 32,276 | 35,633 | 32,252 |
+| Clock gates | 12 | 56 | 12 | 56 | 12 | 56 |
+| Hold and delay cells | 1,050 | 205 | | | | |
+| Lane setup, slow (ns) | +1.248 | +0.746 | +0.195 | +0.161 | +0.318 | +0.735 |
+| Link setup, slow (ns) | +2.698 | +2.482 | +2.698 | +2.482 | +2.698 | +2.482 |
+| Hold, fast / slow (ns) | +0.048 / +0.211 | +0.018 / +0.090 | +0.048 / +0.211 | +0.018 / +0.091 | +0.045 / +0.204 | +0.017 / +0.090 |
+| Shift setup, slow (ns) | +1.564 | +1.340 | +1.170 | +1.304 | +1.564 | +1.340 |
+| Clock skew (ns) | 0.218 | 0.247 | | 0.247 | | 0.247 |
+| Port skew (ns) | 0.086 | 0.090 | 0.085 | 0.089 | 0.086 | 0.090 |
+| ECO cells added or resized, moved | | | 240, 4 | 214, 0 | 53, 0 | 52, 0 |
+
+The power aim of release 1.1, at least 15% below 1.0, is met: the base draws
+15.6% less. The lane setup slack fell because synthesis built the
+interpolator's third divider stage, the latest path in both releases, with
+less to spare at the same clock. Hold at the fast corner, on the ADC inputs,
+is +0.018 ns, which the flow reads as +0.035 ns against its repair margin of
+0.03 ns. ECO 1 fits its budget again because its patch logic is now mapped for
+area (run record R15).
 
 ## Targets
 
 Each target of the requirements is listed below with its measured figure for
-each revision and the run that gave it. "Sign-off" is the whole run of each
-revision recorded in `runs/signoff.csv` (commit `5b7c258`), and the run
-records R01 to R13 are in `runs/`. Timing is from extracted parasitics with
-propagated clocks and 5% OCV. The block is one flat level, so the sign-off
-timing is its flat timing.
+each revision of release 1.1 and the run that gave it. "Sign-off" is the
+whole run of each revision recorded in `runs/signoff.csv`, and the run records
+R01 to R15 are in `runs/`. Timing is from extracted parasitics with propagated
+clocks and 5% OCV. The block is one flat level, so the sign-off timing is its
+flat timing.
 
 | Target | Required | acqmem | acqmem_eco1 | acqmem_eco2 | Run |
 |---|---|---|---|---|---|
-| Lane clock, setup | 140 MHz at slow, 1.08 V, 125 C | +1.248 ns | +0.195 ns | +0.318 ns | sign-off |
-| Link clock, setup | 100 MHz | +2.698 ns | +2.698 ns | +2.698 ns | R10 to R12, final stage |
-| Hold | >= 0 at fast and slow | +0.048 / +0.211 ns | +0.048 / +0.211 ns | +0.045 / +0.204 ns | sign-off |
-| Scan shift | 25 MHz | +1.564 ns setup | +1.170 ns setup | +1.564 ns setup | sign-off |
+| Lane clock, setup | 140 MHz at slow, 1.08 V, 125 C | +0.746 ns | +0.161 ns | +0.735 ns | sign-off |
+| Link clock, setup | 100 MHz | +2.482 ns | +2.482 ns | +2.482 ns | R14, R15, final stage |
+| Hold | >= 0 at fast and slow | +0.018 / +0.090 ns | +0.018 / +0.091 ns | +0.017 / +0.090 ns | sign-off |
+| Scan shift | 25 MHz | +1.340 ns setup | +1.304 ns setup | +1.340 ns setup | sign-off |
 | Uncertainty | 0.21 / 0.30 ns setup, 50 ps hold | in both SDCs | same | same | sign-off |
-| Port budgets | ADC 2.9 ns, trigger 3.2 ns, link 5.0 ns | port skew 0.086 ns | 0.085 ns | 0.086 ns | sign-off |
-| Modes | func and shift, full scan, clock gating | 8 chains, 6,906 flops, all flush | 6,912 flops, all flush | 6,906 flops, all flush | scan shift check |
+| Port budgets | ADC 2.9 ns, trigger 3.2 ns, link 5.0 ns | port skew 0.090 ns | 0.089 ns | 0.090 ns | sign-off |
+| Modes | func and shift, full scan, clock gating | 8 chains, 6,906 flops, all flush; 56 clock gates | 6,912 flops, all flush | 6,906 flops, all flush | scan shift check |
 | Outline | L, 1.5:1 box, notch 35% x 40% | 2367 x 1578 um, notch 828.5 x 631.3 um | same | same | R08, floorplan check |
-| Utilization | 46% | 46.5% at placement, 47.9% routed, over the L core | 47.95% | 47.92% | R10 to R12 |
+| Utilization | 46% | 46.1% at placement, 47.3% routed, over the L core | 47.3% | 47.3% | R14, R15 |
 | Pin edges | lanes at the notch, trigger top, link right | floorplan check passes | same, SRAMs where the base has them | same | make signoff |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | no signal wire above Metal5 | same | same | sign-off |
-| Static IR drop | at most 3% per rail | 0.111% at 51.9 mW | 0.111% at 56.0 mW | 0.111% at 51.9 mW | sign-off |
+| Static IR drop | at most 3% per rail | 0.133% at 43.8 mW | 0.133% at 47.8 mW | 0.133% at 43.8 mW | sign-off |
 | Lane input to `trig_out` | at most 5 lane cycles | 5 | 5 | 5 | bench, test=workload |
 | Sample throughput | 16 samples per lane cycle | 16.0 | 16.0 | 16.0 | bench, test=workload |
 | Link throughput | 0.9 words per link cycle | 0.999 | 0.999 | 0.999 | bench, test=workload |
-| Size | about 31,000 cells, nine SRAMs | 35,580 placed (20,857 synthesized) | 35,712 placed | 35,633 placed | sign-off |
-| ECO budget | 250 added or resized, 150 moved | | 240 and 4 | 53 and 0 | sign-off goals |
-| Equivalence | each ECO to its patched RTL | register by register | proved | proved | sign-off, R11, R12 |
+| Size | about 31,000 cells, nine SRAMs | 32,200 placed (18,903 synthesized) | 32,276 placed | 32,252 placed | sign-off |
+| ECO budget | 250 added or resized, 150 moved | | 214 and 0 | 52 and 0 | sign-off goals |
+| Equivalence | each ECO to its patched RTL | register by register | proved | proved | sign-off, R15 |
 
-Sign-off's own `utilisation_pct` reads 41.0% because it divides by the
+Sign-off's own `utilisation_pct` reads 40.5% because it divides by the
 rectangle around the core, notch included. The project's floorplan check
 divides by the L-shaped core, as the specification defines utilization.
 
@@ -94,46 +117,45 @@ divides by the L-shaped core, as the specification defines utilization.
 Closed: the specification and interface (`doc/`), with a section on each ECO
 revision in the interface, the Murphi models of segment ownership, the full
 RTL with all nine macros, the self-checking bench and its reference model
-(base lines 99.5%, branches 98.8%, mutants 28 of 30 and 18 of 20), both
-constraint sets, the floorplan, power grid, scan, clock trees, routing, GDS,
-the hand-off views (`make views`), the integration notes
+(base lines 99.5%, branches 98.7%, mutants 28 of 30 and 17 of 20), both
+constraint sets, the floorplan, power grid, scan, clock gates, clock trees,
+routing, GDS, the hand-off views (`make views`), the integration notes
 (`doc/integration.rst`), the pin order (`doc/pin_order.csv`), both ECO
 revisions and the sign-off run of each.
 
-Since run record R09 (run record R10):
+Since release 1.0 (run records R14 and R15):
 
-- The notch pins stand 0.21 um inside their edge, and the flow's router ends
-  with no violation. The capacitance fault and the skew that the inset first
-  brought were fixed at their causes, and the lane skew is 0.218 ns.
-- Sign-off proves every register of the segment manager and the trigger
-  history with no `[[retimed]]` entry. The 82 mismatches had come from the
-  numbering of an array's bits, not from merged registers.
-- Synthesis holds the two ECO provisions that it had folded away: the
-  scheduler's frame-cut logic and the last divider stage's registers.
-- The floorplan check reports the ECO headroom: density 40.3%, 45.7% and 49.7%
-  over the manager, the scheduler and the result stage, under the ceiling of
-  50%, with free clock-leaf slots in each.
-- The kit's extra DRC rules found no marker on the GDS of the R10 layout,
-  which the base of release 1.0 repeats. The sign-off configuration leaves
-  them out, as the release bars do at this size, so that run last covered
-  them.
+- 44 more banks of enable registers and the ring's read capture are behind
+  clock gates written in the RTL (specification, section 11.2). The plan was
+  reviewed before it was built (design review, DR-20 to DR-26).
+- Clock leaves fill up to the fanout limit under a slew and a skew bound, and
+  keep six sinks or fewer only in the units that the ECOs change.
+- Slew, load and fanout are repaired with the test inputs held, and hold is
+  repaired on placement estimates, which removed 845 hold and delay cells and
+  about 300 scan enable buffers.
+- The ECO stage maps its patch logic again for area, and judges hold on
+  placement estimates as the base does.
 
 Open:
 
-- Global-route overflow (`signoff/pending`). 8_grt ends one track over the
-  adjusted capacity on two gcell edges, at the descriptor's upper-left corner
-  and right of the notch's inner corner, with free real tracks, and detailed
-  routing ends with no violation. Fixes at three causes brought it from 30 to 2
-  tracks, and three further attempts at the last two edges were withdrawn (run
-  record R10).
+- Global-route overflow (`signoff/pending`). 8_grt ends 15 tracks over the
+  adjusted capacity on 14 gcell edges (2 on 2 in 1.0), at the descriptor's
+  upper-left corner and the notch's inner corner, and detailed routing ends
+  with no violation. The descriptor's and the FIFO's write buses both turn
+  round the descriptor SRAM's left end, and the gated FIFO write bank now
+  spans that corner (run records R10 and R14).
 - Density rules fail for want of metal fill, which is left to the chip.
-- ECO 1 spends 240 of its 250 cells, so a further change to it has little room.
+- The segment manager and the scheduler stay ungated for ECO 1 and still draw
+  4.4 mW in registers.
 - Mutants that survive as unobservable at the ports: a synchronizer stage and a
   divider flag without reset, both loaded with 0 before the reset synchronizer
-  releases; a scheduler exit whose descriptor request always clears first; and
-  a held-register write that clears a resynchronization flag that is already 0
-  whenever it can run. In ECO 1 a take-back during a descriptor read, whose two
-  outcomes the interface both allows, also survives.
+  releases; a scheduler exit whose descriptor request always clears first; a
+  held-register write that clears a resynchronization flag that is already 0
+  whenever it can run; and, new in 1.1, the reset term of the status bank's
+  gate enable held on, which makes the status registers copy a snapshot that
+  only changes at the handshake turn on every link cycle. In ECO 1 a take-back
+  during a descriptor read, whose two outcomes the interface both allows, also
+  survives. The bench is unchanged in release 1.1.
 - The ECO 1 stale-frame count is four bits wide by an argument from the FIFO
   size, and the bench, which sign-off keeps at the ports, does not assert on it.
 - In ECO 1 a second frame can carry RESTART after a link reset, which the host
@@ -164,6 +186,8 @@ project's sign-off and is installed on the build machine.
 | `make model` | the Murphi models (needs the `rumur` package) |
 | `make reset-check` | the reset-domain check on the synthesized netlist |
 | `make bench` | the bench through the sign-off command |
+| `scripts/power_split.py TABLE NETLIST` | sign-off power of a layout by cell class and unit, from sign-off's power instance table |
+| `scripts/compare_abstract.py OLD NEW` | outline, pin shapes and obstructions of two LEF abstracts |
 
 Everything is rebuilt under `build/` from the committed files.
 
