@@ -177,6 +177,9 @@ TopMetal1 strap held at the supply.
    left for the chip's grid        2.87 % of the supply
    ==============================  ======================================
 
+The timing models carry no power data, so the chip's power budget takes the
+figure above.
+
 The chip's grid must therefore deliver the supply to the straps within 2.87%
 on each rail. Fed only where the TopMetal2 straps cross them, the TopMetal1
 straps add some drop along their length, which the chip's analysis of its grid

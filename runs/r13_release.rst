@@ -10,7 +10,7 @@ R13: Release 1.0
 1. Run
 ======
 
-Release 1.0 is commit ``5b7c258``, tagged ``v1.0``. ``make signoff THREADS=8``
+Release 1.0 is commit ``5b7c258``. ``make signoff THREADS=8``
 ran on a fresh clone of it with an empty build folder. It synthesized the base,
 ran every layout stage to GDS and wrote the views, ran sign-off with the
 release bars and the project's checks, and then did the same for each ECO

@@ -78,6 +78,15 @@ the same 6,906 registers. The bench passes 16 of 16 runs, line coverage is
 20. The netlist is proved equal to the RTL, and sign-off's ``rtl``,
 ``crossings`` and ``structure`` checks pass.
 
+The enables meet their clock-gating checks at the slow corner with room to
+spare. The latest lane enable is the accepted START of the register file's
+set bank, from the scheduler's state, at +1.45 ns, and the latest link enable
+is that of the transmitter's skid bank, from ``link_up_ready``, at +2.66 ns
+(a timing run on sign-off's slow-corner parasitics of this layout, with 5%
+OCV). The lane gate's clock pin sees the edge 0.89 ns before the register that
+launches the enable, which is more than the specification's first estimate
+and within its restated budget (DR-22).
+
 One new mutant survives: the reset term of the status bank's gate enable
 forced on. The status registers then copy the snapshot on every link cycle
 instead of at each handshake turn. The snapshot changes only at a turn, so
@@ -112,6 +121,13 @@ the slow corner and sign-off's.
    clock skew (sign-off)                   0.218 ns        0.247 ns
    worst register clock slew (flow)        0.121 ns        0.077 ns
    ======================================  ==============  ==============
+
+Placement puts each clock gate among its registers, since before the tree
+its output net connects them all. In the final layout a gate stands a median
+of 21 um from the centre of its registers. The largest distances, 84 to 304
+um, belong to banks that spread over 1.3 to 1.8 mm: the line buffers, the ring
+capture across both columns, and the configuration registers that the lane
+logic reads all over the hub.
 
 The floorplan check still reports the ECO headroom: every leaf of the segment
 manager and the scheduler holds six sinks or fewer, with 439 and 133 free

@@ -108,7 +108,52 @@ from 51.93 to 43.80 mW (15.7% less).
 5. Release run
 ==============
 
-The clean ``make signoff`` of the release commit is recorded here once it has run.
+Release 1.1 is commit ``ce7752f``. ``make signoff THREADS=8`` ran on a fresh
+clone of it with an empty build folder, as for release 1.0 (run record R13):
+the base from synthesis to GDS and views, its sign-off run with the release
+bars and the project's checks, and then each ECO revision from its patched
+source copy through the ECO stage on the base's routed database to its
+sign-off run and checks. The 23 steps took 70 minutes and all passed.
+
+.. code-block:: text
+
+   views: 33 passed, 0 failed
+   SIGNOFF PASS acqmem: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS acqmem_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS acqmem_eco2: 31 passed; not applicable: rebuilt, levels, faults
+   23 passed, 0 failed
+
+.. table:: Project checks of the release run
+
+   ===========================  ===================  ===================  ===================
+   Check                        acqmem               acqmem_eco1          acqmem_eco2
+   ===========================  ===================  ===================  ===================
+   Views                        33 passed            33 passed            33 passed
+   Scan shift                   8 chains, 6,906      8 chains, 6,912      8 chains, 6,906
+                                flops flushed        flops flushed        flops flushed
+   Four-state reset simulation  passed               passed               passed
+   Reset domains                0 R1, 0 R2           0 R1, 0 R2           0 R1, 0 R2
+   Floorplan                    passed               passed, SRAMs at     passed, SRAMs at
+                                                     the base's places    the base's places
+   Equivalence with the RTL     sign-off ``rtl``     exit 0, patched RTL  exit 0, patched RTL
+   ===========================  ===================  ===================  ===================
+
+The ECO stages added and resized the same cells as in sections 1 and 2 (210
+and 4 for ECO 1, 52 and 0 for ECO 2, none moved), and ECO 1's final stage read
+the same +0.348 ns at the slow corner. Each sign-off run's ``record`` check
+held its figures within 2% of ``runs/signoff.csv``.
+
+The views of release 1.0 were written again from a fresh clone of
+``5b7c258`` (``make views``, ``eco1-views`` and ``eco2-views``), and
+``scripts/compare_abstract.py`` compared each revision's LEF with the
+release run's. All three pairs have equal outlines (2367 x 1578 um), 319
+pins with equal shapes, layers, directions and uses, and 33 equal obstruction
+lines; only the pins' antenna figures differ.
+
+.. code-block:: text
+
+   compare_abstract: outline 2367 x 1578 um, 319 pins, 33 obstruction lines
+   compare_abstract: PASS                                    (each of the three)
 
 6. Not covered
 ==============

@@ -36,13 +36,14 @@ adjusted capacity at two corners, although detailed routing ends clean.
 
 | Release | Commit | Contents |
 |---|---|---|
-| 1.1 | this commit | clock gates on 44 more banks, leaves sized by slew and skew, repair and hold cells cut, both ECOs rebuilt on the new base (run records R14 and R15) |
+| 1.1 | `ce7752f` | clock gates on 44 more banks, leaves sized by slew and skew, repair and hold cells cut, both ECOs rebuilt on the new base (run records R14 and R15) |
 | 1.0 | `5b7c258` | first signed-off release of the three revisions (run record R13) |
 
 The repository carries no tags. A release is rebuilt from a clean clone at its
 commit, for example `git checkout 5b7c258` and then `make signoff`, which
 builds all three revisions to GDS and views and runs their sign-off with the
-release bars. The clean `make signoff` of release 1.1 is run record R15.
+release bars. The clean `make signoff` of release 1.1 passed its 23 steps in
+70 minutes (run record R15).
 
 Release 1.1 changes neither the function nor the bench, the outline, the pins,
 the pin order or the SRAM placement. The base's abstract has the outline, the
