@@ -155,11 +155,21 @@ lines; only the pins' antenna figures differ.
    compare_abstract: outline 2367 x 1578 um, 319 pins, 33 obstruction lines
    compare_abstract: PASS                                    (each of the three)
 
-6. Not covered
-==============
+6. Extra DRC rules, and what is not covered
+===========================================
 
 The release bars leave out the kit's extra DRC rules at this size, as in 1.0.
-They were last run on the layout of run record R10, and the 1.1 layouts were
-not run through them. Density fails without metal fill, which is left to the
+They were run on the GDS of each revision from the release run of section 5,
+by sign-off's drc check alone (``--only drc``) with ``extra_rules`` on in an
+uncommitted copy of each configuration, on four cores each. The main rules and
+all six parts of the extra rules found no marker in any of the three layouts
+(59, 58 and 60 minutes).
+
+.. code-block:: text
+
+   Number of DRC errors for maximum rule set: 0     (each of the six parts, each revision)
+   PASS  drc          3 of 3 items passed, 3554 s   (acqmem; 3491 s eco1, 3575 s eco2)
+
+Density was not checked. It fails without metal fill, which is left to the
 chip. The bench is unchanged, so the new mutant survivor of run record R14
 stays listed in the README.

@@ -136,6 +136,9 @@ Since release 1.0 (run records R14 and R15):
   about 300 scan enable buffers.
 - The ECO stage maps its patch logic again for area, and judges hold on
   placement estimates as the base does.
+- The kit's extra DRC rules, which the release bars leave out at this size,
+  found no marker on the release run's GDS of any of the three revisions
+  (run record R15).
 
 Open:
 
