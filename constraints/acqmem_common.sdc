@@ -82,9 +82,10 @@ set_output_delay {*}$link_outside -min 0.0          [get_ports {scan_out[7]}]
 # ---------------------------------------------------------------- clock crossings
 # The two clocks are asynchronous. Every path between them is a Gray pointer
 # into its synchronizer or a held word captured under a toggle handshake.
-# 7.0 ns is below one period of either receiving clock, so the bits of a Gray
-# pointer and a held word settle within one capture edge of each other.
-set crossing_bound 7.0
+# 6.0 ns is below one period of either receiving clock at both speed grades
+# (6.25 ns lane, 10 ns link), so the bits of a Gray pointer and a held word
+# settle within one capture edge of each other.
+set crossing_bound 6.0
 
 # Lane to link: bounded below the link period in place of a timed capture.
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks lane_clk] -to [get_clocks link_clk]

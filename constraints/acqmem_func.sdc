@@ -4,7 +4,16 @@
 # ============================================================================
 
 # ---------------------------------------------------------------- clock periods
-set lane_period           7.1428
+# The lane period is the speed grade's. The layout is closed at the 160 MHz
+# grade, 6.25 ns, and signed off at both grades: a reader of the 140 MHz grade
+# sets LANE_PERIOD to 7.1428, as a Tcl or an environment variable.
+if {[info exists ::LANE_PERIOD]} {
+    set lane_period $::LANE_PERIOD
+} elseif {[info exists ::env(LANE_PERIOD)]} {
+    set lane_period $::env(LANE_PERIOD)
+} else {
+    set lane_period 6.25
+}
 set link_period          10.0
 
 # ---------------------------------------------------------------- test inputs
