@@ -23,8 +23,13 @@ PLACED_NETLIST := $(RESULTS)/4_gpl.v
 MODEL_DIR      := $(BUILD)/model
 
 # ---------------------------------------------------------------- sign-off
-SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+# Each revision has one layout, closed at the 160 MHz grade and signed off at
+# both grades. The early, mutant and coverage runs take the 160 MHz level.
+GRADES         := 140 160
+SIGNOFF_CONFIG ?= signoff/$(TOP)_160.toml
 SIGNOFF_OUT    := $(BUILD)/signoff
+# configuration of each grade: signoff/$(TOP)$(call grade_suffix,GRADE).toml
+grade_suffix    = $(if $(filter 160,$(1)),_160)
 
 .PHONY: all synth equivalence model bench mutants coverage cases early floorplan-check check
 
@@ -68,22 +73,53 @@ model:
 	    if [ $$status -ne 0 ]; then echo "$$name: FAILED (exit $$status)"; failed=1; else echo "$$name: passed"; fi; \
 	done; exit $$failed
 
-# ---------------------------------------------------------------- sign-off runs
-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+# ---------------------------------------------------------------- speed grades
+# The 160 MHz levels read a copy of each revision's design description with
+# the lane clock at 6.25 ns, so that their bench and workload power run at
+# that period.
+GRADE_PERIOD_160 := 6.25
 
-mutants:
+$(BUILD)/grade160/design.json: design.json eco/eco_design.py
+	mkdir -p $(@D)
+	$(PYTHON) eco/eco_design.py --design $< --out $@ --period lane_clk=$(GRADE_PERIOD_160)
+
+$(BUILD)/%/design_160.json: $(BUILD)/%/design.json eco/eco_design.py
+	$(PYTHON) eco/eco_design.py --design $< --out $@ --period lane_clk=$(GRADE_PERIOD_160)
+
+# The ECO revisions' own descriptions are kept, since the patched copy is made
+# again whenever one is missing.
+.SECONDARY: $(foreach eco,$(ECO_NAMES),$(BUILD)/$(eco)/design.json)
+
+# ---------------------------------------------------------------- sign-off runs
+# The locked bench runs at both lane periods.
+.PHONY: bench-140 bench-160
+
+bench: bench-140 bench-160
+
+bench-140:
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+bench-160: $(BUILD)/grade160/design.json
+	signoff run signoff/$(TOP)_160.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_160
+
+mutants: $(BUILD)/grade160/design.json
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants -j $(THREADS)
 
-coverage:
+coverage: $(BUILD)/grade160/design.json
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage -j $(THREADS)
 
 # ---------------------------------------------------------------- ECO revisions
-# The design and bench checks of each ECO revision run on its patched copy.
-.PHONY: $(addsuffix -bench,$(ECO_NAMES))
+# The design and bench checks of each ECO revision run on its patched copy,
+# at both lane periods.
+.PHONY: $(addsuffix -bench,$(ECO_NAMES)) $(addsuffix -bench-140,$(ECO_NAMES)) $(addsuffix -bench-160,$(ECO_NAMES))
 
-$(addsuffix -bench,$(ECO_NAMES)): %-bench: %
+$(addsuffix -bench,$(ECO_NAMES)): %-bench: %-bench-140 %-bench-160
+
+$(addsuffix -bench-140,$(ECO_NAMES)): %-bench-140: %
 	signoff run signoff/$(TOP)_$*.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$*_bench
+
+$(addsuffix -bench-160,$(ECO_NAMES)): %-bench-160: % $(BUILD)/%/design_160.json
+	signoff run signoff/$(TOP)_$*_160.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$*_bench_160
 
 # ---------------------------------------------------------------- reference model cases
 cases:
@@ -91,7 +127,7 @@ cases:
 
 $(PLACED_DEF): $(RESULTS)/4_gpl.odb
 
-early: $(PLACED_DEF)
+early: $(PLACED_DEF) $(BUILD)/grade160/design.json
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early -j $(THREADS)
 
 # ---------------------------------------------------------------- reset domains
@@ -116,8 +152,8 @@ floorplan-check: $(LEGAL_DEF)
 
 # ---------------------------------------------------------------- continuous integration
 # Every step runs, also after a failure, and a step that cannot run fails.
-CHECK_STEPS    := cases bench coverage mutants reset-check place equivalence-placed early dpl floorplan-check \
-                  pin-order-check $(addsuffix -bench,$(ECO_NAMES))
+CHECK_STEPS    := cases bench-140 bench-160 coverage mutants reset-check place equivalence-placed early dpl \
+                  floorplan-check pin-order-check $(addsuffix -bench-140,$(ECO_NAMES)) $(addsuffix -bench-160,$(ECO_NAMES))
 
 .PHONY: equivalence-placed
 equivalence-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
@@ -174,16 +210,29 @@ ECO_SIGNOFF    := $(foreach eco,$(ECO_NAMES),$(addprefix $(eco)-,gds views signo
 SIGNOFF_STEPS  := gds views signoff-run scan-sim-final reset-sim-final reset-check-final floorplan-check-final \
                   $(ECO_SIGNOFF)
 SIGNOFF_FLAGS  ?= --release
+# The two grades of a revision are signed off side by side, each on
+# SIGNOFF_THREADS threads.
+SIGNOFF_THREADS ?= $(THREADS)
 
 .PHONY: signoff signoff-run scan-sim-final reset-sim-final reset-check-final floorplan-check-final \
-        $(addsuffix -signoff-run,$(ECO_NAMES)) $(addsuffix -views,$(ECO_NAMES))
+        $(addprefix signoff-run-,$(GRADES)) $(addsuffix -views,$(ECO_NAMES)) \
+        $(addsuffix -signoff-run,$(ECO_NAMES)) $(foreach grade,$(GRADES),$(addsuffix -signoff-run-$(grade),$(ECO_NAMES)))
 
-signoff-run: $(RESULTS)/final.gds
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(TOP) -j $(THREADS) $(SIGNOFF_FLAGS)
+signoff-run: $(RESULTS)/final.gds $(BUILD)/grade160/design.json
+	$(MAKE) --no-print-directory --output-sync=target -j 2 $(addprefix signoff-run-,$(GRADES))
+
+$(addprefix signoff-run-,$(GRADES)): signoff-run-%:
+	signoff run signoff/$(TOP)$(call grade_suffix,$*).toml --out $(SIGNOFF_OUT)/$(TOP)$(call grade_suffix,$*) \
+	    -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 # Each ECO revision is signed off on its own layout with its own configuration.
-$(addsuffix -signoff-run,$(ECO_NAMES)): %-signoff-run: %-gds
-	signoff run signoff/$(TOP)_$*.toml --out $(SIGNOFF_OUT)/$(TOP)_$* -j $(THREADS) $(SIGNOFF_FLAGS)
+$(addsuffix -signoff-run,$(ECO_NAMES)): %-signoff-run: %-gds $(BUILD)/%/design_160.json
+	$(MAKE) --no-print-directory --output-sync=target -j 2 $(addprefix $*-signoff-run-,$(GRADES))
+
+$(foreach grade,$(GRADES),$(addsuffix -signoff-run-$(grade),$(ECO_NAMES))):
+	signoff run signoff/$(TOP)_$(firstword $(subst -, ,$@))$(call grade_suffix,$(lastword $(subst -, ,$@))).toml \
+	    --out $(SIGNOFF_OUT)/$(TOP)_$(firstword $(subst -, ,$@))$(call grade_suffix,$(lastword $(subst -, ,$@))) \
+	    -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 $(addsuffix -views,$(ECO_NAMES)): %-views: %-gds
 	$(MAKE) --no-print-directory views RESULTS=$(BUILD)/$*/flow REPORTS=$(BUILD)/$*/flow/reports VIEW_INPUTS=

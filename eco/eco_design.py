@@ -3,7 +3,8 @@
 # eco_design.py
 # Design description of a patched source copy
 # ============================================================================
-"""Prefix every source, bench and data path of design.json with the copy's folder."""
+"""Prefix every source, bench and data path of design.json with the copy's folder,
+and set a clock's period for a speed grade."""
 
 import argparse
 import json
@@ -12,7 +13,7 @@ import sys
 
 
 def prefixed(prefix, path):
-    if os.path.isabs(path):
+    if not prefix or os.path.isabs(path):
         return path
     return os.path.join(prefix, path)
 
@@ -20,7 +21,9 @@ def prefixed(prefix, path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", required=True)
-    parser.add_argument("--prefix", required=True)
+    parser.add_argument("--prefix", default="", help="folder of the source copy; none keeps the paths")
+    parser.add_argument("--period", action="append", default=[], metavar="PORT=NS",
+                        help="period and target of the clock on PORT, for a speed grade")
     parser.add_argument("--out", required=True)
     parser.add_argument("--list", help="RTL list of the copy for synthesis, one path a line")
     args = parser.parse_args()
@@ -38,6 +41,24 @@ def main():
     for key in ("model",):
         if key in design:
             design[key] = prefixed(args.prefix, design[key])
+
+    # speed grade
+    clocks = {clock["port"]: clock for clock in design.get("clocks", [])}
+    for item in args.period:
+        port, _, value = item.partition("=")
+        if port not in clocks:
+            print("eco_design: no clock on port %s" % port, file=sys.stderr)
+            return 1
+        try:
+            period = float(value)
+        except ValueError:
+            print("eco_design: period %r of %s is not a number" % (value, port), file=sys.stderr)
+            return 1
+        if period <= 0:
+            print("eco_design: period %s of %s is not positive" % (value, port), file=sys.stderr)
+            return 1
+        clocks[port]["period_ns"] = period
+        clocks[port]["target_ns"] = period
 
     missing = [path for path in design["files"] + bench.get("files", []) if not os.path.exists(path)]
     if missing:

@@ -1,106 +1,27 @@
 # ============================================================================
 # acqmem.toml
-# Sign-off configuration of the acquisition memory
+# Sign-off configuration of the acquisition memory, 140 MHz grade
 # ============================================================================
 
-include  = "signoff/acqmem.limits.toml"
+include  = ["signoff/acqmem.limits.toml", "signoff/acqmem_common.toml"]
+name     = "acqmem"
 design   = "design.json"
-
-# Nine macros and about 31,000 cells take longer than the default time-outs.
-patience = 2
 
 # ---------------------------------------------------------------- files
 # The router's databases are passed on as DEF, which every reader takes.
+# Both speed grades of a revision read the same netlist, DEF and GDS.
 [files]
 synth = "build/synth/acqmem.v"
 def   = "build/flow/final.def"
 gds   = "build/flow/final.gds"
 
 # ---------------------------------------------------------------- modes
+# The functional constraints take the lane period of the grade.
 [[mode]]
 name = "func"
 sdc  = ["constraints/acqmem_func.sdc"]
+vars = { LANE_PERIOD = "7.1428" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/acqmem_shift.sdc"]
-
-# ---------------------------------------------------------------- macros
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# ---------------------------------------------------------------- scan
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched into eight chains after global placement"
-
-# ---------------------------------------------------------------- resets
-[[crossing]]
-scheme = "reset"
-from   = ["lane_rst_n", "link_rst_n"]
-modes  = ["func"]
-reason = "each reset asserts asynchronously and is released through a two-stage synchronizer in its own clock domain only"
-
-[[crossing]]
-scheme = "other"
-from   = ["lane_rst_n", "link_rst_n"]
-modes  = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, and both resets are held inactive while the chains shift"
-
-# ---------------------------------------------------------------- reset views
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_reset_bridge.lane_await", "u_reset_bridge.link_await",
-          "u_reset_bridge.lane_ack", "u_reset_bridge.link_ack", "u_reset_bridge.lane_cleared"]
-reason = "level views of each domain's reset, their acknowledges and the lane side's clear, each into a two-flop synchronizer"
-
-# ---------------------------------------------------------------- FIFO pointers
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_fifo.wr_gray", "u_fifo.rd_gray", "u_fifo.sent_gray"]
-reason = "Gray-coded FIFO pointers and sent-frame count, each bit into its own two-flop synchronizer"
-
-# ---------------------------------------------------------------- configuration, link to lane
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_reg_file.cfg_req", "u_reg_file.cfg_ack"]
-reason = "request and acknowledge toggles of the configuration transfer"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_reg_file.decim", "u_reg_file.nseg", "u_reg_file.lines", "u_reg_file.pretrig", "u_reg_file.trig_delay",
-          "u_reg_file.level", "u_reg_file.hyst", "u_reg_file.slope", "u_reg_file.xfer_start", "u_reg_file.xfer_stop"]
-reason = "held acquisition set, captured in the lane domain when the synchronized request toggle differs from the acknowledge"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_reg_file.start_refused"]
-to     = ["u_reg_file.error"]
-reason = "refusal flag of a start, held until the next transfer and read in the link domain when the synchronized acknowledge completes it"
-
-# ---------------------------------------------------------------- status, lane to link
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_reg_file.status_req", "u_reg_file.status_ack"]
-reason = "request and acknowledge toggles of the status snapshot"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_reg_file.snapshot_running", "u_reg_file.snapshot_stopped_full", "u_reg_file.snapshot_all_read",
-          "u_reg_file.snapshot_unread", "u_reg_file.snapshot_trig_count"]
-reason = "held status snapshot, captured in the link domain when the synchronized acknowledge toggle matches the request"
-
-# ---------------------------------------------------------------- decks
-# The kit's extra DRC rules run on one core each and take over half an hour
-# on this die, so a working run leaves them out, as a release run does above
-# 10,000 cells. The main rules run in every sign-off.
-[decks]
-extra_rules = false
