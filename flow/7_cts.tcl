@@ -187,6 +187,21 @@ proc place_at {inst xy} {
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
 }
 
+# net of the root buffer, the one load of the clock port
+proc clock_root_net {clock} {
+  set loads {}
+  foreach iterm [[[ord::get_db_block] findNet $clock] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    error "cts: $clock drives [llength $loads] pins at its port, not one root buffer"
+  }
+  return [[[[lindex $loads 0] getInst] findITerm X] getNet]
+}
+
+# The branches start below the root buffer, so that the port keeps one load.
 set sram_buffers {}
 foreach entry $sram_clock_pins {
   lassign $entry iterm clock
@@ -198,7 +213,7 @@ foreach entry $sram_clock_pins {
   } else {
     set y [expr {[$box yMax] / double($dbu) + $cts_sram_buffer_gap}]
   }
-  set source [$block findNet $clock]
+  set source [clock_root_net $clock]
   $iterm connect $source
   set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   set buffer [insert_buffer -buffer_cell $cts_sram_buffer -load_pins [get_pins $pin_name] \
@@ -323,8 +338,10 @@ repair_design -case_ports
 read_tree_constraints 1
 repair_timing -setup -setup_margin $cts_setup_margin -skip_buffer_removal
 set_sram_hold_margin $sram_hold_margin
+set_port_hold_margin $port_hold_margin
 repair_timing -hold -hold_margin $cts_hold_margin
 set_sram_hold_margin 0.0
+set_port_hold_margin 0.0
 split_clock_nets {lane_clk link_clk} $cts_leaf_sinks $cts_max_fanout $cts_eco_units $cts_eco_leaf_sinks
 join_exclusive_regions
 detailed_placement -max_displacement $dpl_max_displacement
