@@ -162,8 +162,10 @@ if {$worst_setup < 0.0 || $worst_hold < 0.0} {
   }
   estimate_parasitics -placement
   set_sram_hold_margin $sram_hold_margin
+  set_port_hold_margin $port_hold_margin
   repair_timing -hold -hold_margin $cts_hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
   set_sram_hold_margin 0.0
+  set_port_hold_margin 0.0
   eco_hold_clocks 0
   eco_legalize [eco_changed_cells]
   global_connect

@@ -36,8 +36,10 @@ repair_timing -setup -setup_margin $grt_setup_margin
 estimate_parasitics -placement
 read_tree_constraints 1
 set_sram_hold_margin $sram_hold_margin
+set_port_hold_margin $port_hold_margin
 repair_timing -hold -hold_margin $cts_hold_margin
 set_sram_hold_margin 0.0
+set_port_hold_margin 0.0
 buffer_ports_at_logic $port_buffer
 join_exclusive_regions
 detailed_placement -max_displacement $dpl_max_displacement

@@ -158,6 +158,10 @@ set cts_sram_feed_cells   {sg13g2_buf_8 sg13g2_buf_16}
 set cts_sram_rounds       6
 set cts_setup_margin      0.0
 set cts_hold_margin       0.03
+# added on the registers that capture data inputs: the largest flow-to-sign-off
+# difference read on them at the fast corner (R16: 0.017 ns on the ADC inputs
+# in release 1.1, up to 0.007 ns on the first 6.25 ns layout)
+set port_hold_margin      0.02
 set sram_hold_margin      0.1
 
 # ------------------------------------------------------------------ antennas and detailed route

@@ -43,6 +43,31 @@ proc set_sram_hold_margin {margin} {
   }
 }
 
+# ------------------------------------------------------------------ hold margin at the data inputs
+# Sign-off reads the hold of the data inputs' capture registers up to
+# port_hold_margin closer than the flow does, so those registers are repaired
+# to that much more, as a pin uncertainty on their clock pins for the repair
+# alone. It adds to the repair's own margin, and 0 restores the clock's value.
+proc set_port_hold_margin {margin} {
+  set inputs [get_ports {adc_data[*] trig_in link_dn_valid link_dn_data[*] link_up_ready}]
+  set pins {}
+  foreach endpoint [get_fanout -from $inputs -endpoints_only -flat] {
+    set cell [get_cells -of_objects $endpoint]
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {[llength $clock_pin] == 1} {
+      lappend pins $clock_pin
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "timing: no register captures the data inputs"
+  }
+  if {$margin > 0} {
+    set_clock_uncertainty -hold [expr {0.05 + $margin}] $pins
+  } else {
+    unset_clock_uncertainty -hold $pins
+  }
+}
+
 # ------------------------------------------------------------------ slack at each corner
 proc report_corners {file} {
   set out [open $file w]
