@@ -120,3 +120,12 @@ $(RESULTS)/final.gds: $(RESULTS)/final.def flow/gds_merge.py
 	  || (tail -20 $(REPORTS)/gds_merge.log; exit 1)
 
 include flow/views.mk
+
+# ------------------------------------------------------------------ path classes of the lane budget
+.PHONY: path-classes
+# It reads the final database where it lies and never rebuilds it, so that
+# it serves the ECO revisions' folders too (RESULTS=build/eco1/flow).
+path-classes: flow/path_classes.tcl
+	test -f $(RESULTS)/final.odb -a -f $(RESULTS)/final.spef
+	$(call TREE_STAGE_RUN,path_classes,final,1)
+	cat $(REPORTS)/final_path_classes.txt $(REPORTS)/final_hold_paths.txt
