@@ -151,21 +151,27 @@ estimate_parasitics -placement
 read_tree_constraints
 set worst_hold [eco_worst_slack min]
 puts [format "eco: worst setup %.3f ns on global routes, hold %.3f ns on placement estimates" $worst_setup $worst_hold]
-if {$worst_setup < 0.0 || $worst_hold < 0.0} {
+if {$worst_setup < $eco_setup_margin || $worst_hold < 0.0} {
   global_route -start_incremental
   read_tree_constraints 1
   eco_hold_clocks 1
-  if {$worst_setup < 0.0} {
+
+  # The ECO changes no path from a data input, whose hold the base repaired
+  # with its own margin, so those paths are left out of both repairs: setup
+  # repair also mends hold, and here drew hold cells into the ADC capture
+  # fence, which the ECO's legalizer cannot enter.
+  set data_inputs [get_ports {adc_data[*] trig_in link_dn_valid link_dn_data[*] link_up_ready scan_in[*]}]
+  set_false_path -hold -from $data_inputs
+  if {$worst_setup < $eco_setup_margin} {
     estimate_parasitics -global_routing
-    repair_timing -setup -setup_margin 0.0 -few_cells -skip_cell_moves -skip_placing_again -skip_last_gasp \
+    repair_timing -setup -setup_margin $eco_setup_margin -few_cells -skip_cell_moves -skip_placing_again -skip_last_gasp \
       -skip_gate_cloning -skip_pin_swap -skip_remap
   }
   estimate_parasitics -placement
   set_sram_hold_margin $sram_hold_margin
-  set_port_hold_margin $port_hold_margin
   repair_timing -hold -hold_margin $cts_hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
   set_sram_hold_margin 0.0
-  set_port_hold_margin 0.0
+  unset_path_exceptions -hold -from $data_inputs
   eco_hold_clocks 0
   eco_legalize [eco_changed_cells]
   global_connect

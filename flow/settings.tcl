@@ -163,6 +163,10 @@ set cts_hold_margin       0.03
 # in release 1.1, up to 0.007 ns on the first 6.25 ns layout)
 set port_hold_margin      0.02
 set sram_hold_margin      0.1
+# The ECO's setup repair reads global routes, which timed ECO 1's patched
+# paths 0.17 ns early against the extracted layout, and sign-off reads up to
+# 0.02 ns later again (R16), so it aims that far past zero.
+set eco_setup_margin      0.2
 
 # ------------------------------------------------------------------ antennas and detailed route
 set antenna_diode         sg13g2_antennanp
