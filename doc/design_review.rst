@@ -351,3 +351,120 @@ before. Its findings are listed below.
      - The unit table says that ``reg_file`` spans both domains, and the gate
        table names each bank's clock.
      - Specification, sections 1.1 and 11.2
+
+5. Review of the 160 MHz grade
+==============================
+
+The plan of the 160 MHz speed grade (specification, section 18) was reviewed
+before the layouts were closed at 6.25 ns, against the requirements and that
+section, by a reviewer with no part in it. The review worked through the
+divider and ECO 2's seventh step with rounding and saturation, ECO 1's
+overwrite path within its budget, a ring read capture at the slow corner,
+crossings whose bound falls from 7.0 to 6.0 ns, and the 140 MHz levels on the
+160 MHz layout at fast-corner hold. The read capture (about 0.75 ns left after
+the capture's setup and the clock path's OCV), the crossings (a Gray pointer's
+bits skew by at most 5.65 ns against updates 6.04 ns apart, and a held word has
+over 32 ns to settle), hold at both grades (every check is on the launching
+edge), ECO 2's rounding (an exact half, 127/128 saturating at 63, zero and no
+crossing) and the port budgets were found correct. Its findings are listed
+below.
+
+.. list-table:: Findings of the speed-grade review
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-27
+     - ECO 1's take-back passes the live-frame test, the cut and the line
+       request into the line buffers' reservation count, 31 cells in series
+       in release 1.1, which missed 6.25 ns by 0.73 ns. Mapping the patch for
+       delay costs more cells than the budget holds, and the section gave no
+       target for the base's share of the path.
+     - high
+     - The base is synthesized and laid out at 6.25 ns, which shortened the
+       base's share of these paths. The ECO's setup repair aims 0.2 ns past
+       zero, the difference measured between its global routes and sign-off
+       on the patched paths, within the 250-cell budget.
+     - ECO 1 rebuilt on the 6.25 ns base and sign-off of ``acqmem_eco1_160``
+       (run record R16)
+   * - DR-28
+     - The take-back also reaches ``A_MEN`` of all six ring SRAMs, whose clock
+       is 0.7 ns early and whose enable setup is positive, and the enable of
+       the word register's clock gate, a gating check of about 4.3 ns.
+     - medium
+     - The ring controls and the clock-gate enables are path classes of the
+       lane budget, reported for every revision.
+     - Path classes and sign-off's setup and gating checks of
+       ``acqmem_eco1_160`` (run record R16)
+   * - DR-29
+     - The SRAM enables have positive setup, so the early SRAM clock is not
+       absorbed on them, and the ring's write controls, which the re-arm
+       decision drives across the die, had no row in the budget. The FIFO
+       row gave 4.5 ns where about 4.0 ns is left.
+     - medium
+     - Sections 14.2 and 18.2 give the enables' setup and a row for the ring
+       controls, and the FIFO row is corrected.
+     - Path class of the ring controls at 6.25 ns in all three revisions
+       (run record R16)
+   * - DR-30
+     - The clock-gate enables have one period less 1.94 ns, which is 4.3 ns at
+       6.25 ns, not about 5 ns.
+     - low
+     - Sections 11.2 and 18.2 give 4.3 ns.
+     - Sign-off's clock-gating checks of the 160 MHz levels
+   * - DR-31
+     - The estimate of 17 gate levels at 0.3 ns predicted the divider stage to
+       meet 6.25 ns by 1.0 ns, where release 1.1 missed by 0.15 ns. As mapped,
+       a cell in series takes about 0.19 ns.
+     - low
+     - Section 18.2 counts mapped cells at about 0.19 ns, about 27 to a lane
+       cycle, and gives each class its measured slack.
+     - Path classes of run record R16
+   * - DR-32
+     - The divider's fallback, the second step computed for both outcomes of
+       the first, differs from the RTL on remainders above the divisor, which
+       the trigger never produces but a register-matched equivalence check
+       does. It also needs 3d and four candidates, not one subtraction.
+     - low
+     - Not built: synthesis at 6.25 ns meets the divider. Section 18.2 states
+       the correction (bit 12 of the first difference) that a later use needs.
+     - Sign-off slack of all six levels (run record R16)
+   * - DR-33
+     - Sections 2, 10, 11.2, 13.2, 14 and 17.3 and the interface kept the
+       140 MHz figures, among them the 7.0 ns crossing bound, and the
+       section did not name the limits of each grade. The time-tag wrap and
+       FINE's step change with the grade, and the ID register does not tell
+       the grades apart.
+     - medium
+     - Those sections give both grades, section 18.1 names the limits, and the
+       interface gives the sample period and time-tag wrap of each grade and
+       says that the host learns the grade outside the block.
+     - Specification and interface
+   * - DR-34
+     - The reset release (recovery) depends on the period and had no row, and
+       the assertion figure gave no bound. In func the timer does not time a
+       synchronizer's clear-to-output arc, so the assertion bound reaches only
+       the synchronizers' clear pins there.
+     - medium
+     - Section 18.2 gives the release at 6.25 ns as sign-off's recovery check,
+       and the assertion bound of 6.0 ns through the test bypass in shift,
+       which carries the pin to every clear pin.
+     - Sign-off's recovery checks and the shift mode's reset bound
+       (run record R16)
+   * - DR-35
+     - The synchronizers' settling time falls by 0.9 ns in the lane domain and
+       no criterion says what resolution time constant the grade needs.
+     - low
+     - Section 18.4 states it: with about 20 lane-domain synchronizer bits,
+       data up to 50 MHz, a 0.1 ns window and 1000 years, tau must be at most
+       0.135 ns at the slow corner. The kit gives no tau, so this stays open.
+     - Open (README)
+   * - DR-36
+     - The port budget table left out scan chain 7 on the link clock.
+     - low
+     - Section 18.1 lists it, 6.5 ns at both grades.
+     - Sign-off's port checks

@@ -11,11 +11,25 @@ acqmem: Interface Specification
 ===========
 
 ``acqmem`` is the acquisition memory of one digitizer channel. It takes sixteen
-interleaved 12-bit ADC lanes on every cycle of the 140 MHz lane clock, detects
+interleaved 12-bit ADC lanes on every cycle of the lane clock, detects
 level crossings, stores decimated samples in a ring of 256 lines of 32 samples
 that is split into 1 to 64 segments, and returns each finished segment as a
 frame of 64-bit words on the upstream stream of the 100 MHz host link. It is
 configured by register packets on the 32-bit downstream stream of the same link.
+
+The block comes in two speed grades of one die, which differ only in the lane
+clock, as listed below. The ID register is the same in both, so the host
+learns the grade from the part, not from the block.
+
+.. table:: Speed grades
+
+   =======  ==========  ===========  ============  ===================  ==============
+   Grade    Lane clock  Sample rate  Sample        Time-tag wrap        FINE step
+                                     period        (2^40 samples)       (1/64 sample)
+   =======  ==========  ===========  ============  ===================  ==============
+   140 MHz  7.1428 ns   2.24 GS/s    446.4 ps      about 491 s          7.0 ps
+   160 MHz  6.25 ns     2.56 GS/s    390.6 ps      about 429.5 s        6.1 ps
+   =======  ==========  ===========  ============  ===================  ==============
 
 This document gives every port, register, packet and frame field, and the
 outcome wherever two requests can meet on one address or resource. It is the
@@ -37,7 +51,7 @@ clock, and every output changes only after the rising edge of its clock.
    =================  ===  =====  ==========  ==================================================
    Port               Dir  Width  Clock       Function
    =================  ===  =====  ==========  ==================================================
-   ``lane_clk``       in   1      -           lane clock, 140 MHz
+   ``lane_clk``       in   1      -           lane clock, 140 or 160 MHz by grade
    ``lane_rst_n``     in   1      async       lane domain reset, active low
    ``adc_data``       in   192    lane_clk    lane n in bits 12n+11..12n, unsigned offset binary
    ``trig_out``       out  1      lane_clk    one-cycle pulse for each lane cycle with a crossing

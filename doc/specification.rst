@@ -13,7 +13,8 @@ acqmem Design Specification
 ``acqmem`` is the acquisition memory of one channel of a four-channel
 oscilloscope, built in IHP SG13G2 as one flat block of about 31,000 standard
 cells and nine SRAM macros. Sixteen interleaved 12-bit ADC lanes arrive on every
-cycle of the 140 MHz lane clock, which makes 2.24 GS/s. The block finds level
+cycle of the lane clock, 140 MHz (2.24 GS/s) or 160 MHz (2.56 GS/s) by speed
+grade (section 18). The block finds level
 crossings, keeps 16, 8, 4, 2 or 1 samples per cycle, stores them in a ring of
 8,192 samples split into 1 to 64 segments, and returns each finished segment as
 a frame of 64-bit words on the upstream stream of the 100 MHz host link.
@@ -104,7 +105,7 @@ The two clocks are asynchronous to each other. Their figures are listed below.
                                       period       (setup / hold)
    ============  ===================  ===========  =================  ============================
    ``lane_clk``  7.1428 ns (140 MHz)  40 ns        0.21 / 0.05 ns     lane clock generator in the
-                                                                      notch
+                 6.25 ns (160 MHz)                                    notch
    ``link_clk``  10.0 ns (100 MHz)    40 ns        0.30 / 0.05 ns     host link controller
    ============  ===================  ===========  =================  ============================
 
@@ -122,7 +123,7 @@ Two modes are timed, and the names below are used in every constraint file and
 in the limits:
 
 - ``func``. ``test_mode`` and ``scan_en`` are held at 0, the lane clock runs at
-  140 MHz and the link clock at 100 MHz.
+  the grade's 140 or 160 MHz and the link clock at 100 MHz.
 - ``shift``. ``test_mode`` and ``scan_en`` are held at 1, and both clocks run at
   40 ns (25 MHz). The reset synchronizers are bypassed by ``test_mode``, and every
   clock gate is enabled through its test input.
@@ -312,7 +313,7 @@ trigger sample is lane 0 of cycle ``t`` and the descriptor's EXTERNAL flag is se
 
 The time base is a 36-bit count of lane cycles since the lane reset, so the
 time tag ``16*t + n`` is 40 bits wide and wraps after 2^40 samples, about 491 s
-at 2.24 GS/s.
+at 2.24 GS/s and 429.5 s at 2.56 GS/s.
 
 Post-trigger samples count from the trigger sample, not from ``trig_in``. When
 ``trig_in`` is sampled, up to ``R*k`` kept samples at or after the trigger sample
@@ -490,9 +491,9 @@ Every signal between the domains uses one of the schemes below.
 
 The data of each handshake is held stable from the request toggle until the
 acknowledge returns, and the capture is qualified by the synchronized toggle.
-Paths between the domains are bounded at 7.0 ns, below either period, so the
-bits of a Gray pointer or a held word settle within one capture edge of each
-other. No scan chain ends on a synchronizer's first stage.
+Paths between the domains are bounded at 6.0 ns at both speed grades, below
+either period, so the bits of a Gray pointer or a held word settle within one
+capture edge of each other (section 18.4). No scan chain ends on a synchronizer's first stage.
 
 10.1 Reset views
 ----------------
@@ -641,8 +642,8 @@ The enable reaches the latch, which closes at the rising edge at the gate's
 clock pin. That pin stands above the leaf buffers of its bank, one or two
 buffer levels at the fanout limit of eight, so the enable has one period less
 the insertion below the gate, the latch setup, the uncertainty and the OCV.
-At the slow corner this leaves about 5.2 ns of the lane period and 8.3 ns of
-the link period. An enable from an input port (``link_dn_valid``,
+At the slow corner these take about 1.94 ns, which leaves about 5.2 ns of the
+lane period at 140 MHz, 4.3 ns at 160 MHz and 8.3 ns of the link period. An enable from an input port (``link_dn_valid``,
 ``link_up_ready``) gets about 4.0 ns after its 5.0 ns input delay. These
 paths are timed as clock-gating checks in both modes.
 
@@ -894,7 +895,7 @@ block then places 25,129 cells.
 --------------
 
 The read path from a ring or descriptor SRAM to its capture register has the
-budget listed below.
+budget listed below at 140 MHz. Section 18.2 gives it at 160 MHz.
 
 .. table:: SRAM read budget, slow corner
 
@@ -918,12 +919,15 @@ read port runs on the 10 ns link clock, where the same read leaves about
 ----------------
 
 At the slow corner the SRAMs need about 1 ns of hold on address, data and
-controls, and their setup is negative. Their clock pins hang on an early branch
+controls. Setup is negative on address and data (−0.59 to −0.94 ns), but
+positive on the enables ``A_MEN`` and ``A_WEN`` (+0.3 to +0.46 ns at sharp slews,
+up to about +0.97 ns at slow ones), and about 0 on ``A_REN``. Their clock pins hang on an early branch
 of the lane tree, about 0.7 ns ahead of the mean register arrival. The hold
 needed after the register clock then drops to about 0.35 ns with uncertainty,
 which the launching flip-flop's clock-to-output delay and the wire cover, with
 hold buffers where they fall short. The read path gains the same 0.7 ns, and the
-input setup loses it, which the negative setup absorbs. The FIFO's port B has
+input setup loses it. The negative setup absorbs that on address and data, and
+the enables' paths are timed against their positive setup. The FIFO's port B has
 the same hold need on the link clock, where the read's 4.1 ns of spare time
 allows an early branch of the link tree as well. Both corners are checked.
 
@@ -931,7 +935,7 @@ allows an early branch of the link tree as well. Both corners are checked.
 ----------
 
 Each port budget is the period less the uncertainty and the external delay, as
-listed below.
+listed below at 140 MHz. Section 18.1 gives both grades.
 
 .. table:: Port budgets, func
 
@@ -954,7 +958,8 @@ loads 10 fF.
 14.4 Logic depth
 ----------------
 
-About 20 gate levels fit a lane cycle at the slow corner. This assumes an
+About 20 gate levels fit a 140 MHz lane cycle at the slow corner, and
+section 18.2 gives the 160 MHz figure. This assumes an
 average of about 0.3 ns for a loaded gate level, after the flip-flop overhead and
 5% OCV are taken from the 6.93 ns, and the first synthesis run record checks it.
 The estimated depths of the deepest stages are listed below.
@@ -1259,7 +1264,8 @@ word with the model. Its runs are listed below.
 -------------
 
 The sign-off command checks the base revision and the two ECO revisions, each
-with the same limits. These include the targets of sections 2, 12 and 14, and
+at both speed grades, so six levels on three layouts (section 18.1). The levels
+of a grade share its limits. These include the targets of sections 2, 12 and 14, and
 the goals taken from the workload run: at least 16 samples per lane cycle, at
 least 0.9 link words per link cycle and a trigger latency of at most five lane
 cycles. The project's own scripts cover a scan shift simulation through every
@@ -1285,3 +1291,185 @@ commits ``1bbff9e`` and ``e0857db``. The bench passes every run on it, its
 runs cover 99.2% of the RTL's lines and 98.3% of its branches, and the mutants
 check catches 27 of 30 mutants over all modules and 18 of 20 in control logic
 (run record R09).
+
+18. Speed grades
+================
+
+18.1 Grades and levels
+----------------------
+
+The block comes in two speed grades, bins of one die: the 140 MHz grade of
+the sections above and a 160 MHz grade, with the lane clock at 6.25 ns
+(2.56 GS/s over 16 lanes). Function, outline, pins, pin order and SRAMs are
+the same. Each revision keeps one layout, closed at 6.25 ns, and that layout is
+signed off at both grades. The levels of each grade are listed below with the
+limits that they include.
+
+.. table:: Sign-off levels
+
+   ==============  ===================  ===================  ==========================
+   Revision        140 MHz (7.1428 ns)  160 MHz (6.25 ns)    Layout
+   ==============  ===================  ===================  ==========================
+   base            ``acqmem``           ``acqmem_160``       the base's routed database
+   ECO 1           ``acqmem_eco1``      ``acqmem_eco1_160``  ECO 1's routed database
+   ECO 2           ``acqmem_eco2``      ``acqmem_eco2_160``  ECO 2's routed database
+   limits          ``acqmem``           ``acqmem_160``
+   ==============  ===================  ===================  ==========================
+
+Everything but the lane period is the same at both grades, in nanoseconds:
+setup and hold uncertainty 0.21 / 0.05 ns on the lane clock and 0.30 / 0.05 ns on
+the link clock, the ADC lanes' external 2.9 ns, the trigger ports' 3.2 ns and
+the link's 5.0 ns, the 100 MHz link clock and the 25 MHz shift clock. The
+neighbors' delays do not shrink with the clock, so the budgets inside the block
+do, as listed below.
+
+.. table:: Port budgets inside the block, func
+
+   ====================  ==============  ==============
+   Ports                 140 MHz grade   160 MHz grade
+   ====================  ==============  ==============
+   ``adc_data``          4.03 ns         3.14 ns
+   ``trig_in``,          3.73 ns         2.84 ns
+   ``trig_out``
+   scan, chains 0 to 6   3.73 ns         2.84 ns
+   link streams          4.70 ns         4.70 ns
+   scan, chain 7         6.50 ns         6.50 ns
+   ====================  ==============  ==============
+
+The functional constraints take the lane period as a variable, ``LANE_PERIOD``,
+which is 6.25 ns unless a reader sets it, as the 140 MHz levels do, to
+7.1428 ns. Synthesis and layout read it at 6.25 ns. Crossings between the
+domains and the assertion of either reset are bounded at 6.0 ns at both
+grades, below the faster lane period (section 18.4). The shift mode is the
+same at both grades.
+
+The 160 MHz levels run the locked bench with the lane clock at 6.25 ns
+(``+period_ns=6.25``), so that the workload power is taken at 160 MHz. At a
+faster lane clock the ring fills faster against the same link: full rate is
+30.72 Gbit/s, the ring holds 3.2 us of samples, the stored rate at DECIM 0 is
+4.8 times the link's, and the link takes a word every 1.6 lane cycles.
+Samples per lane cycle, link words per link cycle and the trigger latency in
+lane cycles do not depend on the grade.
+
+18.2 Lane budget at 6.25 ns
+---------------------------
+
+At the slow corner a lane cycle leaves 6.04 ns after the setup uncertainty. A
+scan flip-flop's clock-to-output and setup take about 0.8 ns with OCV, so about
+5.2 ns remain for logic and wire. As mapped and placed, a cell in series takes
+about 0.19 ns on the long paths of release 1.1, so about 27 cells fit. Each
+path class of section 14 is listed below with its budget at 6.25 ns, and run
+record R16 gives the slack of each class in every revision.
+
+.. table:: Lane paths at 6.25 ns, slow corner
+
+   ==============================  ================================================  ================================
+   Path                            Budget at 6.25 ns                                 How it is held
+   ==============================  ================================================  ================================
+   ring and descriptor read        6.04 + 0.7 (early SRAM branch) − 5.57 (clock to   capture register within 50 um of
+   capture                         ``A_DOUT`` with OCV) = about 1.17 ns for wire     its pin; the early branch of
+                                   and the capture's setup                           section 14.2 kept
+   ring SRAM controls              6.04 − 0.7 (early SRAM branch) − 0.46 (enable     ``line_write`` and the bank
+   (``A_MEN``, ``A_WEN``,          setup) = about 4.9 ns, clock-to-output and the    select formed beside the
+   ``A_REN``, ``A_ADDR``)          wire to both ring columns included                manager; timed at both corners
+   FIFO write, port A              6.04 − 0.7 − 0.46 − the launching register        inputs registered in the line
+                                   (about 0.84 ns) = about 4.0 ns                    buffers
+   hysteresis loop                 one AO21 and the clear, 2 levels                  unchanged (section 4.1)
+   re-arm loop                     6-bit comparator, OR, one multiplexer level,      unchanged (section 4.2)
+                                   about 9 cells as mapped
+   interpolator divider stage      two restoring steps of 12 bits, 22 to 28 cells    synthesized at 6.25 ns
+                                   in series as mapped
+   result stage with ECO 2         seventh step, increment and saturation at 63,     remainder and divisor read from
+                                   about 9 to 10 levels with the increment formed    registers
+                                   beside the half bit's compare
+   ECO 1 overwrite path            take-back, the live-frame test, the cut, the      base synthesized at 6.25 ns;
+                                   line request, and from it the line buffers'       the ECO's repair aims 0.2 ns
+                                   reservation count, the ring's ``A_MEN`` and       past zero (section 18.3)
+                                   the word register's gate enable
+   ``trig_out``                    2.84 ns from the mean register arrival: the       output register in the trigger's
+                                   register's clock-to-output, its output buffer     top region, within reach of the
+                                   and the wire to the top edge                      top-edge pin
+   ``adc_data``                    3.14 ns to the first flip-flop                    capture registers fenced along
+                                                                                     the notch (section 12.2)
+   ``trig_in``                     2.84 ns to the first flip-flop                    captured in the trigger's
+                                                                                     interface region
+   clock-gate enables              6.25 − 1.94 ns (insertion below the gate, latch   enables registered in their
+                                   setup, uncertainty, OCV) = about 4.3 ns           unit, the gate beside its bank
+   reset release, func             6.04 ns less the clear pins' recovery time        sign-off's recovery check
+   reset assertion, shift          6.0 ns from ``lane_rst_n`` or ``link_rst_n``      reset tree buffered from the
+                                   through the test bypass to every clear pin        bypass mux
+   ==============================  ================================================  ================================
+
+In func the assertion bound reaches the reset synchronizers' clear pins only,
+because the timer does not time a flip-flop's clear-to-output arc. The tree
+beyond the synchronizers is the one that the shift mode times from the pins.
+
+Should the divider stage miss, its second step can be computed for both
+outcomes of the first. That needs three times the divisor and four remainder
+candidates, and bit 12 of the first difference must clear the carry above
+12 bits, or the stage differs from the RTL on remainders above the divisor,
+which the trigger never produces but an equivalence check does.
+
+The two single-cycle loops stay single-cycle, and ``trig_out`` stays five lane
+cycles after the lane input: no stage is added to meet the grade.
+
+18.3 ECO headroom at 6.25 ns
+----------------------------
+
+Release 1.1 timed at 6.25 ns missed on two kinds of path (run record R16): the
+interpolator's third divider stage in all three revisions, by about 0.15 ns,
+and ECO 1's overwrite path by 0.73 ns. ECO 1 puts the take-back test
+(``frame_cut`` with every pending frame stale, and no cut yet) in front of the
+scheduler's line request, which then reaches the line buffers' reservation
+count, the ring's bank select and the word register's gate enable. The ECO
+stage adds or resizes at most 250 cells and changes no clock, so the time for
+its gates comes from the base's part of the path. Mapping the patch for delay
+costs more cells than the budget holds.
+
+The base is therefore synthesized and laid out at 6.25 ns throughout, which
+shortens the base's part of these paths. The ECO's setup repair reads global
+routes, which timed ECO 1's patched paths about 0.17 ns early against the
+extracted layout, so it aims 0.2 ns past zero, with the patch logic mapped
+for area. Where a base path that an ECO extends still leaves less than the
+ECO's gates need, the base's part is restructured, with every cell serving the
+base's own function, and the change is recorded here with its report.
+
+18.4 Crossings and synchronizers
+--------------------------------
+
+Paths between the domains are bounded at 6.0 ns at both grades
+(``set_max_delay -ignore_clock_latency`` with the hold check removed), below
+the lane period of 6.25 ns and the link period of 10 ns. A lane-domain Gray
+pointer changes at most once a lane cycle, so its updates are at least
+6.04 ns apart, and its bits skew by at most 6.0 ns less the launching
+register's clock-to-output, about 5.65 ns. Two updates therefore never overlap
+at the link synchronizer. A held configuration word is captured three lane
+edges after its request toggle arrives, over 32 ns after it last changed. The
+same 6.0 ns bound holds the assertion of ``lane_rst_n`` and ``link_rst_n``
+(section 18.2).
+
+A synchronizer's first stage has one period of its own clock to resolve, less
+the second stage's setup, its own clock-to-output and the uncertainty. In the
+lane domain this falls from about 6.4 ns at 140 MHz to about 5.5 ns at
+160 MHz, so the mean time between failures of each lane-domain synchronizer
+falls by the factor exp(0.9 ns / tau), with tau the resolution time constant of
+the kit's flip-flop. With about 20 lane-domain synchronizer bits, data changing
+at up to 50 MHz, a 0.1 ns window and 1000 years for the block, tau must be at
+most 0.135 ns at the slow corner (0.157 ns at 140 MHz). The kit's views give
+no tau, so this criterion is not yet shown to hold. The link domain's settling
+time is unchanged. Both stages of every synchronizer are placed next to each
+other.
+
+18.5 Hold at both grades
+------------------------
+
+Hold is checked at the edge that launches the data, so it does not depend on
+the period: the 140 MHz levels on the 160 MHz layout see the hold slack of the
+160 MHz levels. Port hold counts from the mean register arrival, which is the
+same at both grades. The SRAM inputs' early branch leads by about 0.7 ns at the
+slow corner and about 0.33 ns at the fast corner, where the inputs need about
+0.13 ns after the register clock. Hold is met with the 50 ps uncertainty at
+the fast and the slow corner. The flow repairs hold to 0.03 ns, and the data
+inputs' capture registers to 0.02 ns more, the largest difference between the
+flow's reading and sign-off's on those paths (run record R16), so that the
+margin at sign-off is the one intended.
