@@ -21,6 +21,7 @@ read_tree_constraints
 set classes {
   {"ring read capture"          {u_ring.g_bank*u_macro/A_CLK}  {}  {}}
   {"descriptor read capture"    {u_desc.u_macro/A_CLK}         {}  {}}
+  {"ring SRAM controls"         {}  {}  {u_ring.g_bank*u_macro/A_MEN u_ring.g_bank*u_macro/A_WEN u_ring.g_bank*u_macro/A_REN u_ring.g_bank*u_macro/A_ADDR*}}
   {"FIFO write, port A"         {}  {}  {u_fifo.g_half*u_macro/A_*}}
   {"hysteresis loop"            {u_trigger.armed$*/CLK}        {}  {u_trigger.armed$*/D}}
   {"re-arm loop"                {}  {}  {u_segment_manager.seg_index*/D u_segment_manager.seg_base*/D}}
@@ -33,6 +34,7 @@ set classes {
   {"ADC inputs"                 {adc_data*}  {}  {}}
   {"trig_in"                    {trig_in}  {}  {}}
   {"clock-gate enables"         {}  {}  {*/GATE}}
+  {"reset release (recovery)"   {}  {}  {*/RESET_B}}
 }
 
 proc pin_set {pattern} {
