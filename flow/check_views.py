@@ -20,7 +20,6 @@ from floorplan import read_netlist, read_settings  # noqa: E402
 
 GRID = 0.005
 CORNERS = ("slow", "fast")
-MODES = ("func", "shift")
 CLOCK_OF = {"adc": "lane_clk", "trigger": "lane_clk", "lane_clock": "lane_clk", "link": "link_clk"}
 CLOCK_PORTS = ("lane_clk", "link_clk")
 # Fast figures must stay below this share of the slow ones. They are about
@@ -457,9 +456,9 @@ def check_spef(report, views, name, final, ports):
                          found_design, found_count, found_total, count, total, len(missing), missing[:3]))
 
 
-def check_sdc(report, views, name, constraints, ports):
-    for mode in MODES:
-        with open(os.path.join(constraints, "%s_%s.sdc" % (name, mode))) as handle:
+def check_sdc(report, views, name, constraints, ports, modes, lane_periods):
+    for mode in modes:
+        with open(os.path.join(constraints, "%s_%s.sdc" % (name, mode.split("_")[0]))) as handle:
             source = dict(re.findall(r"^set\s+(\w+)\s+([-\d.]+)\s*$", handle.read(), re.M))
         with open(os.path.join(views, "%s_%s.sdc" % (name, mode))) as handle:
             text = handle.read()
@@ -467,7 +466,9 @@ def check_sdc(report, views, name, constraints, ports):
                        re.findall(r"create_clock -name (\w+) -period ([\d.]+)", text))
         cases = dict((port, value) for value, port in
                      re.findall(r"set_case_analysis (\d) \[get_ports \{(\w+)\}\]", text))
-        expected_periods = {"lane_clk": float(source["lane_period"]), "link_clk": float(source["link_period"])}
+        lane_period = lane_periods.get(mode, source.get("lane_period"))
+        expected_periods = {"lane_clk": float(lane_period) if lane_period else None,
+                            "link_clk": float(source["link_period"])}
         expected_cases = {"test_mode": source["test_level"], "scan_en": source["test_level"]}
         delayed = set(re.findall(r"^set_(?:input|output)_delay .*\[get_ports \{(\S+)\}\]\s*$", text, re.M))
         undelayed = sorted(port for port in ports if port not in delayed
@@ -484,7 +485,7 @@ def check_sdc_timing(report, log, final_timing):
     """The func constraints as written give the final stage's worst slacks."""
     found, expected = {}, {}
     with open(log) as handle:
-        for corner, kind, slack in re.findall(r"^views: func (\w+) (max|min) worst slack ([-\d.]+) ns", handle.read(), re.M):
+        for corner, kind, slack in re.findall(r"^views: func\w* (\w+) (max|min) worst slack ([-\d.]+) ns", handle.read(), re.M):
             found[(corner, kind)] = float(slack)
     with open(final_timing) as handle:
         for corner, check, slack in re.findall(r"^(\w+)\s+(setup|hold)\s+\w+\s+slack\s+([-\d.]+) ns", handle.read(), re.M):
@@ -505,7 +506,10 @@ def main():
     parser.add_argument("--readback", required=True)
     parser.add_argument("--final-spef", required=True)
     parser.add_argument("--constraints", required=True)
-    parser.add_argument("--sdc-log", required=True, help="log of the func constraints read back")
+    parser.add_argument("--modes", nargs="+", required=True, help="modes of the constraint views, such as func_160")
+    parser.add_argument("--lane-periods", nargs="*", default=[], metavar="MODE=NS",
+                        help="lane period of each graded mode")
+    parser.add_argument("--sdc-log", required=True, help="log of the closed grade's func constraints read back")
     parser.add_argument("--final-timing", required=True, help="worst slacks of the final stage")
     args = parser.parse_args()
 
@@ -556,7 +560,8 @@ def main():
         check_liberty(report, libraries, plan, ports, settings)
 
     check_spef(report, args.views, args.name, args.final_spef, ports)
-    check_sdc(report, args.views, args.name, args.constraints, ports)
+    lane_periods = dict(item.split("=", 1) for item in args.lane_periods)
+    check_sdc(report, args.views, args.name, args.constraints, ports, args.modes, lane_periods)
     check_sdc_timing(report, args.sdc_log, args.final_timing)
 
     print("views: %d passed, %d failed" % (report.passed, report.failed))

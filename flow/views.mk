@@ -7,7 +7,15 @@ VIEWS        ?= $(RESULTS)/views
 VIEWS_LOGS   ?= $(REPORTS)/views
 VIEWS_PLAN   ?= $(firstword $(wildcard $(RESULTS)/floorplan.json) $(BUILD)/flow/floorplan.json)
 VIEW_CORNERS := slow fast
-VIEW_MODES   := func shift
+# The functional constraints come at each speed grade's lane period, and the
+# shift constraints serve both grades.
+VIEW_GRADES  ?= 140=7.1428 160=6.25
+VIEW_MODES   := $(foreach grade,$(VIEW_GRADES),func_$(firstword $(subst =, ,$(grade)))) shift
+# $(call view_period,MODE): LANE_PERIOD=NS for a graded mode, else nothing
+view_period   = $(foreach grade,$(VIEW_GRADES),$(if $(filter func_$(firstword $(subst =, ,$(grade))),$(1)),\
+                LANE_PERIOD=$(lastword $(subst =, ,$(grade)))))
+# the grade at which the layout is closed, whose constraints the models read
+VIEW_CLOSED  ?= func_160
 
 # The final stage writes final.odb, final.v and final.spef beside final.def.
 # With VIEW_INPUTS empty, the final files are taken as they stand, so that
@@ -39,20 +47,22 @@ $(VIEWS)/$(TOP).lef: $(VIEW_INPUTS) flow/views.tcl
 	$(call VIEW_RUN,abstract,,abstract)
 	$(call VIEW_RUN,readback,,readback)
 
-# ------------------------------------------------------------------ constraints by mode
-$(VIEWS)/$(TOP)_%.sdc: $(VIEW_INPUTS) constraints/$(TOP)_%.sdc constraints/$(TOP)_common.sdc flow/views.tcl
-	$(call VIEW_RUN,sdc,VIEW_MODE=$* VIEW_SDC=constraints/$(TOP)_$*.sdc,sdc_$*)
+# ------------------------------------------------------------------ constraints by mode and grade
+$(VIEWS)/$(TOP)_%.sdc: $(VIEW_INPUTS) $(wildcard constraints/$(TOP)_*.sdc) flow/views.tcl
+	$(call VIEW_RUN,sdc,VIEW_MODE=$* VIEW_SDC=constraints/$(TOP)_$(firstword $(subst _, ,$*)).sdc \
+	  $(call view_period,$*),sdc_$*)
 	$(call VIEW_RUN,sdc_readback,VIEW_MODE=$*,sdc_readback_$*)
 
 # ------------------------------------------------------------------ parasitics and timing model by corner
-$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(VIEW_INPUTS) $(VIEWS)/$(TOP)_func.sdc flow/views.tcl
-	$(call VIEW_RUN,model,VIEW_CORNER=$*,model_$*)
+$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(VIEW_INPUTS) $(VIEWS)/$(TOP)_$(VIEW_CLOSED).sdc flow/views.tcl
+	$(call VIEW_RUN,model,VIEW_CORNER=$* VIEW_MODEL_SDC=$(VIEW_CLOSED),model_$*)
 
 # ------------------------------------------------------------------ checks
 $(VIEWS_LOGS)/check.txt: $(VIEW_FILES) $(VIEWS_PLAN) flow/check_views.py
 	$(KLAYOUT_PYTHON) flow/check_views.py --views $(VIEWS) --name $(TOP) --plan $(VIEWS_PLAN) \
 	  --readback $(VIEWS_LOGS)/lef_readback.txt --final-spef $(RESULTS)/final.spef --constraints constraints \
-	  --sdc-log $(VIEWS_LOGS)/sdc_readback_func.log --final-timing $(REPORTS)/final_timing.txt \
+	  --modes $(VIEW_MODES) --lane-periods $(foreach grade,$(VIEW_GRADES),func_$(grade)) \
+	  --sdc-log $(VIEWS_LOGS)/sdc_readback_$(VIEW_CLOSED).log --final-timing $(REPORTS)/final_timing.txt \
 	  > $@.part 2>&1 || { cat $@.part; exit 1; }
 	mv $@.part $@
 

@@ -229,7 +229,7 @@ if {$step eq "sdc_readback"} {
 # ------------------------------------------------------------------ parasitics and timing model of one corner
 # One corner a session, because with both loaded the fast model takes slow
 # figures (here the slow minimum period). The model reads the func
-# constraints without driving cells, which would count into every arc from
+# constraints of the grade at which the layout is closed, without driving cells, which would count into every arc from
 # the clock port.
 if {$step eq "model"} {
   set corner $::env(VIEW_CORNER)
@@ -240,7 +240,7 @@ if {$step eq "model"} {
   write_spef $views/${name}_$corner.spef
   read_spef -corner $corner $views/${name}_$corner.spef
   set ::clock_tree_built 1
-  read_checked_sdc $logs/${name}_func_model.sdc
+  read_checked_sdc $logs/${name}_$::env(VIEW_MODEL_SDC)_model.sdc
   write_timing_model -corner $corner -library_name ${name}_$corner -cell_name $name $views/${name}_$corner.lib
 
   foreach kind {max min} {
