@@ -85,10 +85,38 @@ foreach fence $fences {
 }
 puts "cts: [llength $fences] fences put back"
 
+# ------------------------------------------------------------------ root buffers beside their ports
+# The builder puts the root buffer near the middle of its tree, which left
+# link_clk's port driving 0.38 mm of wire. Beside the port, the chip's driver
+# sees the buffer's input alone, and the buffer drives that wire.
+set dbu [$block getDbUnitsPerMicron]
+foreach clock {lane_clk link_clk} {
+  set port_net [$block findNet $clock]
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    lappend loads [$iterm getInst]
+  }
+  if {[llength $loads] != 1} {
+    error "cts: $clock drives [llength $loads] pins at its port, not one root buffer"
+  }
+  set root [lindex $loads 0]
+  set pin_box [[lindex [[lindex [$port_net getBTerms] 0] getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  lassign [$root getLocation] x y
+  if {abs($x - $pin_x) + abs($y - $pin_y) <= $cts_leaf_reach * $dbu} {
+    continue
+  }
+  set core [$block getCoreArea]
+  set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - 20 * $dbu)}]
+  set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - 5 * $dbu)}]
+  $root setLocation $x $y
+  puts "cts: [$root getName] placed beside the $clock port"
+}
+
 # ------------------------------------------------------------------ leaf buffers beside their sinks
 # A leaf buffer far from its sinks is moved to their centre, and joins the
 # fence that it then stands in.
-set dbu [$block getDbUnitsPerMicron]
 set moved 0
 foreach tree_net [concat [clock_tree_nets [$block findNet lane_clk]] [clock_tree_nets [$block findNet link_clk]]] {
   lassign $tree_net name loads sinks ports
