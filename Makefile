@@ -214,15 +214,17 @@ SIGNOFF_STEPS  := gds views signoff-run scan-sim-final reset-sim-final reset-che
                   $(ECO_SIGNOFF)
 SIGNOFF_FLAGS  ?= --release
 # The two grades of a revision are signed off side by side, each on
-# SIGNOFF_THREADS threads.
+# SIGNOFF_THREADS threads, unless the runs record their figures, since both
+# then write runs/signoff.csv.
 SIGNOFF_THREADS ?= $(THREADS)
+GRADE_JOBS     ?= $(if $(filter --record,$(SIGNOFF_FLAGS)),1,2)
 
 .PHONY: signoff signoff-run scan-sim-final reset-sim-final reset-check-final floorplan-check-final \
         $(addprefix signoff-run-,$(GRADES)) $(addsuffix -views,$(ECO_NAMES)) \
         $(addsuffix -signoff-run,$(ECO_NAMES)) $(foreach grade,$(GRADES),$(addsuffix -signoff-run-$(grade),$(ECO_NAMES)))
 
 signoff-run: $(RESULTS)/final.gds $(BUILD)/grade160/design.json
-	$(MAKE) --no-print-directory --output-sync=target -j 2 $(addprefix signoff-run-,$(GRADES))
+	$(MAKE) --no-print-directory --output-sync=target -j $(GRADE_JOBS) $(addprefix signoff-run-,$(GRADES))
 
 $(addprefix signoff-run-,$(GRADES)): signoff-run-%:
 	signoff run signoff/$(TOP)$(call grade_suffix,$*).toml --out $(SIGNOFF_OUT)/$(TOP)$(call grade_suffix,$*) \
@@ -230,7 +232,7 @@ $(addprefix signoff-run-,$(GRADES)): signoff-run-%:
 
 # Each ECO revision is signed off on its own layout with its own configuration.
 $(addsuffix -signoff-run,$(ECO_NAMES)): %-signoff-run: %-gds $(BUILD)/%/design_160.json
-	$(MAKE) --no-print-directory --output-sync=target -j 2 $(addprefix $*-signoff-run-,$(GRADES))
+	$(MAKE) --no-print-directory --output-sync=target -j $(GRADE_JOBS) $(addprefix $*-signoff-run-,$(GRADES))
 
 $(foreach grade,$(GRADES),$(addsuffix -signoff-run-$(grade),$(ECO_NAMES))):
 	signoff run signoff/$(TOP)_$(firstword $(subst -, ,$@))$(call grade_suffix,$(lastword $(subst -, ,$@))).toml \
