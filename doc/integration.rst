@@ -11,17 +11,22 @@ acqmem: Integration Notes
 ========
 
 ``acqmem`` is the acquisition memory of one oscilloscope channel, delivered to
-the chip as one hardened block in IHP SG13G2 with nine SRAM macros, 32,200
-placed cells and an L-shaped outline. The notch of the L is left free for the
+the chip as one hardened block in IHP SG13G2 with nine SRAM macros, 32,506
+placed cells and an L-shaped outline. It comes in two speed grades, bins of
+one die: the lane clock runs at 140 MHz (7.1428 ns) or 160 MHz (6.25 ns), and
+everything else, the layout and the views but the functional SDC included,
+is the same. The notch of the L is left free for the
 ADC's lane clock generator and deserializer, which drive ``lane_clk`` and the
 192 ``adc_data`` pins along the notch's two inner edges.
 
-The figures below are those of release 1.1. They are measured on the base
-layout of run record R14, on its views and on its sign-off run, which passed.
-Those of the ECO revisions come from run record R15. Release 1.1 keeps the
-outline, the pins, the pin order and the SRAM placement of release 1.0, so
-the abstract's outline, pin shapes and obstructions are those of 1.0. Its
-power, clock insertion and clock pin loads differ, as given below. Ports,
+The figures below are those of release 1.2, whose layout is closed at
+6.25 ns. They are measured on the base layout of run record R16, on its views
+and on its sign-off runs at both grades. The 140 MHz run passed, and the
+160 MHz run passed every check but the locked testbench's runs listed in
+section 11. Release 1.2 keeps the outline, the pins, the pin order and the
+SRAM placement of releases 1.0 and 1.1, so the abstract's outline, pin shapes
+and obstructions are those of 1.1. Its power, clock insertion and clock pin
+loads differ, as given below. Ports,
 registers and frames are given in the interface specification, and the
 derivations of sizes and budgets in the design specification.
 
@@ -44,18 +49,21 @@ the same for the ECO revisions. The views are listed below.
    ``acqmem_fast.lib``        timing model at 1.32 V and -40 C
    ``acqmem_slow.spef``       parasitics for the slow corner
    ``acqmem_fast.spef``       parasitics for the fast corner
-   ``acqmem_func.sdc``        constraints of the functional mode against the built trees
-   ``acqmem_shift.sdc``       constraints of the scan shift mode against the built trees
+   ``acqmem_func_140.sdc``    constraints of the functional mode at 140 MHz against the built trees
+   ``acqmem_func_160.sdc``    constraints of the functional mode at 160 MHz against the built trees
+   ``acqmem_shift.sdc``       constraints of the scan shift mode, the same at both grades
    =========================  ====================================================================
 
 Each timing model is written with only its own corner's libraries loaded,
-from the functional constraints without driving cells, so that the fast model
+from the 160 MHz functional constraints without driving cells, so that the fast model
 carries fast delays and no driver delay is counted into its arcs. The models
 leave out the clock-crossing bounds, which lie inside the block. The kit's
 flow has one set of extraction rules, so both SPEF files carry the same
 nominal parasitics and the corners differ by their libraries alone. The SDC
 files name the input driver (``sg13g2_buf_4``) without a library, so that each
-corner takes its own.
+corner takes its own. The two speed grades share one layout, so the models,
+the parasitics and the abstract serve both, and only the functional SDC
+differs, in the lane clock's period.
 
 The check fails when the abstract's obstructions reach into the notch or leave
 part of the L uncovered, when a port is missing from the abstract or a model,
@@ -159,26 +167,27 @@ crossing with a strap of its net. In OpenROAD this is a macro grid on the
 block's instance that holds only an ``add_pdn_connect`` between TopMetal1 and
 TopMetal2. The block draws nothing on TopMetal2.
 
-The supply figures are listed below. Power and drop are those of the sign-off
-run, and the current follows from the power at the typical supply of 1.20 V.
-The power is taken at the typical corner with the activity of the workload run
-of the testbench, and the drop is the static drop inside the block with every
-TopMetal1 strap held at the supply.
+The supply figures are listed below for each grade. Power and drop are those
+of the sign-off runs, and the current follows from the power at the typical
+supply of 1.20 V. The power is taken at the typical corner with the activity
+of the workload run of the testbench, with the lane clock at the grade's
+period, and the drop is the static drop inside the block with every TopMetal1
+strap held at the supply.
 
 .. table:: Supply figures
 
-   ==============================  ======================================
-   Quantity                        Value
-   ==============================  ======================================
-   power                           43.8 mW
-   current on each rail            36.5 mA at 1.20 V
-   static drop inside the block    1.60 mV, 0.133 % of the supply
-   share of the 3 % budget         4.4 %
-   left for the chip's grid        2.87 % of the supply
-   ==============================  ======================================
+   ==============================  ==================  ==================
+   Quantity                        140 MHz             160 MHz
+   ==============================  ==================  ==================
+   power                           44.1 mW             48.4 mW
+   current on each rail            36.8 mA at 1.20 V   40.3 mA at 1.20 V
+   static drop inside the block    1.58 mV, 0.132 %    1.60 mV, 0.133 %
+   share of the 3 % budget         4.4 %               4.4 %
+   left for the chip's grid        2.87 % of supply    2.87 % of supply
+   ==============================  ==================  ==================
 
 The timing models carry no power data, so the chip's power budget takes the
-figure above.
+figures above.
 
 The chip's grid must therefore deliver the supply to the straps within 2.87%
 on each rail. Fed only where the TopMetal2 straps cross them, the TopMetal1
@@ -188,81 +197,83 @@ must include.
 6. Clocks
 =========
 
-Each clock port drives the root buffer of the block's own tree. The chip's
-tree balances the clock port against its other sinks by the insertion delays
-listed below, which are the late arrivals at the slow corner and the early
-arrivals at the fast corner at the block's registers, with the 5% OCV
-derates.
+Each clock port drives one ``sg13g2_buf_16``, the root buffer of the block's
+own tree, placed beside the port. The chip's tree balances the clock port
+against its other sinks by the insertion delays listed below, which are the
+late arrivals at the slow corner and the early arrivals at the fast corner at
+the block's registers, with the 5% OCV derates. Both speed grades time the
+same layout, so these figures hold at 140 MHz and at 160 MHz.
 
-.. table:: Insertion delay from the clock port
+.. table:: Insertion delay from the clock port, both grades
 
    ============  =========  ======  =========  =========  =========  =========
    Clock         Registers  Corner  Minimum    Mean       Maximum    Skew
    ============  =========  ======  =========  =========  =========  =========
-   ``lane_clk``  6,354      slow    1.437 ns   1.563 ns   1.688 ns   0.251 ns
-   ``lane_clk``  6,354      fast    0.562 ns   0.615 ns   0.663 ns   0.101 ns
-   ``link_clk``  552        slow    1.281 ns   1.322 ns   1.368 ns   0.087 ns
-   ``link_clk``  552        fast    0.498 ns   0.518 ns   0.539 ns   0.041 ns
+   ``lane_clk``  6,354      slow    1.471 ns   1.588 ns   1.801 ns   0.329 ns
+   ``lane_clk``  6,354      fast    0.587 ns   0.624 ns   0.699 ns   0.112 ns
+   ``link_clk``  552        slow    1.112 ns   1.144 ns   1.169 ns   0.057 ns
+   ``link_clk``  552        fast    0.431 ns   0.448 ns   0.476 ns   0.044 ns
    ============  =========  ======  =========  =========  =========  =========
 
 Of the registers, 4,932 stand behind the block's 56 clock gates, whose
 insertion is included above. The SRAM clock pins hang on early branches of
-each tree. On the lane tree they lead the mean register arrival by 0.28 to
-0.90 ns at the slow corner and 0.10 to 0.35 ns at the fast corner. On the link
-tree the FIFO's read ports lead by 0.63 and 0.67 ns at the slow corner and by
-0.21 and 0.24 ns at the fast corner.
+each tree, below its root buffer. On the lane tree they lead the mean register
+arrival by 0.48 to 0.72 ns at the slow corner and 0.17 to 0.28 ns at the fast
+corner. On the link tree the FIFO's read ports lead by 0.39 and 0.49 ns at the
+slow corner and by 0.11 and 0.18 ns at the fast corner.
 
 These delays are taken with ``sg13g2_buf_4`` driving each clock port, as the
 constraints assume. The timing models count from the port with a sharp edge
 and give the load of each clock pin, which the chip's driver must take. Their
-clock-tree paths at a sharp edge are listed below.
+clock-tree paths at a sharp edge are listed below, the same at both grades.
 
-.. table:: Clock pins in the timing models
+.. table:: Clock pins in the timing models, both grades
 
    ============  ======  =========  ====================  ====================
    Clock         Corner  Pin load   Shortest tree path    Longest tree path
    ============  ======  =========  ====================  ====================
-   ``lane_clk``  slow    0.018 pF   0.577 ns              1.553 ns
-   ``lane_clk``  fast    0.021 pF   0.255 ns              0.677 ns
-   ``link_clk``  slow    0.098 pF   0.415 ns              1.102 ns
-   ``link_clk``  fast    0.103 pF   0.220 ns              0.492 ns
+   ``lane_clk``  slow    0.020 pF   0.770 ns              1.657 ns
+   ``lane_clk``  fast    0.022 pF   0.343 ns              0.714 ns
+   ``link_clk``  slow    0.018 pF   0.568 ns              1.059 ns
+   ``link_clk``  fast    0.021 pF   0.267 ns              0.480 ns
    ============  ======  =========  ====================  ====================
 
-The shortest paths end at the SRAM clock pins. ``lane_clk`` drives one
-``sg13g2_buf_16`` root buffer and loads the chip's driver with about 0.02 pF.
-``link_clk`` drives a ``sg13g2_buf_16`` and two ``sg13g2_buf_8`` root buffers,
-which the tree builder put at the port to balance the gated branches, and
-loads the chip's driver with about 0.10 pF, five times the load of release
-1.0. At the slow corner the latest register arrivals of the first table exceed
-the longest tree paths by 0.14 ns (lane) and 0.27 ns (link), which is the share
-of the ``sg13g2_buf_4`` assumed at the port.
+The shortest paths end at the SRAM clock pins. Each clock pin loads the chip's
+driver with about 0.02 pF, the root buffer's input and a few microns of wire.
+In release 1.1 ``link_clk`` drove three buffers at its port and loaded the
+driver with 0.10 pF. At the slow corner the latest register arrivals of the
+first table exceed the longest tree paths by 0.14 ns (lane) and 0.11 ns
+(link), which is the share of the ``sg13g2_buf_4`` assumed at the port.
 
 7. Port timing
 ==============
 
 Every port budget counts from the clock edge as it reaches the block's
 registers on average, which follows the clock port by the mean insertion delay
-of section 6. The share that the chip may use outside the block is listed
-below for the functional mode. All minimum delays are 0, so a chip input must
-not change before that edge and a block output may change right after it.
+of section 6. The share that the chip may use outside the block is the same
+at both speed grades, and what is left inside the block shrinks with the lane
+period, as listed below for the functional mode. All minimum delays are 0, so
+a chip input must not change before that edge and a block output may change
+right after it.
 
 .. table:: Port budgets, func
 
-   ====================================  ==========  ====  ===========  ==================
-   Ports                                 Clock       Dir   Outside      Inside the block
-   ====================================  ==========  ====  ===========  ==================
-   ``adc_data``                          lane_clk    in    2.9 ns       4.0 ns
-   ``trig_in``                           lane_clk    in    3.2 ns       3.7 ns
-   ``trig_out``                          lane_clk    out   3.2 ns       3.7 ns
-   ``link_dn_valid``,                    link_clk    in    5.0 ns       4.7 ns
+   ====================================  ==========  ====  ===========  ==========  ==========
+   Ports                                 Clock       Dir   Outside      Inside,     Inside,
+                                                                        140 MHz     160 MHz
+   ====================================  ==========  ====  ===========  ==========  ==========
+   ``adc_data``                          lane_clk    in    2.9 ns       4.03 ns     3.14 ns
+   ``trig_in``                           lane_clk    in    3.2 ns       3.73 ns     2.84 ns
+   ``trig_out``                          lane_clk    out   3.2 ns       3.73 ns     2.84 ns
+   ``link_dn_valid``,                    link_clk    in    5.0 ns       4.70 ns     4.70 ns
    ``link_dn_data``,
    ``link_up_ready``
-   ``link_dn_ready``,                    link_clk    out   5.0 ns       4.7 ns
+   ``link_dn_ready``,                    link_clk    out   5.0 ns       4.70 ns     4.70 ns
    ``link_up_valid``,
    ``link_up_data``, ``link_up_last``
-   ``scan_in``, ``scan_out`` 0 to 6      lane_clk    both  3.2 ns       3.7 ns
-   ``scan_in``, ``scan_out`` 7           link_clk    both  3.2 ns       6.5 ns
-   ====================================  ==========  ====  ===========  ==================
+   ``scan_in``, ``scan_out`` 0 to 6      lane_clk    both  3.2 ns       3.73 ns     2.84 ns
+   ``scan_in``, ``scan_out`` 7           link_clk    both  3.2 ns       6.50 ns     6.50 ns
+   ====================================  ==========  ====  ===========  ==========  ==========
 
 For an input, the outside share is the latest arrival at the pin after the
 edge. For an output, it is the time before the next edge that the receiver may
