@@ -521,7 +521,9 @@ class Checker:
                 if flops:
                     register = flops[0]
                     break
-                buffers = [instance for instance, p in loads if p == "A"]
+                # antenna diodes on the net have an input and nothing else
+                buffers = [instance for instance, p in loads if p == "A"
+                           and self.design["components"][instance]["master"] != self.settings["antenna_diode"]]
                 if len(buffers) != 1:
                     break
                 net = self.net_of(buffers[0], "X")
