@@ -340,47 +340,57 @@ Three revisions share the outline, the pins, the SRAM placement and the clock
 trees. Each ECO is made on the base routed database, adds or resizes at most
 250 cells and moves at most 150 (design specification, section 16). The
 revisions are listed below with the cells that each ECO added or resized and
-the setup slack of ``lane_clk`` at the slow corner in its final stage (run
-records R14 and R15). Neither ECO moved a cell.
+the sign-off setup slack of ``lane_clk`` at the slow corner at each grade
+(run record R16).
 
 .. table:: Revisions
 
-   ================  ============================================================  ==========  =========
-   Revision          Use                                                           ECO cells   Slack
-   ================  ============================================================  ==========  =========
-   ``acqmem``        base. Acquisition stops with STOPPED_FULL when the next       none        +0.750 ns
+   ================  ============================================================  ==========  =========  =========
+   Revision          Use                                                           ECO cells   140 MHz    160 MHz
+   ================  ============================================================  ==========  =========  =========
+   ``acqmem``        base. Acquisition stops with STOPPED_FULL when the next       none        +1.553 ns  +0.660 ns
                      segment still waits for the host, so no frame is lost to an
                      overrun.
-   ``acqmem_eco1``   overwrite on overrun. Acquisition keeps running, the oldest   214 of 250  +0.348 ns
-                     unconfirmed segment is overwritten, the new segment's
+   ``acqmem_eco1``   overwrite on overrun. Acquisition keeps running, the oldest   232 of 250  +1.097 ns  +0.204 ns
+                     unconfirmed segment is overwritten, the new segment's         18 moved
                      descriptor carries OVERRUN, a frame in flight is cut with
                      filler words, and TRIG_COUNT shows the gap. CTRL.STOP is the
                      only way to end acquisition without a reset, and the host
                      must accept a second RESTART frame after a link reset
                      (design specification, section 15.2).
-   ``acqmem_eco2``   rounded fine position. FINE is rounded to the nearest step    52 of 250   +0.742 ns
+   ``acqmem_eco2``   rounded fine position. FINE is rounded to the nearest step    52 of 250   +1.553 ns  +0.660 ns
                      and held at 63, so that its error is at most half a step
                      instead of one (interface specification, section 11).
-   ================  ============================================================  ==========  =========
+   ================  ============================================================  ==========  =========  =========
 
 The views of each revision come from the same recipe, run on that revision's
 final layout, and the views of all three pass every check of section 2. The
 outline and pins of the abstract are the same for all three, while the
-netlist, the timing models, the parasitics and the GDS differ. The clock-tree
-paths of the ECO models differ from those of section 6 by less than 2 ps, and
-their pin loads are the same.
+netlist, the timing models, the parasitics and the GDS differ. ECO 1 draws
+48.1 mW at 140 MHz and 53.4 mW at 160 MHz, and ECO 2 draws what the base
+draws.
 
 11. Open items
 ==============
 
+- The 160 MHz levels end SIGNOFF OPEN. The locked testbench's
+  ``test=backpressure`` run, whose release sweep is set in link cycles for the
+  7.14 ns lane period, fails at 6.25 ns in every revision, and so does ECO 1's
+  ``test=lane_reset`` sweep. The coverage and mutant checks, which need every
+  run to pass, are judged at the 140 MHz levels. Every timing, layout and
+  power check passes at 160 MHz.
+- The resolution time constant that the 160 MHz grade needs of the lane
+  domain's synchronizer flip-flops (at most 0.135 ns at the slow corner,
+  design specification, section 18.4) is not shown, because the kit gives
+  none.
 - Both SPEF files carry nominal parasitics. Sign-off extracts its own for each
   corner.
-- The timing models are of the functional mode alone, and the shift mode is
-  given by its SDC.
-- The last global route ends with 15 tracks over the adjusted capacity on 14
-  gcell edges, at the descriptor's upper-left corner and beside the notch's
-  inner corner. Detailed routing ends with no violation (run record R14,
-  section 5).
+- The timing models are of the functional mode alone, from the 160 MHz
+  constraints, and the shift mode is given by its SDC.
+- The last global route ends with 16 tracks over the adjusted capacity on 14
+  gcell edges, at the descriptor's upper-left corner, beside the notch's inner
+  corner and in the column gap. Detailed routing ends with no violation (run
+  record R16, section 6).
 - The kit's density rules fail on Activ and every metal, because the block
   carries no fill. They were run once, on the layout of run record R09 (run
   record R10, section 6). The chip's fill must provide the density over the

@@ -1273,9 +1273,9 @@ chain, a four-state simulation in which no control output is unknown after
 reset, and the floorplan check of utilization, keep-outs, pin sides, macro
 orientation, chains and routing layers, which also reports each lane register's
 distance from its pin, and the ECO headroom of section 16. CI runs the design
-and testbench checks of all three revisions, the flow through global placement,
-equivalence of its netlist with the RTL, and the early sign-off run in every
-mode.
+and testbench checks of all three revisions at both grades, the flow through
+global placement at 6.25 ns, equivalence of its netlist with the RTL, and the
+early sign-off run of the 160 MHz grade in every mode.
 
 17.4 RTL freeze
 ---------------

@@ -74,8 +74,9 @@ Three flow changes followed, each judged by sign-off's timing run.
   +0.040 to +0.049 against +0.034 to +0.045 ns on the first 6.25 ns layout.
   The capture registers of the data inputs are now repaired to 0.02 ns over
   the 0.03 ns repair margin, the largest difference seen, so that sign-off
-  keeps the margin intended. This added about 140 hold cells on the ADC
-  inputs, whose capture registers sit late in the lane tree.
+  keeps the margin intended. The base now has 363 hold and delay cells
+  against 205 in 1.1: 186 on the ADC inputs (126), whose capture registers
+  sit late in the lane tree, 155 on SRAM inputs (78) and 22 elsewhere.
 - ECO stage. ECO 1's setup repair read +0.107 ns on the global routes, where
   the final stage read −0.065 ns and sign-off less again. It now aims 0.2 ns
   past zero. Its hold repair also took in the ADC inputs, which the ECO does
@@ -205,9 +206,11 @@ with no violation. The pending row carries the new figure.
 The locked bench passes every run at 7.1428 ns in all three revisions. At
 6.25 ns it fails one run in each revision and a second in ECO 1.
 
-- ``test=backpressure`` in every revision. Its last part releases the host 236
-  to 245 link cycles after segment 0's trigger, with segment 1's trigger 1158
-  lane cycles later, so that frame 0's trailer leaves the port around
+- ``test=backpressure`` in every revision (in ECO 1 the patched sweep, which
+  expects some whole and some cut frames, gets 0 whole and 15 cut). Its last
+  part releases the host 236 to 245 link cycles after segment 0's trigger,
+  with segment 1's trigger 1158 lane cycles later, so that frame 0's trailer
+  leaves the port around
   segment 1's terminal line. Those constants hold at 7.14 ns. At 6.25 ns the
   lane cycles take 12% less time against the same link cycles, and every
   trailer leaves about 200 lane cycles after the terminal line, so every run
@@ -216,8 +219,20 @@ The locked bench passes every run at 7.1428 ns in all three revisions. At
   header time and steps 2.5 ns over the frame head. Where the base gets a cut
   after header word 0 ("1 2 1 2 ..."), ECO 1 at 6.25 ns lands before the
   frame's first word ("none 2 none 2 ..."), so no cut after header word 0 is
-  seen. Every frame read is well formed. The cause was read from the sweep's
-  log and not isolated further.
+  seen. Every frame read is well formed. The same bench binaries, run at
+  neighboring periods, show that the outcome follows the two clocks' phase
+  in each run, not the design, as listed below.
+
+.. table:: Words before the filler in the lane reset sweep, first ten runs
+
+   ==========  ===============================  ===============================
+   Period      Base                             ECO 1
+   ==========  ===============================  ===============================
+   6.24 ns     1 1 1 1 2 2 2 2 2 2, pass        1 1 1 1 2 2 2 2 2 2, pass
+   6.25 ns     1 2 1 2 2 1 2 2 2 2, pass        none 2 none 2 2 2 2 2 3 3, fail
+   6.26 ns     none none 2 2 1 2 2 2 2 3, pass  1 none 1 2 2 2 2 2 2 3, pass
+   7.1428 ns   1 2 1 2 2 1 2 2 2 3, pass        1 2 1 2 2 1 2 2 2 3, pass
+   ==========  ===============================  ===============================
 
 .. code-block:: text
 
@@ -228,3 +243,86 @@ The bench is locked and stays as it is, so these runs are pending rows of the
 160 MHz levels, together with the coverage and mutant checks, which need every
 run to pass and are judged at the 140 MHz levels on the same RTL and bench.
 The 160 MHz levels therefore end SIGNOFF OPEN at best.
+
+8. Sign-off runs and release 1.2
+================================
+
+The six levels were run whole with ``--record`` on the layouts above, three
+at a time on five threads each, each from its own clone of commit
+``2680f6e`` with the same build folder, and each level's rows of
+``runs/signoff.csv`` were taken from the clone that ran it. A release run
+cannot record, since it compares its figures with the record.
+
+.. table:: Sign-off runs of the six levels
+
+   ===================  ===========  =====================================================
+   Level                Verdict      Open
+   ===================  ===========  =====================================================
+   ``acqmem``           PASS         29 passed
+   ``acqmem_160``       OPEN         25 passed; bench, coverage, mutants, gatesim pending
+   ``acqmem_eco1``      PASS         30 passed
+   ``acqmem_eco1_160``  OPEN         26 passed; bench, coverage, mutants, gatesim pending
+   ``acqmem_eco2``      PASS         30 passed
+   ``acqmem_eco2_160``  OPEN         26 passed; bench, coverage, mutants, gatesim pending
+   ===================  ===========  =====================================================
+
+Every open item of the 160 MHz levels is a run of the locked bench named in
+section 7, or a check that needs that run to pass. Timing, clocks, crossings,
+equivalence, the ECO budgets and goals, power, drop, DRC, LVS and antennas
+pass at 160 MHz.
+
+Release 1.2 is commit ``406fe0a``. Its clean ``make signoff``, from a fresh
+clone with an empty build folder and an empty environment but for the tool
+paths, ran 23 steps in 74 minutes (73 min 33 s), with ``THREADS=8`` and the
+two grades of each revision side by side on seven threads each. 20 steps
+passed. The three sign-off steps failed, each on its 160 MHz level, which the
+release bars, allowing nothing open, fail on the pending runs above. The
+figures of all six levels equal those of the recorded runs, and each run's
+record check passed.
+
+.. table:: Release run of 1.2
+
+   =======================  ==================================================
+   Step                     Result
+   =======================  ==================================================
+   base GDS and views       passed, 34 view checks
+   base sign-off            ``acqmem`` PASS, 30 passed; ``acqmem_160`` FAIL:
+                            bench, coverage, mutants, gatesim
+   base project checks      scan shift (8 chains, 6,906 flops flushed), reset
+                            simulation, reset domains, floorplan: passed
+   ECO 1 GDS and views      passed, 34 view checks
+   ECO 1 sign-off           ``acqmem_eco1`` PASS, 31 passed;
+                            ``acqmem_eco1_160`` FAIL: bench, coverage,
+                            mutants, gatesim
+   ECO 1 project checks     equivalence exit 0, scan shift (6,912 flops),
+                            reset simulation, reset domains, floorplan: passed
+   ECO 2 GDS and views      passed, 34 view checks
+   ECO 2 sign-off           ``acqmem_eco2`` PASS, 31 passed;
+                            ``acqmem_eco2_160`` FAIL: bench, coverage,
+                            mutants, gatesim
+   ECO 2 project checks     equivalence exit 0, scan shift (6,906 flops),
+                            reset simulation, reset domains, floorplan: passed
+   =======================  ==================================================
+
+The first attempt at the release run, at commit ``ede0be8``, failed the
+base's floorplan check (``adc_data[100] reaches no register``) and was stopped. The global
+route's antenna repair had put a diode on that input's net, which the check
+took for a second buffer. The check now passes diodes by, and was seen to fail
+again on a copy of the DEF with the input's buffer disconnected. The run was
+started again from the fixed commit.
+
+Each revision's abstract equals its 1.1 abstract in outline, pin shapes and
+obstructions (``scripts/compare_abstract.py``: outline 2367 x 1578 um, 319
+pins, 33 obstruction lines).
+
+9. Not checked
+==============
+
+- The kit's extra DRC rules were not run on the 1.2 GDS. A release run leaves
+  them out above 10,000 cells, as for 1.1, where a separate run found no
+  marker.
+- No tau of the kit's flip-flop was obtained, so the synchronizers' MTBF at
+  160 MHz is not shown (design review, DR-35).
+- The ECO benches were not changed for 6.25 ns. ECO 1's patch adapts the
+  backpressure sweep to whole and cut frames, and at 6.25 ns that sweep gives
+  0 whole and 15 cut frames, for the same reason as the base's.

@@ -54,3 +54,6 @@ r14,6_grt,0.848,0.000,2.623,,2,,638328,46.13,clock gates on 44 banks and the rin
 r14,final,0.750,0.000,2.482,0.035,15,0,674578,47.29,hold is the fast corner; overflow after the tree; 0 router violations; lane skew 0.251 ns; 205 hold and delay cells
 r15,final,0.348,0.000,2.482,0.036,,0,675704,47.32,ECO 1 on the R14 layout; 210 cells added and 4 resized; patch mapped for area
 r15,final,0.742,0.000,2.482,0.035,,0,675015,47.30,ECO 2 on the R14 layout; 52 cells added
+r16,final,0.681,0.000,3.152,0.046,16,0,679315,47.44,base at the 6.25 ns lane period; 18985 synthesized cells; one root buffer at each clock port; 363 hold and delay cells
+r16,final,0.330,0.000,3.153,0.046,,0,680547,47.48,ECO 1 on the R16 base at 6.25 ns; 209 cells added and 23 resized; 18 moved
+r16,final,0.681,0.000,3.152,0.046,,0,679738,47.45,ECO 2 on the R16 base at 6.25 ns; 52 cells added

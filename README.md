@@ -7,19 +7,20 @@
 
 `acqmem` is the segmented acquisition memory of one channel of a four-channel
 oscilloscope, in IHP SG13G2. It takes sixteen interleaved 12-bit ADC lanes at
-140 MHz (2.24 GS/s), detects level crossings with hysteresis and reports them
-on `trig_out` within five lane cycles, stores decimated samples in a ring of
-six 256x64 SRAMs split into 1 to 64 segments, and returns each triggered
-segment as a framed burst of 64-bit words on the 100 MHz host link, through a
-clock-crossing FIFO of two 256x32 two-port SRAMs. Register packets on the
-link's downstream stream configure it. The block is one flat level of about
-32,000 cells as placed and routed and nine SRAM macros on an L-shaped outline
-whose notch holds the ADC's clock generator and deserializer.
+140 MHz (2.24 GS/s) or, in the faster speed grade, 160 MHz (2.56 GS/s),
+detects level crossings with hysteresis and reports them on `trig_out` within
+five lane cycles, stores decimated samples in a ring of six 256x64 SRAMs split
+into 1 to 64 segments, and returns each triggered segment as a framed burst of
+64-bit words on the 100 MHz host link, through a clock-crossing FIFO of two
+256x32 two-port SRAMs. Register packets on the link's downstream stream
+configure it. The block is one flat level of about 32,500 cells as placed and
+routed and nine SRAM macros on an L-shaped outline whose notch holds the ADC's
+clock generator and deserializer.
 
 ![Routed layout](doc/images/acqmem_routed.png)
 
-The picture shows the routed base revision of release 1.1 by unit, drawn by
-`flow/placement_map.py` from the final DEF of run R14. The notch is the dark
+The picture shows the routed base revision of release 1.2 by unit, drawn by
+`flow/placement_map.py` from the final DEF of run R16. The notch is the dark
 lower-left corner, and the nine SRAMs are the brown blocks.
 
 The block comes in three revisions, which share the outline, the pins and the
@@ -27,139 +28,167 @@ SRAM placement. `acqmem` is the base. `acqmem_eco1` overwrites the oldest
 unread segment on an overrun instead of stopping, and `acqmem_eco2` rounds the
 fine trigger position to nearest. Each ECO is a scripted stage on the base's
 routed database, with its RTL, bench and model changes as patches in `eco/`,
-and is proved equivalent to its patched RTL. Each revision passes its whole
-sign-off run, and the runs are recorded in `runs/signoff.csv`. One item is
-open (`signoff/pending`): the global route after the clock tree ends over the
-adjusted capacity at two corners, although detailed routing ends clean.
+and is proved equivalent to its patched RTL.
+
+Each revision has one layout, closed at 6.25 ns and signed off at both speed
+grades, which makes six sign-off levels (specification, section 18). The
+140 MHz levels `acqmem`, `acqmem_eco1` and `acqmem_eco2` pass. The 160 MHz
+levels `acqmem_160`, `acqmem_eco1_160` and `acqmem_eco2_160` pass every check
+but the locked testbench's runs whose sweeps do not hold at the 6.25 ns lane
+period, so they end SIGNOFF OPEN (`signoff/pending`, run record R16), and
+fail the release bars, which allow nothing open. The
+runs are recorded in `runs/signoff.csv`.
 
 ## Releases
 
 | Release | Commit | Contents |
 |---|---|---|
+| 1.2 | `406fe0a` | the 160 MHz speed grade: every layout closed at 6.25 ns and signed off at both grades, one root buffer at each clock port, hold margin set from the flow-to-sign-off difference, both ECOs rebuilt (run record R16) |
 | 1.1 | `ce7752f` | clock gates on 44 more banks, leaves sized by slew and skew, repair and hold cells cut, both ECOs rebuilt on the new base (run records R14 and R15) |
 | 1.0 | `5b7c258` | first signed-off release of the three revisions (run record R13) |
 
 The repository carries no tags. A release is rebuilt from a clean clone at its
-commit, for example `git checkout 5b7c258` and then `make signoff`, which
+commit, for example `git checkout ce7752f` and then `make signoff`, which
 builds all three revisions to GDS and views and runs their sign-off with the
-release bars. The clean `make signoff` of release 1.1 passed its 23 steps in
-70 minutes (run record R15).
+release bars. From release 1.2 on, `make signoff` signs off each revision at
+both grades. The clean `make signoff` of release 1.2 ran its 23 steps in
+74 minutes. 20 passed, and the sign-off step of each revision failed, because
+its 160 MHz level, held to the release bars, which allow nothing open, fails
+on the locked bench's pending runs alone. Each 140 MHz level passed (run
+record R16, section 8).
 
-Release 1.1 changes neither the function nor the bench, the outline, the pins,
-the pin order or the SRAM placement. The base's abstract has the outline, the
-pin shapes and the obstructions of 1.0 (`scripts/compare_abstract.py`), and
-only its antenna figures follow the new routing. Its figures against 1.0 are
-listed below, each from the whole sign-off run of its release
-(`runs/signoff.csv` at each commit) but for the link setup, which is the
-flow's final stage, and the power split, which is `scripts/power_split.py`
-on the sign-off power table.
+Release 1.2 changes neither the function nor the bench, the outline, the pins,
+the pin order or the SRAM placement. Each revision's abstract has the outline,
+the pin shapes and the obstructions of 1.1 (`scripts/compare_abstract.py`).
+Its figures against 1.1 are listed below at each grade, from the whole
+sign-off run of each level (`runs/signoff.csv` at each commit). Release 1.1
+was not closed at 6.25 ns, and its 160 MHz setup slack is from timing its
+layouts at 6.25 ns (run record R16, section 1).
 
-| Figure | acqmem 1.0 | acqmem 1.1 | eco1 1.0 | eco1 1.1 | eco2 1.0 | eco2 1.1 |
+| Figure | acqmem 1.1 | acqmem 1.2 | eco1 1.1 | eco1 1.2 | eco2 1.1 | eco2 1.2 |
 |---|---|---|---|---|---|---|
-| Power, workload (mW) | 51.9 | 43.8 | 56.0 | 47.8 | 51.9 | 43.8 |
-| of it clock tree (mW) | 9.8 | 7.7 | | 7.8 | | 7.7 |
-| of it registers (mW) | 21.6 | 15.7 | | 16.0 | | 15.7 |
-| Synthesized cells | 20,848 | 18,903 | 20,877 | 19,049 | 20,841 | 18,921 |
-| Placed cells | 35,580 | 32,200 | 35,712 | 32,276 | 35,633 | 32,252 |
-| Clock gates | 12 | 56 | 12 | 56 | 12 | 56 |
-| Hold and delay cells | 1,050 | 205 | | | | |
-| Lane setup, slow (ns) | +1.248 | +0.746 | +0.195 | +0.161 | +0.318 | +0.735 |
-| Link setup, slow (ns) | +2.698 | +2.482 | +2.698 | +2.482 | +2.698 | +2.482 |
-| Hold, fast / slow (ns) | +0.048 / +0.211 | +0.018 / +0.090 | +0.048 / +0.211 | +0.018 / +0.091 | +0.045 / +0.204 | +0.017 / +0.090 |
-| Shift setup, slow (ns) | +1.564 | +1.340 | +1.170 | +1.304 | +1.564 | +1.340 |
-| Clock skew (ns) | 0.218 | 0.247 | | 0.247 | | 0.247 |
-| Port skew (ns) | 0.086 | 0.090 | 0.085 | 0.089 | 0.086 | 0.090 |
-| ECO cells added or resized, moved | | | 240, 4 | 214, 0 | 53, 0 | 52, 0 |
+| Power at 140 MHz, workload (mW) | 43.8 | 44.1 | 47.8 | 48.1 | 43.8 | 44.1 |
+| Power at 160 MHz, workload (mW) | | 48.4 | | 53.4 | | 48.4 |
+| of it clock tree at 140 / 160 MHz (mW) | 7.7 / | 8.0 / 8.9 | 7.8 / | 8.1 / 9.1 | 7.7 / | 8.0 / 8.9 |
+| Synthesized cells | 18,903 | 18,976 | 19,049 | 19,014 | 18,921 | 19,016 |
+| Placed cells | 32,200 | 32,506 | 32,276 | 32,584 | 32,252 | 32,558 |
+| Lane setup at 140 MHz, slow (ns) | +0.746 | +1.553 | +0.161 | +1.097 | +0.735 | +1.553 |
+| Lane setup at 160 MHz, slow (ns) | −0.147 | +0.660 | −0.732 | +0.204 | −0.157 | +0.660 |
+| Link setup, slow (ns) | +2.443 | +3.106 | +2.444 | +3.106 | +2.443 | +3.106 |
+| Hold, fast / slow (ns), both grades | +0.018 / +0.090 | +0.042 / +0.190 | +0.018 / +0.091 | +0.042 / +0.190 | +0.017 / +0.090 | +0.042 / +0.190 |
+| Reset assertion in shift, against 6.0 ns (ns) | +0.340 | +1.201 | +0.304 | +1.186 | +0.340 | +1.201 |
+| Clock skew (ns) | 0.247 | 0.306 | 0.247 | 0.306 | 0.247 | 0.306 |
+| `link_clk` pin load, slow (pF) | 0.098 | 0.018 | | | | |
+| ECO cells added or resized, moved | | | 214, 0 | 232, 18 | 52, 0 | 52, 0 |
 
-The power aim of release 1.1, at least 15% below 1.0, is met: the base draws
-15.6% less. The lane setup slack fell because synthesis built the
-interpolator's third divider stage, the latest path in both releases, with
-less to spare at the same clock. Hold at the fast corner, on the ADC inputs,
-is +0.018 ns, which the flow reads as +0.035 ns against its repair margin of
-0.03 ns. ECO 1 fits its budget again because its patch logic is now mapped for
-area (run record R15).
+The base's lane setup at 160 MHz rose from −0.147 to +0.660 ns because
+synthesis and every layout stage now run at 6.25 ns. ECO 1 spends 18 more
+cells than in 1.1 on setup repair, which now aims 0.2 ns past zero, and moves
+18. Power at 140 MHz is 0.7% above 1.1, from the faster mapping and more hold
+cells: 363 against 205, of them 186 on the ADC inputs (126) and 155 on SRAM
+inputs (78). The link setup of 1.1 is sign-off's
+reading of the 1.1 layout with the crossing bound at 6.0 ns (run record R16).
 
 ## Targets
 
 Each target of the requirements is listed below with its measured figure for
-each revision of release 1.1 and the run that gave it. "Sign-off" is the
-whole run of each revision recorded in `runs/signoff.csv`, and the run records
-R01 to R15 are in `runs/`. Timing is from extracted parasitics with propagated
-clocks and 5% OCV. The block is one flat level, so the sign-off timing is its
-flat timing.
+each revision and grade of release 1.2 and the run that gave it. "Sign-off" is
+the whole run of each level recorded in `runs/signoff.csv`, and the run
+records R01 to R16 are in `runs/`. Timing is from extracted parasitics with
+propagated clocks and 5% OCV. The block is one flat level, so the sign-off
+timing is its flat timing. Where the grades share a figure, the 160 MHz column
+says "same".
 
-| Target | Required | acqmem | acqmem_eco1 | acqmem_eco2 | Run |
-|---|---|---|---|---|---|
-| Lane clock, setup | 140 MHz at slow, 1.08 V, 125 C | +0.746 ns | +0.161 ns | +0.735 ns | sign-off |
-| Link clock, setup | 100 MHz | +2.482 ns | +2.482 ns | +2.482 ns | R14, R15, final stage |
-| Hold | >= 0 at fast and slow | +0.018 / +0.090 ns | +0.018 / +0.091 ns | +0.017 / +0.090 ns | sign-off |
-| Scan shift | 25 MHz | +1.340 ns setup | +1.304 ns setup | +1.340 ns setup | sign-off |
-| Uncertainty | 0.21 / 0.30 ns setup, 50 ps hold | in both SDCs | same | same | sign-off |
-| Port budgets | ADC 2.9 ns, trigger 3.2 ns, link 5.0 ns | port skew 0.090 ns | 0.089 ns | 0.090 ns | sign-off |
-| Modes | func and shift, full scan, clock gating | 8 chains, 6,906 flops, all flush; 56 clock gates | 6,912 flops, all flush | 6,906 flops, all flush | scan shift check |
-| Outline | L, 1.5:1 box, notch 35% x 40% | 2367 x 1578 um, notch 828.5 x 631.3 um | same | same | R08, floorplan check |
-| Utilization | 46% | 46.1% at placement, 47.3% routed, over the L core | 47.3% | 47.3% | R14, R15 |
-| Pin edges | lanes at the notch, trigger top, link right | floorplan check passes | same, SRAMs where the base has them | same | make signoff |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | no signal wire above Metal5 | same | same | sign-off |
-| Static IR drop | at most 3% per rail | 0.133% at 43.8 mW | 0.133% at 47.8 mW | 0.133% at 43.8 mW | sign-off |
-| Lane input to `trig_out` | at most 5 lane cycles | 5 | 5 | 5 | bench, test=workload |
-| Sample throughput | 16 samples per lane cycle | 16.0 | 16.0 | 16.0 | bench, test=workload |
-| Link throughput | 0.9 words per link cycle | 0.999 | 0.999 | 0.999 | bench, test=workload |
-| Size | about 31,000 cells, nine SRAMs | 32,200 placed (18,903 synthesized) | 32,276 placed | 32,252 placed | sign-off |
-| ECO budget | 250 added or resized, 150 moved | | 214 and 0 | 52 and 0 | sign-off goals |
-| Equivalence | each ECO to its patched RTL | register by register | proved | proved | sign-off, R15 |
+| Target | Required | acqmem 140 | acqmem 160 | eco1 140 | eco1 160 | eco2 140 | eco2 160 | Run |
+|---|---|---|---|---|---|---|---|---|
+| Lane clock, setup | 140 or 160 MHz at slow, 1.08 V, 125 C | +1.553 ns | +0.660 ns | +1.097 ns | +0.204 ns | +1.553 ns | +0.660 ns | sign-off |
+| Link clock, setup | 100 MHz | +3.106 ns | same | +3.106 ns | same | +3.106 ns | same | sign-off |
+| Hold | >= 0 at fast and slow | +0.042 / +0.190 ns | same | +0.042 / +0.190 ns | same | +0.042 / +0.190 ns | same | sign-off |
+| Scan shift | 25 MHz | +28.02 ns setup | same | +28.02 ns | same | +28.02 ns | same | sign-off |
+| Crossings and reset assertion | at most 6.0 ns | +3.679 ns, shift reset +1.201 ns | same | +3.678 ns, +1.186 ns | same | +3.679 ns, +1.201 ns | same | sign-off |
+| Uncertainty | 0.21 / 0.30 ns setup, 50 ps hold | in every SDC | same | same | same | same | same | sign-off |
+| Port budgets | ADC 2.9 ns, trigger 3.2 ns, link 5.0 ns | port skew 0.078 ns | same | 0.078 ns | same | 0.078 ns | same | sign-off |
+| Modes | func and shift, full scan, clock gating | 8 chains, 6,906 flops, all flush; 56 clock gates | same | 6,912 flops, all flush | same | 6,906 flops, all flush | same | scan shift check |
+| Outline | L, 1.5:1 box, notch 35% x 40% | 2367 x 1578 um, notch 828.5 x 631.3 um | same | same | same | same | same | R08, floorplan check |
+| Utilization | 46% | 46.0% at placement, 47.5% routed, over the L core | same | 47.5% | same | 47.5% | same | R16 |
+| Pin edges | lanes at the notch, trigger top, link right | floorplan check passes | same | same | same | same | same | make signoff |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | no signal wire above Metal5 | same | same | same | same | same | sign-off |
+| Static IR drop | at most 3% per rail | 0.132% at 44.1 mW | 0.133% at 48.4 mW | 0.132% at 48.1 mW | 0.133% at 53.4 mW | 0.132% at 44.1 mW | 0.133% at 48.4 mW | sign-off |
+| Lane input to `trig_out` | at most 5 lane cycles | 5 | 5 | 5 | 5 | 5 | 5 | bench, test=workload |
+| Sample throughput | 16 samples per lane cycle | 16.0 | 16.0 | 16.0 | 16.0 | 16.0 | 16.0 | bench, test=workload |
+| Link throughput | 0.9 words per link cycle | 0.999 | 0.999 | 0.999 | 0.999 | 0.999 | 0.999 | bench, test=workload |
+| Bench | every run passes | 12 of 12 | 11 of 12 | 12 of 12 | 10 of 12 | 12 of 12 | 11 of 12 | sign-off, pending |
+| Size | about 31,000 cells, nine SRAMs | 32,506 placed (18,976 synthesized) | same | 32,584 placed | same | 32,558 placed | same | sign-off |
+| ECO budget | 250 added or resized, 150 moved | | | 232 and 18 | same | 52 and 0 | same | sign-off goals |
+| Equivalence | each ECO to its patched RTL | register by register | same | proved | same | proved | same | sign-off, R16 |
+| Verdict | SIGNOFF PASS | PASS | OPEN | PASS | OPEN | PASS | OPEN | sign-off |
 
-Sign-off's own `utilisation_pct` reads 40.5% because it divides by the
+Sign-off's own `utilisation_pct` reads 40.6% because it divides by the
 rectangle around the core, notch included. The project's floorplan check
 divides by the L-shaped core, as the specification defines utilization.
 
 ## Status
 
 Closed: the specification and interface (`doc/`), with a section on each ECO
-revision in the interface, the Murphi models of segment ownership, the full
-RTL with all nine macros, the self-checking bench and its reference model
-(base lines 99.5%, branches 98.7%, mutants 28 of 30 and 17 of 20), both
-constraint sets, the floorplan, power grid, scan, clock gates, clock trees,
-routing, GDS, the hand-off views (`make views`), the integration notes
+revision in the interface and one on the speed grades in the specification,
+the Murphi models of segment ownership, the full RTL with all nine macros, the
+self-checking bench and its reference model (base lines 99.5%, branches
+98.7%, mutants 28 of 30 and 17 of 20), the constraints of both modes at both
+grades, the floorplan, power grid, scan, clock gates, clock trees, routing,
+GDS, the hand-off views (`make views`), the integration notes
 (`doc/integration.rst`), the pin order (`doc/pin_order.csv`), both ECO
-revisions and the sign-off run of each.
+revisions and the sign-off runs of all six levels.
 
-Since release 1.0 (run records R14 and R15):
+Since release 1.1 (run record R16):
 
-- 44 more banks of enable registers and the ring's read capture are behind
-  clock gates written in the RTL (specification, section 11.2). The plan was
-  reviewed before it was built (design review, DR-20 to DR-26).
-- Clock leaves fill up to the fanout limit under a slew and a skew bound, and
-  keep six sinks or fewer only in the units that the ECOs change.
-- Slew, load and fanout are repaired with the test inputs held, and hold is
-  repaired on placement estimates, which removed 845 hold and delay cells and
-  about 300 scan enable buffers.
-- The ECO stage maps its patch logic again for area, and judges hold on
-  placement estimates as the base does.
-- The kit's extra DRC rules, which the release bars leave out at this size,
-  found no marker on the release run's GDS of any of the three revisions
-  (run record R15).
+- The lane period is the grade's variable in the functional constraints, and
+  synthesis and layout run at 6.25 ns. No RTL change was needed: the
+  interpolator's divider stage, which missed 6.25 ns by 0.15 ns on the 1.1
+  layouts, meets it with +0.7 ns.
+- The plan of the grade was reviewed before the layouts were closed (design
+  review, DR-27 to DR-36).
+- Each clock port drives one root buffer, placed beside the port, so
+  `link_clk` loads the chip's driver with 0.018 pF again.
+- The data inputs' capture registers are repaired to 0.02 ns over the hold
+  margin, the largest flow-to-sign-off difference read on them, and sign-off
+  reads +0.042 ns of hold at the fast corner (+0.018 ns in 1.1).
+- The ECO stage's setup repair aims 0.2 ns past zero and leaves the data
+  inputs' hold paths to the base. ECO 1 meets 6.25 ns within its budget.
+- The hand-off views carry the functional SDC of each grade
+  (`acqmem_func_140.sdc`, `acqmem_func_160.sdc`) beside `acqmem_shift.sdc`.
 
 Open:
 
-- Global-route overflow (`signoff/pending`). 8_grt ends 15 tracks over the
-  adjusted capacity on 14 gcell edges (2 on 2 in 1.0), at the descriptor's
-  upper-left corner and the notch's inner corner, and detailed routing ends
-  with no violation. The descriptor's and the FIFO's write buses both turn
-  round the descriptor SRAM's left end, and the gated FIFO write bank now
-  spans that corner (run records R10 and R14).
+- The locked bench at 6.25 ns (`signoff/pending`). `test=backpressure` fails
+  in every revision, because its release sweep is set in link cycles for the
+  7.14 ns lane period and no longer crosses segment 1's terminal line. ECO 1's
+  `test=lane_reset` sweep sees no cut right after header word 0 at exactly
+  6.25 ns, where the two clocks' phase repeats every 8 lane cycles, and passes
+  at 6.24 and 6.26 ns. The
+  coverage and mutant checks of the 160 MHz levels need every run to pass and
+  are open too. They are judged at the 140 MHz levels on the same RTL and
+  bench. The bench is locked and unchanged, so the 160 MHz levels end
+  SIGNOFF OPEN (run record R16, section 7).
+- The synchronizers' settling time in the lane domain falls by 0.9 ns at
+  160 MHz. The specification gives the resolution time constant that the
+  grade needs (at most 0.135 ns at the slow corner), and the kit gives none,
+  so the criterion is not shown to hold (design review, DR-35).
+- Global-route overflow (`signoff/pending`). 8_grt ends 16 tracks over the
+  adjusted capacity on 14 gcell edges (15 on 14 in 1.1), at the descriptor's
+  upper-left corner, the notch's inner corner and one edge in the column gap,
+  and detailed routing ends with no violation (run records R10, R14 and R16).
 - Density rules fail for want of metal fill, which is left to the chip.
 - The segment manager and the scheduler stay ungated for ECO 1 and still draw
-  4.4 mW in registers.
+  about 4.4 mW in registers at 140 MHz.
 - Mutants that survive as unobservable at the ports: a synchronizer stage and a
   divider flag without reset, both loaded with 0 before the reset synchronizer
   releases; a scheduler exit whose descriptor request always clears first; a
   held-register write that clears a resynchronization flag that is already 0
-  whenever it can run; and, new in 1.1, the reset term of the status bank's
-  gate enable held on, which makes the status registers copy a snapshot that
-  only changes at the handshake turn on every link cycle. In ECO 1 a take-back
-  during a descriptor read, whose two outcomes the interface both allows, also
-  survives. The bench is unchanged in release 1.1.
+  whenever it can run; and the reset term of the status bank's gate enable
+  held on, which makes the status registers copy a snapshot that only changes
+  at the handshake turn on every link cycle. In ECO 1 a take-back during a
+  descriptor read, whose two outcomes the interface both allows, also
+  survives. The bench is unchanged in release 1.2.
 - The ECO 1 stale-frame count is four bits wide by an argument from the FIFO
   size, and the bench, which sign-off keeps at the ports, does not assert on it.
 - In ECO 1 a second frame can carry RESTART after a link reset, which the host
@@ -167,8 +196,11 @@ Open:
 - With segments freed only at the host's confirmation, a frame waiting in the
   FIFO keeps its segment, so at DECIM 0 to 2 the base stops with STOPPED_FULL
   somewhat earlier than the frozen RTL did; the link rate is unchanged.
+- ECO 1 at 160 MHz keeps +0.204 ns at sign-off, and the ECO stage's final
+  extraction reads its patched paths about 0.13 ns early.
 
-No locked limit was found to misstate the requirements.
+No locked limit was found to misstate the requirements. The locked bench
+itself is set for the 140 MHz lane period in two runs, as listed above.
 
 ## Use
 
@@ -178,18 +210,19 @@ project's sign-off and is installed on the build machine.
 
 | Command | Does |
 |---|---|
-| `make check` | the test command: reference-model cases, bench, coverage and mutants, reset-domain check, flow to detailed placement, equivalence of the placed netlist, early sign-off, floorplan check, pin order, and the design and bench checks of both ECO revisions |
-| `make signoff` | every stage of the base to GDS and views, the sign-off run with the release bars, scan shift, reset simulation, reset-domain and floorplan checks, then the same for each ECO revision on the base's routed database |
+| `make check` | the test command: reference-model cases, bench at both grades, coverage and mutants, reset-domain check, flow to detailed placement, equivalence of the placed netlist, early sign-off at 160 MHz, floorplan check, pin order, and the design and bench checks of both ECO revisions at both grades |
+| `make signoff` | every stage of the base to GDS and views, the sign-off runs of both grades with the release bars, scan shift, reset simulation, reset-domain and floorplan checks, then the same for each ECO revision on the base's routed database |
 | `make synth` | synthesis to `build/synth/acqmem.v` |
 | `make grt`, `make gds` | the base layout to global route, or to GDS |
-| `make views` | hand-off views of the base: GDS, LEF, Liberty and SPEF per corner, SDC per mode, netlist, each checked |
+| `make views` | hand-off views of the base: GDS, LEF, Liberty and SPEF per corner, functional SDC per grade and shift SDC, netlist, each checked |
+| `make path-classes` | worst setup path of each class of the lane budget and the closest hold paths, on the final database (`RESULTS=build/eco1/flow` for an ECO) |
 | `make eco1`, `make eco2` | the patched source copy of an ECO revision under `build/` |
 | `make eco1-gds`, `make eco1-views`, `make eco1-signoff-run` | the ECO 1 layout on the base's routed database, its views, its sign-off run (likewise for `eco2`) |
 | `make equivalence NETLIST=FILE` | the netlist proved equal to the RTL (`make eco1-equivalence` for an ECO) |
 | `make pin-order` | the pin order table written again from the floorplan |
 | `make model` | the Murphi models (needs the `rumur` package) |
 | `make reset-check` | the reset-domain check on the synthesized netlist |
-| `make bench` | the bench through the sign-off command |
+| `make bench` | the bench through the sign-off command at both lane periods (`bench-140`, `bench-160`) |
 | `scripts/power_split.py TABLE NETLIST` | sign-off power of a layout by cell class and unit, from sign-off's power instance table |
 | `scripts/compare_abstract.py OLD NEW` | outline, pin shapes and obstructions of two LEF abstracts |
 
@@ -202,10 +235,10 @@ Everything is rebuilt under `build/` from the committed files.
 | `rtl/` | SystemVerilog, one module per file, `files.f` in compile order |
 | `tb/`, `model/`, `tests/cases/` | bench, reference model, generated cases |
 | `formal/` | segment ownership models |
-| `constraints/` | SDC by mode |
+| `constraints/` | SDC by mode, with the lane period of the grade as a variable |
 | `flow/`, `scripts/` | layout stages, floorplan and scan scripts, project checks |
 | `tools/` | tool command lines, synthesis script, versions |
-| `signoff/` | sign-off configurations of the three revisions, locked limits, open items |
+| `signoff/` | sign-off configurations of the six levels, their shared settings, the locked limits of both grades, open items |
 | `eco/` | ECO patches and the make rules of the ECO revisions |
 | `doc/` | specification, interface, design review, integration notes, pin order |
 | `runs/` | run table and records |
