@@ -20,10 +20,15 @@ module acqmem_tb;
   localparam int MAX_FRAME    = 6 * 256 + 3;
   localparam real CLOCK_START = 0.3;
 
-  // Host release that brings frame 0's trailer to segment 1's terminal line
-  localparam int FREE_SEGMENT1_TRIGGER = 1158;
-  localparam int FREE_RELEASE_FIRST    = 236;
-  localparam int FREE_RELEASE_LAST     = 245;
+  // Segment 1's trigger after segment 0's, in ns, and the host release of a
+  // probe run, for the sweep of frame 0's trailer across segment 1's
+  // terminal line
+  localparam real FREE_SEGMENT1_NS   = 8271.0;
+  localparam int  FREE_RELEASE_PROBE = 240;
+  localparam int  FREE_RELEASE_SPAN  = 2;
+
+  // Lane edges per sweep step, at this many offsets of the link clock
+  localparam int PHASES = 5;
 
   localparam int WAVE_QUIET = 0;
   localparam int WAVE_RAMP  = 1;
@@ -99,6 +104,8 @@ module acqmem_tb;
 
   int lane_cyc = 0;
   int link_cyc = 0;
+  realtime lane_edge_time = 0;
+  real     lane_period_seen = 0;
 
   bit [191:0] wave     [0:MAXC-1];
   byte        xlane    [0:MAXC-1];
@@ -198,6 +205,7 @@ module acqmem_tb;
   bit  discard_in_frame;
   int  cut_word;
   int  trailer_edge;
+  int  trailer_cycle;
   realtime trailer_time;
   realtime header_time;
 
@@ -313,6 +321,8 @@ module acqmem_tb;
   // reset cleared since the previous edge must still be low at the edge.
   always @(posedge lane_clk) begin
     lane_cyc = lane_cyc + 1;
+    lane_period_seen = $realtime - lane_edge_time;
+    lane_edge_time = $realtime;
     if (bench_ready && checks_on && !finished && (lane_rst_in_cycle || lane_rst_n !== 1'b1) && trig_out !== 1'b0)
       fail($sformatf("trig_out is %b at edge %0d with lane_rst_n low since the edge before", trig_out, lane_cyc));
     lane_rst_in_cycle = (lane_rst_n !== 1'b1);
@@ -863,6 +873,7 @@ module acqmem_tb;
       end else if (fn == frame_length()) begin
         complete = 1;
         trailer_edge = edge_no;
+        trailer_cycle = lane_cyc;
         trailer_time = $realtime;
         if (must_cut)
           fail("a frame that the port began after the lane reset ended on its trailer, not on a filler word");
@@ -1478,6 +1489,39 @@ module acqmem_tb;
   task automatic link_wait(int n);
     repeat (n) @(negedge link_clk);
   endtask
+
+  // ---------------------------------------------------------------- clock phases
+  // Time from the rising lane edge of cycle n to the next rising link edge
+  function automatic real link_lag(int n);
+    real d;
+    d = link_edge_time - (lane_edge_time + real'(n - lane_cyc) * lane_period_seen);
+    return d - 2.0 * link_half * $floor(d / (2.0 * link_half));
+  endfunction
+
+  // The lane cycle from 'first' on, within one common beat of the two clocks
+  // at 160 and 140 MHz, whose link lag lies nearest to offset k of PHASES.
+  // The targets sit off the lags that either grade can give, so none ties.
+  function automatic int phase_cycle(int first, int k);
+    real target;
+    real best;
+    real distance;
+    int cycle;
+    target = 2.0 * link_half * (real'(k) + 0.4) / real'(PHASES);
+    best = 1.0e9;
+    cycle = first;
+    for (int n = first; n < first + 40; n++) begin
+      distance = link_lag(n) - target;
+      if (distance < 0.0)
+        distance = -distance;
+      if (distance > link_half)
+        distance = 2.0 * link_half - distance;
+      if (distance < best) begin
+        best = distance;
+        cycle = n;
+      end
+    end
+    return cycle;
+  endfunction
 
   task automatic push_word(bit [31:0] w);
     dn_q.push_back(w);
@@ -2450,7 +2494,7 @@ module acqmem_tb;
     up_mode = READY_FULL;
     close_acq(2);
 
-    free_before_terminal(FREE_RELEASE_FIRST, FREE_RELEASE_LAST);
+    free_before_terminal();
   endtask
 
   // The host releases frame 0 one link cycle later in each run, so that its
@@ -2459,8 +2503,16 @@ module acqmem_tb;
   // lane domain, a fixed delay after the port, so the port cycle orders the
   // runs. Every run that goes on must precede every run that stops full, and
   // the closest two must be one lane cycle apart.
-  task automatic free_before_terminal(int first, int last);
+  //
+  // Segment 1's trigger is set in ns, and a probe run finds the release that
+  // brings the trailer to the line at this lane period. The sweep then takes
+  // releases around it, each at PHASES offsets of the link clock against the
+  // trigger, about a fifth of a lane cycle apart. Steps that fine need the
+  // trailer's lane cycle at the very link edge that accepts it.
+  task automatic free_before_terminal();
     bit [31:0] st;
+    int seg1;
+    int centre;
     int t0;
     int ref_link;
     int trailer_lane [0:63];
@@ -2469,29 +2521,27 @@ module acqmem_tb;
     int runs;
     int on_least;
     int full_most;
+    seg1 = int'(FREE_SEGMENT1_NS / (2.0 * lane_half));
+    centre = FREE_RELEASE_PROBE;
     runs = 0;
-    for (int i = 0; i <= 2 * (last - first) + 1; i++) begin
+    for (int i = -1; i < (2 * FREE_RELEASE_SPAN + 1) * PHASES; i++) begin
       int r;
-      r = first + i / 2;
+      r = (i < 0) ? FREE_RELEASE_PROBE : centre - FREE_RELEASE_SPAN + i / PHASES;
       configure(0, 2, 0, 6, 12'h800, 12'h010, 0);
       up_mode = READY_STALL;
-
-      // Odd runs start 0.8 lane cycles later to fill the lane cycles that
-      // the 1.4-cycle release steps skip.
-      while (link_cyc % 5 != 0)
-        @(negedge link_clk);
-      link_wait(2 * (i % 2));
       do_start(0);
       set_ramp(1, 900 + 53 * runs);
-      t0 = lane_cyc + 4;
-      ref_link = link_cyc;
+      t0 = phase_cycle(lane_cyc + 4, (i < 0) ? 0 : i % PHASES);
       trig_drv[t0] = 1;
-      trig_drv[t0 + FREE_SEGMENT1_TRIGGER] = 1;
+      trig_drv[t0 + seg1] = 1;
+      while (lane_cyc < t0)
+        @(negedge lane_clk);
+      ref_link = link_cyc;
       while (link_cyc < ref_link + r)
         @(negedge link_clk);
       up_mode = READY_FULL;
       wait_frames(1, 20000);
-      trailer_lane[runs] = lane_cyc;
+      trailer_lane[runs] = trailer_cycle;
       wait_frames(2, 20000);
       terminal[runs] = acq_c0_next - 1;
       link_wait(60);
@@ -2499,10 +2549,15 @@ module acqmem_tb;
       went_on[runs] = st[0];
       if (st[0] == st[1])
         fail($sformatf("STATUS %h after segment 1, expected either RUNNING or STOPPED_FULL", st));
-      note($sformatf("host released %0d link cycles after the triggers were set: frame 0 trailer at port in lane cycle %0d, segment 1 terminal capture cycle %0d, acquisition %s",
-                     r, trailer_lane[runs], terminal[runs], st[0] ? "goes on" : "stopped full"));
+      note($sformatf("host released %0d link cycles after the trigger at link lag %0.2f ns: frame 0 trailer at port in lane cycle %0d, segment 1 terminal capture cycle %0d, acquisition %s",
+                     r, link_lag(t0), trailer_lane[runs], terminal[runs], st[0] ? "goes on" : "stopped full"));
       do_stop();
       close_acq(st[0] ? 0 : 1);
+      if (i < 0) begin
+        centre = r + int'($floor(real'(terminal[runs] - trailer_lane[runs]) * lane_half / link_half + 0.5));
+        note($sformatf("probe: segment 1's trigger %0d lane cycles after segment 0's, releases %0d to %0d link cycles",
+                       seg1, centre - FREE_RELEASE_SPAN, centre + FREE_RELEASE_SPAN));
+      end
       runs++;
     end
     on_least = 1 << 30;
@@ -2651,50 +2706,69 @@ module acqmem_tb;
 
   // Lane reset swept in 2.5 ns steps across the start of a frame at the
   // port, so that the cut falls at every word of the frame head, right
-  // after header word 0 included
+  // after header word 0 included. The sweep is repeated with the trigger at
+  // PHASES offsets of the link clock, and each repeat first measures its own
+  // header time, so that no ratio of the two periods aliases the steps.
   task automatic lane_reset_sweep();
     realtime t0;
     realtime lead;
+    int trigger;
     int fillers;
     int after_header0;
+    int deepest;
+    int cut_count [0:63];
     string cuts;
-    cuts = "";
     after_header0 = 0;
-    lead = 0;
+    deepest = 0;
+    for (int w = 0; w < 64; w++)
+      cut_count[w] = 0;
     configure(0, 64, 0, 6, 12'h800, 12'h010, 0);
     up_mode = READY_FULL;
-    for (int i = -1; i < 32; i++) begin
-      do_start(0);
-      set_ramp(1, 1300 + 17 * i);
-      trig_drv[lane_cyc + 10] = 1;
-      t0 = $realtime;
-      if (i < 0) begin
-        wait_frames(1, 20000);
-        lead = header_time - t0;
-        note($sformatf("header word 0 at the port %0.1f ns after the trigger was set", lead));
-        lane_wait(20);
-        do_stop();
-        close_acq(0);
-        continue;
+    for (int k = 0; k < PHASES; k++) begin
+      cuts = "";
+      lead = 0;
+      for (int i = -1; i < 32; i++) begin
+        do_start(0);
+        set_ramp(1, 1300 + 17 * (33 * k + i));
+        trigger = phase_cycle(lane_cyc + 10, k);
+        trig_drv[trigger] = 1;
+        t0 = lane_edge_time + real'(trigger - lane_cyc) * lane_period_seen;
+        if (i < 0) begin
+          wait_frames(1, 20000);
+          lead = header_time - t0;
+          note($sformatf("header word 0 at the port %0.1f ns after the trigger edge, link lag %0.2f ns",
+                         lead, link_lag(trigger)));
+          lane_wait(20);
+          do_stop();
+          close_acq(0);
+          continue;
+        end
+        fillers = filler_seen;
+        #(off_edges(t0 + lead - 45.0 + 2.5 * i) - $realtime);
+        lane_pin(0);
+        #(7.0 * lane_half);
+        lane_pin(1);
+        lane_reset_review();
+        if (filler_seen != fillers) begin
+          cuts = {cuts, $sformatf(" %0d", cut_word)};
+          if (cut_word == 1)
+            after_header0++;
+          if (cut_word < 64)
+            cut_count[cut_word]++;
+          if (cut_word > deepest)
+            deepest = cut_word;
+        end else begin
+          cuts = {cuts, (acq_frames > 0) ? " whole" : " none"};
+        end
+        wait_not_busy("in the lane reset sweep");
       end
-      fillers = filler_seen;
-      #(off_edges(t0 + lead - 45.0 + 2.5 * i) - $realtime);
-      lane_pin(0);
-      #(7.0 * lane_half);
-      lane_pin(1);
-      lane_reset_review();
-      if (filler_seen != fillers) begin
-        cuts = {cuts, $sformatf(" %0d", cut_word)};
-        if (cut_word == 1)
-          after_header0++;
-      end else begin
-        cuts = {cuts, (acq_frames > 0) ? " whole" : " none"};
-      end
-      wait_not_busy("in the lane reset sweep");
+      note($sformatf("lane reset sweep at link lag %0.2f ns, words before the filler:%s", link_lag(trigger), cuts));
     end
-    note($sformatf("lane reset sweep, words before the filler:%s", cuts));
     if (after_header0 == 0)
       fail("the lane reset sweep never cut a frame right after header word 0");
+    for (int w = 1; w <= deepest && w < 64; w++)
+      if (cut_count[w] == 0)
+        fail($sformatf("the lane reset sweep cut frames after up to %0d words, but never after %0d", deepest, w));
   endtask
 
   // RESTART frame dropped by a link reset
@@ -3705,6 +3779,7 @@ module acqmem_tb;
     discard_in_frame = 0;
     cut_word = 0;
     trailer_edge = 0;
+    trailer_cycle = 0;
     trailer_time = 0;
     header_time = 0;
     resend_open = 0;

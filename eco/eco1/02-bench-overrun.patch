@@ -1,19 +1,20 @@
 diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
 --- a/tb/acqmem_tb.sv
 +++ b/tb/acqmem_tb.sv
-@@ -25,6 +25,11 @@
-   localparam int FREE_RELEASE_FIRST    = 236;
-   localparam int FREE_RELEASE_LAST     = 245;
+@@ -30,6 +30,12 @@
+   // Lane edges per sweep step, at this many offsets of the link clock
+   localparam int PHASES = 5;
  
 +  // Host release that writes frame 0's trailer into the FIFO at segment 1's
-+  // terminal line
-+  localparam int TRAILER_RELEASE_FIRST = 495;
-+  localparam int TRAILER_RELEASE_LAST  = 497;
++  // terminal line, in link cycles after the one that brings the trailer to
++  // the port there
++  localparam int TRAILER_RELEASE_LEAD = 260;
++  localparam int TRAILER_RELEASE_SPAN = 1;
 +
    localparam int WAVE_QUIET = 0;
    localparam int WAVE_RAMP  = 1;
    localparam int WAVE_CASE  = 2;
-@@ -217,6 +222,18 @@
+@@ -225,6 +231,18 @@
    bit [63:0] cut_copy [0:MAX_FRAME];
    bit [63:0] last_h0;
  
@@ -22,7 +23,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
 +  byte tc_seen    [0:TC_MAX-1];
 +  int  tc_end     [0:TC_MAX-1];
 +  int  tc_trailer [0:TC_MAX-1];
-+  int  trailer_lane;
++  int  free_centre;
 +  int  overwrite_cuts;
 +  int  overrun_frames;
 +  int  count_gaps;
@@ -32,7 +33,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
    // acquisition under check
    bit acq_on;
    bit acq_new_ok;
-@@ -383,6 +400,8 @@
+@@ -393,6 +411,8 @@
  
    always @(negedge link_rst_n) if (bench_ready) begin
      link_fall_edge = link_cyc;
@@ -41,15 +42,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      link_rst_in_cycle = 1;
      link_rst_event = 1;
      link_cut_due = 1;
-@@ -863,6 +882,7 @@
-       end else if (fn == frame_length()) begin
-         complete = 1;
-         trailer_edge = edge_no;
-+        trailer_lane = lane_cyc;
-         trailer_time = $realtime;
-         if (must_cut)
-           fail("a frame that the port began after the lane reset ended on its trailer, not on a filler word");
-@@ -1027,6 +1047,19 @@
+@@ -1038,6 +1058,19 @@
                       tc, age));
      if (resend_next >= 0 && tc != resend_next)
        fail($sformatf("frame TRIG_COUNT %0d sent again after TRIG_COUNT %0d", tc, resend_next - 1));
@@ -69,7 +62,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      for (int w = 0; w < nw; w++)
        if (fb[w] !== kept_word[slot][w]) begin
          fail($sformatf("frame TRIG_COUNT %0d sent again differs from its first copy at word %0d: %h, first copy %h",
-@@ -1042,6 +1075,82 @@
+@@ -1053,6 +1086,82 @@
      keep_frame(tc, nw);
    endfunction
  
@@ -152,7 +145,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
    function automatic void check_frame(bit complete, int nw);
      bit [63:0] h0;
      bit [63:0] h1;
-@@ -1070,9 +1179,15 @@
+@@ -1081,9 +1190,15 @@
      int first_cycle;
      int end_cycle;
      bit ok;
@@ -169,7 +162,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      if (!acq_on) begin
        fail($sformatf("%s received with no acquisition to check it against", what));
        return;
-@@ -1088,8 +1203,6 @@
+@@ -1099,8 +1214,6 @@
      tag = h0[39:0];
      if (h0[63:60] != 4'hA)
        fail($sformatf("header 0 %h has TYPE %h", h0, h0[63:60]));
@@ -178,7 +171,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      if (h0[44:40] != 0)
        fail($sformatf("header 0 %h has bits 44..40 set", h0));
      if (nw < 2)
-@@ -1136,15 +1249,24 @@
+@@ -1147,15 +1260,24 @@
        for (int w = 0; w < nw; w++)
          cut_copy[w] = fb[w];
      end
@@ -206,7 +199,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      if (!epoch_known) begin
        if (nsamp == 0) begin
          note("cut frame too short to place the time tag epoch");
-@@ -1165,6 +1287,7 @@
+@@ -1176,6 +1298,7 @@
          if (complete) begin
            acq_last_tc = tc;
            acq_frames++;
@@ -214,7 +207,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
            acq_c0_known = 0;
            acq_gap = 1;
            restart_pending = 0;
-@@ -1207,22 +1330,29 @@
+@@ -1218,22 +1341,29 @@
        fail($sformatf("%s TRIG_COUNT %0d: %0d of %0d samples differ, first is sample %0d (word %0d): %h, expected %h",
                       what, tc, bad, nsamp, first_bad, 2 + 6 * (first_bad / 32) + (12 * (first_bad % 32)) / 64, seen, want));
  
@@ -252,7 +245,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
  
      // segment boundaries and trigger acceptance
      kept = (ext ? 0 : lane) / acq_d;
-@@ -1232,15 +1362,21 @@
+@@ -1243,15 +1373,21 @@
        fail($sformatf("frame TRIG_COUNT %0d does not start at lane 0", tc));
      first_cycle = int'(first_idx / 16);
      end_cycle = first_cycle + 32 * acq_lines / acq_k;
@@ -276,7 +269,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
          end
        end
        if (!ok) begin
-@@ -1248,6 +1384,12 @@
+@@ -1259,6 +1395,12 @@
          void'(accept_ok(acq_start_lo + 20, t, kept, first_cycle, pre, 1));
        end
      end
@@ -284,12 +277,12 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
 +    if (tc < TC_MAX) begin
 +      tc_seen[tc] = overwritten ? 2 : 1;
 +      tc_end[tc] = end_cycle;
-+      tc_trailer[tc] = trailer_lane;
++      tc_trailer[tc] = trailer_cycle;
 +    end
      acq_c0_next = end_cycle;
      acq_c0_known = 1;
      acq_last_end = end_cycle;
-@@ -1256,7 +1398,9 @@
+@@ -1267,7 +1409,9 @@
      restart_pending = 0;
  
      // back-to-back segments
@@ -300,7 +293,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
        run_frames++;
        run_samples += 32 * acq_lines;
        run_last = first_idx + longint'(32 * acq_lines - 1) * acq_d;
-@@ -1373,6 +1517,13 @@
+@@ -1384,6 +1528,13 @@
      cut_tc = -1;
      for (int i = 0; i < KEEP; i++)
        kept_tc[i] = 0;
@@ -314,7 +307,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      if (restart_armed)
        restart_pending = 1;
      restart_armed = 0;
-@@ -1655,6 +1806,8 @@
+@@ -1699,6 +1850,8 @@
        fail($sformatf("STATUS %h after readout, expected RUNNING 0, ALL_READ 1, LANE_RESET 0, BUSY 0, UNREAD 0", st));
      if (full_expect == 0 && full)
        fail("STATUS.STOPPED_FULL set, though the readout keeps pace");
@@ -323,7 +316,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      if (full_expect == 1 && !full)
        fail("STATUS.STOPPED_FULL clear, though the ring must have filled");
      if (count != acq_last_tc)
-@@ -1878,6 +2031,8 @@
+@@ -1922,6 +2075,8 @@
      real lwpc;
  
      // back-to-back segments at full rate, every segment triggered at once
@@ -332,7 +325,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      configure(0, 8, 256, 6, 12'h800, 12'h010, 0);
      up_mode = READY_FULL;
      do_start(0);
-@@ -1885,11 +2040,15 @@
+@@ -1929,11 +2084,15 @@
      trig_hold = 1;
      lw_on = 1;
      lw_words = 0;
@@ -350,7 +343,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      spc = best_spc;
      lwpc = (lw_last > lw_first) ? real'(lw_words) / real'(lw_last - lw_first + 1) : 0.0;
      note($sformatf("longest run of contiguous segments: %0d frames", best_run_frames));
-@@ -1909,7 +2068,7 @@
+@@ -1953,7 +2112,7 @@
      do_stop();
      close_acq(0);
  
@@ -359,7 +352,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      configure(0, 64, 0, 6, 12'h800, 12'h010, 0);
      do_start(0);
      set_ramp(3, 17);
-@@ -1918,7 +2077,7 @@
+@@ -1962,7 +2121,7 @@
      trig_hold = 0;
      lane_wait(8);
      do_stop();
@@ -368,7 +361,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
  
      $display("FIGURE samples_per_cycle %0.2f", spc);
      $display("FIGURE link_words_per_cycle %0.3f", lwpc);
-@@ -2434,7 +2593,11 @@
+@@ -2478,7 +2637,11 @@
      link_wait(800);
      up_mode = READY_FULL;
      trig_hold = 0;
@@ -381,15 +374,15 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
  
      // random host ready over many small frames
      configure(0, 64, 0, 6, 12'h800, 12'h010, 0);
-@@ -2450,15 +2613,104 @@
+@@ -2494,15 +2657,105 @@
      up_mode = READY_FULL;
      close_acq(2);
  
 +    overwrite_in_readout();
-+    overwrite_at_frame_end(TRAILER_RELEASE_FIRST, TRAILER_RELEASE_LAST);
-     free_before_terminal(FREE_RELEASE_FIRST, FREE_RELEASE_LAST);
-   endtask
- 
+     free_before_terminal();
++    overwrite_at_frame_end();
++  endtask
++
 +  // Two segments at full rate with the host ready. Segment 1 ends while the
 +  // frame of segment 0 is read, about 290 of its 771 words written, and the
 +  // overwrite of segment 0 must cut that frame before the writer overtakes
@@ -421,42 +414,43 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
 +      fail($sformatf("overwrite in readout: %0d frames cut by an overwrite, expected 1", overwrite_cuts - cuts));
 +  endtask
 +
-+  // The host release is swept as in free_before_terminal, but earlier, so
-+  // that frame 0's trailer enters the FIFO around the take-back of segment 0.
-+  // Runs start 0 to 4 link cycles after a common phase of the two clocks,
-+  // which moves the release against the lane cycles in steps of about 0.2
++  // The host release is swept as in free_before_terminal, but later, so that
++  // frame 0's trailer enters the FIFO around the take-back of segment 0. Each
++  // release is taken at PHASES offsets of the link clock against the
++  // trigger, which moves it against the lane cycles in steps of about 0.2
 +  // cycles, so that some run writes the trailer in the very cycle of the
 +  // take-back. A frame written whole up to that cycle is stale, and its
 +  // confirmation must free nothing. Segment 1 then stays taken until the
 +  // third trigger's re-arm cuts its frame, which never holds samples of a
 +  // later acquisition.
-+  task automatic overwrite_at_frame_end(int first, int last);
++  task automatic overwrite_at_frame_end();
++    int seg1;
 +    int t0;
 +    int ref_link;
 +    int whole;
 +    int cuts;
 +    string outcome;
++    seg1 = int'(FREE_SEGMENT1_NS / (2.0 * lane_half));
 +    whole = 0;
 +    cuts = 0;
-+    for (int i = 0; i < 5 * (last - first + 1); i++) begin
++    for (int i = 0; i < (2 * TRAILER_RELEASE_SPAN + 1) * PHASES; i++) begin
 +      int r;
-+      r = first + i / 5;
++      r = free_centre + TRAILER_RELEASE_LEAD - TRAILER_RELEASE_SPAN + i / PHASES;
 +      configure(0, 2, 0, 6, 12'h800, 12'h010, 0);
 +      up_mode = READY_STALL;
-+      while (link_cyc % 5 != 0)
-+        @(negedge link_clk);
-+      link_wait(i % 5);
 +      do_start(0);
 +      set_ramp(1, 700 + 37 * i);
-+      t0 = lane_cyc + 4;
-+      ref_link = link_cyc;
++      t0 = phase_cycle(lane_cyc + 4, i % PHASES);
 +      trig_drv[t0] = 1;
-+      trig_drv[t0 + FREE_SEGMENT1_TRIGGER] = 1;
-+      trig_drv[t0 + FREE_SEGMENT1_TRIGGER + 300] = 1;
++      trig_drv[t0 + seg1] = 1;
++      trig_drv[t0 + seg1 + 300] = 1;
++      while (lane_cyc < t0)
++        @(negedge lane_clk);
++      ref_link = link_cyc;
 +      while (link_cyc < ref_link + r)
 +        @(negedge link_clk);
 +      up_mode = READY_FULL;
-+      while (lane_cyc < t0 + FREE_SEGMENT1_TRIGGER + 620)
++      while (lane_cyc < t0 + seg1 + 620)
 +        @(negedge lane_clk);
 +      do_stop();
 +      close_acq(0);
@@ -468,13 +462,13 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
 +        cuts++;
 +        outcome = "cut";
 +      end
-+      note($sformatf("host released %0d link cycles after the triggers were set, phase %0d: frame 0 came %s",
-+                     r, i % 5, outcome));
++      note($sformatf("host released %0d link cycles after the trigger at link lag %0.2f ns: frame 0 came %s",
++                     r, link_lag(t0), outcome));
 +    end
 +    if (whole == 0 || cuts == 0)
 +      fail($sformatf("the release sweep gave %0d whole and %0d cut frames 0, expected some of each", whole, cuts));
-+  endtask
-+
+   endtask
+ 
    // The host releases frame 0 one link cycle later in each run, so that its
    // trailer is accepted at the port in successive lane cycles around segment
    // 1's terminal line. Segment 0 is freed when that confirmation reaches the
@@ -485,30 +479,32 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
 +  // OVERRUN when segment 0 was taken back rather than freed. Every run that
 +  // re-arms a free segment must precede every run that overwrites, and the
 +  // closest two must be one lane cycle apart.
-   task automatic free_before_terminal(int first, int last);
-     bit [31:0] st;
-     int t0;
-@@ -2487,22 +2739,25 @@
-       ref_link = link_cyc;
+   //
+   // Segment 1's trigger is set in ns, and a probe run finds the release that
+   // brings the trailer to the line at this lane period. The sweep then takes
+@@ -2534,6 +2787,7 @@
+       t0 = phase_cycle(lane_cyc + 4, (i < 0) ? 0 : i % PHASES);
        trig_drv[t0] = 1;
-       trig_drv[t0 + FREE_SEGMENT1_TRIGGER] = 1;
-+      trig_drv[t0 + FREE_SEGMENT1_TRIGGER + 300] = 1;
-       while (link_cyc < ref_link + r)
-         @(negedge link_clk);
+       trig_drv[t0 + seg1] = 1;
++      trig_drv[t0 + seg1 + 300] = 1;
+       while (lane_cyc < t0)
+         @(negedge lane_clk);
+       ref_link = link_cyc;
+@@ -2542,21 +2796,24 @@
        up_mode = READY_FULL;
        wait_frames(1, 20000);
-       trailer_lane[runs] = lane_cyc;
+       trailer_lane[runs] = trailer_cycle;
 -      wait_frames(2, 20000);
 -      terminal[runs] = acq_c0_next - 1;
 -      link_wait(60);
-+      while (lane_cyc < t0 + FREE_SEGMENT1_TRIGGER + 320)
++      while (lane_cyc < t0 + seg1 + 320)
 +        @(negedge lane_clk);
        read_sync(A_STATUS, st);
 -      went_on[runs] = st[0];
 -      if (st[0] == st[1])
 -        fail($sformatf("STATUS %h after segment 1, expected either RUNNING or STOPPED_FULL", st));
--      note($sformatf("host released %0d link cycles after the triggers were set: frame 0 trailer at port in lane cycle %0d, segment 1 terminal capture cycle %0d, acquisition %s",
--                     r, trailer_lane[runs], terminal[runs], st[0] ? "goes on" : "stopped full"));
+-      note($sformatf("host released %0d link cycles after the trigger at link lag %0.2f ns: frame 0 trailer at port in lane cycle %0d, segment 1 terminal capture cycle %0d, acquisition %s",
+-                     r, link_lag(t0), trailer_lane[runs], terminal[runs], st[0] ? "goes on" : "stopped full"));
 +      if (!st[0] || st[1])
 +        fail($sformatf("STATUS %h after segment 1, expected RUNNING and not STOPPED_FULL", st));
        do_stop();
@@ -517,13 +513,18 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
 +      terminal[runs] = acq_c0_next - 1;
 +      wait_frames(3, 40000);
 +      went_on[runs] = !last_h0[46];
-+      note($sformatf("host released %0d link cycles after the triggers were set: frame 0 trailer at port in lane cycle %0d, segment 1 terminal capture cycle %0d, segment 0 %s",
-+                     r, trailer_lane[runs], terminal[runs], went_on[runs] ? "re-armed free" : "overwritten"));
++      note($sformatf("host released %0d link cycles after the trigger at link lag %0.2f ns: frame 0 trailer at port in lane cycle %0d, segment 1 terminal capture cycle %0d, segment 0 %s",
++                     r, link_lag(t0), trailer_lane[runs], terminal[runs], went_on[runs] ? "re-armed free" : "overwritten"));
 +      close_acq(0);
+       if (i < 0) begin
+         centre = r + int'($floor(real'(terminal[runs] - trailer_lane[runs]) * lane_half / link_half + 0.5));
+         note($sformatf("probe: segment 1's trigger %0d lane cycles after segment 0's, releases %0d to %0d link cycles",
+                        seg1, centre - FREE_RELEASE_SPAN, centre + FREE_RELEASE_SPAN));
++        free_centre = centre;
+       end
        runs++;
      end
-     on_least = 1 << 30;
-@@ -2516,12 +2771,12 @@
+@@ -2571,12 +2828,12 @@
      if (on_least == (1 << 30) || full_most == -(1 << 30))
        fail("the release sweep did not cross the terminal line of segment 1");
      else if (on_least <= full_most)
@@ -538,7 +539,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
                       -on_least, -full_most));
    endtask
  
-@@ -2852,6 +3107,7 @@
+@@ -2926,6 +3183,7 @@
      close_acq(2);
  
      start_after_resent_frames();
@@ -546,7 +547,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      link_reset_full_fifo();
      link_reset_after_trailer();
      start_waits_for_confirmation();
-@@ -2923,6 +3179,48 @@
+@@ -2997,6 +3255,48 @@
      end
    endtask
  
@@ -595,7 +596,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
    // Fourteen short frames for a stalled host: nine whole in the FIFO, the
    // tenth in part, the rest in the ring
    task automatic short_frames_stalled(int seed);
-@@ -3104,7 +3402,10 @@
+@@ -3178,7 +3478,10 @@
      note($sformatf("STOP against trig_in: frames for offsets 0 to %0d of 23", flip - 1));
      if (flip < 1)
        fail("no trigger before the STOP gave a frame");
@@ -607,7 +608,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
        if (got[j])
          fail($sformatf("trig_in at offset %0d after the STOP gave a frame, offset %0d did not", j, flip));
    endtask
-@@ -3219,8 +3520,9 @@
+@@ -3293,8 +3596,9 @@
      check_reg(A_ERROR, ERR_START_BUSY, "START with unread segments");
      late_error_note("START with unread segments", ERR_START_BUSY);
      reg_write(A_ERROR, 32'hF);
@@ -619,7 +620,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
  
      // a refused START changes nothing else
      reg_write(A_PRETRIG, 8000);
-@@ -3228,8 +3530,8 @@
+@@ -3302,8 +3606,8 @@
      check_reg(A_ERROR, ERR_START_ILLEGAL, "illegal START after an acquisition");
      check_reg(A_TRIG_COUNT, frames, "TRIG_COUNT after a refused START");
      read_sync(A_STATUS, st);
@@ -630,7 +631,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
  
      stop_meets_trigger();
      stop_without_trigger();
-@@ -3641,6 +3943,48 @@
+@@ -3715,6 +4019,48 @@
      close_acq(0);
      if (acq_last_tc < 200)
        fail($sformatf("only %0d triggers counted", acq_last_tc));
@@ -679,11 +680,11 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
    endtask
  
    // ---------------------------------------------------------------- main
-@@ -3715,6 +4059,12 @@
+@@ -3790,6 +4136,12 @@
      cut_tc = -1;
      cut_len = 0;
      last_h0 = 0;
-+    trailer_lane = 0;
++    free_centre = FREE_RELEASE_PROBE;
 +    overwrite_cuts = 0;
 +    overrun_frames = 0;
 +    count_gaps = 0;
@@ -692,7 +693,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      crossing_state = 1;
      traffic_state = 1;
      traffic_on = 0;
-@@ -3814,6 +4164,8 @@
+@@ -3889,6 +4241,8 @@
      finished = 1;
      $display("FIGURE cycles %0d", lane_cyc);
      $display("acqmem_tb: %0d frames, %0d upstream words, %0d errors", frames_total, words_up, errors);
