@@ -25,3 +25,13 @@ vars = { LANE_PERIOD = "6.25" }
 [[mode]]
 name = "shift"
 sdc  = ["constraints/acqmem_shift.sdc"]
+
+# ---------------------------------------------------------------- faults
+# Design faults that the bench's sweeps are there to catch, one for each
+[[fault]]
+patch = "tests/faults/free_flag_present.patch"
+fails = "bench:run/test=backpressure"
+
+[[fault]]
+patch = "tests/faults/cut_after_header.patch"
+fails = "bench:run/test=lane_reset"
