@@ -124,6 +124,30 @@ $(addsuffix -bench-140,$(ECO_NAMES)): %-bench-140: %
 $(addsuffix -bench-160,$(ECO_NAMES)): %-bench-160: % $(BUILD)/%/design_160.json
 	signoff run signoff/$(TOP)_$*_160.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$*_bench_160
 
+# ---------------------------------------------------------------- lane period sweep
+# Sign-off's bench check of every revision at three lane periods around each
+# grade, on a design description written for each period
+SWEEP_PERIODS   := 6.24 6.25 6.26 7.13 7.1428 7.15
+SWEEP_REVISIONS := base $(ECO_NAMES)
+SWEEP_RUNS      := $(foreach rev,$(SWEEP_REVISIONS),$(foreach period,$(SWEEP_PERIODS),bench-period-$(rev)-$(period)))
+
+sweep_field  = $(word $2,$(subst -, ,$1))
+sweep_source = $(if $(filter base,$1),design.json,$(BUILD)/$1/design.json)
+sweep_config = signoff/$(TOP)$(if $(filter 6.%,$1),_160,)_sweep.toml
+
+.PHONY: bench-periods $(SWEEP_RUNS)
+
+bench-periods: $(SWEEP_RUNS)
+	@grep -h "^PASS  bench\|^FAIL  bench" $(addprefix $(BUILD)/sweep/,$(addsuffix .log,$(SWEEP_RUNS:bench-period-%=%)))
+
+$(SWEEP_RUNS): bench-period-%: $(ECO_NAMES)
+	@mkdir -p $(BUILD)/sweep
+	$(PYTHON) eco/eco_design.py --design $(call sweep_source,$(call sweep_field,$*,1)) --out $(BUILD)/sweep/$*.json \
+	    --period lane_clk=$(call sweep_field,$*,2)
+	signoff run $(call sweep_config,$(call sweep_field,$*,2)) -D sweep_run=$* -D sweep_design=$(BUILD)/sweep/$*.json \
+	    --only lock,design,bench --out $(SIGNOFF_OUT)/sweep/$* > $(BUILD)/sweep/$*.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/sweep/$*.log; exit 1; }
+
 # ---------------------------------------------------------------- reference model cases
 cases:
 	$(PYTHON) model/make_cases.py --check
