@@ -25,7 +25,9 @@ module acqmem_tb;
   // terminal line
   localparam real FREE_SEGMENT1_NS   = 8271.0;
   localparam int  FREE_RELEASE_PROBE = 240;
-  localparam int  FREE_RELEASE_SPAN  = 2;
+  localparam int  FREE_RELEASE_SPAN  = 1;
+  localparam int  FREE_LINE_SPAN     = 2;
+  localparam int  FREE_TOP_UP        = 15;
 
   // Lane edges per sweep step, at this many offsets of the link clock
   localparam int PHASES = 5;
@@ -1499,14 +1501,11 @@ module acqmem_tb;
   endfunction
 
   // The lane cycle from 'first' on, within one common beat of the two clocks
-  // at 160 and 140 MHz, whose link lag lies nearest to offset k of PHASES.
-  // The targets sit off the lags that either grade can give, so none ties.
-  function automatic int phase_cycle(int first, int k);
-    real target;
+  // at 160 and 140 MHz, whose link lag lies nearest to the target
+  function automatic int lag_cycle(int first, real target);
     real best;
     real distance;
     int cycle;
-    target = 2.0 * link_half * (real'(k) + 0.4) / real'(PHASES);
     best = 1.0e9;
     cycle = first;
     for (int n = first; n < first + 40; n++) begin
@@ -1521,6 +1520,18 @@ module acqmem_tb;
       end
     end
     return cycle;
+  endfunction
+
+  // Offset k of PHASES, or half-way to the next one. The targets sit off the
+  // lags that either grade can give, so none ties.
+  function automatic real phase_target(int k, bit half = 0);
+    return 2.0 * link_half * (real'(k) + (half ? 0.9 : 0.4)) / real'(PHASES);
+  endfunction
+
+  // Link edges counted up to the rising lane edge of the present cycle, from
+  // its falling edge
+  function automatic int link_edges_at_lane_edge();
+    return (link_edge_time > lane_edge_time) ? link_cyc - 1 : link_cyc;
   endfunction
 
   task automatic push_word(bit [31:0] w);
@@ -2502,71 +2513,119 @@ module acqmem_tb;
   // 1's terminal line. Segment 0 is freed when that confirmation reaches the
   // lane domain, a fixed delay after the port, so the port cycle orders the
   // runs. Every run that goes on must precede every run that stops full, and
-  // the closest two must be one lane cycle apart.
+  // the closest two must be one lane cycle apart. Every lane cycle from two
+  // after the line to one before it must be seen, so that a run also takes
+  // the trailer one cycle before the latest that goes on, where the free
+  // reaches the re-arm through the registered flag (decision D2), and a line
+  // moved by a cycle shows as a gap.
   //
   // Segment 1's trigger is set in ns, and a probe run finds the release that
   // brings the trailer to the line at this lane period. The sweep then takes
   // releases around it, each at PHASES offsets of the link clock against the
-  // trigger, about a fifth of a lane cycle apart. Steps that fine need the
-  // trailer's lane cycle at the very link edge that accepts it.
-  task automatic free_before_terminal();
+  // trigger, about a fifth of a lane cycle apart, and the release counts
+  // link edges from the trigger's edge, so the offsets follow in time. The
+  // terminal line moves with the line grid against the trigger, so runs
+  // half-way between the offsets, at the line's release and one earlier or
+  // later, are added until those lane cycles are seen. Steps that fine need
+  // the trailer's lane cycle at the very link edge that accepts it.
+  int free_seg1;
+  int free_runs;
+  int free_line_release;
+  int free_release [0:63];
+  int free_trailer [0:63];
+  int free_terminal [0:63];
+  bit free_went_on [0:63];
+
+  task automatic free_run(int r, real target);
     bit [31:0] st;
-    int seg1;
-    int centre;
     int t0;
     int ref_link;
-    int trailer_lane [0:63];
-    int terminal [0:63];
-    bit went_on [0:63];
-    int runs;
-    int on_least;
-    int full_most;
-    seg1 = int'(FREE_SEGMENT1_NS / (2.0 * lane_half));
-    centre = FREE_RELEASE_PROBE;
-    runs = 0;
-    for (int i = -1; i < (2 * FREE_RELEASE_SPAN + 1) * PHASES; i++) begin
-      int r;
-      r = (i < 0) ? FREE_RELEASE_PROBE : centre - FREE_RELEASE_SPAN + i / PHASES;
-      configure(0, 2, 0, 6, 12'h800, 12'h010, 0);
-      up_mode = READY_STALL;
-      do_start(0);
-      set_ramp(1, 900 + 53 * runs);
-      t0 = phase_cycle(lane_cyc + 4, (i < 0) ? 0 : i % PHASES);
-      trig_drv[t0] = 1;
-      trig_drv[t0 + seg1] = 1;
-      while (lane_cyc < t0)
-        @(negedge lane_clk);
-      ref_link = link_cyc;
-      while (link_cyc < ref_link + r)
-        @(negedge link_clk);
-      up_mode = READY_FULL;
-      wait_frames(1, 20000);
-      trailer_lane[runs] = trailer_cycle;
-      wait_frames(2, 20000);
-      terminal[runs] = acq_c0_next - 1;
-      link_wait(60);
-      read_sync(A_STATUS, st);
-      went_on[runs] = st[0];
-      if (st[0] == st[1])
-        fail($sformatf("STATUS %h after segment 1, expected either RUNNING or STOPPED_FULL", st));
-      note($sformatf("host released %0d link cycles after the trigger at link lag %0.2f ns: frame 0 trailer at port in lane cycle %0d, segment 1 terminal capture cycle %0d, acquisition %s",
-                     r, link_lag(t0), trailer_lane[runs], terminal[runs], st[0] ? "goes on" : "stopped full"));
-      do_stop();
-      close_acq(st[0] ? 0 : 1);
-      if (i < 0) begin
-        centre = r + int'($floor(real'(terminal[runs] - trailer_lane[runs]) * lane_half / link_half + 0.5));
-        note($sformatf("probe: segment 1's trigger %0d lane cycles after segment 0's, releases %0d to %0d link cycles",
-                       seg1, centre - FREE_RELEASE_SPAN, centre + FREE_RELEASE_SPAN));
-      end
-      runs++;
-    end
+    configure(0, 2, 0, 6, 12'h800, 12'h010, 0);
+    up_mode = READY_STALL;
+    do_start(0);
+    set_ramp(1, 900 + 53 * free_runs);
+    t0 = lag_cycle(lane_cyc + 4, target);
+    trig_drv[t0] = 1;
+    trig_drv[t0 + free_seg1] = 1;
+    while (lane_cyc < t0)
+      @(negedge lane_clk);
+    ref_link = link_edges_at_lane_edge();
+    while (link_cyc < ref_link + r)
+      @(negedge link_clk);
+    up_mode = READY_FULL;
+    wait_frames(1, 20000);
+    free_release[free_runs] = r;
+    free_trailer[free_runs] = trailer_cycle;
+    wait_frames(2, 20000);
+    free_terminal[free_runs] = acq_c0_next - 1;
+    link_wait(60);
+    read_sync(A_STATUS, st);
+    free_went_on[free_runs] = st[0];
+    if (st[0] == st[1])
+      fail($sformatf("STATUS %h after segment 1, expected either RUNNING or STOPPED_FULL", st));
+    note($sformatf("host released %0d link cycles after the trigger at link lag %0.2f ns: frame 0 trailer at port in lane cycle %0d, segment 1 terminal capture cycle %0d, acquisition %s",
+                   r, link_lag(t0), free_trailer[free_runs], free_terminal[free_runs], st[0] ? "goes on" : "stopped full"));
+    do_stop();
+    close_acq(st[0] ? 0 : 1);
+    free_runs++;
+  endtask
+
+  // Lane cycles from the trailer to the terminal line of the latest run that
+  // goes on and of the earliest that stops, and the first lane cycle from
+  // FREE_LINE_SPAN after the line to one before it that no run has seen
+  task automatic free_line(output int on_least, output int full_most, output int unseen);
+    bit seen;
     on_least = 1 << 30;
     full_most = -(1 << 30);
-    for (int i = 0; i < runs; i++) begin
-      if (went_on[i] && terminal[i] - trailer_lane[i] < on_least)
-        on_least = terminal[i] - trailer_lane[i];
-      if (!went_on[i] && terminal[i] - trailer_lane[i] > full_most)
-        full_most = terminal[i] - trailer_lane[i];
+    for (int i = 0; i < free_runs; i++) begin
+      if (free_went_on[i] && free_terminal[i] - free_trailer[i] < on_least)
+        on_least = free_terminal[i] - free_trailer[i];
+      if (!free_went_on[i] && free_terminal[i] - free_trailer[i] > full_most)
+        full_most = free_terminal[i] - free_trailer[i];
+    end
+    free_line_release = 1 << 30;
+    for (int i = 0; i < free_runs; i++)
+      if (free_went_on[i] && free_terminal[i] - free_trailer[i] == on_least && free_release[i] < free_line_release)
+        free_line_release = free_release[i];
+    unseen = 1 << 30;
+    for (int d = on_least - FREE_LINE_SPAN; d <= on_least + 1 && unseen == (1 << 30); d++) begin
+      seen = 0;
+      for (int i = 0; i < free_runs; i++)
+        if (free_terminal[i] - free_trailer[i] == d)
+          seen = 1;
+      if (!seen)
+        unseen = d;
+    end
+  endtask
+
+  task automatic free_before_terminal();
+    int centre;
+    int first;
+    int last;
+    int extra;
+    int line_release;
+    int on_least;
+    int full_most;
+    int unseen;
+    free_seg1 = int'(FREE_SEGMENT1_NS / (2.0 * lane_half));
+    free_runs = 0;
+    free_run(FREE_RELEASE_PROBE, phase_target(0));
+    centre = FREE_RELEASE_PROBE + int'($floor(real'(free_terminal[0] - free_trailer[0]) * lane_half / link_half + 0.5));
+    first = centre - FREE_RELEASE_SPAN;
+    last = centre + FREE_RELEASE_SPAN;
+    note($sformatf("probe: segment 1's trigger %0d lane cycles after segment 0's, releases %0d to %0d link cycles",
+                   free_seg1, first, last));
+    for (int i = 0; i < (last - first + 1) * PHASES; i++)
+      free_run(first + i / PHASES, phase_target(i % PHASES));
+    free_line(on_least, full_most, unseen);
+    extra = 0;
+    line_release = free_line_release;
+    while (extra < FREE_TOP_UP && on_least != (1 << 30) && unseen != (1 << 30)) begin
+      int r;
+      r = line_release + ((extra / PHASES) % 3 == 2 ? -1 : (extra / PHASES) % 3);
+      free_run(r, phase_target(extra % PHASES, 1));
+      extra++;
+      free_line(on_least, full_most, unseen);
     end
     if (on_least == (1 << 30) || full_most == -(1 << 30))
       fail("the release sweep did not cross the terminal line of segment 1");
@@ -2575,9 +2634,12 @@ module acqmem_tb;
                      -full_most, -on_least));
     else if (on_least > full_most + 1)
       fail($sformatf("the release sweep left a gap of %0d lane cycles at the terminal line", on_least - full_most));
+    else if (unseen != (1 << 30))
+      fail($sformatf("no run took the trailer %0d lane cycles after the terminal line, near the latest run that goes on at %0d",
+                     -unseen, -on_least));
     else
-      note($sformatf("trailer at the port %0d lane cycles after the terminal line in the latest run that goes on, %0d in the earliest that stops",
-                     -on_least, -full_most));
+      note($sformatf("trailer at the port %0d lane cycles after the terminal line in the latest run that goes on, %0d in the earliest that stops, %0d runs",
+                     -on_least, -full_most, free_runs));
   endtask
 
   // ---------------------------------------------------------------- lane reset
@@ -2708,16 +2770,21 @@ module acqmem_tb;
   // port, so that the cut falls at every word of the frame head, right
   // after header word 0 included. The sweep is repeated with the trigger at
   // PHASES offsets of the link clock, and each repeat first measures its own
-  // header time, so that no ratio of the two periods aliases the steps.
+  // header time, at the link lag that its runs then keep, so that no ratio
+  // of the two periods aliases the steps. Some runs reset the lane domain
+  // before the frame head reaches the port.
   task automatic lane_reset_sweep();
     realtime t0;
     realtime lead;
+    real target;
     int trigger;
     int fillers;
+    int before_head;
     int after_header0;
     int deepest;
     int cut_count [0:63];
     string cuts;
+    before_head = 0;
     after_header0 = 0;
     deepest = 0;
     for (int w = 0; w < 64; w++)
@@ -2730,12 +2797,13 @@ module acqmem_tb;
       for (int i = -1; i < 32; i++) begin
         do_start(0);
         set_ramp(1, 1300 + 17 * (33 * k + i));
-        trigger = phase_cycle(lane_cyc + 10, k);
+        trigger = lag_cycle(lane_cyc + 10, (i < 0) ? phase_target(k) : target);
         trig_drv[trigger] = 1;
         t0 = lane_edge_time + real'(trigger - lane_cyc) * lane_period_seen;
         if (i < 0) begin
           wait_frames(1, 20000);
           lead = header_time - t0;
+          target = link_lag(trigger);
           note($sformatf("header word 0 at the port %0.1f ns after the trigger edge, link lag %0.2f ns",
                          lead, link_lag(trigger)));
           lane_wait(20);
@@ -2759,6 +2827,8 @@ module acqmem_tb;
             deepest = cut_word;
         end else begin
           cuts = {cuts, (acq_frames > 0) ? " whole" : " none"};
+          if (acq_frames == 0)
+            before_head++;
         end
         wait_not_busy("in the lane reset sweep");
       end
@@ -2766,6 +2836,8 @@ module acqmem_tb;
     end
     if (after_header0 == 0)
       fail("the lane reset sweep never cut a frame right after header word 0");
+    if (before_head == 0)
+      fail("the lane reset sweep never reset the lane domain before the frame head reached the port");
     for (int w = 1; w <= deepest && w < 64; w++)
       if (cut_count[w] == 0)
         fail($sformatf("the lane reset sweep cut frames after up to %0d words, but never after %0d", deepest, w));

@@ -1,7 +1,7 @@
 diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
 --- a/tb/acqmem_tb.sv
 +++ b/tb/acqmem_tb.sv
-@@ -30,6 +30,12 @@
+@@ -32,6 +32,12 @@
    // Lane edges per sweep step, at this many offsets of the link clock
    localparam int PHASES = 5;
  
@@ -14,7 +14,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
    localparam int WAVE_QUIET = 0;
    localparam int WAVE_RAMP  = 1;
    localparam int WAVE_CASE  = 2;
-@@ -225,6 +231,18 @@
+@@ -227,6 +233,17 @@
    bit [63:0] cut_copy [0:MAX_FRAME];
    bit [63:0] last_h0;
  
@@ -23,7 +23,6 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
 +  byte tc_seen    [0:TC_MAX-1];
 +  int  tc_end     [0:TC_MAX-1];
 +  int  tc_trailer [0:TC_MAX-1];
-+  int  free_centre;
 +  int  overwrite_cuts;
 +  int  overrun_frames;
 +  int  count_gaps;
@@ -33,7 +32,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
    // acquisition under check
    bit acq_on;
    bit acq_new_ok;
-@@ -393,6 +411,8 @@
+@@ -395,6 +412,8 @@
  
    always @(negedge link_rst_n) if (bench_ready) begin
      link_fall_edge = link_cyc;
@@ -42,7 +41,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      link_rst_in_cycle = 1;
      link_rst_event = 1;
      link_cut_due = 1;
-@@ -1038,6 +1058,19 @@
+@@ -1040,6 +1059,19 @@
                       tc, age));
      if (resend_next >= 0 && tc != resend_next)
        fail($sformatf("frame TRIG_COUNT %0d sent again after TRIG_COUNT %0d", tc, resend_next - 1));
@@ -62,7 +61,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      for (int w = 0; w < nw; w++)
        if (fb[w] !== kept_word[slot][w]) begin
          fail($sformatf("frame TRIG_COUNT %0d sent again differs from its first copy at word %0d: %h, first copy %h",
-@@ -1053,6 +1086,82 @@
+@@ -1055,6 +1087,82 @@
      keep_frame(tc, nw);
    endfunction
  
@@ -145,7 +144,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
    function automatic void check_frame(bit complete, int nw);
      bit [63:0] h0;
      bit [63:0] h1;
-@@ -1081,9 +1190,15 @@
+@@ -1083,9 +1191,15 @@
      int first_cycle;
      int end_cycle;
      bit ok;
@@ -162,7 +161,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      if (!acq_on) begin
        fail($sformatf("%s received with no acquisition to check it against", what));
        return;
-@@ -1099,8 +1214,6 @@
+@@ -1101,8 +1215,6 @@
      tag = h0[39:0];
      if (h0[63:60] != 4'hA)
        fail($sformatf("header 0 %h has TYPE %h", h0, h0[63:60]));
@@ -171,7 +170,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      if (h0[44:40] != 0)
        fail($sformatf("header 0 %h has bits 44..40 set", h0));
      if (nw < 2)
-@@ -1147,15 +1260,24 @@
+@@ -1149,15 +1261,24 @@
        for (int w = 0; w < nw; w++)
          cut_copy[w] = fb[w];
      end
@@ -199,7 +198,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      if (!epoch_known) begin
        if (nsamp == 0) begin
          note("cut frame too short to place the time tag epoch");
-@@ -1176,6 +1298,7 @@
+@@ -1178,6 +1299,7 @@
          if (complete) begin
            acq_last_tc = tc;
            acq_frames++;
@@ -207,7 +206,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
            acq_c0_known = 0;
            acq_gap = 1;
            restart_pending = 0;
-@@ -1218,22 +1341,29 @@
+@@ -1220,22 +1342,29 @@
        fail($sformatf("%s TRIG_COUNT %0d: %0d of %0d samples differ, first is sample %0d (word %0d): %h, expected %h",
                       what, tc, bad, nsamp, first_bad, 2 + 6 * (first_bad / 32) + (12 * (first_bad % 32)) / 64, seen, want));
  
@@ -245,7 +244,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
  
      // segment boundaries and trigger acceptance
      kept = (ext ? 0 : lane) / acq_d;
-@@ -1243,15 +1373,21 @@
+@@ -1245,15 +1374,21 @@
        fail($sformatf("frame TRIG_COUNT %0d does not start at lane 0", tc));
      first_cycle = int'(first_idx / 16);
      end_cycle = first_cycle + 32 * acq_lines / acq_k;
@@ -269,7 +268,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
          end
        end
        if (!ok) begin
-@@ -1259,6 +1395,12 @@
+@@ -1261,6 +1396,12 @@
          void'(accept_ok(acq_start_lo + 20, t, kept, first_cycle, pre, 1));
        end
      end
@@ -282,7 +281,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      acq_c0_next = end_cycle;
      acq_c0_known = 1;
      acq_last_end = end_cycle;
-@@ -1267,7 +1409,9 @@
+@@ -1269,7 +1410,9 @@
      restart_pending = 0;
  
      // back-to-back segments
@@ -293,7 +292,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
        run_frames++;
        run_samples += 32 * acq_lines;
        run_last = first_idx + longint'(32 * acq_lines - 1) * acq_d;
-@@ -1384,6 +1528,13 @@
+@@ -1386,6 +1529,13 @@
      cut_tc = -1;
      for (int i = 0; i < KEEP; i++)
        kept_tc[i] = 0;
@@ -307,7 +306,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      if (restart_armed)
        restart_pending = 1;
      restart_armed = 0;
-@@ -1699,6 +1850,8 @@
+@@ -1710,6 +1860,8 @@
        fail($sformatf("STATUS %h after readout, expected RUNNING 0, ALL_READ 1, LANE_RESET 0, BUSY 0, UNREAD 0", st));
      if (full_expect == 0 && full)
        fail("STATUS.STOPPED_FULL set, though the readout keeps pace");
@@ -316,7 +315,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      if (full_expect == 1 && !full)
        fail("STATUS.STOPPED_FULL clear, though the ring must have filled");
      if (count != acq_last_tc)
-@@ -1922,6 +2075,8 @@
+@@ -1933,6 +2085,8 @@
      real lwpc;
  
      // back-to-back segments at full rate, every segment triggered at once
@@ -325,7 +324,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      configure(0, 8, 256, 6, 12'h800, 12'h010, 0);
      up_mode = READY_FULL;
      do_start(0);
-@@ -1929,11 +2084,15 @@
+@@ -1940,11 +2094,15 @@
      trig_hold = 1;
      lw_on = 1;
      lw_words = 0;
@@ -343,7 +342,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      spc = best_spc;
      lwpc = (lw_last > lw_first) ? real'(lw_words) / real'(lw_last - lw_first + 1) : 0.0;
      note($sformatf("longest run of contiguous segments: %0d frames", best_run_frames));
-@@ -1953,7 +2112,7 @@
+@@ -1964,7 +2122,7 @@
      do_stop();
      close_acq(0);
  
@@ -352,7 +351,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      configure(0, 64, 0, 6, 12'h800, 12'h010, 0);
      do_start(0);
      set_ramp(3, 17);
-@@ -1962,7 +2121,7 @@
+@@ -1973,7 +2131,7 @@
      trig_hold = 0;
      lane_wait(8);
      do_stop();
@@ -361,7 +360,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
  
      $display("FIGURE samples_per_cycle %0.2f", spc);
      $display("FIGURE link_words_per_cycle %0.3f", lwpc);
-@@ -2478,7 +2637,11 @@
+@@ -2489,7 +2647,11 @@
      link_wait(800);
      up_mode = READY_FULL;
      trig_hold = 0;
@@ -374,7 +373,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
  
      // random host ready over many small frames
      configure(0, 64, 0, 6, 12'h800, 12'h010, 0);
-@@ -2494,15 +2657,105 @@
+@@ -2505,15 +2667,103 @@
      up_mode = READY_FULL;
      close_acq(2);
  
@@ -415,42 +414,40 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
 +  endtask
 +
 +  // The host release is swept as in free_before_terminal, but later, so that
-+  // frame 0's trailer enters the FIFO around the take-back of segment 0. Each
-+  // release is taken at PHASES offsets of the link clock against the
-+  // trigger, which moves it against the lane cycles in steps of about 0.2
-+  // cycles, so that some run writes the trailer in the very cycle of the
-+  // take-back. A frame written whole up to that cycle is stale, and its
++  // frame 0's trailer enters the FIFO around the take-back of segment 0. The
++  // releases are set from the one that brought the trailer to the port at
++  // the terminal line there, and each is taken at PHASES offsets of the link
++  // clock against the trigger, about 0.2 lane cycles apart, so that some run
++  // writes the trailer in the very cycle of the take-back. A frame written whole up to that cycle is stale, and its
 +  // confirmation must free nothing. Segment 1 then stays taken until the
 +  // third trigger's re-arm cuts its frame, which never holds samples of a
 +  // later acquisition.
 +  task automatic overwrite_at_frame_end();
-+    int seg1;
 +    int t0;
 +    int ref_link;
 +    int whole;
 +    int cuts;
 +    string outcome;
-+    seg1 = int'(FREE_SEGMENT1_NS / (2.0 * lane_half));
 +    whole = 0;
 +    cuts = 0;
 +    for (int i = 0; i < (2 * TRAILER_RELEASE_SPAN + 1) * PHASES; i++) begin
 +      int r;
-+      r = free_centre + TRAILER_RELEASE_LEAD - TRAILER_RELEASE_SPAN + i / PHASES;
++      r = free_line_release + TRAILER_RELEASE_LEAD - TRAILER_RELEASE_SPAN + i / PHASES;
 +      configure(0, 2, 0, 6, 12'h800, 12'h010, 0);
 +      up_mode = READY_STALL;
 +      do_start(0);
 +      set_ramp(1, 700 + 37 * i);
-+      t0 = phase_cycle(lane_cyc + 4, i % PHASES);
++      t0 = lag_cycle(lane_cyc + 4, phase_target(i % PHASES));
 +      trig_drv[t0] = 1;
-+      trig_drv[t0 + seg1] = 1;
-+      trig_drv[t0 + seg1 + 300] = 1;
++      trig_drv[t0 + free_seg1] = 1;
++      trig_drv[t0 + free_seg1 + 300] = 1;
 +      while (lane_cyc < t0)
 +        @(negedge lane_clk);
-+      ref_link = link_cyc;
++      ref_link = link_edges_at_lane_edge();
 +      while (link_cyc < ref_link + r)
 +        @(negedge link_clk);
 +      up_mode = READY_FULL;
-+      while (lane_cyc < t0 + seg1 + 620)
++      while (lane_cyc < t0 + free_seg1 + 620)
 +        @(negedge lane_clk);
 +      do_stop();
 +      close_acq(0);
@@ -474,57 +471,52 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
    // 1's terminal line. Segment 0 is freed when that confirmation reaches the
    // lane domain, a fixed delay after the port, so the port cycle orders the
 -  // runs. Every run that goes on must precede every run that stops full, and
--  // the closest two must be one lane cycle apart.
+-  // the closest two must be one lane cycle apart. Every lane cycle from two
 +  // runs. A third trigger fills segment 0 again, and its frame carries
 +  // OVERRUN when segment 0 was taken back rather than freed. Every run that
 +  // re-arms a free segment must precede every run that overwrites, and the
-+  // closest two must be one lane cycle apart.
-   //
-   // Segment 1's trigger is set in ns, and a probe run finds the release that
-   // brings the trailer to the line at this lane period. The sweep then takes
-@@ -2534,6 +2787,7 @@
-       t0 = phase_cycle(lane_cyc + 4, (i < 0) ? 0 : i % PHASES);
-       trig_drv[t0] = 1;
-       trig_drv[t0 + seg1] = 1;
-+      trig_drv[t0 + seg1 + 300] = 1;
-       while (lane_cyc < t0)
-         @(negedge lane_clk);
-       ref_link = link_cyc;
-@@ -2542,21 +2796,24 @@
-       up_mode = READY_FULL;
-       wait_frames(1, 20000);
-       trailer_lane[runs] = trailer_cycle;
--      wait_frames(2, 20000);
--      terminal[runs] = acq_c0_next - 1;
--      link_wait(60);
-+      while (lane_cyc < t0 + seg1 + 320)
-+        @(negedge lane_clk);
-       read_sync(A_STATUS, st);
--      went_on[runs] = st[0];
--      if (st[0] == st[1])
--        fail($sformatf("STATUS %h after segment 1, expected either RUNNING or STOPPED_FULL", st));
--      note($sformatf("host released %0d link cycles after the trigger at link lag %0.2f ns: frame 0 trailer at port in lane cycle %0d, segment 1 terminal capture cycle %0d, acquisition %s",
--                     r, link_lag(t0), trailer_lane[runs], terminal[runs], st[0] ? "goes on" : "stopped full"));
-+      if (!st[0] || st[1])
-+        fail($sformatf("STATUS %h after segment 1, expected RUNNING and not STOPPED_FULL", st));
-       do_stop();
--      close_acq(st[0] ? 0 : 1);
-+      wait_frames(2, 20000);
-+      terminal[runs] = acq_c0_next - 1;
-+      wait_frames(3, 40000);
-+      went_on[runs] = !last_h0[46];
-+      note($sformatf("host released %0d link cycles after the trigger at link lag %0.2f ns: frame 0 trailer at port in lane cycle %0d, segment 1 terminal capture cycle %0d, segment 0 %s",
-+                     r, link_lag(t0), trailer_lane[runs], terminal[runs], went_on[runs] ? "re-armed free" : "overwritten"));
-+      close_acq(0);
-       if (i < 0) begin
-         centre = r + int'($floor(real'(terminal[runs] - trailer_lane[runs]) * lane_half / link_half + 0.5));
-         note($sformatf("probe: segment 1's trigger %0d lane cycles after segment 0's, releases %0d to %0d link cycles",
-                        seg1, centre - FREE_RELEASE_SPAN, centre + FREE_RELEASE_SPAN));
-+        free_centre = centre;
-       end
-       runs++;
-     end
-@@ -2571,12 +2828,12 @@
++  // closest two must be one lane cycle apart. Every lane cycle from two
+   // after the line to one before it must be seen, so that a run also takes
+   // the trailer one cycle before the latest that goes on, where the free
+   // reaches the re-arm through the registered flag (decision D2), and a line
+@@ -2547,6 +2797,7 @@
+     t0 = lag_cycle(lane_cyc + 4, target);
+     trig_drv[t0] = 1;
+     trig_drv[t0 + free_seg1] = 1;
++    trig_drv[t0 + free_seg1 + 300] = 1;
+     while (lane_cyc < t0)
+       @(negedge lane_clk);
+     ref_link = link_edges_at_lane_edge();
+@@ -2556,17 +2807,19 @@
+     wait_frames(1, 20000);
+     free_release[free_runs] = r;
+     free_trailer[free_runs] = trailer_cycle;
+-    wait_frames(2, 20000);
+-    free_terminal[free_runs] = acq_c0_next - 1;
+-    link_wait(60);
++    while (lane_cyc < t0 + free_seg1 + 320)
++      @(negedge lane_clk);
+     read_sync(A_STATUS, st);
+-    free_went_on[free_runs] = st[0];
+-    if (st[0] == st[1])
+-      fail($sformatf("STATUS %h after segment 1, expected either RUNNING or STOPPED_FULL", st));
+-    note($sformatf("host released %0d link cycles after the trigger at link lag %0.2f ns: frame 0 trailer at port in lane cycle %0d, segment 1 terminal capture cycle %0d, acquisition %s",
+-                   r, link_lag(t0), free_trailer[free_runs], free_terminal[free_runs], st[0] ? "goes on" : "stopped full"));
++    if (!st[0] || st[1])
++      fail($sformatf("STATUS %h after segment 1, expected RUNNING and not STOPPED_FULL", st));
+     do_stop();
+-    close_acq(st[0] ? 0 : 1);
++    wait_frames(2, 20000);
++    free_terminal[free_runs] = acq_c0_next - 1;
++    wait_frames(3, 40000);
++    free_went_on[free_runs] = !last_h0[46];
++    note($sformatf("host released %0d link cycles after the trigger at link lag %0.2f ns: frame 0 trailer at port in lane cycle %0d, segment 1 terminal capture cycle %0d, segment 0 %s",
++                   r, link_lag(t0), free_trailer[free_runs], free_terminal[free_runs], free_went_on[free_runs] ? "re-armed free" : "overwritten"));
++    close_acq(0);
+     free_runs++;
+   endtask
+ 
+@@ -2630,15 +2883,15 @@
      if (on_least == (1 << 30) || full_most == -(1 << 30))
        fail("the release sweep did not cross the terminal line of segment 1");
      else if (on_least <= full_most)
@@ -533,13 +525,17 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
                       -full_most, -on_least));
      else if (on_least > full_most + 1)
        fail($sformatf("the release sweep left a gap of %0d lane cycles at the terminal line", on_least - full_most));
+     else if (unseen != (1 << 30))
+-      fail($sformatf("no run took the trailer %0d lane cycles after the terminal line, near the latest run that goes on at %0d",
++      fail($sformatf("no run took the trailer %0d lane cycles after the terminal line, near the latest run that re-arms free at %0d",
+                      -unseen, -on_least));
      else
--      note($sformatf("trailer at the port %0d lane cycles after the terminal line in the latest run that goes on, %0d in the earliest that stops",
-+      note($sformatf("trailer at the port %0d lane cycles after the terminal line in the latest run that re-arms free, %0d in the earliest that overwrites",
-                      -on_least, -full_most));
+-      note($sformatf("trailer at the port %0d lane cycles after the terminal line in the latest run that goes on, %0d in the earliest that stops, %0d runs",
++      note($sformatf("trailer at the port %0d lane cycles after the terminal line in the latest run that re-arms free, %0d in the earliest that overwrites, %0d runs",
+                      -on_least, -full_most, free_runs));
    endtask
  
-@@ -2926,6 +3183,7 @@
+@@ -2998,6 +3251,7 @@
      close_acq(2);
  
      start_after_resent_frames();
@@ -547,7 +543,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      link_reset_full_fifo();
      link_reset_after_trailer();
      start_waits_for_confirmation();
-@@ -2997,6 +3255,48 @@
+@@ -3069,6 +3323,48 @@
      end
    endtask
  
@@ -596,7 +592,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
    // Fourteen short frames for a stalled host: nine whole in the FIFO, the
    // tenth in part, the rest in the ring
    task automatic short_frames_stalled(int seed);
-@@ -3178,7 +3478,10 @@
+@@ -3250,7 +3546,10 @@
      note($sformatf("STOP against trig_in: frames for offsets 0 to %0d of 23", flip - 1));
      if (flip < 1)
        fail("no trigger before the STOP gave a frame");
@@ -608,7 +604,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
        if (got[j])
          fail($sformatf("trig_in at offset %0d after the STOP gave a frame, offset %0d did not", j, flip));
    endtask
-@@ -3293,8 +3596,9 @@
+@@ -3365,8 +3664,9 @@
      check_reg(A_ERROR, ERR_START_BUSY, "START with unread segments");
      late_error_note("START with unread segments", ERR_START_BUSY);
      reg_write(A_ERROR, 32'hF);
@@ -620,7 +616,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
  
      // a refused START changes nothing else
      reg_write(A_PRETRIG, 8000);
-@@ -3302,8 +3606,8 @@
+@@ -3374,8 +3674,8 @@
      check_reg(A_ERROR, ERR_START_ILLEGAL, "illegal START after an acquisition");
      check_reg(A_TRIG_COUNT, frames, "TRIG_COUNT after a refused START");
      read_sync(A_STATUS, st);
@@ -631,7 +627,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
  
      stop_meets_trigger();
      stop_without_trigger();
-@@ -3715,6 +4019,48 @@
+@@ -3787,6 +4087,48 @@
      close_acq(0);
      if (acq_last_tc < 200)
        fail($sformatf("only %0d triggers counted", acq_last_tc));
@@ -680,11 +676,10 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
    endtask
  
    // ---------------------------------------------------------------- main
-@@ -3790,6 +4136,12 @@
+@@ -3862,6 +4204,11 @@
      cut_tc = -1;
      cut_len = 0;
      last_h0 = 0;
-+    free_centre = FREE_RELEASE_PROBE;
 +    overwrite_cuts = 0;
 +    overrun_frames = 0;
 +    count_gaps = 0;
@@ -693,7 +688,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      crossing_state = 1;
      traffic_state = 1;
      traffic_on = 0;
-@@ -3889,6 +4241,8 @@
+@@ -3961,6 +4308,8 @@
      finished = 1;
      $display("FIGURE cycles %0d", lane_cyc);
      $display("acqmem_tb: %0d frames, %0d upstream words, %0d errors", frames_total, words_up, errors);
