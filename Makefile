@@ -24,9 +24,9 @@ MODEL_DIR      := $(BUILD)/model
 
 # ---------------------------------------------------------------- sign-off
 # Each revision has one layout, closed at the 160 MHz grade and signed off at
-# both grades. The early run takes the 160 MHz level. The mutant and coverage
-# runs take the 140 MHz level, whose lane period the locked bench passes at
-# in every run.
+# both grades. The early run takes the 160 MHz level, and the mutant and
+# coverage runs of the test command the 140 MHz level. Sign-off runs both at
+# each grade.
 GRADES         := 140 160
 SIGNOFF_CONFIG ?= signoff/$(TOP)_160.toml
 BENCH_CONFIG   ?= signoff/$(TOP).toml
@@ -94,7 +94,7 @@ $(BUILD)/%/design_160.json: $(BUILD)/%/design.json eco/eco_design.py
 .SECONDARY: $(foreach eco,$(ECO_NAMES),$(BUILD)/$(eco)/design.json)
 
 # ---------------------------------------------------------------- sign-off runs
-# The locked bench runs at both lane periods.
+# The bench runs at both lane periods.
 .PHONY: bench-140 bench-160
 
 bench: bench-140 bench-160

@@ -468,3 +468,93 @@ below.
      - low
      - Section 18.1 lists it, 6.5 ns at both grades.
      - Sign-off's port checks
+
+6. Review of the bench sweeps for any lane period
+=================================================
+
+Two sweeps of the bench were tied to the 7.1428 ns lane period: the host
+release that brings frame 0's trailer across segment 1's terminal line
+(``test=backpressure``, with ECO 1's overwrite form), and the lane reset
+stepped over the frame head (``test=lane_reset``). Their stimulus was redrawn
+to reach both scenarios at any lane period. A reviewer with no part in the
+change was given the old and new sweeps of both benches and the interface's
+sections on segment freeing, the overwrite and the reset of one domain, and
+looked for a check that no longer fires and a scenario no longer reached. The
+reviewer built both benches, planted the free-flag and stale-frame faults and
+ran both tests at the six periods of the period sweep and from 6.2 to 7.3 ns.
+No ``fail`` call was removed or loosened, and taking the trailer's lane cycle
+at the link edge that accepts it makes "one lane cycle apart" exact where the
+old reading, at the next falling link edge, carried up to a cycle of phase
+noise. Its findings are listed below, each with its fix.
+
+.. list-table:: Findings of the sweep review
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-37
+     - The free sweep reached a trailer one lane cycle before the latest that
+       goes on, where the free reaches the re-arm through the registered flag
+       (decision D2), only by chance. The terminal line follows the line grid
+       against the trigger, so evenly spaced link-clock offsets can skip a
+       lane cycle. At 6.5 ns no run landed there and the base bench passed
+       with the free flag loaded from the present full table, and at 6.40 ns
+       the correct ECO 1 left a gap of two cycles.
+     - high
+     - The release counts link edges from the trigger's own edge, so the
+       offsets follow in time. Runs half-way between the offsets, at the
+       line's release and one either side, are added until every lane cycle
+       from two after the line to one before it is seen, and the sweep fails
+       if one is not.
+     - ``make bench-periods``, the sweep from 6.2 to 7.3 ns in 21 periods,
+       where the free-flag fault fails at each, and the sign-off faults at
+       both grades (run record R17)
+   * - DR-38
+     - ECO 1's overwrite sweep took its releases from the probe run's centre,
+       which moves by a link cycle with the probe's phase, and its whole-to-cut
+       boundary fell on the edge of the three releases in about half the
+       periods tried.
+     - medium
+     - The releases are set from the release of the measured line, 260 link
+       cycles later, one either side. Over 21 periods from 6.2 to 7.3 ns,
+       swept four releases either side, the boundary fell within one release
+       of that centre. A check for a frame cut after its last data word
+       (VALID of 6*S), which the reviewer also proposed, is not added, because
+       no run of ``test=backpressure`` gave one at 6.4 ns, so it stays a listed
+       weakness.
+     - The wide sweep at 21 periods, ``make bench-periods`` and the
+       stale-frame fault at both grades (run record R17)
+   * - DR-39
+     - ECO 1's ``test=backpressure`` ended at 1.40 to 1.43 ms, close to the
+       bench's 1.6 ms watchdog, and at 6.24 ns the bench's stimulus tables
+       run out at 1.64 ms.
+     - low
+     - The free sweep starts with three releases and adds runs only where a
+       lane cycle near the line is missing. ECO 1's run now ends at 1.12 to
+       1.16 ms from 6.2 to 7.3 ns.
+     - The sweep from 6.2 to 7.3 ns (run record R17)
+   * - DR-40
+     - At periods that are no simple ratio of the link period, each run of a
+       lane reset repeat picked its own link lag, up to 0.7 ns off, while the
+       header time was measured once a repeat, so the steps against the real
+       header were not monotone. No check required a reset before the frame
+       head.
+     - low
+     - Each repeat's runs keep the link lag of its first run, and the sweep
+       fails if no run resets the lane domain before the frame head reaches
+       the port.
+     - ``make bench-periods`` and the sweep from 6.2 to 7.3 ns (run record
+       R17)
+   * - DR-41
+     - The offsets of the link clock sit off the lags that either grade gives,
+       but at a period whose rising edges meet the link clock's (6.0 ns, for
+       one), the trailer's lane cycle and the design's sampling edge fall in
+       one instant.
+     - low
+     - None. No two rising edges meet at the six periods of the sweep, on
+       the simulator's 1 ps grid.
+     - Listed (README)
