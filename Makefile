@@ -42,6 +42,7 @@ include tools/tools.mk
 FLOW_MK        ?= flow/flow.mk
 include $(FLOW_MK)
 include eco/eco.mk
+include char/char.mk
 
 # ---------------------------------------------------------------- synthesis
 synth: $(SYNTH_NETLIST)
@@ -179,7 +180,7 @@ floorplan-check: $(LEGAL_DEF)
 
 # ---------------------------------------------------------------- continuous integration
 # Every step runs, also after a failure, and a step that cannot run fails.
-CHECK_STEPS    := cases bench-140 bench-160 coverage mutants reset-check place equivalence-placed early dpl \
+CHECK_STEPS    := cases mtbf-selftest bench-140 bench-160 coverage mutants reset-check place equivalence-placed early dpl \
                   floorplan-check pin-order-check $(addsuffix -bench-140,$(ECO_NAMES)) $(addsuffix -bench-160,$(ECO_NAMES))
 
 .PHONY: equivalence-placed
