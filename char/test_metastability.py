@@ -3,9 +3,10 @@
 # test_metastability.py
 # Rejection checks of the metastability script
 # ==============================================================================
-"""Each case feeds metastability.py an input it cannot decide on and expects
-a failure, never a result. The buffer case runs ngspice on the kit's models
-and fails, like the rest, when it cannot run."""
+"""Most cases feed metastability.py an input it cannot decide on and expect a
+failure, never a result; two check that a clean input does give one. The
+buffer case runs ngspice on the kit's models and fails, like the rest, when
+it cannot run."""
 
 import math
 import os
