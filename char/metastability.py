@@ -1007,7 +1007,8 @@ def main(argv=None):
 
 def run(args):
     start = time.time()
-    out = args.out
+    out = os.path.abspath(args.out)
+    signoff = os.path.abspath(args.signoff)
     os.makedirs(out, exist_ok=True)
     paths = kit_paths(args.pdk_root)
     simulator = Simulator(os.path.join(out, "decks"), paths, args.jobs, pdk_root=args.pdk_root,
@@ -1019,7 +1020,7 @@ def run(args):
     files = {}
     for level in args.levels:
         for corner in args.corners:
-            files[level, corner] = level_files(args.signoff, level, corner)
+            files[level, corner] = level_files(signoff, level, corner)
 
     # first-stage census
     census = []
