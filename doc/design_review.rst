@@ -461,8 +461,11 @@ below.
      - low
      - Section 18.4 states it: with about 20 lane-domain synchronizer bits,
        data up to 50 MHz, a 0.1 ns window and 1000 years, tau must be at most
-       0.135 ns at the slow corner. The kit gives no tau, so this stays open.
-     - Open (README)
+       0.135 ns at the slow corner. The kit gives no tau, so the first stage's
+       flop was characterized in transient simulation of the kit's netlist:
+       tau is 105.7 ps and T0 44 ps at the slow corner, and the block's MTBF
+       is about 7e7 years at 160 MHz.
+     - ``make mtbf`` on the sign-off runs of release 1.2.1 (run record R17)
    * - DR-36
      - The port budget table left out scan chain 7 on the link clock.
      - low

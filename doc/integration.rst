@@ -20,12 +20,12 @@ ADC's lane clock generator and deserializer, which drive ``lane_clk`` and the
 192 ``adc_data`` pins along the notch's two inner edges.
 
 The figures below are those of release 1.2, whose layout is closed at
-6.25 ns. They are measured on the base layout of run record R16, on its views
-and on its sign-off runs at both grades. The 140 MHz run passed, and the
-160 MHz run passed every check but the locked testbench's runs listed in
-section 11. Release 1.2 keeps the outline, the pins, the pin order and the
-SRAM placement of releases 1.0 and 1.1, so the abstract's outline, pin shapes
-and obstructions are those of 1.1. Its power, clock insertion and clock pin
+6.25 ns, and hold for release 1.2.1, whose layouts are those of 1.2 (run
+record R17). They are measured on the base layout of run record R16, on its
+views and on its sign-off runs at both grades. In release 1.2.1 every level
+of both grades passes sign-off. Release 1.2 keeps the outline, the pins, the
+pin order and the SRAM placement of releases 1.0 and 1.1, so the abstract's
+outline, pin shapes and obstructions are those of 1.1. Its power, clock insertion and clock pin
 loads differ, as given below. Ports,
 registers and frames are given in the interface specification, and the
 derivations of sizes and budgets in the design specification.
@@ -373,16 +373,11 @@ draws.
 11. Open items
 ==============
 
-- The 160 MHz levels end SIGNOFF OPEN. The locked testbench's
-  ``test=backpressure`` run, whose release sweep is set in link cycles for the
-  7.14 ns lane period, fails at 6.25 ns in every revision, and so does ECO 1's
-  ``test=lane_reset`` sweep. The coverage and mutant checks, which need every
-  run to pass, are judged at the 140 MHz levels. Every timing, layout and
-  power check passes at 160 MHz.
-- The resolution time constant that the 160 MHz grade needs of the lane
-  domain's synchronizer flip-flops (at most 0.135 ns at the slow corner,
-  design specification, section 18.4) is not shown, because the kit gives
-  none.
+- The synchronizers' MTBF rests on the first-stage flop's resolution as
+  simulated from the kit's transistor netlist (tau 105.7 ps at the slow
+  corner, design specification, section 18.4). The kit's Liberty gives none,
+  and no silicon figure exists. The chip's own crossings into ``lane_clk`` and
+  ``link_clk`` are outside the block's figure.
 - Both SPEF files carry nominal parasitics. Sign-off extracts its own for each
   corner.
 - The timing models are of the functional mode alone, from the 160 MHz

@@ -1455,10 +1455,39 @@ lane domain this falls from about 6.4 ns at 140 MHz to about 5.5 ns at
 falls by the factor exp(0.9 ns / tau), with tau the resolution time constant of
 the kit's flip-flop. With about 20 lane-domain synchronizer bits, data changing
 at up to 50 MHz, a 0.1 ns window and 1000 years for the block, tau must be at
-most 0.135 ns at the slow corner (0.157 ns at 140 MHz). The kit's views give
-no tau, so this criterion is not yet shown to hold. The link domain's settling
-time is unchanged. Both stages of every synchronizer are placed next to each
-other.
+most 0.135 ns at the slow corner (0.157 ns at 140 MHz). The link domain's
+settling time is unchanged. Both stages of every synchronizer are placed next
+to each other.
+
+The kit's views give no tau, so the first stage's cell, ``sg13g2_sdfrbpq_1``
+in every routed layout, is characterized from the kit's transistor netlist
+and models in transient simulation (``make mtbf``). The input-to-clock
+offset is bisected to the point where the flop just fails to take the new
+value, clock-to-output is read at offsets spaced by a factor of about 1.8 down
+to 1e-17 s from that point, and tau and the window T0 are fitted where
+clock-to-output is straight against the logarithm of the offset. The input
+edge with the largest tau at each corner is listed below.
+
+.. table:: Resolution of the first-stage flop
+
+   ======  ========  =======  ==========  ===============================
+   Corner  tau       T0       Clock to Q  Fit
+   ======  ========  =======  ==========  ===============================
+   slow    105.7 ps  44.1 ps  366 ps      20 points, 0.56 ps to 1e-17 s
+   typ     56.7 ps   26.5 ps  228 ps      20 points, 0.56 ps to 1e-17 s
+   fast    31.9 ps   16.0 ps  151 ps      14 points, 0.32 ps to 1.8e-16 s
+   ======  ========  =======  ==========  ===============================
+
+Tau at the slow corner is 105.7 ps, within the 135 ps that the grade needs.
+The settling time of each synchronizer is sign-off's setup slack from its
+first stage to its second at the slow corner: 5.25 to 5.34 ns into the lane
+domain at 160 MHz (6.14 to 6.23 ns at 140 MHz) and 8.89 to 9.01 ns into the
+link domain. With each input's change rate from sections 10 and 15, at most
+once a source cycle for a Gray pointer and once a handshake round trip for a
+toggle, the block's MTBF at the slow corner is about 7e7 years at 160 MHz and
+4e11 years at 140 MHz, against the 1000 years required. The read pointer
+into the lane domain, which can change every link cycle, sets it (run record
+R17).
 
 18.5 Hold at both grades
 ------------------------

@@ -57,3 +57,6 @@ r15,final,0.742,0.000,2.482,0.035,,0,675015,47.30,ECO 2 on the R14 layout; 52 ce
 r16,final,0.681,0.000,3.152,0.046,16,0,679315,47.44,base at the 6.25 ns lane period; 18985 synthesized cells; one root buffer at each clock port; 363 hold and delay cells
 r16,final,0.330,0.000,3.153,0.046,,0,680547,47.48,ECO 1 on the R16 base at 6.25 ns; 209 cells added and 23 resized; 18 moved
 r16,final,0.681,0.000,3.152,0.046,,0,679738,47.45,ECO 2 on the R16 base at 6.25 ns; 52 cells added
+r17,final,,,,,,0,,,release 1.2.1 clean build of the base; DEF byte-equal to r16's and GDS equal apart from dates; extra DRC rules 0 markers on the equal GDS of 1.2
+r17,final,,,,,,0,,,ECO 1 in the release 1.2.1 clean build; DEF byte-equal to r16's and GDS equal apart from dates; extra DRC rules 0 markers on the equal GDS of 1.2
+r17,final,,,,,,0,,,ECO 2 in the release 1.2.1 clean build; DEF byte-equal to r16's and GDS equal apart from dates; extra DRC rules 0 markers on the equal GDS of 1.2

@@ -20,7 +20,8 @@ clock generator and deserializer.
 ![Routed layout](doc/images/acqmem_routed.png)
 
 The picture shows the routed base revision of release 1.2 by unit, drawn by
-`flow/placement_map.py` from the final DEF of run R16. The notch is the dark
+`flow/placement_map.py` from the final DEF of run R16, which is byte-equal to
+the DEF of release 1.2.1. The notch is the dark
 lower-left corner, and the nine SRAMs are the brown blocks.
 
 The block comes in three revisions, which share the outline, the pins and the
@@ -31,18 +32,17 @@ routed database, with its RTL, bench and model changes as patches in `eco/`,
 and is proved equivalent to its patched RTL.
 
 Each revision has one layout, closed at 6.25 ns and signed off at both speed
-grades, which makes six sign-off levels (specification, section 18). The
-140 MHz levels `acqmem`, `acqmem_eco1` and `acqmem_eco2` pass. The 160 MHz
-levels `acqmem_160`, `acqmem_eco1_160` and `acqmem_eco2_160` pass every check
-but the locked testbench's runs whose sweeps do not hold at the 6.25 ns lane
-period, so they end SIGNOFF OPEN (`signoff/pending`, run record R16), and
-fail the release bars, which allow nothing open. The
-runs are recorded in `runs/signoff.csv`.
+grades, which makes six sign-off levels (specification, section 18). All six,
+`acqmem`, `acqmem_eco1` and `acqmem_eco2` at 140 MHz and `acqmem_160`,
+`acqmem_eco1_160` and `acqmem_eco2_160` at 160 MHz, end SIGNOFF PASS under
+the release bars (run record R17). The runs are recorded in
+`runs/signoff.csv`.
 
 ## Releases
 
 | Release | Commit | Contents |
 |---|---|---|
+| 1.2.1 | `6658601` | the 160 MHz grade signed off: the bench's release and lane reset sweeps reach their scenarios at any lane period, faults that the sweeps catch, the synchronizers' MTBF from a simulated tau; RTL, constraints, floorplan, flow and layouts of 1.2 (run record R17) |
 | 1.2 | `406fe0a` | the 160 MHz speed grade: every layout closed at 6.25 ns and signed off at both grades, one root buffer at each clock port, hold margin set from the flow-to-sign-off difference, both ECOs rebuilt (run record R16) |
 | 1.1 | `ce7752f` | clock gates on 44 more banks, leaves sized by slew and skew, repair and hold cells cut, both ECOs rebuilt on the new base (run records R14 and R15) |
 | 1.0 | `5b7c258` | first signed-off release of the three revisions (run record R13) |
@@ -51,13 +51,20 @@ The repository carries no tags. A release is rebuilt from a clean clone at its
 commit, for example `git checkout ce7752f` and then `make signoff`, which
 builds all three revisions to GDS and views and runs their sign-off with the
 release bars. From release 1.2 on, `make signoff` signs off each revision at
-both grades. The clean `make signoff` of release 1.2 ran its 23 steps in
-74 minutes. 20 passed, and the sign-off step of each revision failed, because
-its 160 MHz level, held to the release bars, which allow nothing open, fails
-on the locked bench's pending runs alone. Each 140 MHz level passed (run
-record R16, section 8).
+both grades. The clean `make signoff` of release 1.2.1 ran its 23 steps in 86 minutes,
+all passed, and each of the six levels ended SIGNOFF PASS (run record R17,
+section 8). That of release 1.2 ran its 23 steps in 74 minutes,
+and the sign-off step of each revision failed on its 160 MHz level alone
+(run record R16, section 8).
 
-Release 1.2 changes neither the function nor the bench, the outline, the pins,
+Release 1.2.1 changes the bench's stimulus, not the design. Its layouts are
+those of 1.2: each DEF is byte-equal to release 1.2's, and each GDS holds the
+same records, with only the writer's dates differing
+(`scripts/compare_gds.py`). Its sign-off figures are those of 1.2 listed
+below, with the bench, coverage and mutant runs of the 160 MHz levels now
+passing.
+
+Release 1.2 changed neither the function nor the bench, the outline, the pins,
 the pin order or the SRAM placement. Each revision's abstract has the outline,
 the pin shapes and the obstructions of 1.1 (`scripts/compare_abstract.py`).
 Its figures against 1.1 are listed below at each grade, from the whole
@@ -92,9 +99,9 @@ reading of the 1.1 layout with the crossing bound at 6.0 ns (run record R16).
 ## Targets
 
 Each target of the requirements is listed below with its measured figure for
-each revision and grade of release 1.2 and the run that gave it. "Sign-off" is
-the whole run of each level recorded in `runs/signoff.csv`, and the run
-records R01 to R16 are in `runs/`. Timing is from extracted parasitics with
+each revision and grade of release 1.2.1 and the run that gave it. "Sign-off"
+is the whole run of each level recorded in `runs/signoff.csv`, and the run
+records R01 to R17 are in `runs/`. Timing is from extracted parasitics with
 propagated clocks and 5% OCV. The block is one flat level, so the sign-off
 timing is its flat timing. Where the grades share a figure, the 160 MHz column
 says "same".
@@ -117,11 +124,15 @@ says "same".
 | Lane input to `trig_out` | at most 5 lane cycles | 5 | 5 | 5 | 5 | 5 | 5 | bench, test=workload |
 | Sample throughput | 16 samples per lane cycle | 16.0 | 16.0 | 16.0 | 16.0 | 16.0 | 16.0 | bench, test=workload |
 | Link throughput | 0.9 words per link cycle | 0.999 | 0.999 | 0.999 | 0.999 | 0.999 | 0.999 | bench, test=workload |
-| Bench | every run passes | 12 of 12 | 11 of 12 | 12 of 12 | 10 of 12 | 12 of 12 | 11 of 12 | sign-off, pending |
+| Bench | every run passes | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | sign-off |
+| Bench at 6.24 to 6.26 and 7.13 to 7.15 ns | every run passes | 12 of 12 at each | | 12 of 12 at each | | 12 of 12 at each | | `make bench-periods`, R17 |
+| Coverage, lines and branches | 90% each | 99.5%, 98.7% | 99.9%, 99.7% | 99.3%, 98.5% | 99.7%, 99.3% | 99.5%, 98.7% | 99.9%, 99.7% | sign-off |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28, 17 | 28, 17 | 27, 17 | 27, 17 | 28, 17 | 28, 17 | sign-off |
+| Synchronizer MTBF, block | 1000 years at slow | 3.9e11 years | 7.1e7 years | 3.9e11 years | 7.1e7 years | 3.9e11 years | 7.1e7 years | `make mtbf`, R17 |
 | Size | about 31,000 cells, nine SRAMs | 32,506 placed (18,976 synthesized) | same | 32,584 placed | same | 32,558 placed | same | sign-off |
 | ECO budget | 250 added or resized, 150 moved | | | 232 and 18 | same | 52 and 0 | same | sign-off goals |
 | Equivalence | each ECO to its patched RTL | register by register | same | proved | same | proved | same | sign-off, R16 |
-| Verdict | SIGNOFF PASS | PASS | OPEN | PASS | OPEN | PASS | OPEN | sign-off |
+| Verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS | sign-off, release bars |
 
 Sign-off's own `utilisation_pct` reads 40.6% because it divides by the
 rectangle around the core, notch included. The project's floorplan check
@@ -132,47 +143,37 @@ divides by the L-shaped core, as the specification defines utilization.
 Closed: the specification and interface (`doc/`), with a section on each ECO
 revision in the interface and one on the speed grades in the specification,
 the Murphi models of segment ownership, the full RTL with all nine macros, the
-self-checking bench and its reference model (base lines 99.5%, branches
-98.7%, mutants 28 of 30 and 17 of 20), the constraints of both modes at both
+self-checking bench and its reference model (base lines 99.5% and branches
+98.7% at 140 MHz, 99.9% and 99.7% at 160 MHz, mutants 28 of 30 and 17 of 20
+at both), the constraints of both modes at both
 grades, the floorplan, power grid, scan, clock gates, clock trees, routing,
 GDS, the hand-off views (`make views`), the integration notes
 (`doc/integration.rst`), the pin order (`doc/pin_order.csv`), both ECO
 revisions and the sign-off runs of all six levels.
 
-Since release 1.1 (run record R16):
+Since release 1.2 (run record R17):
 
-- The lane period is the grade's variable in the functional constraints, and
-  synthesis and layout run at 6.25 ns. No RTL change was needed: the
-  interpolator's divider stage, which missed 6.25 ns by 0.15 ns on the 1.1
-  layouts, meets it with +0.7 ns.
-- The plan of the grade was reviewed before the layouts were closed (design
-  review, DR-27 to DR-36).
-- Each clock port drives one root buffer, placed beside the port, so
-  `link_clk` loads the chip's driver with 0.018 pF again.
-- The data inputs' capture registers are repaired to 0.02 ns over the hold
-  margin, the largest flow-to-sign-off difference read on them, and sign-off
-  reads +0.042 ns of hold at the fast corner (+0.018 ns in 1.1).
-- The ECO stage's setup repair aims 0.2 ns past zero and leaves the data
-  inputs' hold paths to the base. ECO 1 meets 6.25 ns within its budget.
-- The hand-off views carry the functional SDC of each grade
-  (`acqmem_func_140.sdc`, `acqmem_func_160.sdc`) beside `acqmem_shift.sdc`.
+- The bench's release sweep in `test=backpressure` and its lane reset sweep
+  in `test=lane_reset` reach their scenarios at any lane period. Segment 1's
+  trigger is set in time, a probe run centres the host release on segment
+  1's terminal line, each release is taken at five offsets of the link clock,
+  and runs are added until every lane cycle from two after the line to one
+  before it is seen. The lane reset sweep runs at five link-clock offsets,
+  each with its own header time. Every check stays, and three were added. The
+  bench passes in every revision at 6.24, 6.25, 6.26, 7.13, 7.1428 and
+  7.15 ns (`make bench-periods`).
+- Five design faults that the sweeps are there to catch fail them at both
+  grades, as sign-off faults (`tests/faults`). An independent review of the
+  sweeps found that the first version reached the registered free flag's case
+  only by chance (design review, DR-37 to DR-41), which the added runs fix.
+- The first-stage flop of the synchronizers was characterized from the kit's
+  transistor netlist (`make mtbf`): tau is 105.7 ps at the slow corner,
+  within the 135 ps that the 160 MHz grade needs, and the block's MTBF is
+  about 7e7 years at 160 MHz (specification, section 18.4; DR-35 closed).
+- The kit's extra DRC rules pass on the GDS of all three revisions.
 
 Open:
 
-- The locked bench at 6.25 ns (`signoff/pending`). `test=backpressure` fails
-  in every revision, because its release sweep is set in link cycles for the
-  7.14 ns lane period and no longer crosses segment 1's terminal line. ECO 1's
-  `test=lane_reset` sweep sees no cut right after header word 0 at exactly
-  6.25 ns, where the two clocks' phase repeats every 8 lane cycles, and passes
-  at 6.24 and 6.26 ns. The
-  coverage and mutant checks of the 160 MHz levels need every run to pass and
-  are open too. They are judged at the 140 MHz levels on the same RTL and
-  bench. The bench is locked and unchanged, so the 160 MHz levels end
-  SIGNOFF OPEN (run record R16, section 7).
-- The synchronizers' settling time in the lane domain falls by 0.9 ns at
-  160 MHz. The specification gives the resolution time constant that the
-  grade needs (at most 0.135 ns at the slow corner), and the kit gives none,
-  so the criterion is not shown to hold (design review, DR-35).
 - Global-route overflow (`signoff/pending`). 8_grt ends 16 tracks over the
   adjusted capacity on 14 gcell edges (15 on 14 in 1.1), at the descriptor's
   upper-left corner, the notch's inner corner and one edge in the column gap,
@@ -188,7 +189,14 @@ Open:
   held on, which makes the status registers copy a snapshot that only changes
   at the handshake turn on every link cycle. In ECO 1 a take-back during a
   descriptor read, whose two outcomes the interface both allows, also
-  survives. The bench is unchanged in release 1.2.
+  survives. The same mutants survive at both grades (run record R17, section 8).
+- The bench's sweeps: ECO 1's overwrite sweep takes three releases around the
+  measured line, and its whole-to-cut boundary was seen within one release of
+  the centre from 6.2 to 7.3 ns, with no margin proved beyond. No check asks
+  for a frame cut after its last data word, which no run gave at 6.4 ns. At a
+  lane period whose rising edges meet the link clock's (none of the six swept
+  ones), the trailer's lane cycle and the design's sampling edge fall in one
+  instant (design review, DR-38 and DR-41).
 - The ECO 1 stale-frame count is four bits wide by an argument from the FIFO
   size, and the bench, which sign-off keeps at the ports, does not assert on it.
 - In ECO 1 a second frame can carry RESTART after a link reset, which the host
@@ -198,9 +206,10 @@ Open:
   somewhat earlier than the frozen RTL did; the link rate is unchanged.
 - ECO 1 at 160 MHz keeps +0.204 ns at sign-off, and the ECO stage's final
   extraction reads its patched paths about 0.13 ns early.
+- The synchronizers' tau is a simulation of the kit's netlist, with no
+  silicon figure behind it.
 
-No locked limit was found to misstate the requirements. The locked bench
-itself is set for the 140 MHz lane period in two runs, as listed above.
+No locked limit was found to misstate the requirements.
 
 ## Use
 
@@ -210,7 +219,7 @@ project's sign-off and is installed on the build machine.
 
 | Command | Does |
 |---|---|
-| `make check` | the test command: reference-model cases, bench at both grades, coverage and mutants, reset-domain check, flow to detailed placement, equivalence of the placed netlist, early sign-off at 160 MHz, floorplan check, pin order, and the design and bench checks of both ECO revisions at both grades |
+| `make check` | the test command: reference-model cases, the MTBF script's rejection tests, bench at both grades, coverage and mutants, reset-domain check, flow to detailed placement, equivalence of the placed netlist, early sign-off at 160 MHz, floorplan check, pin order, and the design and bench checks of both ECO revisions at both grades |
 | `make signoff` | every stage of the base to GDS and views, the sign-off runs of both grades with the release bars, scan shift, reset simulation, reset-domain and floorplan checks, then the same for each ECO revision on the base's routed database |
 | `make synth` | synthesis to `build/synth/acqmem.v` |
 | `make grt`, `make gds` | the base layout to global route, or to GDS |
@@ -223,8 +232,11 @@ project's sign-off and is installed on the build machine.
 | `make model` | the Murphi models (needs the `rumur` package) |
 | `make reset-check` | the reset-domain check on the synthesized netlist |
 | `make bench` | the bench through the sign-off command at both lane periods (`bench-140`, `bench-160`) |
+| `make bench-periods` | the bench of every revision at 6.24, 6.25, 6.26, 7.13, 7.1428 and 7.15 ns, through the sign-off command |
+| `make mtbf` | the synchronizers' first-stage flop simulated at three corners, tau and window fitted, MTBF of each crossing and the block from the sign-off runs under `build/signoff` (`make mtbf-selftest` for its rejection tests) |
 | `scripts/power_split.py TABLE NETLIST` | sign-off power of a layout by cell class and unit, from sign-off's power instance table |
 | `scripts/compare_abstract.py OLD NEW` | outline, pin shapes and obstructions of two LEF abstracts |
+| `scripts/compare_gds.py OLD NEW` | two GDS files record by record, the writer's dates aside |
 
 Everything is rebuilt under `build/` from the committed files.
 
@@ -234,11 +246,13 @@ Everything is rebuilt under `build/` from the committed files.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, `files.f` in compile order |
 | `tb/`, `model/`, `tests/cases/` | bench, reference model, generated cases |
+| `tests/faults/` | design faults that the sign-off configurations plant to see the bench's sweeps fail |
+| `char/` | synchronizer flop characterization and MTBF |
 | `formal/` | segment ownership models |
 | `constraints/` | SDC by mode, with the lane period of the grade as a variable |
 | `flow/`, `scripts/` | layout stages, floorplan and scan scripts, project checks |
 | `tools/` | tool command lines, synthesis script, versions |
-| `signoff/` | sign-off configurations of the six levels, their shared settings, the locked limits of both grades, open items |
+| `signoff/` | sign-off configurations of the six levels and of the period sweep, their shared settings, the locked limits of both grades, open items |
 | `eco/` | ECO patches and the make rules of the ECO revisions |
 | `doc/` | specification, interface, design review, integration notes, pin order |
 | `runs/` | run table and records |
