@@ -1343,7 +1343,7 @@ domains and the assertion of either reset are bounded at 6.0 ns at both
 grades, below the faster lane period (section 18.4). The shift mode is the
 same at both grades.
 
-The 160 MHz levels run the locked bench with the lane clock at 6.25 ns
+The 160 MHz levels run the bench with the lane clock at 6.25 ns
 (``+period_ns=6.25``), so that the workload power is taken at 160 MHz. At a
 faster lane clock the ring fills faster against the same link: full rate is
 30.72 Gbit/s, the ring holds 3.2 us of samples, the stored rate at DECIM 0 is
