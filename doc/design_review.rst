@@ -561,3 +561,89 @@ noise. Its findings are listed below, each with its fix.
      - None. No two rising edges meet at the six periods of the sweep, on
        the simulator's 1 ps grid.
      - Listed (README)
+
+7. Review of the spare-cell base
+================================
+
+Release 1.3 builds a new base of all three revisions with a pool of spare
+cells, and makes ECO 2 a change of metal and via masks alone on it
+(specification, section 19). The plan was reviewed before its flow was built.
+One reader, by reading the plan, the requirements and the records of the
+released layouts, looked for faults that would fail release 1.3. Every finding
+is fixed in section 19 and is listed below with the test or run that covers
+it.
+
+.. list-table:: Findings of the spare-cell review
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-42
+     - A cluster with one inverter and one gate of each two- and three-input
+       type has 22 inputs to tie, and its spare flip-flop's ``D`` adds one.
+       The kit's Liberty and sign-off's electrical check hold every net to a
+       fanout of eight, so a single tie cell per cluster fails every level.
+       A metal-only change cannot add a tie cell either, and would find no
+       net on which to tie the gates that it frees.
+     - high
+     - Each cluster has enough tie-high and tie-low cells that no tie net
+       carries more than six loads in the base, which leaves free loads on
+       every tie net for gates freed later.
+     - Sign-off's electrical check on the new base and on ECO 2's metal-only
+       layout, and the largest tie-net fanout in the pool report (run record
+       R18)
+   * - DR-43
+     - Port budgets count from the mean clock arrival, and sign-off's clock
+       check holds the registers on port paths within 500 ps of it in a block
+       with macros. An early branch for the ADC capture registers, built like
+       that of the SRAM clock pins, leads the mean by 0.48 to 0.72 ns at the
+       slow corner and fails the check at every level.
+     - high
+     - The ADC capture registers go on leaves at the mean arrival, inside the
+       window at both corners. Hold repair adds delay cells only where hold
+       at the fast corner is still short.
+     - Sign-off's clock check at both corners, and the hold and delay cells
+       by class against the 363 of release 1.2 (run record R18)
+   * - DR-44
+     - A metal-only change may not add or size a cell, so the ECO stage's
+       setup and hold repair are not available. ECO 2's rounding path read
+       +0.318 ns at 7.14 ns when it was first built (run record R12), about
+       6.6 ns of path, some 0.5 ns more than a 6.25 ns cycle allows. It meets
+       6.25 ns in 1.2 only because synthesis built it for that period beside
+       the result stage. Mapped onto two-input spare types and wired between
+       spread spares, it can fail ``acqmem_eco2_160`` with no repair left.
+     - high
+     - The whole metal-only ECO 2 is run on each candidate base before its
+       base layers are accepted, and the cluster beside the result stage is
+       sized from that run. The pool holds buffers and delay cells for hold.
+     - The trial metal-only ECO 2 timed at 6.25 ns at both corners on each
+       candidate base (run record R18), then sign-off of
+       ``acqmem_eco2_160``
+   * - DR-45
+     - Rerouted long nets can break the antenna rule, which the ECO stage
+       repairs with new diodes. With every other net held, Metal5 carrying
+       the grid's straps and TopMetal1 frozen, a move to a higher layer may
+       find no free track, and the antenna check then fails with no legal
+       repair.
+     - medium
+     - Spare antenna diodes sit in every cluster, with more beside the
+       result stage. A violation is repaired by a higher layer first and by
+       a spare diode otherwise.
+     - Sign-off's antenna check on ECO 2's metal-only layout, with the
+       repairs that it needed listed (run record R18)
+   * - DR-46
+     - If ECO 1 is approved, ``acqmem_eco1`` is the first silicon. An ECO 1
+       that used, moved or removed spares would leave no pool for a
+       metal-only ECO 2 on that silicon, and ``acqmem_eco2`` would still
+       pass against the base.
+     - medium
+     - ECO 1 leaves every spare, tie cell and spare diode, and their sites,
+       as the base has them. A revision with both ECOs is not part of
+       release 1.3.
+     - The project's pool check, which compares ECO 1's final pool with the
+       base's by masters, places and tied inputs, and must fail on a layout
+       with one spare moved

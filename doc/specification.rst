@@ -1502,3 +1502,279 @@ the fast and the slow corner. The flow repairs hold to 0.03 ns, and the data
 inputs' capture registers to 0.02 ns more, the largest difference between the
 flow's reading and sign-off's on those paths (run record R16), so that the
 margin at sign-off is the one intended.
+
+19. Spare pool and metal-only changes
+=====================================
+
+Release 1.3 lays out all three revisions again, each at both speed grades, on
+a new base that holds a pool of spare cells. A later change of the logic can
+then be made in the metal and via masks alone, and every mask of the base's
+device layers is reused. ECO 2 is the first such change. ECO 1 adds flip-flops and
+more cells than a pool should hold, so it stays a change of all layers on the
+new base (section 19.9). The rules below are set before the flow that builds
+the pool.
+
+19.1 New base
+-------------
+
+The new base keeps the outline, the pins, the pin order and the SRAM placement
+of release 1.2, and with them the abstract that chip integration holds. The
+RTL, the constraints and the testbench are unchanged. Placement, the clock
+tree, the scan order and the routing are built again. A new tree changes the
+insertion delays in the timing views, so the integration notes give those of
+1.3 beside those of 1.2. The provisions of section 16 apply to the new base,
+and its clock tree is frozen for the ECOs as 1.2's was.
+
+19.2 Pool cells
+---------------
+
+The pool holds the cell types that ECO 1 and ECO 2 spent on the 1.2 base:
+
+- inverters and buffers
+- delay cells, because a metal-only change cannot add cells to repair hold
+- the two-input gates NAND2, NOR2, AND2, OR2, XOR2 and XNOR2
+- AOI21, OAI21 and MUX2
+- the design's scan flip-flop, ``sg13g2_sdfrbpq_1``
+- antenna diodes, ``sg13g2_antennanp``
+- tie cells, ``sg13g2_tiehi`` and ``sg13g2_tielo``, which hold every unused
+  input
+
+The gates are of the smallest drive, as the ECO patches are mapped for area
+(section 18.3). Inverters and buffers of drive 2 are added for the longer
+wires that run between spares.
+
+The pool comes to about 1.5% of the placed cells, about 480 cells in a block
+of 32,000. The result-stage cluster and the three unit clusters of sections
+19.3 and 19.4 take about 200 of them, which leaves room for about eleven grid clusters.
+
+19.3 Clusters
+-------------
+
+Spare cells sit in clusters. Grid clusters cover the core, unit clusters sit
+in the units that the ECOs changed, and one larger cluster sits beside the
+interpolator's result stage (section 19.4). Grid and unit clusters share the
+recipe listed below.
+
+.. table:: Grid and unit cluster
+
+   =========================  =====  ============
+   Cell                       Count  Tied inputs
+   =========================  =====  ============
+   ``sg13g2_inv_1``           2      2
+   ``sg13g2_inv_2``           1      1
+   ``sg13g2_buf_1``           1      1
+   ``sg13g2_buf_2``           1      1
+   ``sg13g2_dlygate4sd3_1``   1      1
+   ``sg13g2_nand2_1``         2      4
+   ``sg13g2_nor2_1``          2      4
+   ``sg13g2_and2_1``          1      2
+   ``sg13g2_or2_1``           1      2
+   ``sg13g2_xor2_1``          1      2
+   ``sg13g2_xnor2_1``         1      2
+   ``sg13g2_a21oi_1``         1      3
+   ``sg13g2_o21ai_1``         1      3
+   ``sg13g2_mux2_1``          1      3
+   gates                      17     31
+   ``sg13g2_sdfrbpq_1``       1      1 (D)
+   ``sg13g2_antennanp``       2
+   ``sg13g2_tiehi``           3
+   ``sg13g2_tielo``           3
+   cluster                    26     32
+   =========================  =====  ============
+
+The larger cluster beside the interpolator's result stage is sized from a
+trial mapping of ECO 2 onto the pool's types. The patch of 1.2's ECO 2, mapped
+onto those types alone, and the cluster are compared below. The cluster holds
+at least a fifth more of every type that the mapping uses, and the types that
+it does not use. It has no flip-flop, because the result stage reads
+registers that the base already holds (section 16). It has as many tie cells
+as its inputs need under the tie-net rule of section 19.5, split between high
+and low.
+
+.. table:: Result-stage cluster against the trial mapping of ECO 2
+
+   =========================  =============  =======  ============
+   Cell                       Trial mapping  Cluster  Tied inputs
+   =========================  =============  =======  ============
+   ``sg13g2_inv_1``           13             16       16
+   ``sg13g2_nand2_1``         11             14       28
+   ``sg13g2_nor2_1``          9              12       24
+   ``sg13g2_a21oi_1``         10             12       36
+   ``sg13g2_o21ai_1``         10             12       36
+   ``sg13g2_xor2_1``          2              3        6
+   ``sg13g2_xnor2_1``         0              2        4
+   ``sg13g2_or2_1``           2              3        6
+   ``sg13g2_and2_1``          1              2        4
+   ``sg13g2_mux2_1``          0              2        6
+   ``sg13g2_buf_1``           0              2        2
+   ``sg13g2_buf_2``           0              2        2
+   ``sg13g2_dlygate4sd3_1``   0              4        4
+   gates                      58             86       174
+   ``sg13g2_antennanp``                      6
+   ``sg13g2_tiehi``                          15
+   ``sg13g2_tielo``                          14
+   cluster                                   121      174
+   =========================  =============  =======  ============
+
+19.4 Cluster placement
+----------------------
+
+Grid clusters stand at the points of a square grid over the core, so that
+every cone of the design has spares within reach. About eleven of them over
+the roughly 2.1 mm2 of core that holds cells (section 12.1, less the column
+gap and the corridor) give one cluster to every 0.2 mm2, so the grid pitch is
+450 um. The first point lies half a pitch inside the lower-left corner of the core's
+bounding box. No cluster is placed in any of the following:
+
+- a macro or its halo
+- the capture fences of the ADC inputs along the notch and of each bank's
+  read capture
+- the column gap or the corridor, which are kept free of cells for their
+  vertical tracks (section 12.3)
+- a congested corner, within 150 um of the descriptor SRAM's upper-left
+  corner, the notch's inner corner or a corner of the column gap
+
+The congested corners carry the most routing demand, and a cluster would add
+its pins there and later the wires of a change. A grid point in an exclusion
+moves its cluster to the nearest rows outside it when they lie within a
+quarter pitch, and gets no cluster otherwise. The pool report of each layout
+gives the number of clusters, the count by type and by cluster, and the pool's
+share of the core area.
+
+One unit cluster of the same recipe stands among the cells of each of the
+segment manager, the burst scheduler and the register file, where the changes
+of both ECOs fell on the 1.2 base. The result-stage cluster stands beside the
+result register of ``trigger_interp``, the fixed end of ECO 2's cones. The
+unit and result-stage clusters count towards the density ceiling of section
+16 where it applies. Each cluster is placed as one compact block on legal row
+sites.
+
+19.5 Wiring in the base
+-----------------------
+
+Pool cells and their nets are named as listed below. ``<cluster>`` is ``c00``,
+``c01`` and so on for grid and unit clusters, and ``rs`` for the result-stage
+cluster.
+
+.. table:: Pool names and connections
+
+   ===============  ==========================  ======================================
+   Cell             Instance                    Connections in the base
+   ===============  ==========================  ======================================
+   logic gate       ``spare_<cluster>_g<n>``    every input on a tie net of its
+                                                cluster, output open
+   flip-flop        ``spare_<cluster>_f<n>``    D on a tie-low net, clock, reset and
+                                                scan as below
+   antenna diode    ``spare_<cluster>_d<n>``    pin ``A`` open
+   tie-high cell    ``spare_<cluster>_hi<n>``   ``L_HI`` drives
+                                                ``spare_<cluster>_tiehi<n>``
+   tie-low cell     ``spare_<cluster>_lo<n>``   ``L_LO`` drives
+                                                ``spare_<cluster>_tielo<n>``
+   ===============  ==========================  ======================================
+
+A tie net carries at most six loads in the base, below the kit's fanout limit
+of eight, so each tie net can take two more inputs later. A change can then
+tie the inputs of the gates that it frees by metal alone. A spare that a
+change puts to use leaves its tie nets, which frees their loads.
+
+A spare flip-flop's clock pin is on an ungated leaf of the domain of the
+registers around its cluster. Its leaf keeps at most six sinks,
+the spare included, as in the ECO units (section 11.3). Its reset is its
+domain's synchronized reset, its ``SCE`` is on ``scan_en``, and it is stitched
+into its domain's chains by location with the other flip-flops. A change that
+needs a flip-flop therefore takes one that already has a leaf and a place in a
+chain, and connects only its ``D`` and ``Q`` by metal.
+
+19.6 Insertion and fill
+-----------------------
+
+The pool is inserted right after the first global placement, before the scan
+chains are stitched, and its cells are FIXED on legal sites so that no later
+step moves them. Gates, tie cells and diodes are marked dont_touch, which
+keeps them from sizing, buffering and removal. Spare flip-flops are not
+marked, because the tree builder must connect their clock pins. Fill goes in
+after the pool, with the plain fill cells that the routed flow already uses
+(``sg13g2_fill_1`` to ``sg13g2_fill_8``), since the kit's decap cells break
+rule M1.b. The pool report also lists the largest tie-net fanout and each
+spare flip-flop's leaf and chain.
+
+19.7 Clock tree, hold and routing
+---------------------------------
+
+Port budgets count from the mean register arrival. Sign-off's clock check
+holds the registers on port paths within 500 ps of it in a block with macros.
+The ADC capture registers therefore go on leaves at the mean arrival, inside
+that window at both corners. They do not take an early branch like the SRAM
+clock pins, which lead the mean by up to 0.72 ns. Hold repair then adds delay
+cells only where fast-corner hold is still short. The aim is at most 205 hold
+and delay cells, as in 1.1, where 1.2 has 363 (186 on the ADC inputs and 155
+on SRAM inputs).
+
+The global route after the clock tree must end with no overflow, with the
+SRAMs where they are. The descriptor SRAM's upper-left corner and the notch's
+inner corner are relieved by placement density and blockages near them, and
+by routing the descriptor and FIFO write buses clear of them. No macro is
+moved.
+
+19.8 Metal-only changes
+-----------------------
+
+A metal-only change may alter the layers listed below, with their GDS layer
+numbers in the kit's layer table. Every datatype of a layer belongs to its
+mask.
+
+.. table:: Layers of a metal-only change
+
+   ==========  =========
+   Layer       GDS layer
+   ==========  =========
+   Metal1      8
+   Via1        19
+   Metal2      10
+   Via2        29
+   Metal3      30
+   Via3        49
+   Metal4      50
+   Via4        66
+   Metal5      67
+   ==========  =========
+
+Every other layer keeps the mask of the base. These are every front-end layer,
+Cont (6), TopVia1 (125), TopMetal1 (126), TopVia2 (133) and TopMetal2 (134).
+The pool cells have their pins on Metal1, so every connection to a spare is
+made on the layers above. Metal5 keeps its grid straps and carries signals
+around them.
+
+A metal-only change is made in the following steps.
+
+#. The patched RTL is synthesized, and the register cones that it changes are
+   found by comparison with the base netlist.
+#. The patch logic of those cones is mapped onto the pool's cell types alone.
+#. Each new gate is assigned to a free spare of its type by position, nearest
+   the cone's fixed ends.
+#. Base gates that the change leaves unused get their inputs tied by metal to
+   a tie net with free loads and their outputs freed, and they join the pool.
+#. Only the changed nets are routed, and every other net is held.
+#. An antenna violation is repaired by moving a wire to a higher metal layer,
+   or else by connecting a spare diode of a nearby cluster. No cell is added.
+#. The layout is extracted and timed at both corners and both grades.
+#. The GDS is compared with the base's layer by layer, and only the layers of
+   the table above may differ.
+#. The changed netlist is proved equivalent to the patched RTL.
+
+A metal-only change cannot repair timing by sizing or buffering. The whole
+metal-only ECO 2, from mapping to timing at 6.25 ns at both corners, is
+therefore run on each candidate base before its base layers are accepted, and
+the result-stage cluster is sized from that run. ECO 2's levels keep the base
+layers, the pins, the pin order, the outline and the clock tree, and ECO 2
+stays within the budgets of section 16 at both grades.
+
+19.9 ECO 1 on the new base
+--------------------------
+
+ECO 1 is made on the new base as on the old one, with all layers free. It
+leaves every spare, tie cell and spare diode, and their sites, as the base
+has them, so that the same metal-only ECO 2 stays possible on ECO 1's layout
+if ECO 1 goes into the first silicon. The project's pool check compares the
+pool of ECO 1's final layout with the base's, by masters, places and tied
+inputs. A revision with both ECOs is not part of release 1.3.
