@@ -26,6 +26,9 @@ read_tree_constraints
 # ------------------------------------------------------------------ reports
 report_clock_trees $reports/final_clocks.txt $cts_leaf_sinks $cts_max_fanout
 report_corners $reports/final_timing.txt
+source $results/floorplan_data.tcl
+source $::env(FLOW_DIR)/spares.tcl
+report_spare_pool $reports/final_spares.txt
 
 # ------------------------------------------------------------------ scan enable arrival
 # Both modes hold scan_en constant, so its fall ahead of the capture edge is

@@ -10,6 +10,12 @@ source $::env(FLOW_DIR)/fences.tcl
 # timing-driven pass follows once they are stitched.
 global_placement -density $gpl_density -random_seed $gpl_seed
 
+# ------------------------------------------------------------------ spare pool
+source $results/floorplan_data.tcl
+source $::env(FLOW_DIR)/spares.tcl
+insert_spare_pool
+report_spare_pool $reports/4_1_gpl_spares.txt
+
 # ------------------------------------------------------------------ flop table
 # Walks each flop's clock back through buffers, inverters and clock gates to
 # the port that drives it.

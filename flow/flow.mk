@@ -41,7 +41,7 @@ $(RESULTS)/3_pdn.odb: $(RESULTS)/2_floorplan.odb flow/3_pdn.tcl
 	$(call STAGE_RUN,3_pdn,2_floorplan)
 
 # ------------------------------------------------------------------ global placement and scan chains
-$(RESULTS)/4_1_gpl.odb: $(RESULTS)/3_pdn.odb flow/4_1_gpl.tcl flow/fences.tcl
+$(RESULTS)/4_1_gpl.odb: $(RESULTS)/3_pdn.odb flow/4_1_gpl.tcl flow/fences.tcl flow/spares.tcl flow/settings.tcl
 	$(call STAGE_RUN,4_1_gpl,3_pdn)
 
 $(RESULTS)/scan_chains.txt: $(RESULTS)/4_1_gpl.odb flow/scan_chains.py
@@ -111,7 +111,7 @@ $(RESULTS)/9_1_fix.odb: $(RESULTS)/9_route.odb flow/9_1_fix.tcl flow/settings.tc
 	$(call TREE_STAGE_RUN,9_1_fix,9_route,1)
 
 # ------------------------------------------------------------------ extraction, final reports and netlist
-$(RESULTS)/final.def: $(RESULTS)/9_1_fix.odb flow/10_final.tcl $(TREE_SCRIPTS)
+$(RESULTS)/final.def: $(RESULTS)/9_1_fix.odb flow/10_final.tcl flow/spares.tcl $(TREE_SCRIPTS)
 	$(call TREE_STAGE_RUN,10_final,9_1_fix,1)
 
 # ------------------------------------------------------------------ GDS

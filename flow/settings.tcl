@@ -122,6 +122,27 @@ set gpl_timing_driven     1
 set gpl_routability      0
 set gpl_setup_margin      0.0
 
+# ------------------------------------------------------------------ spare pool
+# Inserted after the first global placement. A cluster of the plain recipe
+# holds 17 gates, a scan flop, two diodes and six tie cells; the cluster
+# beside the interpolator's result stage is sized from ECO 2 mapped onto the
+# pool's types (58 gates in 1.2).
+set spare_recipe          {sg13g2_inv_1 2 sg13g2_inv_2 1 sg13g2_buf_1 1 sg13g2_buf_2 1 sg13g2_dlygate4sd3_1 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_and2_1 1 sg13g2_or2_1 1 sg13g2_xor2_1 1 sg13g2_xnor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_mux2_1 1 sg13g2_sdfrbpq_1 1 diodes 2}
+set spare_result_recipe   {sg13g2_inv_1 16 sg13g2_nand2_1 14 sg13g2_nor2_1 12 sg13g2_a21oi_1 12 sg13g2_o21ai_1 12 sg13g2_xor2_1 3 sg13g2_xnor2_1 2 sg13g2_or2_1 3 sg13g2_and2_1 2 sg13g2_mux2_1 2 sg13g2_buf_1 2 sg13g2_buf_2 2 sg13g2_dlygate4sd3_1 4 diodes 6}
+set spare_result_stage    {u_trigger.u_interp.fine_*}
+set spare_units           {u_segment_manager u_burst_scheduler u_reg_file}
+set spare_diode           sg13g2_antennanp
+set spare_tie_loads       6
+set spare_cluster_width   30.0
+set spare_result_width    60.0
+set spare_grid_pitch      {450.0 450.0}
+set spare_grid_reach      112.0
+set spare_search_reach    200.0
+set spare_search_step     10.0
+set spare_macro_clearance 20.0
+set spare_cluster_spacing 5.0
+set spare_corner_keepout  150.0
+
 # ------------------------------------------------------------------ detailed placement
 set dpl_max_displacement  {500 100}
 
@@ -142,7 +163,7 @@ set cts_root_buffer       sg13g2_buf_16
 # where new flops must find a free slot on an existing leaf.
 set cts_leaf_sinks        8
 set cts_eco_leaf_sinks    6
-set cts_eco_units         {u_segment_manager. u_burst_scheduler. u_trigger.u_interp.fine_}
+set cts_eco_units         {u_segment_manager. u_burst_scheduler. u_trigger.u_interp.fine_ spare_}
 set cts_max_fanout        8
 # slow corner: sign-off's clock slew limit is 0.15 ns at the typical corner,
 # and 1.0 reached 0.17 ns of skew with six-sink leaves
@@ -181,3 +202,20 @@ set drt_end_iteration     64
 # spacing and width marker at 2041.2 1446.9 um).
 set route_fix_nets        {u_line_buffers.g_buffer[3].line[102]}
 set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ------------------------------------------------------------------ ECO, metal-only
+# Gate types of the spare pool: the patch is mapped onto these alone, and
+# each gate then takes a free spare of its type. Constants of the patch are
+# bound to the pool's tie nets.
+set eco_pool_masters      {sg13g2_inv_1 sg13g2_inv_2 sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd3_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_or2_1 sg13g2_xor2_1 sg13g2_xnor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_tiehi sg13g2_tielo}
+# A tie net takes another load only below the fanout limit. Each load that
+# it holds already counts as this many um of distance, so that of two near
+# nets the one with more room is taken.
+set eco_tie_loads         8
+set eco_tie_load_cost     10.0
+# Inputs of base gates that the change leaves driving nothing go to tie-low
+# nets, which hold every gate of the library at a defined state.
+set eco_freed_tie         lo
+# A net that breaks the antenna rule is routed again from this layer up
+# before a spare diode is spent on it.
+set eco_antenna_layer     Metal3
