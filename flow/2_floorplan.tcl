@@ -69,6 +69,11 @@ if {$fp_desc_side_density > 0} {
   create_blockage -region $fp_desc_side_box -max_density $fp_desc_side_density
 }
 
+# crowded corners: no cells
+foreach box $fp_corner_keepouts {
+  create_blockage -region $box
+}
+
 # corridor right of column B: no cells, for that channel's traffic
 create_blockage -region $fp_corridor_box
 

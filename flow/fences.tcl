@@ -250,6 +250,18 @@ set own [lmap inst [lsort -unique $own] {
 }]
 fence gap_foot INCLUSIVE $fp_gap_foot_box $own
 
+# The descriptor's pins face up, and its write registers stood below it with
+# the segment manager, so the whole write bus turned round its upper-left
+# corner, where it overflowed the tracks. Registers that drive only its inputs
+# stand above its capture fence.
+if {$fp_desc_input_depth > 0} {
+  set desc_inst [$block findInst [lindex [dict get $macro_names $fp_desc_master] 0]]
+  set drivers [registers_before [input_nets $desc_inst] $fp_capture_levels]
+  lassign [lindex $fp_desc_capture 0] x0 y0 x1 y1
+  fence desc_inputs INCLUSIVE [list $x0 $y1 [expr {$x0 + $fp_desc_input_width}] [expr {$y1 + $fp_desc_input_depth}]] \
+    $drivers
+}
+
 # ADC lanes: each lane's input registers, found from its port bits, and its
 # compare registers stand in a strip beside its pins.
 set lane_bits 12

@@ -210,6 +210,19 @@ def regions(settings, shape, slots):
                  desc[0] + number(settings, "fp_desc_side_overhang"),
                  desc[3] + halo + number(settings, "fp_capture_depth") + number(settings, "fp_desc_side_overhang")]
 
+    # Cells right at the two crowded corners add pin access to the wires that
+    # turn round them, so a square beside each corner holds no cells: left of
+    # the descriptor's upper-left corner, and inside the notch's inner corner
+    # above the strip of lane 8.
+    keep = number(settings, "fp_corner_keepout")
+    corner_keepouts = []
+    if keep > 0:
+        corner_keepouts.append([desc[0] - keep, desc[3] - keep, desc[0], desc[3] + keep])
+        notch_x, notch_y = shape["notch"][2], shape["notch"][3]
+        core_x = min(x for x, _ in shape["core"] if x > notch_x - 1e-6)
+        core_y = min(y for _, y in shape["core"] if y > notch_y - 1e-6)
+        corner_keepouts.append([core_x, core_y - keep, core_x + keep, core_y + keep])
+
     # slivers between a macro and the die edge carry no routes
     slivers = []
     sliver_width = number(settings, "fp_sliver_width")
@@ -220,7 +233,8 @@ def regions(settings, shape, slots):
         if 0 < shape["width"] - x1 <= sliver_width:
             slivers.append([x1, y0, shape["width"], y1])
     return {"gap": gap, "mouth": mouth, "gap_foot": gap_foot, "gap_slots": gap_slots, "top": top,
-            "corridor": corridor, "hub": hub, "desc_side": desc_side, "slivers": slivers}
+            "corridor": corridor, "hub": hub, "desc_side": desc_side, "corner_keepouts": corner_keepouts,
+            "slivers": slivers}
 
 
 # ------------------------------------------------------------------ fences
@@ -445,6 +459,7 @@ def write_tcl(plan, path):
     lines.append("set fp_top_box       %s" % tcl_list(regions_["top"]))
     lines.append("set fp_gap_foot_box  %s" % tcl_list(regions_["gap_foot"]))
     lines.append("set fp_desc_side_box %s" % tcl_list(regions_["desc_side"]))
+    lines.append("set fp_corner_keepouts %s" % tcl_list([tcl_list(box) for box in regions_["corner_keepouts"]]))
     lines.append("set fp_gap_slots     %s" % tcl_list(regions_["gap_slots"]))
     lines.append("set fp_sliver_boxes  {%s}" % " ".join(tcl_list(box) for box in regions_["slivers"]))
     for role in ("ring", "fifo", "desc"):

@@ -59,6 +59,9 @@ set fp_sliver_width       30.0
 set fp_desc_side_width    180.0
 set fp_desc_side_overhang 40.0
 set fp_desc_side_density  30
+set fp_corner_keepout    40.0
+set fp_desc_input_depth  60.0
+set fp_desc_input_width  300.0
 set fp_macro_orients      {R0 MX}
 
 # ------------------------------------------------------------------ floorplan: fences
