@@ -29,6 +29,8 @@ report_corners $reports/final_timing.txt
 source $results/floorplan_data.tcl
 source $::env(FLOW_DIR)/spares.tcl
 report_spare_pool $reports/final_spares.txt
+source $::env(FLOW_DIR)/hold_cells.tcl
+report_hold_cells $reports/final_hold_cells.txt
 
 # ------------------------------------------------------------------ scan enable arrival
 # Both modes hold scan_en constant, so its fall ahead of the capture edge is

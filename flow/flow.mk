@@ -111,7 +111,7 @@ $(RESULTS)/9_1_fix.odb: $(RESULTS)/9_route.odb flow/9_1_fix.tcl flow/settings.tc
 	$(call TREE_STAGE_RUN,9_1_fix,9_route,1)
 
 # ------------------------------------------------------------------ extraction, final reports and netlist
-$(RESULTS)/final.def: $(RESULTS)/9_1_fix.odb flow/10_final.tcl flow/spares.tcl $(TREE_SCRIPTS)
+$(RESULTS)/final.def: $(RESULTS)/9_1_fix.odb flow/10_final.tcl flow/spares.tcl flow/hold_cells.tcl $(TREE_SCRIPTS)
 	$(call TREE_STAGE_RUN,10_final,9_1_fix,1)
 
 # ------------------------------------------------------------------ GDS
