@@ -59,9 +59,9 @@ set fp_sliver_width       30.0
 set fp_desc_side_width    180.0
 set fp_desc_side_overhang 40.0
 set fp_desc_side_density  30
-set fp_corner_keepout    40.0
-set fp_desc_input_depth  60.0
-set fp_desc_input_width  300.0
+set fp_corner_keepout     40.0
+set fp_desc_input_depth   60.0
+set fp_desc_input_width   300.0
 set fp_macro_orients      {R0 MX}
 
 # ------------------------------------------------------------------ floorplan: fences
@@ -138,8 +138,8 @@ set spare_diode           sg13g2_antennanp
 set spare_tie_loads       6
 set spare_cluster_width   30.0
 set spare_result_width    60.0
-set spare_grid_pitch      {450.0 450.0}
-set spare_grid_reach      112.0
+set spare_grid_pitch      {400.0 400.0}
+set spare_grid_reach      100.0
 set spare_search_reach    200.0
 set spare_search_step     10.0
 set spare_macro_clearance 20.0
@@ -175,7 +175,10 @@ set cts_max_skew          0.20
 set cts_leaf_reach        60.0
 set cts_sram_buffer       sg13g2_buf_8
 set cts_sram_buffer_gap   12.0
-set cts_sram_lead         0.7
+# The SRAMs hold their inputs about 1 ns at the slow corner. At a lead of
+# 0.7 ns their inputs took 204 hold cells on the pool base, at 0.85 ns 72,
+# and the read path gains what the inputs' setup gives up.
+set cts_sram_lead         0.85
 set cts_sram_tolerance    0.08
 set cts_sram_reach        900.0
 set cts_sram_feed_cells   {sg13g2_buf_8 sg13g2_buf_16}
