@@ -907,8 +907,8 @@ budget listed below at 140 MHz. Section 18.2 gives it at 160 MHz.
    clock to ``A_DOUT``                           5.15 to 5.3 ns
    clock to ``A_DOUT`` with 5% OCV               about 5.57 ns
    left without an early SRAM clock              about 1.36 ns
-   early SRAM clock branch                       about 0.7 ns
-   left for the wire and the capture setup       about 2.06 ns
+   early SRAM clock branch                       about 0.85 ns
+   left for the wire and the capture setup       about 2.21 ns
    ============================================  ==============
 
 Each capture register is therefore placed within 50 um of its pin. The FIFO's
@@ -922,11 +922,11 @@ At the slow corner the SRAMs need about 1 ns of hold on address, data and
 controls. Setup is negative on address and data (−0.59 to −0.94 ns), but
 positive on the enables ``A_MEN`` and ``A_WEN`` (+0.3 to +0.46 ns at sharp slews,
 up to about +0.97 ns at slow ones), and about 0 on ``A_REN``. Their clock pins hang on an early branch
-of the lane tree, about 0.7 ns ahead of the mean register arrival. The hold
-needed after the register clock then drops to about 0.35 ns with uncertainty,
-which the launching flip-flop's clock-to-output delay and the wire cover, with
-hold buffers where they fall short. The read path gains the same 0.7 ns, and the
-input setup loses it. The negative setup absorbs that on address and data, and
+of the lane tree, about 0.85 ns ahead of the mean register arrival (0.7 ns up
+to release 1.2). The hold needed after the register clock then drops to about
+0.2 ns with uncertainty, which the launching flip-flop's clock-to-output delay
+and the wire cover, with hold buffers where they fall short. The read path
+gains the same 0.85 ns, and the input setup loses it. The negative setup absorbs that on address and data, and
 the enables' paths are timed against their positive setup. The FIFO's port B has
 the same hold need on the link clock, where the read's 4.1 ns of spare time
 allows an early branch of the link tree as well. Both corners are checked.
@@ -1366,14 +1366,14 @@ record R16 gives the slack of each class in every revision.
    ==============================  ================================================  ================================
    Path                            Budget at 6.25 ns                                 How it is held
    ==============================  ================================================  ================================
-   ring and descriptor read        6.04 + 0.7 (early SRAM branch) − 5.57 (clock to   capture register within 50 um of
-   capture                         ``A_DOUT`` with OCV) = about 1.17 ns for wire     its pin; the early branch of
+   ring and descriptor read        6.04 + 0.85 (early SRAM branch) − 5.57 (clock to  capture register within 50 um of
+   capture                         ``A_DOUT`` with OCV) = about 1.32 ns for wire     its pin; the early branch of
                                    and the capture's setup                           section 14.2 kept
-   ring SRAM controls              6.04 − 0.7 (early SRAM branch) − 0.46 (enable     ``line_write`` and the bank
-   (``A_MEN``, ``A_WEN``,          setup) = about 4.9 ns, clock-to-output and the    select formed beside the
+   ring SRAM controls              6.04 − 0.85 (early SRAM branch) − 0.46 (enable    ``line_write`` and the bank
+   (``A_MEN``, ``A_WEN``,          setup) = about 4.7 ns, clock-to-output and the    select formed beside the
    ``A_REN``, ``A_ADDR``)          wire to both ring columns included                manager; timed at both corners
-   FIFO write, port A              6.04 − 0.7 − 0.46 − the launching register        inputs registered in the line
-                                   (about 0.84 ns) = about 4.0 ns                    buffers
+   FIFO write, port A              6.04 − 0.85 − 0.46 − the launching register       inputs registered in the line
+                                   (about 0.84 ns) = about 3.9 ns                    buffers
    hysteresis loop                 one AO21 and the clear, 2 levels                  unchanged (section 4.1)
    re-arm loop                     6-bit comparator, OR, one multiplexer level,      unchanged (section 4.2)
                                    about 9 cells as mapped
@@ -1495,9 +1495,9 @@ R17).
 Hold is checked at the edge that launches the data, so it does not depend on
 the period: the 140 MHz levels on the 160 MHz layout see the hold slack of the
 160 MHz levels. Port hold counts from the mean register arrival, which is the
-same at both grades. The SRAM inputs' early branch leads by about 0.7 ns at the
-slow corner and about 0.33 ns at the fast corner, where the inputs need about
-0.13 ns after the register clock. Hold is met with the 50 ps uncertainty at
+same at both grades. The SRAM inputs' early branch leads by about 0.85 ns at
+the slow corner and about 0.3 ns at the fast corner (0.7 and 0.33 ns up to
+release 1.2), where the inputs need about 0.13 ns after the register clock. Hold is met with the 50 ps uncertainty at
 the fast and the slow corner. The flow repairs hold to 0.03 ns, and the data
 inputs' capture registers to 0.02 ns more, the largest difference between the
 flow's reading and sign-off's on those paths (run record R16), so that the
@@ -1543,9 +1543,10 @@ The gates are of the smallest drive, as the ECO patches are mapped for area
 (section 18.3). Inverters and buffers of drive 2 are added for the longer
 wires that run between spares.
 
-The pool comes to about 1.5% of the placed cells, about 480 cells in a block
-of 32,000. The result-stage cluster and the three unit clusters of sections
-19.3 and 19.4 take about 200 of them, which leaves room for about eleven grid clusters.
+The pool comes to about 1.5% of the placed cells, about 500 cells in a block
+of 33,000. The result-stage cluster and the three unit clusters of sections
+19.3 and 19.4 take 199 of them, which leaves room for about a dozen grid
+clusters.
 
 19.3 Clusters
 -------------
@@ -1620,11 +1621,12 @@ and low.
 ----------------------
 
 Grid clusters stand at the points of a square grid over the core, so that
-every cone of the design has spares within reach. About eleven of them over
-the roughly 2.1 mm2 of core that holds cells (section 12.1, less the column
-gap and the corridor) give one cluster to every 0.2 mm2, so the grid pitch is
-450 um. The first point lies half a pitch inside the lower-left corner of the core's
-bounding box. No cluster is placed in any of the following:
+every cone of the design has spares within reach. The grid pitch is 400 um,
+and the first point lies half a pitch inside the lower-left corner of the
+core's bounding box. Ten of its 24 points fall on a macro, a fence or
+a keep-out. A pitch of 450 um left 8 grid clusters and a pool of 1.2% of the
+placed cells, and the pitch of 400 um gives 14 and 1.7% (run record R18). No
+cluster is placed in any of the following:
 
 - a macro or its halo
 - the capture fences of the ADC inputs along the notch and of each bank's
@@ -1632,12 +1634,12 @@ bounding box. No cluster is placed in any of the following:
 - the column gap or the corridor, which are kept free of cells for their
   vertical tracks (section 12.3)
 - a congested corner, within 150 um of the descriptor SRAM's upper-left
-  corner, the notch's inner corner or a corner of the column gap
+  corner, the notch's inner corner or a corner at the foot of the column gap
 
 The congested corners carry the most routing demand, and a cluster would add
 its pins there and later the wires of a change. A grid point in an exclusion
 moves its cluster to the nearest rows outside it when they lie within a
-quarter pitch, and gets no cluster otherwise. The pool report of each layout
+quarter pitch (100 um), and gets no cluster otherwise. The pool report of each layout
 gives the number of clusters, the count by type and by cluster, and the pool's
 share of the core area.
 
@@ -1705,15 +1707,27 @@ Port budgets count from the mean register arrival. Sign-off's clock check
 holds the registers on port paths within 500 ps of it in a block with macros.
 The ADC capture registers therefore go on leaves at the mean arrival, inside
 that window at both corners. They do not take an early branch like the SRAM
-clock pins, which lead the mean by up to 0.72 ns. Hold repair then adds delay
-cells only where fast-corner hold is still short. The aim is at most 205 hold
-and delay cells, as in 1.1, where 1.2 has 363 (186 on the ADC inputs and 155
-on SRAM inputs).
+clock pins. With the capture at the mean, each ADC input needs about one
+delay cell, since the data leaves the ADC at the mean arrival and passes only
+its port buffer. Hold repair adds delay cells only where fast-corner hold is
+still short.
+
+The SRAM clock pins of the new base lead the mean register arrival by 0.85 ns
+at the slow corner, against 0.7 ns in 1.2 (sections 14.1 and 14.2). The SRAMs
+hold their inputs about 1 ns, and the larger lead leaves less of that to the
+data path, so fewer hold cells are needed at the SRAM inputs. The read capture
+gains the same time, and the inputs' setup gives it up. The aim is at most 205
+hold and delay cells, as in 1.1, where 1.2 has 363 (194 on the ADC inputs and
+156 on SRAM inputs, as the final stage's report counts them).
 
 The global route after the clock tree must end with no overflow, with the
-SRAMs where they are. The descriptor SRAM's upper-left corner and the notch's
-inner corner are relieved by placement density and blockages near them, and
-by routing the descriptor and FIFO write buses clear of them. No macro is
+SRAMs where they are. The descriptor's pins face up and its write registers
+belonged to the segment manager below it, so the whole descriptor write bus
+turned round its upper-left corner. The registers that drive only the
+descriptor's inputs therefore stand in a fence 60 um deep and 300 um wide
+above its capture fence. A keep-out of 40 um holds no cells beside the
+descriptor's upper-left corner and inside the notch's inner corner, where
+cells would add pin access to the wires that turn round them. No macro is
 moved.
 
 19.8 Metal-only changes

@@ -526,7 +526,24 @@ proc report_spare_pool {file} {
     puts $report [format "  %-6s %4d" $cluster [dict get $by_cluster $cluster]]
   }
   puts $report ""
-  puts $report "spare flop, clock net, its loads, reset net, scan input net, scan output net"
+  # chain and place of each spare flop, where the chains are stitched
+  set chain_of [dict create]
+  if {[file exists $::results/scan_chains.txt]} {
+    set handle [open $::results/scan_chains.txt]
+    set chain ""
+    set place 0
+    while {[gets $handle line] >= 0} {
+      set line [string trim $line]
+      if {[string match "chain *" $line]} {
+        set chain [lindex $line 1]
+        set place 0
+      } elseif {$line ne "" && [string index $line 0] ne "#"} {
+        dict set chain_of $line "$chain/[incr place]"
+      }
+    }
+    close $handle
+  }
+  puts $report "spare flop, clock net, its loads, reset net, chain/place, scan input net, scan output net"
   foreach inst $flops {
     set values {}
     foreach pin {CLK RESET_B SCD Q} {
@@ -535,7 +552,8 @@ proc report_spare_pool {file} {
     }
     lassign $values clock reset scan_in scan_out
     set loads [expr {$clock eq "open" ? 0 : [llength [[$block findNet $clock] getITerms]] - 1}]
-    puts $report "  [$inst getName]  $clock  $loads  $reset  $scan_in  $scan_out"
+    set place [expr {[dict exists $chain_of [$inst getName]] ? [dict get $chain_of [$inst getName]] : "none"}]
+    puts $report "  [$inst getName]  $clock  $loads  $reset  $place  $scan_in  $scan_out"
   }
   close $report
   if {$widest > $::spare_tie_loads} {
