@@ -43,6 +43,7 @@ FLOW_MK        ?= flow/flow.mk
 include $(FLOW_MK)
 include eco/eco.mk
 include char/char.mk
+include scripts/checks.mk
 
 # ---------------------------------------------------------------- synthesis
 synth: $(SYNTH_NETLIST)
@@ -180,7 +181,7 @@ floorplan-check: $(LEGAL_DEF)
 
 # ---------------------------------------------------------------- continuous integration
 # Every step runs, also after a failure, and a step that cannot run fails.
-CHECK_STEPS    := cases mtbf-selftest bench-140 bench-160 coverage mutants reset-check place equivalence-placed early dpl \
+CHECK_STEPS    := cases mtbf-selftest pool-check-selftest gds-layers-selftest bench-140 bench-160 coverage mutants reset-check place equivalence-placed early dpl \
                   floorplan-check pin-order-check $(addsuffix -bench-140,$(ECO_NAMES)) $(addsuffix -bench-160,$(ECO_NAMES))
 
 .PHONY: equivalence-placed
@@ -229,14 +230,16 @@ reset-sim: $(GATE_NETLIST)
 # make signoff rebuilds every stage of the base to GDS and views, runs the
 # sign-off command on it with the release bars and then the project's own
 # checks on the final netlist and layout, and does the same for each ECO
-# revision on the base's routed database. Each step runs, also after a
-# failure, and the last line counts them.
+# revision on the base's routed database. ECO 1's spare pool is then compared
+# with the base's, and ECO 2's GDS with the base's layer by layer, each also
+# on a copy with one known fault, which must fail. Each step runs, also after
+# a failure, and the last line counts them.
 FINAL_DEF      := $(RESULTS)/final.def
 FINAL_NETLIST  := $(RESULTS)/final.v
 ECO_SIGNOFF    := $(foreach eco,$(ECO_NAMES),$(addprefix $(eco)-,gds views signoff-run equivalence scan-sim \
                   reset-sim reset-check floorplan-check))
 SIGNOFF_STEPS  := gds views signoff-run scan-sim-final reset-sim-final reset-check-final floorplan-check-final \
-                  $(ECO_SIGNOFF)
+                  $(ECO_SIGNOFF) pool-check pool-check-fault gds-layers gds-layers-fault
 SIGNOFF_FLAGS  ?= --release
 # The two grades of a revision are signed off side by side, each on
 # SIGNOFF_THREADS threads, unless the runs record their figures, since both

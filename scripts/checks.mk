@@ -1,0 +1,60 @@
+# ============================================================================
+# checks.mk
+# Spare pool and GDS layer comparisons
+# ============================================================================
+
+# ---------------------------------------------------------------- settings
+BUILD           ?= build
+THREADS         ?= 8
+PYTHON          ?= /usr/bin/python3
+KLAYOUT_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+CHECKS_DIR      ?= $(BUILD)/checks
+POOL_BASE_DEF   ?= $(BUILD)/flow/final.def
+POOL_LAYOUT_DEF ?= $(BUILD)/eco1/flow/final.def
+GDS_BASE        ?= $(BUILD)/flow/final.gds
+GDS_OTHER       ?= $(BUILD)/eco2/flow/final.gds
+# layers that a metal-only ECO may change
+GDS_MAY_DIFFER  ?= Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
+
+.PHONY: pool-check pool-check-selftest pool-check-fault gds-layers gds-layers-selftest gds-layers-fault
+
+# ---------------------------------------------------------------- spare pool
+# The layouts are not built from here, so a missing DEF fails the check.
+pool-check:
+	mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/check_pool.py --base $(POOL_BASE_DEF) --layout $(POOL_LAYOUT_DEF) \
+	    --report $(CHECKS_DIR)/pool_check.txt
+
+pool-check-selftest:
+	$(PYTHON) scripts/test_check_pool.py
+
+# The same check on a copy of the layout with its first spare moved one site
+# to the right must fail.
+pool-check-fault:
+	mkdir -p $(CHECKS_DIR)
+	awk '!moved && /^ *- spare_/ { match($$0, /\( [0-9-]+ /); \
+	    x = substr($$0, RSTART + 2, RLENGTH - 3) + 480; \
+	    $$0 = substr($$0, 1, RSTART + 1) x substr($$0, RSTART + RLENGTH - 1); moved = 1 } { print }' \
+	    $(POOL_LAYOUT_DEF) > $(CHECKS_DIR)/pool_moved.def
+	! cmp -s $(POOL_LAYOUT_DEF) $(CHECKS_DIR)/pool_moved.def
+	$(PYTHON) scripts/check_pool.py --base $(POOL_BASE_DEF) --layout $(CHECKS_DIR)/pool_moved.def \
+	    --report $(CHECKS_DIR)/pool_check_fault.txt; status=$$?; \
+	    echo "pool check on a layout with one spare moved: exit $$status"; test $$status -eq 1
+
+# ---------------------------------------------------------------- GDS layers
+gds-layers:
+	mkdir -p $(CHECKS_DIR)
+	$(KLAYOUT_PYTHON) scripts/compare_gds_layers.py --base $(GDS_BASE) --other $(GDS_OTHER) \
+	    --may-differ $(GDS_MAY_DIFFER) --jobs $(THREADS) --report $(CHECKS_DIR)/gds_layers.txt
+
+gds-layers-selftest:
+	$(KLAYOUT_PYTHON) scripts/test_compare_gds_layers.py
+
+# The same comparison against a copy of the base with one Activ shape of one
+# placed cell moved must fail.
+gds-layers-fault:
+	mkdir -p $(CHECKS_DIR)
+	$(KLAYOUT_PYTHON) scripts/move_gds_shape.py --gds $(GDS_BASE) --out $(CHECKS_DIR)/activ_moved.gds --layer 1/0
+	$(KLAYOUT_PYTHON) scripts/compare_gds_layers.py --base $(GDS_BASE) --other $(CHECKS_DIR)/activ_moved.gds \
+	    --may-differ $(GDS_MAY_DIFFER) --jobs $(THREADS) --report $(CHECKS_DIR)/gds_layers_fault.txt; status=$$?; \
+	    echo "layer comparison with one Activ shape moved: exit $$status"; test $$status -eq 1
