@@ -133,6 +133,8 @@ set gpl_setup_margin      0.0
 set spare_recipe          {sg13g2_inv_1 2 sg13g2_inv_2 1 sg13g2_buf_1 1 sg13g2_buf_2 1 sg13g2_dlygate4sd3_1 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_and2_1 1 sg13g2_or2_1 1 sg13g2_xor2_1 1 sg13g2_xnor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_mux2_1 1 sg13g2_sdfrbpq_1 1 diodes 2}
 set spare_result_recipe   {sg13g2_inv_1 16 sg13g2_nand2_1 14 sg13g2_nor2_1 12 sg13g2_a21oi_1 12 sg13g2_o21ai_1 12 sg13g2_xor2_1 3 sg13g2_xnor2_1 2 sg13g2_or2_1 3 sg13g2_and2_1 2 sg13g2_mux2_1 2 sg13g2_buf_1 2 sg13g2_buf_2 2 sg13g2_dlygate4sd3_1 4 diodes 6}
 set spare_result_stage    {u_trigger.u_interp.fine_*}
+set spare_result_registers {{^u_trigger\.u_interp\.fine_} {^u_trigger\.u_interp\.g_divide\\?\[3\\?\]\.}}
+set spare_result_margin   60.0
 set spare_units           {u_segment_manager u_burst_scheduler u_reg_file}
 set spare_diode           sg13g2_antennanp
 set spare_tie_loads       6

@@ -361,6 +361,32 @@ proc spare_insert_cluster {cluster layout} {
   return [list [llength $gates] [llength $flops] [llength $ties]]
 }
 
+# ------------------------------------------------------------------ result stage
+# The divider's last stage and the result registers are the fixed ends of
+# ECO 2's cones. Left free, the timing-driven placement put the two 1.2 mm
+# apart, across the notch, and the cone mapped onto spares missed 6.25 ns by
+# 2.1 ns, so both stand in a fence round the result-stage cluster.
+proc spare_result_fence {box} {
+  set block [ord::get_db_block]
+  set members {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    foreach pattern $::spare_result_registers {
+      if {[regexp $pattern $name] && [$inst findITerm CLK] ne "NULL"} {
+        lappend members $inst
+        break
+      }
+    }
+  }
+  if {[llength $members] == 0} {
+    error "spares: no register of the result stage found"
+  }
+  lassign $box x1 y1 x2 y2
+  set margin $::spare_result_margin
+  fence result_stage INCLUSIVE [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] \
+    [expr {$x2 + $margin}] [expr {$y2 + $margin}]] $members
+}
+
 # ------------------------------------------------------------------ pool
 proc spare_cluster_masters {recipe} {
   set diodes [expr {[dict exists $recipe diodes] ? [dict get $recipe diodes] : 0}]
@@ -443,6 +469,9 @@ proc insert_spare_pool {} {
     }
     lassign [spare_insert_cluster $cluster $layout] gates flops ties
     lappend obstacles [lindex $layout 0]
+    if {$kind eq "rs"} {
+      spare_result_fence [lindex $layout 0]
+    }
     lappend ::spare_clusters [list $cluster $kind [lindex $layout 0]]
     puts [format "spares: cluster %-4s %-5s at %s, %d gates, %d flops, %d tie cells" $cluster $kind \
       [lmap value [lindex $layout 0] { format %.1f $value }] $gates $flops $ties]
