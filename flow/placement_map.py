@@ -16,6 +16,7 @@ from congestion_map import write_png  # noqa: E402
 
 # ------------------------------------------------------------------ colours
 UNITS = [
+    ("spare_", "spare pool", (0, 255, 0)),
     ("u_lane_input", "lane registers", (255, 90, 90)),
     ("u_trigger", "trigger", (255, 170, 40)),
     ("u_decimator", "decimator", (250, 240, 60)),
@@ -90,7 +91,11 @@ def main():
 
     # cells, one pixel each, by unit
     counts = {}
+    clusters = {}
     for name, master, x, y in read_components(args.def_file):
+        if name.startswith("spare_"):
+            box = clusters.setdefault(name.split("_")[1], [x, y, x, y])
+            box[:] = [min(box[0], x), min(box[1], y), max(box[2], x + 4), max(box[3], y + 4)]
         if master.startswith("RM_"):
             continue
         colour = OTHER
@@ -100,6 +105,11 @@ def main():
                 counts[label] = counts.get(label, 0) + 1
                 break
         fill([x, y, x + 1, y + 1], colour)
+
+    # spare clusters on top, each as a solid block with a margin, so that
+    # a cluster of 30 um still shows at this scale
+    for box in clusters.values():
+        fill([box[0] - 4, box[1] - 4, box[2] + 4, box[3] + 4], UNITS[0][2])
 
     # macros and the ring fences on top
     for role in plan["slots"].values():
