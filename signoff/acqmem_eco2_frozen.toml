@@ -4,13 +4,17 @@
 # ============================================================================
 
 # ---------------------------------------------------------------- ECO on the base layout
-# The ECO starts from the base's final database. Pins, their order, the
-# outline and the clock tree stay as they are. The rounding step reads the
-# last divider stage's registers, which the base keeps, so no flop is added.
+# A metal-only change: every cell of the base, spares and fill included,
+# stays where it is (base_layers), and so do the layers above the signal
+# routing, which the check names as frozen. Only Metal1 to Metal5 and Via1
+# to Via4 may differ; the layer-by-layer comparison of the two GDS files in
+# make signoff holds the masks to that. The rounding step is wired from spare
+# gates of the base's pool.
 [frozen]
 start  = "build/flow/final.def"
-keep   = ["pins", "pin_order", "outline", "clock_tree"]
-reason = "the rounding step is added as gates in free sites beside the result stage"
+keep   = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "the rounding step is wired from spare gates of the base's pool, with metal and via changes only"
 
 [[goal]]
 figure = "eco_cells_spent"
