@@ -33,6 +33,14 @@ ECO_REMAP       = $(SYNTHESIZER) --top eco_patch --lib $(KIT_REF)/sg13g2_stdcell
                   --goal area --effort high --dont-use 'sg13g2_*df*' --dont-use 'sg13g2_dl*' \
                   --dont-use 'sg13g2_*gcp*' --dont-use 'sg13g2_e*' -o {output} {input}
 
+# The same mapping held to the gate types of the spare pool, for a metal-only
+# ECO: every cell of the library outside ECO_POOL_MASTERS is barred.
+ECO_REMAP_LIB   = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_LIB_CELLS   = $(shell sed -n 's/^ *cell *( *"\{0,1\}\([A-Za-z0-9_]*\)"\{0,1\} *).*/\1/p' $(ECO_REMAP_LIB))
+ECO_POOL_REMAP  = $(SYNTHESIZER) --top eco_patch --lib $(ECO_REMAP_LIB) --goal area --effort high \
+                  $(foreach cell,$(filter-out $(ECO_POOL_MASTERS),$(ECO_LIB_CELLS)),--dont-use $(cell)) \
+                  -o {output} {input}
+
 # ---------------------------------------------------------------- layout
 # The flow's stages run as: $(PNR) SCRIPT. OpenROAD cannot read the router's
 # databases, so every stage also writes DEF.
