@@ -21,10 +21,22 @@ ECO_BASE       ?= $(BUILD)/flow
 ECO_BASE_STAGE ?= 9_1_fix
 ECO_BASE_SYNTH ?= $(BUILD)/synth/$(TOP).v
 
-ECO_STEPS      := gds equivalence scan-sim reset-sim reset-check floorplan-check
-ECO_TARGETS    := $(foreach eco,$(ECO_NAMES),$(foreach step,synth patch $(ECO_STEPS),$(eco)-$(step)))
+# ECO 2 is a metal-only change on the base's spare pool: its patch is mapped
+# onto the pool's gate types alone, and each gate takes a free spare. ECO 1
+# adds its cells in free sites.
+ECO_MODE_eco1  := cells
+ECO_MODE_eco2  := metal
+ECO_MODE       ?= $(or $(ECO_MODE_$(ECO)),cells)
+ECO_BASE_DEF   ?= $(ECO_BASE)/final.def
+ECO_USED_SPARES ?=
+ECO_POOL_MASTERS := $(shell sed -n 's/^set eco_pool_masters *{\(.*\)}/\1/p' flow/settings.tcl)
+ECO_CELL_LEF   := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+metal_only      = $(filter metal,$(ECO_MODE))
 
-.PHONY: $(ECO_TARGETS) $(addprefix eco-,synth patch $(ECO_STEPS))
+ECO_STEPS      := gds equivalence scan-sim reset-sim reset-check floorplan-check
+ECO_TARGETS    := $(foreach eco,$(ECO_NAMES),$(foreach step,synth patch spares $(ECO_STEPS),$(eco)-$(step)))
+
+.PHONY: $(ECO_TARGETS) $(addprefix eco-,synth patch spares $(ECO_STEPS))
 
 $(ECO_TARGETS):
 	$(MAKE) --no-print-directory $(patsubst $(firstword $(subst -, ,$@))-%,eco-%,$@) ECO=$(firstword $(subst -, ,$@))
@@ -61,15 +73,20 @@ $(ECO_FILES): THREADS = $(ECO_THREADS)
 .PHONY: eco-base-check
 eco-base-check:
 	@for file in $(ECO_BASE)/$(ECO_BASE_STAGE).odb $(ECO_BASE)/scan_chains.txt $(ECO_BASE)/floorplan_data.tcl \
-	    $(ECO_BASE_SYNTH); do test -f $$file || { echo "eco: no base file $$file"; exit 1; }; done
+	    $(ECO_BASE_SYNTH) $(if $(metal_only),$(ECO_BASE_DEF)); do \
+	    test -f $$file || { echo "eco: no base file $$file"; exit 1; }; done
 
+# A metal-only change also takes the base's DEF, which holds the same layout
+# as its routed database, for the spare assignment.
 $(ECO_RESULTS)/eco_base.odb: eco-base-check
 	mkdir -p $(ECO_REPORTS)
-	test $@ -nt $(ECO_BASE)/$(ECO_BASE_STAGE).odb -a $@ -nt $(ECO_BASE_SYNTH) || { \
+	test $@ -nt $(ECO_BASE)/$(ECO_BASE_STAGE).odb -a $@ -nt $(ECO_BASE_SYNTH) \
+	    $(if $(metal_only),-a -f $(ECO_RESULTS)/eco_base.def -a ! $(ECO_BASE_DEF) -nt $@) || { \
 	    cp -p $(ECO_BASE)/$(ECO_BASE_STAGE).odb $@; \
 	    cp -p $(ECO_BASE_SYNTH) $(ECO_RESULTS)/eco_base_synth.v; \
 	    cp -p $(ECO_BASE)/floorplan_data.tcl $(ECO_RESULTS)/floorplan_data.tcl; \
 	    cp -p $(ECO_BASE)/scan_chains.txt $(ECO_RESULTS)/eco_base_chains.txt; \
+	    $(if $(metal_only),cp -p $(ECO_BASE_DEF) $(ECO_RESULTS)/eco_base.def;) \
 	    touch -r $(ECO_BASE)/$(ECO_BASE_STAGE).odb $@; }
 
 $(ECO_RESULTS)/eco_base.v: $(ECO_RESULTS)/eco_base.odb
@@ -82,22 +99,46 @@ ECO_MACRO_LEFS := $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).
 
 eco-patch: $(ECO_RESULTS)/eco_patch.tcl
 
-$(ECO_RESULTS)/eco_patch.tcl: $(ECO_NETLIST) $(ECO_RESULTS)/eco_base.v scripts/eco_cones.py tools/tools.mk
+ECO_MAPPING     = $(if $(metal_only),--remap "$(ECO_POOL_REMAP)" --allowed-masters $(ECO_POOL_MASTERS),--remap "$(ECO_REMAP)")
+# The base's spare pool is no part of its synthesis.
+ECO_LAYOUT_ONLY := 'spare_*'
+
+$(ECO_RESULTS)/eco_patch.tcl: $(ECO_NETLIST) $(ECO_RESULTS)/eco_base.v scripts/eco_cones.py tools/tools.mk \
+    $(if $(metal_only),flow/settings.tcl)
 	$(PYTHON) scripts/eco_cones.py --base $(ECO_RESULTS)/eco_base_synth.v --new $(ECO_NETLIST) --layout $(ECO_RESULTS)/eco_base.v \
 	    --liberty $(ECO_LIBERTY) --lef $(ECO_MACRO_LEFS) --prefix $(notdir $(ECO_DIR)) --reuse $(ECO_REUSE) \
-	    --remap "$(ECO_REMAP)" --tcl $@ --report $(ECO_REPORTS)/eco_cones.txt
+	    --layout-only $(ECO_LAYOUT_ONLY) $(ECO_MAPPING) --tcl $@ --report $(ECO_REPORTS)/eco_cones.txt
+
+# ---------------------------------------------------------------- spare assignment
+# Each patch gate of a metal-only change takes a free spare of its type near
+# the cone's outputs. ECO_USED_SPARES may name spares that an earlier change
+# took.
+eco-spares: $(ECO_RESULTS)/eco_spares.tcl
+
+$(ECO_RESULTS)/eco_spares.tcl: $(ECO_RESULTS)/eco_patch.tcl $(ECO_RESULTS)/eco_base.odb scripts/spare_assign.py \
+    $(ECO_USED_SPARES)
+	$(PYTHON) scripts/spare_assign.py --def $(ECO_RESULTS)/eco_base.def --lef $(ECO_CELL_LEF) --patch $< \
+	    $(if $(ECO_USED_SPARES),--used $(ECO_USED_SPARES)) --tcl $@ --report $(ECO_REPORTS)/eco_spares.txt
 
 # ---------------------------------------------------------------- layout stages
 # Both stages read the base settings and time both corners against the
-# built trees, as the flow's last stages do.
+# built trees, as the flow's last stages do. A third argument names the
+# script where it is not flow/STAGE.tcl. The metal-only stage starts the
+# router again by ECO_ROUTE_RUN to route the changed nets alone.
 ECO_STAGE_RUN = export CORNERS="slow fast" CLOCK_TREE_BUILT=1 RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) \
-                  ECO_PATCH=$(abspath $(ECO_RESULTS)/eco_patch.tcl) \
-                  ECO_BASE_CHAINS=$(abspath $(ECO_RESULTS)/eco_base_chains.txt); \
-                STAGE=$(1) STAGE_INPUT=$(2) $(PNR) flow/$(1).tcl > $(ECO_REPORTS)/$(1).log 2>&1 \
-                  || (tail -20 $(ECO_REPORTS)/$(1).log; exit 1)
+                  ECO_PATCH=$(abspath $(ECO_RESULTS)/eco_patch.tcl) ECO_SPARES=$(abspath $(ECO_RESULTS)/eco_spares.tcl) \
+                  ECO_BASE_CHAINS=$(abspath $(ECO_RESULTS)/eco_base_chains.txt) ECO_ROUTE_RUN="$(PNR)"; \
+                STAGE=$(1) STAGE_INPUT=$(2) $(PNR) flow/$(or $(3),$(1)).tcl > $(ECO_REPORTS)/$(or $(3),$(1)).log 2>&1 \
+                  || (tail -20 $(ECO_REPORTS)/$(or $(3),$(1)).log; exit 1)
 
+ifeq ($(ECO_MODE),metal)
+$(ECO_RESULTS)/11_eco.odb: $(ECO_RESULTS)/eco_patch.tcl $(ECO_RESULTS)/eco_spares.tcl flow/11_eco_metal.tcl \
+    flow/eco_edit.tcl flow/settings.tcl
+	$(call ECO_STAGE_RUN,11_eco,eco_base,11_eco_metal)
+else
 $(ECO_RESULTS)/11_eco.odb: $(ECO_RESULTS)/eco_patch.tcl flow/11_eco.tcl flow/eco_edit.tcl $(TREE_SCRIPTS)
 	$(call ECO_STAGE_RUN,11_eco,eco_base)
+endif
 
 $(ECO_RESULTS)/final.def: $(ECO_RESULTS)/11_eco.odb flow/11_1_eco_final.tcl $(TREE_SCRIPTS)
 	$(call ECO_STAGE_RUN,11_1_eco_final,11_eco)

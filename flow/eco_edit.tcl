@@ -1,6 +1,6 @@
 # ==============================================================================
 # eco_edit.tcl
-# Netlist, placement and chain edits of the ECO stage
+# Netlist, placement, chain and wire edits of the ECO stages
 # ==============================================================================
 
 # ------------------------------------------------------------------ base state
@@ -1012,4 +1012,485 @@ proc eco_drc_count {path} {
   set count [regexp -all -line {^\s*violation type} [read $handle]]
   close $handle
   return $count
+}
+
+# Violations of a router report, each as its sources (net:NAME, inst:NAME)
+# and its box in um.
+proc eco_drc_violations {path} {
+  if {![file exists $path]} {
+    return {}
+  }
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  set violations {}
+  set number {(-?[0-9.]+)}
+  foreach {- sources x1 y1 x2 y2} [regexp -all -inline \
+      "srcs:\\s*(\[^\n\]*)\\s*bbox = \\($number, $number\\) - \\($number, $number\\)" $text] {
+    lappend violations [list $sources [list $x1 $y1 $x2 $y2]]
+  }
+  return $violations
+}
+
+# ------------------------------------------------------------------ metal-only edits
+# Every instance, fill included, with its master, place, orientation and
+# placement status.
+proc eco_cell_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    lassign [$inst getLocation] x y
+    dict set state [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient] [$inst getPlacementStatus]]
+  }
+  return $state
+}
+
+# Cells added, removed, resized or moved since the state given, as
+# {kind name} pairs.
+proc eco_cell_changes {before} {
+  set after [eco_cell_state]
+  set changes {}
+  dict for {name state} $after {
+    if {![dict exists $before $name]} {
+      lappend changes [list added $name]
+      continue
+    }
+    set old [dict get $before $name]
+    if {[lindex $old 0] ne [lindex $state 0]} {
+      lappend changes [list resized $name]
+    }
+    if {[lrange $old 1 end] ne [lrange $state 1 end]} {
+      lappend changes [list moved $name]
+    }
+  }
+  dict for {name state} $before {
+    if {![dict exists $after $name]} {
+      lappend changes [list removed $name]
+    }
+  }
+  return $changes
+}
+
+# Pin edits on dont_touch nets and cells, which odb refuses, with the hold
+# lifted for the edit and put back after it.
+proc eco_disconnect {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return
+  }
+  set inst [$iterm getInst]
+  set held [list [$net isDoNotTouch] [$inst isDoNotTouch]]
+  $net setDoNotTouch 0
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $net setDoNotTouch [lindex $held 0]
+  $inst setDoNotTouch [lindex $held 1]
+}
+
+proc eco_attach {iterm net} {
+  eco_disconnect $iterm
+  set inst [$iterm getInst]
+  set held [list [$net isDoNotTouch] [$inst isDoNotTouch]]
+  $net setDoNotTouch 0
+  $inst setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch [lindex $held 0]
+  $inst setDoNotTouch [lindex $held 1]
+}
+
+# ------------------------------------------------------------------ spare pool
+proc eco_is_tie_net {net} {
+  regexp {^spare_[A-Za-z0-9]+_tie(hi|lo)[0-9]+$} [$net getName]
+}
+
+# A spare gate takes a patch gate's place: its inputs leave the pool's tie
+# nets and its pins join the patch nets, while it keeps its name and place.
+# Its dont_touch is lifted until the patch's nets are chosen.
+proc eco_use_spare {spare master connections} {
+  set inst [[ord::get_db_block] findInst $spare]
+  if {$inst eq "NULL"} {
+    error "eco: no spare $spare in the base"
+  }
+  if {[[$inst getMaster] getName] ne $master} {
+    error "eco: spare $spare is a [[$inst getMaster] getName], not a $master"
+  }
+  if {![eco_spare_is_free $inst]} {
+    error "eco: spare $spare is not free: an output drives a net or an input is off the pool's tie nets"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      eco_disconnect $iterm
+    }
+  }
+  $inst setDoNotTouch 0
+  eco_connect_list $spare $connections
+}
+
+proc eco_spare_is_free {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      return 0
+    }
+    if {[$iterm isInputSignal] && ($net eq "NULL" || ![eco_is_tie_net $net])} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# A used spare whose pin the router cannot reach beside a neighbour's pin
+# hands its connections to the nearest free spare of its type, and goes
+# back to the pool with its inputs on tie nets of the given kind.
+proc eco_swap_spare {spare kind limit cost} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $spare]
+  set master [$inst getMaster]
+  set best NULL
+  set best_distance 1e18
+  foreach other [$block getInsts] {
+    if {[$other getMaster] ne $master || $other eq $inst || ![regexp {^spare_[A-Za-z0-9]+_g[0-9]+$} [$other getName]]} {
+      continue
+    }
+    set distance [eco_distance $inst $other]
+    if {$distance < $best_distance && [eco_spare_is_free $other]} {
+      set best_distance $distance
+      set best $other
+    }
+  }
+  if {$best eq "NULL"} {
+    error "eco: no free [$master getName] to take the place of $spare"
+  }
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend connections [list [[$iterm getMTerm] getName] $net]
+      eco_disconnect $iterm
+    }
+  }
+  foreach iterm [$best getITerms] {
+    if {[$iterm isInputSignal]} {
+      eco_disconnect $iterm
+    }
+  }
+  foreach connection $connections {
+    lassign $connection pin net
+    eco_attach [$best findITerm $pin] $net
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      eco_attach $iterm [eco_nearest_tie $inst $kind $limit $cost]
+    }
+  }
+  return [$best getName]
+}
+
+# The tie net of a kind (hi or lo) nearest to a cell that has room for one
+# more load; each load that a net holds adds cost um to its distance.
+proc eco_nearest_tie {inst kind limit cost} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  if {![info exists ::eco_tie_nets]} {
+    set ::eco_tie_nets [dict create hi {} lo {}]
+    foreach net [$block getNets] {
+      if {[regexp {^spare_[A-Za-z0-9]+_tie(hi|lo)[0-9]+$} [$net getName] - net_kind]} {
+        dict lappend ::eco_tie_nets $net_kind $net
+      }
+    }
+  }
+  set best NULL
+  set best_cost 1e18
+  foreach net [dict get $::eco_tie_nets $kind] {
+    set loads [eco_loads $net]
+    if {$loads >= $limit} {
+      continue
+    }
+    set value [expr {[eco_distance $inst [eco_driver $net]] / double($dbu) + $cost * $loads}]
+    if {$value < $best_cost} {
+      set best_cost $value
+      set best $net
+    }
+  }
+  if {$best eq "NULL"} {
+    error "eco: no tie-$kind net of the pool has room for [$inst getName]"
+  }
+  return $best
+}
+
+# Base gates that drive nothing once the patch is in stay where they are:
+# their inputs go to tie nets and their outputs lose their nets. The gates
+# before them that then drive nothing follow. Registers, macros, clock gates
+# and dont_touch cells are left as they are. Returns {gate master {pin net ...}}
+# for each gate freed.
+proc eco_free_gates {net_names kind limit cost} {
+  set block [ord::get_db_block]
+  set freed {}
+  set queue $net_names
+  while {[llength $queue] > 0} {
+    set name [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [eco_loads $net] > 0} {
+      continue
+    }
+    set driver [eco_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set master [$driver getMaster]
+    if {[$master isBlock] || [$master findMTerm CLK] ne "NULL" || [$driver isDoNotTouch]} {
+      continue
+    }
+    set live 0
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [eco_loads [$iterm getNet]] > 0} {
+        set live 1
+      }
+    }
+    if {$live} {
+      continue
+    }
+    set ties {}
+    foreach iterm [$driver getITerms] {
+      set pin_net [$iterm getNet]
+      if {$pin_net eq "NULL" || [$pin_net isSpecial]} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        eco_disconnect $iterm
+        if {[llength [$pin_net getITerms]] == 0 && [llength [$pin_net getBTerms]] == 0} {
+          if {[$pin_net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$pin_net getWire]
+          }
+          odb::dbNet_destroy $pin_net
+        }
+      } elseif {[$iterm isInputSignal]} {
+        lappend queue [$pin_net getName]
+        set tie [eco_nearest_tie $driver $kind $limit $cost]
+        eco_attach $iterm $tie
+        lappend ties [[$iterm getMTerm] getName] [$tie getName]
+      }
+    }
+    lappend freed [list [$driver getName] [$master getName] $ties]
+  }
+  return $freed
+}
+
+# The free spare diode nearest to a pin, its DIODE pin still open.
+proc eco_free_diode {iterm} {
+  set best NULL
+  set best_distance 1e18
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^spare_[A-Za-z0-9]+_d[0-9]+$} [$inst getName]]} {
+      continue
+    }
+    set pin [$inst findITerm DIODE]
+    if {$pin eq "NULL" || [$pin getNet] ne "NULL"} {
+      continue
+    }
+    set distance [eco_distance $inst [$iterm getInst]]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $inst
+    }
+  }
+  if {$best eq "NULL"} {
+    error "eco: no free spare diode for [[$iterm getInst] getName]"
+  }
+  return $best
+}
+
+# ------------------------------------------------------------------ wires by value
+# A net's wire as a list of operations with layers, vias and pins by name,
+# which eco_wire_restore writes back in another session, shape for shape.
+proc eco_wire_ops {net} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set ops {}
+  while {1} {
+    set op [$decoder next]
+    switch -- $op \
+      $::odb::dbWireDecoder_PATH {
+        lappend ops [list path [[$decoder getLayer] getName] [$decoder getWireType]]
+      } $::odb::dbWireDecoder_JUNCTION {
+        lappend ops [list junction [$decoder getJunctionValue] [$decoder getWireType]]
+      } $::odb::dbWireDecoder_SHORT {
+        lappend ops [list short [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]]
+      } $::odb::dbWireDecoder_VWIRE {
+        lappend ops [list virtual [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]]
+      } $::odb::dbWireDecoder_POINT {
+        lappend ops [list point [$decoder getJunctionId] {*}[$decoder getPoint]]
+      } $::odb::dbWireDecoder_POINT_EXT {
+        lappend ops [list point [$decoder getJunctionId] {*}[$decoder getPoint_ext]]
+      } $::odb::dbWireDecoder_VIA {
+        lappend ops [list via [$decoder getJunctionId] [[$decoder getVia] getName]]
+      } $::odb::dbWireDecoder_TECH_VIA {
+        lappend ops [list tech_via [$decoder getJunctionId] [[$decoder getTechVia] getName]]
+      } $::odb::dbWireDecoder_RECT {
+        lappend ops [list rect {*}[$decoder getRect]]
+      } $::odb::dbWireDecoder_ITERM {
+        set iterm [$decoder getITerm]
+        lappend ops [list iterm [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      } $::odb::dbWireDecoder_BTERM {
+        lappend ops [list bterm [[$decoder getBTerm] getName]]
+      } $::odb::dbWireDecoder_RULE {
+        error "eco: the wire of [$net getName] has a non-default rule, which is not copied"
+      } $::odb::dbWireDecoder_END_DECODE {
+        break
+      }
+  }
+  return $ops
+}
+
+proc eco_wire_restore {net ops} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  # junction ids of the source wire to those of the copy
+  set ids [dict create]
+  foreach op $ops {
+    set values [lrange $op 1 end]
+    switch -- [lindex $op 0] {
+      path {
+        $encoder newPath [$tech findLayer [lindex $values 0]] [lindex $values 1]
+      }
+      junction {
+        $encoder newPath [dict get $ids [lindex $values 0]] [lindex $values 1]
+      }
+      short {
+        $encoder newPathShort [dict get $ids [lindex $values 0]] [$tech findLayer [lindex $values 1]] [lindex $values 2]
+      }
+      virtual {
+        $encoder newPathVirtualWire [dict get $ids [lindex $values 0]] [$tech findLayer [lindex $values 1]] \
+          [lindex $values 2]
+      }
+      point {
+        dict set ids [lindex $values 0] [$encoder addPoint {*}[lrange $values 1 end]]
+      }
+      via {
+        dict set ids [lindex $values 0] [$encoder addVia [$block findVia [lindex $values 1]]]
+      }
+      tech_via {
+        dict set ids [lindex $values 0] [$encoder addTechVia [$tech findVia [lindex $values 1]]]
+      }
+      rect {
+        $encoder addRect {*}$values
+      }
+      iterm {
+        $encoder addITerm [[$block findInst [lindex $values 0]] findITerm [lindex $values 1]]
+      }
+      bterm {
+        $encoder addBTerm [$block findBTerm [lindex $values 0]]
+      }
+    }
+  }
+  $encoder end
+}
+
+# ------------------------------------------------------------------ route with every other net held
+# The router moves other nets' wires to make way, dont_touch or not. So the
+# nets to route go alone into a session read from DEF, in which every other
+# net is special, with its shapes as special wires that the router only
+# keeps clear of. Runs in that session: writes the new wires as a Tcl file.
+proc eco_route_held {def names_file routes_file bottom_layer iterations drc_file} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach master $::sram_masters {
+    read_lef $::sram_dir/lef/$master.lef
+  }
+  read_def $def
+  set block [ord::get_db_block]
+  set handle [open $names_file]
+  set names [read $handle]
+  close $handle
+  set routed [dict create]
+  foreach name $names {
+    dict set routed $name 1
+  }
+
+  set held 0
+  set shape [odb::dbShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {[dict exists $routed [$net getName]]} {
+      odb::dbWire_destroy [$net getWire]
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+    odb::dbWire_destroy [$net getWire]
+    $net setSpecial
+    incr held
+  }
+  puts "eco: [llength $names] nets to route, $held nets held as special wires"
+
+  set_routing_layers -signal $bottom_layer-$::grt_max_layer
+  set_global_routing_layer_adjustment Metal2 $::grt_adjust_metal2
+  set_global_routing_layer_adjustment Metal3 $::grt_adjust_metal3
+  set_global_routing_layer_adjustment Metal4 $::grt_adjust_upper
+  set_global_routing_layer_adjustment Metal5 $::grt_adjust_upper
+  # A higher bottom layer bounds the guides alone: the detailed router keeps
+  # its own, since pins in the crowded pool have no way in from above.
+  global_route
+  detailed_route -bottom_routing_layer $::drt_bottom_layer -top_routing_layer $::drt_top_layer \
+    -droute_end_iter $iterations -output_drc $drc_file -verbose 1
+
+  set handle [open $routes_file w]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      puts $handle [list $name [eco_wire_ops $net]]
+    }
+  }
+  close $handle
+}
+
+# In the stage's own session: the named nets lose their wires, are routed
+# apart with every other net held, and take the new wires back.
+proc eco_route_apart {names bottom_layer tag {iterations ""}} {
+  if {$iterations eq ""} {
+    set iterations $::drt_end_iteration
+  }
+  set block [ord::get_db_block]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set stem $::results/11_eco_route_$tag
+  write_def $stem.def
+  set handle [open $stem.nets w]
+  puts $handle [join $names \n]
+  close $handle
+  set ::env(ECO_HELD_ROUTE) [list $stem.def $stem.nets $stem.routes $bottom_layer $iterations \
+    $::reports/11_eco_drc_$tag.rpt]
+  set status [catch {exec {*}$::env(ECO_ROUTE_RUN) $::env(FLOW_DIR)/11_eco_metal.tcl > $::reports/11_eco_route_$tag.log 2>@1} message]
+  unset ::env(ECO_HELD_ROUTE)
+  if {$status} {
+    error "eco: the route of $tag ended in error, see $::reports/11_eco_route_$tag.log ($message)"
+  }
+  set handle [open $stem.routes]
+  while {[gets $handle line] >= 0} {
+    lassign $line name ops
+    eco_wire_restore [$block findNet $name] $ops
+  }
+  close $handle
+  file delete $stem.def
 }

@@ -227,3 +227,7 @@ set eco_freed_tie         lo
 # A net that breaks the antenna rule is routed again from this layer up
 # before a spare diode is spent on it.
 set eco_antenna_layer     Metal3
+# The first route of the changed nets stops after this many rounds. What it
+# leaves comes mostly from pins that held wires or neighbouring spares shut
+# in, which the stage then clears before a route with the full count.
+set eco_trial_route_iterations 10

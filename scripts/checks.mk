@@ -1,6 +1,6 @@
 # ============================================================================
 # checks.mk
-# Spare pool and GDS layer comparisons
+# Spare pool, spare assignment and GDS layer checks
 # ============================================================================
 
 # ---------------------------------------------------------------- settings
@@ -16,7 +16,8 @@ GDS_OTHER       ?= $(BUILD)/eco2/flow/final.gds
 # layers that a metal-only ECO may change
 GDS_MAY_DIFFER  ?= Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
 
-.PHONY: pool-check pool-check-selftest pool-check-fault gds-layers gds-layers-selftest gds-layers-fault
+.PHONY: pool-check pool-check-selftest pool-check-fault gds-layers gds-layers-selftest gds-layers-fault \
+        spare-assign-selftest
 
 # ---------------------------------------------------------------- spare pool
 # The layouts are not built from here, so a missing DEF fails the check.
@@ -58,3 +59,7 @@ gds-layers-fault:
 	$(KLAYOUT_PYTHON) scripts/compare_gds_layers.py --base $(GDS_BASE) --other $(CHECKS_DIR)/activ_moved.gds \
 	    --may-differ $(GDS_MAY_DIFFER) --jobs $(THREADS) --report $(CHECKS_DIR)/gds_layers_fault.txt; status=$$?; \
 	    echo "layer comparison with one Activ shape moved: exit $$status"; test $$status -eq 1
+
+# ---------------------------------------------------------------- spare assignment
+spare-assign-selftest:
+	$(PYTHON) scripts/test_spare_assign.py

@@ -1450,7 +1450,15 @@ def main():
     parser.add_argument("--remap", default="",
                         help="command that maps the patch logic again for area, with {input} and {output} "
                              "standing for the Verilog files")
+    parser.add_argument("--layout-only", nargs="+", default=[], metavar="PATTERN",
+                        help="layout instances that no synthesis has, such as a spare pool, which the "
+                             "comparison leaves out and the patch never reads")
+    parser.add_argument("--allowed-masters", nargs="+", default=None, metavar="MASTER",
+                        help="the only masters that patch gates may have, such as a spare pool's types; "
+                             "the mapping by --remap is then always used")
     args = parser.parse_args()
+    if args.allowed_masters is not None and not args.remap:
+        raise EcoError("--allowed-masters needs --remap, which maps the patch onto those masters")
 
     cells = read_liberty(args.liberty)
     read_lef_macros(args.lef, cells)
@@ -1458,6 +1466,8 @@ def main():
     base = Netlist(args.base, cells)
     new = Netlist(args.new, cells)
     layout = Netlist(args.layout, cells)
+    for inst in [name for name in layout.insts if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.layout_only)]:
+        layout.remove_inst(inst)
     models = {name: Model(netlist, library) for name, netlist in (("new", new), ("layout", layout))}
 
     # The layout must come from the base synthesis: the same registers,
@@ -1554,7 +1564,12 @@ def main():
     gates, nets = prune(patch, registers)
     copied, mapped = len(gates), None
     if args.remap and gates:
-        gates, nets, mapped = remap(gates, nets, patch, registers, cells, args.remap, os.path.splitext(args.tcl)[0])
+        gates, nets, mapped = remap(gates, nets, patch, registers, cells, args.remap, os.path.splitext(args.tcl)[0],
+                                    mandatory=args.allowed_masters is not None)
+    if args.allowed_masters is not None:
+        foreign = sorted({master for _, master, _ in gates if master not in args.allowed_masters})
+        if foreign:
+            raise EcoError("patch gates of masters outside the allowed ones: %s" % " ".join(foreign))
     nets += [name for (inst, _), name in register_nets.items() if inst in added_registers]
 
     # ------------------------------------------------------------------ patch
@@ -1595,7 +1610,9 @@ def main():
         handle.write("left to cone copies      %d\n" % len(changed))
         handle.write("proved equal by solver   %d\n" % len(proved))
         handle.write("gates copied             %d\n" % copied)
-        if mapped is not None:
+        if mapped is not None and args.allowed_masters is not None:
+            handle.write("gates mapped for area    %d, used, allowed masters only\n" % mapped)
+        elif mapped is not None:
             handle.write("gates mapped for area    %d, %s\n" % (mapped, "used" if mapped == len(gates) else "not fewer"))
         handle.write("gates added              %d\n" % len(gates))
         handle.write("layout nets re-used      %d (%d by function)\n" % (len(builder.reused), len(builder.functional)))
@@ -1638,13 +1655,13 @@ def prune(patch, registers):
     return gates, [net for net in patch.nets if net in driven]
 
 
-def remap(gates, nets, patch, registers, cells, command, stem):
+def remap(gates, nets, patch, registers, cells, command, stem, mandatory=False):
     """The patch gates mapped again for area as one block of logic, whose
     inputs are the layout nets and new register outputs that the gates read,
     and whose outputs are the nets that re-driven pins and new registers read.
     The copied cones keep the structure that synthesis chose for timing, and
     their inverters and multiplexers map into fewer cells. The result stands
-    only if it has fewer cells."""
+    only if it has fewer cells, unless it is mandatory."""
     driven = {spec_net(gate[2][0][1]) for gate in gates}
     read = set()
     for spec in patch.reconnect.values():
@@ -1763,7 +1780,7 @@ def remap(gates, nets, patch, registers, cells, command, stem):
             raise EcoError("remap: output %s of the mapped patch has no driver" % port)
         mapped_gates.append((patch.gate("sg13g2_buf_1", []), "sg13g2_buf_1", [("X", ("new", net)), ("A", feed)]))
 
-    if len(mapped_gates) >= len(gates):
+    if len(mapped_gates) >= len(gates) and not mandatory:
         return gates, nets, len(mapped_gates)
     mapped_nets = [spec_net(gate[2][0][1]) for gate in mapped_gates]
     return mapped_gates, mapped_nets, len(mapped_gates)
