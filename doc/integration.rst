@@ -11,22 +11,23 @@ acqmem: Integration Notes
 ========
 
 ``acqmem`` is the acquisition memory of one oscilloscope channel, delivered to
-the chip as one hardened block in IHP SG13G2 with nine SRAM macros, 32,506
-placed cells and an L-shaped outline. It comes in two speed grades, bins of
+the chip as one hardened block in IHP SG13G2 with nine SRAM macros, 33,083
+placed cells, 563 of them spares, and an L-shaped outline. It comes in two speed grades, bins of
 one die: the lane clock runs at 140 MHz (7.1428 ns) or 160 MHz (6.25 ns), and
 everything else, the layout and the views but the functional SDC included,
 is the same. The notch of the L is left free for the
 ADC's lane clock generator and deserializer, which drive ``lane_clk`` and the
 192 ``adc_data`` pins along the notch's two inner edges.
 
-The figures below are those of release 1.2, whose layout is closed at
-6.25 ns, and hold for release 1.2.1, whose layouts are those of 1.2 (run
-record R17). They are measured on the base layout of run record R16, on its
-views and on its sign-off runs at both grades. In release 1.2.1 every level
-of both grades passes sign-off. Release 1.2 keeps the outline, the pins, the
-pin order and the SRAM placement of releases 1.0 and 1.1, so the abstract's
-outline, pin shapes and obstructions are those of 1.1. Its power, clock insertion and clock pin
-loads differ, as given below. Ports,
+The figures below are those of release 1.3, measured on its layouts, their
+views and their sign-off runs at both grades (run record R18). Release 1.3 is
+a new base of all three revisions, closed at 6.25 ns, that holds a pool of
+spare cells, and its ECO 2 changes the metal and via masks alone (section
+11). In release 1.3 every level of both grades passes sign-off. The new base
+keeps the outline, the pins, the pin order and the SRAM placement of releases
+1.0 to 1.2.1, and its abstract equals that of 1.2.1. Its placement, clock tree,
+scan order and routing are new, so its timing views, insertion delays, clock
+pin loads and power differ, as given below beside those of release 1.2. Ports,
 registers and frames are given in the interface specification, and the
 derivations of sizes and budgets in the design specification.
 
@@ -179,12 +180,16 @@ strap held at the supply.
    ==============================  ==================  ==================
    Quantity                        140 MHz             160 MHz
    ==============================  ==================  ==================
-   power                           44.1 mW             48.4 mW
-   current on each rail            36.8 mA at 1.20 V   40.3 mA at 1.20 V
-   static drop inside the block    1.58 mV, 0.132 %    1.60 mV, 0.133 %
-   share of the 3 % budget         4.4 %               4.4 %
-   left for the chip's grid        2.87 % of supply    2.87 % of supply
+   power                           44.4 mW             48.7 mW
+   current on each rail            37.0 mA at 1.20 V   40.6 mA at 1.20 V
+   static drop inside the block    0.98 mV, 0.082 %    1.12 mV, 0.094 %
+   share of the 3 % budget         2.7 %               3.1 %
+   left for the chip's grid        2.92 % of supply    2.91 % of supply
    ==============================  ==================  ==================
+
+Release 1.2 drew 44.1 and 48.4 mW with a drop of 0.132 and 0.133%. The spare
+pool draws 0.10 mW at 140 MHz and 0.11 mW at 160 MHz, almost all in its 17
+flops' clock pins.
 
 The timing models carry no power data, so the chip's power budget takes the
 figures above.
@@ -206,21 +211,27 @@ same layout, so these figures hold at 140 MHz and at 160 MHz.
 
 .. table:: Insertion delay from the clock port, both grades
 
-   ============  =========  ======  =========  =========  =========  =========
-   Clock         Registers  Corner  Minimum    Mean       Maximum    Skew
-   ============  =========  ======  =========  =========  =========  =========
-   ``lane_clk``  6,354      slow    1.471 ns   1.588 ns   1.801 ns   0.329 ns
-   ``lane_clk``  6,354      fast    0.587 ns   0.624 ns   0.699 ns   0.112 ns
-   ``link_clk``  552        slow    1.112 ns   1.144 ns   1.169 ns   0.057 ns
-   ``link_clk``  552        fast    0.431 ns   0.448 ns   0.476 ns   0.044 ns
-   ============  =========  ======  =========  =========  =========  =========
+   ============  =======  =========  ======  =========  =========  =========  =========
+   Clock         Release  Registers  Corner  Minimum    Mean       Maximum    Skew
+   ============  =======  =========  ======  =========  =========  =========  =========
+   ``lane_clk``  1.3      6,369      slow    1.549 ns   1.695 ns   1.806 ns   0.257 ns
+   ``lane_clk``  1.3      6,369      fast    0.620 ns   0.673 ns   0.716 ns   0.096 ns
+   ``link_clk``  1.3      554        slow    1.092 ns   1.124 ns   1.172 ns   0.080 ns
+   ``link_clk``  1.3      554        fast    0.416 ns   0.438 ns   0.474 ns   0.058 ns
+   ``lane_clk``  1.2      6,354      slow    1.471 ns   1.588 ns   1.801 ns   0.329 ns
+   ``lane_clk``  1.2      6,354      fast    0.587 ns   0.624 ns   0.699 ns   0.112 ns
+   ``link_clk``  1.2      552        slow    1.112 ns   1.144 ns   1.169 ns   0.057 ns
+   ``link_clk``  1.2      552        fast    0.431 ns   0.448 ns   0.476 ns   0.044 ns
+   ============  =======  =========  ======  =========  =========  =========  =========
 
-Of the registers, 4,932 stand behind the block's 56 clock gates, whose
-insertion is included above. The SRAM clock pins hang on early branches of
-each tree, below its root buffer. On the lane tree they lead the mean register
-arrival by 0.48 to 0.72 ns at the slow corner and 0.17 to 0.28 ns at the fast
-corner. On the link tree the FIFO's read ports lead by 0.39 and 0.49 ns at the
-slow corner and by 0.11 and 0.18 ns at the fast corner.
+The registers of release 1.3 include the pool's 17 spare flops. Of the
+registers, 4,932 stand behind the block's 56 clock gates, whose insertion is
+included above. The SRAM clock pins hang on early branches of each tree, below
+its root buffer. On the lane tree of release 1.3 they lead the mean register
+arrival by 0.39 to 0.93 ns at the slow corner and 0.12 to 0.36 ns at the fast
+corner (0.48 to 0.72 and 0.17 to 0.28 ns in 1.2). On the link tree the FIFO's
+read ports lead by 0.41 and 0.42 ns at the slow corner and by 0.13 and
+0.14 ns at the fast corner (0.39 and 0.49, 0.11 and 0.18 ns in 1.2).
 
 These delays are taken with ``sg13g2_buf_4`` driving each clock port, as the
 constraints assume. The timing models count from the port with a sharp edge
@@ -229,21 +240,28 @@ clock-tree paths at a sharp edge are listed below, the same at both grades.
 
 .. table:: Clock pins in the timing models, both grades
 
-   ============  ======  =========  ====================  ====================
-   Clock         Corner  Pin load   Shortest tree path    Longest tree path
-   ============  ======  =========  ====================  ====================
-   ``lane_clk``  slow    0.020 pF   0.770 ns              1.657 ns
-   ``lane_clk``  fast    0.022 pF   0.343 ns              0.714 ns
-   ``link_clk``  slow    0.018 pF   0.568 ns              1.059 ns
-   ``link_clk``  fast    0.021 pF   0.267 ns              0.480 ns
-   ============  ======  =========  ====================  ====================
+   ============  =======  ======  =========  ====================  ====================
+   Clock         Release  Corner  Pin load   Shortest tree path    Longest tree path
+   ============  =======  ======  =========  ====================  ====================
+   ``lane_clk``  1.3      slow    0.032 pF   0.648 ns              1.638 ns
+   ``lane_clk``  1.3      fast    0.035 pF   0.302 ns              0.724 ns
+   ``link_clk``  1.3      slow    0.023 pF   0.604 ns              1.052 ns
+   ``link_clk``  1.3      fast    0.026 pF   0.289 ns              0.475 ns
+   ``lane_clk``  1.2      slow    0.020 pF   0.770 ns              1.657 ns
+   ``lane_clk``  1.2      fast    0.022 pF   0.343 ns              0.714 ns
+   ``link_clk``  1.2      slow    0.018 pF   0.568 ns              1.059 ns
+   ``link_clk``  1.2      fast    0.021 pF   0.267 ns              0.480 ns
+   ============  =======  ======  =========  ====================  ====================
 
 The shortest paths end at the SRAM clock pins. Each clock pin loads the chip's
-driver with about 0.02 pF, the root buffer's input and a few microns of wire.
-In release 1.1 ``link_clk`` drove three buffers at its port and loaded the
-driver with 0.10 pF. At the slow corner the latest register arrivals of the
-first table exceed the longest tree paths by 0.14 ns (lane) and 0.11 ns
-(link), which is the share of the ``sg13g2_buf_4`` assumed at the port.
+driver with the root buffer's input and the wire to it, about 0.03 pF on
+``lane_clk`` and 0.02 pF on ``link_clk`` in release 1.3. In release 1.1
+``link_clk`` drove three buffers at its port and loaded the driver with
+0.10 pF. The chip's tree must be balanced again for release 1.3, whose
+insertion delays differ from 1.2's by up to 0.11 ns. At the slow corner the
+latest register arrivals of the first table exceed the longest tree paths by
+0.17 ns (lane) and 0.12 ns (link), the share of the ``sg13g2_buf_4`` assumed
+at the port.
 
 7. Port timing
 ==============
@@ -314,18 +332,18 @@ below:
 9. Scan
 =======
 
-Every flip-flop is on one of eight chains, each from ``scan_in[i]`` to
-``scan_out[i]``. The chains are listed below, with the shift time of one load
-at 25 MHz.
+Every flip-flop, the pool's spare flops included, is on one of eight chains,
+each from ``scan_in[i]`` to ``scan_out[i]``. The chains are listed below, with
+the shift time of one load at 25 MHz.
 
 .. table:: Scan chains
 
    ======  ============  ======  ===================
    Chain   Clock         Length  Shift at 25 MHz
    ======  ============  ======  ===================
-   0 to 4  ``lane_clk``  908     36.32 us each
-   5, 6    ``lane_clk``  907     36.28 us each
-   7       ``link_clk``  552     22.08 us
+   0 to 5  ``lane_clk``  910     36.40 us each
+   6       ``lane_clk``  909     36.36 us
+   7       ``link_clk``  554     22.16 us
    ======  ============  ======  ===================
 
 Both clocks run at 40 ns while the chains shift, with ``test_mode`` and
@@ -370,7 +388,73 @@ netlist, the timing models, the parasitics and the GDS differ. ECO 1 draws
 48.1 mW at 140 MHz and 53.4 mW at 160 MHz, and ECO 2 draws what the base
 draws.
 
-11. Open items
+11. Spare pool and metal-only changes
+=====================================
+
+The base holds 563 spare cells in 18 clusters, fixed on their sites, which a
+later change of the logic can wire by metal alone (design specification,
+section 19). Each plain cluster holds 17 gates, a scan flop, two antenna
+diodes and six tie cells, and the result-stage cluster beside the
+interpolator's result registers holds 86 gates, six diodes and 29 tie cells.
+Every input of a spare gate is on a tie net of its cluster, its output is
+open, and no tie net carries more than six loads. The clusters are listed
+below by the lower-left corner of their block, from the final stage's pool
+report.
+
+.. table:: Spare clusters
+
+   ==========  ============================  =====================  =====
+   Cluster     Where                         Lower left (um)        Cells
+   ==========  ============================  =====================  =====
+   ``rs``      interpolator's result stage   972.5, 279.7           121
+   ``c00``     segment manager               1753.9, 612.4          26
+   ``c01``     burst scheduler               1963.2, 676.6          26
+   ``c02``     register file                 2016.5, 982.8          26
+   ``c03``     grid                          1009.9, 211.7          26
+   ``c04``     grid                          1410.2, 211.7          26
+   ``c05``     grid                          210.2, 680.4           26
+   ``c06``     grid                          610.1, 680.4           26
+   ``c07``     grid                          1009.9, 612.4          26
+   ``c08``     grid                          1410.2, 612.4          26
+   ``c09``     grid                          1810.1, 612.4          26
+   ``c10``     grid                          2209.9, 612.4          26
+   ``c11``     grid                          210.2, 960.1           26
+   ``c12``     grid                          610.1, 960.1           26
+   ``c13``     grid                          1410.2, 960.1          26
+   ``c14``     grid                          1810.1, 960.1          26
+   ``c15``     grid                          2209.9, 1013.0         26
+   ``c16``     grid                          2209.9, 1409.9         26
+   ==========  ============================  =====================  =====
+
+A metal-only change may alter Metal1 to Metal5 and Via1 to Via4 (GDS layers
+8, 19, 10, 29, 30, 49, 50, 66 and 67). Every device layer, Cont, TopVia1,
+TopMetal1, TopVia2 and TopMetal2 keep the base's masks. ECO 2 of release 1.3
+is such a change: it wires 58 spares of cluster ``rs`` and reroutes 110 nets,
+and its GDS differs from the base's on those nine layers alone (run record
+R18). The next such change is made as follows.
+
+#. The change's RTL, bench and model patches go into a folder ``eco/NAME``,
+   whose name joins ``ECO_NAMES`` (``eco/eco.mk``), with ``ECO_MODE_NAME``
+   set to ``metal`` (``eco/eco_flow.mk``).
+#. ``make NAME-gds`` synthesizes the patched RTL, compares it with the base
+   netlist, maps the changed cones onto the pool's gate types,
+   assigns each gate a free spare nearest the cones' outputs (spares that an
+   earlier change took are named by ``ECO_USED_SPARES``), ties the inputs of
+   freed base gates to tie nets with free loads, routes the changed nets with
+   every other net held, and repairs antennas by a higher layer or a spare
+   diode.
+#. Its sign-off configuration keeps ``base_layers``, the pins, their order,
+   the outline and the clock tree, and freezes TopVia1 to TopMetal2.
+#. ``make gds-layers`` compares its GDS with the base's and fails if a layer
+   other than the nine above differs.
+
+A metal-only change cannot add a flip-flop, resize a cell or add a buffer. It
+can take a spare flop, already on a leaf and a chain, a spare buffer or delay
+cell for hold, and a spare diode. ECO 1 of release 1.3 is a change of all
+layers, made on the same base, and leaves every spare, tie cell and spare
+diode where the base has them, so the same ECO 2 can follow it by metal alone.
+
+12. Open items
 ==============
 
 - The synchronizers' MTBF rests on the first-stage flop's resolution as
@@ -382,10 +466,10 @@ draws.
   corner.
 - The timing models are of the functional mode alone, from the 160 MHz
   constraints, and the shift mode is given by its SDC.
-- The last global route ends with 16 tracks over the adjusted capacity on 14
-  gcell edges, at the descriptor's upper-left corner, beside the notch's inner
-  corner and in the column gap. Detailed routing ends with no violation (run
-  record R16, section 6).
+- The last global route of the base ends with 3 tracks over the adjusted
+  capacity on 2 gcell edges, at the notch's inner corner and where the column
+  gap meets column B's lowest bank. Detailed routing ends with no violation
+  (run record R18, section 2).
 - The kit's density rules fail on Activ and every metal, because the block
   carries no fill. They were run once, on the layout of run record R09 (run
   record R10, section 6). The chip's fill must provide the density over the

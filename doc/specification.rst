@@ -922,8 +922,9 @@ At the slow corner the SRAMs need about 1 ns of hold on address, data and
 controls. Setup is negative on address and data (−0.59 to −0.94 ns), but
 positive on the enables ``A_MEN`` and ``A_WEN`` (+0.3 to +0.46 ns at sharp slews,
 up to about +0.97 ns at slow ones), and about 0 on ``A_REN``. Their clock pins hang on an early branch
-of the lane tree, about 0.85 ns ahead of the mean register arrival (0.7 ns up
-to release 1.2). The hold needed after the register clock then drops to about
+of the lane tree, aimed at 0.85 ns ahead of the mean register arrival (0.7 ns
+up to release 1.2). Each branch starts at the trunk whose arrival fits best,
+and the leads as built lie between 0.39 and 0.93 ns in release 1.3. The hold needed after the register clock then drops to about
 0.2 ns with uncertainty, which the launching flip-flop's clock-to-output delay
 and the wire cover, with hold buffers where they fall short. The read path
 gains the same 0.85 ns, and the input setup loses it. The negative setup absorbs that on address and data, and
@@ -1480,14 +1481,15 @@ edge with the largest tau at each corner is listed below.
 
 Tau at the slow corner is 105.7 ps, within the 135 ps that the grade needs.
 The settling time of each synchronizer is sign-off's setup slack from its
-first stage to its second at the slow corner: 5.25 to 5.34 ns into the lane
-domain at 160 MHz (6.14 to 6.23 ns at 140 MHz) and 8.89 to 9.01 ns into the
-link domain. With each input's change rate from sections 10 and 15, at most
-once a source cycle for a Gray pointer and once a handshake round trip for a
-toggle, the block's MTBF at the slow corner is about 7e7 years at 160 MHz and
-4e11 years at 140 MHz, against the 1000 years required. The read pointer
-into the lane domain, which can change every link cycle, sets it (run record
-R17).
+first stage to its second at the slow corner. On the layouts of release 1.3
+it is 4.68 to 5.32 ns into the lane domain at 160 MHz (5.58 to 6.21 ns at
+140 MHz) and 8.96 to 9.01 ns into the link domain. With each input's change
+rate from sections 10 and 15, at most once a source cycle for a Gray pointer
+and once a handshake round trip for a toggle, the block's MTBF at the slow
+corner is about 2e6 years at 160 MHz and 1e10 years at 140 MHz, against the
+1000 years required. The lane reset synchronizer, with the least settling
+time, sets it (run record R18). On the layouts of 1.2 the read pointer into
+the lane domain set it, at about 7e7 and 4e11 years (run record R17).
 
 18.5 Hold at both grades
 ------------------------
@@ -1646,10 +1648,14 @@ share of the core area.
 One unit cluster of the same recipe stands among the cells of each of the
 segment manager, the burst scheduler and the register file, where the changes
 of both ECOs fell on the 1.2 base. The result-stage cluster stands beside the
-result register of ``trigger_interp``, the fixed end of ECO 2's cones. The
-unit and result-stage clusters count towards the density ceiling of section
-16 where it applies. Each cluster is placed as one compact block on legal row
-sites.
+result registers of ``trigger_interp``, where the first global placement puts
+them. ECO 2's cones run from the divider's last stage (``g_divide[3]``) to the
+result registers, so both register groups stand in a fence that reaches 60 um
+beyond the cluster on every side. Left free, the timing-driven placement put
+them 1.2 mm apart across the notch, and the trial metal-only ECO 2 missed
+6.25 ns by 2.1 ns (run record R18). The unit and result-stage clusters count
+towards the density ceiling of section 16 where it applies. Each cluster is
+placed as one compact block on legal row sites.
 
 19.5 Wiring in the base
 -----------------------

@@ -60,3 +60,16 @@ r16,final,0.681,0.000,3.152,0.046,,0,679738,47.45,ECO 2 on the R16 base at 6.25 
 r17,final,,,,,,0,,,release 1.2.1 clean build of the base; DEF byte-equal to r16's and GDS equal apart from dates; extra DRC rules 0 markers on the equal GDS of 1.2
 r17,final,,,,,,0,,,ECO 1 in the release 1.2.1 clean build; DEF byte-equal to r16's and GDS equal apart from dates; extra DRC rules 0 markers on the equal GDS of 1.2
 r17,final,,,,,,0,,,ECO 2 in the release 1.2.1 clean build; DEF byte-equal to r16's and GDS equal apart from dates; extra DRC rules 0 markers on the equal GDS of 1.2
+r18.v1,final,0.576,,3.123,0.037,7,,,47.71,spare pool on a 400 x 320 um grid; 305 hold and delay cells
+r18.A,7_cts,0.161,,3.030,0.055,6,,,,v1 and 40 um keep-outs at the descriptor's and the notch's corners; overflow of 8_grt
+r18.B,7_cts,0.622,,3.176,0.058,4,,,,A and a 20% density cap 240 um wide beside the descriptor
+r18.C,7_cts,0.326,,3.075,0.050,3,,,,A and the descriptor's input registers above its capture fence
+r18.D,7_cts,0.244,,3.045,0.041,4,,,,C and B's density cap
+r18.cand1,final,0.296,,3.185,0.011,4,,,47.70,A on a 450 um grid; 453 hold and delay cells
+r18.cand2,final,0.695,,3.160,0.015,4,,,47.58,C on a 450 um grid; 334 hold and delay cells
+r18.F,final,0.052,,3.162,0.059,3,,,47.82,cand2 and the FIFO write registers at the channel mouth; 478 hold and delay cells
+r18.G,final,0.690,,3.162,0.013,4,,,47.55,cand2 with the SRAM branches at 0.85 ns; 282 hold and delay cells
+r18.H,final,0.617,,3.065,0.057,4,,,47.65,G on a 400 um grid; 266 hold and delay cells; trial metal-only ECO 2 at -2.119 ns
+r18,final,0.513,0.000,3.107,0.042,3,0,685406,47.63,release 1.3 base: H and the result-stage fence; 563 spares; 278 hold and delay cells
+r18,final,0.347,0.000,3.107,0.042,,0,686643,47.67,ECO 1 on the 1.3 base; 212 cells added and 22 resized; 16 moved; pool unchanged
+r18,final,0.451,0.000,3.107,0.038,,0,685406,47.63,ECO 2 metal-only on the 1.3 base; 58 spares wired; no cell added or moved; 110 nets rerouted
