@@ -169,6 +169,8 @@ Since release 1.2.1 (run record R18):
   tracks over on 2 edges, against 16 on 14.
 - The SRAM clock branches lead by 0.85 ns, and the base holds 278 hold and
   delay cells against 363.
+- The kit's extra DRC rules pass on the GDS of all three revisions, and the
+  synchronizers' MTBF on the new layouts is about 2.4e6 years at 160 MHz.
 
 Open:
 
