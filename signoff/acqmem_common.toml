@@ -8,9 +8,7 @@
 patience = 2
 
 # ---------------------------------------------------------------- macros
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
+# The ring's macro stands in each part's own file.
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
