@@ -1,6 +1,6 @@
 # ============================================================================
 # synth.tcl
-# Synthesis of acqmem at the slow corner
+# Synthesis of either part at the slow corner
 # ============================================================================
 
 # ---------------------------------------------------------------- settings
@@ -9,7 +9,7 @@ proc setting {name default} {
     return $default
 }
 
-set top        acqmem
+set top        [setting SYNTH_TOP    acqmem]
 set rtl_list   [setting RTL_LIST     rtl/files.f]
 set sdc        [setting SYNTH_SDC    constraints/acqmem_func.sdc]
 set out        [setting SYNTH_DIR    build/synth]
@@ -22,11 +22,10 @@ set_thread_count $threads
 
 # ---------------------------------------------------------------- libraries
 # The standard cells come first, since the first library sets the units.
-set macros {
-    RM_IHPSG13_1P_256x64_c2_bm_bist
-    RM_IHPSG13_1P_64x64_c2_bm_bist
-    RM_IHPSG13_2P_256x32_c2_bm_bist
-}
+set macros [list \
+    [setting SYNTH_RING_MACRO RM_IHPSG13_1P_256x64_c2_bm_bist] \
+    RM_IHPSG13_1P_64x64_c2_bm_bist \
+    RM_IHPSG13_2P_256x32_c2_bm_bist]
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $macros {
     read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib

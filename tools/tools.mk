@@ -13,7 +13,8 @@ RESULTS        ?= $(BUILD)/flow
 
 # ---------------------------------------------------------------- kit views
 KIT_REF        := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-MACROS         := RM_IHPSG13_1P_256x64_c2_bm_bist \
+RING_MACRO     ?= RM_IHPSG13_1P_256x64_c2_bm_bist
+MACROS         := $(RING_MACRO) \
                   RM_IHPSG13_1P_64x64_c2_bm_bist \
                   RM_IHPSG13_2P_256x32_c2_bm_bist
 SLOW_LIBS      := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -23,7 +24,7 @@ SLOW_LIBS      := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.l
 SYNTHESIZER    := gatesyn
 SYNTH_SCRIPT   := tools/synth.tcl
 SYNTH_EFFORT   ?= medium
-SYNTHESIZE      = RTL_LIST=$(RTL_LIST) SYNTH_SDC=$(SDC_FUNC) SYNTH_DIR=$(SYNTH_DIR) \
+SYNTHESIZE      = SYNTH_TOP=$(TOP) SYNTH_RING_MACRO=$(RING_MACRO) RTL_LIST=$(RTL_LIST) SYNTH_SDC=$(SDC_FUNC) SYNTH_DIR=$(SYNTH_DIR) \
                   THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
                   $(SYNTHESIZER) $(SYNTH_SCRIPT)
 
@@ -80,7 +81,7 @@ define prove_equal
 	    && echo "the RTL leaves the values above open, which the netlist must match whatever they hold" || true
 	$(PYTHON) tools/remove_ports.py $(TOP) $(1) $(EQUIV_ROOT)/$(2)/in/net.v scan_out
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_ROOT)/$(2)/in/stages
-	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" -e "s|@THREADS@|$(THREADS)|" \
+	sed -e "s|@TOP@|$(TOP)|g" -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" -e "s|@THREADS@|$(THREADS)|" \
 	    tools/eqcheck.job > $(EQUIV_ROOT)/$(2)/job.yaml
 	cd $(EQUIV_ROOT)/$(2) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; \
 	    status=$$?; grep -E 'Verdict|diagnosis' run.log | cut -c1-240; \
