@@ -11,8 +11,27 @@ SDC_FUNC       := constraints/acqmem_func.sdc
 SDC_SHIFT      := constraints/acqmem_shift.sdc
 SDC_FILES      := $(SDC_FUNC) $(SDC_SHIFT) constraints/acqmem_common.sdc
 
-# ---------------------------------------------------------------- build
+# ---------------------------------------------------------------- part
+# PART=16k builds the 16,384-sample part in build/16k: its own top module,
+# ring macro and layout settings, the 140 MHz grade alone, and no ECO
+# revision.
+PART           ?= 8k
 BUILD          := build
+ifeq ($(PART),16k)
+TOP            := acqmem_16k
+RTL_LIST       := rtl/files_16k.f
+RING_MACRO     := RM_IHPSG13_1P_512x64_c2_bm_bist
+BUILD          := build/16k
+export LANE_PERIOD   := 7.1428
+export PART_SETTINGS := $(abspath flow/settings_16k.tcl)
+VIEW_GRADES    := 140=7.1428
+VIEW_CLOSED    := func_140
+PIN_ORDER      := doc/pin_order_16k.csv
+else ifneq ($(PART),8k)
+$(error PART is 8k or 16k, not $(PART))
+endif
+
+# ---------------------------------------------------------------- build
 THREADS        ?= 8
 PYTHON         ?= /usr/bin/python3
 SYNTH_DIR      ?= $(BUILD)/synth
@@ -27,8 +46,8 @@ MODEL_DIR      := $(BUILD)/model
 # both grades. The early run takes the 160 MHz level, and the mutant and
 # coverage runs of the test command the 140 MHz level. Sign-off runs both at
 # each grade.
-GRADES         := 140 160
-SIGNOFF_CONFIG ?= signoff/$(TOP)_160.toml
+GRADES         := $(if $(filter 16k,$(PART)),140,140 160)
+SIGNOFF_CONFIG ?= signoff/$(TOP)$(if $(filter 8k,$(PART)),_160).toml
 BENCH_CONFIG   ?= signoff/$(TOP).toml
 SIGNOFF_OUT    := $(BUILD)/signoff
 # configuration of each grade: signoff/$(TOP)$(call grade_suffix,GRADE).toml

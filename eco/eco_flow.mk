@@ -144,7 +144,7 @@ $(ECO_RESULTS)/final.def: $(ECO_RESULTS)/11_eco.odb flow/11_1_eco_final.tcl $(TR
 	$(call ECO_STAGE_RUN,11_1_eco_final,11_eco)
 
 $(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/final.def flow/gds_merge.py
-	$(KLAYOUT_PYTHON) flow/gds_merge.py --def $(ECO_RESULTS)/final.def --gds $@ > $(ECO_REPORTS)/gds_merge.log 2>&1 \
+	$(KLAYOUT_PYTHON) flow/gds_merge.py --def $(ECO_RESULTS)/final.def --top $(TOP) --ring $(RING_MACRO) --gds $@ > $(ECO_REPORTS)/gds_merge.log 2>&1 \
 	    || (tail -20 $(ECO_REPORTS)/gds_merge.log; exit 1)
 
 eco-gds: $(ECO_RESULTS)/final.gds

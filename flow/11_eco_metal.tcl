@@ -7,6 +7,9 @@
 # DEF with every other net held (eco_route_held).
 if {[info exists ::env(ECO_HELD_ROUTE)]} {
   source $::env(FLOW_DIR)/settings.tcl
+  if {[info exists ::env(PART_SETTINGS)] && $::env(PART_SETTINGS) ne ""} {
+    source $::env(PART_SETTINGS)
+  }
   source $::env(FLOW_DIR)/eco_edit.tcl
   eco_route_held {*}$::env(ECO_HELD_ROUTE)
   exit

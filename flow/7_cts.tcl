@@ -288,13 +288,22 @@ for {set round 0} {$round < $cts_sram_rounds} {incr round} {
     lassign [iterm_xy $iterm] x y
     set best ""
     set best_error 1e9
+    set latest 1e9
+    if {$cts_ring_lead_min > 0 && [[[$iterm getInst] getMaster] getName] eq $fp_ring_master} {
+      set latest [expr {[dict get $means $clock] - $cts_ring_lead_min}]
+    }
     foreach trunk [tree_trunk_pins $clock] {
       lassign $trunk output net
       lassign [iterm_xy $output] driver_x driver_y
       if {abs($driver_x - $x) + abs($driver_y - $y) > $cts_sram_reach} {
         continue
       }
-      set error [expr {abs([get_property [get_pins [[$output getInst] getName]/X] arrival_max_rise] + $delay - $target)}]
+      # a ring bank's branch never ends later than its floor allows
+      set estimate [expr {[get_property [get_pins [[$output getInst] getName]/X] arrival_max_rise] + $delay}]
+      if {$estimate > $latest} {
+        continue
+      }
+      set error [expr {abs($estimate - $target)}]
       if {$error < $best_error} {
         set best_error $error
         set best $net

@@ -128,8 +128,13 @@ proc report_clock_trees {file max_leaf_sinks max_fanout} {
         }
         set slow_lead [expr {$slow_mean - [get_property $pin arrival_max_rise]}]
         set fast_lead [expr {$fast_mean - [get_property $pin arrival_min_rise]}]
-        puts $out [format "  macro %-40s %s lead slow %.3f fast %.3f ns, slew %.3f ns" [$inst getName] $port \
-          $slow_lead $fast_lead [get_property $pin slew_max]]
+        set floor ""
+        if {$::cts_ring_lead_min > 0 && [[$inst getMaster] getName] eq $::fp_ring_master} {
+          set floor [format ", ring floor %.2f %s" $::cts_ring_lead_min \
+            [expr {$slow_lead >= $::cts_ring_lead_min ? "met" : "BELOW"}]]
+        }
+        puts $out [format "  macro %-40s %s lead slow %.3f fast %.3f ns, slew %.3f ns%s" [$inst getName] $port \
+          $slow_lead $fast_lead [get_property $pin slew_max] $floor]
       }
     }
 

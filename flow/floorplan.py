@@ -25,23 +25,29 @@ LANE_BITS = 12
 
 # ------------------------------------------------------------------ settings
 def read_settings(path=os.path.join(HERE, "settings.tcl")):
-    """Reads the plain 'set name value' lines of the settings file."""
+    """Reads the plain 'set name value' lines of the settings file.
+
+    A part's own settings, named by PART_SETTINGS, are read after it and
+    override it, as the flow's stages source them.
+    """
     values = {}
 
     def expand(text):
         text = re.sub(r"\$::env\((\w+)\)", lambda m: os.environ.get(m.group(1), ""), text)
         return re.sub(r"\$(\w+)", lambda m: str(values.get(m.group(1), m.group(0))), text)
 
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
-            if not match:
-                continue
-            name, raw = match.groups()
-            if raw.startswith("{") and raw.endswith("}"):
-                values[name] = expand(raw[1:-1]).split()
-            else:
-                values[name] = expand(raw)
+    paths = [path] + ([os.environ["PART_SETTINGS"]] if os.environ.get("PART_SETTINGS") else [])
+    for source in paths:
+        with open(source) as handle:
+            for line in handle:
+                match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
+                if not match:
+                    continue
+                name, raw = match.groups()
+                if raw.startswith("{") and raw.endswith("}"):
+                    values[name] = expand(raw[1:-1]).split()
+                else:
+                    values[name] = expand(raw)
     return values
 
 
@@ -107,8 +113,8 @@ def l_shape(width, height, notch_width, notch_height, margin):
 
 # ------------------------------------------------------------------ outline
 def outline(settings, width, height):
-    notch_width = snap(width * number(settings, "fp_notch_width_share"), SITE_WIDTH)
-    notch_height = snap(height * number(settings, "fp_notch_height_share"), TRACK_Y)
+    notch_width = snap(number(settings, "fp_notch_width"), SITE_WIDTH)
+    notch_height = snap(number(settings, "fp_notch_height"), TRACK_Y)
     margin = number(settings, "fp_core_margin")
     die = l_shape(width, height, notch_width, notch_height, 0.0)
     core_low_x = snap(margin, SITE_WIDTH, "up")
@@ -123,17 +129,34 @@ def outline(settings, width, height):
             "die": die, "core": core, "core_area": polygon_area(core)}
 
 
-def derive_size(settings, cell_area, macro_area):
-    """Smallest W = aspect * H at which cells and macros fill the L core to the target."""
+def hub_height(settings, sizes):
+    """Box height that leaves fp_hub_band between the notch and the lowest ring banks."""
+    ring_h = sizes[settings["fp_ring_master"]][1]
+    stack = 3 * ring_h + number(settings, "fp_ring_channel") + number(settings, "fp_ring_pair_gap")
+    return math.ceil(snap(number(settings, "fp_notch_height"), TRACK_Y) + number(settings, "fp_hub_band")
+                     + stack + number(settings, "fp_ring_top_margin") + ROW_HEIGHT)
+
+
+def derive_size(settings, cell_area, macro_area, sizes):
+    """Smallest box at which cells and macros fill the L core to the target.
+
+    Under the aspect rule W = aspect * H; under the hub rule H is fixed by the
+    hub band and W alone grows.
+    """
     target = (cell_area + macro_area) / number(settings, "fp_utilization")
+    hub = settings.get("fp_box_rule", "aspect") == "hub"
+    fixed_height = hub_height(settings, sizes) if hub else None
     aspect = number(settings, "fp_aspect")
     low, high = 100.0, 20000.0
     for _ in range(100):
-        height = (low + high) / 2
-        if outline(settings, aspect * height, height)["core_area"] < target:
-            low = height
+        middle = (low + high) / 2
+        width, height = (middle, fixed_height) if hub else (aspect * middle, middle)
+        if outline(settings, width, height)["core_area"] < target:
+            low = middle
         else:
-            high = height
+            high = middle
+    if hub:
+        return math.ceil(high), fixed_height
     height = math.ceil(high)
     return math.ceil(aspect * height), height
 
@@ -410,7 +433,7 @@ def make_plan(settings, netlist, size_source=None):
         sys.exit("floorplan: masters without a LEF size: %s" % " ".join(sorted(unknown)))
     cell_area *= number(settings, "fp_cell_area_growth")
 
-    derived_w, derived_h = derive_size(settings, cell_area, macro_area)
+    derived_w, derived_h = derive_size(settings, cell_area, macro_area, sizes)
     settings["fp_size_source"] = size_source or settings["fp_size_source"]
     if settings["fp_size_source"] == "plan":
         width, height = number(settings, "fp_plan_width"), number(settings, "fp_plan_height")
@@ -438,6 +461,7 @@ def make_plan(settings, netlist, size_source=None):
         "utilization": (cell_area + macro_area) / shape["core_area"],
         "derived_size": [derived_w, derived_h],
         "size_source": settings["fp_size_source"],
+        "box_rule": settings.get("fp_box_rule", "aspect"),
     }
     return plan
 
@@ -524,7 +548,10 @@ def main():
         shape["width"], shape["height"], plan["size_source"], shape["notch"][2], shape["notch"][3]))
     print("floorplan: cells %.0f um2, macros %.0f um2, L core %.0f um2, utilization %.1f %%" % (
         plan["cell_area"], plan["macro_area"], shape["core_area"], 100 * plan["utilization"]))
-    print("floorplan: size derived from the cell area at the target: %d x %d um" % tuple(plan["derived_size"]))
+    print("floorplan: size derived from the cell area at the target: %d x %d um (%s rule)" % (
+        plan["derived_size"][0], plan["derived_size"][1], plan["box_rule"]))
+    hub = plan["regions"]["hub"]
+    print("floorplan: hub band %.1f um from the notch to the lowest ring banks" % (hub[3] - hub[1]))
 
 
 if __name__ == "__main__":

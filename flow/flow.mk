@@ -27,7 +27,7 @@ dpl:       $(RESULTS)/5_dpl.odb
 grt:       $(RESULTS)/6_grt.odb
 
 # ------------------------------------------------------------------ floorplan
-$(RESULTS)/floorplan_data.tcl: flow/floorplan.py flow/settings.tcl $(SYNTH_NETLIST)
+$(RESULTS)/floorplan_data.tcl: flow/floorplan.py flow/settings.tcl $(PART_SETTINGS) $(SYNTH_NETLIST)
 	mkdir -p $(RESULTS)
 	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_NETLIST) --tcl $@ --json $(RESULTS)/floorplan.json \
 	  --pin-order $(RESULTS)/pin_order.csv $(if $(FP_SIZE_SOURCE),--size-source $(FP_SIZE_SOURCE))
@@ -41,7 +41,7 @@ $(RESULTS)/3_pdn.odb: $(RESULTS)/2_floorplan.odb flow/3_pdn.tcl
 	$(call STAGE_RUN,3_pdn,2_floorplan)
 
 # ------------------------------------------------------------------ global placement and scan chains
-$(RESULTS)/4_1_gpl.odb: $(RESULTS)/3_pdn.odb flow/4_1_gpl.tcl flow/fences.tcl flow/spares.tcl flow/settings.tcl
+$(RESULTS)/4_1_gpl.odb: $(RESULTS)/3_pdn.odb flow/4_1_gpl.tcl flow/fences.tcl flow/spares.tcl flow/settings.tcl $(PART_SETTINGS)
 	$(call STAGE_RUN,4_1_gpl,3_pdn)
 
 $(RESULTS)/scan_chains.txt: $(RESULTS)/4_1_gpl.odb flow/scan_chains.py
@@ -116,7 +116,7 @@ $(RESULTS)/final.def: $(RESULTS)/9_1_fix.odb flow/10_final.tcl flow/spares.tcl f
 
 # ------------------------------------------------------------------ GDS
 $(RESULTS)/final.gds: $(RESULTS)/final.def flow/gds_merge.py
-	$(KLAYOUT_PYTHON) flow/gds_merge.py --def $(RESULTS)/final.def --gds $@ > $(REPORTS)/gds_merge.log 2>&1 \
+	$(KLAYOUT_PYTHON) flow/gds_merge.py --def $(RESULTS)/final.def --top $(TOP) --ring $(RING_MACRO) --gds $@ > $(REPORTS)/gds_merge.log 2>&1 \
 	  || (tail -20 $(REPORTS)/gds_merge.log; exit 1)
 
 include flow/views.mk

@@ -11,14 +11,9 @@ import klayout.db as db
 
 PDK = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
 PLATFORM = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
-SRAM_MASTERS = ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist",
-                "RM_IHPSG13_2P_256x32_c2_bm_bist"]
+OTHER_SRAMS = ["RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"]
 
 # ------------------------------------------------------------------ views
-LEF_FILES = ([os.path.join(PLATFORM, "lef", "sg13g2_tech.lef"), os.path.join(PLATFORM, "lef", "sg13g2_stdcell.lef")]
-             + [os.path.join(PDK, "libs.ref", "sg13g2_sram", "lef", name + ".lef") for name in SRAM_MASTERS])
-GDS_FILES = ([os.path.join(PDK, "libs.ref", "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds")]
-             + [os.path.join(PDK, "libs.ref", "sg13g2_sram", "gds", name + ".gds") for name in SRAM_MASTERS])
 LAYER_MAP = os.path.join(PLATFORM, "sg13g2.map")
 
 # Metal pins on datatype 2 and their labels on 25, as the kit's layer map has them.
@@ -28,11 +23,20 @@ PIN_DATATYPE = 2
 LABEL_DATATYPE = 25
 
 
-def read_def(path):
+def view_files(ring):
+    masters = [ring] + OTHER_SRAMS
+    lefs = ([os.path.join(PLATFORM, "lef", "sg13g2_tech.lef"), os.path.join(PLATFORM, "lef", "sg13g2_stdcell.lef")]
+            + [os.path.join(PDK, "libs.ref", "sg13g2_sram", "lef", name + ".lef") for name in masters])
+    gds = ([os.path.join(PDK, "libs.ref", "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds")]
+           + [os.path.join(PDK, "libs.ref", "sg13g2_sram", "gds", name + ".gds") for name in masters])
+    return lefs, gds
+
+
+def read_def(path, lef_files):
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
     config.map_file = LAYER_MAP
-    config.lef_files = LEF_FILES
+    config.lef_files = lef_files
     config.read_lef_with_def = False
     config.produce_cell_outlines = False
     layout = db.Layout()
@@ -45,14 +49,16 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--gds", required=True)
     parser.add_argument("--top", default="acqmem")
+    parser.add_argument("--ring", default="RM_IHPSG13_1P_256x64_c2_bm_bist", help="the ring's SRAM master")
     args = parser.parse_args()
+    lef_files, gds_files = view_files(args.ring)
 
-    for path in LEF_FILES + GDS_FILES + [LAYER_MAP, args.def_file]:
+    for path in lef_files + gds_files + [LAYER_MAP, args.def_file]:
         if not os.path.isfile(path):
             sys.exit(f"gds: missing input {path}")
 
     # ---------------------------------------------------------------- routed design
-    layout = read_def(args.def_file)
+    layout = read_def(args.def_file, lef_files)
     top = layout.cell(args.top)
     if top is None:
         sys.exit(f"gds: no cell {args.top} in {args.def_file}")
@@ -67,7 +73,7 @@ def main():
             cell.clear()
 
     # ---------------------------------------------------------------- kit layouts
-    for path in GDS_FILES:
+    for path in gds_files:
         layout.read(path)
 
     empty = sorted(name for name in masters if layout.cell(name).is_empty() and layout.cell(name).child_cells() == 0)

@@ -4,6 +4,9 @@
 # ==============================================================================
 
 source $::env(FLOW_DIR)/settings.tcl
+if {[info exists ::env(PART_SETTINGS)] && $::env(PART_SETTINGS) ne ""} {
+  source $::env(PART_SETTINGS)
+}
 source $::env(FLOW_DIR)/checks.tcl
 if {[info exists ::env(THREADS)]} {
   set thread_count $::env(THREADS)

@@ -6,6 +6,9 @@
 # PICTURE_MODE (layout or density) come from the environment.
 
 source $::env(FLOW_DIR)/settings.tcl
+if {[info exists ::env(PART_SETTINGS)] && $::env(PART_SETTINGS) ne ""} {
+  source $::env(PART_SETTINGS)
+}
 
 read_lef $tech_lef
 read_lef $cell_lef

@@ -32,8 +32,14 @@ set fp_frozen_height      1578.0
 set fp_utilization        0.46
 set fp_utilization_tol    0.03
 set fp_aspect             1.5
-set fp_notch_width_share  0.35
-set fp_notch_height_share 0.40
+# The notch holds the analog team's block, so it is a size, not a share of
+# the box: 35% x 40% of the frozen 8k outline, on the site and track grid.
+set fp_notch_width        828.48
+set fp_notch_height       631.26
+# aspect sizes the box from fp_aspect; hub sets its height from the hub band
+# between the notch and the lowest ring banks, and its width from utilization.
+set fp_box_rule           aspect
+set fp_hub_band           397.0
 set fp_core_margin        10.0
 # placed over synthesized cell area, scan flops and repair included (R02.11:
 # 633,599 um2 at detailed placement over 557,763 um2 synthesized)
@@ -181,6 +187,8 @@ set cts_sram_buffer_gap   12.0
 # 0.7 ns their inputs took 204 hold cells on the pool base, at 0.85 ns 72,
 # and the read path gains what the inputs' setup gives up.
 set cts_sram_lead         0.85
+# lowest lead of a ring bank's branch that the ring read allows; 0 sets none
+set cts_ring_lead_min     0.0
 set cts_sram_tolerance    0.08
 set cts_sram_reach        900.0
 set cts_sram_feed_cells   {sg13g2_buf_8 sg13g2_buf_16}

@@ -7,6 +7,8 @@ VIEWS        ?= $(RESULTS)/views
 VIEWS_LOGS   ?= $(REPORTS)/views
 VIEWS_PLAN   ?= $(firstword $(wildcard $(RESULTS)/floorplan.json) $(BUILD)/flow/floorplan.json)
 VIEW_CORNERS := slow fast
+# constraint files of both parts
+SDC_NAME     ?= acqmem
 # The functional constraints come at each speed grade's lane period, and the
 # shift constraints serve both grades.
 VIEW_GRADES  ?= 140=7.1428 160=6.25
@@ -48,8 +50,8 @@ $(VIEWS)/$(TOP).lef: $(VIEW_INPUTS) flow/views.tcl
 	$(call VIEW_RUN,readback,,readback)
 
 # ------------------------------------------------------------------ constraints by mode and grade
-$(VIEWS)/$(TOP)_%.sdc: $(VIEW_INPUTS) $(wildcard constraints/$(TOP)_*.sdc) flow/views.tcl
-	$(call VIEW_RUN,sdc,VIEW_MODE=$* VIEW_SDC=constraints/$(TOP)_$(firstword $(subst _, ,$*)).sdc \
+$(VIEWS)/$(TOP)_%.sdc: $(VIEW_INPUTS) $(wildcard constraints/$(SDC_NAME)_*.sdc) flow/views.tcl
+	$(call VIEW_RUN,sdc,VIEW_MODE=$* VIEW_SDC=constraints/$(SDC_NAME)_$(firstword $(subst _, ,$*)).sdc \
 	  $(call view_period,$*),sdc_$*)
 	$(call VIEW_RUN,sdc_readback,VIEW_MODE=$*,sdc_readback_$*)
 
@@ -72,18 +74,18 @@ $(VIEWS_LOGS)/check.txt: $(VIEW_FILES) $(VIEWS_PLAN) flow/check_views.py
 # The committed table is written again from the floorplan script and the
 # synthesized netlist, and pin-order-check fails when the two differ.
 
-PIN_ORDER     := doc/pin_order.csv
+PIN_ORDER     ?= doc/pin_order.csv
 PIN_ORDER_DIR  = $(BUILD)/pin_order
 PIN_ORDER_RUN  = mkdir -p $(PIN_ORDER_DIR) && $(PYTHON) flow/floorplan.py --netlist $(SYNTH_NETLIST) \
                  --tcl $(PIN_ORDER_DIR)/floorplan_data.tcl --json $(PIN_ORDER_DIR)/floorplan.json \
                  --pin-order $(PIN_ORDER_DIR)/pin_order.csv $(if $(FP_SIZE_SOURCE),--size-source $(FP_SIZE_SOURCE)) \
                  > $(PIN_ORDER_DIR)/floorplan.log
 
-pin-order: $(SYNTH_NETLIST) flow/floorplan.py flow/settings.tcl
+pin-order: $(SYNTH_NETLIST) flow/floorplan.py flow/settings.tcl $(PART_SETTINGS)
 	$(PIN_ORDER_RUN)
 	cp $(PIN_ORDER_DIR)/pin_order.csv $(PIN_ORDER)
 
-pin-order-check: $(SYNTH_NETLIST) flow/floorplan.py flow/settings.tcl
+pin-order-check: $(SYNTH_NETLIST) flow/floorplan.py flow/settings.tcl $(PART_SETTINGS)
 	$(PIN_ORDER_RUN)
 	@diff -u $(PIN_ORDER) $(PIN_ORDER_DIR)/pin_order.csv \
 	  && echo "pin order: $(PIN_ORDER) matches the floorplan" \

@@ -169,14 +169,15 @@ class Checker:
             raise CheckError("die polygon is not the L of its own corners: %s" % die)
         self.width, self.height = width, height
         self.notch = (0.0, 0.0, notch_width, notch_height)
-        aspect = float(self.settings["fp_aspect"])
-        if abs(width / height - aspect) > 0.01 * aspect:
-            self.fail("outline %.1f x %.1f um is not %.2f:1" % (width, height, aspect))
-        for share, actual, total in (("fp_notch_width_share", notch_width, width),
-                                     ("fp_notch_height_share", notch_height, height)):
-            if abs(actual / total - float(self.settings[share])) > 0.005:
-                self.fail("notch %.1f um is %.3f of the outline, not %s" % (actual, actual / total, self.settings[share]))
-        self.note("outline %.1f x %.1f um, notch %.1f x %.1f um" % (width, height, notch_width, notch_height))
+        if self.settings.get("fp_box_rule", "aspect") == "aspect":
+            aspect = float(self.settings["fp_aspect"])
+            if abs(width / height - aspect) > 0.01 * aspect:
+                self.fail("outline %.1f x %.1f um is not %.2f:1" % (width, height, aspect))
+        for size, actual in (("fp_notch_width", notch_width), ("fp_notch_height", notch_height)):
+            if abs(actual - float(self.settings[size])) > 0.5:
+                self.fail("notch side %.2f um is not %s um" % (actual, self.settings[size]))
+        self.note("outline %.1f x %.1f um (%.2f:1), notch %.1f x %.1f um"
+                  % (width, height, width / height, notch_width, notch_height))
 
     # utilization
     def check_utilization(self):
@@ -226,6 +227,10 @@ class Checker:
                     self.fail("ring SRAM %s is %s, so it does not face %s" % (name, orient, face))
             if len({round(self.box(name)[0], 3) for name in column}) != 1:
                 self.fail("ring column %s is not aligned" % " ".join(column))
+        hub_band = min(self.box(column[0])[1] for column in columns) - self.notch[3]
+        self.note("hub band %.1f um between the notch and the lowest ring banks" % hub_band)
+        if self.settings.get("fp_box_rule", "aspect") == "hub" and hub_band < float(self.settings["fp_hub_band"]) - 8.0:
+            self.fail("hub band %.1f um is under %s um" % (hub_band, self.settings["fp_hub_band"]))
         for name, face in ((fifo[0], "up"), (fifo[1], "down"), (desc[0], "up")):
             orient = self.design["components"][name]["orient"]
             if faces.get(orient) != face:
