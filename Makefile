@@ -178,6 +178,28 @@ $(PLACED_DEF): $(RESULTS)/4_gpl.odb
 early: $(PLACED_DEF) $(BUILD)/grade160/design.json
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early -j $(THREADS)
 
+# A level that CI does not place is held to its limits on its synthesized
+# netlist, with no taps judged.
+.PHONY: early-synth
+early-synth: $(SYNTH_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(SIGNOFF_OUT)/early -j $(THREADS)
+
+# ---------------------------------------------------------------- the 16k part's checks
+PART_16K_CHECKS := bench-16k coverage-16k mutants-16k early-16k
+.PHONY: $(PART_16K_CHECKS)
+
+bench-16k:
+	$(MAKE) --no-print-directory PART=16k bench-140
+
+coverage-16k:
+	$(MAKE) --no-print-directory PART=16k coverage
+
+mutants-16k:
+	$(MAKE) --no-print-directory PART=16k mutants
+
+early-16k:
+	$(MAKE) --no-print-directory PART=16k early-synth
+
 # ---------------------------------------------------------------- reset domains
 # Sign-off does not judge reset-domain crossings, so this check reads the
 # netlist for flops reset from the other domain or sampling such a reset.
@@ -201,7 +223,8 @@ floorplan-check: $(LEGAL_DEF)
 # ---------------------------------------------------------------- continuous integration
 # Every step runs, also after a failure, and a step that cannot run fails.
 CHECK_STEPS    := cases mtbf-selftest pool-check-selftest gds-layers-selftest spare-assign-selftest bench-140 bench-160 coverage mutants reset-check place equivalence-placed early dpl \
-                  floorplan-check pin-order-check $(addsuffix -bench-140,$(ECO_NAMES)) $(addsuffix -bench-160,$(ECO_NAMES))
+                  floorplan-check pin-order-check $(addsuffix -bench-140,$(ECO_NAMES)) $(addsuffix -bench-160,$(ECO_NAMES)) \
+                  $(PART_16K_CHECKS)
 
 .PHONY: equivalence-placed
 equivalence-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
