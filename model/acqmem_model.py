@@ -4,11 +4,29 @@
 # ============================================================================
 
 NO_CROSSING = 16
+RING_LINES = 256
+
+
+# ---------------------------------------------------------------- frame fields
+class FrameFields:
+    """Widths and places of the ring-dependent fields of header word 1 and the trailer."""
+
+    def __init__(self, ring_lines=RING_LINES):
+        self.pre = (32 * ring_lines - 1).bit_length()
+        self.lines = ring_lines.bit_length()
+        self.length = (6 * ring_lines + 3).bit_length()
+        self.valid = (6 * ring_lines).bit_length()
+        self.count = 64 - 4 - self.pre - self.lines - 3 - self.length
+        self.decim_lsb = self.length
+        self.lines_lsb = self.decim_lsb + 3
+        self.pre_lsb = self.lines_lsb + self.lines
+        self.count_lsb = self.pre_lsb + self.pre
 
 
 # ---------------------------------------------------------------- acquisition set
 class AcqSet:
-    def __init__(self, decim, nseg, pretrig, delay, level, hyst, slope):
+    def __init__(self, decim, nseg, pretrig, delay, level, hyst, slope, ring_lines=RING_LINES):
+        self.ring_lines = ring_lines
         self.decim = decim
         self.nseg = nseg
         self.pretrig = pretrig
@@ -27,28 +45,28 @@ class AcqSet:
 
     @property
     def lines(self):
-        return lines_per_segment(self.nseg)
+        return lines_per_segment(self.nseg, self.ring_lines)
 
     @property
     def post(self):
         return 32 * self.lines - self.pretrig - 31
 
     def legal(self):
-        return set_legal(self.decim, self.nseg, self.pretrig, self.delay)
+        return set_legal(self.decim, self.nseg, self.pretrig, self.delay, self.ring_lines)
 
 
-def lines_per_segment(nseg):
-    return 256 // nseg if nseg >= 1 else 0
+def lines_per_segment(nseg, ring_lines=RING_LINES):
+    return ring_lines // nseg if nseg >= 1 else 0
 
 
-def pretrig_max(nseg, decim, delay):
-    return 32 * lines_per_segment(nseg) - 32 - delay * (16 >> decim)
+def pretrig_max(nseg, decim, delay, ring_lines=RING_LINES):
+    return 32 * lines_per_segment(nseg, ring_lines) - 32 - delay * (16 >> decim)
 
 
-def set_legal(decim, nseg, pretrig, delay):
+def set_legal(decim, nseg, pretrig, delay, ring_lines=RING_LINES):
     if decim > 4 or not 1 <= nseg <= 64 or not 5 <= delay <= 31:
         return False
-    bound = pretrig_max(nseg, decim, delay)
+    bound = pretrig_max(nseg, decim, delay, ring_lines)
     return bound >= 0 and pretrig <= bound
 
 
@@ -156,11 +174,13 @@ def pack_lines(samples):
 
 def frame_words(acq, frame, wave, restart):
     s = acq.lines
+    fields = FrameFields(acq.ring_lines)
     tag = (16 * frame["cycle"] + frame["lane"]) % (1 << 40)
     h0 = (0xA << 60) | (frame["segment"] << 54) | (frame["fine"] << 48)
     h0 |= (int(restart) << 47) | (int(frame["external"]) << 45) | tag
-    h1 = (0xB << 60) | (frame["count"] << 36) | (frame["pre"] << 23)
-    h1 |= (s << 14) | (acq.decim << 11) | (6 * s + 3)
+    count = frame["count"] % (1 << fields.count)
+    h1 = (0xB << 60) | (count << fields.count_lsb) | (frame["pre"] << fields.pre_lsb)
+    h1 |= (s << fields.lines_lsb) | (acq.decim << fields.decim_lsb) | (6 * s + 3)
     samples = []
     for j in range(32 * s):
         index = frame["first_sample"] + j * acq.step
