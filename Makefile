@@ -27,6 +27,7 @@ export PART_SETTINGS := $(abspath flow/settings_16k.tcl)
 VIEW_GRADES    := 140=7.1428
 VIEW_CLOSED    := func_140
 PIN_ORDER      := doc/pin_order_16k.csv
+ECO_DESIGN     := design_16k.json
 else ifneq ($(PART),8k)
 $(error PART is 8k or 16k, not $(PART))
 endif

@@ -8,8 +8,10 @@
 # of eco/eco1 in name order. build/eco1/design.json and build/eco1/files.f name
 # the patched files.
 ECO_NAMES      := eco1 eco2
-ECO_COPIED     := rtl tb model tests formal scripts constraints design.json
-ECO_BASE_FILES := $(shell find $(filter-out design.json,$(ECO_COPIED)) -type f 2>/dev/null) design.json
+# ECO_DESIGN is the part's design description, which names the copy's files.
+ECO_DESIGN     ?= design.json
+ECO_COPIED     := rtl tb model tests formal scripts constraints $(ECO_DESIGN)
+ECO_BASE_FILES := $(shell find $(filter-out $(ECO_DESIGN),$(ECO_COPIED)) -type f 2>/dev/null) $(ECO_DESIGN)
 
 .PHONY: $(ECO_NAMES)
 .SECONDEXPANSION:
@@ -25,6 +27,6 @@ $(BUILD)/%/design.json: $(ECO_BASE_FILES) $$(wildcard eco/$$*/*.patch) eco/eco_d
 	    patch -d $(BUILD)/$*/src -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch; \
 	done
 	cd $(BUILD)/$*/src && $(PYTHON) model/make_cases.py
-	$(PYTHON) eco/eco_design.py --design $(BUILD)/$*/src/design.json --prefix $(BUILD)/$*/src --out $@ \
+	$(PYTHON) eco/eco_design.py --design $(BUILD)/$*/src/$(ECO_DESIGN) --prefix $(BUILD)/$*/src --out $@ \
 	    --list $(BUILD)/$*/files.f
 include eco/eco_flow.mk

@@ -51,7 +51,7 @@ $(ECO_DIR)/design.json: $(ECO_BASE_FILES) $(ECO_TRIAL_PATCH) eco/eco_design.py
 	mkdir -p $(ECO_DIR)/src
 	cp -r $(ECO_COPIED) $(ECO_DIR)/src/
 	patch -d $(ECO_DIR)/src -p1 --forward --no-backup-if-mismatch --reject-file=- < $(ECO_TRIAL_PATCH)
-	$(PYTHON) eco/eco_design.py --design $(ECO_DIR)/src/design.json --prefix $(ECO_DIR)/src --out $@ \
+	$(PYTHON) eco/eco_design.py --design $(ECO_DIR)/src/$(ECO_DESIGN) --prefix $(ECO_DIR)/src --out $@ \
 	    --list $(ECO_RTL_LIST)
 endif
 
