@@ -18,7 +18,9 @@ grade (section 18). The block finds level
 crossings, keeps 16, 8, 4, 2 or 1 samples per cycle, stores them in a ring of
 8,192 samples split into 1 to 64 segments, and returns each finished segment as
 a frame of 64-bit words on the upstream stream of the 100 MHz host link.
-Register packets on the 32-bit downstream stream configure it.
+Register packets on the 32-bit downstream stream configure it. A derivative
+with a ring of 16,384 samples, ``acqmem_16k``, is the same design and is
+described in section 20.
 
 Ports, registers, packets, frame fields and the outcome of conflicting requests
 are given in the interface specification and are not repeated here.
@@ -1798,3 +1800,279 @@ has them, so that the same metal-only ECO 2 stays possible on ECO 1's layout
 if ECO 1 goes into the first silicon. The project's pool check compares the
 pool of ECO 1's final layout with the base's, by masters, places and tied
 inputs. A revision with both ECOs is not part of release 1.3.
+
+20. 16,384-sample derivative
+============================
+
+``acqmem_16k`` is a second part of the family that keeps twice the samples of
+a channel. It is the design of sections 1 to 19 with a ring of 512 lines
+(16,384 samples) in place of 256 lines. Function, ports, clocks and their
+uncertainty, port budgets, modes, the pipeline and its trigger latency of five
+lane cycles, the trigger and interpolator, ``LINE_BUFFERS``, the FIFO, the
+descriptor memory, the power grid, the routing layers and the IR-drop limit are
+those of the 8,192-sample part. Sections 1 to 19 hold for the derivative except
+where this section says otherwise.
+
+The derivative is delivered as a base revision at the 140 MHz grade only, and
+is signed off as the level ``acqmem_16k`` with limits of its own. The six
+levels of release 1.3 keep their names, limits and function, and the 8k part's
+formats stay bit for bit.
+
+20.1 Memories
+-------------
+
+The ring is six ``RM_IHPSG13_1P_512x64_c2_bm_bist``, one 512 x 384 memory of
+16,384 samples, in which bank ``b`` holds word ``b`` of every line as in the 8k
+part. The descriptor SRAM and the two FIFO SRAMs are those of the 8k part, and
+every macro is tied as in section 1.2. The macro area of the derivative is
+listed below.
+
+.. table:: Macro area of the derivative
+
+   ====================================  =====  ===================  ===============  ============
+   Macro                                 Count  Size (um)            Each (um2)       Total (um2)
+   ====================================  =====  ===================  ===============  ============
+   ``RM_IHPSG13_1P_512x64_c2_bm_bist``   6      784.48 x 191.34      150,102          900,614
+   ``RM_IHPSG13_1P_64x64_c2_bm_bist``    1      784.48 x 64.36       50,489           50,489
+   ``RM_IHPSG13_2P_256x32_c2_bm_bist``   2      702.83 x 136.97      96,267           192,533
+   total                                 9                                            1,143,636
+   ====================================  =====  ===================  ===============  ============
+
+The nine macros cover 1.144 mm2, against 0.802 mm2 in the 8k part. The 512x64
+macro is as wide as the 256x64, 72.56 um taller, and has a 9-bit address. Its
+input setup and hold tables at the slow corner equal those of the 256x64 to
+within 1 ps, so the hold of the SRAM inputs and the positive setup of the
+enables follow from the clock lead as in section 14.2. Its read is about 1.3 ns
+slower, which section 20.6 budgets.
+
+20.2 Ring depth
+---------------
+
+The ring depth is the design parameter ``RING_LINES``, 256 or 512. Every width
+and constant that follows from it is derived from it in the RTL and is never
+written as a number. The quantities that depend on it are listed below for both
+parts, with ``N`` the segment count.
+
+.. table:: Quantities derived from the ring depth
+
+   ===========================  ===============================  ===============  ===============
+   Quantity                     Rule                             8k part          16k part
+   ===========================  ===============================  ===============  ===============
+   ring lines                   ``RING_LINES``                   256              512
+   samples                      32 per line                      8,192            16,384
+   line address, terminal line  log2(``RING_LINES``) bits        8 bits           9 bits
+   segment lines ``S``          floor(``RING_LINES`` / N)        4 to 256         8 to 512
+   LINES field                  holds ``RING_LINES``             9 bits           10 bits
+   PRETRIG register, PRE field  hold 32 * ``RING_LINES`` - 1     13 bits          14 bits
+   frame length                 ``6*S + 3`` words                27 to 1,539      51 to 3,075
+   LENGTH field                 holds ``6 * RING_LINES + 3``     11 bits          12 bits
+   VALID field                  holds ``6 * RING_LINES``         11 bits          12 bits
+   TRIG_COUNT in header word 1  64 - 4 - PRE - LINES - 3 -       24 bits          21 bits
+                                LENGTH bits
+   ===========================  ===============================  ===============  ===============
+
+The largest legal PRETRIG of section 6.5 is 16,347 in the derivative (N = 1,
+``k`` = 1 and ``R`` = 5), and with ``P + 31`` it fits the 14-bit register and
+PRE field. Header word 1 keeps 64 bits, so the trigger count takes what the
+other fields leave, and the derivative's header carries the count modulo
+2^21. The TRIG_COUNT register keeps all 24 bits in both parts. The
+descriptor's terminal line takes 9 bits, so EXTERNAL and OVERRUN move up by
+one bit and the descriptor uses 62 of its 64 bits. The ID register tells the
+parts apart. Bit positions, the ID values and the legal PRETRIG bounds of the
+derivative are given in the interface specification, section 12.
+
+With ``N`` = 3, for example, ``S`` is 170 and lines 510 and 511 are unused. At
+full rate the ring holds 7.31 us of samples, and reading the whole ring takes
+``3072 + 3*N`` link words, 30.8 us at ``N`` = 1. The framing overhead runs from
+0.1% at ``S`` = 512 to 6.3% at ``S`` = 8. The FIFO holds a whole frame for
+``N`` of 12 or more. The rates of section 13 and the workload goals of section
+17.3 are unchanged.
+
+20.3 Top modules and instance names
+-----------------------------------
+
+The two parts have their own top modules, ``acqmem`` in ``rtl/acqmem.sv`` and
+``acqmem_16k`` in ``rtl/acqmem_16k.sv``. Both declare the same ports and a
+``localparam int RING_LINES`` of 256 or 512, and both include one body,
+``rtl/acqmem_body.svh``. Every instance name is therefore the same in both
+parts, and the 8k part's netlist stays as it was.
+
+The ring bank wrapper ``sram_sp_ring`` takes the depth as its ``LINES``
+parameter and chooses the macro in a generate branch labelled ``g_macro`` in
+both branches. The wrapper instance stays ``u_ring.g_bank[k].u_sram``, and the
+macro instance is ``u_ring.g_bank[k].u_sram.g_macro.u_macro`` in both parts.
+This is the only intended name change of the 8k netlist against release 1.3.
+The synthesized netlists of the 8k base, ECO 1 and ECO 2 are compared with
+those of release 1.3 to show it, the ECO patches are re-based on the
+parameterized sources with their function unchanged, and both ECOs are proved
+equivalent again (review finding DR-47).
+
+Each part has its own design description, ``design.json`` and
+``design_16k.json``. The derivative's hand-off views carry its top module's
+name, so that chip integration cannot mistake the views of one part for those
+of the other.
+
+20.4 Outline
+------------
+
+The notch holds the same analog block as in the 8k part, so it keeps its
+absolute size of 828.48 x 631.26 um, the 8k part's notch as built. The
+floorplan script takes it as a size, not as shares of the box. The lane pins
+keep their places along its two inner edges, the trigger pins stay on the top
+edge, and the link and test pins stay on the right edge in the 8k part's
+order.
+
+A ring column holds three 512x64 banks and the 153 um channel, about 727 um
+against 512 um in the 8k part. The hub band between the notch's top and the
+lowest ring banks (lanes 0 to 7, trigger, decimator, packer and ring arbiter)
+keeps the 8k part's height of about 397 um, because its part left of the column
+gap was the densest area of the 8k part, at about 88% of what detailed routing
+can fill (run record R02). With the 38 um above the columns, the box height is
+631.26 + 397 + 727 + 38, about 1,800 um.
+
+The width follows from 46% utilization of the cells as placed and the macros
+over the L-shaped core, which is inset 10 um from the die edge as in section
+12.1. With about 0.65 mm2 of cells the core must cover
+(0.65 + 1.144) / 0.46 = 3.90 mm2, which gives a box of about 2,510 x 1,800 um
+(4.5 mm2, about 1.4:1). Every further 0.01 mm2 of cells widens the box by
+about 12 um. The 8k part's cells as placed covered 0.685 mm2 in release 1.3,
+and the same area here would give about 2,550 um.
+
+The outlines that were set aside are compared below.
+
+.. table:: Hub band of each outline
+
+   ==================================  ================  ==========================================
+   Outline                             Hub band height   Judgement
+   ==================================  ================  ==========================================
+   the 8k part's, 2367 x 1578 um       about 182 um      the hub in less than half its height
+   a 1.5:1 box of about 4.5 mm2        about 336 um      about 103% of what detailed routing can
+                                                         fill, 15% less height than in the 8k part
+   about 2,510 x 1,800 um              about 397 um      chosen
+   ==================================  ================  ==========================================
+
+The outline is derived by the floorplan script from the derivative's netlist as
+placed. It is frozen with the RTL (section 20.10) once a global route shows no
+overflow in the hub band, and the die-area bound enters the derivative's
+limits at that freeze.
+
+20.5 Floorplan
+--------------
+
+The regions, the column gap, the corridor, the capture fences, the keep-outs at
+the crowded corners, the descriptor input fence and the result-stage fence of
+sections 12 and 19 are derived again by the same scripts for the new outline
+and macros, by query. The added width goes to the column gap and the corridor,
+which the read and vertical nets of the taller banks cross over a longer run,
+and to the upper right. As in section 12.3, the margin of the gap rests on the
+measured global route, not on a count of tracks.
+
+20.6 Ring read
+--------------
+
+Across its slew and load table the 512x64 macro's clock to ``A_DOUT`` is 6.42
+to 6.73 ns at the slow corner. At the flow's sink slew and load, and with 5%
+OCV, it is about 6.8 ns, which leaves about 0.13 ns of the 6.93 ns without an
+early SRAM clock. The read therefore depends on the lead of the ring banks'
+SRAM clock branches over the register mean, which is bounded below and not
+only aimed at. The budget is listed below. The capture's setup and the OCV of
+the clock paths are those that sign-off measured on the 8k part's ring read
+with the least lead in release 1.3 (bank 2, lead 0.45 ns, 1.46 ns of slack at
+140 MHz), so the slacks are estimates until the derivative is signed off.
+
+.. table:: Ring read budget of the derivative, slow corner
+
+   ==================================================  ==============
+   Item                                                Time
+   ==================================================  ==============
+   lane period                                         7.14 ns
+   period less setup uncertainty                       6.93 ns
+   clock to ``A_DOUT``                                 6.42 to 6.73 ns
+   clock to ``A_DOUT`` with 5% OCV, flow's slew, load  about 6.8 ns
+   left without an early SRAM clock                    about 0.13 ns
+   capture setup (``sg13g2_sdfrbpq_1``)                about 0.32 ns
+   OCV of both clock paths less the common path        about 0.15 ns
+   lead at which the slack is zero                     about 0.34 ns
+   slack at a lead of 0.45 ns                          about 0.1 ns
+   slack at a lead of 0.60 ns                          about 0.26 ns
+   slack at a lead of 0.85 ns                          about 0.5 ns
+   ==================================================  ==============
+
+The clock pin of every ring bank therefore leads the register mean by at least
+0.60 ns at the slow corner, and the branches aim at 0.85 ns as in the 8k part.
+The bound keeps about 0.26 ns, as much as the macro's read grows across its
+table with a slower clock edge or a heavier load (6.73 ns, 0.27 ns more with
+OCV than the figure above). In release 1.3 the least ring lead as built was
+0.45 ns, and the least lead of any SRAM 0.39 ns, so the tree must hold the ring
+branches nearer their aim than it did there. The flow's clock report gives
+each macro's lead. Each capture register stays within 50 um of its pin with no
+logic between, as in section 14.1, and the descriptor and FIFO reads keep the
+budgets of the 8k part.
+
+20.7 Speed grade
+----------------
+
+At 6.25 ns the period less uncertainty is 6.04 ns, and the ring read misses by
+about 0.4 ns even with the full lead of 0.85 ns. The derivative therefore has
+no 160 MHz grade. Its layout is closed at 7.1428 ns in every stage, and its
+sample period, time-tag wrap and FINE step are those of the 140 MHz grade. A
+faster grade would need a ring read over two cycles, which is not planned.
+
+20.8 Spare pool, ECOs and size
+------------------------------
+
+The derivative's base holds a spare pool of the recipe and rules of section 19,
+with its clusters placed on the new floorplan, and keeps the provisions of
+section 16. Its result-stage cluster is placed anew, so the metal-only ECO 2
+stage of section 19.8 is run once on the derivative's routed base as a trial,
+timed at 7.1428 ns, and recorded. Neither ECO is delivered as a revision of the
+derivative.
+
+The derivative is planned at about 33,500 cells as placed. That is the 8k
+part's 33,083 with the pool, plus the wider pointers and counters and the
+repair on longer wires. Its limits hold twice that, 67,000 cells, as a
+ceiling.
+
+20.9 Verification
+-----------------
+
+One testbench and one reference model serve both parts. The testbench cannot
+set a parameter of the design, so a define of the testbench, ``ACQMEM_16K``,
+set in the derivative's design description, selects the top module
+``acqmem_16k``, the expected constants of the 16k part and its case set. The
+reference model takes the ring depth and generates the derivative's cases into
+``tests/cases/acqmem_16k_*.hex``, each with a header line that names its
+generator. The 8k cases stay as they are, and the 8k part's testbench keeps
+every check that it has in release 1.3. The derivative's runs must pass
+together within sign-off's time limit of 40 s, and one of them checks a
+complete frame at ``N`` = 1 (VALID 3,072, LINES 512, LENGTH 3,075 and PRE near
+its 14-bit maximum).
+
+20.10 RTL freeze
+----------------
+
+The derivative's outline is derived from its netlist as placed and is frozen
+with the RTL once a global route shows no overflow in the hub band. From the
+freeze on, CI also runs the derivative's coverage check, and every RTL change
+needs a reason from a sign-off report, a review finding or a failing test. The
+figures of the freeze are listed below, with the rule or bound that each must
+meet. Those marked "at the freeze" are not yet known and are entered from the
+run record when the freeze is made.
+
+.. table:: Freeze of the derivative
+
+   ==============================  ========================================  ====================
+   Quantity                        Rule or bound                             Value
+   ==============================  ========================================  ====================
+   freeze commit                   global route with no overflow in the      at the freeze
+                                   hub band
+   notch                           absolute size of the 8k part's notch      828.48 x 631.26 um
+   bounding box ``W x H``          ``H`` from a hub band of about 397 um,    at the freeze
+                                   ``W`` from 46% utilization
+   L-shaped core                   (cells as placed + 1.144 mm2) / 0.46      at the freeze
+   utilization at placement        46%, within the floorplan check's         at the freeze
+                                   tolerance of 3 points
+   hub band overflow, global       0 tracks                                  at the freeze
+   route
+   die-area bound in the limits    the frozen bounding box                   at the freeze
+   ==============================  ========================================  ====================
