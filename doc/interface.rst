@@ -31,6 +31,9 @@ learns the grade from the part, not from the block.
    160 MHz  6.25 ns     2.56 GS/s    390.6 ps      about 429.5 s        6.1 ps
    =======  ==========  ===========  ============  ===================  ==============
 
+A 16,384-sample part, ``acqmem_16k``, has a ring of 512 lines, the 140 MHz
+grade only and its own ID, and its fields that differ are given in section 12.
+
 This document gives every port, register, packet and frame field, and the
 outcome wherever two requests can meet on one address or resource. It is the
 reference for the testbench. The plan, the pipeline and the derivation of sizes
@@ -587,3 +590,111 @@ The examples below fix the rounding at its boundaries.
    127              128          63              63
    48               48           63              63
    ===============  ===========  ==============  ==============
+
+12. 16,384-sample part
+======================
+
+``acqmem_16k`` is a second part with a ring of 512 lines of 32 samples (16,384
+samples). Its ports, clocks, resets, packets, register map, STATUS and ERROR
+fields, start and stop rules, trigger, frames and conflict outcomes are those
+of sections 2 to 9, with the fields and bounds of this section in place of those
+that differ. It comes in the 140 MHz grade only, with that grade's sample
+period, time-tag wrap and FINE step, and as a base revision only, so sections
+10 and 11 do not apply to it. The formats of the 8,192-sample part are
+unchanged bit for bit.
+
+12.1 Segments and the acquisition set
+-------------------------------------
+
+Each segment holds ``S = floor(512 / NSEG)`` lines, and segment ``m`` consists
+of lines ``m*S`` to ``m*S + S - 1``. Lines above ``NSEG*S - 1`` are unused.
+The set is legal under the conditions of section 4.1 with this ``S``, so
+PRETRIG is at most ``32*S - 32 - R*k``. The bound is listed below for some
+sets.
+
+.. table:: Largest legal PRETRIG of the 16k part
+
+   ====  =====  ================  ================  =================
+   N     S      k = 16, R = 6     k = 1, R = 6      k = 16, R = 31
+   ====  =====  ================  ================  =================
+   1     512    16256             16346             15856
+   8     64     1920              2010              1520
+   16    32     896               986               496
+   64    8      128               218               illegal
+   ====  =====  ================  ================  =================
+
+A frame is two header words, ``6*S`` data words and one trailer word, so it
+is 51 to 3,075 words long. Sections 4.6 and 4.7 hold with this ``S``.
+
+12.2 Registers
+--------------
+
+The registers that differ from section 5 are listed below. TRIG_COUNT keeps
+bits 23..0.
+
+.. table:: Registers of the 16k part that differ
+
+   =======  ============  ======  ===========  ==================================================
+   Addr     Name          Access  Reset        Fields
+   =======  ============  ======  ===========  ==================================================
+   0x00     ID            RO      0x41513136   block identifier of the 16k part
+   0x06     PRETRIG       RW      0            bits 13..0
+   =======  ============  ======  ===========  ==================================================
+
+The host tells the parts apart by ID, which reads 0x41514D31 in the 8k part.
+
+12.3 Frame words
+----------------
+
+Header word 0 is that of section 7.1. Header word 1 and the trailer word of the
+16k part are listed below.
+
+.. table:: Header word 1 of the 16k part
+
+   ======  ===========  =====================================================
+   Bits    Name         Meaning
+   ======  ===========  =====================================================
+   63..60  TYPE         0xB
+   59..39  TRIG_COUNT   accepted triggers since the start, this one included,
+                        modulo 2^21
+   38..25  PRE          samples in the frame before the trigger sample
+   24..15  LINES        S
+   14..12  DECIM        decimation code of the acquisition
+   11..0   LENGTH       frame length in words, 6*S + 3
+   ======  ===========  =====================================================
+
+The TRIG_COUNT register keeps all 24 bits of the count, and header word 1
+carries its low 21 bits.
+
+.. table:: Trailer word of the 16k part
+
+   ======  ===========  =====================================================
+   Bits    Name         Meaning
+   ======  ===========  =====================================================
+   63..60  TYPE         0xE
+   59..58  STATUS       0 complete, 1 cut by an overwrite
+   57..54  -            0
+   53..48  SEGMENT      segment number m
+   47..12  -            0
+   11..0   VALID        data words that carry samples (6*S when complete,
+                        at most 3,072 at N = 1)
+   ======  ===========  =====================================================
+
+12.4 Descriptors
+----------------
+
+The descriptor of the 16k part is listed below.
+
+.. table:: Descriptor of the 16k part
+
+   ======  ===========  =====================================================
+   Bits    Name         Meaning
+   ======  ===========  =====================================================
+   39..0   TIME_TAG     time tag of the trigger sample
+   45..40  FINE         fine position
+   50..46  OFFSET       PRE - PRETRIG, 0 to 31
+   59..51  TERMINAL     terminal line address
+   60      EXTERNAL     external trigger
+   61      OVERRUN      0
+   63..62  -            0
+   ======  ===========  =====================================================
