@@ -5,7 +5,7 @@
     "rtl/reset_sync.sv",
     "rtl/reset_bridge.sv",
     "rtl/clock_gate.sv",
-    "rtl/sram_sp_256x64.sv",
+    "rtl/sram_sp_ring.sv",
     "rtl/sram_sp_64x64.sv",
     "rtl/sram_tp_256x32.sv",
     "rtl/lane_input.sv",
@@ -23,7 +23,9 @@
     "rtl/link_tx.sv",
     "rtl/acqmem.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "lane_clk",

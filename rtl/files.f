@@ -2,7 +2,7 @@ rtl/sync_2ff.sv
 rtl/reset_sync.sv
 rtl/reset_bridge.sv
 rtl/clock_gate.sv
-rtl/sram_sp_256x64.sv
+rtl/sram_sp_ring.sv
 rtl/sram_sp_64x64.sv
 rtl/sram_tp_256x32.sv
 rtl/lane_input.sv

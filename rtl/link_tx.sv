@@ -3,7 +3,9 @@
 // Upstream merge of frames and read responses
 // ============================================================================
 
-module link_tx (
+module link_tx #(
+  parameter int RING_LINES = 256
+) (
   input  logic        link_clk,
   input  logic        link_rst_n_sync,
   input  logic        link_lane_reset,
@@ -31,9 +33,14 @@ module link_tx (
 
   localparam logic [63:0] FILLER = 64'hF000_0000_0000_0000;
 
+  // LENGTH in header word 1 is six words a line and three more
+  localparam int WORD_BITS = $clog2(RING_LINES) + 3;
+
+  typedef logic [WORD_BITS-1:0] word_t;
+
   logic        in_frame;
   logic        header_next;
-  logic [10:0] words_left;
+  word_t       words_left;
   logic        cut_pending;
   logic        skid_valid;
   logic [63:0] skid_data;
@@ -70,7 +77,7 @@ module link_tx (
       take_data = resp_data;
       take_last = 1'b1;
     end else if (in_frame && !header_next) begin
-      take_last = (words_left == 11'd1);
+      take_last = (words_left == word_t'(1));
     end
   end
 
@@ -102,9 +109,9 @@ module link_tx (
           header_next <= 1'b1;
         end else if (header_next) begin
           header_next <= 1'b0;
-          words_left  <= fifo_data[10:0] - 11'd2;
+          words_left  <= fifo_data[WORD_BITS-1:0] - word_t'(2);
         end else begin
-          words_left  <= words_left - 11'd1;
+          words_left  <= words_left - word_t'(1);
         end
       end
     end

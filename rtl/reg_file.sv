@@ -3,49 +3,59 @@
 // Registers, start check and configuration crossing
 // ============================================================================
 
-module reg_file (
+module reg_file #(
+  parameter int RING_LINES = 256
+) (
   // link domain
-  input  logic        link_clk,
-  input  logic        link_rst_n_sync,
-  input  logic        link_lane_reset,
-  input  logic        link_side_clear,
+  input  logic                          link_clk,
+  input  logic                          link_rst_n_sync,
+  input  logic                          link_lane_reset,
+  input  logic                          link_side_clear,
 
-  input  logic        cmd_valid,
-  input  logic        cmd_write,
-  input  logic [7:0]  cmd_addr,
-  input  logic [7:0]  cmd_tag,
-  input  logic [31:0] cmd_data,
-  output logic        cmd_ready,
-  input  logic        bad_opcode,
+  input  logic                          cmd_valid,
+  input  logic                          cmd_write,
+  input  logic [7:0]                    cmd_addr,
+  input  logic [7:0]                    cmd_tag,
+  input  logic [31:0]                   cmd_data,
+  output logic                          cmd_ready,
+  input  logic                          bad_opcode,
 
-  output logic        resp_valid,
-  output logic [63:0] resp_data,
-  input  logic        resp_ready,
+  output logic                          resp_valid,
+  output logic [63:0]                   resp_data,
+  input  logic                          resp_ready,
 
   // lane domain
-  input  logic        lane_clk,
-  input  logic        lane_rst_n_sync,
-  input  logic        lane_link_reset,
-  input  logic        lane_side_clear,
-  input  logic        scan_en,
+  input  logic                          lane_clk,
+  input  logic                          lane_rst_n_sync,
+  input  logic                          lane_link_reset,
+  input  logic                          lane_side_clear,
+  input  logic                          scan_en,
 
-  input  logic        running,
-  input  logic        stopped_full,
-  input  logic [23:0] trig_count,
-  input  logic [6:0]  unread,
-  input  logic        sched_idle,
+  input  logic                          running,
+  input  logic                          stopped_full,
+  input  logic [23:0]                   trig_count,
+  input  logic [6:0]                    unread,
+  input  logic                          sched_idle,
 
-  output logic [2:0]  cfg_decim,
-  output logic [6:0]  cfg_nseg,
-  output logic [8:0]  cfg_lines,
-  output logic [12:0] cfg_pretrig,
-  output logic [4:0]  cfg_delay,
-  output logic [11:0] cfg_level,
-  output logic [11:0] cfg_hyst,
-  output logic        cfg_slope,
-  output logic        acq_start,
-  output logic        acq_stop
+  output logic [2:0]                    cfg_decim,
+  output logic [6:0]                    cfg_nseg,
+  output logic [$clog2(RING_LINES):0]   cfg_lines,
+  output logic [$clog2(RING_LINES)+4:0] cfg_pretrig,
+  output logic [4:0]                    cfg_delay,
+  output logic [11:0]                   cfg_level,
+  output logic [11:0]                   cfg_hyst,
+  output logic                          cfg_slope,
+  output logic                          acq_start,
+  output logic                          acq_stop
 );
+
+  // ---------------------------------------------------------------- ring widths
+  localparam int LINE_BITS  = $clog2(RING_LINES);
+  localparam int PRE_BITS   = LINE_BITS + 5;
+  localparam int LIMIT_BITS = PRE_BITS + 3;
+
+  typedef logic [LINE_BITS:0]  lines_t;
+  typedef logic [PRE_BITS-1:0] pre_t;
 
   // ---------------------------------------------------------------- register map
   localparam logic [7:0]  ADDR_ID         = 8'h00;
@@ -62,37 +72,38 @@ module reg_file (
   localparam logic [7:0]  ADDR_TRIG_COUNT = 8'h0B;
   localparam logic [7:0]  ADDR_SCRATCH    = 8'h0C;
 
-  localparam logic [31:0] BLOCK_ID        = 32'h4151_4D31;
+  // "AQM1" in the 8k part, "AQ16" in the 16k part
+  localparam logic [31:0] BLOCK_ID        = (RING_LINES == 512) ? 32'h4151_3136 : 32'h4151_4D31;
 
   // ---------------------------------------------------------------- reset values of the acquisition set
   localparam logic [2:0]  DECIM_RESET     = 3'd0;
   localparam logic [6:0]  NSEG_RESET      = 7'd1;
-  localparam logic [8:0]  LINES_RESET     = 9'd256;
-  localparam logic [12:0] PRETRIG_RESET   = 13'd0;
+  localparam lines_t      LINES_RESET     = lines_t'(RING_LINES);
+  localparam pre_t        PRETRIG_RESET   = pre_t'(0);
   localparam logic [4:0]  DELAY_RESET     = 5'd6;
   localparam logic [11:0] LEVEL_RESET     = 12'h800;
   localparam logic [11:0] HYST_RESET      = 12'h010;
 
   // Lines per segment as a table, 0 outside 1 to 64
-  function automatic logic [8:0] lines_for(input logic [6:0] nseg);
-    lines_for = 9'd0;
+  function automatic lines_t lines_for(input logic [6:0] nseg);
+    lines_for = lines_t'(0);
     for (int n = 1; n <= 64; n++) begin
       if (nseg == 7'(n)) begin
-        lines_for = 9'(256 / n);
+        lines_for = lines_t'(RING_LINES / n);
       end
     end
   endfunction
 
   logic [2:0]  decim;
   logic [6:0]  nseg;
-  logic [12:0] pretrig;
+  pre_t        pretrig;
   logic [4:0]  trig_delay;
   logic [11:0] level;
   logic [11:0] hyst;
   logic        slope;
   logic [31:0] scratch;
   logic [3:0]  error;
-  logic [8:0]  lines;
+  lines_t      lines;
   logic        set_legal;
 
   logic        cfg_req;
@@ -129,8 +140,8 @@ module reg_file (
   logic [3:0]  error_clear;
   logic        ctrl_start;
   logic        ctrl_stop;
-  logic [13:0] delay_samples;
-  logic signed [15:0] pretrig_limit;
+  logic [LIMIT_BITS-3:0]        delay_samples;
+  logic signed [LIMIT_BITS-1:0] pretrig_limit;
 
   logic        cfg_req_sync;
   logic        cfg_req_seen;
@@ -144,8 +155,8 @@ module reg_file (
 
   logic [2:0]  shadow_decim;
   logic [6:0]  shadow_nseg;
-  logic [8:0]  shadow_lines;
-  logic [12:0] shadow_pretrig;
+  lines_t      shadow_lines;
+  pre_t        shadow_pretrig;
   logic [4:0]  shadow_delay;
   logic [11:0] shadow_level;
   logic [11:0] shadow_hyst;
@@ -214,7 +225,7 @@ module reg_file (
       unique case (cmd_addr)
         ADDR_DECIM:      decim      <= cmd_data[2:0];
         ADDR_NSEG:       nseg       <= cmd_data[6:0];
-        ADDR_PRETRIG:    pretrig    <= cmd_data[12:0];
+        ADDR_PRETRIG:    pretrig    <= cmd_data[PRE_BITS-1:0];
         ADDR_TRIG_DELAY: trig_delay <= cmd_data[4:0];
         ADDR_LEVEL:      level      <= cmd_data[11:0];
         ADDR_HYST:       hyst       <= cmd_data[11:0];
@@ -228,8 +239,8 @@ module reg_file (
   // ---------------------------------------------------------------- start legality
   // The check is two register stages behind the held set. Every held write
   // starts a transfer, and CTRL waits for it, so START never sees a stale result.
-  assign delay_samples  = 14'(trig_delay) << (3'd4 - decim);
-  assign pretrig_limit  = 16'(signed'({2'b00, lines, 5'b00000})) - 16'sd32 - 16'(signed'({2'b00, delay_samples}));
+  assign delay_samples  = (LIMIT_BITS-2)'(trig_delay) << (3'd4 - decim);
+  assign pretrig_limit  = LIMIT_BITS'(signed'({2'b00, lines, 5'b00000})) - LIMIT_BITS'(32) - LIMIT_BITS'(signed'({2'b00, delay_samples}));
 
   always_ff @(posedge link_clk or negedge link_rst_n_sync) begin
     if (!link_rst_n_sync) begin
@@ -240,8 +251,8 @@ module reg_file (
       set_legal <= (decim <= 3'd4)
                 && (nseg >= 7'd1) && (nseg <= 7'd64)
                 && (trig_delay >= 5'd5)
-                && !pretrig_limit[15]
-                && (16'(pretrig) <= pretrig_limit);
+                && !pretrig_limit[LIMIT_BITS-1]
+                && (LIMIT_BITS'(pretrig) <= pretrig_limit);
     end
   end
 
@@ -378,7 +389,7 @@ module reg_file (
       ADDR_ERROR:      read_value = {28'd0, error};
       ADDR_DECIM:      read_value = {29'd0, decim};
       ADDR_NSEG:       read_value = {25'd0, nseg};
-      ADDR_PRETRIG:    read_value = {19'd0, pretrig};
+      ADDR_PRETRIG:    read_value = 32'(pretrig);
       ADDR_TRIG_DELAY: read_value = {27'd0, trig_delay};
       ADDR_LEVEL:      read_value = {20'd0, level};
       ADDR_HYST:       read_value = {20'd0, hyst};

@@ -2,24 +2,28 @@
 // ring.sv
 // Six line banks, write-first slot arbiter, read capture
 // ============================================================================
-module ring (
-  input  logic         lane_clk,
-  input  logic         lane_rst_n_sync,
-  input  logic         scan_en,
-  input  logic [383:0] line_data,
-  input  logic         line_write,
-  input  logic [7:0]   line_write_addr,
-  input  logic         line_rd_req,
-  input  logic [7:0]   line_rd_addr,
-  output logic         line_rd_grant,
-  output logic         line_rd_valid,
-  output logic [383:0] line_rd_data
+module ring #(
+  parameter int RING_LINES = 256
+) (
+  input  logic                          lane_clk,
+  input  logic                          lane_rst_n_sync,
+  input  logic                          scan_en,
+  input  logic [383:0]                  line_data,
+  input  logic                          line_write,
+  input  logic [$clog2(RING_LINES)-1:0] line_write_addr,
+  input  logic                          line_rd_req,
+  input  logic [$clog2(RING_LINES)-1:0] line_rd_addr,
+  output logic                          line_rd_grant,
+  output logic                          line_rd_valid,
+  output logic [383:0]                  line_rd_data
 );
 
+  localparam int LINE_BITS = $clog2(RING_LINES);
+
   // ---------------------------------------------------------------- slot arbiter
-  logic       bank_select;
-  logic [7:0] bank_addr;
-  logic       read_issued;
+  logic                 bank_select;
+  logic [LINE_BITS-1:0] bank_addr;
+  logic                 read_issued;
 
   assign line_rd_grant = line_rd_req & !line_write;
   assign bank_select   = line_write | line_rd_req;
@@ -39,7 +43,9 @@ module ring (
   logic [383:0] bank_data;
 
   for (genvar bank = 0; bank < 6; bank++) begin : g_bank
-    sram_sp_256x64 u_sram (
+    sram_sp_ring #(
+      .LINES (RING_LINES)
+    ) u_sram (
       .clk   (lane_clk),
       .cs    (bank_select),
       .we    (line_write),

@@ -2,52 +2,65 @@
 // segment_manager.sv
 // Segments, trigger acceptance, re-arm and descriptors
 // ============================================================================
-module segment_manager (
-  input  logic         lane_clk,
-  input  logic         lane_rst_n_sync,
-  input  logic         scan_en,
+module segment_manager #(
+  parameter int RING_LINES = 256
+) (
+  input  logic                          lane_clk,
+  input  logic                          lane_rst_n_sync,
+  input  logic                          scan_en,
 
-  input  logic [2:0]   cfg_decim,
-  input  logic [6:0]   cfg_nseg,
-  input  logic [8:0]   cfg_lines,
-  input  logic [12:0]  cfg_pretrig,
-  input  logic [4:0]   cfg_delay,
-  input  logic         acq_start,
-  input  logic         acq_stop,
+  input  logic [2:0]                    cfg_decim,
+  input  logic [6:0]                    cfg_nseg,
+  input  logic [$clog2(RING_LINES):0]   cfg_lines,
+  input  logic [$clog2(RING_LINES)+4:0] cfg_pretrig,
+  input  logic [4:0]                    cfg_delay,
+  input  logic                          acq_start,
+  input  logic                          acq_stop,
 
-  input  logic         trig_in,
-  output logic [4:0]   t0_cycle,
-  output logic [4:0]   hist_index,
-  input  logic         hist_cross,
-  input  logic [3:0]   hist_lane,
-  input  logic [5:0]   hist_fine,
+  input  logic                          trig_in,
+  output logic [4:0]                    t0_cycle,
+  output logic [4:0]                    hist_index,
+  input  logic                          hist_cross,
+  input  logic [3:0]                    hist_lane,
+  input  logic [5:0]                    hist_fine,
 
-  input  logic         line_ready,
-  output logic         line_write,
-  output logic [7:0]   line_write_addr,
+  input  logic                          line_ready,
+  output logic                          line_write,
+  output logic [$clog2(RING_LINES)-1:0] line_write_addr,
 
-  output logic         running,
-  output logic         stopped_full,
-  output logic [23:0]  trig_count,
-  output logic [6:0]   unread,
-  output logic [5:0]   newest_index,
-  output logic [23:0]  newest_number,
+  output logic                          running,
+  output logic                          stopped_full,
+  output logic [23:0]                   trig_count,
+  output logic [6:0]                    unread,
+  output logic [5:0]                    newest_index,
+  output logic [23:0]                   newest_number,
 
-  output logic [63:0]  seg_full,
-  input  logic         seg_free,
-  input  logic [5:0]   seg_free_id,
-  input  logic         desc_rd_req,
-  input  logic [5:0]   desc_rd_addr,
-  output logic         desc_rd_grant,
-  output logic         desc_rd_valid,
-  output logic [63:0]  desc_rd_data,
+  output logic [63:0]                   seg_full,
+  input  logic                          seg_free,
+  input  logic [5:0]                    seg_free_id,
+  input  logic                          desc_rd_req,
+  input  logic [5:0]                    desc_rd_addr,
+  output logic                          desc_rd_grant,
+  output logic                          desc_rd_valid,
+  output logic [63:0]                   desc_rd_data,
 
-  output logic         desc_mem_cs,
-  output logic         desc_mem_we,
-  output logic [5:0]   desc_mem_addr,
-  output logic [63:0]  desc_mem_wdata,
-  input  logic [63:0]  desc_mem_rdata
+  output logic                          desc_mem_cs,
+  output logic                          desc_mem_we,
+  output logic [5:0]                    desc_mem_addr,
+  output logic [63:0]                   desc_mem_wdata,
+  input  logic [63:0]                   desc_mem_rdata
 );
+
+  // ---------------------------------------------------------------- ring widths
+  localparam int LINE_BITS = $clog2(RING_LINES);
+  localparam int PRE_BITS  = LINE_BITS + 5;
+  localparam int DESC_PAD  = 64 - 40 - 6 - 5 - LINE_BITS - 2;
+  localparam int TRIG_BITS = 64 - 4 - PRE_BITS - (LINE_BITS + 1) - 3 - (LINE_BITS + 3);
+
+  typedef logic        [LINE_BITS-1:0] line_t;
+  typedef logic        [LINE_BITS:0]   lines_t;
+  typedef logic        [PRE_BITS:0]    span_t;
+  typedef logic signed [PRE_BITS+1:0]  post_t;
 
   // ---------------------------------------------------------------- time base
   logic [35:0] cycle_count;
@@ -98,17 +111,17 @@ module segment_manager (
   assign lag_now   = (cfg_delay < 5'd8) ? 5'd8 : cfg_delay;
 
   // stage 1
-  logic [4:0]  lag;
-  logic [3:0]  wait_select;
-  logic [12:0] pretrig_cycles;
-  logic [3:0]  pretrig_lane;
-  logic [13:0] post_need;
-  logic [3:0]  lane_high_mask;
-  logic [4:0]  offset_base;
-  logic [4:0]  hist_lag;
-  logic [5:0]  nseg_last;
-  logic [7:0]  lines_last;
-  logic        multi;
+  logic [4:0]          lag;
+  logic [3:0]          wait_select;
+  logic [PRE_BITS-1:0] pretrig_cycles;
+  logic [3:0]          pretrig_lane;
+  span_t               post_need;
+  logic [3:0]          lane_high_mask;
+  logic [4:0]          offset_base;
+  logic [4:0]          hist_lag;
+  logic [5:0]          nseg_last;
+  line_t               lines_last;
+  logic                multi;
 
   always_ff @(posedge lane_clk) begin
     lag            <= lag_now;
@@ -118,39 +131,39 @@ module segment_manager (
     wait_select[3] <= cfg_delay <= 5'd5;
     pretrig_cycles <= cfg_pretrig >> kept_shift;
     pretrig_lane   <= (cfg_pretrig[3:0] & kept_mask) << cfg_decim;
-    post_need      <= {cfg_lines, 5'd0} - {1'b0, cfg_pretrig} - 14'd31;
+    post_need      <= {cfg_lines, 5'd0} - {1'b0, cfg_pretrig} - span_t'(31);
     lane_high_mask <= ~((4'd1 << cfg_decim) - 4'd1);
     offset_base    <= 5'((lag_now << kept_shift) + cfg_pretrig[4:0]);
     hist_lag       <= 5'd1 - lag_now;
     nseg_last      <= 6'(cfg_nseg - 7'd1);
-    lines_last     <= 8'(cfg_lines - 9'd1);
+    lines_last     <= line_t'(cfg_lines - lines_t'(1));
     multi          <= cfg_nseg != 7'd1;
   end
 
   // stage 2
-  logic [13:0] fill_limit;
-  logic [12:0] post_cycles;
-  logic [3:0]  post_rem;
+  span_t               fill_limit;
+  logic [PRE_BITS-1:0] post_cycles;
+  logic [3:0]          post_rem;
 
   always_ff @(posedge lane_clk) begin
-    fill_limit  <= {1'b0, pretrig_cycles} + 14'(lag) - 14'd1;
-    post_cycles <= 13'(post_need >> kept_shift);
+    fill_limit  <= {1'b0, pretrig_cycles} + span_t'(lag) - span_t'(1);
+    post_cycles <= PRE_BITS'(post_need >> kept_shift);
     post_rem    <= post_need[3:0] & kept_mask;
   end
 
   // stage 3
-  logic               step_any;
-  logic [5:0]         step_two_lane;
-  logic signed [14:0] post_start;
-  logic signed [14:0] post_start_1;
-  logic signed [14:0] post_start_2;
+  logic       step_any;
+  logic [5:0] step_two_lane;
+  post_t      post_start;
+  post_t      post_start_1;
+  post_t      post_start_2;
 
   always_ff @(posedge lane_clk) begin
     step_any      <= post_rem != 4'd0;
     step_two_lane <= 6'd16 + (6'd1 << cfg_decim) - (6'(post_rem) << cfg_decim);
-    post_start    <= $signed({2'b00, post_cycles}) + 15'sd1 - $signed({10'd0, lag});
-    post_start_1  <= $signed({2'b00, post_cycles}) + 15'sd2 - $signed({10'd0, lag});
-    post_start_2  <= $signed({2'b00, post_cycles}) + 15'sd3 - $signed({10'd0, lag});
+    post_start    <= $signed({2'b00, post_cycles}) + post_t'(1) - post_t'(lag);
+    post_start_1  <= $signed({2'b00, post_cycles}) + post_t'(2) - post_t'(lag);
+    post_start_2  <= $signed({2'b00, post_cycles}) + post_t'(3) - post_t'(lag);
   end
 
   // ---------------------------------------------------------------- trigger timing
@@ -218,19 +231,19 @@ module segment_manager (
   always_comb begin
     case (post_step)
       2'd0: begin
-        post_le1    = post_start <= 15'sd1;
-        post_zero   = post_start == 15'sd0;
-        post_minus1 = post_start == -15'sd1;
+        post_le1    = post_start <= post_t'(1);
+        post_zero   = post_start == post_t'(0);
+        post_minus1 = post_start == post_t'(-1);
       end
       2'd1: begin
-        post_le1    = post_start <= 15'sd0;
-        post_zero   = post_start == -15'sd1;
-        post_minus1 = post_start == -15'sd2;
+        post_le1    = post_start <= post_t'(0);
+        post_zero   = post_start == post_t'(-1);
+        post_minus1 = post_start == post_t'(-2);
       end
       default: begin
-        post_le1    = post_start <= -15'sd1;
-        post_zero   = post_start == -15'sd2;
-        post_minus1 = post_start == -15'sd3;
+        post_le1    = post_start <= post_t'(-1);
+        post_zero   = post_start == post_t'(-2);
+        post_minus1 = post_start == post_t'(-3);
       end
     endcase
   end
@@ -244,8 +257,8 @@ module segment_manager (
   // ---------------------------------------------------------------- pre-trigger fill
   // fill_cycles counts cycles since the first cycle of the armed segment. The
   // re-arm is made three or four cycles after that cycle, hence its load value.
-  logic [13:0] fill_cycles;
-  logic        rearm_late;
+  span_t fill_cycles;
+  logic  rearm_late;
 
   always_ff @(posedge lane_clk or negedge lane_rst_n_sync) begin
     if (!lane_rst_n_sync) begin
@@ -253,15 +266,15 @@ module segment_manager (
       fill_ge     <= 1'b0;
       fill_gt     <= 1'b0;
     end else if (acq_start) begin
-      fill_cycles <= 14'd1;
+      fill_cycles <= span_t'(1);
       fill_ge     <= 1'b0;
       fill_gt     <= 1'b0;
     end else if (rearm_due) begin
-      fill_cycles <= rearm_late ? 14'd4 : 14'd3;
+      fill_cycles <= rearm_late ? span_t'(4) : span_t'(3);
       fill_ge     <= 1'b0;
       fill_gt     <= 1'b0;
     end else begin
-      fill_cycles <= (fill_cycles == '1) ? fill_cycles : fill_cycles + 14'd1;
+      fill_cycles <= (fill_cycles == '1) ? fill_cycles : fill_cycles + span_t'(1);
       fill_ge     <= fill_cycles >= fill_limit;
       fill_gt     <= fill_ge;
     end
@@ -271,9 +284,9 @@ module segment_manager (
   // post_count is the number of cycles from the last cycle that can have been
   // written to the trigger's terminal cycle. last_line_next is set when the
   // next line write reaches it.
-  logic signed [14:0] post_count;
-  logic               last_line_next;
-  logic signed [14:0] post_load;
+  post_t post_count;
+  logic  last_line_next;
+  post_t post_load;
 
   always_comb begin
     case (post_step)
@@ -291,20 +304,20 @@ module segment_manager (
       post_count     <= post_load;
       last_line_next <= post_le1;
     end else if (triggered) begin
-      post_count     <= post_count - 15'sd1;
-      last_line_next <= post_count <= 15'sd2;
+      post_count     <= post_count - post_t'(1);
+      last_line_next <= post_count <= post_t'(2);
     end
   end
 
   // ---------------------------------------------------------------- segment state
   logic [5:0] seg_index;
-  logic [7:0] seg_base;
-  logic [7:0] seg_last;
+  line_t      seg_base;
+  line_t      seg_last;
   logic [5:0] next_index;
-  logic [7:0] next_base;
-  logic [7:0] next_base_1;
-  logic [7:0] next_base_2;
-  logic [7:0] next_last;
+  line_t      next_base;
+  line_t      next_base_1;
+  line_t      next_base_2;
+  line_t      next_last;
   logic       next_free;
   logic       next_wrap;
   logic       stop_pending;
@@ -327,10 +340,10 @@ module segment_manager (
       next_free   <= 1'b0;
     end else begin
       next_index  <= next_wrap ? 6'd0 : seg_index + 6'd1;
-      next_base   <= next_wrap ? 8'd0 : seg_last + 8'd1;
-      next_base_1 <= next_wrap ? 8'd1 : seg_last + 8'd2;
-      next_base_2 <= next_wrap ? 8'd2 : seg_last + 8'd3;
-      next_last   <= next_wrap ? lines_last : seg_last + cfg_lines[7:0];
+      next_base   <= next_wrap ? line_t'(0) : seg_last + line_t'(1);
+      next_base_1 <= next_wrap ? line_t'(1) : seg_last + line_t'(2);
+      next_base_2 <= next_wrap ? line_t'(2) : seg_last + line_t'(3);
+      next_last   <= next_wrap ? lines_last : seg_last + cfg_lines[LINE_BITS-1:0];
       next_free   <= multi & (!seg_full[next_index] | (seg_free & (seg_free_id == next_index)));
     end
   end
@@ -398,7 +411,7 @@ module segment_manager (
     end else if (acq_start) begin
       seg_index <= '0;
       seg_base  <= '0;
-      seg_last  <= 8'(cfg_lines - 9'd1);
+      seg_last  <= line_t'(cfg_lines - lines_t'(1));
     end else if (rearm_due & rearm_go) begin
       seg_index <= next_index;
       seg_base  <= next_base;
@@ -407,9 +420,9 @@ module segment_manager (
   end
 
   // ---------------------------------------------------------------- line write address
-  logic [7:0] write_addr;
-  logic [7:0] write_addr_next;
-  logic [7:0] last_addr;
+  line_t write_addr;
+  line_t write_addr_next;
+  line_t last_addr;
 
   assign line_write      = line_ready & (rearm_due ? rearm_go : running);
   assign line_write_addr = rearm_due ? next_base : write_addr;
@@ -422,8 +435,8 @@ module segment_manager (
     end else begin
       line_ready_last <= line_ready;
       if (acq_start) begin
-        write_addr      <= 8'd0;
-        write_addr_next <= 8'd1;
+        write_addr      <= line_t'(0);
+        write_addr_next <= line_t'(1);
       end else if (rearm_due & line_ready) begin
         write_addr      <= next_base_1;
         write_addr_next <= next_base_2;
@@ -432,7 +445,7 @@ module segment_manager (
         write_addr_next <= next_base_1;
       end else if (line_ready) begin
         write_addr      <= write_addr_next;
-        write_addr_next <= (write_addr_next == seg_last) ? seg_base : write_addr_next + 8'd1;
+        write_addr_next <= (write_addr_next == seg_last) ? seg_base : write_addr_next + line_t'(1);
       end
     end
   end
@@ -473,12 +486,12 @@ module segment_manager (
   end
 
   // ---------------------------------------------------------------- descriptor staging
-  logic        stage_clk;
-  logic [63:0] stage_desc;
-  logic [5:0]  stage_index;
-  logic [23:0] stage_number;
-  logic [4:0]  offset;
-  logic        desc_write;
+  logic                 stage_clk;
+  logic [63:0]          stage_desc;
+  logic [5:0]           stage_index;
+  logic [TRIG_BITS-1:0] stage_number;
+  logic [4:0]           offset;
+  logic                 desc_write;
 
   // OFFSET is PRE - PRETRIG, and PRE is the trigger sample's slot modulo 32
   assign offset = trig_slot + 5'(trig_lane_held >> cfg_decim) - offset_base;
@@ -492,14 +505,15 @@ module segment_manager (
 
   // The ending segment's trigger is the last one accepted, so the count at the
   // re-arm is its number even when the new segment accepts a trigger at once.
+  // Only the bits that header word 1 carries are staged.
   always_ff @(posedge stage_clk) begin
-    stage_desc   <= {3'b000, 1'b0, trig_external, last_addr, offset, trig_fine, trig_cycle, trig_lane_held};
+    stage_desc   <= {DESC_PAD'(0), 1'b0, trig_external, last_addr, offset, trig_fine, trig_cycle, trig_lane_held};
     stage_index  <= seg_index;
-    stage_number <= trig_count;
+    stage_number <= trig_count[TRIG_BITS-1:0];
   end
 
   assign newest_index  = stage_index;
-  assign newest_number = stage_number;
+  assign newest_number = 24'(stage_number);
 
   // ---------------------------------------------------------------- descriptor port
   // The staged descriptor is written in the cycle after the re-arm and takes
