@@ -13,18 +13,23 @@ module acqmem_tb;
   // driven on the falling edge and outputs are read there, so each output
   // value read at a falling edge is the one left by the rising edge before it.
   // START and STOP take effect at an unknown cycle within their windows.
-  localparam int MAXC         = 1 << 18;
+  localparam int MAXC         = (1 << 18) * RING_SCALE;
   localparam int NO_CROSSING  = 16;
   localparam int START_WINDOW = 100;
   localparam int STOP_WINDOW  = 100;
-  localparam int MAX_FRAME    = 6 * 256 + 3;
+  localparam int MAX_FRAME    = 6 * RING_LINES + 3;
   localparam real CLOCK_START = 0.3;
 
   // Segment 1's trigger after segment 0's, in ns, and the host release of a
   // probe run, for the sweep of frame 0's trailer across segment 1's
   // terminal line
+`ifdef ACQMEM_16K
+  localparam real FREE_SEGMENT1_NS   = 16030.0;
+  localparam int  FREE_RELEASE_PROBE = 430;
+`else
   localparam real FREE_SEGMENT1_NS   = 8271.0;
   localparam int  FREE_RELEASE_PROBE = 240;
+`endif
   localparam int  FREE_RELEASE_SPAN  = 1;
   localparam int  FREE_LINE_SPAN     = 2;
   localparam int  FREE_TOP_UP        = 15;
@@ -65,7 +70,11 @@ module acqmem_tb;
   logic [7:0]   scan_in;
   wire  [7:0]   scan_out;
 
+`ifdef ACQMEM_16K
+  acqmem_16k dut (
+`else
   acqmem dut (
+`endif
     .lane_clk      (lane_clk),
     .lane_rst_n    (lane_rst_n),
     .adc_data      (adc_data),
@@ -287,6 +296,16 @@ module acqmem_tb;
   bit [31:0]  case_table  [0:4095];
   bit [63:0]  case_frames [0:65535];
   bit [31:0]  case_limits [0:1023];
+
+  // ---------------------------------------------------------------- case files
+  // The model writes the 16k part's cases beside the 8k ones, with a prefix.
+  function automatic string case_file(string name);
+`ifdef ACQMEM_16K
+    return {"tests/cases/acqmem_16k_", name};
+`else
+    return {"tests/cases/", name};
+`endif
+  endfunction
 
   // ---------------------------------------------------------------- reporting
   function automatic void fail(string msg);
@@ -1108,17 +1127,17 @@ module acqmem_tb;
     if (nw < 2)
       return;
 
-    tc = int'(h1[59:36]);
-    pre = int'(h1[35:23]);
-    lines = int'(h1[22:14]);
+    tc = int'(h1[COUNT_LSB +: COUNT_BITS]);
+    pre = int'(h1[PRE_LSB +: PRE_BITS]);
+    lines = int'(h1[LINES_LSB +: LINES_BITS]);
     if (h1[63:60] != 4'hB)
       fail($sformatf("header 1 %h has TYPE %h", h1, h1[63:60]));
     if (lines != acq_lines)
       fail($sformatf("header 1 LINES %0d, expected %0d", lines, acq_lines));
-    if (int'(h1[13:11]) != acq_decim)
-      fail($sformatf("header 1 DECIM %0d, expected %0d", h1[13:11], acq_decim));
-    if (int'(h1[10:0]) != 6 * acq_lines + 3)
-      fail($sformatf("header 1 LENGTH %0d, expected %0d", h1[10:0], 6 * acq_lines + 3));
+    if (int'(h1[DECIM_LSB +: 3]) != acq_decim)
+      fail($sformatf("header 1 DECIM %0d, expected %0d", h1[DECIM_LSB +: 3], acq_decim));
+    if (int'(h1[LENGTH_BITS-1:0]) != 6 * acq_lines + 3)
+      fail($sformatf("header 1 LENGTH %0d, expected %0d", h1[LENGTH_BITS-1:0], 6 * acq_lines + 3));
     if (pre < acq_pre || pre > acq_pre + 31)
       fail($sformatf("PRE %0d outside [%0d, %0d]", pre, acq_pre, acq_pre + 31));
 
@@ -1230,12 +1249,12 @@ module acqmem_tb;
 
     // trailer
     tr = fb[nw - 1];
-    if (tr[63:60] != 4'hE || tr[59:58] != 0 || tr[57:54] != 0 || tr[47:11] != 0)
+    if (tr[63:60] != 4'hE || tr[59:58] != 0 || tr[57:54] != 0 || (tr[47:0] >> VALID_BITS) != 0)
       fail($sformatf("trailer %h is not a complete-frame trailer", tr));
     if (int'(tr[53:48]) != seg)
       fail($sformatf("trailer SEGMENT %0d, header SEGMENT %0d", tr[53:48], seg));
-    if (int'(tr[10:0]) != 6 * acq_lines)
-      fail($sformatf("trailer VALID %0d, expected %0d", tr[10:0], 6 * acq_lines));
+    if (int'(tr[VALID_BITS-1:0]) != 6 * acq_lines)
+      fail($sformatf("trailer VALID %0d, expected %0d", tr[VALID_BITS-1:0], 6 * acq_lines));
 
     // segment boundaries and trigger acceptance
     kept = (ext ? 0 : lane) / acq_d;
@@ -1913,7 +1932,7 @@ module acqmem_tb;
     int nseg;
     int decim;
     int delay;
-    $readmemh("tests/cases/limits.hex", case_limits);
+    $readmemh(case_file("limits.hex"), case_limits);
     i = 1;
     for (int r = 0; r < int'(case_limits[0]); r++) begin
       nseg = int'(case_limits[i]);
@@ -1969,7 +1988,7 @@ module acqmem_tb;
     do_start(0);
     set_ramp(3, 17);
     trig_hold = 1;
-    lane_wait(700);
+    lane_wait(700 * RING_SCALE);
     trig_hold = 0;
     lane_wait(8);
     do_stop();
@@ -2009,7 +2028,7 @@ module acqmem_tb;
       do_start(0);
       wave_mode = WAVE_DENSE;
       trig_hold = 1;
-      lane_wait((decim == 4 ? 4 : 12) * 512 / k + 20);
+      lane_wait((decim == 4 ? 4 : 12) * 32 * lines_per_segment(16) / k + 20);
       trig_hold = 0;
       lane_wait(8);
       do_stop();
@@ -2067,7 +2086,7 @@ module acqmem_tb;
     for (int n = 0; n < 2; n++) begin
       int spacing;
       nseg = (n == 0) ? 8 : 64;
-      spacing = (n == 0) ? 101 : 41;
+      spacing = (n == 0) ? 2 * lines_per_segment(8) + 37 : 41;
       pmax = pretrig_max(nseg, 0, 5);
       configure(0, nseg, pmax, 5, 12'h800, 12'h010, 0);
       do_start(0);
@@ -2084,7 +2103,7 @@ module acqmem_tb;
 
     // segments that do not fill the ring, past the wrap to segment 0
     configure(2, 3, 0, 6, 12'h800, 12'h010, 0);
-    short_acquisition(4 * 680 + 40, 2);
+    short_acquisition(4 * 8 * lines_per_segment(3) + 40, 2);
     if (acq_frames < 4)
       fail($sformatf("N 3: %0d frames, expected 4 or more", acq_frames));
 
@@ -2145,9 +2164,9 @@ module acqmem_tb;
     int model_frames;
     int frame_base;
 
-    $readmemh("tests/cases/trigger_align_wave.hex", case_wave);
-    $readmemh("tests/cases/trigger_align_table.hex", case_table);
-    $readmemh("tests/cases/trigger_align_frames.hex", case_frames);
+    $readmemh(case_file("trigger_align_wave.hex"), case_wave);
+    $readmemh(case_file("trigger_align_table.hex"), case_table);
+    $readmemh(case_file("trigger_align_frames.hex"), case_frames);
     acqs = table_word(0);
     if (acqs < 1 || acqs > 8)
       fail("trigger alignment table is unreadable");
@@ -2865,7 +2884,7 @@ module acqmem_tb;
     // flag, later frames without it
     lane_reset_pulse(8);
     wait_not_busy("before the RESTART frame in the FIFO");
-    configure(0, 8, 0, 6, 12'h800, 12'h010, 0);
+    configure(0, segments_as_8k(8), 0, 6, 12'h800, 12'h010, 0);
     up_mode = READY_STALL;
     do_start(0);
     set_ramp(1, 177);
@@ -2880,7 +2899,7 @@ module acqmem_tb;
     if (acq_frames != 1 || acq_last_tc != 1 || last_h0[47] !== 1'b1)
       fail($sformatf("RESTART frame whole in the FIFO at the link reset: %0d frames, last TRIG_COUNT %0d, RESTART %0d, expected it once with the flag",
                      acq_frames, acq_last_tc, last_h0[47]));
-    configure(0, 8, 0, 6, 12'h800, 12'h010, 0);
+    configure(0, segments_as_8k(8), 0, 6, 12'h800, 12'h010, 0);
     short_acquisition(120, 2);
     if (acq_frames < 2)
       fail($sformatf("after the RESTART frame sent again: %0d frames, expected 2 or more", acq_frames));
@@ -3027,7 +3046,7 @@ module acqmem_tb;
   // sent again
   task automatic start_after_resent_frames();
     for (int pass = 0; pass < 2; pass++) begin
-      configure(0, 8, 0, 6, 12'h800, 12'h010, 0);
+      configure(0, segments_as_8k(8), 0, 6, 12'h800, 12'h010, 0);
       up_mode = READY_STALL;
       do_start(0);
       set_ramp(1, 250 + 100 * pass);
@@ -3050,7 +3069,7 @@ module acqmem_tb;
       check_reg(A_TRIG_COUNT, pass + 1, "triggers before the link reset");
 
       // three segments from segment 0
-      configure(0, 8, 0, 6, 12'h800, 12'h010, 0);
+      configure(0, segments_as_8k(8), 0, 6, 12'h800, 12'h010, 0);
       do_start(0);
       check_reg(A_ERROR, 0, "START after frames sent again after a link reset");
       set_ramp(1, 600);
@@ -3069,8 +3088,9 @@ module acqmem_tb;
     end
   endtask
 
-  // Fourteen short frames for a stalled host: nine whole in the FIFO, the
-  // tenth in part, the rest in the ring
+  // Fourteen short frames for a stalled host: the first ones whole in the
+  // FIFO (nine in the 8k part, five in the 16k part), the next in part, the
+  // rest in the ring
   task automatic short_frames_stalled(int seed);
     configure(0, 64, 0, 6, 12'h800, 12'h010, 0);
     up_mode = READY_STALL;
@@ -3222,6 +3242,32 @@ module acqmem_tb;
                      why, v, link_cyc, link_cyc - ctrl_edge));
   endtask
 
+  // One segment kept at one sample a cycle, where PRETRIG reaches its largest
+  // legal values, for R of 5 and of 31. One above the bound is refused, and
+  // at the bound the frame's PRE lies near the top of its field.
+  task automatic largest_pretrig_frames();
+    int delays [2] = '{5, 31};
+    int pmax;
+    for (int i = 0; i < 2; i++) begin
+      pmax = pretrig_max(1, 4, delays[i]);
+      start_illegal(4, 1, pmax + 1, delays[i]);
+      configure(4, 1, pmax, delays[i], 12'h800, 12'h010, 0);
+      do_start(0);
+      check_reg(A_ERROR, 0, "START at the largest PRETRIG");
+      set_ramp(1, 2900 + 100 * i);
+      trig_hold = 1;
+      wait_frames(1, 400000);
+      trig_hold = 0;
+      close_acq(1);
+      if (acq_frames != 1 || fb[1][PRE_LSB +: PRE_BITS] < pmax)
+        fail($sformatf("PRETRIG %0d with R %0d: %0d frames, PRE %0d", pmax, delays[i], acq_frames,
+                       fb[1][PRE_LSB +: PRE_BITS]));
+      else
+        note($sformatf("PRETRIG %0d with R %0d: PRE %0d of at most %0d", pmax, delays[i], fb[1][PRE_LSB +: PRE_BITS],
+                       (1 << PRE_BITS) - 1));
+    end
+  endtask
+
   // One trig_in pulse swept in lane cycles across the cycle in which a STOP
   // takes effect, with the STOP written at one phase of both clocks. A
   // trigger that counts must give a complete frame.
@@ -3263,8 +3309,8 @@ module acqmem_tb;
 
     // illegal sets
     start_illegal(0, 1, pretrig_max(1, 0, 6) + 1, 6);
-    start_illegal(0, 64, 1, 6);
-    start_illegal(0, 64, 0, 7);
+    start_illegal(0, 64, pretrig_max(64, 0, 6) + 1, 6);
+    start_illegal(0, 64, 0, 2 * lines_per_segment(64) - 1);
     start_illegal(4, 64, pretrig_max(64, 4, 31) + 1, 31);
     start_illegal(2, 8, pretrig_max(8, 2, 6) + 1, 6);
     start_illegal(5, 1, 0, 6);
@@ -3277,7 +3323,7 @@ module acqmem_tb;
     check_reg(A_ERROR, 0, "after illegal starts");
 
     // legal limits start, and STOP before any trigger leaves no frame
-    configure(0, 64, 0, 6, 12'h800, 12'h010, 0);
+    configure(0, 64, pretrig_max(64, 0, 6), 6, 12'h800, 12'h010, 0);
     do_start(0);
     check_reg(A_ERROR, 0, "START at the limit");
     do_stop();
@@ -3289,6 +3335,9 @@ module acqmem_tb;
     lane_wait(300);
     do_stop();
     close_acq(0);
+`ifdef ACQMEM_16K
+    largest_pretrig_frames();
+`endif
 
     // START while running
     configure(0, 2, 0, 6, 12'h800, 12'h010, 0);
@@ -3439,7 +3488,7 @@ module acqmem_tb;
   task automatic stop_with_waiting_segments();
     int seq;
     bit [31:0] st;
-    configure(0, 8, 0, 6, 12'h800, 12'h010, 0);
+    configure(0, segments_as_8k(8), 0, 6, 12'h800, 12'h010, 0);
     reg_write(A_ERROR, 32'hF);
     up_mode = READY_STALL;
     do_start(0);
@@ -3945,7 +3994,10 @@ module acqmem_tb;
     trace = $test$plusargs("trace");
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    $display("acqmem_tb: test %s, lane period %0.4f ns", test_name, 2.0 * lane_half);
+    $display("acqmem_tb: test %s, %0d ring lines, lane period %0.4f ns", test_name, RING_LINES, 2.0 * lane_half);
+    if (COUNT_LSB + COUNT_BITS != 60 || PRE_LSB + PRE_BITS != COUNT_LSB || LINES_LSB + LINES_BITS != PRE_LSB ||
+        DECIM_LSB + 3 != LINES_LSB || LENGTH_BITS != DECIM_LSB)
+      fail("bench error: the fields of header word 1 do not fill bits 59..0");
 
     power_on_reset();
     test_index = -1;
@@ -3986,7 +4038,7 @@ module acqmem_tb;
 
   // ---------------------------------------------------------------- watchdog
   initial begin
-    #1_600_000;
+    #(1_600_000 * RING_SCALE);
     $display("BENCH FAIL watchdog at %0d ns in test %s: frame open %0d at word %0d, %0d frames, %0d words queued, %0d of %0d reads answered",
              $time, test_name, in_frame, fn, acq_frames, dn_q.size(), reads_done, reads_issued);
     $finish;

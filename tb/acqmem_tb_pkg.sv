@@ -5,6 +5,38 @@
 
 package acqmem_tb_pkg;
 
+  // ---------------------------------------------------------------- part
+  // Ring depth, ID and the widths and places of the fields that follow from
+  // the ring depth, as the interface gives them for each part
+`ifdef ACQMEM_16K
+  localparam int          RING_LINES  = 512;
+  localparam logic [31:0] ID_VALUE    = 32'h4151_3136;
+  localparam int          COUNT_BITS  = 21;
+  localparam int          COUNT_LSB   = 39;
+  localparam int          PRE_BITS    = 14;
+  localparam int          PRE_LSB     = 25;
+  localparam int          LINES_BITS  = 10;
+  localparam int          LINES_LSB   = 15;
+  localparam int          DECIM_LSB   = 12;
+  localparam int          LENGTH_BITS = 12;
+  localparam int          VALID_BITS  = 12;
+`else
+  localparam int          RING_LINES  = 256;
+  localparam logic [31:0] ID_VALUE    = 32'h4151_4D31;
+  localparam int          COUNT_BITS  = 24;
+  localparam int          COUNT_LSB   = 36;
+  localparam int          PRE_BITS    = 13;
+  localparam int          PRE_LSB     = 23;
+  localparam int          LINES_BITS  = 9;
+  localparam int          LINES_LSB   = 14;
+  localparam int          DECIM_LSB   = 11;
+  localparam int          LENGTH_BITS = 11;
+  localparam int          VALID_BITS  = 11;
+`endif
+
+  // Waits that span a number of segments grow with the ring depth.
+  localparam int RING_SCALE = RING_LINES / 256;
+
   // ---------------------------------------------------------------- register map
   localparam logic [7:0] A_ID         = 8'h00;
   localparam logic [7:0] A_CTRL       = 8'h01;
@@ -19,8 +51,6 @@ package acqmem_tb_pkg;
   localparam logic [7:0] A_SLOPE      = 8'h0A;
   localparam logic [7:0] A_TRIG_COUNT = 8'h0B;
   localparam logic [7:0] A_SCRATCH    = 8'h0C;
-
-  localparam logic [31:0] ID_VALUE = 32'h4151_4D31;
 
   localparam logic [31:0] ERR_START_ILLEGAL = 32'h1;
   localparam logic [31:0] ERR_START_BUSY    = 32'h2;
@@ -41,7 +71,7 @@ package acqmem_tb_pkg;
     case (addr)
       A_DECIM:      return 32'h0000_0007;
       A_NSEG:       return 32'h0000_007F;
-      A_PRETRIG:    return 32'h0000_1FFF;
+      A_PRETRIG:    return (32'd1 << PRE_BITS) - 32'd1;
       A_TRIG_DELAY: return 32'h0000_001F;
       A_LEVEL:      return 32'h0000_0FFF;
       A_HYST:       return 32'h0000_0FFF;
@@ -63,7 +93,14 @@ package acqmem_tb_pkg;
 
   // ---------------------------------------------------------------- acquisition arithmetic
   function automatic int lines_per_segment(int nseg);
-    return (nseg >= 1) ? 256 / nseg : 0;
+    return (nseg >= 1) ? RING_LINES / nseg : 0;
+  endfunction
+
+  // Segment count whose segments are as long as nseg segments of the 8k part,
+  // for runs whose frames must fit the FIFO whole or whose trigger spacing
+  // must exceed a segment
+  function automatic int segments_as_8k(int nseg);
+    return nseg * RING_SCALE;
   endfunction
 
   function automatic int pretrig_max(int nseg, int decim, int delay);
