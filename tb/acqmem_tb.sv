@@ -299,12 +299,14 @@ module acqmem_tb;
 
   // ---------------------------------------------------------------- case files
   // The model writes the 16k part's cases beside the 8k ones, with a prefix.
-  function automatic string case_file(string name);
 `ifdef ACQMEM_16K
-    return {"tests/cases/acqmem_16k_", name};
+  localparam string CASE_PREFIX = "acqmem_16k_";
 `else
-    return {"tests/cases/", name};
+  localparam string CASE_PREFIX = "";
 `endif
+
+  function automatic string case_file(string name);
+    return {"tests/cases/", CASE_PREFIX, name};
   endfunction
 
   // ---------------------------------------------------------------- reporting
