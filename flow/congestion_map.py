@@ -154,7 +154,9 @@ def main():
 
     markers = read_markers(args.congestion)
     gap = plan["regions"]["gap"]
+    hub = plan["regions"]["hub"]
     in_gap = []
+    in_hub = []
     for marker in markers:
         x0, y0, x1, y1 = marker["box"]
         c0, r0, c1, r1 = cells_of(marker["box"])
@@ -164,6 +166,8 @@ def main():
         centre_x, centre_y = (x0 + x1) / 2, (y0 + y1) / 2
         if gap[0] <= centre_x <= gap[2] and gap[1] <= centre_y <= gap[3]:
             in_gap.append(marker)
+        if hub[0] <= centre_x <= hub[2] and hub[1] <= centre_y <= hub[3]:
+            in_hub.append(marker)
 
     # macro outlines
     for box in macros:
@@ -183,10 +187,12 @@ def main():
                      for row in range(gap_cells[1], gap_cells[3] + 1)
                      for column in range(gap_cells[0], gap_cells[2] + 1) if capacity[row][column] > 0), default=0.0)
     lines = [
-        "overflow markers            %d" % len(markers),
-        "overflow markers in the gap %d" % len(in_gap),
-        "overflow tracks in the gap  %d" % sum(marker["usage"] - marker["capacity"] for marker in in_gap),
-        "peak demand in the gap      %.2f of capacity" % gap_ratio,
+        "overflow markers                 %d" % len(markers),
+        "overflow markers in the gap      %d" % len(in_gap),
+        "overflow tracks in the gap       %d" % sum(marker["usage"] - marker["capacity"] for marker in in_gap),
+        "peak demand in the gap           %.2f of capacity" % gap_ratio,
+        "overflow markers in the hub band %d" % len(in_hub),
+        "overflow tracks in the hub band  %d" % sum(marker["usage"] - marker["capacity"] for marker in in_hub),
     ]
     with open(args.summary, "w") as handle:
         handle.write("\n".join(lines) + "\n")

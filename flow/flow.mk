@@ -99,8 +99,10 @@ $(RESULTS)/7_cts.odb: $(RESULTS)/6_grt.odb flow/7_cts.tcl $(TREE_SCRIPTS)
 	$(call TREE_STAGE_RUN,7_cts,6_grt,0)
 
 # ------------------------------------------------------------------ global route with the tree
-$(RESULTS)/8_grt.odb: $(RESULTS)/7_cts.odb flow/8_grt.tcl $(TREE_SCRIPTS)
+$(RESULTS)/8_grt.odb: $(RESULTS)/7_cts.odb flow/8_grt.tcl $(TREE_SCRIPTS) flow/congestion_map.py
 	$(call TREE_STAGE_RUN,8_grt,7_cts,1)
+	$(PYTHON) flow/congestion_map.py --guide $(RESULTS)/8_grt.guide --congestion $(REPORTS)/8_grt_congestion.rpt \
+	  --plan $(RESULTS)/floorplan.json --png $(REPORTS)/8_grt_congestion.png --summary $(REPORTS)/8_grt_congestion.txt
 
 # ------------------------------------------------------------------ fill and detailed route
 $(RESULTS)/9_route.odb: $(RESULTS)/8_grt.odb flow/9_route.tcl
