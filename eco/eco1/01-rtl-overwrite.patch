@@ -1,15 +1,15 @@
-diff -ruN a/rtl/acqmem.sv b/rtl/acqmem.sv
---- a/rtl/acqmem.sv
-+++ b/rtl/acqmem.sv
-@@ -61,6 +61,7 @@
-   logic [6:0]   unread;
-   logic [5:0]   newest_index;
-   logic [23:0]  newest_number;
-+  logic         take_back;
+diff -ruN a/rtl/acqmem_body.svh b/rtl/acqmem_body.svh
+--- a/rtl/acqmem_body.svh
++++ b/rtl/acqmem_body.svh
+@@ -40,6 +40,7 @@
+   logic [6:0]           unread;
+   logic [5:0]           newest_index;
+   logic [23:0]          newest_number;
++  logic                 take_back;
  
-   logic [383:0] line_data;
-   logic         line_ready;
-@@ -239,6 +240,7 @@
+   logic [383:0]         line_data;
+   logic                 line_ready;
+@@ -223,6 +224,7 @@
      .unread          (unread),
      .newest_index    (newest_index),
      .newest_number   (newest_number),
@@ -17,16 +17,16 @@ diff -ruN a/rtl/acqmem.sv b/rtl/acqmem.sv
      .seg_full        (seg_full),
      .seg_free        (seg_free),
      .seg_free_id     (seg_free_id),
-@@ -264,7 +266,7 @@
+@@ -248,7 +250,7 @@
    );
  
    // ---------------------------------------------------------------- readout
 -  // The frame cut serves a later revision that overwrites segments in readout.
 +  // A segment taken back by the manager cuts its frame, or makes it stale.
-   burst_scheduler u_burst_scheduler (
-     .lane_clk        (lane_clk),
-     .lane_rst_n_sync (lane_rst_n_sync),
-@@ -282,7 +284,7 @@
+   burst_scheduler #(
+     .RING_LINES (RING_LINES)
+   ) u_burst_scheduler (
+@@ -268,7 +270,7 @@
      .desc_rd_grant   (desc_rd_grant),
      .desc_rd_valid   (desc_rd_valid),
      .desc_rd_data    (desc_rd_data),
@@ -38,33 +38,33 @@ diff -ruN a/rtl/acqmem.sv b/rtl/acqmem.sv
 diff -ruN a/rtl/burst_scheduler.sv b/rtl/burst_scheduler.sv
 --- a/rtl/burst_scheduler.sv
 +++ b/rtl/burst_scheduler.sv
-@@ -69,6 +69,7 @@
-   logic [5:0]   oldest;
-   logic [7:0]   oldest_base;
-   logic [6:0]   pending;
-+  logic [3:0]   stale;
-   logic [6:0]   newer;
-   logic [6:0]   newer_held;
-   logic         frame_restart;
-@@ -91,6 +92,15 @@
-   logic         segment_wraps;
-   logic         frame_done;
-   logic         filler_due;
-+  logic         live_none;
-+  logic         stale_step;
-+  logic         frame_open;
-+  logic         frame_hit;
-+  logic         cutting;
-+  logic         frame_moves;
-+  logic         oldest_steps;
-+  logic [5:0]   oldest_next;
-+  logic [7:0]   oldest_base_next;
+@@ -85,6 +85,7 @@
+   logic [5:0]            oldest;
+   line_t                 oldest_base;
+   logic [6:0]            pending;
++  logic [3:0]            stale;
+   logic [6:0]            newer;
+   logic [6:0]            newer_held;
+   logic                  frame_restart;
+@@ -107,6 +108,15 @@
+   logic                  segment_wraps;
+   logic                  frame_done;
+   logic                  filler_due;
++  logic                  live_none;
++  logic                  stale_step;
++  logic                  frame_open;
++  logic                  frame_hit;
++  logic                  cutting;
++  logic                  frame_moves;
++  logic                  oldest_steps;
++  logic [5:0]            oldest_next;
++  line_t                 oldest_base_next;
  
    // ---------------------------------------------------------------- descriptor fields
-   logic [39:0]  desc_time_tag;
-@@ -110,19 +120,37 @@
+   logic [39:0]           desc_time_tag;
+@@ -126,19 +136,37 @@
  
-   assign unused_desc_spare = desc_rd_data[63:61];
+   assign unused_desc_spare = desc_rd_data[63:DESC_BITS];
  
 +  // ---------------------------------------------------------------- take-back
 +  // frame_cut takes back the oldest unconfirmed segment. With every pending
@@ -105,7 +105,7 @@ diff -ruN a/rtl/burst_scheduler.sv b/rtl/burst_scheduler.sv
    assign ctrl_valid = (state == FRAME && (header_step != 2'd2 || filler_due)) || (state == TRAILER);
    assign ctrl_last  = (state == TRAILER);
  
-@@ -141,9 +169,14 @@
+@@ -157,9 +185,14 @@
    // ---------------------------------------------------------------- completion
    // A segment is freed only when the host has taken its frame's trailer, so
    // the frames still in the FIFO can be sent again after a link reset.
@@ -117,11 +117,11 @@ diff -ruN a/rtl/burst_scheduler.sv b/rtl/burst_scheduler.sv
    assign seg_free_id   = oldest;
 +  assign oldest_steps  = seg_free || frame_cut;
 +  assign oldest_next   = !oldest_steps ? oldest : oldest_wraps ? 6'd0 : oldest + 6'd1;
-+  assign oldest_base_next = !oldest_steps ? oldest_base : oldest_wraps ? 8'd0 : oldest_base + cfg_lines[7:0];
++  assign oldest_base_next = !oldest_steps ? oldest_base : oldest_wraps ? line_t'(0) : oldest_base + cfg_lines[LINE_BITS-1:0];
    assign segment_wraps = ({1'b0, segment} + 7'd1 == cfg_nseg);
    assign oldest_wraps  = ({1'b0, oldest} + 7'd1 == cfg_nseg);
    assign sched_idle    = (state == IDLE);
-@@ -177,6 +210,7 @@
+@@ -193,6 +226,7 @@
        oldest        <= '0;
        oldest_base   <= '0;
        pending       <= '0;
@@ -129,8 +129,8 @@ diff -ruN a/rtl/burst_scheduler.sv b/rtl/burst_scheduler.sv
        newer_held    <= '0;
      end else begin
        line_req_held <= line_rd_req && !line_rd_grant;
-@@ -203,7 +237,7 @@
-         data_count <= data_count + 11'd1;
+@@ -219,7 +253,7 @@
+         data_count <= data_count + word_t'(1);
        end
  
 -      if (frame_cut && state inside {LOAD, FRAME, TRAILER, WRITTEN}) begin
@@ -138,16 +138,16 @@ diff -ruN a/rtl/burst_scheduler.sv b/rtl/burst_scheduler.sv
          cut <= 1'b1;
        end
  
-@@ -216,7 +250,7 @@
+@@ -232,7 +266,7 @@
              segment_base <= '0;
              oldest       <= '0;
              oldest_base  <= '0;
 -          end else if (seg_full[segment] && pending != cfg_nseg && !lane_link_reset) begin
 +          end else if (seg_full[segment] && pending != cfg_nseg && !lane_link_reset && !frame_cut) begin
              desc_asked <= 1'b1;
-             trig_count <= newest_number;
+             trig_count <= newest_number[TRIG_BITS-1:0];
              newer_held <= newer;
-@@ -261,7 +295,12 @@
+@@ -277,7 +311,12 @@
          end
  
          WRITTEN: begin
@@ -159,9 +159,9 @@ diff -ruN a/rtl/burst_scheduler.sv b/rtl/burst_scheduler.sv
 +            state        <= IDLE;
 +          end else if (frame_done) begin
              segment      <= segment_wraps ? 6'd0 : segment + 6'd1;
-             segment_base <= segment_wraps ? 8'd0 : segment_base + cfg_lines[7:0];
+             segment_base <= segment_wraps ? line_t'(0) : segment_base + cfg_lines[LINE_BITS-1:0];
              cut          <= 1'b0;
-@@ -281,20 +320,34 @@
+@@ -297,20 +336,34 @@
          default: state <= IDLE;
        endcase
  
@@ -183,7 +183,7 @@ diff -ruN a/rtl/burst_scheduler.sv b/rtl/burst_scheduler.sv
 +      end
        if (frame_confirm) begin
 -        oldest      <= oldest_wraps ? 6'd0 : oldest + 6'd1;
--        oldest_base <= oldest_wraps ? 8'd0 : oldest_base + cfg_lines[7:0];
+-        oldest_base <= oldest_wraps ? line_t'(0) : oldest_base + cfg_lines[LINE_BITS-1:0];
 -        restart     <= 1'b0;
 +        restart <= 1'b0;
        end
@@ -207,15 +207,15 @@ diff -ruN a/rtl/burst_scheduler.sv b/rtl/burst_scheduler.sv
 diff -ruN a/rtl/segment_manager.sv b/rtl/segment_manager.sv
 --- a/rtl/segment_manager.sv
 +++ b/rtl/segment_manager.sv
-@@ -32,6 +32,7 @@
-   output logic [6:0]   unread,
-   output logic [5:0]   newest_index,
-   output logic [23:0]  newest_number,
-+  output logic         take_back,
+@@ -34,6 +34,7 @@
+   output logic [6:0]                    unread,
+   output logic [5:0]                    newest_index,
+   output logic [23:0]                   newest_number,
++  output logic                          take_back,
  
-   output logic [63:0]  seg_full,
-   input  logic         seg_free,
-@@ -313,6 +314,8 @@
+   output logic [63:0]                   seg_full,
+   input  logic                          seg_free,
+@@ -326,6 +327,8 @@
    logic       stop_request;
    logic       rearm_go;
    logic       rearm_full;
@@ -224,7 +224,7 @@ diff -ruN a/rtl/segment_manager.sv b/rtl/segment_manager.sv
    logic       stop_abandon;
  
    assign next_wrap = seg_index == nseg_last;
-@@ -341,10 +344,13 @@
+@@ -354,10 +357,13 @@
    assign free_bypass   = multi & seg_free & (seg_free_id == next_index);
    assign next_free_now = next_free | free_bypass;
  
@@ -241,7 +241,7 @@ diff -ruN a/rtl/segment_manager.sv b/rtl/segment_manager.sv
  
    // STOP abandons an armed segment that has not been triggered
    assign stop_abandon = acq_stop & !triggered & !accept;
-@@ -357,6 +363,8 @@
+@@ -370,6 +376,8 @@
        triggered    <= 1'b0;
        rearm_due    <= 1'b0;
        rearm_late   <= 1'b0;
@@ -250,7 +250,7 @@ diff -ruN a/rtl/segment_manager.sv b/rtl/segment_manager.sv
      end else if (acq_start) begin
        running      <= 1'b1;
        stopped_full <= 1'b0;
-@@ -364,6 +372,8 @@
+@@ -377,6 +385,8 @@
        triggered    <= 1'b0;
        rearm_due    <= 1'b0;
        rearm_late   <= 1'b0;
@@ -259,7 +259,7 @@ diff -ruN a/rtl/segment_manager.sv b/rtl/segment_manager.sv
      end else begin
        if (rearm_due) begin
          running <= rearm_go;
-@@ -375,6 +385,11 @@
+@@ -388,6 +398,11 @@
          stopped_full <= 1'b1;
        end
  
@@ -271,16 +271,16 @@ diff -ruN a/rtl/segment_manager.sv b/rtl/segment_manager.sv
        if (acq_stop & running & (triggered | accept)) begin
          stop_pending <= 1'b1;
        end
-@@ -493,7 +508,7 @@
-   // The ending segment's trigger is the last one accepted, so the count at the
+@@ -507,7 +522,7 @@
    // re-arm is its number even when the new segment accepts a trigger at once.
+   // Only the bits that header word 1 carries are staged.
    always_ff @(posedge stage_clk) begin
--    stage_desc   <= {3'b000, 1'b0, trig_external, last_addr, offset, trig_fine, trig_cycle, trig_lane_held};
-+    stage_desc   <= {3'b000, overrun, trig_external, last_addr, offset, trig_fine, trig_cycle, trig_lane_held};
+-    stage_desc   <= {DESC_PAD'(0), 1'b0, trig_external, last_addr, offset, trig_fine, trig_cycle, trig_lane_held};
++    stage_desc   <= {DESC_PAD'(0), overrun, trig_external, last_addr, offset, trig_fine, trig_cycle, trig_lane_held};
      stage_index  <= seg_index;
-     stage_number <= trig_count;
+     stage_number <= trig_count[TRIG_BITS-1:0];
    end
-@@ -529,6 +544,12 @@
+@@ -543,6 +558,12 @@
    end
  
    // ---------------------------------------------------------------- finished segments
@@ -293,7 +293,7 @@ diff -ruN a/rtl/segment_manager.sv b/rtl/segment_manager.sv
    always_ff @(posedge lane_clk or negedge lane_rst_n_sync) begin
      if (!lane_rst_n_sync) begin
        seg_full <= '0;
-@@ -537,11 +558,11 @@
+@@ -551,11 +572,11 @@
        for (int index = 0; index < 64; index++) begin
          if (desc_write && (stage_index == 6'(index))) begin
            seg_full[index] <= 1'b1;
