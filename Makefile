@@ -186,7 +186,7 @@ early-synth: $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(SIGNOFF_OUT)/early -j $(THREADS)
 
 # ---------------------------------------------------------------- the 16k part's checks
-PART_16K_CHECKS := bench-16k coverage-16k mutants-16k early-16k
+PART_16K_CHECKS := bench-16k coverage-16k mutants-16k early-16k pin-order-16k-check
 .PHONY: $(PART_16K_CHECKS)
 
 bench-16k:
@@ -200,6 +200,9 @@ mutants-16k:
 
 early-16k:
 	$(MAKE) --no-print-directory PART=16k early-synth
+
+pin-order-16k-check:
+	$(MAKE) --no-print-directory PART=16k pin-order-check
 
 # ---------------------------------------------------------------- reset domains
 # Sign-off does not judge reset-domain crossings, so this check reads the
