@@ -456,9 +456,9 @@ def check_spef(report, views, name, final, ports):
                          found_design, found_count, found_total, count, total, len(missing), missing[:3]))
 
 
-def check_sdc(report, views, name, constraints, ports, modes, lane_periods):
+def check_sdc(report, views, name, constraints, sdc_name, ports, modes, lane_periods):
     for mode in modes:
-        with open(os.path.join(constraints, "%s_%s.sdc" % (name, mode.split("_")[0]))) as handle:
+        with open(os.path.join(constraints, "%s_%s.sdc" % (sdc_name, mode.split("_")[0]))) as handle:
             source = dict(re.findall(r"^set\s+(\w+)\s+([-\d.]+)\s*$", handle.read(), re.M))
         with open(os.path.join(views, "%s_%s.sdc" % (name, mode))) as handle:
             text = handle.read()
@@ -502,6 +502,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True)
     parser.add_argument("--name", required=True)
+    parser.add_argument("--sdc-name", help="name of the constraint files, if not the views'")
     parser.add_argument("--plan", required=True)
     parser.add_argument("--readback", required=True)
     parser.add_argument("--final-spef", required=True)
@@ -561,7 +562,8 @@ def main():
 
     check_spef(report, args.views, args.name, args.final_spef, ports)
     lane_periods = dict(item.split("=", 1) for item in args.lane_periods)
-    check_sdc(report, args.views, args.name, args.constraints, ports, args.modes, lane_periods)
+    check_sdc(report, args.views, args.name, args.constraints, args.sdc_name or args.name, ports, args.modes,
+              lane_periods)
     check_sdc_timing(report, args.sdc_log, args.final_timing)
 
     print("views: %d passed, %d failed" % (report.passed, report.failed))

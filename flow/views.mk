@@ -61,7 +61,7 @@ $(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(VIEW_INPUTS) $(VIEWS)/$(TOP)_$(V
 
 # ------------------------------------------------------------------ checks
 $(VIEWS_LOGS)/check.txt: $(VIEW_FILES) $(VIEWS_PLAN) flow/check_views.py
-	$(KLAYOUT_PYTHON) flow/check_views.py --views $(VIEWS) --name $(TOP) --plan $(VIEWS_PLAN) \
+	$(KLAYOUT_PYTHON) flow/check_views.py --views $(VIEWS) --name $(TOP) --sdc-name $(SDC_NAME) --plan $(VIEWS_PLAN) \
 	  --readback $(VIEWS_LOGS)/lef_readback.txt --final-spef $(RESULTS)/final.spef --constraints constraints \
 	  --modes $(VIEW_MODES) --lane-periods $(foreach grade,$(VIEW_GRADES),func_$(grade)) \
 	  --sdc-log $(VIEWS_LOGS)/sdc_readback_$(VIEW_CLOSED).log --final-timing $(REPORTS)/final_timing.txt \
