@@ -10,9 +10,16 @@ set sram_masters          {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c
 
 # ------------------------------------------------------------------ floorplan: outline
 # The box keeps the 8k part's hub band under the taller ring columns, and its
-# width follows from the utilization target over the L core.
-set fp_size_source        derived
+# width follows from the utilization target over the L core. The outline was
+# derived so at the RTL freeze (R19) and stays frozen with the pins and the
+# SRAM placement.
+set fp_size_source        frozen
 set fp_box_rule           hub
+set fp_frozen_width       2502.0
+set fp_frozen_height      1798.0
+# placed over synthesized cell area of the first pass, pool included:
+# 643,972 um2 at detailed placement over 558,311 um2 synthesized
+set fp_cell_area_growth   1.153
 
 # ------------------------------------------------------------------ floorplan: macros
 # The added width goes to the column gap and to the corridor right of
