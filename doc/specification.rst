@@ -2053,26 +2053,30 @@ its 14-bit maximum).
 
 The derivative's outline is derived from its netlist as placed and is frozen
 with the RTL once a global route shows no overflow in the hub band. From the
-freeze on, CI also runs the derivative's coverage check, and every RTL change
-needs a reason from a sign-off report, a review finding or a failing test. The
-figures of the freeze are listed below, with the rule or bound that each must
-meet. Those marked "at the freeze" are not yet known and are entered from the
-run record when the freeze is made.
+freeze on, every RTL change needs a reason from a sign-off report, a review
+finding or a failing test. The first full pass (run record R19) placed
+643,972 um2 of cells, 1.153 times the synthesized area, and the outline was
+derived again from that figure at 46% and frozen. Both global routes of the
+frozen outline, before and after the clock tree, end with no overflow
+anywhere. The figures of the freeze are listed below.
 
 .. table:: Freeze of the derivative
 
-   ==============================  ========================================  ====================
+   ==============================  ========================================  ========================
    Quantity                        Rule or bound                             Value
-   ==============================  ========================================  ====================
-   freeze commit                   global route with no overflow in the      at the freeze
-                                   hub band
+   ==============================  ========================================  ========================
+   RTL                             last change before the freeze             commit ``0128612``
+   outline                         frozen in ``flow/settings_16k.tcl``       commit ``fa1b081``
    notch                           absolute size of the 8k part's notch      828.48 x 631.26 um
-   bounding box ``W x H``          ``H`` from a hub band of about 397 um,    at the freeze
-                                   ``W`` from 46% utilization
-   L-shaped core                   (cells as placed + 1.144 mm2) / 0.46      at the freeze
-   utilization at placement        46%, within the floorplan check's         at the freeze
+   bounding box ``W x H``          ``H`` from a hub band of about 397 um,    2502 x 1798 um (1.39:1),
+                                   ``W`` from 46% utilization                4.499 mm2
+   die area (L)                    box less the notch                        3.976 mm2
+   L-shaped core                   (cells as placed + 1.144 mm2) / 0.46      3.886 mm2
+   hub band                        notch top to the lowest ring banks        400.7 um
+   utilization at placement        46%, within the floorplan check's         45.99%
                                    tolerance of 3 points
-   hub band overflow, global       0 tracks                                  at the freeze
-   route
-   die-area bound in the limits    the frozen bounding box                   at the freeze
-   ==============================  ========================================  ====================
+   hub band overflow, global       0 tracks                                  0 before and 0 after
+   route                                                                     the clock tree
+   die-area bound in the limits    the frozen bounding box                   4.499 mm2, to be entered
+                                                                             with release 1.4
+   ==============================  ========================================  ========================
