@@ -17,7 +17,7 @@ GDS_OTHER       ?= $(BUILD)/eco2/flow/final.gds
 GDS_MAY_DIFFER  ?= Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
 
 .PHONY: pool-check pool-check-selftest pool-check-fault gds-layers gds-layers-selftest gds-layers-fault \
-        spare-assign-selftest
+        spare-assign-selftest gds-compare-selftest gds-compare-release
 
 # ---------------------------------------------------------------- spare pool
 # The layouts are not built from here, so a missing DEF fails the check.
@@ -63,3 +63,22 @@ gds-layers-fault:
 # ---------------------------------------------------------------- spare assignment
 spare-assign-selftest:
 	$(PYTHON) scripts/test_spare_assign.py
+
+# ---------------------------------------------------------------- GDS against a release
+# Each 8k revision's GDS against that of an earlier release, record by record.
+# The ring macro's instances gained the generate scope g_macro with the 16k
+# part, so their names are mapped back before the property records are
+# compared. GDS_RELEASE names the release's build folder.
+GDS_RELEASE     ?=
+GDS_RENAMES     := --rename .g_macro.u_macro .u_macro --rename _g_macro_u_macro _u_macro
+
+gds-compare-selftest:
+	$(KLAYOUT_PYTHON) scripts/test_compare_gds.py
+
+gds-compare-release:
+	@test -n "$(GDS_RELEASE)" || { echo "gds-compare-release: set GDS_RELEASE to a release's build folder"; exit 1; }
+	@failed=0; for revision in flow eco1/flow eco2/flow; do \
+	    echo "---- $$revision"; \
+	    $(KLAYOUT_PYTHON) scripts/compare_gds.py $(GDS_RENAMES) $(GDS_RELEASE)/$$revision/final.gds \
+	        $(BUILD)/$$revision/final.gds || failed=1; \
+	done; exit $$failed
