@@ -1,7 +1,7 @@
 diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
 --- a/tb/acqmem_tb.sv
 +++ b/tb/acqmem_tb.sv
-@@ -32,6 +32,12 @@
+@@ -37,6 +37,12 @@
    // Lane edges per sweep step, at this many offsets of the link clock
    localparam int PHASES = 5;
  
@@ -14,7 +14,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
    localparam int WAVE_QUIET = 0;
    localparam int WAVE_RAMP  = 1;
    localparam int WAVE_CASE  = 2;
-@@ -227,6 +233,17 @@
+@@ -236,6 +242,17 @@
    bit [63:0] cut_copy [0:MAX_FRAME];
    bit [63:0] last_h0;
  
@@ -32,7 +32,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
    // acquisition under check
    bit acq_on;
    bit acq_new_ok;
-@@ -395,6 +412,8 @@
+@@ -416,6 +433,8 @@
  
    always @(negedge link_rst_n) if (bench_ready) begin
      link_fall_edge = link_cyc;
@@ -41,27 +41,27 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      link_rst_in_cycle = 1;
      link_rst_event = 1;
      link_cut_due = 1;
-@@ -1040,6 +1059,19 @@
+@@ -1061,6 +1080,19 @@
                       tc, age));
      if (resend_next >= 0 && tc != resend_next)
        fail($sformatf("frame TRIG_COUNT %0d sent again after TRIG_COUNT %0d", tc, resend_next - 1));
 +
 +    // a copy cut by an overwrite keeps the first copy's words up to its cut
 +    if (complete && fb[nw - 1][59:58] == 2'd1) begin
-+      for (int w = 0; w < 2 + int'(fb[nw - 1][10:0]) && w < nw - 1; w++)
++      for (int w = 0; w < 2 + int'(fb[nw - 1][VALID_BITS-1:0]) && w < nw - 1; w++)
 +        if (fb[w] !== kept_word[slot][w]) begin
 +          fail($sformatf("frame TRIG_COUNT %0d sent again and cut differs from its first copy at word %0d", tc, w));
 +          break;
 +        end
 +      cut_frame_fill(nw, tc);
-+      note($sformatf("frame TRIG_COUNT %0d sent again, cut after %0d data words", tc, fb[nw - 1][10:0]));
++      note($sformatf("frame TRIG_COUNT %0d sent again, cut after %0d data words", tc, fb[nw - 1][VALID_BITS-1:0]));
 +      resend_next = tc + 1;
 +      return;
 +    end
      for (int w = 0; w < nw; w++)
        if (fb[w] !== kept_word[slot][w]) begin
          fail($sformatf("frame TRIG_COUNT %0d sent again differs from its first copy at word %0d: %h, first copy %h",
-@@ -1055,6 +1087,82 @@
+@@ -1076,6 +1108,82 @@
      keep_frame(tc, nw);
    endfunction
  
@@ -69,7 +69,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
 +  // the trailer counts the data words before them.
 +  function automatic void cut_frame_fill(int nw, int tc);
 +    int valid;
-+    valid = int'(fb[nw - 1][10:0]);
++    valid = int'(fb[nw - 1][VALID_BITS-1:0]);
 +    if (valid > 6 * acq_lines)
 +      fail($sformatf("cut frame TRIG_COUNT %0d has VALID %0d above %0d", tc, valid, 6 * acq_lines));
 +    for (int w = 2 + valid; w < nw - 1; w++)
@@ -144,7 +144,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
    function automatic void check_frame(bit complete, int nw);
      bit [63:0] h0;
      bit [63:0] h1;
-@@ -1083,9 +1191,15 @@
+@@ -1104,9 +1212,15 @@
      int first_cycle;
      int end_cycle;
      bit ok;
@@ -156,12 +156,12 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
  
 -    what = complete ? "frame" : "cut frame";
 +    overwritten = complete && nw == frame_length() && fb[nw - 1][63:60] == 4'hE && fb[nw - 1][59:58] == 2'd1;
-+    valid = overwritten ? int'(fb[nw - 1][10:0]) : 6 * acq_lines;
++    valid = overwritten ? int'(fb[nw - 1][VALID_BITS-1:0]) : 6 * acq_lines;
 +    what = !complete ? "cut frame" : overwritten ? "overwritten frame" : "frame";
      if (!acq_on) begin
        fail($sformatf("%s received with no acquisition to check it against", what));
        return;
-@@ -1101,8 +1215,6 @@
+@@ -1122,8 +1236,6 @@
      tag = h0[39:0];
      if (h0[63:60] != 4'hA)
        fail($sformatf("header 0 %h has TYPE %h", h0, h0[63:60]));
@@ -170,7 +170,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      if (h0[44:40] != 0)
        fail($sformatf("header 0 %h has bits 44..40 set", h0));
      if (nw < 2)
-@@ -1149,15 +1261,24 @@
+@@ -1170,15 +1282,24 @@
        for (int w = 0; w < nw; w++)
          cut_copy[w] = fb[w];
      end
@@ -198,7 +198,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      if (!epoch_known) begin
        if (nsamp == 0) begin
          note("cut frame too short to place the time tag epoch");
-@@ -1178,6 +1299,7 @@
+@@ -1199,6 +1320,7 @@
          if (complete) begin
            acq_last_tc = tc;
            acq_frames++;
@@ -206,7 +206,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
            acq_c0_known = 0;
            acq_gap = 1;
            restart_pending = 0;
-@@ -1220,22 +1342,29 @@
+@@ -1241,22 +1363,29 @@
        fail($sformatf("%s TRIG_COUNT %0d: %0d of %0d samples differ, first is sample %0d (word %0d): %h, expected %h",
                       what, tc, bad, nsamp, first_bad, 2 + 6 * (first_bad / 32) + (12 * (first_bad % 32)) / 64, seen, want));
  
@@ -227,24 +227,24 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
 -    // trailer
 +    // trailer, STATUS 1 for a frame cut by an overwrite
      tr = fb[nw - 1];
--    if (tr[63:60] != 4'hE || tr[59:58] != 0 || tr[57:54] != 0 || tr[47:11] != 0)
+-    if (tr[63:60] != 4'hE || tr[59:58] != 0 || tr[57:54] != 0 || (tr[47:0] >> VALID_BITS) != 0)
 -      fail($sformatf("trailer %h is not a complete-frame trailer", tr));
-+    if (tr[63:60] != 4'hE || tr[59:58] > 1 || tr[57:54] != 0 || tr[47:11] != 0)
++    if (tr[63:60] != 4'hE || tr[59:58] > 1 || tr[57:54] != 0 || (tr[47:0] >> VALID_BITS) != 0)
 +      fail($sformatf("trailer %h is neither a complete nor a cut frame's trailer", tr));
      if (int'(tr[53:48]) != seg)
        fail($sformatf("trailer SEGMENT %0d, header SEGMENT %0d", tr[53:48], seg));
--    if (int'(tr[10:0]) != 6 * acq_lines)
+-    if (int'(tr[VALID_BITS-1:0]) != 6 * acq_lines)
 +    if (overwritten) begin
 +      cut_frame_fill(nw, tc);
 +      overwrite_cuts++;
 +      note($sformatf("frame TRIG_COUNT %0d cut by an overwrite after %0d data words", tc, valid));
-+    end else if (int'(tr[10:0]) != 6 * acq_lines) begin
-       fail($sformatf("trailer VALID %0d, expected %0d", tr[10:0], 6 * acq_lines));
++    end else if (int'(tr[VALID_BITS-1:0]) != 6 * acq_lines) begin
+       fail($sformatf("trailer VALID %0d, expected %0d", tr[VALID_BITS-1:0], 6 * acq_lines));
 +    end
  
      // segment boundaries and trigger acceptance
      kept = (ext ? 0 : lane) / acq_d;
-@@ -1245,15 +1374,21 @@
+@@ -1266,15 +1395,21 @@
        fail($sformatf("frame TRIG_COUNT %0d does not start at lane 0", tc));
      first_cycle = int'(first_idx / 16);
      end_cycle = first_cycle + 32 * acq_lines / acq_k;
@@ -268,7 +268,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
          end
        end
        if (!ok) begin
-@@ -1261,6 +1396,12 @@
+@@ -1282,6 +1417,12 @@
          void'(accept_ok(acq_start_lo + 20, t, kept, first_cycle, pre, 1));
        end
      end
@@ -281,7 +281,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      acq_c0_next = end_cycle;
      acq_c0_known = 1;
      acq_last_end = end_cycle;
-@@ -1269,7 +1410,9 @@
+@@ -1290,7 +1431,9 @@
      restart_pending = 0;
  
      // back-to-back segments
@@ -292,7 +292,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
        run_frames++;
        run_samples += 32 * acq_lines;
        run_last = first_idx + longint'(32 * acq_lines - 1) * acq_d;
-@@ -1386,6 +1529,13 @@
+@@ -1407,6 +1550,13 @@
      cut_tc = -1;
      for (int i = 0; i < KEEP; i++)
        kept_tc[i] = 0;
@@ -306,7 +306,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      if (restart_armed)
        restart_pending = 1;
      restart_armed = 0;
-@@ -1710,6 +1860,8 @@
+@@ -1731,6 +1881,8 @@
        fail($sformatf("STATUS %h after readout, expected RUNNING 0, ALL_READ 1, LANE_RESET 0, BUSY 0, UNREAD 0", st));
      if (full_expect == 0 && full)
        fail("STATUS.STOPPED_FULL set, though the readout keeps pace");
@@ -315,7 +315,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      if (full_expect == 1 && !full)
        fail("STATUS.STOPPED_FULL clear, though the ring must have filled");
      if (count != acq_last_tc)
-@@ -1933,6 +2085,8 @@
+@@ -1954,6 +2106,8 @@
      real lwpc;
  
      // back-to-back segments at full rate, every segment triggered at once
@@ -324,7 +324,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      configure(0, 8, 256, 6, 12'h800, 12'h010, 0);
      up_mode = READY_FULL;
      do_start(0);
-@@ -1940,11 +2094,15 @@
+@@ -1961,11 +2115,15 @@
      trig_hold = 1;
      lw_on = 1;
      lw_words = 0;
@@ -342,7 +342,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      spc = best_spc;
      lwpc = (lw_last > lw_first) ? real'(lw_words) / real'(lw_last - lw_first + 1) : 0.0;
      note($sformatf("longest run of contiguous segments: %0d frames", best_run_frames));
-@@ -1964,7 +2122,7 @@
+@@ -1985,7 +2143,7 @@
      do_stop();
      close_acq(0);
  
@@ -351,7 +351,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      configure(0, 64, 0, 6, 12'h800, 12'h010, 0);
      do_start(0);
      set_ramp(3, 17);
-@@ -1973,7 +2131,7 @@
+@@ -1994,7 +2152,7 @@
      trig_hold = 0;
      lane_wait(8);
      do_stop();
@@ -360,7 +360,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
  
      $display("FIGURE samples_per_cycle %0.2f", spc);
      $display("FIGURE link_words_per_cycle %0.3f", lwpc);
-@@ -2489,7 +2647,11 @@
+@@ -2510,7 +2668,11 @@
      link_wait(800);
      up_mode = READY_FULL;
      trig_hold = 0;
@@ -373,7 +373,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
  
      // random host ready over many small frames
      configure(0, 64, 0, 6, 12'h800, 12'h010, 0);
-@@ -2505,15 +2667,103 @@
+@@ -2526,15 +2688,103 @@
      up_mode = READY_FULL;
      close_acq(2);
  
@@ -479,7 +479,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
    // after the line to one before it must be seen, so that a run also takes
    // the trailer one cycle before the latest that goes on, where the free
    // reaches the re-arm through the registered flag (decision D2), and a line
-@@ -2547,6 +2797,7 @@
+@@ -2568,6 +2818,7 @@
      t0 = lag_cycle(lane_cyc + 4, target);
      trig_drv[t0] = 1;
      trig_drv[t0 + free_seg1] = 1;
@@ -487,7 +487,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      while (lane_cyc < t0)
        @(negedge lane_clk);
      ref_link = link_edges_at_lane_edge();
-@@ -2556,17 +2807,19 @@
+@@ -2577,17 +2828,19 @@
      wait_frames(1, 20000);
      free_release[free_runs] = r;
      free_trailer[free_runs] = trailer_cycle;
@@ -516,7 +516,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      free_runs++;
    endtask
  
-@@ -2630,15 +2883,15 @@
+@@ -2651,15 +2904,15 @@
      if (on_least == (1 << 30) || full_most == -(1 << 30))
        fail("the release sweep did not cross the terminal line of segment 1");
      else if (on_least <= full_most)
@@ -535,7 +535,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
                       -on_least, -full_most, free_runs));
    endtask
  
-@@ -2998,6 +3251,7 @@
+@@ -3019,6 +3272,7 @@
      close_acq(2);
  
      start_after_resent_frames();
@@ -543,7 +543,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      link_reset_full_fifo();
      link_reset_after_trailer();
      start_waits_for_confirmation();
-@@ -3069,6 +3323,48 @@
+@@ -3090,6 +3344,48 @@
      end
    endtask
  
@@ -556,7 +556,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
 +    overruns = overrun_frames;
 +    gaps = count_gaps;
 +    for (int pass = 0; pass < 4; pass++) begin
-+      configure(0, 8, 0, 6, 12'h800, 12'h010, 0);
++      configure(0, segments_as_8k(8), 0, 6, 12'h800, 12'h010, 0);
 +      up_mode = READY_UNTIL;
 +      up_stop_word = 60 + 40 * pass;
 +      do_start(0);
@@ -572,7 +572,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
 +        fail($sformatf("link reset in overruns, pass %0d: %0d frames", pass, acq_frames));
 +
 +      // the segments are free again
-+      configure(0, 8, 0, 6, 12'h800, 12'h010, 0);
++      configure(0, segments_as_8k(8), 0, 6, 12'h800, 12'h010, 0);
 +      do_start(0);
 +      check_reg(A_ERROR, 0, "START after a link reset in overruns");
 +      set_ramp(1, 600);
@@ -589,10 +589,10 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
 +      fail("link resets in overruns: no overwrite took place");
 +  endtask
 +
-   // Fourteen short frames for a stalled host: nine whole in the FIFO, the
-   // tenth in part, the rest in the ring
-   task automatic short_frames_stalled(int seed);
-@@ -3250,7 +3546,10 @@
+   // Fourteen short frames for a stalled host: the first ones whole in the
+   // FIFO (nine in the 8k part, five in the 16k part), the next in part, the
+   // rest in the ring
+@@ -3298,7 +3594,10 @@
      note($sformatf("STOP against trig_in: frames for offsets 0 to %0d of 23", flip - 1));
      if (flip < 1)
        fail("no trigger before the STOP gave a frame");
@@ -604,7 +604,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
        if (got[j])
          fail($sformatf("trig_in at offset %0d after the STOP gave a frame, offset %0d did not", j, flip));
    endtask
-@@ -3365,8 +3664,9 @@
+@@ -3416,8 +3715,9 @@
      check_reg(A_ERROR, ERR_START_BUSY, "START with unread segments");
      late_error_note("START with unread segments", ERR_START_BUSY);
      reg_write(A_ERROR, 32'hF);
@@ -616,7 +616,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
  
      // a refused START changes nothing else
      reg_write(A_PRETRIG, 8000);
-@@ -3374,8 +3674,8 @@
+@@ -3425,8 +3725,8 @@
      check_reg(A_ERROR, ERR_START_ILLEGAL, "illegal START after an acquisition");
      check_reg(A_TRIG_COUNT, frames, "TRIG_COUNT after a refused START");
      read_sync(A_STATUS, st);
@@ -627,7 +627,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
  
      stop_meets_trigger();
      stop_without_trigger();
-@@ -3787,6 +4087,48 @@
+@@ -3838,6 +4138,48 @@
      close_acq(0);
      if (acq_last_tc < 200)
        fail($sformatf("only %0d triggers counted", acq_last_tc));
@@ -676,7 +676,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
    endtask
  
    // ---------------------------------------------------------------- main
-@@ -3862,6 +4204,11 @@
+@@ -3913,6 +4255,11 @@
      cut_tc = -1;
      cut_len = 0;
      last_h0 = 0;
@@ -688,7 +688,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      crossing_state = 1;
      traffic_state = 1;
      traffic_on = 0;
-@@ -3961,6 +4308,8 @@
+@@ -4015,6 +4362,8 @@
      finished = 1;
      $display("FIGURE cycles %0d", lane_cyc);
      $display("acqmem_tb: %0d frames, %0d upstream words, %0d errors", frames_total, words_up, errors);

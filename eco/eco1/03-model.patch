@@ -1,15 +1,15 @@
 diff -ruN a/model/acqmem_model.py b/model/acqmem_model.py
 --- a/model/acqmem_model.py
 +++ b/model/acqmem_model.py
-@@ -4,6 +4,7 @@
- # ============================================================================
+@@ -5,6 +5,7 @@
  
  NO_CROSSING = 16
+ RING_LINES = 256
 +FILLER = 0xF000000000000000
  
  
- # ---------------------------------------------------------------- acquisition set
-@@ -91,8 +92,10 @@
+ # ---------------------------------------------------------------- frame fields
+@@ -109,8 +110,10 @@
      """Frames of one acquisition as the segment manager must produce them.
  
      cross[c] is (lane, fine) of cycle c, pulses the set of edges at which
@@ -22,7 +22,7 @@ diff -ruN a/model/acqmem_model.py b/model/acqmem_model.py
      """
      k = acq.kept
      d = acq.step
-@@ -154,16 +157,23 @@
+@@ -172,12 +175,14 @@
      return words
  
  
@@ -31,13 +31,15 @@ diff -ruN a/model/acqmem_model.py b/model/acqmem_model.py
 +    """Words of a frame. valid, when given, is the data word count of a frame
 +    cut by an overwrite, whose later data words are filler words."""
      s = acq.lines
+     fields = FrameFields(acq.ring_lines)
      tag = (16 * frame["cycle"] + frame["lane"]) % (1 << 40)
      h0 = (0xA << 60) | (frame["segment"] << 54) | (frame["fine"] << 48)
 -    h0 |= (int(restart) << 47) | (int(frame["external"]) << 45) | tag
 +    h0 |= (int(restart) << 47) | (int(overrun) << 46) | (int(frame["external"]) << 45) | tag
-     h1 = (0xB << 60) | (frame["count"] << 36) | (frame["pre"] << 23)
-     h1 |= (s << 14) | (acq.decim << 11) | (6 * s + 3)
-     samples = []
+     count = frame["count"] % (1 << fields.count)
+     h1 = (0xB << 60) | (count << fields.count_lsb) | (frame["pre"] << fields.pre_lsb)
+     h1 |= (s << fields.lines_lsb) | (acq.decim << fields.decim_lsb) | (6 * s + 3)
+@@ -185,5 +190,10 @@
      for j in range(32 * s):
          index = frame["first_sample"] + j * acq.step
          samples.append(wave[index // 16][index % 16])
@@ -57,16 +59,15 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  
  sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
  
--from acqmem_model import (AcqSet, NO_CROSSING, accepted_triggers, crossings,  # noqa: E402
-+from acqmem_model import (AcqSet, FILLER, NO_CROSSING, accepted_triggers, crossings,  # noqa: E402
-                           fine_position, frame_words, lines_per_segment, pretrig_max,
-                           set_legal)
+-from acqmem_model import (RING_LINES, AcqSet, FrameFields, NO_CROSSING,  # noqa: E402
++from acqmem_model import (RING_LINES, AcqSet, FILLER, FrameFields, NO_CROSSING,  # noqa: E402
+                           accepted_triggers, crossings, fine_position, frame_words,
+                           lines_per_segment, pretrig_max, set_legal)
  
-@@ -259,6 +259,18 @@
-     expect("first PRE", frames[0]["pre"], 256)
+@@ -264,6 +264,18 @@
      expect("second arming", frames[1]["arm"], 164)
-     expect("workload samples per cycle", workload_samples_per_cycle(), 16.0)
-+
+     expect("workload samples per cycle", workload_samples_per_cycle(RING_LINES), 16.0)
+ 
 +    # a frame cut by an overwrite after 100 data words, with OVERRUN set
 +    acq = AcqSet(0, 2, 0, 6, 2048, 16, 0)
 +    wave = [[(16 * c + n) % 4096 for n in range(16)] for c in range(400)]
@@ -78,6 +79,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +    expect("cut frame data", cut[2:102], whole[2:102])
 +    expect("cut frame filler", set(cut[102:-1]), {FILLER})
 +    expect("cut frame trailer", cut[-1], (0xE << 60) | (1 << 58) | (frame["segment"] << 48) | 100)
-     return failures
- 
- 
++
+     # 16,384-sample part: limits and the fields that follow from the ring depth
+     expect("16k N 1 full rate maximum", pretrig_max(1, 0, 6, 512), 16256)
+     expect("16k N 64 full rate maximum", pretrig_max(64, 0, 6, 512), 128)

@@ -1,6 +1,122 @@
+--- a/tb/acqmem_tb.sv
++++ b/tb/acqmem_tb.sv
+@@ -121,6 +121,7 @@
+   bit [191:0] wave     [0:MAXC-1];
+   byte        xlane    [0:MAXC-1];
+   byte        xfine    [0:MAXC-1];
++  byte        xround   [0:MAXC-1];
+   bit         trig_drv [0:MAXC-1];
+   bit         tout     [0:MAXC-1];
+   bit         runp     [0:MAXC-1];
+@@ -209,6 +210,7 @@
+   bit  cut_allowed;
+   int  words_up;
+   int  frames_total;
++  int  rounding_checked [4];
+   int  filler_seen;
+   int  last_up_edge;
+   bit  must_cut;
+@@ -305,8 +307,22 @@
+   localparam string CASE_PREFIX = "";
+ `endif
+ 
++  // Case files are read from the tests folder beside this file's own tb
++  // folder. The bench runs from the project's root, which holds the base
++  // revision's cases, also when it is built from a patched copy.
+   function automatic string case_file(string name);
+-    return {"tests/cases/", CASE_PREFIX, name};
++    string source;
++    string folder;
++    source = `__FILE__;
++    folder = "";
++    for (int i = source.len() - 4; i >= 0; i--)
++      if (source.substr(i, i + 3) == "/tb/") begin
++        folder = source.substr(0, i);
++        break;
++      end
++    if (folder == "" && source.substr(0, 2) != "tb/")
++      $fatal(1, "BENCH FAIL: no tb folder in the bench's path %s", source);
++    return {folder, "tests/cases/", CASE_PREFIX, name};
+   endfunction
+ 
+   // ---------------------------------------------------------------- reporting
+@@ -519,11 +535,13 @@
+   task automatic trigger_model(int c);
+     int first;
+     int fine;
++    int rounding;
+     int x;
+     int xp;
+     int lp;
+     first = NO_CROSSING;
+     fine = 0;
++    rounding = ROUND_PLAIN;
+     lp = tl_slope ? 4095 - tl_level : tl_level;
+     for (int n = 0; n < 16; n++) begin
+       x = int'(wave[c][12*n +: 12]);
+@@ -532,6 +550,7 @@
+         if (first == NO_CROSSING) begin
+           first = n;
+           fine = fine_position(tl_prev, xp, lp);
++          rounding = rounding_case(tl_prev, xp, lp);
+         end
+         tl_armed = 0;
+       end else if (xp < lp - tl_hyst) begin
+@@ -541,6 +560,7 @@
+     end
+     xlane[c] = byte'(first);
+     xfine[c] = byte'(fine);
++    xround[c] = byte'(rounding);
+   endtask
+ 
+   always @(negedge lane_clk) if (bench_ready) begin
+@@ -1223,7 +1243,9 @@
+       if (lane != xlane[t])
+         fail($sformatf("TIME_TAG lane %0d, first crossing of cycle %0d is at lane %0d", lane, t, xlane[t]));
+       if (fine != xfine[t])
+-        fail($sformatf("FINE %0d, expected %0d (cycle %0d lane %0d)", fine, xfine[t], t, xlane[t]));
++        fail($sformatf("FINE %0d, expected %0d (cycle %0d lane %0d%s)", fine, xfine[t], t, xlane[t],
++                       rounding_label(xround[t])));
++      rounding_checked[xround[t]]++;
+     end else begin
+       if (!ext)
+         fail($sformatf("EXTERNAL clear for trigger cycle %0d, which has no crossing", t));
+@@ -2166,6 +2188,7 @@
+     int model_frames;
+     int frame_base;
+ 
++    rounding_checked = '{default: 0};
+     $readmemh(case_file("trigger_align_wave.hex"), case_wave);
+     $readmemh(case_file("trigger_align_table.hex"), case_table);
+     $readmemh(case_file("trigger_align_frames.hex"), case_frames);
+@@ -2234,6 +2257,16 @@
+       end
+     end
+ 
++    // rounding boundaries of FINE seen in checked frames
++    if (rounding_checked[ROUND_HALF] == 0)
++      fail("no frame checked FINE at exactly one half");
++    if (rounding_checked[ROUND_SATURATED] == 0)
++      fail("no frame checked FINE that rounds to 64 and is held at 63");
++    if (rounding_checked[ROUND_ZERO] == 0)
++      fail("no frame checked FINE that rounds down to 0");
++    note($sformatf("FINE checked at %0d halves, %0d saturated and %0d zero crossings",
++                   rounding_checked[ROUND_HALF], rounding_checked[ROUND_SATURATED], rounding_checked[ROUND_ZERO]));
++
+     // HYST above LEVEL, rising and falling: nothing is low, so no crossing
+     for (int slope = 0; slope < 2; slope++) begin
+       configure(0, 32, 40, 6, slope ? 12'hFF0 : 12'h010, 12'h020, slope);
+@@ -3846,6 +3879,7 @@
+       wave[c] = '0;
+       xlane[c] = byte'(NO_CROSSING);
+       xfine[c] = 0;
++      xround[c] = byte'(ROUND_PLAIN);
+       trig_drv[c] = 0;
+       tout[c] = 0;
+       runp[c] = 0;
 --- a/tb/acqmem_tb_pkg.sv
 +++ b/tb/acqmem_tb_pkg.sv
-@@ -81,11 +81,41 @@
+@@ -118,11 +118,41 @@
    endfunction
  
    // Fine position between the samples a and b around a crossing, after the
@@ -44,135 +160,3 @@
 +  endfunction
 +
  endpackage
---- a/tb/acqmem_tb.sv
-+++ b/tb/acqmem_tb.sv
-@@ -103,6 +103,7 @@
-   bit [191:0] wave     [0:MAXC-1];
-   byte        xlane    [0:MAXC-1];
-   byte        xfine    [0:MAXC-1];
-+  byte        xround   [0:MAXC-1];
-   bit         trig_drv [0:MAXC-1];
-   bit         tout     [0:MAXC-1];
-   bit         runp     [0:MAXC-1];
-@@ -191,6 +192,7 @@
-   bit  cut_allowed;
-   int  words_up;
-   int  frames_total;
-+  int  rounding_checked [4];
-   int  filler_seen;
-   int  last_up_edge;
-   bit  must_cut;
-@@ -278,6 +280,24 @@
-   bit [63:0]  case_frames [0:65535];
-   bit [31:0]  case_limits [0:1023];
- 
-+  // Case files are read from the tests folder beside this file's own tb
-+  // folder. The bench runs from the project's root, which holds the base
-+  // revision's cases, also when it is built from a patched copy.
-+  function automatic string case_file(string name);
-+    string source;
-+    string folder;
-+    source = `__FILE__;
-+    folder = "";
-+    for (int i = source.len() - 4; i >= 0; i--)
-+      if (source.substr(i, i + 3) == "/tb/") begin
-+        folder = source.substr(0, i);
-+        break;
-+      end
-+    if (folder == "" && source.substr(0, 2) != "tb/")
-+      $fatal(1, "BENCH FAIL: no tb folder in the bench's path %s", source);
-+    return {folder, "tests/cases/", name};
-+  endfunction
-+
-   // ---------------------------------------------------------------- reporting
-   function automatic void fail(string msg);
-     errors++;
-@@ -486,11 +506,13 @@
-   task automatic trigger_model(int c);
-     int first;
-     int fine;
-+    int rounding;
-     int x;
-     int xp;
-     int lp;
-     first = NO_CROSSING;
-     fine = 0;
-+    rounding = ROUND_PLAIN;
-     lp = tl_slope ? 4095 - tl_level : tl_level;
-     for (int n = 0; n < 16; n++) begin
-       x = int'(wave[c][12*n +: 12]);
-@@ -499,6 +521,7 @@
-         if (first == NO_CROSSING) begin
-           first = n;
-           fine = fine_position(tl_prev, xp, lp);
-+          rounding = rounding_case(tl_prev, xp, lp);
-         end
-         tl_armed = 0;
-       end else if (xp < lp - tl_hyst) begin
-@@ -508,6 +531,7 @@
-     end
-     xlane[c] = byte'(first);
-     xfine[c] = byte'(fine);
-+    xround[c] = byte'(rounding);
-   endtask
- 
-   always @(negedge lane_clk) if (bench_ready) begin
-@@ -1189,7 +1213,9 @@
-       if (lane != xlane[t])
-         fail($sformatf("TIME_TAG lane %0d, first crossing of cycle %0d is at lane %0d", lane, t, xlane[t]));
-       if (fine != xfine[t])
--        fail($sformatf("FINE %0d, expected %0d (cycle %0d lane %0d)", fine, xfine[t], t, xlane[t]));
-+        fail($sformatf("FINE %0d, expected %0d (cycle %0d lane %0d%s)", fine, xfine[t], t, xlane[t],
-+                       rounding_label(xround[t])));
-+      rounding_checked[xround[t]]++;
-     end else begin
-       if (!ext)
-         fail($sformatf("EXTERNAL clear for trigger cycle %0d, which has no crossing", t));
-@@ -1858,7 +1884,7 @@
-     int nseg;
-     int decim;
-     int delay;
--    $readmemh("tests/cases/limits.hex", case_limits);
-+    $readmemh(case_file("limits.hex"), case_limits);
-     i = 1;
-     for (int r = 0; r < int'(case_limits[0]); r++) begin
-       nseg = int'(case_limits[i]);
-@@ -2090,9 +2116,10 @@
-     int model_frames;
-     int frame_base;
- 
--    $readmemh("tests/cases/trigger_align_wave.hex", case_wave);
--    $readmemh("tests/cases/trigger_align_table.hex", case_table);
--    $readmemh("tests/cases/trigger_align_frames.hex", case_frames);
-+    rounding_checked = '{default: 0};
-+    $readmemh(case_file("trigger_align_wave.hex"), case_wave);
-+    $readmemh(case_file("trigger_align_table.hex"), case_table);
-+    $readmemh(case_file("trigger_align_frames.hex"), case_frames);
-     acqs = table_word(0);
-     if (acqs < 1 || acqs > 8)
-       fail("trigger alignment table is unreadable");
-@@ -2158,6 +2185,16 @@
-       end
-     end
- 
-+    // rounding boundaries of FINE seen in checked frames
-+    if (rounding_checked[ROUND_HALF] == 0)
-+      fail("no frame checked FINE at exactly one half");
-+    if (rounding_checked[ROUND_SATURATED] == 0)
-+      fail("no frame checked FINE that rounds to 64 and is held at 63");
-+    if (rounding_checked[ROUND_ZERO] == 0)
-+      fail("no frame checked FINE that rounds down to 0");
-+    note($sformatf("FINE checked at %0d halves, %0d saturated and %0d zero crossings",
-+                   rounding_checked[ROUND_HALF], rounding_checked[ROUND_SATURATED], rounding_checked[ROUND_ZERO]));
-+
-     // HYST above LEVEL, rising and falling: nothing is low, so no crossing
-     for (int slope = 0; slope < 2; slope++) begin
-       configure(0, 32, 40, 6, slope ? 12'hFF0 : 12'h010, 12'h020, slope);
-@@ -3649,6 +3686,7 @@
-       wave[c] = '0;
-       xlane[c] = byte'(NO_CROSSING);
-       xfine[c] = 0;
-+      xround[c] = byte'(ROUND_PLAIN);
-       trig_drv[c] = 0;
-       tout[c] = 0;
-       runp[c] = 0;

@@ -1,6 +1,6 @@
 --- a/model/acqmem_model.py
 +++ b/model/acqmem_model.py
-@@ -54,7 +54,8 @@
+@@ -72,7 +72,8 @@
  
  # ---------------------------------------------------------------- trigger
  def fine_position(a, b, level):
@@ -12,7 +12,7 @@
  def transform(x, acq):
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -42,7 +42,8 @@
+@@ -45,7 +45,8 @@
      """Transformed-domain wave with one event every spacing cycles.
  
      Each event is (kind, lane, fine, span), where an alternate event takes lane
@@ -22,7 +22,7 @@
      trig_in edges (wave coordinates) that carry no crossing.
      """
      level = acq.level if not acq.slope else 4095 - acq.level
-@@ -54,6 +55,8 @@
+@@ -57,6 +58,8 @@
      for number, (kind, lane, fine, span) in enumerate(events):
          c = lead + spacing * number
          a, b = pair_for_fine(level, fine, span)
@@ -31,9 +31,9 @@
          if kind == "external":
              pulses.append(c + 3)
              continue
-@@ -115,16 +118,20 @@
+@@ -118,16 +121,20 @@
      # rising slope, full rate, shortest round trip
-     acq = AcqSet(decim=0, nseg=64, pretrig=0, delay=5, level=0x800, hyst=0x10, slope=0)
+     acq = AcqSet(decim=0, nseg=64, pretrig=0, delay=5, level=0x800, hyst=0x10, slope=0, ring_lines=ring_lines)
      events = [("cross", n, (n * 13 + 5) % 64, 128 + 7 * n) for n in range(16)]
 -    events += [("cross", 3, 63, 64), ("cross", 7, 0, 100), ("double", 3, 21, 90),
 +    events += [("cross", 3, 63, 64), ("cross", 7, 0, 200), ("double", 3, 21, 90),
@@ -46,14 +46,14 @@
      cases.append((acq, events, 67))
  
      # falling slope, long round trip, pre-trigger depth
-     acq = AcqSet(decim=0, nseg=16, pretrig=40, delay=20, level=0x5A3, hyst=0x40, slope=1)
+     acq = AcqSet(decim=0, nseg=16, pretrig=40, delay=20, level=0x5A3, hyst=0x40, slope=1, ring_lines=ring_lines)
      events = [("cross", 15 - n, (n * 29 + 2) % 64, 200 + 11 * n) for n in range(16)]
      events += [("double", 6, 50, 300), ("band", 9, 12, 150), ("external", 0, 0, 1), ("tight", 2, 9, 250)]
 +    events += [("pair", 12, 3, 384), ("pair", 3, 190, 191)]
      cases.append((acq, events, 101))
  
      # rising slope, four samples kept per cycle
-@@ -231,6 +238,11 @@
+@@ -235,6 +242,11 @@
      expect("fine midway", fine_position(2040, 2056, 2048), 32)
      expect("fine at the level", fine_position(2000, 2048, 2048), 63)
      expect("fine just above", fine_position(2047, 2111, 2048), 1)
