@@ -52,7 +52,10 @@ set fp_fifo_master        RM_IHPSG13_2P_256x32_c2_bm_bist
 set fp_ring_column_x      {20.0 1105.0}
 set fp_ring_top_margin    40.0
 set fp_ring_channel       150.0
-set fp_ring_pair_gap      1.26
+# The backs of the lower two banks of a column face each other, and each
+# macro's NWell reaches its edge, so they stand at least the kit's PWell
+# width between NWells apart (NW.b1, 1.8 um), rounded up to rows.
+set fp_ring_pair_gap      1.8
 set fp_lower_right_margin 20.0
 set fp_fifo_channel       140.0
 set fp_desc_gap           1.26
