@@ -42,8 +42,8 @@ the clock-crossing FIFO lies in one clock domain.
    ``trigger_interp``   lane    pair select, restoring divider in three stages, result stage
    ``decimator``        lane    keeps lanes ``0, d, 2d, ...``
    ``packer``           lane    rotates kept samples into a 384-bit line register in two halves
-   ``ring``             lane    six ``sram_sp_256x64`` banks, write/read slot arbiter, capture
-                                registers
+   ``ring``             lane    six ``sram_sp_ring`` banks (256 x 64, or 512 x 64 in the 16k
+                                part), write/read slot arbiter, capture registers
    ``segment_manager``  lane    segment table, pre-trigger fill, post-trigger count, time base,
                                 trigger acceptance, re-arm, descriptor write
    ``u_desc``           lane    ``sram_sp_64x64``, one descriptor per segment
