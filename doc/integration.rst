@@ -477,3 +477,25 @@ diode where the base has them, so the same ECO 2 can follow it by metal alone.
 - Only detailed placement and routing into the notch were tried at a chip
   level. Global placement round the notch and the chip's own grid over the
   block are untried.
+
+13. The 16,384-sample part
+==========================
+
+``acqmem_16k`` keeps twice the samples in a ring of six 512x64 SRAMs
+(design specification, section 20; interface specification, section 12). It
+is not released: its RTL and outline are frozen (run record R19), and its
+die-area bound enters its limits with release 1.4. What a chip can plan on
+now is listed here; every figure is from run R19.n.
+
+- Ports, pin names, layers, the edge of each pin and the order along each
+  edge are those of ``acqmem``. The lane pins stand at the 8k part's places
+  along the notch's two edges, and the trigger and the link and test pins
+  move with the larger box along the top and right edges
+  (``doc/pin_order_16k.csv``).
+- The bounding box is 2502 x 1798 um with the 8k part's notch, 0 to 828.48 um
+  in x and 0 to 631.26 um in y, which leaves an L of 3.976 mm2.
+- It is signed off at 140 MHz alone. The 512x64 macro's clock to ``A_DOUT``
+  of 6.42 to 6.73 ns leaves no room for 6.25 ns, so there is no 160 MHz
+  grade.
+- ``make PART=16k views`` writes its views, named ``acqmem_16k``, as
+  section 2 lists them, with one functional SDC, ``acqmem_16k_func_140.sdc``.
