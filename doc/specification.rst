@@ -1967,6 +1967,11 @@ which the read and vertical nets of the taller banks cross over a longer run,
 and to the upper right. As in section 12.3, the margin of the gap rests on the
 measured global route, not on a count of tracks.
 
+The lower two banks of each ring column stand back to back with their NWell edges
+facing, and at least the kit's minimum PWell width between NWells (1.8 um,
+rule NW.b1) apart before the row grid rounds their places. The 256x64 banks of
+the 8k part come out 2.18 um apart on the grid, so their places do not change.
+
 20.6 Ring read
 --------------
 
@@ -2080,3 +2085,10 @@ anywhere. The figures of the freeze are listed below.
    die-area bound in the limits    the frozen bounding box                   4.499 mm2, to be entered
                                                                              with release 1.4
    ==============================  ========================================  ========================
+
+The table's figures are those of the freeze pass, run R19.f. After it, the
+lower two banks of each ring column were set 1.8 um apart to meet the kit's NWell
+rule NW.b1 (section 20.5; run record R19, section 5), a floorplan change that
+leaves the outline, the pins and the RTL as frozen. On the frozen outline with
+that change (run R19.n) the cells place at 46.03% over the L core and both
+global routes again end with no overflow.
