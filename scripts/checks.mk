@@ -17,7 +17,7 @@ GDS_OTHER       ?= $(BUILD)/eco2/flow/final.gds
 GDS_MAY_DIFFER  ?= Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
 
 .PHONY: pool-check pool-check-selftest pool-check-fault gds-layers gds-layers-selftest gds-layers-fault \
-        spare-assign-selftest gds-compare-selftest gds-compare-release
+        spare-assign-selftest gds-compare-selftest gds-compare-release netlist-compare-release
 
 # ---------------------------------------------------------------- spare pool
 # The layouts are not built from here, so a missing DEF fails the check.
@@ -81,4 +81,24 @@ gds-compare-release:
 	    echo "---- $$revision"; \
 	    $(KLAYOUT_PYTHON) scripts/compare_gds.py $(GDS_RENAMES) $(GDS_RELEASE)/$$revision/final.gds \
 	        $(BUILD)/$$revision/final.gds || failed=1; \
+	done; exit $$failed
+
+# ---------------------------------------------------------------- netlists against a release
+# Each 8k revision's synthesized netlist against that of an earlier release,
+# byte for byte once the six ring macro instances of the release are given
+# their generate scope g_macro. Any other difference fails.
+NETLIST_RENAME  := s/\(u_ring\.g_bank\[[0-5]\]\)\.u_sram\.u_macro /\1.u_sram.g_macro.u_macro /
+
+netlist-compare-release:
+	@test -n "$(GDS_RELEASE)" || { echo "netlist-compare-release: set GDS_RELEASE to a release's build folder"; exit 1; }
+	@failed=0; for synth in synth eco1/synth eco2/synth; do \
+	    old=$(GDS_RELEASE)/$$synth/acqmem.v; new=$(BUILD)/$$synth/acqmem.v; \
+	    if [ ! -s $$old ] || [ ! -s $$new ]; then echo "$$synth: missing $$old or $$new"; failed=1; continue; fi; \
+	    renamed=$$(grep -c 'u_ring\.g_bank\[[0-5]\]\.u_sram\.u_macro ' $$old); \
+	    if sed '$(NETLIST_RENAME)' $$old | cmp -s - $$new; then \
+	        echo "$$synth: equal, $$renamed ring instance names mapped, $$(wc -l < $$new) lines"; \
+	    else \
+	        echo "$$synth: DIFFERENT after mapping $$renamed ring instance names:"; \
+	        sed '$(NETLIST_RENAME)' $$old | diff - $$new | head -n 10; failed=1; \
+	    fi; \
 	done; exit $$failed
