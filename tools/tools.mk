@@ -100,6 +100,10 @@ KIT_SRAM_MODELS = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_b
                   $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v)
 GATE_SIM_THREADS ?= 4
 
+# $(call simulate_define,NAME): a define of the sources, for the command line
+# of simulate_netlist.
+simulate_define = +define+$(1)
+
 # $(call simulate_netlist,TOP): the sources and plusargs follow on the command line.
 simulate_netlist = $(SIMULATE) -nospecify +define+FUNCTIONAL --seed 1 \
                    --threads $(GATE_SIM_THREADS) --build-threads $(GATE_SIM_THREADS) \
