@@ -252,18 +252,20 @@ check:
 GATE_NETLIST   ?= $(RESULTS)/5_dpl.v
 SCAN_CHAINS    ?= $(RESULTS)/scan_chains.txt
 GATE_SIM_DIR   := $(BUILD)/gate_sim
+# the 16k part's benches take its top module
+GATE_SIM_PART   = $(if $(filter 16k,$(PART)),$(call simulate_define,ACQMEM_16K))
 
 .PHONY: scan-sim reset-sim
 
 scan-sim: $(GATE_NETLIST) $(SCAN_CHAINS)
 	mkdir -p $(GATE_SIM_DIR)
 	$(PYTHON) scripts/scan_shift.py --netlist $(GATE_NETLIST) --chains $(SCAN_CHAINS) \
-	    --log $(GATE_SIM_DIR)/scan_shift.log -- $(call simulate_netlist,scan_shift_tb) scripts/scan_shift_tb.sv
+	    --log $(GATE_SIM_DIR)/scan_shift.log -- $(call simulate_netlist,scan_shift_tb) $(GATE_SIM_PART) scripts/scan_shift_tb.sv
 
 reset-sim: $(GATE_NETLIST)
 	mkdir -p $(GATE_SIM_DIR)
 	@start=$$(date +%s.%N); \
-	$(call simulate_netlist,reset_sim_tb) $(GATE_NETLIST) scripts/reset_sim_tb.sv > $(GATE_SIM_DIR)/reset_sim.log 2>&1; \
+	$(call simulate_netlist,reset_sim_tb) $(GATE_SIM_PART) $(GATE_NETLIST) scripts/reset_sim_tb.sv > $(GATE_SIM_DIR)/reset_sim.log 2>&1; \
 	status=$$?; seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
 	grep -i -e '^reset sim' -e error $(GATE_SIM_DIR)/reset_sim.log; \
 	if [ $$status -eq 0 ] && grep -q '^reset sim: control outputs known' $(GATE_SIM_DIR)/reset_sim.log; then \

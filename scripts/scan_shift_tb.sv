@@ -32,7 +32,13 @@ module scan_shift_tb;
   logic [7:0]   scan_in;
   wire  [7:0]   scan_out;
 
+  // the 16k part's netlist under the define ACQMEM_16K, which its make
+  // rules set; the two top modules have the same ports
+`ifdef ACQMEM_16K
+  acqmem_16k dut (
+`else
   acqmem dut (
+`endif
     .lane_clk      (lane_clk),
     .lane_rst_n    (lane_rst_n),
     .adc_data      (adc_data),
