@@ -73,3 +73,14 @@ r18.H,final,0.617,,3.065,0.057,4,,,47.65,G on a 400 um grid; 266 hold and delay 
 r18,final,0.513,0.000,3.107,0.042,3,0,685406,47.63,release 1.3 base: H and the result-stage fence; 563 spares; 278 hold and delay cells
 r18,final,0.347,0.000,3.107,0.042,,0,686643,47.67,ECO 1 on the 1.3 base; 212 cells added and 22 resized; 16 moved; pool unchanged
 r18,final,0.451,0.000,3.107,0.038,,0,685406,47.63,ECO 2 metal-only on the 1.3 base; 58 spares wired; no cell added or moved; 110 nets rerouted
+r19.p1,5_dpl,-0.174,,,,,,643972,46.24,acqmem_16k first pass; box 2491 x 1798 um from a placed-to-synthesized ratio of 1.136; 30832 instances; ring read
+r19.p1,6_grt,,,,,1,,,,acqmem_16k first pass; 1 track over on 1 gcell edge at the notch's inner corner; hub band 0
+r19.p1,final,0.430,,,0.018,0,,,,acqmem_16k first pass; 33597 placed cells with 589 spares; 310 hold and delay cells; router 0 violations; sign-off FAIL on drc (520 NW.b1 markers) and record
+r19.f,5_dpl,,,,,,,,45.99,acqmem_16k on the frozen outline 2502 x 1798 um; RTL freeze
+r19.f,final,0.439,,,0.033,0,0,,,acqmem_16k on the frozen outline; 33551 placed cells; 301 hold and delay cells; ECO 2 trial patch paths +0.845 ns
+r19.n,5_dpl,-0.172,-59.591,3.343,,,,644847,46.03,acqmem_16k frozen outline with the ring banks 1.8 um apart; 30968 instances; ring read with ideal clocks
+r19.n,6_grt,-0.172,-59.176,3.341,,0,,648744,46.13,acqmem_16k; hub band 0; column gap peak 1.07
+r19.n,8_grt,0.489,0.000,3.117,,0,,691588,47.23,acqmem_16k; hub band 0; column gap peak 0.92
+r19.n,final,0.480,0.000,3.152,0.040,0,0,691626,47.23,acqmem_16k; 33547 placed cells with 589 spares; 249 hold and delay cells; sign-off 29 checks pass; record open
+r19.n,final,0.480,0.000,3.152,0.040,,0,,,acqmem_16k ECO 2 metal-only trial; 57 spares wired; no cell added or moved; 114 nets rerouted; patch paths +1.213 ns
+r19.8k,final,,,,,,0,,,six 8k levels on the re-based sources; all SIGNOFF PASS with the figures of release 1.3; netlists and GDS equal to 1.3's but for the ring instance names
