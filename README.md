@@ -94,12 +94,48 @@ ECO 2 spends no cell. Its worst path is the base's, 0.08 ns slower from the
 coupling of the new wires beside it, and its patch paths keep more than 1 ns
 at the slow corner.
 
+## The 16,384-sample part
+
+`acqmem_16k` keeps 16,384 samples per channel in a ring of six 512x64 SRAMs,
+on an outline of its own, and is signed off at 140 MHz alone as the level
+`acqmem_16k` (specification, section 20; interface, section 12). One RTL
+serves both parts: `RING_LINES` sets the ring depth and every width that
+follows from it, and the top modules `acqmem` and `acqmem_16k` share one
+body. `make PART=16k ...` builds the derivative in `build/16k` with its own
+design description (`design_16k.json`), layout settings
+(`flow/settings_16k.tcl`) and pin order (`doc/pin_order_16k.csv`).
+
+Its RTL and outline are frozen (specification, section 20.10): a box of
+2502 x 1798 um with the 8k part's notch, derived from its cells as placed at
+46% over the L core, and a hub band of 400.7 um on which both global routes
+end with no overflow. It is not yet released, since its die-area bound enters
+its limits with release 1.4. Its whole sign-off on the frozen outline passes
+every check but `record`, which `signoff/pending` holds open until that
+closure (SIGNOFF OPEN). Its figures, from run R19.n at commit
+`74818e3` (run record R19), are below.
+
+| Figure | acqmem_16k |
+|---|---|
+| Lane setup at 140 MHz, slow | +0.427 ns at sign-off (+0.480 ns at the final stage) |
+| Ring read at 140 MHz, slow | +0.574 ns, branch leads 0.851 to 1.148 ns against a floor of 0.60 ns |
+| Hold, fast | +0.044 ns |
+| Power, workload | 54.3 mW |
+| Cells | 19,083 synthesized, 33,547 placed with 589 spares and 249 hold and delay cells |
+| Utilization over the L core | 46.03% at placement, 47.23% routed |
+| Global routes, overflow | none, hub band included |
+| Bench | 12 of 12 runs (16 items) |
+| Coverage, lines and branches | 99.5%, 99.0% |
+| Mutants, all and control | 28 of 30, 17 of 20 |
+| ECO 2 trial, metal only | 57 spares (53 in the result-stage cluster), no cell added or moved, patch paths +1.213 ns |
+
+![Routed layout of acqmem_16k](runs/images/r19_acqmem_16k_routed.png)
+
 ## Targets
 
 Each target of the requirements is listed below with its measured figure for
 each revision and grade of release 1.3 and the run that gave it. "Sign-off"
 is the whole run of each level recorded in `runs/signoff.csv`, and the run
-records R01 to R18 are in `runs/`. Timing is from extracted parasitics with
+records R01 to R19 are in `runs/`. Timing is from extracted parasitics with
 propagated clocks and 5% OCV. The block is one flat level, so the sign-off
 timing is its flat timing. Where the grades share a figure, the 160 MHz column
 says "same".
@@ -148,6 +184,27 @@ grades, the floorplan, power grid, scan, clock gates, clock trees, routing,
 GDS, the hand-off views (`make views`), the integration notes
 (`doc/integration.rst`), the pin order (`doc/pin_order.csv`), both ECO
 revisions and the sign-off runs of all six levels.
+
+Since release 1.3 (run record R19):
+
+- One RTL serves the 8k part and the 16,384-sample part `acqmem_16k`, with
+  `RING_LINES` as the ring depth and every width derived from it; the ECO
+  patches, faults, bench and model are re-based on it with their function
+  unchanged (specification, section 20; interface, section 12; DR-47 to
+  DR-51). The bench and reference model serve both parts under a bench
+  define, with the 16k cases generated into `tests/cases/`.
+- The derivative's RTL and outline are frozen (specification, section
+  20.10), and its whole sign-off on the frozen outline passes every check but
+  the record of its figures, which waits for its closure (run R19.n at commit
+  `74818e3`).
+- The 8k part's six levels, laid out and signed off again from a clean clone
+  of commit `74818e3` (run R19.8k), all end SIGNOFF PASS with the figures of
+  release 1.3. Its synthesized netlists (`make netlist-compare-release`) and
+  GDS files (`make gds-compare-release`) equal release 1.3's but for the six
+  ring macros' instance names, which gained the generate scope `g_macro`.
+  The figures of this README's tables above are therefore also those of the
+  8k part at `74818e3`. Later commits change only documents, the project's
+  comparison targets and the 16k part's gate-level benches.
 
 Since release 1.2.1 (run record R18):
 
@@ -223,6 +280,16 @@ Open:
 - The synchronizers' tau is a simulation of the kit's netlist, with no
   silicon figure behind it.
 
+- `acqmem_16k` is not released. Its locked limits hold no die-area bound
+  yet; the freeze's bound, 4.499 mm2, enters them with release 1.4, and its
+  figures are recorded then (`signoff/pending`). Its sign-off was run whole
+  once on the frozen outline; the kit's extra DRC rules and density, the
+  synchronizers' MTBF and a bench sweep of lane periods were not run on it
+  (run record R19, section 9).
+- The 16k part's metal-only ECO 2 trial takes four gates from grid clusters up
+  to 450 um from their anchors, since the result-stage cluster holds only
+  three `or2` and two `and2` cells; the trial was not signed off.
+
 No locked limit was found to misstate the requirements.
 
 ## Use
@@ -233,7 +300,7 @@ project's sign-off and is installed on the build machine.
 
 | Command | Does |
 |---|---|
-| `make check` | the test command: reference-model cases, the rejection tests of the MTBF script, the pool check, the layer comparison and the spare assignment, bench at both grades, coverage and mutants, reset-domain check, flow to detailed placement, equivalence of the placed netlist, early sign-off at 160 MHz, floorplan check, pin order, and the design and bench checks of both ECO revisions at both grades |
+| `make check` | the test command: reference-model cases, the rejection tests of the MTBF script, the pool check, the layer comparison, the GDS comparison and the spare assignment, bench at both grades, coverage and mutants, reset-domain check, flow to detailed placement, equivalence of the placed netlist, early sign-off at 160 MHz, floorplan check, pin order, the design and bench checks of both ECO revisions at both grades, and of the 16k part its bench, coverage, mutants, early sign-off on its synthesized netlist and pin order |
 | `make signoff` | every stage of the base to GDS and views, the sign-off runs of both grades with the release bars, scan shift, reset simulation, reset-domain and floorplan checks, then the same for each ECO revision on the base's routed database, then the pool check of ECO 1 and the layer comparison of ECO 2's GDS, each also on a copy with one known fault |
 | `make synth` | synthesis to `build/synth/acqmem.v` |
 | `make grt`, `make gds` | the base layout to global route, or to GDS |
@@ -250,7 +317,10 @@ project's sign-off and is installed on the build machine.
 | `make mtbf` | the synchronizers' first-stage flop simulated at three corners, tau and window fitted, MTBF of each crossing and the block from the sign-off runs under `build/signoff` (`make mtbf-selftest` for its rejection tests) |
 | `scripts/power_split.py TABLE NETLIST` | sign-off power of a layout by cell class and unit, from sign-off's power instance table |
 | `scripts/compare_abstract.py OLD NEW` | outline, pin shapes and obstructions of two LEF abstracts |
-| `scripts/compare_gds.py OLD NEW` | two GDS files record by record, the writer's dates aside |
+| `scripts/compare_gds.py OLD NEW` | two GDS files record by record, the writer's dates aside (`--rename NEW OLD` maps instance names first) |
+| `make gds-compare-release GDS_RELEASE=DIR` | the GDS of the base and both ECO revisions against a release's build folder, the ring macro's instance names mapped back to those of release 1.3 |
+| `make netlist-compare-release GDS_RELEASE=DIR` | the synthesized netlists of the base and both ECO revisions against a release's build folder, byte for byte once the release's six ring instance names are mapped |
+| `make PART=16k TARGET` | the same targets for `acqmem_16k` in `build/16k`: `synth`, `gds`, `views`, `signoff-run`, `eco2-gds` (the metal-only ECO 2 trial), `bench-140`, `coverage`, `mutants`, `early-synth` |
 | `make pool-check`, `make gds-layers` | ECO 1's spare pool against the base's, and ECO 2's GDS against the base's layer by layer (`scripts/check_pool.py`, `scripts/compare_gds_layers.py`) |
 
 Everything is rebuilt under `build/` from the committed files.
@@ -259,7 +329,7 @@ Everything is rebuilt under `build/` from the committed files.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, `files.f` in compile order |
+| `rtl/` | SystemVerilog, one module per file, the body that both top modules include (`acqmem_body.svh`), `files.f` and `files_16k.f` in compile order |
 | `tb/`, `model/`, `tests/cases/` | bench, reference model, generated cases |
 | `tests/faults/` | design faults that the sign-off configurations plant to see the bench's sweeps fail |
 | `char/` | synchronizer flop characterization and MTBF |
@@ -267,7 +337,7 @@ Everything is rebuilt under `build/` from the committed files.
 | `constraints/` | SDC by mode, with the lane period of the grade as a variable |
 | `flow/`, `scripts/` | layout stages, floorplan and scan scripts, project checks |
 | `tools/` | tool command lines, synthesis script, versions |
-| `signoff/` | sign-off configurations of the six levels and of the period sweep, their shared settings, the locked limits of both grades, open items |
+| `signoff/` | sign-off configurations of the six levels, of the 16k part and of the period sweep, their shared settings, the locked limits of both grades and of the 16k part, open items |
 | `eco/` | ECO patches and the make rules of the ECO revisions |
 | `doc/` | specification, interface, design review, integration notes, pin order |
 | `runs/` | run table and records |
