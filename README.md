@@ -117,7 +117,7 @@ closure (SIGNOFF OPEN). Its figures, from run R19.n at commit
 | Figure | acqmem_16k |
 |---|---|
 | Lane setup at 140 MHz, slow | +0.427 ns at sign-off (+0.480 ns at the final stage) |
-| Ring read at 140 MHz, slow | +0.574 ns, branch leads 0.851 to 1.148 ns against a floor of 0.60 ns |
+| Ring read at 140 MHz, slow | +0.574 ns at the final stage, branch leads 0.851 to 1.148 ns against a floor of 0.60 ns |
 | Hold, fast | +0.044 ns |
 | Power, workload | 54.3 mW |
 | Cells | 19,083 synthesized, 33,547 placed with 589 spares and 249 hold and delay cells |
