@@ -11,6 +11,7 @@ MTBF_SIGNOFF   ?= $(BUILD)/signoff
 MTBF_LEVELS    ?= acqmem acqmem_160 acqmem_eco1 acqmem_eco1_160 acqmem_eco2 acqmem_eco2_160
 MTBF_CORNERS   ?= slow typ fast
 MTBF_JOBS      ?= 4
+MTBF_DESIGN    ?= $(or $(TOP),acqmem)
 
 .PHONY: mtbf mtbf-selftest
 
@@ -24,7 +25,7 @@ mtbf:
 	done
 	@mkdir -p $(MTBF_DIR)
 	@start=$$(date +%s); \
-	$(PYTHON) char/metastability.py $(MTBF_DIR) --signoff $(MTBF_SIGNOFF) --levels $(MTBF_LEVELS) \
+	$(PYTHON) char/metastability.py $(MTBF_DIR) --signoff $(MTBF_SIGNOFF) --levels $(MTBF_LEVELS) --design $(MTBF_DESIGN) \
 	    --corners $(MTBF_CORNERS) --jobs $(MTBF_JOBS); \
 	status=$$?; echo "mtbf: exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
 

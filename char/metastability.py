@@ -696,14 +696,14 @@ def parse_timing(text, source):
     return stages
 
 
-def run_timing(level, corner, files, folder, slots):
+def run_timing(level, corner, files, folder, slots, design=DESIGN):
     folder = os.path.abspath(folder)
     os.makedirs(folder, exist_ok=True)
     out = os.path.join(folder, "synchronizers.txt")
     script = os.path.join(folder, "synchronizers.tcl")
     with open(script, "w") as handle:
         handle.write(STA_SCRIPT % dict(libraries=" ".join("{%s}" % path for path in libraries(files["script"])),
-                                       netlist=files["netlist"], design=DESIGN, spef=files["spef"],
+                                       netlist=files["netlist"], design=design, spef=files["spef"],
                                        sdc=files["sdc"], out=out))
     program = shutil.which("sta")
     if program is None:
@@ -990,6 +990,7 @@ def main(argv=None):
     parser.add_argument("out", nargs="?", default=os.path.join("build", "mtbf"), help="output folder")
     parser.add_argument("--signoff", default=os.path.join("build", "signoff"), help="sign-off output folder")
     parser.add_argument("--levels", nargs="+", default=LEVELS)
+    parser.add_argument("--design", default=DESIGN, help="top module of the levels' netlists")
     parser.add_argument("--corners", nargs="+", default=["slow", "typ", "fast"], choices=sorted(CORNERS))
     parser.add_argument("--jobs", type=int, default=4, help="parallel ngspice or sta runs")
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
@@ -1046,7 +1047,8 @@ def run(args):
     timing = {}
     with ThreadPoolExecutor(len(files)) as pool:
         jobs = dict(((level, corner), pool.submit(run_timing, level, corner, files[level, corner],
-                                                  os.path.join(out, "timing", level, corner), slots))
+                                                  os.path.join(out, "timing", level, corner), slots,
+                                                  args.design))
                     for level in args.levels for corner in args.corners)
         for key, job in jobs.items():
             timing[key] = job.result()
