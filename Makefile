@@ -149,12 +149,19 @@ $(addsuffix -bench-160,$(ECO_NAMES)): %-bench-160: % $(BUILD)/%/design_160.json
 # ---------------------------------------------------------------- lane period sweep
 # Sign-off's bench check of every revision at three lane periods around each
 # grade, on a design description written for each period
+# The 16k part has the 140 MHz grade and no ECO revision, so its sweep takes
+# the base at the three periods around 7.1428 ns.
+ifeq ($(PART),16k)
+SWEEP_PERIODS   := 7.13 7.1428 7.15
+SWEEP_REVISIONS := base
+else
 SWEEP_PERIODS   := 6.24 6.25 6.26 7.13 7.1428 7.15
 SWEEP_REVISIONS := base $(ECO_NAMES)
+endif
 SWEEP_RUNS      := $(foreach rev,$(SWEEP_REVISIONS),$(foreach period,$(SWEEP_PERIODS),bench-period-$(rev)-$(period)))
 
 sweep_field  = $(word $2,$(subst -, ,$1))
-sweep_source = $(if $(filter base,$1),design.json,$(BUILD)/$1/design.json)
+sweep_source = $(if $(filter base,$1),$(ECO_DESIGN),$(BUILD)/$1/design.json)
 sweep_config = signoff/$(TOP)$(if $(filter 6.%,$1),_160,)_sweep.toml
 
 .PHONY: bench-periods $(SWEEP_RUNS)
@@ -162,7 +169,7 @@ sweep_config = signoff/$(TOP)$(if $(filter 6.%,$1),_160,)_sweep.toml
 bench-periods: $(SWEEP_RUNS)
 	@grep -h "^PASS  bench\|^FAIL  bench" $(addprefix $(BUILD)/sweep/,$(addsuffix .log,$(SWEEP_RUNS:bench-period-%=%)))
 
-$(SWEEP_RUNS): bench-period-%: $(ECO_NAMES)
+$(SWEEP_RUNS): bench-period-%: $(filter-out base,$(SWEEP_REVISIONS))
 	@mkdir -p $(BUILD)/sweep
 	$(PYTHON) eco/eco_design.py --design $(call sweep_source,$(call sweep_field,$*,1)) --out $(BUILD)/sweep/$*.json \
 	    --period lane_clk=$(call sweep_field,$*,2)
