@@ -246,6 +246,13 @@ bench define of the 16k part. The reset-domain and floorplan checks of the
 final netlist and layout pass as well (``reset-check-final``,
 ``floorplan-check-final``).
 
+The bench also passes at 7.13, 7.1428 and 7.15 ns (``make
+PART=16k bench-periods``, 3 of 3), and its synchronizers' MTBF was computed
+from R19.n's sign-off outputs as for the 8k part (``make PART=16k mtbf
+MTBF_LEVELS=acqmem_16k``): tau 105.7 ps at the slow corner, and a block MTBF
+of 3.7e11 years at the slow corner at 140 MHz (9.4e35 at typical), against
+1,000 years; the specification's estimate of section 18.4 gives 8.7e10 years.
+
 7. ECO 2 trial on the derivative
 ================================
 
@@ -323,9 +330,6 @@ ring macros' instance names. ``make bench-periods`` passes 18 of 18, and the
   row of it, and its sign-off reads SIGNOFF OPEN with the pending row.
 * The kit's extra DRC rules and the density rules were not run on the 16k
   GDS.
-* The 16k part's bench ran at 7.1428 ns alone; ``make bench-periods`` sweeps
-  the 8k revisions only.
-* The synchronizers' MTBF was not computed for the 16k part's layout.
 * The ECO 2 trial was not signed off, and ECO 1 was not laid out on the 16k
   part, which has no ECO revisions.
 * R19.p1 and R19.f were not kept; their figures are as their reports read

@@ -126,6 +126,8 @@ closure (SIGNOFF OPEN). Its figures, from run R19.n at commit
 | Bench | 12 of 12 runs (16 items) |
 | Coverage, lines and branches | 99.5%, 99.0% |
 | Mutants, all and control | 28 of 30, 17 of 20 |
+| Bench at 7.13, 7.1428 and 7.15 ns | 3 of 3 (`make PART=16k bench-periods`) |
+| Synchronizer MTBF, block, slow | 3.7e11 years (`make PART=16k mtbf MTBF_LEVELS=acqmem_16k`) |
 | ECO 2 trial, metal only | 57 spares (53 in the result-stage cluster), no cell added or moved, patch paths +1.213 ns |
 
 ![Routed layout of acqmem_16k](runs/images/r19_acqmem_16k_routed.png)
@@ -283,9 +285,8 @@ Open:
 - `acqmem_16k` is not released. Its locked limits hold no die-area bound
   yet; the freeze's bound, 4.499 mm2, enters them with release 1.4, and its
   figures are recorded then (`signoff/pending`). Its sign-off was run whole
-  once on the frozen outline; the kit's extra DRC rules and density, the
-  synchronizers' MTBF and a bench sweep of lane periods were not run on it
-  (run record R19, section 9).
+  once on the frozen outline; the kit's extra DRC rules and density were not
+  run on it (run record R19, section 9).
 - The 16k part's metal-only ECO 2 trial takes four gates from grid clusters up
   to 450 um from their anchors, since the result-stage cluster holds only
   three `or2` and two `and2` cells; the trial was not signed off.
