@@ -314,8 +314,8 @@ project's sign-off and is installed on the build machine.
 | `make model` | the Murphi models (needs the `rumur` package) |
 | `make reset-check` | the reset-domain check on the synthesized netlist |
 | `make bench` | the bench through the sign-off command at both lane periods (`bench-140`, `bench-160`) |
-| `make bench-periods` | the bench of every revision at 6.24, 6.25, 6.26, 7.13, 7.1428 and 7.15 ns, through the sign-off command |
-| `make mtbf` | the synchronizers' first-stage flop simulated at three corners, tau and window fitted, MTBF of each crossing and the block from the sign-off runs under `build/signoff` (`make mtbf-selftest` for its rejection tests) |
+| `make bench-periods` | the bench of every revision at 6.24, 6.25, 6.26, 7.13, 7.1428 and 7.15 ns, through the sign-off command (with `PART=16k`, the 16k part at 7.13, 7.1428 and 7.15 ns) |
+| `make mtbf` | the synchronizers' first-stage flop simulated at three corners, tau and window fitted, MTBF of each crossing and the block from the sign-off runs under `build/signoff` (`make mtbf-selftest` for its rejection tests; `make PART=16k mtbf MTBF_LEVELS=acqmem_16k` for the 16k part) |
 | `scripts/power_split.py TABLE NETLIST` | sign-off power of a layout by cell class and unit, from sign-off's power instance table |
 | `scripts/compare_abstract.py OLD NEW` | outline, pin shapes and obstructions of two LEF abstracts |
 | `scripts/compare_gds.py OLD NEW` | two GDS files record by record, the writer's dates aside (`--rename NEW OLD` maps instance names first) |
