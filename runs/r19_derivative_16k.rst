@@ -210,7 +210,8 @@ figures are the flow's reports, the sign-off figures that run's.
    sign-off, coverage                    lines 99.5%, branches 99.0%
    sign-off, mutants                     28 of 30, control 17 of 20
    sign-off verdict                      SIGNOFF FAIL: 29 checks pass,
-                                         ``record`` fails
+                                         ``record`` fails; SIGNOFF OPEN with
+                                         the pending row
    ====================================  ====================================
 
 The placed ring read misses by 0.172 ns with ideal clocks: the 512x64
@@ -224,11 +225,28 @@ part.
 The only failing check, ``record``, fails because ``runs/signoff.csv`` has no
 row of ``acqmem_16k``. That row is written by a run with ``--record`` at the
 part's closure, once the freeze's die-area bound is in its locked limits, and
-``signoff/pending`` holds it open until then. With that row the record check
-reads OPEN (``--only lock,record``, run again after the row was added), so a
-whole run on these layouts ends SIGNOFF OPEN; the whole run was not repeated. DRC passes, the NW.b1 markers of
-R19.p1 gone. The kit's extra DRC rules were not run (sign-off leaves them out
-above 10,000 cells), nor density.
+``signoff/pending`` holds it open until then. The whole run, repeated on the
+same layout with that row, ends SIGNOFF OPEN with 29 checks passed and the
+same figures. An excerpt of that run's output:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 76 s
+   PASS  equiv        6 of 6 items passed, 154 s
+   PASS  slack        39 of 39 items passed, 165 s
+   PASS  coverage     3 of 3 items passed, 290 s
+   PASS  routing      6 of 6 items passed, 699 s
+   PASS  power        4 of 4 items passed, 789 s
+   PASS  gatesim      24 of 24 items passed, 834 s
+   PASS  lvs          12 of 12 items passed, 1187 s
+   PASS  drc          3 of 3 items passed, 1217 s
+   PASS  mutants      2 of 2 items passed, 1228 s
+   OPEN  record       0 of 1 items passed, 0 s
+   SIGNOFF OPEN acqmem_16k (not signed off): 29 passed; open: record;
+     not applicable: frozen, rebuilt, levels, faults
+
+DRC passes, the NW.b1 markers of R19.p1 gone. Sign-off leaves out the kit's
+extra DRC rules above 10,000 cells, and density.
 
 The routed layout by unit is ``runs/images/r19_acqmem_16k_routed.png``
 (``flow/placement_map.py`` on R19.n's final DEF), and the congestion of the
@@ -296,8 +314,19 @@ cluster: a later patch of this size would find that cluster's ``and2`` and
 runs beside it. All 27 steps passed, and all six levels end SIGNOFF PASS
 under the release bars: ``acqmem`` and ``acqmem_160`` with 31 checks,
 ``acqmem_eco1`` and ``acqmem_eco1_160`` with 32, ``acqmem_eco2`` and
-``acqmem_eco2_160`` with 31. Every figure that ``runs/signoff.csv`` records
-for the six levels of release 1.3 came out the same, the die area aside by
+``acqmem_eco2_160`` with 31. The verdict lines of that run:
+
+.. code-block:: text
+
+   SIGNOFF PASS acqmem_160: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS acqmem: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS acqmem_eco1: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS acqmem_eco1_160: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS acqmem_eco2: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS acqmem_eco2_160: 31 passed; not applicable: rebuilt, levels, faults
+   27 passed, 0 failed
+
+Every figure that ``runs/signoff.csv`` records for the six levels of release 1.3 came out the same, the die area aside by
 the file's rounding to six digits (3.73513e+06 against 3,735,126 um2).
 Coverage and mutants equal release 1.3's at each level (base lines 99.5% and
 99.9%, mutants 28 of 30 and 17 of 20 at both grades; ECO 1 27 of 30).
@@ -327,7 +356,7 @@ ring macros' instance names. ``make bench-periods`` passes 18 of 18, and the
 ==============
 
 * The 16k part has no ``--record`` run yet, so ``runs/signoff.csv`` holds no
-  row of it, and its sign-off reads SIGNOFF OPEN with the pending row.
+  row of it, and its sign-off ends SIGNOFF OPEN with the pending row.
 * The kit's extra DRC rules and the density rules were not run on the 16k
   GDS.
 * The ECO 2 trial was not signed off, and ECO 1 was not laid out on the 16k
