@@ -245,6 +245,11 @@ same figures. An excerpt of that run's output:
    SIGNOFF OPEN acqmem_16k (not signed off): 29 passed; open: record;
      not applicable: frozen, rebuilt, levels, faults
 
+The five surviving mutants are those of the 8k part, at the same lines: a
+synchronizer's first stage and the divider's second-stage flag without reset,
+the status gate's reset term, the scheduler's descriptor-request exit and the
+register file's resynchronization flag (README, open items).
+
 DRC passes, the NW.b1 markers of R19.p1 gone. Sign-off leaves out the kit's
 extra DRC rules above 10,000 cells, and density.
 

@@ -255,7 +255,8 @@ Open:
   held on, which makes the status registers copy a snapshot that only changes
   at the handshake turn on every link cycle. In ECO 1 a take-back during a
   descriptor read, whose two outcomes the interface both allows, also
-  survives. The same mutants survive at both grades (run record R18, section 7).
+  survives. The same mutants survive at both grades (run record R18, section 7), and
+  the same five in the 16k part (run record R19, section 6).
 - The bench's sweeps: ECO 1's overwrite sweep takes three releases around the
   measured line, and its whole-to-cut boundary was seen within one release of
   the centre from 6.2 to 7.3 ns, with no margin proved beyond. No check asks
