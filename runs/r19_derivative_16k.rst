@@ -248,7 +248,7 @@ same figures. An excerpt of that run's output:
 The five surviving mutants are those of the 8k part, at the same lines: a
 synchronizer's first stage and the divider's second-stage flag without reset,
 the status gate's reset term, the scheduler's descriptor-request exit and the
-register file's resynchronization flag (README, open items).
+register file's resynchronization flag.
 
 DRC passes, the NW.b1 markers of R19.p1 gone. Sign-off leaves out the kit's
 extra DRC rules above 10,000 cells, and density.
