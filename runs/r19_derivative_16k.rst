@@ -251,7 +251,15 @@ the status gate's reset term, the scheduler's descriptor-request exit and the
 register file's resynchronization flag.
 
 DRC passes, the NW.b1 markers of R19.p1 gone. Sign-off leaves out the kit's
-extra DRC rules above 10,000 cells, and density.
+extra DRC rules above 10,000 cells, so they were run once on R19.n's GDS as
+for the 8k part in release 1.3: sign-off's drc check alone (``--only drc``)
+with ``extra_rules`` on in an uncommitted copy of the configuration, on two
+cores. The main rules and the maximal rule set found no marker (6,995 s):
+
+.. code-block:: text
+
+   Number of DRC errors for maximum rule set: 0
+   PASS  drc          3 of 3 items passed, 6995 s
 
 The routed layout by unit is ``runs/images/r19_acqmem_16k_routed.png``
 (``flow/placement_map.py`` on R19.n's final DEF), and the congestion of the
@@ -362,8 +370,7 @@ ring macros' instance names. ``make bench-periods`` passes 18 of 18, and the
 
 * The 16k part has no ``--record`` run yet, so ``runs/signoff.csv`` holds no
   row of it, and its sign-off ends SIGNOFF OPEN with the pending row.
-* The kit's extra DRC rules and the density rules were not run on the 16k
-  GDS.
+* The density rules were not run on the 16k GDS, which carries no fill.
 * The ECO 2 trial was not signed off, and ECO 1 was not laid out on the 16k
   part, which has no ECO revisions.
 * R19.p1 and R19.f were not kept; their figures are as their reports read

@@ -285,9 +285,9 @@ Open:
 
 - `acqmem_16k` is not released. Its locked limits hold no die-area bound
   yet; the freeze's bound, 4.499 mm2, enters them with release 1.4, and its
-  figures are recorded then (`signoff/pending`). Its sign-off was run whole
-  once on the frozen outline; the kit's extra DRC rules and density were not
-  run on it (run record R19, section 9).
+  figures are recorded then (`signoff/pending`). Its sign-off ran whole on the
+  frozen outline, and the kit's extra DRC rules found no marker there; the
+  density rules were not run on it (run record R19, sections 6 and 9).
 - The 16k part's metal-only ECO 2 trial takes four gates from grid clusters up
   to 450 um from their anchors, since the result-stage cluster holds only
   three `or2` and two `and2` cells; the trial was not signed off.
