@@ -123,6 +123,7 @@ closure (SIGNOFF OPEN). Its figures, from run R19.n at commit
 | Cells | 19,083 synthesized, 33,547 placed with 589 spares and 249 hold and delay cells |
 | Utilization over the L core | 46.03% at placement, 47.23% routed |
 | Global routes, overflow | none, hub band included |
+| DRC | sign-off's main rules pass; the kit's extra rules, run once, 0 markers |
 | Bench | 12 of 12 runs (16 items) |
 | Coverage, lines and branches | 99.5%, 99.0% |
 | Mutants, all and control | 28 of 30, 17 of 20 |
