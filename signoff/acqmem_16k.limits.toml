@@ -1,6 +1,6 @@
 # Acquisition memory manager, 16,384-sample derivative: the specification's limits
 # Six 512x64 ring SRAMs in place of 256x64; clocks, uncertainty, port budgets, modes,
-# layers, IR drop and throughput are those of the 140 MHz part.
+# layers, IR drop and throughput are those of the 140 MHz part; the outline is its own.
 
 kind = "block"
 kit  = "ihp-sg13g2"
@@ -93,3 +93,8 @@ min    = 0.9
 [[goal]]
 figure = "bench_trigger_latency_cycles"
 max    = 5
+
+# bounding box of the L-shaped outline, 2502 x 1798 um, from 46% utilization of the frozen netlist as placed
+[[goal]]
+figure = "die_area_um2"
+max    = 4498596
