@@ -282,19 +282,26 @@ reset-sim: $(GATE_NETLIST)
 	fi
 
 # ---------------------------------------------------------------- whole sign-off
-# make signoff rebuilds every stage of the base to GDS and views, runs the
-# sign-off command on it with the release bars and then the project's own
-# checks on the final netlist and layout, and does the same for each ECO
-# revision on the base's routed database. ECO 1's spare pool is then compared
-# with the base's, and ECO 2's GDS with the base's layer by layer, each also
-# on a copy with one known fault, which must fail. Each step runs, also after
-# a failure, and the last line counts them.
+# make signoff signs off all seven levels: the 8k part's three revisions at
+# both grades and the 16k part at 140 MHz. For each part it rebuilds every
+# stage of the base to GDS and views, runs the sign-off command on it with
+# the release bars and then the project's own checks on the final netlist and
+# layout. The 8k part does the same for each ECO revision on the base's routed
+# database, and then compares ECO 1's spare pool with the base's and ECO 2's
+# GDS with the base's layer by layer, each also on a copy with one known
+# fault, which must fail. The two parts' steps run side by side, in two
+# shell jobs, each step also after a failure; each step's output goes to $(BUILD)/steps, and the
+# last lines count the steps of each part. make PART=16k signoff runs the 16k
+# part's steps alone.
 FINAL_DEF      := $(RESULTS)/final.def
 FINAL_NETLIST  := $(RESULTS)/final.v
 ECO_SIGNOFF    := $(foreach eco,$(ECO_NAMES),$(addprefix $(eco)-,gds views signoff-run equivalence scan-sim \
                   reset-sim reset-check floorplan-check))
-SIGNOFF_STEPS  := gds views signoff-run scan-sim-final reset-sim-final reset-check-final floorplan-check-final \
-                  $(ECO_SIGNOFF) pool-check pool-check-fault gds-layers gds-layers-fault
+BASE_SIGNOFF   := gds views signoff-run scan-sim-final reset-sim-final reset-check-final floorplan-check-final
+SIGNOFF_STEPS_8k  := $(BASE_SIGNOFF) $(ECO_SIGNOFF) pool-check pool-check-fault gds-layers gds-layers-fault
+SIGNOFF_STEPS_16k := $(BASE_SIGNOFF)
+SIGNOFF_PARTS  := $(if $(filter 16k,$(PART)),16k,8k 16k)
+STEP_LOGS      := $(BUILD)/steps
 SIGNOFF_FLAGS  ?= --release
 # The two grades of a revision are signed off side by side, each on
 # SIGNOFF_THREADS threads, unless the runs record their figures, since both
@@ -302,7 +309,7 @@ SIGNOFF_FLAGS  ?= --release
 SIGNOFF_THREADS ?= $(THREADS)
 GRADE_JOBS     ?= $(if $(filter --record,$(SIGNOFF_FLAGS)),1,2)
 
-.PHONY: signoff signoff-run scan-sim-final reset-sim-final reset-check-final floorplan-check-final \
+.PHONY: signoff $(addprefix signoff-part-,8k 16k) signoff-run scan-sim-final reset-sim-final reset-check-final floorplan-check-final \
         $(addprefix signoff-run-,$(GRADES)) $(addsuffix -views,$(ECO_NAMES)) \
         $(addsuffix -signoff-run,$(ECO_NAMES)) $(foreach grade,$(GRADES),$(addsuffix -signoff-run-$(grade),$(ECO_NAMES)))
 
@@ -338,14 +345,36 @@ floorplan-check-final: $(RESULTS)/final.gds
 	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --chains $(RESULTS)/scan_chains.txt
 
 signoff:
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	    echo "==== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then \
-	        passed=$$((passed + 1)); echo "==== $$step: passed"; \
-	    else \
-	        failed=$$((failed + 1)); echo "==== $$step: FAILED"; \
-	    fi; \
+	@rm -rf $(STEP_LOGS); mkdir -p $(STEP_LOGS); start=$$(date +%s); status=0; pids=""; \
+	for part in $(SIGNOFF_PARTS); do \
+	    $(MAKE) --no-print-directory signoff-part-$$part & pids="$$pids $$!"; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for part in $(SIGNOFF_PARTS); do \
+	    echo "$$part: $$(tail -n 1 $(STEP_LOGS)/$$part.steps 2>/dev/null || echo 'no step ran')"; \
+	done; \
+	echo "whole sign-off: $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+# $(call signoff_part,PART): each step of the part in its own sub-make, with
+# its output in $(STEP_LOGS)/PART_STEP.log; the verdict lines and, after a
+# failure, the log's last lines are printed.
+define signoff_part
+passed=0; failed=0; : > $(STEP_LOGS)/$(1).steps; \
+for step in $(SIGNOFF_STEPS_$(1)); do \
+    log=$(STEP_LOGS)/$(1)_$$step.log; begin=$$(date +%s); \
+    if $(MAKE) --no-print-directory PART=$(1) $$step > $$log 2>&1; then \
+        passed=$$((passed + 1)); result=passed; \
+    else \
+        failed=$$((failed + 1)); result=FAILED; \
+    fi; \
+    grep -E '^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)' $$log | sed 's/^/    /'; \
+    if [ $$result = FAILED ]; then tail -n 20 $$log | sed 's/^/    | /'; fi; \
+    echo "==== $(1) $$step: $$result ($$(( $$(date +%s) - begin )) s)" | tee -a $(STEP_LOGS)/$(1).steps; \
+done; \
+echo "$$passed passed, $$failed failed" >> $(STEP_LOGS)/$(1).steps; \
+test $$failed -eq 0
+endef
+
+$(addprefix signoff-part-,8k 16k): signoff-part-%:
+	@mkdir -p $(STEP_LOGS); $(call signoff_part,$*)
