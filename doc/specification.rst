@@ -2033,6 +2033,42 @@ stage of section 19.8 is run once on the derivative's routed base as a trial,
 timed at 7.1428 ns, and recorded. Neither ECO is delivered as a revision of the
 derivative.
 
+The 8k part's result-stage cluster holds three ``or2`` and two ``and2``
+cells, and the first trial on the derivative (run record R19) mapped ECO 2 onto
+four ``or2`` and five ``and2``, so four of its gates took spares in grid
+clusters up to 450 um away. The derivative's layout settings therefore size
+that cluster from its own trial mapping. Every type that the mapping uses holds
+its count plus a quarter, rounded up, and no fewer than the 8k cluster, and
+the other types keep the 8k counts. The tie cells follow from the inputs under
+the tie-net rule of section 19.5. The cluster and the mapping are compared
+below.
+
+.. table:: Derivative's result-stage cluster against its trial mapping of ECO 2
+
+   =========================  =============  ==========  ==========
+   Cell                       Trial mapping  8k cluster  16k cluster
+   =========================  =============  ==========  ==========
+   ``sg13g2_inv_1``           12             16          16
+   ``sg13g2_nand2_1``         5              14          14
+   ``sg13g2_nor2_1``          8              12          12
+   ``sg13g2_a21oi_1``         11             12          14
+   ``sg13g2_o21ai_1``         11             12          14
+   ``sg13g2_xor2_1``          1              3           3
+   ``sg13g2_xnor2_1``         0              2           2
+   ``sg13g2_or2_1``           4              3           5
+   ``sg13g2_and2_1``          5              2           7
+   ``sg13g2_mux2_1``          0              2           2
+   ``sg13g2_buf_1``           0              2           2
+   ``sg13g2_buf_2``           0              2           2
+   ``sg13g2_dlygate4sd3_1``   0              4           4
+   gates                      57             86          97
+   cluster with diodes and                   121         137
+   tie cells
+   =========================  =============  ==========  ==========
+
+The derivative's pool then holds 605 spare cells, 2.19% of the cells at global
+placement. The 8k part's pool is unchanged.
+
 The derivative is planned at about 33,500 cells as placed. That is the 8k
 part's 33,083 with the pool, plus the wider pointers and counters and the
 repair on longer wires. Its limits hold twice that, 67,000 cells, as a

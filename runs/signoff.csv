@@ -33,6 +33,23 @@ acqmem_160,setup_slack_ns,0.413632
 acqmem_160,synth_cells,18976
 acqmem_160,timed_endpoints,32402
 acqmem_160,wire_length_um,3.47722e+06
+acqmem_16k,bench_cycles,18006
+acqmem_16k,bench_link_words_per_cycle,1
+acqmem_16k,bench_samples_per_cycle,16
+acqmem_16k,bench_trigger_latency_cycles,5
+acqmem_16k,cell_area_um2,691094
+acqmem_16k,core_area_um2,4.40881e+06
+acqmem_16k,die_area_um2,4.4986e+06
+acqmem_16k,excepted_endpoints,3936
+acqmem_16k,exceptions,10
+acqmem_16k,hold_slack_ns,0.054135
+acqmem_16k,max_delays_ns,6
+acqmem_16k,period_ns,7.1428
+acqmem_16k,power_mw,54.1555
+acqmem_16k,setup_slack_ns,0.342926
+acqmem_16k,synth_cells,19074
+acqmem_16k,timed_endpoints,32583
+acqmem_16k,wire_length_um,3.57346e+06
 acqmem_eco1,bench_cycles,12438
 acqmem_eco1,bench_link_words_per_cycle,0.999
 acqmem_eco1,bench_samples_per_cycle,16
