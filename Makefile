@@ -197,19 +197,19 @@ PART_16K_CHECKS := bench-16k coverage-16k mutants-16k early-16k pin-order-16k-ch
 .PHONY: $(PART_16K_CHECKS)
 
 bench-16k:
-	$(MAKE) --no-print-directory PART=16k bench-140
+	$(PART_MAKE) PART=16k bench-140
 
 coverage-16k:
-	$(MAKE) --no-print-directory PART=16k coverage
+	$(PART_MAKE) PART=16k coverage
 
 mutants-16k:
-	$(MAKE) --no-print-directory PART=16k mutants
+	$(PART_MAKE) PART=16k mutants
 
 early-16k:
-	$(MAKE) --no-print-directory PART=16k early-synth
+	$(PART_MAKE) PART=16k early-synth
 
 pin-order-16k-check:
-	$(MAKE) --no-print-directory PART=16k pin-order-check
+	$(PART_MAKE) PART=16k pin-order-check
 
 # ---------------------------------------------------------------- reset domains
 # Sign-off does not judge reset-domain crossings, so this check reads the
@@ -356,6 +356,10 @@ signoff:
 	echo "whole sign-off: $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
+# The flow takes its paths from the environment, so a sub-make of either part
+# starts without the paths that this make exports.
+PART_MAKE      = env -u RESULTS -u REPORTS -u SYNTH_NETLIST -u SDC_FUNC $(MAKE) --no-print-directory
+
 # $(call signoff_part,PART): each step of the part in its own sub-make, with
 # its output in $(STEP_LOGS)/PART_STEP.log; the verdict lines and, after a
 # failure, the log's last lines are printed.
@@ -363,7 +367,7 @@ define signoff_part
 passed=0; failed=0; : > $(STEP_LOGS)/$(1).steps; \
 for step in $(SIGNOFF_STEPS_$(1)); do \
     log=$(STEP_LOGS)/$(1)_$$step.log; begin=$$(date +%s); \
-    if $(MAKE) --no-print-directory PART=$(1) $$step > $$log 2>&1; then \
+    if $(PART_MAKE) PART=$(1) $$step > $$log 2>&1; then \
         passed=$$((passed + 1)); result=passed; \
     else \
         failed=$$((failed + 1)); result=FAILED; \
