@@ -417,3 +417,40 @@ maximal rule set, 862 rules, found no marker in any of the three layouts
 - Density was not checked, and the block carries no fill.
 - The base's lane setup at 160 MHz fell from +0.660 to +0.414 ns, and ECO 1's
   from +0.204 to +0.096 ns. Both pass, with less margin than in 1.2.1.
+
+11. Release 1.3 against 1.2.1
+=============================
+
+The figures of release 1.3 against those of 1.2.1 are listed below at each
+grade, from the whole sign-off run of each level (``runs/signoff.csv`` at each
+commit) and the final stage's reports. Empty cells were not compared.
+
+.. table:: Release 1.3 against 1.2.1
+
+   =======================================================  =====================  ================================  ===============  ===============  ===============  =========================================
+   Figure                                                   acqmem 1.2.1           acqmem 1.3                        eco1 1.2.1       eco1 1.3         eco2 1.2.1       eco2 1.3
+   =======================================================  =====================  ================================  ===============  ===============  ===============  =========================================
+   Power at 140 MHz, workload (mW)                          44.1                   44.4                              48.1             48.5             44.1             44.4
+   Power at 160 MHz, workload (mW)                          48.4                   48.7                              53.4             53.7             48.4             48.7
+   of it spare pool at 140 / 160 MHz (mW)                                          0.10 / 0.11
+   Placed cells (of them spares)                            32,506                 33,083 (563)                      32,584           33,165 (563)     32,558           33,083 (563)
+   Utilization over the L core, routed                      47.44%                 47.63% (47.45% without the pool)  47.48%           47.67%           47.45%           47.63%
+   Lane setup at 140 MHz, slow (ns)                         +1.553                 +1.306                            +1.097           +0.988           +1.553           +1.226
+   Lane setup at 160 MHz, slow (ns)                         +0.660                 +0.414                            +0.204           +0.096           +0.660           +0.333
+   Link setup, slow (ns)                                    +3.106                 +3.075                            +3.106           +3.075           +3.106           +3.075
+   Hold, fast / slow (ns), both grades                      +0.042 / +0.190        +0.046 / +0.155                   +0.042 / +0.190  +0.046 / +0.155  +0.042 / +0.190  +0.044 / +0.142
+   Hold and delay cells                                     363                    278
+   Clock skew (ns)                                          0.306                  0.248                             0.306            0.248            0.306            0.256
+   Global route after the tree, over the adjusted capacity  16 tracks on 14 edges  3 on 2
+   ECO cells added or resized, moved                                                                                 232, 18          234, 16          52, 0            0, 0 (58 spares wired, 117 nets rerouted)
+   =======================================================  =====================  ================================  ===============  ===============  ===============  =========================================
+
+The base lost 0.25 ns of lane setup at 160 MHz against 1.2.1. Its worst path
+now runs from the interpolator divider's first stage into its second, which
+stretch towards the last stage that the result-stage fence holds beside the
+spare cluster (section 2). ECO 1 at 160 MHz keeps +0.096 ns at
+sign-off on a scheduler path, where the ECO stage's own extraction read
++0.347 ns, since that extraction reads the patched paths early (as in 1.2).
+ECO 2 spends no cell. Its worst path is the base's, 0.08 ns slower from the
+coupling of the new wires beside it, and its patch paths keep more than 1 ns
+at the slow corner.
