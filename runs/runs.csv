@@ -84,3 +84,12 @@ r19.n,8_grt,0.489,0.000,3.117,,0,,691588,47.23,acqmem_16k; hub band 0; column ga
 r19.n,final,0.480,0.000,3.152,0.040,0,0,691626,47.23,acqmem_16k; 33547 placed cells with 589 spares; 249 hold and delay cells; sign-off 29 checks pass; record open
 r19.n,final,0.480,0.000,3.152,0.040,,0,,,acqmem_16k ECO 2 metal-only trial; 57 spares wired; no cell added or moved; 114 nets rerouted; patch paths +1.213 ns
 r19.8k,final,,,,,,0,,,six 8k levels on the re-based sources; all SIGNOFF PASS with the figures of release 1.3; netlists and GDS equal to 1.3's but for the ring instance names
+r20.p,5_dpl,-0.176,-59.675,3.284,,,,643682,46.00,acqmem_16k with the result-stage spare cluster sized from its ECO 2 mapping (137 cells against 121); 30857 instances; ring read with ideal clocks
+r20.p,6_grt,-0.175,-59.255,3.286,,0,,647715,46.10,acqmem_16k sized pool; hub band 0; column gap peak 0.95
+r20.p,8_grt,0.345,0.000,3.159,,2,,691018,47.21,acqmem_16k sized pool; 2 tracks over on 2 edges beside the descriptor's left corners; hub band 0; column gap peak 0.97
+r20.a,8_grt,0.014,,3.089,,4,,,,acqmem_16k sized pool with the cell density beside the descriptor at 20% against 30%; 4 tracks over on 3 edges at the notch corner and the column gap; hub band 1; set aside
+r20.b,8_grt,-0.082,,3.166,,3,,,,acqmem_16k sized pool with a 40 um keep-out at the descriptor's lower-left corner too; 3 tracks over on 2 edges at its upper-left corner; set aside
+r20.p,final,0.383,0.000,3.142,0.057,2,0,691094,47.22,acqmem_16k release base; 33506 placed cells with 605 spares; 340 hold and delay cells; record run SIGNOFF PASS with 29 checks; sign-off setup +0.343 hold +0.054
+r20.p,final,0.383,0.000,3.142,0.057,,0,,,acqmem_16k ECO 2 metal-only trial on the release base; 57 spares all in the result-stage cluster; no cell added or moved; 112 nets rerouted; patch paths +2.904 ns
+r20,final,0.383,0.000,3.142,0.057,2,0,691094,47.22,acqmem_16k in the release run of 8154806; final DEF byte-equal to r20.p's; SIGNOFF PASS with 29 checks and the record compared; setup +0.343 hold +0.054 at sign-off
+r20,final,,,,,,0,,,six 8k levels in the release run of 8154806; all SIGNOFF PASS with the figures of release 1.3; GDS equal to 1.3's but for the ring instance names; 34 steps of both parts in 5862 s
