@@ -31,6 +31,11 @@ pin loads and power differ, as given below beside those of release 1.2. Ports,
 registers and frames are given in the interface specification, and the
 derivations of sizes and budgets in the design specification.
 
+Release 1.4 adds the 16,384-sample part ``acqmem_16k``, which section 13
+describes. The 8k part's three layouts of release 1.4 are those of release
+1.3, whose GDS they equal but for the ring macros' instance names (run record
+R20), so every 8k figure below holds for both releases.
+
 2. Views
 ========
 
@@ -472,8 +477,12 @@ diode where the base has them, so the same ECO 2 can follow it by metal alone.
   (run record R18, section 2).
 - The kit's density rules fail on Activ and every metal, because the block
   carries no fill. They were run once, on the layout of run record R09 (run
-  record R10, section 6). The chip's fill must provide the density over the
-  block.
+  record R10, section 6), and not on ``acqmem_16k``. The chip's fill must
+  provide the density over either block.
+- The last global route of ``acqmem_16k`` ends with 2 tracks over the
+  adjusted capacity on 2 gcell edges beside the descriptor SRAM's left
+  corners. Detailed routing ends with no violation (run record R20,
+  section 2).
 - Only detailed placement and routing into the notch were tried at a chip
   level. Global placement round the notch and the chip's own grid over the
   block are untried.
@@ -481,21 +490,231 @@ diode where the base has them, so the same ECO 2 can follow it by metal alone.
 13. The 16,384-sample part
 ==========================
 
-``acqmem_16k`` keeps twice the samples in a ring of six 512x64 SRAMs
-(design specification, section 20; interface specification, section 12). It
-is not released: its RTL and outline are frozen (run record R19), and its
-die-area bound enters its limits with release 1.4. What a chip can plan on
-now is listed here; every figure is from run R19.n.
+13.1 Block
+----------
 
-- Ports, pin names, layers, the edge of each pin and the order along each
-  edge are those of ``acqmem``. The lane pins stand at the 8k part's places
-  along the notch's two edges, and the trigger and the link and test pins
-  move with the larger box along the top and right edges
-  (``doc/pin_order_16k.csv``).
-- The bounding box is 2502 x 1798 um with the 8k part's notch, 0 to 828.48 um
-  in x and 0 to 631.26 um in y, which leaves an L of 3.976 mm2.
-- It is signed off at 140 MHz alone. The 512x64 macro's clock to ``A_DOUT``
-  of 6.42 to 6.73 ns leaves no room for 6.25 ns, so there is no 160 MHz
-  grade.
-- ``make PART=16k views`` writes its views, named ``acqmem_16k``, as
-  section 2 lists them, with one functional SDC, ``acqmem_16k_func_140.sdc``.
+``acqmem_16k`` keeps twice the samples of ``acqmem`` in a ring of six 512x64
+SRAMs (design specification, section 20; interface specification, section
+12), and is delivered from release 1.4 on as a hardened block of its own. It
+has the ports, the modes, the constraints and the reset sequence of
+``acqmem``, and sections 7 and 8 apply to it unchanged. Its scan chains are
+those of section 9 with more flops: chains 0 to 6 on ``lane_clk`` hold 914
+each (36.56 us at 25 MHz) and chain 7 on ``link_clk`` 556 (22.24 us). It is signed off at
+140 MHz alone: the 512x64 macro's clock to ``A_DOUT`` of 6.42 to 6.73 ns
+leaves no room for 6.25 ns, so there is no 160 MHz grade. It has no ECO
+revision.
+
+The figures of this section are those of release 1.4, from its final stage's
+reports, its views and its whole sign-off run (run record R20). The placed
+netlist holds 33,506 cells, 605 of them spares and 340 hold and delay cells,
+and the routed cells cover 47.22% of the L-shaped core.
+
+13.2 Views
+----------
+
+``make PART=16k views`` writes the views into ``build/16k/flow/views/`` and
+checks them by the rules of section 2, and ``make signoff`` builds them with
+the release. They are listed below.
+
+.. table:: Hand-off views of acqmem_16k
+
+   =============================  ====================================================================
+   File                           Contents
+   =============================  ====================================================================
+   ``acqmem_16k.gds``             final layout, a copy of the sign-off GDS
+   ``acqmem_16k.lef``             abstract: outline, obstructions, signal pins, TopMetal1 supply pins
+   ``acqmem_16k.v``               final netlist, as routed
+   ``acqmem_16k_slow.lib``        timing model at 1.08 V and 125 C
+   ``acqmem_16k_fast.lib``        timing model at 1.32 V and -40 C
+   ``acqmem_16k_slow.spef``       parasitics for the slow corner
+   ``acqmem_16k_fast.spef``       parasitics for the fast corner
+   ``acqmem_16k_func_140.sdc``    constraints of the functional mode at 140 MHz against the built trees
+   ``acqmem_16k_shift.sdc``       constraints of the scan shift mode
+   =============================  ====================================================================
+
+Each timing model is written in a session of its own with only its corner's
+libraries loaded, from the 140 MHz functional constraints without driving
+cells. The views check passes all 33 of its items on the release layout.
+
+13.3 Outline and pins
+---------------------
+
+The outline is the 8k part's L in a larger box, with the notch at the same
+absolute size, as listed below.
+
+.. table:: Outline of acqmem_16k
+
+   ============================  ======================================
+   Quantity                      Value
+   ============================  ======================================
+   bounding box                  2502.000 x 1798.000 um
+   notch                         0 to 828.480 um in x, 0 to 631.260 um in y
+   L-shaped die area             3.976 mm2
+   signal layers                 Metal1 to Metal5
+   supply pins                   TopMetal1
+   free over the whole block     TopMetal2
+   ============================  ======================================
+
+The routed release layout is shown below by unit, drawn by
+``flow/placement_map.py`` from its final DEF (run record R20). The notch is
+the dark lower-left corner, the ring banks stand in two columns at the top,
+and the descriptor and FIFO SRAMs at the lower right.
+
+.. figure:: ../runs/images/r20_acqmem_16k_routed.png
+   :width: 600px
+
+   Routed layout of acqmem_16k, release 1.4, by unit
+
+Pin names, layers, sizes, edges and the order along each edge are those of
+``acqmem`` (section 4). The lane pins stand at the 8k part's places along the
+notch, and the trigger, link and test pins move with the box's top and right
+edges, as listed below. ``doc/pin_order_16k.csv`` gives every pin's place, and
+``make PART=16k pin-order-check`` holds it to the floorplan.
+
+.. table:: Pins of acqmem_16k by edge
+
+   ============================  ========  ======  ===========================  ==================
+   Edge                          Layer     Count   Pins, in order               Span along edge
+   ============================  ========  ======  ===========================  ==================
+   notch top, y = 631.26 um      Metal2    97      ``adc_data[0]`` to           x 34.08 to 818.40
+                                                   ``adc_data[95]``, then
+                                                   ``lane_clk``
+   notch right, x = 828.48 um    Metal3    97      ``adc_data[191]`` to         y 33.18 to 621.18
+                                                   ``adc_data[96]``, then
+                                                   ``lane_rst_n``
+   top, y = 1798 um              Metal2    2       ``trig_out``, ``trig_in``    x 980.16 to 990.24
+   right, x = 2502 um            Metal3    103     ``link_clk``,                y 600.18 to 1114.26
+                                                   ``link_rst_n``, link
+                                                   streams
+   right, x = 2502 um            Metal3    18      ``test_mode``, ``scan_en``,  y 1159.20 to
+                                                   ``scan_in``, ``scan_out``    1330.56
+   ============================  ========  ======  ===========================  ==================
+
+13.4 Power
+----------
+
+The grid is the 8k part's, repeated over the wider box, and ends in 33
+vertical TopMetal1 straps of each net, listed below. The chip joins them from
+TopMetal2 as in section 5.
+
+.. table:: Supply pins of acqmem_16k
+
+   ======  ==========  =====================  ======  ========================================
+   Net     Straps      x of the left edge     Width   y span
+   ======  ==========  =====================  ======  ========================================
+   VDD     33          60.38 + 75.6 k um      2.2 um  11.12 to 1788.16 um beside the notch,
+                                                      632.35 to 1788.16 um above it
+   VSS     33          22.58 + 75.6 k um      2.2 um  10.71 to 1788.57 um beside the notch
+                                                      (11.12 um right of x = 1764 um),
+                                                      632.90 to 1788.57 um above it
+   ======  ==========  =====================  ======  ========================================
+
+Here ``k`` runs from 0 to 32. The supply figures of the sign-off run are
+listed below, taken as in section 5.
+
+.. table:: Supply figures of acqmem_16k
+
+   ==============================  ====================
+   Quantity                        140 MHz
+   ==============================  ====================
+   power                           54.2 mW
+   of it in the SRAM macros        24.3 mW
+   current on each rail            45.1 mA at 1.20 V
+   static drop inside the block    1.69 mV, 0.141 % (VSS)
+   share of the 3 % budget         4.7 %
+   left for the chip's grid        2.86 % of supply
+   ==============================  ====================
+
+The worst drop lies on VSS at a clock buffer above the notch's inner corner,
+where the TopMetal1 straps above the notch begin. On VDD it is 1.17 mV.
+
+13.5 Clocks
+-----------
+
+Each clock port drives one ``sg13g2_buf_16``, as in the 8k part. The insertion
+delays of the release layout are listed below, taken as in section 6.
+
+.. table:: Insertion delay of acqmem_16k from the clock port
+
+   ============  =========  ======  =========  =========  =========  =========
+   Clock         Registers  Corner  Minimum    Mean       Maximum    Skew
+   ============  =========  ======  =========  =========  =========  =========
+   ``lane_clk``  6,398      slow    1.492 ns   1.623 ns   1.753 ns   0.261 ns
+   ``lane_clk``  6,398      fast    0.592 ns   0.642 ns   0.698 ns   0.107 ns
+   ``link_clk``  556        slow    1.174 ns   1.232 ns   1.265 ns   0.091 ns
+   ``link_clk``  556        fast    0.469 ns   0.488 ns   0.511 ns   0.041 ns
+   ============  =========  ======  =========  =========  =========  =========
+
+The registers of both clocks include the pool's 18 spare flops. The clock pins in the timing
+models are listed below, at a sharp edge.
+
+.. table:: Clock pins in the timing models of acqmem_16k
+
+   ============  ======  =========  ====================  ====================
+   Clock         Corner  Pin load   Shortest tree path    Longest tree path
+   ============  ======  =========  ====================  ====================
+   ``lane_clk``  slow    0.019 pF   0.471 ns              1.613 ns
+   ``lane_clk``  fast    0.022 pF   0.220 ns              0.714 ns
+   ``link_clk``  slow    0.018 pF   0.563 ns              1.151 ns
+   ``link_clk``  fast    0.021 pF   0.266 ns              0.517 ns
+   ============  ======  =========  ====================  ====================
+
+The shortest paths end at SRAM clock pins. The ring read binds the lane clock,
+because the 512x64 macro's output is late, so each ring bank's clock leads the
+mean register arrival by at least 0.60 ns at the slow corner (design
+specification, section 20.6). The leads of the release layout are listed
+below.
+
+.. table:: SRAM clock leads of acqmem_16k over the mean register arrival
+
+   ====================  ===========  =========  =========
+   Macro                 Clock pin    Slow       Fast
+   ====================  ===========  =========  =========
+   ring bank 0           ``A_CLK``    0.605 ns   0.233 ns
+   ring bank 1           ``A_CLK``    1.069 ns   0.413 ns
+   ring bank 2           ``A_CLK``    1.064 ns   0.409 ns
+   ring bank 3           ``A_CLK``    0.837 ns   0.333 ns
+   ring bank 4           ``A_CLK``    0.661 ns   0.243 ns
+   ring bank 5           ``A_CLK``    1.030 ns   0.385 ns
+   descriptor            ``A_CLK``    0.621 ns   0.242 ns
+   FIFO half 0           ``A_CLK``    0.528 ns   0.202 ns
+   FIFO half 1           ``A_CLK``    0.521 ns   0.188 ns
+   FIFO half 0           ``B_CLK``    0.531 ns   0.179 ns
+   FIFO half 1           ``B_CLK``    0.584 ns   0.216 ns
+   ====================  ===========  =========  =========
+
+The chip's tree balances ``acqmem_16k`` on its own figures, since they differ
+from the 8k part's by up to 0.11 ns.
+
+13.6 Spare pool
+---------------
+
+The pool holds 605 spare cells in 19 clusters: 18 of 26 cells, as in section
+11, and a result-stage cluster of 137 cells (97 gates, six diodes and 34 tie
+cells), sized from the derivative's own mapping of ECO 2 (design
+specification, section 20.8). ECO 2 was run on the release base as a
+metal-only trial, which takes 57 spares, all in that cluster, and reroutes 112
+nets (run record R20). The trial is no sign-off level and no revision of
+the derivative.
+
+13.7 Differences from the 8k part
+---------------------------------
+
+The differences that a chip sees are listed below.
+
+.. table:: acqmem_16k against acqmem
+
+   ==============================  ====================================  ====================================
+   Item                            ``acqmem``                            ``acqmem_16k``
+   ==============================  ====================================  ====================================
+   ring                            six 256x64 SRAMs, 8,192 samples       six 512x64 SRAMs, 16,384 samples
+   speed grades                    140 and 160 MHz                       140 MHz
+   revisions                       base, ECO 1, ECO 2                    base
+   bounding box                    2367 x 1578 um                        2502 x 1798 um
+   notch                           828.48 x 631.26 um                    the same
+   top and right pins              at y = 1578 and x = 2367 um           at y = 1798 and x = 2502 um
+   TopMetal1 straps of each net    31                                    33
+   power at 140 MHz                44.4 mW                               54.2 mW
+   ID register                     0x41514D31                            0x41513136
+   PRETRIG and frame words         interface, sections 5 and 7           interface, section 12
+   ==============================  ====================================  ====================================
