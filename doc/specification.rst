@@ -2118,7 +2118,7 @@ anywhere. The figures of the freeze are listed below.
                                    tolerance of 3 points
    hub band overflow, global       0 tracks                                  0 before and 0 after
    route                                                                     the clock tree
-   die-area bound in the limits    the frozen bounding box                   4.499 mm2, to be entered
+   die-area bound in the limits    the frozen bounding box                   4,498,596 um2, entered
                                                                              with release 1.4
    ==============================  ========================================  ========================
 
@@ -2127,4 +2127,8 @@ lower two banks of each ring column were set 1.8 um apart to meet the kit's NWel
 rule NW.b1 (section 20.5; run record R19, section 5), a floorplan change that
 leaves the outline, the pins and the RTL as frozen. On the frozen outline with
 that change (run R19.n) the cells place at 46.03% over the L core and both
-global routes again end with no overflow.
+global routes again end with no overflow. The release base of 1.4, with the
+larger result-stage cluster of section 20.8, places at 46.00%. Its hub band
+stays free of overflow in both routes, and the route after the tree ends 2
+tracks over the adjusted capacity beside the descriptor's left corners
+(run record R20, section 2).
