@@ -129,7 +129,9 @@ which ended SIGNOFF PASS and wrote 17 rows to ``runs/signoff.csv``
    SIGNOFF PASS acqmem_16k: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 The die-area goal reads 4.4986e+06 against at most 4.4986e+06 um2, the box
-being the bound. The other figures are those of section 1's table.
+being the bound. The other figures are those of section 1's table. The
+equivalence checker proved R20.p's final netlist equal to the RTL (``make
+PART=16k equivalence NETLIST=build/16k/flow/final.v``, exit 0).
 
 4. ECO 2 trial on the release base
 ==================================

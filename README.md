@@ -59,10 +59,10 @@ parasitics, propagated clocks and 5% OCV at the slow corner.
 
 Utilization over the L-shaped core, which the floorplan check holds to 46%
 within 3 points, is 47.6% in the 8k part's final layouts and 47.2% in the 16k
-part's (R20). Sign-off proves each level's final
-netlist equal to its synthesized netlist. The equivalence checker proves the
-ECO revisions' final netlists (`make signoff`), the 8k base's placed netlist
-(`make check`) and the 16k part's final netlist (R20) equal to their RTL.
+part's (R20). Sign-off proves each level's final netlist equal to its
+synthesized netlist. The equivalence checker proves the ECO revisions' final
+netlists (`make signoff`), the 8k base's placed netlist (`make check`) and
+the 16k part's final netlist (R20) equal to their RTL.
 
 ## Releases
 
@@ -111,10 +111,14 @@ Open:
   sixth in ECO 1 (R18, section 7; R19, section 6).
 - ECO 1 at 160 MHz keeps +0.096 ns. The metal-only ECO stage's spare-diode
   branch has not yet been needed, so it has not run.
-- The bench's sweeps, ECO 1's stale-frame count and its RESTART after a link
-  reset, and the base's earlier STOPPED_FULL are limits of the function or
-  the bench, listed in the design review (DR-38, DR-41) and run records R17
-  and R18.
+- ECO 1's overwrite sweep finds its boundary within one release of the
+  centre from 6.2 to 7.3 ns, with no margin proved beyond, and no check asks
+  for a frame cut after its last data word (DR-38, DR-41, R17).
+- ECO 1's stale-frame count is four bits wide by an argument from the FIFO
+  size, and the bench does not assert on it. After a link reset a second
+  frame can carry RESTART, which the host software must accept.
+- Segments are freed only at the host's confirmation, so at DECIM 0 to 2 the
+  base stops with STOPPED_FULL somewhat earlier than the frozen RTL did.
 - The synchronizers' tau is a simulation of the kit's netlist, with no
   silicon figure behind it.
 - No locked limit was found to misstate the requirements.
