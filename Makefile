@@ -13,8 +13,8 @@ SDC_FILES      := $(SDC_FUNC) $(SDC_SHIFT) constraints/acqmem_common.sdc
 
 # ---------------------------------------------------------------- part
 # PART=16k builds the 16,384-sample part in build/16k: its own top module,
-# ring macro and layout settings, the 140 MHz grade alone, and no ECO
-# revision.
+# ring macro and layout settings, and the 140 MHz grade alone, for the base
+# and both ECO revisions.
 PART           ?= 8k
 BUILD          := build
 ifeq ($(PART),16k)
@@ -149,11 +149,11 @@ $(addsuffix -bench-160,$(ECO_NAMES)): %-bench-160: % $(BUILD)/%/design_160.json
 # ---------------------------------------------------------------- lane period sweep
 # Sign-off's bench check of every revision at three lane periods around each
 # grade, on a design description written for each period
-# The 16k part has the 140 MHz grade and no ECO revision, so its sweep takes
-# the base at the three periods around 7.1428 ns.
+# The 16k part has the 140 MHz grade alone, so its sweep takes each revision
+# at the three periods around 7.1428 ns.
 ifeq ($(PART),16k)
 SWEEP_PERIODS   := 7.13 7.1428 7.15
-SWEEP_REVISIONS := base
+SWEEP_REVISIONS := base $(ECO_NAMES)
 else
 SWEEP_PERIODS   := 6.24 6.25 6.26 7.13 7.1428 7.15
 SWEEP_REVISIONS := base $(ECO_NAMES)
@@ -193,11 +193,14 @@ early-synth: $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(SIGNOFF_OUT)/early -j $(THREADS)
 
 # ---------------------------------------------------------------- the 16k part's checks
-PART_16K_CHECKS := bench-16k coverage-16k mutants-16k early-16k pin-order-16k-check
+PART_16K_CHECKS := bench-16k $(addprefix bench-16k-,$(ECO_NAMES)) coverage-16k mutants-16k early-16k pin-order-16k-check
 .PHONY: $(PART_16K_CHECKS)
 
 bench-16k:
 	$(PART_MAKE) PART=16k bench-140
+
+$(addprefix bench-16k-,$(ECO_NAMES)): bench-16k-%:
+	$(PART_MAKE) PART=16k $*-bench-140
 
 coverage-16k:
 	$(PART_MAKE) PART=16k coverage
