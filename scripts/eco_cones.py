@@ -22,6 +22,8 @@ import zlib
 BASE_WIDTH = 2048
 WIDTH = BASE_WIDTH
 MASK = (1 << WIDTH) - 1
+# base nets of one function offered to a pin of the patch
+CANDIDATES = 12
 
 # Counterexamples of the solver, each a dict of leaf key to bit, extend the
 # random patterns so that rare differences show in simulation.
@@ -933,7 +935,7 @@ class ConeBuilder:
         return count
 
     def old(self, nets):
-        return ("old", nets[:1] if self.single else nets[:12])
+        return ("old", nets[:1] if self.single else nets[:CANDIDATES])
 
     def build(self, net):
         """Layout net (or candidates) that carries a net of the new netlist.
@@ -1439,6 +1441,8 @@ def main():
     parser.add_argument("--tcl", required=True, help="patch for the layout stage")
     parser.add_argument("--report", required=True)
     parser.add_argument("--solver", default="z3")
+    parser.add_argument("--candidates", type=int, default=12,
+                        help="base nets of one function offered to a new pin, the nearest with room taken")
     parser.add_argument("--reuse", choices=("function", "structure"), default="function",
                         help="re-use layout nets of equal function, or of equal structure only")
     parser.add_argument("--substitute", choices=("on", "off"), default="on",
@@ -1457,6 +1461,8 @@ def main():
                         help="the only masters that patch gates may have, such as a spare pool's types; "
                              "the mapping by --remap is then always used")
     args = parser.parse_args()
+    global CANDIDATES
+    CANDIDATES = args.candidates
     if args.allowed_masters is not None and not args.remap:
         raise EcoError("--allowed-masters needs --remap, which maps the patch onto those masters")
 
