@@ -164,8 +164,23 @@ if {$worst_setup < $eco_setup_margin || $worst_hold < 0.0} {
   set_false_path -hold -from $data_inputs
   if {$worst_setup < $eco_setup_margin} {
     estimate_parasitics -global_routing
+    if {$eco_setup_scope eq "patch"} {
+      # The new cells' sizes cost nothing of the budget, so they are repaired
+      # first, and base cells on the patched paths only where that falls short.
+      set patch_cells [eco_patch_path_cells [eco_new_since_base] $eco_reconnect]
+      puts "eco: setup repair on the [llength [eco_new_since_base]] new cells, then the [llength $patch_cells]\
+        cells of the patched paths"
+      eco_hold_outside 1 [eco_new_since_base]
+      repair_timing -setup -setup_margin $eco_setup_margin -few_cells -skip_cell_moves -skip_placing_again -skip_last_gasp \
+        -skip_gate_cloning -skip_pin_swap -skip_remap
+      eco_hold_outside 0
+      eco_hold_outside 1 $patch_cells
+    }
     repair_timing -setup -setup_margin $eco_setup_margin -few_cells -skip_cell_moves -skip_placing_again -skip_last_gasp \
       -skip_gate_cloning -skip_pin_swap -skip_remap
+    if {$eco_setup_scope eq "patch"} {
+      eco_hold_outside 0
+    }
   }
   estimate_parasitics -placement
   set_sram_hold_margin $sram_hold_margin

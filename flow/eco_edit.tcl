@@ -905,6 +905,107 @@ proc eco_hold_clocks {hold} {
   }
 }
 
+# ------------------------------------------------------------------ cells on patched paths
+# The fan-in and fan-out cones of the new cells and of the reconnected base
+# pins, each bounded by registers, macros and ports. Cells held by dont_touch,
+# the clock trees among them, are neither taken nor crossed.
+proc eco_patch_path_cells {names pins} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  set forward {}
+  set backward {}
+  foreach name $names {
+    dict set found $name 1
+    lappend forward $name
+    lappend backward $name
+  }
+  foreach entry $pins {
+    lassign $entry name pin
+    if {[$block findInst $name] eq "NULL"} {
+      continue
+    }
+    dict set found $name 1
+    lappend forward $name
+    set net [[eco_iterm $name $pin] getNet]
+    if {$net ne "NULL" && [set inst [eco_driver $net]] ne "NULL"} {
+      if {![$inst isDoNotTouch] && ![dict exists $found [$inst getName]]} {
+        dict set found [$inst getName] 1
+        lappend backward [$inst getName]
+      }
+    }
+  }
+
+  foreach direction {forward backward} {
+    set queue [set $direction]
+    while {[llength $queue] > 0} {
+      set inst [$block findInst [lindex $queue end]]
+      set queue [lrange $queue 0 end-1]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+          continue
+        }
+        set nexts {}
+        if {$direction eq "forward" && [$iterm isOutputSignal]} {
+          foreach load [$net getITerms] {
+            if {$load ne $iterm} {
+              lappend nexts [$load getInst]
+            }
+          }
+        } elseif {$direction eq "backward" && [$iterm isInputSignal]} {
+          set nexts [eco_driver $net]
+        }
+        foreach next $nexts {
+          if {$next eq "NULL"} {
+            continue
+          }
+          set name [$next getName]
+          if {[$next isDoNotTouch] || [dict exists $found $name] || [[$next getMaster] isFiller]} {
+            continue
+          }
+          dict set found $name 1
+          if {![[$next getMaster] isSequential] && ![[$next getMaster] isBlock]} {
+            lappend queue $name
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# Every other cell, and every net that such a cell drives, is held by
+# dont_touch while setup is repaired; eco_hold_outside 0 releases them.
+proc eco_hold_outside {hold {names {}}} {
+  set block [ord::get_db_block]
+  if {!$hold} {
+    foreach object $::eco_outside_held {
+      $object setDoNotTouch 0
+    }
+    set ::eco_outside_held {}
+    return
+  }
+  set ::eco_outside_held {}
+  set inside [dict create]
+  foreach name $names {
+    dict set inside $name 1
+  }
+  foreach inst [$block getInsts] {
+    if {[dict exists $inside [$inst getName]] || [$inst isDoNotTouch] || [[$inst getMaster] isFiller]} {
+      continue
+    }
+    $inst setDoNotTouch 1
+    lappend ::eco_outside_held $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend ::eco_outside_held $net
+      }
+    }
+  }
+}
+
 # Cells to place: new ones and base cells of another size.
 proc eco_changed_cells {} {
   set names {}

@@ -207,6 +207,9 @@ set sram_hold_margin      0.1
 # paths 0.17 ns early against the extracted layout, and sign-off reads up to
 # 0.02 ns later again (R16), so it aims that far past zero.
 set eco_setup_margin      0.2
+# Setup repair may size any cell (design) or only cells on patched paths
+# (patch).
+set eco_setup_scope       design
 
 # ------------------------------------------------------------------ antennas and detailed route
 set antenna_diode         sg13g2_antennanp
