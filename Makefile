@@ -28,6 +28,9 @@ VIEW_GRADES    := 140=7.1428
 VIEW_CLOSED    := func_140
 PIN_ORDER      := doc/pin_order_16k.csv
 ECO_DESIGN     := design_16k.json
+# The reset tree of the 16k part is wider, and the first twelve of its nets
+# lie far from the units that ECO 1 changes.
+ECO_CANDIDATES := 1000
 else ifneq ($(PART),8k)
 $(error PART is 8k or 16k, not $(PART))
 endif
@@ -236,7 +239,7 @@ floorplan-check: $(LEGAL_DEF)
 
 # ---------------------------------------------------------------- continuous integration
 # Every step runs, also after a failure, and a step that cannot run fails.
-CHECK_STEPS    := cases mtbf-selftest pool-check-selftest gds-layers-selftest gds-compare-selftest spare-assign-selftest bench-140 bench-160 coverage mutants reset-check place equivalence-placed early dpl \
+CHECK_STEPS    := cases mtbf-selftest pool-check-selftest gds-layers-selftest gds-compare-selftest spare-assign-selftest patched-slack-selftest bench-140 bench-160 coverage mutants reset-check place equivalence-placed early dpl \
                   floorplan-check pin-order-check $(addsuffix -bench-140,$(ECO_NAMES)) $(addsuffix -bench-160,$(ECO_NAMES)) \
                   $(PART_16K_CHECKS)
 
@@ -302,7 +305,8 @@ ECO_SIGNOFF    := $(foreach eco,$(ECO_NAMES),$(addprefix $(eco)-,gds views signo
                   reset-sim reset-check floorplan-check))
 BASE_SIGNOFF   := gds views signoff-run scan-sim-final reset-sim-final reset-check-final floorplan-check-final
 SIGNOFF_STEPS_8k  := $(BASE_SIGNOFF) $(ECO_SIGNOFF) pool-check pool-check-fault gds-layers gds-layers-fault
-SIGNOFF_STEPS_16k := $(BASE_SIGNOFF)
+SIGNOFF_STEPS_16k := $(BASE_SIGNOFF) $(ECO_SIGNOFF) $(foreach eco,$(ECO_NAMES),$(eco)-patched-paths $(eco)-patched-signoff) \
+                     pool-check pool-check-fault gds-layers gds-layers-fault
 SIGNOFF_PARTS  := $(if $(filter 16k,$(PART)),16k,8k 16k)
 STEP_LOGS      := $(BUILD)/steps
 SIGNOFF_FLAGS  ?= --release
@@ -324,7 +328,7 @@ $(addprefix signoff-run-,$(GRADES)): signoff-run-%:
 	    -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 # Each ECO revision is signed off on its own layout with its own configuration.
-$(addsuffix -signoff-run,$(ECO_NAMES)): %-signoff-run: %-gds $(BUILD)/%/design_160.json
+$(addsuffix -signoff-run,$(ECO_NAMES)): %-signoff-run: %-gds $(if $(filter 160,$(GRADES)),$(BUILD)/%/design_160.json)
 	$(MAKE) --no-print-directory --output-sync=target -j $(GRADE_JOBS) $(addprefix $*-signoff-run-,$(GRADES))
 
 $(foreach grade,$(GRADES),$(addsuffix -signoff-run-$(grade),$(ECO_NAMES))):

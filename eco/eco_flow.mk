@@ -34,9 +34,9 @@ ECO_CELL_LEF   := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 metal_only      = $(filter metal,$(ECO_MODE))
 
 ECO_STEPS      := gds equivalence scan-sim reset-sim reset-check floorplan-check
-ECO_TARGETS    := $(foreach eco,$(ECO_NAMES),$(foreach step,synth patch spares $(ECO_STEPS),$(eco)-$(step)))
+ECO_TARGETS    := $(foreach eco,$(ECO_NAMES),$(foreach step,synth patch spares patched-paths patched-signoff $(ECO_STEPS),$(eco)-$(step)))
 
-.PHONY: $(ECO_TARGETS) $(addprefix eco-,synth patch spares $(ECO_STEPS))
+.PHONY: $(ECO_TARGETS) $(addprefix eco-,synth patch spares patched-paths patched-signoff $(ECO_STEPS))
 
 $(ECO_TARGETS):
 	$(MAKE) --no-print-directory $(patsubst $(firstword $(subst -, ,$@))-%,eco-%,$@) ECO=$(firstword $(subst -, ,$@))
@@ -100,6 +100,9 @@ ECO_MACRO_LEFS := $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).
 eco-patch: $(ECO_RESULTS)/eco_patch.tcl
 
 ECO_MAPPING     = $(if $(metal_only),--remap "$(ECO_POOL_REMAP)" --allowed-masters $(ECO_POOL_MASTERS),--remap "$(ECO_REMAP)")
+# A new pin takes the nearest of at most ECO_CANDIDATES base nets of its
+# function that has room under the fanout limit.
+ECO_CANDIDATES ?= 12
 # The base's spare pool is no part of its synthesis.
 ECO_LAYOUT_ONLY := 'spare_*'
 
@@ -107,7 +110,7 @@ $(ECO_RESULTS)/eco_patch.tcl: $(ECO_NETLIST) $(ECO_RESULTS)/eco_base.v scripts/e
     $(if $(metal_only),flow/settings.tcl)
 	$(PYTHON) scripts/eco_cones.py --base $(ECO_RESULTS)/eco_base_synth.v --new $(ECO_NETLIST) --layout $(ECO_RESULTS)/eco_base.v \
 	    --liberty $(ECO_LIBERTY) --lef $(ECO_MACRO_LEFS) --prefix $(notdir $(ECO_DIR)) --reuse $(ECO_REUSE) \
-	    --layout-only $(ECO_LAYOUT_ONLY) $(ECO_MAPPING) --tcl $@ --report $(ECO_REPORTS)/eco_cones.txt
+	    --layout-only $(ECO_LAYOUT_ONLY) $(ECO_MAPPING) --candidates $(ECO_CANDIDATES) --tcl $@ --report $(ECO_REPORTS)/eco_cones.txt
 
 # ---------------------------------------------------------------- spare assignment
 # Each patch gate of a metal-only change takes a free spare of its type near
@@ -133,10 +136,10 @@ ECO_STAGE_RUN = export CORNERS="slow fast" CLOCK_TREE_BUILT=1 RESULTS=$(ECO_RESU
 
 ifeq ($(ECO_MODE),metal)
 $(ECO_RESULTS)/11_eco.odb: $(ECO_RESULTS)/eco_patch.tcl $(ECO_RESULTS)/eco_spares.tcl flow/11_eco_metal.tcl \
-    flow/eco_edit.tcl flow/settings.tcl
+    flow/eco_edit.tcl flow/settings.tcl $(PART_SETTINGS)
 	$(call ECO_STAGE_RUN,11_eco,eco_base,11_eco_metal)
 else
-$(ECO_RESULTS)/11_eco.odb: $(ECO_RESULTS)/eco_patch.tcl flow/11_eco.tcl flow/eco_edit.tcl $(TREE_SCRIPTS)
+$(ECO_RESULTS)/11_eco.odb: $(ECO_RESULTS)/eco_patch.tcl flow/11_eco.tcl flow/eco_edit.tcl $(TREE_SCRIPTS) $(PART_SETTINGS)
 	$(call ECO_STAGE_RUN,11_eco,eco_base)
 endif
 
@@ -173,3 +176,28 @@ eco-reset-check: $(ECO_RESULTS)/final.def
 eco-floorplan-check: $(ECO_RESULTS)/final.def
 	$(PYTHON) scripts/check_floorplan.py --def $(ECO_RESULTS)/final.def --chains $(ECO_RESULTS)/scan_chains.txt \
 	    --macros-as $(ECO_BASE)/final.def
+
+# ---------------------------------------------------------------- patched endpoints
+# The endpoints whose logic the patch changed, and their worst setup and hold
+# at the final stage and in the level's sign-off run. SIGNOFF_RUN names the
+# run's output folder.
+ECO_ENDPOINTS   = $(ECO_RESULTS)/patched_endpoints.txt
+ECO_SIGNOFF_RUN ?= $(SIGNOFF_OUT)/$(TOP)_$(ECO)
+
+.PHONY: eco-patched-paths eco-patched-signoff patched-slack-selftest
+
+$(ECO_ENDPOINTS): $(ECO_RESULTS)/eco_patch.tcl scripts/patched_slack.py
+	$(PYTHON) scripts/patched_slack.py endpoints --cones $(ECO_REPORTS)/eco_cones.txt --out $@
+
+eco-patched-paths: $(ECO_RESULTS)/final.def $(ECO_ENDPOINTS) flow/patched_paths.tcl
+	export CORNERS="slow fast" CLOCK_TREE_BUILT=1 RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) \
+	  PATCHED_ENDPOINTS=$(abspath $(ECO_ENDPOINTS)); \
+	STAGE=patched_paths STAGE_INPUT=final $(PNR) flow/patched_paths.tcl > $(ECO_REPORTS)/patched_paths.log 2>&1 \
+	  || (tail -20 $(ECO_REPORTS)/patched_paths.log; exit 1)
+	cat $(ECO_REPORTS)/final_patched_paths.txt
+
+eco-patched-signoff: $(ECO_ENDPOINTS)
+	$(PYTHON) scripts/patched_slack.py signoff --endpoints $(ECO_ENDPOINTS) --run $(ECO_SIGNOFF_RUN)
+
+patched-slack-selftest:
+	$(PYTHON) scripts/test_patched_slack.py
