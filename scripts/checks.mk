@@ -102,3 +102,15 @@ netlist-compare-release:
 	        sed '$(NETLIST_RENAME)' $$old | diff - $$new | head -n 10; failed=1; \
 	    fi; \
 	done; exit $$failed
+
+# ---------------------------------------------------------------- timing models of two revisions
+LIBERTY_BASE    ?= $(BUILD)/flow/views/$(TOP)_slow.lib
+LIBERTY_OTHER   ?= $(BUILD)/eco1/flow/views/$(TOP)_slow.lib
+
+.PHONY: liberty-compare liberty-compare-selftest
+
+liberty-compare:
+	$(PYTHON) scripts/compare_liberty.py $(LIBERTY_BASE) $(LIBERTY_OTHER)
+
+liberty-compare-selftest:
+	$(PYTHON) scripts/test_compare_liberty.py
