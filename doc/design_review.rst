@@ -734,3 +734,71 @@ was fixed in the plan and is listed below with the test or run that covers it.
        reference model.
      - ``signoff run --only design,bench`` of ``acqmem_16k``, with every run
        passing within the time limit
+
+9. Review of the derivative's ECO revisions
+===========================================
+
+The plan to deliver ECO 1 and ECO 2 on the derivative's released base
+(specification, section 20.11) was reviewed before any bench or layout work
+of the two revisions, against the requirements, the released 16k base and
+the 8k part's ECO levels. Each finding was fixed in the plan and is listed
+below with the test or run that covers it.
+
+.. list-table:: Findings of the review of the derivative's ECO revisions
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-52
+     - ECO 1's testbench patch waits fixed lane-cycle counts taken from the
+       8k part's segments. In the workload run ``lane_wait(7 * 64 + 40)``
+       assumes 64-cycle segments at ``N`` = 8, where the 16k part's last
+       128, so only 4 of 8 frames arrive and samples_per_cycle reads 0
+       against 16. At ``N`` = 2 triggers 300 cycles apart fall into a
+       512-cycle segment's fill, so the overwrite, frame-end and count runs
+       see too few frames or no cut.
+     - high
+     - The tasks are timed from the part's segment length (``RING_SCALE``),
+       and both 16k ECO testbenches pass before any layout work.
+     - ``make PART=16k bench-periods``: each revision at 7.13, 7.1428 and
+       7.15 ns, with the overwrite at ``N`` = 1, 2 and 64 and a cut in each
+       part of the readout
+   * - DR-53
+     - The patches in ``eco/`` serve both parts. A narrowing made for the
+       16k part's budget, or an unguarded re-timing of the testbench, changes
+       ``acqmem_eco1``'s netlist, so its levels are laid out anew and their
+       record checks fail on the released figures.
+     - high
+     - A change that only the 16k part needs is guarded on the ring depth or
+       kept in the 16k build's own settings. The 8k part's three netlists stay
+       byte-equal to release 1.4's.
+     - ``make netlist-compare-release`` of the three 8k netlists against
+       release 1.4 in the release run, and the six 8k levels' record checks
+   * - DR-54
+     - The 16k base keeps +0.343 ns of setup at sign-off, and on the 8k 1.3
+       base ECO 1's patched scheduler path read +0.347 ns at the ECO's final
+       stage but +0.096 ns at sign-off, 0.25 ns less than the stage's repair
+       margin of 0.2 ns. A patched path left at +0.2 ns passes the stage and
+       fails sign-off.
+     - high
+     - The 16k ECO stages repair setup to 0.35 ns, and an ECO layout is
+       accepted on sign-off's timing of its changed endpoints. A spare
+       fallback takes the unit clusters before the grid.
+     - ``signoff run --only timing,frozen`` of ``acqmem_16k_eco1`` on each
+       candidate layout, read by ``make PART=16k eco1-patched-signoff``, with
+       the stage's and sign-off's figures in the run record
+   * - DR-55
+     - The views check requires the GDS top cell, LEF macro and SPEF design
+       to carry the view's name. Views named ``acqmem_16k_eco1`` either fail
+       it or rename the cell, so the chip must bind its instance again for
+       each revision, even for the metal-only stepping.
+     - medium
+     - Every view of a 16k revision keeps the name ``acqmem_16k``, in a folder
+       for each revision. The level names stand in sign-off and the
+       documents.
+     - The views check of both 16k revisions with the cell name
+       ``acqmem_16k``

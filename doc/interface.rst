@@ -599,9 +599,10 @@ samples). Its ports, clocks, resets, packets, register map, STATUS and ERROR
 fields, start and stop rules, trigger, frames and conflict outcomes are those
 of sections 2 to 9, with the fields and bounds of this section in place of those
 that differ. It comes in the 140 MHz grade only, with that grade's sample
-period, time-tag wrap and FINE step, and as a base revision only, so sections
-10 and 11 do not apply to it. The formats of the 8,192-sample part are
-unchanged bit for bit.
+period, time-tag wrap and FINE step. Besides the base revision it comes as an
+ECO 1 and an ECO 2 revision, to which sections 10 and 11 apply with the fields
+of section 12.5. The formats of the 8,192-sample part are unchanged bit for
+bit.
 
 12.1 Segments and the acquisition set
 -------------------------------------
@@ -695,6 +696,34 @@ The descriptor of the 16k part is listed below.
    50..46  OFFSET       PRE - PRETRIG, 0 to 31
    59..51  TERMINAL     terminal line address
    60      EXTERNAL     external trigger
-   61      OVERRUN      0
+   61      OVERRUN      0 in the base and ECO 2 revisions (section 12.5)
    63..62  -            0
    ======  ===========  =====================================================
+
+12.5 ECO revisions
+------------------
+
+Sections 10 and 11 apply to the 16k part's ECO 1 and ECO 2 revisions, with
+the fields of this section in place of those that differ. ECO 2 changes only
+FINE, which keeps its place and width. The fields of ECO 1 are listed below.
+
+.. table:: Fields of the 16k part's ECO 1 revision
+
+   ==============================  ===================================================
+   Item                            ECO 1 of the 16k part
+   ==============================  ===================================================
+   OVERRUN                         descriptor bit 61 and header word 0 bit 46
+   trailer STATUS                  bits 59..58, 1 for a frame cut by an overwrite
+   VALID of a cut frame            bits 11..0, 0 to ``6*S`` with ``S`` up to 512
+                                   (3,072 at N = 1)
+   TRIG_COUNT in header word 1     bits 59..39, modulo 2^21
+   ID                              0x41513136, as in the base revision
+   ==============================  ===================================================
+
+A gap in TRIG_COUNT between two frames is counted modulo 2^21. It is exact as
+long as fewer than 2^21 triggers are accepted between the two frames. At
+N = 64 and full rate a segment lasts 256 samples, about 114 ns at 2.24 GS/s,
+so a host stall of about 0.24 s can wrap the header's count, against about
+0.96 s for the 24-bit count of the 8k part. After a longer stall the headers
+alone cannot tell a gap of ``n`` from one of ``n + 2^21``, so software must not
+stall the host that long at that rate.
