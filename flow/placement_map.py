@@ -35,6 +35,7 @@ CORE = (32, 32, 48)
 NOTCH = (70, 50, 50)
 MACRO = (150, 120, 70)
 EDGE = (220, 220, 220)
+MARKED = (255, 40, 40)
 
 
 def read_components(path):
@@ -60,6 +61,7 @@ def main():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--png", required=True)
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--base", help="DEF of the base layout: cells that it lacks or holds at another size are marked")
     args = parser.parse_args()
 
     with open(args.plan) as handle:
@@ -111,6 +113,19 @@ def main():
     for box in clusters.values():
         fill([box[0] - 4, box[1] - 4, box[2] + 4, box[3] + 4], UNITS[0][2])
 
+    # cells that an ECO added or resized, as blocks of three pixels
+    legend = list(UNITS) + [("", "other logic", OTHER)]
+    if args.base:
+        base = {name: master for name, master, _, _ in read_components(args.base)}
+        marked = 0
+        for name, master, x, y in read_components(args.def_file):
+            if "fill" in master or "decap" in master or base.get(name) == master:
+                continue
+            fill([x - 1 / scale, y - 1 / scale, x + 1 / scale, y + 1 / scale], MARKED)
+            marked += 1
+        counts["cells added or resized"] = marked
+        legend.append(("", "added or resized", MARKED))
+
     # macros and the ring fences on top
     for role in plan["slots"].values():
         for slot in role:
@@ -121,9 +136,9 @@ def main():
 
     # legend: each unit's name in its own colour, under the picture
     command = ["convert", args.png, "-background", "#%02x%02x%02x" % BACKGROUND, "-gravity", "South",
-               "-splice", "0x44", "-gravity", "NorthWest", "-font", "DejaVu-Sans", "-pointsize", "13"]
+               "-splice", "0x%d" % (4 + 20 * ((len(legend) + 5) // 6)), "-gravity", "NorthWest", "-font", "DejaVu-Sans", "-pointsize", "13"]
     column = 0
-    for index, (_, label, rgb) in enumerate(UNITS + [("", "other logic", OTHER)]):
+    for index, (_, label, rgb) in enumerate(legend):
         row = index // 6
         x = 8 + (index % 6) * (width - 16) // 6
         command += ["-fill", "#%02x%02x%02x" % rgb, "-annotate", "+%d+%d" % (x, height + 4 + 20 * row), label]
@@ -133,7 +148,7 @@ def main():
         subprocess.run(command, check=True)
     except (OSError, subprocess.CalledProcessError) as error:
         sys.exit("placement_map: legend failed: %s" % error)
-    print("placement_map: %s, %d x %d px, %s" % (args.png, width, height + 44,
+    print("placement_map: %s, %d x %d px, %s" % (args.png, width, height + 4 + 20 * ((len(legend) + 5) // 6),
                                                  ", ".join("%s %d" % item for item in sorted(counts.items()))))
 
 
