@@ -50,6 +50,24 @@ acqmem_16k,setup_slack_ns,0.342926
 acqmem_16k,synth_cells,19074
 acqmem_16k,timed_endpoints,32583
 acqmem_16k,wire_length_um,3.57346e+06
+acqmem_16k_eco2,bench_cycles,18006
+acqmem_16k_eco2,bench_link_words_per_cycle,1
+acqmem_16k_eco2,bench_samples_per_cycle,16
+acqmem_16k_eco2,bench_trigger_latency_cycles,5
+acqmem_16k_eco2,cell_area_um2,691094
+acqmem_16k_eco2,core_area_um2,4.40881e+06
+acqmem_16k_eco2,die_area_um2,4.4986e+06
+acqmem_16k_eco2,eco_cells_spent,0
+acqmem_16k_eco2,excepted_endpoints,3936
+acqmem_16k_eco2,exceptions,10
+acqmem_16k_eco2,hold_slack_ns,0.054135
+acqmem_16k_eco2,max_delays_ns,6
+acqmem_16k_eco2,period_ns,7.1428
+acqmem_16k_eco2,power_mw,54.1576
+acqmem_16k_eco2,setup_slack_ns,0.342922
+acqmem_16k_eco2,synth_cells,19176
+acqmem_16k_eco2,timed_endpoints,32583
+acqmem_16k_eco2,wire_length_um,3.577e+06
 acqmem_eco1,bench_cycles,12438
 acqmem_eco1,bench_link_words_per_cycle,0.999
 acqmem_eco1,bench_samples_per_cycle,16
