@@ -50,6 +50,24 @@ acqmem_16k,setup_slack_ns,0.342926
 acqmem_16k,synth_cells,19074
 acqmem_16k,timed_endpoints,32583
 acqmem_16k,wire_length_um,3.57346e+06
+acqmem_16k_eco1,bench_cycles,17929
+acqmem_16k_eco1,bench_link_words_per_cycle,1
+acqmem_16k_eco1,bench_samples_per_cycle,16
+acqmem_16k_eco1,bench_trigger_latency_cycles,5
+acqmem_16k_eco1,cell_area_um2,692243
+acqmem_16k_eco1,core_area_um2,4.40881e+06
+acqmem_16k_eco1,die_area_um2,4.4986e+06
+acqmem_16k_eco1,eco_cells_spent,241
+acqmem_16k_eco1,excepted_endpoints,3948
+acqmem_16k_eco1,exceptions,10
+acqmem_16k_eco1,hold_slack_ns,0.053987
+acqmem_16k_eco1,max_delays_ns,6
+acqmem_16k_eco1,period_ns,7.1428
+acqmem_16k_eco1,power_mw,60.1007
+acqmem_16k_eco1,setup_slack_ns,0.342925
+acqmem_16k_eco1,synth_cells,19174
+acqmem_16k_eco1,timed_endpoints,32621
+acqmem_16k_eco1,wire_length_um,3.59465e+06
 acqmem_16k_eco2,bench_cycles,18006
 acqmem_16k_eco2,bench_link_words_per_cycle,1
 acqmem_16k_eco2,bench_samples_per_cycle,16

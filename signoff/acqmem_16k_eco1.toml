@@ -29,13 +29,13 @@ sdc  = ["constraints/acqmem_shift.sdc"]
 # Design faults that the bench's sweeps are there to catch, one for each,
 # planted in the patched sources of this revision
 [[fault]]
-patch = "tests/faults/eco1_free_flag_present.patch"
+patch = "tests/faults/eco1_16k_free_flag_present.patch"
 fails = "bench:run/test=backpressure"
 
 [[fault]]
-patch = "tests/faults/eco1_stale_at_take_back.patch"
+patch = "tests/faults/eco1_16k_stale_at_take_back.patch"
 fails = "bench:run/test=backpressure"
 
 [[fault]]
-patch = "tests/faults/eco1_cut_after_header.patch"
+patch = "tests/faults/eco1_16k_cut_after_header.patch"
 fails = "bench:run/test=lane_reset"

@@ -1,7 +1,7 @@
 diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
 --- a/tb/acqmem_tb.sv
 +++ b/tb/acqmem_tb.sv
-@@ -37,6 +37,12 @@
+@@ -37,6 +37,15 @@
    // Lane edges per sweep step, at this many offsets of the link clock
    localparam int PHASES = 5;
  
@@ -11,10 +11,13 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
 +  localparam int TRAILER_RELEASE_LEAD = 260;
 +  localparam int TRAILER_RELEASE_SPAN = 1;
 +
++  // Host stop word in frame 0 whose run cuts frame 1 within its data
++  localparam int HEADER_CUT_PROBE = 180;
++
    localparam int WAVE_QUIET = 0;
    localparam int WAVE_RAMP  = 1;
    localparam int WAVE_CASE  = 2;
-@@ -236,6 +242,17 @@
+@@ -236,6 +245,18 @@
    bit [63:0] cut_copy [0:MAX_FRAME];
    bit [63:0] last_h0;
  
@@ -23,6 +26,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
 +  byte tc_seen    [0:TC_MAX-1];
 +  int  tc_end     [0:TC_MAX-1];
 +  int  tc_trailer [0:TC_MAX-1];
++  int  tc_valid   [0:TC_MAX-1];
 +  int  overwrite_cuts;
 +  int  overrun_frames;
 +  int  count_gaps;
@@ -32,7 +36,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
    // acquisition under check
    bit acq_on;
    bit acq_new_ok;
-@@ -416,6 +433,8 @@
+@@ -416,6 +437,8 @@
  
    always @(negedge link_rst_n) if (bench_ready) begin
      link_fall_edge = link_cyc;
@@ -41,7 +45,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      link_rst_in_cycle = 1;
      link_rst_event = 1;
      link_cut_due = 1;
-@@ -1061,6 +1080,19 @@
+@@ -1061,6 +1084,19 @@
                       tc, age));
      if (resend_next >= 0 && tc != resend_next)
        fail($sformatf("frame TRIG_COUNT %0d sent again after TRIG_COUNT %0d", tc, resend_next - 1));
@@ -61,7 +65,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      for (int w = 0; w < nw; w++)
        if (fb[w] !== kept_word[slot][w]) begin
          fail($sformatf("frame TRIG_COUNT %0d sent again differs from its first copy at word %0d: %h, first copy %h",
-@@ -1076,6 +1108,82 @@
+@@ -1076,6 +1112,82 @@
      keep_frame(tc, nw);
    endfunction
  
@@ -144,7 +148,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
    function automatic void check_frame(bit complete, int nw);
      bit [63:0] h0;
      bit [63:0] h1;
-@@ -1104,9 +1212,15 @@
+@@ -1104,9 +1216,15 @@
      int first_cycle;
      int end_cycle;
      bit ok;
@@ -161,7 +165,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      if (!acq_on) begin
        fail($sformatf("%s received with no acquisition to check it against", what));
        return;
-@@ -1122,8 +1236,6 @@
+@@ -1122,8 +1240,6 @@
      tag = h0[39:0];
      if (h0[63:60] != 4'hA)
        fail($sformatf("header 0 %h has TYPE %h", h0, h0[63:60]));
@@ -170,7 +174,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      if (h0[44:40] != 0)
        fail($sformatf("header 0 %h has bits 44..40 set", h0));
      if (nw < 2)
-@@ -1170,15 +1282,24 @@
+@@ -1170,15 +1286,24 @@
        for (int w = 0; w < nw; w++)
          cut_copy[w] = fb[w];
      end
@@ -198,7 +202,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      if (!epoch_known) begin
        if (nsamp == 0) begin
          note("cut frame too short to place the time tag epoch");
-@@ -1199,6 +1320,7 @@
+@@ -1199,6 +1324,7 @@
          if (complete) begin
            acq_last_tc = tc;
            acq_frames++;
@@ -206,7 +210,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
            acq_c0_known = 0;
            acq_gap = 1;
            restart_pending = 0;
-@@ -1241,22 +1363,29 @@
+@@ -1241,22 +1367,29 @@
        fail($sformatf("%s TRIG_COUNT %0d: %0d of %0d samples differ, first is sample %0d (word %0d): %h, expected %h",
                       what, tc, bad, nsamp, first_bad, 2 + 6 * (first_bad / 32) + (12 * (first_bad % 32)) / 64, seen, want));
  
@@ -244,7 +248,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
  
      // segment boundaries and trigger acceptance
      kept = (ext ? 0 : lane) / acq_d;
-@@ -1266,15 +1395,21 @@
+@@ -1266,15 +1399,21 @@
        fail($sformatf("frame TRIG_COUNT %0d does not start at lane 0", tc));
      first_cycle = int'(first_idx / 16);
      end_cycle = first_cycle + 32 * acq_lines / acq_k;
@@ -268,7 +272,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
          end
        end
        if (!ok) begin
-@@ -1282,6 +1417,12 @@
+@@ -1282,6 +1421,13 @@
          void'(accept_ok(acq_start_lo + 20, t, kept, first_cycle, pre, 1));
        end
      end
@@ -277,11 +281,12 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
 +      tc_seen[tc] = overwritten ? 2 : 1;
 +      tc_end[tc] = end_cycle;
 +      tc_trailer[tc] = trailer_cycle;
++      tc_valid[tc] = valid;
 +    end
      acq_c0_next = end_cycle;
      acq_c0_known = 1;
      acq_last_end = end_cycle;
-@@ -1290,7 +1431,9 @@
+@@ -1290,7 +1436,9 @@
      restart_pending = 0;
  
      // back-to-back segments
@@ -292,7 +297,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
        run_frames++;
        run_samples += 32 * acq_lines;
        run_last = first_idx + longint'(32 * acq_lines - 1) * acq_d;
-@@ -1407,6 +1550,13 @@
+@@ -1407,6 +1555,14 @@
      cut_tc = -1;
      for (int i = 0; i < KEEP; i++)
        kept_tc[i] = 0;
@@ -300,13 +305,14 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
 +      tc_seen[i] = 0;
 +      tc_end[i] = 0;
 +      tc_trailer[i] = 0;
++      tc_valid[i] = 0;
 +    end
 +    restart_seen = 0;
 +    restart_again = 0;
      if (restart_armed)
        restart_pending = 1;
      restart_armed = 0;
-@@ -1731,6 +1881,8 @@
+@@ -1731,6 +1887,8 @@
        fail($sformatf("STATUS %h after readout, expected RUNNING 0, ALL_READ 1, LANE_RESET 0, BUSY 0, UNREAD 0", st));
      if (full_expect == 0 && full)
        fail("STATUS.STOPPED_FULL set, though the readout keeps pace");
@@ -315,7 +321,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      if (full_expect == 1 && !full)
        fail("STATUS.STOPPED_FULL clear, though the ring must have filled");
      if (count != acq_last_tc)
-@@ -1954,6 +2106,8 @@
+@@ -1954,6 +2112,8 @@
      real lwpc;
  
      // back-to-back segments at full rate, every segment triggered at once
@@ -324,11 +330,11 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      configure(0, 8, 256, 6, 12'h800, 12'h010, 0);
      up_mode = READY_FULL;
      do_start(0);
-@@ -1961,11 +2115,15 @@
+@@ -1961,11 +2121,15 @@
      trig_hold = 1;
      lw_on = 1;
      lw_words = 0;
-+    lane_wait(7 * 64 + 40);
++    lane_wait(7 * 2 * lines_per_segment(8) + 40);
 +    trig_hold = 0;
      wait_frames(8, 100000);
      wait_upstream_quiet(300, 200000);
@@ -342,7 +348,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      spc = best_spc;
      lwpc = (lw_last > lw_first) ? real'(lw_words) / real'(lw_last - lw_first + 1) : 0.0;
      note($sformatf("longest run of contiguous segments: %0d frames", best_run_frames));
-@@ -1985,7 +2143,7 @@
+@@ -1985,7 +2149,7 @@
      do_stop();
      close_acq(0);
  
@@ -351,7 +357,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      configure(0, 64, 0, 6, 12'h800, 12'h010, 0);
      do_start(0);
      set_ramp(3, 17);
-@@ -1994,7 +2152,7 @@
+@@ -1994,7 +2158,7 @@
      trig_hold = 0;
      lane_wait(8);
      do_stop();
@@ -360,7 +366,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
  
      $display("FIGURE samples_per_cycle %0.2f", spc);
      $display("FIGURE link_words_per_cycle %0.3f", lwpc);
-@@ -2510,7 +2668,11 @@
+@@ -2510,7 +2674,11 @@
      link_wait(800);
      up_mode = READY_FULL;
      trig_hold = 0;
@@ -373,32 +379,41 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
  
      // random host ready over many small frames
      configure(0, 64, 0, 6, 12'h800, 12'h010, 0);
-@@ -2526,15 +2688,103 @@
+@@ -2526,19 +2694,262 @@
      up_mode = READY_FULL;
      close_acq(2);
  
 +    overwrite_in_readout();
++    // The 16k part alone, so that the 8k part's runs keep their cycle counts
++    if (RING_SCALE > 1) begin
++      overwrite_short_stalled();
++      overwrite_after_header();
++    end
      free_before_terminal();
 +    overwrite_at_frame_end();
 +  endtask
 +
-+  // Two segments at full rate with the host ready. Segment 1 ends while the
-+  // frame of segment 0 is read, about 290 of its 771 words written, and the
-+  // overwrite of segment 0 must cut that frame before the writer overtakes
-+  // the reader. The next frame is segment 1's, and the third, of segment 0
-+  // again, carries OVERRUN.
++  // Two segments at full rate with the host ready, each trigger 44 lane
++  // cycles after the end of the segment before. Segment 1 ends while the
++  // frame of segment 0 is read, with about 290 of its 768 data words written
++  // in the 8k part and about 550 of 1,536 in the 16k part, and the overwrite
++  // of segment 0 must cut that frame before the writer overtakes the reader.
++  // The next frame is segment 1's, and the third, of segment 0 again,
++  // carries OVERRUN.
 +  task automatic overwrite_in_readout();
 +    int cuts;
 +    int base;
++    int spacing;
 +    configure(0, 2, 0, 6, 12'h800, 12'h010, 0);
 +    up_mode = READY_FULL;
 +    do_start(0);
 +    set_ramp(1, 1700);
 +    cuts = overwrite_cuts;
 +    base = lane_cyc;
++    spacing = 2 * lines_per_segment(2) + 44;
 +    for (int t = 0; t < 3; t++)
-+      trig_drv[base + 10 + 300 * t] = 1;
-+    while (lane_cyc < base + 650)
++      trig_drv[base + 10 + spacing * t] = 1;
++    while (lane_cyc < base + 50 + 2 * spacing)
 +      @(negedge lane_clk);
 +    do_stop();
 +    close_acq(0);
@@ -407,10 +422,156 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
 +    if (tc_seen[1] != 2 || tc_seen[2] != 1 || tc_seen[3] != 1)
 +      fail($sformatf("overwrite in readout: frames TRIG_COUNT 1 to 3 came as %0d %0d %0d, expected cut, whole, whole",
 +                     tc_seen[1], tc_seen[2], tc_seen[3]));
++    else if (tc_valid[1] == 0 || tc_valid[1] >= 6 * acq_lines)
++      fail($sformatf("overwrite in readout: frame TRIG_COUNT 1 cut after %0d data words, expected within its data", tc_valid[1]));
 +    if (last_h0[46] !== 1'b1)
 +      fail("overwrite in readout: the frame of segment 0 armed by the overwrite has OVERRUN clear");
 +    if (overwrite_cuts != cuts + 1)
 +      fail($sformatf("overwrite in readout: %0d frames cut by an overwrite, expected 1", overwrite_cuts - cuts));
++  endtask
++
++  // The shortest segments with the host stalled. The FIFO holds a few whole
++  // frames and the head of the next, and each re-arm past the end of the
++  // ring takes back the oldest segment: the frames whole in the FIFO go
++  // stale and still come, then the frame in flight is cut, and the segments
++  // after it are passed over, which leaves a gap in TRIG_COUNT. Every frame
++  // of a refilled segment carries OVERRUN. With three extra segments all
++  // take-backs meet whole frames, and with 40 the cut frame's TRIG_COUNT
++  // gives the number of whole frames, from which the rest follows.
++  task automatic overwrite_short_stalled();
++    int extra [2] = '{3, 40};
++    int spacing;
++    int base;
++    int total;
++    int gaps;
++    int overruns;
++    int cuts;
++    int whole;
++    bit cut_due;
++    int want;
++    spacing = 2 * lines_per_segment(64) + 8;
++    for (int run = 0; run < 2; run++) begin
++      configure(0, 64, 0, 6, 12'h800, 12'h010, 0);
++      up_mode = READY_STALL;
++      do_start(0);
++      set_ramp(1, 2900 + 70 * run);
++      gaps = count_gaps;
++      overruns = overrun_frames;
++      cuts = overwrite_cuts;
++      total = 64 + extra[run];
++      base = lane_cyc;
++      for (int t = 0; t < total; t++)
++        trig_drv[base + 10 + spacing * t] = 1;
++      while (lane_cyc < base + 10 + spacing * total + 20)
++        @(negedge lane_clk);
++      do_stop();
++      link_wait(100);
++      up_mode = READY_FULL;
++      close_acq(0);
++
++      // one take-back for each extra segment and one at the last re-arm
++      whole = extra[run] + 1;
++      for (int tc = extra[run] + 1; tc >= 1; tc--)
++        if (tc_seen[tc] == 2)
++          whole = tc - 1;
++      cut_due = whole < extra[run] + 1;
++      note($sformatf("N 64 with the host stalled over %0d segments: %0d frames, %0d taken back whole, %0d overwritten before they came, %0d with OVERRUN",
++                     total, acq_frames, whole, count_gaps - gaps, overrun_frames - overruns));
++      if (run == 0 ? cut_due : (!cut_due || whole <= extra[0]))
++        fail($sformatf("N 64 with the host stalled over %0d segments: %0d frames whole in the FIFO before the cut", total, whole));
++      if (acq_last_tc != total || overrun_frames - overruns != extra[run])
++        fail($sformatf("N 64 with the host stalled over %0d segments: last TRIG_COUNT %0d, %0d with OVERRUN, expected %0d and %0d",
++                       total, acq_last_tc, overrun_frames - overruns, total, extra[run]));
++      if (overwrite_cuts - cuts != int'(cut_due) || count_gaps - gaps != (cut_due ? extra[run] - whole : 0))
++        fail($sformatf("N 64 with the host stalled over %0d segments: %0d cut and %0d overwritten, expected %0d and %0d",
++                       total, overwrite_cuts - cuts, count_gaps - gaps, cut_due, cut_due ? extra[run] - whole : 0));
++      for (int tc = 1; tc <= total; tc++) begin
++        want = (tc <= whole || tc > extra[run] + 1) ? 1 : (tc == whole + 1) ? 2 : 0;
++        if (tc_seen[tc] != want) begin
++          fail($sformatf("N 64 with the host stalled over %0d segments: frame TRIG_COUNT %0d came as %0d, expected %0d",
++                         total, tc, tc_seen[tc], want));
++          break;
++        end
++      end
++    end
++  endtask
++
++  // One run of the header cut sweep, with the host stopped at stop_word of
++  // frame 0
++  task automatic header_cut_run(int stop_word, int seed);
++    int nseg;
++    int spacing;
++    int base;
++    nseg = segments_as_8k(4);
++    spacing = 2 * lines_per_segment(nseg) + 100;
++    configure(0, nseg, 0, 6, 12'h800, 12'h010, 0);
++    up_mode = READY_UNTIL;
++    up_stop_word = stop_word;
++    do_start(0);
++    set_ramp(1, seed);
++    base = lane_cyc;
++    for (int t = 0; t <= nseg; t++)
++      trig_drv[base + 10 + spacing * t] = 1;
++    while (lane_cyc < base + 10 + spacing * nseg + 2 * lines_per_segment(nseg) + 60)
++      @(negedge lane_clk);
++    do_stop();
++    link_wait(100);
++    up_mode = READY_FULL;
++    close_acq(0);
++    note($sformatf("host stopped at word %0d of frame 0: frames TRIG_COUNT 1 and 2 came as %0d and %0d, VALID %0d and %0d",
++                   stop_word, tc_seen[1], tc_seen[2], tc_valid[1], tc_valid[2]));
++    if (acq_last_tc != nseg + 1 || acq_frames != nseg + 1 - (tc_seen[2] == 0))
++      fail($sformatf("host stopped at word %0d of frame 0: %0d frames, last TRIG_COUNT %0d", stop_word, acq_frames, acq_last_tc));
++  endtask
++
++  // Frames cut at their head. The host stops within frame 0, and the FIFO
++  // takes the rest of frame 0 and as much of frame 1 as fits. The last
++  // segment's re-arm takes back segment 0, and one more trigger refills it,
++  // whose re-arm takes back segment 1. A probe run cuts frame 1 within its
++  // data, and its VALID gives the stop word P that leaves room for frame 1's
++  // header words alone. Each word earlier holds the FIFO's content back by
++  // one word: at P - 1 and P frame 1 is cut before its first data word, at
++  // P + 1 after it. At P - 2 frame 0's trailer still waits outside the FIFO,
++  // so frame 0 counts as in flight and comes whole, and frame 1 is passed
++  // over; at P - 3 frame 0 has no trailer yet and is cut after its last data
++  // word.
++  task automatic overwrite_after_header();
++    int placed;
++    int seen [2];
++    int valid [2];
++    int data_words;
++    header_cut_run(HEADER_CUT_PROBE, 2300);
++    data_words = 6 * acq_lines;
++    if (tc_seen[2] != 2 || tc_valid[2] == 0 || tc_valid[2] >= data_words) begin
++      fail($sformatf("host stopped at word %0d of frame 0: frame 1 not cut within its data", HEADER_CUT_PROBE));
++      return;
++    end
++    placed = HEADER_CUT_PROBE - tc_valid[2];
++    for (int i = -3; i <= 1; i++) begin
++      header_cut_run(placed + i, 2400 + 50 * i);
++      case (i)
++        -3: begin
++          seen = '{2, 0};
++          valid = '{data_words, 0};
++        end
++        -2: begin
++          seen = '{1, 0};
++          valid = '{data_words, 0};
++        end
++        1: begin
++          seen = '{1, 2};
++          valid = '{data_words, 1};
++        end
++        default: begin
++          seen = '{1, 2};
++          valid = '{data_words, 0};
++        end
++      endcase
++      for (int f = 0; f < 2; f++)
++        if (tc_seen[f + 1] != seen[f] || (seen[f] != 0 && tc_valid[f + 1] != valid[f]))
++          fail($sformatf("host stopped at word %0d of frame 0, %0d from the header cut: frame TRIG_COUNT %0d came as %0d with VALID %0d, expected %0d with VALID %0d",
++                         placed + i, i, f + 1, tc_seen[f + 1], tc_valid[f + 1], seen[f], valid[f]));
++    end
 +  endtask
 +
 +  // The host release is swept as in free_before_terminal, but later, so that
@@ -440,14 +601,14 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
 +      t0 = lag_cycle(lane_cyc + 4, phase_target(i % PHASES));
 +      trig_drv[t0] = 1;
 +      trig_drv[t0 + free_seg1] = 1;
-+      trig_drv[t0 + free_seg1 + 300] = 1;
++      trig_drv[t0 + free_refill] = 1;
 +      while (lane_cyc < t0)
 +        @(negedge lane_clk);
 +      ref_link = link_edges_at_lane_edge();
 +      while (link_cyc < ref_link + r)
 +        @(negedge link_clk);
 +      up_mode = READY_FULL;
-+      while (lane_cyc < t0 + free_seg1 + 620)
++      while (lane_cyc < t0 + free_refill + 2 * lines_per_segment(2) + 64)
 +        @(negedge lane_clk);
 +      do_stop();
 +      close_acq(0);
@@ -472,29 +633,45 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
    // lane domain, a fixed delay after the port, so the port cycle orders the
 -  // runs. Every run that goes on must precede every run that stops full, and
 -  // the closest two must be one lane cycle apart. Every lane cycle from two
-+  // runs. A third trigger fills segment 0 again, and its frame carries
-+  // OVERRUN when segment 0 was taken back rather than freed. Every run that
-+  // re-arms a free segment must precede every run that overwrites, and the
-+  // closest two must be one lane cycle apart. Every lane cycle from two
-   // after the line to one before it must be seen, so that a run also takes
-   // the trailer one cycle before the latest that goes on, where the free
-   // reaches the re-arm through the registered flag (decision D2), and a line
-@@ -2568,6 +2818,7 @@
+-  // after the line to one before it must be seen, so that a run also takes
+-  // the trailer one cycle before the latest that goes on, where the free
+-  // reaches the re-arm through the registered flag (decision D2), and a line
+-  // moved by a cycle shows as a gap.
++  // runs. A third trigger, 44 lane cycles after segment 1 ends, fills
++  // segment 0 again, and its frame carries OVERRUN when segment 0 was taken
++  // back rather than freed. Every run that re-arms a free segment must
++  // precede every run that overwrites, and the closest two must be one lane
++  // cycle apart. Every lane cycle from two after the line to one before it
++  // must be seen, so that a run also takes the trailer one cycle before the
++  // latest that goes on, where the free reaches the re-arm through the
++  // registered flag (decision D2), and a line moved by a cycle shows as a gap.
+   //
+   // Segment 1's trigger is set in ns, and a probe run finds the release that
+   // brings the trailer to the line at this lane period. The sweep then takes
+@@ -2550,6 +2961,7 @@
+   // later, are added until those lane cycles are seen. Steps that fine need
+   // the trailer's lane cycle at the very link edge that accepts it.
+   int free_seg1;
++  int free_refill;
+   int free_runs;
+   int free_line_release;
+   int free_release [0:63];
+@@ -2568,6 +2980,7 @@
      t0 = lag_cycle(lane_cyc + 4, target);
      trig_drv[t0] = 1;
      trig_drv[t0 + free_seg1] = 1;
-+    trig_drv[t0 + free_seg1 + 300] = 1;
++    trig_drv[t0 + free_refill] = 1;
      while (lane_cyc < t0)
        @(negedge lane_clk);
      ref_link = link_edges_at_lane_edge();
-@@ -2577,17 +2828,19 @@
+@@ -2577,17 +2990,19 @@
      wait_frames(1, 20000);
      free_release[free_runs] = r;
      free_trailer[free_runs] = trailer_cycle;
 -    wait_frames(2, 20000);
 -    free_terminal[free_runs] = acq_c0_next - 1;
 -    link_wait(60);
-+    while (lane_cyc < t0 + free_seg1 + 320)
++    while (lane_cyc < t0 + free_refill + 20)
 +      @(negedge lane_clk);
      read_sync(A_STATUS, st);
 -    free_went_on[free_runs] = st[0];
@@ -516,7 +693,15 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      free_runs++;
    endtask
  
-@@ -2651,15 +2904,15 @@
+@@ -2629,6 +3044,7 @@
+     int full_most;
+     int unseen;
+     free_seg1 = int'(FREE_SEGMENT1_NS / (2.0 * lane_half));
++    free_refill = free_seg1 + 2 * lines_per_segment(2) + 44;
+     free_runs = 0;
+     free_run(FREE_RELEASE_PROBE, phase_target(0));
+     centre = FREE_RELEASE_PROBE + int'($floor(real'(free_terminal[0] - free_trailer[0]) * lane_half / link_half + 0.5));
+@@ -2651,15 +3067,15 @@
      if (on_least == (1 << 30) || full_most == -(1 << 30))
        fail("the release sweep did not cross the terminal line of segment 1");
      else if (on_least <= full_most)
@@ -535,7 +720,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
                       -on_least, -full_most, free_runs));
    endtask
  
-@@ -3019,6 +3272,7 @@
+@@ -3019,6 +3435,7 @@
      close_acq(2);
  
      start_after_resent_frames();
@@ -543,26 +728,27 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      link_reset_full_fifo();
      link_reset_after_trailer();
      start_waits_for_confirmation();
-@@ -3090,6 +3344,48 @@
+@@ -3090,6 +3507,49 @@
      end
    endtask
  
 +  // Link resets while segments are overwritten for a stalled host: stale and
 +  // cut frames are not sent again, the other unconfirmed frames are, in
-+  // order, and the next confirmations free segments again.
++  // order, and the next confirmations free segments again. trig_in is held
++  // for 1.8 to 2.5 times the ring's fill time before each reset.
 +  task automatic link_reset_in_overruns();
 +    int overruns;
 +    int gaps;
-+    overruns = overrun_frames;
-+    gaps = count_gaps;
 +    for (int pass = 0; pass < 4; pass++) begin
++      overruns = overrun_frames;
++      gaps = count_gaps;
 +      configure(0, segments_as_8k(8), 0, 6, 12'h800, 12'h010, 0);
 +      up_mode = READY_UNTIL;
 +      up_stop_word = 60 + 40 * pass;
 +      do_start(0);
 +      set_ramp(1, 3100 + 71 * pass);
 +      trig_hold = 1;
-+      lane_wait(900 + 130 * pass);
++      lane_wait((900 + 130 * pass) * RING_SCALE);
 +      link_reset_pulse(3, {4'h2, 12'h000, 8'(8'hD0 + pass), A_ID}, 4);
 +      trig_hold = 0;
 +      up_mode = READY_FULL;
@@ -570,6 +756,8 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
 +      close_acq(0);
 +      if (acq_frames < 2)
 +        fail($sformatf("link reset in overruns, pass %0d: %0d frames", pass, acq_frames));
++      if (overrun_frames == overruns || count_gaps == gaps)
++        fail($sformatf("link reset in overruns, pass %0d: no overwrite took place", pass));
 +
 +      // the segments are free again
 +      configure(0, segments_as_8k(8), 0, 6, 12'h800, 12'h010, 0);
@@ -585,14 +773,12 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
 +      if (acq_frames != 3)
 +        fail($sformatf("after a link reset in overruns: %0d frames, expected 3", acq_frames));
 +    end
-+    if (overrun_frames == overruns || count_gaps == gaps)
-+      fail("link resets in overruns: no overwrite took place");
 +  endtask
 +
    // Fourteen short frames for a stalled host: the first ones whole in the
    // FIFO (nine in the 8k part, five in the 16k part), the next in part, the
    // rest in the ring
-@@ -3298,7 +3594,10 @@
+@@ -3298,7 +3758,10 @@
      note($sformatf("STOP against trig_in: frames for offsets 0 to %0d of 23", flip - 1));
      if (flip < 1)
        fail("no trigger before the STOP gave a frame");
@@ -604,7 +790,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
        if (got[j])
          fail($sformatf("trig_in at offset %0d after the STOP gave a frame, offset %0d did not", j, flip));
    endtask
-@@ -3416,8 +3715,9 @@
+@@ -3416,8 +3879,9 @@
      check_reg(A_ERROR, ERR_START_BUSY, "START with unread segments");
      late_error_note("START with unread segments", ERR_START_BUSY);
      reg_write(A_ERROR, 32'hF);
@@ -616,7 +802,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
  
      // a refused START changes nothing else
      reg_write(A_PRETRIG, 8000);
-@@ -3425,8 +3725,8 @@
+@@ -3425,8 +3889,8 @@
      check_reg(A_ERROR, ERR_START_ILLEGAL, "illegal START after an acquisition");
      check_reg(A_TRIG_COUNT, frames, "TRIG_COUNT after a refused START");
      read_sync(A_STATUS, st);
@@ -627,15 +813,19 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
  
      stop_meets_trigger();
      stop_without_trigger();
-@@ -3838,6 +4138,48 @@
+@@ -3838,6 +4302,132 @@
      close_acq(0);
      if (acq_last_tc < 200)
        fail($sformatf("only %0d triggers counted", acq_last_tc));
 +
 +    counts_through_overruns();
++    // The 16k part alone, so that the 8k part's runs keep their cycle counts
++    if (RING_SCALE > 1)
++      overwrite_at_frame_start();
 +  endtask
 +
-+  // Four segments, twelve triggers while the host stalls in the first frame.
++  // Four segments, twelve triggers while the host stalls in the first frame,
++  // each 22 lane cycles after the end of the segment before, 44 at DECIM 1.
 +  // The re-arm after the twelfth segment takes back segment 0 as well, so
 +  // the cut first frame is followed by TRIG_COUNT 10 to 12, each with
 +  // OVERRUN. Each header's TRIG_COUNT is checked against the triggers that
@@ -645,6 +835,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
 +    int overruns;
 +    int cuts;
 +    int base;
++    int spacing;
 +    for (int pass = 0; pass < 2; pass++) begin
 +      configure(pass, 4, 0, 6, 12'h800, 12'h010, 0);
 +      up_mode = READY_UNTIL;
@@ -655,9 +846,10 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
 +      overruns = overrun_frames;
 +      cuts = overwrite_cuts;
 +      base = lane_cyc;
++      spacing = (2 * lines_per_segment(4) + 22) << pass;
 +      for (int t = 0; t < 12; t++)
-+        trig_drv[base + 10 + (150 << pass) * t] = 1;
-+      while (lane_cyc < base + 40 + (150 << pass) * 12)
++        trig_drv[base + 10 + spacing * t] = 1;
++      while (lane_cyc < base + 40 + spacing * 12)
 +        @(negedge lane_clk);
 +      do_stop();
 +      link_wait(200);
@@ -673,10 +865,88 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
 +        if (tc_seen[tc] != 1)
 +          fail($sformatf("twelve triggers on four segments: no whole frame with TRIG_COUNT %0d", tc));
 +    end
++  endtask
++
++  // One run of the frame start sweep: the host, stalled from the START, is
++  // released lead lane cycles before the nominal end of the segment whose
++  // re-arm takes back segment 1
++  task automatic frame_start_run(int lead, int seed);
++    int nseg;
++    int spacing;
++    int base;
++    int last_end;
++    nseg = segments_as_8k(4);
++    spacing = 2 * lines_per_segment(nseg) + 160;
++    configure(0, nseg, 0, 6, 12'h800, 12'h010, 0);
++    up_mode = READY_STALL;
++    do_start(0);
++    set_ramp(1, seed);
++    base = lag_cycle(lane_cyc + 4, phase_target(0));
++    for (int t = 0; t <= nseg; t++)
++      trig_drv[base + 10 + spacing * t] = 1;
++    last_end = base + 10 + spacing * nseg + 2 * lines_per_segment(nseg);
++    while (lane_cyc < last_end - lead)
++      @(negedge lane_clk);
++    up_mode = READY_FULL;
++    while (lane_cyc < last_end + 60)
++      @(negedge lane_clk);
++    do_stop();
++    close_acq(0);
++    note($sformatf("host released %0d lane cycles before the take-back of segment 1: frames TRIG_COUNT 1 and 2 came as %0d and %0d, VALID %0d and %0d",
++                   lead, tc_seen[1], tc_seen[2], tc_valid[1], tc_valid[2]));
++    if (tc_seen[1] != 2 || acq_last_tc != nseg + 1 || acq_frames != nseg + 1 - (tc_seen[2] == 0))
++      fail($sformatf("host released %0d lane cycles before the take-back of segment 1: frame TRIG_COUNT 1 came as %0d, %0d frames, last TRIG_COUNT %0d",
++                     lead, tc_seen[1], acq_frames, acq_last_tc));
++  endtask
++
++  // A take-back around the start of a frame. The host stalls, so frame 0 is
++  // cut in flight when segment 0 is taken back, and its fillers go out once
++  // the host is released. Frame 1 begins when frame 0 ends, and the re-arm
++  // of a refilled segment 0 then takes back segment 1. Released early, frame
++  // 1 is cut; released late, segment 1 is taken back before frame 1 begins,
++  // and TRIG_COUNT 2 shows as a gap. A probe release places the turn from
++  // frame 1's VALID, a second probe near it takes up the error of the first,
++  // and the sweep takes one lane cycle steps across the turn, so that some
++  // runs take segment 1 back in the cycles between the two frames. Each run
++  // starts at the same link lag, and the latest release must leave a gap, the
++  // earliest a cut, and some run between must cut frame 1 right after its
++  // header words.
++  task automatic overwrite_at_frame_start();
++    int probe;
++    int turn;
++    int gaps;
++    int header_cuts;
++    // first probe 20 lane cycles after the take-back of segment 0
++    turn = 2 * lines_per_segment(segments_as_8k(4)) + 140;
++    for (int p = 0; p < 2; p++) begin
++      probe = (p == 0) ? turn : turn + 14;
++      frame_start_run(probe, 3100 + 50 * p);
++      if (tc_seen[2] != 2 || tc_valid[2] == 0 || tc_valid[2] >= 6 * acq_lines) begin
++        fail($sformatf("host released %0d lane cycles before the take-back of segment 1: frame 1 not cut within its data", probe));
++        return;
++      end
++      turn = probe - int'(real'(tc_valid[2] + 2) * link_half / lane_half);
++    end
++    gaps = 0;
++    header_cuts = 0;
++    for (int lead = turn - 5; lead <= turn + 5; lead++) begin
++      frame_start_run(lead, 3200 + 30 * (lead - turn));
++      if (tc_seen[2] == 0)
++        gaps++;
++      else if (tc_valid[2] == 0)
++        header_cuts++;
++      if (lead == turn - 5 && tc_seen[2] != 0)
++        fail($sformatf("host released %0d lane cycles before the take-back of segment 1, the latest release of the sweep: frame TRIG_COUNT 2 came", lead));
++      if (lead == turn + 5 && tc_seen[2] != 2)
++        fail($sformatf("host released %0d lane cycles before the take-back of segment 1, the earliest release of the sweep: frame TRIG_COUNT 2 was not cut", lead));
++    end
++    note($sformatf("release sweep around frame 1's start: %0d gaps and %0d cuts right after the header in 11 runs", gaps, header_cuts));
++    if (header_cuts == 0)
++      fail($sformatf("the release sweep around frame 1's start gave %0d gaps and no cut right after the header", gaps));
    endtask
  
    // ---------------------------------------------------------------- main
-@@ -3913,6 +4255,11 @@
+@@ -3913,6 +4503,11 @@
      cut_tc = -1;
      cut_len = 0;
      last_h0 = 0;
@@ -688,7 +958,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      crossing_state = 1;
      traffic_state = 1;
      traffic_on = 0;
-@@ -4015,6 +4362,8 @@
+@@ -4015,6 +4610,8 @@
      finished = 1;
      $display("FIGURE cycles %0d", lane_cyc);
      $display("acqmem_tb: %0d frames, %0d upstream words, %0d errors", frames_total, words_up, errors);

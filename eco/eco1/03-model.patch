@@ -83,3 +83,27 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      # 16,384-sample part: limits and the fields that follow from the ring depth
      expect("16k N 1 full rate maximum", pretrig_max(1, 0, 6, 512), 16256)
      expect("16k N 64 full rate maximum", pretrig_max(64, 0, 6, 512), 128)
+@@ -291,6 +303,23 @@
+     expect("16k N 1 LENGTH", words[1] & 0xFFF, 3075)
+     expect("16k TRIG_COUNT modulo 2^21", (words[1] >> 39) & 0x1FFFFF, 5)
+     expect("16k N 1 trailer VALID", words[-1], (0xE << 60) | 3072)
++
++    # 16k frames cut by an overwrite right after the header and after the last
++    # data word, with OVERRUN set and a trigger count past 2^21
++    acq = AcqSet(0, 2, 0, 6, 2048, 16, 0, ring_lines=512)
++    wave = [[(16 * c + n) % 4096 for n in range(16)] for c in range(700)]
++    cross = [(NO_CROSSING, 0)] * 700
++    frame = accepted_triggers(acq, cross, {50}, 20, 699)[0]
++    frame["count"] = (1 << 21) + 9
++    whole = frame_words(acq, frame, wave, restart=False)
++    for valid in (0, 6 * acq.lines):
++        cut = frame_words(acq, frame, wave, restart=False, overrun=True, valid=valid)
++        expect(f"16k cut after {valid} data words: length", len(cut), 1539)
++        expect(f"16k cut after {valid} data words: headers", cut[:2], [whole[0] | (1 << 46), whole[1]])
++        expect(f"16k cut after {valid} data words: data", cut[2:2 + valid], whole[2:2 + valid])
++        expect(f"16k cut after {valid} data words: filler", set(cut[2 + valid:-1]) <= {FILLER}, True)
++        expect(f"16k cut after {valid} data words: trailer", cut[-1], (0xE << 60) | (1 << 58) | valid)
++        expect(f"16k cut after {valid} data words: TRIG_COUNT", (cut[1] >> 39) & 0x1FFFFF, 9)
+     expect("16k workload samples per cycle", workload_samples_per_cycle(512), 16.0)
+     return failures
+ 
