@@ -501,8 +501,8 @@ has the ports, the modes, the constraints and the reset sequence of
 those of section 9 with more flops: chains 0 to 6 on ``lane_clk`` hold 914
 each (36.56 us at 25 MHz) and chain 7 on ``link_clk`` 556 (22.24 us). It is signed off at
 140 MHz alone: the 512x64 macro's clock to ``A_DOUT`` of 6.42 to 6.73 ns
-leaves no room for 6.25 ns, so there is no 160 MHz grade. It has no ECO
-revision.
+leaves no room for 6.25 ns, so there is no 160 MHz grade. From release 1.5
+it comes in three revisions, the base and the two ECOs (section 13.8).
 
 The figures of this section are those of release 1.4, from its final stage's
 reports, its views and its whole sign-off run (run record R20). The placed
@@ -692,10 +692,9 @@ from the 8k part's by up to 0.11 ns.
 The pool holds 605 spare cells in 19 clusters: 18 of 26 cells, as in section
 11, and a result-stage cluster of 137 cells (97 gates, six diodes and 34 tie
 cells), sized from the derivative's own mapping of ECO 2 (design
-specification, section 20.8). ECO 2 was run on the release base as a
-metal-only trial, which takes 57 spares, all in that cluster, and reroutes 112
-nets (run record R20). The trial is no sign-off level and no revision of
-the derivative.
+specification, section 20.8). The metal-only ECO 2 revision takes 57 of
+them, all in that cluster, and ECO 1 leaves the whole pool as the base has it
+(section 13.8).
 
 13.7 Differences from the 8k part
 ---------------------------------
@@ -709,7 +708,7 @@ The differences that a chip sees are listed below.
    ==============================  ====================================  ====================================
    ring                            six 256x64 SRAMs, 8,192 samples       six 512x64 SRAMs, 16,384 samples
    speed grades                    140 and 160 MHz                       140 MHz
-   revisions                       base, ECO 1, ECO 2                    base
+   revisions                       base, ECO 1, ECO 2                    base, ECO 1, ECO 2
    bounding box                    2367 x 1578 um                        2502 x 1798 um
    notch                           828.48 x 631.26 um                    the same
    top and right pins              at y = 1578 and x = 2367 um           at y = 1798 and x = 2502 um
@@ -718,3 +717,63 @@ The differences that a chip sees are listed below.
    ID register                     0x41514D31                            0x41513136
    PRETRIG and frame words         interface, sections 5 and 7           interface, section 12
    ==============================  ====================================  ====================================
+
+13.8 Revisions of the 16k part
+------------------------------
+
+Release 1.5 adds ECO 1 and ECO 2 on the 16k base, as the sign-off levels
+``acqmem_16k_eco1`` and ``acqmem_16k_eco2`` (design specification, section
+20.11). Their function is that of the 8k revisions, with the 16k part's
+fields (interface specification, section 12.5). Both are made on the
+released base's routed database, which stays as it is, and keep its outline,
+pins, pin order, SRAM placement and clock trees. The revisions are listed
+below with the sign-off figures of the release run (run record R21).
+
+.. table:: Revisions of acqmem_16k
+
+   ====================  ==================================  ==================  =========  =========  =======
+   Level                 Use                                 ECO cells           Setup,     Hold,      Power
+                                                                                 slow       fast
+   ====================  ==================================  ==================  =========  =========  =======
+   ``acqmem_16k``        base                                none                +0.343 ns  +0.054 ns  54.2 mW
+   ``acqmem_16k_eco1``   overwrite on overrun                241 of 250, 5       +0.343 ns  +0.054 ns  60.1 mW
+                                                             moved
+   ``acqmem_16k_eco2``   rounded fine position, metal only   none, 57 spares     +0.343 ns  +0.054 ns  54.2 mW
+                                                             wired
+   ====================  ==================================  ==================  =========  =========  =======
+
+ECO 1's power is that of its own workload run, in which the overwrites keep
+the ring written while the host stalls.
+
+Every view of a revision keeps the cell and module name ``acqmem_16k``, so
+the chip swaps a revision's files without binding its instance again. ``make
+PART=16k eco1-views`` and ``eco2-views`` write them into
+``build/16k/eco1/flow/views/`` and ``build/16k/eco2/flow/views/``, with the
+file names of section 13.2, and the views check passes 33 of 33 items on each.
+What the revisions change at the block's boundary is listed below.
+
+.. table:: The 16k revisions against the base at the boundary
+
+   ==================  ==========================================  ==========================================
+   Item                ``acqmem_16k_eco1``                         ``acqmem_16k_eco2``
+   ==================  ==========================================  ==========================================
+   ports               none                                        none
+   abstract (LEF)      none, equal to the base's                   none, equal to the base's
+   timing models       ``lane_rst_n`` setup to ``lane_clk`` up     every arc within 0.002 ns of the base's
+                       to 0.089 ns later at slow and 0.031 ns
+                       at fast; every other arc within 0.004 ns
+   clock trees         six new registers on existing leaves,       none
+                       insertion within 0.001 ns of the base's
+   masks               all layers                                  Metal1 to Metal5 and Via1 to Via4; every
+                                                                   other layer equal to the base's
+   ==================  ==========================================  ==========================================
+
+The timing models were compared arc by arc with ``make liberty-compare``, the
+abstracts with ``scripts/compare_abstract.py``, and ECO 2's GDS with the
+base's layer by layer (``make PART=16k gds-layers``). ECO 1's later
+``lane_rst_n`` setup comes from the reset tree's new loads, the recovery
+checks of the new registers. A chip that times the reset release against the
+base's model with less than 0.09 ns to spare must time it again with ECO 1's.
+ECO 2 is the metal-only stepping: its nine masks are the only
+ones that change between the base and ECO 2 silicon, and the spares that it
+wires are those of the result-stage cluster.

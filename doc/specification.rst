@@ -2029,9 +2029,9 @@ faster grade would need a ring read over two cycles, which is not planned.
 The derivative's base holds a spare pool of the recipe and rules of section 19,
 with its clusters placed on the new floorplan, and keeps the provisions of
 section 16. Its result-stage cluster is placed anew, so the metal-only ECO 2
-stage of section 19.8 is run once on the derivative's routed base as a trial,
-timed at 7.1428 ns, and recorded. Neither ECO is delivered as a revision of the
-derivative.
+stage of section 19.8 was run on the derivative's routed base as a trial,
+timed at 7.1428 ns, before its base layers were accepted. Both ECOs are
+delivered as revisions of the derivative from release 1.5 (section 20.11).
 
 The 8k part's result-stage cluster holds three ``or2`` and two ``and2``
 cells, and the first trial on the derivative (run record R19) mapped ECO 2 onto
@@ -2132,3 +2132,119 @@ larger result-stage cluster of section 20.8, places at 46.00%. Its hub band
 stays free of overflow in both routes, and the route after the tree ends 2
 tracks over the adjusted capacity beside the descriptor's left corners
 (run record R20, section 2).
+
+20.11 ECO revisions of the derivative
+-------------------------------------
+
+From release 1.5 the derivative is delivered with both late changes, as the
+levels ``acqmem_16k_eco1`` (overwrite on overrun) and ``acqmem_16k_eco2``
+(rounded and saturated fine position), at the 140 MHz grade only. A revision
+with both ECOs and a 160 MHz grade of the derivative are not part of it. The
+interface gives the fields of both revisions in its section 12.
+
+Base. Both ECOs start from the derivative's routed database of release 1.4,
+which is rebuilt from its unchanged sources and stays byte for byte as
+released. Its clock tree, SRAM placement, pins, pin order and outline are
+frozen as section 16 rules. Each ECO is the 8k part's stage on that database
+with the derivative's settings, and its RTL, testbench and model changes are
+the patches in ``eco/``, applied to a copy of the sources that the 16k top
+reads. One patch set serves both parts, so a change that only the derivative
+needs is kept in its build settings (``flow/settings_16k.tcl`` and the
+Makefile's 16k part) or guarded on the ring depth in the testbench. The 8k
+part's three netlists then stay byte-equal to release 1.4's.
+
+Budgets. Each revision may add or resize at most 250 cells and move at most
+150, counted as for the 8k part. Cells of the final layout that the base does
+not hold and base cells of another master count against the 250, and base
+cells in another place against the 150. Fill cells count in neither. ECO 1's new
+flip-flops join existing clock leaves of at most the fanout limit and existing
+scan chains of their domain. ECO 2 adds, moves and resizes no cell.
+
+Pool rule of ECO 1. ECO 1 keeps the rule of section 19.9 and leaves every
+spare, tie cell and spare diode as the base has them, so that the metal-only
+ECO 2 stays possible on ECO 1's layout. Its mapping fits the budget without
+spares once two causes are removed (section 20.12), so the spare fallback is
+not used. It would have wired spares of the unit clusters in the manager,
+scheduler and register file first, then grid gates and spare flip-flops of
+the lane domain, and never the result-stage cluster. The project's pool check
+compares ECO 1's whole pool with the base's.
+
+ECO 2. The metal-only stage of section 19.8 maps the patch onto the pool's
+types and assigns every gate to a spare of the result-stage cluster sized in
+section 20.8. The level freezes the base layers, pins, pin order, outline and
+clock tree, with only Metal1 to Metal5 and Via1 to Via4 free, and the layer
+comparison of the two GDS files lists the masks that differ. Antenna repair
+moves a wire up or wires a spare diode. Timing at 7.1428 ns is met at both
+corners without sizing or buffers.
+
+Verification. The 16k testbench runs each revision with its patched testbench
+and model and the 16k cases that the model generates, at 7.13, 7.1428 and
+7.15 ns. ECO 1's testbench patch had waited fixed lane-cycle counts taken
+from the 8k part's segments, so at the 16k depth its triggers fell into the
+post-trigger fill and frames went missing. Its waits and trigger spacings are
+now taken from the part's segment length, which leaves the 8k runs unchanged
+cycle for cycle. Runs that only the 16k part needs stand under a guard on the
+ring depth: the overwrite at N = 64 with the host stalled over 67 and 104
+segments, frames cut right after the header, after one data word and after
+the last data word at measured host stops, and a sweep of the host release
+across a frame's start, which passes a segment over between two frames. The
+overwrite at N = 1, which still stops with STOPPED_FULL, runs in
+``test=segments``. The 8k ECO 1 faults are planted in the 16k ECO 1 copy, and
+each is caught.
+
+Setup margin. The base keeps +0.343 ns of setup at sign-off. On the 8k part
+ECO 1's patched scheduler path read 0.25 ns less at sign-off than at the
+ECO's final stage, against that stage's repair margin of 0.2 ns. The
+derivative's ECO stages therefore repair setup to 0.35 ns on global routes,
+and an ECO layout is accepted only on sign-off's timing of the endpoints that
+the patch changed, read from a ``signoff run --only timing,frozen`` of the
+level before the release run.
+
+Not included. The ECOs are not combined, the 160 MHz grade is not built, and
+no spare of ECO 1's layout is used, so the spare fallback and its pool check
+of the result-stage cluster alone have not run on a real change.
+
+20.12 ECO 1 on the derivative's base
+------------------------------------
+
+The first ECO 1 stage on the derivative's base mapped the patch onto 218
+gates and 6 registers, with 5 fanout buffers, against 199 gates on the 8k
+base, since the line and segment fields are one bit wider. The patched paths
+started at -1.19 ns on global routes, and the repair to 0.35 ns resized 38
+base cells, so the stage spent 267 cells and stopped over the budget (run
+record R21). Two causes were found and removed in the derivative's settings:
+
+- The repair sized any cell below the margin. Base paths that the patch does
+  not touch keep their sign-off slack, and among them the interpolator's
+  divider reads +0.19 ns on global routes against +0.34 ns at sign-off. The
+  derivative's stage therefore repairs the new cells first, whose sizes cost
+  nothing of the budget, and then only cells in the fan-in and fan-out cones
+  of the new cells and the reconnected pins. Every other cell and its nets
+  are held by ``dont_touch`` meanwhile.
+- A new pin is offered the base nets of its function, of which the nearest
+  with room under the fanout limit is taken. The 8k part's stage offers the
+  first twelve. On the derivative the first twelve nets of the lane reset
+  lay 500 um from the units, so the six new registers hung on the reset
+  tree's root multiplexer with 150 fF and the shift-mode reset path lost
+  0.39 ns at sign-off. The derivative's stage offers every net of the
+  function.
+
+ECO 1 then spends 241 of 250 cells (229 added, 12 resized) and moves 5,
+with every spare, tie cell and spare diode where the base has them. The
+patched paths are listed below at the stage and at sign-off.
+
+.. table:: Changed endpoints of ECO 1 on the derivative, worst slack
+
+   ==========================  ==================  ==================
+   Corner and check            Final ECO stage     Sign-off
+   ==========================  ==================  ==================
+   slow, setup                 +0.655 ns           +0.479 ns
+   slow, hold                  +0.609 ns           +0.594 ns
+   fast, setup                 +4.356 ns           +4.488 ns
+   fast, hold                  +0.219 ns           +0.204 ns
+   ==========================  ==================  ==================
+
+The changed endpoints are the 387 register and macro pins whose logic the
+patch changed, the new registers' included. Sign-off reads their setup
+0.18 ns below the stage, within the margin of 0.35 ns. The level's worst
+setup path at sign-off stays the base's divider path, at +0.343 ns.

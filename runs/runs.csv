@@ -93,3 +93,13 @@ r20.p,final,0.383,0.000,3.142,0.057,2,0,691094,47.22,acqmem_16k release base; 33
 r20.p,final,0.383,0.000,3.142,0.057,,0,,,acqmem_16k ECO 2 metal-only trial on the release base; 57 spares all in the result-stage cluster; no cell added or moved; 112 nets rerouted; patch paths +2.904 ns
 r20,final,0.383,0.000,3.142,0.057,2,0,691094,47.22,acqmem_16k in the release run of 8154806; final DEF byte-equal to r20.p's; SIGNOFF PASS with 29 checks and the record compared; setup +0.343 hold +0.054 at sign-off
 r20,final,,,,,,0,,,six 8k levels in the release run of 8154806; all SIGNOFF PASS with the figures of release 1.3; GDS equal to 1.3's but for the ring instance names; 34 steps of both parts in 5862 s
+r21.a,11_eco,-1.189,,3.156,0.051,,0,,,acqmem_16k ECO 1 with the 8k stage and a setup margin of 0.35 ns; 229 added and 38 base cells resized (3 down; several on the divider's paths); 267 of 250 spent and 20 moved; stopped over budget; lane WNS on global routes before repair
+r21.b,11_eco,,,,,,0,,,acqmem_16k ECO 1 with setup repair held to the fan-in and fan-out cones of the new cells (2445 cells free); 229 added and 24 resized; 253 of 250 spent; stopped over budget
+r21.c,final,0.383,0.000,3.142,0.057,,0,,,acqmem_16k ECO 1 repairing the new cells first and then the cones; 243 spent and 6 moved; changed endpoints +0.567 ns at the stage and +0.350 ns at sign-off; shift-mode reset path +0.108 ns at sign-off (base +0.496) from new registers on the reset root; set aside
+r21.d,final,0.383,0.000,3.142,0.057,,0,692243,47.25,acqmem_16k ECO 1 with every base net of a function offered to a new pin; 229 added 12 resized 5 moved (241 of 250); pool equal to the base; changed endpoints +0.655 ns at the stage and +0.479 ns at sign-off; accepted
+r21.e,final,0.383,0.000,3.142,0.057,,0,691094,47.22,acqmem_16k ECO 2 metal-only on the 16k base; 57 spares all in the result-stage cluster; no cell added moved or resized; 112 nets rerouted; changed endpoints +2.904 ns at the stage and +2.829 ns at sign-off
+r21.r,final,0.383,0.000,3.142,0.057,,0,692243,47.25,acqmem_16k_eco1 record run on r21.d with the final testbench patches; SIGNOFF PASS with 31 checks and its 3 faults caught; 18 rows; sign-off setup +0.343 hold +0.054; 60.1 mW
+r21.r,final,0.383,0.000,3.142,0.057,,0,691094,47.22,acqmem_16k_eco2 record run on r21.e; SIGNOFF PASS with 30 checks; 18 rows; sign-off setup +0.343 hold +0.054; 54.2 mW
+r21,final,0.383,0.000,3.142,0.057,,0,692243,47.25,acqmem_16k_eco1 in the release run of 9a16cb1; final DEF and netlist byte-equal to r21.d's; SIGNOFF PASS with 32 checks including lock and record; changed endpoints +0.479 ns at sign-off; pool equal to the base
+r21,final,0.383,0.000,3.142,0.057,,0,691094,47.22,acqmem_16k_eco2 in the release run of 9a16cb1; final DEF byte-equal to r21.e's; SIGNOFF PASS with 31 checks including lock and record; masks differ on Metal1 to Metal5 and Via1 to Via4 only
+r21,final,,,,,,0,,,the seven levels of release 1.4 in the release run of 9a16cb1; all SIGNOFF PASS with 1.4's figures; 8k netlists and GDS and the 16k base DEF and GDS equal to 1.4's; 58 steps of both parts in 7194 s
