@@ -31,8 +31,9 @@ unchanged. The runs are named below and listed in ``runs/runs.csv``.
             levels on a clean clone
    =======  ===================================================  ================
 
-All runs started from a copy of release 1.4's build, whose 16k base is the
-release base (run record R20). ``make PART=16k ECO_THREADS=8 eco1-gds`` made
+The work runs R21.a to R21.r started from a copy of release 1.4's build,
+whose 16k base is the release base (run record R20), and the release run from
+an empty folder. ``make PART=16k ECO_THREADS=8 eco1-gds`` made
 each ECO 1 layout and ``make PART=16k ECO_THREADS=4 eco2-gds`` the ECO 2 one.
 
 1. ECO 1's testbench at the 16k depth
