@@ -118,6 +118,9 @@ module link_tx #(
   end
 
   // ---------------------------------------------------------------- output and skid registers
+  // A trailer taken before the lane reset was seen belongs to a lost segment,
+  // so its mark is dropped while the reset view is high and none is set then.
+  // The frame still ends on it.
   assign out_free   = !link_up_valid || link_up_ready;
   assign frame_sent = link_up_valid && link_up_ready && out_trailer;
 
@@ -144,6 +147,10 @@ module link_tx #(
         skid_valid   <= 1'b1;
         skid_last    <= take_last;
         skid_trailer <= take_trailer;
+      end
+      if (link_lane_reset) begin
+        out_trailer  <= 1'b0;
+        skid_trailer <= 1'b0;
       end
     end
   end
