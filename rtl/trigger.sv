@@ -44,21 +44,13 @@ module trigger (
   assign rising_low_threshold = level_minus_hyst[12] ? 13'd0 : level_minus_hyst;
   assign falling_low_threshold = level_plus_hyst[12] ? 13'd4096 : level_plus_hyst;
 
-  // The thresholds are registered, so a new set is first compared with the
-  // cycle that enters T0 at the end of the acq_start pulse.
-  always_ff @(posedge lane_clk or negedge lane_rst_n_sync) begin
-    if (!lane_rst_n_sync) begin
-      high_threshold <= 13'd0;
-      low_threshold <= 13'd0;
-      level_transformed <= 12'd0;
-      slope_held <= 1'b0;
-    end else begin
-      high_threshold <= level_plus_slope;
-      low_threshold <= cfg_slope ? falling_low_threshold : rising_low_threshold;
-      level_transformed <= cfg_level ^ {12{cfg_slope}};
-      slope_held <= cfg_slope;
-    end
-  end
+  // The active set is loaded on the edge that raises acq_start, and the cycle
+  // held in T0 during that pulse is the first one written, so it is compared
+  // with the set directly.
+  assign high_threshold = level_plus_slope;
+  assign low_threshold = cfg_slope ? falling_low_threshold : rising_low_threshold;
+  assign level_transformed = cfg_level ^ {12{cfg_slope}};
+  assign slope_held = cfg_slope;
 
   // level and slope of the cycles in T1 and T2
   logic [11:0] level_transformed_t1;
@@ -81,9 +73,8 @@ module trigger (
   end
 
   // ---------------------------------------------------------------- start and run flags
-  // restart_t0 marks the first cycle compared with a new set. That cycle
-  // starts disarmed, whatever the cycles before it left in the state.
-  logic restart_t0;
+  // The cycle in T0 during acq_start is the first one compared with a new
+  // set. It starts disarmed, whatever the cycles before it left in the state.
   logic restart_t1;
   logic restart_t2;
   logic running_t1;
@@ -92,17 +83,15 @@ module trigger (
 
   always_ff @(posedge lane_clk or negedge lane_rst_n_sync) begin
     if (!lane_rst_n_sync) begin
-      restart_t0 <= 1'b0;
       restart_t1 <= 1'b0;
       restart_t2 <= 1'b0;
       running_t1 <= 1'b0;
       running_t2 <= 1'b0;
       running_t3 <= 1'b0;
     end else begin
-      restart_t0 <= acq_start;
-      restart_t1 <= restart_t0;
+      restart_t1 <= acq_start;
       restart_t2 <= restart_t1;
-      running_t1 <= running;
+      running_t1 <= running || acq_start;
       running_t2 <= running_t1;
       running_t3 <= running_t2;
     end
