@@ -36,6 +36,7 @@
 
   logic                 running;
   logic                 stopped_full;
+  logic                 seg_closing;
   logic [23:0]          trig_count;
   logic [6:0]           unread;
   logic [5:0]           newest_index;
@@ -219,6 +220,7 @@
     .line_write_addr (line_write_addr),
     .running         (running),
     .stopped_full    (stopped_full),
+    .seg_closing     (seg_closing),
     .trig_count      (trig_count),
     .unread          (unread),
     .newest_index    (newest_index),
@@ -371,6 +373,7 @@
     .scan_en         (scan_en),
     .running         (running),
     .stopped_full    (stopped_full),
+    .seg_closing     (seg_closing),
     .trig_count      (trig_count),
     .unread          (unread),
     .sched_idle      (sched_idle),

@@ -32,6 +32,7 @@ module reg_file #(
   input  logic                          scan_en,
 
   input  logic                          running,
+  input  logic                          seg_closing,
   input  logic                          stopped_full,
   input  logic [23:0]                   trig_count,
   input  logic [6:0]                    unread,
@@ -454,7 +455,7 @@ module reg_file #(
   end
 
   // ---------------------------------------------------------------- start and stop
-  assign start_accept = command_start && !running && (unread == '0) && sched_idle;
+  assign start_accept = command_start && !running && !seg_closing && (unread == '0) && sched_idle;
 
   always_ff @(posedge lane_clk or negedge lane_rst_n_sync) begin
     if (!lane_rst_n_sync) begin
@@ -570,8 +571,8 @@ module reg_file #(
     end else begin
       snapshot_running      <= running;
       snapshot_stopped_full <= stopped_full;
-      snapshot_all_read     <= (unread == '0) && sched_idle;
-      snapshot_unread       <= unread;
+      snapshot_all_read     <= (unread == '0) && !seg_closing && sched_idle;
+      snapshot_unread       <= unread + 7'(seg_closing);
       snapshot_trig_count   <= trig_count;
     end
   end

@@ -30,6 +30,7 @@ module segment_manager #(
 
   output logic                          running,
   output logic                          stopped_full,
+  output logic                          seg_closing,
   output logic [23:0]                   trig_count,
   output logic [6:0]                    unread,
   output logic [5:0]                    newest_index,
@@ -541,6 +542,10 @@ module segment_manager #(
   always_ff @(posedge lane_clk) begin
     desc_rd_data <= desc_mem_rdata;
   end
+
+  // A segment counts as unread from the cycle in which its descriptor is
+  // written, which is also the cycle in which running falls at its end.
+  assign seg_closing = desc_write;
 
   // ---------------------------------------------------------------- finished segments
   always_ff @(posedge lane_clk or negedge lane_rst_n_sync) begin

@@ -1,7 +1,7 @@
 diff -ruN a/rtl/acqmem_body.svh b/rtl/acqmem_body.svh
 --- a/rtl/acqmem_body.svh
 +++ b/rtl/acqmem_body.svh
-@@ -40,6 +40,7 @@
+@@ -41,6 +41,7 @@
    logic [6:0]           unread;
    logic [5:0]           newest_index;
    logic [23:0]          newest_number;
@@ -9,7 +9,7 @@ diff -ruN a/rtl/acqmem_body.svh b/rtl/acqmem_body.svh
  
    logic [383:0]         line_data;
    logic                 line_ready;
-@@ -223,6 +224,7 @@
+@@ -225,6 +226,7 @@
      .unread          (unread),
      .newest_index    (newest_index),
      .newest_number   (newest_number),
@@ -17,7 +17,7 @@ diff -ruN a/rtl/acqmem_body.svh b/rtl/acqmem_body.svh
      .seg_full        (seg_full),
      .seg_free        (seg_free),
      .seg_free_id     (seg_free_id),
-@@ -248,7 +250,7 @@
+@@ -250,7 +252,7 @@
    );
  
    // ---------------------------------------------------------------- readout
@@ -26,7 +26,7 @@ diff -ruN a/rtl/acqmem_body.svh b/rtl/acqmem_body.svh
    burst_scheduler #(
      .RING_LINES (RING_LINES)
    ) u_burst_scheduler (
-@@ -268,7 +270,7 @@
+@@ -270,7 +272,7 @@
      .desc_rd_grant   (desc_rd_grant),
      .desc_rd_valid   (desc_rd_valid),
      .desc_rd_data    (desc_rd_data),
@@ -207,7 +207,7 @@ diff -ruN a/rtl/burst_scheduler.sv b/rtl/burst_scheduler.sv
 diff -ruN a/rtl/segment_manager.sv b/rtl/segment_manager.sv
 --- a/rtl/segment_manager.sv
 +++ b/rtl/segment_manager.sv
-@@ -34,6 +34,7 @@
+@@ -35,6 +35,7 @@
    output logic [6:0]                    unread,
    output logic [5:0]                    newest_index,
    output logic [23:0]                   newest_number,
@@ -215,7 +215,7 @@ diff -ruN a/rtl/segment_manager.sv b/rtl/segment_manager.sv
  
    output logic [63:0]                   seg_full,
    input  logic                          seg_free,
-@@ -326,6 +327,8 @@
+@@ -327,6 +328,8 @@
    logic       stop_request;
    logic       rearm_go;
    logic       rearm_full;
@@ -224,7 +224,7 @@ diff -ruN a/rtl/segment_manager.sv b/rtl/segment_manager.sv
    logic       stop_abandon;
  
    assign next_wrap = seg_index == nseg_last;
-@@ -354,10 +357,13 @@
+@@ -355,10 +358,13 @@
    assign free_bypass   = multi & seg_free & (seg_free_id == next_index);
    assign next_free_now = next_free | free_bypass;
  
@@ -241,7 +241,7 @@ diff -ruN a/rtl/segment_manager.sv b/rtl/segment_manager.sv
  
    // STOP abandons an armed segment that has not been triggered
    assign stop_abandon = acq_stop & !triggered & !accept;
-@@ -370,6 +376,8 @@
+@@ -371,6 +377,8 @@
        triggered    <= 1'b0;
        rearm_due    <= 1'b0;
        rearm_late   <= 1'b0;
@@ -250,7 +250,7 @@ diff -ruN a/rtl/segment_manager.sv b/rtl/segment_manager.sv
      end else if (acq_start) begin
        running      <= 1'b1;
        stopped_full <= 1'b0;
-@@ -377,6 +385,8 @@
+@@ -378,6 +386,8 @@
        triggered    <= 1'b0;
        rearm_due    <= 1'b0;
        rearm_late   <= 1'b0;
@@ -259,7 +259,7 @@ diff -ruN a/rtl/segment_manager.sv b/rtl/segment_manager.sv
      end else begin
        if (rearm_due) begin
          running <= rearm_go;
-@@ -388,6 +398,11 @@
+@@ -389,6 +399,11 @@
          stopped_full <= 1'b1;
        end
  
@@ -271,7 +271,7 @@ diff -ruN a/rtl/segment_manager.sv b/rtl/segment_manager.sv
        if (acq_stop & running & (triggered | accept)) begin
          stop_pending <= 1'b1;
        end
-@@ -507,7 +522,7 @@
+@@ -508,7 +523,7 @@
    // re-arm is its number even when the new segment accepts a trigger at once.
    // Only the bits that header word 1 carries are staged.
    always_ff @(posedge stage_clk) begin
@@ -280,8 +280,8 @@ diff -ruN a/rtl/segment_manager.sv b/rtl/segment_manager.sv
      stage_index  <= seg_index;
      stage_number <= trig_count[TRIG_BITS-1:0];
    end
-@@ -543,6 +558,12 @@
-   end
+@@ -548,6 +563,12 @@
+   assign seg_closing = desc_write;
  
    // ---------------------------------------------------------------- finished segments
 +  // A take-back clears the scheduler's oldest segment through the port of
@@ -293,7 +293,7 @@ diff -ruN a/rtl/segment_manager.sv b/rtl/segment_manager.sv
    always_ff @(posedge lane_clk or negedge lane_rst_n_sync) begin
      if (!lane_rst_n_sync) begin
        seg_full <= '0;
-@@ -551,11 +572,11 @@
+@@ -556,11 +577,11 @@
        for (int index = 0; index < 64; index++) begin
          if (desc_write && (stage_index == 6'(index))) begin
            seg_full[index] <= 1'b1;
