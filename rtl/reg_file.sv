@@ -122,6 +122,17 @@ module reg_file #(
   logic        cfg_done;
   logic        start_refused;
 
+  logic [2:0]  carry_decim;
+  logic [6:0]  carry_nseg;
+  lines_t      carry_lines;
+  pre_t        carry_pretrig;
+  logic [4:0]  carry_delay;
+  logic [11:0] carry_level;
+  logic [11:0] carry_hyst;
+  logic        carry_slope;
+  logic        carry_start;
+  logic        carry_stop;
+
   logic        status_req;
   logic        status_ack_sync;
   logic        status_running;
@@ -321,29 +332,77 @@ module reg_file #(
 
   assign cfg_done = cfg_was_in_flight && !cfg_in_flight;
 
+  // ---------------------------------------------------------------- carried set
+  // The lane side captures a copy loaded with the request toggle. The copy has
+  // no reset, so a link reset during the capture cannot change it.
+  logic carry_clk;
+
+  clock_gate u_carry_gate (
+    .clk     (link_clk),
+    .enable  (xfer_settling && !link_side_clear),
+    .scan_en (scan_en),
+    .gclk    (carry_clk)
+  );
+
+  always_ff @(posedge carry_clk) begin
+    carry_decim   <= decim;
+    carry_nseg    <= nseg;
+    carry_lines   <= lines;
+    carry_pretrig <= pretrig;
+    carry_delay   <= trig_delay;
+    carry_level   <= level;
+    carry_hyst    <= hyst;
+    carry_slope   <= slope;
+    carry_start   <= xfer_start;
+    carry_stop    <= xfer_stop;
+  end
+
   // ---------------------------------------------------------------- status snapshot, link side
+  // The handshake alone qualifies the snapshot. While the side is cleared the
+  // request is held and STATUS reads as after a lane reset. The first turn
+  // after a reset or a clear can answer a request from before it, so it only
+  // renews the request, and the turn after it is captured.
   logic status_turn;
+  logic status_step;
+  logic status_stale;
+  logic status_capture;
   logic status_clk;
 
-  assign status_turn = status_ack_sync == status_req;
+  assign status_turn    = status_ack_sync == status_req;
+  assign status_step    = status_turn && !link_side_clear;
+  assign status_capture = status_step && !status_stale;
 
   always_ff @(posedge link_clk or negedge link_rst_n_sync) begin
     if (!link_rst_n_sync) begin
-      status_req <= 1'b0;
-    end else if (status_turn) begin
-      status_req <= !status_req;
+      status_req   <= 1'b0;
+      status_stale <= 1'b1;
+    end else begin
+      if (status_step) begin
+        status_req <= !status_req;
+      end
+      if (link_side_clear) begin
+        status_stale <= 1'b1;
+      end else if (status_turn) begin
+        status_stale <= 1'b0;
+      end
     end
   end
 
   clock_gate u_status_gate (
     .clk     (link_clk),
-    .enable  (status_turn || !link_rst_n_sync),
+    .enable  (status_capture || link_side_clear || !link_rst_n_sync),
     .scan_en (scan_en),
     .gclk    (status_clk)
   );
 
   always_ff @(posedge status_clk or negedge link_rst_n_sync) begin
     if (!link_rst_n_sync) begin
+      status_running      <= 1'b0;
+      status_stopped_full <= 1'b0;
+      status_all_read     <= 1'b1;
+      status_unread       <= '0;
+      status_trig_count   <= '0;
+    end else if (link_side_clear) begin
       status_running      <= 1'b0;
       status_stopped_full <= 1'b0;
       status_all_read     <= 1'b1;
@@ -367,7 +426,7 @@ module reg_file #(
 
   // ---------------------------------------------------------------- error flags
   assign error_set[0] = ctrl_start && !set_legal;
-  assign error_set[1] = cfg_done && xfer_start && start_refused;
+  assign error_set[1] = cfg_done && !link_side_clear && xfer_start && start_refused;
   assign error_set[2] = bad_opcode;
   assign error_set[3] = cmd_valid && cmd_ready && (cmd_write ? write_bad : addr_bad);
 
@@ -444,14 +503,14 @@ module reg_file #(
   );
 
   always_ff @(posedge shadow_clk) begin
-    shadow_decim   <= decim;
-    shadow_nseg    <= nseg;
-    shadow_lines   <= lines;
-    shadow_pretrig <= pretrig;
-    shadow_delay   <= trig_delay;
-    shadow_level   <= level;
-    shadow_hyst    <= hyst;
-    shadow_slope   <= slope;
+    shadow_decim   <= carry_decim;
+    shadow_nseg    <= carry_nseg;
+    shadow_lines   <= carry_lines;
+    shadow_pretrig <= carry_pretrig;
+    shadow_delay   <= carry_delay;
+    shadow_level   <= carry_level;
+    shadow_hyst    <= carry_hyst;
+    shadow_slope   <= carry_slope;
   end
 
   // ---------------------------------------------------------------- start and stop
@@ -474,20 +533,25 @@ module reg_file #(
       cfg_evaluate  <= 1'b0;
       command_start <= 1'b0;
       command_stop  <= 1'b0;
-      start_refused <= 1'b0;
     end else if (lane_side_clear) begin
       cfg_ack       <= cfg_req_seen;
       cfg_evaluate  <= 1'b0;
       command_start <= 1'b0;
       command_stop  <= 1'b0;
-      start_refused <= 1'b0;
     end else if (cfg_capture) begin
       cfg_evaluate  <= 1'b1;
-      command_start <= xfer_start;
-      command_stop  <= xfer_stop;
+      command_start <= carry_start;
+      command_stop  <= carry_stop;
     end else if (cfg_evaluate) begin
       cfg_evaluate  <= 1'b0;
       cfg_ack       <= cfg_req_seen;
+    end
+  end
+
+  // The refusal changes only with the acknowledge that the link side waits
+  // for, so it has no reset.
+  always_ff @(posedge lane_clk) begin
+    if (cfg_evaluate && !lane_side_clear) begin
       start_refused <= command_start && !start_accept;
     end
   end
@@ -554,27 +618,20 @@ module reg_file #(
     end
   end
 
+  // The snapshot has no reset, so that only the handshake changes it.
   clock_gate u_snapshot_gate (
     .clk     (lane_clk),
-    .enable  (snapshot_turn || !lane_rst_n_sync),
+    .enable  (snapshot_turn),
     .scan_en (scan_en),
     .gclk    (snapshot_clk)
   );
 
-  always_ff @(posedge snapshot_clk or negedge lane_rst_n_sync) begin
-    if (!lane_rst_n_sync) begin
-      snapshot_running      <= 1'b0;
-      snapshot_stopped_full <= 1'b0;
-      snapshot_all_read     <= 1'b1;
-      snapshot_unread       <= '0;
-      snapshot_trig_count   <= '0;
-    end else begin
-      snapshot_running      <= running;
-      snapshot_stopped_full <= stopped_full;
-      snapshot_all_read     <= (unread == '0) && !seg_closing && sched_idle;
-      snapshot_unread       <= unread + 7'(seg_closing);
-      snapshot_trig_count   <= trig_count;
-    end
+  always_ff @(posedge snapshot_clk) begin
+    snapshot_running      <= running;
+    snapshot_stopped_full <= stopped_full;
+    snapshot_all_read     <= (unread == '0) && !seg_closing && sched_idle;
+    snapshot_unread       <= unread + 7'(seg_closing);
+    snapshot_trig_count   <= trig_count;
   end
 
 endmodule

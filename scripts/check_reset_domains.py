@@ -987,6 +987,25 @@ def check(design):
         ordered = sorted(origins, key=lambda origin: (origin not in chain_of, design.names[origin]))
         violations.append(("R2", where, target, ordered, role))
 
+    # ---------------------------------------------------------------- rule 3
+    # A flop reset by its own domain's synchronizer still asserts at any time
+    # for the other clock. A flop of the other domain may sample it only as the
+    # first stage of a synchronizer, since a handshake cannot hold it stable.
+    held = set(asynchronous)
+    crossed = defaultdict(set)
+    for index in flops:
+        if not resets[index] or index in held or index in chain_of:
+            continue
+        for role, target, _ in design.sinks(design.output_nets(index)):
+            if role != "data" or domain.get(target) in (None, domain[index]):
+                continue
+            if first_stage(target):
+                continue
+            crossed[target].add(index)
+    for target, origins in crossed.items():
+        ordered = sorted(origins, key=lambda origin: design.names[origin])
+        violations.append(("R3", domain[target], target, ordered, "data"))
+
     return {
         "flops": flops, "macros": macros, "domain": domain, "resets": resets,
         "chains": chains, "asynchronous": asynchronous, "violations": violations,
@@ -1047,13 +1066,13 @@ def report(design, result, netlist_path, seconds):
             role = {"data": "samples", "clock": "clocked by", "gate": "gated by",
                     "macro": "macro input from"}[violation[4]]
             more = f" and {len(origins) - 1} more" if len(origins) > 1 else ""
-            print(f"R2  {where:<9} {name}  {role} {describe(design, result, ('cell', origins[0]))}{more}")
+            print(f"{rule}  {where:<9} {name}  {role} {describe(design, result, ('cell', origins[0]))}{more}")
 
-    rule1 = sum(1 for violation in ordered if violation[0] == "R1")
-    rule2 = len(ordered) - rule1
+    counted = {rule: sum(1 for violation in ordered if violation[0] == rule) for rule in ("R1", "R2", "R3")}
     verdict = "FAILED" if ordered else "passed"
     print()
-    print(f"reset domains: {verdict}, {rule1} R1 and {rule2} R2 violations in {seconds:.1f} s")
+    print(f"reset domains: {verdict}, {counted['R1']} R1, {counted['R2']} R2 and {counted['R3']} R3 violations"
+          f" in {seconds:.1f} s")
     return 1 if ordered else 0
 
 

@@ -56,9 +56,10 @@ reason = "request and acknowledge toggles of the configuration transfer"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_reg_file.decim", "u_reg_file.nseg", "u_reg_file.lines", "u_reg_file.pretrig", "u_reg_file.trig_delay",
-          "u_reg_file.level", "u_reg_file.hyst", "u_reg_file.slope", "u_reg_file.xfer_start", "u_reg_file.xfer_stop"]
-reason = "held acquisition set, captured in the lane domain when the synchronized request toggle differs from the acknowledge"
+from   = ["u_reg_file.carry_decim", "u_reg_file.carry_nseg", "u_reg_file.carry_lines", "u_reg_file.carry_pretrig",
+          "u_reg_file.carry_delay", "u_reg_file.carry_level", "u_reg_file.carry_hyst", "u_reg_file.carry_slope",
+          "u_reg_file.carry_start", "u_reg_file.carry_stop"]
+reason = "copy of the held acquisition set and command, loaded with the request toggle and captured in the lane domain when the synchronized request toggle differs from the acknowledge"
 
 [[crossing]]
 scheme = "qualified"
@@ -76,7 +77,7 @@ reason = "request and acknowledge toggles of the status snapshot"
 scheme = "qualified"
 from   = ["u_reg_file.snapshot_running", "u_reg_file.snapshot_stopped_full", "u_reg_file.snapshot_all_read",
           "u_reg_file.snapshot_unread", "u_reg_file.snapshot_trig_count"]
-reason = "held status snapshot, captured in the link domain when the synchronized acknowledge toggle matches the request"
+reason = "held status snapshot, captured in the link domain when the synchronized acknowledge toggle matches a request made after the last reset"
 
 # ---------------------------------------------------------------- decks
 # The kit's extra DRC rules run on one core each and take over half an hour
