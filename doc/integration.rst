@@ -327,9 +327,10 @@ below:
 - Both clocks must run during and after a reset. A domain leaves its clear
   only when the other domain has acknowledged the reset through the bridge,
   and its FIFO side and configuration handshake stay cleared until then.
-- After a lane reset, writes to CTRL wait with ``link_dn_ready`` low until the
-  configuration has been transferred again, and the first frame carries the
-  RESTART flag. A link reset loses no frame, and every unconfirmed frame is
+- During a lane reset a CTRL write is taken, and the commands after it wait
+  with ``link_dn_ready`` low until the lane reset has ended and the
+  configuration has been transferred again. The first frame after the reset
+  carries the RESTART flag. A link reset loses no frame, and every unconfirmed frame is
   sent again (interface specification, section 3).
 - During scan shift ``test_mode`` bypasses the reset synchronizers, and both
   resets must be held high.

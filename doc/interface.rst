@@ -40,8 +40,9 @@ reference for the testbench. The plan, the pipeline and the derivation of sizes
 and margins are in the design specification.
 
 Sample numbering is used throughout. Sample ``i = 16*c + n`` is lane ``n`` of
-the lane cycle ``c`` in which it is captured from ``adc_data``. A cycle counts
-from the first lane cycle after the lane reset has ended.
+the lane cycle ``c`` in which it is captured from ``adc_data``. Cycle 0 is
+captured on the second rising edge of ``lane_clk`` after ``lane_rst_n`` rises,
+or on the third when the rise falls within the setup window of the first.
 
 2. Ports
 ========
@@ -95,18 +96,25 @@ domain keeps running.
    ===================  ==============================================================================
    ``lane_rst_n`` low   Acquisition stops and every segment is lost. ``trig_out`` is low. Both FIFO
                         pointers are cleared. The link side sees the reset two to three link cycles
-                        after ``lane_rst_n`` falls. If the link transmitter is then in the middle of a
-                        frame, it ends the frame with one filler word with ``link_up_last`` high, also
-                        where that word falls on the trailer's position. STATUS shows LANE_RESET.
-                        Writes to CTRL wait (``link_dn_ready`` low) until the lane reset has ended and
-                        the configuration has been transferred again.
+                        after ``lane_rst_n`` falls. The link transmitter then sends at most two more
+                        words of the frame, counting the one it presents, and if these do not end the
+                        frame, it ends it with one filler word with ``link_up_last`` high, also where
+                        that word falls on the trailer's position. A trailer that the host takes after
+                        ``lane_rst_n`` has fallen confirms nothing. STATUS shows LANE_RESET. A CTRL
+                        write is taken, and the commands after it wait with ``link_dn_ready`` low
+                        until the lane reset has ended and the configuration has been transferred
+                        again (section 6). A CTRL write that the link side has not executed when it
+                        sees the reset waits and acts after it. A START or STOP whose transfer is in
+                        flight at that moment either acts before the reset or is lost, and
+                        acquisition is stopped after the reset in both cases.
    ``link_rst_n`` low   The link domain returns to its reset state: every register of section 5 takes
                         its reset value. ``link_dn_ready`` and ``link_up_valid`` are low. Acquisition
                         stops as for a STOP command. Both FIFO pointers are cleared, but no frame is
                         lost. After the reset every frame whose trailer the host had not taken is
                         sent again whole, oldest first, with the same header. A frame whose trailer
-                        was taken in the last few cycles before the reset can be sent twice, with the
-                        same TRIG_COUNT and TIME_TAG.
+                        was taken in the last three link cycles before ``link_rst_n`` falls can be
+                        sent twice, with the same header. An earlier confirmed frame is not sent
+                        again.
    ===================  ==============================================================================
 
 The FIFO stays cleared on both sides until the reset has ended and each side
@@ -114,9 +122,10 @@ has seen the other cleared.
 When a reset ends, the configuration handshake is resynchronized without a
 capture, and the lane domain then receives one full transfer of the held
 acquisition set. The first frame after a lane reset carries the RESTART flag,
-also when a link reset makes it be sent again, and no later frame carries it. An access may be made in the first link cycle after ``link_rst_n`` rises.
-The port then accepts it as soon as the reset synchronizer has released, within
-three link cycles.
+also when a link reset makes it be sent again, and no later frame carries it.
+An access presented in the first link cycle after ``link_rst_n`` rises is taken
+on the fourth rising edge of ``link_clk`` after the rise, or on the fifth when
+the rise falls within the setup window of the first.
 
 4. Acquisition
 ==============
@@ -147,11 +156,21 @@ the START with ERROR.START_ILLEGAL. Otherwise a START while acquisition runs, or
 while a segment is unread, is refused with ERROR.START_BUSY. A refused START
 changes nothing else.
 
+A START or STOP takes effect in the lane domain three link cycles and four to
+six lane cycles after the data word of its CTRL write is taken, or later when
+the write waits behind a transfer (section 6). The conditions are judged when
+the START takes effect, and a trailer counts once its confirmation has reached
+the lane domain (section 4.7). A segment counts as unread from the lane cycle
+in which acquisition stops at its end.
+
 An accepted START clears the trigger count and the trigger's hysteresis state,
-arms segment 0 at line 0 and begins writing. A STOP abandons the armed segment
-if it has not been triggered. A segment that has been triggered completes and is
-sent. A trigger accepted in the same lane cycle as a STOP counts as triggered.
-A STOP while stopped has no effect.
+arms segment 0 at line 0 and begins writing. The samples captured on the lane
+edge at which an accepted START takes effect are the first ones written, and
+the started set judges them from the disarmed state. A STOP abandons the armed
+segment if it has not been triggered. A segment that has been triggered
+completes and is sent, and acquisition runs until it has completed (RUNNING 1,
+``trig_out`` active). A trigger accepted in the same lane cycle as a STOP counts
+as triggered. A STOP while stopped has no effect.
 
 4.3 Decimation and packing
 --------------------------
@@ -224,8 +243,9 @@ trigger sample, and every sample in it was written after the segment was armed.
 
 When the segment ends, its descriptor is written and the next segment
 (``m + 1`` modulo NSEG) is armed if it is free. The next kept sample is then the
-first sample of its first line, so no sample is lost. A segment is free when the
-host has taken its frame's trailer. When the next segment is not free,
+first sample of its first line, so no sample is lost. A segment is free once the
+host has taken its frame's trailer and the confirmation has reached the lane
+domain, three to five lane cycles later. When the next segment is not free,
 acquisition stops and STATUS.STOPPED_FULL is set. With NSEG = 1 the next
 segment is the one that has just ended, so acquisition stops after every
 segment.
@@ -259,8 +279,13 @@ Registers are 32 bits wide at word addresses 0x00 to 0xFF. Unused bits read as
    =======  ============  ======  ===========  ==================================================
 
 DECIM to SLOPE are the held acquisition set. STATUS and TRIG_COUNT are a
-snapshot of the lane domain, renewed continuously through a handshake, so they
-lag the lane domain by a few link cycles. STATUS fields are defined below.
+snapshot of the lane domain, renewed continuously through a handshake. STATUS
+and TRIG_COUNT lag the lane domain by at most ten link cycles. During a lane
+reset, from the link cycle in which LANE_RESET reads 1 until the link side's
+clear has ended, they read as the lane domain does after its reset: RUNNING 0,
+STOPPED_FULL 0, UNREAD 0, ALL_READ 1 and TRIG_COUNT 0. The next snapshot
+follows within ten link cycles of the end of the clear. STATUS fields are
+defined below.
 
 .. table:: STATUS fields
 
@@ -268,8 +293,9 @@ lag the lane domain by a few link cycles. STATUS fields are defined below.
    Field         Meaning
    ============  ==========================================================================
    RUNNING       acquisition runs
-   STOPPED_FULL  the last stop came from a segment that was not free at re-arm
-   ALL_READ      no finished segment waits, and the scheduler is idle
+   STOPPED_FULL  set when acquisition stops because the next segment is not free at re-arm,
+                 and cleared by an accepted START and by a lane reset
+   ALL_READ      UNREAD is 0 and the scheduler is idle
    LANE_RESET    the lane domain is in reset (from the synchronized reset)
    BUSY          a configuration transfer to the lane domain is in flight
    UNREAD        finished segments whose frames' trailers the host has not yet taken
@@ -303,13 +329,18 @@ executed in the order received, so a read after a write to the same register
 returns the written value.
 
 ``link_dn_ready`` is low while the link domain is in reset. A write to CTRL
-or to a held register starts a configuration transfer, and every command waits
-with ``link_dn_ready`` low while a transfer is in flight, so a read that
-follows a START returns ERROR with the outcome of that START. A write to CTRL
-also waits while the lane domain is in reset: its words can be taken, and the
-command then waits with ``link_dn_ready`` low until the lane reset has ended and
-the configuration has been transferred again. A read waits while an earlier
-read response has not yet been transferred.
+or to a held register starts a configuration transfer. Every later command
+waits while a transfer is in flight. Its command word, and a write's data word,
+can be taken, and ``link_dn_ready`` then stays low until the transfer has
+completed. A transfer completes within twelve link cycles of the write that
+starts it unless a reset intervenes. A read that follows a START therefore
+returns ERROR with the outcome of that START. A write to CTRL also waits while
+the lane domain is in reset: its words can be taken, and the command then waits
+with ``link_dn_ready`` low until the lane reset has ended and the configuration
+has been transferred again. During a lane reset a write to a held register
+completes at once, and the set reaches the lane domain with the transfer after
+the reset. A read waits while an earlier read response has not yet been
+transferred.
 
 7. Upstream words
 =================
@@ -334,7 +365,8 @@ terminal line (circularly within the segment). Word ``w`` of a line holds bits
    46      OVERRUN      0 in this revision
    45      EXTERNAL     no local crossing in the trigger cycle
    44..40  -            0
-   39..0   TIME_TAG     time tag of the trigger sample in samples
+   39..0   TIME_TAG     time tag of the trigger crossing, ``16*t + n``, or ``16*t``
+                        when EXTERNAL (section 4.6)
    ======  ===========  =====================================================
 
 .. table:: Header word 1
@@ -365,8 +397,8 @@ terminal line (circularly within the segment). Word ``w`` of a line holds bits
 
 A cut frame keeps its full length. Data words after the cut are filler words
 (0xF000000000000000), so frame boundaries never depend on the data. A frame cut
-by a lane reset ends early on one filler word with ``link_up_last`` high,
-wherever the cut falls, including right after header word 0 and at the
+by a lane reset ends early on one filler word with ``link_up_last`` high
+(section 3), wherever the cut falls, including right after header word 0 and at the
 trailer's position. The host therefore finds the end of every frame from
 ``link_up_last``, and a frame whose last word is a filler word was cut by a lane
 reset. ``link_up_last`` is high on every trailer word.
@@ -375,7 +407,11 @@ reset. ``link_up_last`` is high on every trailer word.
 ------------------
 
 A read response is one word with ``link_up_last`` high. It is sent only between
-frames, so a read issued during a frame is answered after the frame's trailer.
+frames. A read response goes out at the first frame boundary that the link
+transmitter reaches after the read executes. A read executes in the link cycle
+after its command word is taken unless it waits (section 6). The transmitter
+holds up to two words that the host has not yet taken, so a read that executes
+as a frame ends can follow the next frame.
 
 .. table:: Read response word
 
@@ -401,7 +437,8 @@ by the burst scheduler for the frame header.
    ======  ===========  =====================================================
    Bits    Name         Meaning
    ======  ===========  =====================================================
-   39..0   TIME_TAG     time tag of the trigger sample
+   39..0   TIME_TAG     time tag of the trigger crossing, ``16*t + n``, or ``16*t``
+                        when EXTERNAL (section 4.6)
    45..40  FINE         fine position
    50..46  OFFSET       PRE - PRETRIG, 0 to 31
    58..51  TERMINAL     terminal line address
@@ -446,6 +483,8 @@ The outcome is fixed wherever two requests can meet on one address or resource.
    Link reset in mid-frame                   See section 3. Every frame not yet taken whole is sent again after the
                                              reset.
    Trailer taken just before a link reset    The frame may be sent again after the reset, with the same header.
+   STOP and a full ring at one re-arm        A STOP that takes effect after the segment's trigger and no later than
+                                             its re-arm counts, so acquisition stops with STOPPED_FULL 0.
    ========================================  =====================================================================
 
 10. ECO 1 revision
@@ -498,9 +537,9 @@ ending segment's terminal line is written, whether or not a trigger follows.
 A STOP during the pre-trigger fill of the new segment therefore still loses
 the segment that it overwrote. A frame whose confirmation reaches the lane
 domain no later than the lane cycle of the re-arm frees its segment in time,
-and the segment is then armed with OVERRUN clear. The confirmation arrives a
-few lane cycles after the host takes the trailer, so a trailer taken just
-before a segment ends can still leave that segment unread.
+and the segment is then armed with OVERRUN clear. The confirmation arrives three
+to five lane cycles after the host takes the trailer (section 4.7), so a
+trailer taken just before a segment ends can still leave that segment unread.
 
 What becomes of the frame of the overwritten segment depends on how far its
 readout has gone, as listed below.
@@ -534,7 +573,8 @@ whose TRIG_COUNT exceeds that of the frame before it by ``n + 1`` follows
 ``n`` triggers whose segments were overwritten before their frames began.
 OVERRUN of the frame with TRIG_COUNT ``t`` is set when the frame of trigger
 ``t - NSEG``, which held the same segment, was not sent, was cut, or was sent
-complete with its trailer taken after the overwrite. The frames of the first
+complete and its confirmation reached the lane domain after the overwrite
+(section 10.2). The frames of the first
 NSEG triggers of a start never carry OVERRUN.
 
 10.4 Resets
@@ -691,7 +731,8 @@ The descriptor of the 16k part is listed below.
    ======  ===========  =====================================================
    Bits    Name         Meaning
    ======  ===========  =====================================================
-   39..0   TIME_TAG     time tag of the trigger sample
+   39..0   TIME_TAG     time tag of the trigger crossing, ``16*t + n``, or ``16*t``
+                        when EXTERNAL (section 4.6)
    45..40  FINE         fine position
    50..46  OFFSET       PRE - PRETRIG, 0 to 31
    59..51  TERMINAL     terminal line address

@@ -399,7 +399,8 @@ below with the reason for each width.
    ===========  ====  ==================================================================
    Field        Bits  Reason
    ===========  ====  ==================================================================
-   TIME_TAG     40    time of the trigger sample in samples, lane included
+   TIME_TAG     40    time tag of the trigger crossing, ``16*t + n``, or ``16*t`` when EXTERNAL
+                      (interface specification, section 4.6)
    FINE         6     interpolated position, 0 to 63
    OFFSET       5     PRE minus PRETRIG, 0 to 31
    TERMINAL     8     terminal line address, 0 to 255
@@ -448,13 +449,16 @@ reset has ended and both sides have been seen cleared (section 10.1). No port
 accepts a transfer while the logic behind it is in reset.
 
 A lane reset loses every segment. The link side sees it two to three link
-cycles after ``lane_rst_n`` falls. If the link transmitter is then in a frame,
-it ends the frame on one filler word with ``link_up_last`` high, also where that
-word falls on the trailer's position. Words taken before then are sent as
-usual, so a frame can still end whole after ``lane_rst_n`` has fallen. Writes to
-CTRL wait with ``link_dn_ready`` low until the lane reset has ended and the
-configuration has been transferred again. The first frame written after the
-reset carries the RESTART flag.
+cycles after ``lane_rst_n`` falls. The link transmitter then sends at most two
+more words of the frame, counting the one it presents. These are words that
+the transmitter has already taken from the FIFO, so a frame can still end whole
+after ``lane_rst_n`` has fallen. If they do not end the frame, the transmitter
+ends it with one filler word with ``link_up_last`` high, also where that word
+falls on the trailer's position. Its trailer marks are cleared while it sees
+the reset, so a trailer that the host takes after the fall confirms no segment.
+A CTRL write is taken, and the commands after it wait with ``link_dn_ready``
+low until the lane reset has ended and the configuration has been transferred
+again. The first frame written after the reset carries the RESTART flag.
 
 A link reset returns every register to its reset value, holds
 ``link_dn_ready`` and ``link_up_valid`` low, and stops acquisition as a STOP
@@ -463,9 +467,10 @@ frame's trailer (section 15), so every frame that the host had not taken whole
 is still in the ring. The scheduler sees the reset through
 ``lane_link_reset``, drops the frame it is writing, and once the reset has
 ended sends every unconfirmed frame again from the oldest, each with the same
-header. The confirmation of a trailer taken in the last few cycles before the
-reset can be lost with the FIFO, and that frame is then sent twice, with the
-same TRIG_COUNT and TIME_TAG.
+header. The confirmation of a trailer taken in the last three link cycles
+before ``link_rst_n`` falls can be lost with the FIFO, and that frame is then
+sent twice, with the same header. An earlier confirmed frame is not sent
+again.
 
 When either reset ends, the handshake toggles are resynchronized without a
 capture, and the lane side then requests one full transfer of the held set. The
@@ -485,7 +490,8 @@ Every signal between the domains uses one of the schemes below.
    FIFO write and read pointers             9-bit Gray code, ``sync_2ff`` and a register in
                                             the other domain
    Sent-frame count, link to lane           7-bit Gray code, ``sync_2ff`` and a register
-   Configuration, link to lane              held registers captured under a toggle handshake
+   Configuration, link to lane              copy of the held registers, loaded with the request
+                                            toggle and captured under a toggle handshake
    Status and counters, lane to link        held snapshot captured under a toggle handshake
    Each reset into the other domain         await flag and acknowledge (``reset_bridge``),
                                             each into a ``sync_2ff``
@@ -514,9 +520,20 @@ configuration handshake and the sent-frame count cleared, synchronously and
 ahead of every other update. In the lane domain the configuration acknowledge
 then follows the request, and the link side stays cleared until it has seen the
 lane side's clear end, so the handshake resumes without a capture and no
-request is taken up in the lane side's clear. The status handshake needs no
-clear, because its capture is qualified by a toggle that either reset only
-restarts. The rules below order the events safely for any ratio of the clocks:
+request is taken up in the lane side's clear.
+
+No reset changes the data of a handshake. The lane side captures a copy of the
+held set and of the START and STOP flags that is loaded with the request toggle
+and has no reset, so a link reset during the capture leaves it as it was. The
+START refusal flag, read by the link side when the acknowledge returns, has no
+reset either, and a transfer that ends in a side clear sets no error. The status
+snapshot has no reset and changes only on the lane side's turn. While its side
+clear is high the link side holds the status request and sets the STATUS fields
+and TRIG_COUNT to the values of a lane domain after reset. The first turn after
+a reset or a side clear can answer a request made before it, so it only renews
+the request, and the link side captures the snapshot at the turn after it.
+
+The rules below order the events safely for any ratio of the clocks:
 
 - A pointer or toggle from the other domain passes one register more than the
   reset view before it is used, so a value cleared by the other domain's reset
@@ -534,8 +551,10 @@ restarts. The rules below order the events safely for any ratio of the clocks:
 
 The project's reset-domain check (``make reset-check``) reads the synthesized
 netlist and fails when a flip-flop is reset asynchronously from the other
-domain, or samples a signal that asserts asynchronously to its clock anywhere
-but in a synchronizer's first stage.
+domain (rule R1), samples a signal that asserts asynchronously to its clock
+(R2), or samples a register of the other domain that that domain's reset clears
+asynchronously (R3), anywhere but in a synchronizer's first stage. A flip-flop
+whose one load is another flip-flop of its domain counts as a first stage.
 
 11. Scan and clock gating
 =========================
