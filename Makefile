@@ -28,9 +28,6 @@ VIEW_GRADES    := 140=7.1428
 VIEW_CLOSED    := func_140
 PIN_ORDER      := doc/pin_order_16k.csv
 ECO_DESIGN     := design_16k.json
-# The reset tree of the 16k part is wider, and the first twelve of its nets
-# lie far from the units that ECO 1 changes.
-ECO_CANDIDATES := 1000
 else ifneq ($(PART),8k)
 $(error PART is 8k or 16k, not $(PART))
 endif

@@ -102,7 +102,7 @@ eco-patch: $(ECO_RESULTS)/eco_patch.tcl
 ECO_MAPPING     = $(if $(metal_only),--remap "$(ECO_POOL_REMAP)" --allowed-masters $(ECO_POOL_MASTERS),--remap "$(ECO_REMAP)")
 # A new pin takes the nearest of at most ECO_CANDIDATES base nets of its
 # function that has room under the fanout limit.
-ECO_CANDIDATES ?= 12
+ECO_CANDIDATES ?= 1000
 # The base's spare pool is no part of its synthesis.
 ECO_LAYOUT_ONLY := 'spare_*'
 
@@ -139,7 +139,8 @@ $(ECO_RESULTS)/11_eco.odb: $(ECO_RESULTS)/eco_patch.tcl $(ECO_RESULTS)/eco_spare
     flow/eco_edit.tcl flow/settings.tcl $(PART_SETTINGS)
 	$(call ECO_STAGE_RUN,11_eco,eco_base,11_eco_metal)
 else
-$(ECO_RESULTS)/11_eco.odb: $(ECO_RESULTS)/eco_patch.tcl flow/11_eco.tcl flow/eco_edit.tcl $(TREE_SCRIPTS) $(PART_SETTINGS)
+$(ECO_RESULTS)/11_eco.odb: $(ECO_RESULTS)/eco_patch.tcl flow/11_eco.tcl flow/eco_edit.tcl $(TREE_SCRIPTS) flow/settings.tcl \
+    $(PART_SETTINGS)
 	$(call ECO_STAGE_RUN,11_eco,eco_base)
 endif
 

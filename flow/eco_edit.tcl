@@ -508,23 +508,36 @@ proc eco_chain_insert {entries limit} {
     set floor [expr {$total / [llength $members]}]
     set extra [expr {$total % [llength $members]}]
 
-    # nearest member of each chain to each new flop
+    # Nearest link of each chain to each new flop. The flop drives the next
+    # member's scan input and loads the one before it, so a link counts the
+    # distance to both, which keeps a long hop of the base chain off the new
+    # flop's output.
     set options {}
     foreach name $names {
       set inst [$block findInst $name]
       foreach chain_index $members {
+        set flops [lindex $::eco_chains $chain_index 4]
+        set last [expr {[llength $flops] - 1}]
+        set distances {}
+        foreach flop $flops {
+          lappend distances [eco_distance $inst [$block findInst $flop]]
+        }
         set best -1
         set best_distance 1e18
-        set position 0
-        foreach flop [lindex $::eco_chains $chain_index 4] {
-          set distance [eco_distance $inst [$block findInst $flop]]
+        for {set position 0} {$position <= $last} {incr position} {
+          if {$position < $last} {
+            set distance [expr {[lindex $distances $position] + [lindex $distances $position+1]}]
+          } elseif {$last > 0} {
+            set distance [expr {[lindex $distances $position-1] + [lindex $distances $position]}]
+          } else {
+            set distance [expr {2 * [lindex $distances $position]}]
+          }
           if {$distance < $best_distance} {
             set best_distance $distance
             set best $position
           }
-          incr position
         }
-        lappend options [list $best_distance $name $chain_index [lindex $::eco_chains $chain_index 4 $best]]
+        lappend options [list $best_distance $name $chain_index [lindex $flops $best]]
       }
     }
     set lengths [dict create]

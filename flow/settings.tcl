@@ -203,13 +203,14 @@ set cts_hold_margin       0.03
 # in release 1.1, up to 0.007 ns on the first 6.25 ns layout)
 set port_hold_margin      0.02
 set sram_hold_margin      0.1
-# The ECO's setup repair reads global routes, which timed ECO 1's patched
-# paths 0.17 ns early against the extracted layout, and sign-off reads up to
-# 0.02 ns later again (R16), so it aims that far past zero.
-set eco_setup_margin      0.2
+# The ECO's setup repair reads global routes, and sign-off has read ECO 1's
+# patched scheduler path up to 0.25 ns below the stage's own figure (R18), so
+# the repair aims this far past zero.
+set eco_setup_margin      0.35
 # Setup repair may size any cell (design) or only cells on patched paths
-# (patch).
-set eco_setup_scope       design
+# (patch). Base paths that the patch does not touch keep their sign-off
+# slack, and repairing them spent ECO 1's budget on the divider (R21).
+set eco_setup_scope       patch
 
 # ------------------------------------------------------------------ antennas and detailed route
 set antenna_diode         sg13g2_antennanp

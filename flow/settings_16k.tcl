@@ -43,13 +43,3 @@ set cts_ring_lead_min     0.60
 # sent four of R19's gates to grid clusters up to 450 um away.
 set spare_result_recipe   {sg13g2_inv_1 16 sg13g2_nand2_1 14 sg13g2_nor2_1 12 sg13g2_a21oi_1 14 sg13g2_o21ai_1 14 sg13g2_xor2_1 3 sg13g2_xnor2_1 2 sg13g2_or2_1 5 sg13g2_and2_1 7 sg13g2_mux2_1 2 sg13g2_buf_1 2 sg13g2_buf_2 2 sg13g2_dlygate4sd3_1 4 diodes 6}
 
-# ------------------------------------------------------------------ ECO
-# The base keeps +0.34 ns at sign-off at 7.1428 ns, and on the 8k part sign-off
-# read ECO 1's patched scheduler path 0.25 ns below the stage's own figure, so
-# the ECO stages repair setup to this margin on the global routes.
-set eco_setup_margin      0.35
-# Base paths that the patch does not touch keep their sign-off slack, so the
-# repair sizes only cells on patched paths. Repairing to the margin anywhere
-# sized base cells of the interpolator's divider, whose slack reads 0.19 ns on
-# global routes and 0.34 ns at sign-off.
-set eco_setup_scope       patch
