@@ -162,8 +162,11 @@ because its pin is on the top edge, more than 500 um above the hub band.
 The slope transform is a bitwise inversion, because ``4095 - x`` equals ``x``
 with its twelve bits inverted. The high threshold and the low threshold
 (``LEVEL - HYST``, held in 13 bits so that a negative value never matches) are
-formed once when the acquisition set is applied, so the comparators in T1 see
-constants.
+formed from the active set, which is loaded on the edge that raises
+``acq_start`` and held for the whole acquisition, so the comparators in T1 see
+constants. The cycle in T0 during that pulse is the first one written, and it
+is the first one compared with the new set and the first one that the restart
+disarms.
 
 The interpolator runs beside the trigger for the first crossing of the cycle.
 The state before lane 0 is known only in T3, so T2 prepares the sample pair for
@@ -619,8 +622,9 @@ banks is listed with the clock that drives it.
    ``trigger``          each history entry (flag, lane,       32      352     ``write_index`` at the entry
                         fine position)
    ``reg_file`` (link)  configuration registers               1       85      register write command
+   ``reg_file`` (link)  ``carry_*``                           1       64      configuration request toggles
    ``reg_file`` (link)  ``resp_data``                         1       64      register read command
-   ``reg_file`` (link)  ``status_*``                          1       33      status handshake turn
+   ``reg_file`` (link)  ``status_*``                          1       33      status captured, or side clear
    ``reg_file`` (lane)  ``shadow_*``                          1       62      configuration transfer captured
    ``reg_file`` (lane)  ``cfg_*``                             1       62      accepted START
    ``reg_file`` (lane)  ``snapshot_*``                        1       33      status request seen
@@ -652,7 +656,9 @@ The following registers stay ungated:
   that the patch replaces and put the ECO past its budget, for about 2.5 mW in
   the workload.
 
-Every gated register keeps its asynchronous clear, which acts without a clock.
+Every gated register keeps its asynchronous clear, which acts without a clock,
+except the handshake data ``carry_*``, ``snapshot_*`` and ``shadow_*``, which
+have no reset (section 10.1).
 While a domain is in reset its clock keeps running, and each gate's latch holds
 a defined enable from the first low phase on. At the first edge after the reset
 ends, a bank whose enable is high loads, as the ungated register would have.
