@@ -85,8 +85,12 @@ proc eco_connect {iterm spec} {
     }
     lappend nets $net
   }
-  # SRAM input nets are dont_touch in the base: the hold is lifted for the
-  # edit and put back on the net that the pin then has.
+  # SRAM input nets and buffers are dont_touch in the base: the hold is
+  # lifted for the edit and put back on the buffer and on the net that the
+  # pin then has.
+  set inst [$iterm getInst]
+  set inst_held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   set held 0
   if {[$iterm getNet] ne "NULL"} {
     set held [[$iterm getNet] isDoNotTouch]
@@ -99,6 +103,9 @@ proc eco_connect {iterm spec} {
   $iterm connect $target
   if {$held} {
     $target setDoNotTouch 1
+  }
+  if {$inst_held} {
+    $inst setDoNotTouch 1
   }
   if {[llength $nets] > 1} {
     dict set ::eco_candidates $iterm $nets
