@@ -43,6 +43,7 @@ module acqmem_tb;
   localparam int WAVE_DENSE = 3;
   localparam int WAVE_SAW   = 4;
   localparam int WAVE_PULSE = 5;
+  localparam int WAVE_PAIRS = 6;
 
   localparam int READY_FULL   = 0;
   localparam int READY_STALL  = 1;
@@ -190,6 +191,8 @@ module acqmem_tb;
   bit dn_hold;
   int ctrl_window_count;
   int ctrl_waited_count;
+  int cmd_cycle;
+  int ctrl_cmd_cycle;
 
   // read responses
   bit [7:0]  rexp_tag  [$];
@@ -198,6 +201,7 @@ module acqmem_tb;
   bit [31:0] rexp_mask [$];
   bit [31:0] rexp_data [$];
   bit [31:0] rd_data   [0:4095];
+  int        rd_edge   [0:4095];
   int reads_issued;
   int reads_done;
   bit [7:0] next_tag;
@@ -501,6 +505,11 @@ module acqmem_tb;
       end
       WAVE_DENSE: return dense_sample(c, n);
       WAVE_SAW:   return saw_low + int'((idx % saw_period) * (saw_high - saw_low) / saw_period);
+      WAVE_PAIRS: begin
+        if (c % 2 == 1)
+          return (n == 5) ? 12'h300 : 12'h500;
+        return (n == 8) ? 12'h900 : 12'h700;
+      end
       WAVE_PULSE: begin
         if (c == pulse_cycle && n >= pulse_lane)
           return tl_slope ? tl_level - 400 - 7 * n : tl_level + 400 + 7 * n;
@@ -711,6 +720,7 @@ module acqmem_tb;
       dn_expect_data = 0;
       reg_exec_write(dn_addr, w);
     end else begin
+      cmd_cycle = lane_cyc;
       case (w[31:28])
         4'h1: begin
           dn_expect_data = 1;
@@ -731,6 +741,7 @@ module acqmem_tb;
       err_shadow |= ERR_BAD_ADDRESS;
     end else if (addr == A_CTRL) begin
       ctrl_edge = dn_accept_edge;
+      ctrl_cmd_cycle = cmd_cycle;
       if (lane_reset_at(link_edge_time)) begin
         ctrl_waiting = 1;
         ctrl_waiting_data = data;
@@ -795,6 +806,7 @@ module acqmem_tb;
         default:      value = shadow[addr];
       endcase
     end
+    rd_edge[(reads_done + rexp_tag.size()) % 4096] = dn_accept_edge;
     rexp_tag.push_back(tag);
     rexp_addr.push_back(addr);
     rexp_bad.push_back(bad);
@@ -2250,6 +2262,7 @@ module acqmem_tb;
     end
 
     external_matches_crossing();
+    start_takes_trigger_set();
   endtask
 
   // The same schedule twice after identical lane resets, so that cycle t is
@@ -2307,6 +2320,88 @@ module acqmem_tb;
       else
         note($sformatf("lane %0d, R %0d: TIME_TAG %h with the crossing and %h without it", n, r, tag_cross, tag_ext));
     end
+  endtask
+
+  // The falling set below is started and stopped, so the lane domain holds
+  // it when the rising set is started with trig_in high. The samples alternate
+  // between two patterns: under the falling set only odd cycles cross (lane
+  // 5), under the rising set only even ones (lane 8), each armed within its
+  // own cycle. The first trigger is the first cycle written, so frame 1's
+  // header shows which set judged it. The START is written at successive
+  // phases of the link clock until that cycle has been odd and even.
+  task automatic start_takes_trigger_set();
+    bit seen [2];
+    bit [63:0] h0;
+    bit [63:0] h1;
+    int pre;
+    longint first_idx;
+    int t;
+    int lane;
+    bit want_ext;
+    int want_fine;
+    bit [39:0] want_tag;
+    string parity;
+    int start_cycle;
+    seen = '{0, 0};
+    for (int pass = 0; pass < 6 && !(seen[0] && seen[1]); pass++) begin
+      configure(0, 64, 0, 6, 12'h400, 12'h040, 1);
+      do_start(0);
+      set_ramp(1, 2600 + 90 * pass);
+      trig_drv[lane_cyc + 10] = 1;
+      wait_frames(1, 20000);
+      lane_wait(20);
+      do_stop();
+      close_acq(0);
+
+      // rising set, alternating samples, trig_in high from before the START
+      reg_write(A_LEVEL, 12'h800);
+      reg_write(A_HYST, 12'h010);
+      reg_write(A_SLOPE, 0);
+      wait_not_busy("before the START with the rising set");
+      set_trigger_model();
+      wave_mode = WAVE_PAIRS;
+      trig_hold = 1;
+      start_cycle = lag_cycle(lane_cyc + 4, phase_target(pass % PHASES));
+      while (lane_cyc < start_cycle)
+        @(negedge lane_clk);
+      do_start(0, 1);
+      trig_hold = 0;
+      wait_frames(1, 20000);
+      lane_wait(20);
+      wave_mode = WAVE_QUIET;
+      do_stop();
+      close_acq(0);
+      if (kept_tc[1 % KEEP] != 1 || !epoch_known) begin
+        fail("bench error: frame 1 of the rising set was not kept, or the time tag epoch is unknown");
+        continue;
+      end
+
+      // the first cycle written, from the frame's own start
+      h0 = kept_word[1 % KEEP][0];
+      h1 = kept_word[1 % KEEP][1];
+      pre = int'(h1[PRE_LSB +: PRE_BITS]);
+      first_idx = 16 * (epoch + longint'(h0[39:4])) + longint'(h0[3:0]) - pre;
+      t = int'(first_idx / 16);
+      lane = (t % 2 == 1) ? NO_CROSSING : 8;
+      if (first_idx % 16 != 0 || xlane[t] != lane) begin
+        fail($sformatf("bench error: frame 1 starts at sample %0d, and the model has lane %0d crossing in cycle %0d",
+                       first_idx, xlane[t], t));
+        continue;
+      end
+      parity = (t % 2 == 1) ? "odd" : "even";
+      want_ext = (xlane[t] == NO_CROSSING);
+      want_fine = want_ext ? 0 : int'(xfine[t]);
+      want_tag = 40'(16 * (longint'(t) - epoch) + (want_ext ? 0 : xlane[t]));
+      if (h0[45] != want_ext || int'(h0[53:48]) != want_fine || h0[39:0] != want_tag)
+        fail($sformatf("first cycle written after the START (%0d, %s): header word 0 %h has EXTERNAL %0d FINE %0d TIME_TAG %h, the started set gives EXTERNAL %0d FINE %0d TIME_TAG %h",
+                       t, parity, h0, h0[45], h0[53:48], h0[39:0], want_ext, want_fine, want_tag));
+      else
+        note($sformatf("first cycle written after the START is %0d (%s), judged by the started set", t, parity));
+      seen[t % 2] = 1;
+    end
+    if (!(seen[0] && seen[1]))
+      fail($sformatf("the STARTs with the rising set began on odd cycles %0d and on even cycles %0d times, expected both",
+                     seen[1], seen[0]));
   endtask
 
   // ---------------------------------------------------------------- held set
@@ -2740,6 +2835,7 @@ module acqmem_tb;
     lane_reset_sweep();
     ctrl_at_lane_reset();
     restart_after_link_reset();
+    trailer_after_lane_reset();
   endtask
 
   // A first frame after a lane reset, which must carry RESTART
@@ -2957,6 +3053,79 @@ module acqmem_tb;
     if (ctrl_window_count == 0 || ctrl_waited_count < 2)
       fail($sformatf("the sweep took %0d START writes inside three link cycles of the fall and %0d after",
                      ctrl_window_count, ctrl_waited_count));
+  endtask
+
+  // The host takes a segment's frame up to its trailer, or up to the data
+  // word before it so that two words wait at the port, and stalls there. The
+  // lane domain is reset under the stall, and the held words are taken 30 to
+  // 130 link cycles after the release. The segment went with the reset, so
+  // the late trailer must free nothing: STATUS then shows every segment
+  // read, and the next START runs.
+  task automatic trailer_after_lane_reset();
+    int widths [4] = '{3, 12, 7, 5};
+    int delays [4] = '{30, 130, 60, 90};
+    int held [4] = '{1, 1, 2, 1};
+    int release_edge;
+    int seq;
+    bit [31:0] st;
+    bit [31:0] err;
+    string where;
+    for (int i = 0; i < 4; i++) begin
+      where = (held[i] == 1) ? "the trailer alone" : "the last data word and the trailer";
+      configure(0, 1, 0, 6, 12'h800, 12'h010, 0);
+      reg_write(A_ERROR, 32'hF);
+      up_stop_word = 6 * lines_per_segment(1) + 3 - held[i];
+      up_mode = READY_UNTIL;
+      trig_hold = 1;
+      do_start(0);
+      set_ramp(1, 2200 + 150 * i);
+      wait_in_frame(up_stop_word, 100000);
+      trig_hold = 0;
+      link_wait(20);
+      if (fn != up_stop_word || link_up_valid !== 1'b1 || link_up_last !== (held[i] == 1))
+        fail($sformatf("bench error: host stalled at frame word %0d with link_up_valid %b and word %h (last %b) at the port",
+                       fn, link_up_valid, link_up_data, link_up_last));
+
+      // reset under the stall, then a STATUS read before the host goes on
+      lane_reset_pulse(widths[i]);
+      release_edge = link_cyc;
+      link_wait(delays[i] - 20);
+      seq = reads_issued;
+      reg_read(A_STATUS);
+      link_wait(20);
+      up_mode = READY_FULL;
+      lane_reset_review();
+      wait_reads();
+      st = rd_data[seq % 4096];
+      if (rd_edge[seq % 4096] >= trailer_edge || st[3])
+        fail($sformatf("bench error: STATUS %h read at link edge %0d, the trailer taken at edge %0d, so not after the lane reset had ended",
+                       st, rd_edge[seq % 4096], trailer_edge));
+      note($sformatf("lane reset of %0d lane cycles with %s held at the port, trailer taken %0d link cycles after the release",
+                     widths[i], where, trailer_edge - release_edge));
+
+      link_wait(30);
+      read_sync(A_STATUS, st);
+      if (st != ST_ALL_READ)
+        fail($sformatf("STATUS %h after a trailer taken %0d link cycles after a lane reset of %0d lane cycles (%s held), expected %h",
+                       st, delays[i], widths[i], where, ST_ALL_READ));
+
+      // the next START runs
+      do_start(0);
+      err_unknown |= ERR_START_BUSY;
+      read_sync(A_ERROR, err);
+      err_unknown &= ~ERR_START_BUSY;
+      if (err[1]) begin
+        fail($sformatf("START after a trailer taken after a lane reset (%s held) refused: ERROR %h", where, err));
+        acq_on = 0;
+        run_possible = 0;
+        reg_write(A_ERROR, 32'hF);
+        lane_reset_pulse(8);
+        wait_not_busy("after a START refused for a trailer taken after a lane reset");
+      end else begin
+        do_stop();
+        close_acq(0);
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------- link reset
@@ -3431,6 +3600,7 @@ module acqmem_tb;
     stop_meets_trigger();
     stop_without_trigger();
     stop_with_waiting_segments();
+    start_at_segment_end();
   endtask
 
   task automatic set_saw(int low, int high, int period);
@@ -3524,6 +3694,167 @@ module acqmem_tb;
     lane_wait(20);
     do_stop();
     close_acq(0);
+  endtask
+
+  // ---------------------------------------------------------------- START at the end of a segment
+  // One segment and one trig_in pulse per run, with a START whose command
+  // word is taken a given number of lane cycles before the cycle that
+  // captures the segment's last sample. Every such START must be refused,
+  // since the segment is finished but unread when it arrives. STATUS is read
+  // around the end, and no read taken before the trailer may show the
+  // acquisition stopped with nothing unread.
+  //
+  // The first START of each run is written at one phase of the link clock,
+  // so its arming cycle keeps one parity against the write, which the runs
+  // learn from their frames. The segment's last sample then follows from the
+  // trigger, and the trigger is placed so that a chosen link edge, which
+  // takes the command word, falls the wanted number of cycles before it.
+  localparam int END_OFFSET_FIRST = -2;
+  localparam int END_OFFSET_LAST  = 12;
+
+  bit    end_seen [END_OFFSET_FIRST:END_OFFSET_LAST];
+  int    end_runs;
+  int    end_arm_parity;
+  string end_accepted;
+
+  // Each offset at the first link edge that fits, the middle of the window
+  // again at the next one, then any offset that was missed
+  task automatic start_at_segment_end();
+    string unseen;
+    end_accepted = "";
+    end_runs = 0;
+    end_arm_parity = 0;
+    for (int o = END_OFFSET_FIRST; o <= END_OFFSET_LAST; o++)
+      end_seen[o] = 0;
+    configure(0, 1, 0, 6, 12'h800, 12'h010, 0);
+    up_mode = READY_FULL;
+    for (int o = END_OFFSET_FIRST; o <= END_OFFSET_LAST; o++)
+      segment_end_run(o, 0);
+    for (int o = 3; o <= 9; o++)
+      segment_end_run(o, 1);
+    for (int o = END_OFFSET_FIRST; o <= END_OFFSET_LAST; o++)
+      if (!end_seen[o])
+        segment_end_run(o, 2);
+
+    unseen = "";
+    for (int o = END_OFFSET_FIRST; o <= END_OFFSET_LAST; o++)
+      if (!end_seen[o])
+        unseen = {unseen, $sformatf(" %0d", o)};
+    if (unseen != "")
+      fail($sformatf("no START's command word was taken at%s lane cycles before the segment's last sample, in %0d runs",
+                     unseen, end_runs));
+    if (end_accepted == "")
+      end_accepted = " none";
+    note($sformatf("STARTs at the end of a segment, %0d runs: accepted at offsets%s", end_runs, end_accepted));
+
+    // accepted once the trailer is taken
+    reg_write(A_ERROR, 32'hF);
+    do_start(0);
+    check_reg(A_ERROR, 0, "START after the frame of a segment that met a START");
+    do_stop();
+    close_acq(0);
+  endtask
+
+  // Lane cycle whose rising edge is the last one at or before time t
+  function automatic int lane_cycle_at(realtime t);
+    return lane_cyc + int'($floor((t - lane_edge_time) / lane_period_seen));
+  endfunction
+
+  // The command word is aimed at 'aim' lane cycles before the last sample,
+  // at the link edge numbered 'choice' among those that fit.
+  task automatic segment_end_run(int aim, int choice);
+    int start_cycle;
+    int last_cycle;
+    int take_cycle;
+    int found;
+    realtime take_time;
+    int offset;
+    bit refused;
+    int status_first;
+    int status_last;
+    int error_seq;
+    bit [31:0] st;
+    bit [31:0] err;
+    string outcome;
+    reg_write(A_ERROR, 32'hF);
+    dn_idle();
+    start_cycle = lag_cycle(lane_cyc + 4, phase_target(0));
+    while (lane_cyc < start_cycle)
+      @(negedge lane_clk);
+    do_start(0);
+
+    // the link edge that takes the command word, and the trigger for it
+    take_time = link_edge_time + 2.0 * link_half * $ceil((lane_edge_time + real'(32 * acq_lines / acq_k + 40) * lane_period_seen
+                                                          - link_edge_time) / (2.0 * link_half));
+    found = 0;
+    while (1) begin
+      take_cycle = lane_cycle_at(take_time);
+      if ((take_cycle + aim - start_cycle - end_arm_parity) % 2 != 0) begin
+        if (found == choice)
+          break;
+        found++;
+      end
+      take_time += 2.0 * link_half;
+    end
+    last_cycle = take_cycle + aim;
+    trig_drv[last_cycle + 1 - 32 * acq_lines / acq_k + acq_delay] = 1;
+
+    // STATUS before the START, the START and ERROR, then STATUS up to the frame
+    status_first = reads_issued;
+    while ($realtime < take_time - 2.0 * link_half - 0.5) begin
+      @(posedge link_clk);
+      if ($realtime < take_time - 4.0 * link_half - 0.5 && lane_cyc > last_cycle - 40 &&
+          dn_q.size() == 0 && !dn_cur_valid && reads_done == reads_issued)
+        reg_read(A_STATUS);
+    end
+    ctrl_busy_expect = 2;
+    reg_write(A_CTRL, 32'h1);
+    error_seq = reads_issued;
+    reg_read(A_ERROR);
+    dn_idle();
+    ctrl_busy_expect = 0;
+    while (lane_cyc < last_cycle + 40 && !in_frame) begin
+      @(negedge link_clk);
+      if (dn_q.size() == 0 && !dn_cur_valid && reads_done == reads_issued)
+        reg_read(A_STATUS);
+    end
+    status_last = reads_issued;
+    wait_frames(1, 40000);
+    wait_reads();
+
+    err = rd_data[error_seq % 4096];
+    refused = err[1];
+    offset = END_OFFSET_LAST + 100;
+    if (acq_frames != 1) begin
+      fail($sformatf("START aimed at %0d lane cycles before the segment's last sample: %0d frames, expected 1", aim, acq_frames));
+    end else begin
+      offset = acq_c0_next - 1 - ctrl_cmd_cycle;
+      if (acq_c0_first_known)
+        end_arm_parity = (acq_c0_first - start_cycle) & 1;
+    end
+    for (int s = status_first; s < status_last; s++) begin
+      st = rd_data[s % 4096];
+      if (s != error_seq && rd_edge[s % 4096] < trailer_edge && !st[0] && (st[2] || st[14:8] == 0))
+        fail($sformatf("STATUS %h read at link edge %0d, before the trailer was taken at edge %0d: stopped with no segment unread (last sample in lane cycle %0d)",
+                       st, rd_edge[s % 4096], trailer_edge, acq_c0_next - 1));
+    end
+    outcome = refused ? "refused" : "accepted";
+    note($sformatf("START aimed at %0d lane cycles before the segment's last sample (link lag %0.2f ns), taken at %0d: %s",
+                   aim, link_lag(ctrl_cmd_cycle), offset, outcome));
+    end_runs++;
+    if (offset >= END_OFFSET_FIRST && offset <= END_OFFSET_LAST)
+      end_seen[offset] = 1;
+    if (!refused)
+      end_accepted = {end_accepted, $sformatf(" %0d", offset)};
+    if (refused) begin
+      close_acq(1);
+    end else begin
+      fail($sformatf("START whose command word was taken %0d lane cycles before the segment's last sample (lane cycle %0d) was accepted: ERROR %h",
+                     offset, acq_c0_next - 1, err));
+      recover_acquisition();
+      acq_on = 0;
+      run_possible = 0;
+    end
   endtask
 
   // ---------------------------------------------------------------- reset parity
@@ -3935,6 +4266,8 @@ module acqmem_tb;
     dn_hold = 0;
     ctrl_window_count = 0;
     ctrl_waited_count = 0;
+    cmd_cycle = 0;
+    ctrl_cmd_cycle = 0;
     lane_fall_time = 0;
     lane_rise_time = 0;
     reads_issued = 0;
