@@ -375,6 +375,117 @@ module acqmem_tb;
     link_rst_in_cycle = (link_rst_n !== 1'b1);
   end
 
+`ifdef ACQMEM_STATUS_MONITOR
+  // ---------------------------------------------------------------- status snapshot monitor
+  // The simulator resolves the snapshot's crossing cleanly, so its protocol
+  // is checked instead. The link side may capture only a snapshot that the
+  // lane side acknowledged for the request then pending and held unchanged
+  // since, and while it is cleared it may only return to the reset values.
+  // Each side is sampled at its clock edge and again just after it.
+  // This reaches inside the design, which sign-off's bench must not do, so
+  // it is built only with ACQMEM_STATUS_MONITOR defined.
+  localparam real MONITOR_SETTLE = 0.001;
+
+  typedef struct packed {
+    logic        running;
+    logic        stopped_full;
+    logic        all_read;
+    logic [6:0]  unread;
+    logic [23:0] trig_count;
+  } status_fields_t;
+
+  localparam status_fields_t STATUS_FIELDS_RESET = '{running: 1'b0, stopped_full: 1'b0, all_read: 1'b1,
+                                                      unread: 7'd0, trig_count: 24'd0};
+
+  logic           ack_given = 1'b0;
+  status_fields_t snap_given = STATUS_FIELDS_RESET;
+  status_fields_t snap_last = STATUS_FIELDS_RESET;
+  bit             snap_moved = 1'b0;
+  int             status_captures = 0;
+
+  function automatic status_fields_t snapshot_fields();
+    return {dut.u_reg_file.snapshot_running, dut.u_reg_file.snapshot_stopped_full, dut.u_reg_file.snapshot_all_read,
+            dut.u_reg_file.snapshot_unread, dut.u_reg_file.snapshot_trig_count};
+  endfunction
+
+  function automatic status_fields_t status_fields();
+    return {dut.u_reg_file.status_running, dut.u_reg_file.status_stopped_full, dut.u_reg_file.status_all_read,
+            dut.u_reg_file.status_unread, dut.u_reg_file.status_trig_count};
+  endfunction
+
+  function automatic string fields_text(status_fields_t f);
+    return $sformatf("RUNNING %b STOPPED_FULL %b ALL_READ %b UNREAD %0d TRIG_COUNT %0d",
+                     f.running, f.stopped_full, f.all_read, f.unread, f.trig_count);
+  endfunction
+
+  // lane side: acknowledges and any other change of the snapshot
+  always @(posedge lane_clk) begin
+    logic ack_before;
+    logic reset_before;
+    status_fields_t snap_before;
+    status_fields_t snap_after;
+    ack_before = dut.u_reg_file.status_ack;
+    reset_before = dut.u_reg_file.lane_rst_n_sync;
+    snap_before = snapshot_fields();
+    if (snap_before !== snap_last)
+      snap_moved = 1;
+    #(MONITOR_SETTLE);
+    snap_after = snapshot_fields();
+    if (reset_before === 1'b1 && dut.u_reg_file.status_ack !== ack_before) begin
+      ack_given = dut.u_reg_file.status_ack;
+      snap_given = snap_after;
+      snap_moved = 0;
+    end else if (snap_after !== snap_before) begin
+      snap_moved = 1;
+    end
+    snap_last = snap_after;
+  end
+
+  // link side: every capture outside a reset or side clear
+  always @(posedge link_clk) begin
+    logic req_before;
+    logic reset_before;
+    logic clear_before;
+    status_fields_t status_before;
+    status_fields_t status_after;
+    logic ack_seen;
+    status_fields_t snap_seen;
+    bit moved_seen;
+    req_before = dut.u_reg_file.status_req;
+    reset_before = dut.u_reg_file.link_rst_n_sync;
+    clear_before = dut.u_reg_file.link_side_clear;
+    status_before = status_fields();
+    if (snapshot_fields() !== snap_last) begin
+      snap_moved = 1;
+      snap_last = snapshot_fields();
+    end
+    ack_seen = ack_given;
+    snap_seen = snap_given;
+    moved_seen = snap_moved;
+    #(MONITOR_SETTLE);
+    status_after = status_fields();
+    // While the link side is cleared the handshake is realigned, so no
+    // acknowledge can be trusted and the fields may only return to reset.
+    if (bench_ready && checks_on && !finished && status_after !== status_before && reset_before === 1'b1 &&
+        clear_before === 1'b1 && status_after !== STATUS_FIELDS_RESET)
+      fail($sformatf("status capture at link edge %0d while the link side is cleared took %s, expected the reset values",
+                     link_cyc, fields_text(status_after)));
+    if (bench_ready && checks_on && !finished && status_after !== status_before && reset_before === 1'b1 &&
+        clear_before === 1'b0) begin
+      status_captures++;
+      if (ack_seen !== req_before)
+        fail($sformatf("status capture at link edge %0d without a returned acknowledge: request %b, last acknowledge %b",
+                       link_cyc, req_before, ack_seen));
+      if (moved_seen)
+        fail($sformatf("status capture at link edge %0d of a snapshot that changed after its acknowledge: %s",
+                       link_cyc, fields_text(status_after)));
+      if (status_after !== snap_seen)
+        fail($sformatf("status capture at link edge %0d took %s, the acknowledged snapshot holds %s",
+                       link_cyc, fields_text(status_after), fields_text(snap_seen)));
+    end
+  end
+`endif
+
   // ---------------------------------------------------------------- reset pins
   // The bookkeeping of a reset follows its pin, whoever drives it.
   always @(negedge lane_rst_n) if (bench_ready) begin
@@ -3953,6 +4064,9 @@ module acqmem_tb;
       fail("no frame after the lane resets in scan capture mode");
 
     reset_crossings();
+`ifdef ACQMEM_STATUS_MONITOR
+    status_snapshot_resets();
+`endif
   endtask
 
   // ---------------------------------------------------------------- reset crossings
@@ -4156,6 +4270,84 @@ module acqmem_tb;
       fail($sformatf("after the reset crossing cases: %0d frames, expected 2 or more", acq_frames));
   endtask
 
+`ifdef ACQMEM_STATUS_MONITOR
+  // ---------------------------------------------------------------- status snapshot resets
+  // Resets against the status handshake, each with TRIG_COUNT above 0 so
+  // that the snapshot differs from its reset values: a lane reset falling
+  // just before a link edge at which the link side captures, and a link
+  // reset shorter than a link cycle while the lane side's acknowledge is 1.
+  // The monitor judges the captures that follow.
+  task automatic one_trigger_acquisition(int seed);
+    configure(0, 8, 0, 6, 12'h800, 12'h010, 0);
+    do_start(0);
+    set_ramp(1, seed);
+    trig_drv[lane_cyc + 10] = 1;
+    wait_frames(1, 20000);
+    lane_wait(20);
+    do_stop();
+    close_acq(0);
+    check_reg(A_TRIG_COUNT, 1, "one trigger before a reset against the status handshake");
+  endtask
+
+  task automatic status_snapshot_resets();
+    realtime at;
+    int guard;
+    int captures;
+    int errors_before;
+
+    // lane reset before a capturing link edge
+    one_trigger_acquisition(3900);
+    captures = status_captures;
+    guard = 0;
+    do begin
+      @(posedge link_clk);
+      #(0.2);
+      guard++;
+    end while (dut.u_reg_file.status_turn !== 1'b1 && guard < 100);
+    if (guard >= 100)
+      fail("bench error: the status handshake took no turn in 100 link cycles");
+    at = off_edges(link_edge_time + 2.0 * link_half - 2.5);
+    #(at - $realtime);
+    errors_before = errors;
+    lane_pin(0);
+    note($sformatf("lane reset %0.2f ns before a link edge with status_turn %b", link_edge_time + 2.0 * link_half - $realtime,
+                   dut.u_reg_file.status_turn));
+    lane_wait(6);
+    lane_pin(1);
+    wait_not_busy("after a lane reset against the status handshake");
+    note($sformatf("%0d monitor failures after the lane reset against the status handshake", errors - errors_before));
+    check_reg(A_STATUS, ST_ALL_READ, "after a lane reset against the status handshake");
+    check_reg(A_TRIG_COUNT, 0, "after a lane reset against the status handshake");
+
+    // short link reset with the acknowledge at 1
+    one_trigger_acquisition(4100);
+    guard = 0;
+    while (dut.u_reg_file.status_ack !== 1'b1 && guard < 100) begin
+      @(negedge lane_clk);
+      guard++;
+    end
+    if (guard >= 100)
+      fail("bench error: the status acknowledge stayed 0 for 100 lane cycles");
+    at = off_edges($realtime + 1.0);
+    #(at - $realtime);
+    note($sformatf("link reset of 4 ns with status_ack %b", dut.u_reg_file.status_ack));
+    errors_before = errors;
+    link_pin(0);
+    #(4.0);
+    link_pin(1);
+    link_wait(4);
+    wait_not_busy("after a short link reset against the status handshake");
+    note($sformatf("%0d monitor failures after the short link reset against the status handshake", errors - errors_before));
+
+    // TRIG_COUNT reads 0 until the first snapshot after the side's clear
+    link_wait(10);
+    check_reg(A_TRIG_COUNT, 1, "after a short link reset against the status handshake");
+    check_reg(A_STATUS, ST_ALL_READ, "after a short link reset against the status handshake");
+    if (status_captures == captures)
+      fail("the status monitor saw no capture after the resets against the handshake");
+  endtask
+`endif
+
   // ---------------------------------------------------------------- trigger count
   task automatic test_trigger_count();
     configure(3, 64, 0, 6, 12'h800, 12'h010, 0);
@@ -4345,6 +4537,11 @@ module acqmem_tb;
       wait (test_done);
 
     link_wait(20);
+`ifdef ACQMEM_STATUS_MONITOR
+    if (status_captures == 0)
+      fail("the status monitor saw no capture");
+    note($sformatf("status monitor: %0d captures checked", status_captures));
+`endif
     finished = 1;
     $display("FIGURE cycles %0d", lane_cyc);
     $display("acqmem_tb: %0d frames, %0d upstream words, %0d errors", frames_total, words_up, errors);
