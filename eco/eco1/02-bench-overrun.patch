@@ -17,7 +17,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
    localparam int WAVE_QUIET = 0;
    localparam int WAVE_RAMP  = 1;
    localparam int WAVE_CASE  = 2;
-@@ -236,6 +245,18 @@
+@@ -240,6 +249,18 @@
    bit [63:0] cut_copy [0:MAX_FRAME];
    bit [63:0] last_h0;
  
@@ -36,7 +36,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
    // acquisition under check
    bit acq_on;
    bit acq_new_ok;
-@@ -416,6 +437,8 @@
+@@ -531,6 +552,8 @@
  
    always @(negedge link_rst_n) if (bench_ready) begin
      link_fall_edge = link_cyc;
@@ -45,7 +45,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      link_rst_in_cycle = 1;
      link_rst_event = 1;
      link_cut_due = 1;
-@@ -1061,6 +1084,19 @@
+@@ -1184,6 +1207,19 @@
                       tc, age));
      if (resend_next >= 0 && tc != resend_next)
        fail($sformatf("frame TRIG_COUNT %0d sent again after TRIG_COUNT %0d", tc, resend_next - 1));
@@ -65,7 +65,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      for (int w = 0; w < nw; w++)
        if (fb[w] !== kept_word[slot][w]) begin
          fail($sformatf("frame TRIG_COUNT %0d sent again differs from its first copy at word %0d: %h, first copy %h",
-@@ -1076,6 +1112,82 @@
+@@ -1199,6 +1235,82 @@
      keep_frame(tc, nw);
    endfunction
  
@@ -148,7 +148,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
    function automatic void check_frame(bit complete, int nw);
      bit [63:0] h0;
      bit [63:0] h1;
-@@ -1104,9 +1216,15 @@
+@@ -1227,9 +1339,15 @@
      int first_cycle;
      int end_cycle;
      bit ok;
@@ -165,7 +165,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      if (!acq_on) begin
        fail($sformatf("%s received with no acquisition to check it against", what));
        return;
-@@ -1122,8 +1240,6 @@
+@@ -1245,8 +1363,6 @@
      tag = h0[39:0];
      if (h0[63:60] != 4'hA)
        fail($sformatf("header 0 %h has TYPE %h", h0, h0[63:60]));
@@ -174,7 +174,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      if (h0[44:40] != 0)
        fail($sformatf("header 0 %h has bits 44..40 set", h0));
      if (nw < 2)
-@@ -1170,15 +1286,24 @@
+@@ -1293,15 +1409,24 @@
        for (int w = 0; w < nw; w++)
          cut_copy[w] = fb[w];
      end
@@ -202,7 +202,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      if (!epoch_known) begin
        if (nsamp == 0) begin
          note("cut frame too short to place the time tag epoch");
-@@ -1199,6 +1324,7 @@
+@@ -1322,6 +1447,7 @@
          if (complete) begin
            acq_last_tc = tc;
            acq_frames++;
@@ -210,7 +210,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
            acq_c0_known = 0;
            acq_gap = 1;
            restart_pending = 0;
-@@ -1241,22 +1367,29 @@
+@@ -1364,22 +1490,29 @@
        fail($sformatf("%s TRIG_COUNT %0d: %0d of %0d samples differ, first is sample %0d (word %0d): %h, expected %h",
                       what, tc, bad, nsamp, first_bad, 2 + 6 * (first_bad / 32) + (12 * (first_bad % 32)) / 64, seen, want));
  
@@ -248,7 +248,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
  
      // segment boundaries and trigger acceptance
      kept = (ext ? 0 : lane) / acq_d;
-@@ -1266,15 +1399,21 @@
+@@ -1389,15 +1522,21 @@
        fail($sformatf("frame TRIG_COUNT %0d does not start at lane 0", tc));
      first_cycle = int'(first_idx / 16);
      end_cycle = first_cycle + 32 * acq_lines / acq_k;
@@ -272,7 +272,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
          end
        end
        if (!ok) begin
-@@ -1282,6 +1421,13 @@
+@@ -1405,6 +1544,13 @@
          void'(accept_ok(acq_start_lo + 20, t, kept, first_cycle, pre, 1));
        end
      end
@@ -286,7 +286,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      acq_c0_next = end_cycle;
      acq_c0_known = 1;
      acq_last_end = end_cycle;
-@@ -1290,7 +1436,9 @@
+@@ -1413,7 +1559,9 @@
      restart_pending = 0;
  
      // back-to-back segments
@@ -297,7 +297,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
        run_frames++;
        run_samples += 32 * acq_lines;
        run_last = first_idx + longint'(32 * acq_lines - 1) * acq_d;
-@@ -1407,6 +1555,14 @@
+@@ -1530,6 +1678,14 @@
      cut_tc = -1;
      for (int i = 0; i < KEEP; i++)
        kept_tc[i] = 0;
@@ -312,7 +312,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      if (restart_armed)
        restart_pending = 1;
      restart_armed = 0;
-@@ -1731,6 +1887,8 @@
+@@ -1854,6 +2010,8 @@
        fail($sformatf("STATUS %h after readout, expected RUNNING 0, ALL_READ 1, LANE_RESET 0, BUSY 0, UNREAD 0", st));
      if (full_expect == 0 && full)
        fail("STATUS.STOPPED_FULL set, though the readout keeps pace");
@@ -321,7 +321,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      if (full_expect == 1 && !full)
        fail("STATUS.STOPPED_FULL clear, though the ring must have filled");
      if (count != acq_last_tc)
-@@ -1954,6 +2112,8 @@
+@@ -2077,6 +2235,8 @@
      real lwpc;
  
      // back-to-back segments at full rate, every segment triggered at once
@@ -330,7 +330,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      configure(0, 8, 256, 6, 12'h800, 12'h010, 0);
      up_mode = READY_FULL;
      do_start(0);
-@@ -1961,11 +2121,15 @@
+@@ -2084,11 +2244,15 @@
      trig_hold = 1;
      lw_on = 1;
      lw_words = 0;
@@ -348,7 +348,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      spc = best_spc;
      lwpc = (lw_last > lw_first) ? real'(lw_words) / real'(lw_last - lw_first + 1) : 0.0;
      note($sformatf("longest run of contiguous segments: %0d frames", best_run_frames));
-@@ -1985,7 +2149,7 @@
+@@ -2108,7 +2272,7 @@
      do_stop();
      close_acq(0);
  
@@ -357,7 +357,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      configure(0, 64, 0, 6, 12'h800, 12'h010, 0);
      do_start(0);
      set_ramp(3, 17);
-@@ -1994,7 +2158,7 @@
+@@ -2117,7 +2281,7 @@
      trig_hold = 0;
      lane_wait(8);
      do_stop();
@@ -366,7 +366,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
  
      $display("FIGURE samples_per_cycle %0.2f", spc);
      $display("FIGURE link_words_per_cycle %0.3f", lwpc);
-@@ -2510,7 +2674,11 @@
+@@ -2716,7 +2880,11 @@
      link_wait(800);
      up_mode = READY_FULL;
      trig_hold = 0;
@@ -379,7 +379,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
  
      // random host ready over many small frames
      configure(0, 64, 0, 6, 12'h800, 12'h010, 0);
-@@ -2526,19 +2694,262 @@
+@@ -2732,19 +2900,262 @@
      up_mode = READY_FULL;
      close_acq(2);
  
@@ -648,7 +648,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
    //
    // Segment 1's trigger is set in ns, and a probe run finds the release that
    // brings the trailer to the line at this lane period. The sweep then takes
-@@ -2550,6 +2961,7 @@
+@@ -2756,6 +3167,7 @@
    // later, are added until those lane cycles are seen. Steps that fine need
    // the trailer's lane cycle at the very link edge that accepts it.
    int free_seg1;
@@ -656,7 +656,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
    int free_runs;
    int free_line_release;
    int free_release [0:63];
-@@ -2568,6 +2980,7 @@
+@@ -2774,6 +3186,7 @@
      t0 = lag_cycle(lane_cyc + 4, target);
      trig_drv[t0] = 1;
      trig_drv[t0 + free_seg1] = 1;
@@ -664,7 +664,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      while (lane_cyc < t0)
        @(negedge lane_clk);
      ref_link = link_edges_at_lane_edge();
-@@ -2577,17 +2990,19 @@
+@@ -2783,17 +3196,19 @@
      wait_frames(1, 20000);
      free_release[free_runs] = r;
      free_trailer[free_runs] = trailer_cycle;
@@ -693,7 +693,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      free_runs++;
    endtask
  
-@@ -2629,6 +3044,7 @@
+@@ -2835,6 +3250,7 @@
      int full_most;
      int unseen;
      free_seg1 = int'(FREE_SEGMENT1_NS / (2.0 * lane_half));
@@ -701,7 +701,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      free_runs = 0;
      free_run(FREE_RELEASE_PROBE, phase_target(0));
      centre = FREE_RELEASE_PROBE + int'($floor(real'(free_terminal[0] - free_trailer[0]) * lane_half / link_half + 0.5));
-@@ -2651,15 +3067,15 @@
+@@ -2857,15 +3273,15 @@
      if (on_least == (1 << 30) || full_most == -(1 << 30))
        fail("the release sweep did not cross the terminal line of segment 1");
      else if (on_least <= full_most)
@@ -720,7 +720,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
                       -on_least, -full_most, free_runs));
    endtask
  
-@@ -3019,6 +3435,7 @@
+@@ -3299,6 +3715,7 @@
      close_acq(2);
  
      start_after_resent_frames();
@@ -728,7 +728,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      link_reset_full_fifo();
      link_reset_after_trailer();
      start_waits_for_confirmation();
-@@ -3090,6 +3507,49 @@
+@@ -3370,6 +3787,49 @@
      end
    endtask
  
@@ -778,7 +778,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
    // Fourteen short frames for a stalled host: the first ones whole in the
    // FIFO (nine in the 8k part, five in the 16k part), the next in part, the
    // rest in the ring
-@@ -3298,7 +3758,10 @@
+@@ -3578,7 +4038,10 @@
      note($sformatf("STOP against trig_in: frames for offsets 0 to %0d of 23", flip - 1));
      if (flip < 1)
        fail("no trigger before the STOP gave a frame");
@@ -790,7 +790,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
        if (got[j])
          fail($sformatf("trig_in at offset %0d after the STOP gave a frame, offset %0d did not", j, flip));
    endtask
-@@ -3416,8 +3879,9 @@
+@@ -3696,8 +4159,9 @@
      check_reg(A_ERROR, ERR_START_BUSY, "START with unread segments");
      late_error_note("START with unread segments", ERR_START_BUSY);
      reg_write(A_ERROR, 32'hF);
@@ -802,7 +802,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
  
      // a refused START changes nothing else
      reg_write(A_PRETRIG, 8000);
-@@ -3425,8 +3889,8 @@
+@@ -3705,8 +4169,8 @@
      check_reg(A_ERROR, ERR_START_ILLEGAL, "illegal START after an acquisition");
      check_reg(A_TRIG_COUNT, frames, "TRIG_COUNT after a refused START");
      read_sync(A_STATUS, st);
@@ -813,7 +813,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
  
      stop_meets_trigger();
      stop_without_trigger();
-@@ -3838,6 +4302,132 @@
+@@ -4361,6 +4825,132 @@
      close_acq(0);
      if (acq_last_tc < 200)
        fail($sformatf("only %0d triggers counted", acq_last_tc));
@@ -946,7 +946,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
    endtask
  
    // ---------------------------------------------------------------- main
-@@ -3913,6 +4503,11 @@
+@@ -4436,6 +5026,11 @@
      cut_tc = -1;
      cut_len = 0;
      last_h0 = 0;
@@ -958,7 +958,7 @@ diff -ruN a/tb/acqmem_tb.sv b/tb/acqmem_tb.sv
      crossing_state = 1;
      traffic_state = 1;
      traffic_on = 0;
-@@ -4015,6 +4610,8 @@
+@@ -4545,6 +5140,8 @@
      finished = 1;
      $display("FIGURE cycles %0d", lane_cyc);
      $display("acqmem_tb: %0d frames, %0d upstream words, %0d errors", frames_total, words_up, errors);

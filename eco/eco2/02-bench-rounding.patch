@@ -1,6 +1,6 @@
 --- a/tb/acqmem_tb.sv
 +++ b/tb/acqmem_tb.sv
-@@ -121,6 +121,7 @@
+@@ -122,6 +122,7 @@
    bit [191:0] wave     [0:MAXC-1];
    byte        xlane    [0:MAXC-1];
    byte        xfine    [0:MAXC-1];
@@ -8,7 +8,7 @@
    bit         trig_drv [0:MAXC-1];
    bit         tout     [0:MAXC-1];
    bit         runp     [0:MAXC-1];
-@@ -209,6 +210,7 @@
+@@ -213,6 +214,7 @@
    bit  cut_allowed;
    int  words_up;
    int  frames_total;
@@ -16,7 +16,7 @@
    int  filler_seen;
    int  last_up_edge;
    bit  must_cut;
-@@ -305,8 +307,22 @@
+@@ -309,8 +311,22 @@
    localparam string CASE_PREFIX = "";
  `endif
  
@@ -40,7 +40,7 @@
    endfunction
  
    // ---------------------------------------------------------------- reporting
-@@ -519,11 +535,13 @@
+@@ -639,11 +655,13 @@
    task automatic trigger_model(int c);
      int first;
      int fine;
@@ -54,7 +54,7 @@
      lp = tl_slope ? 4095 - tl_level : tl_level;
      for (int n = 0; n < 16; n++) begin
        x = int'(wave[c][12*n +: 12]);
-@@ -532,6 +550,7 @@
+@@ -652,6 +670,7 @@
          if (first == NO_CROSSING) begin
            first = n;
            fine = fine_position(tl_prev, xp, lp);
@@ -62,7 +62,7 @@
          end
          tl_armed = 0;
        end else if (xp < lp - tl_hyst) begin
-@@ -541,6 +560,7 @@
+@@ -661,6 +680,7 @@
      end
      xlane[c] = byte'(first);
      xfine[c] = byte'(fine);
@@ -70,7 +70,7 @@
    endtask
  
    always @(negedge lane_clk) if (bench_ready) begin
-@@ -1223,7 +1243,9 @@
+@@ -1346,7 +1366,9 @@
        if (lane != xlane[t])
          fail($sformatf("TIME_TAG lane %0d, first crossing of cycle %0d is at lane %0d", lane, t, xlane[t]));
        if (fine != xfine[t])
@@ -81,7 +81,7 @@
      end else begin
        if (!ext)
          fail($sformatf("EXTERNAL clear for trigger cycle %0d, which has no crossing", t));
-@@ -2166,6 +2188,7 @@
+@@ -2289,6 +2311,7 @@
      int model_frames;
      int frame_base;
  
@@ -89,7 +89,7 @@
      $readmemh(case_file("trigger_align_wave.hex"), case_wave);
      $readmemh(case_file("trigger_align_table.hex"), case_table);
      $readmemh(case_file("trigger_align_frames.hex"), case_frames);
-@@ -2234,6 +2257,16 @@
+@@ -2357,6 +2380,16 @@
        end
      end
  
@@ -106,7 +106,7 @@
      // HYST above LEVEL, rising and falling: nothing is low, so no crossing
      for (int slope = 0; slope < 2; slope++) begin
        configure(0, 32, 40, 6, slope ? 12'hFF0 : 12'h010, 12'h020, slope);
-@@ -3846,6 +3879,7 @@
+@@ -4369,6 +4402,7 @@
        wave[c] = '0;
        xlane[c] = byte'(NO_CROSSING);
        xfine[c] = 0;
