@@ -104,6 +104,11 @@ GATE_SIM_THREADS ?= 4
 # of simulate_netlist.
 simulate_define = +define+$(1)
 
+# $(call simulate_bench,DEFINE...): the RTL testbench with the kit's cell and
+# SRAM models; the sources and plusargs follow on the command line.
+simulate_bench = $(SIMULATOR) sim +define+FUNCTIONAL $(addprefix +define+,$(1)) --timescale 1ns/1ps --seed 1 \
+                 --threads 1 --build-threads 2 --top acqmem_tb -nospecify $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) -Irtl -Itb
+
 # $(call simulate_netlist,TOP): the sources and plusargs follow on the command line.
 simulate_netlist = $(SIMULATE) -nospecify +define+FUNCTIONAL --seed 1 \
                    --threads $(GATE_SIM_THREADS) --build-threads $(GATE_SIM_THREADS) \
