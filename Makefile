@@ -224,6 +224,31 @@ RESET_NETLIST  ?= $(SYNTH_NETLIST)
 reset-check: $(RESET_NETLIST)
 	$(PYTHON) scripts/check_reset_domains.py $(RESET_NETLIST)
 
+# ---------------------------------------------------------------- status handshake monitor
+# The testbench's monitor of the status handshake reads the register file's
+# own signals, which the sign-off bench may not, so it runs here in the runs
+# with resets. A run passes only on its BENCH PASS line.
+MONITOR_DIR    := $(BUILD)/monitor
+MONITOR_TESTS  := reset_parity lane_reset link_reset
+MONITOR_PART    = $(if $(filter 16k,$(PART)),ACQMEM_16K)
+
+.PHONY: status-monitor status-monitor-16k
+
+status-monitor:
+	@mkdir -p $(MONITOR_DIR); failed=0; for test in $(MONITOR_TESTS); do \
+	    $(call simulate_bench,ACQMEM_STATUS_MONITOR $(MONITOR_PART)) $(RTL_FILES) tb/acqmem_tb_pkg.sv tb/acqmem_tb.sv \
+	        +test=$$test > $(MONITOR_DIR)/$$test.log 2>&1; \
+	    if grep -q '^BENCH PASS' $(MONITOR_DIR)/$$test.log; then \
+	        echo "status monitor: $$test passed, $$(grep -o '[0-9]* captures checked' $(MONITOR_DIR)/$$test.log | tail -1)"; \
+	    else \
+	        failed=1; echo "status monitor: $$test FAILED, see $(MONITOR_DIR)/$$test.log"; \
+	        grep -m 5 -i 'error\|fail' $(MONITOR_DIR)/$$test.log; \
+	    fi; \
+	done; exit $$failed
+
+status-monitor-16k:
+	$(PART_MAKE) PART=16k status-monitor
+
 # ---------------------------------------------------------------- floorplan targets
 # The legalized placement is held to the targets, since global placement and
 # its repair may still leave cells over blockages.
@@ -238,7 +263,7 @@ floorplan-check: $(LEGAL_DEF)
 # Every step runs, also after a failure, and a step that cannot run fails.
 CHECK_STEPS    := cases mtbf-selftest pool-check-selftest gds-layers-selftest gds-compare-selftest spare-assign-selftest patched-slack-selftest liberty-compare-selftest bench-140 bench-160 coverage mutants reset-check place equivalence-placed early dpl \
                   floorplan-check pin-order-check $(addsuffix -bench-140,$(ECO_NAMES)) $(addsuffix -bench-160,$(ECO_NAMES)) \
-                  $(PART_16K_CHECKS)
+                  status-monitor $(PART_16K_CHECKS) status-monitor-16k
 
 .PHONY: equivalence-placed
 equivalence-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
