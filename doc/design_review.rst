@@ -774,8 +774,10 @@ below with the test or run that covers it.
        record checks fail on the released figures.
      - high
      - A change that only the 16k part needs is guarded on the ring depth or
-       kept in the 16k build's own settings. The 8k part's three netlists stay
-       byte-equal to release 1.4's.
+       kept in the 16k build's own settings. Through release 1.5 the 8k
+       part's three netlists stayed byte-equal to release 1.4's. The RTL
+       repairs of section 10 re-lay every level, and both parts then share
+       the ECO stage's settings.
      - ``make netlist-compare-release`` of the three 8k netlists against
        release 1.4 in the release run, and the six 8k levels' record checks
    * - DR-54
@@ -802,3 +804,73 @@ below with the test or run that covers it.
        documents.
      - The views check of both 16k revisions with the cell name
        ``acqmem_16k``
+
+10. Faults found at the ports after release 1.5
+===============================================
+
+Four faults of the base RTL were found by driving the block at its ports and
+were traced in the RTL. Each was in every revision of both parts. Each is
+listed below with its fix, which every revision carries from release 1.6 on,
+and the test that failed before the fix and passes after it.
+
+.. list-table:: Faults found at the ports after release 1.5
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-56
+     - ``N`` = 1 with ``trig_in`` held high. The host stops at the trailer,
+       ``lane_rst_n`` is low for 3 to 12 lane cycles, and the trailer is
+       taken 30 to 130 link cycles after the release. The transmitter kept
+       the trailer's mark across the reset, the late trailer was counted as
+       the confirmation of a lost segment, and UNREAD fell from 0 to 127, so
+       every later START was refused with START_BUSY.
+     - high
+     - The transmitter clears the trailer marks of its output and skid
+       registers while it sees the lane reset and sets none then.
+     - ``test=lane_reset``: the trailer held in the output register and in
+       the skid register through lane resets of 3 to 12 cycles
+   * - DR-57
+     - A START that changes LEVEL, HYST and SLOPE, with ``trig_in`` high.
+       The first written cycle was compared, and its fine position
+       computed, with the previous set and hysteresis state, because the
+       thresholds were registered one edge after the set was loaded.
+     - high
+     - The comparators and the interpolator take the active set directly,
+       and the restart that disarms the state starts at the first written
+       cycle.
+     - ``test=trigger_align``: a falling set, then a rising set over
+       samples that cross on odd cycles under one and on even cycles under
+       the other, with the first written cycle odd and even
+   * - DR-58
+     - ``N`` = 1 and a START whose command word is taken 3 to 9 lane cycles
+       before the segment's last sample. In the lane cycle of the re-arm that
+       stops acquisition the segment was neither running nor unread, so the
+       START was accepted and the frame carried samples of the new
+       acquisition.
+     - high
+     - The descriptor write counts as an unread segment in the START check
+       and the STATUS snapshot.
+     - ``test=start_refused``: the START's command word taken at every lane
+       cycle from 12 before to 2 after the last sample
+   * - DR-59
+     - A lane reset that falls just before a link edge that captures the
+       status snapshot, and a link reset shorter than a link cycle while the
+       lane side holds its acknowledge. The snapshot was cleared by the lane
+       reset, and the link side's first capture after its reset came without
+       an acknowledge, so STATUS could read a value that never existed. The
+       held set and the START and STOP flags crossed the same way under a
+       link reset.
+     - low
+     - No reset changes the data of a handshake: the carried set, the
+       refusal flag and the snapshot have none, and the link side captures
+       the snapshot only after an acknowledge to a request made after its
+       last reset or side clear. The reset-domain check's rule R3 fails on a
+       register that samples one which the other domain's reset clears.
+     - ``make reset-check`` (37 R3 violations before the fix, none after),
+       and the status monitor of ``test=reset_parity`` with its two directed
+       resets

@@ -36,6 +36,16 @@ describes. The 8k part's three layouts of release 1.4 are those of release
 1.3, whose GDS they equal but for the ring macros' instance names (run record
 R20), so every 8k figure below holds for both releases.
 
+Release 1.6 carries four repairs of the RTL in every revision (design
+review, section 10) and lays out every level of both parts anew. It keeps
+the outline, the pins, the pin order and the SRAM placement, and its ports
+and modes are those of the earlier releases. Its placement, clock trees, scan
+order and routing are new, so its timing views, insertion delays, clock pin
+loads and power differ from the figures below, which were not measured again
+on the 1.6 layouts. The README's table gives each 1.6 level's sign-off
+figures (run record R22), and ``make views`` and ``make PART=16k views``
+write the 1.6 views, each checked.
+
 2. Views
 ========
 

@@ -1254,7 +1254,9 @@ word with the model. Its runs are listed below.
    ``test=trigger_align``  crossings at every lane with a combiner of R cycles, time tag,
                            FINE, EXTERNAL and the trigger sample, and one ``trig_in`` edge
                            with and without a crossing at lane n, whose time tags differ
-                           by n
+                           by n, and a START that changes the set over samples that cross
+                           only under the old set on odd cycles and only under the new
+                           one on even cycles, with the first written cycle odd and even
    ``test=held_set``       writes to the held set during acquisition change no frame until
                            the next START
    ``test=registers``      reset values, access types, BAD_ADDRESS, BAD_OPCODE, command order
@@ -1266,7 +1268,9 @@ word with the model. Its runs are listed below.
                            header word 0 of a 27-word frame and swept over the frame head,
                            filler word, RESTART, an access in the first cycle after the
                            reset, CTRL writes taken during the reset, RESTART on a frame
-                           sent again after a link reset (D7)
+                           sent again after a link reset (D7), and a trailer held at the
+                           port in the output or skid register through lane resets of 3
+                           to 12 cycles and taken 30 to 130 link cycles after them
    ``test=link_reset``     link reset alone in mid-frame and with nine frames whole in the
                            FIFO, every unconfirmed frame sent again once and in order, a
                            repeat only of a frame confirmed just before the reset, an
@@ -1276,17 +1280,27 @@ word with the model. Its runs are listed below.
    ``test=start_refused``  START_ILLEGAL with each illegal field and PRETRIG one above its
                            maximum, START_BUSY, a STOP against a trigger swept over 24
                            lane cycles (D8), a STOP with no trigger and a STOP with finished
-                           segments waiting
+                           segments waiting, and a START taken at every lane cycle from 12
+                           before to 2 after a single segment's last sample
    ``test=reset_parity``   a reset of either domain after an even and an odd number of
                            configuration transfers, read-back and acquisition, and lane and
                            link resets of random width and phase, alone and overlapping,
                            during readout with host stalls and register accesses, from a
                            fixed list of seeds: well-formed frames, no frame lost or
                            repeated at a link reset alone, no transfer in reset, an access
-                           right after each reset
+                           right after each reset, a lane reset just before a capture of
+                           the status snapshot and a link reset shorter than a cycle
    ``test=trigger_count``  TRIG_COUNT of the headers without a gap over at least 200
                            segments
    ======================  ==================================================================
+
+Built with the define ``ACQMEM_STATUS_MONITOR``, the testbench also checks
+every capture of the status snapshot against the lane side's last
+acknowledge: the snapshot has not changed since, the captured values equal
+it, and while the link side is cleared STATUS only returns to its reset
+values. The monitor reads the register file's signals, which the sign-off
+bench may not, so ``make status-monitor`` runs it in ``test=reset_parity``,
+``test=lane_reset`` and ``test=link_reset`` of each part.
 
 17.3 Sign-off
 -------------
@@ -1457,8 +1471,9 @@ costs more cells than the budget holds.
 The base is therefore synthesized and laid out at 6.25 ns throughout, which
 shortens the base's part of these paths. The ECO's setup repair reads global
 routes, which timed ECO 1's patched paths about 0.17 ns early against the
-extracted layout, so it aims 0.2 ns past zero, with the patch logic mapped
-for area. Where a base path that an ECO extends still leaves less than the
+extracted layout, and sign-off has read them up to 0.25 ns below the stage,
+so it aims 0.35 ns past zero and sizes only the new cells and the cells of
+the patched paths (section 20.12), with the patch logic mapped for area. Where a base path that an ECO extends still leaves less than the
 ECO's gates need, the base's part is restructured, with every cell serving the
 base's own function, and the change is recorded here with its report.
 
@@ -2167,16 +2182,15 @@ levels ``acqmem_16k_eco1`` (overwrite on overrun) and ``acqmem_16k_eco2``
 with both ECOs and a 160 MHz grade of the derivative are not part of it. The
 interface gives the fields of both revisions in its section 12.
 
-Base. Both ECOs start from the derivative's routed database of release 1.4,
-which is rebuilt from its unchanged sources and stays byte for byte as
-released. Its clock tree, SRAM placement, pins, pin order and outline are
-frozen as section 16 rules. Each ECO is the 8k part's stage on that database
-with the derivative's settings, and its RTL, testbench and model changes are
-the patches in ``eco/``, applied to a copy of the sources that the 16k top
-reads. One patch set serves both parts, so a change that only the derivative
-needs is kept in its build settings (``flow/settings_16k.tcl`` and the
-Makefile's 16k part) or guarded on the ring depth in the testbench. The 8k
-part's three netlists then stay byte-equal to release 1.4's.
+Base. Both ECOs start from the derivative's routed database of the same
+release, rebuilt from its sources. Its clock tree, SRAM placement, pins, pin
+order and outline are frozen as section 16 rules. Each ECO is the stage of
+section 16 on that database, with the settings that both parts share, and its
+RTL, testbench and model changes are the patches in ``eco/``, applied to a
+copy of the sources that the 16k top reads. One patch set serves both parts,
+so a change that only the derivative needs is kept in its build settings
+(``flow/settings_16k.tcl`` and the Makefile's 16k part) or guarded on the
+ring depth in the testbench.
 
 Budgets. Each revision may add or resize at most 250 cells and move at most
 150, counted as for the 8k part. Cells of the final layout that the base does
@@ -2247,16 +2261,16 @@ record R21). Two causes were found and removed in the derivative's settings:
   of the new cells and the reconnected pins. Every other cell and its nets
   are held by ``dont_touch`` meanwhile.
 - A new pin is offered the base nets of its function, of which the nearest
-  with room under the fanout limit is taken. The 8k part's stage offers the
+  with room under the fanout limit is taken. The 8k part's stage offered the
   first twelve. On the derivative the first twelve nets of the lane reset
   lay 500 um from the units, so the six new registers hung on the reset
   tree's root multiplexer with 150 fF and the shift-mode reset path lost
-  0.39 ns at sign-off. The derivative's stage offers every net of the
-  function.
+  0.39 ns at sign-off. The stage offers every net of the function.
 
-ECO 1 then spends 241 of 250 cells (229 added, 12 resized) and moves 5,
-with every spare, tie cell and spare diode where the base has them. The
-patched paths are listed below at the stage and at sign-off.
+Both settings hold for both parts from release 1.6 on. On the base of
+release 1.4, ECO 1 then spent 241 of 250 cells (229 added, 12 resized) and
+moved 5, with every spare, tie cell and spare diode where the base has them.
+The patched paths are listed below at the stage and at sign-off.
 
 .. table:: Changed endpoints of ECO 1 on the derivative, worst slack
 
@@ -2273,3 +2287,14 @@ The changed endpoints are the 387 register and macro pins whose logic the
 patch changed, the new registers' included. Sign-off reads their setup
 0.18 ns below the stage, within the margin of 0.35 ns. The level's worst
 setup path at sign-off stays the base's divider path, at +0.343 ns.
+
+On the bases of release 1.6, laid out anew for the RTL repairs of design
+review DR-56 to DR-59, ECO 1 does not close on either part (run record R22).
+On the 8k base it spends 222 cells and moves 17, and its patched scheduler
+paths miss 6.25 ns by 0.35 ns at sign-off, since the scheduler lies 700 um
+from the line buffers and the repair holds to sizing. On the 16k base the
+patch maps onto 243 gates, because synthesis built the clear term of 12
+``seg_full`` bits in a form that the substitution of the take-back's clear
+cannot mend, and the stage spends 279 cells. Each needs a base laid out with
+the provision that it lacks: the base part of the scheduler's paths
+restructured (section 18.3), and the ``seg_full`` clear term kept whole.
