@@ -103,3 +103,16 @@ r21.r,final,0.383,0.000,3.142,0.057,,0,691094,47.22,acqmem_16k_eco2 record run o
 r21,final,0.383,0.000,3.142,0.057,,0,692243,47.25,acqmem_16k_eco1 in the release run of 9a16cb1; final DEF and netlist byte-equal to r21.d's; SIGNOFF PASS with 32 checks including lock and record; changed endpoints +0.479 ns at sign-off; pool equal to the base
 r21,final,0.383,0.000,3.142,0.057,,0,691094,47.22,acqmem_16k_eco2 in the release run of 9a16cb1; final DEF byte-equal to r21.e's; SIGNOFF PASS with 31 checks including lock and record; masks differ on Metal1 to Metal5 and Via1 to Via4 only
 r21,final,,,,,,0,,,the seven levels of release 1.4 in the release run of 9a16cb1; all SIGNOFF PASS with 1.4's figures; 8k netlists and GDS and the 16k base DEF and GDS equal to 1.4's; 58 steps of both parts in 7194 s
+r22.a,final,0.575,0.000,3.074,0.044,13,0,694538,47.90,8k base with the RTL repairs at 6.25 ns from an empty folder (ae0baab); 19112 synthesized and 33620 placed cells; 13 tracks over on 13 edges (11 in the hub band); record runs acqmem +1.351 ns and acqmem_160 +0.458 ns SIGNOFF PASS
+r22.a,final,0.361,0.000,2.997,0.005,1,0,694037,47.30,16k base with the RTL repairs at 7.1428 ns from an empty folder (ae0baab); 19380 synthesized and 33949 placed cells; 1 track over on 1 edge; record run acqmem_16k +0.376 ns SIGNOFF PASS
+r22.b,11_eco,-1.739,-41.457,3.044,,,0,695166,47.95,8k ECO 1 with the released stage (repair anywhere to 0.2 ns; 12 candidate nets); patched path from -2.281 ns on global routes; 472 added 370 resized 214 moved; over budget
+r22.c,final,0.033,,3.074,,,0,695940,47.97,8k ECO 1 with the 16k stage settings (0.35 ns; patched paths; every net offered); 199 added 28 resized 22 moved; stale[1] scan-linked 1350 um away; sign-off at 6.25 ns -0.222 ns; set aside
+r22.d,final,0.115,,3.074,,,0,,,R22.c with the scan link chosen by both neighbours (8 threads); 199 added 29 resized 21 moved; sign-off at 6.25 ns -0.115 ns; set aside
+r22.e,final,-0.061,,3.074,,,0,,,R22.d with repair margin 0.5 ns; 199 added 24 resized 18 moved; sign-off at 6.25 ns -0.306 ns; set aside
+r22.e,11_eco,,,,,,,,,R22.d without the few-cells repair on the patched paths; 253 added 34 resized 29 moved; over budget
+r22.e,final,-0.099,,3.074,,,0,,,R22.d with new gates sized by their loads; 199 added 23 resized 16 moved; sign-off at 6.25 ns -0.338 ns; set aside
+r22.e,11_eco,,,,,,,,,R22.d with repair anywhere to 0.2 ns (460 added 344 resized 207 moved; over budget) and to 0.35 ns (stopped on DPL-0033)
+r22.f,final,-0.099,,3.074,0.043,,0,695909,48.00,8k ECO 1 of db33f14 on R22.a (4 threads); 199 added 23 resized 17 moved (222 of 250); record runs acqmem_eco1 +0.540 ns SIGNOFF PASS and acqmem_eco1_160 -0.352 ns SIGNOFF FAIL on setup
+r22.f,final,0.506,,3.074,0.044,,0,,,8k ECO 2 metal-only on R22.a; 59 spares (53 result stage and 6 of cluster c03); no cell added moved or resized; 114 nets rerouted; record runs acqmem_eco2 +1.308 ns and acqmem_eco2_160 +0.416 ns SIGNOFF PASS
+r22.f,final,0.361,0.000,2.997,0.005,,0,,,16k ECO 1 of db33f14 on R22.a (4 threads); 243 gates and 6 registers with 12 seg_full bits left to cone copies; 255 added 24 resized 21 moved (279 of 250); over budget; its record run SIGNOFF FAIL on the budget goal with setup +0.376 ns
+r22.f,final,0.361,0.000,2.997,0.005,,0,,,16k ECO 2 metal-only on R22.a; 58 spares all in the result-stage cluster; no cell added moved or resized; 116 nets rerouted; record run acqmem_16k_eco2 +0.376 ns SIGNOFF PASS

@@ -26,45 +26,47 @@ That makes nine sign-off levels.
 <img src="doc/images/acqmem_routed.png" alt="Routed layout of acqmem" width="450">
 
 The picture shows the routed 8k base by unit, drawn by `flow/placement_map.py`
-from the final DEF of run record R18, a layout that release 1.5 keeps. The notch is the dark lower-left corner, the SRAMs are brown and
-the spare-cell clusters green.
+from the final DEF of run record R22. The notch is the dark lower-left
+corner, the SRAMs are brown and the spare-cell clusters green.
 
 ## Targets and results
 
 The table gives each target with its result at every level. Unless the last
-column says otherwise, a figure is from the whole sign-off run of that level
-in the release run of 1.5 (run record R21, commit `9a16cb1`), with extracted
-parasitics, propagated clocks and 5% OCV at the slow corner. The six 8k levels
-and `acqmem_16k` keep the layouts and figures of release 1.4 (R20).
+column says otherwise, a figure is from the `--record` sign-off run of that
+level in run record R22, with extracted parasitics, propagated clocks and 5%
+OCV at the slow corner. The bases were built from an empty folder at
+`ae0baab` and the ECO revisions on them at `db33f14`, whose RTL is that of
+the current sources. Every level is laid out anew for the RTL repairs of
+DR-56 to DR-59. No release run of these layouts has been made.
 
 | Target | Required | `acqmem` | `_160` | `_eco1` | `_eco1_160` | `_eco2` | `_eco2_160` | `acqmem_16k` | `_16k_eco1` | `_16k_eco2` | Run |
-|---|---|---|---|---|---|---|---|---| --- | --- |---|
-| Verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | R21 |
-| Lane clock setup | >= 0 at 7.1428 or 6.25 ns | +1.306 ns | +0.414 ns | +0.988 ns | +0.096 ns | +1.226 ns | +0.333 ns | +0.343 ns | +0.343 ns | +0.343 ns | R21 |
-| Link clock setup | >= 0 at 10 ns | +3.075 ns | +3.075 ns | +3.075 ns | +3.075 ns | +3.075 ns | +3.075 ns | +3.104 ns | +3.104 ns | +3.104 ns | R21 |
-| Hold, fast / slow | >= 0 | +0.046 / +0.155 ns | same | +0.046 / +0.155 ns | same | +0.044 / +0.142 ns | same | +0.054 / +0.207 ns | +0.054 / +0.207 ns | +0.054 / +0.207 ns | R21 |
-| Crossings and reset assertion, func / shift | within 6.0 ns | +3.517 / +0.832 ns | same | +3.516 / +0.679 ns | same | +3.517 / +0.832 ns | same | +3.166 / +0.497 ns | +3.159 / +0.496 ns | +3.166 / +0.493 ns | R21 |
-| Scan shift setup | >= 0 at 25 MHz | +28.00 ns | same | +27.97 ns | same | +28.00 ns | same | +27.57 ns | +27.57 ns | +27.57 ns | R21 |
-| Port register skew | at most 0.5 ns | 0.110 ns | same | 0.109 ns | same | 0.115 ns | same | 0.094 ns | 0.095 ns | 0.094 ns | R21 |
-| Static IR drop | at most 3% | 0.082% | 0.094% | 0.082% | 0.094% | 0.082% | 0.094% | 0.141% | 0.141% | 0.141% | R21 |
-| Power, workload | | 44.4 mW | 48.7 mW | 48.5 mW | 53.7 mW | 44.4 mW | 48.7 mW | 54.2 mW | 60.1 mW | 54.2 mW | R21 |
-| Lane input to `trig_out` | at most 5 lane cycles | 5 | 5 | 5 | 5 | 5 | 5 | 5 | 5 | 5 | R21, bench |
-| Sample throughput | 16 per lane cycle | 16 | 16 | 16 | 16 | 16 | 16 | 16 | 16 | 16 | R21, bench |
-| Link throughput | 0.9 words per link cycle | 0.999 | 0.999 | 0.999 | 0.999 | 0.999 | 0.999 | 1.000 | 1.000 | 1.000 | R21, bench |
-| Coverage, lines / branches | 90% each | 99.5 / 98.7% | 99.9 / 99.7% | 99.3 / 98.5% | 99.7 / 99.3% | 99.5 / 98.7% | 99.9 / 99.7% | 99.5 / 99.0% | 99.5 / 98.8% | 99.5 / 99.0% | R21 |
-| Mutants caught, all / control | 85% / 70% | 28 of 30 / 17 of 20 | same | 27 of 30 / 17 of 20 | same | 28 of 30 / 17 of 20 | same | 28 of 30 / 17 of 20 | 27 of 30 / 17 of 20 | 28 of 30 / 17 of 20 | R21 |
-| Scan chains flushed | every chain | 8 of 8, 6,923 flops | same | 8 of 8, 6,929 | same | 8 of 8, 6,923 | same | 8 of 8, 6,954 | 8 of 8, 6,960 | 8 of 8, 6,954 | R21, scan shift simulation |
-| Synchronizer MTBF | 1000 years at slow | 1.3e10 years | 2.4e6 years | 1.3e10 years | 2.4e6 years | 1.3e10 years | 2.4e6 years | 4.6e11 years | 4.6e11 years | 4.6e11 years | `make mtbf`, R18; R20 and R21 for 16k |
-| Placed cells (spares) | about 31,000 | 33,083 (563) | same | 33,165 (563) | same | 33,083 (563) | same | 33,506 (605) | 33,587 (605) | 33,506 (605) | R21 |
-| Die area, bounding box | 3.735 mm2 (8k), 4.499 mm2 (16k) | 3.735 mm2 | same | same | same | same | same | 4.499 mm2 | 4.499 mm2 | 4.499 mm2 | R21 |
-| ECO cells added or resized / moved | 250 / 150 | | | 234 / 16 | same | 0 / 0 | same | | 241 / 5 | 0 / 0 | R21 |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| Verdict | SIGNOFF PASS | PASS | PASS | PASS | **FAIL** (setup) | PASS | PASS | PASS | **FAIL** (ECO budget) | PASS | R22 |
+| Lane clock setup | >= 0 at 7.1428 or 6.25 ns | +1.351 ns | +0.458 ns | +0.540 ns | **-0.352 ns** | +1.308 ns | +0.416 ns | +0.376 ns | +0.376 ns | +0.376 ns | R22 |
+| Link clock setup | >= 0 at 10 ns | +3.009 ns | +3.009 ns | +3.009 ns | +3.009 ns | +3.009 ns | +3.009 ns | +2.983 ns | +2.982 ns | +2.983 ns | R22 |
+| Hold, fast / slow | >= 0 | +0.044 / +0.189 ns | same | +0.043 / +0.190 ns | same | +0.044 / +0.189 ns | same | +0.005 / +0.121 ns | +0.005 / +0.121 ns | +0.005 / +0.121 ns | R22 |
+| Crossings and reset assertion, func / shift | within 6.0 ns | +3.635 / +1.033 ns | same | +3.635 / +0.827 ns | same | +3.635 / +1.033 ns | same | +3.690 / +0.540 ns | +3.688 / +0.541 ns | +3.690 / +0.540 ns | R22 |
+| Scan shift setup | >= 0 at 25 MHz | +27.44 ns | same | +27.44 ns | same | +27.44 ns | same | +26.92 ns | +26.92 ns | +26.92 ns | R22 |
+| Port register skew | at most 0.5 ns | 0.101 ns | same | 0.102 ns | same | 0.101 ns | same | 0.069 ns | 0.069 ns | 0.069 ns | R22 |
+| Static IR drop | at most 3% | 0.135% | 0.155% | 0.135% | 0.155% | 0.135% | 0.155% | 0.086% | 0.086% | 0.086% | R22 |
+| Power, workload | | 46.3 mW | 50.8 mW | 50.3 mW | 55.8 mW | 46.3 mW | 50.8 mW | 52.6 mW | 58.6 mW | 52.6 mW | R22 |
+| Lane input to `trig_out` | at most 5 lane cycles | 5 | 5 | 5 | 5 | 5 | 5 | 5 | 5 | 5 | R22, bench |
+| Sample throughput | 16 per lane cycle | 16 | 16 | 16 | 16 | 16 | 16 | 16 | 16 | 16 | R22, bench |
+| Link throughput | 0.9 words per link cycle | 0.999 | 0.999 | 0.999 | 0.999 | 0.999 | 0.999 | 1.000 | 1.000 | 1.000 | R22, bench |
+| Coverage, lines / branches | 90% each | 99.5 / 98.8% | 99.9 / 99.8% | 99.3 / 98.6% | 99.7 / 99.3% | 99.5 / 98.8% | 99.9 / 99.8% | 99.5 / 99.0% | 99.5 / 98.8% | 99.5 / 99.0% | R22 |
+| Mutants caught, all / control | 85% / 70% | 28 of 30 / 17 of 20 | same | 27 of 30 / 17 of 20 | same | 28 of 30 / 17 of 20 | same | 28 of 30 / 17 of 20 | 27 of 30 / 17 of 20 | 28 of 30 / 17 of 20 | R22 |
+| Scan chains flushed | every chain | 8 of 8, 6,948 flops | same | 8 of 8, 6,954 | same | 8 of 8, 6,948 | same | 8 of 8, 6,981 | 8 of 8, 6,987 | 8 of 8, 6,981 | R22, scan shift simulation |
+| Synchronizer MTBF | 1000 years at slow | 7.5e10 years | 1.4e7 years | 7.5e10 years | 1.4e7 years | 7.5e10 years | 1.4e7 years | 3.6e11 years | 3.6e11 years | not run | `make mtbf`, R22 |
+| Placed cells (spares) | about 31,000 | 33,620 (563) | same | 33,690 (563) | same | 33,620 (563) | same | 33,949 (605) | 34,024 (605) | 33,949 (605) | R22 |
+| Die area, bounding box | 3.735 mm2 (8k), 4.499 mm2 (16k) | 3.735 mm2 | same | same | same | same | same | 4.499 mm2 | 4.499 mm2 | 4.499 mm2 | R22 |
+| ECO cells added or resized / moved | 250 / 150 | | | 222 / 17 | same | 0 / 0 | same | | **279** / 21 | 0 / 0 | R22 |
 
 Utilization over the L-shaped core, which the floorplan check holds to 46%
-within 3 points, is 47.6% in the 8k part's final layouts and 47.2% in the 16k
-part's (R21). Sign-off proves each level's final netlist equal to its
+within 3 points, is 47.9% in the 8k base (48.0% with ECO 1) and 47.3% in the
+16k base (R22). Sign-off proves each level's final netlist equal to its
 synthesized netlist. The equivalence checker proves the ECO revisions' final
-netlists (`make signoff`), the 8k base's placed netlist (`make check`) and
-the 16k part's final netlist (R20) equal to their RTL.
+netlists (`make signoff`) and the 8k base's placed netlist (`make check`)
+equal to their RTL.
 
 ## Releases
 
@@ -82,47 +84,73 @@ The repository carries no tags. A release is rebuilt from a clean clone at its
 commit with `make signoff`, and its run record gives the steps and duration of
 that run.
 
+Every release above carries the four RTL faults of design review DR-56 to
+DR-59. The current sources repair them, and their layouts (run record R22)
+are no release yet, since two of the nine levels do not pass sign-off and no
+release run has been made. The ECO revisions are still made as ECOs on the
+new bases, so every ECO script and patch in the tree runs in `make signoff`
+of the current sources, and none became unneeded.
+
 ## Status
 
 Closed, with the commit of each figure:
 
-- All nine levels end SIGNOFF PASS under the release bars in one clean
-  `make signoff` of `9a16cb1` (run record R21), with the `lock` check inside
-  each run, and every step of both parts passes, the project's scan, reset,
-  floorplan, pool and layer checks and the changed-endpoint reports of both
-  16k ECOs included.
-- ECO 1 on the 16k base spends 241 of 250 cells and moves 5, with every spare
-  where the base has it. Its changed endpoints keep +0.479 ns of setup at
-  sign-off (+0.655 ns at the ECO stage, which repairs to 0.35 ns), after the
-  repair was held to the patched paths and the new registers took reset nets
-  beside them (`90353d9`, `2236c5a`; R21, section 2).
-- ECO 2 on the 16k base wires 57 spares of the result-stage cluster, adds,
-  moves and resizes no cell, and changes only the masks Metal1 to Metal5 and
-  Via1 to Via4 (R21, section 3).
-- ECO 1's testbench is timed from the part's segment length and checks the
-  overwrite at N = 1, 2 and 64 and a cut in each part of the readout at the
-  16k depth, at 7.13, 7.1428 and 7.15 ns (`9a16cb1`; R21, section 1). The
-  8k part's three netlists are byte-equal to release 1.4's and its bench
-  figures unchanged.
-- Both 16k ECO levels are recorded in `runs/signoff.csv` (`7691827`,
-  `9a16cb1`), their views keep the cell name `acqmem_16k`, and the
-  integration notes give what each changes (section 13.8).
-- The kit's extra DRC rules find no marker on either new GDS (R21).
+- Four faults of the base RTL are repaired in every revision of both parts:
+  a trailer taken after a lane reset no longer confirms a lost segment
+  (`8fd9ece`), the first written cycle after a START is judged with the
+  started trigger set (`d552a5d`), a START that meets the end of a segment is
+  refused (`06d52eb`), and no reset changes the data of a clock-domain
+  handshake (`ae0baab`). Each has a testbench case that failed before the
+  repair and passes after it, in the base and both ECO revisions of both
+  parts (`cfeef65`, `80a1eb0`, `b145fad`; design review DR-56 to DR-59;
+  R22, section 1).
+- The reset-domain check fails on a register that samples one which the
+  other domain's reset clears (rule R3, 37 violations before the repair),
+  and the status handshake's monitor runs in the test command
+  (`make status-monitor`).
+- Every level was laid out and signed off again (R22). Seven end SIGNOFF
+  PASS, with the `lock` check inside each run and their figures recorded in
+  `runs/signoff.csv`: the three 8k levels at 140 MHz, `acqmem_160`,
+  `acqmem_eco2_160`, `acqmem_16k` and `acqmem_16k_eco2`.
+- The layer comparison's fault check moves a shape that changes the merged
+  layer, after its first pick on the new 16k base was covered by abutting
+  cells and compared equal (R22, section 5).
+- ECO 2 stays a metal-only change on both new bases, and ECO 1 on the 8k
+  base spends 222 of 250 cells and moves 17, after its scan link was chosen
+  by both neighbours and both parts took the 16k part's repair settings
+  (`d755c35`; R22, section 3).
 
 Open:
 
-- Global route overflow, a target missed after the attempts of run record R18
-  (8k) and R20 (16k): the last global route ends 3 tracks over on 2 edges in
-  the 8k base and 2 tracks over on 2 edges beside the descriptor in the 16k
-  base. Detailed routing ends with no violation in both (`signoff/pending`).
-- Hold and delay cells: 278 in the 8k base against an aim of 205 (R18).
+- `acqmem_eco1_160` misses setup by 0.352 ns at 6.25 ns. On the new 8k base
+  ECO 1's patched scheduler paths run about 30 gates over 700 um to the line
+  buffers, and the ECO stage's repair, held to sizing, does not close them
+  (R22, section 3). A restructured base part of those paths (design
+  specification, section 18.3) needs a new base layout.
+- `acqmem_16k_eco1` is over its ECO budget: 255 cells added and 24 resized
+  against 250. Synthesis of the new 16k base built the clear term of 12
+  `seg_full` bits in a form that the patch cannot substitute, so the patch
+  alone exceeds the budget (R22, section 4). A base that keeps that term
+  whole for the ECO needs a new layout of both parts.
+- No release run was made of these layouts, so there is no release 1.6. The
+  kit's extra DRC rules and the density rules were not run on them, nor the
+  MTBF on `acqmem_16k_eco2`, and the integration notes' view, clock and power
+  figures are those of earlier releases.
+- Global route overflow, a target missed: the last global route ends 13
+  tracks over on 13 edges in the 8k base (11 in the hub band) and 1 track
+  over on 1 edge in the 16k base. Detailed routing ends with no violation in
+  both (`signoff/pending`; R22, section 2).
+- Hold and delay cells: 300 in the 8k base against an aim of 205 (R22).
 - Density rules are left to the chip's fill, since the block carries no
-  fill. They were run once on the 8k part (R10) and not on the 16k part.
+  fill. They were run once on the 8k part (R10).
 - Five mutants survive at every level as unobservable at the ports, and a
-  sixth in each ECO 1 level (R18, section 7; R19, section 6; R21, section 1).
-- ECO 1 at 160 MHz keeps +0.096 ns. The metal-only ECO stage's spare-diode
-  branch and ECO 1's spare fallback have not yet been needed, so they have
-  not run.
+  sixth in each ECO 1 level (R19, section 6; R22, section 2).
+- The metal-only ECO stage's spare-diode branch and ECO 1's spare fallback
+  have not yet been needed, so they have not run.
+- Whether the START case of DR-58 meets the fault depends on the link
+  clock's phase: 1 to 4 of about 22 runs of the sweep hit it in each
+  configuration. The monitor of the status handshake shows the protocol in
+  RTL simulation, not a metastable capture.
 - ECO 1's overwrite sweep finds its boundary within one release of the
   centre from 6.2 to 7.3 ns, with no margin proved beyond (DR-38, R17). The
   runs that cut a frame right after its header or after its last data word
@@ -143,7 +171,7 @@ Open:
 - `doc/interface.rst`: ports, registers and frames, the 16k part in section 12
 - `doc/integration.rst`: outline, pins, power, clocks and views for the chip
 - `doc/design_review.rst`: review findings and the test of each
-- `runs/`: the run table `runs.csv`, run records R01 to R21 and `signoff.csv`
+- `runs/`: the run table `runs.csv`, run records R01 to R22 and `signoff.csv`
 - `tools/README.rst`: the tools, their versions and the step each runs
 
 ## Use
