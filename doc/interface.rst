@@ -97,16 +97,17 @@ domain keeps running.
    ``lane_rst_n`` low   Acquisition stops and every segment is lost. ``trig_out`` is low. Both FIFO
                         pointers are cleared. The link side sees the reset two to three link cycles
                         after ``lane_rst_n`` falls. The link transmitter then sends at most two more
-                        words of the frame, counting the one it presents, and if these do not end the
-                        frame, it ends it with one filler word with ``link_up_last`` high, also where
-                        that word falls on the trailer's position. A trailer that the host takes after
-                        ``lane_rst_n`` has fallen confirms nothing. STATUS shows LANE_RESET. A CTRL
-                        write is taken, and the commands after it wait with ``link_dn_ready`` low
-                        until the lane reset has ended and the configuration has been transferred
-                        again (section 6). A CTRL write that the link side has not executed when it
-                        sees the reset waits and acts after it. A START or STOP whose transfer is in
-                        flight at that moment either acts before the reset or is lost, and
-                        acquisition is stopped after the reset in both cases.
+                        words, counting the one it presents, and the second can be header word 0 of
+                        the next frame. A frame that these words leave open ends with one filler word
+                        with ``link_up_last`` high, also where that word falls on the trailer's
+                        position. A trailer that the host takes after ``lane_rst_n`` has fallen
+                        confirms nothing. STATUS shows LANE_RESET. A CTRL write is taken, and the
+                        commands after it wait with ``link_dn_ready`` low until the lane reset has
+                        ended and the configuration has been transferred again (section 6). A CTRL
+                        write that the link side has not executed when it sees the reset waits and
+                        acts after it. A START or STOP whose transfer is in flight at that moment
+                        either acts before the reset or is lost, and acquisition is stopped after the
+                        reset in both cases.
    ``link_rst_n`` low   The link domain returns to its reset state: every register of section 5 takes
                         its reset value. ``link_dn_ready`` and ``link_up_valid`` are low. Acquisition
                         stops as for a STOP command. Both FIFO pointers are cleared, but no frame is
@@ -281,11 +282,11 @@ Registers are 32 bits wide at word addresses 0x00 to 0xFF. Unused bits read as
 DECIM to SLOPE are the held acquisition set. STATUS and TRIG_COUNT are a
 snapshot of the lane domain, renewed continuously through a handshake. STATUS
 and TRIG_COUNT lag the lane domain by at most ten link cycles. During a lane
-reset, from the link cycle in which LANE_RESET reads 1 until the link side's
-clear has ended, they read as the lane domain does after its reset: RUNNING 0,
-STOPPED_FULL 0, UNREAD 0, ALL_READ 1 and TRIG_COUNT 0. The next snapshot
-follows within ten link cycles of the end of the clear. STATUS fields are
-defined below.
+reset, from the link cycle after the first one in which LANE_RESET reads 1
+until the link side's clear has ended, they read as the lane domain does after
+its reset: RUNNING 0, STOPPED_FULL 0, UNREAD 0, ALL_READ 1 and TRIG_COUNT 0.
+The next snapshot follows within ten link cycles of the end of the clear.
+STATUS fields are defined below.
 
 .. table:: STATUS fields
 

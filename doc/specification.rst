@@ -453,11 +453,11 @@ accepts a transfer while the logic behind it is in reset.
 
 A lane reset loses every segment. The link side sees it two to three link
 cycles after ``lane_rst_n`` falls. The link transmitter then sends at most two
-more words of the frame, counting the one it presents. These are words that
-the transmitter has already taken from the FIFO, so a frame can still end whole
-after ``lane_rst_n`` has fallen. If they do not end the frame, the transmitter
-ends it with one filler word with ``link_up_last`` high, also where that word
-falls on the trailer's position. Its trailer marks are cleared while it sees
+more words, counting the one it presents, and the second can be header word 0
+of the next frame. These are words that the transmitter has already taken from
+the FIFO, so a frame can still end whole after ``lane_rst_n`` has fallen. A
+frame that these words leave open ends with one filler word with
+``link_up_last`` high, also where that word falls on the trailer's position. Its trailer marks are cleared while it sees
 the reset, so a trailer that the host takes after the fall confirms no segment.
 A CTRL write is taken, and the commands after it wait with ``link_dn_ready``
 low until the lane reset has ended and the configuration has been transferred
