@@ -11,6 +11,7 @@ rtl/trigger.sv
 rtl/decimator.sv
 rtl/packer.sv
 rtl/ring.sv
+rtl/slot_decoder.sv
 rtl/segment_manager.sv
 rtl/burst_scheduler.sv
 rtl/line_buffers.sv

@@ -548,6 +548,17 @@ module segment_manager #(
   assign seg_closing = desc_write;
 
   // ---------------------------------------------------------------- finished segments
+  // The freed slot is decoded in a unit of its own, which synthesis keeps
+  // apart from the flags' logic, so that a later revision can add a clear
+  // term at its enable alone.
+  logic [63:0] seg_clear;
+
+  slot_decoder u_clear_decoder (
+    .enable (seg_free),
+    .index  (seg_free_id),
+    .select (seg_clear)
+  );
+
   always_ff @(posedge lane_clk or negedge lane_rst_n_sync) begin
     if (!lane_rst_n_sync) begin
       seg_full <= '0;
@@ -556,7 +567,7 @@ module segment_manager #(
       for (int index = 0; index < 64; index++) begin
         if (desc_write && (stage_index == 6'(index))) begin
           seg_full[index] <= 1'b1;
-        end else if (seg_free && (seg_free_id == 6'(index))) begin
+        end else if (seg_clear[index]) begin
           seg_full[index] <= 1'b0;
         end
       end

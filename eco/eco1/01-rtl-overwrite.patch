@@ -280,30 +280,30 @@ diff -ruN a/rtl/segment_manager.sv b/rtl/segment_manager.sv
      stage_index  <= seg_index;
      stage_number <= trig_count[TRIG_BITS-1:0];
    end
-@@ -548,6 +563,12 @@
-   assign seg_closing = desc_write;
- 
+@@ -550,11 +565,15 @@
    // ---------------------------------------------------------------- finished segments
-+  // A take-back clears the scheduler's oldest segment through the port of
-+  // seg_free, which the scheduler holds low in that cycle.
-+  logic seg_clear;
+   // The freed slot is decoded in a unit of its own, which synthesis keeps
+   // apart from the flags' logic, so that a later revision can add a clear
+-  // term at its enable alone.
++  // term at its enable alone. A take-back clears the scheduler's oldest
++  // segment there, and the scheduler holds seg_free low in that cycle.
++  logic        seg_take;
+   logic [63:0] seg_clear;
+ 
++  assign seg_take = seg_free | take_back;
 +
-+  assign seg_clear = seg_free | take_back;
-+
-   always_ff @(posedge lane_clk or negedge lane_rst_n_sync) begin
-     if (!lane_rst_n_sync) begin
-       seg_full <= '0;
-@@ -556,11 +577,11 @@
-       for (int index = 0; index < 64; index++) begin
-         if (desc_write && (stage_index == 6'(index))) begin
-           seg_full[index] <= 1'b1;
--        end else if (seg_free && (seg_free_id == 6'(index))) begin
-+        end else if (seg_clear && (seg_free_id == 6'(index))) begin
+   slot_decoder u_clear_decoder (
+-    .enable (seg_free),
++    .enable (seg_take),
+     .index  (seg_free_id),
+     .select (seg_clear)
+   );
+@@ -571,7 +590,7 @@
            seg_full[index] <= 1'b0;
          end
        end
 -      unread <= unread + 7'(desc_write) - 7'(seg_free);
-+      unread <= unread + 7'(desc_write) - 7'(seg_clear);
++      unread <= unread + 7'(desc_write) - 7'(seg_take);
      end
    end
  
