@@ -96,6 +96,15 @@ if {[llength $scheduler] != 1 || [llength $stage_registers] != 24} {
 set_dont_touch $scheduler
 set_dont_touch $stage_registers
 
+# ECO 1 adds the take-back to the finished flags' clear. Kept apart, the
+# decoder is mended at its enable by one gate, where a clear folded into the
+# flags' logic left 12 of the 64 flags to copies of their cones.
+set clear_decoder [get_cells -quiet u_segment_manager.u_clear_decoder]
+if {[llength $clear_decoder] != 1} {
+    error "ECO provisions: found [llength $clear_decoder] finished-flag clear decoders"
+}
+set_dont_touch $clear_decoder
+
 # ---------------------------------------------------------------- constraints
 read_sdc -read_dir /opt/signoff $sdc
 
