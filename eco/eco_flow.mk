@@ -105,12 +105,15 @@ ECO_MAPPING     = $(if $(metal_only),--remap "$(ECO_POOL_REMAP)" --allowed-maste
 ECO_CANDIDATES ?= 1000
 # The base's spare pool is no part of its synthesis.
 ECO_LAYOUT_ONLY := 'spare_*'
+# The finished flags' clear decoder keeps its outputs' names, but a change of
+# its enable is mended at the enable by one gate, not at each of 64 outputs.
+ECO_NAMED_EXCEPT := 'u_segment_manager.u_clear_decoder.*'
 
 $(ECO_RESULTS)/eco_patch.tcl: $(ECO_NETLIST) $(ECO_RESULTS)/eco_base.v scripts/eco_cones.py tools/tools.mk \
     $(if $(metal_only),flow/settings.tcl)
 	$(PYTHON) scripts/eco_cones.py --base $(ECO_RESULTS)/eco_base_synth.v --new $(ECO_NETLIST) --layout $(ECO_RESULTS)/eco_base.v \
 	    --liberty $(ECO_LIBERTY) --lef $(ECO_MACRO_LEFS) --prefix $(notdir $(ECO_DIR)) --reuse $(ECO_REUSE) \
-	    --layout-only $(ECO_LAYOUT_ONLY) $(ECO_MAPPING) --candidates $(ECO_CANDIDATES) --tcl $@ --report $(ECO_REPORTS)/eco_cones.txt
+	    --layout-only $(ECO_LAYOUT_ONLY) --named-except $(ECO_NAMED_EXCEPT) $(ECO_MAPPING) --candidates $(ECO_CANDIDATES) --tcl $@ --report $(ECO_REPORTS)/eco_cones.txt
 
 # ---------------------------------------------------------------- spare assignment
 # Each patch gate of a metal-only change takes a free spare of its type near

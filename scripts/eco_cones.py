@@ -1362,6 +1362,8 @@ class Rectifier:
                     new.driver[net][0] == "port" or layout.kind(layout.driver[net][0]) != "logic" or \
                     new.kind(new.driver[net][0]) != "logic":
                 continue
+            if any(fnmatch.fnmatchcase(net, pattern) for pattern in self.args.named_except):
+                continue
             if self.layout_model.words[net] != self.new_model.words[net]:
                 names.append(net)
         names.sort(key=lambda net: (self.new_model.levels[net], net))
@@ -1449,6 +1451,9 @@ def main():
                         help="mend changed endpoints by net substitution before copying cones")
     parser.add_argument("--named", choices=("on", "off"), default="on",
                         help="first re-drive nets of the same name whose function changed")
+    parser.add_argument("--named-except", nargs="+", default=[], metavar="PATTERN",
+                        help="nets that the first step leaves to the substitution, such as the outputs of a "
+                             "decoder whose enable alone changed (shell patterns)")
     parser.add_argument("--inserted", nargs="*", default=["scan_out*"],
                         help="output ports that the layout drives on its own, such as scan outputs")
     parser.add_argument("--remap", default="",
