@@ -383,8 +383,41 @@ proc spare_result_fence {box} {
   }
   lassign $box x1 y1 x2 y2
   set margin $::spare_result_margin
-  fence result_stage INCLUSIVE [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] \
-    [expr {$x2 + $margin}] [expr {$y2 + $margin}]] $members
+  set x1 [expr {$x1 - $margin}]
+  set y1 [expr {$y1 - $margin}]
+  set x2 [expr {$x2 + $margin}]
+  set y2 [expr {$y2 + $margin}]
+
+  # A fence that overlaps another fence or a full placement blockage fails
+  # detailed placement (DPL-0036), as the lane strips beside the notch did,
+  # so each such overlap is cut off along the side that keeps the most of it.
+  set dbu [$block getDbUnitsPerMicron]
+  set obstacles {}
+  foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] == 0} {
+      lappend obstacles [$blockage getBBox]
+    }
+  }
+  foreach region [$block getRegions] {
+    lappend obstacles {*}[$region getBoundaries]
+  }
+  foreach bbox $obstacles {
+    set bx1 [expr {[$bbox xMin] / double($dbu)}]
+    set by1 [expr {[$bbox yMin] / double($dbu)}]
+    set bx2 [expr {[$bbox xMax] / double($dbu)}]
+    set by2 [expr {[$bbox yMax] / double($dbu)}]
+    if {$bx1 >= $x2 || $bx2 <= $x1 || $by1 >= $y2 || $by2 <= $y1} {
+      continue
+    }
+    set cuts [list [list [expr {max($x1, $bx2)}] $y1 $x2 $y2] [list $x1 $y1 [expr {min($x2, $bx1)}] $y2] \
+      [list $x1 [expr {max($y1, $by2)}] $x2 $y2] [list $x1 $y1 $x2 [expr {min($y2, $by1)}]]]
+    set kept [lindex [lsort -real -decreasing -index 4 [lmap cut $cuts {
+      lassign $cut cx1 cy1 cx2 cy2
+      list $cx1 $cy1 $cx2 $cy2 [expr {max(0.0, $cx2 - $cx1) * max(0.0, $cy2 - $cy1)}]
+    }]] 0]
+    lassign $kept x1 y1 x2 y2
+  }
+  fence result_stage INCLUSIVE [list $x1 $y1 $x2 $y2] $members
 }
 
 # ------------------------------------------------------------------ pool
