@@ -8,6 +8,88 @@ source $results/floorplan_data.tcl
 check_macros
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
+# ------------------------------------------------------------------ scheduler fence
+set unit_cells {}
+set unit_xs {}
+set unit_ys {}
+set unit_area 0.0
+foreach inst [$block getInsts] {
+  if {![string match "$gpl_fence_unit.*" [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend unit_cells $inst
+  lappend unit_xs [expr {([$box xMin] + [$box xMax]) / 2}]
+  lappend unit_ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  set unit_area [expr {$unit_area + [$box getDX] * double([$box getDY])}]
+}
+if {[llength $unit_cells] == 0} {
+  error "gpl: no cells of $gpl_fence_unit"
+}
+set side [expr {round(sqrt($unit_area / $gpl_fence_density))}]
+set middle_x [lindex [lsort -integer $unit_xs] [expr {[llength $unit_xs] / 2}]]
+set middle_y [lindex [lsort -integer $unit_ys] [expr {[llength $unit_ys] / 2}]]
+set core [$block getCoreArea]
+set x0 [expr {max([$core xMin], min([$core xMax] - $side, $middle_x - $side / 2))}]
+set y0 [expr {max([$core yMin], min([$core yMax] - $side, $middle_y - $side / 2))}]
+
+# The square keeps clear of other fences, full blockages and the macros'
+# halos: it is pushed out of each, along the shorter way, until none is left.
+set halo [expr {round($fp_macro_halo * [$block getDbUnitsPerMicron])}]
+set obstacles {}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] == 0} {
+    set box [$blockage getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend obstacles [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+for {set round 0} {$round < 20} {incr round} {
+  set pushed 0
+  foreach obstacle $obstacles {
+    lassign $obstacle ox0 oy0 ox1 oy1
+    if {$x0 >= $ox1 || $x0 + $side <= $ox0 || $y0 >= $oy1 || $y0 + $side <= $oy0} {
+      continue
+    }
+    set moves [list [list [expr {$ox1 - $x0}] 0] [list [expr {$ox0 - $x0 - $side}] 0] \
+      [list 0 [expr {$oy1 - $y0}]] [list 0 [expr {$oy0 - $y0 - $side}]]]
+    set best [lindex [lsort -integer -index 2 [lmap move $moves {
+      list {*}$move [expr {abs([lindex $move 0]) + abs([lindex $move 1])}]
+    }]] 0]
+    set x0 [expr {$x0 + [lindex $best 0]}]
+    set y0 [expr {$y0 + [lindex $best 1]}]
+    set pushed 1
+  }
+  if {!$pushed} {
+    break
+  }
+}
+if {$pushed} {
+  error "gpl: no place for the $gpl_fence_unit fence clear of fences and macros"
+}
+
+set region [odb::dbRegion_create $block scheduler]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $x0 $y0 [expr {$x0 + $side}] [expr {$y0 + $side}]
+set group [odb::dbGroup_create $region scheduler]
+foreach inst $unit_cells {
+  $group addInst $inst
+}
+set dbu [$block getDbUnitsPerMicron]
+puts [format "fence scheduler INCLUSIVE %4d cells in %.1f %.1f %.1f %.1f um" [llength $unit_cells] \
+  [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {($x0 + $side) / double($dbu)}] [expr {($y0 + $side) / double($dbu)}]]
+
 set options [list -density $gpl_density -random_seed $gpl_seed -incremental]
 if {$gpl_timing_driven} {
   lappend options -timing_driven

@@ -133,6 +133,12 @@ set gpl_seed              1
 set gpl_timing_driven     1
 set gpl_routability      0
 set gpl_setup_margin      0.0
+# The scheduler's registers stand in one square round their median place of
+# the first placement, filled to this share by their area, since ECO 1 runs
+# its paths from the scheduler's counts to the line buffers and back within
+# one cycle.
+set gpl_fence_unit        u_burst_scheduler
+set gpl_fence_density     0.40
 
 # ------------------------------------------------------------------ spare pool
 # Inserted after the first global placement. A cluster of the plain recipe
