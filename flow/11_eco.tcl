@@ -87,7 +87,7 @@ foreach name $eco_removed_registers {
 }
 
 # ------------------------------------------------------------------ places beside the logic
-eco_place_new $new_insts
+eco_place_new $new_insts 4 1
 eco_choose_candidates $new_insts $eco_fanout_limit
 eco_place_new $new_insts
 

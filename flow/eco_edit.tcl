@@ -165,8 +165,10 @@ proc eco_distance {inst other} {
 # Each new cell goes to the mean place of the cells it connects to, new ones
 # once they have a place and with a greater weight, which keeps chains of new
 # gates short; nets of more than 16 pins (resets, enables) pull only cells
-# that nothing else places.
-proc eco_place_new {names {new_weight 4}} {
+# that nothing else places. Before the candidate nets are chosen, a pin that
+# has several leaves its first candidate out, or a far leaf of a buffered net
+# pulls the cell towards itself and is then chosen as the nearest.
+proc eco_place_new {names {new_weight 4} {skip_candidates 0}} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set created [dict create]
@@ -184,6 +186,9 @@ proc eco_place_new {names {new_weight 4}} {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} {
+          continue
+        }
+        if {$skip_candidates && [dict exists $::eco_candidates $iterm]} {
           continue
         }
         if {[llength [$net getITerms]] > 16 && ($round < 15 || [dict exists $places $name])} {
