@@ -199,7 +199,9 @@ set cts_sram_lead         0.85
 # lowest lead of a ring bank's branch that the ring read allows; 0 sets none
 set cts_ring_lead_min     0.0
 set cts_sram_tolerance    0.08
-set cts_sram_reach        900.0
+# A branch may start this far from its SRAM: on a tree whose trunks arrive
+# later, no trunk within 900 um gave a ring bank of column A the lead.
+set cts_sram_reach        1400.0
 set cts_sram_feed_cells   {sg13g2_buf_8 sg13g2_buf_16}
 set cts_sram_rounds       6
 set cts_setup_margin      0.0
