@@ -131,7 +131,10 @@ set scan_bin_size         60.0
 set gpl_density           0.45
 set gpl_seed              1
 set gpl_timing_driven     1
-set gpl_routability      0
+# Routability-driven placement spreads the hub band's cells where global
+# routing overflowed: 5 tracks over on 5 edges without it, above the notch
+# corner and in the hub band, 2 on 1 with it, for 0.08 ns of final setup.
+set gpl_routability       1
 set gpl_setup_margin      0.0
 # The scheduler's registers stand in one square round their median place of
 # the first placement, filled to this share by their area, since ECO 1 runs
