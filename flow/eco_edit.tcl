@@ -1266,15 +1266,22 @@ proc eco_spare_is_free {inst} {
 
 # A used spare whose pin the router cannot reach beside a neighbour's pin
 # hands its connections to the nearest free spare of its type, and goes
-# back to the pool with its inputs on tie nets of the given kind.
+# back to the pool with its inputs on tie nets of the given kind. A spare
+# given up so is not taken again: the router met the same pins round after
+# round where a later swap took it back.
+set ::eco_given_up {}
 proc eco_swap_spare {spare kind limit cost} {
   set block [ord::get_db_block]
   set inst [$block findInst $spare]
   set master [$inst getMaster]
   set best NULL
   set best_distance 1e18
+  lappend ::eco_given_up $spare
   foreach other [$block getInsts] {
     if {[$other getMaster] ne $master || $other eq $inst || ![regexp {^spare_[A-Za-z0-9]+_g[0-9]+$} [$other getName]]} {
+      continue
+    }
+    if {[$other getName] in $::eco_given_up} {
       continue
     }
     set distance [eco_distance $inst $other]
