@@ -163,6 +163,9 @@ set spare_grid_reach      100.0
 set spare_search_reach    200.0
 set spare_search_step     10.0
 set spare_macro_clearance 20.0
+# A result-stage cluster 12 um from the strips of lanes 10 to 12 left ECO 2's
+# metal-only route with Metal1 violations at the same pins in every round.
+set spare_lane_clearance  60.0
 set spare_cluster_spacing 5.0
 set spare_corner_keepout  150.0
 

@@ -54,11 +54,15 @@ proc spare_obstacles {} {
       lappend boxes [list [spare_um [$box xMin]] [spare_um [$box yMin]] [spare_um [$box xMax]] [spare_um [$box yMax]]]
     }
   }
-  foreach box [concat $::fp_lane_boxes $::fp_sliver_boxes] {
-    if {[llength $box] == 2} {
-      set box [lindex $box 1]
-    }
+  foreach box $::fp_sliver_boxes {
     lappend boxes $box
+  }
+  # The ADC nets cross the lane strips from the notch's pins into the hub, so
+  # clusters keep clear of the strips.
+  set margin $::spare_lane_clearance
+  foreach entry $::fp_lane_boxes {
+    lassign [lindex $entry 1] x1 y1 x2 y2
+    lappend boxes [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
   }
   return $boxes
 }
