@@ -28,6 +28,7 @@ VIEW_GRADES    := 140=7.1428
 VIEW_CLOSED    := func_140
 PIN_ORDER      := doc/pin_order_16k.csv
 ECO_DESIGN     := design_16k.json
+MTBF_LEVELS    := acqmem_16k acqmem_16k_eco1 acqmem_16k_eco2
 else ifneq ($(PART),8k)
 $(error PART is 8k or 16k, not $(PART))
 endif
@@ -309,26 +310,76 @@ reset-sim: $(GATE_NETLIST)
 	    echo "reset sim: FAILED on $(GATE_NETLIST) (exit $$status, $$seconds s), see $(GATE_SIM_DIR)/reset_sim.log"; exit 1; \
 	fi
 
+# ---------------------------------------------------------------- all rules of the kit
+# Sign-off runs the kit's main DRC rules on every level. make rules runs them
+# with the extra and the density rules on the GDS of each revision of the
+# part, side by side, from the part's rules configuration.
+RULES_CONFIG   := signoff/$(TOP)_rules.toml
+RULES_JOBS     ?= 3
+RULES_LEVELS   := $(TOP) $(addprefix $(TOP)_,$(ECO_NAMES))
+
+.PHONY: rules
+rules:
+	@mkdir -p $(SIGNOFF_OUT); status=0; pids=""; \
+	for level in $(RULES_LEVELS); do \
+	    case $$level in $(TOP)) dir=$(BUILD) ;; *) dir=$(BUILD)/$${level#$(TOP)_} ;; esac; \
+	    test -f $$dir/flow/final.gds || { echo "rules: no GDS $$dir/flow/final.gds"; status=1; continue; }; \
+	    signoff run $(RULES_CONFIG) --only drc -j $(RULES_JOBS) --out $(SIGNOFF_OUT)/$${level}_rules \
+	        -D rules_level=$${level}_rules -D rules_synth=$$dir/synth/$(TOP).v \
+	        -D rules_def=$$dir/flow/final.def -D rules_gds=$$dir/flow/final.gds \
+	        > $(SIGNOFF_OUT)/$${level}_rules.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(RULES_LEVELS); do grep -E '^(PASS|FAIL|OPEN|ERROR) +drc|^SIGNOFF' $(SIGNOFF_OUT)/$${level}_rules.log; done; \
+	exit $$status
+
+# The whole sign-off starts make rules once every revision's GDS is written
+# and collects its result at the end, since the extra rules take about an
+# hour beside the sign-off runs.
+RULES_STATUS   := $(SIGNOFF_OUT)/rules.status
+RULES_WAIT     ?= 14400
+
+.PHONY: rules-start rules-wait
+rules-start:
+	@mkdir -p $(SIGNOFF_OUT); rm -f $(RULES_STATUS); \
+	( $(MAKE) --no-print-directory rules > $(SIGNOFF_OUT)/rules.log 2>&1; echo $$? > $(RULES_STATUS) ) < /dev/null > /dev/null 2>&1 & \
+	echo "rules: started on $(RULES_LEVELS)"
+
+rules-wait:
+	@waited=0; while [ ! -f $(RULES_STATUS) ]; do \
+	    if [ $$waited -ge $(RULES_WAIT) ]; then echo "rules: no result after $$waited s"; exit 1; fi; \
+	    sleep 30; waited=$$((waited + 30)); \
+	done; \
+	cat $(SIGNOFF_OUT)/rules.log; status=$$(cat $(RULES_STATUS)); \
+	echo "rules: exit $$status after waiting $$waited s"; test "$$status" = 0
+
 # ---------------------------------------------------------------- whole sign-off
-# make signoff signs off all seven levels: the 8k part's three revisions at
-# both grades and the 16k part at 140 MHz. For each part it rebuilds every
-# stage of the base to GDS and views, runs the sign-off command on it with
-# the release bars and then the project's own checks on the final netlist and
-# layout. The 8k part does the same for each ECO revision on the base's routed
+# make signoff signs off all nine levels: the 8k part's three revisions at
+# both grades and the 16k part's three at 140 MHz. For each part it rebuilds
+# every stage of the base to GDS and views, runs the sign-off command on it
+# with the release bars and then the project's own checks on the final netlist
+# and layout. It does the same for each ECO revision on the base's routed
 # database, and then compares ECO 1's spare pool with the base's and ECO 2's
 # GDS with the base's layer by layer, each also on a copy with one known
-# fault, which must fail. The two parts' steps run side by side, in two
-# shell jobs, each step also after a failure; each step's output goes to $(BUILD)/steps, and the
-# last lines count the steps of each part. make PART=16k signoff runs the 16k
+# fault, which must fail. All DRC rules of the kit run on each revision's GDS
+# (make rules) beside these steps, from the moment that the ECO revisions'
+# GDS is written, and the synchronizers' MTBF at every level of the part and
+# the rules' result come last.
+# The two parts' steps run side by side, in two shell jobs, each step also
+# after a failure. Each step's output goes to $(BUILD)/steps, and the last
+# lines count the steps of each part. make PART=16k signoff runs the 16k
 # part's steps alone.
 FINAL_DEF      := $(RESULTS)/final.def
 FINAL_NETLIST  := $(RESULTS)/final.v
 ECO_SIGNOFF    := $(foreach eco,$(ECO_NAMES),$(addprefix $(eco)-,gds views signoff-run equivalence scan-sim \
                   reset-sim reset-check floorplan-check))
 BASE_SIGNOFF   := gds views signoff-run scan-sim-final reset-sim-final reset-check-final floorplan-check-final
-SIGNOFF_STEPS_8k  := $(BASE_SIGNOFF) $(ECO_SIGNOFF) pool-check pool-check-fault gds-layers gds-layers-fault
-SIGNOFF_STEPS_16k := $(BASE_SIGNOFF) $(ECO_SIGNOFF) $(foreach eco,$(ECO_NAMES),$(eco)-patched-paths $(eco)-patched-signoff) \
-                     pool-check pool-check-fault gds-layers gds-layers-fault
+RULES_FIRST    := gds $(addsuffix -gds,$(ECO_NAMES)) rules-start
+SIGNOFF_STEPS_8k  := $(RULES_FIRST) $(BASE_SIGNOFF) $(ECO_SIGNOFF) pool-check pool-check-fault gds-layers \
+                     gds-layers-fault mtbf rules-wait
+SIGNOFF_STEPS_16k := $(RULES_FIRST) $(BASE_SIGNOFF) $(ECO_SIGNOFF) \
+                     $(foreach eco,$(ECO_NAMES),$(eco)-patched-paths $(eco)-patched-signoff) \
+                     pool-check pool-check-fault gds-layers gds-layers-fault mtbf rules-wait
 SIGNOFF_PARTS  := $(if $(filter 16k,$(PART)),16k,8k 16k)
 STEP_LOGS      := $(BUILD)/steps
 SIGNOFF_FLAGS  ?= --release

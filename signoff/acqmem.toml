@@ -3,7 +3,7 @@
 # Sign-off configuration of the acquisition memory, 140 MHz grade
 # ============================================================================
 
-include  = ["signoff/acqmem.limits.toml", "signoff/acqmem_common.toml", "signoff/acqmem_ring.toml"]
+include  = ["signoff/acqmem.limits.toml", "signoff/acqmem_common.toml", "signoff/acqmem_decks.toml", "signoff/acqmem_ring.toml"]
 name     = "acqmem"
 design   = "design.json"
 

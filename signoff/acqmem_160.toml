@@ -3,7 +3,7 @@
 # Sign-off configuration of the acquisition memory, 160 MHz grade
 # ============================================================================
 
-include  = ["signoff/acqmem_160.limits.toml", "signoff/acqmem_common.toml", "signoff/acqmem_ring.toml"]
+include  = ["signoff/acqmem_160.limits.toml", "signoff/acqmem_common.toml", "signoff/acqmem_decks.toml", "signoff/acqmem_ring.toml"]
 name     = "acqmem_160"
 design   = "build/grade160/design.json"
 

@@ -3,7 +3,7 @@
 # Sign-off configuration of the 16,384-sample part
 # ============================================================================
 
-include  = ["signoff/acqmem_16k.limits.toml", "signoff/acqmem_common.toml", "signoff/acqmem_16k_ring.toml"]
+include  = ["signoff/acqmem_16k.limits.toml", "signoff/acqmem_common.toml", "signoff/acqmem_decks.toml", "signoff/acqmem_16k_ring.toml"]
 name     = "acqmem_16k"
 design   = "design_16k.json"
 

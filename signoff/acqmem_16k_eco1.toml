@@ -3,7 +3,7 @@
 # Sign-off configuration of ECO 1 of the 16,384-sample part, overwrite on overrun
 # ============================================================================
 
-include  = ["signoff/acqmem_16k.limits.toml", "signoff/acqmem_common.toml", "signoff/acqmem_16k_ring.toml", "signoff/acqmem_16k_eco1_frozen.toml"]
+include  = ["signoff/acqmem_16k.limits.toml", "signoff/acqmem_common.toml", "signoff/acqmem_decks.toml", "signoff/acqmem_16k_ring.toml", "signoff/acqmem_16k_eco1_frozen.toml"]
 name     = "acqmem_16k_eco1"
 design   = "build/16k/eco1/design.json"
 

@@ -3,7 +3,7 @@
 # Sign-off configuration of ECO 2 of the 16,384-sample part, rounded fine position
 # ============================================================================
 
-include  = ["signoff/acqmem_16k.limits.toml", "signoff/acqmem_common.toml", "signoff/acqmem_16k_ring.toml", "signoff/acqmem_16k_eco2_frozen.toml"]
+include  = ["signoff/acqmem_16k.limits.toml", "signoff/acqmem_common.toml", "signoff/acqmem_decks.toml", "signoff/acqmem_16k_ring.toml", "signoff/acqmem_16k_eco2_frozen.toml"]
 name     = "acqmem_16k_eco2"
 design   = "build/16k/eco2/design.json"
 

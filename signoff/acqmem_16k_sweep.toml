@@ -5,7 +5,7 @@
 
 # Only the design and bench checks run from this file (make PART=16k
 # bench-periods), on a design description written for the period.
-include = ["signoff/acqmem_16k.limits.toml", "signoff/acqmem_common.toml", "signoff/acqmem_16k_ring.toml"]
+include = ["signoff/acqmem_16k.limits.toml", "signoff/acqmem_common.toml", "signoff/acqmem_decks.toml", "signoff/acqmem_16k_ring.toml"]
 name    = "acqmem_16k_sweep_$sweep_run"
 design  = "$sweep_design"
 

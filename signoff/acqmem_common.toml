@@ -1,7 +1,7 @@
 # ============================================================================
 # acqmem_common.toml
 # Sign-off settings that every revision and speed grade of the acquisition
-# memory shares: macros, scan, crossings and decks
+# memory shares: macros, scan and crossings
 # ============================================================================
 
 # Nine macros and about 31,000 cells take longer than the default time-outs.
@@ -78,10 +78,3 @@ scheme = "qualified"
 from   = ["u_reg_file.snapshot_running", "u_reg_file.snapshot_stopped_full", "u_reg_file.snapshot_all_read",
           "u_reg_file.snapshot_unread", "u_reg_file.snapshot_trig_count"]
 reason = "held status snapshot, captured in the link domain when the synchronized acknowledge toggle matches a request made after the last reset"
-
-# ---------------------------------------------------------------- decks
-# The kit's extra DRC rules run on one core each and take over half an hour
-# on this die, so a working run leaves them out, as a release run does above
-# 10,000 cells. The main rules run in every sign-off.
-[decks]
-extra_rules = false

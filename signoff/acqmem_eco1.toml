@@ -3,7 +3,7 @@
 # Sign-off configuration of ECO 1, overwrite on overrun, 140 MHz grade
 # ============================================================================
 
-include  = ["signoff/acqmem.limits.toml", "signoff/acqmem_common.toml", "signoff/acqmem_ring.toml", "signoff/acqmem_eco1_frozen.toml"]
+include  = ["signoff/acqmem.limits.toml", "signoff/acqmem_common.toml", "signoff/acqmem_decks.toml", "signoff/acqmem_ring.toml", "signoff/acqmem_eco1_frozen.toml"]
 name     = "acqmem_eco1"
 design   = "build/eco1/design.json"
 

@@ -3,7 +3,7 @@
 # Sign-off configuration of ECO 1, overwrite on overrun, 160 MHz grade
 # ============================================================================
 
-include  = ["signoff/acqmem_160.limits.toml", "signoff/acqmem_common.toml", "signoff/acqmem_ring.toml", "signoff/acqmem_eco1_frozen.toml"]
+include  = ["signoff/acqmem_160.limits.toml", "signoff/acqmem_common.toml", "signoff/acqmem_decks.toml", "signoff/acqmem_ring.toml", "signoff/acqmem_eco1_frozen.toml"]
 name     = "acqmem_eco1_160"
 design   = "build/eco1/design_160.json"
 

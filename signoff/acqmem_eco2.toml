@@ -3,7 +3,7 @@
 # Sign-off configuration of ECO 2, rounded fine position, 140 MHz grade
 # ============================================================================
 
-include  = ["signoff/acqmem.limits.toml", "signoff/acqmem_common.toml", "signoff/acqmem_ring.toml", "signoff/acqmem_eco2_frozen.toml"]
+include  = ["signoff/acqmem.limits.toml", "signoff/acqmem_common.toml", "signoff/acqmem_decks.toml", "signoff/acqmem_ring.toml", "signoff/acqmem_eco2_frozen.toml"]
 name     = "acqmem_eco2"
 design   = "build/eco2/design.json"
 

@@ -5,7 +5,7 @@
 
 # Only the design and bench checks run from this file (make bench-periods),
 # on a design description written for the period.
-include = ["signoff/acqmem.limits.toml", "signoff/acqmem_common.toml", "signoff/acqmem_ring.toml"]
+include = ["signoff/acqmem.limits.toml", "signoff/acqmem_common.toml", "signoff/acqmem_decks.toml", "signoff/acqmem_ring.toml"]
 name    = "acqmem_sweep_$sweep_run"
 design  = "$sweep_design"
 

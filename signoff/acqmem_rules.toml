@@ -1,0 +1,27 @@
+# ============================================================================
+# acqmem_rules.toml
+# All DRC rules of the kit on one revision's GDS
+# ============================================================================
+
+# Only the drc check runs from this file (make rules), with the revision's
+# files given as variables. The extra rules and the density rules run here
+# alone, because they take about an hour on this die.
+include = ["signoff/acqmem.limits.toml", "signoff/acqmem_common.toml", "signoff/acqmem_ring.toml"]
+name    = "$rules_level"
+design  = "$rules_design"
+
+[vars]
+rules_level  = "acqmem_rules"
+rules_design = "design.json"
+rules_synth  = "build/synth/acqmem.v"
+rules_def    = "build/flow/final.def"
+rules_gds    = "build/flow/final.gds"
+
+[files]
+synth = "$rules_synth"
+def   = "$rules_def"
+gds   = "$rules_gds"
+
+[decks]
+extra_rules = true
+density     = true
