@@ -315,7 +315,10 @@ reset-sim: $(GATE_NETLIST)
 # with the extra and the density rules on the GDS of each revision of the
 # part, side by side, from the part's rules configuration.
 RULES_CONFIG   := signoff/$(TOP)_rules.toml
-RULES_JOBS     ?= 3
+# One core a run: the extra rules take about 2 GB a deck part, and at three
+# parts a run the six runs beside the sign-off runs filled the 47 GB machine
+# and stopped a sign-off run.
+RULES_JOBS     ?= 1
 RULES_LEVELS   := $(TOP) $(addprefix $(TOP)_,$(ECO_NAMES))
 
 .PHONY: rules
