@@ -11,40 +11,30 @@ acqmem: Integration Notes
 ========
 
 ``acqmem`` is the acquisition memory of one oscilloscope channel, delivered to
-the chip as one hardened block in IHP SG13G2 with nine SRAM macros, 33,083
-placed cells, 563 of them spares, and an L-shaped outline. It comes in two speed grades, bins of
-one die: the lane clock runs at 140 MHz (7.1428 ns) or 160 MHz (6.25 ns), and
-everything else, the layout and the views but the functional SDC included,
-is the same. The notch of the L is left free for the
+the chip as one hardened block in IHP SG13G2 with nine SRAM macros, 33,506
+placed cells, 511 of them spares, and an L-shaped outline. It comes in two
+speed grades, bins of one die: the lane clock runs at 140 MHz (7.1428 ns) or
+160 MHz (6.25 ns), and everything else, the layout and the views but the
+functional SDC included, is the same. The notch of the L is left free for the
 ADC's lane clock generator and deserializer, which drive ``lane_clk`` and the
 192 ``adc_data`` pins along the notch's two inner edges.
 
-The figures below are those of release 1.3, measured on its layouts, their
-views and their sign-off runs at both grades (run record R18). Release 1.3 is
-a new base of all three revisions, closed at 6.25 ns, that holds a pool of
-spare cells, and its ECO 2 changes the metal and via masks alone (section
-11). In release 1.3 every level of both grades passes sign-off. The new base
-keeps the outline, the pins, the pin order and the SRAM placement of releases
-1.0 to 1.2.1, and its abstract equals that of 1.2.1. Its placement, clock tree,
-scan order and routing are new, so its timing views, insertion delays, clock
-pin loads and power differ, as given below beside those of release 1.2. Ports,
+The figures below are those of the release 1.6 layouts, measured on them,
+their views and the sign-off runs of their release run at both grades (run
+record R23). Release 1.6 is not yet released, since its release run failed the
+record check at every level and ECO 2's timing in the 8k part. Release 1.6
+carries four repairs of the RTL in every revision (design review, section 10)
+and lays out every level of both parts anew. The base holds a pool of spare
+cells, and ECO 2 changes the metal and via masks alone (section 11). The
+outline, the pins, the pin order and the SRAM placement are those of releases
+1.0 to 1.5, and the ports and modes are unchanged. The placement, clock trees,
+scan order and routing are new, so the timing views, insertion delays, clock
+pin loads and power differ from those of the earlier releases. Ports,
 registers and frames are given in the interface specification, and the
 derivations of sizes and budgets in the design specification.
 
-Release 1.4 adds the 16,384-sample part ``acqmem_16k``, which section 13
-describes. The 8k part's three layouts of release 1.4 are those of release
-1.3, whose GDS they equal but for the ring macros' instance names (run record
-R20), so every 8k figure below holds for both releases.
-
-Release 1.6 carries four repairs of the RTL in every revision (design
-review, section 10) and lays out every level of both parts anew. It keeps
-the outline, the pins, the pin order and the SRAM placement, and its ports
-and modes are those of the earlier releases. Its placement, clock trees, scan
-order and routing are new, so its timing views, insertion delays, clock pin
-loads and power differ from the figures below, which were not measured again
-on the 1.6 layouts. The README's table gives each 1.6 level's sign-off
-figures (run record R22), and ``make views`` and ``make PART=16k views``
-write the 1.6 views, each checked.
+The 16,384-sample part ``acqmem_16k``, delivered from release 1.4 on, is
+described in section 13.
 
 2. Views
 ========
@@ -197,19 +187,20 @@ strap held at the supply.
    ==============================  ==================  ==================
    power                           44.4 mW             48.7 mW
    current on each rail            37.0 mA at 1.20 V   40.6 mA at 1.20 V
-   static drop inside the block    0.98 mV, 0.082 %    1.12 mV, 0.094 %
-   share of the 3 % budget         2.7 %               3.1 %
-   left for the chip's grid        2.92 % of supply    2.91 % of supply
+   static drop inside the block    1.19 mV, 0.099 %    1.35 mV, 0.113 %
+   share of the 3 % budget         3.3 %               3.8 %
+   left for the chip's grid        2.90 % of supply    2.89 % of supply
    ==============================  ==================  ==================
 
-Release 1.2 drew 44.1 and 48.4 mW with a drop of 0.132 and 0.133%. The spare
-pool draws 0.10 mW at 140 MHz and 0.11 mW at 160 MHz, almost all in its 17
+The worst drop lies on VDD at a lane input register beside the notch's right
+edge, and on VSS it is 1.17 mV at 140 MHz and 1.33 mV at 160 MHz. The spare
+pool draws 0.09 mW at 140 MHz and 0.10 mW at 160 MHz, almost all in its 15
 flops' clock pins.
 
 The timing models carry no power data, so the chip's power budget takes the
 figures above.
 
-The chip's grid must therefore deliver the supply to the straps within 2.87%
+The chip's grid must therefore deliver the supply to the straps within 2.89%
 on each rail. Fed only where the TopMetal2 straps cross them, the TopMetal1
 straps add some drop along their length, which the chip's analysis of its grid
 must include.
@@ -217,8 +208,12 @@ must include.
 6. Clocks
 =========
 
-Each clock port drives one ``sg13g2_buf_16``, the root buffer of the block's
-own tree, placed beside the port. The chip's tree balances the clock port
+Each clock port drives the root of the block's own tree. On ``link_clk`` it
+is one ``sg13g2_buf_16`` placed beside the port. On ``lane_clk`` it is two
+``sg13g2_buf_16`` in parallel. The one beside the port drives the clock
+branches of the descriptor and of ring banks 0 to 4, and the other, about
+450 um inside the block, starts the register tree and the branches of ring
+bank 5 and of the FIFO's write ports. The chip's tree balances each clock port
 against its other sinks by the insertion delays listed below, which are the
 late arrivals at the slow corner and the early arrivals at the fast corner at
 the block's registers, with the 5% OCV derates. Both speed grades time the
@@ -226,27 +221,22 @@ same layout, so these figures hold at 140 MHz and at 160 MHz.
 
 .. table:: Insertion delay from the clock port, both grades
 
-   ============  =======  =========  ======  =========  =========  =========  =========
-   Clock         Release  Registers  Corner  Minimum    Mean       Maximum    Skew
-   ============  =======  =========  ======  =========  =========  =========  =========
-   ``lane_clk``  1.3      6,369      slow    1.549 ns   1.695 ns   1.806 ns   0.257 ns
-   ``lane_clk``  1.3      6,369      fast    0.620 ns   0.673 ns   0.716 ns   0.096 ns
-   ``link_clk``  1.3      554        slow    1.092 ns   1.124 ns   1.172 ns   0.080 ns
-   ``link_clk``  1.3      554        fast    0.416 ns   0.438 ns   0.474 ns   0.058 ns
-   ``lane_clk``  1.2      6,354      slow    1.471 ns   1.588 ns   1.801 ns   0.329 ns
-   ``lane_clk``  1.2      6,354      fast    0.587 ns   0.624 ns   0.699 ns   0.112 ns
-   ``link_clk``  1.2      552        slow    1.112 ns   1.144 ns   1.169 ns   0.057 ns
-   ``link_clk``  1.2      552        fast    0.431 ns   0.448 ns   0.476 ns   0.044 ns
-   ============  =======  =========  ======  =========  =========  =========  =========
+   ============  =========  ======  =========  =========  =========  =========
+   Clock         Registers  Corner  Minimum    Mean       Maximum    Skew
+   ============  =========  ======  =========  =========  =========  =========
+   ``lane_clk``  6,326      slow    1.439 ns   1.563 ns   1.732 ns   0.294 ns
+   ``lane_clk``  6,326      fast    0.563 ns   0.607 ns   0.665 ns   0.102 ns
+   ``link_clk``  620        slow    1.314 ns   1.367 ns   1.401 ns   0.087 ns
+   ``link_clk``  620        fast    0.522 ns   0.544 ns   0.559 ns   0.036 ns
+   ============  =========  ======  =========  =========  =========  =========
 
-The registers of release 1.3 include the pool's 17 spare flops. Of the
-registers, 4,932 stand behind the block's 56 clock gates, whose insertion is
-included above. The SRAM clock pins hang on early branches of each tree, below
-its root buffer. On the lane tree of release 1.3 they lead the mean register
-arrival by 0.39 to 0.93 ns at the slow corner and 0.12 to 0.36 ns at the fast
-corner (0.48 to 0.72 and 0.17 to 0.28 ns in 1.2). On the link tree the FIFO's
-read ports lead by 0.41 and 0.42 ns at the slow corner and by 0.13 and
-0.14 ns at the fast corner (0.39 and 0.49, 0.11 and 0.18 ns in 1.2).
+The registers include the pool's 15 spare flops, 12 on ``lane_clk`` and 3 on
+``link_clk``. Of the registers, 4,996 stand behind the block's 57 clock
+gates, whose insertion is included above. The SRAM clock pins hang on early
+branches of each tree. On the lane tree they lead the mean register arrival
+by 0.56 to 0.93 ns at the slow corner and 0.20 to 0.36 ns at the fast corner.
+On the link tree the FIFO's read ports lead by 0.74 and 0.75 ns at the slow
+corner and by 0.27 ns at the fast corner.
 
 These delays are taken with ``sg13g2_buf_4`` driving each clock port, as the
 constraints assume. The timing models count from the port with a sharp edge
@@ -255,28 +245,24 @@ clock-tree paths at a sharp edge are listed below, the same at both grades.
 
 .. table:: Clock pins in the timing models, both grades
 
-   ============  =======  ======  =========  ====================  ====================
-   Clock         Release  Corner  Pin load   Shortest tree path    Longest tree path
-   ============  =======  ======  =========  ====================  ====================
-   ``lane_clk``  1.3      slow    0.032 pF   0.648 ns              1.638 ns
-   ``lane_clk``  1.3      fast    0.035 pF   0.302 ns              0.724 ns
-   ``link_clk``  1.3      slow    0.023 pF   0.604 ns              1.052 ns
-   ``link_clk``  1.3      fast    0.026 pF   0.289 ns              0.475 ns
-   ``lane_clk``  1.2      slow    0.020 pF   0.770 ns              1.657 ns
-   ``lane_clk``  1.2      fast    0.022 pF   0.343 ns              0.714 ns
-   ``link_clk``  1.2      slow    0.018 pF   0.568 ns              1.059 ns
-   ``link_clk``  1.2      fast    0.021 pF   0.267 ns              0.480 ns
-   ============  =======  ======  =========  ====================  ====================
+   ============  ======  =========  ====================  ====================
+   Clock         Corner  Pin load   Shortest tree path    Longest tree path
+   ============  ======  =========  ====================  ====================
+   ``lane_clk``  slow    0.101 pF   0.394 ns              1.445 ns
+   ``lane_clk``  fast    0.105 pF   0.176 ns              0.622 ns
+   ``link_clk``  slow    0.017 pF   0.537 ns              1.282 ns
+   ``link_clk``  fast    0.020 pF   0.264 ns              0.569 ns
+   ============  ======  =========  ====================  ====================
 
 The shortest paths end at the SRAM clock pins. Each clock pin loads the chip's
-driver with the root buffer's input and the wire to it, about 0.03 pF on
-``lane_clk`` and 0.02 pF on ``link_clk`` in release 1.3. In release 1.1
-``link_clk`` drove three buffers at its port and loaded the driver with
-0.10 pF. The chip's tree must be balanced again for release 1.3, whose
-insertion delays differ from 1.2's by up to 0.11 ns. At the slow corner the
-latest register arrivals of the first table exceed the longest tree paths by
-0.17 ns (lane) and 0.12 ns (link), the share of the ``sg13g2_buf_4`` assumed
-at the port.
+driver with its root buffers' inputs and the wire to them, about 0.10 pF on
+``lane_clk``, whose second root buffer lies far from the port, and 0.02 pF on
+``link_clk``. The chip's tree must be balanced again for release 1.6, whose
+insertion delays differ from those of releases 1.3 to 1.5 by up to 0.24 ns,
+with the link tree later and the lane tree earlier. At the slow corner
+the latest register arrivals of the first table exceed the longest tree paths
+by 0.29 ns (lane) and 0.12 ns (link), the share of the ``sg13g2_buf_4``
+assumed at the port, which on ``lane_clk`` drives the larger load.
 
 7. Port timing
 ==============
@@ -357,9 +343,9 @@ the shift time of one load at 25 MHz.
    ======  ============  ======  ===================
    Chain   Clock         Length  Shift at 25 MHz
    ======  ============  ======  ===================
-   0 to 5  ``lane_clk``  910     36.40 us each
-   6       ``lane_clk``  909     36.36 us
-   7       ``link_clk``  554     22.16 us
+   0 to 4  ``lane_clk``  904     36.16 us each
+   5, 6    ``lane_clk``  903     36.12 us each
+   7       ``link_clk``  620     24.80 us
    ======  ============  ======  ===================
 
 Both clocks run at 40 ns while the chains shift, with ``test_mode`` and
@@ -375,79 +361,82 @@ trees. Each ECO is made on the base routed database, adds or resizes at most
 250 cells and moves at most 150 (design specification, section 16). The
 revisions are listed below with the cells that each ECO added or resized and
 the sign-off setup slack of ``lane_clk`` at the slow corner at each grade
-(run record R16).
+(run record R23).
 
 .. table:: Revisions
 
    ================  ============================================================  ==========  =========  =========
    Revision          Use                                                           ECO cells   140 MHz    160 MHz
    ================  ============================================================  ==========  =========  =========
-   ``acqmem``        base. Acquisition stops with STOPPED_FULL when the next       none        +1.553 ns  +0.660 ns
+   ``acqmem``        base. Acquisition stops with STOPPED_FULL when the next       none        +1.219 ns  +0.326 ns
                      segment still waits for the host, so no frame is lost to an
                      overrun.
-   ``acqmem_eco1``   overwrite on overrun. Acquisition keeps running, the oldest   232 of 250  +1.097 ns  +0.204 ns
-                     unconfirmed segment is overwritten, the new segment's         18 moved
+   ``acqmem_eco1``   overwrite on overrun. Acquisition keeps running, the oldest   199 of 250  +1.095 ns  +0.202 ns
+                     unconfirmed segment is overwritten, the new segment's         12 moved
                      descriptor carries OVERRUN, a frame in flight is cut with
                      filler words, and TRIG_COUNT shows the gap. CTRL.STOP is the
                      only way to end acquisition without a reset, and the host
                      must accept a second RESTART frame after a link reset
                      (design specification, section 15.2).
-   ``acqmem_eco2``   rounded fine position. FINE is rounded to the nearest step    52 of 250   +1.553 ns  +0.660 ns
-                     and held at 63, so that its error is at most half a step
-                     instead of one (interface specification, section 11).
+   ``acqmem_eco2``   rounded fine position. FINE is rounded to the nearest step    none, 58    -0.220 ns  -1.113 ns
+                     and held at 63, so that its error is at most half a step      spares
+                     instead of one (interface specification, section 11).         wired
    ================  ============================================================  ==========  =========  =========
 
 The views of each revision come from the same recipe, run on that revision's
 final layout, and the views of all three pass every check of section 2. The
-outline and pins of the abstract are the same for all three, while the
-netlist, the timing models, the parasitics and the GDS differ. ECO 1 draws
-48.1 mW at 140 MHz and 53.4 mW at 160 MHz, and ECO 2 draws what the base
-draws.
+abstract is the same for all three, while the netlist, the timing models, the
+parasitics and the GDS differ. ECO 1 hangs six new registers on existing
+leaves and leaves the insertion delays of section 6 as they are, and ECO 2's
+new wires move them by at most 0.012 ns. ECO 1 draws 48.4 mW at 140 MHz and
+53.6 mW at 160 MHz, and ECO 2 draws what the base draws. ECO 2 misses setup
+at both grades on the layouts of release 1.6, from the divider's last stage
+to ``fine_position[5]``, because three of its gates take spares of grid
+clusters 150 to 270 um from the result-stage cluster (design specification,
+section 19.8). Its views are not for use until a new base closes it.
 
 11. Spare pool and metal-only changes
 =====================================
 
-The base holds 563 spare cells in 18 clusters, fixed on their sites, which a
+The base holds 511 spare cells in 16 clusters, fixed on their sites, which a
 later change of the logic can wire by metal alone (design specification,
 section 19). Each plain cluster holds 17 gates, a scan flop, two antenna
 diodes and six tie cells, and the result-stage cluster beside the
 interpolator's result registers holds 86 gates, six diodes and 29 tie cells.
 Every input of a spare gate is on a tie net of its cluster, its output is
 open, and no tie net carries more than six loads. The clusters are listed
-below by the lower-left corner of their block, from the final stage's pool
-report.
+below by the lower-left corner of their block, as placed after the first
+global placement.
 
 .. table:: Spare clusters
 
    ==========  ============================  =====================  =====
    Cluster     Where                         Lower left (um)        Cells
    ==========  ============================  =====================  =====
-   ``rs``      interpolator's result stage   972.5, 279.7           121
-   ``c00``     segment manager               1753.9, 612.4          26
-   ``c01``     burst scheduler               1963.2, 676.6          26
-   ``c02``     register file                 2016.5, 982.8          26
+   ``rs``      interpolator's result stage   937.4, 344.0           121
+   ``c00``     segment manager               1737.6, 616.1          26
+   ``c01``     burst scheduler               2008.3, 684.2          26
+   ``c02``     register file                 2008.8, 1122.7         26
    ``c03``     grid                          1009.9, 211.7          26
    ``c04``     grid                          1410.2, 211.7          26
-   ``c05``     grid                          210.2, 680.4           26
-   ``c06``     grid                          610.1, 680.4           26
-   ``c07``     grid                          1009.9, 612.4          26
-   ``c08``     grid                          1410.2, 612.4          26
-   ``c09``     grid                          1810.1, 612.4          26
-   ``c10``     grid                          2209.9, 612.4          26
-   ``c11``     grid                          210.2, 960.1           26
-   ``c12``     grid                          610.1, 960.1           26
-   ``c13``     grid                          1410.2, 960.1          26
-   ``c14``     grid                          1810.1, 960.1          26
-   ``c15``     grid                          2209.9, 1013.0         26
-   ``c16``     grid                          2209.9, 1409.9         26
+   ``c05``     grid                          1009.9, 612.4          26
+   ``c06``     grid                          1410.2, 612.4          26
+   ``c07``     grid                          1810.1, 612.4          26
+   ``c08``     grid                          2209.9, 612.4          26
+   ``c09``     grid                          210.2, 960.1           26
+   ``c10``     grid                          610.1, 960.1           26
+   ``c11``     grid                          1410.2, 960.1          26
+   ``c12``     grid                          1810.1, 960.1          26
+   ``c13``     grid                          2209.9, 1013.0         26
+   ``c14``     grid                          2209.9, 1409.9         26
    ==========  ============================  =====================  =====
 
 A metal-only change may alter Metal1 to Metal5 and Via1 to Via4 (GDS layers
 8, 19, 10, 29, 30, 49, 50, 66 and 67). Every device layer, Cont, TopVia1,
-TopMetal1, TopVia2 and TopMetal2 keep the base's masks. ECO 2 of release 1.3
-is such a change: it wires 58 spares of cluster ``rs`` and reroutes 110 nets,
-and its GDS differs from the base's on those nine layers alone (run record
-R18). The next such change is made as follows.
+TopMetal1, TopVia2 and TopMetal2 keep the base's masks. ECO 2 is such a
+change: it wires 58 spares, 55 of cluster ``rs``, 2 of ``c03`` and 1 of
+``c05``, and reroutes 113 nets, with no cell added, removed, moved or resized
+(run record R23). The next such change is made as follows.
 
 #. The change's RTL, bench and model patches go into a folder ``eco/NAME``,
    whose name joins ``ECO_NAMES`` (``eco/eco.mk``), with ``ECO_MODE_NAME``
@@ -466,9 +455,9 @@ R18). The next such change is made as follows.
 
 A metal-only change cannot add a flip-flop, resize a cell or add a buffer. It
 can take a spare flop, already on a leaf and a chain, a spare buffer or delay
-cell for hold, and a spare diode. ECO 1 of release 1.3 is a change of all
-layers, made on the same base, and leaves every spare, tie cell and spare
-diode where the base has them, so the same ECO 2 can follow it by metal alone.
+cell for hold, and a spare diode. ECO 1 is a change of all layers, made on
+the same base, and leaves every spare, tie cell and spare diode where the base
+has them, so the same ECO 2 can follow it by metal alone.
 
 12. Open items
 ==============
@@ -482,18 +471,21 @@ diode where the base has them, so the same ECO 2 can follow it by metal alone.
   corner.
 - The timing models are of the functional mode alone, from the 160 MHz
   constraints, and the shift mode is given by its SDC.
-- The last global route of the base ends with 3 tracks over the adjusted
-  capacity on 2 gcell edges, at the notch's inner corner and where the column
-  gap meets column B's lowest bank. Detailed routing ends with no violation
-  (run record R18, section 2).
-- The kit's density rules fail on Activ and every metal, because the block
-  carries no fill. They were run once, on the layout of run record R09 (run
-  record R10, section 6), and not on ``acqmem_16k``. The chip's fill must
+- The last global route of the base ends with 6 tracks over the adjusted
+  capacity on 5 gcell edges: 3 on 2 edges at the notch's inner corner, and 1
+  each in the hub band, at the top edge of the scheduler's fence and where the
+  column gap meets column B's lowest bank. Detailed routing ends with no
+  violation (run record R23).
+- The kit's density rules fail on Activ, on Metal1 to Metal5 and on
+  TopMetal1, because the block carries no fill, and on TopMetal2, which the
+  block leaves to the chip. On a trial base of release 1.6 Activ covered
+  25.5% of the die against 35%, the metals 12.6% to 21.2% against 35%, and
+  TopMetal1 4.9% against 25% (run record R23). The chip's fill and grid must
   provide the density over either block.
-- The last global route of ``acqmem_16k`` ends with 2 tracks over the
-  adjusted capacity on 2 gcell edges beside the descriptor SRAM's left
-  corners. Detailed routing ends with no violation (run record R20,
-  section 2).
+- The last global route of ``acqmem_16k`` ends with 3 tracks over the
+  adjusted capacity on 3 gcell edges, two beside the descriptor SRAM's
+  upper-left corner and one at the top edge of the scheduler's fence.
+  Detailed routing ends with no violation (run record R23).
 - Only detailed placement and routing into the notch were tried at a chip
   level. Global placement round the notch and the chip's own grid over the
   block are untried.
@@ -509,16 +501,17 @@ SRAMs (design specification, section 20; interface specification, section
 12), and is delivered from release 1.4 on as a hardened block of its own. It
 has the ports, the modes, the constraints and the reset sequence of
 ``acqmem``, and sections 7 and 8 apply to it unchanged. Its scan chains are
-those of section 9 with more flops: chains 0 to 6 on ``lane_clk`` hold 914
-each (36.56 us at 25 MHz) and chain 7 on ``link_clk`` 556 (22.24 us). It is signed off at
+those of section 9 with more flops: chains 0 to 2 on ``lane_clk`` hold 909
+each (36.36 us at 25 MHz), chains 3 to 6 hold 908 each (36.32 us) and chain 7
+on ``link_clk`` 622 (24.88 us). It is signed off at
 140 MHz alone: the 512x64 macro's clock to ``A_DOUT`` of 6.42 to 6.73 ns
 leaves no room for 6.25 ns, so there is no 160 MHz grade. From release 1.5
 it comes in three revisions, the base and the two ECOs (section 13.8).
 
-The figures of this section are those of release 1.4, from its final stage's
-reports, its views and its whole sign-off run (run record R20). The placed
-netlist holds 33,506 cells, 605 of them spares and 340 hold and delay cells,
-and the routed cells cover 47.22% of the L-shaped core.
+The figures of this section are those of release 1.6, from its final stage's
+reports, its views and the sign-off runs of its release run (run record R23).
+The placed netlist holds 33,932 cells, 605 of them spares and 256 hold and
+delay cells, and the routed cells cover 47.31% of the L-shaped core.
 
 13.2 Views
 ----------
@@ -566,15 +559,15 @@ absolute size, as listed below.
    free over the whole block     TopMetal2
    ============================  ======================================
 
-The routed release layout is shown below by unit, drawn by
-``flow/placement_map.py`` from its final DEF (run record R20). The notch is
-the dark lower-left corner, the ring banks stand in two columns at the top,
-and the descriptor and FIFO SRAMs at the lower right.
+The routed layout of release 1.6 is shown below by unit, drawn by
+``flow/placement_map.py`` from the final DEF of its release run (run record
+R23). The notch is the dark lower-left corner, the ring banks stand in two
+columns at the top, and the descriptor and FIFO SRAMs at the lower right.
 
-.. figure:: ../runs/images/r20_acqmem_16k_routed.png
+.. figure:: ../runs/images/r23_acqmem_16k_routed.png
    :width: 600px
 
-   Routed layout of acqmem_16k, release 1.4, by unit
+   Routed layout of acqmem_16k, release 1.6, by unit
 
 Pin names, layers, sizes, edges and the order along each edge are those of
 ``acqmem`` (section 4). The lane pins stand at the 8k part's places along the
@@ -628,46 +621,50 @@ listed below, taken as in section 5.
    ==============================  ====================
    Quantity                        140 MHz
    ==============================  ====================
-   power                           54.2 mW
+   power                           52.5 mW
    of it in the SRAM macros        24.3 mW
-   current on each rail            45.1 mA at 1.20 V
-   static drop inside the block    1.69 mV, 0.141 % (VSS)
-   share of the 3 % budget         4.7 %
-   left for the chip's grid        2.86 % of supply
+   current on each rail            43.8 mA at 1.20 V
+   static drop inside the block    1.39 mV, 0.116 % (VSS)
+   share of the 3 % budget         3.9 %
+   left for the chip's grid        2.88 % of supply
    ==============================  ====================
 
-The worst drop lies on VSS at a clock buffer above the notch's inner corner,
-where the TopMetal1 straps above the notch begin. On VDD it is 1.17 mV.
+The worst drop lies on VSS at the link clock's root buffer beside the
+``link_clk`` pin on the right edge. On VDD it is 1.14 mV.
 
 13.5 Clocks
 -----------
 
-Each clock port drives one ``sg13g2_buf_16``, as in the 8k part. The insertion
-delays of the release layout are listed below, taken as in section 6.
+Each clock port drives one ``sg13g2_buf_16`` placed beside the port, which
+starts the whole tree of its clock. The insertion delays of the release layout
+are listed below, taken as in section 6.
 
 .. table:: Insertion delay of acqmem_16k from the clock port
 
    ============  =========  ======  =========  =========  =========  =========
    Clock         Registers  Corner  Minimum    Mean       Maximum    Skew
    ============  =========  ======  =========  =========  =========  =========
-   ``lane_clk``  6,398      slow    1.492 ns   1.623 ns   1.753 ns   0.261 ns
-   ``lane_clk``  6,398      fast    0.592 ns   0.642 ns   0.698 ns   0.107 ns
-   ``link_clk``  556        slow    1.174 ns   1.232 ns   1.265 ns   0.091 ns
-   ``link_clk``  556        fast    0.469 ns   0.488 ns   0.511 ns   0.041 ns
+   ``lane_clk``  6,359      slow    1.786 ns   1.904 ns   2.023 ns   0.237 ns
+   ``lane_clk``  6,359      fast    0.709 ns   0.754 ns   0.809 ns   0.100 ns
+   ``link_clk``  622        slow    1.362 ns   1.376 ns   1.403 ns   0.041 ns
+   ``link_clk``  622        fast    0.539 ns   0.551 ns   0.565 ns   0.026 ns
    ============  =========  ======  =========  =========  =========  =========
 
-The registers of both clocks include the pool's 18 spare flops. The clock pins in the timing
-models are listed below, at a sharp edge.
+The lane clock's registers include all 18 of the pool's spare flops, and
+5,000 registers stand behind the 57 clock gates. The chip's tree must be
+balanced again for release 1.6, whose insertion delays differ from those of
+releases 1.4 and 1.5 by up to 0.29 ns, both trees arriving later. The clock
+pins in the timing models are listed below, at a sharp edge.
 
 .. table:: Clock pins in the timing models of acqmem_16k
 
    ============  ======  =========  ====================  ====================
    Clock         Corner  Pin load   Shortest tree path    Longest tree path
    ============  ======  =========  ====================  ====================
-   ``lane_clk``  slow    0.019 pF   0.471 ns              1.613 ns
-   ``lane_clk``  fast    0.022 pF   0.220 ns              0.714 ns
-   ``link_clk``  slow    0.018 pF   0.563 ns              1.151 ns
-   ``link_clk``  fast    0.021 pF   0.266 ns              0.517 ns
+   ``lane_clk``  slow    0.019 pF   0.493 ns              1.870 ns
+   ``lane_clk``  fast    0.022 pF   0.225 ns              0.831 ns
+   ``link_clk``  slow    0.019 pF   0.588 ns              1.281 ns
+   ``link_clk``  fast    0.021 pF   0.292 ns              0.575 ns
    ============  ======  =========  ====================  ====================
 
 The shortest paths end at SRAM clock pins. The ring read binds the lane clock,
@@ -681,21 +678,21 @@ below.
    ====================  ===========  =========  =========
    Macro                 Clock pin    Slow       Fast
    ====================  ===========  =========  =========
-   ring bank 0           ``A_CLK``    0.605 ns   0.233 ns
-   ring bank 1           ``A_CLK``    1.069 ns   0.413 ns
-   ring bank 2           ``A_CLK``    1.064 ns   0.409 ns
-   ring bank 3           ``A_CLK``    0.837 ns   0.333 ns
-   ring bank 4           ``A_CLK``    0.661 ns   0.243 ns
-   ring bank 5           ``A_CLK``    1.030 ns   0.385 ns
-   descriptor            ``A_CLK``    0.621 ns   0.242 ns
-   FIFO half 0           ``A_CLK``    0.528 ns   0.202 ns
-   FIFO half 1           ``A_CLK``    0.521 ns   0.188 ns
-   FIFO half 0           ``B_CLK``    0.531 ns   0.179 ns
-   FIFO half 1           ``B_CLK``    0.584 ns   0.216 ns
+   ring bank 0           ``A_CLK``    1.161 ns   0.456 ns
+   ring bank 1           ``A_CLK``    1.063 ns   0.403 ns
+   ring bank 2           ``A_CLK``    1.327 ns   0.520 ns
+   ring bank 3           ``A_CLK``    0.805 ns   0.318 ns
+   ring bank 4           ``A_CLK``    0.841 ns   0.313 ns
+   ring bank 5           ``A_CLK``    0.818 ns   0.298 ns
+   descriptor            ``A_CLK``    0.785 ns   0.310 ns
+   FIFO half 0           ``A_CLK``    0.887 ns   0.341 ns
+   FIFO half 1           ``A_CLK``    0.899 ns   0.349 ns
+   FIFO half 0           ``B_CLK``    0.701 ns   0.253 ns
+   FIFO half 1           ``B_CLK``    0.701 ns   0.254 ns
    ====================  ===========  =========  =========
 
 The chip's tree balances ``acqmem_16k`` on its own figures, since they differ
-from the 8k part's by up to 0.11 ns.
+from the 8k part's by up to 0.35 ns.
 
 13.6 Spare pool
 ---------------
@@ -703,7 +700,7 @@ from the 8k part's by up to 0.11 ns.
 The pool holds 605 spare cells in 19 clusters: 18 of 26 cells, as in section
 11, and a result-stage cluster of 137 cells (97 gates, six diodes and 34 tie
 cells), sized from the derivative's own mapping of ECO 2 (design
-specification, section 20.8). The metal-only ECO 2 revision takes 57 of
+specification, section 20.8). The metal-only ECO 2 revision takes 61 of
 them, all in that cluster, and ECO 1 leaves the whole pool as the base has it
 (section 13.8).
 
@@ -724,7 +721,7 @@ The differences that a chip sees are listed below.
    notch                           828.48 x 631.26 um                    the same
    top and right pins              at y = 1578 and x = 2367 um           at y = 1798 and x = 2502 um
    TopMetal1 straps of each net    31                                    33
-   power at 140 MHz                44.4 mW                               54.2 mW
+   power at 140 MHz                44.4 mW                               52.5 mW
    ID register                     0x41514D31                            0x41513136
    PRETRIG and frame words         interface, sections 5 and 7           interface, section 12
    ==============================  ====================================  ====================================
@@ -732,13 +729,13 @@ The differences that a chip sees are listed below.
 13.8 Revisions of the 16k part
 ------------------------------
 
-Release 1.5 adds ECO 1 and ECO 2 on the 16k base, as the sign-off levels
-``acqmem_16k_eco1`` and ``acqmem_16k_eco2`` (design specification, section
-20.11). Their function is that of the 8k revisions, with the 16k part's
-fields (interface specification, section 12.5). Both are made on the
-released base's routed database, which stays as it is, and keep its outline,
-pins, pin order, SRAM placement and clock trees. The revisions are listed
-below with the sign-off figures of the release run (run record R21).
+From release 1.5 on, ECO 1 and ECO 2 are made on the 16k base as the
+sign-off levels ``acqmem_16k_eco1`` and ``acqmem_16k_eco2`` (design
+specification, section 20.11). Their function is that of the 8k revisions,
+with the 16k part's fields (interface specification, section 12.5). Both are
+made on the base's routed database, which stays as it is, and keep its
+outline, pins, pin order, SRAM placement and clock trees. The revisions are
+listed below with the sign-off figures of the release run (run record R23).
 
 .. table:: Revisions of acqmem_16k
 
@@ -746,21 +743,22 @@ below with the sign-off figures of the release run (run record R21).
    Level                 Use                                 ECO cells           Setup,     Hold,      Power
                                                                                  slow       fast
    ====================  ==================================  ==================  =========  =========  =======
-   ``acqmem_16k``        base                                none                +0.343 ns  +0.054 ns  54.2 mW
-   ``acqmem_16k_eco1``   overwrite on overrun                241 of 250, 5       +0.343 ns  +0.054 ns  60.1 mW
+   ``acqmem_16k``        base                                none                +0.428 ns  +0.047 ns  52.5 mW
+   ``acqmem_16k_eco1``   overwrite on overrun                208 of 250, 6       +0.427 ns  +0.048 ns  58.5 mW
                                                              moved
-   ``acqmem_16k_eco2``   rounded fine position, metal only   none, 57 spares     +0.343 ns  +0.054 ns  54.2 mW
+   ``acqmem_16k_eco2``   rounded fine position, metal only   none, 61 spares
                                                              wired
    ====================  ==================================  ==================  =========  =========  =======
 
 ECO 1's power is that of its own workload run, in which the overwrites keep
-the ring written while the host stalls.
+the ring written while the host stalls. The table gives no sign-off figures
+for ECO 2, whose sign-off run had not ended when the figures were taken.
 
 Every view of a revision keeps the cell and module name ``acqmem_16k``, so
 the chip swaps a revision's files without binding its instance again. ``make
 PART=16k eco1-views`` and ``eco2-views`` write them into
 ``build/16k/eco1/flow/views/`` and ``build/16k/eco2/flow/views/``, with the
-file names of section 13.2, and the views check passes 33 of 33 items on each.
+file names of section 13.2, and the views check passes 33 of 33 items on ECO 1's.
 What the revisions change at the block's boundary is listed below.
 
 .. table:: The 16k revisions against the base at the boundary
@@ -769,22 +767,18 @@ What the revisions change at the block's boundary is listed below.
    Item                ``acqmem_16k_eco1``                         ``acqmem_16k_eco2``
    ==================  ==========================================  ==========================================
    ports               none                                        none
-   abstract (LEF)      none, equal to the base's                   none, equal to the base's
-   timing models       ``lane_rst_n`` setup to ``lane_clk`` up     every arc within 0.002 ns of the base's
-                       to 0.089 ns later at slow and 0.031 ns
-                       at fast; every other arc within 0.004 ns
+   abstract (LEF)      none, equal to the base's
+   timing models       every arc within 0.004 ns of the base's
    clock trees         six new registers on existing leaves,       none
-                       insertion within 0.001 ns of the base's
-   masks               all layers                                  Metal1 to Metal5 and Via1 to Via4; every
-                                                                   other layer equal to the base's
+                       insertion within 0.004 ns of the base's
+   masks               all layers                                  Metal1 to Metal5 and Via1 to Via4, with no
+                                                                   cell added, removed, moved or resized
    ==================  ==========================================  ==========================================
 
-The timing models were compared arc by arc with ``make liberty-compare``, the
-abstracts with ``scripts/compare_abstract.py``, and ECO 2's GDS with the
-base's layer by layer (``make PART=16k gds-layers``). ECO 1's later
-``lane_rst_n`` setup comes from the reset tree's new loads, the recovery
-checks of the new registers. A chip that times the reset release against the
-base's model with less than 0.09 ns to spare must time it again with ECO 1's.
-ECO 2 is the metal-only stepping: its nine masks are the only
-ones that change between the base and ECO 2 silicon, and the spares that it
-wires are those of the result-stage cluster.
+The timing models were compared arc by arc with ``make liberty-compare`` and
+the abstracts with ``scripts/compare_abstract.py``. The reset arcs of ECO 1
+keep the base's figures within 0.003 ns. ECO 2's views had not been written
+when the figures were taken, so the table compares neither its abstract nor
+its timing models. ECO 2 is the metal-only stepping: its nine masks are the
+only ones that change between the base and ECO 2 silicon, and the spares that
+it wires are those of the result-stage cluster.

@@ -779,7 +779,11 @@ right edge beside their pins and are counted in the lower-right part.
 In the lower-right part the two FIFO SRAMs face each other across a 143 um
 channel at the right edge, and the descriptor SRAM sits above them, facing up.
 The segment manager, the scheduler, the line buffers and the FIFO's write side
-fill the rest of the part.
+fill the rest of the part. The scheduler's registers stand in an inclusive
+fence, a square round their median place in the first placement that they
+fill to 40%, pushed clear of other fences, blockages and macro halos (about
+185 um a side). Left free, they spread over 600 um of the part in release 1.6
+(run record R22).
 
 12.3 Column gap
 ---------------
@@ -947,17 +951,20 @@ read port runs on the 10 ns link clock, where the same read leaves about
 
 At the slow corner the SRAMs need about 1 ns of hold on address, data and
 controls. Setup is negative on address and data (−0.59 to −0.94 ns), but
-positive on the enables ``A_MEN`` and ``A_WEN`` (+0.3 to +0.46 ns at sharp slews,
-up to about +0.97 ns at slow ones), and about 0 on ``A_REN``. Their clock pins hang on an early branch
-of the lane tree, aimed at 0.85 ns ahead of the mean register arrival (0.7 ns
-up to release 1.2). Each branch starts at the trunk whose arrival fits best,
-and the leads as built lie between 0.39 and 0.93 ns in release 1.3. The hold needed after the register clock then drops to about
-0.2 ns with uncertainty, which the launching flip-flop's clock-to-output delay
-and the wire cover, with hold buffers where they fall short. The read path
-gains the same 0.85 ns, and the input setup loses it. The negative setup absorbs that on address and data, and
-the enables' paths are timed against their positive setup. The FIFO's port B has
-the same hold need on the link clock, where the read's 4.1 ns of spare time
-allows an early branch of the link tree as well. Both corners are checked.
+positive on the enables ``A_MEN`` and ``A_WEN`` (+0.3 to +0.46 ns at sharp
+slews, up to about +0.97 ns at slow ones), and about 0 on ``A_REN``. Their
+clock pins hang on an early branch of the lane tree, aimed at 0.85 ns ahead of
+the mean register arrival (0.7 ns up to release 1.2). Each branch starts at
+the trunk within 1,400 um of its pin whose arrival fits best, and the leads as
+built lie between 0.56 and 0.93 ns in the 8k base of release 1.6 (run record
+R23). The hold needed after the register clock then drops to about 0.2 ns with
+uncertainty, which the launching flip-flop's clock-to-output delay and the
+wire cover, with hold buffers where they fall short. The read path gains the
+same 0.85 ns, and the input setup loses it. The negative setup absorbs that on
+address and data, and the enables' paths are timed against their positive
+setup. The FIFO's port B has the same hold need on the link clock, where the
+read's 4.1 ns of spare time allows an early branch of the link tree as well.
+Both corners are checked.
 
 14.3 Ports
 ----------
@@ -1197,17 +1204,26 @@ prepared for both ECOs as follows:
 - The frame cut, with filler words to the full length and the valid-word count
   in the trailer, is present in the base. In ECO 1 the scheduler cuts the frame
   in flight when the manager takes its segment back and never frees that segment.
+- The finished flags are cleared through a decoder of their own
+  (``slot_decoder``), whose enable is the scheduler's free strobe. ECO 1 adds
+  the take-back at that enable with one gate.
+- The scheduler's registers stand in a fence round their place of the first
+  placement (section 12.2), so that ECO 1's paths from its counts through the
+  line buffers and back stay within one part of the die.
 
 Each ECO is a script on the base routed database, with its RTL and test changes
 as patches, and is proved equivalent to its patched RTL.
 
-Synthesis would fold two of these provisions away, so the synthesis script
+Synthesis would fold three of these provisions away, so the synthesis script
 holds them. The scheduler is kept whole, without the constant of its tied
-frame-cut input folded into its logic, and the remainder and divisor
-registers of the last divider stage stay although only ECO 2 reads them. The
-two cost about 170 cells and 24 registers in the base. The ECO 2 result stage
-came out at 22 gate levels in synthesis, more than the estimate above, and
-meets the lane clock with the remainder and divisor read from registers.
+frame-cut input folded into its logic, the remainder and divisor registers of
+the last divider stage stay although only ECO 2 reads them, and the clear
+decoder keeps its form. The three cost about 180 cells and 24 registers in
+the base. Folded into the flags' logic, the clear had left 12 of the 16k
+part's 64 flags to copies of their cones in ECO 1 (run record R22). The ECO 2
+result stage came out at 22 gate levels in synthesis, more than the estimate
+above, and meets the lane clock with the remainder and divisor read from
+registers.
 
 The ECO revisions run the twelve runs of section 17.2 on their patched bench.
 ECO 1 changes the expected outcome wherever the base stops with STOPPED_FULL
@@ -1473,9 +1489,13 @@ shortens the base's part of these paths. The ECO's setup repair reads global
 routes, which timed ECO 1's patched paths about 0.17 ns early against the
 extracted layout, and sign-off has read them up to 0.25 ns below the stage,
 so it aims 0.35 ns past zero and sizes only the new cells and the cells of
-the patched paths (section 20.12), with the patch logic mapped for area. Where a base path that an ECO extends still leaves less than the
-ECO's gates need, the base's part is restructured, with every cell serving the
-base's own function, and the change is recorded here with its report.
+the patched paths (section 20.12), with the patch logic mapped for area.
+Where a base path that an ECO extends still leaves less than the ECO's gates
+need, the base's part is restructured, with every cell serving the base's own
+function, and the change is recorded here with its report. Release 1.6 needs
+no such change: with the scheduler's registers in one fence and each new gate
+reading the nearest base net of its function, ECO 1's patched paths
+keep +0.202 ns at 6.25 ns at sign-off (run record R23).
 
 18.4 Crossings and synchronizers
 --------------------------------
@@ -1679,9 +1699,18 @@ cluster is placed in any of the following:
   vertical tracks (section 12.3)
 - a congested corner, within 150 um of the descriptor SRAM's upper-left
   corner, the notch's inner corner or a corner at the foot of the column gap
+- in the 8k part, within 60 um of the lane strips, which the ADC nets cross
+  into the hub
 
 The congested corners carry the most routing demand, and a cluster would add
-its pins there and later the wires of a change. A grid point in an exclusion
+its pins there and later the wires of a change. On the first 8k base of
+release 1.6 the result-stage cluster stood 12 um from the strips of lanes 10
+to 12, and ECO 2's metal-only route left Metal1 violations at the same pins
+of the cluster in every round. With the clearance two more grid points get
+no cluster, so the 8k pool of release 1.6 holds 16 clusters and 511 spare
+cells, against 18 and 563 before. The 16k part's result-stage cluster stands
+150 um from the strips, and its pool keeps the places that it has without the
+clearance (run record R23). A grid point in an exclusion
 moves its cluster to the nearest rows outside it when they lie within a
 quarter pitch (100 um), and gets no cluster otherwise. The pool report of each layout
 gives the number of clusters, the count by type and by cluster, and the pool's
@@ -1693,7 +1722,8 @@ of both ECOs fell on the 1.2 base. The result-stage cluster stands beside the
 result registers of ``trigger_interp``, where the first global placement puts
 them. ECO 2's cones run from the divider's last stage (``g_divide[3]``) to the
 result registers, so both register groups stand in a fence that reaches 60 um
-beyond the cluster on every side. Left free, the timing-driven placement put
+beyond the cluster on every side, cut back where it would overlap another
+fence or a full blockage. Left free, the timing-driven placement put
 them 1.2 mm apart across the notch, and the trial metal-only ECO 2 missed
 6.25 ns by 2.1 ns (run record R18). The unit and result-stage clusters count
 towards the density ceiling of section 16 where it applies. Each cluster is
@@ -1766,7 +1796,9 @@ hold their inputs about 1 ns, and the larger lead leaves less of that to the
 data path, so fewer hold cells are needed at the SRAM inputs. The read capture
 gains the same time, and the inputs' setup gives it up. The aim is at most 205
 hold and delay cells, as in 1.1, where 1.2 has 363 (194 on the ADC inputs and
-156 on SRAM inputs, as the final stage's report counts them).
+156 on SRAM inputs, as the final stage's report counts them). The 8k base of
+release 1.6 has 248 (146 on the ADC inputs and 100 on SRAM inputs), against
+278 in 1.3 (run record R23).
 
 The global route after the clock tree must end with no overflow, with the
 SRAMs where they are. The descriptor's pins face up and its write registers
@@ -1776,7 +1808,13 @@ descriptor's inputs therefore stand in a fence 60 um deep and 300 um wide
 above its capture fence. A keep-out of 40 um holds no cells beside the
 descriptor's upper-left corner and inside the notch's inner corner, where
 cells would add pin access to the wires that turn round them. No macro is
-moved.
+moved. The global route of the 8k base of release 1.6 ends 6 tracks over
+the adjusted capacity on 5 gcell edges, 3 on 2 of them in the notch's inner
+corner, where the lane clock, the lane reset and the sample nets of lanes 8 to
+15 turn into the hub band, and detailed routing ends with no violation (run
+record R23). Routability-driven placement, which both parts use from release
+1.6, had brought it to 2 tracks on 1 edge before the spare clusters moved
+clear of the lane strips.
 
 19.8 Metal-only changes
 -----------------------
@@ -1830,6 +1868,16 @@ therefore run on each candidate base before its base layers are accepted, and
 the result-stage cluster is sized from that run. ECO 2's levels keep the base
 layers, the pins, the pin order, the outline and the clock tree, and ECO 2
 stays within the budgets of section 16 at both grades.
+
+The 8k base of release 1.6 was accepted on ECO 2's routing alone, without its
+timing. Its cluster holds three ``or2`` and two ``and2``, so ECO 2 takes two
+gates from the grid cluster c03, about 150 um from the result-stage cluster,
+and after one swap for pin access one from the grid cluster c05, about 270 um
+from it. ECO 2 then
+misses 7.1428 ns by 0.220 ns and 6.25 ns by 1.113 ns at sign-off, from the
+divider's last stage to ``fine_position[5]`` (run record R23). The 8k cluster
+must be sized from the 8k part's own mapping, as the derivative's is (section
+20.8), before that base is accepted.
 
 19.9 ECO 1 on the new base
 --------------------------
@@ -2231,13 +2279,13 @@ overwrite at N = 1, which still stops with STOPPED_FULL, runs in
 ``test=segments``. The 8k ECO 1 faults are planted in the 16k ECO 1 copy, and
 each is caught.
 
-Setup margin. The base keeps +0.343 ns of setup at sign-off. On the 8k part
-ECO 1's patched scheduler path read 0.25 ns less at sign-off than at the
-ECO's final stage, against that stage's repair margin of 0.2 ns. The
-derivative's ECO stages therefore repair setup to 0.35 ns on global routes,
-and an ECO layout is accepted only on sign-off's timing of the endpoints that
-the patch changed, read from a ``signoff run --only timing,frozen`` of the
-level before the release run.
+Setup margin. The base of release 1.6 keeps +0.428 ns of setup at sign-off
+(run record R23). On the 8k part ECO 1's patched scheduler path read 0.25 ns
+less at sign-off than at the ECO's final stage, against that stage's repair
+margin of 0.2 ns. The derivative's ECO stages therefore repair setup to 0.35
+ns on global routes, and an ECO layout is accepted only on sign-off's timing
+of the endpoints that the patch changed, read from a ``signoff run --only
+timing,frozen`` of the level before the release run.
 
 Not included. The ECOs are not combined, the 160 MHz grade is not built, and
 no spare of ECO 1's layout is used, so the spare fallback and its pool check
@@ -2269,32 +2317,39 @@ record R21). Two causes were found and removed in the derivative's settings:
 
 Both settings hold for both parts from release 1.6 on. On the base of
 release 1.4, ECO 1 then spent 241 of 250 cells (229 added, 12 resized) and
-moved 5, with every spare, tie cell and spare diode where the base has them.
-The patched paths are listed below at the stage and at sign-off.
+moved 5 (run record R21). On the base of release 1.6 it spends 208 (200
+added, 8 resized) and moves 6, with every spare, tie cell and spare diode
+where the base has them. The patched paths are listed below at the stage and
+at sign-off.
 
-.. table:: Changed endpoints of ECO 1 on the derivative, worst slack
+.. table:: Changed endpoints of ECO 1 on the derivative of release 1.6, worst slack
 
    ==========================  ==================  ==================
    Corner and check            Final ECO stage     Sign-off
    ==========================  ==================  ==================
-   slow, setup                 +0.655 ns           +0.479 ns
-   slow, hold                  +0.609 ns           +0.594 ns
-   fast, setup                 +4.356 ns           +4.488 ns
-   fast, hold                  +0.219 ns           +0.204 ns
+   slow, setup                 +0.634 ns           +0.458 ns
+   slow, hold                  +0.554 ns           +0.554 ns
+   fast, setup                 +4.356 ns           +4.345 ns
+   fast, hold                  +0.198 ns           +0.195 ns
    ==========================  ==================  ==================
 
 The changed endpoints are the 387 register and macro pins whose logic the
 patch changed, the new registers' included. Sign-off reads their setup
 0.18 ns below the stage, within the margin of 0.35 ns. The level's worst
-setup path at sign-off stays the base's divider path, at +0.343 ns.
+setup path at sign-off is +0.427 ns (run record R23).
 
 On the bases of release 1.6, laid out anew for the RTL repairs of design
-review DR-56 to DR-59, ECO 1 does not close on either part (run record R22).
-On the 8k base it spends 222 cells and moves 17, and its patched scheduler
-paths miss 6.25 ns by 0.35 ns at sign-off, since the scheduler lies 700 um
-from the line buffers and the repair holds to sizing. On the 16k base the
-patch maps onto 243 gates, because synthesis built the clear term of 12
-``seg_full`` bits in a form that the substitution of the take-back's clear
-cannot mend, and the stage spends 279 cells. Each needs a base laid out with
-the provision that it lacks: the base part of the scheduler's paths
-restructured (section 18.3), and the ``seg_full`` clear term kept whole.
+review DR-56 to DR-59, two provisions of section 16 carry ECO 1. The
+finished flags' clear decoder is kept whole, so the patch reaches all 64
+flags through its enable with one gate: on the 16k base the patch maps onto
+186 to 192 gates, against 243 on the first 1.6 base without the decoder,
+where synthesis had folded the clear of 12 flags into their logic (run
+record R22). The 8k base holds the scheduler's registers in a fence
+(section 12.2), and the ECO stage places each new gate before it chooses
+among the base nets of a pin's function, so that no new gate reads a far
+leaf of a buffered base net. On the first 1.6 base a gate of the patched
+path to ``state`` had read such a leaf 870 um away, and ECO 1 missed 6.25 ns
+by 0.352 ns at sign-off (run record R22). With both, ECO 1 spends 199 cells
+and moves 12 on the 8k base, and 208 and 6 on the 16k base. At sign-off
+ECO 1 keeps +0.202 ns at 6.25 ns on the 8k part and +0.427 ns at 7.1428 ns on
+the 16k part (run record R23).
