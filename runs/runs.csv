@@ -116,3 +116,16 @@ r22.f,final,-0.099,,3.074,0.043,,0,695909,48.00,8k ECO 1 of db33f14 on R22.a (4 
 r22.f,final,0.506,,3.074,0.044,,0,,,8k ECO 2 metal-only on R22.a; 59 spares (53 result stage and 6 of cluster c03); no cell added moved or resized; 114 nets rerouted; record runs acqmem_eco2 +1.308 ns and acqmem_eco2_160 +0.416 ns SIGNOFF PASS
 r22.f,final,0.361,0.000,2.997,0.005,,0,,,16k ECO 1 of db33f14 on R22.a (4 threads); 243 gates and 6 registers with 12 seg_full bits left to cone copies; 255 added 24 resized 21 moved (279 of 250); over budget; its record run SIGNOFF FAIL on the budget goal with setup +0.376 ns
 r22.f,final,0.361,0.000,2.997,0.005,,0,,,16k ECO 2 metal-only on R22.a; 58 spares all in the result-stage cluster; no cell added moved or resized; 116 nets rerouted; record run acqmem_16k_eco2 +0.376 ns SIGNOFF PASS
+r23.a,final,0.436,0.000,3.068,0.048,6,0,691782,47.84,8k base with the finished-flag clear decoder kept whole and the scheduler fence (da27734); 353 hold and delay cells (157 at SRAM inputs; leads of ring banks 0 to 2 at 0.33 to 0.58 ns); 6 tracks over on 5 edges; ECO 1 183 added 10 resized 8 moved; sign-off at 6.25 ns -0.057 ns (pending[1] to data_count[10]); 16k ECO 1 on its base 196 added 2 resized (186 gates mapped; 285 with the decoder's outputs re-driven by name)
+r23.b,final,0.488,0.000,3.070,0.051,5,0,,,R23.a with SRAM clock branches from up to 1400 um (2c97eee); leads 0.82 to 1.05 ns; 281 hold and delay cells (87 at SRAM inputs); 5 tracks over on 5 edges; ECO 1 183 added 14 resized 13 moved; sign-off slack at 6.25 ns passes
+r23.c,final,0.412,0.000,2.811,0.023,2,0,690356,47.79,R23.b with routability-driven placement (ecbf57d); 278 hold and delay cells; 2 tracks over on 1 edge; ECO 1 200 added 27 resized 21 moved and +0.273 ns at 6.25 ns at sign-off; ECO 2 stopped with 3 router violations and 1 unrouted net at the result-stage cluster 12 um from the lane strips
+r23.c,final,0.446,0.000,3.107,0.064,3,0,,,16k base of R23.c at 7.1428 ns; 256 hold and delay cells; 3 tracks over on 3 edges; ECO 1 200 added 8 resized 6 moved and +0.427 ns at sign-off; ECO 2 61 spares and routed clean; kept for the release
+r23.d,11_eco,,,,,,2,,,8k ECO 2 of R23.c with spares given up for pin access kept out of later rounds (8af42b4); 2 router violations after three rounds
+r23.e,11_eco,,,,,,2,,,8k ECO 2 of R23.c giving up the used spare nearest each violation whatever its nets; 1 unrouted net and 2 router violations; set aside
+r23.f,final,0.378,0.000,3.084,0.023,6,0,,,R23.c with spare clusters 60 um clear of the lane strips (8f74f3e); 511 spares in 16 clusters; 248 hold and delay cells; 6 tracks over on 5 edges (3 on 2 in the notch corner); ECO 1 185 added 14 resized 12 moved and +0.202 ns at 6.25 ns at sign-off; ECO 2 58 spares with 1 swap and routed clean; kept for the release
+r23.f,final,0.527,0.000,,,3,0,,,16k base of R23.f; 318 hold and delay cells; ECO 1 197 added 10 resized 3 moved; +0.178 ns in the flow and -0.051 ns at sign-off at 7.1428 ns (pending[2] to filled_count[3]); set aside (b6c7287)
+r23.g,final,,,,,,0,,,16k ECO 1 of R23.f with a repair margin of 0.5 ns; 197 added 8 resized 3 moved; +0.217 ns in the flow; set aside
+r23.h,final,0.552,,,,5,0,,,R23.f with the scheduler fence filled to 30%; 437 hold and delay cells; 5 tracks over on 4 edges; set aside
+r23.i,4_1_gpl,,,,,,,,,R23.f with a placement density of 42%; no room for the result-stage cluster within 200 um; stopped
+r23.j,final,0.378,0.000,3.084,0.023,6,0,689546,47.77,release run of a7aa16f from a clean clone; 8k base at 6.25 ns equal to R23.f; 33506 placed cells with 511 spares; 248 hold and delay cells; every check of acqmem and acqmem_160 but record passed (+1.219 ns and +0.326 ns lane setup); record failed for want of rows; ECO 1 199 of 250 and 12 moved with every check of both grades but record passed (+1.095 ns and +0.202 ns)
+r23.j,final,0.446,0.000,3.107,0.064,3,0,694750,47.31,release run of a7aa16f; 16k base at 7.1428 ns equal to R23.c; 33932 placed cells with 605 spares; 256 hold and delay cells; every check of acqmem_16k but record passed (+0.428 ns); ECO 1 208 of 250 and 6 moved with every check but record passed (+0.427 ns; changed endpoints +0.458 ns at sign-off)
