@@ -26,44 +26,46 @@ That makes nine sign-off levels.
 <img src="doc/images/acqmem_routed.png" alt="Routed layout of acqmem" width="450">
 
 The picture shows the routed 8k base by unit, drawn by `flow/placement_map.py`
-from the final DEF of run record R22. The notch is the dark lower-left
-corner, the SRAMs are brown and the spare-cell clusters green.
+from the final DEF of the release run of the current sources (run record
+R23). The
+notch is the dark lower-left corner, the SRAMs are brown, the spare-cell
+clusters green and the scheduler's fenced registers pink at the right.
 
 ## Targets and results
 
 The table gives each target with its result at every level. Unless the last
-column says otherwise, a figure is from the `--record` sign-off run of that
-level in run record R22, with extracted parasitics, propagated clocks and 5%
-OCV at the slow corner. The bases were built from an empty folder at
-`ae0baab` and the ECO revisions on them at `db33f14`, whose RTL is that of
-the current sources. Every level is laid out anew for the RTL repairs of
-DR-56 to DR-59. No release run of these layouts has been made.
+column says otherwise, a figure is from the sign-off run of that level in the
+release run of `a7aa16f` (run record R23), with extracted parasitics,
+propagated clocks and 5% OCV at the slow corner. Every level was rebuilt
+there from a clean clone, the ECO revisions as ECOs on their part's base. A
+cell reads "not ended" where that run's step had not ended when the figures
+were taken.
 
 | Target | Required | `acqmem` | `_160` | `_eco1` | `_eco1_160` | `_eco2` | `_eco2_160` | `acqmem_16k` | `_16k_eco1` | `_16k_eco2` | Run |
 |---|---|---|---|---|---|---|---|---|---|---|---|
-| Verdict | SIGNOFF PASS | PASS | PASS | PASS | **FAIL** (setup) | PASS | PASS | PASS | **FAIL** (ECO budget) | PASS | R22 |
-| Lane clock setup | >= 0 at 7.1428 or 6.25 ns | +1.351 ns | +0.458 ns | +0.540 ns | **-0.352 ns** | +1.308 ns | +0.416 ns | +0.376 ns | +0.376 ns | +0.376 ns | R22 |
-| Link clock setup | >= 0 at 10 ns | +3.009 ns | +3.009 ns | +3.009 ns | +3.009 ns | +3.009 ns | +3.009 ns | +2.983 ns | +2.982 ns | +2.983 ns | R22 |
-| Hold, fast / slow | >= 0 | +0.044 / +0.189 ns | same | +0.043 / +0.190 ns | same | +0.044 / +0.189 ns | same | +0.005 / +0.121 ns | +0.005 / +0.121 ns | +0.005 / +0.121 ns | R22 |
-| Crossings and reset assertion, func / shift | within 6.0 ns | +3.635 / +1.033 ns | same | +3.635 / +0.827 ns | same | +3.635 / +1.033 ns | same | +3.690 / +0.540 ns | +3.688 / +0.541 ns | +3.690 / +0.540 ns | R22 |
-| Scan shift setup | >= 0 at 25 MHz | +27.44 ns | same | +27.44 ns | same | +27.44 ns | same | +26.92 ns | +26.92 ns | +26.92 ns | R22 |
-| Port register skew | at most 0.5 ns | 0.101 ns | same | 0.102 ns | same | 0.101 ns | same | 0.069 ns | 0.069 ns | 0.069 ns | R22 |
-| Static IR drop | at most 3% | 0.135% | 0.155% | 0.135% | 0.155% | 0.135% | 0.155% | 0.086% | 0.086% | 0.086% | R22 |
-| Power, workload | | 46.3 mW | 50.8 mW | 50.3 mW | 55.8 mW | 46.3 mW | 50.8 mW | 52.6 mW | 58.6 mW | 52.6 mW | R22 |
-| Lane input to `trig_out` | at most 5 lane cycles | 5 | 5 | 5 | 5 | 5 | 5 | 5 | 5 | 5 | R22, bench |
-| Sample throughput | 16 per lane cycle | 16 | 16 | 16 | 16 | 16 | 16 | 16 | 16 | 16 | R22, bench |
-| Link throughput | 0.9 words per link cycle | 0.999 | 0.999 | 0.999 | 0.999 | 0.999 | 0.999 | 1.000 | 1.000 | 1.000 | R22, bench |
-| Coverage, lines / branches | 90% each | 99.5 / 98.8% | 99.9 / 99.8% | 99.3 / 98.6% | 99.7 / 99.3% | 99.5 / 98.8% | 99.9 / 99.8% | 99.5 / 99.0% | 99.5 / 98.8% | 99.5 / 99.0% | R22 |
-| Mutants caught, all / control | 85% / 70% | 28 of 30 / 17 of 20 | same | 27 of 30 / 17 of 20 | same | 28 of 30 / 17 of 20 | same | 28 of 30 / 17 of 20 | 27 of 30 / 17 of 20 | 28 of 30 / 17 of 20 | R22 |
-| Scan chains flushed | every chain | 8 of 8, 6,948 flops | same | 8 of 8, 6,954 | same | 8 of 8, 6,948 | same | 8 of 8, 6,981 | 8 of 8, 6,987 | 8 of 8, 6,981 | R22, scan shift simulation |
-| Synchronizer MTBF | 1000 years at slow | 7.5e10 years | 1.4e7 years | 7.5e10 years | 1.4e7 years | 7.5e10 years | 1.4e7 years | 3.6e11 years | 3.6e11 years | not run | `make mtbf`, R22 |
-| Placed cells (spares) | about 31,000 | 33,620 (563) | same | 33,690 (563) | same | 33,620 (563) | same | 33,949 (605) | 34,024 (605) | 33,949 (605) | R22 |
-| Die area, bounding box | 3.735 mm2 (8k), 4.499 mm2 (16k) | 3.735 mm2 | same | same | same | same | same | 4.499 mm2 | 4.499 mm2 | 4.499 mm2 | R22 |
-| ECO cells added or resized / moved | 250 / 150 | | | 222 / 17 | same | 0 / 0 | same | | **279** / 21 | 0 / 0 | R22 |
+| Verdict | SIGNOFF PASS | **FAIL** (record) | **FAIL** (record) | **FAIL** (record) | **FAIL** (record) | **FAIL** (setup, record) | **FAIL** (setup, record) | **FAIL** (record) | **FAIL** (record) | not ended | R23 |
+| Lane clock setup | >= 0 at 7.1428 or 6.25 ns | +1.219 ns | +0.326 ns | +1.095 ns | +0.202 ns | **-0.220 ns** | **-1.113 ns** | +0.428 ns | +0.427 ns | not ended | R23 |
+| Link clock setup | >= 0 at 10 ns | +3.028 ns | +3.028 ns | +3.028 ns | +3.028 ns | +3.028 ns | +3.028 ns | +3.065 ns | +3.067 ns | not ended | R23 |
+| Hold, fast / slow | >= 0 | +0.042 / +0.111 ns | same | +0.042 / +0.111 ns | same | +0.035 / +0.092 ns | same | +0.047 / +0.218 ns | +0.048 / +0.217 ns | not ended | R23 |
+| Crossings and reset assertion, func / shift | within 6.0 ns | +3.501 / +0.946 ns | same | +3.498 / +0.946 ns | same | +3.501 / +0.951 ns | same | +3.756 / +0.511 ns | +3.756 / +0.521 ns | not ended | R23 |
+| Scan shift setup | >= 0 at 25 MHz | +27.31 ns | same | +27.31 ns | same | +27.31 ns | same | +27.11 ns | +27.11 ns | +27.11 ns | R23 |
+| Port register skew | at most 0.5 ns | 0.140 ns | same | 0.140 ns | same | 0.156 ns | same | 0.134 ns | 0.133 ns | not ended | R23 |
+| Static IR drop | at most 3% | 0.099% | 0.113% | 0.099% | 0.113% | 0.099% | 0.112% | 0.116% | 0.116% | not ended | R23 |
+| Power, workload | | 44.4 mW | 48.7 mW | 48.4 mW | 53.6 mW | 44.4 mW | 48.7 mW | 52.5 mW | 58.5 mW | not ended | R23 |
+| Lane input to `trig_out` | at most 5 lane cycles | 5 | 5 | 5 | 5 | 5 | 5 | 5 | 5 | not ended | R23, bench |
+| Sample throughput | 16 per lane cycle | 16 | 16 | 16 | 16 | 16 | 16 | 16 | 16 | not ended | R23, bench |
+| Link throughput | 0.9 words per link cycle | 0.999 | 0.999 | 0.999 | 0.999 | 0.999 | 0.999 | 1.000 | 1.000 | not ended | R23, bench |
+| Coverage, lines / branches | 90% each | 99.5 / 98.8% | 99.9 / 99.8% | 99.3 / 98.6% | 99.7 / 99.3% | 99.5 / 98.8% | 99.9 / 99.8% | 99.5 / 99.0% | 99.5 / 98.8% | not ended | R23 |
+| Mutants caught, all / control | 85% / 70% | 28 of 30 / 17 of 20 | same | 28 of 30 / 17 of 20 | same | 28 of 30 / 17 of 20 | same | 28 of 30 / 17 of 20 | 28 of 30 / 17 of 20 | not ended | R23 |
+| Scan chains flushed | every chain | 8 of 8, 6,946 flops | same | 8 of 8, 6,952 | same | 8 of 8, 6,946 | same | 8 of 8, 6,981 | 8 of 8, 6,987 | not ended | R23, scan shift simulation |
+| Synchronizer MTBF | 1000 years at slow | not ended | not ended | not ended | not ended | not ended | not ended | not ended | not ended | not ended | `make mtbf` in the release run, R23 |
+| Placed cells (spares) | about 31,000 | 33,506 (511) | same | 33,571 (511) | same | 33,506 (511) | same | 33,932 (605) | 34,003 (605) | not ended | R23 |
+| Die area, bounding box | 3.735 mm2 (8k), 4.499 mm2 (16k) | 3.735 mm2 | same | same | same | same | same | 4.499 mm2 | 4.499 mm2 | 4.499 mm2 | R23 |
+| ECO cells added or resized / moved | 250 / 150 | | | 199 / 12 | same | 0 / 0 | same | | 208 / 6 | 0 / 0 | R23 |
 
 Utilization over the L-shaped core, which the floorplan check holds to 46%
-within 3 points, is 47.9% in the 8k base (48.0% with ECO 1) and 47.3% in the
-16k base (R22). Sign-off proves each level's final netlist equal to its
+within 3 points, is 47.8% in the 8k base (also with ECO 1) and 47.3% in the
+16k base (R23). Sign-off proves each level's final netlist equal to its
 synthesized netlist. The equivalence checker proves the ECO revisions' final
 netlists (`make signoff`) and the 8k base's placed netlist (`make check`)
 equal to their RTL.
@@ -82,16 +84,25 @@ equal to their RTL.
 
 The repository carries no tags. A release is rebuilt from a clean clone at its
 commit with `make signoff`, and its run record gives the steps and duration of
-that run.
-
-Every release above carries the four RTL faults of design review DR-56 to
-DR-59. The current sources repair them, and their layouts (run record R22)
-are no release yet, since two of the nine levels do not pass sign-off and no
-release run has been made. The ECO revisions are still made as ECOs on the
-new bases, so every ECO script and patch in the tree runs in `make signoff`
-of the current sources, and none became unneeded.
+that run. Every release above carries the four RTL faults of design review
+DR-56 to DR-59. The layouts of the current sources repair them and carry ECO
+1's provisions (run record R23). In their release run, from a clean clone of
+`a7aa16f`, `record` failed at every level that had ended and the 8k part's
+ECO 2 missed setup, so they are no release yet. The ECO revisions are still made as ECOs on their part's base,
+so every ECO script and patch in the tree runs in `make signoff`, and none
+became unneeded.
 
 ## Status
+
+The design is not signed off. In the release run of the current sources
+(`a7aa16f`) the 8k part's ECO 2 misses setup at both grades, and each of the
+eight levels whose sign-off had ended when these figures were taken fails
+`record`, because `runs/signoff.csv` held no figures of these layouts: no
+`--record` run of them was made before the release run. Every other check of
+those eight levels passed (R23, section 5). The 8k base's global-route
+overflow stays above its target after three attempts, and the kit's density
+rules cannot be met by a block without fill, so both stand in
+`signoff/pending`.
 
 Closed, with the commit of each figure:
 
@@ -103,46 +114,50 @@ Closed, with the commit of each figure:
   handshake (`ae0baab`). Each has a testbench case that failed before the
   repair and passes after it, in the base and both ECO revisions of both
   parts (`cfeef65`, `80a1eb0`, `b145fad`; design review DR-56 to DR-59;
-  R22, section 1).
-- The reset-domain check fails on a register that samples one which the
-  other domain's reset clears (rule R3, 37 violations before the repair),
-  and the status handshake's monitor runs in the test command
-  (`make status-monitor`).
-- Every level was laid out and signed off again (R22). Seven end SIGNOFF
-  PASS, with the `lock` check inside each run and their figures recorded in
-  `runs/signoff.csv`: the three 8k levels at 140 MHz, `acqmem_160`,
-  `acqmem_eco2_160`, `acqmem_16k` and `acqmem_16k_eco2`.
-- The layer comparison's fault check moves a shape that changes the merged
-  layer, after its first pick on the new 16k base was covered by abutting
-  cells and compared equal (R22, section 5).
-- ECO 2 stays a metal-only change on both new bases, and ECO 1 on the 8k
-  base spends 222 of 250 cells and moves 17, after its scan link was chosen
-  by both neighbours and both parts took the 16k part's repair settings
-  (`d755c35`; R22, section 3).
+  R22, section 1). The reset-domain check's rule R3 and the status
+  handshake's monitor hold them (`make status-monitor`).
+- ECO 1 closes on both new bases. The finished flags' clear decoder is kept
+  whole (`bcd1762`, `c261b55`), so the patch reaches all 64 flags with one
+  gate at its enable, and the scheduler's registers stand in a fence
+  (`a671ce6`), while the ECO stage places each new gate before it chooses
+  among the nets of a pin's function (`da27734`). ECO 1 spends 199 of 250
+  cells and moves 12 on the 8k base, and 208 and 6 on the 16k base, and its
+  levels meet setup at 7.1428 and 6.25 ns (R23, sections 1 and 5).
+- The 8k base has 248 hold and delay cells, against 278 before the RTL
+  repairs, after the SRAM clock branches may start up to 1,400 um from their
+  macro (`2c97eee`; R23, section 2).
+- ECO 2 stays a metal-only change on both bases and routes clean. The spare
+  clusters of the 8k part keep 60 um clear of the lane strips (`8f74f3e`),
+  where the result-stage cluster had left ECO 2's route with Metal1
+  violations at its pins (R23, section 3).
+- The integration notes' view, clock-tree and power figures are measured on
+  these layouts, but those of the 16k part's ECO 2 (R23).
 
 Open:
 
-- `acqmem_eco1_160` misses setup by 0.352 ns at 6.25 ns. On the new 8k base
-  ECO 1's patched scheduler paths run about 30 gates over 700 um to the line
-  buffers, and the ECO stage's repair, held to sizing, does not close them
-  (R22, section 3). A restructured base part of those paths (design
-  specification, section 18.3) needs a new base layout.
-- `acqmem_16k_eco1` is over its ECO budget: 255 cells added and 24 resized
-  against 250. Synthesis of the new 16k base built the clear term of 12
-  `seg_full` bits in a form that the patch cannot substitute, so the patch
-  alone exceeds the budget (R22, section 4). A base that keeps that term
-  whole for the ECO needs a new layout of both parts.
-- No release run was made of these layouts, so there is no release 1.6. The
-  kit's extra DRC rules and the density rules were not run on them, nor the
-  MTBF on `acqmem_16k_eco2`, and the integration notes' view, clock and power
-  figures are those of earlier releases.
-- Global route overflow, a target missed: the last global route ends 13
-  tracks over on 13 edges in the 8k base (11 in the hub band) and 1 track
-  over on 1 edge in the 16k base. Detailed routing ends with no violation in
-  both (`signoff/pending`; R22, section 2).
-- Hold and delay cells: 300 in the 8k base against an aim of 205 (R22).
-- Density rules are left to the chip's fill, since the block carries no
-  fill. They were run once on the 8k part (R10).
+- `acqmem_eco2` and `acqmem_eco2_160` miss setup by 0.220 ns and 1.113 ns,
+  from the divider's last stage to `fine_position[5]`. The 8k result-stage
+  cluster holds three `or2` and two `and2`, so ECO 2 takes three gates from
+  grid clusters 150 to 270 um away. Its recipe must be sized from the 8k
+  part's own ECO 2 mapping, as the 16k part's is, which needs a new 8k base
+  (design specification, section 19.8; R23, section 5).
+- `record` fails at each level until `--record` runs of these layouts write
+  their rows into `runs/signoff.csv`, and a release run of that commit checks
+  them (R23, section 5).
+- The synchronizers' MTBF and the kit's extra and density rules on each
+  revision's GDS, both steps of `make signoff`, had not ended in the release
+  run when these figures were taken. The extra rules passed on the GDS of a
+  trial base, and the density rules failed there as above (R23, section 5).
+- Global route overflow, a target missed after three attempts: the last
+  global route ends 6 tracks over on 5 edges in the 8k base, against 3 on 2
+  before the RTL repairs, 3 on 2 of them in the notch's inner corner, and 3
+  tracks over on 3 edges in the 16k base. Detailed routing ends with no
+  violation in both (`signoff/pending`; R23, section 3).
+- The kit's density rules fail on every metal and on Activ, since the block
+  carries no fill, and on TopMetal2, which the layer plan leaves to the chip.
+  The chip's fill and grid must meet them (`signoff/pending`; R23,
+  section 5).
+- Hold and delay cells: 248 in the 8k base against an aim of 205 (R23).
 - Five mutants survive at every level as unobservable at the ports, and a
   sixth in each ECO 1 level (R19, section 6; R22, section 2).
 - The metal-only ECO stage's spare-diode branch and ECO 1's spare fallback
@@ -171,7 +186,7 @@ Open:
 - `doc/interface.rst`: ports, registers and frames, the 16k part in section 12
 - `doc/integration.rst`: outline, pins, power, clocks and views for the chip
 - `doc/design_review.rst`: review findings and the test of each
-- `runs/`: the run table `runs.csv`, run records R01 to R22 and `signoff.csv`
+- `runs/`: the run table `runs.csv`, run records R01 to R23 and `signoff.csv`
 - `tools/README.rst`: the tools, their versions and the step each runs
 
 ## Use
@@ -183,7 +198,7 @@ machine.
 | Command | Does |
 |---|---|
 | `make check` | the test command: bench, coverage and mutants at both grades and for the 16k part, the flow to detailed placement with equivalence and early sign-off, the floorplan, pin-order and reset-domain checks, and the project scripts' rejection tests |
-| `make signoff` | all nine levels from RTL to GDS and views, their sign-off runs with the release bars, and the project's own checks on each layout |
+| `make signoff` | all nine levels from RTL to GDS and views, their sign-off runs with the release bars, the project's own checks on each layout, the synchronizers' MTBF and all DRC rules of the kit on each revision's GDS |
 | `make views` | hand-off views of the 8k base (GDS, LEF, Liberty and SPEF per corner, SDC by mode, netlist), each checked |
 | `make PART=16k TARGET` | the same targets for the 16k part in `build/16k`, for example `gds`, `views`, `signoff`, `mtbf`, `eco1-gds` or `eco2-views` |
 | `make eco1-gds`, `make eco2-views` | an ECO revision's layout or views on the base's routed database |
