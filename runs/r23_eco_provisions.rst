@@ -251,12 +251,19 @@ before its base is accepted. The ECO 2 stage's trial on each candidate base
 (design specification, section 19.8) was judged by its route alone in R23.f,
 not by its timing.
 
-The sign-off run of ``acqmem_16k_eco2`` and the 16k part's later steps, the
-synchronizers' MTBF (``make mtbf``) of both parts and the kit's extra and
-density rules on the six revisions' GDS (``make rules``, one core a run) had
-not ended when this record was written, three hours into the run, and their
-results are not part of it. The pool and layer comparisons of the 8k part
-passed, and failed on their faulty copies as they must:
+The 8k part's MTBF step passed at all six levels, at the slow corner:
+
+.. code-block:: text
+
+   acqmem           140 MHz  block MTBF 3.689e+11 years at the slow corner, >= 1000 years: met
+   acqmem_160       160 MHz  block MTBF 6.819e+07 years at the slow corner, >= 1000 years: met
+   acqmem_eco1_160  160 MHz  block MTBF 6.840e+07 years at the slow corner, >= 1000 years: met
+
+The sign-off run of ``acqmem_16k_eco2`` and the 16k part's later steps, its
+MTBF and the kit's extra and density rules on the six revisions' GDS (``make
+rules``, one core a run) had not ended when this record was written, three
+hours into the run, and their results are not part of it. The pool and layer
+comparisons of the 8k part passed, and failed on their faulty copies as they must:
 
 .. code-block:: text
 
@@ -295,9 +302,9 @@ the specification leaves TopMetal2 to the chip, so the density rules stand in
   to end on the release run's GDS. They stand in ``signoff/pending`` for the
   chip's fill.
 * The extra DRC rules were seen to pass on the GDS of R23.b's base only.
-* The sign-off run of ``acqmem_16k_eco2``, the 16k part's steps after it and
-  the MTBF of every level had not ended in the release run when this record
-  was written.
+* The sign-off run of ``acqmem_16k_eco2``, the 16k part's steps after it,
+  the 16k part's MTBF and the rules had not ended in the release run when
+  this record was written.
 * ``make signoff``'s new steps, ``make rules`` and ``make mtbf`` at the end
   of each part, ran for the first time in the release run.
 * The trials R23.a to R23.i were judged by the final stage's timing and

@@ -58,7 +58,7 @@ were taken.
 | Coverage, lines / branches | 90% each | 99.5 / 98.8% | 99.9 / 99.8% | 99.3 / 98.6% | 99.7 / 99.3% | 99.5 / 98.8% | 99.9 / 99.8% | 99.5 / 99.0% | 99.5 / 98.8% | not ended | R23 |
 | Mutants caught, all / control | 85% / 70% | 28 of 30 / 17 of 20 | same | 28 of 30 / 17 of 20 | same | 28 of 30 / 17 of 20 | same | 28 of 30 / 17 of 20 | 28 of 30 / 17 of 20 | not ended | R23 |
 | Scan chains flushed | every chain | 8 of 8, 6,946 flops | same | 8 of 8, 6,952 | same | 8 of 8, 6,946 | same | 8 of 8, 6,981 | 8 of 8, 6,987 | not ended | R23, scan shift simulation |
-| Synchronizer MTBF | 1000 years at slow | not ended | not ended | not ended | not ended | not ended | not ended | not ended | not ended | not ended | `make mtbf` in the release run, R23 |
+| Synchronizer MTBF | 1000 years at slow | 3.7e11 years | 6.8e7 years | 3.7e11 years | 6.8e7 years | 3.7e11 years | 6.8e7 years | not ended | not ended | not ended | `make mtbf` in the release run, R23 |
 | Placed cells (spares) | about 31,000 | 33,506 (511) | same | 33,571 (511) | same | 33,506 (511) | same | 33,932 (605) | 34,003 (605) | not ended | R23 |
 | Die area, bounding box | 3.735 mm2 (8k), 4.499 mm2 (16k) | 3.735 mm2 | same | same | same | same | same | 4.499 mm2 | 4.499 mm2 | 4.499 mm2 | R23 |
 | ECO cells added or resized / moved | 250 / 150 | | | 199 / 12 | same | 0 / 0 | same | | 208 / 6 | 0 / 0 | R23 |
@@ -144,10 +144,11 @@ Open:
 - `record` fails at each level until `--record` runs of these layouts write
   their rows into `runs/signoff.csv`, and a release run of that commit checks
   them (R23, section 5).
-- The synchronizers' MTBF and the kit's extra and density rules on each
+- The 16k part's MTBF and the kit's extra and density rules on each
   revision's GDS, both steps of `make signoff`, had not ended in the release
   run when these figures were taken. The extra rules passed on the GDS of a
   trial base, and the density rules failed there as above (R23, section 5).
+  The 8k part's MTBF is met at all six levels.
 - Global route overflow, a target missed after three attempts: the last
   global route ends 6 tracks over on 5 edges in the 8k base, against 3 on 2
   before the RTL repairs, 3 on 2 of them in the notch's inner corner, and 3
