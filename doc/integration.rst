@@ -746,13 +746,12 @@ listed below with the sign-off figures of the release run (run record R23).
    ``acqmem_16k``        base                                none                +0.428 ns  +0.047 ns  52.5 mW
    ``acqmem_16k_eco1``   overwrite on overrun                208 of 250, 6       +0.427 ns  +0.048 ns  58.5 mW
                                                              moved
-   ``acqmem_16k_eco2``   rounded fine position, metal only   none, 61 spares
+   ``acqmem_16k_eco2``   rounded fine position, metal only   none, 61 spares     +0.428 ns  +0.047 ns  52.5 mW
                                                              wired
    ====================  ==================================  ==================  =========  =========  =======
 
 ECO 1's power is that of its own workload run, in which the overwrites keep
-the ring written while the host stalls. The table gives no sign-off figures
-for ECO 2, whose sign-off run had not ended when the figures were taken.
+the ring written while the host stalls.
 
 Every view of a revision keeps the cell and module name ``acqmem_16k``, so
 the chip swaps a revision's files without binding its instance again. ``make

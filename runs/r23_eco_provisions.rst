@@ -198,6 +198,7 @@ on setup:
    SIGNOFF FAIL acqmem_eco2_160 (not signed off): 29 passed; failed: slack, record
    SIGNOFF FAIL acqmem_16k (not signed off): 29 passed; failed: record
    SIGNOFF FAIL acqmem_16k_eco1 (not signed off): 31 passed; failed: record
+   SIGNOFF FAIL acqmem_16k_eco2 (not signed off): 30 passed; failed: record
 
    ERROR record       0 of 1 items passed, 0 s
            error run: runs/signoff.csv has no row for acqmem: run once with --record, and commit it
@@ -221,7 +222,7 @@ The ECO levels' figures at sign-off are below, with the base's at each grade.
    acqmem_eco2_160       -1.113 ns   +0.035 ns   0 / 0       48.7 mW     29 of 31
    acqmem_16k            +0.428 ns   +0.047 ns               52.5 mW     29 of 30
    acqmem_16k_eco1       +0.427 ns   +0.048 ns   208 / 6     58.5 mW     31 of 32
-   acqmem_16k_eco2       not ended               0 / 0                   not ended
+   acqmem_16k_eco2       +0.428 ns   +0.047 ns   0 / 0       52.5 mW     30 of 31
    ====================  ==========  ==========  ==========  ==========  ==========
 
 ECO 1's worst path at 6.25 ns is its patched scheduler path, ``pending[5]`` to
@@ -259,11 +260,12 @@ The 8k part's MTBF step passed at all six levels, at the slow corner:
    acqmem_160       160 MHz  block MTBF 6.819e+07 years at the slow corner, >= 1000 years: met
    acqmem_eco1_160  160 MHz  block MTBF 6.840e+07 years at the slow corner, >= 1000 years: met
 
-The sign-off run of ``acqmem_16k_eco2`` and the 16k part's later steps, its
-MTBF and the kit's extra and density rules on the six revisions' GDS (``make
-rules``, one core a run) had not ended when this record was written, three
-hours into the run, and their results are not part of it. The pool and layer
-comparisons of the 8k part passed, and failed on their faulty copies as they must:
+The 16k part's MTBF and the kit's extra and density rules on the six
+revisions' GDS (``make rules``, one core a run) had not ended when this record
+was written, three hours into the run, and their results are not part of it.
+The 16k part's patched endpoints are met at all three corners in both ECO
+revisions, and the pool and layer comparisons of both parts passed, and
+failed on their faulty copies as they must:
 
 .. code-block:: text
 
@@ -302,8 +304,7 @@ the specification leaves TopMetal2 to the chip, so the density rules stand in
   to end on the release run's GDS. They stand in ``signoff/pending`` for the
   chip's fill.
 * The extra DRC rules were seen to pass on the GDS of R23.b's base only.
-* The sign-off run of ``acqmem_16k_eco2``, the 16k part's steps after it,
-  the 16k part's MTBF and the rules had not ended in the release run when
+* The 16k part's MTBF and the rules had not ended in the release run when
   this record was written.
 * ``make signoff``'s new steps, ``make rules`` and ``make mtbf`` at the end
   of each part, ran for the first time in the release run.
