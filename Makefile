@@ -262,7 +262,7 @@ floorplan-check: $(LEGAL_DEF)
 
 # ---------------------------------------------------------------- continuous integration
 # Every step runs, also after a failure, and a step that cannot run fails.
-CHECK_STEPS    := cases mtbf-selftest pool-check-selftest gds-layers-selftest gds-compare-selftest spare-assign-selftest patched-slack-selftest liberty-compare-selftest bench-140 bench-160 coverage mutants reset-check place equivalence-placed early dpl \
+CHECK_STEPS    := cases mtbf-selftest pool-check-selftest gds-layers-selftest gds-compare-selftest spare-assign-selftest patched-slack-selftest grade-slack-selftest liberty-compare-selftest bench-140 bench-160 coverage mutants reset-check place equivalence-placed early dpl \
                   floorplan-check pin-order-check $(addsuffix -bench-140,$(ECO_NAMES)) $(addsuffix -bench-160,$(ECO_NAMES)) \
                   status-monitor $(PART_16K_CHECKS) status-monitor-16k
 

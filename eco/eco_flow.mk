@@ -156,6 +156,31 @@ $(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/final.def flow/gds_merge.py
 
 eco-gds: $(ECO_RESULTS)/final.gds
 	cat $(ECO_REPORTS)/11_eco_changes.txt $(ECO_REPORTS)/final_timing.txt
+	$(MAKE) --no-print-directory eco-grade-timing
+
+# ---------------------------------------------------------------- timing at every grade
+# The final stage times the layout at the lane period that it is closed at.
+# An ECO layout is timed again at the period of each of the part's grades,
+# at both corners, and eco-gds fails when any grade misses setup or hold. A
+# trial of an ECO on a candidate base (ECO_BASE) is thus judged by its timing
+# at every grade as well as by its route.
+GRADE_PERIOD_140 ?= 7.1428
+ECO_GRADES     = $(foreach grade,$(GRADES),$(grade)=$(GRADE_PERIOD_$(grade)))
+
+.PHONY: eco-grade-timing grade-slack-selftest
+eco-grade-timing: $(ECO_RESULTS)/final.def flow/grade_timing.tcl scripts/grade_slack.py
+	@set -e; for pair in $(ECO_GRADES); do \
+	    grade=$${pair%%=*}; period=$${pair#*=}; report=$(abspath $(ECO_REPORTS))/final_timing_$$grade.txt; rm -f $$report; \
+	    echo "grade timing: $(ECO) at $$period ns"; \
+	    export CORNERS="slow fast" CLOCK_TREE_BUILT=1 RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) \
+	      LANE_PERIOD=$$period GRADE_TIMING=$$report; \
+	    STAGE=grade_timing STAGE_INPUT=final $(PNR) flow/grade_timing.tcl > $(ECO_REPORTS)/grade_timing_$$grade.log 2>&1 \
+	      || { tail -20 $(ECO_REPORTS)/grade_timing_$$grade.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/grade_slack.py $(foreach grade,$(GRADES),$(GRADE_PERIOD_$(grade))=$(ECO_REPORTS)/final_timing_$(grade).txt)
+
+grade-slack-selftest:
+	$(PYTHON) scripts/test_grade_slack.py
 
 # ---------------------------------------------------------------- checks of the ECO layout
 # The project's own checks run on the ECO netlist and DEF, each in the
