@@ -7,6 +7,7 @@ source $::env(FLOW_DIR)/load.tcl
 source $results/floorplan_data.tcl
 check_macros
 source $::env(FLOW_DIR)/scan_stitch.tcl
+scan_stitch $results/scan_chains_first.txt
 
 # ------------------------------------------------------------------ scheduler fence
 set unit_cells {}
@@ -97,7 +98,35 @@ if {$gpl_timing_driven} {
 if {$gpl_routability} {
   lappend options -routability_driven
 }
+# Soft blockages keep this placement's cells off the boxes of
+# gpl_soft_blockages, and go once it is done: detailed placement, the tree
+# and repair may still use the boxes.
+set soft_blockages {}
+foreach box $gpl_soft_blockages {
+  lassign [lmap value $box {expr {round($value * $dbu)}}] bx0 by0 bx1 by1
+  set blockage [odb::dbBlockage_create $block $bx0 $by0 $bx1 $by1]
+  $blockage setSoft
+  lappend soft_blockages $blockage
+  puts [format "soft blockage %.2f %.2f %.2f %.2f um" {*}$box]
+}
 global_placement {*}$options
+foreach blockage $soft_blockages {
+  odb::dbBlockage_destroy $blockage
+}
+
+# ------------------------------------------------------------------ scan chains again
+# The chains are cut again by the final places and stitched again, so that no
+# register that this placement moved away keeps a hop of hundreds of um on
+# its output: ECO 2 reads such registers, and the hop's wire loads them.
+puts [format "scan: hops of the first order %.0f um" [scan_hop_length $results/scan_chains_first.txt]]
+if {$scan_restitch} {
+  write_scan_flops $results/scan_flops_placed.txt
+  exec {*}$::env(SCAN_ORDER) --flops $results/scan_flops_placed.txt --chains $results/scan_chains.txt >@ stdout
+  scan_stitch $results/scan_chains.txt
+  puts [format "scan: hops of the placed order %.0f um" [scan_hop_length $results/scan_chains.txt]]
+} else {
+  file copy -force $results/scan_chains_first.txt $results/scan_chains.txt
+}
 
 # ------------------------------------------------------------------ design repair
 # scan_en is held by case analysis in func, so its tree needs -case_ports

@@ -155,6 +155,73 @@ detailed_placement -max_displacement $dpl_max_displacement
 estimate_parasitics -placement
 read_tree_constraints
 
+# ------------------------------------------------------------------ early leaves of the ADC capture registers
+# The ADC inputs' hold budget counts from the mean register arrival, and their
+# capture registers stood at the late end of the tree at the fast corner, up
+# to 0.07 ns after the port reference, so that nearly every input took a
+# delay cell. A leaf of registers alone, at least half of them such ones, is
+# fed one level earlier, from the net that feeds its own driver, where that
+# net has room under the fanout limit and is not the port's. The other
+# registers on such a leaf are the trigger's and the decimator's, which take
+# the samples. A buffer left driving nothing goes. On the 8k base of release
+# 1.6 this fed 11 leaves early, and the ADC inputs took 131 hold cells, where
+# a layout without it took 193.
+set raised 0
+set emptied {}
+foreach tree_net [clock_tree_nets [$block findNet lane_clk]] {
+  lassign $tree_net name loads sinks ports
+  set net [$block findNet $name]
+  if {$sinks == 0 || $sinks != $loads || $ports > 0} {
+    continue
+  }
+  set driver NULL
+  set matched 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    set sink_name [[$iterm getInst] getName]
+    foreach pattern $cts_early_sinks {
+      if {[string match $pattern $sink_name]} {
+        incr matched
+        break
+      }
+    }
+  }
+  if {2 * $matched < $sinks || $driver eq "NULL" || [$driver findITerm A] eq "NULL"} {
+    continue
+  }
+  set input [$driver findITerm A]
+  set parent NULL
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set parent [$iterm getInst]
+    }
+  }
+  if {$parent eq "NULL" || [$parent findITerm A] eq "NULL" || [[$parent findITerm A] getNet] eq "NULL"} {
+    continue
+  }
+  set feed [[$parent findITerm A] getNet]
+  if {[llength [$feed getBTerms]] > 0 || [llength [$feed getITerms]] - 1 >= $cts_max_fanout} {
+    continue
+  }
+  set parent_net [$input getNet]
+  $input disconnect
+  $input connect $feed
+  incr raised
+  if {[llength [$parent_net getITerms]] == 1} {
+    lappend emptied $parent
+  }
+}
+foreach parent $emptied {
+  set output_net [[$parent findITerm X] getNet]
+  odb::dbInst_destroy $parent
+  odb::dbNet_destroy $output_net
+}
+puts "cts: $raised leaves of [join $cts_early_sinks { }] fed one level earlier, [llength $emptied] buffers left empty removed"
+estimate_parasitics -placement
+
 # ------------------------------------------------------------------ early SRAM branches
 # Each SRAM clock pin gets a buffer of its own beside the pin, fed from the
 # ungated net of its tree whose arrival puts the pin cts_sram_lead ahead of

@@ -41,14 +41,21 @@ $(RESULTS)/3_pdn.odb: $(RESULTS)/2_floorplan.odb flow/3_pdn.tcl
 	$(call STAGE_RUN,3_pdn,2_floorplan)
 
 # ------------------------------------------------------------------ global placement and scan chains
-$(RESULTS)/4_1_gpl.odb: $(RESULTS)/3_pdn.odb flow/4_1_gpl.tcl flow/fences.tcl flow/spares.tcl flow/settings.tcl $(PART_SETTINGS)
+$(RESULTS)/4_1_gpl.odb: $(RESULTS)/3_pdn.odb flow/4_1_gpl.tcl flow/fences.tcl flow/spares.tcl flow/scan_stitch.tcl \
+    flow/settings.tcl $(PART_SETTINGS)
 	$(call STAGE_RUN,4_1_gpl,3_pdn)
 
-$(RESULTS)/scan_chains.txt: $(RESULTS)/4_1_gpl.odb flow/scan_chains.py
+# The first chain order follows the first placement. The final global
+# placement stage stitches it, cuts the chains again by its own places and
+# writes that order to scan_chains.txt, which every later step reads.
+$(RESULTS)/scan_chains_first.txt: $(RESULTS)/4_1_gpl.odb flow/scan_chains.py
 	$(PYTHON) flow/scan_chains.py --flops $(RESULTS)/scan_flops.txt --chains $@
 
-$(RESULTS)/4_gpl.odb: $(RESULTS)/scan_chains.txt flow/4_gpl.tcl flow/scan_stitch.tcl flow/regions.tcl
-	$(call STAGE_RUN,4_gpl,4_1_gpl)
+$(RESULTS)/4_gpl.odb: $(RESULTS)/scan_chains_first.txt flow/4_gpl.tcl flow/scan_stitch.tcl flow/scan_chains.py flow/regions.tcl
+	export SCAN_ORDER="$(PYTHON) $(abspath flow/scan_chains.py)"; $(call STAGE_RUN,4_gpl,4_1_gpl)
+
+$(RESULTS)/scan_chains.txt: $(RESULTS)/4_gpl.odb
+	test -f $@
 
 # ------------------------------------------------------------------ detailed placement
 $(RESULTS)/5_dpl.odb: $(RESULTS)/4_gpl.odb flow/5_dpl.tcl

@@ -126,6 +126,13 @@ set scan_shift_period     40.0
 # first registers of sync_2ff and reset_sync, never the last of a chain
 set scan_sync_first_stage {*.stage0*}
 set scan_bin_size         60.0
+# 1: the final global placement cuts the chains again by its own places and
+# stitches them again. The first order follows the plain first placement,
+# from which the final one moves registers up to about 900 um: a register
+# of the interpolator's divider kept a 900 um hop to its chain neighbour,
+# whose wire made ECO 2's result path miss 6.25 ns by 0.2 ns at the final
+# stage. Cut again, the 8k part's hops fall from 257 to 195 mm.
+set scan_restitch         1
 
 # ------------------------------------------------------------------ placement
 set gpl_density           0.45
@@ -142,14 +149,25 @@ set gpl_setup_margin      0.0
 # one cycle.
 set gpl_fence_unit        u_burst_scheduler
 set gpl_fence_density     0.40
+# Boxes {x0 y0 x1 y1}, in um, that the final global placement leaves empty.
+# Global routing overflowed on the vertical edges beside the notch's inner
+# corner in every layout of release 1.6, where the nets of the notch's
+# right-edge inputs rise past the corner through the lane registers packed
+# there. The box runs six gcells along the notch's right edge and from the
+# highest of those inputs to five gcells above the corner.
+set gpl_soft_blockages    {{828.48 590.0 871.68 667.26}}
 
 # ------------------------------------------------------------------ spare pool
 # Inserted after the first global placement. A cluster of the plain recipe
 # holds 17 gates, a scan flop, two diodes and six tie cells; the cluster
 # beside the interpolator's result stage is sized from ECO 2 mapped onto the
-# pool's types (58 gates in 1.2).
+# pool's types on the 8k netlist (58 gates: inv_1 14, o21ai 12, a21oi 10,
+# nand2 9, nor2 5, or2 4, and2 3, xor2 1). Each of those types holds the
+# mapping's count plus a quarter, rounded up, and no fewer than the cluster
+# of release 1.5; the other types are that cluster's. With three or2 and two
+# and2, three of ECO 2's gates took grid clusters 150 to 270 um away.
 set spare_recipe          {sg13g2_inv_1 2 sg13g2_inv_2 1 sg13g2_buf_1 1 sg13g2_buf_2 1 sg13g2_dlygate4sd3_1 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_and2_1 1 sg13g2_or2_1 1 sg13g2_xor2_1 1 sg13g2_xnor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_mux2_1 1 sg13g2_sdfrbpq_1 1 diodes 2}
-set spare_result_recipe   {sg13g2_inv_1 16 sg13g2_nand2_1 14 sg13g2_nor2_1 12 sg13g2_a21oi_1 12 sg13g2_o21ai_1 12 sg13g2_xor2_1 3 sg13g2_xnor2_1 2 sg13g2_or2_1 3 sg13g2_and2_1 2 sg13g2_mux2_1 2 sg13g2_buf_1 2 sg13g2_buf_2 2 sg13g2_dlygate4sd3_1 4 diodes 6}
+set spare_result_recipe   {sg13g2_inv_1 18 sg13g2_nand2_1 14 sg13g2_nor2_1 12 sg13g2_a21oi_1 13 sg13g2_o21ai_1 15 sg13g2_xor2_1 3 sg13g2_xnor2_1 2 sg13g2_or2_1 5 sg13g2_and2_1 4 sg13g2_mux2_1 2 sg13g2_buf_1 2 sg13g2_buf_2 2 sg13g2_dlygate4sd3_1 4 diodes 6}
 set spare_result_stage    {u_trigger.u_interp.fine_*}
 set spare_result_registers {{^u_trigger\.u_interp\.fine_} {^u_trigger\.u_interp\.g_divide\\?\[3\\?\]\.}}
 set spare_result_margin   60.0
@@ -197,6 +215,9 @@ set cts_max_sink_slew     0.15
 set cts_max_skew          0.20
 set cts_leaf_reach        60.0
 set cts_sram_buffer       sg13g2_buf_8
+# registers whose leaves are fed one tree level earlier: the ADC inputs'
+# capture registers, whose hold counts from the mean register arrival
+set cts_early_sinks       {u_lane_input.lane_samples*}
 set cts_sram_buffer_gap   12.0
 # The SRAMs hold their inputs about 1 ns at the slow corner. At a lead of
 # 0.7 ns their inputs took 204 hold cells on the pool base, at 0.85 ns 72,

@@ -38,9 +38,9 @@ set cts_ring_lead_min     0.60
 # The result-stage cluster is sized from ECO 2 mapped onto the pool's types
 # on the 16k netlist (57 gates in R19: inv_1 12, a21oi 11, o21ai 11, nor2 8,
 # nand2 5, and2 5, or2 4, xor2 1). Each of those types holds the mapping's
-# count plus a quarter, rounded up, and no fewer than the 8k part's cluster;
-# the other types are the 8k part's. The 8k cluster's three or2 and two and2
-# sent four of R19's gates to grid clusters up to 450 um away.
+# count plus a quarter, rounded up, and no fewer than the cluster of release
+# 1.5; the other types are that cluster's. Its three or2 and two and2 sent
+# four of R19's gates to grid clusters up to 450 um away.
 set spare_result_recipe   {sg13g2_inv_1 16 sg13g2_nand2_1 14 sg13g2_nor2_1 12 sg13g2_a21oi_1 14 sg13g2_o21ai_1 14 sg13g2_xor2_1 3 sg13g2_xnor2_1 2 sg13g2_or2_1 5 sg13g2_and2_1 7 sg13g2_mux2_1 2 sg13g2_buf_1 2 sg13g2_buf_2 2 sg13g2_dlygate4sd3_1 4 diodes 6}
 # The result-stage cluster stands 150 um from the lane strips here, and the
 # pool keeps the places it had without the 8k part's clearance. With it the
@@ -48,3 +48,8 @@ set spare_result_recipe   {sg13g2_inv_1 16 sg13g2_nand2_1 14 sg13g2_nor2_1 12 sg
 # on a long patched net whose wire the ECO stage's global routes underrate.
 set spare_lane_clearance  0.0
 
+
+# ------------------------------------------------------------------ placement
+# No box is kept empty here: the 16k part's global route stays within
+# capacity beside the notch's inner corner.
+set gpl_soft_blockages    {}
