@@ -259,6 +259,18 @@ set drt_end_iteration     64
 # passes them, routed again on the routed database (R09: a same-net Metal1
 # spacing and width marker at 2041.2 1446.9 um).
 set route_fix_nets        {u_line_buffers.g_buffer[3].line[102]}
+# Endpoints that sign-off reads at or near zero hold on the routed layout
+# while the flow's extraction reads them met, each given a delay cell of this
+# type. R24: sign-off read the scan hops into these six read capture
+# registers of the ring at -0.0001 to +0.0025 ns at the fast corner, where the
+# flow read about +0.05 ns; their capture clock's branch behind the ring's
+# capture gate reads up to 0.095 ns later there.
+set route_fix_hold_cell   sg13g2_dlygate4sd1_1
+set route_fix_hold_pins   {
+  {u_ring.line_rd_data[228]$_DFF_P_/SCD} {u_ring.line_rd_data[230]$_DFF_P_/SCD}
+  {u_ring.line_rd_data[236]$_DFF_P_/SCD} {u_ring.line_rd_data[237]$_DFF_P_/SCD}
+  {u_ring.line_rd_data[243]$_DFF_P_/SCD} {u_ring.line_rd_data[255]$_DFF_P_/SCD}
+}
 set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ------------------------------------------------------------------ ECO, metal-only

@@ -53,3 +53,7 @@ set spare_lane_clearance  0.0
 # No box is kept empty here: the 16k part's global route stays within
 # capacity beside the notch's inner corner.
 set gpl_soft_blockages    {}
+
+# ------------------------------------------------------------------ routing repair
+# No endpoint of the 16k layout is flagged for a hold cell.
+set route_fix_hold_pins   {}
