@@ -57,3 +57,11 @@ set gpl_soft_blockages    {}
 # ------------------------------------------------------------------ routing repair
 # No endpoint of the 16k layout is flagged for a hold cell.
 set route_fix_hold_pins   {}
+
+# ------------------------------------------------------------------ ECO
+# Sign-off read the 16k ECO 1's path from rearm_due through its new gates to
+# line_rd_addr[1] at -0.011 ns, below the stage's own figure by more than the
+# margin of 0.35 ns, where two new gates drove 57 and 79 fF of wire. With a
+# margin of 0.5 ns the stage sizes them up, and the level meets 7.1428 ns at
+# sign-off (run record R24).
+set eco_setup_margin      0.5
