@@ -45,8 +45,12 @@ foreach pin_name $route_fix_hold_pins {
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name hold_fix -net_name hold_fix]
   lappend hold_fixed [get_full_name $buffer]
 }
+# The fill cells that the new cells displace leave gaps beside them, and a
+# gap of one site between two wells breaks the kit's well spacing (NW.b), so
+# the free sites are filled again.
 if {[llength $hold_fixed] > 0} {
   eco_legalize $hold_fixed
+  filler_placement -prefix FIX_FILLER_ $fill_cells
   global_connect
   check_placement -verbose
 }
