@@ -566,8 +566,12 @@ whose one load is another flip-flop of its domain counts as a first stage.
 ---------
 
 Every flip-flop is a scan flip-flop. The eight chains are stitched by location
-after the first global placement. Chains 0 to 6 hold the lane domain and are
-balanced in length, and chain 7 holds the link domain. ``scan_en`` is
+after the first global placement, and cut again by location and stitched
+again once the final global placement has placed every flip-flop. That
+placement moves registers up to about 900 um from their first places, and a
+hop of that length loads the output of the register before it. Chains 0 to 6
+hold the lane domain and are balanced in length, and chain 7 holds the link
+domain. ``scan_en`` is
 distributed by a buffer tree. The chain lengths, and with them the shift time at
 25 MHz, are taken from the run record of scan insertion.
 
@@ -956,8 +960,8 @@ slews, up to about +0.97 ns at slow ones), and about 0 on ``A_REN``. Their
 clock pins hang on an early branch of the lane tree, aimed at 0.85 ns ahead of
 the mean register arrival (0.7 ns up to release 1.2). Each branch starts at
 the trunk within 1,400 um of its pin whose arrival fits best, and the leads as
-built lie between 0.56 and 0.93 ns in the 8k base of release 1.6 (run record
-R23). The hold needed after the register clock then drops to about 0.2 ns with
+built lie between 0.65 and 0.87 ns in the 8k base of release 1.6 (run record
+R24). The hold needed after the register clock then drops to about 0.2 ns with
 uncertainty, which the launching flip-flop's clock-to-output delay and the
 wire cover, with hold buffers where they fall short. The read path gains the
 same 0.85 ns, and the input setup loses it. The negative setup absorbs that on
@@ -1488,14 +1492,15 @@ The base is therefore synthesized and laid out at 6.25 ns throughout, which
 shortens the base's part of these paths. The ECO's setup repair reads global
 routes, which timed ECO 1's patched paths about 0.17 ns early against the
 extracted layout, and sign-off has read them up to 0.25 ns below the stage,
-so it aims 0.35 ns past zero and sizes only the new cells and the cells of
-the patched paths (section 20.12), with the patch logic mapped for area.
+so it aims 0.35 ns past zero (0.5 ns in the derivative, section 20.11) and
+sizes only the new cells and the cells of the patched paths (section 20.12),
+with the patch logic mapped for area.
 Where a base path that an ECO extends still leaves less than the ECO's gates
 need, the base's part is restructured, with every cell serving the base's own
 function, and the change is recorded here with its report. Release 1.6 needs
 no such change: with the scheduler's registers in one fence and each new gate
-reading the nearest base net of its function, ECO 1's patched paths
-keep +0.202 ns at 6.25 ns at sign-off (run record R23).
+reading the nearest base net of its function, ECO 1 keeps +0.191 ns at
+6.25 ns at sign-off (run record R24).
 
 18.4 Crossings and synchronizers
 --------------------------------
@@ -1609,8 +1614,8 @@ wires that run between spares.
 
 The pool comes to about 1.5% of the placed cells, about 500 cells in a block
 of 33,000. The result-stage cluster and the three unit clusters of sections
-19.3 and 19.4 take 199 of them, which leaves room for about a dozen grid
-clusters.
+19.3 and 19.4 take 199 of them in release 1.3 and 213 from release 1.6,
+which leaves room for about a dozen grid clusters.
 
 19.3 Clusters
 -------------
@@ -1648,38 +1653,44 @@ recipe listed below.
    =========================  =====  ============
 
 The larger cluster beside the interpolator's result stage is sized from a
-trial mapping of ECO 2 onto the pool's types. The patch of 1.2's ECO 2, mapped
-onto those types alone, and the cluster are compared below. The cluster holds
-at least a fifth more of every type that the mapping uses, and the types that
-it does not use. It has no flip-flop, because the result stage reads
-registers that the base already holds (section 16). It has as many tie cells
-as its inputs need under the tie-net rule of section 19.5, split between high
-and low.
+trial mapping of ECO 2 onto the pool's types. Up to release 1.5 it held at
+least a fifth more of every type that the patch of 1.2's ECO 2 used, mapped
+onto those types alone. From release 1.6 it is sized as the derivative's is
+(section 20.8), from ECO 2 mapped onto the 8k netlist of 1.6: every type that
+the mapping uses holds its count plus a quarter, rounded up, and no fewer
+than the cluster of 1.5, and the other types keep that cluster's counts. On
+the first 8k base of 1.6 the cluster of 1.5 was too small for that mapping,
+so three of its gates took spares of grid clusters 150 to 270 um away (section
+19.8). The cluster has no flip-flop, because the result stage reads registers
+that the base already holds (section 16). It has as many tie cells as its
+inputs need under the tie-net rule of section 19.5, split between high and
+low.
 
-.. table:: Result-stage cluster against the trial mapping of ECO 2
+.. table:: Result-stage cluster against the trial mappings of ECO 2
 
-   =========================  =============  =======  ============
-   Cell                       Trial mapping  Cluster  Tied inputs
-   =========================  =============  =======  ============
-   ``sg13g2_inv_1``           13             16       16
-   ``sg13g2_nand2_1``         11             14       28
-   ``sg13g2_nor2_1``          9              12       24
-   ``sg13g2_a21oi_1``         10             12       36
-   ``sg13g2_o21ai_1``         10             12       36
-   ``sg13g2_xor2_1``          2              3        6
-   ``sg13g2_xnor2_1``         0              2        4
-   ``sg13g2_or2_1``           2              3        6
-   ``sg13g2_and2_1``          1              2        4
-   ``sg13g2_mux2_1``          0              2        6
-   ``sg13g2_buf_1``           0              2        2
-   ``sg13g2_buf_2``           0              2        2
-   ``sg13g2_dlygate4sd3_1``   0              4        4
-   gates                      58             86       174
-   ``sg13g2_antennanp``                      6
-   ``sg13g2_tiehi``                          15
-   ``sg13g2_tielo``                          14
-   cluster                                   121      174
-   =========================  =============  =======  ============
+   =========================  =======  =======  ===========  ===========  ============
+   Cell                       Mapping  Mapping  Cluster,     Cluster,     Tied inputs,
+                              of 1.2   of 1.6   1.2 to 1.5   1.6          1.6
+   =========================  =======  =======  ===========  ===========  ============
+   ``sg13g2_inv_1``           13       14       16           18           18
+   ``sg13g2_nand2_1``         11       9        14           14           28
+   ``sg13g2_nor2_1``          9        5        12           12           24
+   ``sg13g2_a21oi_1``         10       10       12           13           39
+   ``sg13g2_o21ai_1``         10       12       12           15           45
+   ``sg13g2_xor2_1``          2        1        3            3            6
+   ``sg13g2_xnor2_1``         0        0        2            2            4
+   ``sg13g2_or2_1``           2        4        3            5            10
+   ``sg13g2_and2_1``          1        3        2            4            8
+   ``sg13g2_mux2_1``          0        0        2            2            6
+   ``sg13g2_buf_1``           0        0        2            2            2
+   ``sg13g2_buf_2``           0        0        2            2            2
+   ``sg13g2_dlygate4sd3_1``   0        0        4            4            4
+   gates                      58       58       86           96           196
+   ``sg13g2_antennanp``                         6            6
+   ``sg13g2_tiehi``                             15           16
+   ``sg13g2_tielo``                             14           17
+   cluster                                      121          135          196
+   =========================  =======  =======  ===========  ===========  ============
 
 19.4 Cluster placement
 ----------------------
@@ -1707,8 +1718,9 @@ its pins there and later the wires of a change. On the first 8k base of
 release 1.6 the result-stage cluster stood 12 um from the strips of lanes 10
 to 12, and ECO 2's metal-only route left Metal1 violations at the same pins
 of the cluster in every round. With the clearance two more grid points get
-no cluster, so the 8k pool of release 1.6 holds 16 clusters and 511 spare
-cells, against 18 and 563 before. The 16k part's result-stage cluster stands
+no cluster, so the 8k pool of release 1.6 holds 16 clusters and 525 spare
+cells with its larger result-stage cluster (section 19.3), against 18 and
+563 in release 1.3. The 16k part's result-stage cluster stands
 150 um from the strips, and its pool keeps the places that it has without the
 clearance (run record R23). A grid point in an exclusion
 moves its cluster to the nearest rows outside it when they lie within a
@@ -1783,12 +1795,19 @@ spare flip-flop's leaf and chain.
 
 Port budgets count from the mean register arrival. Sign-off's clock check
 holds the registers on port paths within 500 ps of it in a block with macros.
-The ADC capture registers therefore go on leaves at the mean arrival, inside
-that window at both corners. They do not take an early branch like the SRAM
-clock pins. With the capture at the mean, each ADC input needs about one
-delay cell, since the data leaves the ADC at the mean arrival and passes only
-its port buffer. Hold repair adds delay cells only where fast-corner hold is
-still short.
+The ADC inputs' data leaves the ADC at the mean arrival and passes only its
+port buffer, so an ADC capture register at the mean arrival needs about one
+delay cell for its hold at the fast corner. The tree builder put these
+registers at the late end of the tree, up to 0.07 ns after the port
+reference at the fast corner, and without a change each of the 192 inputs
+took a delay cell. After the tree is built, each leaf whose sinks are
+registers alone and at least half of them ADC capture registers is therefore
+fed one level earlier, from the net that feeds its own driver, where that net
+has room under the fanout limit; a buffer left driving nothing is removed.
+The other registers on such leaves are the trigger's and the decimator's,
+which take the samples. They do not take an early branch like the SRAM clock
+pins, and stay well inside the 500 ps window. Hold repair adds delay cells
+only where fast-corner hold is still short.
 
 The SRAM clock pins of the new base lead the mean register arrival by 0.85 ns
 at the slow corner, against 0.7 ns in 1.2 (sections 14.1 and 14.2). The SRAMs
@@ -1797,8 +1816,24 @@ data path, so fewer hold cells are needed at the SRAM inputs. The read capture
 gains the same time, and the inputs' setup gives it up. The aim is at most 205
 hold and delay cells, as in 1.1, where 1.2 has 363 (194 on the ADC inputs and
 156 on SRAM inputs, as the final stage's report counts them). The 8k base of
-release 1.6 has 248 (146 on the ADC inputs and 100 on SRAM inputs), against
-278 in 1.3 (run record R23).
+release 1.6 has 270 (131 on the ADC inputs, 132 on SRAM inputs and 7
+elsewhere, 6 of them at flagged endpoints, as below), against 278 in 1.3. The early leaves fed 11 leaves one level
+earlier, and the same layout without them took 193 on the ADC inputs (run
+record R24).
+
+Hold is repaired to 0.03 ns over the clock's uncertainty on the flow's own
+extraction. Sign-off extracts again, and on the 8k base it read the scan hops
+from the line buffers into six of the ring's read capture registers
+(``u_ring.line_rd_data``) at -0.0001 to +0.0025 ns at the fast corner, where
+the flow read about +0.05 ns; the capture clock's branch behind the ring's
+capture gate reads up to 0.095 ns later there. The route repair stage gives
+each endpoint of a list a delay cell of its own beside its driver, placed on
+free sites and routed with the nets around it held. The free sites left
+beside the new cells are filled again, since a gap of one site between two
+cells' wells breaks the kit's well spacing rule (NW.b). The list is a layout
+setting of each part: the 8k part lists the six endpoints that sign-off read
+below +0.003 ns, and the 16k part none. With them the 8k base's worst hold
+at sign-off is +0.0026 ns, at another of those registers (run record R24).
 
 The global route after the clock tree must end with no overflow, with the
 SRAMs where they are. The descriptor's pins face up and its write registers
@@ -1807,14 +1842,16 @@ turned round its upper-left corner. The registers that drive only the
 descriptor's inputs therefore stand in a fence 60 um deep and 300 um wide
 above its capture fence. A keep-out of 40 um holds no cells beside the
 descriptor's upper-left corner and inside the notch's inner corner, where
-cells would add pin access to the wires that turn round them. No macro is
-moved. The global route of the 8k base of release 1.6 ends 6 tracks over
-the adjusted capacity on 5 gcell edges, 3 on 2 of them in the notch's inner
-corner, where the lane clock, the lane reset and the sample nets of lanes 8 to
-15 turn into the hub band, and detailed routing ends with no violation (run
-record R23). Routability-driven placement, which both parts use from release
-1.6, had brought it to 2 tracks on 1 edge before the spare clusters moved
-clear of the lane strips.
+cells would add pin access to the wires that turn round them. In the 8k part
+the final global placement also leaves a box beside the notch's inner corner
+empty, 43 um along the notch's right edge and from 590 to 667 um in y, where
+the nets of the notch's right-edge inputs rise past the corner. It is a soft
+blockage, which detailed placement and later steps may use. No macro is
+moved. The global route of the 8k base of release 1.6 ends 2 tracks over the
+adjusted capacity on 2 gcell edges, one beside the descriptor's upper-left
+corner and one at the foot of the column gap, against 3 on 2 in 1.3, and
+detailed routing ends with no violation (run record R24). Both parts use
+routability-driven placement from release 1.6.
 
 19.8 Metal-only changes
 -----------------------
@@ -1863,21 +1900,28 @@ A metal-only change is made in the following steps.
 #. The changed netlist is proved equivalent to the patched RTL.
 
 A metal-only change cannot repair timing by sizing or buffering. The whole
-metal-only ECO 2, from mapping to timing at 6.25 ns at both corners, is
-therefore run on each candidate base before its base layers are accepted, and
-the result-stage cluster is sized from that run. ECO 2's levels keep the base
-layers, the pins, the pin order, the outline and the clock tree, and ECO 2
-stays within the budgets of section 16 at both grades.
+metal-only ECO 2, from mapping to timing, is therefore run on each candidate
+base before its base layers are accepted, and the result-stage cluster is
+sized from that run. The ECO stage times its final layout again at the lane
+period of each of the part's grades, at both corners, and fails on any
+negative setup or hold slack as well as on a route that does not end clean.
+Sign-off's own timing of both grades is run on the candidate too, since it
+extracts again: on the first 8k base of release 1.6 the stage read ECO 2 at
++0.157 ns at 7.1428 ns where sign-off read -0.220 ns. ECO 2's levels keep the
+base layers, the pins, the pin order, the outline and the clock tree, and
+ECO 2 stays within the budgets of section 16 at both grades.
 
-The 8k base of release 1.6 was accepted on ECO 2's routing alone, without its
-timing. Its cluster holds three ``or2`` and two ``and2``, so ECO 2 takes two
-gates from the grid cluster c03, about 150 um from the result-stage cluster,
-and after one swap for pin access one from the grid cluster c05, about 270 um
-from it. ECO 2 then
-misses 7.1428 ns by 0.220 ns and 6.25 ns by 1.113 ns at sign-off, from the
-divider's last stage to ``fine_position[5]`` (run record R23). The 8k cluster
-must be sized from the 8k part's own mapping, as the derivative's is (section
-20.8), before that base is accepted.
+The first 8k base of release 1.6 was accepted on ECO 2's routing alone. Its
+result-stage cluster of 1.5 sent three of ECO 2's gates to grid clusters 150
+to 270 um away, and the chains, cut by the places of the first placement,
+left ``g_divide[3].remainder[1]``, whose output ECO 2's cone reads, driving a
+scan hop of about 900 um. ECO 2 missed 7.1428 ns by 0.220 ns and 6.25 ns by
+1.113 ns at sign-off, from that register to ``fine_position[5]`` (run record
+R23). The 8k base of release 1.6 has the cluster sized from its own mapping
+(section 19.3) and its chains cut again after the final global placement
+(section 11.1). ECO 2 takes all 58 gates from the result-stage cluster and
+keeps +1.311 ns at 7.1428 ns and +0.418 ns at 6.25 ns at sign-off (run
+record R24).
 
 19.9 ECO 1 on the new base
 --------------------------
@@ -2121,13 +2165,14 @@ stage of section 19.8 was run on the derivative's routed base as a trial,
 timed at 7.1428 ns, before its base layers were accepted. Both ECOs are
 delivered as revisions of the derivative from release 1.5 (section 20.11).
 
-The 8k part's result-stage cluster holds three ``or2`` and two ``and2``
-cells, and the first trial on the derivative (run record R19) mapped ECO 2 onto
-four ``or2`` and five ``and2``, so four of its gates took spares in grid
-clusters up to 450 um away. The derivative's layout settings therefore size
-that cluster from its own trial mapping. Every type that the mapping uses holds
-its count plus a quarter, rounded up, and no fewer than the 8k cluster, and
-the other types keep the 8k counts. The tie cells follow from the inputs under
+The 8k part's result-stage cluster of release 1.5 held three ``or2`` and two
+``and2`` cells, and the first trial on the derivative (run record R19) mapped
+ECO 2 onto four ``or2`` and five ``and2``, so four of its gates took spares in
+grid clusters up to 450 um away. The derivative's layout settings therefore
+size that cluster from its own trial mapping. Every type that the mapping uses
+holds its count plus a quarter, rounded up, and no fewer than the 8k cluster
+of release 1.5, and the other types keep that cluster's counts. The 8k
+cluster is sized the same way from release 1.6 (section 19.3). The tie cells follow from the inputs under
 the tie-net rule of section 19.5. The cluster and the mapping are compared
 below.
 
@@ -2135,6 +2180,7 @@ below.
 
    =========================  =============  ==========  ==========
    Cell                       Trial mapping  8k cluster  16k cluster
+                                             of 1.5
    =========================  =============  ==========  ==========
    ``sg13g2_inv_1``           12             16          16
    ``sg13g2_nand2_1``         5              14          14
@@ -2155,7 +2201,7 @@ below.
    =========================  =============  ==========  ==========
 
 The derivative's pool then holds 605 spare cells, 2.19% of the cells at global
-placement. The 8k part's pool is unchanged.
+placement.
 
 The derivative is planned at about 33,500 cells as placed. That is the 8k
 part's 33,083 with the pool, plus the wider pointers and counters and the
@@ -2279,13 +2325,16 @@ overwrite at N = 1, which still stops with STOPPED_FULL, runs in
 ``test=segments``. The 8k ECO 1 faults are planted in the 16k ECO 1 copy, and
 each is caught.
 
-Setup margin. The base of release 1.6 keeps +0.428 ns of setup at sign-off
-(run record R23). On the 8k part ECO 1's patched scheduler path read 0.25 ns
+Setup margin. The base of release 1.6 keeps +0.451 ns of setup at sign-off
+(run record R24). On the 8k part ECO 1's patched scheduler path read 0.25 ns
 less at sign-off than at the ECO's final stage, against that stage's repair
-margin of 0.2 ns. The derivative's ECO stages therefore repair setup to 0.35
-ns on global routes, and an ECO layout is accepted only on sign-off's timing
-of the endpoints that the patch changed, read from a ``signoff run --only
-timing,frozen`` of the level before the release run.
+margin of 0.2 ns, and the ECO stages of both parts repaired setup to 0.35 ns
+on global routes. On the derivative's base of release 1.6 sign-off then read
+ECO 1's path from ``rearm_due`` through two new gates, which drove 57 and
+79 fF, to ``line_rd_addr[1]`` at -0.011 ns, so the derivative's ECO stages
+repair setup to 0.5 ns (run record R24). An ECO layout is accepted only on
+sign-off's timing of the level, read from a ``signoff run --only timing``
+before the release run.
 
 Not included. The ECOs are not combined, the 160 MHz grade is not built, and
 no spare of ECO 1's layout is used, so the spare fallback and its pool check
@@ -2317,26 +2366,27 @@ record R21). Two causes were found and removed in the derivative's settings:
 
 Both settings hold for both parts from release 1.6 on. On the base of
 release 1.4, ECO 1 then spent 241 of 250 cells (229 added, 12 resized) and
-moved 5 (run record R21). On the base of release 1.6 it spends 208 (200
-added, 8 resized) and moves 6, with every spare, tie cell and spare diode
-where the base has them. The patched paths are listed below at the stage and
-at sign-off.
+moved 5 (run record R21). On the base of release 1.6, repaired to 0.5 ns
+(section 20.11), it spends 215 (207 added, 8 resized) and moves 4, with every
+spare, tie cell and spare diode where the base has them. The patched paths
+are listed below at the stage and at sign-off.
 
 .. table:: Changed endpoints of ECO 1 on the derivative of release 1.6, worst slack
 
    ==========================  ==================  ==================
    Corner and check            Final ECO stage     Sign-off
    ==========================  ==================  ==================
-   slow, setup                 +0.634 ns           +0.458 ns
-   slow, hold                  +0.554 ns           +0.554 ns
-   fast, setup                 +4.356 ns           +4.345 ns
-   fast, hold                  +0.198 ns           +0.195 ns
+   slow, setup                 +0.714 ns           +0.422 ns
+   slow, hold                  +0.654 ns           +0.657 ns
+   fast, setup                 +4.323 ns           +4.382 ns
+   fast, hold                  +0.240 ns           +0.239 ns
    ==========================  ==================  ==================
 
 The changed endpoints are the 387 register and macro pins whose logic the
 patch changed, the new registers' included. Sign-off reads their setup
-0.18 ns below the stage, within the margin of 0.35 ns. The level's worst
-setup path at sign-off is +0.427 ns (run record R23).
+0.29 ns below the stage, within the margin of 0.5 ns, and the level's worst
+setup path at sign-off, +0.422 ns, ends at one of them, ``A_MEN`` of ring
+bank 2 (run record R24).
 
 On the bases of release 1.6, laid out anew for the RTL repairs of design
 review DR-56 to DR-59, two provisions of section 16 carry ECO 1. The
@@ -2349,7 +2399,7 @@ record R22). The 8k base holds the scheduler's registers in a fence
 among the base nets of a pin's function, so that no new gate reads a far
 leaf of a buffered base net. On the first 1.6 base a gate of the patched
 path to ``state`` had read such a leaf 870 um away, and ECO 1 missed 6.25 ns
-by 0.352 ns at sign-off (run record R22). With both, ECO 1 spends 199 cells
-and moves 12 on the 8k base, and 208 and 6 on the 16k base. At sign-off
-ECO 1 keeps +0.202 ns at 6.25 ns on the 8k part and +0.427 ns at 7.1428 ns on
-the 16k part (run record R23).
+by 0.352 ns at sign-off (run record R22). With both, ECO 1 spends 212 cells
+and moves 21 on the 8k base, and 215 and 4 on the 16k base. At sign-off
+ECO 1 keeps +0.191 ns at 6.25 ns on the 8k part and +0.422 ns at 7.1428 ns
+on the 16k part (run record R24).
