@@ -11,8 +11,8 @@ acqmem: Integration Notes
 ========
 
 ``acqmem`` is the acquisition memory of one oscilloscope channel, delivered to
-the chip as one hardened block in IHP SG13G2 with nine SRAM macros, 33,506
-placed cells, 511 of them spares, and an L-shaped outline. It comes in two
+the chip as one hardened block in IHP SG13G2 with nine SRAM macros, 34,073
+placed cells, 525 of them spares, and an L-shaped outline. It comes in two
 speed grades, bins of one die: the lane clock runs at 140 MHz (7.1428 ns) or
 160 MHz (6.25 ns), and everything else, the layout and the views but the
 functional SDC included, is the same. The notch of the L is left free for the
@@ -20,12 +20,18 @@ ADC's lane clock generator and deserializer, which drive ``lane_clk`` and the
 192 ``adc_data`` pins along the notch's two inner edges.
 
 The figures below are those of the release 1.6 layouts, measured on them,
-their views and the sign-off runs of their release run at both grades (run
-record R23). Release 1.6 is not yet released, since its release run failed the
-record check at every level and ECO 2's timing in the 8k part. Release 1.6
-carries four repairs of the RTL in every revision (design review, section 10)
-and lays out every level of both parts anew. The base holds a pool of spare
-cells, and ECO 2 changes the metal and via masks alone (section 11). The
+their views, the sign-off runs of their release run and their record runs at
+both grades (run record R24). Release 1.6 is not yet released. Its release
+run of run record R23 failed the record check at every level and ECO 2's
+timing in the 8k part, so both bases were laid out again, and on the new
+layouts the 8k part's ECO 2 meets both grades. The release run of run record
+R24 failed the record check at the ECO levels and one well-spacing rule in
+the 8k base, both since mended, and a release run of the mended sources is
+still to be made. The 8k layouts of the mended sources differ from those
+below by 16 fill cells. Release
+1.6 carries four repairs of the RTL in every revision (design review, section
+10) and lays out every level of both parts anew. The base holds a pool of
+spare cells, and ECO 2 changes the metal and via masks alone (section 11). The
 outline, the pins, the pin order and the SRAM placement are those of releases
 1.0 to 1.5, and the ports and modes are unchanged. The placement, clock trees,
 scan order and routing are new, so the timing views, insertion delays, clock
@@ -174,28 +180,28 @@ block's instance that holds only an ``add_pdn_connect`` between TopMetal1 and
 TopMetal2. The block draws nothing on TopMetal2.
 
 The supply figures are listed below for each grade. Power and drop are those
-of the sign-off runs, and the current follows from the power at the typical
-supply of 1.20 V. The power is taken at the typical corner with the activity
-of the workload run of the testbench, with the lane clock at the grade's
-period, and the drop is the static drop inside the block with every TopMetal1
-strap held at the supply.
+of the sign-off runs of the release run of run record R24, and the current
+follows from the power at the typical supply of 1.20 V. The power is taken at
+the typical corner with the activity of the workload run of the testbench,
+with the lane clock at the grade's period, and the drop is the static drop
+inside the block with every TopMetal1 strap held at the supply.
 
 .. table:: Supply figures
 
    ==============================  ==================  ==================
    Quantity                        140 MHz             160 MHz
    ==============================  ==================  ==================
-   power                           44.4 mW             48.7 mW
-   current on each rail            37.0 mA at 1.20 V   40.6 mA at 1.20 V
-   static drop inside the block    1.19 mV, 0.099 %    1.35 mV, 0.113 %
-   share of the 3 % budget         3.3 %               3.8 %
-   left for the chip's grid        2.90 % of supply    2.89 % of supply
+   power                           44.0 mW             48.2 mW
+   current on each rail            36.7 mA at 1.20 V   40.2 mA at 1.20 V
+   static drop inside the block    1.32 mV, 0.110 %    1.36 mV, 0.113 %
+   share of the 3 % budget         3.7 %               3.8 %
+   left for the chip's grid        2.89 % of supply    2.89 % of supply
    ==============================  ==================  ==================
 
-The worst drop lies on VDD at a lane input register beside the notch's right
-edge, and on VSS it is 1.17 mV at 140 MHz and 1.33 mV at 160 MHz. The spare
-pool draws 0.09 mW at 140 MHz and 0.10 mW at 160 MHz, almost all in its 15
-flops' clock pins.
+The worst drop lies on VSS, beside the right edge at 140 MHz and at a clock
+buffer of the lane tree at 160 MHz, and on VDD it is 1.15 mV at 140 MHz and
+1.16 mV at 160 MHz, at a port buffer on the right edge. The spare pool draws 0.09 mW at 140 MHz and 0.10 mW at 160 MHz,
+almost all in its 15 flops' clock pins.
 
 The timing models carry no power data, so the chip's power budget takes the
 figures above.
@@ -208,12 +214,8 @@ must include.
 6. Clocks
 =========
 
-Each clock port drives the root of the block's own tree. On ``link_clk`` it
-is one ``sg13g2_buf_16`` placed beside the port. On ``lane_clk`` it is two
-``sg13g2_buf_16`` in parallel. The one beside the port drives the clock
-branches of the descriptor and of ring banks 0 to 4, and the other, about
-450 um inside the block, starts the register tree and the branches of ring
-bank 5 and of the FIFO's write ports. The chip's tree balances each clock port
+Each clock port drives one ``sg13g2_buf_16`` placed beside the port, which
+starts the whole tree of its clock. The chip's tree balances each clock port
 against its other sinks by the insertion delays listed below, which are the
 late arrivals at the slow corner and the early arrivals at the fast corner at
 the block's registers, with the 5% OCV derates. Both speed grades time the
@@ -224,19 +226,19 @@ same layout, so these figures hold at 140 MHz and at 160 MHz.
    ============  =========  ======  =========  =========  =========  =========
    Clock         Registers  Corner  Minimum    Mean       Maximum    Skew
    ============  =========  ======  =========  =========  =========  =========
-   ``lane_clk``  6,326      slow    1.439 ns   1.563 ns   1.732 ns   0.294 ns
-   ``lane_clk``  6,326      fast    0.563 ns   0.607 ns   0.665 ns   0.102 ns
-   ``link_clk``  620        slow    1.314 ns   1.367 ns   1.401 ns   0.087 ns
-   ``link_clk``  620        fast    0.522 ns   0.544 ns   0.559 ns   0.036 ns
+   ``lane_clk``  6,326      slow    1.348 ns   1.605 ns   1.751 ns   0.403 ns
+   ``lane_clk``  6,326      fast    0.546 ns   0.640 ns   0.700 ns   0.154 ns
+   ``link_clk``  620        slow    1.256 ns   1.316 ns   1.360 ns   0.104 ns
+   ``link_clk``  620        fast    0.500 ns   0.522 ns   0.560 ns   0.059 ns
    ============  =========  ======  =========  =========  =========  =========
 
 The registers include the pool's 15 spare flops, 12 on ``lane_clk`` and 3 on
 ``link_clk``. Of the registers, 4,996 stand behind the block's 57 clock
 gates, whose insertion is included above. The SRAM clock pins hang on early
 branches of each tree. On the lane tree they lead the mean register arrival
-by 0.56 to 0.93 ns at the slow corner and 0.20 to 0.36 ns at the fast corner.
-On the link tree the FIFO's read ports lead by 0.74 and 0.75 ns at the slow
-corner and by 0.27 ns at the fast corner.
+by 0.65 to 0.87 ns at the slow corner and 0.25 to 0.34 ns at the fast corner.
+On the link tree the FIFO's read ports lead by 0.68 and 0.69 ns at the slow
+corner and by 0.24 ns at the fast corner.
 
 These delays are taken with ``sg13g2_buf_4`` driving each clock port, as the
 constraints assume. The timing models count from the port with a sharp edge
@@ -248,21 +250,20 @@ clock-tree paths at a sharp edge are listed below, the same at both grades.
    ============  ======  =========  ====================  ====================
    Clock         Corner  Pin load   Shortest tree path    Longest tree path
    ============  ======  =========  ====================  ====================
-   ``lane_clk``  slow    0.101 pF   0.394 ns              1.445 ns
-   ``lane_clk``  fast    0.105 pF   0.176 ns              0.622 ns
-   ``link_clk``  slow    0.017 pF   0.537 ns              1.282 ns
-   ``link_clk``  fast    0.020 pF   0.264 ns              0.569 ns
+   ``lane_clk``  slow    0.020 pF   0.640 ns              1.611 ns
+   ``lane_clk``  fast    0.022 pF   0.296 ns              0.715 ns
+   ``link_clk``  slow    0.018 pF   0.544 ns              1.242 ns
+   ``link_clk``  fast    0.020 pF   0.272 ns              0.569 ns
    ============  ======  =========  ====================  ====================
 
 The shortest paths end at the SRAM clock pins. Each clock pin loads the chip's
-driver with its root buffers' inputs and the wire to them, about 0.10 pF on
-``lane_clk``, whose second root buffer lies far from the port, and 0.02 pF on
-``link_clk``. The chip's tree must be balanced again for release 1.6, whose
-insertion delays differ from those of releases 1.3 to 1.5 by up to 0.24 ns,
+driver with its root buffer's input and the wire to it, about 0.02 pF on each
+clock. The chip's tree must be balanced again for release 1.6, whose
+insertion delays differ from those of releases 1.3 to 1.5 by up to 0.20 ns,
 with the link tree later and the lane tree earlier. At the slow corner
 the latest register arrivals of the first table exceed the longest tree paths
-by 0.29 ns (lane) and 0.12 ns (link), the share of the ``sg13g2_buf_4``
-assumed at the port, which on ``lane_clk`` drives the larger load.
+by 0.14 ns (lane) and 0.12 ns (link), the share of the ``sg13g2_buf_4``
+assumed at the port.
 
 7. Port timing
 ==============
@@ -361,24 +362,24 @@ trees. Each ECO is made on the base routed database, adds or resizes at most
 250 cells and moves at most 150 (design specification, section 16). The
 revisions are listed below with the cells that each ECO added or resized and
 the sign-off setup slack of ``lane_clk`` at the slow corner at each grade
-(run record R23).
+(run record R24).
 
 .. table:: Revisions
 
    ================  ============================================================  ==========  =========  =========
    Revision          Use                                                           ECO cells   140 MHz    160 MHz
    ================  ============================================================  ==========  =========  =========
-   ``acqmem``        base. Acquisition stops with STOPPED_FULL when the next       none        +1.219 ns  +0.326 ns
+   ``acqmem``        base. Acquisition stops with STOPPED_FULL when the next       none        +1.311 ns  +0.418 ns
                      segment still waits for the host, so no frame is lost to an
                      overrun.
-   ``acqmem_eco1``   overwrite on overrun. Acquisition keeps running, the oldest   199 of 250  +1.095 ns  +0.202 ns
-                     unconfirmed segment is overwritten, the new segment's         12 moved
+   ``acqmem_eco1``   overwrite on overrun. Acquisition keeps running, the oldest   212 of 250  +1.083 ns  +0.191 ns
+                     unconfirmed segment is overwritten, the new segment's         21 moved
                      descriptor carries OVERRUN, a frame in flight is cut with
                      filler words, and TRIG_COUNT shows the gap. CTRL.STOP is the
                      only way to end acquisition without a reset, and the host
                      must accept a second RESTART frame after a link reset
                      (design specification, section 15.2).
-   ``acqmem_eco2``   rounded fine position. FINE is rounded to the nearest step    none, 58    -0.220 ns  -1.113 ns
+   ``acqmem_eco2``   rounded fine position. FINE is rounded to the nearest step    none, 58    +1.311 ns  +0.418 ns
                      and held at 63, so that its error is at most half a step      spares
                      instead of one (interface specification, section 11).         wired
    ================  ============================================================  ==========  =========  =========
@@ -387,22 +388,23 @@ The views of each revision come from the same recipe, run on that revision's
 final layout, and the views of all three pass every check of section 2. The
 abstract is the same for all three, while the netlist, the timing models, the
 parasitics and the GDS differ. ECO 1 hangs six new registers on existing
-leaves and leaves the insertion delays of section 6 as they are, and ECO 2's
-new wires move them by at most 0.012 ns. ECO 1 draws 48.4 mW at 140 MHz and
-53.6 mW at 160 MHz, and ECO 2 draws what the base draws. ECO 2 misses setup
-at both grades on the layouts of release 1.6, from the divider's last stage
-to ``fine_position[5]``, because three of its gates take spares of grid
-clusters 150 to 270 um from the result-stage cluster (design specification,
-section 19.8). Its views are not for use until a new base closes it.
+leaves, and neither it nor ECO 2's new wires move the insertion delays of
+section 6 by more than 0.001 ns. ECO 1 draws 48.0 mW at 140 MHz and
+53.2 mW at 160 MHz, and ECO 2 draws what the base draws. ECO 2 meets setup
+at both grades on the layouts of release 1.6. All 58 of its gates take spares
+of the result-stage cluster, which is sized from the 8k part's own mapping of
+ECO 2, and its final stage reads +0.439 ns at 6.25 ns and +1.332 ns at
+7.1428 ns (design specification, sections 19.3 and 19.8). Its views are for
+use as those of the other two revisions are.
 
 11. Spare pool and metal-only changes
 =====================================
 
-The base holds 511 spare cells in 16 clusters, fixed on their sites, which a
+The base holds 525 spare cells in 16 clusters, fixed on their sites, which a
 later change of the logic can wire by metal alone (design specification,
 section 19). Each plain cluster holds 17 gates, a scan flop, two antenna
 diodes and six tie cells, and the result-stage cluster beside the
-interpolator's result registers holds 86 gates, six diodes and 29 tie cells.
+interpolator's result registers holds 96 gates, six diodes and 33 tie cells.
 Every input of a spare gate is on a tie net of its cluster, its output is
 open, and no tie net carries more than six loads. The clusters are listed
 below by the lower-left corner of their block, as placed after the first
@@ -413,7 +415,7 @@ global placement.
    ==========  ============================  =====================  =====
    Cluster     Where                         Lower left (um)        Cells
    ==========  ============================  =====================  =====
-   ``rs``      interpolator's result stage   937.4, 344.0           121
+   ``rs``      interpolator's result stage   937.4, 344.0           135
    ``c00``     segment manager               1737.6, 616.1          26
    ``c01``     burst scheduler               2008.3, 684.2          26
    ``c02``     register file                 2008.8, 1122.7         26
@@ -434,9 +436,9 @@ global placement.
 A metal-only change may alter Metal1 to Metal5 and Via1 to Via4 (GDS layers
 8, 19, 10, 29, 30, 49, 50, 66 and 67). Every device layer, Cont, TopVia1,
 TopMetal1, TopVia2 and TopMetal2 keep the base's masks. ECO 2 is such a
-change: it wires 58 spares, 55 of cluster ``rs``, 2 of ``c03`` and 1 of
-``c05``, and reroutes 113 nets, with no cell added, removed, moved or resized
-(run record R23). The next such change is made as follows.
+change: it wires 58 spares, all of cluster ``rs``, and reroutes 106 nets, with
+no cell added, removed, moved or resized (run record R24). The next such
+change is made as follows.
 
 #. The change's RTL, bench and model patches go into a folder ``eco/NAME``,
    whose name joins ``ECO_NAMES`` (``eco/eco.mk``), with ``ECO_MODE_NAME``
@@ -471,21 +473,22 @@ has them, so the same ECO 2 can follow it by metal alone.
   corner.
 - The timing models are of the functional mode alone, from the 160 MHz
   constraints, and the shift mode is given by its SDC.
-- The last global route of the base ends with 6 tracks over the adjusted
-  capacity on 5 gcell edges: 3 on 2 edges at the notch's inner corner, and 1
-  each in the hub band, at the top edge of the scheduler's fence and where the
-  column gap meets column B's lowest bank. Detailed routing ends with no
-  violation (run record R23).
+- The last global route of the base ends with 2 tracks over the adjusted
+  capacity on 2 gcell edges, one beside the descriptor SRAM's upper-left
+  corner and one at the foot of the column gap. This is within the 3 tracks
+  on 2 edges of the base before the RTL repairs. Detailed routing ends with no
+  violation (run record R24).
 - The kit's density rules fail on Activ, on Metal1 to Metal5 and on
   TopMetal1, because the block carries no fill, and on TopMetal2, which the
   block leaves to the chip. On a trial base of release 1.6 Activ covered
   25.5% of the die against 35%, the metals 12.6% to 21.2% against 35%, and
   TopMetal1 4.9% against 25% (run record R23). The chip's fill and grid must
   provide the density over either block.
-- The last global route of ``acqmem_16k`` ends with 3 tracks over the
-  adjusted capacity on 3 gcell edges, two beside the descriptor SRAM's
-  upper-left corner and one at the top edge of the scheduler's fence.
-  Detailed routing ends with no violation (run record R23).
+- The last global route of ``acqmem_16k`` ends with 2 tracks over the
+  adjusted capacity on 2 gcell edges, one in the notch's inner corner and one
+  at the foot of the column gap. This is within the 2 tracks on 2 edges of its
+  base before the RTL repairs. Detailed routing ends with no violation (run
+  record R24).
 - Only detailed placement and routing into the notch were tried at a chip
   level. Global placement round the notch and the chip's own grid over the
   block are untried.
@@ -509,9 +512,10 @@ leaves no room for 6.25 ns, so there is no 160 MHz grade. From release 1.5
 it comes in three revisions, the base and the two ECOs (section 13.8).
 
 The figures of this section are those of release 1.6, from its final stage's
-reports, its views and the sign-off runs of its release run (run record R23).
-The placed netlist holds 33,932 cells, 605 of them spares and 256 hold and
-delay cells, and the routed cells cover 47.31% of the L-shaped core.
+reports, its views and its sign-off runs of the bench, size, placement,
+routing, power and timing checks (run record R24). The placed netlist holds
+34,090 cells, 605 of them spares and 256 hold and delay cells, and the routed
+cells cover 47.29% of the L-shaped core.
 
 13.2 Views
 ----------
@@ -538,7 +542,7 @@ the release. They are listed below.
 
 Each timing model is written in a session of its own with only its corner's
 libraries loaded, from the 140 MHz functional constraints without driving
-cells. The views check passes all 33 of its items on the release layout.
+cells. The views check passes all 33 of its items on the base's layout.
 
 13.3 Outline and pins
 ---------------------
@@ -560,14 +564,15 @@ absolute size, as listed below.
    ============================  ======================================
 
 The routed layout of release 1.6 is shown below by unit, drawn by
-``flow/placement_map.py`` from the final DEF of its release run (run record
-R23). The notch is the dark lower-left corner, the ring banks stand in two
-columns at the top, and the descriptor and FIFO SRAMs at the lower right.
+``flow/placement_map.py`` from the final DEF of the release run of run record
+R24. The notch is the dark lower-left corner, the ring
+banks stand in two columns at the top, and the descriptor and FIFO SRAMs at
+the lower right.
 
-.. figure:: ../runs/images/r23_acqmem_16k_routed.png
+.. figure:: ../runs/images/r24_acqmem_16k_routed.png
    :width: 600px
 
-   Routed layout of acqmem_16k, release 1.6, by unit
+   Routed layout of acqmem_16k, release 1.6 (run record R24), by unit
 
 Pin names, layers, sizes, edges and the order along each edge are those of
 ``acqmem`` (section 4). The lane pins stand at the 8k part's places along the
@@ -613,47 +618,47 @@ TopMetal2 as in section 5.
                                                       632.90 to 1788.57 um above it
    ======  ==========  =====================  ======  ========================================
 
-Here ``k`` runs from 0 to 32. The supply figures of the sign-off run are
-listed below, taken as in section 5.
+Here ``k`` runs from 0 to 32. The supply figures of the sign-off run of the
+release run of run record R24 are listed below, taken as in section 5.
 
 .. table:: Supply figures of acqmem_16k
 
    ==============================  ====================
    Quantity                        140 MHz
    ==============================  ====================
-   power                           52.5 mW
+   power                           51.9 mW
    of it in the SRAM macros        24.3 mW
-   current on each rail            43.8 mA at 1.20 V
-   static drop inside the block    1.39 mV, 0.116 % (VSS)
-   share of the 3 % budget         3.9 %
-   left for the chip's grid        2.88 % of supply
+   current on each rail            43.2 mA at 1.20 V
+   static drop inside the block    1.24 mV, 0.103 % (VSS)
+   share of the 3 % budget         3.4 %
+   left for the chip's grid        2.90 % of supply
    ==============================  ====================
 
-The worst drop lies on VSS at the link clock's root buffer beside the
-``link_clk`` pin on the right edge. On VDD it is 1.14 mV.
+The worst drop lies on VSS at an SRAM clock branch buffer beside the right
+edge. On VDD it is 1.06 mV.
 
 13.5 Clocks
 -----------
 
 Each clock port drives one ``sg13g2_buf_16`` placed beside the port, which
-starts the whole tree of its clock. The insertion delays of the release layout
-are listed below, taken as in section 6.
+starts the whole tree of its clock. The insertion delays of the layout are
+listed below, taken as in section 6.
 
 .. table:: Insertion delay of acqmem_16k from the clock port
 
    ============  =========  ======  =========  =========  =========  =========
    Clock         Registers  Corner  Minimum    Mean       Maximum    Skew
    ============  =========  ======  =========  =========  =========  =========
-   ``lane_clk``  6,359      slow    1.786 ns   1.904 ns   2.023 ns   0.237 ns
-   ``lane_clk``  6,359      fast    0.709 ns   0.754 ns   0.809 ns   0.100 ns
-   ``link_clk``  622        slow    1.362 ns   1.376 ns   1.403 ns   0.041 ns
-   ``link_clk``  622        fast    0.539 ns   0.551 ns   0.565 ns   0.026 ns
+   ``lane_clk``  6,359      slow    1.517 ns   1.698 ns   1.889 ns   0.372 ns
+   ``lane_clk``  6,359      fast    0.600 ns   0.671 ns   0.743 ns   0.143 ns
+   ``link_clk``  622        slow    1.200 ns   1.269 ns   1.325 ns   0.124 ns
+   ``link_clk``  622        fast    0.471 ns   0.499 ns   0.522 ns   0.052 ns
    ============  =========  ======  =========  =========  =========  =========
 
 The lane clock's registers include all 18 of the pool's spare flops, and
 5,000 registers stand behind the 57 clock gates. The chip's tree must be
 balanced again for release 1.6, whose insertion delays differ from those of
-releases 1.4 and 1.5 by up to 0.29 ns, both trees arriving later. The clock
+releases 1.4 and 1.5 by up to 0.14 ns, both trees arriving later. The clock
 pins in the timing models are listed below, at a sharp edge.
 
 .. table:: Clock pins in the timing models of acqmem_16k
@@ -661,10 +666,10 @@ pins in the timing models are listed below, at a sharp edge.
    ============  ======  =========  ====================  ====================
    Clock         Corner  Pin load   Shortest tree path    Longest tree path
    ============  ======  =========  ====================  ====================
-   ``lane_clk``  slow    0.019 pF   0.493 ns              1.870 ns
-   ``lane_clk``  fast    0.022 pF   0.225 ns              0.831 ns
-   ``link_clk``  slow    0.019 pF   0.588 ns              1.281 ns
-   ``link_clk``  fast    0.021 pF   0.292 ns              0.575 ns
+   ``lane_clk``  slow    0.022 pF   0.488 ns              1.737 ns
+   ``lane_clk``  fast    0.024 pF   0.226 ns              0.759 ns
+   ``link_clk``  slow    0.018 pF   0.517 ns              1.208 ns
+   ``link_clk``  fast    0.020 pF   0.252 ns              0.530 ns
    ============  ======  =========  ====================  ====================
 
 The shortest paths end at SRAM clock pins. The ring read binds the lane clock,
@@ -678,21 +683,21 @@ below.
    ====================  ===========  =========  =========
    Macro                 Clock pin    Slow       Fast
    ====================  ===========  =========  =========
-   ring bank 0           ``A_CLK``    1.161 ns   0.456 ns
-   ring bank 1           ``A_CLK``    1.063 ns   0.403 ns
-   ring bank 2           ``A_CLK``    1.327 ns   0.520 ns
-   ring bank 3           ``A_CLK``    0.805 ns   0.318 ns
-   ring bank 4           ``A_CLK``    0.841 ns   0.313 ns
-   ring bank 5           ``A_CLK``    0.818 ns   0.298 ns
-   descriptor            ``A_CLK``    0.785 ns   0.310 ns
-   FIFO half 0           ``A_CLK``    0.887 ns   0.341 ns
-   FIFO half 1           ``A_CLK``    0.899 ns   0.349 ns
-   FIFO half 0           ``B_CLK``    0.701 ns   0.253 ns
-   FIFO half 1           ``B_CLK``    0.701 ns   0.254 ns
+   ring bank 0           ``A_CLK``    0.803 ns   0.317 ns
+   ring bank 1           ``A_CLK``    0.719 ns   0.268 ns
+   ring bank 2           ``A_CLK``    1.121 ns   0.434 ns
+   ring bank 3           ``A_CLK``    0.859 ns   0.342 ns
+   ring bank 4           ``A_CLK``    0.762 ns   0.294 ns
+   ring bank 5           ``A_CLK``    0.769 ns   0.296 ns
+   descriptor            ``A_CLK``    0.756 ns   0.283 ns
+   FIFO half 0           ``A_CLK``    0.777 ns   0.293 ns
+   FIFO half 1           ``A_CLK``    0.942 ns   0.351 ns
+   FIFO half 0           ``B_CLK``    0.670 ns   0.240 ns
+   FIFO half 1           ``B_CLK``    0.652 ns   0.224 ns
    ====================  ===========  =========  =========
 
 The chip's tree balances ``acqmem_16k`` on its own figures, since they differ
-from the 8k part's by up to 0.35 ns.
+from the 8k part's by up to 0.17 ns.
 
 13.6 Spare pool
 ---------------
@@ -721,7 +726,7 @@ The differences that a chip sees are listed below.
    notch                           828.48 x 631.26 um                    the same
    top and right pins              at y = 1578 and x = 2367 um           at y = 1798 and x = 2502 um
    TopMetal1 straps of each net    31                                    33
-   power at 140 MHz                44.4 mW                               52.5 mW
+   power at 140 MHz                44.0 mW                               51.9 mW
    ID register                     0x41514D31                            0x41513136
    PRETRIG and frame words         interface, sections 5 and 7           interface, section 12
    ==============================  ====================================  ====================================
@@ -735,7 +740,7 @@ specification, section 20.11). Their function is that of the 8k revisions,
 with the 16k part's fields (interface specification, section 12.5). Both are
 made on the base's routed database, which stays as it is, and keep its
 outline, pins, pin order, SRAM placement and clock trees. The revisions are
-listed below with the sign-off figures of the release run (run record R23).
+listed below with the sign-off figures of run record R24.
 
 .. table:: Revisions of acqmem_16k
 
@@ -743,10 +748,10 @@ listed below with the sign-off figures of the release run (run record R23).
    Level                 Use                                 ECO cells           Setup,     Hold,      Power
                                                                                  slow       fast
    ====================  ==================================  ==================  =========  =========  =======
-   ``acqmem_16k``        base                                none                +0.428 ns  +0.047 ns  52.5 mW
-   ``acqmem_16k_eco1``   overwrite on overrun                208 of 250, 6       +0.427 ns  +0.048 ns  58.5 mW
+   ``acqmem_16k``        base                                none                +0.451 ns  +0.014 ns  51.9 mW
+   ``acqmem_16k_eco1``   overwrite on overrun                215 of 250, 4       +0.422 ns  +0.014 ns  57.8 mW
                                                              moved
-   ``acqmem_16k_eco2``   rounded fine position, metal only   none, 61 spares     +0.428 ns  +0.047 ns  52.5 mW
+   ``acqmem_16k_eco2``   rounded fine position, metal only   none, 61 spares     +0.451 ns  +0.014 ns  51.9 mW
                                                              wired
    ====================  ==================================  ==================  =========  =========  =======
 
@@ -757,7 +762,7 @@ Every view of a revision keeps the cell and module name ``acqmem_16k``, so
 the chip swaps a revision's files without binding its instance again. ``make
 PART=16k eco1-views`` and ``eco2-views`` write them into
 ``build/16k/eco1/flow/views/`` and ``build/16k/eco2/flow/views/``, with the
-file names of section 13.2, and the views check passes 33 of 33 items on ECO 1's.
+file names of section 13.2, and the views check passes 33 of 33 items on each.
 What the revisions change at the block's boundary is listed below.
 
 .. table:: The 16k revisions against the base at the boundary
@@ -766,18 +771,16 @@ What the revisions change at the block's boundary is listed below.
    Item                ``acqmem_16k_eco1``                         ``acqmem_16k_eco2``
    ==================  ==========================================  ==========================================
    ports               none                                        none
-   abstract (LEF)      none, equal to the base's
-   timing models       every arc within 0.004 ns of the base's
+   abstract (LEF)      none, equal to the base's                   none, equal to the base's
+   timing models       every arc within 0.004 ns of the base's     every arc within 0.005 ns of the base's
    clock trees         six new registers on existing leaves,       none
-                       insertion within 0.004 ns of the base's
+                       insertion within 0.002 ns of the base's
    masks               all layers                                  Metal1 to Metal5 and Via1 to Via4, with no
                                                                    cell added, removed, moved or resized
    ==================  ==========================================  ==========================================
 
 The timing models were compared arc by arc with ``make liberty-compare`` and
 the abstracts with ``scripts/compare_abstract.py``. The reset arcs of ECO 1
-keep the base's figures within 0.003 ns. ECO 2's views had not been written
-when the figures were taken, so the table compares neither its abstract nor
-its timing models. ECO 2 is the metal-only stepping: its nine masks are the
-only ones that change between the base and ECO 2 silicon, and the spares that
-it wires are those of the result-stage cluster.
+keep the base's figures within 0.002 ns. ECO 2 is the metal-only stepping:
+its nine masks are the only ones that change between the base and ECO 2
+silicon, and the spares that it wires are those of the result-stage cluster.
