@@ -129,3 +129,12 @@ r23.h,final,0.552,,,,5,0,,,R23.f with the scheduler fence filled to 30%; 437 hol
 r23.i,4_1_gpl,,,,,,,,,R23.f with a placement density of 42%; no room for the result-stage cluster within 200 um; stopped
 r23.j,final,0.378,0.000,3.084,0.023,6,0,689546,47.77,release run of a7aa16f from a clean clone; 8k base at 6.25 ns equal to R23.f; 33506 placed cells with 511 spares; 248 hold and delay cells; every check of acqmem and acqmem_160 but record passed (+1.219 ns and +0.326 ns lane setup); record failed for want of rows; ECO 1 199 of 250 and 12 moved with every check of both grades but record passed (+1.095 ns and +0.202 ns)
 r23.j,final,0.446,0.000,3.107,0.064,3,0,694750,47.31,release run of a7aa16f; 16k base at 7.1428 ns equal to R23.c; 33932 placed cells with 605 spares; 256 hold and delay cells; every check of acqmem_16k but record passed (+0.428 ns); ECO 1 208 of 250 and 6 moved with every check but record passed (+0.427 ns; changed endpoints +0.458 ns at sign-off)
+r24.a,final,0.454,,,,11,0,,,8k base with the result-stage cluster sized from the 8k ECO 2 mapping; overflow by the router's own count; 276 hold and delay cells (156 ADC / 120 SRAM); ECO 2 took all 58 gates from the cluster and missed 6.25 ns by 0.198 ns at the final stage on a 900 um scan hop; set aside
+r24.b,final,0.611,,,,5,0,,,R24.a with the scan chains cut again after the final global placement (hops 275 to 194 mm); 329 hold and delay cells; ECO 1 205 cells with +0.418 ns and ECO 2 met at the final stage; 16k base 2 over on 2 with 298 hold cells
+r24.c,final,0.517,,,,4,0,,,R24.b with a soft blockage beside the notch's inner corner; 325 hold and delay cells; set aside for the hold cells
+r24.d,final,0.643,,,,2,0,,,result-stage registers kept together on their chain with the notch box; 343 hold and delay cells; set aside; alone 1 over on 1 with 309 cells and -0.151 ns; with chains cut again and the box 3 on 3 with 326 cells (30 on shift paths) and ECO 2's stage stopped
+r24.e,final,0.525,,,,2,0,,,R24.d with chains cut again and the box, leaves of ADC capture registers alone fed one level earlier (5 leaves); 321 hold and delay cells; ECO 2 met both grades at the final stage; set aside
+r24.f,final,0.578,,,,1,0,,,R24.c with those early leaves (7 leaves); 280 hold and delay cells (147 ADC); with an SRAM lead of 0.95 ns 5 over on 5 with 271 cells and ECO 1's stage stopped on a fenced register; lead 0.95 ns alone 2 on 2 with 323 cells; set aside
+r24.g,final,0.439,,,,1,0,,,f1430ee: leaves of mostly ADC capture registers fed one level earlier (11 leaves); 264 hold and delay cells (131 ADC / 132 SRAM); 2 over on 2 at the end of the stage; ECO 1 212 of 250 and 21 moved; ECO 2 +0.439 ns and +1.332 ns at the final stage; sign-off found 2 hold endpoints short by 0.0001 ns
+r24.h,final,0.439,,,,1,0,,,b0fad2d: delay cells at six flagged endpoints of the ring's read capture; 270 hold and delay cells; acqmem_160 slack check passed with +0.0026 ns worst hold
+r24.i,final,0.443,,,,2,0,,,af97efc: 16k ECO 1 repaired to 0.5 ns; 215 of 250 and 4 moved; sign-off slack passed where the margin of 0.35 ns gave -0.011 ns
