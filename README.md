@@ -27,45 +27,41 @@ That makes nine sign-off levels.
 
 The picture shows the routed 8k base by unit, drawn by `flow/placement_map.py`
 from the final DEF of the release run of the current sources (run record
-R23). The
-notch is the dark lower-left corner, the SRAMs are brown, the spare-cell
+R24). The notch is the dark lower-left corner, the SRAMs are brown, the spare-cell
 clusters green and the scheduler's fenced registers pink at the right.
 
 ## Targets and results
 
 The table gives each target with its result at every level. Unless the last
 column says otherwise, a figure is from the sign-off run of that level in the
-release run of `a7aa16f` (run record R23), with extracted parasitics,
+release run of `c3e5524` (run record R24), with extracted parasitics,
 propagated clocks and 5% OCV at the slow corner. Every level was rebuilt
-there from a clean clone, the ECO revisions as ECOs on their part's base. A
-cell reads "not ended" where that run's step had not ended when the figures
-were taken.
+there from a clean clone, the ECO revisions as ECOs on their part's base.
 
 | Target | Required | `acqmem` | `_160` | `_eco1` | `_eco1_160` | `_eco2` | `_eco2_160` | `acqmem_16k` | `_16k_eco1` | `_16k_eco2` | Run |
 |---|---|---|---|---|---|---|---|---|---|---|---|
-| Verdict | SIGNOFF PASS | **FAIL** (record) | **FAIL** (record) | **FAIL** (record) | **FAIL** (record) | **FAIL** (setup, record) | **FAIL** (setup, record) | **FAIL** (record) | **FAIL** (record) | **FAIL** (record) | R23 |
-| Lane clock setup | >= 0 at 7.1428 or 6.25 ns | +1.219 ns | +0.326 ns | +1.095 ns | +0.202 ns | **-0.220 ns** | **-1.113 ns** | +0.428 ns | +0.427 ns | +0.428 ns | R23 |
-| Link clock setup | >= 0 at 10 ns | +3.028 ns | +3.028 ns | +3.028 ns | +3.028 ns | +3.028 ns | +3.028 ns | +3.065 ns | +3.067 ns | +3.065 ns | R23 |
-| Hold, fast / slow | >= 0 | +0.042 / +0.111 ns | same | +0.042 / +0.111 ns | same | +0.035 / +0.092 ns | same | +0.047 / +0.218 ns | +0.048 / +0.217 ns | +0.047 / +0.218 ns | R23 |
-| Crossings and reset assertion, func / shift | within 6.0 ns | +3.501 / +0.946 ns | same | +3.498 / +0.946 ns | same | +3.501 / +0.951 ns | same | +3.756 / +0.511 ns | +3.756 / +0.521 ns | +3.756 / +0.511 ns | R23 |
-| Scan shift setup | >= 0 at 25 MHz | +27.31 ns | same | +27.31 ns | same | +27.31 ns | same | +27.11 ns | +27.11 ns | +27.11 ns | R23 |
-| Port register skew | at most 0.5 ns | 0.140 ns | same | 0.140 ns | same | 0.156 ns | same | 0.134 ns | 0.133 ns | 0.134 ns | R23 |
-| Static IR drop | at most 3% | 0.099% | 0.113% | 0.099% | 0.113% | 0.099% | 0.112% | 0.116% | 0.116% | 0.116% | R23 |
-| Power, workload | | 44.4 mW | 48.7 mW | 48.4 mW | 53.6 mW | 44.4 mW | 48.7 mW | 52.5 mW | 58.5 mW | 52.5 mW | R23 |
-| Lane input to `trig_out` | at most 5 lane cycles | 5 | 5 | 5 | 5 | 5 | 5 | 5 | 5 | 5 | R23, bench |
-| Sample throughput | 16 per lane cycle | 16 | 16 | 16 | 16 | 16 | 16 | 16 | 16 | 16 | R23, bench |
-| Link throughput | 0.9 words per link cycle | 0.999 | 0.999 | 0.999 | 0.999 | 0.999 | 0.999 | 1.000 | 1.000 | 1.000 | R23, bench |
-| Coverage, lines / branches | 90% each | 99.5 / 98.8% | 99.9 / 99.8% | 99.3 / 98.6% | 99.7 / 99.3% | 99.5 / 98.8% | 99.9 / 99.8% | 99.5 / 99.0% | 99.5 / 98.8% | 99.5 / 99.0% | R23 |
-| Mutants caught, all / control | 85% / 70% | 28 of 30 / 17 of 20 | same | 28 of 30 / 17 of 20 | same | 28 of 30 / 17 of 20 | same | 28 of 30 / 17 of 20 | 28 of 30 / 17 of 20 | 28 of 30 / 17 of 20 | R23 |
-| Scan chains flushed | every chain | 8 of 8, 6,946 flops | same | 8 of 8, 6,952 | same | 8 of 8, 6,946 | same | 8 of 8, 6,981 | 8 of 8, 6,987 | 8 of 8, 6,981 | R23, scan shift simulation |
-| Synchronizer MTBF | 1000 years at slow | 3.7e11 years | 6.8e7 years | 3.7e11 years | 6.8e7 years | 3.7e11 years | 6.8e7 years | not ended | not ended | not ended | `make mtbf` in the release run, R23 |
-| Placed cells (spares) | about 31,000 | 33,506 (511) | same | 33,571 (511) | same | 33,506 (511) | same | 33,932 (605) | 34,003 (605) | 33,932 (605) | R23 |
-| Die area, bounding box | 3.735 mm2 (8k), 4.499 mm2 (16k) | 3.735 mm2 | same | same | same | same | same | 4.499 mm2 | 4.499 mm2 | 4.499 mm2 | R23 |
-| ECO cells added or resized / moved | 250 / 150 | | | 199 / 12 | same | 0 / 0 | same | | 208 / 6 | 0 / 0 | R23 |
+| Verdict | SIGNOFF PASS | **FAIL** (drc) | **FAIL** (drc) | **FAIL** (record) | **FAIL** (record) | **FAIL** (drc, record) | **FAIL** (drc, record) | PASS | **FAIL** (record) | **FAIL** (record) | R24 |
+| Lane clock setup | >= 0 at 7.1428 or 6.25 ns | +1.311 ns | +0.418 ns | +1.083 ns | +0.191 ns | +1.311 ns | +0.418 ns | +0.451 ns | +0.422 ns | +0.451 ns | R24 |
+| Link clock setup | >= 0 at 10 ns | +3.051 ns | +3.051 ns | +3.051 ns | +3.051 ns | +3.051 ns | +3.051 ns | +3.127 ns | +3.127 ns | +3.127 ns | R24 |
+| Hold, fast / slow | >= 0 | +0.003 / +0.167 ns | +0.003 / +0.167 ns | +0.003 / +0.167 ns | +0.003 / +0.167 ns | +0.003 / +0.167 ns | +0.003 / +0.167 ns | +0.014 / +0.080 ns | +0.014 / +0.081 ns | +0.014 / +0.080 ns | R24 |
+| Crossings and reset assertion, func / shift | within 6.0 ns | +3.614 / +1.166 ns | +3.614 / +1.166 ns | +3.611 / +1.134 ns | +3.611 / +1.134 ns | +3.614 / +1.166 ns | +3.614 / +1.166 ns | +3.626 / +0.988 ns | +3.626 / +0.987 ns | +3.626 / +0.988 ns | R24 |
+| Scan shift setup | >= 0 at 25 MHz | +27.88 ns | +27.88 ns | +27.88 ns | +27.88 ns | +27.88 ns | +27.88 ns | +27.54 ns | +27.54 ns | +27.54 ns | R24 |
+| Port register skew | at most 0.5 ns | 0.259 ns | 0.259 ns | 0.260 ns | 0.260 ns | 0.259 ns | 0.259 ns | 0.172 ns | 0.172 ns | 0.172 ns | R24 |
+| Static IR drop | at most 3% | 0.110% | 0.113% | 0.110% | 0.112% | 0.110% | 0.113% | 0.103% | 0.108% | 0.103% | R24 |
+| Power, workload |  | 44.0 mW | 48.2 mW | 48.0 mW | 53.2 mW | 44.0 mW | 48.2 mW | 51.9 mW | 57.8 mW | 51.9 mW | R24 |
+| Lane input to `trig_out` | at most 5 lane cycles | 5 | 5 | 5 | 5 | 5 | 5 | 5 | 5 | 5 | R24, bench |
+| Sample throughput | 16 per lane cycle | 16 | 16 | 16 | 16 | 16 | 16 | 16 | 16 | 16 | R24, bench |
+| Link throughput | 0.9 words per link cycle | 0.999 | 0.999 | 0.999 | 0.999 | 0.999 | 0.999 | 1.000 | 1.000 | 1.000 | R24, bench |
+| Coverage, lines / branches | 90% each | 99.5 / 98.8% | 99.9 / 99.8% | 99.3 / 98.6% | 99.7 / 99.3% | 99.5 / 98.8% | 99.9 / 99.8% | 99.5 / 99.0% | 99.5 / 98.8% | 99.5 / 99.0% | R24 |
+| Mutants caught, all / control | 85% / 70% | 28 of 30 / 17 of 20 | 28 of 30 / 17 of 20 | 28 of 30 / 17 of 20 | 28 of 30 / 17 of 20 | 28 of 30 / 17 of 20 | 28 of 30 / 17 of 20 | 28 of 30 / 17 of 20 | 28 of 30 / 17 of 20 | 28 of 30 / 17 of 20 | R24 |
+| Scan chains flushed | every chain | 8 of 8, 6,946 flops | same | 8 of 8, 6,952 | same | 8 of 8, 6,946 | same | 8 of 8, 6,981 | 8 of 8, 6,987 | 8 of 8, 6,981 | R24, scan shift simulation |
+| Placed cells (spares) | about 31,000 | 34,073 (525) | 34,073 (525) | 34,138 (525) | 34,138 (525) | 34,073 (525) | 34,073 (525) | 34,090 (605) | 34,167 (605) | 34,090 (605) | R24 |
+| Die area, bounding box | 3.735 mm2 (8k), 4.499 mm2 (16k) | 3.735 mm2 | 3.735 mm2 | 3.735 mm2 | 3.735 mm2 | 3.735 mm2 | 3.735 mm2 | 4.499 mm2 | 4.499 mm2 | 4.499 mm2 | R24 |
+| ECO cells added or resized / moved | 250 / 150 |  |  | 212 / 21 | same | 0 / 0 | same |  | 215 / 4 | 0 / 0 | R24 |
+| Synchronizer MTBF | 1000 years at slow | 1.0e10 years | 1.9e6 years | 1.0e10 years | 1.9e6 years | 1.0e10 years | 1.9e6 years | not ended | not ended | not ended | `make mtbf` in the release run, R24 |
 
 Utilization over the L-shaped core, which the floorplan check holds to 46%
-within 3 points, is 47.8% in the 8k base (also with ECO 1) and 47.3% in the
-16k base (R23). Sign-off proves each level's final netlist equal to its
+within 3 points, is 47.9% in the 8k base and 47.3% in the 16k base (R24). Sign-off proves each level's final netlist equal to its
 synthesized netlist. The equivalence checker proves the ECO revisions' final
 netlists (`make signoff`) and the 8k base's placed netlist (`make check`)
 equal to their RTL.
@@ -84,24 +80,30 @@ equal to their RTL.
 
 The repository carries no tags. A release is rebuilt from a clean clone at its
 commit with `make signoff`, and its run record gives the steps and duration of
-that run. Every release above carries the four RTL faults of design review
-DR-56 to DR-59. The layouts of the current sources repair them and carry ECO
-1's provisions (run record R23). In their release run, from a clean clone of
-`a7aa16f`, `record` failed at every level that had ended and the 8k part's
-ECO 2 missed setup, so they are no release yet. The ECO revisions are still made as ECOs on their part's base,
-so every ECO script and patch in the tree runs in `make signoff`, and none
-became unneeded.
+that run. Releases 1.0 to 1.5 carry the four RTL faults of design review
+DR-56 to DR-59, which 1.6 repairs. The ECO revisions are made as ECOs on their
+part's base, so every ECO script and patch in the tree runs in `make signoff`,
+and none became unneeded.
 
 ## Status
 
-The design is not signed off. In the release run of the current sources
-(`a7aa16f`) the 8k part's ECO 2 misses setup at both grades, and every level
-fails `record`, because `runs/signoff.csv` held no figures of these layouts:
-no `--record` run of them was made before the release run. Every other check
-of every level passed (R23, section 5). The 8k base's global-route
-overflow stays above its target after three attempts, and the kit's density
-rules cannot be met by a block without fill, so both stand in
-`signoff/pending`.
+The design is not signed off, and release 1.6 is not released. The release
+run of `c3e5524` (run record R24, section 6) gave SIGNOFF PASS at
+`acqmem_16k`. Every other level that ended failed one or both of two checks,
+and later commits mend both on the same layouts; all their other checks
+passed:
+
+- The 8k base and the 8k ECO 2 at both grades failed `drc` on one
+  well-spacing marker (NW.b) beside a delay cell that the route repair stage
+  had added, where the fill cells that it displaced left a one-site gap. The
+  stage now fills those sites again (`11d005f`), and sign-off's DRC of the 8k
+  base so repaired passes (R24, section 6).
+- The ECO levels failed `record`, because the `--record` runs had left out
+  the goals check and with it the figure `eco_cells_spent`. Its rows are now
+  in `runs/signoff.csv` (`0e2ae45`).
+
+A release needs one more `make signoff` of the current sources with every
+level at SIGNOFF PASS.
 
 Closed, with the commit of each figure:
 
@@ -115,49 +117,48 @@ Closed, with the commit of each figure:
   parts (`cfeef65`, `80a1eb0`, `b145fad`; design review DR-56 to DR-59;
   R22, section 1). The reset-domain check's rule R3 and the status
   handshake's monitor hold them (`make status-monitor`).
-- ECO 1 closes on both new bases. The finished flags' clear decoder is kept
-  whole (`bcd1762`, `c261b55`), so the patch reaches all 64 flags with one
-  gate at its enable, and the scheduler's registers stand in a fence
-  (`a671ce6`), while the ECO stage places each new gate before it chooses
-  among the nets of a pin's function (`da27734`). ECO 1 spends 199 of 250
-  cells and moves 12 on the 8k base, and 208 and 6 on the 16k base, and its
-  levels meet setup at 7.1428 and 6.25 ns (R23, sections 1 and 5).
-- The 8k base has 248 hold and delay cells, against 278 before the RTL
-  repairs, after the SRAM clock branches may start up to 1,400 um from their
-  macro (`2c97eee`; R23, section 2).
-- ECO 2 stays a metal-only change on both bases and routes clean. The spare
-  clusters of the 8k part keep 60 um clear of the lane strips (`8f74f3e`),
-  where the result-stage cluster had left ECO 2's route with Metal1
-  violations at its pins (R23, section 3).
-- The integration notes' view, clock-tree and power figures are measured on
-  these layouts (R23).
+- ECO 1 closes on both bases. The finished flags' clear decoder is kept
+  whole (`bcd1762`, `c261b55`), the scheduler's registers stand in a fence
+  (`a671ce6`), and the ECO stage places each new gate before it chooses
+  among the nets of a pin's function (`da27734`). ECO 1 spends 212 of 250
+  cells and moves 21 on the 8k base, and 215 and 4 on the 16k base, whose
+  stage now repairs to 0.5 ns past zero (`af97efc`; R24, section 4).
+- ECO 2 meets setup at both grades of the 8k part, as a metal-only change
+  that takes all 58 gates from the result-stage cluster. The cluster is sized
+  from the 8k part's own ECO 2 mapping, and the final global placement cuts
+  the scan chains again by its own places, so that no register that ECO 2
+  reads drives a long scan hop (`f1430ee`; R24, section 1).
+- The ECO stage times every ECO layout again at each grade of its part and
+  fails on any negative slack, so that a trial on a candidate base is judged
+  by its timing as well as its route. It fails on the 8k ECO 2 layout of
+  R23 (-0.736 ns at 6.25 ns) and passes on the new one (`4f81948`; R24,
+  section 1).
+- Global-route overflow: both bases end 2 tracks over on 2 gcell edges,
+  within the 3 on 2 (8k) and 2 on 2 (16k) before the RTL repairs, and
+  detailed routing ends with no violation (`f1430ee`; R24, section 2).
+- Hold and delay cells: 270 in the 8k base against 278 before the RTL
+  repairs. Leaves of mostly ADC capture registers are fed one tree level
+  earlier (`f1430ee`), and six endpoints that sign-off read at or near zero
+  hold get a delay cell in the route repair stage (`b0fad2d`; R24, sections
+  2 and 3).
+- `runs/signoff.csv` holds the figures of all nine levels (`c3e5524`,
+  `0e2ae45`), and the release run's `record` check held the levels without
+  an ECO to them.
+- The integration notes' view, clock-tree, power, drop and spare figures
+  are measured on these layouts (R24).
 
 Open:
 
-- `acqmem_eco2` and `acqmem_eco2_160` miss setup by 0.220 ns and 1.113 ns,
-  from the divider's last stage to `fine_position[5]`. The 8k result-stage
-  cluster holds three `or2` and two `and2`, so ECO 2 takes three gates from
-  grid clusters 150 to 270 um away. Its recipe must be sized from the 8k
-  part's own ECO 2 mapping, as the 16k part's is, which needs a new 8k base
-  (design specification, section 19.8; R23, section 5).
-- `record` fails at each level until `--record` runs of these layouts write
-  their rows into `runs/signoff.csv`, and a release run of that commit checks
-  them (R23, section 5).
-- The 16k part's MTBF and the kit's extra and density rules on each
-  revision's GDS, both steps of `make signoff`, had not ended in the release
-  run when these figures were taken. The extra rules passed on the GDS of a
-  trial base, and the density rules failed there as above (R23, section 5).
-  The 8k part's MTBF is met at all six levels.
-- Global route overflow, a target missed after three attempts: the last
-  global route ends 6 tracks over on 5 edges in the 8k base, against 3 on 2
-  before the RTL repairs, 3 on 2 of them in the notch's inner corner, and 3
-  tracks over on 3 edges in the 16k base. Detailed routing ends with no
-  violation in both (`signoff/pending`; R23, section 3).
+- The release run of the current sources is still to be made: the one of
+  `c3e5524` came before the two mends above, and the 16k part's MTBF and the
+  kit's extra and density rules had not ended when these figures were taken
+  (R24, section 6). The 8k part's MTBF is met at all six
+  levels.
 - The kit's density rules fail on every metal and on Activ, since the block
   carries no fill, and on TopMetal2, which the layer plan leaves to the chip.
-  The chip's fill and grid must meet them (`signoff/pending`; R23,
-  section 5).
-- Hold and delay cells: 248 in the 8k base against an aim of 205 (R23).
+  The chip's fill and grid must meet them (`signoff/pending`; R24,
+  section 6).
+- Hold and delay cells: 270 in the 8k base against an aim of 205 (R24).
 - Five mutants survive at every level as unobservable at the ports, and a
   sixth in each ECO 1 level (R19, section 6; R22, section 2).
 - The metal-only ECO stage's spare-diode branch and ECO 1's spare fallback
@@ -178,6 +179,10 @@ Open:
   base stops with STOPPED_FULL somewhat earlier than the frozen RTL did.
 - The synchronizers' tau is a simulation of the kit's netlist, with no
   silicon figure behind it.
+- The 8k base's worst hold at sign-off is +0.003 ns, at a read capture
+  register of the ring beside the six that carry a delay cell, where
+  sign-off reads the clock behind the ring's capture gate later than the
+  flow does (R24, section 3).
 - No locked limit was found to misstate the requirements.
 
 ## Documents
@@ -186,7 +191,7 @@ Open:
 - `doc/interface.rst`: ports, registers and frames, the 16k part in section 12
 - `doc/integration.rst`: outline, pins, power, clocks and views for the chip
 - `doc/design_review.rst`: review findings and the test of each
-- `runs/`: the run table `runs.csv`, run records R01 to R23 and `signoff.csv`
+- `runs/`: the run table `runs.csv`, run records R01 to R24 and `signoff.csv`
 - `tools/README.rst`: the tools, their versions and the step each runs
 
 ## Use
