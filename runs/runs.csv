@@ -138,3 +138,5 @@ r24.f,final,0.578,,,,1,0,,,R24.c with those early leaves (7 leaves); 280 hold an
 r24.g,final,0.439,,,,1,0,,,f1430ee: leaves of mostly ADC capture registers fed one level earlier (11 leaves); 264 hold and delay cells (131 ADC / 132 SRAM); 2 over on 2 at the end of the stage; ECO 1 212 of 250 and 21 moved; ECO 2 +0.439 ns and +1.332 ns at the final stage; sign-off found 2 hold endpoints short by 0.0001 ns
 r24.h,final,0.439,,,,1,0,,,b0fad2d: delay cells at six flagged endpoints of the ring's read capture; 270 hold and delay cells; acqmem_160 slack check passed with +0.0026 ns worst hold
 r24.i,final,0.443,,,,2,0,,,af97efc: 16k ECO 1 repaired to 0.5 ns; 215 of 250 and 4 moved; sign-off slack passed where the margin of 0.35 ns gave -0.011 ns
+r24.j,final,0.439,,,,2,0,694251,47.92,record runs of the nine levels (b0fad2d for the 8k levels, af97efc for the 16k ECO 1, f1430ee for the 16k base and ECO 2); every run's checks passed; 17 figures each
+r24.k,final,0.439,,,,2,0,694251,47.92,release run of c3e5524 from a clean clone; final DEFs equal to R24.j; acqmem_16k SIGNOFF PASS; 8k base and ECO 2 failed drc (NW.b gap beside a delay cell); ECO levels failed record (eco_cells_spent); 8k MTBF met; 16k MTBF and make rules not ended
